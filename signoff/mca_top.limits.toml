@@ -1,0 +1,70 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 26000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal2"
+
+# CLOCKS
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = ["clk", "ring_clk"]
+modes = ["scan_shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.3]
+
+# PORT BUDGETS
+[[timing.port]]
+name = ["ant*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["func"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["func"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["scan_shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# THROUGHPUT
+[[goal]]
+figure = "bench_cell_cycles"
+max = 2700
