@@ -1,0 +1,532 @@
+Otemanu-MCA interface
+=====================
+
+Otemanu-MCA measures up to ``NUM_CELLS`` listed LTE cells (16 in this build)
+on one 20 MHz carrier from four receive antennas. This document gives what is
+seen at the ports and registers of the block (``mca_top``) and of its antenna
+partition (``mca_antenna``), fully enough to verify from. The arithmetic that
+produces each result is in the plan (doc/plan.rst, section "Arithmetic"); the
+reference model in ``model/`` implements it bit for bit.
+
+All signals are active high unless the name ends in ``_n``. Every transfer on
+a valid/ready interface happens on a rising edge of ``clk`` where both are
+high. Every output of both levels comes straight from a register.
+
+Block ports
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - south
+     -
+     - main clock, 100 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     -
+     - main reset, asynchronous assert, released through a synchronizer
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - south
+     -
+     - bypasses the reset synchronizers, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 11
+     - south
+     -
+     - scan chains 0 to 7 in the partitions (two each, ``u_ant0`` first),
+       8 and 9 on ``clk`` in the top, 10 on ``ring_clk``
+   * - ``ant<k>_valid``, ``ant<k>_ready``
+     - in, out
+     - 1
+     - west
+     - ``clk``
+     - stream handshake of antenna k (0 to 3)
+   * - ``ant<k>_iq``
+     - in
+     - 32
+     - west
+     - ``clk``
+     - resource element, I in [31:16], Q in [15:0], two's complement
+   * - ``ant<k>_tag``
+     - in
+     - 8
+     - west
+     - ``clk``
+     - slot number (0 to 19) in [7:3], OFDM symbol in the slot (0 to 6) in [2:0]
+   * - ``res_valid``, ``res_ready``
+     - out, in
+     - 1
+     - east
+     - ``clk``
+     - result handshake
+   * - ``res_data``
+     - out
+     - 64
+     - east
+     - ``clk``
+     - result word
+   * - ``ring_clk``
+     - in
+     - 1
+     - north
+     -
+     - ring clock, 25 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - north
+     -
+     - ring reset, asynchronous assert, released through a synchronizer
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 8
+     - north
+     - ``ring_clk``
+     - ring bytes from the previous node
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 8
+     - north
+     - ``ring_clk``
+     - ring bytes to the next node
+
+Antenna streams
+---------------
+
+Each antenna delivers the post-FFT resource elements of every OFDM symbol, 1,200
+words a symbol, lowest subcarrier first (subcarrier index k = 0 to 1,199, the DC
+carrier not included). All words of a symbol carry the same tag, and consecutive
+symbols carry different tags. A word is the first of a symbol when its tag
+differs from the tag of the word accepted before it on that antenna, or when it
+is the first word accepted after a reset.
+
+Port 0 reference signals are in symbols 0 and 4 of a slot. Only those symbols
+are captured; words of other symbols are accepted and dropped.
+
+``ant<k>_ready`` is low while the partition is in reset and rises on the second
+rising edge of ``clk`` after the partition reset is released. After that it
+stays high: the stream is never stalled, and a word that arrives when no buffer
+can take it is accepted and dropped.
+
+Errors, counted per antenna:
+
+- Short symbol: the tag changes before 1,200 words. A capture in progress is
+  abandoned, and the partition captures the next reference symbol instead.
+- Long symbol: a 1,201st word with the same tag. It and every later word of that
+  tag are dropped; a capture that completed at word 1,200 stands.
+
+Each error sets a sticky status bit (register ``STATUS``).
+
+Capture and processing buffers
+------------------------------
+
+Each partition holds two symbol buffers. One captures while the other is
+processed. The capture buffer is armed by the top. An armed buffer starts
+capturing at the first word of the next symbol whose tag has a symbol number of
+0 or 4 and a slot number of 19 or less, and completes at its 1,200th word.
+
+Subcarrier k of a captured symbol is stored as follows:
+
+- group g = k mod 6, pilot index m = k div 6 (0 to 199)
+- word 100 x g + (m div 2), half m mod 2 (half 0 in bits [31:0], half 1 in
+  bits [63:32]), in the ``{I, Q}`` format of the stream
+
+When all four partitions have completed a capture, the top compares their tags.
+Equal tags start a symbol: the captured buffer becomes the processing buffer,
+and the other buffer is armed at once. Unequal tags set the sticky ``TAG_MISMATCH``
+status bit, and the top arms all four capture buffers again, dropping what they
+hold. A completed capture waits while the previous symbol is still being
+processed; words of later symbols are dropped meanwhile.
+
+Symbol processing
+-----------------
+
+At the start of a symbol (the symbol boundary) the top applies a pending
+configuration, if one has arrived (see "Configuration"), and fixes the order of
+the symbol's cells: every valid slot, by the RSRP that it reported in its last
+processed symbol, largest first. Equal RSRPs, and slots that have no RSRP yet
+(0), go in ascending slot order. The place of a cell is its position in this
+order (0 first).
+
+Cells are processed one after another, in order. Each cell's masked estimate is
+subtracted from the residual grid of the processing buffer before the next cell
+of the symbol is read. The cell's result record follows in ``res_data`` in the
+same order. The symbol ends when its last cell has been processed.
+
+A cell does not start while two earlier cells still have result words that the
+host has not accepted. Each cell's head-tap profile is written to profile bank
+c mod 2, where c counts processed cells since reset (across symbols), so that
+two consecutive cells never use the same bank. The profile of the cell that used
+the bank before is read out completely before a cell writes that bank.
+
+With no valid slot, or with ``CTRL.ENABLE`` at 0 in the applied configuration,
+the top arms no capture and processes nothing. Capture resumes once a
+configuration with a valid slot and ``ENABLE`` at 1 has been applied.
+
+Results
+-------
+
+Each processed cell gives one record of three 64-bit words, followed by 64
+profile words when ``CTRL.PROFILE`` was 1 in the applied configuration. Words
+appear in this order on ``res_data``, one for each transfer. ``res_valid``
+stays high until its word is accepted, and ``res_data`` does not change
+meanwhile.
+
+.. list-table:: Record word 0, header
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [63:60]
+     - record type, 4'hA
+   * - [59:55]
+     - slot number (0 to ``NUM_CELLS`` - 1)
+   * - [54:50]
+     - place in the symbol's order
+   * - [49:41]
+     - physical cell ID
+   * - [40:33]
+     - tag of the symbol
+   * - [32:25]
+     - number of kept head taps (0 to 128)
+   * - [24:21]
+     - symbols accumulated in the slot's window, including this one (1 to 8)
+   * - [20:1]
+     - 0
+   * - [0]
+     - 1 when the record is followed by profile words
+
+.. list-table:: Record word 1
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [63:23]
+     - ``rsrp``: this symbol's signal power S0 (41 bits)
+   * - [22:0]
+     - ``sinr_q8``: SINR of the window, linear, 8 fraction bits, saturated at
+       2^23 - 1
+
+.. list-table:: Record word 2
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [63:48]
+     - ``mean_delay_q8``: mean delay of the window in taps, 8 fraction bits
+   * - [47:32]
+     - ``rms_delay_q8``: RMS delay spread of the window in taps, 8 fraction bits
+   * - [31:0]
+     - ``floor``: this symbol's noise floor per tap (saturated at 2^32 - 1)
+
+Profile word i (0 to 63) holds the four-antenna tap powers of head taps 2i in
+[31:0] and 2i + 1 in [63:32], each saturated at 2^32 - 1.
+
+Register ring
+-------------
+
+The ring carries 3-byte frames at 25 MHz. A frame is three bytes on consecutive
+cycles with ``ring_in_valid`` high. A cycle with ``ring_in_valid`` low ends a
+frame early, and a fourth consecutive byte starts a new frame. The node
+forwards every byte, one ``ring_clk`` cycle later, on ``ring_out_valid`` and
+``ring_out_data``.
+
+.. list-table:: Frame
+   :header-rows: 1
+
+   * - Byte
+     - Bits
+     - Field
+   * - 0
+     - [7]
+     - done, set by the node that served the frame
+   * - 0
+     - [6:0]
+     - hop count: the node acts when it is 0 and ``done`` is 0
+   * - 1
+     - [7]
+     - 1 write, 0 read
+   * - 1
+     - [6:0]
+     - register address
+   * - 2
+     - [7:0]
+     - write data, or read data on the way back
+
+A node forwards a frame with ``done`` set unchanged. A frame with ``done`` clear
+and a hop count above 0 is forwarded with the hop count less one. A frame with
+``done`` clear and a hop count of 0 is served on its third byte: byte 0 leaves
+with ``done`` set, and for a read byte 2 leaves with the register's value. A
+frame cut short is forwarded as it came, with byte 0 already changed, and is not
+served. While ``ring_rst_n`` holds the ring domain in reset, ``ring_out_valid``
+is low and nothing is served or forwarded.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x4D
+     - block identifier
+   * - 0x01
+     - ``CTRL``
+     - RW, shadow
+     - 0x00
+     - bit 0 ``ENABLE``, bit 1 ``PROFILE`` (profile words after each record)
+   * - 0x02
+     - ``THRESH``
+     - RW, shadow
+     - 0x40
+     - tap threshold over the noise floor, in sixteenths
+   * - 0x03
+     - ``ACC_LEN``
+     - RW, shadow
+     - 0x01
+     - symbols in a slot's accumulation window; 0 acts as 1, above 8 as 8
+   * - 0x04
+     - ``COMMIT``
+     - W, R
+     - 0x00
+     - write with bit 0 set: hand the shadow to the main domain. Read: bit 0
+       is 1 while a hand-over is in progress
+   * - 0x05
+     - ``STATUS``
+     - R, write 1 to clear
+     - 0x00
+     - sticky bits, below
+   * - 0x06
+     - ``SYMBOLS``
+     - RO
+     - 0x00
+     - processed symbols mod 256, as last reported by the main domain
+   * - 0x07
+     - ``CELLS``
+     - RO
+     - ``NUM_CELLS``
+     - number of slots
+   * - 0x10 + 2s
+     - ``CELL_LO`` of slot s
+     - RW, shadow
+     - 0x00
+     - cell ID [7:0]
+   * - 0x11 + 2s
+     - ``CELL_HI`` of slot s
+     - RW, shadow
+     - 0x00
+     - bit 7 slot valid, bit 0 cell ID [8], other bits read 0
+
+Reads of unmapped addresses return 0, and writes to them are ignored. Shadow
+registers keep what was written; their value reaches the main domain only
+through a commit. Shadow registers, ``STATUS`` and ``SYMBOLS`` are cleared by
+``ring_rst_n``; the transfer register is not.
+
+.. list-table:: STATUS bits
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Set when
+   * - 0
+     - ``DUPLICATE``
+     - a committed set was refused because two valid slots hold one cell ID
+   * - 1
+     - ``RANGE``
+     - a committed set was refused because a valid slot holds an ID above 503
+   * - 2
+     - ``SHORT``
+     - an antenna delivered a short symbol
+   * - 3
+     - ``LONG``
+     - an antenna delivered a long symbol
+   * - 4
+     - ``TAG_MISMATCH``
+     - the four captures of one attempt held different tags
+   * - 5
+     - ``APPLIED``
+     - a committed set was applied at a symbol boundary
+   * - 6
+     - ``COMMIT_LOST``
+     - a commit was written while a hand-over was in progress, and ignored
+   * - 7
+     - 0
+     -
+
+Events of the main domain (bits 0 to 5) reach ``STATUS`` through the status
+hand-over within 32 ``ring_clk`` cycles.
+
+Configuration
+-------------
+
+A commit copies the shadow registers into the transfer register and starts a
+four-phase request and acknowledge hand-over to the main domain. The main
+domain copies the transfer register into its pending set on the request and
+never waits for the ring domain. A pending set is applied at the next symbol
+boundary, or at once while no symbol is being processed (between the last cell
+of one symbol and the start of the next). A set that becomes pending in the
+same cycle as a boundary is applied at the one after. A later commit replaces a
+set that is still pending.
+
+At application the set is checked. A set with two valid slots of one cell ID,
+or a valid slot with an ID above 503, is refused whole: the previous
+configuration stays, and ``DUPLICATE`` or ``RANGE`` is set. A slot whose valid
+bit or cell ID changes clears its accumulation window and its RSRP.
+
+Resets
+------
+
+``rst_n`` resets the main domain and the four partitions. ``ring_rst_n`` resets
+the ring domain. Each may be asserted alone, at any time, and the other domain
+keeps running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it clears
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - all partition and top state of the main domain: captures, cell
+       processing, accumulators, ranks, the applied and pending configuration,
+       the result FIFO and the main side of both hand-overs
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - shadow registers, ``STATUS``, ``SYMBOLS``, the frame decoder and the ring
+       side of both hand-overs; not the transfer register
+
+A main-domain reset during a configuration hand-over leaves the request high;
+the main domain takes the transfer register after the reset and acknowledges.
+A ring-domain reset during a hand-over drops the request; the ring side waits
+until it has seen the acknowledge low before it starts another. A ring access
+while the main domain is in reset is served from the ring domain's own
+registers, and a commit waits until the main domain is out of reset.
+
+Partition ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - east
+     - clock, and the reset from the top's reset register
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - east
+     - scan shift enable, test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2
+     - east
+     - two scan chains
+   * - ``ant_valid``, ``ant_ready``, ``ant_iq``, ``ant_tag``
+     - in, out, in, in
+     - 1, 1, 32, 8
+     - west
+     - antenna stream
+   * - ``tap_valid``
+     - out
+     - 1
+     - east
+     - a tap power this cycle
+   * - ``tap_floor``
+     - out
+     - 1
+     - east
+     - the tap is a floor tap (160 to 223), else a head tap (0 to 127)
+   * - ``tap_power``
+     - out
+     - 32
+     - east
+     - I^2 + Q^2 of the tap
+   * - ``mask_valid``, ``mask_keep``
+     - in
+     - 1, 1
+     - east
+     - the keep decision of the next head tap, in tap order
+   * - ``cmd_valid``, ``cmd_op``, ``cmd_cell_id``
+     - in
+     - 1, 2, 9
+     - east
+     - command strobe, operation, physical cell ID
+   * - ``sts_busy``
+     - out
+     - 1
+     - east
+     - a cell is in progress
+   * - ``sts_captured``, ``sts_tag``
+     - out
+     - 1, 8
+     - east
+     - the capture buffer holds a complete symbol, and its tag
+   * - ``sts_short``, ``sts_long``
+     - out
+     - 1, 1
+     - east
+     - one-cycle pulses on a short or long symbol
+
+.. list-table:: Commands
+   :header-rows: 1
+
+   * - ``cmd_op``
+     - Name
+     - Action
+   * - 0
+     - none
+     - ignored
+   * - 1
+     - ``ARM``
+     - drop the capture buffer's content and arm it
+   * - 2
+     - ``SWAP``
+     - the capture buffer becomes the processing buffer; the other is armed
+   * - 3
+     - ``CELL``
+     - process cell ``cmd_cell_id`` on the processing buffer
+
+The top issues a ``SWAP`` only when ``sts_captured`` is high and ``sts_busy`` is
+low, and a ``CELL`` only when ``sts_busy`` is low. ``sts_busy`` rises on the
+cycle after a ``CELL`` command is registered and falls when the cell's cancel
+phase has written its last word. A cell takes at most 2,688 cycles from its
+command to ``sts_busy`` low.
+
+A cell's taps leave on ``tap_valid``: first the 64 floor taps 160 to 223 with
+``tap_floor`` high, then at least two cycles without a tap, then the 128 head
+taps 0 to 127, one a cycle. The top returns the keep decision of head tap n on
+``mask_valid`` and ``mask_keep`` at most 6 cycles after the partition launched
+that tap, in order. All four partitions run the same schedule on the same
+edges.
