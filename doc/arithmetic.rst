@@ -117,8 +117,9 @@ For each cell, over the kept head taps n, with ``e(n) = max(0, P(n) - floor)``:
   ``S2 = sum of n^2 * e(n)`` (55 bits), ``K`` = number of kept head taps
 
 The slot's window holds ``A0``, ``A1``, ``A2``, ``AF`` (sums of S0, S1, S2 and
-floor) and its symbol count ``Q``. At each processed cell, a window with
-``Q`` equal to the effective ``ACC_LEN`` is first cleared; then the symbol's
+floor) and its symbol count ``Q``. At each processed cell, a window whose
+``Q`` has reached the effective ``ACC_LEN`` (``Q >= ACC_LEN``, which also
+covers a length lowered by a new configuration) is first cleared; then the symbol's
 figures are added and ``Q`` grows by one. From the window:
 
 - ``sinr_q8 = min(2^23 - 1, A0 div AF)``, and ``2^23 - 1`` when ``AF`` is 0

@@ -5,8 +5,8 @@ Otemanu-MCA measures up to ``NUM_CELLS`` listed LTE cells (16 in this build)
 on one 20 MHz carrier from four receive antennas. This document gives what is
 seen at the ports and registers of the block (``mca_top``) and of its antenna
 partition (``mca_antenna``), fully enough to verify from. The arithmetic that
-produces each result is in the plan (doc/plan.rst, section "Arithmetic"); the
-reference model in ``model/`` implements it bit for bit.
+produces each result is in the specification, section Arithmetic, and the
+reference model implements it bit for bit.
 
 All signals are active high unless the name ends in ``_n``. Every transfer on
 a valid/ready interface happens on a rising edge of ``clk`` where both are

@@ -1,0 +1,383 @@
+Otemanu-MCA specification
+=========================
+
+Otemanu-MCA measures up to ``NUM_CELLS`` listed LTE cells on one 20 MHz
+carrier from four receive antennas. It captures one reference symbol per
+antenna, estimates each cell's channel from its 200 port-0 pilots, transforms
+the estimate to a 256-tap delay profile, keeps the taps that stand above the
+noise floor, and reports RSRP, SINR, mean delay and RMS delay spread. Cells are
+processed strongest first, and each cell's masked, re-modulated estimate is
+subtracted from the residual grid before the next cell is read. The block runs
+at 100 MHz in IHP SG13G2.
+
+What is seen at the ports and registers is in the interface notes
+(doc/interface.rst). This document gives the structure, the schedule, the
+clocks and resets, the floorplan and the budgets, with the sizes derived.
+
+Levels and units
+----------------
+
+We build two levels. The antenna partition ``mca_antenna`` is hardened once and
+placed four times (``u_ant0`` to ``u_ant3``). The top ``mca_top`` holds
+everything that combines the antennas.
+
+.. list-table:: Partition units
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``ant_capture``
+     - stream intake, subcarrier counter, word address and half by group,
+       symbol length check
+   * - ``ant_symbol_buffer``
+     - two 1024x64 single-port SRAMs, one capturing while the other is
+       processed; the processing buffer holds the residual grid
+   * - ``ant_gold``
+     - pilot sequence, x2 advanced 1,620 steps by a fixed GF(2) matrix, x1 a
+       constant state, four sequence bits a cycle
+   * - ``ant_pilot_ls``
+     - least-squares estimate by sign changes and swaps
+   * - ``ant_fft``
+     - one radix-2 butterfly, twiddle table, address generator, banks A and B
+       (two-port 256x32 SRAMs)
+   * - ``ant_tap_stream``
+     - tap order, tap power, mask intake and the 128-bit keep register
+   * - ``ant_cancel``
+     - re-modulation and read-modify-write of the residual grid
+   * - ``ant_ctrl``
+     - command decode and phase sequencer
+
+.. list-table:: Top units
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``top_ring_node``
+     - frame decode and forward, shadow registers, status read-back
+       (``ring_clk``)
+   * - ``top_cdc``
+     - configuration into the main domain and status back, by four-phase
+       hand-overs
+   * - ``top_sequencer``
+     - symbol loop, capture arming, tag agreement, cell order, commands,
+       result credit
+   * - ``top_combiner``
+     - four-antenna tap power sum, noise floor, threshold, mask return
+   * - ``top_metrics``
+     - per-cell sums, per-slot windows, shared divider and square root
+   * - ``top_profile``
+     - head-tap profiles in two 1024x32 SRAMs, and their read-out
+   * - ``top_rank``
+     - order of slots by last RSRP
+   * - ``top_results``
+     - record formatter, FIFO, result port
+
+SRAMs, clock gates, synchronizers and reset synchronizers sit behind wrappers
+(``mca_sram_sp1024x64``, ``mca_sram_tp256x32``, ``mca_sram_sp1024x32``,
+``mca_clock_gate``, ``mca_sync``, ``mca_reset_sync``). The SRAM wrappers tie the
+BIST inputs off and tie ``A_DLY`` and ``B_DLY`` to 1.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - partition
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 2
+     - 784.48 x 336.46
+     - symbol buffers, 600 of 1,024 words used, bit mask writes one pilot of a
+       pair
+   * - partition
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 2
+     - 702.83 x 136.97
+     - transform banks A and B, 16-bit I and Q
+   * - top
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - 2
+     - 416.64 x 336.46
+     - profile banks
+
+At the slow corner a read takes about 7.3 ns on the 1024-word macros and 5.3 ns
+on the 256x32. Every read data bus goes straight into a register at the
+macro's pins, so a read path holds no logic. The profile holds
+``NUM_CELLS`` x 128 words over the two banks. Above 16 cells each bank adds a
+RM_IHPSG13_1P_512x32_c2_bm_bist (416.64 x 191.34 um) for up to 1,536 words,
+and the top column grows by about 400 um. The 2048x64 macro is no option: it is
+626.7 um tall and reads in 9.05 ns at the slow corner.
+
+Per-cell schedule
+-----------------
+
+All four partitions run one fixed schedule in lockstep. The top broadcasts one
+command per cell, every partition registers it on the same edge, and no phase
+can stall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Work
+     - Cycles
+   * - Load
+     - 100 pilot words read, LS estimate, two points written per cycle into
+       bank A; bins 200 to 255 read as zero
+     - 108
+   * - Forward
+     - 8 radix-2 stages of 128 butterflies, ping-pong between banks A and B
+     - 1,024
+   * - Taps
+     - 64 floor taps, two idle cycles, 128 head taps, one a cycle to the top;
+       no bank writes
+     - 194 + 10
+   * - Inverse
+     - 8 stages back to frequency
+     - 1,024
+   * - Cancel
+     - 100 residual words read, two estimates re-modulated and subtracted,
+       word written back
+     - 200
+   * - Turn-around
+     - 16 turns at up to 8 cycles
+     - 128
+   * - Total
+     -
+     - 2,688
+
+Sixteen cells take 43,008 cycles, 430 us per captured symbol. The throughput
+figure is cycles per cell averaged over a symbol in steady state, from the
+symbol's first cell command to its last result word accepted, divided by the
+cells processed; waiting for a capture is not counted. Its limit is 2,700,
+which leaves 12 cycles a cell for the top's command and result overhead.
+
+Between transform stages the next stage reads entries that the last one wrote.
+We drain the butterfly pipeline at each turn (at most 8 cycles) rather than
+forward results, and an assertion in ``ant_fft`` checks that no bank is read
+while writes of the previous stage are still in flight.
+
+The Taps phase writes nothing into the banks. The partition keeps the returned
+mask in a 128-bit register, and the first inverse stage applies it as it reads.
+Two ports a bank allow four accesses a cycle; the Taps phase needs one read a
+cycle, so the review's over-subscription of bank A cannot arise.
+
+.. include:: arithmetic.rst
+
+Combine-and-mask loop
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Where
+     - What
+   * - 0
+     - partition
+     - ``tap_power`` output register launches head tap n
+   * - 1
+     - top
+     - input register, one cycle of wire from the farthest partition
+   * - 2
+     - top
+     - two partial sums
+   * - 3
+     - top
+     - four-antenna sum
+   * - 4
+     - top
+     - compare with the threshold
+   * - 5
+     - top
+     - ``mask_keep`` output register
+   * - 6
+     - partition
+     - mask input register
+
+The mask of tap n is in every partition at edge 6, inside the requirement of 7
+cycles. The floor taps are streamed first and two idle cycles follow them, so
+the threshold is registered before head tap 0 reaches the compare. Taps 160 to
+223 lie at least 32 taps from the head window on both sides, which keeps most
+of a strong cell's leakage out of the floor. The signal-processing notes below
+give the SINR ceiling that the remaining leakage sets.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Edge
+     - ``func``
+     - ``scan_shift``
+   * - ``clk``
+     - ``clk``
+     - south
+     - 10 ns
+     - 40 ns
+   * - ``ring_clk``
+     - ``ring_clk``
+     - north
+     - 40 ns, asynchronous to ``clk``
+     - 40 ns
+
+Scan is full scan with mux-D flops (``sg13g2_sdfrbpq_1``). Chains stay inside
+one clock domain: two in each partition, two on ``clk`` and one on ``ring_clk``
+in the top, eleven at the block's pins. No chain ends on a synchronizer's first
+stage. Clock gates use ``sg13g2_slgcp_1``, and ``scan_en`` opens them in shift.
+``test_mode`` bypasses the reset synchronizers so that the resets come from
+their pins.
+
+The ring domain crosses to the main domain only through ``top_cdc``: the
+request and acknowledge levels pass through two-flop synchronizers, and the
+transfer and status registers are held stable while their request is high, so
+the data are sampled as qualified words.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and released through
+a reset synchronizer in their own domain. The partitions take the main reset
+from the top's synchronizer output register, which asserts asynchronously with
+``rst_n`` and releases on a clock edge, so only the release is timed, as a
+one-cycle path. In ``test_mode`` a mux after that register passes the ``rst_n``
+pin.
+
+A reset of one domain alone leaves the other running, as the interface notes
+state. The minimum low time of ``rst_n`` is 4 ``clk`` cycles. Assertion is
+asynchronous and clears every main-domain register at once; the 4 cycles make
+sure that the synchronizer holds the reset for two edges after the pin rises
+and that the ring side's acknowledge synchronizer sees the acknowledge fall
+before the main side can raise it again. The minimum low time of
+``ring_rst_n`` is 4 ``ring_clk`` cycles for the same reasons in the ring
+domain. The transfer register is left out of the ring reset, so a ring reset
+cannot change data that the main domain is copying.
+
+Floorplan
+---------
+
+The die is about 2,160 by 5,100 um. The four partitions stand in one column
+against the west edge, ``u_ant0`` at the north, so each antenna stream enters
+its own partition. Channels between partitions are 30 um, under the limit of
+50 um. The top's logic and SRAMs fill a column of about 460 um on the east
+side, from north to south: ring node and hand-overs by the ring pins, profile
+bank 0, the combiner, sequencer and metrics at mid-height on the west side of
+the column with the result formatter beside them at the east pins, profile
+bank 1, and the clock entry with the reset synchronizers by the south pins. The
+clock trunk runs north up the column and branches west to each partition's
+clock pin. A 30 um strip along the west edge holds the input and output buffers
+of the stream ports.
+
+The partition core is about 1,620 by 1,246 um (1.3:1). The north strip holds
+symbol buffer 0 (west) and bank A (east), pins facing south; the south strip is
+mirrored, with symbol buffer 1 and bank B, pins facing north. The logic band
+between them is about 530 um tall, capture at its west end and the butterfly
+between the two banks at its east end. Pins lie on the west and east edges of
+the band only, because the SRAM strips block Metal1 to Metal4 beside them. All
+four instances are placed R0.
+
+.. list-table:: Partition area at the floorplan
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - two 1024x64 (784.48 x 336.46)
+     - 527,892
+   * - two 256x32 (702.83 x 136.97)
+     - 192,533
+   * - SRAMs
+     - 720,425
+   * - core, 1,620 x 1,246
+     - 2,018,520
+   * - standard cells at 52% utilization
+     - 329,205
+
+The strip width, 784.48 + 702.83 = 1,487 um, plus halos sets the core width.
+The height, 2 x 336.46 um of SRAM and the 530 um band with its halos, sets
+1,246 um.
+
+Power grid
+----------
+
+Partitions route signals on Metal1 to Metal5 and build their grid on Metal5 and
+TopMetal1, with supply pins on TopMetal1. Metal5 straps cross the SRAMs' Metal4
+supply pins. The top routes signals up to TopMetal1 and carries power on
+TopMetal2, joined to the partitions' TopMetal1 pins by a macro grid. TopMetal2
+straps wider than 5 um keep 5 um apart where they run side by side for over
+50 um. The block's supply pins are the ends of its TopMetal2 straps on the west
+and east edges, and the IR analysis is fed there.
+
+The static IR drop limit of 3% is shared out between the levels, because their
+drops add: 2.0% inside a partition and 1.0% in the top.
+
+Budgets
+-------
+
+Timing holds at the slow corner (1.08 V, 125 C) with 5% OCV, 0.3 ns setup and
+0.05 ns hold uncertainty. Hold is also met at the fast corner.
+
+.. list-table:: Clock budgets
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - Insertion, block pin to any flop or SRAM
+     - at most 5.1 ns
+   * - Insertion, partition clock port to its sinks
+     - at most 2.7 ns
+   * - Top branch, block pin to each partition clock port
+     - at most 2.4 ns, the four within 0.2 ns
+   * - Skew over every sink of the block
+     - at most 0.8 ns
+
+The partition's one constraint set gives its clock a source latency of 2.2 ns,
+2.0 early and 2.4 late, which covers the top branch of every instance.
+
+The first partition port budget counts from the partition's mean clock
+arrival. With 10 ns less 0.3 ns of uncertainty, 9.7 ns are shared between the
+outside and the inside of each path.
+
+.. list-table:: First partition port budget
+   :header-rows: 1
+
+   * - Ports
+     - Outside (max)
+     - Inside after uncertainty
+   * - ``ant_valid``, ``ant_iq``, ``ant_tag``
+     - input 4.6 ns
+     - 5.1 ns
+   * - ``ant_ready``
+     - output 4.6 ns
+     - 5.1 ns
+   * - ``tap_*``
+     - output 7.5 ns
+     - 2.2 ns
+   * - ``mask_*``
+     - input 7.5 ns
+     - 2.2 ns
+   * - ``cmd_*``, ``rst_n``
+     - input 7.0 ns
+     - 2.7 ns
+   * - ``sts_*``
+     - output 6.0 ns
+     - 3.7 ns
+
+The ``tap_*`` and ``mask_*`` budgets leave the top a whole cycle of wire from
+the farthest partition to the combiner, as the loop table assumes; every such
+port is a register inside the partition, so 2.2 ns inside is ample. The flat
+run with extracted parasitics across both levels decides the one rebudget.
+
+At the block's pins the west edge's 4.0 ns applies to the ready outputs as
+well as to the stream inputs, and the east edge's 5.5 ns to ``res_ready``. The
+ring ports get 16 ns of their 40 ns period. Ports are driven by
+``sg13g2_buf_4`` and load 20 fF.
+
+.. include:: signal.rst

@@ -1,0 +1,303 @@
+import argparse
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import mca_model as mca  # noqa: E402
+import synthesis as syn  # noqa: E402
+
+# Word 6 and 7 of sizes.hex extend the case format: STATUS and SYMBOLS as
+# the bench must read them over the ring once the last result word is in.
+SIZES_WORDS = 8
+
+# Scheduling bounds. A cell takes at most 2,688 cycles; 3,000 leaves room for
+# the top's own turn-around, so a symbol's processing has surely started by
+# the time we count from.
+CELL_CYCLES_BOUND = 3000
+CELL_CYCLES = 2700
+SWAP_CYCLES_BOUND = 100
+NEXT_SYMBOL_DELAY = 5000
+IDLE_AFTER_COMMIT = 1000
+
+CASES_FOLDER = os.path.join("tests", "cases")
+
+
+# SYMBOL DESCRIPTIONS
+class Symbol:
+    """One symbol of the four streams.
+
+    `grids` holds the four antennas' complex resource elements; they are
+    quantized to stream words when the case is written.
+    """
+
+    def __init__(self, tag, grids=None, words=None):
+        self.tag = tag
+        self.grids = grids
+        self.words = words
+
+    def antenna_words(self, antenna):
+        if self.words is not None:
+            return self.words[antenna]
+        return syn.quantize(self.grids[antenna])
+
+
+def air_symbol(tag, transmitters, noise_power, rng):
+    """Sum of cells through their channels plus noise, per antenna.
+
+    transmitters holds (cell_id, amplitude, paths per antenna, load).
+    noise_power is a scalar or a per-subcarrier array.
+    """
+    grids = []
+    for antenna in range(4):
+        grid = np.zeros(mca.SUBCARRIERS, dtype=complex)
+        for cell_id, amplitude, paths, load in transmitters:
+            grid += syn.cell_grid(cell_id, tag, paths[antenna], amplitude, load, rng)
+        power = np.broadcast_to(np.asarray(noise_power, dtype=float), (mca.SUBCARRIERS,))
+        grid += np.sqrt(power) * syn.noise(rng, 1.0)
+        grids.append(grid)
+    return Symbol(tag, grids=grids)
+
+
+def data_symbol(tag, rng, amplitude=3000.0):
+    """A non-reference symbol of random QPSK, which the block drops."""
+    grids = [amplitude * syn.qpsk(rng, mca.SUBCARRIERS) for _ in range(4)]
+    return Symbol(tag, grids=grids)
+
+
+def fixed_symbol(tag, words):
+    return Symbol(tag, words=[np.asarray(words, dtype=np.int64)] * 4)
+
+
+def list_config(cell_ids, ctrl, thresh=0x40, acc_len=1):
+    slots = [(False, 0)] * mca.NUM_CELLS
+    for slot, cell_id in cell_ids.items():
+        slots[slot] = (True, cell_id)
+    return mca.ConfigSet(ctrl=ctrl, thresh=thresh, acc_len=acc_len, slots=slots)
+
+
+# TIMING
+def schedule(symbols, cells_per_symbol):
+    """Stream words with gaps, and the expected cycle count of the case.
+
+    Reference symbols start NEXT_SYMBOL_DELAY after the latest cycle at which
+    the previous one can have started processing. Other symbols follow the
+    reference symbol before them without a gap.
+    """
+    cycle = 0
+    last_start = None
+    last_end = 0
+    expected_end = 0
+    gaps = []
+    for symbol in symbols:
+        gap = 0
+        if mca.is_reference_tag(symbol.tag):
+            if last_start is not None:
+                gap = max(0, last_start + NEXT_SYMBOL_DELAY - cycle)
+            start = cycle + gap
+            captured = start + mca.SUBCARRIERS
+            last_start = max(captured, last_end) + SWAP_CYCLES_BOUND
+            last_end = last_start + cells_per_symbol * CELL_CYCLES_BOUND
+            expected_end = max(captured, expected_end) + cells_per_symbol * CELL_CYCLES
+        elif last_start is not None and cycle + mca.SUBCARRIERS > last_start + NEXT_SYMBOL_DELAY:
+            raise ValueError("a dropped symbol overlaps the next reference symbol")
+        gaps.append(gap)
+        cycle += gap + mca.SUBCARRIERS
+    return gaps, IDLE_AFTER_COMMIT + max(cycle, expected_end)
+
+
+def stream_words(symbols, gaps, antenna):
+    words = []
+    tags = []
+    iq = []
+    for symbol, gap in zip(symbols, gaps):
+        values = symbol.antenna_words(antenna)
+        for index, value in enumerate(values):
+            word_gap = gap if index == 0 else 0
+            words.append((word_gap << 40) | (symbol.tag << 32) | int(value))
+            tags.append(symbol.tag)
+            iq.append(int(value))
+    return words, np.array(tags), np.array(iq, dtype=np.int64)
+
+
+# WRITING
+def write_hex(path, words, digits):
+    with open(path, "w") as handle:
+        for word in words:
+            handle.write(f"{word:0{digits}x}\n")
+
+
+def read_hex(path):
+    with open(path) as handle:
+        return [int(line, 16) for line in handle if line.strip()]
+
+
+def write_case(name, symbols, ring_writes, root):
+    registers = mca.RegisterFile()
+    committed = [c for c in (registers.write(a, d) for a, d in ring_writes) if c is not None]
+    final = committed[-1]
+    cells_per_symbol = len(final.valid_slots())
+    gaps, cycles = schedule(symbols, cells_per_symbol)
+
+    folder = os.path.join(root, name)
+    os.makedirs(folder, exist_ok=True)
+    lines = None
+    for antenna in range(4):
+        words, _, _ = stream_words(symbols, gaps, antenna)
+        write_hex(os.path.join(folder, f"ant{antenna}.hex"), words, 14)
+        lines = len(words)
+    config_words = [(address << 8) | data for address, data in ring_writes]
+    write_hex(os.path.join(folder, "config.hex"), config_words, 4)
+
+    # Expected words come from the files as written, so that the bench and
+    # the model read the same stimulus.
+    streams = []
+    for antenna in range(4):
+        words = read_hex(os.path.join(folder, f"ant{antenna}.hex"))
+        tags = np.array([(w >> 32) & 0xFF for w in words])
+        iq = np.array([w & 0xFFFFFFFF for w in words], dtype=np.int64)
+        streams.append((tags, iq))
+    writes = [(w >> 8, w & 0xFF) for w in read_hex(os.path.join(folder, "config.hex"))]
+    block = mca.Block()
+    expected = mca.run_case(streams, writes, block)
+    write_hex(os.path.join(folder, "expect.hex"), expected, 16)
+
+    sizes = [lines, len(config_words), len(expected), block.symbols, cells_per_symbol,
+             IDLE_AFTER_COMMIT, block.status, block.symbols & 0xFF]
+    assert len(sizes) == SIZES_WORDS
+    write_hex(os.path.join(folder, "sizes.hex"), sizes, 8)
+    return block, expected, cycles
+
+
+# CASES
+def unit_paths(rng, delays, antennas=4):
+    """Paths of equal power and random phase at fixed delays, same at every antenna."""
+    result = []
+    for _ in range(antennas):
+        phases = np.exp(2j * np.pi * rng.uniform(0, 1, len(delays)))
+        gains = phases / np.sqrt(len(delays))
+        result.append(list(zip(delays, gains)))
+    return result
+
+
+def case_workload(rng):
+    cell_ids = [0, 1, 2, 3, 4, 503, 6, 7, 13, 9, 100, 77, 12, 255, 301, 18]
+    slots = rng.permutation(mca.NUM_CELLS)
+    level_db = np.linspace(0.0, -30.0, mca.NUM_CELLS)
+    reference = 3000.0
+    transmitters = []
+    for cell_id, level in zip(cell_ids, level_db):
+        paths = [syn.random_paths(rng, int(rng.integers(1, 4)), 40.0) for _ in range(4)]
+        transmitters.append((cell_id, reference * 10 ** (level / 20), paths, 0.1))
+    noise_power = reference ** 2 * 10 ** (-35.0 / 10)
+
+    config = list_config({int(slot): cell_id for slot, cell_id in zip(slots, cell_ids)},
+                         ctrl=mca.CTRL_ENABLE | mca.CTRL_PROFILE, acc_len=2)
+    symbols = [
+        data_symbol(mca.make_tag(5, 6), rng),
+        air_symbol(mca.make_tag(6, 0), transmitters, noise_power, rng),
+        data_symbol(mca.make_tag(6, 1), rng),
+        air_symbol(mca.make_tag(6, 4), transmitters, noise_power, rng),
+    ]
+    return symbols, mca.config_writes(config)
+
+
+def case_sinr(rng):
+    # Zero data, and noise on each cell's own pilot group only, so each cell
+    # sees exactly the SINR it is given.
+    cells = {0: 5, 1: 10}
+    amplitude = 3000.0
+    targets = [(-5.0, 0.0), (10.0, 20.0), (30.0, None)]
+    paths = {5: unit_paths(rng, [2.0]), 10: unit_paths(rng, [0.0, 7.0])}
+    symbols = []
+    for number, pair in enumerate(targets):
+        tag = mca.make_tag(3 + 2 * number, 0)
+        noise_power = np.zeros(mca.SUBCARRIERS)
+        for cell_id, sinr_db in zip(cells.values(), pair):
+            if sinr_db is not None:
+                group = mca.pilot_group(cell_id, tag)
+                noise_power[group::6] = amplitude ** 2 * 10 ** (-sinr_db / 10)
+        transmitters = [(cell_id, amplitude, paths[cell_id], 0.0) for cell_id in cells.values()]
+        symbols.append(air_symbol(tag, transmitters, noise_power, rng))
+    config = list_config(cells, ctrl=mca.CTRL_ENABLE, acc_len=1)
+    return symbols, mca.config_writes(config)
+
+
+def full_scale_pilots(cell_id, tag, pattern):
+    words = np.zeros(mca.SUBCARRIERS, dtype=np.int64)
+    s0, s1 = mca.pilot_signs(cell_id, tag)
+    if pattern == "matched":
+        i = np.where(s0 < 0, -32768, 32767)
+        q = np.where(s1 < 0, -32768, 32767)
+    else:
+        i = np.full(mca.PILOTS, -32768)
+        q = np.full(mca.PILOTS, -32768)
+    words[syn.pilot_subcarriers(cell_id, tag)] = mca.join_iq(np.stack([i, q], axis=-1))
+    return words
+
+
+def case_fullscale(rng):
+    # Two cells of one shift, so the second reads what the first one's
+    # saturated cancellation left.
+    cells = {0: 14, 1: 20}
+    symbols = []
+    tag = mca.make_tag(1, 0)
+    symbols.append(fixed_symbol(tag, full_scale_pilots(14, tag, "matched")))
+    tag = mca.make_tag(1, 4)
+    symbols.append(fixed_symbol(tag, full_scale_pilots(14, tag, "corner")))
+    tag = mca.make_tag(2, 0)
+    symbols.append(fixed_symbol(tag, np.zeros(mca.SUBCARRIERS, dtype=np.int64)))
+    config = list_config(cells, ctrl=mca.CTRL_ENABLE | mca.CTRL_PROFILE, acc_len=1)
+    return symbols, mca.config_writes(config)
+
+
+def case_config(rng):
+    amplitude = 3000.0
+    empty = list_config({}, ctrl=mca.CTRL_ENABLE)
+    repeated = list_config({0: 17, 1: 40, 2: 17}, ctrl=mca.CTRL_ENABLE | mca.CTRL_PROFILE,
+                           thresh=0x10, acc_len=4)
+    out_of_range = list_config({0: 17, 3: 510}, ctrl=mca.CTRL_ENABLE | mca.CTRL_PROFILE,
+                               thresh=0x10, acc_len=4)
+    valid = list_config({0: 17, 3: 40, 9: 211}, ctrl=mca.CTRL_ENABLE, acc_len=1)
+    writes = []
+    for config in (empty, repeated, out_of_range, valid):
+        writes += mca.config_writes(config)
+
+    transmitters = []
+    for cell_id, level_db in ((17, 0.0), (40, -6.0), (211, -12.0), (6, -3.0)):
+        paths = [syn.random_paths(rng, 2, 30.0) for _ in range(4)]
+        transmitters.append((cell_id, amplitude * 10 ** (level_db / 20), paths, 0.0))
+    noise_power = amplitude ** 2 * 10 ** (-25.0 / 10)
+    symbols = [air_symbol(mca.make_tag(11, 4), transmitters, noise_power, rng)]
+    return symbols, writes
+
+
+CASES = {
+    "workload": (case_workload, 1),
+    "sinr": (case_sinr, 2),
+    "fullscale": (case_fullscale, 3),
+    "config": (case_config, 4),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("cases", nargs="*", default=list(CASES))
+    parser.add_argument("--root", default=CASES_FOLDER)
+    options = parser.parse_args()
+
+    total = 0
+    for name in options.cases:
+        builder, seed = CASES[name]
+        symbols, writes = builder(np.random.default_rng(seed))
+        block, expected, cycles = write_case(name, symbols, writes, options.root)
+        total += cycles
+        print(f"{name}: {block.symbols} symbols, {block.cells} cells, {len(expected)} result words, "
+              f"STATUS 0x{block.status:02x}, about {cycles} cycles")
+    print(f"total: about {total} cycles")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,451 @@
+import filecmp
+import math
+import os
+import subprocess
+import sys
+
+import numpy as np
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import mca_model as mca  # noqa: E402
+import synthesis as syn  # noqa: E402
+
+
+# INDEPENDENT REFERENCES
+def standard_c(cell_id, slot, symbol, length):
+    """c(n) straight from the standard's recursion, lists and modulo 2."""
+    n_c = 1600
+    init = 2 ** 10 * (7 * (slot + 1) + symbol + 1) * (2 * cell_id + 1) + 2 * cell_id + 1
+    x1 = [0] * (length + n_c + 31)
+    x2 = [0] * (length + n_c + 31)
+    x1[0] = 1
+    for i in range(31):
+        x2[i] = (init // 2 ** i) % 2
+    for n in range(length + n_c):
+        x1[n + 31] = (x1[n + 3] + x1[n]) % 2
+        x2[n + 31] = (x2[n + 3] + x2[n + 2] + x2[n + 1] + x2[n]) % 2
+    return [(x1[n + n_c] + x2[n + n_c]) % 2 for n in range(length)]
+
+
+def standard_pilots(cell_id, slot, symbol, n_rb=100, n_rb_max=110):
+    """QPSK signs of the 2 x n_rb pilots: r(m') with m' = m + n_rb_max - n_rb."""
+    c = standard_c(cell_id, slot, symbol, 2 * 2 * n_rb_max)
+    offset = n_rb_max - n_rb
+    return [(1 - 2 * c[2 * (m + offset)], 1 - 2 * c[2 * (m + offset) + 1]) for m in range(2 * n_rb)]
+
+
+def float_chain(grids, cell_id, tag, thresh, rule):
+    """Floating-point LS, transforms and mask for one cell; returns the residual pilots."""
+    signs = standard_pilots(cell_id, tag >> 3, tag & 7)
+    pilot = np.array([complex(a, b) for a, b in signs])
+    group = ((0 if tag & 7 == 0 else 3) + cell_id % 6) % 6
+    received = [grid[group::6] for grid in grids]
+    profiles = []
+    for y in received:
+        spectrum = np.zeros(256, dtype=complex)
+        spectrum[:200] = y * np.conj(pilot) / 2
+        profiles.append(np.fft.ifft(spectrum))
+    power = sum(np.abs(p) ** 2 for p in profiles)
+    floor = np.mean(power[160:224])
+    keep = np.zeros(256, dtype=bool)
+    keep[:128] = power[:128] > floor * thresh / 16
+    if rule == "mirror":
+        keep[224:] = keep[32:0:-1]
+    residual = []
+    for y, profile in zip(received, profiles):
+        estimate = np.fft.fft(np.where(keep, profile, 0))[:200]
+        residual.append(y - estimate * pilot)
+    return residual
+
+
+def group_power(memories, group):
+    total = 0.0
+    for memory in memories:
+        for address in range(100 * group, 100 * group + 100):
+            for half in range(2):
+                word = int(memory[address, half])
+                i = (word >> 16) & 0xFFFF
+                q = word & 0xFFFF
+                i -= 0x10000 if i & 0x8000 else 0
+                q -= 0x10000 if q & 0x8000 else 0
+                total += i * i + q * q
+    return total
+
+
+def db(value):
+    return 10 * math.log10(value)
+
+
+def read_sinr_db(result):
+    sinr, _, _ = mca.window_figures(result.s0, result.s1, result.s2, result.floor)
+    return db(max(sinr, 1) / 256)
+
+
+def antenna_grids(cell_id, tag, paths, amplitude, noise_db=None, rng=None, noise_group=None):
+    grids = []
+    for antenna in range(4):
+        grid = syn.cell_grid(cell_id, tag, paths[antenna], amplitude)
+        if noise_db is not None:
+            power = amplitude ** 2 * 10 ** (noise_db / 10)
+            noise = syn.noise(rng, power)
+            if noise_group is not None:
+                mask = np.zeros(mca.SUBCARRIERS)
+                mask[noise_group::6] = 1
+                noise = noise * mask
+            grid = grid + noise
+        grids.append(grid)
+    return grids
+
+
+def memories_of(grids):
+    return [mca.capture_symbol(syn.quantize(grid)) for grid in grids]
+
+
+# GOLD SEQUENCE
+@pytest.mark.parametrize("cell_id", [0, 1, 5, 167, 342, 503])
+@pytest.mark.parametrize("slot", [0, 7, 19])
+@pytest.mark.parametrize("symbol", [0, 4])
+def test_pilots_match_standard(cell_id, slot, symbol):
+    s0, s1 = mca.pilot_signs(cell_id, mca.make_tag(slot, symbol))
+    assert list(zip(s0.tolist(), s1.tolist())) == standard_pilots(cell_id, slot, symbol)
+
+
+def test_first_pilot_uses_c20_and_c21():
+    c = standard_c(0, 0, 0, 22)
+    s0, s1 = mca.pilot_signs(0, mca.make_tag(0, 0))
+    assert (s0[0], s1[0]) == (1 - 2 * c[20], 1 - 2 * c[21])
+
+
+def test_reference_tells_the_advance_apart():
+    # Negative control: a 1,600-step advance must differ on 152 of 200 pilots
+    # of cell 0, slot 0, symbol 0, or the comparison above proves nothing.
+    c = standard_c(0, 0, 0, 440)
+    wrong = [(1 - 2 * c[2 * m], 1 - 2 * c[2 * m + 1]) for m in range(200)]
+    right = standard_pilots(0, 0, 0)
+    assert sum(a != b for a, b in zip(wrong, right)) == 152
+
+
+@pytest.mark.parametrize("cell_id", [0, 4, 11, 503])
+def test_pilot_group(cell_id):
+    assert mca.pilot_group(cell_id, mca.make_tag(3, 0)) == cell_id % 6
+    assert mca.pilot_group(cell_id, mca.make_tag(3, 4)) == (3 + cell_id % 6) % 6
+
+
+# CAPTURE MAPPING
+def test_capture_mapping():
+    words = [(0x1000 + k) << 16 | (0x8000 + k) for k in range(1200)]
+    memory = mca.capture_symbol(words)
+    for k in range(1200):
+        address = 100 * (k % 6) + (k // 6) // 2
+        shift = 32 * ((k // 6) % 2)
+        assert (mca.buffer_word(memory, address) >> shift) & 0xFFFFFFFF == words[k]
+    for address in range(600, 1024):
+        assert mca.buffer_word(memory, address) == 0
+
+
+def test_pilots_read_in_subcarrier_order():
+    words = [(k << 16) | (1200 - k) for k in range(1200)]
+    memory = mca.capture_symbol(words)
+    for group in range(6):
+        pilots = mca.read_pilots(memory, group)
+        assert pilots[:, 0].tolist() == list(range(group, 1200, 6))
+        assert pilots[:, 1].tolist() == [1200 - k for k in range(group, 1200, 6)]
+
+
+# TRANSFORMS
+def test_forward_matches_float_transform():
+    # Tolerance: 6 LSB per component against numpy's inverse FFT (measured 3.9).
+    rng = np.random.default_rng(11)
+    for _ in range(50):
+        ls = rng.integers(-8000, 8001, (200, 2))
+        taps = mca.taps_from_bank(mca.forward_transform(mca.load_bank(ls)))
+        spectrum = np.concatenate([ls[:, 0] + 1j * ls[:, 1], np.zeros(56)])
+        reference = np.fft.ifft(spectrum)
+        assert np.max(np.abs(taps[:, 0] - reference.real)) <= 6
+        assert np.max(np.abs(taps[:, 1] - reference.imag)) <= 6
+
+
+def test_round_trip_with_every_tap_kept():
+    # Tolerance per component: rms 25 LSB and peak 160 LSB on pilots 1 to 199,
+    # 450 LSB on pilot 0. The inverse is unscaled, so the forward rounding
+    # comes back 256 times larger, and the floor-rounding bias lands on pilot 0.
+    rng = np.random.default_rng(12)
+    for _ in range(50):
+        ls = rng.integers(-8000, 8001, (200, 2))
+        bank = mca.forward_transform(mca.load_bank(ls))
+        estimate = mca.inverse_transform(bank, np.ones(256, dtype=bool))[:200]
+        error = estimate - ls
+        assert np.sqrt(np.mean(error[1:].astype(float) ** 2)) <= 25
+        assert np.max(np.abs(error[1:])) <= 160
+        assert np.max(np.abs(error[0])) <= 450
+
+
+def test_inverse_reads_masked_taps_as_zero():
+    bank = mca.forward_transform(mca.load_bank(np.full((200, 2), 1000)))
+    assert not np.any(mca.inverse_transform(bank, np.zeros(256, dtype=bool)))
+
+
+def test_mirror_rule():
+    mask = np.zeros(128, dtype=bool)
+    mask[[0, 1, 5, 32, 33, 127]] = True
+    keep = mca.kept_taps(mask)
+    assert sorted(np.nonzero(keep)[0].tolist()) == [0, 1, 5, 32, 33, 127, 224, 251, 255]
+
+
+# CANCELLATION
+@pytest.mark.parametrize("name, delays, mirror_limit, head_limit", [
+    ("flat", [0.0], -24.0, -12.0),
+    ("two taps", [0.0, 5.0], -24.0, -14.0),
+])
+def test_cancellation_depth(name, delays, mirror_limit, head_limit):
+    # Depth is the group's pilot power after the cell over before it, noise
+    # free, at 8,000 per pilot. Each rule must reach its limit (model:
+    # flat -25.9 and -13.5 dB, two taps -27.0 and -15.9 dB) and lie within
+    # 1.5 dB of a floating-point chain with the same mask rule.
+    rng = np.random.default_rng(21)
+    tag = mca.make_tag(2, 4)
+    cell_id = 101
+    paths = [[(d, np.exp(2j * np.pi * rng.uniform()) / math.sqrt(len(delays))) for d in delays]
+             for _ in range(4)]
+    grids = antenna_grids(cell_id, tag, paths, 8000.0)
+    group = mca.pilot_group(cell_id, tag)
+    for rule, limit in ((mca.KEEP_MIRROR, mirror_limit), (mca.KEEP_HEAD, head_limit)):
+        memories = memories_of(grids)
+        before = group_power(memories, group)
+        mca.process_cell(memories, cell_id, tag, 0x40, rule)
+        depth = db(group_power(memories, group) / before)
+        residual = float_chain([np.round(g.real) + 1j * np.round(g.imag) for g in grids],
+                               cell_id, tag, 0x40, rule)
+        reference = db(sum(np.sum(np.abs(r) ** 2) for r in residual) / before)
+        assert depth <= limit, (name, rule, depth)
+        assert abs(depth - reference) <= 1.5, (name, rule, depth, reference)
+
+
+def test_cancellation_leaves_other_groups():
+    rng = np.random.default_rng(22)
+    tag = mca.make_tag(0, 0)
+    grids = antenna_grids(7, tag, [[(4.0, 1.0)]] * 4, 4000.0, -10.0, rng)
+    memories = memories_of(grids)
+    untouched = [m.copy() for m in memories]
+    mca.process_cell(memories, 7, tag, 0x40)
+    group = mca.pilot_group(7, tag)
+    for memory, copy in zip(memories, untouched):
+        changed = np.nonzero(np.any(memory != copy, axis=1))[0]
+        assert changed.min() >= 100 * group and changed.max() < 100 * group + 100
+
+
+# SINR
+@pytest.mark.parametrize("true_db", [-5.0, 0.0, 5.0, 10.0, 15.0, 20.0, 30.0])
+def test_sinr_reading(true_db):
+    # One path on tap 3, noise on the cell's own pilots only. The reading must
+    # lie within 1.5 dB of the true SINR combined with the 23.0 dB leakage
+    # ceiling of that channel: 1/read = 1/true + 1/ceiling.
+    rng = np.random.default_rng(int(true_db) + 100)
+    tag = mca.make_tag(4, 0)
+    cell_id = 33
+    paths = [[(3.0, np.exp(2j * np.pi * rng.uniform()))] for _ in range(4)]
+    grids = antenna_grids(cell_id, tag, paths, 3000.0, -true_db, rng,
+                          mca.pilot_group(cell_id, tag))
+    result = mca.process_cell(memories_of(grids), cell_id, tag, 0x40)
+    expected = -db(10 ** (-true_db / 10) + 10 ** (-23.0 / 10))
+    assert abs(read_sinr_db(result) - expected) <= 1.5
+
+
+def test_sinr_ceiling_of_tap_zero():
+    # Noise-free single path on tap 0: the floor window's leakage caps the
+    # reading at 21.9 dB (0.3 dB tolerance for the pilot phases).
+    tag = mca.make_tag(0, 0)
+    grids = antenna_grids(9, tag, [[(0.0, 1.0)]] * 4, 8000.0)
+    result = mca.process_cell(memories_of(grids), 9, tag, 0x40)
+    assert abs(read_sinr_db(result) - 21.9) <= 0.3
+
+
+# SATURATION
+def test_ls_saturation():
+    received = np.array([[-32768, -32768], [-32768, -32768], [32767, -32768], [1, 0]])
+    s0 = np.array([-1, 1, 1, -1])
+    s1 = np.array([-1, -1, -1, 1])
+    ls = mca.ls_estimate(received, s0, s1)
+    # (32768, 0) clamps to 32767, (0, -32768) to -32767, and -1 >>> 1 stays -1
+    assert ls.tolist() == [[32767, 0], [0, -32767], [32767, -1], [-1, -1]]
+
+
+def test_forward_butterfly_clamps():
+    # Stage 0 pairs address m with m + 128: a - b = (65534, -65534) at
+    # twiddle 45 degrees gives 46,340 in I before the clamp.
+    bank = np.zeros((256, 2), dtype=np.int64)
+    bank[32] = [32767, -32767]
+    bank[160] = [-32767, 32767]
+    out = np.zeros((256, 2), dtype=np.int64)
+    for b in range(128):
+        i0 = b
+        i1 = b + 128
+        c = round(32767 * math.cos(2 * math.pi * b / 256))
+        s = round(32767 * math.sin(2 * math.pi * b / 256))
+        d = bank[i0] - bank[i1]
+        out[i0] = np.clip((bank[i0] + bank[i1]) // 2, -32767, 32767)
+        out[i1] = np.clip([(d[0] * c - d[1] * s) // 65536, (d[0] * s + d[1] * c) // 65536],
+                          -32767, 32767)
+    assert out[160].tolist() == [32767, 0]
+    saturation = {}
+    mca.forward_transform(bank, saturation)
+    assert saturation[("forward", 0)] == 1
+
+
+def test_inverse_and_cancel_clamp():
+    bank = np.zeros((256, 2), dtype=np.int64)
+    bank[0] = [30000, -30000]
+    bank[1] = [30000, -30000]
+    saturation = {}
+    out = mca.inverse_transform(bank, np.ones(256, dtype=bool), saturation)
+    # Taps 0 and 128 (addresses 0 and 1) add to (59,999, -60,000) on even
+    # pilots and cancel on odd ones; only the first stage clamps.
+    assert out[0::2].tolist() == [[32767, -32767]] * 128
+    assert np.max(np.abs(out[1::2])) <= 1
+    assert saturation[("inverse", 0)] == 2
+    assert sum(saturation[("inverse", s)] for s in range(1, 8)) == 0
+
+    memory = mca.capture_symbol(np.zeros(1200, dtype=np.int64))
+    estimate = np.full((200, 2), 32767)
+    s0 = np.ones(200, dtype=np.int64)
+    s1 = np.ones(200, dtype=np.int64)
+    mca.cancel(memory, 2, estimate, s0, s1)
+    # E = (0, 65534), so Y' = (0, -65534) clamps to (0, -32767)
+    assert mca.read_pilots(memory, 2).tolist() == [[0, -32767]] * 200
+
+
+def test_full_scale_symbol_keeps_words_in_range():
+    tag = mca.make_tag(1, 0)
+    s0, s1 = mca.pilot_signs(14, tag)
+    words = np.zeros(1200, dtype=np.int64)
+    words[6 * np.arange(200) + mca.pilot_group(14, tag)] = mca.join_iq(
+        np.stack([np.where(s0 < 0, -32768, 32767), np.where(s1 < 0, -32768, 32767)], axis=-1))
+    memories = [mca.capture_symbol(words) for _ in range(4)]
+    saturation = {}
+    result = mca.process_cell(memories, 14, tag, 0x40, saturation=saturation)
+    assert saturation[("ls", 0)] > 0
+    assert result.power.max() < 2 ** 32
+    assert result.s0 < 2 ** 32
+
+
+# METRICS AND RECORDS
+def test_window_figures():
+    assert mca.window_figures(0, 0, 0, 0) == (mca.SINR_MAX, 0, 0)
+    assert mca.window_figures(1000, 0, 0, 10) == (100, 0, 0)
+    assert mca.window_figures(1 << 40, 0, 0, 1)[0] == mca.SINR_MAX
+    # two taps of equal power at 2 and 4: mean 3, rms 1
+    assert mca.window_figures(2, 6, 20, 1) == (2, 768, 256)
+
+
+def test_metrics_subtract_floor():
+    power = np.zeros(256, dtype=np.int64)
+    power[[2, 3, 9]] = [500, 80, 1000]
+    mask = np.zeros(128, dtype=bool)
+    mask[[2, 3, 9]] = True
+    assert mca.cell_metrics(power, 100, mask) == (400 + 0 + 900, 2 * 400 + 9 * 900,
+                                                  4 * 400 + 81 * 900, 3)
+
+
+def test_record_packing():
+    words = mca.record_words(slot=13, place=2, cell_id=503, tag=0x9C, kept=128, count=8,
+                             profile=True, rsrp=(1 << 41) - 1, sinr=(1 << 23) - 1,
+                             mean=0xBEEF, rms=0x1234, floor=1 << 33)
+    header, metrics, delays = words
+    assert header >> 60 == 0xA
+    assert (header >> 55) & 0x1F == 13
+    assert (header >> 50) & 0x1F == 2
+    assert (header >> 41) & 0x1FF == 503
+    assert (header >> 33) & 0xFF == 0x9C
+    assert (header >> 25) & 0xFF == 128
+    assert (header >> 21) & 0xF == 8
+    assert header & 0x1FFFFF == 1
+    assert metrics == (1 << 64) - 1
+    assert delays == (0xBEEF << 48) | (0x1234 << 32) | 0xFFFFFFFF
+
+
+def test_profile_words():
+    power = np.arange(256, dtype=np.int64) + (1 << 32) - 3
+    words = mca.profile_words(power)
+    assert len(words) == 64
+    assert words[0] == (((1 << 32) - 2) << 32) | ((1 << 32) - 3)
+    assert words[1] == (0xFFFFFFFF << 32) | 0xFFFFFFFF
+
+
+def test_window_length():
+    window = mca.Window()
+    counts = []
+    for _ in range(5):
+        window.add(10, 0, 0, 1, acc_len=2)
+        counts.append(window.count)
+    assert counts == [1, 2, 1, 2, 1]
+    for acc_len, length in ((0, 1), (9, 8), (255, 8)):
+        window = mca.Window()
+        for _ in range(length):
+            window.add(10, 0, 0, 1, acc_len)
+        assert window.count == length
+        window.add(10, 0, 0, 1, acc_len)
+        assert window.count == 1
+
+
+# CONFIGURATION
+def commit(block, registers, writes):
+    for address, data in writes:
+        committed = registers.write(address, data)
+        if committed is not None:
+            block.apply(committed)
+
+
+def slot_writes(slot, cell_id, valid=True):
+    return [(0x10 + 2 * slot, cell_id & 0xFF), (0x11 + 2 * slot, (0x80 if valid else 0) | (cell_id >> 8))]
+
+
+def test_configuration_refusal_and_clearing():
+    block = mca.Block()
+    registers = mca.RegisterFile()
+    commit(block, registers, [(1, 1)] + slot_writes(0, 17) + slot_writes(1, 300) + [(4, 1)])
+    assert block.status == mca.STATUS_APPLIED
+    assert block.config.valid_slots() == [0, 1]
+
+    block.rsrp = [50, 60] + [0] * 14
+    block.windows[0].add(5, 0, 0, 1, 8)
+    block.windows[1].add(5, 0, 0, 1, 8)
+
+    commit(block, registers, slot_writes(2, 300) + [(4, 1)])
+    assert block.status & mca.STATUS_DUPLICATE
+    assert block.config.valid_slots() == [0, 1]
+
+    commit(block, registers, slot_writes(2, 504) + [(4, 1)])
+    assert block.status & mca.STATUS_RANGE
+    assert block.config.valid_slots() == [0, 1]
+
+    # a repeated ID in an invalid slot is no duplicate
+    commit(block, registers, slot_writes(2, 300, valid=False) + slot_writes(1, 301) + [(4, 1)])
+    assert block.config.slots[1] == (True, 301)
+    assert block.rsrp[:2] == [50, 0]
+    assert block.windows[0].count == 1 and block.windows[1].count == 0
+
+
+def test_cell_order():
+    block = mca.Block()
+    block.config = mca.ConfigSet(ctrl=1, slots=[(True, s) for s in range(16)])
+    block.rsrp = [0, 5, 9, 5, 0, 12] + [0] * 10
+    assert block.cell_order()[:6] == [5, 2, 1, 3, 0, 4]
+
+
+# CASES
+def test_cases_are_current(tmp_path):
+    # The committed cases must be what the generator writes today.
+    subprocess.run([sys.executable, os.path.join(ROOT, "model", "make_cases.py"),
+                    "--root", str(tmp_path)], check=True, cwd=ROOT, capture_output=True)
+    committed = os.path.join(ROOT, "tests", "cases")
+    cases = sorted(d for d in os.listdir(tmp_path))
+    assert cases == sorted(d for d in os.listdir(committed)
+                           if os.path.isdir(os.path.join(committed, d)))
+    for case in cases:
+        names = sorted(os.listdir(tmp_path / case))
+        match, mismatch, errors = filecmp.cmpfiles(tmp_path / case, os.path.join(committed, case),
+                                                   names, shallow=False)
+        assert not mismatch and not errors, (case, mismatch, errors)
