@@ -1,0 +1,128 @@
+// Two symbol buffers: one captures while the other holds the residual grid.
+module ant_symbol_buffer (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        swap,
+
+    // CAPTURE WRITES
+    input  logic        capture_write,
+    input  logic [9:0]  capture_address,
+    input  logic [31:0] capture_data,
+    input  logic        capture_half,
+
+    // LOAD READS
+    input  logic        load_read,
+    input  logic [9:0]  load_address,
+
+    // CANCEL READ-MODIFY-WRITE
+    input  logic        cancel_read,
+    input  logic        cancel_write,
+    input  logic [9:0]  cancel_address,
+    input  logic [63:0] cancel_data,
+
+    // PROCESSING BUFFER READ DATA
+    output logic [63:0] read_data
+);
+
+    // Buffer 0 captures after reset, buffer 1 is the processing buffer.
+    logic capture_select;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            capture_select <= 1'b0;
+        end else if (swap) begin
+            capture_select <= !capture_select;
+        end
+    end
+
+    // PROCESSING REQUEST
+    logic        process_enable;
+    logic        process_write;
+    logic [9:0]  process_address;
+
+    assign process_enable = load_read | cancel_read | cancel_write;
+    assign process_write = cancel_write;
+    assign process_address = load_read ? load_address : cancel_address;
+
+    // MACRO INPUT REGISTERS
+    logic        enable [2];
+    logic        write_enable [2];
+    logic        read_enable [2];
+    logic [9:0]  address [2];
+    logic [63:0] write_data [2];
+    logic [1:0]  half_enable [2];
+    logic [63:0] macro_data [2];
+    logic [63:0] read_register [2];
+
+    for (genvar i = 0; i < 2; i++) begin : g_buffer
+        logic capturing;
+
+        assign capturing = capture_select == 1'(i);
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                enable[i] <= 1'b0;
+                write_enable[i] <= 1'b0;
+                read_enable[i] <= 1'b0;
+                address[i] <= 10'd0;
+                write_data[i] <= 64'd0;
+                half_enable[i] <= 2'b00;
+            end else if (capturing) begin
+                enable[i] <= capture_write;
+                write_enable[i] <= capture_write;
+                read_enable[i] <= 1'b0;
+                address[i] <= capture_address;
+                write_data[i] <= {capture_data, capture_data};
+                half_enable[i] <= {capture_half, !capture_half};
+            end else begin
+                enable[i] <= process_enable;
+                write_enable[i] <= process_write;
+                read_enable[i] <= process_enable & !process_write;
+                address[i] <= process_address;
+                write_data[i] <= cancel_data;
+                half_enable[i] <= 2'b11;
+            end
+        end
+
+        mca_sram_sp1024x64 u_buffer (
+            .clk          (clk),
+            .enable       (enable[i]),
+            .write_enable (write_enable[i]),
+            .read_enable  (read_enable[i]),
+            .address      (address[i]),
+            .write_data   (write_data[i]),
+            .write_mask   ({{32{half_enable[i][1]}}, {32{half_enable[i][0]}}}),
+            .read_data    (macro_data[i])
+        );
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                read_register[i] <= 64'd0;
+            end else begin
+                read_register[i] <= macro_data[i];
+            end
+        end
+    end
+
+    assign read_data = capture_select ? read_register[0] : read_register[1];
+
+    // ASSERTIONS
+    // Checks start on the first edge after reset, so that a four-state simulation does
+    // not sample registers before they are reset.
+    logic checking;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            checking <= 1'b0;
+        end else begin
+            checking <= 1'b1;
+        end
+    end
+
+    processing_port_single_user: assert property (@(posedge clk) disable iff (!checking)
+        $countones({load_read, cancel_read, cancel_write}) <= 1);
+
+    no_swap_during_processing: assert property (@(posedge clk) disable iff (!checking)
+        !(swap && process_enable));
+
+endmodule
