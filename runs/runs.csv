@@ -1,0 +1,5 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
+antenna_first_placement,place,0.425,0.000,-0.951,-,-,966736
+antenna_first_placement_scan_shift,place,22.183,0.000,-0.951,-,-,966736
+antenna_placement_platform_views,place,0.413,0.000,-0.965,-,-,986544
+antenna_placement_platform_views_scan_shift,place,21.983,0.000,-0.966,-,-,986544
