@@ -1,0 +1,56 @@
+include = "signoff/mca_antenna.limits.toml"
+design = "designs/mca_antenna.json"
+
+[files]
+synth = "build/mca_antenna/synth/netlist.v"
+def = "build/mca_antenna/final.def"
+gds = "build/mca_antenna/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mca_antenna.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/mca_antenna.scan_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# PORT BUDGETS
+# The first partition budget of the specification, counted from the mean clock
+# arrival inside the partition.
+[[timing.port]]
+name = ["ant_valid", "ant_iq*", "ant_tag*", "ant_ready"]
+input_ns = [0.0, 4.6]
+output_ns = [0.0, 4.6]
+
+[[timing.port]]
+name = ["tap_*"]
+output_ns = [0.0, 7.5]
+
+[[timing.port]]
+name = ["mask_*"]
+input_ns = [0.0, 7.5]
+
+[[timing.port]]
+name = ["cmd_*", "rst_n"]
+input_ns = [0.0, 7.0]
+
+[[timing.port]]
+name = ["sts_*"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "test_mode"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"
