@@ -1,7 +1,7 @@
 Otemanu-MCA interface
 =====================
 
-Otemanu-MCA measures up to ``NUM_CELLS`` listed LTE cells (16 in this build)
+Otemanu-MCA measures up to ``NUM_CELLS`` listed LTE cells (12 in this build)
 on one 20 MHz carrier from four receive antennas. This document gives what is
 seen at the ports and registers of the block (``mca_top``) and of its antenna
 partition (``mca_antenna``), fully enough to verify from. The arithmetic that

@@ -151,7 +151,8 @@ can stall.
      -
      - 2,688
 
-Sixteen cells take 43,008 cycles, 430 us per captured symbol. The throughput
+With ``NUM_CELLS`` at 12 (section Size) a full list takes 32,256 cycles,
+323 us per captured symbol; 16 cells would take 43,008. The throughput
 figure is cycles per cell averaged over a symbol in steady state, from the
 symbol's first cell command to its last result word accepted, divided by the
 cells processed; waiting for a capture is not counted. Its limit is 2,700,
@@ -379,5 +380,50 @@ At the block's pins the west edge's 4.0 ns applies to the ready outputs as
 well as to the stream inputs, and the east edge's 5.5 ns to ``res_ready``. The
 ring ports get 16 ns of their 40 ns period. Ports are driven by
 ``sg13g2_buf_4`` and load 20 fF.
+
+Size
+----
+
+``NUM_CELLS``, the number of tracked cells, sets the top's per-slot registers,
+the profile depth (``NUM_CELLS`` x 128 words over two banks) and the symbol
+time. The partition does not depend on it. The plan put it at 16, with 12 to
+24 acceptable after trial synthesis, and set the planned sizes at 16,000 cells
+per partition and 13,000 for the top.
+
+.. list-table:: First synthesis, logic cells without buffers and ties
+   :header-rows: 1
+
+   * - Level
+     - ``NUM_CELLS``
+     - Cells
+     - Registers
+     - Planned
+   * - ``mca_antenna``
+     -
+     - 14,179
+     - 1,963
+     - 16,000
+   * - ``mca_top``
+     - 12
+     - 19,771
+     - 5,539
+     - 13,000
+   * - ``mca_top``
+     - 16
+     - 22,138
+     - 6,655
+     - 13,000
+   * - ``mca_top``
+     - 24
+     - 27,340
+     - 8,988
+     - 13,000
+
+The top costs about 600 cells a slot on a fixed part of about 12,700. Most of a
+slot is its accumulation window (193 bits) and its share of the window read
+multiplexer. No value in the accepted range brings the top near 13,000, so we
+set ``NUM_CELLS`` to 12, the nearest, and correct the top's planned size to
+20,000 cells. This stays under the ceiling of 26,000 in the limits. The runs
+record (runs/trial_synthesis.rst) gives the commands and the per-module split.
 
 .. include:: signal.rst

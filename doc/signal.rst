@@ -282,7 +282,7 @@ result word.
      - Content
      - ``STATUS``
    * - ``workload``
-     - 16 listed cells with distinct IDs, up to four of one shift, from 0 to
+     - 12 listed cells (every slot) with distinct IDs, up to four of one shift, from 0 to
        -30 dB, two reference symbols of one slot with a dropped symbol before
        each, ``ACC_LEN`` 2, profile words on
      - 0x20

@@ -3,7 +3,7 @@ import math
 import numpy as np
 
 # SIZES
-NUM_CELLS = 16
+NUM_CELLS = 12
 SUBCARRIERS = 1200
 PILOTS = 200
 POINTS = 256

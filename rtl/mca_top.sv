@@ -1,6 +1,6 @@
 // Otemanu-MCA block: four antenna partitions and the shared top logic.
 module mca_top #(
-    parameter int NUM_CELLS = 16
+    parameter int NUM_CELLS = 12
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -442,8 +442,9 @@ def test_cases_are_current(tmp_path):
                     "--root", str(tmp_path)], check=True, cwd=ROOT, capture_output=True)
     committed = os.path.join(ROOT, "tests", "cases")
     cases = sorted(d for d in os.listdir(tmp_path))
-    assert cases == sorted(d for d in os.listdir(committed)
-                           if os.path.isdir(os.path.join(committed, d)))
+    # other generators keep their own cases in the same folder
+    assert set(cases) <= set(d for d in os.listdir(committed)
+                             if os.path.isdir(os.path.join(committed, d)))
     for case in cases:
         names = sorted(os.listdir(tmp_path / case))
         match, mismatch, errors = filecmp.cmpfiles(tmp_path / case, os.path.join(committed, case),
