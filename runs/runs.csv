@@ -6,3 +6,6 @@ antenna_placement_platform_views_scan_shift,place,21.983,0.000,-0.966,-,-,986544
 trial_synthesis_top_12,synth,-1.24,-,-,-,-,687268
 trial_synthesis_top_16,synth,-1.07,-63.7,-,-,-,755216
 trial_synthesis_top_24,synth,-1.37,-,-,-,-,1057392
+top_standin_placement,place,0.083,0.000,-0.248,-,-,8826641
+top_first_placement,place,0.020,0.000,-0.517,-,-,8423423
+top_first_placement_scan_shift,place,1.910,0.000,-0.517,-,-,8423423
