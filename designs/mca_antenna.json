@@ -59,13 +59,16 @@
       "+test=sinr",
       "+test=fullscale",
       "+test=config",
-      "+test=ring",
-      "+test=stall",
-      "+test=streams",
-      "+test=main_reset",
-      "+test=ring_reset",
-      "+test=both_resets"
-    ]
+      "+test=ring +seed=2",
+      "+test=stall +seed=3",
+      "+test=stall +seed=17",
+      "+test=streams +seed=5",
+      "+test=streams +seed=19",
+      "+test=main_reset +seed=7",
+      "+test=ring_reset +seed=11",
+      "+test=both_resets +seed=13"
+    ],
+    "defines": []
   },
   "spec": "doc/plan.rst",
   "model": "model/mca_model.py",

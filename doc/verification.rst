@@ -1,0 +1,249 @@
+Verification
+============
+
+The top-level testbench ``mca_tb`` drives ``mca_top`` only through its ports,
+as a host and a demodulator would, and checks every result word against the
+reference model's cases. It was written from the interface notes, the
+arithmetic notes and the specification, not from the RTL. It instantiates the
+block once as ``dut`` with its own parameters, reads its stimulus with
+``$readmemh`` and writes no file.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/mca_tb.sv``
+     - clocks, resets, case loading, the runs and the verdict
+   * - ``tb/mca_stream_source.sv``
+     - one antenna stream: gaps, words held until accepted, ready checks
+   * - ``tb/mca_result_sink.sv``
+     - result port: ready patterns, accepted words with their cycle, hold checks
+   * - ``tb/mca_ring_host.sv``
+     - ring driver, a model of the node's forwarding, register reads and writes
+   * - ``tb/mca_tb.f``
+     - file list, relative to the repository root, with the kit's SRAM and
+       cell models taken from ``$PDK_ROOT``
+
+The kit's SRAM models need ``FUNCTIONAL`` defined, which the file list does.
+The kit's own model of ``sg13g2_slgcp_1`` builds in Verilator, so no model of
+our own is used. The testbench builds with ``verilator --binary --timing
+-f tb/mca_tb.f --top-module mca_tb`` and runs from the repository root with
+``+test=NAME``, ``+seed=N`` and ``+period_ns=10``. It also runs in the
+simulator named in tools/.
+
+``clk`` toggles at ``+period_ns``. ``ring_clk`` starts at a random phase and
+runs at four periods plus 13 ps, so the phase between the two clocks sweeps
+through every value in the first microseconds of a run and keeps moving.
+``scan_en``, ``test_mode`` and ``scan_in`` are held at 0.
+
+Every run starts with both resets asserted from time 0 and released after
+exactly their minimum length (4 ``clk`` and 4 ``ring_clk`` cycles). Every later
+reset is asserted and released between clock edges, 3 ns after a ``clk`` edge
+for ``rst_n``, and lasts its minimum length unless a run says otherwise.
+
+A run ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line. Each failed
+check prints a line starting with ``ERROR`` that names the check, the cycle and
+the values. A watchdog ends a run that passes 400,000 ``clk`` cycles, and a run
+stops early after 40 errors.
+
+Case files
+----------
+
+The reference model's generator writes one folder per case under
+``tests/cases``. Every file holds one hexadecimal word a line, with no header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Word
+     - Contents
+   * - ``sizes.hex``
+     - 32 bits
+     - lines of each ``antK.hex``, lines of ``config.hex``, lines of
+       ``expect.hex``, symbols processed, cells per symbol, idle cycles after
+       the commit, ``STATUS`` and ``SYMBOLS`` after the last result word
+   * - ``config.hex``
+     - 16 bits
+     - ring writes in order, ``{address, data}``
+   * - ``ant0.hex`` to ``ant3.hex``
+     - 56 bits
+     - ``{gap, tag, iq}``: ``valid`` is held low for ``gap`` cycles, then the
+       word is presented until it is accepted
+   * - ``expect.hex``
+     - 64 bits
+     - the expected ``res_data`` words in order
+
+Each ring write is one frame with hop count 0, and the next frame waits until
+the last one has come back. After a write to ``COMMIT`` the testbench reads
+``COMMIT`` until the hand-over has ended, so no commit of a case is lost.
+
+Checks in every run
+-------------------
+
+- ``ant<k>_ready`` is low at every ``clk`` edge that ``rst_n`` reaches,
+  including an assertion between two edges, and at the first four edges after
+  the pin rises. It is high by the eighth and never falls outside reset.
+- ``res_valid`` is low at every edge that ``rst_n`` reaches. Once high, it stays
+  high and ``res_data`` keeps its value until the word is accepted.
+- Every byte sent on the ring comes back on ``ring_out`` one ``ring_clk`` cycle
+  later, changed as the frame rules say (hop count, ``done``, read data on
+  byte 2), and nothing else comes out. While ``ring_rst_n`` is low, and for two
+  edges after it rises, nothing is forwarded or served.
+- Words presented while ``valid`` is low carry random data and tags.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - Covers
+   * - ``workload``
+     - ``workload``
+     - sustained traffic on four antennas, every result word, ``STATUS`` and
+       ``SYMBOLS``, the throughput figure
+   * - ``sinr``
+     - ``sinr``
+     - several SINR values up to the floor window's ceiling
+   * - ``fullscale``
+     - ``fullscale``
+     - full-scale pilots that saturate the estimate and the butterflies, an
+       all-zero symbol
+   * - ``config``
+     - ``config``
+     - empty list, repeated ID, ID above 503, then a valid list, each set's
+       outcome in ``STATUS``; then ID 503 with its duplicate in an invalid
+       slot (applied), ID 504 (``RANGE``) and ID 503 twice (``DUPLICATE``)
+   * - ``ring``
+     - none
+     - reset values, read-back, read-only and unmapped addresses, frames for
+       other nodes, frames already served, frames cut short, back-to-back
+       frames, a commit during a hand-over (``COMMIT_LOST``), write 1 to clear;
+       empty list and ``ENABLE`` at 0 capture nothing; one valid slot gives a
+       record whose fields follow the set
+   * - ``stall``
+     - ``config``
+     - result port held not-ready from the symbol start for longer than all
+       cells take, then long holds at random points, then ready in half the
+       cycles; no word lost or changed, and at most two records can leave
+       within 1,000 cycles of the release
+   * - ``streams``
+     - ``sinr``
+     - antennas skewed by up to 900 cycles around symbol boundaries, a long
+       symbol, a short reference symbol before a real one, a reference tag of
+       slot 25 and a non-reference symbol in front of one antenna's capture, a
+       tag mismatch, a one-word symbol; ring writes in mid-symbol that are
+       restored, and a commit of the same set in mid-symbol
+   * - ``main_reset``
+     - ``sinr``
+     - ``rst_n`` alone in mid-traffic with a ring read in flight, the case run
+       again after it as from power-up, a commit written during ``rst_n``,
+       ``rst_n`` at nine delays after a commit, and the first stream word
+       after the reset starting a symbol
+   * - ``ring_reset``
+     - ``sinr``
+     - ``ring_rst_n`` alone in mid-traffic with a frame in flight, and held
+       across a symbol start, with every result word checked; a frame in the
+       first cycle after the reset, and one that starts inside it; the reset at
+       nine delays after a commit and after a status event
+   * - ``both_resets``
+     - ``sinr``
+     - both resets together in mid-traffic, reset values after them, the case
+       run again; both resets at three delays after a commit
+
+Runs that play a case more than once first commit a set with every slot
+invalid and then the case's set, so each slot's window and RSRP start afresh.
+A replay that would start with the tag the last one ended with is preceded by a
+full non-reference symbol. In ``stall``, ``streams`` and the reset runs the
+testbench holds back each reference symbol until the one before it is captured
+on every antenna and the one before that has left the result port, so result
+stalls and skew never cost a capture.
+
+Outcomes that the interface notes leave open are accepted either way and
+printed: a reset that meets a hand-over after the main domain has taken the set
+may lose it, and an event that meets a ring reset may or may not reach
+``STATUS``. A set that is still being requested must be applied after a main
+reset, and a ring reset must never hand the main domain a cleared set, so the
+first record after such a reset must match the case. A status hand-over cut by
+a ring reset must work again for the next event.
+
+We run twelve entries: the ten above, and ``stall`` and ``streams`` again
+with a second seed. All twelve take about 500,000 ``clk`` cycles, about 3 s in
+Verilator.
+
+Throughput figure
+-----------------
+
+The specification defines ``cell_cycles`` from a symbol's first cell command to
+its last result word accepted, over the cells processed, in steady state. The
+command is not seen at the ports, so the ``workload`` run measures the time
+between the last accepted result words of two consecutive symbols and divides
+it by the cells per symbol. It counts only a symbol whose capture was complete
+on every antenna before the previous symbol's second-to-last record was read,
+so the symbol started as soon as the previous one ended and no capture wait is
+included. The result port is always ready in this run.
+
+In steady state both ends of the span lie the same time after their own
+symbol's first cell command, so the span is the distance between the two
+commands. The definition also counts, once per symbol, the time from the next
+symbol's first command to the last word of this one, which the ports do not
+show. That tail is one record and its profile words, so it adds a few cycles
+per cell at most. The figure is rounded up and printed as
+``FIGURE cell_cycles N``. If no symbol qualifies, the run fails.
+
+Plan review findings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - Finding
+     - Covered by
+   * - 1
+     - Gold advance misses the 20 MHz pilot offset
+     - every record of ``workload``, ``sinr``, ``fullscale`` and ``config``
+       compared with the model, over many cell IDs, slots and both symbols
+   * - 2
+     - Noise floor taken from taps with the cell's own leakage
+     - ``sinr``, SINR values up to the ceiling, compared with the model
+   * - 3
+     - Taps phase over-subscribes FFT bank A
+     - RTL assertions in ``ant_fft`` (``no_bank_write_in_taps``,
+       ``bank_a_port0_single_user``, ``bank_a_port1_single_user``,
+       ``bank_b_single_user``); records of later cells of one shift in
+       ``workload`` and ``fullscale``, which depend on the residual grid
+   * - 4
+     - Throughput figure counted the double-buffer wait
+     - ``workload``, ``FIGURE cell_cycles``
+   * - 5
+     - Configuration snapshot tears and waits on the ring domain
+     - ``streams`` (ring writes and a commit in mid-symbol), ``config``
+       (repeated and out-of-range IDs), ``ring_reset`` (reset in each phase of
+       both hand-overs, held across a symbol start), ``main_reset``,
+       ``both_resets``
+   * - 6
+     - Partition reset register neither asynchronous nor bypassed in test mode
+     - port checks in every run, resets asserted between edges; ``main_reset``;
+       the scan half is left to the scan shift simulation
+   * - 7
+     - ``NUM_CELLS`` = 24 does not fit the profile memory
+     - not a testbench item (trial synthesis and floorplan)
+   * - 8
+     - Threshold arrives with head tap 0
+     - RTL assertion in ``top_combiner`` (``head_threshold_current``);
+       kept-tap counts compared with the model in every case run
+   * - 9
+     - LS product overflows the 16-bit banks
+     - ``fullscale``
+
+The mask return within 7 cycles is the RTL assertion ``mask_follows_tap`` in
+``top_combiner``. Reads before the expected write are the RTL assertions
+``bank_a_read_after_write`` and ``bank_b_read_after_write`` in ``ant_fft``.
