@@ -131,3 +131,67 @@ equiv-mca_antenna: $(mca_antenna_DIR)/place.odb
 
 # TOP LEVEL
 -include flow/mca_top/rules.mk
+
+# TESTS
+# The landing checks, as CI runs them.
+test:
+	tests/run_tests.sh
+.PHONY: test
+
+# PARTITION BACK END
+# Clock tree, routing and GDS of the partition. These stages time the slow and the
+# fast corner together, so their Liberty files are read per corner and not by the
+# common setup.
+BACKEND_THREADS := 8
+backend_libs = $(PLATFORM)/lib/sg13g2_stdcell_$1.lib $(foreach m,$(mca_antenna_MACROS),$(call view,lib/$m_$2.lib))
+mca_antenna_SLOW_LIBS := $(call backend_libs,slow_1p08V_125C,slow_1p08V_125C)
+mca_antenna_FAST_LIBS := $(call backend_libs,fast_1p32V_m40C,fast_1p32V_m55C)
+mca_antenna_BACKEND_ENV = $(mca_antenna_FLOW_ENV) FLOW_LIBS= FLOW_THREADS=$(BACKEND_THREADS) \
+                          FLOW_SLOW_LIBS="$(mca_antenna_SLOW_LIBS)" FLOW_FAST_LIBS="$(mca_antenna_FAST_LIBS)"
+mca_antenna_BACKEND_INPUTS = flow/mca_antenna/timing.tcl $(mca_antenna_FLOW_INPUTS) \
+                             $(mca_antenna_SLOW_LIBS) $(mca_antenna_FAST_LIBS)
+mca_antenna_BACKEND_SETTINGS = "$(PNR_VERSION)" $(BACKEND_THREADS)
+
+# $1 is the stage, $2 the database it starts from and $3 the database it saves.
+define backend_stage
+$(mca_antenna_DIR)/$1.stamp: FORCE $(mca_antenna_DIR)/$2.odb
+	$$(call stamp,$$@,$(mca_antenna_DIR)/$2.odb flow/mca_antenna/$1.tcl $$(mca_antenna_BACKEND_INPUTS),$$(mca_antenna_BACKEND_SETTINGS))
+$(mca_antenna_DIR)/$3.odb: $(mca_antenna_DIR)/$1.stamp $(mca_antenna_DIR)/$2.odb
+	$(mca_antenna_BACKEND_ENV) FLOW_RCX=$(PLATFORM)/rcx_patterns.rules \
+	  $(PNR_RUN) flow/mca_antenna/$1.tcl > $(mca_antenna_DIR)/$1.log 2>&1 \
+	  || { tail -30 $(mca_antenna_DIR)/$1.log; rm -f $$@; exit 1; }
+	@if grep -E '$(PNR_UNMATCHED)' $(mca_antenna_DIR)/$1.log; then \
+	  echo "$1: a constraint matches nothing"; rm -f $$@; exit 1; fi
+	@test -s $$@ || { echo "$1: no database written"; exit 1; }
+$1-mca_antenna: $(mca_antenna_DIR)/$3.odb
+.PHONY: $1-mca_antenna
+endef
+
+$(eval $(call backend_stage,cts,place,cts))
+$(eval $(call backend_stage,route,cts,final))
+
+# GDS
+# The routed DEF is merged with the kit's layouts of the cells and SRAMs.
+mca_antenna_GDS_LEFS  = $(TECH_LEF) $(mca_antenna_LEFS)
+mca_antenna_GDS_FILES = $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach m,$(mca_antenna_MACROS),$(call view,gds/$m.gds))
+mca_antenna_GDS_INPUTS = $(mca_antenna_DIR)/final.def flow/mca_antenna/gds.py $(PLATFORM)/sg13g2.lyt \
+                         $(PLATFORM)/sg13g2.map $(mca_antenna_GDS_LEFS) $(mca_antenna_GDS_FILES)
+
+$(mca_antenna_DIR)/gds.stamp: FORCE $(mca_antenna_DIR)/final.odb
+	$(call stamp,$@,$(mca_antenna_GDS_INPUTS),"$(shell $(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.__version__)' 2>&1)")
+$(mca_antenna_DIR)/final.gds: $(mca_antenna_DIR)/gds.stamp $(mca_antenna_DIR)/final.odb
+	GDS_DESIGN=mca_antenna GDS_DEF=$(mca_antenna_DIR)/final.def GDS_OUT=$@ \
+	GDS_LYT=$(PLATFORM)/sg13g2.lyt GDS_MAP=$(PLATFORM)/sg13g2.map \
+	GDS_LEFS="$(mca_antenna_GDS_LEFS)" GDS_FILES="$(mca_antenna_GDS_FILES)" \
+	  $(PYTHON_EXE) flow/mca_antenna/gds.py > $(mca_antenna_DIR)/gds.log 2>&1 \
+	  || { cat $(mca_antenna_DIR)/gds.log; rm -f $@; exit 1; }
+
+gds-mca_antenna: $(mca_antenna_DIR)/final.gds
+.PHONY: gds-mca_antenna
+
+# ABSTRACT
+# The top's rule writes the partition's views. Here they are taken from the routed
+# database with its clock tree.
+mca_antenna_ABSTRACT_STAGE := final
+mca_antenna_CLOCK_TREE     := 1
+$(mca_antenna_DIR)/abstract.stamp: $(mca_antenna_DIR)/$(mca_antenna_ABSTRACT_STAGE).odb
