@@ -139,17 +139,19 @@ test:
 .PHONY: test
 
 # PARTITION BACK END
-# Clock tree, routing and GDS of the partition. These stages time the slow and the
-# fast corner together, so their Liberty files are read per corner and not by the
+# Clock tree, routing and GDS of the partition. These stages time the slow, typical and
+# fast corners together, so their Liberty files are read per corner and not by the
 # common setup.
 BACKEND_THREADS := 8
 backend_libs = $(PLATFORM)/lib/sg13g2_stdcell_$1.lib $(foreach m,$(mca_antenna_MACROS),$(call view,lib/$m_$2.lib))
 mca_antenna_SLOW_LIBS := $(call backend_libs,slow_1p08V_125C,slow_1p08V_125C)
+mca_antenna_TYP_LIBS  := $(call backend_libs,typ_1p20V_25C,typ_1p20V_25C)
 mca_antenna_FAST_LIBS := $(call backend_libs,fast_1p32V_m40C,fast_1p32V_m55C)
 mca_antenna_BACKEND_ENV = $(mca_antenna_FLOW_ENV) FLOW_LIBS= FLOW_THREADS=$(BACKEND_THREADS) \
-                          FLOW_SLOW_LIBS="$(mca_antenna_SLOW_LIBS)" FLOW_FAST_LIBS="$(mca_antenna_FAST_LIBS)"
+                          FLOW_SLOW_LIBS="$(mca_antenna_SLOW_LIBS)" FLOW_TYP_LIBS="$(mca_antenna_TYP_LIBS)" \
+                          FLOW_FAST_LIBS="$(mca_antenna_FAST_LIBS)"
 mca_antenna_BACKEND_INPUTS = flow/mca_antenna/timing.tcl $(mca_antenna_FLOW_INPUTS) \
-                             $(mca_antenna_SLOW_LIBS) $(mca_antenna_FAST_LIBS)
+                             $(mca_antenna_SLOW_LIBS) $(mca_antenna_TYP_LIBS) $(mca_antenna_FAST_LIBS)
 mca_antenna_BACKEND_SETTINGS = "$(PNR_VERSION)" $(BACKEND_THREADS)
 
 # $1 is the stage, $2 the database it starts from and $3 the database it saves.
@@ -195,3 +197,281 @@ gds-mca_antenna: $(mca_antenna_DIR)/final.gds
 mca_antenna_ABSTRACT_STAGE := final
 mca_antenna_CLOCK_TREE     := 1
 $(mca_antenna_DIR)/abstract.stamp: $(mca_antenna_DIR)/$(mca_antenna_ABSTRACT_STAGE).odb
+
+# OWN CHECKS
+# Checks that sign-off leaves to the project. CHECK_STAGE names the netlists and
+# layouts checked at both levels, place until they are routed and final after.
+include tools/checks.mk
+
+CHECK_STAGE ?= place
+CHECK_DIR   := build/checks
+FLAT_DIR    := build/flat
+CHECK_NETLISTS = $(mca_antenna_DIR)/$(CHECK_STAGE).v $(mca_top_DIR)/$(CHECK_STAGE).v
+SCAN_PERIOD_NS := 40.0
+
+# A check fails on an input that is missing, never passes over it.
+require_files = for file in $1; do test -s $$file || { echo "$2: $$file is missing"; exit 1; }; done
+
+# FLAT TIMING
+# Both levels linked as one hierarchy, per mode and corner, one corner a session.
+FLAT_MODES   := func scan_shift
+FLAT_CORNERS := slow fast
+CHECK_CELL_slow  := slow_1p08V_125C
+CHECK_CELL_fast  := fast_1p32V_m40C
+CHECK_MACRO_slow := slow_1p08V_125C
+CHECK_MACRO_fast := fast_1p32V_m55C
+flat_libs = $(PLATFORM)/lib/sg13g2_stdcell_$(CHECK_CELL_$1).lib \
+            $(foreach m,$(mca_antenna_MACROS) $(mca_top_MACROS),$(call view,lib/$m_$(CHECK_MACRO_$1).lib))
+
+# Parasitics are estimated from each level's placement until the back end delivers
+# extracted ones, a SPEF a level and corner.
+ifeq ($(CHECK_STAGE),place)
+FLAT_PARASITICS := estimated from placement
+flat_spef = $(FLAT_DIR)/estimate/$1.spef
+else
+FLAT_PARASITICS := extracted
+flat_spef = $($1_DIR)/$(CHECK_STAGE)_$2.spef
+endif
+FLAT_SDC_func       ?= constraints/mca_top.func.sdc
+FLAT_SDC_scan_shift ?= constraints/mca_top.scan_shift.sdc
+
+define flat_estimate
+	@mkdir -p $(FLAT_DIR)/estimate
+	@$(call require_files,$($1_DIR)/place.odb,flat timing)
+	$($1_FLOW_ENV) ESTIMATE_STAGE=place ESTIMATE_SPEF=$(FLAT_DIR)/estimate/$1.spef \
+	  $(CHECK_TIMER) flow/checks/estimate_spef.tcl > $(FLAT_DIR)/estimate/$1.log 2>&1 \
+	  || { tail -20 $(FLAT_DIR)/estimate/$1.log; exit 1; }
+
+endef
+
+# $1 is the mode, $2 the corner and $3 the output folder.
+define flat_session
+	@$(call require_files,$(CHECK_NETLISTS) $(call flat_spef,mca_top,$2) $(call flat_spef,mca_antenna,$2) $(FLAT_SDC_$1),flat timing)
+	FLAT_THREADS=$(THREADS) FLAT_MODE=$1 FLAT_CORNER=$2 FLAT_LIBS="$(call flat_libs,$2)" \
+	FLAT_PARTITION_NETLIST=$(mca_antenna_DIR)/$(CHECK_STAGE).v FLAT_TOP_NETLIST=$(mca_top_DIR)/$(CHECK_STAGE).v \
+	FLAT_SDC=$(FLAT_SDC_$1) FLAT_TOP_SPEF=$(call flat_spef,mca_top,$2) \
+	FLAT_PARTITION_SPEF=$(call flat_spef,mca_antenna,$2) FLAT_REPORT=$3/$1_$2.rpt \
+	  $(CHECK_TIMER) flow/checks/flat_timing.tcl > $3/$1_$2.log 2>&1 \
+	  || { tail -20 $3/$1_$2.log; exit 1; }
+	@if grep -E '$(PNR_UNMATCHED)' $3/$1_$2.log; then echo "flat timing: a constraint matches nothing"; exit 1; fi
+
+endef
+
+# $1 is the output folder.
+define flat_timing
+	@rm -rf $1
+	@mkdir -p $1
+	$(if $(filter place,$(CHECK_STAGE)),$(foreach level,mca_antenna mca_top,$(call flat_estimate,$(level))))
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner),$1)))
+	python3 flow/checks/flat_report.py --budgets $(mca_antenna_SDC) --reports $1 \
+	  --parasitics "$(FLAT_PARASITICS)" --rst $1/flat_timing.rst --csv $1/flat_timing.csv
+endef
+
+check-flat:
+	$(call flat_timing,$(FLAT_DIR)/$(CHECK_STAGE))
+
+# Functional constraints that take 9 ns of every period of clk must fail the partition
+# ports at setup.
+check-flat-fault:
+	@mkdir -p $(CHECK_DIR)
+	@if $(MAKE) --no-print-directory check-flat FLAT_SDC_func=tests/cases/flat_timing/tight.func.sdc \
+	  FLAT_DIR=$(CHECK_DIR)/flat_fault > $(CHECK_DIR)/flat_fault.log 2>&1; then \
+	  echo "flat timing passed the tight constraints of tests/cases/flat_timing"; exit 1; fi
+	@grep -q '^FAIL port setup func slow' $(CHECK_DIR)/flat_fault.log \
+	  || { echo "flat timing failed, but not on the partition ports:"; tail -20 $(CHECK_DIR)/flat_fault.log; exit 1; }
+	@grep -c '^FAIL port setup' $(CHECK_DIR)/flat_fault.log | sed 's/$$/ port setup rows fail under the tight constraints: caught/'
+
+.PHONY: check-flat check-flat-fault
+
+# CLOCK SLEW
+# Only a constraint set with set_max_transition -clock_path gives a limit. The slew is
+# then read at every clock pin of the flat design in each session.
+SLEW_DIR := $(CHECK_DIR)/clock_slew
+SLEW_SDCS_func       ?= constraints/mca_top.func.sdc constraints/mca_antenna.func.sdc
+SLEW_SDCS_scan_shift ?= constraints/mca_top.scan_shift.sdc constraints/mca_antenna.scan_shift.sdc
+
+define slew_session
+	FLAT_THREADS=$(THREADS) FLAT_MODE=$1 FLAT_CORNER=$2 FLAT_LIBS="$(call flat_libs,$2)" \
+	FLAT_PARTITION_NETLIST=$(mca_antenna_DIR)/$(CHECK_STAGE).v FLAT_TOP_NETLIST=$(mca_top_DIR)/$(CHECK_STAGE).v \
+	FLAT_SDC=$(FLAT_SDC_$1) FLAT_TOP_SPEF=$(call flat_spef,mca_top,$2) \
+	FLAT_PARTITION_SPEF=$(call flat_spef,mca_antenna,$2) SLEW_SDCS="$(SLEW_SDCS_$1)" \
+	SLEW_REPORT=$(SLEW_DIR)/$1_$2.rpt $(CHECK_TIMER) flow/checks/clock_slew.tcl > $(SLEW_DIR)/$1_$2.log 2>&1 \
+	  || { tail -20 $(SLEW_DIR)/$1_$2.log; exit 1; }
+
+endef
+
+define slew_limit
+	SLEW_SDCS="$(SLEW_SDCS_$1)" SLEW_LIMIT_ONLY=1 SLEW_REPORT=$(SLEW_DIR)/limit_$1.rpt \
+	  $(CHECK_TIMER) flow/checks/clock_slew.tcl > $(SLEW_DIR)/limit_$1.log 2>&1 \
+	  || { tail -20 $(SLEW_DIR)/limit_$1.log; exit 1; }
+
+endef
+
+check-clock-slew:
+	@rm -rf $(SLEW_DIR)
+	@mkdir -p $(SLEW_DIR)
+	@$(foreach mode,$(FLAT_MODES),$(call slew_limit,$(mode)))
+	@if grep -qv -e '^limit none' -e '^end' $(SLEW_DIR)/limit_*.rpt; then \
+	  $(MAKE) --no-print-directory clock-slew-sessions; \
+	else \
+	  echo "no constraint set sets set_max_transition -clock_path: the clock slew check has nothing to check"; fi
+
+clock-slew-sessions:
+	@$(call require_files,$(CHECK_NETLISTS),clock slew)
+	$(if $(filter place,$(CHECK_STAGE)),$(foreach level,mca_antenna mca_top,$(call flat_estimate,$(level))))
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call slew_session,$(mode),$(corner))))
+	@status=0; \
+	for report in $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(SLEW_DIR)/$(mode)_$(corner).rpt)); do \
+	  tail -1 $$report | grep -qx end || { echo "FAIL $$report is cut short"; status=1; continue; }; \
+	  grep -qx 'limit none' $$report && { echo "$$report: no limit in this mode"; continue; }; \
+	  grep -q '^tree built' $$report || { echo "FAIL $$report: no clock tree"; status=1; }; \
+	  grep -H '^over ' $$report | head -5; \
+	  grep -q '^checked [1-9][0-9]* over 0$$' $$report || { echo "FAIL $$report: $$(grep -E '^(limit|checked)' $$report | tr '\n' ' ')"; status=1; }; \
+	done; \
+	exit $$status
+
+# A clock slew limit of 0.01 ns, which no clock pin meets, must fail every session.
+check-clock-slew-fault:
+	@mkdir -p $(CHECK_DIR)
+	@if $(MAKE) --no-print-directory check-clock-slew SLEW_DIR=$(CHECK_DIR)/clock_slew_fault \
+	  FLAT_SDC_func=tests/cases/clock_slew/tight.func.sdc \
+	  SLEW_SDCS_func="tests/cases/clock_slew/tight.func.sdc constraints/mca_antenna.func.sdc" \
+	  > $(CHECK_DIR)/clock_slew_fault.log 2>&1; then \
+	  echo "the clock slew check passed the limit of tests/cases/clock_slew"; exit 1; fi
+	@grep -E '^FAIL .*func_(slow|fast).rpt: limit 0.01 checked [0-9]+ over [1-9]' $(CHECK_DIR)/clock_slew_fault.log \
+	  || { echo "the clock slew check failed, but not on the tight limit:"; tail -20 $(CHECK_DIR)/clock_slew_fault.log; exit 1; }
+	@echo "the tight clock slew limit was caught"
+
+.PHONY: check-clock-slew clock-slew-sessions check-clock-slew-fault
+
+# SCAN SHIFT
+# Every chain is walked in the netlists for its length, then shifted in the simulator
+# at the shift period of the constraints.
+SCAN_DIR := $(CHECK_DIR)/scan
+SCAN_MODELS := +define+FUNCTIONAL \
+  $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM_VIEWS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(foreach m,$(mca_antenna_MACROS) $(mca_top_MACROS),$(SRAM_VIEWS)/verilog/$m.v) \
+  -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+# $1 is the folder, $2 the partition netlist simulated and $3 the lengths file.
+scan_shift = mkdir -p $1; \
+	printf '%s\n' $(SCAN_MODELS) $2 $(mca_top_DIR)/$(CHECK_STAGE).v tests/checks/scan_shift_tb.sv > $1/files.f; \
+	period=$$(awk '$$1 == "create_clock" && / -name clk / { for (i = 1; i < NF; i++) if ($$i == "-period") print $$(i + 1) }' \
+	  constraints/mca_top.scan_shift.sdc); \
+	ring=$$(awk '$$1 == "create_clock" && / -name ring_clk / { for (i = 1; i < NF; i++) if ($$i == "-period") print $$(i + 1) }' \
+	  constraints/mca_top.scan_shift.sdc); \
+	test -n "$$period" && test "$$period" = "$$ring" || { echo "scan shift: clk ($$period) and ring_clk ($$ring) shift periods differ"; exit 1; }; \
+	$(CHECK_SIM_GATES) scan_shift_tb -f $1/files.f +period_ns=$$period \
+	  $$(awk '{ printf "+length%d=%d ", $$1, $$2 }' $3) > $1/sim.log 2>&1; \
+	status=$$?; grep -E '^(shift clock|chain |ERROR)' $1/sim.log | head -30; \
+	test $$status -eq 0 && grep -qx 'SCAN PASS' $1/sim.log || { echo "scan shift: the simulation failed, see $1/sim.log"; exit 1; }; \
+	grep -q '^shift clock period $(SCAN_PERIOD_NS) ns' $1/sim.log || { echo "scan shift: not shifted at $(SCAN_PERIOD_NS) ns"; exit 1; }; \
+	echo "scan shift: every chain passed at $$period ns"
+
+check-scan:
+	@$(call require_files,$(CHECK_NETLISTS) constraints/mca_top.scan_shift.sdc,scan shift)
+	@mkdir -p $(SCAN_DIR)
+	python3 flow/checks/scan_chains.py --top-netlist $(mca_top_DIR)/$(CHECK_STAGE).v \
+	  --partition-netlist $(mca_antenna_DIR)/$(CHECK_STAGE).v --out $(SCAN_DIR)/lengths.txt
+	@$(call scan_shift,$(SCAN_DIR),$(mca_antenna_DIR)/$(CHECK_STAGE).v,$(SCAN_DIR)/lengths.txt)
+
+# A partition netlist with one link of its first chain cut must fail chains 0, 2, 4
+# and 6, whose lengths come from the intact netlists.
+check-scan-fault: check-scan
+	@mkdir -p $(CHECK_DIR)/scan_fault
+	python3 tests/cases/scan_cut/cut_link.py $(mca_antenna_DIR)/$(CHECK_STAGE).v $(CHECK_DIR)/scan_fault/mca_antenna.v
+	@if ( $(call scan_shift,$(CHECK_DIR)/scan_fault,$(CHECK_DIR)/scan_fault/mca_antenna.v,$(SCAN_DIR)/lengths.txt) ) \
+	  > $(CHECK_DIR)/scan_fault.log 2>&1; then echo "the scan shift check passed a cut chain"; exit 1; fi
+	@grep -E '^chain [0-9]+: .* [1-9][0-9]* mismatches' $(CHECK_DIR)/scan_fault/sim.log | awk '{ print $$2 }' | tr -d : | sort -n | tr '\n' ' ' \
+	  | grep -qx '0 2 4 6 ' || { echo "the scan shift check failed other chains than 0, 2, 4 and 6:"; grep '^chain' $(CHECK_DIR)/scan_fault/sim.log; exit 1; }
+	@echo "the cut link was caught on chains 0, 2, 4 and 6"
+
+.PHONY: check-scan check-scan-fault
+
+# RESET STATE AND MASK LOOP
+# The RTL in four states, with the testbench's file list.
+RTL_DIR := $(CHECK_DIR)/rtl
+
+check-reset-state:
+	@mkdir -p $(RTL_DIR)
+	$(CHECK_SIM_RTL) reset_state_tb -f tb/mca_tb.f tests/checks/reset_state_tb.sv > $(RTL_DIR)/reset_state.log 2>&1 \
+	  || { tail -20 $(RTL_DIR)/reset_state.log; exit 1; }
+	@grep -qx 'RESET STATE PASS' $(RTL_DIR)/reset_state.log || { tail -20 $(RTL_DIR)/reset_state.log; exit 1; }
+	@grep -E 'values checked' $(RTL_DIR)/reset_state.log
+
+# The sinr case drives the block through the testbench, and a probe bound into the top
+# times the loop of u_ant0.
+check-mask-loop:
+	@mkdir -p $(RTL_DIR)
+	$(CHECK_SIM_RTL) mca_tb -f tb/mca_tb.f tests/checks/mask_loop_probe.sv +test=sinr +seed=1 +period_ns=10 \
+	  $(MASK_LOOP_OPTIONS) > $(RTL_DIR)/mask_loop$(MASK_LOOP_SUFFIX).log 2>&1 \
+	  || { tail -20 $(RTL_DIR)/mask_loop$(MASK_LOOP_SUFFIX).log; exit 1; }
+	@grep -qx 'MASK LOOP PASS' $(RTL_DIR)/mask_loop$(MASK_LOOP_SUFFIX).log \
+	  || { tail -20 $(RTL_DIR)/mask_loop$(MASK_LOOP_SUFFIX).log; exit 1; }
+	@grep '^mask loop' $(RTL_DIR)/mask_loop$(MASK_LOOP_SUFFIX).log
+
+# The command unit with the reset of busy left out must leave sts_busy unknown.
+check-reset-state-fault:
+	@mkdir -p $(RTL_DIR)/fault
+	python3 tests/cases/reset_fault/make_copy.py rtl/ant_ctrl.sv $(RTL_DIR)/fault/ant_ctrl.sv
+	@if $(CHECK_SIM_RTL) reset_state_tb -f tb/mca_tb.f $(RTL_DIR)/fault/ant_ctrl.sv +define+CHECK_RESET_FAULT \
+	  tests/checks/reset_state_tb.sv > $(RTL_DIR)/reset_state_fault.log 2>&1; then \
+	  echo "the reset check passed a register without reset"; exit 1; fi
+	@grep -q '^ERROR u_ant0 sts is 0000x000' $(RTL_DIR)/reset_state_fault.log \
+	  || { echo "the reset check failed, but not on sts_busy:"; tail -10 $(RTL_DIR)/reset_state_fault.log; exit 1; }
+	@echo "the missing reset of busy was caught"
+
+# A limit of 5 cycles, one under the planned loop, must fail.
+check-mask-loop-fault:
+	@if $(MAKE) --no-print-directory check-mask-loop MASK_LOOP_OPTIONS=+loop_most=5 MASK_LOOP_SUFFIX=_fault \
+	  > $(CHECK_DIR)/mask_loop_fault.log 2>&1; then echo "the mask loop check passed a limit of 5 cycles"; exit 1; fi
+	@grep -q 'MASK LOOP FAIL: 6 cycles' $(RTL_DIR)/mask_loop_fault.log \
+	  || { echo "the mask loop check failed, but not on the latency:"; tail -10 $(CHECK_DIR)/mask_loop_fault.log; exit 1; }
+	@echo "a loop over the limit was caught"
+
+.PHONY: check-reset-state check-mask-loop check-reset-state-fault check-mask-loop-fault
+
+# TOPMETAL2 SPACING
+# On the top's GDS once it exists, and until then on the generated good case.
+TM2_DIR := $(CHECK_DIR)/tm2
+TM2_GDS ?= $(mca_top_DIR)/final.gds
+
+$(TM2_DIR)/good.gds $(TM2_DIR)/bad.gds &: tests/cases/tm2_spacing/make_gds.py
+	@mkdir -p $(TM2_DIR)
+	$(PYTHON_EXE) tests/cases/tm2_spacing/make_gds.py $(TM2_DIR)/good.gds $(TM2_DIR)/bad.gds
+
+check-tm2: $(TM2_DIR)/good.gds
+	@if [ -s $(TM2_GDS) ]; then \
+	  $(PYTHON_EXE) flow/checks/tm2_spacing.py $(TM2_GDS) --cell mca_top --report $(TM2_DIR)/top.rpt; \
+	else \
+	  echo "no $(TM2_GDS) yet: checking the generated case"; \
+	  $(PYTHON_EXE) flow/checks/tm2_spacing.py $(TM2_DIR)/good.gds --report $(TM2_DIR)/good.rpt; fi
+
+check-tm2-fault: $(TM2_DIR)/bad.gds
+	@if $(PYTHON_EXE) flow/checks/tm2_spacing.py $(TM2_DIR)/bad.gds --report $(TM2_DIR)/bad.rpt; then \
+	  echo "the TopMetal2 check passed the bad case"; exit 1; fi
+	@test $$(wc -l < $(TM2_DIR)/bad.rpt) -eq 2 || { echo "expected the two violations of the bad case:"; cat $(TM2_DIR)/bad.rpt; exit 1; }
+	@echo "both violations of the bad case were caught"
+
+.PHONY: check-tm2 check-tm2-fault
+
+# GROUPS
+# The quick checks run in every test, flat timing with sign-off. Each fault target
+# passes only when its check fails on the spoiled input.
+CHECKS_QUICK := check-scan check-reset-state check-mask-loop check-tm2 check-clock-slew
+CHECKS_FAULT := check-scan-fault check-reset-state-fault check-mask-loop-fault check-tm2-fault \
+                check-clock-slew-fault check-flat-fault
+
+checks-quick: $(if $(filter place,$(CHECK_STAGE)),place-mca_antenna place-mca_top)
+	@status=0; for check in $(CHECKS_QUICK) $(filter-out check-flat-fault,$(CHECKS_FAULT)); do \
+	  echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+checks:
+	@status=0; for check in $(CHECKS_QUICK) check-flat $(CHECKS_FAULT); do \
+	  echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+
+signoff: checks
+.PHONY: checks-quick checks signoff

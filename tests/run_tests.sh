@@ -45,6 +45,9 @@ check top_early signoff run signoff/mca_top.toml --early build/mca_top/synth/net
 # FLOORPLAN AND SCAN TARGETS
 check floorplan make check-floorplan
 
+# OWN CHECKS: SCAN SHIFT, RESET STATE, MASK LOOP, TOPMETAL2 SPACING, CLOCK SLEW
+check own_checks make checks-quick
+
 echo
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failures[*]}"

@@ -1,0 +1,238 @@
+Own checks
+==========
+
+Sign-off judges each level on its own constraints and layout. The block still
+has targets that only show across both levels, or that no sign-off check
+measures: timing and clock insertion of the top with its four partitions, the
+scan chains as a whole, the reset state of the control signals, the latency of
+the combine-and-mask loop, the wide TopMetal2 spacing of the top's grid and a
+clock slew limit, if the constraints set one. We check these with our own
+scripts in ``flow/checks`` and ``tests/checks``. Every check fails when an
+input is missing, a tool ends with an error or a report is cut short.
+
+``CHECK_STAGE`` names the netlists and layouts checked at both levels. It is
+``place`` until both levels are routed, then ``final``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Checks
+     - Run by
+   * - ``check-flat``
+     - flat timing and clock insertion
+     - ``make signoff``
+   * - ``check-scan``
+     - scan shift through all 11 chains
+     - ``make test``, ``make signoff``
+   * - ``check-reset-state``
+     - no unknown control signal after reset
+     - ``make test``, ``make signoff``
+   * - ``check-mask-loop``
+     - latency of the combine-and-mask loop
+     - ``make test``, ``make signoff``
+   * - ``check-tm2``
+     - TopMetal2 spacing, kit rule TM2.bR
+     - ``make test``, ``make signoff``
+   * - ``check-clock-slew``
+     - slew at every clock pin against ``set_max_transition -clock_path``
+     - ``make test``, ``make signoff``
+
+Each check has a target of the same name with ``-fault`` added. It runs the
+check on a spoiled input kept in ``tests/cases`` and passes only when the check
+fails on the expected items. ``make checks-quick`` runs every check and fault
+target but the flat ones, ``make checks`` runs them all.
+
+Flat timing
+-----------
+
+The top's and the partition's netlists are linked as one hierarchy in the
+router's timer, with ``u_ant0`` to ``u_ant3`` as real instances. Each session
+reads the top's constraints of one mode, the top's parasitics and the
+partition's parasitics once for each instance (``read_spef -path u_antK``), at
+one corner. The four sessions are ``func`` and ``scan_shift`` at the slow
+corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C, SRAMs at -55 C).
+
+While the levels are only placed, the parasitics are estimated from each
+level's placement and written as SPEF under ``build/flat/estimate``. Nets
+driven by tie cells get no estimate, which leaves about 3,200 drivers
+unannotated; they carry constants. With ``CHECK_STAGE=final`` the sessions
+read the extracted SPEF of each level and corner as
+``build/<level>/final_<corner>.spef``.
+
+``flow/checks/flat_report.py`` turns the session reports into
+``build/flat/<stage>/flat_timing.rst`` and ``.csv`` and fails on every target
+missed:
+
+- setup and hold WNS not negative and TNS zero, in each mode at each corner
+- at every bit of every partition port that has a budget in the partition's
+  functional constraints, setup slack not negative at the slow corner and
+  hold slack not negative at the fast corner, in ``func``
+- the clock budgets of the specification, section Budgets, at each corner
+
+A port bit that the top leaves open is listed as such and not judged. Today
+these are ``tap_valid`` and ``tap_floor`` of ``u_ant1`` to ``u_ant3`` (the
+combiner reads the first partition's only, since all four run in lockstep) and
+``tap_power[31]`` of every instance.
+
+Clock insertion is measured only on a built tree. A tree counts as built when
+no register or SRAM clock pin hangs on a clock port's own net, or on a net with
+more than 64 clock pins. Before that, every insertion item fails with ``no
+clock tree``. The arrivals are the late ones, with the 5% derate included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Measured
+     - Limit (ns)
+   * - top branch
+     - block pin to the first cells that each partition's clock port reaches
+     - 2.4
+   * - top branch spread
+     - latest less earliest of the four branches
+     - 0.2
+   * - partition insertion
+     - partition clock port to its latest sink
+     - 2.7
+   * - block insertion
+     - block pin to the latest flop or SRAM clock pin, per clock
+     - 5.1
+   * - skew
+     - latest less earliest sink, per clock
+     - 0.8
+   * - review window
+     - earliest and latest sink of ``clk``, slow corner only
+     - 4.3 to 5.1
+
+The review window is judged for ``clk`` alone. The ring domain never enters a
+partition, and its short tree has no reason to reach 4.3 ns.
+
+The fault target reads functional constraints with 9 ns of setup uncertainty on
+``clk`` (``tests/cases/flat_timing/tight.func.sdc``) and must fail the
+partition ports at setup. It failed 69 port rows.
+
+Scan shift
+----------
+
+``flow/checks/scan_chains.py`` walks each chain in the netlists, from
+``scan_in[k]`` through buffers, scan flops (``SCD`` to ``Q``) and the
+partitions' own chains to ``scan_out[k]``, and counts its flops. A fork, a dead
+end or any other cell on the way stops the walk. The testbench
+``tests/checks/scan_shift_tb.sv`` then runs the gate netlists of both levels
+in the simulator with the kit's cell and SRAM models, without timing, from
+unknown flops. It holds ``scan_en`` and ``test_mode`` at 1, resets both
+domains from their pins, and clocks ``clk`` and ``ring_clk`` in phase at the
+shift period, which it takes from the top's ``scan_shift`` constraints and
+which must be 40 ns. A random pattern enters every chain at once. Each scan
+output must show bit i of its pattern exactly after edge i plus the chain's
+length, for at least 64 bits, and must never be unknown there.
+
+.. list-table:: Chains of the placed netlists
+   :header-rows: 1
+
+   * - Chains
+     - Where
+     - Flops
+   * - 0, 2, 4, 6
+     - first chain of ``u_ant0`` to ``u_ant3``
+     - 998
+   * - 1, 3, 5, 7
+     - second chain of ``u_ant0`` to ``u_ant3``
+     - 997
+   * - 8, 9
+     - top, ``clk``
+     - 2,712 and 2,608
+   * - 10
+     - top, ``ring_clk``
+     - 334
+
+The fault target ties ``SCD`` of the middle flop of the partition's first
+chain low in a copy of its netlist (``tests/cases/scan_cut/cut_link.py``) and
+simulates it against the lengths of the intact netlists. Exactly chains 0, 2, 4
+and 6 failed.
+
+Reset state and mask loop
+-------------------------
+
+Both checks run the RTL in the simulator in four states, with the testbench's
+file list.
+
+``tests/checks/reset_state_tb.sv`` asserts both resets between clock edges,
+holds them for their minimum length, idles every input and checks at each of
+400 ``clk`` edges, from the first one in reset, that none of these is unknown
+or floating: ``ant<k>_ready``, ``res_valid``, ``ring_out_valid``, and of every
+partition ``tap_valid``, ``mask_valid``, ``cmd_valid`` and the ``sts_*``
+ports, seen through hierarchical references. The fault target leaves the reset
+of ``busy`` out of a copy of the partition's command unit
+(``tests/cases/reset_fault/make_copy.py``, under ``CHECK_RESET_FAULT``), and
+``sts_busy`` of every partition was reported unknown.
+
+``tests/checks/mask_loop_probe.sv`` is bound into ``mca_top`` while the
+testbench runs the ``sinr`` case. It pairs each head tap that ``u_ant0``
+launches (``tap_valid`` high without ``tap_floor``) with the next mask that its
+mask input register takes, and counts the clock edges between the two over the
+128 head taps of the first cell. The limit is 7 cycles. The fault target runs
+it with a limit of 5 (``+loop_most=5``), which failed on the 6 measured.
+
+TopMetal2 spacing
+-----------------
+
+``flow/checks/tm2_spacing.py`` applies the kit's rule TM2.bR to TopMetal2
+drawing (134/0) with KLayout. The parts of lines wider than 5 um are found by
+an opening of 2.5 um, and any TopMetal2 edge closer than 5 um to such a part,
+where the two run side by side for more than 50 um, is a violation. As in the
+kit's rule, one wide line of the two is enough. Inductors are not taken out,
+because the block has none.
+
+It runs on ``build/mca_top/final.gds`` once that exists. Until then it runs on
+a good case generated by ``tests/cases/tm2_spacing/make_gds.py``, with the top
+grid's 16 um straps 9 um apart, narrow lines 2 um apart and wide ones 3 um apart
+over exactly 50 um. The bad case adds two 12 um straps 4 um apart over 60 um and
+a narrow line 3 um from a wide strap over 200 um. Both were reported.
+
+Clock slew
+----------
+
+The check reads the tightest ``set_max_transition -clock_path`` of the
+constraint sets of each mode, top and partition. No constraint set has one
+today, so the check says so and passes. Where one is set, each flat session
+reads the propagated slew at every pin that a clock reaches (tree buffers,
+clock gates, muxes and the clock pins of flops and SRAMs) and fails on every
+pin over the limit, and also when no clock tree is built. The fault target
+adds a limit of 0.01 ns to the functional constraints
+(``tests/cases/clock_slew/tight.func.sdc``). About 13,700 of 13,719 clock pins
+were reported over it.
+
+Results on the placed netlists
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing, setup WNS
+     - 0.252 ns (``func``, slow), 1.173 ns (``scan_shift``, slow)
+   * - flat timing, hold WNS
+     - -0.565 ns at slow and -0.233 ns at fast, both modes, into SRAM data
+       pins under ideal clocks
+   * - flat timing, partition ports
+     - every budgeted bit met, worst setup 1.196 ns (``u_ant0/rst_n``)
+   * - clock insertion
+     - fails, no clock tree at either level's placement
+   * - scan shift
+     - all 11 chains pass at 40 ns
+   * - reset state
+     - 9,200 values checked, none unknown
+   * - mask loop
+     - 6 cycles on every head tap
+   * - TopMetal2 spacing
+     - generated case only, no top GDS yet
+   * - clock slew
+     - no limit set
+
+The insertion targets were tried once on a trial tree of the top (built in a
+scratch folder, never used for the layout) with the routed partition. The
+measurement ran and gave branches of 1.45 to 1.60 ns and partition insertion
+of about 0.8 ns. These figures only show that the measurement works.

@@ -1,0 +1,52 @@
+set_thread_count $::env(FLAT_THREADS)
+set partitions {u_ant0 u_ant1 u_ant2 u_ant3}
+set clock_ports {clk ring_clk}
+set tree_fanout_most 64       ;# clock pins on one net of a built tree
+
+# LIBRARIES AND NETLISTS
+# No LEF is read, so the design is linked from Liberty and the partition's netlist for
+# timing only, with each instance as real hierarchy.
+foreach lib $::env(FLAT_LIBS) {
+    read_liberty $lib
+}
+read_verilog $::env(FLAT_PARTITION_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design -hier mca_top
+
+# CLOCK TREE
+# A tree is taken as built when no clock pin hangs on a clock port's own net or on a
+# net with more clock pins than a tree leaves on one buffer.
+set sinks [all_registers -clock_pins]
+set port_nets {}
+foreach port $clock_ports {
+    lappend port_nets [get_full_name [get_nets -of_objects [get_ports $port]]]
+}
+foreach partition $partitions {
+    lappend port_nets [get_full_name [get_nets $partition/clk]]
+}
+set sinks_per_net [dict create]
+foreach pin $sinks {
+    dict incr sinks_per_net [get_full_name [get_nets -of_objects $pin]]
+}
+set untreed {}
+dict for {net count} $sinks_per_net {
+    if {$net in $port_nets || $count > $tree_fanout_most} {
+        lappend untreed "$net:$count"
+    }
+}
+set ::clock_tree_built [expr {[llength $untreed] == 0}]
+
+# CONSTRAINTS AND PARASITICS
+read_sdc $::env(FLAT_SDC)
+read_spef $::env(FLAT_TOP_SPEF)
+foreach partition $partitions {
+    read_spef -path $partition $::env(FLAT_PARTITION_SPEF)
+}
+with_output_to_variable annotation {
+    report_parasitic_annotation
+}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    puts "ERROR: parasitic annotation not reported"
+    exit 1
+}
+
