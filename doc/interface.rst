@@ -420,8 +420,10 @@ keeps running.
      - shadow registers, ``STATUS``, ``SYMBOLS``, the frame decoder and the ring
        side of both hand-overs; not the transfer register
 
-A main-domain reset during a configuration hand-over leaves the request high;
-the main domain takes the transfer register after the reset and acknowledges.
+A main-domain reset that falls anywhere between a commit and the end of its
+hand-over, as ``COMMIT`` bit 0 shows it, leaves the request high or raises it
+again; the main domain takes the transfer register after the reset and
+acknowledges.
 A ring-domain reset during a hand-over drops the request; the ring side waits
 until it has seen the acknowledge low before it starts another. A ring access
 while the main domain is in reset is served from the ring domain's own

@@ -658,8 +658,8 @@ module ant_fft (
     );
 
     // ASSERTIONS
-    // Checks start on the first edge after reset, so that a four-state simulation does
-    // not sample registers before they are reset.
+    // Checks start on the second edge after reset, so that neither a random nor an
+    // unknown start state is sampled before the reset has acted.
     logic checking;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -682,25 +682,41 @@ module ant_fft (
         end
     end
 
-    bank_a_port0_single_user: assert property (@(posedge clk) disable iff (!checking)
+`ifndef SYNTHESIS
+    // Simulation mark that the reset has acted. It starts at 0 whatever the
+    // start state, because no register of a random start can tell it.
+    bit reset_acted;
+
+    initial begin
+        reset_acted = 1'b0;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_acted <= 1'b1;
+        end
+    end
+
+    bank_a_port0_single_user: assert property (@(posedge clk) disable iff (!reset_acted || !checking)
         $countones({fft_write_a, fft_read_a, load_write, tap_read, cancel_read}) <= 1);
 
-    bank_a_port1_single_user: assert property (@(posedge clk) disable iff (!checking)
+    bank_a_port1_single_user: assert property (@(posedge clk) disable iff (!reset_acted || !checking)
         $countones({fft_write_a, fft_read_a, load_write, cancel_read}) <= 1);
 
-    bank_b_single_user: assert property (@(posedge clk) disable iff (!checking)
+    bank_b_single_user: assert property (@(posedge clk) disable iff (!reset_acted || !checking)
         !(fft_write_b && fft_read_b));
 
-    bank_a_read_after_write: assert property (@(posedge clk) disable iff (!checking)
+    bank_a_read_after_write: assert property (@(posedge clk) disable iff (!reset_acted || !checking)
         !((fft_read_a || tap_read || cancel_read) && write_pending_a));
 
-    bank_b_read_after_write: assert property (@(posedge clk) disable iff (!checking)
+    bank_b_read_after_write: assert property (@(posedge clk) disable iff (!reset_acted || !checking)
         !(fft_read_b && write_pending_b));
 
-    no_start_while_running: assert property (@(posedge clk) disable iff (!checking)
+    no_start_while_running: assert property (@(posedge clk) disable iff (!reset_acted || !checking)
         !(start && (running || (|pipe_valid))));
 
-    no_bank_write_in_taps: assert property (@(posedge clk) disable iff (!checking)
+    no_bank_write_in_taps: assert property (@(posedge clk) disable iff (!reset_acted || !checking)
         !(taps_phase && (bank_a_write0_next || bank_a_write1_next || bank_b_write0_next || bank_b_write1_next)));
+`endif
 
 endmodule

@@ -107,8 +107,8 @@ module ant_symbol_buffer (
     assign read_data = capture_select ? read_register[0] : read_register[1];
 
     // ASSERTIONS
-    // Checks start on the first edge after reset, so that a four-state simulation does
-    // not sample registers before they are reset.
+    // Checks start on the second edge after reset, so that neither a random nor an
+    // unknown start state is sampled before the reset has acted.
     logic checking;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -119,10 +119,26 @@ module ant_symbol_buffer (
         end
     end
 
-    processing_port_single_user: assert property (@(posedge clk) disable iff (!checking)
+`ifndef SYNTHESIS
+    // Simulation mark that the reset has acted. It starts at 0 whatever the
+    // start state, because no register of a random start can tell it.
+    bit reset_acted;
+
+    initial begin
+        reset_acted = 1'b0;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_acted <= 1'b1;
+        end
+    end
+
+    processing_port_single_user: assert property (@(posedge clk) disable iff (!reset_acted || !checking)
         $countones({load_read, cancel_read, cancel_write}) <= 1);
 
-    no_swap_during_processing: assert property (@(posedge clk) disable iff (!checking)
+    no_swap_during_processing: assert property (@(posedge clk) disable iff (!reset_acted || !checking)
         !(swap && process_enable));
+`endif
 
 endmodule

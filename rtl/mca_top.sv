@@ -448,16 +448,42 @@ module mca_top #(
     );
 
     // ASSERTIONS
-    // Deferred checks on the reset level itself, so that they hold between
-    // clock edges too.
-    always_comb begin
+    // Outputs are checked at the clock edges of their own domain in reset,
+    // once that reset has acted. The marks start at 0 in simulation whatever
+    // the start state, because no register of a random start can tell it.
+`ifndef SYNTHESIS
+    bit main_reset_held;
+    bit ring_reset_held;
+
+    initial begin
+        main_reset_held = 1'b0;
+        ring_reset_held = 1'b0;
+    end
+
+    always @(posedge clk or negedge main_rst_n) begin
         if (!main_rst_n) begin
-            result_quiet_in_reset : assert final (!res_valid);
-            commands_quiet_in_reset : assert final (cmd_valid == 4'd0);
-        end
-        if (!ring_domain_rst_n) begin
-            ring_quiet_in_reset : assert final (!ring_out_valid);
+            main_reset_held <= 1'b1;
+        end else begin
+            main_reset_held <= 1'b0;
         end
     end
+
+    always @(posedge ring_clk or negedge ring_domain_rst_n) begin
+        if (!ring_domain_rst_n) begin
+            ring_reset_held <= 1'b1;
+        end else begin
+            ring_reset_held <= 1'b0;
+        end
+    end
+
+    result_quiet_in_reset: assert property (@(posedge clk)
+        main_reset_held |-> !res_valid);
+
+    commands_quiet_in_reset: assert property (@(posedge clk)
+        main_reset_held |-> (cmd_valid == 4'd0));
+
+    ring_quiet_in_reset: assert property (@(posedge ring_clk)
+        ring_reset_held |-> !ring_out_valid);
+`endif
 
 endmodule

@@ -28,29 +28,67 @@ module top_cdc #(
     // The transfer register has no reset, so that a ring reset cannot change
     // it while the main domain may still be copying it.
     logic                    config_request;
+    logic                    config_release;
     logic                    config_acknowledge_low;
     logic                    config_acknowledge_low_seen;
+    logic                    config_main_ready;
+    logic                    config_main_ready_seen;
     logic [CONFIG_WIDTH-1:0] transfer_config;
     logic                    transfer_clock;
+
+    mca_sync u_config_main_ready_sync (
+        .clk      (ring_clk),
+        .rst_n    (ring_rst_n),
+        .async_in (config_main_ready),
+        .sync_out (config_main_ready_seen)
+    );
+
+    // The acknowledge takes one stage more than the ready flag. A main reset
+    // drops both at once, so the ring side never sees the acknowledge drop
+    // from a reset before it sees the reset itself.
+    logic config_acknowledge_low_sync;
 
     mca_sync u_config_acknowledge_sync (
         .clk      (ring_clk),
         .rst_n    (ring_rst_n),
         .async_in (config_acknowledge_low),
-        .sync_out (config_acknowledge_low_seen)
+        .sync_out (config_acknowledge_low_sync)
     );
-
-    // the synchronizer resets to 0, so a ring reset waits for the real
-    // acknowledge to be seen low before the next hand-over
-    assign commit_busy = config_request || !config_acknowledge_low_seen;
 
     always_ff @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
+            config_acknowledge_low_seen <= 1'b0;
+        end else begin
+            config_acknowledge_low_seen <= config_acknowledge_low_sync;
+        end
+    end
+
+    // the synchronizer resets to 0, so a ring reset waits for the real
+    // acknowledge to be seen low before the next hand-over
+    assign commit_busy = config_request || config_release || !config_acknowledge_low_seen;
+
+    // A main reset clears the acknowledge, possibly after the ring side has
+    // already sampled it high. The request therefore drops only while the
+    // main side is seen out of reset, and a main reset seen before the
+    // acknowledge is back low raises the request again.
+    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
             config_request <= 1'b0;
+            config_release <= 1'b0;
         end else if (commit_request) begin
             config_request <= 1'b1;
-        end else if (!config_acknowledge_low_seen) begin
-            config_request <= 1'b0;
+        end else if (config_request) begin
+            if (!config_acknowledge_low_seen && config_main_ready_seen) begin
+                config_request <= 1'b0;
+                config_release <= 1'b1;
+            end
+        end else if (config_release) begin
+            if (!config_main_ready_seen) begin
+                config_request <= 1'b1;
+                config_release <= 1'b0;
+            end else if (config_acknowledge_low_seen) begin
+                config_release <= 1'b0;
+            end
         end
     end
 
@@ -78,6 +116,15 @@ module top_cdc #(
     );
 
     assign take_config = config_request_seen && config_acknowledge_low;
+
+    // main side out of reset, for the ring side's release
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            config_main_ready <= 1'b0;
+        end else begin
+            config_main_ready <= 1'b1;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -166,30 +166,55 @@ module top_combiner (
     // A cell's floor taps clear the mark and its threshold load sets it
     // again, so a head tap compared without the mark would meet an old
     // threshold. The arrival history exists for the mask latency check only.
+    // Checks start on the second edge after reset, so that neither a random
+    // nor an unknown start state is sampled before the reset has acted.
+    logic       checking;
     logic       threshold_current;
     logic [3:0] arrival_history;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            checking          <= 1'b0;
             threshold_current <= 1'b0;
             arrival_history   <= 4'd0;
         end else begin
+            checking <= 1'b1;
             if (sum_floor_tap) begin
                 threshold_current <= 1'b0;
             end else if (partial_ready) begin
                 threshold_current <= 1'b1;
             end
             arrival_history <= {arrival_history[2:0], input_head};
+        end
+    end
 
+`ifndef SYNTHESIS
+    // Simulation mark that the reset has acted. It starts at 0 whatever the
+    // start state, because no register of a random start can tell it.
+    bit reset_acted;
+
+    initial begin
+        reset_acted = 1'b0;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_acted <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && checking && reset_acted) begin
             head_threshold_current : assert (!sum_head || threshold_current);
 
-            // arrival at edge 1 and mask out at edge 5 put the mask into the
-            // partitions at edge 6 after the launch
+            // arrival at edge 1 and mask out at edge 5 put the mask into
+            // the partitions at edge 6 after the launch
             mask_follows_tap : assert (mask_valid == {4{arrival_history[3]}});
 
             partitions_in_lockstep : assert ((input_valid == {4{input_valid[0]}})
                                              && (input_floor == {4{input_floor[0]}}));
         end
     end
+`endif
 
 endmodule

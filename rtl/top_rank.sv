@@ -55,7 +55,10 @@ module top_rank #(
     // SELECTION SORT
     // One pass over the slots finds the strongest slot not yet placed; a tie
     // keeps the lower slot because the scan runs upwards and needs a strictly
-    // larger RSRP to replace it.
+    // larger RSRP to replace it. The scan reads a slot's RSRP into a register
+    // and compares it on the next cycle, and the winner of a pass is placed
+    // one cycle after the pass ends. The next pass already compares slot 0
+    // meanwhile, so it skips the slot that is being placed.
     logic                  dirty;
     logic                  running;
     logic [SLOT_WIDTH-1:0] scan;
@@ -64,6 +67,11 @@ module top_rank #(
     logic                  found;
     logic [SLOT_WIDTH-1:0] best_slot;
     logic [40:0]           best_rsrp;
+    logic                  compare_valid;
+    logic [SLOT_WIDTH-1:0] compare_slot;
+    logic [40:0]           compare_rsrp;
+    logic                  place_valid;
+    logic [SLOT_WIDTH-1:0] place_slot;
 
     logic change;
     assign change = refresh || rsrp_clear || rsrp_write;
@@ -72,27 +80,43 @@ module top_rank #(
     logic candidate;
     logic better;
     logic pass_end;
-    assign candidate = slot_valid[scan] && !placed[scan];
-    assign better    = candidate && (!found || (rsrp[scan] > best_rsrp));
-    assign pass_end  = (scan == SLOT_WIDTH'(NUM_CELLS - 1));
+    assign candidate = compare_valid && slot_valid[compare_slot] && !placed[compare_slot]
+                       && !(place_valid && (place_slot == compare_slot));
+    assign better    = candidate && (!found || (compare_rsrp > best_rsrp));
+    assign pass_end  = compare_valid && (compare_slot == SLOT_WIDTH'(NUM_CELLS - 1));
 
     logic [SLOT_WIDTH-1:0] chosen;
-    assign chosen = better ? scan : best_slot;
+    assign chosen = better ? compare_slot : best_slot;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            dirty     <= 1'b1;
-            running   <= 1'b0;
-            scan      <= '0;
-            pass      <= '0;
-            placed    <= '0;
-            found     <= 1'b0;
-            best_slot <= '0;
-            best_rsrp <= 41'd0;
-            order     <= '0;
+            dirty         <= 1'b1;
+            running       <= 1'b0;
+            scan          <= '0;
+            pass          <= '0;
+            placed        <= '0;
+            found         <= 1'b0;
+            best_slot     <= '0;
+            best_rsrp     <= 41'd0;
+            compare_valid <= 1'b0;
+            compare_slot  <= '0;
+            compare_rsrp  <= 41'd0;
+            place_valid   <= 1'b0;
+            place_slot    <= '0;
+            order         <= '0;
         end else begin
             if (change) begin
                 dirty <= 1'b1;
+            end
+
+            compare_valid <= 1'b0;
+            place_valid   <= 1'b0;
+
+            // place
+            if (place_valid) begin
+                order[pass*SLOT_WIDTH +: SLOT_WIDTH] <= place_slot;
+                placed[place_slot] <= 1'b1;
+                pass <= pass + 1'b1;
             end
 
             if (!running) begin
@@ -105,23 +129,31 @@ module top_rank #(
                     found   <= 1'b0;
                 end
             end else begin
+                // read
+                compare_valid <= 1'b1;
+                compare_slot  <= scan;
+                compare_rsrp  <= rsrp[scan];
+                if (scan == SLOT_WIDTH'(NUM_CELLS - 1)) begin
+                    scan <= '0;
+                end else begin
+                    scan <= scan + 1'b1;
+                end
+
+                // compare
                 if (better) begin
-                    best_slot <= scan;
-                    best_rsrp <= rsrp[scan];
+                    best_slot <= compare_slot;
+                    best_rsrp <= compare_rsrp;
                     found     <= 1'b1;
                 end
                 if (pass_end) begin
-                    scan  <= '0;
                     found <= 1'b0;
                     if (found || better) begin
-                        order[pass*SLOT_WIDTH +: SLOT_WIDTH] <= chosen;
-                        placed[chosen] <= 1'b1;
-                        pass <= pass + 1'b1;
+                        place_valid <= 1'b1;
+                        place_slot  <= chosen;
                     end else begin
-                        running <= 1'b0;
+                        running       <= 1'b0;
+                        compare_valid <= 1'b0;
                     end
-                end else begin
-                    scan <= scan + 1'b1;
                 end
             end
         end

@@ -33,7 +33,7 @@ lib = { slow = "build/mca_antenna/abstract/mca_antenna_slow.lib", typical = "bui
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.config_request", "u_cdc.config_acknowledge_low", "u_cdc.status_request", "u_cdc.status_acknowledge_low"]
+from = ["u_cdc.config_request", "u_cdc.config_acknowledge_low", "u_cdc.config_main_ready", "u_cdc.status_request", "u_cdc.status_acknowledge_low"]
 reason = "levels of the four-phase hand-overs, each through a two-flop synchronizer"
 
 [[crossing]]
