@@ -1302,7 +1302,9 @@ module mca_tb;
                 @(posedge clk);
             main_reset(4);
             flush_streams();
+            // the sources drop their queues at this edge, so push after it
             @(posedge clk);
+            #1;
             for (int k = 0; k < 4; k++) begin
                 for (int w = 0; w < (pass == 0 ? 600 : WORDS_PER_SYMBOL); w++)
                     push_word(k, {8'd0, 16'd0, tag_a, 32'($urandom)});
