@@ -20,6 +20,18 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The top's profile SRAMs, which the testbench builds around the partition.
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition takes its reset from the top's reset register and has no synchronizer for test_mode to bypass; the port keeps the partition's port list as the plan gives it"
+
 # PORT BUDGETS
 # The first partition budget of the specification, counted from the mean clock
 # arrival inside the partition.
