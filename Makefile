@@ -150,7 +150,7 @@ mca_antenna_FAST_LIBS := $(call backend_libs,fast_1p32V_m40C,fast_1p32V_m55C)
 mca_antenna_BACKEND_ENV = $(mca_antenna_FLOW_ENV) FLOW_LIBS= FLOW_THREADS=$(BACKEND_THREADS) \
                           FLOW_SLOW_LIBS="$(mca_antenna_SLOW_LIBS)" FLOW_TYP_LIBS="$(mca_antenna_TYP_LIBS)" \
                           FLOW_FAST_LIBS="$(mca_antenna_FAST_LIBS)"
-mca_antenna_BACKEND_INPUTS = flow/mca_antenna/timing.tcl $(mca_antenna_FLOW_INPUTS) \
+mca_antenna_BACKEND_INPUTS = flow/mca_antenna/timing.tcl flow/mca_antenna/route_checks.tcl $(mca_antenna_FLOW_INPUTS) \
                              $(mca_antenna_SLOW_LIBS) $(mca_antenna_TYP_LIBS) $(mca_antenna_FAST_LIBS)
 mca_antenna_BACKEND_SETTINGS = "$(PNR_VERSION)" $(BACKEND_THREADS)
 
@@ -170,7 +170,8 @@ $1-mca_antenna: $(mca_antenna_DIR)/$3.odb
 endef
 
 $(eval $(call backend_stage,cts,place,cts))
-$(eval $(call backend_stage,route,cts,final))
+$(eval $(call backend_stage,route,cts,route))
+$(eval $(call backend_stage,eco,route,final))
 
 # GDS
 # The routed DEF is merged with the kit's layouts of the cells and SRAMs.

@@ -9,3 +9,13 @@ trial_synthesis_top_24,synth,-1.37,-,-,-,-,1057392
 top_standin_placement,place,0.083,0.000,-0.248,-,-,8826641
 top_first_placement,place,0.020,0.000,-0.517,-,-,8423423
 top_first_placement_scan_shift,place,1.910,0.000,-0.517,-,-,8423423
+antenna_first_route,route,-0.007,-0.013,-0.273,0,0,-
+antenna_port_buffers,route,-0.023,-0.043,0.027,0,0,1006484
+antenna_extracted_repair,eco,0.028,0.000,0.104,0,0,1008890
+antenna_first_signoff,signoff,0.028,0.000,0.104,0,0,1008890
+top_backend,cts,0.633,0.000,0.101,-,-,8458746
+top_backend_scan_shift,cts,0.482,0.000,0.101,-,-,8458746
+top_backend,route,0.932,0.000,0.072,0,0,8465801
+top_backend_scan_shift,route,1.105,0.000,0.072,0,0,8465801
+top_backend,final,0.932,0.000,0.130,0,0,8471523
+top_backend_scan_shift,final,0.843,0.000,0.130,0,0,8471523

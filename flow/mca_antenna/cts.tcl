@@ -1,0 +1,188 @@
+source $::env(FLOW_COMMON)/setup.tcl
+source $::env(FLOW_COMMON)/checks.tcl
+source flow/mca_antenna/timing.tcl
+load_stage place
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# PORT BUFFERS
+# Every port that switches meets a buffer first. Ports under case analysis are left out.
+buffer_ports
+detailed_placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_net [[$block findBTerm clk] getNet]
+
+# SRAM CLOCK PINS
+# The tree builder gives the SRAMs a tree of their own, which reached them 0.7 ns
+# before the flops. Their clock pins are taken off the clock for the build and then
+# joined to the flops' leaf nets.
+set sram_pins {}
+foreach iterm [$clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend sram_pins $iterm
+        $iterm disconnect
+    }
+}
+puts "SRAM clock pins off the clock: [llength $sram_pins]"
+
+# CLOCK TREE
+# Leaves drive seven flops, one under the fanout limit of 8, so that each leaf has room
+# for an SRAM pin. The root needs no buffer distance with this tree builder.
+clock_tree_synthesis -sink_clustering_size 7 -max_skew 0.1
+
+# A leaf net drives registers alone.
+proc leaf_nets {block} {
+    set leaves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set sinks 0
+        set registers 0
+        set driven 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driven 1
+            } else {
+                incr sinks
+                if {[[[$iterm getInst] getMaster] isSequential]} {
+                    incr registers
+                }
+            }
+        }
+        if {$driven && $registers > 0 && $registers == $sinks} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+# Each SRAM pin joins the leaf net of the nearest flop whose leaf still has room.
+set leaves [leaf_nets $block]
+foreach iterm $sram_pins {
+    lassign [$iterm getAvgXY] found x y
+    set best NULL
+    set best_distance 0
+    foreach net $leaves {
+        if {[llength [$net getITerms]] > 8} {
+            continue
+        }
+        foreach sink [$net getITerms] {
+            lassign [[$sink getInst] getLocation] sink_x sink_y
+            set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+            if {$best eq "NULL" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+    }
+    require {$best ne "NULL"} "no leaf net has room for [[$iterm getInst] getName]"
+    $iterm connect $best
+    puts [format "%s/%s on %s, %.1f um from its nearest flop" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+}
+
+# PROPAGATED CLOCKS
+# Port budgets count from the mean clock arrival at the registers, which is known only
+# once the tree stands, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints
+
+# INSERTION PADDING
+# The block's clock must reach every sink 4.3 to 5.1 ns after its pin, to match the
+# demodulator and the bridge, and the top's branch takes 2.0 to 2.4 ns of that. The
+# tree is padded at its root, beside the clock port, until the mean insertion inside
+# the partition is about 2.4 ns: delay cells first, then buffers for the last step.
+proc mean_insertion {} {
+    set port_arrival [get_property [get_ports clk] arrival_max_rise]
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+        set total [expr {$total + [get_property $pin arrival_max_rise] - $port_arrival}]
+        incr count
+    }
+    return [expr {$total / $count}]
+}
+
+set pad_target 2.4
+set pad_steps {sg13g2_dlygate4sd3_1 0.7 sg13g2_buf_4 0.1}
+lassign [[$block findBTerm clk] getFirstPinLocation] found pad_x pad_y
+set pad_count 0
+estimate_parasitics -placement
+foreach {pad_cell pad_step} $pad_steps {
+    while {$pad_target - [mean_insertion] > $pad_step && $pad_count < 16} {
+        set root_net [get_nets -of_objects [get_ports clk]]
+        set pad [insert_buffer -buffer_cell $pad_cell -net $root_net \
+            -location [list [expr {double($pad_x) / $dbu}] [expr {double($pad_y) / $dbu}]] \
+            -buffer_name clock_pad -net_name clock_pad_net]
+        incr pad_count
+        foreach net [$block getNets] {
+            if {[string match clock_pad_net* [$net getName]]} {
+                $net setSigType CLOCK
+            }
+        }
+        estimate_parasitics -placement
+    }
+}
+puts [format "clock padding: %d cells, mean insertion %.3f ns" $pad_count [mean_insertion]]
+detailed_placement
+estimate_parasitics -placement
+puts [format "before repair: setup %.3f, hold %.3f" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# TIMING REPAIR
+# Hold buffers on the port paths take setup slack, so setup is repaired once more after hold.
+repair_timing -setup -setup_margin 0.2
+repair_timing -hold -hold_margin 0.1
+repair_timing -setup -setup_margin 0.2
+detailed_placement
+estimate_parasitics -placement
+
+# CHECKS
+check_placement -verbose
+require [check_macros] "illegal macro placement"
+
+proc clock_net_fanout {block} {
+    set worst 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            set loads [expr {[llength [$net getITerms]] - 1}]
+            set worst [expr {max($worst, $loads)}]
+        }
+    }
+    return $worst
+}
+set fanout [clock_net_fanout $block]
+require {$fanout <= 8} "a clock net drives $fanout pins"
+
+# Latency from the clock port to every flop and SRAM clock pin, late and derated.
+set port_arrival [get_property [get_ports clk] arrival_max_rise]
+set latest 0.0
+set earliest 1e9
+foreach pin [all_registers -clock_pins] {
+    set arrival [expr {[get_property $pin arrival_max_rise] - $port_arrival}]
+    set latest [expr {max($latest, $arrival)}]
+    set earliest [expr {min($earliest, $arrival)}]
+}
+set latency_limit 2.7
+require {$latest <= $latency_limit} [format "clock latency %.3f ns over the %.1f ns of the plan" $latest $latency_limit]
+
+# REPORTS
+set report [open $::env(FLOW_BUILD)/cts.rpt w]
+foreach corner {slow fast} {
+    puts $report [format "%s wns %.3f" $corner [sta::worst_slack -max -corner $corner]]
+    puts $report [format "%s tns %.3f" $corner [sta::total_negative_slack -max -corner $corner]]
+    puts $report [format "%s hold %.3f" $corner [sta::worst_slack -min -corner $corner]]
+}
+puts $report [format "latency %.3f to %.3f ns" $earliest $latest]
+puts $report "clock fanout $fanout"
+close $report
+foreach corner {slow fast} {
+    report_clock_latency -corner $corner
+    report_clock_skew -corner $corner
+}
+report_check_types -max_fanout -max_slew -max_capacitance -violators
+report_worst_paths 20
+report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 3
+report_checks -path_delay min -corner fast -fields {fanout cap slew} -digits 3
+save_stage cts
