@@ -19,3 +19,4 @@ top_backend,route,0.932,0.000,0.072,0,0,8465801
 top_backend_scan_shift,route,1.105,0.000,0.072,0,0,8465801
 top_backend,final,0.932,0.000,0.130,0,0,8471523
 top_backend_scan_shift,final,0.843,0.000,0.130,0,0,8471523
+antenna_clock_padding,final,-0.087,-0.257,0.045,-,0,-

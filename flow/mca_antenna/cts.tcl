@@ -88,45 +88,6 @@ foreach iterm $sram_pins {
 # once the tree stands, so the constraints are read again.
 set ::clock_tree_built 1
 read_constraints
-
-# INSERTION PADDING
-# The block's clock must reach every sink 4.3 to 5.1 ns after its pin, to match the
-# demodulator and the bridge, and the top's branch takes 2.0 to 2.4 ns of that. The
-# tree is padded at its root, beside the clock port, until the mean insertion inside
-# the partition is about 2.4 ns: delay cells first, then buffers for the last step.
-proc mean_insertion {} {
-    set port_arrival [get_property [get_ports clk] arrival_max_rise]
-    set total 0.0
-    set count 0
-    foreach pin [all_registers -clock_pins] {
-        set total [expr {$total + [get_property $pin arrival_max_rise] - $port_arrival}]
-        incr count
-    }
-    return [expr {$total / $count}]
-}
-
-set pad_target 2.4
-set pad_steps {sg13g2_dlygate4sd3_1 0.7 sg13g2_buf_4 0.1}
-lassign [[$block findBTerm clk] getFirstPinLocation] found pad_x pad_y
-set pad_count 0
-estimate_parasitics -placement
-foreach {pad_cell pad_step} $pad_steps {
-    while {$pad_target - [mean_insertion] > $pad_step && $pad_count < 16} {
-        set root_net [get_nets -of_objects [get_ports clk]]
-        set pad [insert_buffer -buffer_cell $pad_cell -net $root_net \
-            -location [list [expr {double($pad_x) / $dbu}] [expr {double($pad_y) / $dbu}]] \
-            -buffer_name clock_pad -net_name clock_pad_net]
-        incr pad_count
-        foreach net [$block getNets] {
-            if {[string match clock_pad_net* [$net getName]]} {
-                $net setSigType CLOCK
-            }
-        }
-        estimate_parasitics -placement
-    }
-}
-puts [format "clock padding: %d cells, mean insertion %.3f ns" $pad_count [mean_insertion]]
-detailed_placement
 estimate_parasitics -placement
 puts [format "before repair: setup %.3f, hold %.3f" [sta::worst_slack -max] [sta::worst_slack -min]]
 
