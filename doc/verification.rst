@@ -140,13 +140,17 @@ Runs
        symbol, a short reference symbol before a real one, a reference tag of
        slot 25 and a non-reference symbol in front of one antenna's capture, a
        tag mismatch, a one-word symbol; ring writes in mid-symbol that are
-       restored, and a commit of the same set in mid-symbol
+       restored, and a commit of the same set in mid-symbol; a commit of
+       another set (``THRESH``, ``ACC_LEN`` and ``CTRL.PROFILE`` changed) in
+       the last symbol, whose records must still follow the case
    * - ``main_reset``
      - ``sinr``
      - ``rst_n`` alone in mid-traffic with a ring read in flight, the case run
        again after it as from power-up, a commit written during ``rst_n``,
        ``rst_n`` at nine delays after a commit, and the first stream word
-       after the reset starting a symbol
+       after the reset starting a symbol; a short symbol zero to six cycles
+       before ``rst_n``; ``rst_n`` after three cells of ``workload`` with two
+       records held at the port, then ``workload`` again as from power-up
    * - ``ring_reset``
      - ``sinr``
      - ``ring_rst_n`` alone in mid-traffic with a frame in flight, and held
@@ -174,8 +178,28 @@ reset, and a ring reset must never hand the main domain a cleared set, so the
 first record after such a reset must match the case. A status hand-over cut by
 a ring reset must work again for the next event.
 
+A commit in the last symbol of ``streams`` is written once the symbol is
+captured on every antenna, the previous symbol has left the result port and
+100 more cycles have passed, so the boundary is behind it. The set must then
+wait for the end of the symbol, and every record of the symbol must match the
+case. ``STATUS`` must show ``APPLIED`` afterwards, because the set is applied
+as soon as the symbol ends.
+
+The main reset clears pending events, but an event raised just before the
+reset may already have been handed over. After a short symbol right before
+``rst_n`` the testbench therefore waits longer than the hand-over time, prints
+whether ``SHORT`` reached ``STATUS``, clears it, and then requires that
+``SHORT`` stays clear.
+
+For the reset with profile banks in use, the result port is held while the
+first reference symbol is captured and two cells are processed. It is then
+released for exactly one record, so a third cell starts and an odd number of
+cells has been processed when ``rst_n`` comes, with two records waiting. After
+the reset nothing may come out until a commit, and the case must then run as
+from power-up, profile words included.
+
 We run twelve entries: the ten above, and ``stall`` and ``streams`` again
-with a second seed. All twelve take about 500,000 ``clk`` cycles, about 3 s in
+with a second seed. All twelve take about 650,000 ``clk`` cycles, about 4 s in
 Verilator.
 
 Throughput figure
@@ -247,3 +271,36 @@ Plan review findings
 The mask return within 7 cycles is the RTL assertion ``mask_follows_tap`` in
 ``top_combiner``. Reads before the expected write are the RTL assertions
 ``bank_a_read_after_write`` and ``bank_b_read_after_write`` in ``ant_fft``.
+
+Mutants the ports cannot show
+-----------------------------
+
+Some surviving mutants of the function sign-off change no port value under
+any stimulus that the interface notes allow, so no testbench run can catch
+them. We list them here so that they are not chased again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port shows it
+   * - ``ant_ctrl``, ``phase == CANCEL`` stuck at 1 in the logic of ``busy``
+     - ``cancel_done`` pulses only in the cancel phase, so ``busy`` falls on
+       the same cycle either way
+   * - ``top_profile``, ``write_bank`` never reset
+     - every cell loads it at its start, before its first head tap is written
+   * - ``mca_sync``, ``stage2`` of the configuration request never reset
+     - ``stage1`` is held at 0 in reset, so ``stage2`` is 0 after the first
+       ``clk`` edge of any reset that lasts its minimum time
+   * - ``top_sequencer``, ``short_seen`` never reset
+     - the partitions hold ``sts_short`` at 0 in reset, so the register is 0
+       after the first edge, and its users are still in reset
+   * - ``top_metrics``, ``divide_running`` never reset
+     - the reset count of 0 ends the division on the first edge in reset
+   * - ``top_profile``, ``read_bank`` stuck at 0 for bank 0
+     - the extra reads of bank 0 lose to a write there, and their data is
+       never selected for ``res_data``
+
+The reset runs still cover the situations these mutants aim at: a short
+symbol right before ``rst_n``, and ``rst_n`` after an odd number of cells with
+profile words waiting.

@@ -1139,6 +1139,7 @@ module mca_tb;
         logic [7:0] own;
         logic [7:0] saved[0:127];
         int         base;
+        int         last;
 
         start_case(plus_case("sinr"));
         use_barriers = 1'b1;
@@ -1217,6 +1218,37 @@ module mca_tb;
         check_status({expect_long, expect_short, 2'b00} | ST_APPLIED | ST_TAG_MISMATCH,
                      ST_SHORT | ST_LONG | ST_TAG_MISMATCH | ST_APPLIED | ST_COMMIT_LOST,
                      "streams, tag mismatch and mid-symbol commit");
+
+        // another set committed in the last symbol
+        for (int k = 0; k < 4; k++)
+            for (int r = 0; r < MAX_SYMBOLS; r++)
+                foreign_length[k][r] = 0;
+        fresh_config();
+        clear_status();
+        last = case_symbols - 1;
+        if (last < 1)
+            fail("streams: the case needs two symbols or more for a commit in its last symbol");
+        fork
+            begin
+                #1;
+                // The boundary has passed once the symbol is captured on every
+                // antenna and the previous one has left. The commit comes 100
+                // cycles later, so the set must wait for the end of the symbol.
+                for (int k = 0; k < 4; k++)
+                    while (accepted_count(k) < reference_end[k][last])
+                        @(posedge clk);
+                while (sink.words.size() < word_base + symbol_end[last - 1])
+                    @(posedge clk);
+                clk_cycles(100);
+                reg_write(REG_THRESH, shadow[REG_THRESH] ^ 8'hF0);
+                reg_write(REG_ACC_LEN, shadow[REG_ACC_LEN] == 8'h08 ? 8'h01 : 8'h08);
+                reg_write(REG_CTRL, shadow[REG_CTRL] ^ 8'h02);
+                reg_write(REG_COMMIT, 8'h01);
+            end
+        join_none
+        play_case("streams, another set committed in the last symbol");
+        check_status(ST_APPLIED, ST_APPLIED | ST_COMMIT_LOST | ST_DUPLICATE | ST_RANGE,
+                     "streams, another set committed in the last symbol");
     endtask
 
     // Main reset alone: in mid-traffic, in each phase of the configuration
@@ -1229,6 +1261,7 @@ module mca_tb;
         logic [7:0] tag_b;
         int         base;
         int         delays[9] = '{0, 1, 2, 5, 9, 14, 20, 27, 35};
+        int         short_delays[5] = '{0, 1, 2, 3, 6};
 
         start_case(plus_case("sinr"));
         use_barriers = 1'b1;
@@ -1328,6 +1361,68 @@ module mca_tb;
             for (int k = 0; k < 4; k++)
                 accepted_base[k] = accepted_count(k);
         end
+
+        // short symbol right before the reset
+        foreach (short_delays[i]) begin
+            abort_traffic();
+            ring.wait_cycles(40);
+            clear_status();
+            tag_a = 8'h51 + 8'(2 * i);
+            tag_b = tag_a + 8'h01;
+            base = int'(source0.accepted);
+            for (int k = 0; k < 4; k++) begin
+                for (int w = 0; w < 20; w++)
+                    push_word(k, {8'd0, 16'd0, tag_a, 32'($urandom)});
+                push_word(k, {8'd0, 16'd0, tag_b, 32'($urandom)});
+            end
+            while (source0.accepted < base + 21)
+                @(posedge clk);
+            clk_cycles(short_delays[i]);
+            main_reset(4);
+            flush_streams();
+            wait_ready();
+            // the event may have been handed over before the reset, so
+            // either STATUS is accepted once the hand-over time has passed
+            ring.wait_cycles(36);
+            ring.read(REG_STATUS, value);
+            $display("short symbol %0d cycles before a main reset: SHORT %s", short_delays[i],
+                     value[2] ? "reached STATUS before the reset" : "dropped with the reset");
+            clear_status();
+            check_status(8'h00, ST_SHORT, $sformatf("short symbol %0d cycles before a main reset", short_delays[i]));
+        end
+
+        // a main reset with profile banks in use after an odd number of
+        // cells, then the case again as from power-up
+        abort_traffic();
+        start_case("workload");
+        word_base = sink.words.size();
+        base = word_base;
+        sink.hold = 1'b1;
+        go_level = 0;
+        use_barriers = 1'b0;
+        queue_streams();
+
+        // two cells wait at the held port, and one more starts when the
+        // first record leaves, so three cells have been processed
+        for (int k = 0; k < 4; k++)
+            while (accepted_count(k) < reference_end[k][0])
+                @(posedge clk);
+        clk_cycles(3 * 2800);
+        if (sink.words.size() != base)
+            fail("profile bank reset: result words left a held port");
+        sink.hold = 1'b0;
+        while (sink.words.size() < base + (expected[0][0] ? 67 : 3) && cycle < watchdog_cycles)
+            @(posedge clk);
+        sink.hold = 1'b1;
+        clk_cycles(3000);
+        main_reset(4);
+        flush_streams();
+        wait_ready();
+        sink.hold = 1'b0;
+        expect_silence(sink.words.size(), 200, "after a main reset with a profile bank in use");
+        commit("commit after a main reset with a profile bank in use");
+        clk_cycles(case_idle);
+        play_case("after a main reset with a profile bank in use");
     endtask
 
     task automatic ring_reset_now(input int length = 4);
