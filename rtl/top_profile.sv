@@ -76,7 +76,7 @@ module top_profile #(
             end
         end
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        always @(posedge clk) begin
             if (rst_n) begin
                 bank_write_read_apart : assert (!(write_here && read_here));
             end

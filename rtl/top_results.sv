@@ -70,7 +70,7 @@ module top_results #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always @(posedge clk) begin
         if (rst_n) begin
             queue_has_room : assert (!record_valid || (entry_count < 2'd2));
         end

@@ -393,7 +393,7 @@ module top_sequencer #(
                         apply_now && check_duplicate};
 
     // ASSERTIONS
-    always_ff @(posedge clk or negedge rst_n) begin
+    always @(posedge clk) begin
         if (rst_n) begin
             swap_only_when_ready : assert (!issue_swap || (all_captured && !any_busy));
             credit_never_overflows : assert (!(issue_cell && (outstanding == 2'd2)));
