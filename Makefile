@@ -476,3 +476,17 @@ checks:
 
 signoff: checks
 .PHONY: checks-quick checks signoff
+
+# PICTURES
+# The README's layout pictures, drawn from each level's final DEF and committed.
+picture_lefs = $(TECH_LEF) $($1_LEFS)
+doc/images/%.png: FORCE
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_TECH_LEF=$(TECH_LEF) PICTURE_LEFS="$($*_LEFS)" \
+	PICTURE_DEF=$($*_DIR)/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$*) \
+	  openroad -no_init -exit flow/common/picture.tcl > build/picture_$*.log 2>&1 \
+	  || { tail -20 build/picture_$*.log; exit 1; }
+PICTURE_RESOLUTION_mca_antenna := 4
+PICTURE_RESOLUTION_mca_top     := 12
+pictures: doc/images/mca_antenna.png doc/images/mca_top.png
+.PHONY: pictures

@@ -135,8 +135,11 @@ Second review
        before the demodulator's flop captures.
      - serious
      - An insertion window, 4.3 to 5.1 ns at the slow corner, as a target of
-       the clock tree and of the flat timing.
-     - Not built yet: the clock tree comes with the first full pass.
+       the clock tree and of the flat timing. Padding the partition's tree to
+       2.4 ns broke its 2.2 ns port budgets (mask input -0.087 ns), so the
+       window waits for the rebudget and stays open.
+     - Flat timing check, insertion window item (fails: 2.98 to 3.20 ns);
+       runs/antenna_clock_padding.rst.
    * - S3
      - With an odd number of listed cells the last cell of one symbol and the
        first of the next use the same single-port profile bank while its
@@ -144,4 +147,6 @@ Second review
      - serious
      - The bank toggles after every processed cell, across symbols, and a cell
        starts only when the area it will write has been read out.
-     - Bench ``stall`` (results held not-ready).
+     - Bench ``stall`` (three listed cells, results held not-ready across the
+       symbol boundary) and ``main_reset`` (a reset with results held after an
+       odd number of cells).

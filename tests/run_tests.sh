@@ -31,7 +31,7 @@ check() {
 check model python3 -m pytest -q tests/model
 
 # FUNCTION
-check function signoff run signoff/mca_top.toml --only lock,design,bench --out $out/signoff_function
+check function signoff run signoff/mca_top.toml --only lock,design,bench,mutants,coverage -j 8 --out $out/signoff_function
 
 # FLOW OF THE PARTITION THROUGH GLOBAL PLACEMENT
 check partition_flow make ci-flow
