@@ -13,10 +13,11 @@ antenna_first_route,route,-0.007,-0.013,-0.273,0,0,-
 antenna_port_buffers,route,-0.023,-0.043,0.027,0,0,1006484
 antenna_extracted_repair,eco,0.028,0.000,0.104,0,0,1008890
 antenna_first_signoff,signoff,0.028,0.000,0.104,0,0,1008890
-top_backend,cts,0.633,0.000,0.101,-,-,8458746
-top_backend_scan_shift,cts,0.482,0.000,0.101,-,-,8458746
-top_backend,route,0.932,0.000,0.072,0,0,8465801
-top_backend_scan_shift,route,1.105,0.000,0.072,0,0,8465801
-top_backend,final,0.932,0.000,0.130,0,0,8471523
-top_backend_scan_shift,final,0.843,0.000,0.130,0,0,8471523
 antenna_clock_padding,final,-0.087,-0.257,0.045,-,0,-
+top_backend,cts,0.593,0.000,0.100,-,-,8456095
+top_backend_scan_shift,cts,2.319,0.000,0.100,-,-,8456095
+top_backend,route,0.633,0.000,0.077,0,0,8460131
+top_backend_scan_shift,route,2.640,0.000,0.077,0,0,8460131
+top_backend,final,0.633,0.000,0.131,0,0,8465811
+top_backend_scan_shift,final,2.379,0.000,0.131,0,0,8465811
+antenna_signoff,signoff,0.028,0.000,0.104,0,0,1904521
