@@ -1,5 +1,7 @@
 include = "signoff/mca_top.limits.toml"
 design = "design.json"
+# the top is about 5.5 times the partition in area, and every tool time-out scales with it
+patience = 3
 
 [files]
 synth = "build/mca_top/synth/netlist.v"
@@ -67,3 +69,9 @@ reason = "scan chains are stitched after placement; the RTL ties the top's scan 
 [[mutants.keep]]
 module = "top_rank"
 reason = "the mutant flow's reading of this module fails the workload with no mutant on; cause under investigation, listed in the README"
+
+# DECKS
+# The kit's extra rules took 54 minutes on the partition alone; a release of over
+# 10,000 cells leaves them out too. The partition's own run includes them.
+[decks]
+extra_rules = false

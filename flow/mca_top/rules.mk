@@ -91,3 +91,68 @@ check-floorplan-fault: $(mca_top_DIR)/place.odb
 	@echo "the spoiled floorplan was caught"
 
 .PHONY: check-floorplan check-floorplan-fault
+
+# BACK END
+# Clock tree, routing and the closing ECO of the top. These stages time the slow, typical
+# and fast corners together, each with the partition's view of that corner, so their
+# Liberty files are read per corner and not by the common setup.
+TOP_BACKEND_THREADS := 6
+top_backend_libs = $(PLATFORM)/lib/sg13g2_stdcell_$(CELL_LIB_$1).lib \
+                   $(foreach m,$(mca_top_MACROS),$(call view,lib/$m_$(MACRO_LIB_$1).lib)) \
+                   $(mca_top_VIEWS)/mca_antenna_$1.lib
+mca_top_SLOW_LIBS := $(call top_backend_libs,slow)
+mca_top_TYP_LIBS  := $(call top_backend_libs,typ)
+mca_top_FAST_LIBS := $(call top_backend_libs,fast)
+mca_top_BACKEND_ENV = $(mca_top_FLOW_ENV) FLOW_LIBS= FLOW_THREADS=$(TOP_BACKEND_THREADS) \
+                      FLOW_SLOW_LIBS="$(mca_top_SLOW_LIBS)" FLOW_TYP_LIBS="$(mca_top_TYP_LIBS)" \
+                      FLOW_FAST_LIBS="$(mca_top_FAST_LIBS)" FLOW_RCX=$(PLATFORM)/rcx_patterns.rules \
+                      FLOW_SHIFT_SDC=constraints/mca_top.scan_shift.sdc
+mca_top_BACKEND_INPUTS = flow/mca_top/timing.tcl flow/mca_top/clock.tcl flow/mca_top/antennas.tcl \
+                         constraints/mca_top.scan_shift.sdc \
+                         $(mca_top_FLOW_INPUTS) $(mca_top_SLOW_LIBS) $(mca_top_TYP_LIBS) $(mca_top_FAST_LIBS) \
+                         $(PLATFORM)/rcx_patterns.rules
+mca_top_BACKEND_SETTINGS = "$(PNR_VERSION)" $(TOP_BACKEND_THREADS)
+
+# $1 is the stage, $2 the database it starts from and $3 the database it saves.
+define top_stage
+$(mca_top_DIR)/$1.stamp: FORCE $(mca_top_DIR)/$2.odb
+	$$(call stamp,$$@,$(mca_top_DIR)/$2.odb flow/mca_top/$1.tcl $$(mca_top_BACKEND_INPUTS),$$(mca_top_BACKEND_SETTINGS))
+$(mca_top_DIR)/$3.odb: $(mca_top_DIR)/$1.stamp $(mca_top_DIR)/$2.odb
+	$(mca_top_BACKEND_ENV) $(PNR_RUN) flow/mca_top/$1.tcl > $(mca_top_DIR)/$1.log 2>&1 \
+	  || { tail -30 $(mca_top_DIR)/$1.log; rm -f $$@; exit 1; }
+	@if grep -E '$(PNR_UNMATCHED)' $(mca_top_DIR)/$1.log; then \
+	  echo "$1: a constraint matches nothing"; rm -f $$@; exit 1; fi
+	@test -s $$@ || { echo "$1: no database written"; exit 1; }
+$1-mca_top: $(mca_top_DIR)/$3.odb
+.PHONY: $1-mca_top
+endef
+
+$(eval $(call top_stage,cts,place,cts))
+$(eval $(call top_stage,route,cts,route))
+$(eval $(call top_stage,eco,route,final))
+
+# The closing ECO writes the extracted parasitics of each corner with the final views.
+$(mca_top_DIR)/final_slow.spef $(mca_top_DIR)/final_fast.spef $(mca_top_DIR)/final.def $(mca_top_DIR)/final.v: \
+  $(mca_top_DIR)/final.odb
+
+# GDS
+# The routed DEF is merged with the kit's layouts of the cells and SRAMs and with the
+# partition's GDS, the same file for all four instances. The partition's GDS is read
+# as it stands and never rebuilt from here, since its own back end makes it.
+mca_top_GDS_LEFS  = $(TECH_LEF) $(mca_top_LEFS)
+mca_top_GDS_FILES = $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach m,$(mca_top_MACROS),$(call view,gds/$m.gds))
+mca_top_GDS_PARTITIONS = $(mca_antenna_DIR)/final.gds
+mca_top_GDS_INPUTS = $(mca_top_DIR)/final.def flow/mca_top/gds.py $(PLATFORM)/sg13g2.lyt $(PLATFORM)/sg13g2.map \
+                     $(mca_top_GDS_LEFS) $(mca_top_GDS_FILES) $(mca_top_GDS_PARTITIONS)
+
+$(mca_top_DIR)/gds.stamp: FORCE $(mca_top_DIR)/final.odb
+	$(call stamp,$@,$(mca_top_GDS_INPUTS),"$(shell $(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.__version__)' 2>&1)")
+$(mca_top_DIR)/final.gds: $(mca_top_DIR)/gds.stamp $(mca_top_DIR)/final.odb
+	GDS_DESIGN=mca_top GDS_DEF=$(mca_top_DIR)/final.def GDS_OUT=$@ \
+	GDS_LYT=$(PLATFORM)/sg13g2.lyt GDS_MAP=$(PLATFORM)/sg13g2.map \
+	GDS_LEFS="$(mca_top_GDS_LEFS)" GDS_FILES="$(mca_top_GDS_FILES)" GDS_PARTITIONS="$(mca_top_GDS_PARTITIONS)" \
+	  $(PYTHON_EXE) flow/mca_top/gds.py > $(mca_top_DIR)/gds.log 2>&1 \
+	  || { cat $(mca_top_DIR)/gds.log; rm -f $@; exit 1; }
+
+gds-mca_top: $(mca_top_DIR)/final.gds
+.PHONY: gds-mca_top

@@ -39,3 +39,37 @@ set tm1_pitch 40.0
 
 # PLACEMENT
 set place_density 0.60
+
+# REPAIR
+# Clock gates, latches and the diode are never picked. After the tree, repair may not add
+# inverters either, because it buffers with pairs of them, which the scan chain walk does
+# not follow.
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+set repair_dont_use {sg13g2_inv_*}
+
+# CLOCK TREE
+# The partitions' trunk of clk runs north beside their east halo, with a buffer every
+# trunk step, and its four branches are padded by the clock pin up to the branch target.
+# The top's own tree starts at the clock pin too, padded so that its registers see the
+# partitions' mean sink arrival.
+set trunk_offset 12.0         ;# trunk east of the partitions' halo
+set trunk_step 400.0
+set trunk_cell sg13g2_buf_16
+set pad_cell sg13g2_buf_4
+set branch_target 2.2         ;# block pin to each partition clock port, slow corner, late
+set branch_least 2.0
+set branch_most 2.4
+set branch_spread_most 0.2
+set insertion_window {4.3 5.1}
+set skew_most 0.8
+set tree_skew 0.15            ;# the tree builder's own skew bound
+set leaf_size 7               ;# one place under the fanout limit of 8 for an SRAM clock pin
+set tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# ROUTING AND FILL
+set diode_reach 20.0          ;# a partition pin diode within this of its pin or gate
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# ECO
+set pad_rounds 3
+set pad_tolerance 0.08        ;# clock arrivals this close to their targets stay

@@ -1,0 +1,194 @@
+# CLOCK MEASURES
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Partitions are the block masters that are no SRAM.
+proc partition_names {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] && ![string match RM_IHPSG13_* [$master getName]]} {
+            lappend names [$inst getName]
+        }
+    }
+    return [lsort -dictionary $names]
+}
+
+# Late arrival at each partition clock port, slow corner.
+proc branch_arrivals {} {
+    set arrivals {}
+    foreach name [partition_names] {
+        lappend arrivals [get_property [get_pins $name/clk] arrival_max_rise]
+    }
+    return $arrivals
+}
+
+# Late arrival at the clock pins of the top's registers, clock gates and SRAMs left out.
+proc top_arrivals {clock} {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins -clock $clock] {
+        set inst [$pin instance]
+        if {[get_property $inst is_macro] || [string match *lgcp* [get_property $inst ref_name]]} {
+            continue
+        }
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    return $arrivals
+}
+
+# The partition's clock tree path from its slow view: the mean of the shortest and the
+# longest, at the slew that the branch brings to its port.
+proc partition_tree_path {} {
+    set slew [get_property [get_pins [lindex [partition_names] 0]/clk] slew_max_rise]
+    foreach lib $::env(FLOW_SLOW_LIBS) {
+        if {[string match *mca_antenna* [file tail $lib]]} {
+            set stream [open $lib]
+            set text [read $stream]
+            close $stream
+        }
+    }
+    require {[info exists text]} "no slow view of the partition"
+    set start [string first {pin("clk")} $text]
+    set end [string first {pin(} $text [expr {$start + 5}]]
+    set clock_pin [string range $text $start $end]
+    set values {}
+    foreach kind {min max} {
+        set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"} $kind]
+        require {[regexp $pattern $clock_pin match template table]} "the partition's view has no $kind clock tree path"
+        set pattern [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]+)"} $template]
+        require {[regexp $pattern $text match index]} "the partition's view has no template $template"
+        set index [split $index ,]
+        set table [split $table ,]
+        set value [lindex $table end]
+        for {set i 1} {$i < [llength $index]} {incr i} {
+            if {$slew <= [lindex $index $i]} {
+                set low [lindex $index [expr {$i - 1}]]
+                set share [expr {($slew - $low) / ([lindex $index $i] - $low)}]
+                set value [expr {[lindex $table [expr {$i - 1}]] * (1 - $share) + [lindex $table $i] * $share}]
+                break
+            }
+        }
+        lappend values $value
+    }
+    return [mean $values]
+}
+
+# PADDING
+# Padding cells stand by the clock pin. Those behind the trunk's first buffer delay the
+# four branches, and those ahead of the top's tree delay its registers. A chain changes
+# by the delay that one cell adds, measured on placement estimates.
+proc clock_pads {name} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match clock_pad_${name}* [$inst getName]]} {
+            lappend names [$inst getName]
+        }
+    }
+    return $names
+}
+
+proc pad_chain {net name location count} {
+    global pad_cell
+    for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -buffer_cell $pad_cell -net $net -location $location \
+            -buffer_name clock_pad_$name -net_name clock_pad_$name
+    }
+}
+
+# A padding cell goes, and its loads return to the net that feeds it.
+proc remove_pad {name} {
+    set pad [[ord::get_db_block] findInst $name]
+    set input [[$pad findITerm A] getNet]
+    set output [[$pad findITerm X] getNet]
+    odb::dbInst_destroy $pad
+    foreach iterm [$output getITerms] {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbNet_destroy $output
+}
+
+# Changes the named chain after the driver of net by the delay given, and returns the
+# count of cells added, or removed if negative.
+proc pad_by {net name location delay measure} {
+    set existing [clock_pads $name]
+    estimate_parasitics -placement
+    set before [mean [{*}$measure]]
+    pad_chain $net $name $location 1
+    estimate_parasitics -placement
+    set step [expr {[mean [{*}$measure]] - $before}]
+    require {$step > 0.01} [format "a padding cell adds only %.3f ns" $step]
+    set count [expr {round($delay / $step)}]
+    if {$count > 0} {
+        pad_chain $net $name $location [expr {$count - 1}]
+    } else {
+        set removed {}
+        foreach pad [clock_pads $name] {
+            if {$pad ni $existing} {
+                lappend removed $pad
+            }
+        }
+        set removed [concat $removed [lrange $existing 0 [expr {-$count - 1}]]]
+        require {[llength $removed] == 1 - $count} "the $name chain has only [llength $existing] cells to remove"
+        foreach pad $removed {
+            remove_pad $pad
+        }
+    }
+    estimate_parasitics -placement
+    puts [format "%s padding: %+d cells of %.3f ns for %+.3f ns, %.3f to %.3f ns on placement estimates" \
+        $name $count $step $delay $before [mean [{*}$measure]]]
+    return $count
+}
+
+# Padding cells and the trunk stay as laid: neither repair nor a later tree may resize
+# or move them.
+proc hold_clock_cells {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match clock_* [$inst getName]]} {
+            lappend names [$inst getName]
+        }
+    }
+    detailed_placement
+    foreach name $names {
+        [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+    }
+    set_dont_touch $names
+    return [llength $names]
+}
+
+# CLOCK REPORT
+# Branch arrivals and sink windows at the slow corner, late and derated. A partition's
+# sinks are its clock port's arrival plus its clock tree path.
+proc write_clock_report {file} {
+    global branch_least branch_most branch_spread_most insertion_window skew_most
+    set branches [branch_arrivals]
+    set tree_path [partition_tree_path]
+    set registers [top_arrivals clk]
+    set ring [top_arrivals ring_clk]
+    set spread [expr {[tcl::mathfunc::max {*}$branches] - [tcl::mathfunc::min {*}$branches]}]
+    set earliest [expr {min([tcl::mathfunc::min {*}$registers], [tcl::mathfunc::min {*}$branches] + $tree_path)}]
+    set latest [expr {max([tcl::mathfunc::max {*}$registers], [tcl::mathfunc::max {*}$branches] + $tree_path)}]
+    set report [open $file w]
+    foreach name [partition_names] value $branches {
+        puts $report [format "branch %s %.3f" $name $value]
+    }
+    puts $report [format "branch spread %.3f" $spread]
+    puts $report [format "partition tree path %.3f" $tree_path]
+    puts $report [format "partition mean sink %.3f" [expr {[mean $branches] + $tree_path}]]
+    puts $report [format "clk registers %.3f to %.3f, mean %.3f" [tcl::mathfunc::min {*}$registers] \
+        [tcl::mathfunc::max {*}$registers] [mean $registers]]
+    puts $report [format "clk sinks %.3f to %.3f, skew %.3f" $earliest $latest [expr {$latest - $earliest}]]
+    puts $report [format "ring_clk registers %.3f to %.3f" [tcl::mathfunc::min {*}$ring] [tcl::mathfunc::max {*}$ring]]
+    lassign $insertion_window low high
+    foreach {item pass} [list \
+        "branch $branch_least to $branch_most" [expr {[tcl::mathfunc::min {*}$branches] >= $branch_least &&
+                                                      [tcl::mathfunc::max {*}$branches] <= $branch_most}] \
+        "branch spread at most $branch_spread_most" [expr {$spread <= $branch_spread_most}] \
+        "skew at most $skew_most" [expr {$latest - $earliest <= $skew_most}] \
+        "clk sinks within $low to $high" [expr {$earliest >= $low && $latest <= $high}]] {
+        puts $report "[expr {$pass ? {met} : {missed}}] $item"
+    }
+    close $report
+}
