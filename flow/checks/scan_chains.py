@@ -3,7 +3,8 @@ import argparse
 import re
 import sys
 
-BUFFER = re.compile(r"sg13g2_(buf|dlygate)")
+# repair may leave buffers, delay cells and inverter pairs on a scan path
+BUFFER = re.compile(r"sg13g2_(buf|dlygate|inv)")
 WIDTH = re.compile(r"\[\s*(\d+)\s*:\s*(\d+)\s*\]")
 
 
@@ -168,7 +169,8 @@ def scan_successor(graph, net, block_ports, partition):
             if pin == "SCD":
                 found.append(("flop", name))
             elif BUFFER.match(cell) and pin == "A":
-                pending.append(graph.find(graph.pins[name][1]["X"][0]))
+                outputs = graph.pins[name][1]
+                pending.append(graph.find((outputs.get("X") or outputs["Y"])[0]))
             elif cell == partition and pin == "scan_in":
                 found.append(("partition", name, width - 1 - index))
     if len(found) != 1:
