@@ -12,3 +12,17 @@ mca_antenna,setup_slack_ns,0.028376
 mca_antenna,synth_cells,14544
 mca_antenna,timed_endpoints,12976
 mca_antenna,wire_length_um,913730
+mca_top,bench_cell_cycles,2669
+mca_top,cell_area_um2,567361
+mca_top,core_area_um2,1.04432e+07
+mca_top,die_area_um2,1.04782e+07
+mca_top,excepted_endpoints,11800
+mca_top,exceptions,16
+mca_top,hold_slack_ns,0.092487
+mca_top,max_delays_ns,50
+mca_top,period_ns,10
+mca_top,power_mw,92.1447
+mca_top,setup_slack_ns,0.77751
+mca_top,synth_cells,20032
+mca_top,timed_endpoints,34764
+mca_top,wire_length_um,2.22198e+06
