@@ -233,9 +233,33 @@ module top_metrics #(
         assign window_count[index]  = count_stored;
     end
 
+    // The current slot's window is read through a compare per slot, so that
+    // a slot past the last one reads 0 rather than x.
+    logic [43:0] slot_power;
+    logic [50:0] slot_first;
+    logic [57:0] slot_second;
+    logic [35:0] slot_floor;
+    logic [3:0]  slot_count;
+    always_comb begin
+        slot_power  = 44'd0;
+        slot_first  = 51'd0;
+        slot_second = 58'd0;
+        slot_floor  = 36'd0;
+        slot_count  = 4'd0;
+        for (int index = 0; index < NUM_CELLS; index++) begin
+            if (slot == SLOT_WIDTH'(index)) begin
+                slot_power  = window_power[index];
+                slot_first  = window_first[index];
+                slot_second = window_second[index];
+                slot_floor  = window_floor[index];
+                slot_count  = window_count[index];
+            end
+        end
+    end
+
     // a full window is cleared before this symbol is added
     logic window_full;
-    assign window_full = (window_count[slot] >= accumulation_length);
+    assign window_full = (slot_count >= accumulation_length);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -245,11 +269,11 @@ module top_metrics #(
             work_floor  <= 36'd0;
             work_count  <= 4'd0;
         end else if (state == STATE_WINDOW_READ) begin
-            work_power  <= window_full ? 44'd0 : window_power[slot];
-            work_first  <= window_full ? 51'd0 : window_first[slot];
-            work_second <= window_full ? 58'd0 : window_second[slot];
-            work_floor  <= window_full ? 36'd0 : window_floor[slot];
-            work_count  <= window_full ? 4'd0 : window_count[slot];
+            work_power  <= window_full ? 44'd0 : slot_power;
+            work_first  <= window_full ? 51'd0 : slot_first;
+            work_second <= window_full ? 58'd0 : slot_second;
+            work_floor  <= window_full ? 36'd0 : slot_floor;
+            work_count  <= window_full ? 4'd0 : slot_count;
         end else if (window_write) begin
             work_power  <= sum_power;
             work_first  <= sum_first;

@@ -77,10 +77,27 @@ module top_rank #(
     assign change = refresh || rsrp_clear || rsrp_write;
     assign ready  = !dirty && !running && !change;
 
+    // Slots are read through a compare per slot, not by index, so that a slot
+    // past the last one reads 0 rather than x.
+    logic        compare_open;
+    logic [40:0] scan_rsrp;
+    always_comb begin
+        compare_open = 1'b0;
+        scan_rsrp    = 41'd0;
+        for (int index = 0; index < NUM_CELLS; index++) begin
+            if (compare_slot == SLOT_WIDTH'(index)) begin
+                compare_open = slot_valid[index] && !placed[index];
+            end
+            if (scan == SLOT_WIDTH'(index)) begin
+                scan_rsrp = rsrp[index];
+            end
+        end
+    end
+
     logic candidate;
     logic better;
     logic pass_end;
-    assign candidate = compare_valid && slot_valid[compare_slot] && !placed[compare_slot]
+    assign candidate = compare_valid && compare_open
                        && !(place_valid && (place_slot == compare_slot));
     assign better    = candidate && (!found || (compare_rsrp > best_rsrp));
     assign pass_end  = compare_valid && (compare_slot == SLOT_WIDTH'(NUM_CELLS - 1));
@@ -114,7 +131,11 @@ module top_rank #(
 
             // place
             if (place_valid) begin
-                order[pass*SLOT_WIDTH +: SLOT_WIDTH] <= place_slot;
+                for (int index = 0; index < NUM_CELLS; index++) begin
+                    if (pass == SLOT_WIDTH'(index)) begin
+                        order[index*SLOT_WIDTH +: SLOT_WIDTH] <= place_slot;
+                    end
+                end
                 placed[place_slot] <= 1'b1;
                 pass <= pass + 1'b1;
             end
@@ -132,7 +153,7 @@ module top_rank #(
                 // read
                 compare_valid <= 1'b1;
                 compare_slot  <= scan;
-                compare_rsrp  <= rsrp[scan];
+                compare_rsrp  <= scan_rsrp;
                 if (scan == SLOT_WIDTH'(NUM_CELLS - 1)) begin
                     scan <= '0;
                 end else begin

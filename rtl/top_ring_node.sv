@@ -150,14 +150,29 @@ module top_ring_node #(
     end
 
     // READ BACK
+    // The slot registers are read through a compare per slot, not by index,
+    // so that an index past the last slot reads 0 rather than x.
+    logic [7:0] slot_low;
+    logic [1:0] slot_high;
+    always_comb begin
+        slot_low  = 8'd0;
+        slot_high = 2'd0;
+        for (int index = 0; index < NUM_CELLS; index++) begin
+            if (slot_index == SLOT_WIDTH'(index)) begin
+                slot_low  = cell_low[index];
+                slot_high = cell_high[index];
+            end
+        end
+    end
+
     logic [7:0] read_value;
     always_comb begin
         read_value = 8'd0;
         if (slot_address) begin
             if (frame_address[0] == ADDRESS_SLOTS[0]) begin
-                read_value = cell_low[slot_index];
+                read_value = slot_low;
             end else begin
-                read_value = {cell_high[slot_index][1], 6'd0, cell_high[slot_index][0]};
+                read_value = {slot_high[1], 6'd0, slot_high[0]};
             end
         end else begin
             case (frame_address)

@@ -105,11 +105,26 @@ module top_sequencer #(
         assign pending_slot_id[slot]    = pending_config[18 + 10 * slot +: 9];
     end
 
+    // The slot under check is read through a compare per slot, so that an
+    // index past the last slot reads 0 rather than x.
+    logic       check_slot_valid;
+    logic [8:0] check_slot_id;
+    always_comb begin
+        check_slot_valid = 1'b0;
+        check_slot_id    = 9'd0;
+        for (int slot = 0; slot < NUM_CELLS; slot++) begin
+            if (check_index == SLOT_WIDTH'(slot)) begin
+                check_slot_valid = pending_slot_valid[slot];
+                check_slot_id    = pending_slot_id[slot];
+            end
+        end
+    end
+
     logic [NUM_CELLS-1:0] later_match;
     always_comb begin
         for (int slot = 0; slot < NUM_CELLS; slot++) begin
             later_match[slot] = (slot > int'(check_index)) && pending_slot_valid[slot]
-                                && (pending_slot_id[slot] == pending_slot_id[check_index]);
+                                && (pending_slot_id[slot] == check_slot_id);
         end
     end
 
@@ -125,11 +140,11 @@ module top_sequencer #(
             check_duplicate <= 1'b0;
             check_range     <= 1'b0;
         end else if (check_running) begin
-            if (pending_slot_valid[check_index]) begin
+            if (check_slot_valid) begin
                 if (|later_match) begin
                     check_duplicate <= 1'b1;
                 end
-                if (pending_slot_id[check_index] > MAX_CELL_ID) begin
+                if (check_slot_id > MAX_CELL_ID) begin
                     check_range <= 1'b1;
                 end
             end
@@ -351,10 +366,20 @@ module top_sequencer #(
     assign rank_allow = (state != STATE_SWAP) && (state != STATE_CELL);
 
     // CELL CONTEXT
+    logic [8:0] next_slot_id;
+    always_comb begin
+        next_slot_id = 9'd0;
+        for (int slot = 0; slot < NUM_CELLS; slot++) begin
+            if (next_slot == SLOT_WIDTH'(slot)) begin
+                next_slot_id = applied_slot_id[slot];
+            end
+        end
+    end
+
     assign cell_start   = issue_cell;
     assign cell_slot    = next_slot;
     assign cell_place   = place;
-    assign cell_id      = applied_slot_id[next_slot];
+    assign cell_id      = next_slot_id;
     assign cell_tag     = symbol_tag;
     assign cell_profile = applied_control[1];
     assign cell_bank    = bank;

@@ -61,15 +61,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties the top's scan outputs low"
 
-# MUTANTS
-# With no mutant on, the workload run fails on the command's own reading of
-# top_rank (record 1 of the first symbol names slot 0 again), while it passes on
-# the RTL and on the same reading of every other module. The cause is not found
-# yet, so top_rank is simulated as written and drawn no mutant.
-[[mutants.keep]]
-module = "top_rank"
-reason = "the mutant flow's reading of this module fails the workload with no mutant on; cause under investigation, listed in the README"
-
 # DECKS
 # The kit's extra rules took 54 minutes on the partition alone; a release of over
 # 10,000 cells leaves them out too. The partition's own run includes them.
