@@ -474,7 +474,16 @@ checks:
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 
-signoff: checks
+# SIGN-OFF
+# Every level from the RTL to GDS, the sign-off command on each level, partition first,
+# then the own checks on the routed netlists. A failure of one step does not stop the
+# others, and any failure fails the target.
+signoff: gds-mca_antenna abstract-mca_antenna gds-mca_top
+	@status=0; \
+	signoff run signoff/mca_antenna.toml || status=1; \
+	signoff run signoff/mca_top.toml || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_STAGE=final || status=1; \
+	exit $$status
 .PHONY: checks-quick checks signoff
 
 # PICTURES
