@@ -138,7 +138,7 @@ Second review
        the clock tree and of the flat timing. Padding the partition's tree to
        2.4 ns broke its 2.2 ns port budgets (mask input -0.087 ns), so the
        window waits for the rebudget and stays open.
-     - Flat timing check, insertion window item (fails: 2.98 to 3.20 ns);
+     - Flat timing check, insertion window item (fails: 2.85 to 3.12 ns);
        runs/antenna_clock_padding.rst.
    * - S3
      - With an odd number of listed cells the last cell of one symbol and the

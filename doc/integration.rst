@@ -46,9 +46,9 @@ Clocks
 
 ``clk`` enters at the south edge and ``ring_clk`` at the north edge, and the
 two are asynchronous. The top's trunk of ``clk`` reaches each partition's clock
-port 2.23 ns after the pin at the slow corner, the four branches within 3 ps,
+port 2.19 to 2.22 ns after the pin at the slow corner (flat timing),
 and the top's own registers are padded to the partitions' mean sink arrival.
-Every sink of ``clk`` is reached 2.98 to 3.20 ns after the pin. The block's
+Every sink of ``clk`` is reached 2.85 to 3.12 ns after the pin. The block's
 port delays count from that mean arrival, so a neighbour whose clock arrives
 later than ours sees its budget shrink by the difference. The plan asks for up
 to 5.1 ns and a review asks for a window of 4.3 to 5.1 ns; the window is not

@@ -427,3 +427,13 @@ set ``NUM_CELLS`` to 12, the nearest, and correct the top's planned size to
 record (runs/trial_synthesis.rst) gives the commands and the per-module split.
 
 .. include:: signal.rst
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d971e64, after the first routed sign-off runs of
+both levels. The last changes before the freeze came from reports: the main
+reset during a hand-over (bench ``main_reset``), the rank compare path after
+placement (40 logic levels), and the per-slot reads past the 12 slots that
+made 2,873 registers differ in sign-off's rtl check. From here an RTL change
+needs a reason from a report, a review or a failing test.

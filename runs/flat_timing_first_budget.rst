@@ -6,7 +6,7 @@ flow/checks/flat_report.py from the routed netlists of both levels and their
 extracted parasitics (the partition's by instance path), in four sessions
 (func and scan_shift at the slow and fast corners). Every partition port meets
 its first budget in all four instances, at setup and at hold. The only misses
-are the two items of the review's insertion window, 2.954 to 3.201 ns against
+are the two items of the review's insertion window, 2.851 to 3.119 ns against
 4.3 to 5.1 ns. The section headings below come from the generator.
 
 Both levels linked as one hierarchy, parasitics extracted.
@@ -28,28 +28,28 @@ Worst slack
      - slow
      - 0.530
      - 0.000
-     - 0.357
+     - 0.353
      - 0.000
      - 0
    * - func
      - fast
-     - 2.880
+     - 2.749
      - 0.000
-     - 0.096
+     - 0.009
      - 0.000
      - 0
    * - scan_shift
      - slow
-     - 1.903
+     - 1.362
      - 0.000
-     - 0.357
+     - 0.353
      - 0.000
      - 0
    * - scan_shift
      - fast
-     - 6.710
+     - 6.434
      - 0.000
-     - 0.096
+     - 0.009
      - 0.000
      - 0
 
@@ -71,31 +71,31 @@ Worst bit of each port in each instance, func mode, setup at slow and hold at fa
    * - ``ant_iq``
      - input
      - 4.6
-     - 2.916 / 0.504
-     - 2.911 / 0.502
-     - 2.918 / 0.505
-     - 2.913 / 0.503
+     - 3.079 / 0.500
+     - 3.072 / 0.499
+     - 3.063 / 0.507
+     - 3.059 / 0.510
    * - ``ant_ready``
      - output
      - 4.6
-     - 3.261 / 0.667
-     - 3.255 / 0.669
-     - 3.260 / 0.668
-     - 3.261 / 0.667
+     - 3.361 / 0.778
+     - 3.295 / 0.753
+     - 3.268 / 0.722
+     - 3.272 / 0.721
    * - ``ant_tag``
      - input
      - 4.6
-     - 2.906 / 0.507
-     - 2.906 / 0.509
-     - 2.904 / 0.508
-     - 2.901 / 0.508
+     - 3.073 / 0.505
+     - 3.070 / 0.504
+     - 3.041 / 0.516
+     - 3.038 / 0.518
    * - ``ant_valid``
      - input
      - 4.6
-     - 1.276 / 0.525
-     - 1.281 / 0.523
-     - 1.274 / 0.525
-     - 1.274 / 0.525
+     - 1.440 / 0.522
+     - 1.440 / 0.520
+     - 1.422 / 0.529
+     - 1.421 / 0.530
    * - ``clk``
      - input
      - none
@@ -106,45 +106,45 @@ Worst bit of each port in each instance, func mode, setup at slow and hold at fa
    * - ``cmd_cell_id``
      - input
      - 7.0
-     - 6.713 / 0.603
-     - 6.403 / 0.677
-     - 6.631 / 0.607
-     - 5.742 / 0.888
+     - 6.766 / 0.570
+     - 6.459 / 0.615
+     - 6.693 / 0.591
+     - 5.571 / 0.746
    * - ``cmd_op``
      - input
      - 7.0
-     - 6.518 / 0.714
-     - 6.888 / 0.602
-     - 6.869 / 0.595
-     - 5.877 / 0.869
+     - 6.461 / 0.551
+     - 6.906 / 0.571
+     - 6.867 / 0.588
+     - 5.806 / 0.839
    * - ``cmd_valid``
      - input
      - 7.0
-     - 6.289 / 0.722
-     - 6.463 / 0.670
-     - 6.761 / 0.596
-     - 5.763 / 0.859
+     - 6.869 / 0.568
+     - 6.443 / 0.668
+     - 6.775 / 0.588
+     - 5.619 / 0.877
    * - ``mask_keep``
      - input
      - 7.5
-     - 6.912 / 0.628
-     - 7.165 / 0.523
-     - 7.249 / 0.513
-     - 7.208 / 0.513
+     - 6.991 / 0.586
+     - 7.256 / 0.491
+     - 7.301 / 0.487
+     - 6.910 / 0.601
    * - ``mask_valid``
      - input
      - 7.5
-     - 6.742 / 0.676
-     - 7.153 / 0.524
-     - 7.234 / 0.515
-     - 7.292 / 0.484
+     - 6.861 / 0.623
+     - 7.228 / 0.498
+     - 7.270 / 0.494
+     - 7.365 / 0.463
    * - ``rst_n``
      - input
      - 7.0
-     - 5.046 / 1.220
-     - 4.693 / 1.321
-     - 4.929 / 1.222
-     - 5.304 / 1.099
+     - 4.210 / 1.494
+     - 4.374 / 1.389
+     - 4.796 / 1.256
+     - 4.052 / 1.547
    * - ``scan_en``
      - input
      - none
@@ -155,70 +155,70 @@ Worst bit of each port in each instance, func mode, setup at slow and hold at fa
    * - ``scan_in``
      - input
      - 4.0
-     - 1.873 / 0.990
-     - 1.810 / 0.931
-     - 2.118 / 0.684
-     - 3.045 / 0.549
+     - 2.103 / 0.968
+     - 2.187 / 0.858
+     - 2.422 / 0.719
+     - 3.194 / 0.556
    * - ``scan_out``
      - output
      - 4.0
-     - 1.811 / 1.043
-     - 2.371 / 0.866
-     - 2.691 / 0.748
-     - 2.849 / 0.715
+     - 2.177 / 1.165
+     - 2.020 / 0.934
+     - 2.551 / 0.882
+     - 2.940 / 0.745
    * - ``sts_busy``
      - output
      - 6.0
-     - 6.567 / 0.870
-     - 6.869 / 0.777
-     - 5.394 / 1.159
-     - 4.606 / 1.377
+     - 6.230 / 0.975
+     - 7.066 / 0.762
+     - 6.030 / 1.031
+     - 4.745 / 1.363
    * - ``sts_captured``
      - output
      - 6.0
-     - 6.386 / 0.867
-     - 6.625 / 0.790
-     - 5.507 / 1.082
-     - 4.438 / 1.379
+     - 6.077 / 0.965
+     - 6.889 / 0.758
+     - 5.720 / 1.060
+     - 4.271 / 1.434
    * - ``sts_long``
      - output
      - 6.0
-     - 6.474 / 0.854
-     - 6.891 / 0.733
-     - 5.810 / 1.012
-     - 4.821 / 1.284
+     - 6.199 / 0.940
+     - 6.903 / 0.767
+     - 6.182 / 0.950
+     - 4.690 / 1.338
    * - ``sts_short``
      - output
      - 6.0
-     - 5.909 / 1.001
-     - 6.463 / 0.853
-     - 5.620 / 1.105
-     - 3.726 / 1.585
+     - 6.319 / 0.918
+     - 6.854 / 0.784
+     - 6.052 / 0.990
+     - 4.312 / 1.440
    * - ``sts_tag``
      - output
      - 6.0
-     - 5.892 / 0.885
-     - 6.726 / 0.713
-     - 6.925 / 0.660
-     - 5.827 / 0.956
+     - 6.042 / 0.811
+     - 6.858 / 0.689
+     - 6.872 / 0.689
+     - 5.682 / 1.044
    * - ``tap_floor``
      - output
      - 7.5
-     - 5.515 / 1.134
+     - 4.806 / 1.312
      - none / none (open at the top)
      - none / none (open at the top)
      - none / none (open at the top)
    * - ``tap_power``
      - output
      - 7.5
-     - 6.396 / 0.667 (open at the top)
-     - 6.970 / 0.596 (open at the top)
-     - 7.201 / 0.590 (open at the top)
-     - 6.189 / 0.685 (open at the top)
+     - 6.247 / 0.620 (open at the top)
+     - 7.041 / 0.631 (open at the top)
+     - 7.282 / 0.622 (open at the top)
+     - 6.069 / 0.707 (open at the top)
    * - ``tap_valid``
      - output
      - 7.5
-     - 6.136 / 1.023
+     - 6.216 / 1.013
      - none / none (open at the top)
      - none / none (open at the top)
      - none / none (open at the top)
@@ -265,7 +265,7 @@ Targets
      - func
      - slow
      - block
-     - 0.357
+     - 0.353
      - >= 0
      - PASS
    * - hold TNS
@@ -279,7 +279,7 @@ Targets
      - func
      - fast
      - block
-     - 2.880
+     - 2.749
      - >= 0
      - PASS
    * - setup TNS
@@ -293,7 +293,7 @@ Targets
      - func
      - fast
      - block
-     - 0.096
+     - 0.009
      - >= 0
      - PASS
    * - hold TNS
@@ -307,7 +307,7 @@ Targets
      - scan_shift
      - slow
      - block
-     - 1.903
+     - 1.362
      - >= 0
      - PASS
    * - setup TNS
@@ -321,7 +321,7 @@ Targets
      - scan_shift
      - slow
      - block
-     - 0.357
+     - 0.353
      - >= 0
      - PASS
    * - hold TNS
@@ -335,7 +335,7 @@ Targets
      - scan_shift
      - fast
      - block
-     - 6.710
+     - 6.434
      - >= 0
      - PASS
    * - setup TNS
@@ -349,7 +349,7 @@ Targets
      - scan_shift
      - fast
      - block
-     - 0.096
+     - 0.009
      - >= 0
      - PASS
    * - hold TNS
@@ -363,7 +363,7 @@ Targets
      - func
      - slow
      - u_ant0
-     - 2.238
+     - 2.218
      - <= 2.4
      - PASS
    * - partition insertion
@@ -377,7 +377,7 @@ Targets
      - func
      - slow
      - u_ant1
-     - 2.240
+     - 2.219
      - <= 2.4
      - PASS
    * - partition insertion
@@ -391,7 +391,7 @@ Targets
      - func
      - slow
      - u_ant2
-     - 2.240
+     - 2.195
      - <= 2.4
      - PASS
    * - partition insertion
@@ -405,7 +405,7 @@ Targets
      - func
      - slow
      - u_ant3
-     - 2.237
+     - 2.194
      - <= 2.4
      - PASS
    * - partition insertion
@@ -419,49 +419,49 @@ Targets
      - func
      - slow
      - u_ant0 to u_ant3
-     - 0.003
+     - 0.025
      - <= 0.2
      - PASS
    * - block insertion
      - func
      - slow
      - clk
-     - 3.201
+     - 3.119
      - <= 5.1
      - PASS
    * - skew
      - func
      - slow
      - clk
-     - 0.247
+     - 0.267
      - <= 0.8
      - PASS
    * - review window
      - func
      - slow
      - clk
-     - 2.954 to 3.201
+     - 2.851 to 3.119
      - 4.3 to 5.1
      - FAIL
    * - block insertion
      - func
      - slow
      - ring_clk
-     - 1.065
+     - 1.056
      - <= 5.1
      - PASS
    * - skew
      - func
      - slow
      - ring_clk
-     - 0.109
+     - 0.070
      - <= 0.8
      - PASS
    * - top branch
      - func
      - fast
      - u_ant0
-     - 0.957
+     - 0.951
      - <= 2.4
      - PASS
    * - partition insertion
@@ -475,35 +475,35 @@ Targets
      - func
      - fast
      - u_ant1
-     - 0.958
+     - 0.953
      - <= 2.4
      - PASS
    * - partition insertion
      - func
      - fast
      - u_ant1
-     - 0.325
-     - <= 2.7
-     - PASS
-   * - top branch
-     - func
-     - fast
-     - u_ant2
-     - 0.958
-     - <= 2.4
-     - PASS
-   * - partition insertion
-     - func
-     - fast
-     - u_ant2
      - 0.324
      - <= 2.7
      - PASS
    * - top branch
      - func
      - fast
+     - u_ant2
+     - 0.944
+     - <= 2.4
+     - PASS
+   * - partition insertion
+     - func
+     - fast
+     - u_ant2
+     - 0.325
+     - <= 2.7
+     - PASS
+   * - top branch
+     - func
+     - fast
      - u_ant3
-     - 0.957
+     - 0.943
      - <= 2.4
      - PASS
    * - partition insertion
@@ -517,21 +517,21 @@ Targets
      - func
      - fast
      - u_ant0 to u_ant3
-     - 0.001
+     - 0.010
      - <= 0.2
      - PASS
    * - block insertion
      - func
      - fast
      - clk
-     - 1.282
+     - 1.277
      - <= 5.1
      - PASS
    * - skew
      - func
      - fast
      - clk
-     - 0.127
+     - 0.167
      - <= 0.8
      - PASS
    * - block insertion
@@ -545,14 +545,14 @@ Targets
      - func
      - fast
      - ring_clk
-     - 0.032
+     - 0.023
      - <= 0.8
      - PASS
    * - top branch
      - scan_shift
      - slow
      - u_ant0
-     - 2.238
+     - 2.218
      - <= 2.4
      - PASS
    * - partition insertion
@@ -566,7 +566,7 @@ Targets
      - scan_shift
      - slow
      - u_ant1
-     - 2.240
+     - 2.219
      - <= 2.4
      - PASS
    * - partition insertion
@@ -580,7 +580,7 @@ Targets
      - scan_shift
      - slow
      - u_ant2
-     - 2.240
+     - 2.195
      - <= 2.4
      - PASS
    * - partition insertion
@@ -594,7 +594,7 @@ Targets
      - scan_shift
      - slow
      - u_ant3
-     - 2.237
+     - 2.194
      - <= 2.4
      - PASS
    * - partition insertion
@@ -608,49 +608,49 @@ Targets
      - scan_shift
      - slow
      - u_ant0 to u_ant3
-     - 0.003
+     - 0.025
      - <= 0.2
      - PASS
    * - block insertion
      - scan_shift
      - slow
      - clk
-     - 3.201
+     - 3.119
      - <= 5.1
      - PASS
    * - skew
      - scan_shift
      - slow
      - clk
-     - 0.247
+     - 0.267
      - <= 0.8
      - PASS
    * - review window
      - scan_shift
      - slow
      - clk
-     - 2.954 to 3.201
+     - 2.851 to 3.119
      - 4.3 to 5.1
      - FAIL
    * - block insertion
      - scan_shift
      - slow
      - ring_clk
-     - 1.065
+     - 1.056
      - <= 5.1
      - PASS
    * - skew
      - scan_shift
      - slow
      - ring_clk
-     - 0.109
+     - 0.070
      - <= 0.8
      - PASS
    * - top branch
      - scan_shift
      - fast
      - u_ant0
-     - 0.957
+     - 0.951
      - <= 2.4
      - PASS
    * - partition insertion
@@ -664,35 +664,35 @@ Targets
      - scan_shift
      - fast
      - u_ant1
-     - 0.958
+     - 0.953
      - <= 2.4
      - PASS
    * - partition insertion
      - scan_shift
      - fast
      - u_ant1
-     - 0.325
-     - <= 2.7
-     - PASS
-   * - top branch
-     - scan_shift
-     - fast
-     - u_ant2
-     - 0.958
-     - <= 2.4
-     - PASS
-   * - partition insertion
-     - scan_shift
-     - fast
-     - u_ant2
      - 0.324
      - <= 2.7
      - PASS
    * - top branch
      - scan_shift
      - fast
+     - u_ant2
+     - 0.944
+     - <= 2.4
+     - PASS
+   * - partition insertion
+     - scan_shift
+     - fast
+     - u_ant2
+     - 0.325
+     - <= 2.7
+     - PASS
+   * - top branch
+     - scan_shift
+     - fast
      - u_ant3
-     - 0.957
+     - 0.943
      - <= 2.4
      - PASS
    * - partition insertion
@@ -706,21 +706,21 @@ Targets
      - scan_shift
      - fast
      - u_ant0 to u_ant3
-     - 0.001
+     - 0.010
      - <= 0.2
      - PASS
    * - block insertion
      - scan_shift
      - fast
      - clk
-     - 1.282
+     - 1.277
      - <= 5.1
      - PASS
    * - skew
      - scan_shift
      - fast
      - clk
-     - 0.127
+     - 0.167
      - <= 0.8
      - PASS
    * - block insertion
@@ -734,7 +734,7 @@ Targets
      - scan_shift
      - fast
      - ring_clk
-     - 0.032
+     - 0.023
      - <= 0.8
      - PASS
 

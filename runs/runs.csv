@@ -21,5 +21,5 @@ top_backend_scan_shift,route,2.640,0.000,0.077,0,0,8460131
 top_backend,final,0.633,0.000,0.131,0,0,8465811
 top_backend_scan_shift,final,2.379,0.000,0.131,0,0,8465811
 antenna_signoff,signoff,0.028,0.000,0.104,0,0,1904521
-flat_timing_first_budget,flat,0.530,0.000,0.096,-,-,-
+flat_timing_first_budget,flat,0.530,0.000,0.009,-,-,-
 top_signoff,signoff,0.778,0.000,0.092,0,0,10478264
