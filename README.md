@@ -47,7 +47,7 @@ carries this README unless it names another.
 | Static IR drop | partition 2.0%, top 1.0% | 0.05%, 0.08% | sign-off `ir` of each level |
 | DRC, LVS | no marker | 0 and clean at both levels (top without the kit's extra rules) | sign-off `drc`, `lvs` |
 | Scan shift | every chain | 11 chains pass at 40 ns on the routed netlists | `make check-scan CHECK_STAGE=final` |
-| Coverage, mutants | 90%; 85% and 70% | 99.5% lines, 98.2% branches; 86.7% and 90% | top sign-off |
+| Coverage, mutants | 90%; 85% and 70% | 99.5% lines, 98.2% branches; 83.3% (25 of 30, missed) and 90% | top sign-off, CI |
 | Mask loop | <= 7 cycles | 6 cycles | `make check-mask-loop` |
 
 ## Status
@@ -58,8 +58,16 @@ same partition GDS in all four places, and its first whole run passes 29
 checks and fails `rtl` (runs/top_signoff.rst). The block is therefore not
 signed off. What is open:
 
-- `rtl` at the top: per-slot array reads can pass the end of the 12 slots in
-  unreachable states, where the RTL reads x and the netlist any value.
+- `rtl` at the top: the first whole run found 2,873 per-slot registers that
+  differ from the RTL, because reads could pass the end of the 12 slots in
+  unreachable states. The reads were fixed in d971e64, the freeze commit; the
+  whole run on the rebuilt top had not finished `rtl` and `drc` when this
+  README was written, so the fix is not yet confirmed by sign-off.
+- Mutants at the top: 25 of 30 caught (26 needed) now that `top_rank` is in
+  the draw; survivor 17 needs cells whose RSRPs differ by less than 8.
+- The rebuilt top's run found no report of the partition for `lvs` and
+  `levels`, because a partition run was repeating in its folder at the time;
+  the first top run passed both on the same partition GDS.
 - The insertion window that a review asks for (4.3 to 5.1 ns) is missed: every
   sink sits 2.85 to 3.12 ns after the pin. Padding the partition's tree broke
   its port budgets (runs/antenna_clock_padding.rst), so the window waits for
@@ -67,13 +75,12 @@ signed off. What is open:
 - Cancellation leaves a strong cell's residue at about -26 dB (flat channel);
   a cell 20 dB weaker of the same shift reads about 9 dB below its true SINR
   (doc/signal.rst). A fix is known in a model variant and is not built.
-- `top_rank` is kept out of the mutant draw: the mutant flow's own reading of
-  it fails the workload with no mutant on, though the RTL and the netlists pass.
 - Not run: the kit's extra DRC rules and the density rules on the top, a
   release run, ECOs after sign-off.
 
-`signoff/pending` lists each open item with its figure. The figures in this
-README come from the runs named in the table, on the commit that carries it.
+`signoff/pending` lists each open item with its figure. Each figure in this
+README names the run that made it, and each run record in runs/ names its
+commit or the state of the tree it ran on.
 
 ## Using it
 
