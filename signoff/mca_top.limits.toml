@@ -68,3 +68,10 @@ load_ff = 20
 [[goal]]
 figure = "bench_cell_cycles"
 max = 2700
+
+# OUTLINE
+# Frozen with the RTL: 2,109.6 x 4,966.9 um, four partition outlines in one column with
+# channels of at most 50 um, and the top's own column beside them.
+[[goal]]
+figure = "die_area_um2"
+max = 10480000
