@@ -34,7 +34,8 @@ mca_antenna_SOURCES ?= rtl/mca_antenna.sv $(sort $(wildcard rtl/ant_*.sv)) \
                        rtl/mca_clock_gate.sv rtl/mca_sync.sv rtl/mca_reset_sync.sv
 mca_antenna_SDC     ?= constraints/mca_antenna.func.sdc
 mca_antenna_UTILIZATION ?= 52
-mca_antenna_ASPECT      ?= 1.3
+# Core outline frozen with the RTL, width and height in um: 3,242 sites and 317 rows.
+mca_antenna_CORE_SIZE   ?= 1556.16 1198.26
 
 # CONTENT STAMPS
 # A stamp holds the digests of a stage's inputs and its settings. It is rewritten only
@@ -55,9 +56,9 @@ $1_FLOW_ENV   = FLOW_DESIGN=$1 FLOW_BUILD=$$(abspath $$($1_DIR)) FLOW_COMMON=flo
                 FLOW_TECH_LEF=$(TECH_LEF) FLOW_LEFS="$$($1_LEFS)" FLOW_LIBS="$$($1_LIBS)" \
                 FLOW_RC=$(RC_SETTING) FLOW_SDC=$$($1_SDC) FLOW_THREADS=$(THREADS) \
                 FLOW_NETLIST=$$($1_DIR)/synth/netlist.v \
-                FLOW_UTILIZATION=$$($1_UTILIZATION) FLOW_ASPECT=$$($1_ASPECT)
+                FLOW_CORE_SIZE="$$($1_CORE_SIZE)"
 $1_FLOW_INPUTS = flow/common/*.tcl $$($1_SDC) $(TECH_LEF) $$($1_LEFS) $$($1_LIBS) $(RC_SETTING)
-$1_FLOW_SETTINGS = "$(PNR_VERSION)" $(THREADS) $$($1_UTILIZATION) $$($1_ASPECT)
+$1_FLOW_SETTINGS = "$(PNR_VERSION)" $(THREADS) "$$($1_CORE_SIZE)"
 
 synth-$1: $$($1_DIR)/synth/netlist.v
 floorplan-$1: $$($1_DIR)/floorplan.odb
@@ -233,8 +234,15 @@ else
 FLAT_PARASITICS := extracted
 flat_spef = $($1_DIR)/$(CHECK_STAGE)_$2.spef
 endif
+FLAT_BUDGETS        ?= $(mca_antenna_SDC)
 FLAT_SDC_func       ?= constraints/mca_top.func.sdc
 FLAT_SDC_scan_shift ?= constraints/mca_top.scan_shift.sdc
+
+# The edges sessions time the top's west and east ports against the neighbours' clock,
+# with the latency that doc/plan.rst derives for each corner.
+FLAT_SDC_edges       ?= constraints/mca_top.func.sdc
+NEIGHBOUR_LATENCY_slow := 5.1
+NEIGHBOUR_LATENCY_fast := 2.05
 
 define flat_estimate
 	@mkdir -p $(FLAT_DIR)/estimate
@@ -251,6 +259,7 @@ define flat_session
 	FLAT_THREADS=$(THREADS) FLAT_MODE=$1 FLAT_CORNER=$2 FLAT_LIBS="$(call flat_libs,$2)" \
 	FLAT_PARTITION_NETLIST=$(mca_antenna_DIR)/$(CHECK_STAGE).v FLAT_TOP_NETLIST=$(mca_top_DIR)/$(CHECK_STAGE).v \
 	FLAT_SDC=$(FLAT_SDC_$1) FLAT_TOP_SPEF=$(call flat_spef,mca_top,$2) \
+	$(if $(filter edges,$1),FLAT_NEIGHBOUR_NS=$(NEIGHBOUR_LATENCY_$2)) \
 	FLAT_PARTITION_SPEF=$(call flat_spef,mca_antenna,$2) FLAT_REPORT=$3/$1_$2.rpt \
 	  $(CHECK_TIMER) flow/checks/flat_timing.tcl > $3/$1_$2.log 2>&1 \
 	  || { tail -20 $3/$1_$2.log; exit 1; }
@@ -263,9 +272,10 @@ define flat_timing
 	@rm -rf $1
 	@mkdir -p $1
 	$(if $(filter place,$(CHECK_STAGE)),$(foreach level,mca_antenna mca_top,$(call flat_estimate,$(level))))
-	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner),$1)))
-	python3 flow/checks/flat_report.py --budgets $(mca_antenna_SDC) --reports $1 \
-	  --parasitics "$(FLAT_PARASITICS)" --rst $1/flat_timing.rst --csv $1/flat_timing.csv
+	$(foreach mode,$(FLAT_MODES) edges,$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner),$1)))
+	python3 flow/checks/flat_report.py --budgets $(FLAT_BUDGETS) --reports $1 \
+	  --parasitics "$(FLAT_PARASITICS)" --rst $1/flat_timing.rst --csv $1/flat_timing.csv \
+	  --neighbour "$(NEIGHBOUR_LATENCY_slow) ns at the slow corner and $(NEIGHBOUR_LATENCY_fast) ns at the fast corner"
 endef
 
 check-flat:
@@ -283,6 +293,24 @@ check-flat-fault:
 	@grep -c '^FAIL port setup' $(CHECK_DIR)/flat_fault.log | sed 's/$$/ port setup rows fail under the tight constraints: caught/'
 
 .PHONY: check-flat check-flat-fault
+
+# PARTITION PORT SLACK
+# The routed partition alone against a constraint set of its own, one corner a session:
+# the standalone side of the rebudget.
+PORT_DIR  := $(CHECK_DIR)/port_slack
+PORT_SDCS ?= $(mca_antenna_SDC)
+
+port-slack:
+	@$(call require_files,$(mca_antenna_DIR)/final.v $(PORT_SDCS),port slack)
+	@mkdir -p $(PORT_DIR)
+	$(foreach sdc,$(PORT_SDCS),$(foreach corner,$(FLAT_CORNERS),\
+	  PORT_THREADS=$(THREADS) PORT_CORNER=$(corner) PORT_LIBS="$(call corner_libs,$(corner))" \
+	  PORT_NETLIST=$(mca_antenna_DIR)/final.v PORT_SDC=$(sdc) PORT_SPEF=$(mca_antenna_DIR)/final_$(corner).spef \
+	  PORT_REPORT=$(PORT_DIR)/$(subst /,_,$(basename $(sdc)))_$(corner).rpt \
+	  $(CHECK_TIMER) flow/checks/port_slack.tcl > $(PORT_DIR)/$(subst /,_,$(basename $(sdc)))_$(corner).log 2>&1 \
+	  || { tail -20 $(PORT_DIR)/$(subst /,_,$(basename $(sdc)))_$(corner).log; exit 1; };))
+
+.PHONY: port-slack
 
 # CLOCK SLEW
 # Only a constraint set with set_max_transition -clock_path gives a limit. The slew is
@@ -485,6 +513,41 @@ signoff: gds-mca_antenna abstract-mca_antenna gds-mca_top
 	$(MAKE) --no-print-directory checks CHECK_STAGE=final || status=1; \
 	exit $$status
 .PHONY: checks-quick checks signoff
+
+# HAND-OFF VIEWS
+# What chip integration receives, copied from the databases that the sign-off run
+# judged, with a digest of each file. doc/integration.rst lists the views.
+HANDOFF_DIR := build/handoff
+HANDOFF_VIEWS = \
+  $(mca_top_DIR)/final.gds $(mca_top_DIR)/final.v \
+  $(foreach c,slow typ fast,$(mca_top_DIR)/final_$c.spef) \
+  $(mca_antenna_DIR)/final.gds $(mca_antenna_DIR)/final.v \
+  $(foreach c,slow typ fast,$(mca_antenna_DIR)/final_$c.spef) \
+  $(mca_antenna_DIR)/abstract/mca_antenna.lef \
+  $(foreach c,slow typ fast,$(mca_antenna_DIR)/abstract/mca_antenna_$c.lib) \
+  constraints/mca_top.func.sdc constraints/mca_top.scan_shift.sdc \
+  constraints/mca_antenna.func.sdc constraints/mca_antenna.scan_shift.sdc \
+  constraints/first_budget/mca_antenna.func.sdc constraints/first_budget/mca_antenna.scan_shift.sdc
+
+# The flat timing of the first budget is judged on the same layout. Its clock window
+# predates the rebudget, so its misses are reported and do not stop the hand-off.
+handoff: gds-mca_antenna abstract-mca_antenna gds-mca_top
+	@$(call require_files,$(HANDOFF_VIEWS),hand-off)
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)/mca_top $(HANDOFF_DIR)/mca_antenna $(HANDOFF_DIR)/constraints/first_budget
+	cp $(mca_top_DIR)/final.gds $(mca_top_DIR)/final.v $(mca_top_DIR)/final_*.spef $(HANDOFF_DIR)/mca_top/
+	cp $(mca_antenna_DIR)/final.gds $(mca_antenna_DIR)/final.v $(mca_antenna_DIR)/final_*.spef \
+	  $(mca_antenna_DIR)/abstract/mca_antenna.lef $(mca_antenna_DIR)/abstract/mca_antenna_*.lib $(HANDOFF_DIR)/mca_antenna/
+	cp constraints/mca_top.*.sdc constraints/mca_antenna.*.sdc $(HANDOFF_DIR)/constraints/
+	cp constraints/first_budget/*.sdc $(HANDOFF_DIR)/constraints/first_budget/
+	$(MAKE) --no-print-directory check-flat CHECK_STAGE=final FLAT_DIR=$(HANDOFF_DIR)/flat_second_budget
+	-$(MAKE) --no-print-directory check-flat CHECK_STAGE=final FLAT_DIR=$(HANDOFF_DIR)/flat_first_budget \
+	  FLAT_BUDGETS=constraints/first_budget/mca_antenna.func.sdc > $(HANDOFF_DIR)/flat_first_budget.log 2>&1
+	@test -s $(HANDOFF_DIR)/flat_first_budget/flat_timing.rst || { echo "hand-off: no flat report of the first budget"; exit 1; }
+	@grep -E '^(FAIL|[0-9]+ passed)' $(HANDOFF_DIR)/flat_first_budget.log | tail -1 | sed 's/^/first budget, flat: /'
+	cd $(HANDOFF_DIR) && find . -type f ! -name MANIFEST -printf '%P\n' | sort | xargs sha256sum > MANIFEST
+	@echo "hand-off views in $(HANDOFF_DIR): $$(wc -l < $(HANDOFF_DIR)/MANIFEST) files"
+.PHONY: handoff
 
 # PICTURES
 # The README's layout pictures, drawn from each level's final DEF and committed.

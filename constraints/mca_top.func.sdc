@@ -29,17 +29,34 @@ source /opt/signoff/sdc.tcl
 set main [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
+# The west and east neighbours clock their registers in the same insertion window as
+# this block, so their budgets count from this block's mean arrival. A neighbour may
+# clock up to 0.5 ns after that mean (5.1 ns against about 4.6 ns at the slow corner), so
+# outputs hold their data 0.5 ns longer than the mean edge. The flat timing check sets
+# neighbour_latency to time these two edges against a virtual clock at the neighbours'
+# own latency instead, and then needs no such margin.
+set edge $main
+set edge_hold -0.5
+if {[info exists ::neighbour_latency]} {
+    create_clock -name neighbour -period 10.0
+    set_clock_latency $::neighbour_latency [get_clocks neighbour]
+    set_clock_uncertainty -setup 0.3 [get_clocks neighbour]
+    set_clock_uncertainty -hold 0.05 [get_clocks neighbour]
+    set edge {-clock neighbour}
+    set edge_hold 0.0
+}
+
 # antenna streams, west edge
-set_input_delay {*}$main -max 4.0 [get_ports {ant*_valid ant*_iq[*] ant*_tag[*]}]
-set_input_delay {*}$main -min 0.0 [get_ports {ant*_valid ant*_iq[*] ant*_tag[*]}]
-set_output_delay {*}$main -max 4.0 [get_ports {ant*_ready}]
-set_output_delay {*}$main -min 0.0 [get_ports {ant*_ready}]
+set_input_delay {*}$edge -max 4.0 [get_ports {ant*_valid ant*_iq[*] ant*_tag[*]}]
+set_input_delay {*}$edge -min 0.0 [get_ports {ant*_valid ant*_iq[*] ant*_tag[*]}]
+set_output_delay {*}$edge -max 4.0 [get_ports {ant*_ready}]
+set_output_delay {*}$edge -min $edge_hold [get_ports {ant*_ready}]
 
 # results, east edge
-set_input_delay {*}$main -max 5.5 [get_ports res_ready]
-set_input_delay {*}$main -min 0.0 [get_ports res_ready]
-set_output_delay {*}$main -max 5.5 [get_ports {res_valid res_data[*]}]
-set_output_delay {*}$main -min 0.0 [get_ports {res_valid res_data[*]}]
+set_input_delay {*}$edge -max 5.5 [get_ports res_ready]
+set_input_delay {*}$edge -min 0.0 [get_ports res_ready]
+set_output_delay {*}$edge -max 5.5 [get_ports {res_valid res_data[*]}]
+set_output_delay {*}$edge -min $edge_hold [get_ports {res_valid res_data[*]}]
 
 # register ring, north edge
 set_input_delay {*}$ring -max 16.0 [get_ports {ring_in_valid ring_in_data[*]}]
@@ -61,9 +78,10 @@ set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[10]}]
 # Both resets assert without a clock and are released through a synchronizer in their
 # own domain. Assertion must reach every reset pin within one period of clk; hold has no
 # meaning for an input that no clock launches.
-# The input delays only start each bound at the pin.
-set_input_delay {*}$main 0.0 [get_ports rst_n]
-set_input_delay {*}$ring 0.0 [get_ports ring_rst_n]
+# The input delays start each bound at the pin at time zero, without the clock's
+# insertion delay, which a reference register would add to every such path.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0.0 [get_ports ring_rst_n]
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

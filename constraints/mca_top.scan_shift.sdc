@@ -49,9 +49,10 @@ set_output_delay {*}$ring -min 0.0 $ring_outputs
 # ASYNCHRONOUS RESETS
 # In test mode both resets reach the flops straight from their pins. They stay quiet
 # while the chains shift, so they are bounded rather than timed against a clock.
-# The input delays only start each bound at the pin.
-set_input_delay {*}$main 0.0 [get_ports rst_n]
-set_input_delay {*}$ring 0.0 [get_ports ring_rst_n]
+# The input delays start each bound at the pin at time zero, without the clock's
+# insertion delay, which a reference register would add to every such path.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0.0 [get_ports ring_rst_n]
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

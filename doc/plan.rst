@@ -305,6 +305,12 @@ The strip width, 784.48 + 702.83 = 1,487 um, plus halos sets the core width.
 The height, 2 x 336.46 um of SRAM and the 530 um band with its halos, sets
 1,246 um.
 
+The outlines were frozen with the RTL. The partition's core is 1,556.16 by
+1,198.26 um (3,242 sites and 317 rows), its die 1,569.6 by 1,213.4 um (1.29:1,
+1,904,500 um2), and the top's die 2,109.6 by 4,966.9 um. The floorplan takes
+these sizes as given and reports the utilization that the netlist gives, which
+the floorplan check holds to 52% within 2 points.
+
 Power grid
 ----------
 
@@ -330,21 +336,72 @@ Timing holds at the slow corner (1.08 V, 125 C) with 5% OCV, 0.3 ns setup and
 
    * - Item
      - Budget
-   * - Insertion, block pin to any flop or SRAM
-     - at most 5.1 ns
+   * - Insertion, block pin to every flop and SRAM clock pin of ``clk``
+     - 4.3 to 5.1 ns at the slow corner, func mode
    * - Insertion, partition clock port to its sinks
      - at most 2.7 ns
    * - Top branch, block pin to each partition clock port
-     - at most 2.4 ns, the four within 0.2 ns
+     - within the partition's source latency window, the four within 0.2 ns
    * - Skew over every sink of the block
      - at most 0.8 ns
 
-The partition's one constraint set gives its clock a source latency of 2.2 ns,
-2.0 early and 2.4 late, which covers the top branch of every instance.
+Clock insertion
+~~~~~~~~~~~~~~~
 
-The first partition port budget counts from the partition's mean clock
-arrival. With 10 ns less 0.3 ns of uncertainty, 9.7 ns are shared between the
-outside and the inside of each path.
+The demodulator and the bridge clock their registers 4.3 to 5.1 ns after their
+clock pins at the slow corner, and every sink of ``clk`` must lie in the same
+window. The tree as built, trunk, branches and partition trees, reaches the
+sinks about 3.0 ns after the pin, so about 1.7 ns must be added.
+
+Sign-off charges 5% OCV, early and late, on every cell and wire of a clock
+path, and removes it again by reconvergence on the part that the launch and
+capture clocks share. Delay added where the two clocks of a path have parted
+costs that path about 10% of the delay, at setup and at hold. We looked at
+three places:
+
+- In the partition's own tree. A path from a top register to a partition
+  register carries the padding on its capture side only. Padding to 2.4 ns
+  inside the partition cost the mask inputs 0.1 ns more than their first
+  budget left (runs/antenna_clock_padding.rst).
+- On the four branches behind the point where the top's tree leaves the
+  trunk. The same cost falls on every path between the top and a partition,
+  about 0.17 ns for 1.7 ns.
+- Ahead of that point, by the clock pin. Every path of the block shares it, so
+  reconvergence removes its OCV at both corners.
+
+The delay therefore goes in a common chain of ``sg13g2_buf_4`` by the clock pin,
+ahead of both the partitions' trunk and the top's tree. The clock tree stage
+sets it to leave 0.3 ns to the branch chain (9 cells of 0.128 ns on placement
+estimates), pads the branches to 3.9 ns and then the top's tree to the
+partitions' mean sink arrival. The ECO stage sets the branch and top chains
+again from extracted wires, to within 0.08 ns of their targets. The flat run on
+the rebuilt layout with the first budget measured the branches at 3.876 to
+3.889 ns and every sink of ``clk`` at 4.479 to 4.761 ns at the slow corner
+(1.762 to 1.953 ns at the fast corner), with partition trees of 0.72 to 0.82 ns and a
+skew of 0.28 ns (``make check-flat CHECK_STAGE=final``, runs/partition_rebudget.rst).
+
+The west and east neighbours' clocks are not known beyond the window. The flat
+run times the top's west and east ports against a virtual clock with the
+latest neighbour's latency, 5.1 ns at the slow corner, which is the worst case
+for the setup of our inputs and the hold of our outputs. At the fast corner we
+take 5.1 ns scaled as our own insertion scales between the corners, because
+the neighbours' trees are built from the same kit's buffers: our mean sink
+arrival is 1.858 ns fast against 4.620 ns slow, which gives 2.05 ns. A
+neighbour clocked at 5.1 ns is about 0.5 ns later than our mean arrival, so the
+top's constraints make its west and east outputs hold their data 0.5 ns after
+the mean edge (an output ``-min`` of -0.5 ns).
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the partition's mean clock arrival. With 10 ns less
+0.3 ns of uncertainty, 9.7 ns are shared between the outside and the inside of
+each path. Hold budgets are 0.0 ns outside in both versions. The flat hold
+slack of every partition port was at least 0.46 ns at the fast corner.
+
+The first constraint set gave the partition's clock a source latency of 2.2 ns,
+2.0 early and 2.4 late. Its port budgets left the top a whole cycle of wire
+from the farthest partition to the combiner, as the loop table assumes.
 
 .. list-table:: First partition port budget
    :header-rows: 1
@@ -370,11 +427,98 @@ outside and the inside of each path.
    * - ``sts_*``
      - output 6.0 ns
      - 3.7 ns
+   * - ``scan_in``, ``scan_out``
+     - 4.0 ns
+     - 5.7 ns
 
-The ``tap_*`` and ``mask_*`` budgets leave the top a whole cycle of wire from
-the farthest partition to the combiner, as the loop table assumes; every such
-port is a register inside the partition, so 2.2 ns inside is ample. The flat
-run with extracted parasitics across both levels decides the one rebudget.
+The rebudget is done once, from the flat run on the rebuilt layout with the
+clock in its window (runs/partition_rebudget.rst, generated by
+flow/checks/budgets.py). Both sets stay in the repository
+(constraints/first_budget/ and constraints/) as hand-off views.
+
+The second set's source latency comes from the measured branches, 3.876 to
+3.889 ns at the slow corner. Their mean, 3.88 ns, rounded to 3.9 ns, is the
+centre, and 0.1 ns each way covers the ECO's padding tolerance of 0.08 ns, by
+which a later layout may move the branches. The window of 3.8 to 4.0 ns charges
+every port path 0.2 ns where the first charged 0.4 ns, against a measured
+branch spread of 13 ps.
+
+For each group of ports, the top's delay is the first budget plus the
+partition's standalone slack under the new clock, less the worst flat slack
+over the four instances. The second budget is the top's delay plus half that
+flat slack, so that the top and the partition keep equal shares of it.
+
+.. list-table:: Second partition port budget (ns)
+   :header-rows: 1
+
+   * - Ports
+     - First budget
+     - Partition slack, second clock
+     - Flat slack, worst instance
+     - Top's delay
+     - Second budget
+   * - ``ant_valid``, ``ant_iq``, ``ant_tag`` (in)
+     - 4.6
+     - 0.881
+     - 1.271
+     - 4.210
+     - 4.8
+   * - ``ant_ready`` (out)
+     - 4.6
+     - 3.147
+     - 3.255
+     - 4.492
+     - 6.1
+   * - ``tap_*`` (out)
+     - 7.5
+     - 0.608
+     - 4.548
+     - 3.560
+     - 5.8
+   * - ``mask_*`` (in)
+     - 7.5
+     - 0.211
+     - 6.899
+     - 0.812
+     - 4.3
+   * - ``cmd_*`` (in)
+     - 7.0
+     - 0.239
+     - 5.519
+     - 1.720
+     - 4.5
+   * - ``sts_*`` (out)
+     - 6.0
+     - 1.563
+     - 4.226
+     - 3.337
+     - 5.5
+   * - ``rst_n`` (in)
+     - 7.0
+     - 0.220
+     - 4.769
+     - 2.451
+     - 4.8
+   * - ``scan_in`` (in)
+     - 4.0
+     - 3.364
+     - 1.871
+     - 5.493
+     - 6.4
+   * - ``scan_out`` (out)
+     - 4.0
+     - 3.797
+     - 2.160
+     - 5.637
+     - 6.7
+
+The mask and command inputs gain most: the top reaches them in under 2 ns,
+because the combiner and the sequencer stand by the partitions' east edges.
+The stream inputs and ``ant_ready`` move the other way, since the stream
+passes the top's port buffers and its 4.0 ns budget at the west edge before it
+enters a partition. The scan figures are those of func mode; shift keeps 16 ns
+of its 40 ns period. runs/partition_budgets.rst gives every port's budget in
+both versions with its flat slack in each instance after closure.
 
 At the block's pins the west edge's 4.0 ns applies to the ready outputs as
 well as to the stream inputs, and the east edge's 5.5 ns to ``res_ready``. The

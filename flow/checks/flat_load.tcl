@@ -37,6 +37,11 @@ dict for {net count} $sinks_per_net {
 set ::clock_tree_built [expr {[llength $untreed] == 0}]
 
 # CONSTRAINTS AND PARASITICS
+# With a neighbour latency, the top's constraints time its west and east edges against
+# the neighbours' clock.
+if {[info exists ::env(FLAT_NEIGHBOUR_NS)]} {
+    set ::neighbour_latency $::env(FLAT_NEIGHBOUR_NS)
+}
 read_sdc $::env(FLAT_SDC)
 read_spef $::env(FLAT_TOP_SPEF)
 foreach partition $partitions {

@@ -6,12 +6,13 @@ import re
 import sys
 
 MODES = ("func", "scan_shift")
+EDGE_MODE = "edges"
 CORNERS = ("slow", "fast")
 PARTITIONS = ("u_ant0", "u_ant1", "u_ant2", "u_ant3")
 CLOCKS = ("clk", "ring_clk")
 
 # CLOCK BUDGETS (ns)
-BRANCH_MOST = 2.4
+# The top branches must lie in the source latency window of the partition's constraints.
 BRANCH_SPREAD_MOST = 0.2
 PARTITION_INSERTION_MOST = 2.7
 BLOCK_INSERTION_MOST = 5.1
@@ -44,8 +45,22 @@ def read_budgets(path):
     return budgets
 
 
+def read_latency(path):
+    """Early and late source latency of the partition's clock."""
+    latency = {}
+    statement = re.compile(r"^set_clock_latency\s+-source\s+-(early|late)\s+([\d.]+)\s")
+    with open(path) as handle:
+        for line in handle:
+            match = statement.match(line.strip())
+            if match:
+                latency[match.group(1)] = float(match.group(2))
+    if set(latency) != {"early", "late"}:
+        raise ReportError(f"no early and late source latency found in {path}")
+    return latency["early"], latency["late"]
+
+
 def read_session(path):
-    session = {"ports": [], "sinks": {}, "partitions": {}}
+    session = {"ports": [], "sinks": {}, "partitions": {}, "edges": []}
     with open(path) as handle:
         lines = [line.split() for line in handle if line.strip()]
     if not lines or lines[-1] != ["end"]:
@@ -69,6 +84,11 @@ def read_session(path):
                 "setup": None if words[4] == "none" else float(words[4]),
                 "hold": None if words[5] == "none" else float(words[5]),
                 "outside": int(words[6])})
+        elif kind == "edge" and len(words) == 5:
+            session["edges"].append({
+                "port": words[1], "direction": words[2],
+                "setup": None if words[3] == "none" else float(words[3]),
+                "hold": None if words[4] == "none" else float(words[4])})
         elif kind == "sinks" and len(words) == 5:
             session["sinks"][words[1]] = (int(words[2]), float(words[3]), float(words[4]))
         elif kind == "sinks" and len(words) == 3:
@@ -102,6 +122,8 @@ class Results:
 
 def judge_slack(results, sessions):
     for (mode, corner), session in sessions.items():
+        if mode == EDGE_MODE:
+            continue
         for side in ("setup", "hold"):
             worst, total = session[side]
             results.add(f"{side} WNS", mode, corner, "block", f"{worst:.3f}", ">= 0", worst >= 0)
@@ -145,14 +167,38 @@ def judge_ports(results, sessions, budgets):
     return table
 
 
-def judge_clocks(results, sessions):
+def edge_of(port):
+    return "west" if port.startswith("ant") else "east"
+
+
+def judge_edges(results, sessions):
+    """Worst setup and hold of each edge against the neighbours' clock."""
+    for corner in CORNERS:
+        session = sessions[(EDGE_MODE, corner)]
+        if not session["edges"]:
+            raise ReportError(f"the {EDGE_MODE} {corner} session has no edge lines")
+        for edge in ("west", "east"):
+            ports = [port for port in session["edges"] if edge_of(port["port"]) == edge]
+            for side in ("setup", "hold"):
+                values = [port[side] for port in ports if port[side] is not None]
+                if not values:
+                    results.add(f"edge {side}", EDGE_MODE, corner, edge, "no path", ">= 0", False)
+                    continue
+                worst = min(values)
+                results.add(f"edge {side}", EDGE_MODE, corner, edge, f"{worst:.3f}", ">= 0", worst >= 0)
+
+
+def judge_clocks(results, sessions, window, notes):
+    branch_least, branch_most = window
     for (mode, corner), session in sessions.items():
+        if mode == EDGE_MODE:
+            continue
         if session["tree"] is not None:
             for item in ("top branch", "top branch spread", "partition insertion",
                          "block insertion", "skew"):
                 results.add(item, mode, corner, "block", "no clock tree", "", False)
             if corner == "slow":
-                results.add("review window", mode, corner, "block", "no clock tree", "", False)
+                results.add("insertion window", mode, corner, "block", "no clock tree", "", False)
             continue
         entries = []
         for partition in PARTITIONS:
@@ -162,8 +208,11 @@ def judge_clocks(results, sessions):
                 continue
             entry, _, latest = figures
             entries.append(entry)
-            results.add("top branch", mode, corner, partition, f"{entry:.3f}",
-                        f"<= {BRANCH_MOST}", entry <= BRANCH_MOST)
+            if corner == "slow":
+                results.add("top branch", mode, corner, partition, f"{entry:.3f}",
+                            f"{branch_least} to {branch_most}", branch_least <= entry <= branch_most)
+            else:
+                notes.append(("top branch", mode, corner, partition, f"{entry:.3f}"))
             results.add("partition insertion", mode, corner, partition, f"{latest - entry:.3f}",
                         f"<= {PARTITION_INSERTION_MOST}", latest - entry <= PARTITION_INSERTION_MOST)
         if entries:
@@ -179,19 +228,24 @@ def judge_clocks(results, sessions):
                         f"<= {BLOCK_INSERTION_MOST}", latest <= BLOCK_INSERTION_MOST)
             results.add("skew", mode, corner, clock, f"{latest - earliest:.3f}",
                         f"<= {SKEW_MOST}", latest - earliest <= SKEW_MOST)
-            if corner == "slow" and clock == REVIEW_CLOCK:
+            if clock == REVIEW_CLOCK and mode == "func":
                 low, high = REVIEW_WINDOW
-                results.add("review window", mode, corner, clock, f"{earliest:.3f} to {latest:.3f}",
-                            f"{low} to {high}", low <= earliest and latest <= high)
+                if corner == "slow":
+                    results.add("insertion window", mode, corner, clock, f"{earliest:.3f} to {latest:.3f}",
+                                f"{low} to {high}", low <= earliest and latest <= high)
+                else:
+                    notes.append(("insertion", mode, corner, clock, f"{earliest:.3f} to {latest:.3f}"))
 
 
-def write_rst(path, results, table, sessions, budgets_path, parasitics):
+def write_rst(path, results, table, sessions, budgets_path, parasitics, figures, neighbour):
     lines = ["Flat timing", "===========", "",
              f"Both levels linked as one hierarchy, parasitics {parasitics}.", ""]
     lines += ["Worst slack", "-----------", "", ".. list-table::", "   :header-rows: 1", "",
               "   * - Mode", "     - Corner", "     - Setup WNS (ns)", "     - Setup TNS (ns)",
               "     - Hold WNS (ns)", "     - Hold TNS (ns)", "     - Unannotated drivers"]
     for (mode, corner), session in sessions.items():
+        if mode == EDGE_MODE:
+            continue
         lines += [f"   * - {mode}", f"     - {corner}", f"     - {session['setup'][0]:.3f}",
                   f"     - {session['setup'][1]:.3f}", f"     - {session['hold'][0]:.3f}",
                   f"     - {session['hold'][1]:.3f}", f"     - {session['unannotated']}"]
@@ -215,10 +269,28 @@ def write_rst(path, results, table, sessions, budgets_path, parasitics):
             if cell["notes"]:
                 text += " (" + ", ".join(sorted(cell["notes"])) + ")"
             lines.append(f"     - {text}")
+    lines += ["", "Edges", "-----", "",
+              f"Worst bit of the west and east edges against the neighbours' clock, "
+              f"at a latency of {neighbour}.", "",
+              ".. list-table::", "   :header-rows: 1", "", "   * - Edge", "     - Corner",
+              "     - Setup (ns)", "     - Hold (ns)"]
+    for corner in CORNERS:
+        for edge in ("west", "east"):
+            ports = [port for port in sessions[(EDGE_MODE, corner)]["edges"] if edge_of(port["port"]) == edge]
+            cells = []
+            for side in ("setup", "hold"):
+                values = [port[side] for port in ports if port[side] is not None]
+                cells.append(f"{min(values):.3f}" if values else "none")
+            lines += [f"   * - {edge}", f"     - {corner}", f"     - {cells[0]}", f"     - {cells[1]}"]
     lines += ["", "Clock insertion", "---------------", ""]
     for (mode, corner), session in sessions.items():
         if session["tree"] is not None:
             lines.append(f"- {mode}, {corner}: no clock tree ({session['tree']})")
+    lines.append("")
+    lines.append("Figures that no limit holds at this corner:")
+    lines.append("")
+    for item, mode, corner, where, value in figures:
+        lines.append(f"- {item}, {mode}, {corner}, {where}: {value} ns")
     lines += ["", "Targets", "-------", "", ".. list-table::", "   :header-rows: 1", "",
               "   * - Item", "     - Mode", "     - Corner", "     - Where", "     - Value",
               "     - Limit", "     - Verdict"]
@@ -242,12 +314,14 @@ def main():
     parser.add_argument("--parasitics", required=True)
     parser.add_argument("--rst", required=True)
     parser.add_argument("--csv", required=True)
+    parser.add_argument("--neighbour", required=True, help="the neighbours' latency by corner, as text")
     args = parser.parse_args()
 
     try:
         budgets = read_budgets(args.budgets)
+        window = read_latency(args.budgets)
         sessions = {}
-        for mode in MODES:
+        for mode in MODES + (EDGE_MODE,):
             for corner in CORNERS:
                 path = os.path.join(args.reports, f"{mode}_{corner}.rpt")
                 if not os.path.exists(path):
@@ -258,12 +332,14 @@ def main():
         results = Results()
         judge_slack(results, sessions)
         table = judge_ports(results, sessions, budgets)
-        judge_clocks(results, sessions)
+        figures = []
+        judge_clocks(results, sessions, window, figures)
+        judge_edges(results, sessions)
     except (ReportError, OSError, ValueError) as error:
         print(f"ERROR: {error}")
         return 1
 
-    write_rst(args.rst, results, table, sessions, args.budgets, args.parasitics)
+    write_rst(args.rst, results, table, sessions, args.budgets, args.parasitics, figures, args.neighbour)
     with open(args.csv, "w", newline="") as handle:
         writer = csv.DictWriter(handle, fieldnames=["item", "mode", "corner", "where", "value", "limit", "verdict"])
         writer.writeheader()

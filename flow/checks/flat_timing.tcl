@@ -35,6 +35,13 @@ foreach partition $partitions {
     }
 }
 
+# EDGE PORTS
+# The worst path through each bit of the west and east edges.
+foreach port [get_ports {ant*_valid ant*_iq[*] ant*_tag[*] ant*_ready res_valid res_ready res_data[*]}] {
+    set name [get_full_name $port]
+    puts $report "edge $name [get_property $port direction] [path_slack $port max] [path_slack $port min]"
+}
+
 # CLOCK INSERTION
 # Late arrivals, derates included, measured only on a built tree. A partition's clock
 # port is timed at the cells that its net reaches first inside the partition.

@@ -51,19 +51,20 @@ lassign [macro_size [lindex $buffers 0]] buffer_width buffer_height
 lassign [macro_size [lindex $banks 0]] bank_width bank_height
 
 # CORE AND DIE
-# The core is sized from the netlist: standard cells and macros at the starting
-# utilization, 1.3 times as wide as tall, in whole sites and rows.
+# The outline was frozen with the RTL, so the core keeps its size and the netlist gives
+# the utilization.
 set site_width 0.48
 set row_height 3.78
 # Margins in whole tracks of both directions and in whole rows.
 set margin_x 6.72
 set margin_y 7.56
-set utilization [expr {$::env(FLOW_UTILIZATION) / 100.0}]
-set aspect $::env(FLOW_ASPECT)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
-puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+lassign $::env(FLOW_CORE_SIZE) core_width core_height
+require {abs($core_width / $site_width - round($core_width / $site_width)) < 1e-6 &&
+         abs($core_height / $row_height - round($core_height / $row_height)) < 1e-6} \
+    "core $core_width x $core_height um is not in whole sites and rows"
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height $utilization]
 
 # The strips need the two macros side by side with a channel, and the band between
 # the strips room for the logic.

@@ -231,13 +231,23 @@ foreach name $names {
 detailed_placement
 
 # PADDING
-# The branches are padded to their target first, then the top's tree to the partitions'
-# mean sink arrival that follows from them. The top's chain starts with a cell that
-# parts the tree's roots from the trunk.
+# Most of the delay goes ahead of the point where the partitions' trunk and the top's
+# tree part, so that the launch and capture clocks of every path share it and
+# reconvergence removes its OCV. The branches are then padded to their target, and the
+# top's tree to the partitions' mean sink arrival that follows from them. The top's
+# chain starts with a cell that parts the tree's roots from the trunk.
 set ::clock_tree_built 1
 read_constraints
 set pad_place [list $port_x [expr {$port_y + 15.0}]]
+set common_loads [lmap iterm [$clock_net getITerms] {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+}]
+insert_buffer -buffer_cell $pad_cell -load_pins $common_loads -location $pad_place \
+    -buffer_name clock_common_root -net_name clock_common_root
+set common_net [[[[$block findInst clock_root_0] findITerm A] getNet] getName]
 estimate_parasitics -placement
+pad_by $common_net common $pad_place \
+    [expr {$branch_target - $branch_reserve - [mean [branch_arrivals]]}] branch_arrivals
 pad_by [[[[$block findInst clock_root_0] findITerm X] getNet] getName] branch $pad_place \
     [expr {$branch_target - [mean [branch_arrivals]]}] branch_arrivals
 

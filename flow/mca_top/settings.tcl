@@ -48,17 +48,19 @@ set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 set repair_dont_use {sg13g2_inv_*}
 
 # CLOCK TREE
-# The partitions' trunk of clk runs north beside their east halo, with a buffer every
-# trunk step, and its four branches are padded by the clock pin up to the branch target.
-# The top's own tree starts at the clock pin too, padded so that its registers see the
-# partitions' mean sink arrival.
+# A common chain by the clock pin carries most of the insertion delay. Behind it, the
+# partitions' trunk of clk runs north beside their east halo, with a buffer every trunk
+# step, and its four branches are padded up to the branch target. The top's own tree
+# starts behind the common chain too, padded so that its registers see the partitions'
+# mean sink arrival.
 set trunk_offset 12.0         ;# trunk east of the partitions' halo
 set trunk_step 400.0
 set trunk_cell sg13g2_buf_16
 set pad_cell sg13g2_buf_4
-set branch_target 2.2         ;# block pin to each partition clock port, slow corner, late
-set branch_least 2.0
-set branch_most 2.4
+set branch_target 3.9         ;# block pin to each partition clock port, slow corner, late
+set branch_reserve 0.3        ;# left to the branch chain once the common chain is set
+set branch_least 3.8
+set branch_most 4.0
 set branch_spread_most 0.2
 set insertion_window {4.3 5.1}
 set skew_most 0.8

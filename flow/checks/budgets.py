@@ -1,0 +1,202 @@
+#!/usr/bin/env python3
+"""Partition port budgets: the rebudget's derivation, and the record of both versions."""
+import argparse
+import csv
+import math
+import re
+import sys
+
+PARTITIONS = ("u_ant0", "u_ant1", "u_ant2", "u_ant3")
+ROUND_NS = 0.1
+
+
+class BudgetError(Exception):
+    pass
+
+
+def read_sdc(path):
+    """Port groups with their max budget, and the clock's source latency window."""
+    groups = []
+    latency = {}
+    delay = re.compile(
+        r"^set_(input|output)_delay\s+\{\*\}\$\w+\s+-max\s+([\d.]+)\s+\[get_ports\s+(\{[^}]*\}|\S+)\]")
+    source = re.compile(r"^set_clock_latency\s+-source\s+-(early|late)\s+([\d.]+)\s")
+    with open(path) as handle:
+        for line in handle:
+            match = delay.match(line.strip())
+            if match:
+                patterns = match.group(3).strip("{}").split()
+                groups.append({"direction": match.group(1), "budget": float(match.group(2)),
+                               "patterns": patterns,
+                               "regex": [re.compile("^" + re.escape(p).replace(r"\*", ".*") + "$")
+                                         for p in patterns]})
+            match = source.match(line.strip())
+            if match:
+                latency[match.group(1)] = float(match.group(2))
+    if not groups or set(latency) != {"early", "late"}:
+        raise BudgetError(f"{path}: no port budgets or no early and late source latency")
+    return groups, (latency["early"], latency["late"])
+
+
+def group_of(groups, direction, bit):
+    found = None
+    for group in groups:
+        if group["direction"] == direction and any(r.match(bit) for r in group["regex"]):
+            found = group
+    return found
+
+
+def read_standalone(path):
+    ports = []
+    with open(path) as handle:
+        lines = [line.split() for line in handle if line.strip()]
+    if not lines or lines[-1] != ["end"]:
+        raise BudgetError(f"{path} is cut short")
+    for words in lines[:-1]:
+        if words[0] == "session":
+            continue
+        if words[0] != "port" or len(words) != 5:
+            raise BudgetError(f"{path}: line not understood: {' '.join(words)}")
+        ports.append({"bit": words[1], "direction": words[2],
+                      "setup": None if words[3] == "none" else float(words[3]),
+                      "hold": None if words[4] == "none" else float(words[4])})
+    return ports
+
+
+def read_flat(path):
+    """Worst setup (slow) and hold (fast) of each port bus in each instance."""
+    flat = {}
+    with open(path) as handle:
+        for row in csv.DictReader(handle):
+            if row["item"] not in ("port setup", "port hold") or row["mode"] != "func":
+                continue
+            partition, bus = row["where"].split("/", 1)
+            side = row["item"].split()[1]
+            value = None if row["value"] == "none" else float(row["value"])
+            flat.setdefault(bus, {}).setdefault(partition, {})[side] = value
+    if not flat:
+        raise BudgetError(f"{path} has no port rows")
+    return flat
+
+
+def bus_of(bit):
+    return re.sub(r"\[\d+\]$", "", bit)
+
+
+def worst(values):
+    values = [v for v in values if v is not None]
+    return min(values) if values else None
+
+
+def group_name(group):
+    return " ".join(group["patterns"])
+
+
+def derive(args):
+    groups, (early, late) = read_sdc(args.first)
+    new_early, new_late = args.window
+    standalone = read_standalone(args.standalone)
+    flat = read_flat(args.flat)
+    gain = (late - early) - (new_late - new_early)
+    lines = ["   * - Ports", "     - Dir", "     - First budget", "     - Partition slack, first",
+             "     - Partition slack, second clock", "     - Flat slack, worst instance",
+             "     - Top's delay", "     - Second budget"]
+    for group in groups:
+        bits = [p for p in standalone if p["direction"] == group["direction"]
+                and group_of(groups, p["direction"], p["bit"]) is group]
+        if not bits:
+            raise BudgetError(f"no port of {group_name(group)} in {args.standalone}")
+        part = worst(p["setup"] for p in bits)
+        buses = sorted({bus_of(p["bit"]) for p in bits})
+        flat_values = [flat.get(bus, {}).get(partition, {}).get("setup") for bus in buses for partition in PARTITIONS]
+        flat_worst = worst(flat_values)
+        if part is None or flat_worst is None:
+            cells = [group["budget"], part, None, flat_worst, None, None]
+        else:
+            part2 = part + gain
+            top = group["budget"] + part2 - flat_worst
+            second = ROUND_NS * math.floor((top + flat_worst / 2) / ROUND_NS + 0.5)
+            cells = [group["budget"], part, part2, flat_worst, top, second]
+        text = ["none" if c is None else f"{c:.3f}" for c in cells]
+        lines += [f"   * - ``{group_name(group)}``", f"     - {group['direction']}"] + [f"     - {t}" for t in text]
+    out = ["Partition rebudget", "==================", "",
+           f"Generated by flow/checks/budgets.py derive from {args.first}, the partition's "
+           f"standalone port slack at the slow corner ({args.standalone}) and the flat run "
+           f"({args.flat}).", "",
+           f"The source latency window goes from {early:.2f} to {late:.2f} ns to "
+           f"{new_early:.2f} to {new_late:.2f} ns, which gives every port path {gain:.3f} ns. "
+           f"The top's delay is the first budget plus the partition's slack under the second "
+           f"clock less the flat slack. The second budget is that delay plus half the flat "
+           f"slack, to {ROUND_NS} ns, so that the top and the partition keep equal shares. "
+           f"Times in ns, setup at the slow corner, func mode.", "",
+           ".. list-table::", "   :header-rows: 1", ""] + lines + [""]
+    with open(args.rst, "w") as handle:
+        handle.write("\n".join(out))
+    print("\n".join(out))
+    return 0
+
+
+def record(args):
+    first, first_window = read_sdc(args.first)
+    second, second_window = read_sdc(args.second)
+    flat = read_flat(args.flat)
+    lines = ["   * - Port", "     - Dir", "     - First budget", "     - Second budget"]
+    lines += [f"     - {p} setup / hold" for p in PARTITIONS]
+    failed = 0
+    for bus in sorted(flat):
+        budgets = []
+        direction = None
+        for groups in (first, second):
+            found = [g for g in groups if any(r.match(bus) or r.match(bus + "[0]") for r in g["regex"])]
+            budgets.append(f"{found[-1]['budget']:.1f}" if found else "none")
+            if found:
+                direction = found[-1]["direction"]
+        if budgets == ["none", "none"]:
+            continue
+        lines += [f"   * - ``{bus}``", f"     - {direction}", f"     - {budgets[0]}", f"     - {budgets[1]}"]
+        for partition in PARTITIONS:
+            cell = flat[bus].get(partition)
+            if cell is None:
+                lines.append("     - none / none (no path)")
+                continue
+            values = [cell.get("setup"), cell.get("hold")]
+            failed += sum(1 for v in values if v is not None and v < 0)
+            lines.append("     - " + " / ".join("none" if v is None else f"{v:.3f}" for v in values))
+    out = ["Partition port budgets, first and second", "=========================================", "",
+           f"Generated by flow/checks/budgets.py record from {args.first}, {args.second} and the flat "
+           f"run {args.flat}. Flat setup slack at the slow corner and hold slack at the fast corner, "
+           f"func mode, worst bit of each port in each instance, in ns. Source latency "
+           f"{first_window[0]:.2f} to {first_window[1]:.2f} ns in the first set and "
+           f"{second_window[0]:.2f} to {second_window[1]:.2f} ns in the second. "
+           f"{failed} negative slacks.", "",
+           ".. list-table::", "   :header-rows: 1", ""] + lines + [""]
+    with open(args.rst, "w") as handle:
+        handle.write("\n".join(out))
+    print(f"{failed} negative slacks")
+    return 1 if failed else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    one = commands.add_parser("derive")
+    one.add_argument("--first", required=True)
+    one.add_argument("--standalone", required=True)
+    one.add_argument("--flat", required=True)
+    one.add_argument("--window", required=True, type=float, nargs=2)
+    one.add_argument("--rst", required=True)
+    two = commands.add_parser("record")
+    two.add_argument("--first", required=True)
+    two.add_argument("--second", required=True)
+    two.add_argument("--flat", required=True)
+    two.add_argument("--rst", required=True)
+    args = parser.parse_args()
+    try:
+        return derive(args) if args.command == "derive" else record(args)
+    except (BudgetError, OSError, ValueError) as error:
+        print(f"ERROR: {error}")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
