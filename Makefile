@@ -506,13 +506,25 @@ checks:
 # Every level from the RTL to GDS, the sign-off command on each level, partition first,
 # then the own checks on the routed netlists. A failure of one step does not stop the
 # others, and any failure fails the target.
+SIGNOFF_ARGS ?=
 signoff: gds-mca_antenna abstract-mca_antenna gds-mca_top
 	@status=0; \
-	signoff run signoff/mca_antenna.toml || status=1; \
-	signoff run signoff/mca_top.toml || status=1; \
+	signoff run signoff/mca_antenna.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/mca_top.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_STAGE=final || status=1; \
 	exit $$status
-.PHONY: checks-quick checks signoff
+
+# RELEASE
+# The release bars on both levels, each in a folder of its own. The top's levels check
+# reads the partition's run under build/signoff, so make signoff comes first.
+RELEASE_DIR := build/release
+release: gds-mca_antenna abstract-mca_antenna gds-mca_top
+	@$(call require_files,build/signoff/mca_antenna/report.json,release)
+	@status=0; \
+	signoff run signoff/mca_antenna.toml --release --out $(RELEASE_DIR)/mca_antenna || status=1; \
+	signoff run signoff/mca_top.toml --release --out $(RELEASE_DIR)/mca_top || status=1; \
+	exit $$status
+.PHONY: checks-quick checks signoff release
 
 # HAND-OFF VIEWS
 # What chip integration receives, copied from the databases that the sign-off run
