@@ -172,7 +172,10 @@ module top_sequencer #(
     logic [1:0]           applied_control;
     logic [7:0]           applied_threshold;
     logic [3:0]           applied_length;
-    logic                 applied_slot_valid [NUM_CELLS];
+    // The valid bits are kept packed. The sign-off reader numbers a one-bit
+    // unpacked array from its last element, so it pairs the flop of slot k
+    // with the netlist's flop of slot NUM_CELLS-1-k.
+    logic [NUM_CELLS-1:0] applied_slot_valid;
     logic [8:0]           applied_slot_id    [NUM_CELLS];
 
     logic apply_window;
