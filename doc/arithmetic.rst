@@ -136,3 +136,43 @@ Profile
 -------
 
 The profile holds ``min(2^32 - 1, P(n))`` for head taps n = 0 to 127.
+
+Ranges
+------
+
+An LS value is at most 32,768 in magnitude, and bins 200 to 255 are zero, so
+in exact arithmetic a tap is at most 200/256 x 32,768 = 25,600 in magnitude.
+The twiddles stay below 1/2 in magnitude after the shift and cannot raise
+this. Each of the 8 stages rounds a component down by less than 1 LSB, which
+adds at most 8 x sqrt(2), about 11.3, to a tap. By Parseval's relation the
+tap powers of one antenna add up to ``1/256`` of the 200 squared LS
+magnitudes, and the rounding raises this by less than 1%. The floor window is
+part of those taps, so ``F`` obeys the same bound as ``S0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Contract width
+     - Largest value
+   * - ``P_k(n)``, one antenna
+     - 31 bits
+     - 25,612^2 = 6.56e8, below 2^29.3
+   * - ``P(n)``, four antennas
+     - 33 bits
+     - 2.62e9, below 2^31.3
+   * - ``F``, 64 floor taps
+     - 39 bits
+     - 3.38e9, below 2^31.7
+   * - ``S0``
+     - 41 bits
+     - 3.38e9, below 2^31.7 (all taps of one cell)
+   * - ``S1``, ``S2``
+     - 48, 55 bits
+     - below 2^38.7 and 2^45.7
+
+``P(n)`` stays more than 1.6e9 below 2^32 - 1, so no profile word or floor
+field saturates, and both keep their saturation only as specified. The
+``fullscale`` case comes closest with its matched full-scale cell, whose
+largest profile word is 2,621,235,208, within 0.01% of the exact-arithmetic
+bound 4 x 25,600^2, and whose ``S0`` is 2,978,826,076 (2^31.47).

@@ -125,8 +125,12 @@ Second review
      - The inverse also keeps wrap taps 224 to 255, each when its mirror head
        tap is kept. The model confirms -13.4 dB for the plan's rule and gives
        -26.0 dB for the new one (flat channel). The weak cell still reads about
-       9 dB low, so the case stays open.
-     - Model cancellation-depth checks; signal-processing notes,
+       9 dB low. Open: of the variants tried since, the edge fill reaches
+       -80.5 and -43.6 dB on the flat and two-path channels but only -29.5 dB
+       on tap 40, and reads an absent cell at +8.5 dB. Tapers reach -25.1 to
+       -27.5 dB. None is built (specification, section Cancellation).
+     - Model cancellation-depth checks and the depth target's expected
+       failure; bench ``sinr``, weak-cell bound; signal-processing notes,
        Cancellation.
    * - S2
      - Clock insertion is only capped: partitions reached at 3.6 to 4.3 ns pass
@@ -150,3 +154,202 @@ Second review
      - Bench ``stall`` (three listed cells, results held not-ready across the
        symbol boundary) and ``main_reset`` (a reset with results held after an
        odd number of cells).
+
+Edge fill review
+----------------
+
+The edge fill of the forward transform, as the specification gave it in
+sections Per-cell schedule, Cancellation and "Forward transform, frequency to
+delay", was reviewed before its RTL, against the requirements, the
+specification and the frozen RTL of ``ant_fft``, ``ant_pilot_ls``, ``ant_ctrl``
+and ``top_metrics``. Figures come
+from the bit-exact model at a pilot magnitude of 6,000, ``THRESH`` 0x40 and
+noise on the cell's own pilot group, as the mean of 8 seeds unless a row says
+otherwise.
+
+The documents' own figures reproduce. The depth is -80.5 dB flat and -43.6 dB
+for the two-path channel, and -75.6 and -42.1 dB in the worst of 32 seeds, so
+the target holds for both. The weak cell of the review symbol reads 1,366
+against the bound of 576 (zero fill 234), and the ceilings and the SINR table
+for a path on tap 3 match.
+
+The fill can be built as planned, with no cycle added, so the bench's 2,669
+cycles a cell stay as they are. Stage 0 issues
+butterflies 0 to 127 in order, one a cycle with no gap, and the operand mux
+sees butterflies 72 to 127 on 56 consecutive cycles, three cycles after issue.
+LS(199) is written one cycle before ``start_forward``, and butterfly 72 reaches
+the mux 75 cycles later, so the step has time to form. An accumulator holds
+step x j exactly, and an arithmetic shift gives the model's floor. We compared
+a 33-bit accumulator with the model for 20,025 pairs of ends and found no
+difference. Nothing else reads bins 200 to 255 as input. The Taps phase and the
+inverse read the forward output, which stage 7 writes to all 256 addresses,
+and the Cancel phase reads addresses 0 to 199 only. No word overflows (``A0``
+has 44 bits for at most 2^35), and the floor window sees 0.05 dB less noise
+than with the zero fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 12
+
+   * - #
+     - Failing case
+     - Severity
+     - What must change, and what covers it
+     - Status
+   * - E1
+     - A listed cell that is absent reads as present. On noise alone it keeps
+       3.0 head taps on average, all in taps 0 to 7, and reads -11.6 dB (-7.6
+       dB at the 95th percentile of 200 seeds), where the zero fill keeps none
+       and reads 0. After a strong cell of its shift has been cancelled it
+       reads -12.8 dB (strong cell on tap 0, 30 dB above the noise), +3.9 dB
+       (tap 10, 30 dB) and +12.0 dB (tap 40, 40 dB), against -17.5, -17.1 and
+       -17.6 dB for the zero fill (16 seeds). Record 11 of the bench case
+       ``sinr`` shows it. Cell 17 is not sent in symbol 0x38 and reads 318 (0.9 dB) with 7
+       kept taps, where the zero fill reads 0 with none. The fill spreads
+       LS(0) and LS(199) over 56 bins, each end with the weight of about 18.5
+       pilots, as a smooth ramp that lands next to tap 0 above the threshold.
+       The strong cell's residue is largest at those edge pilots, 6.3 dB above
+       pilots 50 to 149 for a strong cell on tap 2 (32 seeds).
+     - serious
+     - The specification needs a target for the reading of an absent cell,
+       alone and after a strong cell of its shift at several delays. The fill
+       must then be changed in the model until it meets that target and the
+       two it has, for example with ends averaged over several edge pilots, or
+       with the fill only for cells whose last reading stands clear of the
+       floor. A bench record of an absent cell after a strong one covers it.
+     - closed: the fill is not built
+   * - E2
+     - The delay figures move with the path delay, and no document says so. A
+       noise-free path on tap 10 reads a mean delay of 8.6 taps and an RMS
+       spread of 3.1 taps, where the zero fill reads 10.1 and 1.7. On tap 40 it
+       reads 35.2 and 12.7 taps (zero fill 40.0 and 2.3), on tap 80 74.6 and
+       19.8 (80.1 and 2.6), and on tap 100 85.5 and 34.8. At 30 dB the figures
+       are the same within 0.1 tap. The ramp has no phase slope, so a delayed
+       path leaves part of its power next to tap 0. With the standard's EVA and
+       ETU profiles at 20 dB, noise on every subcarrier and 16 seeds, the RMS
+       spread reads 7.8 and 20.6 taps
+       against 8.2 and 22.8 (zero fill 8.2 and 21.9).
+     - serious
+     - Set a target for ``mean_delay_q8`` and ``rms_delay_q8`` over the head
+       window, decide on the fill with it, and give the error against path
+       delay in the specification, section SINR reading, and in the interface
+       notes under record word 2.
+     - closed: the fill is not built
+   * - E3
+     - The depth target holds only near tap 0. A noise-free single path
+       reaches -42.8 dB on tap 3, -38.0 dB on tap 10, -35.2 dB on tap 20 and
+       -29.5 dB on tap 40. Beyond about 55 taps the fill is worse than the
+       zero fill, with -27.4 against -28.7 dB on tap 60, -16.4 against -27.9 dB
+       on tap 80 and -15.2 against -21.7 dB on tap 120. Two equal paths on taps
+       0 and 10 give -40.3 dB, and -39.9 dB in the worst of 16 seeds. The
+       weak-cell bound is also set at the fill's best case. With the strong
+       cell on tap 40 the weak cell reads 4.8 dB, and an absent cell reads
+       +7.7 dB in the same place at 30 dB (E1).
+     - serious
+     - The target must name the delays it covers, and the specification must
+       give the depth over the head window beside the zero fill. Every listed
+       cell is captured with the one symbol timing, so a neighbour's paths can
+       lie anywhere in the head window. Bench ``sinr`` then needs a review
+       symbol with a delayed strong cell.
+     - closed: the fill is not built
+   * - E4
+     - The SINR bias is given for one channel as if it held for all. The
+       interface notes and the specification say 0.6 to 1.0 dB between 0 and
+       30 dB and 1.7 dB at -5 dB, which is the path on tap 3 and close to the
+       smallest bias. Over 16 seeds at 10 dB the bias is +0.55 dB on tap 3,
+       +1.28 dB on tap 0, +1.29 dB on tap 1.1 and +1.23 dB for paths on taps 0
+       and 5. At 0 dB it lies between +0.84 and +1.65 dB, and at -5 dB between
+       +1.6 and +2.4 dB. ``rsrp`` moves with the delay too. S0 rises by 1.58 dB
+       for a path on tap 0 and by 0.30 to 0.77 dB elsewhere, so cells of equal
+       power differ by up to 0.95 dB (zero fill 0.49 dB). The ceiling keeps
+       falling past tap 40, to 23.6 dB on tap 80 and 18.8 dB on tap 127, below
+       the zero fill's 25.6 and 20.6 dB.
+     - minor
+     - Give the bias as a range over channels, the change of ``rsrp`` and the
+       ceiling over the whole head window once, in the specification, and let
+       the interface notes refer to it.
+     - closed: the fill is not built
+   * - E5
+     - The bound of a profile word in the specification, section Ranges, is
+       exceeded by the ``fullscale`` case itself, which reaches 4,294,705,160
+       against the stated 4 x 32,767^2 = 4,294,705,156. A stream word of
+       (-32,765, -32,768) with both pilot signs +1 gives LS (-32,767, -2), so
+       ``P(n)`` reaches 4,294,705,172, 262,123 below 2^32 - 1.
+     - minor
+     - Correct the figure and its margin. The conclusion stands, and no
+       profile word or floor saturates.
+     - closed: section Ranges gives the zero fill's bounds with the rounding,
+       and the ``fullscale`` case stays below them
+   * - E6
+     - A fill adder in series with the operand mux lengthens a long path.
+       ``pipe_butterfly[3]`` to ``direct_word`` had 1.255 ns at first placement
+       with 44 levels, and the partition closed at +0.028 ns. The operand words
+       are unsigned slices, so an ``>>>`` in an unsigned expression shifts in
+       zeros. The remark in section Per-cell schedule that bin 128 + b is not
+       in the bank is wrong as well. Stage 7 of every transform writes all of bank A, so addresses 200
+       to 255 hold the last cell's inverse output, or unknown data after power
+       up, and the mux must replace them on every read.
+     - minor
+     - Hold the accumulator as LS(199) x 2^16 + step x j, set to LS(199) x
+       2^16 when LS(199) is written and advanced one cycle ahead of the mux,
+       and take the fill word from its upper 16 bits. It
+       fits 32 bits with sign because the fill lies between the ends, it
+       matches the model for the same 20,025 pairs, and it needs neither the
+       adder after the accumulator nor a register for LS(199). Declare it
+       signed, qualify it by ``pipe_valid[3]``, forward stage 0 and butterfly
+       72 or above, and keep ``DEPTH`` at 7. One more stage adds 16 cycles a
+       cell, and the schedule would count 2,704.
+     - closed: applies to the fill only, which is not built
+   * - E7
+     - An accumulator that is cleared at the end of stage 0 and has no reset
+       keeps a partial sum after a main reset between butterflies 72 and 127,
+       and the next cell's fill starts from it. LS(0) and LS(199) cannot go
+       stale, because ``start_forward`` follows only a whole Load, which writes
+       both again. The ``main_reset`` run places its resets by traffic, so it
+       meets those 56 cycles of a cell, or the 99 cycles between the writes of
+       LS(0) and LS(199), only by chance.
+     - minor
+     - Reset the new registers with ``rst_n`` like the rest of ``ant_fft``, and
+       set the accumulator afresh in every cell (at the write of LS(199) in
+       the form of E6, or at butterfly 72) rather than clear it at the end of
+       the stage, so that no sum carries into the next cell. Add to ``main_reset`` a reset at
+       butterfly 100 of forward stage 0 and one in the Load phase after LS(0)
+       is written, each followed by the case as from power-up.
+     - closed: applies to the fill only, which is not built
+   * - E8
+     - No bench case reaches the top bits of the fill. The largest difference
+       of the ends is 27,570 in ``fullscale``, 10,188 in ``sinr`` and 4,463 in
+       ``workload``. A 32-bit accumulator first differs from the model at a
+       difference of 33,347 and a 26-bit step at 29,178, so both would pass
+       every case bit for bit.
+     - minor
+     - Add to ``fullscale`` a cell whose LS(0) and LS(199) are +32,767 and
+       -32,767 in one component and the reverse in the other.
+     - closed: applies to the fill only, which is not built
+   * - E9
+     - The model's depth check runs at 8,000 per pilot and reads -84.1 and
+       -44.8 dB there. At the target's 6,000 the same seed reads -81.6 and
+       -43.2 dB.
+     - minor
+     - Run the check at 6,000.
+     - closed: the check of the depth target runs at 6,000 and is expected to
+       fail on the contract
+   * - E10
+     - The expected words of all four model cases have changed, and the RTL is
+       still that of the freeze. Until the RTL lands, the bench fails every
+       case in the landing checks and in the sign-off of both levels, and the
+       partition's SIGNOFF PASS belongs to the old RTL.
+     - serious
+     - Land the model, the cases, the testbench and the RTL together. Then
+       harden the partition again, run the flat timing and the top with the
+       new GDS in all four places. The fill adds 150 to 190 flops and their
+       adders to a partition, 15,000 to 18,000 um2, about one point of
+       utilization on the frozen core (51.9% now, 52% within 2 points).
+     - closed: the RTL stays as frozen. The ``workload``, ``fullscale`` and
+       ``config`` cases are back at the frozen words, and the current RTL
+       passes all 12 bench runs, the new ``sinr`` included. The own check of
+       the weak-cell bound fails (234 against 576) and stays open under S1
+
+We decided not to build the fill. The contract keeps the zero fill, and the
+variants that we tried are recorded in the specification, section
+Cancellation.

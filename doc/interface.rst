@@ -227,6 +227,10 @@ meanwhile.
      - ``sinr_q8``: SINR of the window, linear, 8 fraction bits, saturated at
        2^23 - 1
 
+Without noise the reading stops at a ceiling, which the cell's own leakage
+into the floor window sets, and below it the reading approaches the true SINR
+per pilot (specification, section SINR reading).
+
 .. list-table:: Record word 2
    :header-rows: 1
 

@@ -168,6 +168,31 @@ mask in a 128-bit register, and the first inverse stage applies it as it reads.
 Two ports a bank allow four accesses a cycle; the Taps phase needs one read a
 cycle, so the review's over-subscription of bank A cannot arise.
 
+Signal targets
+--------------
+
+We hold two targets for the cancellation of a strong cell. The contract meets
+neither of them. The model keeps a check of each that is expected to fail, so
+that a change which meets a target shows up at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Contract
+   * - Cancellation depth of a noise-free cell at a pilot magnitude of
+       6,000, flat and two-path channels (section Cancellation)
+     - at most -40 dB
+     - -26.0 dB flat and -27.2 dB two-path, not met
+   * - Weak-cell bound: ``sinr_q8`` of the weak cell in the review symbol of
+       the bench case ``sinr`` (section Bench cases)
+     - at least 576 (3.5 dB)
+     - 234 (-0.4 dB), not met
+
+The variants that we tried against these targets, and why none of them was
+built, are in section Cancellation.
+
 .. include:: arithmetic.rst
 
 Combine-and-mask loop
@@ -581,3 +606,13 @@ reset during a hand-over (bench ``main_reset``), the rank compare path after
 placement (40 logic levels), and the per-slot reads past the 12 slots that
 made 2,873 registers differ in sign-off's rtl check. From here an RTL change
 needs a reason from a report, a review or a failing test.
+
+One change followed the freeze (a0e6cff). The same 2,873 registers still
+differed in the rtl check of a whole run on the frozen RTL. The check's reader
+numbers a one-bit unpacked array from its last element and so paired the
+sequencer's valid flop of slot k with the netlist's flop of slot 11 - k; every
+per-slot register fed by those bits followed. The netlist was right (the
+equivalence checker proves the frozen RTL and its netlist equal).
+``applied_slot_valid`` is now declared packed, and the check passes. The edge
+fill of the second review's first case was specified and reviewed but not
+built (section Cancellation).

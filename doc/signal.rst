@@ -44,7 +44,8 @@ it by the pilot again, which restores the stream scale.
 The ``fullscale`` case clamps 1,004 LS components, 16, 120 and 320 components
 in inverse stages 5, 6 and 7, and 896 cancelled components. The ``workload``
 case, at a pilot magnitude of 3,000 for its strongest cell, clamps nothing
-(``python3 model/signal_figures.py scaling``).
+(``python3 model/signal_figures.py scaling``). The word widths and their
+largest values are in section Ranges.
 
 Every shift in the chain rounds towards minus infinity. Through the forward
 transform this costs at most 6 LSB per component against an exact transform
@@ -54,39 +55,6 @@ rms per component, and up to about 370 LSB on pilot 0, where the rounding
 bias of all taps adds up (round-trip test in ``tests/model/test_model.py``,
 which allows 25, 160 and 450 LSB). At a pilot magnitude of 6,000 this limits
 the depth of any cancellation to about -41 dB.
-
-Tap-power word widths
----------------------
-
-The contract's widths hold every value with margin. The bounds below follow
-from the LS bound and Parseval's relation, since the sum of all tap powers of
-one antenna is ``1/256`` of the sum of the 200 squared LS magnitudes.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Word
-     - Contract width
-     - Largest value
-   * - ``P_k(n)``, one antenna
-     - 31 bits
-     - 6.55e8, below 2^29.3
-   * - ``P(n)``, four antennas
-     - 33 bits
-     - 2.62e9, below 2^31.3
-   * - ``F``, 64 floor taps
-     - 39 bits
-     - below 2^37.3
-   * - ``S0``
-     - 41 bits
-     - 3.36e9, below 2^31.7 (all taps of one cell)
-   * - ``S1``, ``S2``
-     - 48, 55 bits
-     - below 2^38.7 and 2^45.7
-
-``P(n)`` therefore never reaches 2^32 - 1, so the profile words and the floor
-field never saturate. The ``fullscale`` case reaches ``S0`` = 2,978,826,076
-(2^31.5) with a matched full-scale cell.
 
 SINR reading
 ------------
@@ -167,10 +135,10 @@ table is for one path on tap 3, noise on the cell's own pilots only
      - 0.2
      - 0.1
 
-The bench case ``sinr`` holds one realization of each of -5, 0, 10, 20 and
-30 dB and a noise-free cell, and expects -5.0, -1.1, 9.6, 18.0, 21.9 and
-22.7 dB. A reading above about 20 dB therefore says only that the cell is
-strong. The testbench compares words bit for bit, so no tolerance applies
+The SINR symbols of the bench case ``sinr`` hold one realization of each of -5,
+0, 10, 20 and 30 dB and a noise-free cell, and expect -5.0, -1.1, 9.6, 18.0,
+21.9 and 22.7 dB. A reading above about 20 dB therefore says only that the cell
+is strong. The testbench compares words bit for bit, so no tolerance applies
 there.
 
 Cancellation
@@ -231,26 +199,170 @@ is processed first. The weak cell has one path on tap 7
 We confirm the review's figure for the plan's rule: about -14 dB of the
 strong cell is left. The contract's rule halves the loss in dB, but the
 strong cell's residual still lies only 6 dB below the weak cell and 4 dB
-above the noise, and the weak cell loses about 9 dB of SINR. The residual is the leakage of the
-rectangular 200-bin spectrum into taps that no rule keeps, mostly taps 128
-to 223 and the taps below the threshold.
+above the noise, and the weak cell loses about 9 dB of SINR. Neither rule
+meets the depth target or the weak-cell bound (section Signal targets).
 
-A fix that removes the leakage at its source is to write bins 200 to 255
-with a linear ramp from LS(199) back to LS(0) before the forward transform,
-instead of zeros. The spectrum is then continuous around the circle, and a
-path's taps fall off fast. The model's variant of this (``edge fill`` in
-``model/signal_figures.py``, not part of the contract) gives these figures:
+The cause is the cell's power in the taps that the mask does not keep. The
+rectangular 200-bin spectrum spreads every path over all 256 taps, and about
+half of what the mask leaves lies in head and wrap taps below the threshold,
+the rest in taps 128 to 223. We tried two ways to lower it in the model, each
+with the contract's mask:
 
-- depth with the contract's mask: below -60 dB flat, -43.4 dB two-path
-- weak cell SINR: 7.4 dB flat, 5.9 dB two-path, against 10.2 dB alone
-- SINR ceiling: 44 dB, with the reading 0.6 to 1.0 dB high between 0 and
-  30 dB true SINR, because the ramp adds energy to the taps
-  (``python3 model/signal_figures.py fill``)
+- An edge fill writes bins 200 to 255 with a ramp from LS(199) back to LS(0),
+  so that the spectrum is continuous around the circle. The ramp steps by
+  ``(LS(0) - LS(199)) x 1150 / 2^16`` per bin. Its ends are either single
+  pilots or the means of the first and last M pilots (M = 4, 8 and 16).
+- A taper multiplies the first and last T LS values by a raised cosine that
+  rises from a to 1 before the forward transform, and divides the inverse's
+  estimate by the same window before the cancellation (T = 16 with a = 0.2,
+  and T = 32 with a = 0.1).
 
-It costs 56 more bank writes in the Load phase (28 cycles at two a cycle),
-one difference and one constant multiply by 1/57 per antenna and cell, and an
-adder for the ramp. It changes the arithmetic and the SINR scale, so it needs
-its own review before it can replace the current rule.
+The table gives the depth of a noise-free cell, the delay figures of a
+noise-free single path, and the reading of a listed cell that is not sent,
+processed after a strong cell of its shift (cell 5 at 30 dB above the noise on
+its pilots, with cell 17 absent). A reading of 0 counts as 1 (-24.1 dB) in
+the mean (``python3 model/signal_figures.py attempts``).
+
+.. list-table:: Cancellation attempts, pilot magnitude 6,000
+   :header-rows: 1
+
+   * - Figure
+     - Contract (zero fill)
+     - Edge fill, single pilots
+     - Edge fill, M = 4
+     - Edge fill, M = 8
+     - Edge fill, M = 16
+     - Taper, T = 16
+     - Taper, T = 32
+   * - Depth, flat (dB)
+     - -26.0
+     - -80.5
+     - -80.5
+     - -80.5
+     - -80.5
+     - -27.4
+     - -25.1
+   * - Depth, two-path (dB)
+     - -27.2
+     - -43.6
+     - -39.0
+     - -32.8
+     - -28.2
+     - -27.5
+     - -25.2
+   * - Depth, path on tap 3 (dB)
+     - -26.2
+     - -42.8
+     - -36.1
+     - -33.8
+     - -26.3
+     - -27.3
+     - -25.3
+   * - Depth, path on tap 10 (dB)
+     - -25.8
+     - -38.0
+     - -31.5
+     - -27.4
+     - -25.1
+     - -27.4
+     - -25.3
+   * - Depth, path on tap 40 (dB)
+     - -28.4
+     - -29.5
+     - -24.6
+     - -30.3
+     - -28.5
+     - -30.3
+     - -27.3
+   * - Depth, path on tap 80 (dB)
+     - -27.9
+     - -16.4
+     - -27.2
+     - -27.5
+     - -27.9
+     - -29.7
+     - -26.0
+   * - Depth, path on tap 120 (dB)
+     - -21.7
+     - -15.2
+     - -21.3
+     - -21.4
+     - -21.6
+     - -24.2
+     - -23.1
+   * - Mean / RMS delay, path on tap 10 (taps)
+     - 10.1 / 1.7
+     - 8.6 / 3.1
+     - 9.0 / 2.7
+     - 9.6 / 2.1
+     - 10.0 / 2.2
+     - 10.0 / 1.1
+     - 10.0 / 0.9
+   * - Mean / RMS delay, path on tap 40 (taps)
+     - 40.0 / 2.4
+     - 35.2 / 12.6
+     - 39.1 / 6.5
+     - 39.7 / 4.3
+     - 39.9 / 3.4
+     - 40.0 / 1.2
+     - 40.0 / 1.0
+   * - Mean / RMS delay, path on tap 80 (taps)
+     - 80.1 / 2.6
+     - 74.6 / 19.8
+     - 79.8 / 5.2
+     - 79.7 / 5.6
+     - 80.1 / 2.6
+     - 80.1 / 1.4
+     - 80.1 / 1.2
+   * - Absent cell, strong cell on tap 0 (dB)
+     - -18.3
+     - -11.8
+     - -17.6
+     - -20.1
+     - -19.8
+     - -22.4
+     - -22.3
+   * - Absent cell, strong cell on tap 10 (dB)
+     - -17.6
+     - 3.7
+     - -4.5
+     - -10.2
+     - -15.8
+     - -23.1
+     - -23.0
+   * - Absent cell, strong cell on tap 40 (dB)
+     - -23.5
+     - 8.5
+     - -0.8
+     - -4.4
+     - -10.9
+     - -22.3
+     - -21.1
+
+The ramp carries no phase slope, so it continues the spectrum of a path near
+tap 0 only. With single pilots as its ends the fill meets the depth target on
+the flat and two-path channels and on tap 3, falls to -29.5 dB on tap 40, and
+is worse than the zero fill from about 55 taps on. A delayed path leaves part
+of its power next to tap 0, which pulls the mean delay in and widens the RMS
+spread. The ends also carry their noise and the strong cell's residue into the
+taps next to tap 0, so an absent cell reads as present after a strong cell on
+tap 10 or 40. Means over more pilots smooth the ends and lower that reading,
+but they follow the channel less well, and with M = 16 the two-path depth is
+back at the zero fill's. The taper keeps the delay figures and the absent cell
+clean, but it moves the depth by at most 2.5 dB. It reshapes the leakage
+without lowering what the mask leaves. We therefore build none of these, and
+the contract keeps the zero fill.
+
+What we did not build is a fill that follows the channel's phase. It needs a
+phase-slope estimate over the pilots in the Load phase (the sum of
+``LS(m + 1) x conj(LS(m))``), a CORDIC to turn it into a rotation, and two
+complex rotations per fill bin, one from each end, in the operand path of
+forward stage 0. That is about three complex multipliers and the CORDIC per
+partition. One complex 16 x 16 multiplier takes about 40,000 um2 in a trial
+synthesis at 100 MHz, so the fill would add some 130,000 to 160,000 um2 a
+partition, 7 to 9 points of utilization on the frozen core. One phase slope
+also describes a single path only, so the two-path channel would still leave
+a residue.
 
 Test signals
 ------------
@@ -287,8 +399,9 @@ result word.
        each, ``ACC_LEN`` 2, profile words on
      - 0x20
    * - ``sinr``
-     - two cells of different shifts in each of three symbols, with the SINR
-       values of the section above
+     - cells 10, 5 and 17 in slots 0 to 2, four symbols: three with cells 10
+       and 5 at the SINR values of section SINR reading, and the review symbol
+       third
      - 0x20
    * - ``fullscale``
      - two cells of one shift: a matched full-scale symbol, a symbol with
@@ -299,7 +412,45 @@ result word.
        510, then a valid list of three cells, and one symbol
      - 0x23
 
+The review symbol of ``sinr`` (tag 0x34, slot 6, symbol 4) holds the review
+case of section Cancellation: cell 5 with one path on tap 0 at a pilot
+magnitude of 6,000, cell 17 of the same shift 20 dB below with one path on
+tap 7, and noise 30 dB below cell 5. Cell 5 is processed before cell 17,
+because its RSRP in the symbol before is far larger. The weak cell's record is
+the third of the symbol.
+
+.. list-table:: Weak cell of the review symbol
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Record
+     - 8 of the case (symbol 2, place 2), counted from 0
+   * - Words of ``expect.hex``
+     - 24 to 26, counted from 0
+   * - Header
+     - slot 2, place 2, cell ID 17, tag 0x34
+   * - Field
+     - ``sinr_q8``, word 25 bits [22:0]
+   * - Contract
+     - 234 (-0.4 dB)
+   * - Edge fill variant
+     - 1,366 (7.3 dB)
+
+The contract misses the weak-cell bound of section Signal targets on this
+field, and the edge fill variant meets it
+(``python3 model/signal_figures.py review``).
+
+The same symbol sets a pair of RSRPs for the rank. Cell 10 is written without
+noise, with one LS constant per antenna. The transform's rounding gives no
+closed form for the RSRP of such a cell, so the generator searches the four
+constants until the model's ``S0`` for cell 10 is cell 5's with bit 2
+inverted: 49,884,995 against 49,884,999. Cell 5 therefore leads the last
+symbol, and a rank that inverts bit 2 of the RSRPs it compares puts cell 10
+first. Cell 10 sits in the lower slot with the smaller RSRP, so an inversion
+on only one side of the compare swaps the pair as well.
+
 The generator starts each reference symbol 5,000 cycles after the latest
 cycle at which the previous symbol can have started processing, counting
-3,000 cycles a cell. The four cases take about 140,000 cycles at 2,700 cycles
+3,000 cycles a cell. The four cases take about 134,000 cycles at 2,700 cycles
 a cell.

@@ -1,4 +1,5 @@
 import argparse
+import math
 import os
 import sys
 
@@ -23,6 +24,12 @@ NEXT_SYMBOL_DELAY = 5000
 IDLE_AFTER_COMMIT = 1000
 
 CASES_FOLDER = os.path.join("tests", "cases")
+
+# REVIEW SYMBOL OF THE SINR CASE
+REVIEW_TAG = 0x34                  # slot 6, symbol 4
+REVIEW_STRONG = 5
+REVIEW_WEAK = 17                   # same shift as cell 5
+RANK_PAIR = 10
 
 
 # SYMBOL DESCRIPTIONS
@@ -204,23 +211,110 @@ def case_workload(rng):
     return symbols, mca.config_writes(config)
 
 
+def flat_cell_words(cell_id, tag, values):
+    """Pilot words whose LS estimate is exactly values[antenna] on every pilot."""
+    s0, s1 = mca.pilot_signs(cell_id, tag)
+    words = []
+    for value_i, value_q in values:
+        pilots = np.stack([value_i * s0 - value_q * s1, value_i * s1 + value_q * s0], axis=-1)
+        words.append(pilots[:, 0] + 1j * pilots[:, 1])
+    return words
+
+
+def flat_cell_power(value):
+    ls = np.tile(np.asarray(value, dtype=np.int64), (mca.PILOTS, 1))
+    return mca.tap_powers(mca.forward_transform(mca.load_bank(ls)))
+
+
+def power_rsrp(power, thresh):
+    floor = mca.noise_floor(power)
+    mask = mca.head_mask(power, mca.threshold(floor, thresh))
+    return mca.cell_metrics(power, floor, mask)[0]
+
+
+def flat_values_for(rsrp, thresh):
+    """Four per-antenna LS constants whose flat cell reports exactly this RSRP.
+
+    The transform's rounding leaves no closed form, so we search. Three
+    antennas of about equal size bring the RSRP 3,000 to 12,000 short of the
+    goal, and a small fourth constant is tried over a square until the RSRP
+    is hit, for one base after another.
+    """
+    unit = power_rsrp(flat_cell_power((1000, 0)), thresh) / 1000 ** 2
+    share = math.isqrt(int(rsrp / unit / 6))
+    for drop in range(4 * share):
+        for drop_i in range(drop + 1):
+            values = [(share, share), (share + 1, share - 1),
+                      (share + 2 - drop_i, share - 2 - drop + drop_i)]
+            base = sum(flat_cell_power(value) for value in values)
+            gap = rsrp - power_rsrp(base, thresh)
+            if gap > 12000:
+                raise ValueError(f"no flat cell found with RSRP {rsrp}")
+            if gap < 3000:
+                continue
+            radius = math.isqrt(int(gap / unit)) + 8
+            for i in range(radius + 1):
+                for q in range(radius + 1):
+                    if power_rsrp(base + flat_cell_power((i, q)), thresh) == rsrp:
+                        return values + [(i, q)]
+    raise ValueError(f"no flat cell found with RSRP {rsrp}")
+
+
+def review_symbol(tag, rng):
+    """A strong flat cell, a cell 20 dB weaker of the same shift, noise 30 dB below.
+
+    Cell 10 is written without noise so that its LS estimate is a constant
+    per antenna, and the constants are picked so that its RSRP is the strong
+    cell's with bit 2 inverted.
+    """
+    strong = 6000.0
+    noise_power = np.full(mca.SUBCARRIERS, strong ** 2 * 10 ** (-30.0 / 10))
+    noise_power[mca.pilot_group(RANK_PAIR, tag)::6] = 0.0
+    transmitters = [(REVIEW_STRONG, strong, unit_paths(rng, [0.0]), 0.0),
+                    (REVIEW_WEAK, strong / 10, unit_paths(rng, [7.0]), 0.0)]
+    symbol = air_symbol(tag, transmitters, noise_power, rng)
+
+    memories = [mca.capture_symbol(syn.quantize(grid)) for grid in symbol.grids]
+    strong_rsrp = mca.process_cell(memories, REVIEW_STRONG, tag, 0x40).s0
+    # Cell 10 sits in the lower slot and must hold the smaller RSRP of the
+    # pair. An inversion on only one side of the rank's compare then swaps the
+    # pair as well.
+    if not strong_rsrp & 4:
+        raise ValueError("the strong cell's RSRP has bit 2 clear; move cell 10 to slot 1")
+    target = strong_rsrp ^ 4
+    pilots = syn.pilot_subcarriers(RANK_PAIR, tag)
+    values = flat_values_for(target, 0x40)
+    for grid, words in zip(symbol.grids, flat_cell_words(RANK_PAIR, tag, values)):
+        grid[pilots] = words
+
+    memories = [mca.capture_symbol(syn.quantize(grid)) for grid in symbol.grids]
+    if mca.process_cell(memories, RANK_PAIR, tag, 0x40).s0 != target:
+        raise ValueError("cell 10 misses its RSRP in the written symbol")
+    return symbol
+
+
 def case_sinr(rng):
-    # Zero data, and noise on each cell's own pilot group only, so each cell
-    # sees exactly the SINR it is given.
-    cells = {0: 5, 1: 10}
+    # Zero data. In the SINR symbols the noise lies on each cell's own pilot
+    # group only, so cells 5 and 10 see exactly the SINR they are given; cell
+    # 17 is sent in the review symbol only.
+    cells = {0: RANK_PAIR, 1: REVIEW_STRONG, 2: REVIEW_WEAK}
     amplitude = 3000.0
     targets = [(-5.0, 0.0), (10.0, 20.0), (30.0, None)]
-    paths = {5: unit_paths(rng, [2.0]), 10: unit_paths(rng, [0.0, 7.0])}
+    paths = {REVIEW_STRONG: unit_paths(rng, [2.0]), RANK_PAIR: unit_paths(rng, [0.0, 7.0])}
     symbols = []
     for number, pair in enumerate(targets):
         tag = mca.make_tag(3 + 2 * number, 0)
         noise_power = np.zeros(mca.SUBCARRIERS)
-        for cell_id, sinr_db in zip(cells.values(), pair):
+        for cell_id, sinr_db in zip(paths, pair):
             if sinr_db is not None:
                 group = mca.pilot_group(cell_id, tag)
                 noise_power[group::6] = amplitude ** 2 * 10 ** (-sinr_db / 10)
-        transmitters = [(cell_id, amplitude, paths[cell_id], 0.0) for cell_id in cells.values()]
+        transmitters = [(cell_id, amplitude, cell_paths, 0.0) for cell_id, cell_paths in paths.items()]
         symbols.append(air_symbol(tag, transmitters, noise_power, rng))
+
+    # The review symbol goes third, so that the last symbol's order shows the
+    # rank of the pair that it sets.
+    symbols.insert(2, review_symbol(REVIEW_TAG, rng))
     config = list_config(cells, ctrl=mca.CTRL_ENABLE, acc_len=1)
     return symbols, mca.config_writes(config)
 

@@ -488,8 +488,9 @@ def config_writes(config):
 
 # MAIN DOMAIN
 class Block:
-    def __init__(self, rule=KEEP_MIRROR):
+    def __init__(self, rule=KEEP_MIRROR, loader=load_bank):
         self.rule = rule
+        self.loader = loader
         self.config = ConfigSet()
         self.windows = [Window() for _ in range(NUM_CELLS)]
         self.rsrp = [0] * NUM_CELLS
@@ -533,7 +534,7 @@ class Block:
         for place, slot in enumerate(self.cell_order()):
             cell_id = self.config.slots[slot][1]
             result = process_cell(memories, cell_id, tag, self.config.thresh, self.rule,
-                                  self.saturation)
+                                  self.saturation, self.loader)
             window = self.windows[slot]
             window.add(result.s0, result.s1, result.s2, result.floor, self.config.acc_len)
             sinr, mean, rms = window.figures()

@@ -11,6 +11,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import mca_model as mca  # noqa: E402
+import signal_figures as figures  # noqa: E402
 import synthesis as syn  # noqa: E402
 
 
@@ -104,6 +105,31 @@ def memories_of(grids):
     return [mca.capture_symbol(syn.quantize(grid)) for grid in grids]
 
 
+def reference_fill(first, last):
+    """Bins 200 to 255 of one component, in Python integers."""
+    return [last + ((first - last) * 1150 * j) // 2 ** 16 for j in range(1, 57)]
+
+
+def case_inputs(case):
+    folder = os.path.join(ROOT, "tests", "cases", case)
+    streams = []
+    for antenna in range(4):
+        with open(os.path.join(folder, f"ant{antenna}.hex")) as handle:
+            words = [int(line, 16) for line in handle if line.strip()]
+        streams.append((np.array([(w >> 32) & 0xFF for w in words]),
+                        np.array([w & 0xFFFFFFFF for w in words], dtype=np.int64)))
+    with open(os.path.join(folder, "config.hex")) as handle:
+        writes = [(int(line, 16) >> 8, int(line, 16) & 0xFF) for line in handle if line.strip()]
+    with open(os.path.join(folder, "expect.hex")) as handle:
+        expected = [int(line, 16) for line in handle if line.strip()]
+    return streams, writes, expected
+
+
+def header_fields(word):
+    return {"slot": (word >> 55) & 0x1F, "place": (word >> 50) & 0x1F,
+            "cell": (word >> 41) & 0x1FF, "tag": (word >> 33) & 0xFF}
+
+
 # GOLD SEQUENCE
 @pytest.mark.parametrize("cell_id", [0, 1, 5, 167, 342, 503])
 @pytest.mark.parametrize("slot", [0, 7, 19])
@@ -168,6 +194,66 @@ def test_forward_matches_float_transform():
         assert np.max(np.abs(taps[:, 1] - reference.imag)) <= 6
 
 
+# EDGE FILL VARIANT
+@pytest.mark.parametrize("first, last", [(0, 0), (1000, 1000), (5700, 0), (0, 5700), (-32767, 32767),
+                                         (32767, -32767), (1, 0), (-1, 0), (123, -4567)])
+def test_fill_endpoints(first, last):
+    ls = np.zeros((200, 2), dtype=np.int64)
+    ls[0] = [first, last]
+    ls[199] = [last, first]
+    ls[1:199] = [[7, -7]]
+    bank = figures.edge_fill_bank(ls)
+    assert bank[:200].tolist() == ls.tolist()
+    assert bank[200:, 0].tolist() == reference_fill(first, last)
+    assert bank[200:, 1].tolist() == reference_fill(last, first)
+    # The ramp starts one step past LS(199) and ends one step short of LS(0).
+    # 1150 / 2^16 lies 0.021% above 1/57, which moves bin 255 by up to 14 LSB
+    # from the exact ramp at the largest difference.
+    difference = first - last
+    drift = abs(difference) * 56 * (1150 / 2 ** 16 - 1 / 57)
+    assert abs(bank[200, 0] - (last + difference / 57)) <= 1
+    assert abs(bank[255, 0] - (first - difference / 57)) <= 1 + drift
+    if first == last:
+        assert np.all(bank[200:, 0] == last)
+
+
+@pytest.mark.parametrize("difference", [1, 56, 57, 58, 5700, 65534])
+def test_fill_is_monotone_ramp(difference):
+    # Ends with the same difference give the same steps wherever they lie,
+    # each the floor or the ceiling of difference x 1150 / 2^16, and the ramp
+    # never turns.
+    slope = difference * 1150 / 2 ** 16
+    for direction in (1, -1):
+        profiles = []
+        for low in (-32767, -(difference // 2), 32767 - difference):
+            first, last = (low + difference, low) if direction > 0 else (low, low + difference)
+            steps = np.diff(figures.edge_fill(np.array([first]), np.array([last]))[:, 0])
+            assert np.all(direction * steps >= 0)
+            assert np.all((np.abs(steps) == math.floor(slope)) | (np.abs(steps) == math.ceil(slope)))
+            profiles.append(steps)
+        assert all(np.array_equal(profiles[0], steps) for steps in profiles[1:])
+
+    # An LS that rises at a constant step is continued by a ramp back down to LS(0).
+    rise = np.arange(200) * (difference // 200)
+    fill = figures.edge_fill_bank(np.stack([rise, -rise], axis=-1))[200:]
+    assert np.all(np.diff(fill[:, 0]) <= 0) and np.all(np.diff(fill[:, 1]) >= 0)
+    assert fill[0, 0] <= rise[199] and fill[-1, 0] >= 0
+
+
+def test_fill_never_saturates():
+    # 1150 x 56 < 2^16, so the fill stays between LS(199) and LS(0) and needs
+    # no clamp; step x j needs 33 bits with sign.
+    assert 1150 * 56 < 2 ** 16
+    ends = [-32767, -32766, -1, 0, 1, 32766, 32767]
+    rng = np.random.default_rng(13)
+    pairs = [(a, b) for a in ends for b in ends]
+    pairs += [tuple(p) for p in rng.integers(-32767, 32768, (500, 2))]
+    for first, last in pairs:
+        fill = figures.edge_fill(np.array([first]), np.array([last]))[:, 0]
+        assert min(first, last) <= fill.min() and fill.max() <= max(first, last)
+        assert abs((first - last) * 1150 * 56) < 2 ** 32
+
+
 def test_round_trip_with_every_tap_kept():
     # Tolerance per component: rms 25 LSB and peak 160 LSB on pilots 1 to 199,
     # 450 LSB on pilot 0. The inverse is unscaled, so the forward rounding
@@ -222,6 +308,15 @@ def test_cancellation_depth(name, delays, mirror_limit, head_limit):
         reference = db(sum(np.sum(np.abs(r) ** 2) for r in residual) / before)
         assert depth <= limit, (name, rule, depth)
         assert abs(depth - reference) <= 1.5, (name, rule, depth, reference)
+
+
+@pytest.mark.xfail(strict=True, reason="the contract misses the depth target of -40 dB: "
+                                       "-26.0 dB flat, -27.2 dB two-path")
+@pytest.mark.parametrize("channel", ["flat", "two-path"])
+def test_cancellation_depth_target(channel):
+    # Mean over 8 seeds at 6,000 per pilot.
+    depth = figures.attempt_depth(figures.ATTEMPTS["contract"], figures.CHANNELS[channel])
+    assert depth <= -40.0, (channel, depth)
 
 
 def test_cancellation_leaves_other_groups():
@@ -450,3 +545,55 @@ def test_cases_are_current(tmp_path):
         match, mismatch, errors = filecmp.cmpfiles(tmp_path / case, os.path.join(committed, case),
                                                    names, shallow=False)
         assert not mismatch and not errors, (case, mismatch, errors)
+
+
+# REVIEW SYMBOL OF THE SINR CASE
+REVIEW_RECORD = 8                  # third symbol, place 2
+REVIEW_BOUND = 576                 # sinr_q8, 3.5 dB
+
+
+def test_review_record_is_the_weak_cell():
+    # Record 8 (words 24 to 26) of the sinr case is the weak cell 17 in the
+    # symbol with tag 0x34, processed after the strong cell 5 of its shift.
+    # The edge fill variant meets the bound there, so the bound can be met.
+    streams, writes, expected = case_inputs("sinr")
+    header = header_fields(expected[3 * REVIEW_RECORD])
+    assert header == {"slot": 2, "place": 2, "cell": 17, "tag": 0x34}
+    strong = [header_fields(expected[3 * n]) for n in range(6, 9)]
+    assert [h["cell"] for h in strong].index(5) < 2
+
+    words = mca.run_case(streams, writes, mca.Block(loader=figures.edge_fill_bank))
+    assert header_fields(words[3 * REVIEW_RECORD]) == header
+    assert words[3 * REVIEW_RECORD + 1] & mca.SINR_MAX >= REVIEW_BOUND
+
+
+@pytest.mark.xfail(strict=True, reason="the contract misses the weak-cell bound: sinr_q8 234 "
+                                       "(-0.4 dB) against at least 576 (3.5 dB)")
+def test_weak_cell_bound():
+    _, _, expected = case_inputs("sinr")
+    reading = expected[3 * REVIEW_RECORD + 1] & mca.SINR_MAX
+    assert reading >= REVIEW_BOUND, reading
+
+
+class FlippedRank(mca.Block):
+    """The rank of the top with bit 2 of every compared RSRP inverted."""
+
+    def cell_order(self):
+        return sorted(self.config.valid_slots(), key=lambda slot: (-(self.rsrp[slot] ^ 4), slot))
+
+
+def test_rank_pair_shows_bit_2():
+    # In the symbol with tag 0x34, cells 10 (slot 0) and 5 (slot 1) report
+    # RSRPs that differ only in bit 2, the smaller in the lower slot. Their
+    # order in the last symbol then tells a rank with bit 2 inverted from the
+    # right one, and nothing before it differs.
+    streams, writes, expected = case_inputs("sinr")
+    rsrp = {header_fields(expected[3 * n])["cell"]: expected[3 * n + 1] >> 23 for n in range(6, 9)}
+    assert rsrp[5] - rsrp[10] == 4 and rsrp[5] >> 3 == rsrp[10] >> 3
+
+    assert mca.run_case(streams, writes) == expected
+    flipped = mca.run_case(streams, writes, FlippedRank())
+    assert flipped != expected
+    assert flipped[:27] == expected[:27]
+    assert [header_fields(w)["cell"] for w in expected[27::3]] == [5, 10, 17]
+    assert [header_fields(w)["cell"] for w in flipped[27::3]] == [10, 5, 17]
