@@ -441,6 +441,17 @@ check-mask-loop:
 	  || { tail -20 $(RTL_DIR)/mask_loop$(MASK_LOOP_SUFFIX).log; exit 1; }
 	@grep '^mask loop' $(RTL_DIR)/mask_loop$(MASK_LOOP_SUFFIX).log
 
+# WEAK-CELL BOUND
+# The sinr case's weak cell against the bound of the specification's signal targets,
+# read from the result words of the RTL. The contract misses it, and signoff/pending
+# lists the miss.
+check-weak-bound:
+	@mkdir -p $(RTL_DIR)
+	$(CHECK_SIM_RTL) mca_tb -f tb/mca_tb.f +test=sinr +seed=1 +period_ns=10 +weak_bound \
+	  > $(RTL_DIR)/weak_bound.log 2>&1 || { grep '^weak-cell bound' $(RTL_DIR)/weak_bound.log | tail -1; tail -3 $(RTL_DIR)/weak_bound.log; exit 1; }
+	@grep -qx 'BENCH PASS' $(RTL_DIR)/weak_bound.log || { tail -5 $(RTL_DIR)/weak_bound.log; exit 1; }
+	@grep '^weak-cell bound' $(RTL_DIR)/weak_bound.log | tail -1
+
 # The command unit with the reset of busy left out must leave sts_busy unknown.
 check-reset-state-fault:
 	@mkdir -p $(RTL_DIR)/fault
@@ -498,7 +509,7 @@ checks-quick: $(if $(filter place,$(CHECK_STAGE)),place-mca_antenna place-mca_to
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 checks:
-	@status=0; for check in $(CHECKS_QUICK) check-flat $(CHECKS_FAULT); do \
+	@status=0; for check in $(CHECKS_QUICK) check-flat check-weak-bound $(CHECKS_FAULT); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 
@@ -524,7 +535,7 @@ release: gds-mca_antenna abstract-mca_antenna gds-mca_top
 	signoff run signoff/mca_antenna.toml --release --out $(RELEASE_DIR)/mca_antenna || status=1; \
 	signoff run signoff/mca_top.toml --release --out $(RELEASE_DIR)/mca_top || status=1; \
 	exit $$status
-.PHONY: checks-quick checks signoff release
+.PHONY: checks-quick checks signoff release check-weak-bound
 
 # HAND-OFF VIEWS
 # What chip integration receives, copied from the databases that the sign-off run

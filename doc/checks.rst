@@ -37,6 +37,10 @@ input is missing, a tool ends with an error or a report is cut short.
    * - ``check-clock-slew``
      - slew at every clock pin against ``set_max_transition -clock_path``
      - ``make test``, ``make signoff``
+   * - ``check-weak-bound``
+     - the weak cell of the ``sinr`` case against the bound of the
+       specification's signal targets
+     - ``make signoff``
 
 Each check has a target of the same name with ``-fault`` added. It runs the
 check on a spoiled input kept in ``tests/cases`` and passes only when the check
@@ -50,8 +54,11 @@ The top's and the partition's netlists are linked as one hierarchy in the
 router's timer, with ``u_ant0`` to ``u_ant3`` as real instances. Each session
 reads the top's constraints of one mode, the top's parasitics and the
 partition's parasitics once for each instance (``read_spef -path u_antK``), at
-one corner. The four sessions are ``func`` and ``scan_shift`` at the slow
-corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C, SRAMs at -55 C).
+one corner. The sessions are ``func`` and ``scan_shift`` at the slow corner
+(1.08 V, 125 C) and the fast corner (1.32 V, -40 C, SRAMs at -55 C), and
+``edges``, the functional constraints with the top's west and east ports timed
+against a virtual clock at the neighbours' latency (5.1 ns slow, 2.05 ns fast,
+derived in the specification, section Budgets).
 
 While the levels are only placed, the parasitics are estimated from each
 level's placement and written as SPEF under ``build/flat/estimate``. Nets
@@ -69,6 +76,8 @@ missed:
   functional constraints, setup slack not negative at the slow corner and
   hold slack not negative at the fast corner, in ``func``
 - the clock budgets of the specification, section Budgets, at each corner
+- setup and hold slack not negative at the worst bit of the west and of the
+  east edge, in ``edges`` at both corners
 
 A port bit that the top leaves open is listed as such and not judged. Today
 these are ``tap_valid`` and ``tap_floor`` of ``u_ant1`` to ``u_ant3`` (the
@@ -87,8 +96,9 @@ clock tree``. The arrivals are the late ones, with the 5% derate included.
      - Measured
      - Limit (ns)
    * - top branch
-     - block pin to the first cells that each partition's clock port reaches
-     - 2.4
+     - block pin to the first cells that each partition's clock port reaches,
+       slow corner
+     - the source latency window of the partition's constraints
    * - top branch spread
      - latest less earliest of the four branches
      - 0.2
@@ -101,12 +111,15 @@ clock tree``. The arrivals are the late ones, with the 5% derate included.
    * - skew
      - latest less earliest sink, per clock
      - 0.8
-   * - review window
-     - earliest and latest sink of ``clk``, slow corner only
+   * - insertion window
+     - earliest and latest sink of ``clk``, ``func`` at the slow corner
      - 4.3 to 5.1
 
-The review window is judged for ``clk`` alone. The ring domain never enters a
-partition, and its short tree has no reason to reach 4.3 ns.
+The window is judged for ``clk`` alone. The ring domain never enters a
+partition, and its short tree has no reason to reach 4.3 ns. The branches and
+the window are printed at the fast corner, where no limit holds them.
+``FLAT_BUDGETS`` names the partition constraints that the port rows and the
+branch window are judged against, the second budget by default.
 
 The fault target reads functional constraints with 9 ns of setup uncertainty on
 ``clk`` (``tests/cases/flat_timing/tight.func.sdc``) and must fail the
@@ -203,6 +216,18 @@ pin over the limit, and also when no clock tree is built. The fault target
 adds a limit of 0.01 ns to the functional constraints
 (``tests/cases/clock_slew/tight.func.sdc``). About 13,700 of 13,719 clock pins
 were reported over it.
+
+Weak-cell bound
+---------------
+
+The testbench's ``sinr`` run reads the weak cell of the review symbol from the
+result words and compares its ``sinr_q8`` with the bound of the
+specification's signal targets when it is given ``+weak_bound``. Sign-off's
+runs compare the words alone, because the contract misses the bound and a
+failing run would leave sign-off's mutants and coverage uncounted. The check
+fails today, with the weak cell at 234 against 576, and signoff/pending lists
+it. It was also seen to fail on a copy of the case without the weak cell and
+on one whose record 8 is another cell.
 
 Results on the placed netlists
 ------------------------------

@@ -111,7 +111,9 @@ Runs
        ``SYMBOLS``, the throughput figure
    * - ``sinr``
      - ``sinr``
-     - several SINR values up to the floor window's ceiling
+     - several SINR values up to the ceiling, the review symbol of the
+       weak-cell bound below, and two RSRPs that differ only in bit 2, whose
+       order in the last symbol catches a rank that inverts that bit
    * - ``fullscale``
      - ``fullscale``
      - full-scale pilots that saturate the estimate and the butterflies, an
@@ -199,8 +201,49 @@ the reset nothing may come out until a commit, and the case must then run as
 from power-up, profile words included.
 
 We run twelve entries: the ten above, and ``stall`` and ``streams`` again
-with a second seed. All twelve take about 650,000 ``clk`` cycles, about 4 s in
-Verilator.
+with a second seed. All twelve take about 800,000 ``clk`` cycles, the longest
+(``main_reset``) about 180,000.
+
+Weak-cell bound
+---------------
+
+The ``sinr`` run can also check the weak cell of the case's review symbol,
+which is processed after a cell 20 dB stronger of the same shift. The check
+runs only with ``+weak_bound``, which the own check ``weak_bound`` sets. The
+sign-off runs compare the words alone, because the bound is a target that the
+contract misses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Record
+     - 8 of the case, counted from 0 (words 24 to 26 of ``expect.hex``)
+   * - Header
+     - slot 2, place 2, cell ID 17, tag 0x34
+   * - Checked field
+     - ``sinr_q8``, word 25 bits [22:0]
+   * - Bound
+     - at least 576 (3.5 dB)
+
+The contract reads 234 (-0.4 dB) there and misses the bound (specification,
+section Signal targets), so the own check fails on the current RTL while every
+word of the run matches. The model's edge fill variant reads 1,366. The
+testbench reads the field as soon as the review symbol has left the result
+port, ahead of the word compare of the case. It finds the record among the
+accepted words by slot, cell ID and tag, so a rank that moves the record still
+gives a reading. A reading below the bound, or a missing record, is reported on
+an ``ERROR`` line of its own and repeated above ``BENCH FAIL``, so that a
+failure names the lost cancellation depth rather than only a word that differs.
+This line is printed even after other errors have used up the 20 printed ones.
+Before the streams start, the run also checks that record 8 of the case is this
+cell.
+
+The case runs compare the accepted words with ``expect.hex`` one by one in
+order, and then read ``STATUS`` and ``SYMBOLS``. A rank that swaps cells 5 and
+10 in the last symbol of ``sinr`` therefore fails at word 27, the symbol's
+first header.
 
 Throughput figure
 -----------------
@@ -267,6 +310,9 @@ Plan review findings
    * - 9
      - LS product overflows the 16-bit banks
      - ``fullscale``
+   * - S1
+     - A strong cell's residue hides a weak cell of the same shift
+     - ``sinr`` with ``+weak_bound``, which the contract misses
 
 The mask return within 7 cycles is the RTL assertion ``mask_follows_tap`` in
 ``top_combiner``. Reads before the expected write are the RTL assertions

@@ -29,6 +29,13 @@ module mca_tb;
     localparam logic [7:0] ST_APPLIED      = 8'h20;
     localparam logic [7:0] ST_COMMIT_LOST  = 8'h40;
 
+    // WEAK CELL OF THE SINR CASE
+    localparam int         WEAK_RECORD   = 8;
+    localparam logic [4:0] WEAK_SLOT     = 5'd2;
+    localparam logic [8:0] WEAK_ID       = 9'd17;
+    localparam logic [7:0] WEAK_TAG      = 8'h34;
+    localparam int         WEAK_SINR_MIN = 576;    // 3.5 dB in q8
+
     // RUN SETTINGS
     string  test_name = "workload";
     string  case_name;
@@ -38,6 +45,7 @@ module mca_tb;
     real    ring_phase_ns = 7.3;
     longint watchdog_cycles = 400000;
     int     errors = 0;
+    string  verdict_notes[$];                   // repeated above the verdict
 
     // CLOCKS AND RESETS
     logic   clk = 1'b0;
@@ -183,6 +191,8 @@ module mca_tb;
             $display("BENCH PASS");
         end else begin
             $display("run %s: %0d errors", test_name, count);
+            foreach (verdict_notes[i])
+                $display("%s", verdict_notes[i]);
             $display("BENCH FAIL");
         end
         $finish;
@@ -822,6 +832,87 @@ module mca_tb;
     endtask
 
     // ---------------------------------------------------------------------
+    // WEAK-CELL BOUND
+    // ---------------------------------------------------------------------
+
+    bit weak_cell_checked = 1'b0;
+
+    function automatic string weak_cell_name(input logic [63:0] header);
+        return $sformatf("cell %0d (slot %0d, place %0d, tag %02h)", header[49:41], header[59:55], header[54:50],
+                         header[40:33]);
+    endfunction
+
+    function automatic real q8_db(input logic [22:0] value);
+        return value == 23'd0 ? -99.9 : 10.0 * $log10(real'(value) / 256.0);
+    endfunction
+
+    // record 8 of the case is the weak cell
+    task automatic weak_cell_in_case(output bit found);
+        logic [63:0] header;
+
+        found = 1'b0;
+        if (case_cells == 0 || record_start.size() <= WEAK_RECORD) begin
+            fail($sformatf("weak-cell bound: case %s has no record %0d", case_name, WEAK_RECORD));
+            return;
+        end
+        header = expected[record_start[WEAK_RECORD]];
+        if (header[59:55] != WEAK_SLOT || header[49:41] != WEAK_ID || header[40:33] != WEAK_TAG) begin
+            fail($sformatf("weak-cell bound: record %0d of case %s is %s, not cell %0d of slot %0d with tag %02h",
+                           WEAK_RECORD, case_name, weak_cell_name(header), WEAK_ID, WEAK_SLOT, WEAK_TAG));
+            return;
+        end
+        found = 1'b1;
+    endtask
+
+    // The record is found by slot, cell ID and tag rather than by position,
+    // so a changed rank order still gives a reading.
+    function automatic int find_weak_cell(input int base);
+        int position;
+
+        position = base;
+        while (position + 1 < sink.words.size()) begin
+            if (sink.words[position][63:60] != 4'hA) begin
+                position++;
+                continue;
+            end
+            if (sink.words[position][59:55] == WEAK_SLOT && sink.words[position][49:41] == WEAK_ID
+                && sink.words[position][40:33] == WEAK_TAG)
+                return position;
+            position += sink.words[position][0] ? 67 : 3;
+        end
+        return -1;
+    endfunction
+
+    task automatic check_weak_cell(input int base);
+        int          position;
+        logic [22:0] reading;
+        string       text;
+
+        weak_cell_checked = 1'b1;
+        position = find_weak_cell(base);
+        if (position < 0) begin
+            text = $sformatf("weak-cell bound: no record of cell %0d, slot %0d, tag %02h among %0d result words",
+                             WEAK_ID, WEAK_SLOT, WEAK_TAG, sink.words.size() - base);
+        end else begin
+            reading = sink.words[position + 1][22:0];
+            text = $sformatf("weak-cell bound: %s reads sinr_q8 %0d (%.1f dB), %s %0d (%.1f dB)",
+                             weak_cell_name(sink.words[position]), reading, q8_db(reading),
+                             int'(reading) >= WEAK_SINR_MIN ? "bound" : "below the bound of", WEAK_SINR_MIN,
+                             q8_db(23'(WEAK_SINR_MIN)));
+            if (int'(reading) >= WEAK_SINR_MIN) begin
+                $display("%s", text);
+                return;
+            end
+        end
+
+        // Printed whatever the error count, because the word compare of the
+        // same symbols may already have used up the printed lines.
+        errors++;
+        $display("ERROR cycle %0d: %s", cycle, text);
+        verdict_notes.push_back(text);
+    endtask
+
+    // ---------------------------------------------------------------------
     // RUNS
     // ---------------------------------------------------------------------
 
@@ -829,6 +920,40 @@ module mca_tb;
         start_case(name);
         play_case(name);
         check_figures(name);
+    endtask
+
+    // The weak cell is checked as soon as its symbol has left the port, ahead
+    // of the word compare, which waits for the whole case. The bound is a
+    // target that the contract misses, so only the own check weak_bound asks
+    // for it (+weak_bound); the sign-off runs compare the words alone.
+    task automatic run_sinr();
+        int base;
+        int symbol_words;
+        bit in_case;
+        bit bound;
+
+        start_case("sinr");
+        base = sink.words.size();
+        bound = $test$plusargs("weak_bound");
+        weak_cell_checked = !bound;
+        in_case = 1'b0;
+        if (bound)
+            weak_cell_in_case(in_case);
+        if (in_case) begin
+            symbol_words = symbol_end[WEAK_RECORD / case_cells];
+            fork
+                begin
+                    while (sink.words.size() < base + symbol_words && !weak_cell_checked)
+                        @(posedge clk);
+                    if (!weak_cell_checked)
+                        check_weak_cell(base);
+                end
+            join_none
+        end
+        play_case("sinr");
+        if (!weak_cell_checked)
+            check_weak_cell(base);
+        check_figures("sinr");
     endtask
 
     // Cycles per cell in steady state: between the last accepted words of
@@ -1609,7 +1734,7 @@ module mca_tb;
         power_up();
         case (test_name)
             "workload":   run_workload();
-            "sinr":       run_plain("sinr");
+            "sinr":       run_sinr();
             "fullscale":  run_plain("fullscale");
             "config":     run_config();
             "ring":       run_ring();
