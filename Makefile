@@ -566,7 +566,7 @@ handoff: gds-mca_antenna abstract-mca_antenna gds-mca_top
 	$(MAKE) --no-print-directory check-flat CHECK_STAGE=final FLAT_DIR=$(HANDOFF_DIR)/flat_second_budget
 	-$(MAKE) --no-print-directory check-flat CHECK_STAGE=final FLAT_DIR=$(HANDOFF_DIR)/flat_first_budget \
 	  FLAT_BUDGETS=constraints/first_budget/mca_antenna.func.sdc > $(HANDOFF_DIR)/flat_first_budget.log 2>&1
-	@test -s $(HANDOFF_DIR)/flat_first_budget/flat_timing.rst || { echo "hand-off: no flat report of the first budget"; exit 1; }
+	@test -s $(HANDOFF_DIR)/flat_first_budget/final/flat_timing.rst || { echo "hand-off: no flat report of the first budget"; exit 1; }
 	@grep -E '^(FAIL|[0-9]+ passed)' $(HANDOFF_DIR)/flat_first_budget.log | tail -1 | sed 's/^/first budget, flat: /'
 	cd $(HANDOFF_DIR) && find . -type f ! -name MANIFEST -printf '%P\n' | sort | xargs sha256sum > MANIFEST
 	@echo "hand-off views in $(HANDOFF_DIR): $$(wc -l < $(HANDOFF_DIR)/MANIFEST) files"
