@@ -1,67 +1,207 @@
 Integration notes
 =================
 
-These notes are for the chip team that places Otemanu-MCA. The ports,
-registers and protocols are in the interface notes; the floorplan, clocks and
-budgets in the specification.
+Otemanu-MCA is delivered as one hard block, ``mca_top``, with four placed
+instances of the partition ``mca_antenna`` inside. These notes give chip
+integration what it needs to place and time it. Ports, registers and protocols
+are in the interface notes. The floorplan, clocks and budgets are derived in
+the specification.
 
-Views
------
-
-``make`` builds every view from the repository and the installed tools. None is
-committed.
+Outline and pins
+----------------
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Top ``mca_top``
-     - Partition ``mca_antenna``
-   * - GDS
-     - build/mca_top/final.gds (the partition GDS merged four times)
-     - build/mca_antenna/final.gds
-   * - LEF
-     - written from build/mca_top/final.odb
-     - build/mca_antenna/abstract/mca_antenna.lef
-   * - Liberty
-     - written from build/mca_top/final.odb
-     - build/mca_antenna/abstract/mca_antenna_{slow,typ,fast}.lib, each
-       written in a session of its own from an SDC without a driving cell
-   * - Netlist
-     - build/mca_top/final.v
-     - build/mca_antenna/final.v
-   * - SPEF
-     - build/mca_top/final_{slow,fast}.spef
-     - build/mca_antenna/final_{slow,fast,typ}.spef
-   * - SDC
-     - constraints/mca_top.func.sdc, constraints/mca_top.scan_shift.sdc
-     - constraints/mca_antenna.func.sdc, constraints/mca_antenna.scan_shift.sdc
+   * - Item
+     - ``mca_top``
+     - ``mca_antenna``
+   * - Die
+     - 2,109.6 x 4,966.9 um
+     - 1,569.6 x 1,213.4 um
+   * - Signal layers
+     - Metal1 to TopMetal1
+     - Metal1 to Metal5
+   * - Supply pins
+     - ends of the TopMetal2 straps, west and east edges
+     - TopMetal1 straps
 
-The partition has one constraint set for all four instances. Its port budgets
-and the source latency of its clock (2.2 ns, 2.0 early to 2.4 late) stand in the
-specification, section Budgets.
+The top's pins stand on four edges:
 
-Clocks
-------
+.. list-table::
+   :header-rows: 1
 
-``clk`` enters at the south edge and ``ring_clk`` at the north edge, and the
-two are asynchronous. The top's trunk of ``clk`` reaches each partition's clock
-port 2.19 to 2.22 ns after the pin at the slow corner (flat timing),
-and the top's own registers are padded to the partitions' mean sink arrival.
-Every sink of ``clk`` is reached 2.85 to 3.12 ns after the pin. The block's
-port delays count from that mean arrival, so a neighbour whose clock arrives
-later than ours sees its budget shrink by the difference. The plan asks for up
-to 5.1 ns and a review asks for a window of 4.3 to 5.1 ns; the window is not
-met yet (see runs/antenna_clock_padding.rst).
+   * - Edge
+     - Ports
+     - Layer
+   * - west
+     - ``ant<k>_valid``, ``ant<k>_iq``, ``ant<k>_tag``, ``ant<k>_ready``, each
+       antenna level with its own partition
+     - Metal3
+   * - east
+     - ``res_valid``, ``res_ready``, ``res_data``
+     - Metal3
+   * - north
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
+     - Metal4
+   * - south
+     - ``clk`` (middle of the row), ``rst_n``, ``scan_en``, ``test_mode``,
+       ``scan_in``, ``scan_out``
+     - Metal4
+
+Clock
+-----
+
+``clk`` enters at the south edge and ``ring_clk`` at the north edge. The two
+are asynchronous. A chain by the ``clk`` pin carries most of the insertion
+delay, ahead of the split between the partitions' trunk and the top's own
+tree, so that every path inside the block shares it.
+
+.. list-table:: Insertion of ``clk``, func mode, flat timing with extracted parasitics (runs/closure_signoff.rst)
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - Pin to every flop and SRAM clock pin
+     - 4.684 to 5.082 ns (window 4.3 to 5.1 ns)
+     - 1.812 to 2.017 ns
+   * - Pin to each partition clock port
+     - 3.975 to 3.993 ns
+     - 1.625 to 1.632 ns
+   * - Skew over every sink
+     - 0.398 ns
+     - 0.205 ns
+
+The latest sink lies only 18 ps inside the window's end at the slow corner,
+because the last padding step left the branches 0.08 to 0.09 ns over their
+3.9 ns target. Chip integration should take 5.1 ns as the block's latest
+arrival, not the window's middle.
+
+``ring_clk`` reaches its 338 registers 0.97 to 1.05 ns after its pin at the
+slow corner. It has no window, because the register ring runs at 40 ns and
+crosses to ``clk`` only through hand-overs.
+
+Port budgets against the neighbours
+-----------------------------------
+
+The block's port budgets count from its own mean clock arrival, which lies in
+the window that the demodulator and the bridge share, so chip integration can
+take them as budgets against those neighbours' clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Outside, max
+     - Outside, min
+   * - ``ant<k>_valid``, ``ant<k>_iq``, ``ant<k>_tag`` (in)
+     - west
+     - 4.0 ns
+     - 0.0 ns
+   * - ``ant<k>_ready`` (out)
+     - west
+     - 4.0 ns
+     - -0.5 ns
+   * - ``res_ready`` (in)
+     - east
+     - 5.5 ns
+     - 0.0 ns
+   * - ``res_valid``, ``res_data`` (out)
+     - east
+     - 5.5 ns
+     - -0.5 ns
+   * - ``ring_in_*`` (in), ``ring_out_*`` (out)
+     - north, on ``ring_clk``
+     - 16.0 ns
+     - 0.0 ns
+
+The outputs hold their data 0.5 ns after the mean edge, so a neighbour may
+clock up to 0.5 ns later than the block. The flat run also times the west and
+east edges against a virtual clock at the latest neighbour's latency, 5.1 ns at
+the slow corner and 2.05 ns at the fast one (the specification gives the
+reason for the fast figure). Worst slack there, setup and hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Slow, setup / hold
+     - Fast, setup / hold
+   * - west
+     - +1.132 / +1.255 ns
+     - +3.908 / +0.514 ns
+   * - east
+     - +0.585 / +1.101 ns
+     - +2.692 / +0.484 ns
+
+Both resets are asynchronous in assertion. Their paths are bounded to 10 ns
+from the pin, with no hold check, and each is released through a synchronizer
+in its own domain.
 
 Power
 -----
 
 The block's supply pins are the ends of its TopMetal2 straps on the west and
-east edges (16 um wide at a 50 um pitch, 9 um apart where they run side by
-side). The partitions carry their grid on Metal5 and TopMetal1 and are joined to
-the top's TopMetal2 by vias only. The static IR drop budget is 2.0% inside a
-partition and 1.0% in the top.
+east edges: 16 um wide at a 50 um pitch, alternating VDD and VSS, and at least
+5 um apart where they run side by side. The partitions carry their grid on
+Metal5 and TopMetal1 and are joined to the top's TopMetal2 by vias only. The
+static IR drop budget is 2.0% inside a partition and 1.0% in the top, 3% of the
+chip's share in sum; sign-off measured 0.048% in the partition and 0.061% in the top, fed at the strap
+ends.
+
+Partition views
+---------------
+
+The partition is hardened once. Its GDS is merged into the top's GDS four
+times, and the top's flow and its sign-off time it by its abstract: a LEF and a
+Liberty view for each of the slow, typical and fast corners, each written in a
+session of its own from the routed database and an SDC without a driving cell
+or source latency. The top's tree allows for the clock tree path that the
+views give.
+
+The partition has one constraint set for all four instances, in two versions.
+The first (constraints/first_budget/) is the budget before the flat run; the
+second (constraints/) is the one that the partition is closed and signed off
+against. The second gives the clock a source latency of 3.9 ns (3.8 early, 4.0
+late) and budgets each interface from the flat run. runs/partition_budgets.rst
+gives every port's budget in both versions with its flat slack in each
+instance.
+
+Views
+-----
+
+``make handoff`` builds every view under build/handoff from a clean checkout,
+from the same databases that ``make signoff`` judges, with a digest of each
+file in build/handoff/MANIFEST. None is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Path under build/handoff
+   * - Top GDS, the partition merged four times
+     - mca_top/final.gds
+   * - Top netlist and SPEF (slow, typical, fast)
+     - mca_top/final.v, mca_top/final_{slow,typ,fast}.spef
+   * - Partition GDS, LEF and Liberty (slow, typical, fast)
+     - mca_antenna/final.gds, mca_antenna/mca_antenna.lef,
+       mca_antenna/mca_antenna_{slow,typ,fast}.lib
+   * - Partition netlist and SPEF
+     - mca_antenna/final.v, mca_antenna/final_{slow,typ,fast}.spef
+   * - Top SDC by mode
+     - constraints/mca_top.func.sdc, constraints/mca_top.scan_shift.sdc
+   * - Partition constraint set, second and first budget
+     - constraints/mca_antenna.{func,scan_shift}.sdc,
+       constraints/first_budget/mca_antenna.{func,scan_shift}.sdc
+   * - Flat timing of both budget versions
+     - flat_second_budget/final/flat_timing.rst,
+       flat_first_budget/final/flat_timing.rst
+
+The flat report of the first budget is judged on the final layout. Its
+source latency window, 2.0 to 2.4 ns, no longer describes the top's branches,
+so its branch rows fail there by design.
 
 Test
 ----
@@ -71,3 +211,25 @@ Scan is full scan with mux-D flops, eleven chains at ``scan_in`` and
 and 9 on ``clk`` in the top and 10 on ``ring_clk``. Shift runs at 40 ns with
 ``scan_en`` and ``test_mode`` high; ``test_mode`` takes both resets from their
 pins. In functional mode both are held low.
+
+What was run
+------------
+
+Both levels were signed off by the machine's sign-off command in one
+``make signoff`` run from a clean checkout, partition first, and the own
+checks ran on the routed netlists after it (runs/closure_signoff.rst). The
+figures above come from that run unless they name another.
+
+- The top's sign-off times each partition by its Liberty view, so its slack
+  leaves out the paths inside the partitions. The flat run across both levels,
+  with extracted parasitics of each level and each instance, is the timing
+  that covers the whole block; the top's own slack alone is an estimate of it.
+- The top's DRC leaves out the kit's extra rules (density and the optional
+  decks), as sign-off does for a design of over 10,000 cells, and reads the
+  partition as a black box. The partition's own run includes them.
+- The top's power and IR drop count each partition as sign-off models it from
+  its own run; they were not measured on a flat layout.
+- Every SRAM has slow, typical and fast views, so no figure rests on a
+  typical-only model.
+- Not run: a flat DRC of the whole block with the extra rules, a dynamic IR
+  analysis, and any check of the block against the chip's real supply pads.

@@ -616,3 +616,38 @@ equivalence checker proves the frozen RTL and its netlist equal).
 ``applied_slot_valid`` is now declared packed, and the check passes. The edge
 fill of the second review's first case was specified and reviewed but not
 built (section Cancellation).
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 54a79bd. One ``make signoff`` run from a clean checkout
+of it ends SIGNOFF PASS on both levels, and the release bars pass on both from
+the same checkout (runs/closure_signoff.rst, runs/release_1_0.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+   * - Setup / hold, partition and top sign-off
+     - +1.016 / +0.130 ns and +0.881 / +0.104 ns
+   * - Flat setup / hold, both levels, second budget
+     - +0.746 ns (slow) / +0.103 ns (fast)
+   * - Sinks of ``clk``, slow corner
+     - 4.684 to 5.082 ns
+   * - Cycles a cell
+     - 2,669
+   * - Cells of both levels
+     - 74,964
+   * - Static IR drop, partition and top
+     - 0.048% and 0.061%
+
+Open at the release:
+
+- Cancellation depth -26.0 dB (flat) and -27.2 dB (two-path) against at most
+  -40 dB, and the weak cell of the review symbol at ``sinr_q8`` 234 against
+  576 (section Cancellation).
+- The latest sink 18 ps inside the window's end, the branches 7 to 25 ps
+  inside the source latency window.
+- Not run: the kit's extra DRC rules and density on the top, density on the
+  partition, dynamic IR.

@@ -23,3 +23,8 @@ top_backend_scan_shift,final,2.379,0.000,0.131,0,0,8465811
 antenna_signoff,signoff,0.028,0.000,0.104,0,0,1904521
 flat_timing_first_budget,flat,0.530,0.000,0.009,-,-,-
 top_signoff,signoff,0.778,0.000,0.092,0,0,10478264
+top_common_chain_first_budget,flat,0.530,0.000,-0.010,-,-,-
+top_second_budget_trial,flat,0.976,0.000,0.066,-,-,-
+closure_antenna_signoff,signoff,1.016,0.000,0.130,0,0,1904521
+closure_top_signoff,signoff,0.881,0.000,0.104,0,0,10478214
+closure_flat_second_budget,flat,0.746,0.000,0.103,-,-,-

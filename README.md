@@ -9,104 +9,130 @@ spread for each cell. Cells are processed strongest first, and each cell's
 estimate is cancelled from the grid before the next cell is read.
 
 The block is built as two levels: the antenna partition `mca_antenna`,
-hardened once and placed four times (`u_ant0` to `u_ant3`), and the top
-`mca_top`, which combines the antennas. This build tracks 12 cells
+hardened once and placed four times (`u_ant0` to `u_ant3`) with the same GDS,
+and the top `mca_top`, which combines the antennas. This build tracks 12 cells
 (`NUM_CELLS`).
 
 <img src="doc/images/mca_top.png" alt="mca_top, routed" height="320"> <img src="doc/images/mca_antenna.png" alt="mca_antenna, routed" height="200">
 
-The block is **not signed off**. See "Status" below. The RTL is frozen at
-commit d971e64.
+**Release 1.0** is commit 54a79bd (tag `v1.0`). Both levels pass sign-off
+and the release bars; one functional target, cancellation depth, is missed
+and listed below.
 
 ## Targets and results
 
 Figures at the slow corner (1.08 V, 125 C) with 5% OCV unless a row says
-otherwise. "Sign-off" is the machine's `signoff` command; the run column names
-the run that made the figure, and every figure comes from the commit that
-carries this README unless it names another.
+otherwise. "Sign-off" is the machine's `signoff` command. Every figure comes
+from the `make signoff` run of commit 54a79bd from a clean checkout
+(runs/closure_signoff.rst) unless its row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 10 ns | met at both levels, see below | |
-| Partition setup slack, all modes and corners | >= 0 | +0.028 ns | partition sign-off, runs/antenna_signoff.rst |
-| Partition hold slack, all modes and corners | >= 0 | +0.104 ns | partition sign-off |
-| Top setup slack, all modes and corners | >= 0 | +0.778 ns | top sign-off, runs/top_signoff.rst |
-| Top hold slack, all modes and corners | >= 0 | +0.092 ns | top sign-off |
-| Flat timing across both levels, extracted | >= 0 | setup +0.530 ns, hold +0.009 ns; every partition port within its first budget in all four instances | runs/flat_timing_first_budget.rst |
-| Throughput | <= 2,700 cycles a cell | 2,669 | bench `workload`, `bench_cell_cycles` |
-| Partition cells (synthesis) | planned 16,000 | 14,016 logic cells | `make synth-mca_antenna` |
-| Top cells (synthesis, NUM_CELLS 12) | planned 20,000 (plan 13,000) | 19,046 logic cells | top sign-off `size` |
-| Cells of both levels | about 77,000 | 75,110 | top sign-off `levels` |
+| Clock | 10 ns, both levels | met | closure run |
+| Partition setup / hold slack, every mode and corner | >= 0 | +1.016 / +0.130 ns | partition sign-off |
+| Top setup / hold slack, every mode and corner (partitions by their Liberty views) | >= 0 | +0.881 / +0.104 ns | top sign-off |
+| Flat setup / hold across both levels, func and scan_shift, extracted | >= 0 | +0.746 ns (slow) / +0.103 ns (fast) | `check-flat`, runs/flat_timing_second_budget.rst |
+| Partition ports in all four instances, second budget | >= 0 | every port met | runs/partition_budgets.rst |
+| Insertion window, block pin to every sink of `clk`, slow | 4.3 to 5.1 ns | 4.684 to 5.082 ns (fast 1.812 to 2.017) | `check-flat` |
+| Partition clock port to its sinks | <= 2.7 ns | 0.82 to 0.90 ns | `check-flat` |
+| Top branches, slow | in 3.8 to 4.0 ns, within 0.2 | 3.975 to 3.993 ns | `check-flat` |
+| Skew over every sink of `clk` | <= 0.8 ns | 0.398 ns | `check-flat` |
+| West and east edges against neighbours at 5.1 ns (slow) and 2.05 ns (fast) | >= 0 | setup +0.585, hold +0.484 ns | `check-flat` |
+| Throughput | <= 2,700 cycles a cell | 2,669 | bench `workload` |
+| Cancellation depth, flat and two-path | <= -40 dB | -26.0 and -27.2 dB, **missed** | model, doc/signal.rst |
+| Weak cell of the review symbol | sinr_q8 >= 576 | 234, **missed** | `check-weak-bound` |
+| Partition cells (synthesis) | planned 16,000 | 14,015 logic cells | partition sign-off `size` |
+| Top cells (synthesis, NUM_CELLS 12) | planned 20,000 | 18,904 logic cells | top sign-off `size` |
+| Cells of both levels | about 77,000 | 74,964 | top sign-off `levels` |
+| Partition outline | <= 1,905,000 um2, aspect 1.25 to 1.35 | 1,904,521 um2, 1.294 | partition sign-off `goals` |
+| Top outline | <= 10,480,000 um2 | 10,478,214 um2 | top sign-off `goals` |
 | Partition utilization at the floorplan | 52% | 51.9% | `make check-floorplan` |
-| Channels between partitions | <= 50 um | 30 um | `make check-floorplan` |
-| Partition clock insertion | <= 2.7 ns | 0.817 ns (flat, every instance) | runs/flat_timing_first_budget.rst |
-| Top branch to each partition clock port | 2.0 to 2.4 ns, within 0.2 | 2.194 to 2.219 ns | runs/flat_timing_first_budget.rst |
-| Block pin to any sink | <= 5.1 ns | 2.85 to 3.12 ns | runs/flat_timing_first_budget.rst |
-| Insertion window (review case) | 4.3 to 5.1 ns | missed, 2.85 to 3.12 ns | runs/antenna_clock_padding.rst |
-| Skew over every sink | <= 0.8 ns | 0.267 ns | runs/flat_timing_first_budget.rst |
-| Static IR drop | partition 2.0%, top 1.0% | 0.05%, 0.08% | sign-off `ir` of each level |
-| DRC, LVS | no marker | 0 and clean at both levels (top without the kit's extra rules) | sign-off `drc`, `lvs` |
-| Scan shift | every chain | 11 chains pass at 40 ns on the routed netlists | `make check-scan CHECK_STAGE=final` |
-| Coverage, mutants | 90%; 85% and 70% | 99.5% lines, 98.2% branches; 83.3% (25 of 30, missed) and 90% | top sign-off, CI |
-| Mask loop | <= 7 cycles | 6 cycles | `make check-mask-loop` |
+| Static IR drop | partition 2.0%, top 1.0% | 0.048%, 0.061% | sign-off `ir` |
+| DRC, LVS | no marker | 0 and clean at both levels | sign-off `drc`, `lvs` |
+| Power, workload | | partition 20.1 mW, block 94.0 mW | sign-off `power` |
+| Scan shift | every chain | 11 chains pass at 40 ns | `check-scan` |
+| Coverage, lines / branches | 90% | top 99.5% / 98.4%, partition 100% / 99.6% | sign-off `coverage` |
+| Mutants caught | 85%, control 70% | top 86.7% (26 of 30) and 90%, partition 90% | sign-off `mutants` |
+| Mask loop | <= 7 cycles | 6 cycles | `check-mask-loop` |
 
 ## Status
 
-The partition `mca_antenna` is signed off: its whole sign-off run ends
-SIGNOFF PASS (runs/antenna_signoff.rst). The top `mca_top` is routed with the
-same partition GDS in all four places, and its first whole run passes 29
-checks and fails `rtl` (runs/top_signoff.rst). The block is therefore not
-signed off. What is open:
+Both levels are signed off: the closure run of commit 54a79bd ends SIGNOFF
+PASS on `mca_antenna` and on `mca_top`, with the same partition GDS in all four
+places, and every own check passes but one (runs/closure_signoff.rst).
+The release bars pass on both levels from the same checkout: SIGNOFF PASS,
+30 and 31 checks (runs/release_1_0.rst).
 
-- `rtl` at the top: the first whole run found 2,873 per-slot registers that
-  differ from the RTL, because reads could pass the end of the 12 slots in
-  unreachable states. The reads were fixed in d971e64, the freeze commit; the
-  whole run on the rebuilt top had not finished `rtl` and `drc` when this
-  README was written, so the fix is not yet confirmed by sign-off.
-- Mutants at the top: 25 of 30 caught (26 needed) now that `top_rank` is in
-  the draw; survivor 17 needs cells whose RSRPs differ by less than 8.
-- The rebuilt top's run found no report of the partition for `lvs` and
-  `levels`, because a partition run was repeating in its folder at the time;
-  the first top run passed both on the same partition GDS.
-- The insertion window that a review asks for (4.3 to 5.1 ns) is missed: every
-  sink sits 2.85 to 3.12 ns after the pin. Padding the partition's tree broke
-  its port budgets (runs/antenna_clock_padding.rst), so the window waits for
-  the rebudget, which has not been done. Every port meets its first budget.
-- Cancellation leaves a strong cell's residue at about -26 dB (flat channel);
-  a cell 20 dB weaker of the same shift reads about 9 dB below its true SINR
-  (doc/signal.rst). A fix is known in a model variant and is not built.
-- Not run: the kit's extra DRC rules and the density rules on the top, a
-  release run, ECOs after sign-off.
+What is closed since the first full pass:
 
-`signoff/pending` lists each open item with its figure. Each figure in this
-README names the run that made it, and each run record in runs/ names its
-commit or the state of the tree it ran on.
+- The clock sits in its insertion window. A common chain by the clock pin
+  carries the added delay ahead of the split between the partitions' trunk and
+  the top's tree, so reconvergence removes its OCV (doc/plan.rst, Clock
+  insertion; runs/clock_window.rst).
+- The partition was rebudgeted once from the flat run: its second constraint
+  set (constraints/) takes a source latency of 3.8 to 4.0 ns from the measured
+  branches and splits each interface's flat slack evenly between the top and
+  the partition; the first set stays in constraints/first_budget
+  (runs/partition_rebudget.rst, runs/partition_budgets.rst).
+- The top's rtl check passes. It had paired a one-bit unpacked array in
+  reverse order; the array is now packed (a0e6cff).
+- The top's mutants reach 26 of 30: the `sinr` case holds two cells whose
+  RSRPs differ only in bit 2.
+
+What is open:
+
+- Cancellation. A strong cell's own cancellation leaves -26.0 dB (flat) and
+  -27.2 dB (two-path) against a target of -40 dB, and a cell 20 dB weaker of
+  the same shift reads sinr_q8 234 against a bound of 576. The edge fill met
+  the depth near tap 0 but failed its review (it distorts the delay figures of
+  delayed cells and makes absent cells read as present), and fills from
+  averaged end pilots and taper windows did not close it (doc/signal.rst,
+  Cancellation; doc/design_review.rst). `make check-weak-bound` fails on it, and
+  two model tests stand as strict expected failures.
+- Margins: the latest sink of `clk` lies 18 ps inside the window's end, and
+  the branches 7 to 25 ps inside the partition's source latency window.
+- Not run: the kit's extra DRC rules and density on the top (sign-off leaves
+  them out for over 10,000 cells, releases included), density on the
+  partition, and a dynamic IR analysis. The top's sign-off times the
+  partitions by their Liberty views; flat timing covers the whole block.
+- The sign-off command's rtl check reads a one-bit unpacked array in reverse
+  element order. The design no longer holds such a register array, and no own
+  check guards against a new one.
+
+`signoff/pending` lists each open item with its figure and cause. runs/
+holds the table of runs (runs/runs.csv, runs/signoff.csv) and a record of each
+run that decided something, failed ones too.
 
 ## Using it
 
 Tools the project needs: the `signoff` command (the project's sign-off), the
-synthesis, place-and-route, simulation and equivalence tools named in
-[tools/README.rst](tools/README.rst), OpenROAD for pictures, KLayout with its
-Python module for the GDS, Verilator and Python 3 with numpy and pytest. The
-IHP SG13G2 kit is read from `$PDK_ROOT` and the flow platform from
-`$FLOW_HOME`.
+synthesis, place-and-route, simulation and equivalence tools named with their
+versions in [tools/README.rst](tools/README.rst), OpenROAD for pictures,
+KLayout with its Python module for the GDS, Verilator and Python 3 with numpy
+and pytest. The IHP SG13G2 kit is read from `$PDK_ROOT` and the flow platform
+from `$FLOW_HOME`.
 
 - `make test` runs the landing checks, as CI does: the model's self-checks,
   the top's bench, mutants and coverage under sign-off, the partition's flow
   through global placement with its equivalence proof, the early sign-off of
   both levels, the floorplan check and the quick own checks. It ends with a
   line `N passed, N failed`.
-- `make signoff` rebuilds every level from a clean checkout to GDS and runs the
-  own checks (flat timing, scan shift, reset state, mask loop, TopMetal2
-  spacing, clock slew); `signoff run signoff/mca_antenna.toml` and then
-  `signoff run signoff/mca_top.toml` sign off each level.
-- `make gds-mca_antenna`, `make abstract-mca_antenna` and the `*-mca_top`
-  stages build the hand-off views under `build/`.
+- `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
+  sign-off command on the partition and then on the top, and then the own
+  checks on the routed netlists (flat timing, scan shift, reset state, mask
+  loop, weak-cell bound, TopMetal2 spacing, clock slew, each with its fault
+  target). `make signoff SIGNOFF_ARGS=--record` also writes the figures to
+  runs/signoff.csv.
+- `make release` applies the release bars to both levels, after
+  `make signoff`, in build/release.
+- `make handoff` copies every hand-off view from the databases that the
+  sign-off run judged into build/handoff, with a digest of each file
+  (doc/integration.rst lists them).
 
 ## Documents
 
-- doc/plan.rst: the specification, with floorplan, clocking and the derived
-  sizes and budgets
+- doc/plan.rst: the specification, with floorplan, clocking, the derived
+  sizes and budgets, and the rebudget
 - doc/interface.rst: ports, registers, results and protocols
 - doc/verification.rst, doc/checks.rst: the testbench and the project's own
   checks
