@@ -231,7 +231,8 @@ def judge_clocks(results, sessions, window, notes):
             if clock == REVIEW_CLOCK and mode == "func":
                 low, high = REVIEW_WINDOW
                 if corner == "slow":
-                    results.add("insertion window", mode, corner, clock, f"{earliest:.3f} to {latest:.3f}",
+                    results.add("insertion window", mode, corner, clock,
+                                f"{earliest:.3f} to {latest:.3f} (margins {earliest - low:.3f} and {high - latest:.3f})",
                                 f"{low} to {high}", low <= earliest and latest <= high)
                 else:
                     notes.append(("insertion", mode, corner, clock, f"{earliest:.3f} to {latest:.3f}"))

@@ -192,3 +192,140 @@ proc write_clock_report {file} {
     }
     close $report
 }
+
+# GATED BRANCHES
+# The tree builder balances each clock gate's branch against the free registers on
+# placement estimates. On extracted wires the registers behind some gates come out late,
+# and these gates move up the tree by one stage.
+proc clock_gates {clock} {
+    set gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match *lgcp* [[$inst getMaster] getName]] && [clock_net_of [$inst findITerm CLK]] eq $clock} {
+            lappend gates [$inst getName]
+        }
+    }
+    return $gates
+}
+
+# The clock whose port a net hangs on through buffers, or an empty string.
+proc clock_net_of {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver NULL
+        foreach sink [$net getITerms] {
+            if {[$sink isOutputSignal]} {
+                set driver [$sink getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm CLK]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Late arrival at the clock pins of the registers behind a gate, through its buffers.
+proc gate_arrivals {gate} {
+    set block [ord::get_db_block]
+    set nets [list [[[$block findInst $gate] findITerm GCLK] getNet]]
+    set arrivals {}
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm X] getNet]
+            } elseif {[[$inst getMaster] isSequential]} {
+                lappend arrivals [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+            }
+        }
+    }
+    return $arrivals
+}
+
+# Moves a gate's clock pin onto the net that feeds the buffer driving it now, where that
+# brings its registers' earliest and latest arrivals closer to the mean of all and the net
+# has room under the fanout limit. Returns the arrival gained.
+proc raise_gate {gate arrivals mean} {
+    set clock_pin [[[ord::get_db_block] findInst $gate] findITerm CLK]
+    set net [$clock_pin getNet]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        return 0.0
+    }
+    set parent [[$driver findITerm A] getNet]
+    if {[llength [$parent getITerms]] > 8 || [llength [$parent getBTerms]] > 0} {
+        return 0.0
+    }
+    set gain [expr {[get_property [get_pins $gate/CLK] arrival_max_rise] -
+                    [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
+    set earliest [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}]
+    set latest [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]
+    set before [expr {max(abs($earliest), abs($latest))}]
+    set after [expr {max(abs($earliest - $gain), abs($latest - $gain))}]
+    if {$after > $before - 0.01} {
+        return 0.0
+    }
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    return $gain
+}
+
+# FINE TRIM
+# Padding moves a chain by whole cells, about 0.19 ns each on extracted wires. The trim
+# then sizes the chain's cells, one change at a time, each time taking the change that
+# brings the measure closest to its target, until none brings it closer. The wires stay,
+# so the figures hold once routed.
+proc trim_chain {cells measure target sizes} {
+    set start [mean [{*}$measure]]
+    set error [expr {abs($start - $target)}]
+    set changes {}
+    while {1} {
+        set best {}
+        set best_error $error
+        foreach cell $cells {
+            set current [[[[ord::get_db_block] findInst $cell] getMaster] getName]
+            foreach size $sizes {
+                if {$size eq $current} {
+                    continue
+                }
+                replace_cell $cell $size
+                set trial [expr {abs([mean [{*}$measure]] - $target)}]
+                if {$trial < $best_error - 0.001} {
+                    set best [list $cell $size]
+                    set best_error $trial
+                }
+            }
+            replace_cell $cell $current
+        }
+        if {![llength $best]} {
+            break
+        }
+        replace_cell {*}$best
+        lappend changes [join $best " to "]
+        set error $best_error
+    }
+    puts [format "trim: %.3f to %.3f ns against %.3f ns, %s" $start [mean [{*}$measure]] $target \
+        [expr {[llength $changes] ? [join $changes ", "] : "no change"}]]
+    return [llength $changes]
+}

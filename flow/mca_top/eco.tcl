@@ -28,10 +28,36 @@ proc route_edits {label} {
     report_slack $label
 }
 
+# Clock cells may be moved, sized and padded again until they are held once more.
+proc free_clock_cells {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match clock_* [$inst getName]]} {
+            lappend names [$inst getName]
+            $inst setPlacementStatus PLACED
+        }
+    }
+    unset_dont_touch $names
+    return $names
+}
+
 # EXTRACTED CLOCK
 read_extraction $::env(FLOW_BUILD)/eco_routed.spef
 report_slack "routed"
 write_clock_report $::env(FLOW_BUILD)/eco_routed_clock.rpt
+
+# GATED BRANCHES
+remove_fillers
+global_route -start_incremental
+set top_mean [mean [top_arrivals clk]]
+foreach gate [clock_gates clk] {
+    set arrivals [gate_arrivals $gate]
+    set gain [raise_gate $gate $arrivals $top_mean]
+    puts [format "gate %s: %d registers %+.3f to %+.3f ns from the mean, raised %.3f ns" $gate [llength $arrivals] \
+        [expr {[tcl::mathfunc::min {*}$arrivals] - $top_mean}] [expr {[tcl::mathfunc::max {*}$arrivals] - $top_mean}] $gain]
+}
+route_edits gates
+write_clock_report $::env(FLOW_BUILD)/eco_gates_clock.rpt
 
 # PADDING
 # Each round sets both chains from the extracted wires and routes the change. A padding
@@ -49,14 +75,7 @@ for {set round 1} {$round <= $pad_rounds} {incr round} {
     }
     remove_fillers
     global_route -start_incremental
-    set clock_cells {}
-    foreach inst [$block getInsts] {
-        if {[string match clock_* [$inst getName]]} {
-            lappend clock_cells [$inst getName]
-            $inst setPlacementStatus PLACED
-        }
-    }
-    unset_dont_touch $clock_cells
+    set clock_cells [free_clock_cells]
     set branch_net [[[[$block findInst clock_root_0] findITerm X] getNet] getName]
     set top_root [lsearch -inline -glob $clock_cells clock_top_root*]
     set top_net [[[[$block findInst $top_root] findITerm X] getNet] getName]
@@ -71,6 +90,40 @@ for {set round 1} {$round <= $pad_rounds} {incr round} {
     route_edits padded_$round
 }
 write_clock_report $::env(FLOW_BUILD)/eco_padded_clock.rpt
+
+# FINE TRIM
+# The common chain sets the branches, and the top's own chain its registers after it.
+for {set round 1} {$round <= $trim_rounds + 1} {incr round} {
+    set top_target [expr {$branch_target + [partition_tree_path]}]
+    set branch_error [expr {[mean [branch_arrivals]] - $branch_target}]
+    set top_error [expr {[mean [top_arrivals clk]] - $top_target}]
+    puts [format "trim %d: branches %+.3f ns and top registers %+.3f ns from their targets" $round $branch_error $top_error]
+    if {$round > $trim_rounds || (abs($branch_error) <= $trim_tolerance && abs($top_error) <= $trim_tolerance)} {
+        break
+    }
+    remove_fillers
+    global_route -start_incremental
+    free_clock_cells
+    set changes 0
+    if {abs($branch_error) > $trim_tolerance} {
+        incr changes [trim_chain [clock_pads common] branch_arrivals $branch_target $trim_cells]
+    }
+    set top_chain [clock_pads top]
+    foreach inst [$block getInsts] {
+        if {[string match clock_top_root* [$inst getName]]} {
+            lappend top_chain [$inst getName]
+        }
+    }
+    incr changes [trim_chain $top_chain {top_arrivals clk} [expr {$branch_target + [partition_tree_path]}] $trim_cells]
+    puts "trunk and padding cells: [hold_clock_cells]"
+    if {!$changes} {
+        global_route -end_incremental
+        break
+    }
+    check_placement -verbose
+    route_edits trimmed_$round
+}
+write_clock_report $::env(FLOW_BUILD)/eco_trimmed_clock.rpt
 
 # REPAIR
 # Hold margins stay as in the earlier stages; setup is repaired to a small margin only,

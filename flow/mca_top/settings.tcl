@@ -75,3 +75,6 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 # ECO
 set pad_rounds 3
 set pad_tolerance 0.08        ;# clock arrivals this close to their targets stay
+set trim_rounds 3
+set trim_tolerance 0.015
+set trim_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
