@@ -543,7 +543,7 @@ release: gds-mca_antenna abstract-mca_antenna gds-mca_top
 HANDOFF_DIR := build/handoff
 HANDOFF_VIEWS = \
   $(mca_top_DIR)/final.gds $(mca_top_DIR)/final.v \
-  $(foreach c,slow typ fast,$(mca_top_DIR)/final_$c.spef) \
+  $(foreach c,slow typ fast,$(mca_top_DIR)/final_$c.spef) $(mca_top_VIEW_FILES) \
   $(mca_antenna_DIR)/final.gds $(mca_antenna_DIR)/final.v \
   $(foreach c,slow typ fast,$(mca_antenna_DIR)/final_$c.spef) \
   $(mca_antenna_DIR)/abstract/mca_antenna.lef \
@@ -554,11 +554,11 @@ HANDOFF_VIEWS = \
 
 # The flat timing of the first budget is judged on the same layout. Its clock window
 # predates the rebudget, so its misses are reported and do not stop the hand-off.
-handoff: gds-mca_antenna abstract-mca_antenna gds-mca_top
+handoff: gds-mca_antenna abstract-mca_antenna gds-mca_top views-mca_top
 	@$(call require_files,$(HANDOFF_VIEWS),hand-off)
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)/mca_top $(HANDOFF_DIR)/mca_antenna $(HANDOFF_DIR)/constraints/first_budget
-	cp $(mca_top_DIR)/final.gds $(mca_top_DIR)/final.v $(mca_top_DIR)/final_*.spef $(HANDOFF_DIR)/mca_top/
+	cp $(mca_top_DIR)/final.gds $(mca_top_DIR)/final.v $(mca_top_DIR)/final_*.spef $(mca_top_VIEW_FILES) $(HANDOFF_DIR)/mca_top/
 	cp $(mca_antenna_DIR)/final.gds $(mca_antenna_DIR)/final.v $(mca_antenna_DIR)/final_*.spef \
 	  $(mca_antenna_DIR)/abstract/mca_antenna.lef $(mca_antenna_DIR)/abstract/mca_antenna_*.lib $(HANDOFF_DIR)/mca_antenna/
 	cp constraints/mca_top.*.sdc constraints/mca_antenna.*.sdc $(HANDOFF_DIR)/constraints/

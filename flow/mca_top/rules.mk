@@ -132,8 +132,8 @@ $(eval $(call top_stage,route,cts,route))
 $(eval $(call top_stage,eco,route,final))
 
 # The closing ECO writes the extracted parasitics of each corner with the final views.
-$(mca_top_DIR)/final_slow.spef $(mca_top_DIR)/final_fast.spef $(mca_top_DIR)/final.def $(mca_top_DIR)/final.v: \
-  $(mca_top_DIR)/final.odb
+$(mca_top_DIR)/final_slow.spef $(mca_top_DIR)/final_typ.spef $(mca_top_DIR)/final_fast.spef \
+  $(mca_top_DIR)/final.def $(mca_top_DIR)/final.v: $(mca_top_DIR)/final.odb
 
 # GDS
 # The routed DEF is merged with the kit's layouts of the cells and SRAMs and with the
@@ -156,3 +156,33 @@ $(mca_top_DIR)/final.gds: $(mca_top_DIR)/gds.stamp $(mca_top_DIR)/final.odb
 
 gds-mca_top: $(mca_top_DIR)/final.gds
 .PHONY: gds-mca_top
+
+# BLOCK VIEWS
+# The block's own LEF and Liberty views for chip integration, written from its final
+# database with the extracted parasitics and the partition's view of each corner, one
+# corner a session. Only func mode has views.
+mca_top_VIEW_DIR := $(mca_top_DIR)/views
+mca_top_VIEW_FILES := $(mca_top_VIEW_DIR)/mca_top.lef $(foreach c,$(ABSTRACT_CORNERS),$(mca_top_VIEW_DIR)/mca_top_$c.lib)
+
+$(mca_top_DIR)/views.stamp: FORCE $(mca_top_DIR)/final.odb
+	$(call stamp,$@,$(mca_top_DIR)/final.odb flow/mca_top/views.tcl flow/mca_top/view_lef.tcl flow/mca_top/view_arcs.py $(mca_top_SDC) \
+	  $(foreach c,$(ABSTRACT_CORNERS),$(mca_top_DIR)/final_$c.spef $(call top_backend_libs,$c)) $(mca_top_FLOW_INPUTS),\
+	  $(mca_top_FLOW_SETTINGS))
+
+$(mca_top_VIEW_FILES) &: $(mca_top_DIR)/views.stamp
+	@rm -rf $(mca_top_VIEW_DIR)
+	@mkdir -p $(mca_top_VIEW_DIR)
+	$(foreach c,$(ABSTRACT_CORNERS),\
+	  $(mca_top_FLOW_ENV) FLOW_LIBS="$(call top_backend_libs,$c)" VIEW_CORNER=$c \
+	  VIEW_DB=$(mca_top_DIR)/final.odb VIEW_SPEF=$(mca_top_DIR)/final_$c.spef VIEW_SDC=$(mca_top_SDC) \
+	  VIEW_DIR=$(abspath $(mca_top_VIEW_DIR)) \
+	  $(PNR_RUN) flow/mca_top/views.tcl > $(mca_top_VIEW_DIR)/$c.log 2>&1 \
+	  || { tail -30 $(mca_top_VIEW_DIR)/$c.log; rm -f $(mca_top_VIEW_DIR)/mca_top_$c.lib; exit 1; };)
+	@if grep -E '$(PNR_UNMATCHED)' $(mca_top_VIEW_DIR)/*.log; then \
+	  echo "views: a constraint matches nothing"; rm -f $(mca_top_VIEW_FILES); exit 1; fi
+	@test -s $(mca_top_VIEW_DIR)/mca_top.lef || { echo "views: no LEF written"; exit 1; }
+	python3 flow/mca_top/view_arcs.py --views $(mca_top_VIEW_DIR) --report $(mca_top_VIEW_DIR)/arcs.rpt \
+	  || { rm -f $(mca_top_VIEW_FILES); exit 1; }
+
+views-mca_top: $(mca_top_VIEW_FILES)
+.PHONY: views-mca_top
