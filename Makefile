@@ -294,6 +294,53 @@ check-flat-fault:
 
 .PHONY: check-flat check-flat-fault
 
+# BLOCK VIEWS
+# The block timed by its own Liberty views in a wrapper whose west and east neighbours
+# are registers, one corner a session, against the edge figures of the flat run of the
+# final layout. Each edge's worst setup and hold must lie within the tolerance of the
+# flat figure, for the reasons that doc/checks.rst gives.
+VIEWS_CHECK_DIR  := $(CHECK_DIR)/block_views
+VIEWS_TOLERANCE  := 0.2
+BLOCK_VIEWS      ?= $(mca_top_VIEW_DIR)
+VIEWS_FLAT_TABLE := $(FLAT_DIR)/final/flat_timing.csv
+
+# $1 is the folder of the views, $2 the corner and $3 the output folder.
+define views_session
+	VIEWS_THREADS=$(THREADS) VIEWS_CORNER=$2 VIEWS_NEIGHBOUR_NS=$(NEIGHBOUR_LATENCY_$2) \
+	VIEWS_LIBS="$(PLATFORM)/lib/sg13g2_stdcell_$(CHECK_CELL_$2).lib $1/mca_top_$2.lib" \
+	VIEWS_WRAPPER=flow/checks/block_views_wrapper.v VIEWS_SDC=flow/checks/block_views.sdc VIEWS_REPORT=$3/$2.rpt \
+	  $(CHECK_TIMER) flow/checks/block_views.tcl > $3/$2.log 2>&1 || { tail -20 $3/$2.log; exit 1; }
+	@if grep -E '$(PNR_UNMATCHED)' $3/$2.log; then echo "block views: a constraint matches nothing"; exit 1; fi
+
+endef
+
+check-block-views: $(if $(filter $(mca_top_VIEW_DIR),$(BLOCK_VIEWS)),views-mca_top)
+	@$(call require_files,$(foreach c,$(FLAT_CORNERS),$(BLOCK_VIEWS)/mca_top_$c.lib) $(VIEWS_FLAT_TABLE),block views)
+	@rm -rf $(VIEWS_CHECK_DIR)
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	$(foreach corner,$(FLAT_CORNERS),$(call views_session,$(BLOCK_VIEWS),$(corner),$(VIEWS_CHECK_DIR)))
+	python3 flow/checks/block_views.py --reports $(VIEWS_CHECK_DIR) --flat $(VIEWS_FLAT_TABLE) \
+	  --tolerance $(VIEWS_TOLERANCE) --table $(VIEWS_CHECK_DIR)/block_views.rpt
+
+# The slow view with the setup arc of res_ready raised by 1 ns must fail the east edge
+# at setup, slow corner, and nothing else.
+VIEWS_FAULT_DIR := $(CHECK_DIR)/block_views_fault
+check-block-views-fault: views-mca_top
+	@rm -rf $(VIEWS_FAULT_DIR)
+	@mkdir -p $(VIEWS_FAULT_DIR)/views
+	cp $(mca_top_VIEW_DIR)/mca_top_fast.lib $(VIEWS_FAULT_DIR)/views/
+	python3 tests/cases/block_views/raise_arc.py $(mca_top_VIEW_DIR)/mca_top_slow.lib $(VIEWS_FAULT_DIR)/views/mca_top_slow.lib \
+	  --pin res_ready --timing-type setup_rising --by 1.0
+	@if $(MAKE) --no-print-directory check-block-views BLOCK_VIEWS=$(VIEWS_FAULT_DIR)/views \
+	  VIEWS_CHECK_DIR=$(VIEWS_FAULT_DIR)/check > $(VIEWS_FAULT_DIR)/check.log 2>&1; then \
+	  echo "the block views check passed a raised setup arc of res_ready"; exit 1; fi
+	@grep -q '^FAIL east setup slow: ' $(VIEWS_FAULT_DIR)/check.log && test $$(grep -c '^FAIL' $(VIEWS_FAULT_DIR)/check.log) -eq 1 \
+	  || { echo "the block views check failed, but not on the east edge's setup alone:"; tail -20 $(VIEWS_FAULT_DIR)/check.log; exit 1; }
+	@grep '^FAIL' $(VIEWS_FAULT_DIR)/check.log
+	@echo "the raised arc was caught on the east edge"
+
+.PHONY: check-block-views check-block-views-fault
+
 # PARTITION PORT SLACK
 # The routed partition alone against a constraint set of its own, one corner a session:
 # the standalone side of the rebudget.
@@ -498,18 +545,18 @@ check-tm2-fault: $(TM2_DIR)/bad.gds
 .PHONY: check-tm2 check-tm2-fault
 
 # GROUPS
-# The quick checks run in every test, flat timing with sign-off. Each fault target
-# passes only when its check fails on the spoiled input.
+# The quick checks run in every test, flat timing and the block views with sign-off.
+# Each fault target passes only when its check fails on the spoiled input.
 CHECKS_QUICK := check-scan check-reset-state check-mask-loop check-tm2 check-clock-slew
 CHECKS_FAULT := check-scan-fault check-reset-state-fault check-mask-loop-fault check-tm2-fault \
-                check-clock-slew-fault check-flat-fault
+                check-clock-slew-fault check-flat-fault check-block-views-fault
 
 checks-quick: $(if $(filter place,$(CHECK_STAGE)),place-mca_antenna place-mca_top)
-	@status=0; for check in $(CHECKS_QUICK) $(filter-out check-flat-fault,$(CHECKS_FAULT)); do \
+	@status=0; for check in $(CHECKS_QUICK) $(filter-out check-flat-fault check-block-views-fault,$(CHECKS_FAULT)); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 checks:
-	@status=0; for check in $(CHECKS_QUICK) check-flat check-weak-bound $(CHECKS_FAULT); do \
+	@status=0; for check in $(CHECKS_QUICK) check-flat check-block-views check-weak-bound $(CHECKS_FAULT); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 
@@ -518,7 +565,7 @@ checks:
 # then the own checks on the routed netlists. A failure of one step does not stop the
 # others, and any failure fails the target.
 SIGNOFF_ARGS ?=
-signoff: gds-mca_antenna abstract-mca_antenna gds-mca_top
+signoff: gds-mca_antenna abstract-mca_antenna gds-mca_top views-mca_top
 	@status=0; \
 	signoff run signoff/mca_antenna.toml $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/mca_top.toml $(SIGNOFF_ARGS) || status=1; \
