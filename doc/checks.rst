@@ -22,6 +22,9 @@ input is missing, a tool ends with an error or a report is cut short.
    * - ``check-flat``
      - flat timing and clock insertion
      - ``make signoff``
+   * - ``check-block-views``
+     - the block timed by its own Liberty views against the flat run's edges
+     - ``make signoff``
    * - ``check-scan``
      - scan shift through all 11 chains
      - ``make test``, ``make signoff``
@@ -45,7 +48,7 @@ input is missing, a tool ends with an error or a report is cut short.
 Each check has a target of the same name with ``-fault`` added. It runs the
 check on a spoiled input kept in ``tests/cases`` and passes only when the check
 fails on the expected items. ``make checks-quick`` runs every check and fault
-target but the flat ones, ``make checks`` runs them all.
+target but flat timing and the block views, ``make checks`` runs them all.
 
 Flat timing
 -----------
@@ -124,6 +127,98 @@ branch window are judged against, the second budget by default.
 The fault target reads functional constraints with 9 ns of setup uncertainty on
 ``clk`` (``tests/cases/flat_timing/tight.func.sdc``) and must fail the
 partition ports at setup. It failed 69 port rows.
+
+Block views
+-----------
+
+``make check-block-views`` times the block by its own Liberty views (the
+integration notes, section Views) in a wrapper of ours,
+``flow/checks/block_views_wrapper.v``. The wrapper puts ``mca_top`` between
+registers of its west and east neighbours, one ``sg13g2_dfrbpq_1`` on every bit
+of ``ant<k>_valid``, ``ant<k>_iq``, ``ant<k>_tag``, ``ant<k>_ready``,
+``res_valid``, ``res_ready`` and ``res_data``, 234 in all. The block's ``clk``
+pin is the reference at 0, with a propagated clock. The registers run on a
+second clock at the neighbours' latency, 5.1 ns at the slow corner and 2.05 ns
+at the fast one, as in the flat run's ``edges`` sessions. Each corner is a
+session of its own in the router's timer, with the kit's cells and the view of
+that corner. A port bit without a register, a register without a port bit, or a
+bit without a setup or a hold path fails the check.
+
+The neighbours spend their share of each port budget of the top's functional
+constraints (4.0 ns west, 5.5 ns east, 0 for hold) as input delays on the Q pins
+of the launching registers and output delays on the D pins of the capturing
+ones, against the neighbour clock (``flow/checks/block_views.sdc``). We chose
+delays at these pins because the timer has no annotated net delays, and because
+they give each port the arrival and required time of the flat run. The
+registers still drive and load the block's pins, but their own clock-to-output,
+setup and hold give way to the delays. The output nets carry the top's output
+load of 0.020 pF, and cell delays take the same 5% derate as in the flat run.
+
+``flow/checks/block_views.py`` then compares the worst setup and hold slack of
+each edge at each corner with the edge rows of the flat run's table,
+``build/flat/final/flat_timing.csv``. It fails on a difference over 0.2 ns, and
+on a missing file, a missing edge or an unparsed row or line.
+
+A view and flat timing differ for three reasons. We separated them once on the
+1.0 layout by timing the top alone, with the partitions by their views, with
+and without the driving cell. At the slow corner (view less flat, ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - West setup
+     - West hold
+     - East setup
+     - East hold
+   * - partition views inside the block's view, against the partition netlists
+     - -0.046
+     - +0.190
+     - 0
+     - 0
+   * - no driving cell on ``clk`` (the flat run drives every input through
+       ``sg13g2_buf_4``, the clock too)
+     - -0.056
+     - -0.076
+     - -0.052
+     - +0.067
+   * - the block's view in the wrapper (interpolation in its tables, the
+       neighbour register's drive and load)
+     - -0.020
+     - +0.002
+     - -0.024
+     - +0.018
+
+At the fast corner no cause exceeds 0.06 ns. The east edge never enters a
+partition, so the partition views leave it alone. The tolerance of 0.2 ns holds
+the largest single cause seen, the partition views on west hold, and lies far
+under the 1 ns of the fault target. On the final layout of 1.0 the check gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge, check
+     - Slow, views / flat
+     - Fast, views / flat
+   * - west, setup
+     - 1.010 / 1.132 ns
+     - 3.860 / 3.908 ns
+   * - west, hold
+     - 1.371 / 1.255 ns
+     - 0.590 / 0.514 ns
+   * - east, setup
+     - 0.509 / 0.585 ns
+     - 2.669 / 2.692 ns
+   * - east, hold
+     - 1.185 / 1.101 ns
+     - 0.481 / 0.484 ns
+
+The largest difference is -0.122 ns, west setup at the slow corner.
+
+The fault target copies the slow view with the setup arc of ``res_ready``
+raised by 1 ns (``tests/cases/block_views/raise_arc.py``) and keeps the fast
+view. It must fail east setup at the slow corner and nothing else. It did, at
+-0.491 against 0.585 ns.
 
 Scan shift
 ----------

@@ -23,7 +23,7 @@ Outline and pins
      - Metal1 to TopMetal1
      - Metal1 to Metal5
    * - Supply pins
-     - ends of the TopMetal2 straps, west and east edges
+     - TopMetal2 straps, 99 of VDD and 99 of VSS, each across the die
      - TopMetal1 straps
 
 The top's pins stand on four edges:
@@ -81,6 +81,27 @@ arrival, not the window's middle.
 ``ring_clk`` reaches its 338 registers 0.97 to 1.05 ns after its pin at the
 slow corner. It has no window, because the register ring runs at 40 ns and
 crosses to ``clk`` only through hand-overs.
+
+The block's Liberty views are timed from the ``clk`` pin, so every arc holds
+the insertion of the registers behind it, and chip integration adds nothing for
+the block's own tree:
+
+- A clock-to-output arc runs from the pin through the tree to the launching
+  register and on to the port. The views' clock tree arcs put the block's
+  registers 4.380 to 4.760 ns behind the pin at the slow corner (1.701 to 1.965
+  ns fast), and ``res_valid`` has a clock-to-output of 6.896 ns (2.750 ns fast).
+- An input's setup arc is lowered by the insertion of the capturing register
+  and its hold arc raised by it. ``ant0_valid`` has a setup of -0.497 ns and a
+  hold of 3.257 ns at the slow corner (-0.235 and 1.383 ns fast). A neighbour
+  clocked at the block's pin time would have to hold its data for 3.3 ns after
+  the edge.
+
+The figures are the first entries of each table, at zero clock slew. The
+setup and hold arcs already hold the block's 5% derate, while the clock-to-output
+and clock tree arcs hold none, so chip integration's own cell derate applies to
+them. The clock at the pin must be propagated: with an ideal clock the timer
+takes the views' clock tree path off every arc, as though the block's registers
+were clocked at the ideal edge.
 
 Port budgets against the neighbours
 -----------------------------------
@@ -143,9 +164,11 @@ in its own domain.
 Power
 -----
 
-The block's supply pins are the ends of its TopMetal2 straps on the west and
-east edges: 16 um wide at a 50 um pitch, alternating VDD and VSS, and at least
-5 um apart where they run side by side. The partitions carry their grid on
+The block's supply pins are its TopMetal2 straps, which run across the die
+from the west edge to the east edge: 16 um wide at a 50 um pitch, alternating
+VDD and VSS, and at least 5 um apart where they run side by side. The DEF gives
+each pin only the strap ends at the two edges, and the LEF view the whole
+straps. The partitions carry their grid on
 Metal5 and TopMetal1 and are joined to the top's TopMetal2 by vias only. The
 static IR drop budget is 2.0% inside a partition and 1.0% in the top, 3% of the
 chip's share in sum; sign-off measured 0.048% in the partition and 0.061% in the top, fed at the strap
@@ -185,6 +208,8 @@ file in build/handoff/MANIFEST. None is committed.
      - mca_top/final.gds
    * - Top netlist and SPEF (slow, typical, fast)
      - mca_top/final.v, mca_top/final_{slow,typ,fast}.spef
+   * - Top LEF and Liberty, func mode (slow, typical, fast)
+     - mca_top/mca_top.lef, mca_top/mca_top_{slow,typ,fast}.lib
    * - Partition GDS, LEF and Liberty (slow, typical, fast)
      - mca_antenna/final.gds, mca_antenna/mca_antenna.lef,
        mca_antenna/mca_antenna_{slow,typ,fast}.lib
@@ -202,6 +227,24 @@ file in build/handoff/MANIFEST. None is committed.
 The flat report of the first budget is judged on the final layout. Its
 source latency window, 2.0 to 2.4 ns, no longer describes the top's branches,
 so its branch rows fail there by design.
+
+The top's LEF and Liberty views are written from its final database, with the
+extracted parasitics and the partition's view of each corner, each corner in a
+session of its own. The Liberty views come from the functional constraints
+without their driving cells. The LEF holds the outline, every signal pin, and
+the die as an obstruction on Metal1 to TopMetal1. Its ``VDD`` and ``VSS`` pins
+(``USE POWER`` and ``USE GROUND``) hold the whole TopMetal2 straps, 16 um wide
+across the die, so TopMetal2 is free between them. ``make check-block-views``
+times the block by these views between neighbour registers and compares each
+edge with the flat run (see the notes on the project's own checks, section
+Block views).
+
+No view is written for scan shift. Chip integration times shift from the
+netlists instead: the top's and the partition's final netlists, linked as one
+hierarchy, the SPEF of each level at each corner (the partition's once for each
+instance) and constraints/mca_top.scan_shift.sdc, as the flat run does. There
+shift met 1.752 ns of setup and 0.353 ns of hold at the slow corner and 0.102
+ns of hold at the fast one.
 
 Test
 ----

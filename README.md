@@ -119,9 +119,10 @@ from `$FLOW_HOME`.
   line `N passed, N failed`.
 - `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
   sign-off command on the partition and then on the top, and then the own
-  checks on the routed netlists (flat timing, scan shift, reset state, mask
-  loop, weak-cell bound, TopMetal2 spacing, clock slew, each with its fault
-  target). `make signoff SIGNOFF_ARGS=--record` also writes the figures to
+  checks on the routed netlists (flat timing, the block timed by its own
+  views, scan shift, reset state, mask loop, weak-cell bound, TopMetal2
+  spacing, clock slew, each with its fault target).
+  `make signoff SIGNOFF_ARGS=--record` also writes the figures to
   runs/signoff.csv.
 - `make release` applies the release bars to both levels, after
   `make signoff`, in build/release.
