@@ -549,10 +549,10 @@ check-tm2-fault: $(TM2_DIR)/bad.gds
 # Each fault target passes only when its check fails on the spoiled input.
 CHECKS_QUICK := check-scan check-reset-state check-mask-loop check-tm2 check-clock-slew
 CHECKS_FAULT := check-scan-fault check-reset-state-fault check-mask-loop-fault check-tm2-fault \
-                check-clock-slew-fault check-flat-fault check-block-views-fault
+                check-clock-slew-fault check-flat-fault check-view-arcs-fault check-block-views-fault
 
 checks-quick: $(if $(filter place,$(CHECK_STAGE)),place-mca_antenna place-mca_top)
-	@status=0; for check in $(CHECKS_QUICK) $(filter-out check-flat-fault check-block-views-fault,$(CHECKS_FAULT)); do \
+	@status=0; for check in $(CHECKS_QUICK) $(filter-out check-flat-fault check-view-arcs-fault check-block-views-fault,$(CHECKS_FAULT)); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 checks:

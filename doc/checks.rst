@@ -220,6 +220,13 @@ raised by 1 ns (``tests/cases/block_views/raise_arc.py``) and keeps the fast
 view. It must fail east setup at the slow corner and nothing else. It did, at
 -0.491 against 0.585 ns.
 
+The rule that writes the views fails on its own when the latest clock tree arc
+or the late clock-to-output of ``res_valid`` is not in corner order, fast under
+typical under slow (``flow/mca_top/view_arcs.py``), since a view written with
+another corner loaded carries that corner's delays. On 1.0 they were 1.965,
+2.907 and 4.760 ns and 2.750, 4.226 and 6.896 ns. ``check-view-arcs-fault``
+gives it a fast view that is a copy of the slow one, and both arcs failed.
+
 Scan shift
 ----------
 

@@ -185,4 +185,21 @@ $(mca_top_VIEW_FILES) &: $(mca_top_DIR)/views.stamp
 	  || { rm -f $(mca_top_VIEW_FILES); exit 1; }
 
 views-mca_top: $(mca_top_VIEW_FILES)
-.PHONY: views-mca_top
+
+# A fast view that is a copy of the slow one, as a session with every corner loaded would
+# write it, must fail the corner order of the key arcs.
+VIEW_ARCS_FAULT_DIR := build/checks/view_arcs_fault
+check-view-arcs-fault: $(mca_top_VIEW_FILES)
+	@rm -rf $(VIEW_ARCS_FAULT_DIR)
+	@mkdir -p $(VIEW_ARCS_FAULT_DIR)
+	cp $(mca_top_VIEW_DIR)/mca_top_slow.lib $(mca_top_VIEW_DIR)/mca_top_typ.lib $(VIEW_ARCS_FAULT_DIR)/
+	cp $(mca_top_VIEW_DIR)/mca_top_slow.lib $(VIEW_ARCS_FAULT_DIR)/mca_top_fast.lib
+	@if python3 flow/mca_top/view_arcs.py --views $(VIEW_ARCS_FAULT_DIR) --report $(VIEW_ARCS_FAULT_DIR)/arcs.rpt \
+	  > $(VIEW_ARCS_FAULT_DIR)/arcs.log 2>&1; then echo "the view arcs passed a fast view with the slow delays"; exit 1; fi
+	@grep -q '^FAIL clock tree, latest sink: ' $(VIEW_ARCS_FAULT_DIR)/arcs.log \
+	  && grep -q '^FAIL res_valid clock-to-output, late: ' $(VIEW_ARCS_FAULT_DIR)/arcs.log \
+	  || { echo "the view arcs failed, but not on the corner order:"; cat $(VIEW_ARCS_FAULT_DIR)/arcs.log; exit 1; }
+	@grep '^FAIL' $(VIEW_ARCS_FAULT_DIR)/arcs.log
+	@echo "the fast view with the slow delays was caught"
+
+.PHONY: views-mca_top check-view-arcs-fault
