@@ -274,5 +274,9 @@ figures above come from that run unless they name another.
   its own run; they were not measured on a flat layout.
 - Every SRAM has slow, typical and fast views, so no figure rests on a
   typical-only model.
+- The block's own LEF and Liberty views came after the closure run. They were
+  written from its final databases and timed by ``make check-block-views``
+  (every edge within 0.122 ns of the flat run), but no ``make signoff`` run has
+  built them yet, and no sign-off check reads them.
 - Not run: a flat DRC of the whole block with the extra rules, a dynamic IR
   analysis, and any check of the block against the chip's real supply pads.
