@@ -11,7 +11,7 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # DERATES
 # Cell delays only. The views' setup and hold arcs already hold the block's own derate,
-# and a check arc takes no cell derate, while their clock-to-output arcs hold none and
+# and a check arc takes no cell derate. The views' clock-to-output arcs hold none and
 # take it here.
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -19,9 +19,9 @@ set_timing_derate -late 1.05 -cell_delay
 # NEIGHBOUR SHARE
 # The port budgets of the top's functional constraints, set on the neighbour registers'
 # pins that face the block: the time that the neighbour spends on its side of each port.
-# The timer has no annotated net delays, and delays at these pins keep each arrival and
-# required time that of the flat run, while the register still drives or loads the pin
-# and keeps its own checks.
+# The timer has no annotated net delays, and delays at these pins give each port the
+# arrival and required time of the flat run. The register still drives or loads the pin,
+# while its own clock-to-output, setup and hold give way to these delays.
 set west_launch [get_pins {west_ant*_valid/Q west_ant*_iq_*/Q west_ant*_tag_*/Q}]
 set west_capture [get_pins {west_ant*_ready/D}]
 set east_launch [get_pins {east_res_ready/Q}]
