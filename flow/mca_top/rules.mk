@@ -132,8 +132,8 @@ $(eval $(call top_stage,route,cts,route))
 $(eval $(call top_stage,eco,route,final))
 
 # The closing ECO writes the extracted parasitics of each corner with the final views.
-$(mca_top_DIR)/final_slow.spef $(mca_top_DIR)/final_fast.spef $(mca_top_DIR)/final.def $(mca_top_DIR)/final.v: \
-  $(mca_top_DIR)/final.odb
+$(mca_top_DIR)/final_slow.spef $(mca_top_DIR)/final_typ.spef $(mca_top_DIR)/final_fast.spef \
+  $(mca_top_DIR)/final.def $(mca_top_DIR)/final.v: $(mca_top_DIR)/final.odb
 
 # GDS
 # The routed DEF is merged with the kit's layouts of the cells and SRAMs and with the
@@ -156,3 +156,50 @@ $(mca_top_DIR)/final.gds: $(mca_top_DIR)/gds.stamp $(mca_top_DIR)/final.odb
 
 gds-mca_top: $(mca_top_DIR)/final.gds
 .PHONY: gds-mca_top
+
+# BLOCK VIEWS
+# The block's own LEF and Liberty views for chip integration, written from its final
+# database with the extracted parasitics and the partition's view of each corner, one
+# corner a session. Only func mode has views.
+mca_top_VIEW_DIR := $(mca_top_DIR)/views
+mca_top_VIEW_FILES := $(mca_top_VIEW_DIR)/mca_top.lef $(foreach c,$(ABSTRACT_CORNERS),$(mca_top_VIEW_DIR)/mca_top_$c.lib)
+
+$(mca_top_DIR)/views.stamp: FORCE $(mca_top_DIR)/final.odb
+	$(call stamp,$@,$(mca_top_DIR)/final.odb flow/mca_top/views.tcl flow/mca_top/view_lef.tcl flow/mca_top/view_arcs.py $(mca_top_SDC) \
+	  $(foreach c,$(ABSTRACT_CORNERS),$(mca_top_DIR)/final_$c.spef $(call top_backend_libs,$c)) $(mca_top_FLOW_INPUTS),\
+	  $(mca_top_FLOW_SETTINGS))
+
+$(mca_top_VIEW_FILES) &: $(mca_top_DIR)/views.stamp
+	@rm -rf $(mca_top_VIEW_DIR)
+	@mkdir -p $(mca_top_VIEW_DIR)
+	$(foreach c,$(ABSTRACT_CORNERS),\
+	  $(mca_top_FLOW_ENV) FLOW_LIBS="$(call top_backend_libs,$c)" VIEW_CORNER=$c \
+	  VIEW_DB=$(mca_top_DIR)/final.odb VIEW_SPEF=$(mca_top_DIR)/final_$c.spef VIEW_SDC=$(mca_top_SDC) \
+	  VIEW_DIR=$(abspath $(mca_top_VIEW_DIR)) \
+	  $(PNR_RUN) flow/mca_top/views.tcl > $(mca_top_VIEW_DIR)/$c.log 2>&1 \
+	  || { tail -30 $(mca_top_VIEW_DIR)/$c.log; rm -f $(mca_top_VIEW_DIR)/mca_top_$c.lib; exit 1; };)
+	@if grep -E '$(PNR_UNMATCHED)' $(mca_top_VIEW_DIR)/*.log; then \
+	  echo "views: a constraint matches nothing"; rm -f $(mca_top_VIEW_FILES); exit 1; fi
+	@test -s $(mca_top_VIEW_DIR)/mca_top.lef || { echo "views: no LEF written"; exit 1; }
+	python3 flow/mca_top/view_arcs.py --views $(mca_top_VIEW_DIR) --report $(mca_top_VIEW_DIR)/arcs.rpt \
+	  || { rm -f $(mca_top_VIEW_FILES); exit 1; }
+
+views-mca_top: $(mca_top_VIEW_FILES)
+
+# A fast view that is a copy of the slow one, as a session with every corner loaded would
+# write it, must fail the corner order of the key arcs.
+VIEW_ARCS_FAULT_DIR := build/checks/view_arcs_fault
+check-view-arcs-fault: $(mca_top_VIEW_FILES)
+	@rm -rf $(VIEW_ARCS_FAULT_DIR)
+	@mkdir -p $(VIEW_ARCS_FAULT_DIR)
+	cp $(mca_top_VIEW_DIR)/mca_top_slow.lib $(mca_top_VIEW_DIR)/mca_top_typ.lib $(VIEW_ARCS_FAULT_DIR)/
+	cp $(mca_top_VIEW_DIR)/mca_top_slow.lib $(VIEW_ARCS_FAULT_DIR)/mca_top_fast.lib
+	@if python3 flow/mca_top/view_arcs.py --views $(VIEW_ARCS_FAULT_DIR) --report $(VIEW_ARCS_FAULT_DIR)/arcs.rpt \
+	  > $(VIEW_ARCS_FAULT_DIR)/arcs.log 2>&1; then echo "the view arcs passed a fast view with the slow delays"; exit 1; fi
+	@grep -q '^FAIL clock tree, latest sink: ' $(VIEW_ARCS_FAULT_DIR)/arcs.log \
+	  && grep -q '^FAIL res_valid clock-to-output, late: ' $(VIEW_ARCS_FAULT_DIR)/arcs.log \
+	  || { echo "the view arcs failed, but not on the corner order:"; cat $(VIEW_ARCS_FAULT_DIR)/arcs.log; exit 1; }
+	@grep '^FAIL' $(VIEW_ARCS_FAULT_DIR)/arcs.log
+	@echo "the fast view with the slow delays was caught"
+
+.PHONY: views-mca_top check-view-arcs-fault
