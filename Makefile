@@ -537,6 +537,61 @@ release: gds-mca_antenna abstract-mca_antenna gds-mca_top
 	exit $$status
 .PHONY: checks-quick checks signoff release check-weak-bound
 
+# HAND-OFF CONSTRAINTS
+# The flow's SDCs place their port budgets at the mean clock arrival through the sign-off
+# helper, which only reads on this machine and resolves against the database in hand.
+# The hand-off copies name the register that each level's final database resolved to,
+# in a session set up as the closing stage's timing, and source nothing. They never
+# rebuild a layout: the stamps read the final databases as they stand.
+HANDOFF_SDC_DIR := build/handoff_sdc
+SDC_HELPER      := /opt/signoff/sdc.tcl
+SDC_COMMIT      := $(or $(shell git rev-parse HEAD 2>/dev/null),unknown)
+SDC_TREE        := $(strip $(if $(filter unknown,$(SDC_COMMIT)),not a git checkout,\
+                     $(if $(shell git status --porcelain),with uncommitted changes,clean)))
+HANDOFF_SDCS    := mca_top.func mca_top.scan_shift mca_antenna.func mca_antenna.scan_shift \
+                   first_budget/mca_antenna.func first_budget/mca_antenna.scan_shift
+HANDOFF_SDC_FILES := $(foreach sdc,$(HANDOFF_SDCS),$(HANDOFF_SDC_DIR)/$(sdc).sdc)
+RESOLVE_INPUTS   = flow/common/resolve_sdc.tcl flow/common/setup.tcl $(SDC_HELPER)
+
+# $1 is the level, $2 the folder of the session copies and the log, $3 the level's own
+# settings.
+define resolve_session
+	@mkdir -p $2
+	$3 FLOW_THREADS=$(THREADS) RESOLVE_TIMING=flow/$1/timing.tcl RESOLVE_DB=$($1_DIR)/final.odb \
+	RESOLVE_SPEF=$($1_DIR)/final RESOLVE_HELPER=$(SDC_HELPER) RESOLVE_SESSION=$2 \
+	RESOLVE_COMMIT=$(SDC_COMMIT) RESOLVE_TREE="$(SDC_TREE)" \
+	  $(PNR_RUN) flow/common/resolve_sdc.tcl > $2/resolve.log 2>&1 \
+	  || { tail -20 $2/resolve.log; rm -f $@; exit 1; }
+	@if grep -E '$(PNR_UNMATCHED)' $2/resolve.log; then echo "$@: a constraint matches nothing"; rm -f $@; exit 1; fi
+	@grep '^resolved ' $2/resolve.log
+endef
+
+$(HANDOFF_SDC_DIR)/mca_top.stamp: FORCE
+	$(call stamp,$@,$(mca_top_DIR)/final.odb $(foreach c,slow typ fast,$(mca_top_DIR)/final_$c.spef) constraints/mca_top.*.sdc \
+	  $(RESOLVE_INPUTS) $(mca_top_BACKEND_INPUTS),"$(PNR_VERSION)" $(SDC_COMMIT) "$(SDC_TREE)")
+$(HANDOFF_SDC_DIR)/mca_top.func.sdc $(HANDOFF_SDC_DIR)/mca_top.scan_shift.sdc &: $(HANDOFF_SDC_DIR)/mca_top.stamp
+	$(call resolve_session,mca_top,$(HANDOFF_SDC_DIR)/session/mca_top,$(mca_top_BACKEND_ENV) \
+	  RESOLVE_OUT=$(HANDOFF_SDC_DIR)/mca_top.func.sdc RESOLVE_SHIFT_OUT=$(HANDOFF_SDC_DIR)/mca_top.scan_shift.sdc)
+
+# The partition's flow times one constraint set at a time, so each SDC has a session.
+# $1 is the hand-off name, $2 the flow's SDC.
+define resolve_partition
+$(HANDOFF_SDC_DIR)/$1.stamp: FORCE
+	$$(call stamp,$$@,$(mca_antenna_DIR)/final.odb $(foreach c,slow typ fast,$(mca_antenna_DIR)/final_$c.spef) $2 \
+	  $$(RESOLVE_INPUTS) $$(mca_antenna_BACKEND_INPUTS),"$$(PNR_VERSION)" $$(SDC_COMMIT) "$$(SDC_TREE)")
+$(HANDOFF_SDC_DIR)/$1.sdc: $(HANDOFF_SDC_DIR)/$1.stamp
+	$$(call resolve_session,mca_antenna,$(HANDOFF_SDC_DIR)/session/$1,$$(mca_antenna_BACKEND_ENV) \
+	  FLOW_SDC=$2 RESOLVE_OUT=$$@)
+endef
+
+$(eval $(call resolve_partition,mca_antenna.func,constraints/mca_antenna.func.sdc))
+$(eval $(call resolve_partition,mca_antenna.scan_shift,constraints/mca_antenna.scan_shift.sdc))
+$(eval $(call resolve_partition,first_budget/mca_antenna.func,constraints/first_budget/mca_antenna.func.sdc))
+$(eval $(call resolve_partition,first_budget/mca_antenna.scan_shift,constraints/first_budget/mca_antenna.scan_shift.sdc))
+
+handoff-sdc: $(HANDOFF_SDC_FILES)
+.PHONY: handoff-sdc
+
 # HAND-OFF VIEWS
 # What chip integration receives, copied from the databases that the sign-off run
 # judged, with a digest of each file. doc/integration.rst lists the views.
@@ -548,21 +603,20 @@ HANDOFF_VIEWS = \
   $(foreach c,slow typ fast,$(mca_antenna_DIR)/final_$c.spef) \
   $(mca_antenna_DIR)/abstract/mca_antenna.lef \
   $(foreach c,slow typ fast,$(mca_antenna_DIR)/abstract/mca_antenna_$c.lib) \
-  constraints/mca_top.func.sdc constraints/mca_top.scan_shift.sdc \
-  constraints/mca_antenna.func.sdc constraints/mca_antenna.scan_shift.sdc \
-  constraints/first_budget/mca_antenna.func.sdc constraints/first_budget/mca_antenna.scan_shift.sdc
+  $(HANDOFF_SDC_FILES)
 
 # The flat timing of the first budget is judged on the same layout. Its clock window
 # predates the rebudget, so its misses are reported and do not stop the hand-off.
 handoff: gds-mca_antenna abstract-mca_antenna gds-mca_top
+	@$(MAKE) --no-print-directory handoff-sdc
 	@$(call require_files,$(HANDOFF_VIEWS),hand-off)
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)/mca_top $(HANDOFF_DIR)/mca_antenna $(HANDOFF_DIR)/constraints/first_budget
 	cp $(mca_top_DIR)/final.gds $(mca_top_DIR)/final.v $(mca_top_DIR)/final_*.spef $(HANDOFF_DIR)/mca_top/
 	cp $(mca_antenna_DIR)/final.gds $(mca_antenna_DIR)/final.v $(mca_antenna_DIR)/final_*.spef \
 	  $(mca_antenna_DIR)/abstract/mca_antenna.lef $(mca_antenna_DIR)/abstract/mca_antenna_*.lib $(HANDOFF_DIR)/mca_antenna/
-	cp constraints/mca_top.*.sdc constraints/mca_antenna.*.sdc $(HANDOFF_DIR)/constraints/
-	cp constraints/first_budget/*.sdc $(HANDOFF_DIR)/constraints/first_budget/
+	cp $(HANDOFF_SDC_DIR)/mca_top.*.sdc $(HANDOFF_SDC_DIR)/mca_antenna.*.sdc $(HANDOFF_DIR)/constraints/
+	cp $(HANDOFF_SDC_DIR)/first_budget/*.sdc $(HANDOFF_DIR)/constraints/first_budget/
 	$(MAKE) --no-print-directory check-flat CHECK_STAGE=final FLAT_DIR=$(HANDOFF_DIR)/flat_second_budget
 	-$(MAKE) --no-print-directory check-flat CHECK_STAGE=final FLAT_DIR=$(HANDOFF_DIR)/flat_first_budget \
 	  FLAT_BUDGETS=constraints/first_budget/mca_antenna.func.sdc > $(HANDOFF_DIR)/flat_first_budget.log 2>&1
