@@ -498,18 +498,18 @@ check-tm2-fault: $(TM2_DIR)/bad.gds
 .PHONY: check-tm2 check-tm2-fault
 
 # GROUPS
-# The quick checks run in every test, flat timing with sign-off. Each fault target
-# passes only when its check fails on the spoiled input.
+# The quick checks run in every test, flat timing and the hand-off constraints with
+# sign-off. Each fault target passes only when its check fails on the spoiled input.
 CHECKS_QUICK := check-scan check-reset-state check-mask-loop check-tm2 check-clock-slew
 CHECKS_FAULT := check-scan-fault check-reset-state-fault check-mask-loop-fault check-tm2-fault \
-                check-clock-slew-fault check-flat-fault
+                check-clock-slew-fault check-flat-fault check-handoff-sdc-fault
 
 checks-quick: $(if $(filter place,$(CHECK_STAGE)),place-mca_antenna place-mca_top)
-	@status=0; for check in $(CHECKS_QUICK) $(filter-out check-flat-fault,$(CHECKS_FAULT)); do \
+	@status=0; for check in $(CHECKS_QUICK) $(filter-out check-flat-fault check-handoff-sdc-fault,$(CHECKS_FAULT)); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 checks:
-	@status=0; for check in $(CHECKS_QUICK) check-flat check-weak-bound $(CHECKS_FAULT); do \
+	@status=0; for check in $(CHECKS_QUICK) check-flat check-handoff-sdc check-weak-bound $(CHECKS_FAULT); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 
@@ -592,6 +592,74 @@ $(eval $(call resolve_partition,first_budget/mca_antenna.scan_shift,constraints/
 handoff-sdc: $(HANDOFF_SDC_FILES)
 .PHONY: handoff-sdc
 
+# HAND-OFF CONSTRAINTS AGAINST THE FLOW'S
+# Each final database is timed twice in sessions like the generator's, once with the
+# flow's SDCs and once with the hand-off SDCs. The same register is referred to, so
+# every figure must agree to the last reported digit.
+SDC_CHECK_DIR := $(CHECK_DIR)/handoff_sdc
+$(foreach sdc,$(HANDOFF_SDCS),$(eval HANDOFF_SDC_$(sdc) ?= $(HANDOFF_SDC_DIR)/$(sdc).sdc))
+SDC_CASES := mca_top mca_antenna.func mca_antenna.scan_shift \
+             first_budget/mca_antenna.func first_budget/mca_antenna.scan_shift
+
+SDC_LEVEL_mca_top := mca_top
+SDC_MODE_mca_top  := func
+SDC_FLOW_mca_top  := FLOW_SDC=constraints/mca_top.func.sdc FLOW_SHIFT_SDC=constraints/mca_top.scan_shift.sdc
+SDC_HANDOFF_mca_top = FLOW_SDC=$(HANDOFF_SDC_mca_top.func) FLOW_SHIFT_SDC=$(HANDOFF_SDC_mca_top.scan_shift)
+SDC_FILES_mca_top   = $(HANDOFF_SDC_mca_top.func) $(HANDOFF_SDC_mca_top.scan_shift)
+define sdc_partition_case
+SDC_LEVEL_$1 := mca_antenna
+SDC_MODE_$1  := $(lastword $(subst ., ,$1))
+SDC_FLOW_$1  := FLOW_SDC=$(patsubst %,constraints/%.sdc,$1)
+SDC_HANDOFF_$1 = FLOW_SDC=$$(HANDOFF_SDC_$1)
+SDC_FILES_$1   = $$(HANDOFF_SDC_$1)
+endef
+$(foreach case,$(filter-out mca_top,$(SDC_CASES)),$(eval $(call sdc_partition_case,$(case))))
+
+# $1 is the case and $2 the side, flow or handoff.
+define sdc_check_session
+	$($(SDC_LEVEL_$1)_BACKEND_ENV) FLOW_THREADS=$(THREADS) $(if $(filter flow,$2),$(SDC_FLOW_$1),$(SDC_HANDOFF_$1)) \
+	SDC_TIMING=flow/$(SDC_LEVEL_$1)/timing.tcl SDC_DB=$($(SDC_LEVEL_$1)_DIR)/final.odb \
+	SDC_SPEF=$($(SDC_LEVEL_$1)_DIR)/final SDC_MODE=$(SDC_MODE_$1) SDC_REPORT=$(SDC_CHECK_DIR)/$1.$2.rpt \
+	  $(CHECK_TIMER) flow/checks/sdc_timing.tcl > $(SDC_CHECK_DIR)/$1.$2.log 2>&1 \
+	  || { tail -20 $(SDC_CHECK_DIR)/$1.$2.log; exit 1; }
+	@if grep -E '$(PNR_UNMATCHED)' $(SDC_CHECK_DIR)/$1.$2.log; then echo "$1, $2: a constraint matches nothing"; exit 1; fi
+
+endef
+
+check-handoff-sdc:
+	@$(call require_files,$(foreach level,mca_top mca_antenna,$($(level)_DIR)/final.odb \
+	  $(foreach c,slow typ fast,$($(level)_DIR)/final_$c.spef)) constraints/*.sdc constraints/first_budget/*.sdc,hand-off SDC)
+	@$(MAKE) --no-print-directory $(foreach case,$(SDC_CASES),$(SDC_FILES_$(case)))
+	@rm -rf $(SDC_CHECK_DIR)
+	@mkdir -p $(SDC_CHECK_DIR)/first_budget
+	$(foreach case,$(SDC_CASES),$(foreach side,flow handoff,$(call sdc_check_session,$(case),$(side))))
+	python3 flow/checks/sdc_compare.py --folder $(SDC_CHECK_DIR) \
+	  $(foreach case,$(SDC_CASES),--case $(case) $(SDC_LEVEL_$(case)) "$(SDC_FILES_$(case))")
+
+# The partition's functional hand-off SDC with the output budget of ant_ready raised by
+# 2 ns must fail func at every corner and leave scan_shift alone. Only the partition's
+# second budget is timed, to keep the target short.
+SDC_FAULT_DIR := $(CHECK_DIR)/handoff_sdc_fault
+check-handoff-sdc-fault:
+	@$(MAKE) --no-print-directory $(HANDOFF_SDC_mca_antenna.func)
+	@mkdir -p $(SDC_FAULT_DIR)
+	python3 tests/cases/handoff_sdc/raise_budget.py $(HANDOFF_SDC_mca_antenna.func) \
+	  $(SDC_FAULT_DIR)/mca_antenna.func.sdc ant_ready 2.0
+	@if $(MAKE) --no-print-directory check-handoff-sdc SDC_CHECK_DIR=$(SDC_FAULT_DIR)/check \
+	  SDC_CASES="mca_antenna.func mca_antenna.scan_shift" HANDOFF_SDC_mca_antenna.func=$(SDC_FAULT_DIR)/mca_antenna.func.sdc \
+	  > $(SDC_FAULT_DIR)/check.log 2>&1; then \
+	  echo "the hand-off SDC check passed a raised output budget"; exit 1; fi
+	@for corner in slow typ fast; do \
+	  grep -q "^FAIL mca_antenna func $$corner second budget: .*outputs setup" $(SDC_FAULT_DIR)/check.log \
+	  || { echo "the hand-off SDC check failed, but not on func at the $$corner corner:"; grep -E '^FAIL' $(SDC_FAULT_DIR)/check.log; exit 1; }; \
+	done
+	@if grep '^FAIL' $(SDC_FAULT_DIR)/check.log | grep -v '^FAIL mca_antenna func '; then \
+	  echo "the hand-off SDC check failed on more than the spoiled mode"; exit 1; fi
+	@grep '^FAIL' $(SDC_FAULT_DIR)/check.log
+	@echo "the raised output budget was caught"
+
+.PHONY: check-handoff-sdc check-handoff-sdc-fault
+
 # HAND-OFF VIEWS
 # What chip integration receives, copied from the databases that the sign-off run
 # judged, with a digest of each file. doc/integration.rst lists the views.
@@ -617,6 +685,7 @@ handoff: gds-mca_antenna abstract-mca_antenna gds-mca_top
 	  $(mca_antenna_DIR)/abstract/mca_antenna.lef $(mca_antenna_DIR)/abstract/mca_antenna_*.lib $(HANDOFF_DIR)/mca_antenna/
 	cp $(HANDOFF_SDC_DIR)/mca_top.*.sdc $(HANDOFF_SDC_DIR)/mca_antenna.*.sdc $(HANDOFF_DIR)/constraints/
 	cp $(HANDOFF_SDC_DIR)/first_budget/*.sdc $(HANDOFF_DIR)/constraints/first_budget/
+	$(MAKE) --no-print-directory check-handoff-sdc
 	$(MAKE) --no-print-directory check-flat CHECK_STAGE=final FLAT_DIR=$(HANDOFF_DIR)/flat_second_budget
 	-$(MAKE) --no-print-directory check-flat CHECK_STAGE=final FLAT_DIR=$(HANDOFF_DIR)/flat_first_budget \
 	  FLAT_BUDGETS=constraints/first_budget/mca_antenna.func.sdc > $(HANDOFF_DIR)/flat_first_budget.log 2>&1
