@@ -37,6 +37,9 @@ input is missing, a tool ends with an error or a report is cut short.
    * - ``check-clock-slew``
      - slew at every clock pin against ``set_max_transition -clock_path``
      - ``make test``, ``make signoff``
+   * - ``check-handoff-sdc``
+     - the hand-off SDCs time each final database exactly as the flow's
+     - ``make signoff``, ``make handoff``
    * - ``check-weak-bound``
      - the weak cell of the ``sinr`` case against the bound of the
        specification's signal targets
@@ -45,7 +48,8 @@ input is missing, a tool ends with an error or a report is cut short.
 Each check has a target of the same name with ``-fault`` added. It runs the
 check on a spoiled input kept in ``tests/cases`` and passes only when the check
 fails on the expected items. ``make checks-quick`` runs every check and fault
-target but the flat ones, ``make checks`` runs them all.
+target but the flat ones and the hand-off constraints, which need both levels
+routed. ``make checks`` runs them all.
 
 Flat timing
 -----------
@@ -216,6 +220,44 @@ pin over the limit, and also when no clock tree is built. The fault target
 adds a limit of 0.01 ns to the functional constraints
 (``tests/cases/clock_slew/tight.func.sdc``). About 13,700 of 13,719 clock pins
 were reported over it.
+
+Hand-off constraints
+--------------------
+
+The flow's SDCs place every port budget at the mean clock arrival through the
+sign-off helper (``[at_mean_arrival clk]``), which only reads on this machine
+and picks its register in whatever database the SDC is read with. ``make
+handoff-sdc`` writes the hand-off copies with ``flow/common/resolve_sdc.tcl``.
+It loads each level's final database as the closing stage times it: the slow,
+typical and fast corners, at the top the two shift scenes as well, the
+extracted SPEF of each corner, and then the constraints read once more. Every
+call of the helper is recorded, and the copy replaces it by what it returned,
+``[list -clock clk -reference_pin [get_pins {...}]]``, and leaves the helper's
+``source`` line out. The top's two modes are resolved in one session, as its
+flow reads them, and each partition SDC in a session of its own. The first
+three lines of a copy name the flow's SDC, the database with its sha256 digest
+and the checkout, and say whether the checkout had uncommitted changes.
+
+``check-handoff-sdc`` times each final database twice, with the flow's SDCs and
+with the hand-off SDCs, in sessions set up like the generator's. Both are read
+plainly with ``read_sdc``, as sign-off reads them. At every mode and corner of
+the session it compares the worst setup and hold slack over all endpoints, over
+the paths from the data inputs and over the paths to the outputs, printed to
+0.1 ps. The tolerance is zero, because both sides refer to the same register.
+The cases are the top with both modes and the partition's four SDCs (two
+modes, two budgets). ``flow/checks/sdc_compare.py`` prints the table and fails
+on any difference, a missing or cut-short report, an unparsed line, a mode
+without a slow or fast row, and a hand-off SDC that still reads the helper.
+
+The top's figures equal those of its closing stage's report. The partition's
+output paths read 0.4 ns better than there, because its flow reads every output
+delay that much tighter behind the tree.
+
+The fault target raises the ``-max`` output budget of ``ant_ready`` from 6.1 to
+8.1 ns in a copy of the partition's functional hand-off SDC
+(``tests/cases/handoff_sdc/raise_budget.py``) and times the second budget's two
+modes with it. It must fail ``func`` at the slow, typical and fast corners and
+nothing else. At the slow corner the worst setup fell from +1.156 to -0.671 ns.
 
 Weak-cell bound
 ---------------

@@ -169,12 +169,50 @@ late) and budgets each interface from the flat run. runs/partition_budgets.rst
 gives every port's budget in both versions with its flat slack in each
 instance.
 
+Constraints
+-----------
+
+The hand-off SDCs stand alone. The flow's own constraints place every port
+budget at the mean clock arrival through a helper of the sign-off machine,
+which picks the reference register when the SDC is read. In the hand-off
+copies that choice is already made. Each budget names its reference as
+``-clock CLOCK -reference_pin [get_pins {...}]``, the clock pin of the register
+whose arrival lies nearest the mean arrival of that clock at every corner, and
+the files source nothing. The pins were resolved in each level's final
+database (build/mca_top/final.odb and build/mca_antenna/final.odb, the
+databases that sign-off judged) with the extracted parasitics of the slow,
+typical and fast corners, and the first three lines of each file give the
+database's sha256 digest and the checkout it was written from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constraint set
+     - ``clk``
+     - ``ring_clk``
+   * - ``mca_top``, func and scan_shift
+     - ``u_rank.g_rsrp[10].rsrp_stored[39]$_DFF_PP0_/CLK``
+     - ``u_cdc.transfer_config[66]$_DFF_P_/CLK``
+   * - ``mca_antenna``, both modes of both budgets
+     - ``u_fft.pipe_valid[7]$_DFF_PN0_/CLK``
+     -
+
+The budgets count from that register's clock arrival only when clocks are
+propagated. The SDCs propagate them when ``::clock_tree_built`` is 1, so set it
+before reading them on the routed block, as the flow does. The own check
+``check-handoff-sdc`` times both levels with these copies and with the flow's
+constraints and finds the same worst slack to 0.1 ps in every mode and corner.
+A pin name refers to one database. Another layout of either level needs its
+SDCs written again from its own final database.
+
 Views
 -----
 
 ``make handoff`` builds every view under build/handoff from a clean checkout,
 from the same databases that ``make signoff`` judges, with a digest of each
-file in build/handoff/MANIFEST. None is committed.
+file in build/handoff/MANIFEST. None is committed. The SDCs are written from
+the final databases as described under Constraints, and the target checks
+them with ``check-handoff-sdc``.
 
 .. list-table::
    :header-rows: 1
@@ -190,9 +228,10 @@ file in build/handoff/MANIFEST. None is committed.
        mca_antenna/mca_antenna_{slow,typ,fast}.lib
    * - Partition netlist and SPEF
      - mca_antenna/final.v, mca_antenna/final_{slow,typ,fast}.spef
-   * - Top SDC by mode
+   * - Top SDC by mode, reference pins resolved
      - constraints/mca_top.func.sdc, constraints/mca_top.scan_shift.sdc
-   * - Partition constraint set, second and first budget
+   * - Partition constraint set, second and first budget, reference pins
+       resolved
      - constraints/mca_antenna.{func,scan_shift}.sdc,
        constraints/first_budget/mca_antenna.{func,scan_shift}.sdc
    * - Flat timing of both budget versions

@@ -119,15 +119,17 @@ from `$FLOW_HOME`.
   line `N passed, N failed`.
 - `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
   sign-off command on the partition and then on the top, and then the own
-  checks on the routed netlists (flat timing, scan shift, reset state, mask
-  loop, weak-cell bound, TopMetal2 spacing, clock slew, each with its fault
-  target). `make signoff SIGNOFF_ARGS=--record` also writes the figures to
+  checks on the routed netlists (flat timing, hand-off constraints, scan
+  shift, reset state, mask loop, weak-cell bound, TopMetal2 spacing, clock
+  slew, each with its fault target). `make signoff SIGNOFF_ARGS=--record` also writes the figures to
   runs/signoff.csv.
 - `make release` applies the release bars to both levels, after
   `make signoff`, in build/release.
 - `make handoff` copies every hand-off view from the databases that the
   sign-off run judged into build/handoff, with a digest of each file
-  (doc/integration.rst lists them).
+  (doc/integration.rst lists them). Its SDCs name the reference register of
+  every port budget as resolved in the final databases, so they stand alone
+  (`make handoff-sdc` writes only these).
 
 ## Documents
 
