@@ -542,7 +542,8 @@ release: gds-mca_antenna abstract-mca_antenna gds-mca_top
 # helper, which only reads on this machine and resolves against the database in hand.
 # The hand-off copies name the register that each level's final database resolved to,
 # in a session set up as the closing stage's timing, and source nothing. They never
-# rebuild a layout: the stamps read the final databases as they stand.
+# rebuild a layout: the stamps read the final databases as they stand. The generator
+# stays out of flow/common, whose scripts every stage's stamp reads.
 HANDOFF_SDC_DIR := build/handoff_sdc
 SDC_HELPER      := /opt/signoff/sdc.tcl
 SDC_COMMIT      := $(or $(shell git rev-parse HEAD 2>/dev/null),unknown)
@@ -551,7 +552,7 @@ SDC_TREE        := $(strip $(if $(filter unknown,$(SDC_COMMIT)),not a git checko
 HANDOFF_SDCS    := mca_top.func mca_top.scan_shift mca_antenna.func mca_antenna.scan_shift \
                    first_budget/mca_antenna.func first_budget/mca_antenna.scan_shift
 HANDOFF_SDC_FILES := $(foreach sdc,$(HANDOFF_SDCS),$(HANDOFF_SDC_DIR)/$(sdc).sdc)
-RESOLVE_INPUTS   = flow/common/resolve_sdc.tcl flow/common/setup.tcl $(SDC_HELPER)
+RESOLVE_INPUTS   = flow/handoff/resolve_sdc.tcl flow/common/setup.tcl $(SDC_HELPER)
 
 # $1 is the level, $2 the folder of the session copies and the log, $3 the level's own
 # settings.
@@ -560,7 +561,7 @@ define resolve_session
 	$3 FLOW_THREADS=$(THREADS) RESOLVE_TIMING=flow/$1/timing.tcl RESOLVE_DB=$($1_DIR)/final.odb \
 	RESOLVE_SPEF=$($1_DIR)/final RESOLVE_HELPER=$(SDC_HELPER) RESOLVE_SESSION=$2 \
 	RESOLVE_COMMIT=$(SDC_COMMIT) RESOLVE_TREE="$(SDC_TREE)" \
-	  $(PNR_RUN) flow/common/resolve_sdc.tcl > $2/resolve.log 2>&1 \
+	  $(PNR_RUN) flow/handoff/resolve_sdc.tcl > $2/resolve.log 2>&1 \
 	  || { tail -20 $2/resolve.log; rm -f $@; exit 1; }
 	@if grep -E '$(PNR_UNMATCHED)' $2/resolve.log; then echo "$@: a constraint matches nothing"; rm -f $@; exit 1; fi
 	@grep '^resolved ' $2/resolve.log

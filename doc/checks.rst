@@ -227,7 +227,7 @@ Hand-off constraints
 The flow's SDCs place every port budget at the mean clock arrival through the
 sign-off helper (``[at_mean_arrival clk]``), which only reads on this machine
 and picks its register in whatever database the SDC is read with. ``make
-handoff-sdc`` writes the hand-off copies with ``flow/common/resolve_sdc.tcl``.
+handoff-sdc`` writes the hand-off copies with ``flow/handoff/resolve_sdc.tcl``.
 It loads each level's final database as the closing stage times it: the slow,
 typical and fast corners, at the top the two shift scenes as well, the
 extracted SPEF of each corner, and then the constraints read once more. Every
