@@ -233,6 +233,24 @@ the threshold is registered before head tap 0 reaches the compare. Taps 160 to
 of a strong cell's leakage out of the floor. The signal-processing notes below
 give the SINR ceiling that the remaining leakage sets.
 
+Partition outputs left open
+---------------------------
+
+The partition is one netlist placed four times, so every instance has every
+port, and the top reads only what it needs:
+
+- ``tap_valid`` and ``tap_floor`` of ``u_ant1`` to ``u_ant3``. All four
+  partitions run the same per-cell schedule from the same commands on the same
+  edges, so the combiner takes the tap timing and the floor flag of ``u_ant0``
+  alone and the other three copies are not read.
+- ``tap_power[31]`` of every instance. A tap power is at most 25,612^2 =
+  6.56e8, below 2^29.3 (Arithmetic, Ranges), so bits 30 and
+  31 are never set. The contract carries 31 bits, and the combiner reads bits
+  0 to 30.
+
+The flat timing report lists these ports as open at the top (no path); the
+partition's own sign-off still times them against their budgets.
+
 Clocks and modes
 ----------------
 
@@ -399,11 +417,66 @@ ahead of both the partitions' trunk and the top's tree. The clock tree stage
 sets it to leave 0.3 ns to the branch chain (9 cells of 0.128 ns on placement
 estimates), pads the branches to 3.9 ns and then the top's tree to the
 partitions' mean sink arrival. The ECO stage sets the branch and top chains
-again from extracted wires, to within 0.08 ns of their targets. The flat run on
+again from extracted wires, to within 0.08 ns of their targets, and then
+centres the clock as described below. The flat run on
 the rebuilt layout with the first budget measured the branches at 3.876 to
 3.889 ns and every sink of ``clk`` at 4.479 to 4.761 ns at the slow corner
 (1.762 to 1.953 ns at the fast corner), with partition trees of 0.72 to 0.82 ns and a
 skew of 0.28 ns (``make check-flat CHECK_STAGE=final``, runs/partition_rebudget.rst).
+
+Release 1.0 left the latest sink 18 ps inside the window's end (5.082 ns) and
+the branches 7 to 25 ps inside the source latency window (3.975 to 3.993 ns).
+Two causes were found on the extracted layout:
+
+- The padding chains move in whole ``sg13g2_buf_4`` cells of about 0.19 ns on
+  extracted wires, so the branches could only land within half a step of
+  3.9 ns.
+- The top's registers spread about their mean unevenly. The free registers
+  and most gated groups lay within 0.05 ns of the mean, but the registers
+  behind two clock gates (``u_sequencer.u_applied_gate``, 134 registers, and
+  ``u_cdc.u_pending_gate``, 138) came out 0.07 to 0.25 ns late. The tree
+  builder balances a gate's branch against the rest of the tree on placement
+  estimates, and these two branches are long (about 1.2 ns from the gate to
+  its registers), so the error of the estimate grows with them.
+
+The ECO stage now treats each cause where it arises. A gate whose registers
+would sit closer to the mean one tree stage earlier takes its clock from the
+net that feeds its current tree buffer. On this layout that moves the two
+gates above by 0.261 and 0.144 ns. Then the common chain and the top's own
+chain are trimmed by cell size (``sg13g2_buf_2``, ``_4`` or ``_8``), one change
+at a time, each time taking the change that brings the measure closest to its
+target, and the change is routed and extracted again. One ``sg13g2_buf_8`` in
+the common chain took the branches from 3.982 to 3.900 ns. The top's chain has
+only two cells left after padding, and no size change brought its registers
+closer than 0.03 ns to their target, which the window does not need.
+
+.. list-table:: Clock of ``clk`` at the slow corner, flat timing with extracted parasitics
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.0.1
+     - Target
+   * - Branches
+     - 3.975 to 3.993 ns
+     - 3.893 to 3.911 ns
+     - within 0.03 ns of 3.9 ns
+   * - Sinks
+     - 4.684 to 5.082 ns
+     - 4.549 to 4.878 ns
+     - 4.45 to 4.95 ns (0.15 ns inside 4.3 to 5.1 ns)
+   * - Margins to 4.3 and 5.1 ns
+     - 0.384 and 0.018 ns
+     - 0.249 and 0.222 ns
+     - at least 0.15 ns
+   * - Skew
+     - 0.398 ns
+     - 0.330 ns
+     - at most 0.8 ns
+
+The 1.0.1 figures come from ``make check-flat CHECK_STAGE=final`` on the
+working build of commit ab63985; section Release 1.0.1 gives those of the
+release run.
 
 The west and east neighbours' clocks are not known beyond the window. The flat
 run times the top's west and east ports against a virtual clock with the
