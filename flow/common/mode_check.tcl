@@ -1,13 +1,12 @@
 source $::env(FLOW_COMMON)/setup.tcl
 source $::env(FLOW_COMMON)/checks.tcl
+source $::env(FLOW_COMMON)/spares.tcl
 load_stage place
 estimate_parasitics -placement
 
 # CHECKS
-with_output_to_variable setup_faults {
-    check_setup -verbose
-}
-require {[string trim $setup_faults] eq ""} "constraints leave endpoints open: $setup_faults"
+set setup_faults [setup_faults]
+require {$setup_faults eq ""} "constraints leave endpoints open: $setup_faults"
 
 # REPORTS
 set report [open $::env(FLOW_REPORT) w]

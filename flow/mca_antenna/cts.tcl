@@ -1,7 +1,9 @@
 source $::env(FLOW_COMMON)/setup.tcl
 source $::env(FLOW_COMMON)/checks.tcl
+source $::env(FLOW_COMMON)/spares.tcl
 source flow/mca_antenna/timing.tcl
 load_stage place
+set spares [spare_counts]
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 
 # PORT BUFFERS
@@ -102,6 +104,8 @@ estimate_parasitics -placement
 # CHECKS
 check_placement -verbose
 require [check_macros] "illegal macro placement"
+require {[spare_counts] eq $spares} "spares changed from $spares to [spare_counts]"
+report_spares kept
 
 proc clock_net_fanout {block} {
     set worst 0

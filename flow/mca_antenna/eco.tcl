@@ -2,8 +2,10 @@ source $::env(FLOW_COMMON)/setup.tcl
 source $::env(FLOW_COMMON)/checks.tcl
 source flow/mca_antenna/timing.tcl
 source flow/mca_antenna/route_checks.tcl
+source $::env(FLOW_COMMON)/spares.tcl
 set ::clock_tree_built 1
 load_stage route
+set spares [spare_counts]
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 set_routing_layers -signal Metal1-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
@@ -38,6 +40,8 @@ check_placement -verbose
 
 # CHECKS
 require [check_macros] "illegal macro placement"
+require {[spare_counts] eq $spares} "spares changed from $spares to [spare_counts]"
+report_spares kept
 foreach net {VDD VSS} {
     check_power_grid -net $net
 }

@@ -1,6 +1,7 @@
 source $::env(FLOW_COMMON)/setup.tcl
 source $::env(FLOW_COMMON)/scan.tcl
 source $::env(FLOW_COMMON)/checks.tcl
+source $::env(FLOW_COMMON)/spares.tcl
 load_stage pdn
 
 # SETTINGS
@@ -16,6 +17,12 @@ global_placement -timing_driven -routability_driven -density 0.65
 # SCAN CHAINS
 stitch_scan_chains sg13g2_sdf* scan_in scan_out 2 20.0
 
+# SPARE CELLS
+# Islands in 50 um bins that placed cells fill to 30% or more, 12 um clear of the SRAMs
+# as their halo is.
+set spare_islands 12
+puts "spare islands: [place_spares $spare_islands 50.0 0.3 12.0 {}]"
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
@@ -26,14 +33,14 @@ estimate_parasitics -placement
 # CHECKS
 check_placement -verbose
 require [check_macros] "illegal macro placement"
+require {[spare_counts] eq [planned_spares $spare_islands]} "spares [spare_counts] differ from the plan"
+report_spares placed
 global_connect
 foreach net {VDD VSS} {
     check_power_grid -net $net
 }
-with_output_to_variable setup_faults {
-    check_setup -verbose
-}
-require {[string trim $setup_faults] eq ""} "constraints leave endpoints open: $setup_faults"
+set setup_faults [setup_faults]
+require {$setup_faults eq ""} "constraints leave endpoints open: $setup_faults"
 
 # REPORTS
 with_output_to_variable area {

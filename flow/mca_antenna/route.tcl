@@ -2,8 +2,10 @@ source $::env(FLOW_COMMON)/setup.tcl
 source $::env(FLOW_COMMON)/checks.tcl
 source flow/mca_antenna/timing.tcl
 source flow/mca_antenna/route_checks.tcl
+source $::env(FLOW_COMMON)/spares.tcl
 set ::clock_tree_built 1
 load_stage cts
+set spares [spare_counts]
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 
 proc estimate_global_routes {} {
@@ -62,6 +64,8 @@ check_placement -verbose
 
 # CHECKS
 require [check_macros] "illegal macro placement"
+require {[spare_counts] eq $spares} "spares changed from $spares to [spare_counts]"
+report_spares kept
 foreach net {VDD VSS} {
     check_power_grid -net $net
 }

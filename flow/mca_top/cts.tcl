@@ -3,6 +3,7 @@ source $::env(FLOW_COMMON)/checks.tcl
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/timing.tcl
 source [file dirname [info script]]/clock.tcl
+source $::env(FLOW_COMMON)/spares.tcl
 load_stage place
 read_modes
 set_dont_use $dont_use
@@ -308,6 +309,8 @@ report_slack "repaired"
 # CHECKS
 check_placement -verbose
 require [check_macros] "illegal macro placement"
+require {[spare_counts] eq [planned_spares $spare_islands]} "spares [spare_counts] differ from the plan"
+report_spares kept
 
 set fanout 0
 foreach net [$block getNets] {

@@ -75,6 +75,7 @@ write_clock_report $::env(FLOW_BUILD)/eco_padded_clock.rpt
 # REPAIR
 # Hold margins stay as in the earlier stages; setup is repaired to a small margin only,
 # since the wires are now extracted.
+source $::env(FLOW_COMMON)/spares.tcl
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.05
@@ -94,6 +95,8 @@ check_placement -verbose
 
 # CHECKS
 require [check_macros] "illegal macro placement"
+require {[spare_counts] eq [planned_spares $spare_islands]} "spares [spare_counts] differ from the plan"
+report_spares kept
 foreach net {VDD VSS} {
     check_power_grid -net $net
 }

@@ -2,6 +2,7 @@ source $::env(FLOW_COMMON)/setup.tcl
 source $::env(FLOW_COMMON)/checks.tcl
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/scan_chains.tcl
+source $::env(FLOW_COMMON)/spares.tcl
 load_stage pdn
 
 set block [ord::get_db_block]
@@ -25,6 +26,25 @@ global_placement -timing_driven -density $place_density
 stitch_clock_chains clk {8 9}
 stitch_clock_chains ring_clk {10}
 
+# SPARE CELLS
+# Islands in 50 um bins of the logic column that placed cells fill to 30% or more,
+# clear of the SRAM halos. The partitions' column, the gap east of it where the clock
+# trunk runs, and the clock entry by the clock pin, where the trunk's first run and the
+# common chain stand, are left out.
+set dbu [$block getDbUnitsPerMicron]
+set partition_right 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && ![string match RM_IHPSG13_* [$master getName]]} {
+        set partition_right [expr {max($partition_right, [[$inst getBBox] xMax] / double($dbu))}]
+    }
+}
+set column_left [expr {$partition_right + $column_gap}]
+set die_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set clock_x [expr {[[[lindex [[$block findBTerm clk] getBPins] 0] getBBox] xMax] / double($dbu)}]
+set avoid [list [list 0 0 $column_left $die_top] [list $column_left 0 [expr {$clock_x + 30.0}] 40.0]]
+puts "spare islands: [place_spares $spare_islands 50.0 0.3 $macro_halo $avoid]"
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
@@ -34,14 +54,14 @@ estimate_parasitics -placement
 # CHECKS
 check_placement -verbose
 require [check_macros] "illegal macro placement"
+require {[spare_counts] eq [planned_spares $spare_islands]} "spares [spare_counts] differ from the plan"
+report_spares placed
 global_connect
 foreach net {VDD VSS} {
     check_power_grid -net $net
 }
-with_output_to_variable setup_faults {
-    check_setup -verbose
-}
-require {[string trim $setup_faults] eq ""} "constraints leave endpoints open: $setup_faults"
+set setup_faults [setup_faults]
+require {$setup_faults eq ""} "constraints leave endpoints open: $setup_faults"
 
 # TIMING AT THE SLOW CORNER
 set worst [sta::worst_slack -max]

@@ -3,6 +3,7 @@ source $::env(FLOW_COMMON)/checks.tcl
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/timing.tcl
 source [file dirname [info script]]/antennas.tcl
+source $::env(FLOW_COMMON)/spares.tcl
 set ::clock_tree_built 1
 load_stage cts
 read_modes
@@ -73,6 +74,8 @@ check_placement -verbose
 
 # CHECKS
 require [check_macros] "illegal macro placement"
+require {[spare_counts] eq [planned_spares $spare_islands]} "spares [spare_counts] differ from the plan"
+report_spares kept
 foreach net {VDD VSS} {
     check_power_grid -net $net
 }
