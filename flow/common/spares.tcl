@@ -233,3 +233,27 @@ proc setup_faults {} {
     }
     return [string trim [join $faults \n]]
 }
+
+# DECAPS
+# Decaps go into every gap that takes one, before the last detailed route, so that the
+# router sees them. The filler placer must close each gap, so fill cells take the rest
+# and are taken out again, and the plain fill after routing closes the gaps.
+proc place_decaps {decaps fills} {
+    filler_placement -prefix decap_ [concat $decaps $fills]
+    set counts [dict create]
+    foreach cell $decaps {
+        dict set counts $cell 0
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match decap_* [$inst getName]]} {
+            continue
+        }
+        set cell [[$inst getMaster] getName]
+        if {$cell in $decaps} {
+            dict incr counts $cell
+        } else {
+            odb::dbInst_destroy $inst
+        }
+    }
+    return $counts
+}

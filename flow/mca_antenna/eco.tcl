@@ -27,6 +27,11 @@ repair_timing -hold -hold_margin 0.1
 repair_timing -setup -setup_margin 0.05
 detailed_placement
 check_placement -verbose
+
+# DECAPS
+set decaps [place_decaps {sg13g2_decap_8 sg13g2_decap_4} {sg13g2_fill_2 sg13g2_fill_1}]
+puts "decaps: $decaps"
+global_connect
 global_route -end_incremental
 
 # DETAILED ROUTE
@@ -42,6 +47,10 @@ check_placement -verbose
 require [check_macros] "illegal macro placement"
 require {[spare_counts] eq $spares} "spares changed from $spares to [spare_counts]"
 report_spares kept
+set report [open $::env(FLOW_BUILD)/final_cells.rpt w]
+puts $report "spares [spare_counts]"
+puts $report "decaps $decaps"
+close $report
 foreach net {VDD VSS} {
     check_power_grid -net $net
 }

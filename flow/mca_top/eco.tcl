@@ -74,7 +74,7 @@ write_clock_report $::env(FLOW_BUILD)/eco_padded_clock.rpt
 
 # REPAIR
 # Hold margins stay as in the earlier stages; setup is repaired to a small margin only,
-# since the wires are now extracted.
+# since the wires are now extracted. Decaps go in only before this last route.
 source $::env(FLOW_COMMON)/spares.tcl
 remove_fillers
 global_route -start_incremental
@@ -85,6 +85,9 @@ puts "partition pin diodes after repair: [protect_partition_pins sg13g2_antennan
 global_connect
 detailed_placement
 check_placement -verbose
+set decaps [place_decaps {sg13g2_decap_8 sg13g2_decap_4} {sg13g2_fill_2 sg13g2_fill_1}]
+puts "decaps: $decaps"
+global_connect
 route_edits repaired
 set antenna_violations [check_antennas -report_file $::env(FLOW_BUILD)/eco_antenna.rpt]
 
@@ -97,6 +100,10 @@ check_placement -verbose
 require [check_macros] "illegal macro placement"
 require {[spare_counts] eq [planned_spares $spare_islands]} "spares [spare_counts] differ from the plan"
 report_spares kept
+set report [open $::env(FLOW_BUILD)/final_cells.rpt w]
+puts $report "spares [spare_counts]"
+puts $report "decaps $decaps"
+close $report
 foreach net {VDD VSS} {
     check_power_grid -net $net
 }
