@@ -396,10 +396,15 @@ three places:
 
 The delay therefore goes in a common chain of ``sg13g2_buf_4`` by the clock pin,
 ahead of both the partitions' trunk and the top's tree. The clock tree stage
-sets it to leave 0.3 ns to the branch chain (9 cells of 0.128 ns on placement
+sets it to leave 0.6 ns to the branch chain (8 cells of 0.128 ns on placement
 estimates), pads the branches to 3.9 ns and then the top's tree to the
 partitions' mean sink arrival. The ECO stage sets the branch and top chains
-again from extracted wires, to within 0.08 ns of their targets. The flat run on
+again from extracted wires, to within 0.08 ns of their targets. It can only
+take cells out of the branch chain, not out of the common chain, and the
+legalized chains came out up to 0.51 ns slower than the placement estimates
+that sized them. With 0.3 ns left to it, the branch chain held one cell and
+the ECO stopped on the first layout with spare cells, so the reserve is
+0.6 ns (two cells). The flat run on
 the rebuilt layout with the first budget measured the branches at 3.876 to
 3.889 ns and every sink of ``clk`` at 4.479 to 4.761 ns at the slow corner
 (1.762 to 1.953 ns at the fast corner), with partition trees of 0.72 to 0.82 ns and a

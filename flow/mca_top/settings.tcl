@@ -59,7 +59,9 @@ set trunk_step 400.0
 set trunk_cell sg13g2_buf_16
 set pad_cell sg13g2_buf_4
 set branch_target 3.9         ;# block pin to each partition clock port, slow corner, late
-set branch_reserve 0.3        ;# left to the branch chain once the common chain is set
+# The ECO takes padding back from the branch chain only, so the reserve keeps two cells
+# there for the spread that legalization gives the chains.
+set branch_reserve 0.6        ;# left to the branch chain once the common chain is set
 set branch_least 3.8
 set branch_most 4.0
 set branch_spread_most 0.2
