@@ -497,6 +497,19 @@ check-tm2-fault: $(TM2_DIR)/bad.gds
 
 .PHONY: check-tm2 check-tm2-fault
 
+# DECAP CAPACITANCE
+# Each decap cell's capacitance from the kit's netlist and typical models, and the total
+# of each level's decaps from the counts that its closing ECO writes.
+DECAP_DIR   := $(CHECK_DIR)/decap
+DECAP_CELLS := sg13g2_decap_8 sg13g2_decap_4
+
+decap-capacitance:
+	@$(call require_files,$(mca_antenna_DIR)/final_cells.rpt $(mca_top_DIR)/final_cells.rpt,decap capacitance)
+	python3 flow/checks/decap_capacitance.py --cells $(DECAP_CELLS) --out $(DECAP_DIR) \
+	  --levels mca_antenna=$(mca_antenna_DIR)/final_cells.rpt mca_top=$(mca_top_DIR)/final_cells.rpt
+
+.PHONY: decap-capacitance
+
 # GROUPS
 # The quick checks run in every test, flat timing with sign-off. Each fault target
 # passes only when its check fails on the spoiled input.
