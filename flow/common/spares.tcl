@@ -153,7 +153,7 @@ proc place_spares {islands pitch least_fill keep_out avoid} {
             set tie [odb::dbInst_create $block $tie_master spare_${island}_tie_$n]
             $tie setLocation $x $y
             $tie setPlacementStatus PLACED
-            set net [odb::dbNet_create $block spare_${island}_tie_$n]
+            set net [odb::dbNet_create $block spare_${island}_low_$n]
             [$tie findITerm $output] connect $net
             foreach iterm [lrange $inputs $first [expr {$first + $spare_tie_loads - 1}]] {
                 $iterm connect $net
