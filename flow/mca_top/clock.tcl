@@ -288,6 +288,12 @@ proc raise_gate {gate arrivals mean} {
     }
     $clock_pin disconnect
     $clock_pin connect $parent
+
+    # A tree buffer that drove the gate alone would be left with no load.
+    if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+    }
     return $gain
 }
 
