@@ -304,9 +304,15 @@ foreach {chain clock} $chains {
     }
     verdict scan_chain/$chain [expr {$fault eq ""}] [expr {$fault eq "" ? "$length flops on $clock" : $fault}]
 }
-set loose [lmap name $scan_flops { expr {[dict exists $seen $name] ? [continue] : $name} }]
-verdict scan_cover [expr {[llength $scan_flops] > 0 && ![llength $loose]}] \
-    "[llength $scan_flops] scan flops, [llength $loose] on no chain [lrange $loose 0 4]"
+# Spare flops stay off the chains, and every other scan flop is on one.
+set spares [lsearch -all -inline -glob $scan_flops spare_*]
+set functional [lsearch -all -inline -not -glob $scan_flops spare_*]
+set loose [lmap name $functional { expr {[dict exists $seen $name] ? [continue] : $name} }]
+verdict scan_cover [expr {[llength $functional] > 0 && ![llength $loose]}] \
+    "[llength $functional] scan flops, [llength $loose] on no chain [lrange $loose 0 4]"
+set chained [lmap name $spares { expr {[dict exists $seen $name] ? $name : [continue]} }]
+verdict scan_spares [expr {![llength $chained]}] \
+    "[llength $spares] spare flops, [llength $chained] on a chain [lrange $chained 0 4]"
 
 # TOPMETAL2 SPACING
 # The kit's TM2.bR: lines wider than 5 um that run side by side for more than 50 um

@@ -78,14 +78,15 @@ check-floorplan: $(mca_top_DIR)/place.odb $(mca_antenna_DIR)/floorplan.odb $(mca
 	  $(mca_top_DIR)/check_partition.log $(mca_top_DIR)/check_top.log; \
 	exit $$status
 
-# The check must fail on a spoiled floorplan: one partition mirrored and one channel
-# widened past the plan's limit.
+# The check must fail on a spoiled floorplan: one partition mirrored, one channel
+# widened past the plan's limit and a spare flop taken into a scan chain.
 CHECK_FAULT_CASE := tests/cases/floorplan_check/spoiled_top.tcl
 check-floorplan-fault: $(mca_top_DIR)/place.odb
 	@if $(call check_level,mca_top,place,$(mca_top_DIR)/place.odb,$(CHECK_FAULT_CASE)) > $(mca_top_DIR)/check_fault.log 2>&1; then \
 	  echo "the check passed the spoiled floorplan of $(CHECK_FAULT_CASE)"; exit 1; fi
 	@grep -q '^FAIL mca_top:orientation/u_ant2 ' $(mca_top_DIR)/check_fault.log \
 	  && grep -q '^FAIL mca_top:channel/u_ant3 ' $(mca_top_DIR)/check_fault.log \
+	  && grep -q '^FAIL mca_top:scan_spares ' $(mca_top_DIR)/check_fault.log \
 	  || { echo "the check failed, but not on the spoiled items:"; grep -E '^FAIL|rror' $(mca_top_DIR)/check_fault.log; exit 1; }
 	@grep -E '^FAIL' $(mca_top_DIR)/check_fault.log
 	@echo "the spoiled floorplan was caught"
