@@ -350,6 +350,136 @@ and east edges, and the IR analysis is fed there.
 The static IR drop limit of 3% is shared out between the levels, because their
 drops add: 2.0% inside a partition and 1.0% in the top.
 
+Spare cells and decap
+---------------------
+
+Both levels carry islands of spare cells, so that a fix after tape-out can be
+made in the metal layers alone, and the free space of the rows holds decap
+cells.
+
+Every island holds the same mix:
+
+.. list-table:: Spare island
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Reason
+   * - ``sg13g2_inv_1``
+     - 2
+     - polarity fixes, the commonest change
+   * - ``sg13g2_nand2_1``
+     - 2
+     - general logic, and with the inverters any other gate
+   * - ``sg13g2_nor2_1``
+     - 1
+     - general logic, active-low terms
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - an and-or term or a gated enable in one cell
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select, or a hold path round a register
+   * - ``sg13g2_xor2_1``
+     - 1
+     - compares and parity
+   * - ``sg13g2_buf_1``, ``sg13g2_buf_4``
+     - 1 each
+     - a hold delay, and a driver for a longer wire
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a new register with scan and reset, like every flop of the design
+   * - ``sg13g2_tielo``
+     - 4
+     - ties for the 31 inputs, at most 8 loads each
+
+Every input is tied low, the flops' clock and reset included, so that a spare
+flop holds 0 and no spare switches. Outputs are left open. The kit's Liberty
+allows a fanout of 8, and sign-off applies it to tie nets too, so an island
+needs four ties. Cells are named ``spare_<island>_<kind>_<n>`` and the tie nets
+``spare_<island>_low_<n>``.
+
+.. list-table:: Spare cells per level
+   :header-rows: 1
+
+   * - Level
+     - Islands
+     - Spare cells (flops)
+     - With ties
+     - Share of the synthesized logic cells
+   * - ``mca_antenna``
+     - 12
+     - 156 (24)
+     - 204
+     - 1.5%
+   * - ``mca_top``
+     - 18
+     - 234 (36)
+     - 306
+     - 1.6%
+
+The place stage lays the islands after the scan chains are stitched, so that
+no chain takes a spare flop, and before legalization, which spreads each
+island round its site. The core is cut into 50 um bins. A logic bin is one
+that placed cells fill to 30% or more and that keeps clear of every macro by
+its halo (12 um in the partition, 10 um in the top). In the top, the
+partitions' column with the trunk gap east of it is left out, and so is a
+40 um strip along the south edge from the logic column's west side to 30 um
+past the clock pin, where the trunk's first run and the padding chains stand.
+The first island takes the densest logic bin and every further island the
+logic bin farthest from those taken, which spreads the islands evenly over the
+partition's logic band and the top's column. In the top, 14 of the 18 islands
+lie in the mid-height band of the combiner, sequencer, metrics and result
+formatter, 8 of them in its east half by the result pins. The planned
+metal-only change near the result path (6 to 8 flops with reset and 20 to 30
+gates) takes three or four of them.
+
+Combinational spares and ties are ``dont_touch``. The spare flops are not,
+because the clock tree builder stops on such a flop, and their clock pins are
+tied, so no tree reaches them. The clock tree, route and ECO stages of both
+levels stop if the spare cells change in count or kind. The place stage's
+setup check leaves out the spare flops' tied clock pins, which the timer lists
+as unclocked. Any other unclocked pin still fails it. The floorplan check fails
+if a spare flop is on a scan chain. Sign-off's structure,
+equivalence, rtl, clock and timing checks pass with the spares and need no
+entry. Their open outputs count as unannotated drivers in the flat timing
+report, 858 in each session (156 in each partition and 234 in the top).
+
+The closing ECO of each level puts ``sg13g2_decap_8`` and ``sg13g2_decap_4``
+into every gap of the rows that takes one, after its last repair and
+legalization and before its last detailed route, so that the router sees them.
+The plain fill closes the gaps of one to three sites after routing. In the top
+only the final route gets decaps, and the padding rounds route without them.
+
+.. list-table:: Decap per level
+   :header-rows: 1
+
+   * - Level
+     - ``sg13g2_decap_8``
+     - ``sg13g2_decap_4``
+     - Capacitance
+   * - ``mca_antenna``
+     - 52,844
+     - 2,259
+     - 1.915 nF
+   * - ``mca_top``, own rows
+     - 124,340
+     - 5,409
+     - 4.508 nF
+   * - block, top and four partitions
+     -
+     -
+     - 12.17 nF
+
+Each cell's capacitance comes from the kit's netlist and typical models. An
+ngspice AC run at 1 MHz, with the cell biased at 1.2 V and 25 C, gives
+35.47 fF for ``sg13g2_decap_8`` and 17.92 fF for ``sg13g2_decap_4``
+(``make decap-capacitance``, which also totals each level's counts from its
+``final_cells.rpt``). The counts come from the build in the run record Spare
+cells and decap build.
+No dynamic IR analysis is run, so what the decaps do for supply noise is not
+measured.
+
 Budgets
 -------
 

@@ -28,3 +28,7 @@ top_second_budget_trial,flat,0.976,0.000,0.066,-,-,-
 closure_antenna_signoff,signoff,1.016,0.000,0.130,0,0,1904521
 closure_top_signoff,signoff,0.881,0.000,0.104,0,0,10478214
 closure_flat_second_budget,flat,0.746,0.000,0.103,-,-,-
+spares_decap_antenna,final,0.821,0.000,0.117,-,0,-
+spares_decap_top,final,0.657,0.000,0.121,-,0,-
+spares_decap_top_scan_shift,final,3.310,0.000,0.121,-,0,-
+spares_decap_flat,flat,0.657,0.000,0.121,-,-,-

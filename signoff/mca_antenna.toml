@@ -27,6 +27,8 @@ name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# The spare cells (spare_*) need no entry: the structure check finds no constant
+# output or unread input on them, and an entry that matches no finding fails.
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]

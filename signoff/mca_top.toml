@@ -32,6 +32,9 @@ lef = "build/mca_antenna/abstract/mca_antenna.lef"
 gds = "build/mca_antenna/final.gds"
 lib = { slow = "build/mca_antenna/abstract/mca_antenna_slow.lib", typical = "build/mca_antenna/abstract/mca_antenna_typ.lib", fast = "build/mca_antenna/abstract/mca_antenna_fast.lib" }
 
+# The spare cells (spare_*) need no [[allow]] entry: the structure check finds no
+# constant output or unread input on them, and an entry that matches no finding fails.
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

@@ -81,6 +81,11 @@ What is closed since the first full pass:
 
 What is open:
 
+- Spare cells and decap fill. Both levels now carry spare islands and decaps
+  (specification, Spare cells and decap). Their build meets timing at both
+  levels and passes flat timing and the sign-off checks that were run on it
+  (run record Spare cells and decap build), but no whole sign-off run has been
+  made on it yet, so the figures above are still those of release 1.0.
 - Cancellation. A strong cell's own cancellation leaves -26.0 dB (flat) and
   -27.2 dB (two-path) against a target of -40 dB, and a cell 20 dB weaker of
   the same shift reads sinr_q8 234 against a bound of 576. The edge fill met
