@@ -395,9 +395,9 @@ Every island holds the same mix:
 
 Every input is tied low, the flops' clock and reset included, so that a spare
 flop holds 0 and no spare switches. Outputs are left open. The kit's Liberty
-allows a fanout of 8, and sign-off applies it to tie nets too, so an island
-needs four ties. Cells are named ``spare_<island>_<kind>_<n>`` and the tie nets
-``spare_<island>_low_<n>``.
+sets a fanout limit of 8, which holds for tie nets as for any other, so an
+island needs four ties. Cells are named ``spare_<island>_<kind>_<n>`` and the
+tie nets ``spare_<island>_low_<n>``.
 
 .. list-table:: Spare cells per level
    :header-rows: 1
@@ -440,10 +440,10 @@ tied, so no tree reaches them. The clock tree, route and ECO stages of both
 levels stop if the spare cells change in count or kind. The place stage's
 setup check leaves out the spare flops' tied clock pins, which the timer lists
 as unclocked. Any other unclocked pin still fails it. The floorplan check fails
-if a spare flop is on a scan chain. Sign-off's structure,
-equivalence, rtl, clock and timing checks pass with the spares and need no
-entry. Their open outputs count as unannotated drivers in the flat timing
-report, 858 in each session (156 in each partition and 234 in the top).
+if a spare flop is on a scan chain. Sign-off's structure, equivalence, rtl,
+clock and timing checks pass with the spares and need no entry. Their open
+outputs count as unannotated drivers in the flat timing report, 858 in each
+session (156 in each partition and 234 in the top).
 
 The closing ECO of each level puts ``sg13g2_decap_8`` and ``sg13g2_decap_4``
 into every gap of the rows that takes one, after its last repair and
@@ -476,9 +476,8 @@ ngspice AC run at 1 MHz, with the cell biased at 1.2 V and 25 C, gives
 35.47 fF for ``sg13g2_decap_8`` and 17.92 fF for ``sg13g2_decap_4``
 (``make decap-capacitance``, which also totals each level's counts from its
 ``final_cells.rpt``). The counts come from the build in the run record Spare
-cells and decap build.
-No dynamic IR analysis is run, so what the decaps do for supply noise is not
-measured.
+cells and decap build. No dynamic IR analysis is run, so what the decaps do
+for supply noise is not measured.
 
 Budgets
 -------
