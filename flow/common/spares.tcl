@@ -16,11 +16,11 @@ set spare_mix {
     flop  sg13g2_sdfrbpq_1 2
 }
 set spare_tie sg13g2_tielo
-# The kit's Liberty allows a fanout of 8, which the sign-off checks on tie nets too.
+# The kit's Liberty sets a fanout limit of 8, tie nets included.
 set spare_tie_loads 8
 
 # ISLAND SITES
-# The die is cut into bins of the given pitch. A bin is a logic bin if placed cells fill
+# The core is cut into bins of the given pitch. A bin is a logic bin if placed cells fill
 # at least least_fill of it, and it keeps clear of every macro by keep_out and of the
 # boxes to avoid ({left bottom right top} in um). The islands take the densest logic
 # bin and then, each in turn, the logic bin farthest from those taken.
