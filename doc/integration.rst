@@ -192,6 +192,14 @@ late) and budgets each interface from the flat run. runs/partition_budgets.rst
 gives every port's budget in both versions with its flat slack in each
 instance.
 
+Some partition outputs are left open inside the block, and a netlist or
+timing tool will report them as unloaded. The four instances are one netlist
+and run the same schedule on the same edges, so the top reads ``tap_valid``
+and ``tap_floor`` of ``u_ant0`` only, and those of ``u_ant1`` to ``u_ant3``
+stay open. ``tap_power[31]`` of every instance stays open as well, since a tap
+power never exceeds 25,612^2 = 6.56e8, below 2^29.3, and the top reads bits 0
+to 30. The flat timing report lists these ports as open at the top.
+
 Constraints
 -----------
 
