@@ -57,26 +57,26 @@ are asynchronous. A chain by the ``clk`` pin carries most of the insertion
 delay, ahead of the split between the partitions' trunk and the top's own
 tree, so that every path inside the block shares it.
 
-.. list-table:: Insertion of ``clk``, func mode, flat timing with extracted parasitics (runs/closure_signoff.rst)
+.. list-table:: Insertion of ``clk``, func mode, flat timing with extracted parasitics (runs/release_1_0_1.rst)
    :header-rows: 1
 
    * - Figure
      - Slow corner
      - Fast corner
    * - Pin to every flop and SRAM clock pin
-     - 4.684 to 5.082 ns (window 4.3 to 5.1 ns)
-     - 1.812 to 2.017 ns
+     - 4.663 to 4.910 ns (window 4.3 to 5.1 ns)
+     - 1.819 to 1.969 ns
    * - Pin to each partition clock port
-     - 3.975 to 3.993 ns
-     - 1.625 to 1.632 ns
+     - 3.884 to 3.904 ns
+     - 1.583 to 1.590 ns
    * - Skew over every sink
-     - 0.398 ns
-     - 0.205 ns
+     - 0.247 ns
+     - 0.150 ns
 
-The latest sink lies only 18 ps inside the window's end at the slow corner,
-because the last padding step left the branches 0.08 to 0.09 ns over their
-3.9 ns target. Chip integration should take 5.1 ns as the block's latest
-arrival, not the window's middle.
+Every sink lies at least 0.19 ns inside the window at the slow corner (0.364
+ns from its start, 0.190 ns from its end), and the branches lie within 0.016 ns
+of their 3.9 ns target. Chip integration should still take 5.1 ns as the
+block's latest arrival, since the window is what the block guarantees.
 
 ``ring_clk`` reaches its 338 registers 0.97 to 1.05 ns after its pin at the
 slow corner. It has no window, because the register ring runs at 40 ns and
@@ -88,12 +88,12 @@ the block's own tree:
 
 - A clock-to-output arc runs from the pin through the tree to the launching
   register and on to the port. The views' clock tree arcs put the block's
-  registers 4.380 to 4.760 ns behind the pin at the slow corner (1.701 to 1.965
-  ns fast), and ``res_valid`` has a clock-to-output of 6.896 ns (2.750 ns fast).
+  registers 4.372 to 4.607 ns behind the pin at the slow corner (1.710 to 1.933
+  ns fast), and ``res_valid`` has a clock-to-output of 6.807 ns (2.745 ns fast).
 - An input's setup arc is lowered by the insertion of the capturing register
-  and its hold arc raised by it. ``ant0_valid`` has a setup of -0.497 ns and a
-  hold of 3.257 ns at the slow corner (-0.235 and 1.383 ns fast). A neighbour
-  clocked at the block's pin time would have to hold its data for 3.3 ns after
+  and its hold arc raised by it. ``res_ready`` has a setup of -1.468 ns and a
+  hold of 3.742 ns at the slow corner (-0.540 and 1.451 ns fast). A neighbour
+  clocked at the block's pin time would have to hold its data for 3.7 ns after
   the edge.
 
 The figures are the first entries of each table, at zero clock slew. The
@@ -171,8 +171,14 @@ each pin only the strap ends at the two edges, and the LEF view the whole
 straps. The partitions carry their grid on
 Metal5 and TopMetal1 and are joined to the top's TopMetal2 by vias only. The
 static IR drop budget is 2.0% inside a partition and 1.0% in the top, 3% of the
-chip's share in sum; sign-off measured 0.048% in the partition and 0.061% in the top, fed at the strap
-ends.
+chip's share in sum; sign-off measured 0.050% in the partition and 0.095% in
+the top, fed at the strap ends (release 1.0.1).
+
+The rows' free space holds the kit's decap cells where they fit:
+1.915 nF in each partition and 4.508 nF in the top's own rows, 12.17 nF over
+the block at the typical corner (specification, Spare cells and decap). No
+dynamic IR analysis was run, so these figures are not yet set against a
+switching current.
 
 Partition views
 ---------------
@@ -290,8 +296,8 @@ No view is written for scan shift. Chip integration times shift from the
 netlists instead: the top's and the partition's final netlists, linked as one
 hierarchy, the SPEF of each level at each corner (the partition's once for each
 instance) and constraints/mca_top.scan_shift.sdc, as the flat run does. There
-shift met 1.752 ns of setup and 0.353 ns of hold at the slow corner and 0.102
-ns of hold at the fast one.
+shift met 2.693 ns of setup and 0.356 ns of hold at the slow corner and 0.121
+ns of hold at the fast one (release 1.0.1).
 
 Test
 ----
@@ -302,12 +308,18 @@ and 9 on ``clk`` in the top and 10 on ``ring_clk``. Shift runs at 40 ns with
 ``scan_en`` and ``test_mode`` high; ``test_mode`` takes both resets from their
 pins. In functional mode both are held low.
 
+Both levels hold spare cells for changes in metal only, each named
+``spare_<island>_<kind>_<n>``: 204 in each partition (24 scan flops) and 306 in
+the top (36 scan flops). Their inputs are tied low, their outputs are open,
+and no spare flop is on a scan chain, so the chain lengths above hold
+(specification, Spare cells and decap).
+
 What was run
 ------------
 
 Both levels were signed off by the machine's sign-off command in one
 ``make signoff`` run from a clean checkout, partition first, and the own
-checks ran on the routed netlists after it (runs/closure_signoff.rst). The
+checks ran on the routed netlists after it (runs/release_1_0_1.rst). The
 figures above come from that run unless they name another.
 
 - The top's sign-off times each partition by its Liberty view, so its slack
@@ -321,9 +333,8 @@ figures above come from that run unless they name another.
   its own run; they were not measured on a flat layout.
 - Every SRAM has slow, typical and fast views, so no figure rests on a
   typical-only model.
-- The block's own LEF and Liberty views came after the closure run. They were
-  written from its final databases and timed by ``make check-block-views``
-  (every edge within 0.122 ns of the flat run), but no ``make signoff`` run has
-  built them yet, and no sign-off check reads them.
+- The block's own LEF and Liberty views are built by ``make signoff`` from the
+  final databases and timed by ``make check-block-views`` (every edge within
+  0.149 ns of the flat run in release 1.0.1), but no sign-off check reads them.
 - Not run: a flat DRC of the whole block with the extra rules, a dynamic IR
   analysis, and any check of the block against the chip's real supply pads.

@@ -481,8 +481,8 @@ only the final route gets decaps, and the padding rounds route without them.
      - 2,259
      - 1.915 nF
    * - ``mca_top``, own rows
-     - 124,340
-     - 5,409
+     - 124,349
+     - 5,418
      - 4.508 nF
    * - block, top and four partitions
      -
@@ -493,9 +493,10 @@ Each cell's capacitance comes from the kit's netlist and typical models. An
 ngspice AC run at 1 MHz, with the cell biased at 1.2 V and 25 C, gives
 35.47 fF for ``sg13g2_decap_8`` and 17.92 fF for ``sg13g2_decap_4``
 (``make decap-capacitance``, which also totals each level's counts from its
-``final_cells.rpt``). The counts come from the build in the run record Spare
-cells and decap build. No dynamic IR analysis is run, so what the decaps do
-for supply noise is not measured.
+``final_cells.rpt``). The counts come from the release 1.0.1 build
+(runs/release_1_0_1.rst); the first build with decaps (run record Spare cells
+and decap build) had 9 cells fewer of each kind in the top. No dynamic IR
+analysis is run, so what the decaps do for supply noise is not measured.
 
 Budgets
 -------
@@ -573,15 +574,23 @@ Two causes were found on the extracted layout:
   its registers), so the error of the estimate grows with them.
 
 The ECO stage now treats each cause where it arises. A gate whose registers
-would sit closer to the mean one tree stage earlier takes its clock from the
-net that feeds its current tree buffer. On this layout that moves the two
-gates above by 0.261 and 0.144 ns. Then the common chain and the top's own
-chain are trimmed by cell size (``sg13g2_buf_2``, ``_4`` or ``_8``), one change
-at a time, each time taking the change that brings the measure closest to its
-target, and the change is routed and extracted again. One ``sg13g2_buf_8`` in
-the common chain took the branches from 3.982 to 3.900 ns. The top's chain has
-only two cells left after padding, and no size change brought its registers
-closer than 0.03 ns to their target, which the window does not need.
+would sit closer to the top's mean one tree stage earlier takes its clock from
+the net that feeds its current tree buffer (a tree buffer left without load is
+removed). Then the common chain and the top's own chain are trimmed by cell
+size (``sg13g2_buf_2``, ``_4`` or ``_8``), one change at a time, each time
+taking the change that brings the measure closest to its target, and the
+change is routed and extracted again. The trim runs only while the branches or
+the top's registers are more than 0.015 ns from their targets.
+
+Which gates come out late depends on the layout. On the build of commit
+ab63985, before the spare cells, the two gates above were raised by 0.261 and
+0.144 ns, and one ``sg13g2_buf_8`` in the common chain took the branches from
+3.982 to 3.900 ns. On the release 1.0.1 layout the registers behind four of the
+rank's gates (``u_rank.g_rsrp[7]`` to ``[10]``) were 0.06 to 0.18 ns late and
+were raised by 0.153 to 0.159 ns, which took the spread of the top's registers
+from 0.267 to 0.248 ns. There the padding rounds already left the branches
+0.013 ns and the top's registers 0.004 ns from their targets, so no trim was
+needed.
 
 .. list-table:: Clock of ``clk`` at the slow corner, flat timing with extracted parasitics
    :header-rows: 1
@@ -592,24 +601,27 @@ closer than 0.03 ns to their target, which the window does not need.
      - Target
    * - Branches
      - 3.975 to 3.993 ns
-     - 3.893 to 3.911 ns
+     - 3.884 to 3.904 ns
      - within 0.03 ns of 3.9 ns
    * - Sinks
      - 4.684 to 5.082 ns
-     - 4.549 to 4.878 ns
+     - 4.663 to 4.910 ns
      - 4.45 to 4.95 ns (0.15 ns inside 4.3 to 5.1 ns)
    * - Margins to 4.3 and 5.1 ns
      - 0.384 and 0.018 ns
-     - 0.249 and 0.222 ns
+     - 0.364 and 0.190 ns
      - at least 0.15 ns
+   * - Partition trees
+     - 0.82 to 0.90 ns
+     - 0.91 ns
+     - at most 2.7 ns
    * - Skew
      - 0.398 ns
-     - 0.330 ns
+     - 0.247 ns
      - at most 0.8 ns
 
-The 1.0.1 figures come from ``make check-flat CHECK_STAGE=final`` on the
-working build of commit ab63985; section Release 1.0.1 gives those of the
-release run.
+The 1.0.1 figures come from the flat check of the release run
+(runs/release_1_0_1.rst).
 
 The west and east neighbours' clocks are not known beyond the window. The flat
 run times the top's west and east ports against a virtual clock with the
@@ -855,5 +867,74 @@ Open at the release:
   576 (section Cancellation).
 - The latest sink 18 ps inside the window's end, the branches 7 to 25 ps
   inside the source latency window.
+- Not run: the kit's extra DRC rules and density on the top, density on the
+  partition, dynamic IR.
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is commit 877660a (tag ``v1.0.1``). One ``make signoff`` run
+from a clean checkout of it ends SIGNOFF PASS on both levels, every own check
+passes but ``check-weak-bound``, and the release bars pass on both from the
+same checkout (runs/release_1_0_1.rst). The RTL and the partition's second
+constraint set are those of 1.0. What changed, and why:
+
+- The block's own LEF and Liberty views (slow, typical, fast) are written from
+  its final database and handed off, since chip integration places and times
+  the block by them. ``check-block-views`` times the block by them between
+  neighbour registers.
+- The hand-off SDCs are written from the final databases with every
+  reference register resolved, so they no longer need the sign-off machine's
+  helper. ``check-handoff-sdc`` shows them equal to the flow's.
+- The clock is centred in its windows (section Clock insertion), so a later
+  change to the trunk no longer pushes a sink or a branch over.
+- Both levels carry spare cells, so that a fix after tape-out can be made in
+  metal alone, and decaps in the rows' free space (section Spare cells and
+  decap). The branch chain's reserve went from 0.3 to 0.6 ns for the top's
+  first layout with spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.0.1
+   * - Setup / hold, partition sign-off
+     - +1.016 / +0.130 ns
+     - +1.057 / +0.131 ns
+   * - Setup / hold, top sign-off
+     - +0.881 / +0.104 ns
+     - +0.825 / +0.107 ns
+   * - Flat setup / hold, both levels, second budget
+     - +0.746 ns (slow) / +0.103 ns (fast)
+     - +0.657 ns (slow) / +0.121 ns (fast)
+   * - Sinks of ``clk``, slow corner
+     - 4.684 to 5.082 ns
+     - 4.663 to 4.910 ns
+   * - Branches, slow corner
+     - 3.975 to 3.993 ns
+     - 3.884 to 3.904 ns
+   * - Edges against the neighbours, worst setup / hold
+     - +0.585 / +0.484 ns
+     - +0.583 / +0.489 ns
+   * - Cells of both levels
+     - 74,964
+     - 75,011
+   * - Static IR drop, partition and top
+     - 0.048% and 0.061%
+     - 0.050% and 0.095%
+   * - Power, partition and block
+     - 20.1 and 94.0 mW
+     - 20.1 and 94.2 mW
+   * - Spare cells, partition and top
+     - none
+     - 204 and 306
+   * - Decap, partition and top's own rows
+     - none
+     - 1.915 and 4.508 nF
+
+Open at the release:
+
+- Cancellation depth and the weak-cell bound, as at 1.0.
 - Not run: the kit's extra DRC rules and density on the top, density on the
   partition, dynamic IR.

@@ -2,8 +2,8 @@ Flat timing, second budget
 ==========================
 
 This record is generated: ``make check-flat CHECK_STAGE=final``, run by
-``make signoff`` in the closure run (runs/closure_signoff.rst, commit
-54a79bd), wrote it with flow/checks/flat_report.py from the routed netlists of
+``make signoff`` in the release 1.0.1 run (runs/release_1_0_1.rst, commit
+877660a), wrote it with flow/checks/flat_report.py from the routed netlists of
 both levels and their extracted parasitics, in six sessions (func, scan_shift
 and edges at the slow and fast corners), judged against the partition's second
 constraint set. 217 items passed, none failed. The section headings below come
@@ -26,32 +26,32 @@ Worst slack
      - Unannotated drivers
    * - func
      - slow
-     - 0.746
+     - 0.657
      - 0.000
-     - 0.353
+     - 0.356
      - 0.000
-     - 0
+     - 858
    * - func
      - fast
-     - 2.817
+     - 2.851
      - 0.000
-     - 0.103
+     - 0.121
      - 0.000
-     - 0
+     - 858
    * - scan_shift
      - slow
-     - 1.752
+     - 2.693
      - 0.000
-     - 0.353
+     - 0.356
      - 0.000
-     - 0
+     - 858
    * - scan_shift
      - fast
-     - 6.622
+     - 7.077
      - 0.000
-     - 0.102
+     - 0.121
      - 0.000
-     - 0
+     - 858
 
 Partition ports
 ---------------
@@ -71,31 +71,31 @@ Worst bit of each port in each instance, func mode, setup at slow and hold at fa
    * - ``ant_iq``
      - input
      - 4.8
-     - 3.162 / 0.277
-     - 3.135 / 0.275
-     - 3.168 / 0.256
-     - 3.176 / 0.255
+     - 2.902 / 0.331
+     - 2.878 / 0.340
+     - 2.931 / 0.315
+     - 2.947 / 0.316
    * - ``ant_ready``
      - output
      - 6.1
-     - 3.199 / 0.221
-     - 3.192 / 0.224
-     - 3.201 / 0.220
-     - 3.209 / 0.218
+     - 3.166 / 0.215
+     - 3.161 / 0.218
+     - 3.173 / 0.213
+     - 3.180 / 0.211
    * - ``ant_tag``
      - input
      - 4.8
-     - 3.307 / 0.226
-     - 3.311 / 0.253
-     - 3.299 / 0.226
-     - 3.295 / 0.228
+     - 3.032 / 0.348
+     - 3.030 / 0.343
+     - 3.235 / 0.313
+     - 3.247 / 0.319
    * - ``ant_valid``
      - input
      - 4.8
-     - 1.314 / 0.307
-     - 1.322 / 0.303
-     - 1.303 / 0.311
-     - 1.302 / 0.311
+     - 0.902 / 0.481
+     - 0.916 / 0.476
+     - 0.903 / 0.479
+     - 1.149 / 0.377
    * - ``clk``
      - input
      - none
@@ -106,45 +106,45 @@ Worst bit of each port in each instance, func mode, setup at slow and hold at fa
    * - ``cmd_cell_id``
      - input
      - 4.5
-     - 6.657 / 0.297
-     - 7.160 / 0.377
-     - 7.129 / 0.313
-     - 6.088 / 0.713
+     - 7.407 / 0.393
+     - 7.093 / 0.513
+     - 7.330 / 0.420
+     - 6.764 / 0.517
    * - ``cmd_op``
      - input
      - 4.5
-     - 7.312 / 0.401
-     - 7.457 / 0.403
-     - 7.669 / 0.318
-     - 6.652 / 0.624
+     - 7.032 / 0.382
+     - 7.282 / 0.473
+     - 7.519 / 0.402
+     - 6.398 / 0.553
    * - ``cmd_valid``
      - input
      - 4.5
-     - 6.404 / 0.546
-     - 6.631 / 0.500
-     - 6.980 / 0.400
-     - 6.103 / 0.640
+     - 6.886 / 0.462
+     - 6.703 / 0.514
+     - 6.951 / 0.440
+     - 6.529 / 0.542
    * - ``mask_keep``
      - input
      - 4.3
-     - 7.359 / 0.414
-     - 7.712 / 0.332
-     - 7.759 / 0.307
-     - 7.260 / 0.428
+     - 7.153 / 0.531
+     - 7.529 / 0.411
+     - 7.595 / 0.387
+     - 7.146 / 0.515
    * - ``mask_valid``
      - input
      - 4.3
-     - 7.436 / 0.408
-     - 7.721 / 0.333
-     - 7.609 / 0.362
-     - 7.740 / 0.318
+     - 7.195 / 0.513
+     - 7.635 / 0.374
+     - 7.541 / 0.412
+     - 7.678 / 0.371
    * - ``rst_n``
      - input
      - 4.8
-     - 1.891 / 1.804
-     - 2.471 / 1.608
-     - 3.181 / 1.318
-     - 2.023 / 1.720
+     - 2.988 / 1.314
+     - 2.635 / 1.443
+     - 3.519 / 1.113
+     - 2.513 / 1.470
    * - ``scan_en``
      - input
      - none
@@ -155,70 +155,70 @@ Worst bit of each port in each instance, func mode, setup at slow and hold at fa
    * - ``scan_in``
      - input
      - 6.4
-     - 2.117 / 0.621
-     - 2.447 / 0.520
-     - 2.311 / 0.423
-     - 3.360 / 0.243
+     - 2.282 / 0.683
+     - 2.352 / 0.566
+     - 2.660 / 0.469
+     - 3.383 / 0.295
    * - ``scan_out``
      - output
      - 6.7
-     - 2.324 / 1.005
-     - 2.522 / 0.882
-     - 2.696 / 0.773
-     - 3.356 / 0.612
+     - 2.043 / 0.992
+     - 1.801 / 0.834
+     - 2.712 / 0.705
+     - 3.217 / 0.596
    * - ``sts_busy``
      - output
      - 5.5
-     - 6.271 / 1.017
-     - 6.519 / 0.934
-     - 5.494 / 1.206
-     - 4.467 / 1.492
+     - 6.308 / 0.915
+     - 6.841 / 0.778
+     - 5.642 / 1.098
+     - 4.948 / 1.296
    * - ``sts_captured``
      - output
      - 5.5
-     - 5.987 / 1.091
-     - 6.420 / 0.963
-     - 5.259 / 1.282
-     - 4.325 / 1.534
+     - 6.205 / 0.898
+     - 6.706 / 0.778
+     - 5.544 / 1.101
+     - 4.447 / 1.385
    * - ``sts_long``
      - output
      - 5.5
-     - 6.076 / 1.012
-     - 6.489 / 0.906
-     - 5.603 / 1.156
-     - 4.832 / 1.370
+     - 6.176 / 0.926
+     - 6.817 / 0.763
+     - 6.399 / 0.885
+     - 4.245 / 1.449
    * - ``sts_short``
      - output
      - 5.5
-     - 6.273 / 0.979
-     - 6.453 / 0.917
-     - 5.399 / 1.194
-     - 4.881 / 1.345
+     - 6.175 / 0.920
+     - 6.758 / 0.777
+     - 5.752 / 1.061
+     - 4.646 / 1.351
    * - ``sts_tag``
      - output
      - 5.5
-     - 6.100 / 0.975
-     - 6.621 / 0.878
-     - 6.917 / 0.801
-     - 5.780 / 1.092
+     - 6.224 / 0.831
+     - 6.666 / 0.751
+     - 6.837 / 0.731
+     - 5.614 / 1.021
    * - ``tap_floor``
      - output
      - 5.8
-     - 4.488 / 1.472
+     - 4.278 / 1.504
      - none / none (open at the top)
      - none / none (open at the top)
      - none / none (open at the top)
    * - ``tap_power``
      - output
      - 5.8
-     - 5.922 / 0.910 (open at the top)
-     - 6.513 / 0.836 (open at the top)
-     - 6.768 / 0.805 (open at the top)
-     - 5.725 / 0.928 (open at the top)
+     - 5.969 / 0.763 (open at the top)
+     - 6.713 / 0.728 (open at the top)
+     - 6.850 / 0.726 (open at the top)
+     - 5.720 / 0.870 (open at the top)
    * - ``tap_valid``
      - output
      - 5.8
-     - 4.705 / 1.420
+     - 4.568 / 1.410
      - none / none (open at the top)
      - none / none (open at the top)
      - none / none (open at the top)
@@ -244,20 +244,20 @@ Worst bit of the west and east edges against the neighbours' clock, at a latency
      - Hold (ns)
    * - west
      - slow
-     - 1.132
-     - 1.255
+     - 0.583
+     - 1.201
    * - east
      - slow
-     - 0.585
-     - 1.101
+     - 0.588
+     - 1.257
    * - west
      - fast
-     - 3.908
-     - 0.514
+     - 3.668
+     - 0.489
    * - east
      - fast
-     - 2.692
-     - 0.484
+     - 2.699
+     - 0.524
 
 Clock insertion
 ---------------
@@ -265,15 +265,15 @@ Clock insertion
 
 Figures that no limit holds at this corner:
 
-- top branch, func, fast, u_ant0: 1.628 ns
-- top branch, func, fast, u_ant1: 1.632 ns
-- top branch, func, fast, u_ant2: 1.627 ns
-- top branch, func, fast, u_ant3: 1.625 ns
-- insertion, func, fast, clk: 1.812 to 2.017 ns
-- top branch, scan_shift, fast, u_ant0: 1.628 ns
-- top branch, scan_shift, fast, u_ant1: 1.632 ns
-- top branch, scan_shift, fast, u_ant2: 1.627 ns
-- top branch, scan_shift, fast, u_ant3: 1.625 ns
+- top branch, func, fast, u_ant0: 1.587 ns
+- top branch, func, fast, u_ant1: 1.590 ns
+- top branch, func, fast, u_ant2: 1.585 ns
+- top branch, func, fast, u_ant3: 1.583 ns
+- insertion, func, fast, clk: 1.819 to 1.969 ns
+- top branch, scan_shift, fast, u_ant0: 1.587 ns
+- top branch, scan_shift, fast, u_ant1: 1.590 ns
+- top branch, scan_shift, fast, u_ant2: 1.585 ns
+- top branch, scan_shift, fast, u_ant3: 1.583 ns
 
 Targets
 -------
@@ -292,7 +292,7 @@ Targets
      - func
      - slow
      - block
-     - 0.746
+     - 0.657
      - >= 0
      - PASS
    * - setup TNS
@@ -306,7 +306,7 @@ Targets
      - func
      - slow
      - block
-     - 0.353
+     - 0.356
      - >= 0
      - PASS
    * - hold TNS
@@ -320,7 +320,7 @@ Targets
      - func
      - fast
      - block
-     - 2.817
+     - 2.851
      - >= 0
      - PASS
    * - setup TNS
@@ -334,7 +334,7 @@ Targets
      - func
      - fast
      - block
-     - 0.103
+     - 0.121
      - >= 0
      - PASS
    * - hold TNS
@@ -348,7 +348,7 @@ Targets
      - scan_shift
      - slow
      - block
-     - 1.752
+     - 2.693
      - >= 0
      - PASS
    * - setup TNS
@@ -362,7 +362,7 @@ Targets
      - scan_shift
      - slow
      - block
-     - 0.353
+     - 0.356
      - >= 0
      - PASS
    * - hold TNS
@@ -376,7 +376,7 @@ Targets
      - scan_shift
      - fast
      - block
-     - 6.622
+     - 7.077
      - >= 0
      - PASS
    * - setup TNS
@@ -390,7 +390,7 @@ Targets
      - scan_shift
      - fast
      - block
-     - 0.102
+     - 0.121
      - >= 0
      - PASS
    * - hold TNS
@@ -404,126 +404,126 @@ Targets
      - func
      - slow
      - u_ant0
-     - 3.984
+     - 3.898
      - 3.8 to 4.0
      - PASS
    * - partition insertion
      - func
      - slow
      - u_ant0
-     - 0.899
+     - 0.914
      - <= 2.7
      - PASS
    * - top branch
      - func
      - slow
      - u_ant1
-     - 3.993
+     - 3.904
      - 3.8 to 4.0
      - PASS
    * - partition insertion
      - func
      - slow
      - u_ant1
-     - 0.900
+     - 0.914
      - <= 2.7
      - PASS
    * - top branch
      - func
      - slow
      - u_ant2
-     - 3.980
+     - 3.889
      - 3.8 to 4.0
      - PASS
    * - partition insertion
      - func
      - slow
      - u_ant2
-     - 0.899
+     - 0.914
      - <= 2.7
      - PASS
    * - top branch
      - func
      - slow
      - u_ant3
-     - 3.975
+     - 3.884
      - 3.8 to 4.0
      - PASS
    * - partition insertion
      - func
      - slow
      - u_ant3
-     - 0.899
+     - 0.914
      - <= 2.7
      - PASS
    * - top branch spread
      - func
      - slow
      - u_ant0 to u_ant3
-     - 0.018
+     - 0.019
      - <= 0.2
      - PASS
    * - block insertion
      - func
      - slow
      - clk
-     - 5.082
+     - 4.910
      - <= 5.1
      - PASS
    * - skew
      - func
      - slow
      - clk
-     - 0.399
+     - 0.247
      - <= 0.8
      - PASS
    * - insertion window
      - func
      - slow
      - clk
-     - 4.684 to 5.082
+     - 4.663 to 4.910 (margins 0.364 and 0.190)
      - 4.3 to 5.1
      - PASS
    * - block insertion
      - func
      - slow
      - ring_clk
-     - 1.052
+     - 0.997
      - <= 5.1
      - PASS
    * - skew
      - func
      - slow
      - ring_clk
-     - 0.079
+     - 0.058
      - <= 0.8
      - PASS
    * - partition insertion
      - func
      - fast
      - u_ant0
-     - 0.384
+     - 0.379
      - <= 2.7
      - PASS
    * - partition insertion
      - func
      - fast
      - u_ant1
-     - 0.384
+     - 0.379
      - <= 2.7
      - PASS
    * - partition insertion
      - func
      - fast
      - u_ant2
-     - 0.384
+     - 0.379
      - <= 2.7
      - PASS
    * - partition insertion
      - func
      - fast
      - u_ant3
-     - 0.384
+     - 0.379
      - <= 2.7
      - PASS
    * - top branch spread
@@ -537,147 +537,147 @@ Targets
      - func
      - fast
      - clk
-     - 2.017
+     - 1.969
      - <= 5.1
      - PASS
    * - skew
      - func
      - fast
      - clk
-     - 0.205
+     - 0.150
      - <= 0.8
      - PASS
    * - block insertion
      - func
      - fast
      - ring_clk
-     - 0.409
+     - 0.384
      - <= 5.1
      - PASS
    * - skew
      - func
      - fast
      - ring_clk
-     - 0.029
+     - 0.019
      - <= 0.8
      - PASS
    * - top branch
      - scan_shift
      - slow
      - u_ant0
-     - 3.984
+     - 3.898
      - 3.8 to 4.0
      - PASS
    * - partition insertion
      - scan_shift
      - slow
      - u_ant0
-     - 0.899
+     - 0.914
      - <= 2.7
      - PASS
    * - top branch
      - scan_shift
      - slow
      - u_ant1
-     - 3.993
+     - 3.904
      - 3.8 to 4.0
      - PASS
    * - partition insertion
      - scan_shift
      - slow
      - u_ant1
-     - 0.900
+     - 0.914
      - <= 2.7
      - PASS
    * - top branch
      - scan_shift
      - slow
      - u_ant2
-     - 3.980
+     - 3.889
      - 3.8 to 4.0
      - PASS
    * - partition insertion
      - scan_shift
      - slow
      - u_ant2
-     - 0.899
+     - 0.914
      - <= 2.7
      - PASS
    * - top branch
      - scan_shift
      - slow
      - u_ant3
-     - 3.975
+     - 3.884
      - 3.8 to 4.0
      - PASS
    * - partition insertion
      - scan_shift
      - slow
      - u_ant3
-     - 0.899
+     - 0.914
      - <= 2.7
      - PASS
    * - top branch spread
      - scan_shift
      - slow
      - u_ant0 to u_ant3
-     - 0.018
+     - 0.019
      - <= 0.2
      - PASS
    * - block insertion
      - scan_shift
      - slow
      - clk
-     - 5.082
+     - 4.910
      - <= 5.1
      - PASS
    * - skew
      - scan_shift
      - slow
      - clk
-     - 0.399
+     - 0.247
      - <= 0.8
      - PASS
    * - block insertion
      - scan_shift
      - slow
      - ring_clk
-     - 1.052
+     - 0.997
      - <= 5.1
      - PASS
    * - skew
      - scan_shift
      - slow
      - ring_clk
-     - 0.079
+     - 0.058
      - <= 0.8
      - PASS
    * - partition insertion
      - scan_shift
      - fast
      - u_ant0
-     - 0.384
+     - 0.379
      - <= 2.7
      - PASS
    * - partition insertion
      - scan_shift
      - fast
      - u_ant1
-     - 0.384
+     - 0.379
      - <= 2.7
      - PASS
    * - partition insertion
      - scan_shift
      - fast
      - u_ant2
-     - 0.384
+     - 0.379
      - <= 2.7
      - PASS
    * - partition insertion
      - scan_shift
      - fast
      - u_ant3
-     - 0.384
+     - 0.379
      - <= 2.7
      - PASS
    * - top branch spread
@@ -691,84 +691,84 @@ Targets
      - scan_shift
      - fast
      - clk
-     - 2.017
+     - 1.969
      - <= 5.1
      - PASS
    * - skew
      - scan_shift
      - fast
      - clk
-     - 0.205
+     - 0.150
      - <= 0.8
      - PASS
    * - block insertion
      - scan_shift
      - fast
      - ring_clk
-     - 0.409
+     - 0.384
      - <= 5.1
      - PASS
    * - skew
      - scan_shift
      - fast
      - ring_clk
-     - 0.029
+     - 0.019
      - <= 0.8
      - PASS
    * - edge setup
      - edges
      - slow
      - west
-     - 1.132
+     - 0.583
      - >= 0
      - PASS
    * - edge hold
      - edges
      - slow
      - west
-     - 1.255
+     - 1.201
      - >= 0
      - PASS
    * - edge setup
      - edges
      - slow
      - east
-     - 0.585
+     - 0.588
      - >= 0
      - PASS
    * - edge hold
      - edges
      - slow
      - east
-     - 1.101
+     - 1.257
      - >= 0
      - PASS
    * - edge setup
      - edges
      - fast
      - west
-     - 3.908
+     - 3.668
      - >= 0
      - PASS
    * - edge hold
      - edges
      - fast
      - west
-     - 0.514
+     - 0.489
      - >= 0
      - PASS
    * - edge setup
      - edges
      - fast
      - east
-     - 2.692
+     - 2.699
      - >= 0
      - PASS
    * - edge hold
      - edges
      - fast
      - east
-     - 0.484
+     - 0.524
      - >= 0
      - PASS
 

@@ -1,29 +1,29 @@
 name,figure,value
 mca_antenna,bench_cell_cycles,2669
-mca_antenna,cell_area_um2,285068
+mca_antenna,cell_area_um2,288234
 mca_antenna,core_area_um2,1.86468e+06
 mca_antenna,die_area_um2,1.90452e+06
 mca_antenna,die_aspect,1.29358
 mca_antenna,excepted_endpoints,0
 mca_antenna,exceptions,3
-mca_antenna,hold_slack_ns,0.130052
+mca_antenna,hold_slack_ns,0.131344
 mca_antenna,period_ns,10
-mca_antenna,power_mw,20.1263
-mca_antenna,setup_slack_ns,1.01621
+mca_antenna,power_mw,20.1266
+mca_antenna,setup_slack_ns,1.05656
 mca_antenna,synth_cells,14561
 mca_antenna,timed_endpoints,12976
-mca_antenna,wire_length_um,943786
+mca_antenna,wire_length_um,961712
 mca_top,bench_cell_cycles,2669
-mca_top,cell_area_um2,569339
+mca_top,cell_area_um2,584603
 mca_top,core_area_um2,1.04432e+07
 mca_top,die_area_um2,1.04782e+07
 mca_top,excepted_endpoints,11800
 mca_top,exceptions,16
-mca_top,hold_slack_ns,0.104304
+mca_top,hold_slack_ns,0.107136
 mca_top,max_delays_ns,50
 mca_top,period_ns,10
-mca_top,power_mw,93.9694
-mca_top,setup_slack_ns,0.880741
-mca_top,synth_cells,19906
+mca_top,power_mw,94.2282
+mca_top,setup_slack_ns,0.825072
+mca_top,synth_cells,19940
 mca_top,timed_endpoints,34764
-mca_top,wire_length_um,2.2271e+06
+mca_top,wire_length_um,2.18738e+06

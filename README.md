@@ -15,55 +15,74 @@ and the top `mca_top`, which combines the antennas. This build tracks 12 cells
 
 <img src="doc/images/mca_top.png" alt="mca_top, routed" height="320"> <img src="doc/images/mca_antenna.png" alt="mca_antenna, routed" height="200">
 
-**Release 1.0** is commit 54a79bd (tag `v1.0`). Both levels pass sign-off
-and the release bars; one functional target, cancellation depth, is missed
-and listed below.
+**Release 1.0.1** is commit 877660a (tag `v1.0.1`). Both levels pass
+sign-off and the release bars; one functional target, cancellation depth, is
+missed and listed below. Release 1.0 (commit 54a79bd, tag `v1.0`) stays
+buildable from its tag.
 
 ## Targets and results
 
 Figures at the slow corner (1.08 V, 125 C) with 5% OCV unless a row says
 otherwise. "Sign-off" is the machine's `signoff` command. Every figure comes
-from the `make signoff` run of commit 54a79bd from a clean checkout
-(runs/closure_signoff.rst) unless its row names another run.
+from the `make signoff` run of commit 877660a from a clean checkout
+(runs/release_1_0_1.rst) unless its row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 10 ns, both levels | met | closure run |
-| Partition setup / hold slack, every mode and corner | >= 0 | +1.016 / +0.130 ns | partition sign-off |
-| Top setup / hold slack, every mode and corner (partitions by their Liberty views) | >= 0 | +0.881 / +0.104 ns | top sign-off |
-| Flat setup / hold across both levels, func and scan_shift, extracted | >= 0 | +0.746 ns (slow) / +0.103 ns (fast) | `check-flat`, runs/flat_timing_second_budget.rst |
+| Clock | 10 ns, both levels | met | release 1.0.1 run |
+| Partition setup / hold slack, every mode and corner | >= 0 | +1.057 / +0.131 ns | partition sign-off |
+| Top setup / hold slack, every mode and corner (partitions by their Liberty views) | >= 0 | +0.825 / +0.107 ns | top sign-off |
+| Flat setup / hold across both levels, func and scan_shift, extracted | >= 0 | +0.657 ns (slow) / +0.121 ns (fast) | `check-flat`, runs/flat_timing_second_budget.rst |
 | Partition ports in all four instances, second budget | >= 0 | every port met | runs/partition_budgets.rst |
-| Insertion window, block pin to every sink of `clk`, slow | 4.3 to 5.1 ns | 4.684 to 5.082 ns (fast 1.812 to 2.017) | `check-flat` |
-| Partition clock port to its sinks | <= 2.7 ns | 0.82 to 0.90 ns | `check-flat` |
-| Top branches, slow | in 3.8 to 4.0 ns, within 0.2 | 3.975 to 3.993 ns | `check-flat` |
-| Skew over every sink of `clk` | <= 0.8 ns | 0.398 ns | `check-flat` |
-| West and east edges against neighbours at 5.1 ns (slow) and 2.05 ns (fast) | >= 0 | setup +0.585, hold +0.484 ns | `check-flat` |
+| Insertion window, block pin to every sink of `clk`, slow | 4.3 to 5.1 ns, 0.15 ns inside each end | 4.663 to 4.910 ns, margins 0.364 and 0.190 ns (fast 1.819 to 1.969) | `check-flat` |
+| Partition clock port to its sinks | <= 2.7 ns | 0.91 ns | `check-flat` |
+| Top branches, slow | within 0.03 ns of 3.9 ns | 3.884 to 3.904 ns | `check-flat` |
+| Skew over every sink of `clk` | <= 0.8 ns | 0.247 ns | `check-flat` |
+| West and east edges against neighbours at 5.1 ns (slow) and 2.05 ns (fast) | >= 0 | setup +0.583, hold +0.489 ns | `check-flat` |
 | Throughput | <= 2,700 cycles a cell | 2,669 | bench `workload` |
 | Cancellation depth, flat and two-path | <= -40 dB | -26.0 and -27.2 dB, **missed** | model, doc/signal.rst |
 | Weak cell of the review symbol | sinr_q8 >= 576 | 234, **missed** | `check-weak-bound` |
 | Partition cells (synthesis) | planned 16,000 | 14,015 logic cells | partition sign-off `size` |
-| Top cells (synthesis, NUM_CELLS 12) | planned 20,000 | 18,904 logic cells | top sign-off `size` |
-| Cells of both levels | about 77,000 | 74,964 | top sign-off `levels` |
+| Top cells (synthesis, NUM_CELLS 12) | planned 20,000 | 18,951 logic cells | top sign-off `size` |
+| Cells of both levels | about 77,000 | 75,011 | top sign-off `levels` |
 | Partition outline | <= 1,905,000 um2, aspect 1.25 to 1.35 | 1,904,521 um2, 1.294 | partition sign-off `goals` |
 | Top outline | <= 10,480,000 um2 | 10,478,214 um2 | top sign-off `goals` |
 | Partition utilization at the floorplan | 52% | 51.9% | `make check-floorplan` |
-| Static IR drop | partition 2.0%, top 1.0% | 0.048%, 0.061% | sign-off `ir` |
+| Static IR drop | partition 2.0%, top 1.0% | 0.050%, 0.095% | sign-off `ir` |
 | DRC, LVS | no marker | 0 and clean at both levels | sign-off `drc`, `lvs` |
-| Power, workload | | partition 20.1 mW, block 94.0 mW | sign-off `power` |
+| Power, workload | | partition 20.1 mW, block 94.2 mW | sign-off `power` |
 | Scan shift | every chain | 11 chains pass at 40 ns | `check-scan` |
 | Coverage, lines / branches | 90% | top 99.5% / 98.4%, partition 100% / 99.6% | sign-off `coverage` |
 | Mutants caught | 85%, control 70% | top 86.7% (26 of 30) and 90%, partition 90% | sign-off `mutants` |
 | Mask loop | <= 7 cycles | 6 cycles | `check-mask-loop` |
+| Block timed by its own views against the flat run | within 0.2 ns | within 0.149 ns at every edge | `check-block-views` |
+| Hand-off SDCs against the flow's | the same worst slack | 17 of 17 rows equal | `check-handoff-sdc` |
+| Spare cells | 1 to 2% of each level | partition 204 (1.5%), top 306 (1.6%) | `final_cells.rpt` |
+| Decap | | partition 1.915 nF, top's own rows 4.508 nF | `make decap-capacitance` |
 
 ## Status
 
-Both levels are signed off: the closure run of commit 54a79bd ends SIGNOFF
-PASS on `mca_antenna` and on `mca_top`, with the same partition GDS in all four
-places, and every own check passes but one (runs/closure_signoff.rst).
-The release bars pass on both levels from the same checkout: SIGNOFF PASS,
-30 and 31 checks (runs/release_1_0.rst).
+Both levels are signed off: the `make signoff` run of commit 877660a from a
+clean checkout ends SIGNOFF PASS on `mca_antenna` and on `mca_top`, with the
+same partition GDS in all four places, and every own check passes but one
+(runs/release_1_0_1.rst). The release bars pass on both levels from the same
+checkout: SIGNOFF PASS, 30 and 31 checks.
 
-What is closed since the first full pass:
+What changed from 1.0 (doc/plan.rst, Release 1.0.1):
+
+- The block's own LEF and Liberty views are handed off, and
+  `check-block-views` times the block by them between neighbour registers.
+- The hand-off SDCs are written from the final databases with every reference
+  register resolved, so they stand alone; `check-handoff-sdc` shows them equal
+  to the flow's.
+- The clock is centred in its windows: the closing stage raises clock gates
+  whose registers come out late and trims the padding chains by cell size, so
+  every sink lies at least 0.19 ns inside the window and the branches within
+  0.016 ns of 3.9 ns.
+- Both levels carry spare cells for changes in metal only, and decaps in the
+  rows' free space.
+
+What was closed before 1.0.1:
 
 - The clock sits in its insertion window. A common chain by the clock pin
   carries the added delay ahead of the split between the partitions' trunk and
@@ -81,11 +100,6 @@ What is closed since the first full pass:
 
 What is open:
 
-- Spare cells and decap fill. Both levels now carry spare islands and decaps
-  (specification, Spare cells and decap). Their build meets timing at both
-  levels and passes flat timing and the sign-off checks that were run on it
-  (run record Spare cells and decap build), but no whole sign-off run has been
-  made on it yet, so the figures above are still those of release 1.0.
 - Cancellation. A strong cell's own cancellation leaves -26.0 dB (flat) and
   -27.2 dB (two-path) against a target of -40 dB, and a cell 20 dB weaker of
   the same shift reads sinr_q8 234 against a bound of 576. The edge fill met
@@ -94,11 +108,10 @@ What is open:
   averaged end pilots and taper windows did not close it (doc/signal.rst,
   Cancellation; doc/design_review.rst). `make check-weak-bound` fails on it, and
   two model tests stand as strict expected failures.
-- Margins: the latest sink of `clk` lies 18 ps inside the window's end, and
-  the branches 7 to 25 ps inside the partition's source latency window.
 - Not run: the kit's extra DRC rules and density on the top (sign-off leaves
   them out for over 10,000 cells, releases included), density on the
-  partition, and a dynamic IR analysis. The top's sign-off times the
+  partition, and a dynamic IR analysis, so the decaps are not yet set
+  against a switching current. The top's sign-off times the
   partitions by their Liberty views; flat timing covers the whole block.
 - The sign-off command's rtl check reads a one-bit unpacked array in reverse
   element order. The design no longer holds such a register array, and no own
