@@ -211,8 +211,11 @@ meanwhile.
      - number of kept head taps (0 to 128)
    * - [24:21]
      - symbols accumulated in the slot's window, including this one (1 to 8)
-   * - [20:1]
+   * - [20:2]
      - 0
+   * - [1]
+     - ``shared_pilots``: 1 when an earlier cell of the same symbol has the
+       same frequency shift and kept at least one head tap
    * - [0]
      - 1 when the record is followed by profile words
 
@@ -245,6 +248,37 @@ per pilot (specification, section SINR reading).
 
 Profile word i (0 to 63) holds the four-antenna tap powers of head taps 2i in
 [31:0] and 2i + 1 in [63:32], each saturated at 2^32 - 1.
+
+Shared pilots
+~~~~~~~~~~~~~
+
+A cell's frequency shift is its physical cell ID mod 6. Within one symbol
+every cell's pilots move by the same symbol offset, so two cells of a symbol
+use the same pilot subcarriers exactly when their IDs are equal mod 6. A cell
+that kept at least one head tap has its masked estimate subtracted from its
+pilots before the next cell is read (section Symbol processing), and what that
+subtraction leaves behind, the cancellation residue, stays on the pilots of
+every later cell of the same shift. ``shared_pilots`` marks the records whose
+reading may carry such a residue, so that the host can bound them. It marks
+only that a residue may be present, not its size.
+
+``shared_pilots`` of a record is 1 exactly when a cell of the same symbol with
+a lower place has the same physical cell ID mod 6 and a kept tap count (word 0
+[32:25]) above 0. Otherwise it is 0. In particular:
+
+- The first cell of a symbol (place 0) reads 0.
+- A listed cell that is absent is processed like any other cell. If it keeps
+  no tap, nothing is subtracted, and it makes no later record read 1. If noise
+  lets it keep a tap, that tap is subtracted, and it counts like a present
+  cell. Its own flag follows the rule above.
+- Two valid slots that list the same physical cell ID have the same shift, so
+  the later one reads 1 when the earlier one kept a tap.
+- The cells of a symbol and their order are fixed at its symbol boundary. A
+  configuration that arrives during a symbol changes neither the cells nor the
+  flags of that symbol, and the next symbol starts with no earlier cell.
+- A main reset during a symbol abandons that symbol, and its remaining cells
+  give no record. The first cell processed after the reset is the first of a
+  new symbol and reads 0.
 
 Register ring
 -------------
