@@ -353,3 +353,216 @@ than with the zero fill.
 We decided not to build the fill. The contract keeps the zero fill, and the
 variants that we tried are recorded in the specification, section
 Cancellation.
+
+Shared-pilots flag review
+-------------------------
+
+The ``shared_pilots`` flag of record word 0, bit 1, as the interface notes
+define it in section Results, subsection Shared pilots, was reviewed before its
+RTL. We read it against the specification (sections Per-cell schedule,
+Arithmetic, Cancellation, and Spare cells and decap), the interface notes
+(sections Symbol processing, Configuration, Resets and Results) and the frozen
+RTL of ``ant_ctrl``, ``top_sequencer``, ``top_rank``, ``top_metrics`` and
+``top_results``, and worked each case through the block in the order in which
+it processes it. The flags of the bench cases were computed by the rule from
+the expected words of the cases. The size comes from a synthesis of the flag
+logic alone to generic two-input gates.
+
+The rule is sound for what it claims. Equal IDs mod 6 do mean shared pilots,
+a kept count of 0 does mean that nothing was subtracted, and the top holds
+every input that the rule needs. Four passages need new wording (S5, S6, S9
+and S10), and one bullet describes a case that cannot arise (S7). The logic is
+more than three times the spare budget that the specification sets for this
+change (S11), and the expected words of three bench cases change (S13).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 52 10 34
+
+   * - #
+     - Case and trace
+     - Verdict
+     - Proposed change
+   * - S1
+     - Equal ID mod 6 means shared pilots in symbols 0 and 4. ``ant_ctrl``
+       (CELL GROUP) takes group g = (N mod 6 + v) mod 6, with v = 3 when the
+       processing tag's symbol is 4 and 0 otherwise. The processing tag is set
+       at the ``SWAP`` and is the same for every cell of the symbol. The Load
+       phase reads words 100 g to 100 g + 99 and the Cancel phase writes back
+       the same words, so a cell's cancellation reaches exactly the cells of
+       its group. Because v is common to the symbol, two groups are equal
+       exactly when the IDs are equal mod 6. Shifts that differ by 3 meet only
+       across symbols 0 and 4, which are never processed together. The top
+       needs no tag bit for the flag.
+     - holds
+     - None.
+   * - S2
+     - First cell of a symbol. The ``SWAP`` makes the new capture the
+       processing buffer, and a complete capture has written all 600 words,
+       so no residue of the symbol before is left. The sequencer sets place 0
+       at the ``SWAP``, and the record reads 0, which is what the host needs.
+     - holds
+     - None.
+   * - S3
+     - Strongest cell first, the normal order. In the review symbol of
+       ``sinr`` (tag 0x34) cell 5 is place 0 and keeps 18 taps, cell 10
+       (shift 4) is place 1, and cell 17 (shift 5, like cell 5) is place 2
+       and reads 1. That is record 8 with ``sinr_q8`` 234, the record of the
+       weak-cell bound, so the flag marks the case it was made for. The flag
+       changes no figure, and the weak-cell bound stays open.
+     - holds
+     - None.
+   * - S4
+     - A listed cell that is absent. With a kept count of 0 no head tap is
+       kept, so no wrap tap is kept either, and taps 128 to 223 never are.
+       The inverse then gives H = 0, E = 0, and each word is written back as
+       ``sat16(y)``, which changes only a component of exactly -32,768, to
+       -32,767. That is no residue, and no later record reads 1 for it. The
+       absent cell's own flag follows the rule. In ``sinr``, cell 17 is not
+       sent in symbol 0x38 and reads 0 with flag 1 (record 11), which tells
+       the host that a reading of 0 may hide a cell under cell 5's residue.
+       An absent cell that keeps a noise tap subtracts what its kept taps
+       hold, noise and any residue on its pilots, so later cells of its shift
+       read 1. That residue
+       is small, and the host can size it from the earlier record's ``rsrp``,
+       as for any other earlier cell.
+     - holds
+     - None. The interface notes may add that the size of a residue follows
+       from the ``rsrp`` of the earlier records of the same symbol and shift
+       (specification, section Cancellation).
+   * - S5
+     - A cell processed before a stronger cell of its shift. Slots without an
+       RSRP go in slot order, which is the case in the first symbol after a
+       configuration or a main reset, and a changed slot goes after every
+       slot that has an RSRP. Cells can also change order of strength between
+       symbols. In ``workload``, symbol 0x30 runs in slot order. Cell 6
+       (shift 0) is place 1, keeps 2 taps and reads 0, and cell 0 (shift 0)
+       is place 8, keeps 11 taps with ``rsrp`` 12,462,194 and reads 1. In
+       symbol 0x34 cell 0 leads and cell 6 reads 1. So in 0x30 the flag marks
+       the strong cell, whose residue from cell 6 lies about 26 dB below the
+       far weaker cell 6, and leaves unmarked the weak cell, which carries
+       cell 0's pilots with nothing cancelled. For the review case the specification gives
+       -16.0 dB without cancellation, against 10.2 dB for the weak cell
+       alone. Marking it in the block would take the order and IDs of the
+       whole symbol from the sequencer, which is beyond a spare-cell change.
+     - change needed
+     - Add to the bullets of subsection Shared pilots: "A cell that is
+       processed before a stronger cell of its shift carries that cell's
+       pilots uncancelled, and its flag is 0. This happens in the first
+       symbol after a configuration or a main reset, where slots without an
+       RSRP go in slot order, and when cells change their order of strength
+       between symbols. The host finds such a record by a later record of
+       the same symbol and shift with a larger ``rsrp``."
+   * - S6
+     - A reading taken over several symbols. The flag speaks of this symbol,
+       while ``sinr_q8`` and both delay figures are taken over the slot's
+       window of up to 8 symbols (word 0 [24:21]). With ``ACC_LEN`` 2 in
+       ``workload``, record 18 (cell 6, symbol 0x34) reads 1, and its window
+       also holds symbol 0x30 of S5. If a cell reads 1 in one symbol and 0 in
+       the next, after a change of order, the second record's reading still
+       carries the first symbol's residue. A flag kept over the window would
+       need a sticky bit for every slot, cleared with the window, which is
+       ``NUM_CELLS`` flops more.
+     - change needed
+     - Add to subsection Shared pilots: "The flag speaks of this symbol only.
+       ``sinr_q8`` and the delay figures are taken over the slot's window, so
+       they may carry a residue when any record of the slot in the window
+       reads 1. A record whose count (word 0 [24:21]) is 1 starts a window."
+   * - S7
+     - Two slots with the same cell ID. The bullet says that the later one
+       reads 1, but section Configuration refuses a set with two valid slots
+       of one cell ID whole and sets ``DUPLICATE``, and the sequencer checks
+       every pending set before it applies it. The case cannot arise. Two
+       different IDs of one shift, such as cells 5 and 17, are the real case
+       and are covered by the rule.
+     - change needed
+     - Replace the bullet by "A configuration never holds two valid slots of
+       one cell ID (section Configuration)", or delete it.
+   * - S8
+     - A change of the cell set during a symbol. The sequencer applies a
+       pending set only while idle, while waiting for a capture, or at the
+       boundary before the ``SWAP``. The rank does not reorder during the
+       ``SWAP`` and the cell commands. The cells, their IDs and order, and so
+       the flags of the symbol, are fixed, and the next symbol starts again
+       at place 0. A changed slot loses its RSRP and goes last, which is S5.
+     - holds
+     - None.
+   * - S9
+     - A main reset during a symbol. ``rst_n`` clears the sequencer, the
+       metrics unit, the record queue and the output register, the applied
+       and pending configuration, the RSRPs and the windows. The cells not
+       yet processed give no record, and the records still in the two-entry
+       queue are lost as well. The one being sent can end early. Nothing is processed until a configuration has been
+       applied again, and that first symbol runs in slot order (S5). Its
+       first cell has place 0 and reads 0, as the bullet says.
+     - change needed
+     - Reword the bullet: "A main reset during a symbol abandons that symbol.
+       Its records that the host has not accepted are lost, and a record can
+       end early (section Resets). Nothing is processed until a configuration
+       has been applied again, and the first cell after that is the first of
+       a new symbol and reads 0."
+   * - S10
+     - What "earlier" means while records wait. A cell starts only when the
+       metrics unit is idle and no partition is busy, so cell n has formed
+       its record, with its final kept count, before cell n + 1 starts. The
+       record then waits in the two-entry queue while the credit lets one
+       more cell run, so when word 0 of record n leaves, cell n + 1 can be
+       done and, across a boundary with results held, the next symbol can
+       have begun. The flag must therefore be formed with the record and
+       stored in its queue entry. A flag formed as the word leaves would see
+       later cells and a set already cleared. Earlier must mean a lower
+       place, not an earlier word on ``res_data``.
+     - change needed
+     - In the table of record word 0 write "1 when a cell of the same symbol
+       with a lower place has the same frequency shift and kept at least one
+       head tap". Add to subsection Shared pilots: "The flag is fixed when
+       the cell is processed, and holding ``res_ready`` low does not change
+       it."
+   * - S11
+     - Building it in ``top_metrics``. The unit holds ``identity``,
+       ``place``, ``kept`` and ``state``, and the partition is not needed
+       (S1). A set of 6 bits, one for each shift, is enough. In
+       ``STATE_RECORD`` the flag is ``place`` not 0 and the set's bit at
+       ``identity`` mod 6, and on the same edge the set becomes 0 if
+       ``place`` is 0, with the bit of this shift set if ``kept`` is not 0.
+       The queue entry latches the record in that cycle, so the flag needs no
+       flop of its own. Bit 1 of both queue entries and of ``res_data``
+       should be in the netlist, because synthesis keeps constant registers,
+       but their inputs are tied low, and the word-0 input of the output mux
+       may have been folded. We did not check the netlist. Synthesized alone to
+       two-input gates with an explicit hold, the logic takes 96 gates (29
+       NAND2, 19 NOR2, 16 inverters, 10 AOI21, 9 OAI21, 7 MUX2 and 6 XOR2)
+       and 6 flops. The mod 6 of the 9-bit ID alone is 36 of them. The
+       specification plans 6 to 8 flops and 20 to 30 gates in three or four
+       islands. The top's 18 islands hold 162 logic spares, 18 of them NOR2,
+       so this would take 96 of them, from most islands, and more NOR2 than
+       there are. The spare flops are off the scan chains and their clock pins are
+       tied, so the 6 flops would stay unscanned, and their clock needs
+       connecting to the tree, after which the flat timing runs again.
+     - change needed
+     - Either leave the flag to the host (S12), or build it in the top's RTL
+       at the next full build of the top rather than as a metal-only change.
+       We found no form of the rule that fits 20 to 30 gates, because the set
+       with its clear, update and select alone takes about 60.
+   * - S12
+     - What the host already has. The flag of a record is a function of word
+       0 of the earlier records of its symbol (place, cell ID and kept count),
+       which reach the host in processing order. The queue drops no record
+       except at a main reset, after which place 0 starts a symbol again. We
+       computed the flags of the bench cases from their expected words in
+       exactly this way.
+     - holds
+     - Decide between a host rule and the RTL bit before the change is made.
+       If the bit is built, add "The flag equals what the host computes from
+       word 0 of the earlier records of the symbol", which also gives the
+       bench a check apart from the model.
+   * - S13
+     - Landing. By the rule, 10 of the 24 records of ``workload``, 4 of the
+       12 of ``sinr`` and 2 of the 6 of ``fullscale`` read 1, and the 3
+       records of ``config`` read 0. The records of ``fullscale``'s all-zero
+       symbol keep no tap and read 0. The expected words of three cases
+       therefore change, and the bench fails them against the top as it is.
+     - change needed
+     - Land the model, the cases, the bench and the top's RTL together, as
+       for E10. The partition does not change. The changed top must be proven
+       equal to the new RTL and signed off again.
