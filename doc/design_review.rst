@@ -370,10 +370,10 @@ logic alone to generic two-input gates.
 
 The rule is sound for what it claims. Equal IDs mod 6 do mean shared pilots,
 a kept count of 0 does mean that nothing was subtracted, and the top holds
-every input that the rule needs. Four passages need new wording (S5, S6, S9
-and S10), and one bullet describes a case that cannot arise (S7). The logic is
+every input that the rule needs. Four passages need new wording (P5, P6, P9
+and P10), and one bullet describes a case that cannot arise (P7). The logic is
 more than three times the spare budget that the specification sets for this
-change (S11), and the expected words of three bench cases change (S13).
+change (P11), and the expected words of three bench cases change (P13).
 
 .. list-table::
    :header-rows: 1
@@ -383,7 +383,7 @@ change (S11), and the expected words of three bench cases change (S13).
      - Case and trace
      - Verdict
      - Proposed change
-   * - S1
+   * - P1
      - Equal ID mod 6 means shared pilots in symbols 0 and 4. ``ant_ctrl``
        (CELL GROUP) takes group g = (N mod 6 + v) mod 6, with v = 3 when the
        processing tag's symbol is 4 and 0 otherwise. The processing tag is set
@@ -396,14 +396,14 @@ change (S11), and the expected words of three bench cases change (S13).
        needs no tag bit for the flag.
      - holds
      - None.
-   * - S2
+   * - P2
      - First cell of a symbol. The ``SWAP`` makes the new capture the
        processing buffer, and a complete capture has written all 600 words,
        so no residue of the symbol before is left. The sequencer sets place 0
        at the ``SWAP``, and the record reads 0, which is what the host needs.
      - holds
      - None.
-   * - S3
+   * - P3
      - Strongest cell first, the normal order. In the review symbol of
        ``sinr`` (tag 0x34) cell 5 is place 0 and keeps 18 taps, cell 10
        (shift 4) is place 1, and cell 17 (shift 5, like cell 5) is place 2
@@ -412,7 +412,7 @@ change (S11), and the expected words of three bench cases change (S13).
        changes no figure, and the weak-cell bound stays open.
      - holds
      - None.
-   * - S4
+   * - P4
      - A listed cell that is absent. With a kept count of 0 no head tap is
        kept, so no wrap tap is kept either, and taps 128 to 223 never are.
        The inverse then gives H = 0, E = 0, and each word is written back as
@@ -430,7 +430,7 @@ change (S11), and the expected words of three bench cases change (S13).
      - None. The interface notes may add that the size of a residue follows
        from the ``rsrp`` of the earlier records of the same symbol and shift
        (specification, section Cancellation).
-   * - S5
+   * - P5
      - A cell processed before a stronger cell of its shift. Slots without an
        RSRP go in slot order, which is the case in the first symbol after a
        configuration or a main reset, and a changed slot goes after every
@@ -453,12 +453,12 @@ change (S11), and the expected words of three bench cases change (S13).
        RSRP go in slot order, and when cells change their order of strength
        between symbols. The host finds such a record by a later record of
        the same symbol and shift with a larger ``rsrp``."
-   * - S6
+   * - P6
      - A reading taken over several symbols. The flag speaks of this symbol,
        while ``sinr_q8`` and both delay figures are taken over the slot's
        window of up to 8 symbols (word 0 [24:21]). With ``ACC_LEN`` 2 in
        ``workload``, record 18 (cell 6, symbol 0x34) reads 1, and its window
-       also holds symbol 0x30 of S5. If a cell reads 1 in one symbol and 0 in
+       also holds symbol 0x30 of P5. If a cell reads 1 in one symbol and 0 in
        the next, after a change of order, the second record's reading still
        carries the first symbol's residue. A flag kept over the window would
        need a sticky bit for every slot, cleared with the window, which is
@@ -468,7 +468,7 @@ change (S11), and the expected words of three bench cases change (S13).
        ``sinr_q8`` and the delay figures are taken over the slot's window, so
        they may carry a residue when any record of the slot in the window
        reads 1. A record whose count (word 0 [24:21]) is 1 starts a window."
-   * - S7
+   * - P7
      - Two slots with the same cell ID. The bullet says that the later one
        reads 1, but section Configuration refuses a set with two valid slots
        of one cell ID whole and sets ``DUPLICATE``, and the sequencer checks
@@ -478,22 +478,22 @@ change (S11), and the expected words of three bench cases change (S13).
      - change needed
      - Replace the bullet by "A configuration never holds two valid slots of
        one cell ID (section Configuration)", or delete it.
-   * - S8
+   * - P8
      - A change of the cell set during a symbol. The sequencer applies a
        pending set only while idle, while waiting for a capture, or at the
        boundary before the ``SWAP``. The rank does not reorder during the
        ``SWAP`` and the cell commands. The cells, their IDs and order, and so
        the flags of the symbol, are fixed, and the next symbol starts again
-       at place 0. A changed slot loses its RSRP and goes last, which is S5.
+       at place 0. A changed slot loses its RSRP and goes last, which is P5.
      - holds
      - None.
-   * - S9
+   * - P9
      - A main reset during a symbol. ``rst_n`` clears the sequencer, the
        metrics unit, the record queue and the output register, the applied
        and pending configuration, the RSRPs and the windows. The cells not
        yet processed give no record, and the records still in the two-entry
        queue are lost as well. The one being sent can end early. Nothing is processed until a configuration has been
-       applied again, and that first symbol runs in slot order (S5). Its
+       applied again, and that first symbol runs in slot order (P5). Its
        first cell has place 0 and reads 0, as the bullet says.
      - change needed
      - Reword the bullet: "A main reset during a symbol abandons that symbol.
@@ -501,7 +501,7 @@ change (S11), and the expected words of three bench cases change (S13).
        end early (section Resets). Nothing is processed until a configuration
        has been applied again, and the first cell after that is the first of
        a new symbol and reads 0."
-   * - S10
+   * - P10
      - What "earlier" means while records wait. A cell starts only when the
        metrics unit is idle and no partition is busy, so cell n has formed
        its record, with its final kept count, before cell n + 1 starts. The
@@ -518,10 +518,10 @@ change (S11), and the expected words of three bench cases change (S13).
        head tap". Add to subsection Shared pilots: "The flag is fixed when
        the cell is processed, and holding ``res_ready`` low does not change
        it."
-   * - S11
+   * - P11
      - Building it in ``top_metrics``. The unit holds ``identity``,
        ``place``, ``kept`` and ``state``, and the partition is not needed
-       (S1). A set of 6 bits, one for each shift, is enough. In
+       (P1). A set of 6 bits, one for each shift, is enough. In
        ``STATE_RECORD`` the flag is ``place`` not 0 and the set's bit at
        ``identity`` mod 6, and on the same edge the set becomes 0 if
        ``place`` is 0, with the bit of this shift set if ``kept`` is not 0.
@@ -540,11 +540,11 @@ change (S11), and the expected words of three bench cases change (S13).
        tied, so the 6 flops would stay unscanned, and their clock needs
        connecting to the tree, after which the flat timing runs again.
      - change needed
-     - Either leave the flag to the host (S12), or build it in the top's RTL
+     - Either leave the flag to the host (P12), or build it in the top's RTL
        at the next full build of the top rather than as a metal-only change.
        We found no form of the rule that fits 20 to 30 gates, because the set
        with its clear, update and select alone takes about 60.
-   * - S12
+   * - P12
      - What the host already has. The flag of a record is a function of word
        0 of the earlier records of its symbol (place, cell ID and kept count),
        which reach the host in processing order. The queue drops no record
@@ -556,7 +556,7 @@ change (S11), and the expected words of three bench cases change (S13).
        If the bit is built, add "The flag equals what the host computes from
        word 0 of the earlier records of the symbol", which also gives the
        bench a check apart from the model.
-   * - S13
+   * - P13
      - Landing. By the rule, 10 of the 24 records of ``workload``, 4 of the
        12 of ``sinr`` and 2 of the 6 of ``fullscale`` read 1, and the 3
        records of ``config`` read 0. The records of ``fullscale``'s all-zero

@@ -214,8 +214,8 @@ meanwhile.
    * - [20:2]
      - 0
    * - [1]
-     - ``shared_pilots``: 1 when an earlier cell of the same symbol has the
-       same frequency shift and kept at least one head tap
+     - ``shared_pilots``: 1 when a cell of the same symbol with a lower place
+       has the same frequency shift and kept at least one head tap
    * - [0]
      - 1 when the record is followed by profile words
 
@@ -260,25 +260,43 @@ pilots before the next cell is read (section Symbol processing), and what that
 subtraction leaves behind, the cancellation residue, stays on the pilots of
 every later cell of the same shift. ``shared_pilots`` marks the records whose
 reading may carry such a residue, so that the host can bound them. It marks
-only that a residue may be present, not its size.
+only that a residue may be present. Its size follows from the ``rsrp`` of the
+earlier records of the same symbol and shift (specification, section
+Cancellation).
 
 ``shared_pilots`` of a record is 1 exactly when a cell of the same symbol with
 a lower place has the same physical cell ID mod 6 and a kept tap count (word 0
-[32:25]) above 0. Otherwise it is 0. In particular:
+[32:25]) above 0. Otherwise it is 0. The flag is fixed when the cell is
+processed, and holding ``res_ready`` low does not change it. It equals what
+the host computes from word 0 of the earlier records of the symbol. In
+particular:
 
 - The first cell of a symbol (place 0) reads 0.
 - A listed cell that is absent is processed like any other cell. If it keeps
   no tap, nothing is subtracted, and it makes no later record read 1. If noise
   lets it keep a tap, that tap is subtracted, and it counts like a present
   cell. Its own flag follows the rule above.
-- Two valid slots that list the same physical cell ID have the same shift, so
-  the later one reads 1 when the earlier one kept a tap.
+- A configuration never holds two valid slots of one cell ID (section
+  Configuration), so two cells of one shift always have different IDs, such
+  as cells 5 and 17.
+- A cell that is processed before a stronger cell of its shift carries that
+  cell's pilots uncancelled, and its flag is 0. This happens in the first
+  symbol after a configuration or a main reset, where slots without an RSRP go
+  in slot order, and when cells change their order of strength between
+  symbols. The host finds such a record by a later record of the same symbol
+  and shift with a larger ``rsrp``.
 - The cells of a symbol and their order are fixed at its symbol boundary. A
   configuration that arrives during a symbol changes neither the cells nor the
   flags of that symbol, and the next symbol starts with no earlier cell.
-- A main reset during a symbol abandons that symbol, and its remaining cells
-  give no record. The first cell processed after the reset is the first of a
-  new symbol and reads 0.
+- A main reset during a symbol abandons that symbol. Its records that the
+  host has not accepted are lost, and a record can end early (section Resets).
+  Nothing is processed until a configuration has been applied again, and the
+  first cell after that is the first of a new symbol and reads 0.
+
+The flag speaks of this symbol only. ``sinr_q8`` and the delay figures are
+taken over the slot's window, so they may carry a residue when any record of
+the slot in the window reads 1. A record whose count (word 0 [24:21]) is 1
+starts a window.
 
 Register ring
 -------------

@@ -448,9 +448,7 @@ The first island takes the densest logic bin and every further island the
 logic bin farthest from those taken, which spreads the islands evenly over the
 partition's logic band and the top's column. In the top, 14 of the 18 islands
 lie in the mid-height band of the combiner, sequencer, metrics and result
-formatter, 8 of them in its east half by the result pins. The planned
-metal-only change near the result path (6 to 8 flops with reset and 20 to 30
-gates) takes three or four of them.
+formatter, 8 of them in its east half by the result pins.
 
 Combinational spares and ties are ``dont_touch``. The spare flops are not,
 because the clock tree builder stops on such a flop, and their clock pins are
