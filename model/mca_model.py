@@ -20,6 +20,7 @@ SAT16 = 32767
 SINR_MAX = (1 << 23) - 1
 WORD32_MAX = (1 << 32) - 1
 RECORD_TYPE = 0xA
+SHIFTS = 6
 
 # REGISTERS
 REG_ID = 0x00
@@ -376,12 +377,35 @@ class Window:
 
 # RESULT WORDS
 def record_words(slot, place, cell_id, tag, kept, count, profile, rsrp, sinr,
-                 mean, rms, floor):
+                 mean, rms, floor, shared_pilots=False):
     header = ((RECORD_TYPE << 60) | (slot << 55) | (place << 50) | (cell_id << 41)
-              | (tag << 33) | (kept << 25) | (count << 21) | int(profile))
+              | (tag << 33) | (kept << 25) | (count << 21) | (int(shared_pilots) << 1)
+              | int(profile))
     metrics = (rsrp << 23) | sinr
     delays = (mean << 48) | (rms << 32) | min(WORD32_MAX, floor)
     return [header, metrics, delays]
+
+
+def frequency_shift(cell_id):
+    return cell_id % SHIFTS
+
+
+def host_shared_pilots(headers):
+    """Flags of a symbol's records as the host rebuilds them from word 0 alone.
+
+    headers holds word 0 of the records in the order received. A record of
+    place 0 starts a symbol.
+    """
+    flags = []
+    shifts = set()
+    for header in headers:
+        if (header >> 50) & 0x1F == 0:
+            shifts = set()
+        shift = frequency_shift((header >> 41) & 0x1FF)
+        flags.append(shift in shifts)
+        if (header >> 25) & 0xFF:
+            shifts.add(shift)
+    return flags
 
 
 def profile_words(power):
@@ -500,6 +524,14 @@ class Block:
         self.saturation = {}
         self.last_cells = []
 
+    def main_reset(self):
+        """rst_n: the main domain starts as from power-up. STATUS and SYMBOLS belong to the ring domain."""
+        status = self.status
+        symbols = self.symbols
+        self.__init__(self.rule, self.loader)
+        self.status = status
+        self.symbols = symbols
+
     def apply(self, candidate):
         """Checks a committed set and applies it, or refuses it whole."""
         valid_ids = [candidate.slots[s][1] for s in candidate.valid_slots()]
@@ -526,26 +558,37 @@ class Block:
     def cell_order(self):
         return sorted(self.config.valid_slots(), key=lambda slot: (-self.rsrp[slot], slot))
 
-    def process_symbol(self, memories, tag):
-        """Processes every valid slot on one captured symbol; returns the result words."""
+    def process_symbol(self, memories, tag, cells=None):
+        """Processes every valid slot on one captured symbol; returns the result words.
+
+        cells stops the symbol after that many cells, as a main reset would,
+        and the symbol is then not counted.
+        """
         words = []
         profile = bool(self.config.ctrl & CTRL_PROFILE)
         self.last_cells = []
-        for place, slot in enumerate(self.cell_order()):
+        cancelled_shifts = set()
+        order = self.cell_order()
+        abandoned = cells is not None and cells < len(order)
+        for place, slot in enumerate(order[:cells]):
             cell_id = self.config.slots[slot][1]
+            shared = frequency_shift(cell_id) in cancelled_shifts
             result = process_cell(memories, cell_id, tag, self.config.thresh, self.rule,
                                   self.saturation, self.loader)
             window = self.windows[slot]
             window.add(result.s0, result.s1, result.s2, result.floor, self.config.acc_len)
             sinr, mean, rms = window.figures()
             words += record_words(slot, place, cell_id, tag, result.kept, window.count,
-                                  profile, result.s0, sinr, mean, rms, result.floor)
+                                  profile, result.s0, sinr, mean, rms, result.floor, shared)
+            if result.kept:
+                cancelled_shifts.add(frequency_shift(cell_id))
             if profile:
                 words += profile_words(result.power)
             self.rsrp[slot] = result.s0
             self.cells += 1
             self.last_cells.append((slot, cell_id, result))
-        self.symbols += 1
+        if not abandoned:
+            self.symbols += 1
         return words
 
 

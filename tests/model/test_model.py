@@ -460,6 +460,11 @@ def test_record_packing():
     assert metrics == (1 << 64) - 1
     assert delays == (0xBEEF << 48) | (0x1234 << 32) | 0xFFFFFFFF
 
+    flagged = mca.record_words(slot=13, place=2, cell_id=503, tag=0x9C, kept=128, count=8,
+                               profile=True, rsrp=1, sinr=1, mean=0, rms=0, floor=0,
+                               shared_pilots=True)[0]
+    assert flagged ^ header == 0x2
+
 
 def test_profile_words():
     power = np.arange(256, dtype=np.int64) + (1 << 32) - 3
@@ -597,3 +602,151 @@ def test_rank_pair_shows_bit_2():
     assert flipped[:27] == expected[:27]
     assert [header_fields(w)["cell"] for w in expected[27::3]] == [5, 10, 17]
     assert [header_fields(w)["cell"] for w in flipped[27::3]] == [10, 5, 17]
+
+
+# SHARED PILOTS
+STRONG = 5                         # shift 5
+WEAK = 17                          # shift 5
+ABSENT = 11                        # shift 5, listed but never sent
+OTHER = 16                         # shift 4
+SHARED_TAGS = (mca.make_tag(7, 0), mca.make_tag(7, 4))
+
+
+def shared_symbol(tag, present, seed):
+    """Memories of one symbol with the given cells on air, one path each.
+
+    The pilots lie below the noise, as they often do in the field, so that a
+    cell that is not sent keeps no tap although cells of its shift are on air.
+    Levels are per subcarrier against the noise.
+    """
+    rng = np.random.default_rng(seed)
+    levels = {STRONG: -3.0, OTHER: -6.0, WEAK: -13.0}
+    delays = {STRONG: 0.0, OTHER: 3.0, WEAK: 7.0}
+    noise = 3000.0
+    grids = []
+    for _ in range(4):
+        grid = syn.noise(rng, noise ** 2)
+        for cell_id in present:
+            path = [(delays[cell_id], np.exp(2j * np.pi * rng.uniform()))]
+            grid = grid + syn.cell_grid(cell_id, tag, path, noise * 10 ** (levels[cell_id] / 20))
+        grids.append(grid)
+    return memories_of(grids)
+
+
+def shared_block(cell_ids):
+    block = mca.Block()
+    registers = mca.RegisterFile()
+    writes = [(mca.REG_CTRL, mca.CTRL_ENABLE)]
+    for slot, cell_id in enumerate(cell_ids):
+        writes += slot_writes(slot, cell_id)
+    commit(block, registers, writes + [(mca.REG_COMMIT, 1)])
+    return block, registers
+
+
+def records(words):
+    """(cell ID, place, kept, flag) of each record."""
+    result = []
+    position = 0
+    while position < len(words):
+        header = words[position]
+        result.append(((header >> 41) & 0x1FF, (header >> 50) & 0x1F, (header >> 25) & 0xFF,
+                       (header >> 1) & 1))
+        position += 67 if header & 1 else 3
+    return result
+
+
+@pytest.fixture(scope="module")
+def slot_order_symbol():
+    # First symbol after the commit, so the cells go in slot order.
+    block, _ = shared_block([ABSENT, STRONG, OTHER, WEAK])
+    words = block.process_symbol(shared_symbol(SHARED_TAGS[0], [STRONG, OTHER, WEAK], 31), SHARED_TAGS[0])
+    return block, {cell_id: (place, kept, flag) for cell_id, place, kept, flag in records(words)}
+
+
+def test_shared_pilots_first_cell_reads_0(slot_order_symbol):
+    _, cells = slot_order_symbol
+    assert cells[ABSENT][0] == 0 and cells[ABSENT][2] == 0
+
+
+def test_shared_pilots_after_cell_without_taps_reads_0(slot_order_symbol):
+    _, cells = slot_order_symbol
+    assert cells[ABSENT][1] == 0
+    assert cells[STRONG][:1] == (1,) and cells[STRONG][2] == 0
+
+
+def test_shared_pilots_after_cell_with_taps_reads_1(slot_order_symbol):
+    _, cells = slot_order_symbol
+    assert cells[STRONG][1] > 0
+    assert cells[WEAK][0] == 3 and cells[WEAK][2] == 1
+
+
+def test_shared_pilots_other_shift_reads_0(slot_order_symbol):
+    _, cells = slot_order_symbol
+    assert mca.frequency_shift(OTHER) != mca.frequency_shift(STRONG)
+    assert cells[OTHER][0] == 2 and cells[OTHER][1] > 0 and cells[OTHER][2] == 0
+
+
+def test_shared_pilots_new_symbol_starts_from_0():
+    # The strong cell keeps taps in the first symbol and leads the second on
+    # its RSRP, but is not sent there and keeps none. The weak cell, after
+    # it in both symbols, reads 1 and then 0.
+    block, _ = shared_block([STRONG, WEAK])
+    first = records(block.process_symbol(shared_symbol(SHARED_TAGS[0], [STRONG, WEAK], 32), SHARED_TAGS[0]))
+    second = records(block.process_symbol(shared_symbol(SHARED_TAGS[1], [WEAK], 33), SHARED_TAGS[1]))
+    assert [(c, p, f) for c, p, _, f in first] == [(STRONG, 0, 0), (WEAK, 1, 1)]
+    assert first[0][2] > 0
+    assert [(c, p, k == 0, f) for c, p, k, f in second] == [(STRONG, 0, True, 0), (WEAK, 1, False, 0)]
+
+
+def test_shared_pilots_two_slots_of_one_id():
+    # A set with one ID in two valid slots is refused whole, so the symbol
+    # runs the set before it. Two IDs of one shift are the real case.
+    block, registers = shared_block([STRONG, WEAK])
+    commit(block, registers, slot_writes(2, WEAK) + [(mca.REG_COMMIT, 1)])
+    assert block.status & mca.STATUS_DUPLICATE
+    assert block.config.valid_slots() == [0, 1]
+    cells = records(block.process_symbol(shared_symbol(SHARED_TAGS[0], [STRONG, WEAK], 34), SHARED_TAGS[0]))
+    assert [(c, f) for c, _, _, f in cells] == [(STRONG, 0), (WEAK, 1)]
+
+
+def test_shared_pilots_main_reset():
+    # A reset after the first cell abandons the symbol and clears the RSRPs.
+    # After the set is committed again, with the weak cell now in slot 0, the
+    # cells go in slot order: the weak cell is the first of a new symbol and
+    # reads 0, and the strong cell reads 1 because the weak one kept a tap.
+    block, _ = shared_block([STRONG, WEAK])
+    block.process_symbol(shared_symbol(SHARED_TAGS[0], [STRONG, WEAK], 35), SHARED_TAGS[0])
+    cut = records(block.process_symbol(shared_symbol(SHARED_TAGS[1], [STRONG, WEAK], 36), SHARED_TAGS[1],
+                                       cells=1))
+    assert [(c, f) for c, _, _, f in cut] == [(STRONG, 0)]
+    assert block.symbols == 1
+
+    block.main_reset()
+    assert not block.capturing() and block.rsrp == [0] * mca.NUM_CELLS
+    registers = mca.RegisterFile()
+    writes = [(mca.REG_CTRL, mca.CTRL_ENABLE)] + slot_writes(0, WEAK) + slot_writes(1, STRONG)
+    commit(block, registers, writes + [(mca.REG_COMMIT, 1)])
+    cells = records(block.process_symbol(shared_symbol(SHARED_TAGS[0], [STRONG, WEAK], 37), SHARED_TAGS[0]))
+    assert cells[0][2] > 0
+    assert [(c, p, f) for c, p, _, f in cells] == [(WEAK, 0, 0), (STRONG, 1, 1)]
+
+
+def test_host_rule_matches_cases():
+    # Every flag of every generated case equals what the host rebuilds from
+    # word 0 of the records before it.
+    folder = os.path.join(ROOT, "tests", "cases")
+    checked = 0
+    for case in sorted(os.listdir(folder)):
+        path = os.path.join(folder, case, "expect.hex")
+        if not os.path.exists(path):
+            continue
+        with open(path) as handle:
+            words = [int(line, 16) for line in handle if line.strip()]
+        headers = []
+        position = 0
+        while position < len(words):
+            headers.append(words[position])
+            position += 67 if words[position] & 1 else 3
+        assert [bool((h >> 1) & 1) for h in headers] == mca.host_shared_pilots(headers), case
+        checked += 1
+    assert checked >= 4
