@@ -368,11 +368,91 @@ def case_config(rng):
     return symbols, writes
 
 
+# SHARED PILOTS
+# Levels per subcarrier against the noise. The pilots lie below the noise, so
+# a listed cell that is not sent keeps no tap even where cells of its shift
+# are on air.
+SHIFT_NOISE = 3000.0
+SHIFT_STRONG = (5, -3.0, 0.0)      # cell ID, level in dB, path delay in taps
+SHIFT_THIRD = (23, -8.0, 2.0)      # shift 5
+
+
+def shift_case(rng, cells, sent, tags, ctrl):
+    """Two symbols of the given cells, each on one path; the first runs in slot order.
+
+    cells maps slot to (cell ID, level in dB, delay). Only the IDs in `sent`
+    are on air.
+    """
+    config = list_config({slot: cell_id for slot, (cell_id, _, _) in cells.items()}, ctrl=ctrl)
+    transmitters = [(cell_id, SHIFT_NOISE * 10 ** (level / 20), unit_paths(rng, [delay]), 0.0)
+                    for cell_id, level, delay in cells.values() if cell_id in sent]
+    symbols = [air_symbol(tag, transmitters, SHIFT_NOISE ** 2, rng) for tag in tags]
+    return symbols, mca.config_writes(config)
+
+
+def case_shift_same(rng):
+    # Cell 17 follows cell 5 of its shift in both symbols, and cell 10 of
+    # shift 4 comes between them once the RSRPs rank the cells.
+    cells = {0: SHIFT_STRONG, 1: (17, -13.0, 7.0), 2: (10, -6.0, 3.0)}
+    return shift_case(rng, cells, {5, 17, 10}, [mca.make_tag(8, 0), mca.make_tag(8, 4)],
+                      mca.CTRL_ENABLE | mca.CTRL_PROFILE)
+
+
+def case_shift_apart(rng):
+    # The weak cell 16 is of shift 4, and cell 23 of shift 5 follows cell 5.
+    cells = {0: SHIFT_STRONG, 1: (16, -13.0, 7.0), 2: SHIFT_THIRD}
+    return shift_case(rng, cells, {5, 16, 23}, [mca.make_tag(9, 4), mca.make_tag(10, 0)],
+                      mca.CTRL_ENABLE)
+
+
+def case_shift_absent(rng):
+    # Cell 11 of shift 5 is listed in slot 0 but never sent, so it goes
+    # first in the first symbol and keeps no tap, and last in the second.
+    cells = {0: (11, 0.0, 0.0), 1: SHIFT_STRONG, 2: SHIFT_THIRD}
+    return shift_case(rng, cells, {5, 23}, [mca.make_tag(12, 0), mca.make_tag(12, 4)],
+                      mca.CTRL_ENABLE)
+
+
+def record_headers(words):
+    headers = []
+    position = 0
+    while position < len(words):
+        headers.append(words[position])
+        position += 67 if words[position] & 1 else 3
+    return headers
+
+
+def check_shift_case(name, expected, named, flag):
+    """Stops the generator when a case no longer shows what it is named for.
+
+    Every record of cell `named` must read `flag`, and at least one record
+    must read 1 with its earlier cell keeping taps, so that a block that never
+    sets the flag fails the case too.
+    """
+    headers = record_headers(expected)
+    cells = [((h >> 41) & 0x1FF, (h >> 50) & 0x1F, (h >> 25) & 0xFF, (h >> 1) & 1) for h in headers]
+    if [f for c, _, _, f in cells if c == named] != [flag] * (len(cells) // 3):
+        raise ValueError(f"{name}: cell {named} does not read {flag} in every symbol: {cells}")
+    if not any(f for _, _, _, f in cells):
+        raise ValueError(f"{name}: no record reads 1: {cells}")
+    if name == "shift_absent" and (cells[0][0], cells[0][2]) != (11, 0):
+        raise ValueError(f"{name}: cell 11 is not first with no tap kept: {cells}")
+
+
+SHIFT_CHECKS = {
+    "shift_same": (17, 1),
+    "shift_apart": (16, 0),
+    "shift_absent": (5, 0),
+}
+
 CASES = {
     "workload": (case_workload, 1),
     "sinr": (case_sinr, 2),
     "fullscale": (case_fullscale, 3),
     "config": (case_config, 4),
+    "shift_same": (case_shift_same, 5),
+    "shift_apart": (case_shift_apart, 6),
+    "shift_absent": (case_shift_absent, 7),
 }
 
 
@@ -387,6 +467,8 @@ def main():
         builder, seed = CASES[name]
         symbols, writes = builder(np.random.default_rng(seed))
         block, expected, cycles = write_case(name, symbols, writes, options.root)
+        if name in SHIFT_CHECKS:
+            check_shift_case(name, expected, *SHIFT_CHECKS[name])
         total += cycles
         print(f"{name}: {block.symbols} symbols, {block.cells} cells, {len(expected)} result words, "
               f"STATUS 0x{block.status:02x}, about {cycles} cycles")
