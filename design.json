@@ -70,6 +70,9 @@
       "+test=sinr",
       "+test=fullscale",
       "+test=config",
+      "+test=shift_same",
+      "+test=shift_apart",
+      "+test=shift_absent",
       "+test=ring +seed=2",
       "+test=stall +seed=3",
       "+test=stall +seed=17",

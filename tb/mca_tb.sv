@@ -913,12 +913,99 @@ module mca_tb;
     endtask
 
     // ---------------------------------------------------------------------
+    // SHARED PILOTS
+    // ---------------------------------------------------------------------
+
+    function automatic string record_name(input logic [63:0] header);
+        return $sformatf("cell %0d (slot %0d, place %0d, tag %02h, kept %0d)", header[49:41], header[59:55],
+                         header[54:50], header[40:33], header[32:25]);
+    endfunction
+
+    // The case must show what the run is named for before the streams start.
+    task automatic shift_case_holds(input logic [8:0] cell_id, input bit flag);
+        int seen;
+        int set;
+
+        seen = 0;
+        set = 0;
+        foreach (record_start[i]) begin
+            if (expected[record_start[i]][1])
+                set++;
+            if (expected[record_start[i]][49:41] == cell_id) begin
+                seen++;
+                if (expected[record_start[i]][1] != flag)
+                    fail($sformatf("shared_pilots: case %s expects %s to read %0d", case_name,
+                                   record_name(expected[record_start[i]]), expected[record_start[i]][1]));
+            end
+        end
+        if (seen != case_symbols)
+            fail($sformatf("shared_pilots: case %s holds %0d records of cell %0d in %0d symbols", case_name, seen,
+                           cell_id, case_symbols));
+        if (set == 0)
+            fail($sformatf("shared_pilots: case %s holds no record that reads 1", case_name));
+    endtask
+
+    // Bit 1 of every accepted header against what the host rebuilds from
+    // word 0 of the earlier records of the symbol, and the named cell's flag.
+    task automatic check_shared_pilots(input int base, input logic [8:0] cell_id, input bit flag);
+        logic [5:0]  cancelled;
+        logic [63:0] header;
+        bit          rule;
+        int          position;
+        int          record;
+        string       text;
+
+        cancelled = '0;
+        position = base;
+        record = 0;
+        while (position < sink.words.size()) begin
+            header = sink.words[position];
+            if (header[63:60] != 4'hA) begin
+                fail($sformatf("shared_pilots: accepted word %0d is no record header", position - base));
+                return;
+            end
+            if (header[54:50] == 5'd0)
+                cancelled = '0;
+            rule = cancelled[header[49:41] % 6];
+            if (header[1] != rule)
+                fail($sformatf("shared_pilots: record %0d, %s, reads %0d, the earlier records of its symbol give %0d",
+                               record, record_name(header), header[1], rule));
+            if (header[49:41] == cell_id && header[1] != flag) begin
+                text = $sformatf("shared_pilots: %s reads %0d, case %s needs %0d", record_name(header), header[1],
+                                 case_name, flag);
+                errors++;
+                $display("ERROR cycle %0d: %s", cycle, text);
+                verdict_notes.push_back(text);
+            end
+            if (header[32:25] != 8'd0)
+                cancelled[header[49:41] % 6] = 1'b1;
+            position += header[0] ? 67 : 3;
+            record++;
+        end
+    endtask
+
+    // ---------------------------------------------------------------------
     // RUNS
     // ---------------------------------------------------------------------
 
     task automatic run_plain(input string name);
         start_case(name);
         play_case(name);
+        check_figures(name);
+    endtask
+
+    // The result port is ready in a quarter of the cycles in shift_same, so
+    // records wait while later cells run.
+    task automatic run_shift(input string name, input logic [8:0] cell_id, input bit flag);
+        int base;
+
+        start_case(name);
+        shift_case_holds(cell_id, flag);
+        base = sink.words.size();
+        if (name == "shift_same")
+            sink.ready_percent = 25;
+        play_case(name);
+        check_shared_pilots(base, cell_id, flag);
         check_figures(name);
     endtask
 
@@ -1737,6 +1824,9 @@ module mca_tb;
             "sinr":       run_sinr();
             "fullscale":  run_plain("fullscale");
             "config":     run_config();
+            "shift_same":   run_shift("shift_same", 9'd17, 1'b1);
+            "shift_apart":  run_shift("shift_apart", 9'd16, 1'b0);
+            "shift_absent": run_shift("shift_absent", 9'd5, 1'b0);
             "ring":       run_ring();
             "stall":      run_stall();
             "streams":    run_streams();
