@@ -486,6 +486,26 @@ module top_metrics #(
         end
     end
 
+    // SHARED PILOTS
+    // Shifts (cell ID mod 6) of this symbol's earlier cells that kept a tap, taken at
+    // each record and restarted at place 0.
+    logic [2:0] shift;
+    logic [5:0] shifts_seen;
+    logic [5:0] shifts_before;
+    logic       shared_pilots;
+
+    assign shift         = 3'(identity % 9'd6);
+    assign shifts_before = (place == 5'd0) ? 6'd0 : shifts_seen;
+    assign shared_pilots = shifts_before[shift];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            shifts_seen <= 6'd0;
+        end else if (state == STATE_RECORD) begin
+            shifts_seen <= shifts_before | ((kept != 8'd0) ? (6'd1 << shift) : 6'd0);
+        end
+    end
+
     // RECORD AND RSRP
     logic [31:0] floor_saturated;
     assign floor_saturated = cell_floor[32] ? 32'hFFFFFFFF : cell_floor[31:0];
@@ -495,7 +515,8 @@ module top_metrics #(
     assign record       = {bank,
                            mean, spread, floor_saturated,
                            power_sum, sinr,
-                           4'hA, 5'(slot), place, identity, tag, kept, work_count, 20'd0, profile};
+                           4'hA, 5'(slot), place, identity, tag, kept, work_count, 19'd0, shared_pilots,
+                           profile};
     assign rsrp_write   = (state == STATE_RECORD);
     assign rsrp_slot    = slot;
     assign rsrp_value   = power_sum;
