@@ -68,11 +68,8 @@
     "plusargs": [
       "+test=workload",
       "+test=sinr",
-      "+test=fullscale",
+      "+test=cases",
       "+test=config",
-      "+test=shift_same",
-      "+test=shift_apart",
-      "+test=shift_absent",
       "+test=ring +seed=2",
       "+test=stall +seed=3",
       "+test=stall +seed=17",

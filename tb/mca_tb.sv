@@ -1005,8 +1005,32 @@ module mca_tb;
         if (name == "shift_same")
             sink.ready_percent = 25;
         play_case(name);
+        sink.ready_percent = 100;
         check_shared_pilots(base, cell_id, flag);
         check_figures(name);
+    endtask
+
+    // Both resets between cases, with the register model back at its reset
+    // values, so each case runs as from power-up.
+    task automatic restart();
+        both_resets();
+        for (int a = 0; a < 128; a++)
+            shadow[a] = 8'h00;
+        shadow[REG_THRESH] = 8'h40;
+        shadow[REG_ACC_LEN] = 8'h01;
+        wait_ready();
+    endtask
+
+    // The sign-off takes twelve runs at most, so the cases that need no
+    // run of their own share one.
+    task automatic run_cases();
+        run_plain("fullscale");
+        restart();
+        run_shift("shift_same", 9'd17, 1'b1);
+        restart();
+        run_shift("shift_apart", 9'd16, 1'b0);
+        restart();
+        run_shift("shift_absent", 9'd5, 1'b0);
     endtask
 
     // The weak cell is checked as soon as its symbol has left the port, ahead
@@ -1823,6 +1847,7 @@ module mca_tb;
             "workload":   run_workload();
             "sinr":       run_sinr();
             "fullscale":  run_plain("fullscale");
+            "cases":      run_cases();
             "config":     run_config();
             "shift_same":   run_shift("shift_same", 9'd17, 1'b1);
             "shift_apart":  run_shift("shift_apart", 9'd16, 1'b0);
