@@ -118,6 +118,21 @@ Runs
      - ``fullscale``
      - full-scale pilots that saturate the estimate and the butterflies, an
        all-zero symbol
+   * - ``shift_same``
+     - ``shift_same``
+     - ``shared_pilots`` of a weak cell after a strong cell of its shift, with
+       the result port ready in a quarter of the cycles (section Shared pilots)
+   * - ``shift_apart``
+     - ``shift_apart``
+     - ``shared_pilots`` of a weak cell of another shift than the strong cell
+   * - ``shift_absent``
+     - ``shift_absent``
+     - ``shared_pilots`` of a cell after a listed cell of its shift that is not
+       sent and keeps no tap
+   * - ``cases``
+     - the four above
+     - ``fullscale``, ``shift_same``, ``shift_apart`` and ``shift_absent`` in
+       turn, each after both resets
    * - ``config``
      - ``config``
      - empty list, repeated ID, ID above 503, then a valid list, each set's
@@ -200,9 +215,108 @@ cells has been processed when ``rst_n`` comes, with two records waiting. After
 the reset nothing may come out until a commit, and the case must then run as
 from power-up, profile words included.
 
-We run twelve entries: the ten above, and ``stall`` and ``streams`` again
-with a second seed. All twelve take about 800,000 ``clk`` cycles, the longest
+We run twelve entries, the most that the sign-off takes: ``cases`` in place
+of the four single runs it holds, the nine other runs, and ``stall`` and
+``streams`` again with a second seed. The single runs stay available for a
+run by hand. All twelve take about 860,000 ``clk`` cycles, the longest
 (``main_reset``) about 180,000.
+
+Shared pilots
+-------------
+
+Each record's ``shared_pilots`` bit (interface notes, section Results,
+subsection Shared pilots) is compared with the model in every case run,
+because it is part of word 0. The three ``shift_`` runs check it twice more.
+The testbench rebuilds the flag of every accepted record from word 0 of the
+records before it, as a host would: a record of place 0 starts a symbol, and
+a record reads 1 when an earlier record of the symbol has the same cell ID
+mod 6 and a kept count above 0. This check does not use the model. It also
+checks the flag of the cell that the case is named for in every symbol.
+Before the streams start, it checks that the case holds that cell with that
+flag, and at least one record that reads 1.
+
+Each case has two symbols of three cells, on one path each. The first symbol
+runs in slot order and the second by RSRP. The pilots lie 3 to 13 dB below
+the noise on every subcarrier, so that a cell that is not sent keeps no tap
+although cells of its shift are on air. The generator stops if a case no
+longer shows what it is named for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cells (shift), in slot order
+     - Flags, first and second symbol
+     - Named check
+   * - ``shift_same``
+     - 5 (5) at -3 dB, 17 (5) at -13 dB, 10 (4) at -6 dB
+     - 5, 17, 10: 0, 1, 0. 5, 10, 17: 0, 0, 1
+     - cell 17 reads 1
+   * - ``shift_apart``
+     - 5 (5) at -3 dB, 16 (4) at -13 dB, 23 (5) at -8 dB
+     - 5, 16, 23: 0, 0, 1. 5, 23, 16: 0, 1, 0
+     - cell 16 reads 0
+   * - ``shift_absent``
+     - 11 (5) not sent, 5 (5) at -3 dB, 23 (5) at -8 dB
+     - 11, 5, 23: 0, 0, 1. 5, 23, 11: 0, 1, 1
+     - cell 5 reads 0
+
+Every case also holds a record that reads 1 because an earlier cell of its
+shift kept taps, so a top that never sets the flag fails all three. The 1.0.1
+top writes 0 in bit 1 and fails each run (Verilator, seed 1):
+
+.. code-block:: text
+
+   shift_same: result word 67 (symbol 0, record 1 of the symbol, word 0 of the record) is a084228002200001, expected a084228002200003
+   shared_pilots: cell 17 (slot 1, place 1, tag 40, kept 1) reads 0, case shift_same needs 1
+   shift_apart: result word 6 (symbol 0, record 2 of the symbol, word 0 of the record) is a1082e9804200000, expected a1082e9804200002
+   shared_pilots: record 2, cell 23 (slot 2, place 2, tag 4c, kept 2), reads 0, the earlier records of its symbol give 1
+   shift_absent: result word 6 (symbol 0, record 2 of the symbol, word 0 of the record) is a1082ec004200000, expected a1082ec004200002
+   shared_pilots: record 2, cell 23 (slot 2, place 2, tag 60, kept 2), reads 0, the earlier records of its symbol give 1
+
+We also ran the cases on three wrong forms of the flag logic, each a one-line
+change of the landed top. The table gives the simulator's verdicts, and
+Verilator gave the same for the three single runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - ``shift_same``
+     - ``shift_apart``
+     - ``shift_absent``
+     - ``cases``
+   * - 1.0.1, bit 1 always 0
+     - fail
+     - fail
+     - fail
+     - fail
+   * - flag set by any earlier cell that kept a tap, whatever its shift
+     - fail (cell 10)
+     - fail (cell 16)
+     - pass
+     - fail
+   * - every earlier cell of the shift counted, with or without a kept tap
+     - pass
+     - pass
+     - fail (cell 5)
+     - fail
+   * - set not restarted at place 0
+     - fail
+     - fail
+     - fail
+     - fail
+   * - landed top
+     - pass
+     - pass
+     - pass
+     - pass
+
+In ``shift_same`` the result port is ready in a quarter of the cycles, so
+word 0 of most records waits at the port, and the sink checks that it keeps
+its value, flag included, until it is accepted. A flag taken from the set as
+the word leaves, rather than when the cell is processed, would also count the
+cell's own shift, so cell 10 of the first symbol would read 1.
 
 Weak-cell bound
 ---------------
