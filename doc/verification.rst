@@ -457,6 +457,10 @@ them. We list them here so that they are not chased again.
        after the first edge, and its users are still in reset
    * - ``top_metrics``, ``divide_running`` never reset
      - the reset count of 0 ends the division on the first edge in reset
+   * - ``top_metrics``, ``excess`` never reset
+     - ``head_keep`` from the combiner is held at 0 in reset, so ``excess``
+       is 0 after the first ``clk`` edge of any reset, and ``excess_valid``
+       is reset, so no sum takes it before then
    * - ``top_profile``, ``read_bank`` stuck at 0 for bank 0
      - the extra reads of bank 0 lose to a write there, and their data is
        never selected for ``res_data``
