@@ -21,3 +21,9 @@ EQUIV_WALL_S  := 3000
 
 # SIMULATION
 SIM := poppy
+
+# PATCH SYNTHESIS
+# $1 is the top, $2 the source, $3 the Liberty, $4 the cells that may not be used, $5 the
+# period in ps and $6 the output folder. Registers keep their polarity.
+patch_synth = $(SYNTH) --top $1 --lib $3 $(foreach cell,$4,--dont-use $(cell)) --period $5 --effort 4 \
+              --goal balanced --same-polarity -o $6/netlist.v --stat $6/cells.rpt $2
