@@ -277,7 +277,9 @@ foreach item [lsort -integer -decreasing -index 1 [lsort -index 0 $long]] {
 
 # SPARE CLOCK AND RESET
 # Every patch register takes the nearest leaf of clk and the nearest reset net of the
-# unit's registers that stay within the fanout limit.
+# unit's registers that stay within the fanout limit. A leaf must clock flops alone,
+# because the branches to the partitions and the leaves of the raised clock gates are
+# also named as leaves and arrive 0.5 to 0.8 ns early.
 set leaves {}
 set resets {}
 foreach inst [$block getInsts] {
@@ -289,7 +291,17 @@ foreach inst [$block getInsts] {
     lappend resets [[$reset getNet] getName]
 }
 foreach net [$block getNets] {
-    if {[regexp $eco_clock_leaves [$net getName]]} {
+    if {![regexp $eco_clock_leaves [$net getName]]} {
+        continue
+    }
+    set registers_only 1
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && ([$master isBlock] || ![$master isSequential] || [$master findMTerm D] eq "NULL")} {
+            set registers_only 0
+        }
+    }
+    if {$registers_only} {
         lappend leaves [$net getName]
     }
 }
