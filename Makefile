@@ -579,9 +579,10 @@ checks:
 # SIGN-OFF
 # Every level from the RTL to GDS, the sign-off command on each level, partition first,
 # then the own checks on the routed netlists. A failure of one step does not stop the
-# others, and any failure fails the target.
+# others, and any failure fails the target. The top's layout is the metal-only change of
+# its base, so the synthesis of its RTL, which sign-off compares with, is built apart.
 SIGNOFF_ARGS ?=
-signoff: gds-mca_antenna abstract-mca_antenna gds-mca_top views-mca_top
+signoff: gds-mca_antenna abstract-mca_antenna gds-mca_top views-mca_top synth-mca_top
 	@status=0; \
 	signoff run signoff/mca_antenna.toml $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/mca_top.toml $(SIGNOFF_ARGS) || status=1; \
@@ -592,7 +593,7 @@ signoff: gds-mca_antenna abstract-mca_antenna gds-mca_top views-mca_top
 # The release bars on both levels, each in a folder of its own. The top's levels check
 # reads the partition's run under build/signoff, so make signoff comes first.
 RELEASE_DIR := build/release
-release: gds-mca_antenna abstract-mca_antenna gds-mca_top
+release: gds-mca_antenna abstract-mca_antenna gds-mca_top synth-mca_top
 	@$(call require_files,build/signoff/mca_antenna/report.json,release)
 	@status=0; \
 	signoff run signoff/mca_antenna.toml --release --out $(RELEASE_DIR)/mca_antenna || status=1; \
