@@ -314,6 +314,19 @@ the top (36 scan flops). Their inputs are tied low, their outputs are open,
 and no spare flop is on a scan chain, so the chain lengths above hold
 (specification, Spare cells and decap).
 
+Release 1.1 uses 118 of the top's spares for the shared-pilots flag
+(specification, Metal-only change 1.1), six of them flops:
+``spare_2_flop_1``, ``spare_6_flop_0``, ``spare_8_flop_1``,
+``spare_10_flop_1``, ``spare_11_flop_1`` and ``spare_15_flop_0``, which hold
+``u_metrics.shifts_seen[5:0]``. They are clocked from leaves of ``clk`` and
+reset by the main reset like the metrics unit's flops, but their scan enable
+stays tied low and their scan input tied, so they are on no chain. The chains
+keep the lengths of 1.0.1 (2,850, 2,522 and 338 flops in the top, 998 and 997
+in each partition), and scan neither loads nor observes these six bits. A
+test that needs them must reach them in functional mode: each record that kept
+a tap sets the bit of its shift, and a later record of the same symbol and
+shift reads it as its flag.
+
 What was run
 ------------
 

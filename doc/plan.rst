@@ -936,3 +936,119 @@ Open at the release:
 - Cancellation depth and the weak-cell bound, as at 1.0.
 - Not run: the kit's extra DRC rules and density on the top, density on the
   partition, dynamic IR.
+
+Metal-only change 1.1
+---------------------
+
+Release 1.1 adds the ``shared_pilots`` flag of record word 0, bit 1
+(interface notes, Results). The RTL change is in ``top_metrics`` alone: a set
+of six register bits, one for each frequency shift, taken at each record and
+restarted at place 0, and the flag read from it into the record. The partition
+stays that of 1.0.1, with the same GDS, LEF and Liberty. The top is changed in
+metal only, on the spare cells of its 1.0.1 layout, so that its base layers,
+fill and decaps included, stay those of 1.0.1.
+
+The flow first rebuilds 1.0.1's top from committed files in
+``build/mca_top_base``, by the same stage scripts, with the 1.0.1 copy of
+``top_metrics.sv`` from ``rtl/base`` in place of the changed file. Its final
+DEF and database come out byte for byte equal to those of the 1.0.1 build
+(sha256 ``1bb21e50...`` and ``2b9c230d...``), so the base is 1.0.1's layout and
+not a near copy of it.
+
+The patch is the change's logic alone (``flow/mca_top/eco/shared_pilots.sv``,
+with the metrics unit's ``state``, ``place``, ``identity`` and ``kept`` as
+inputs), synthesized to the spare kinds only. It is built at a period of
+1.5 ns, which keeps it at most 12 levels deep, because each level that crosses
+between islands costs more than a gate. The mod 6 of the 9-bit cell ID is most
+of it.
+
+.. list-table:: Patch and the spares that carry it
+   :header-rows: 1
+
+   * - Patch cells
+     - Count
+     - Spares used
+   * - ``sg13g2_nand2_1``
+     - 27
+     - 26 ``nand2``, 1 ``o21ai`` with both OR inputs joined
+   * - ``sg13g2_nor2_1``
+     - 16
+     - 11 ``nor2``, 5 ``a21oi`` with both AND inputs joined
+   * - ``sg13g2_inv_1``
+     - 14
+     - 14 ``inv``
+   * - ``sg13g2_o21ai_1``
+     - 11
+     - 11 ``o21ai``
+   * - ``sg13g2_a21oi_1``
+     - 6
+     - 6 ``a21oi``
+   * - ``sg13g2_xor2_1``
+     - 5
+     - 5 ``xor2``
+   * - ``sg13g2_mux2_1``
+     - 4
+     - 4 ``mux2``
+   * - ``sg13g2_dfrbpq_1`` (``shifts_seen``)
+     - 6
+     - 6 ``sdfrbpq_1``, scan input and enable left tied low
+   * - buffers on long nets
+     - 29
+     - 15 ``buf_4``, 14 ``buf_1``
+   * - total
+     - 118
+     - in 15 of the 18 islands
+
+The spare ECO stage (``make spare-eco-mca_top``) maps each patch cell onto a
+free spare of its kind, or of a kind that does the same with inputs joined. The
+mapper minimizes the patch's wire length by annealing, with the nets on the
+deepest paths weighted up. A patch net longer than 300 um is then driven
+through a spare buffer within 150 um of its driver, ``buf_4`` first. Each
+spare flop is clocked from the nearest leaf of ``clk`` that clocks flops alone,
+and reset from the nearest reset net of the metrics unit's flops, both within
+the fanout limit of 8. The record's bit 1 entered as a constant on the ``D``
+pins of the two queue entries' bit-1 flops (``u_results.g_entry[*].entry_stored[1]``).
+These two pins move onto the flag, and everything that reads them is
+unchanged. The stage then destroys the wires of the 206 nets whose pins
+changed and routes them again (incremental global route, then detailed
+route). No cell is added, removed or moved, and the rows' fill and decaps stay.
+
+Islands 0, 8, 16 and 17 carry 10 cells each, islands 3, 10, 14 and 15 carry
+nine, islands 5 and 11 eight, island 12 seven, islands 2, 6 and 9 six and
+island 4 one buffer. Islands 1, 7 and 13 in the north are not used.
+
+The pool was sized for about 6 to 8 flops and 20 to 30 gates, and the change
+takes 118 cells. It fits because the pool has spares of the scarce kinds in
+every island. Afterwards the top still has 22 inverters, 10 NAND2, 7 NOR2,
+7 AOI21, 6 OAI21, 14 MUX2, 13 XOR2, 7 buffers and 30 flops.
+
+.. list-table:: Top timing from the extracted wires of the closing stage
+   :header-rows: 1
+
+   * - Corner
+     - 1.0.1 setup / hold
+     - 1.1 setup / hold
+   * - slow
+     - +0.657 / +0.356 ns
+     - +0.567 / +0.356 ns
+   * - fast
+     - +2.867 / +0.121 ns
+     - +2.866 / +0.121 ns
+   * - shift, slow
+     - +3.310 / +0.356 ns
+     - +3.310 / +0.356 ns
+   * - shift, fast
+     - +7.305 / +0.121 ns
+     - +7.305 / +0.121 ns
+
+The paths through the patch have +2.666 ns of setup at the slow corner and
++0.237 ns of hold at the fast one. The worst setup path moved from
+``u_metrics.state[2]`` to ``second_sum`` and lost 0.090 ns, because the patch
+reads ``state``. The sinks of ``clk`` stay within 4.665 and 4.911 ns.
+
+Sign-off's frozen check compares the final top with the base's final DEF,
+keeping base layers, placement, pins, outline and clock tree. Only the six
+spare flops are listed as exceptions, because they join the clock tree as
+sinks. It reports 0 cells added, removed, resized or moved and 220 nets
+rerouted. Equivalence is proved against the top's synthesis of the new RTL,
+and the rtl check against the RTL itself.
