@@ -1017,9 +1017,9 @@ Islands 0, 8, 16 and 17 carry 10 cells each, islands 3, 10, 14 and 15 carry
 nine, islands 5 and 11 eight, island 12 seven, islands 2, 6 and 9 six and
 island 4 one buffer. Islands 1, 7 and 13 in the north are not used.
 
-The pool was sized for about 6 to 8 flops and 20 to 30 gates, and the change
-takes 118 cells. It fits because the pool has spares of the scarce kinds in
-every island. Afterwards the top still has 22 inverters, 10 NAND2, 7 NOR2,
+The change takes 118 of the top's 306 spare cells, far more than a typical
+fix. It fits because every island holds spares of the scarce kinds and an
+AOI21 or OAI21 with two inputs joined serves as a NOR2 or NAND2. Afterwards the top still has 22 inverters, 10 NAND2, 7 NOR2,
 7 AOI21, 6 OAI21, 14 MUX2, 13 XOR2, 7 buffers and 30 flops.
 
 .. list-table:: Top timing from the extracted wires of the closing stage
