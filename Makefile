@@ -727,7 +727,9 @@ check-handoff-sdc-fault:
 
 # HAND-OFF VIEWS
 # What chip integration receives, copied from the databases that the sign-off run
-# judged, with a digest of each file. doc/integration.rst lists the views.
+# judged, with a digest of each file. doc/integration.rst lists the views. Each GDS
+# write stamps its date into the file, so GDS_CONTENT adds a digest of each GDS with
+# those dates set to zero, which two builds of one layout share.
 HANDOFF_DIR := build/handoff
 HANDOFF_VIEWS = \
   $(mca_top_DIR)/final.gds $(mca_top_DIR)/final.v \
@@ -756,7 +758,8 @@ handoff: gds-mca_antenna abstract-mca_antenna gds-mca_top views-mca_top
 	  FLAT_BUDGETS=constraints/first_budget/mca_antenna.func.sdc > $(HANDOFF_DIR)/flat_first_budget.log 2>&1
 	@test -s $(HANDOFF_DIR)/flat_first_budget/final/flat_timing.rst || { echo "hand-off: no flat report of the first budget"; exit 1; }
 	@grep -E '^(FAIL|[0-9]+ passed)' $(HANDOFF_DIR)/flat_first_budget.log | tail -1 | sed 's/^/first budget, flat: /'
-	cd $(HANDOFF_DIR) && find . -type f ! -name MANIFEST -printf '%P\n' | sort | xargs sha256sum > MANIFEST
+	cd $(HANDOFF_DIR) && find . -type f ! -name MANIFEST ! -name GDS_CONTENT -printf '%P\n' | sort | xargs sha256sum > MANIFEST
+	cd $(HANDOFF_DIR) && python3 $(CURDIR)/flow/handoff/gds_digest.py mca_top/final.gds mca_antenna/final.gds > GDS_CONTENT
 	@echo "hand-off views in $(HANDOFF_DIR): $$(wc -l < $(HANDOFF_DIR)/MANIFEST) files"
 .PHONY: handoff
 

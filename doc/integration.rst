@@ -247,7 +247,9 @@ Views
 
 ``make handoff`` builds every view under build/handoff from a clean checkout,
 from the same databases that ``make signoff`` judges, with a digest of each
-file in build/handoff/MANIFEST. None is committed. The SDCs are written from
+file in build/handoff/MANIFEST. A GDS holds the date it was written, so two
+builds of one layout differ in those bytes alone; build/handoff/GDS_CONTENT
+gives a digest of each GDS with the dates set to zero. None is committed. The SDCs are written from
 the final databases as described under Constraints, and the target checks
 them with ``check-handoff-sdc``.
 
