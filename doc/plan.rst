@@ -1052,3 +1052,44 @@ spare flops are listed as exceptions, because they join the clock tree as
 sinks. It reports 0 cells added, removed, resized or moved and 220 nets
 rerouted. Equivalence is proved against the top's synthesis of the new RTL,
 and the rtl check against the RTL itself.
+
+Release 1.1 candidate
+---------------------
+
+Commit c09354a holds the change above on top of release 1.0.1. One ``make
+signoff`` run from a clean checkout of it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.1
+     - 1.1 candidate
+   * - Partition sign-off
+     - PASS, +1.057 / +0.131 ns
+     - PASS, +1.057 / +0.131 ns, same GDS content, netlist, SPEF, LEF and
+       Liberty
+   * - Top sign-off
+     - PASS, +0.825 / +0.107 ns
+     - OPEN, +0.737 / +0.107 ns, mutants 25 of 30
+   * - Frozen check against 1.0.1's top
+     -
+     - 0 cells added, removed, resized or moved, 220 nets rerouted
+   * - Flat setup / hold, second budget
+     - +0.657 / +0.121 ns
+     - +0.567 / +0.121 ns
+   * - Sinks of ``clk``, slow corner
+     - 4.663 to 4.910 ns
+     - 4.665 to 4.912 ns (margins 0.365 and 0.188 ns)
+   * - Spares of the top used
+     - 0 of 306
+     - 118 of 306 (6 of 36 flops)
+
+Every own check passes but ``check-weak-bound``, and the flat run meets every
+target in both modes at both corners (runs/release_1_1.rst). The top's mutant
+check fails its 85% bar. The change moved the draw, which now holds five
+mutants that no port can show (doc/verification.rst, Mutants the ports cannot
+show), against four in 1.0.1's. No test can catch them, and neither the
+design nor the draw is changed to remove them, so the miss stands in
+signoff/pending. With an item open, the top's release bars fail, and 1.1 is
+not tagged as a release.

@@ -17,13 +17,13 @@ mca_top,bench_cell_cycles,2669
 mca_top,cell_area_um2,584603
 mca_top,core_area_um2,1.04432e+07
 mca_top,die_area_um2,1.04782e+07
-mca_top,excepted_endpoints,11800
+mca_top,excepted_endpoints,11812
 mca_top,exceptions,16
-mca_top,hold_slack_ns,0.107136
+mca_top,hold_slack_ns,0.107273
 mca_top,max_delays_ns,50
 mca_top,period_ns,10
-mca_top,power_mw,94.2282
-mca_top,setup_slack_ns,0.825072
-mca_top,synth_cells,19940
-mca_top,timed_endpoints,34764
-mca_top,wire_length_um,2.18738e+06
+mca_top,power_mw,94.2611
+mca_top,setup_slack_ns,0.737378
+mca_top,synth_cells,20174
+mca_top,timed_endpoints,34792
+mca_top,wire_length_um,2.22143e+06

@@ -1,0 +1,124 @@
+1.1 candidate runs
+==================
+
+``make signoff SIGNOFF_ARGS=--record`` on a clean clone of commit c09354a,
+with an empty build folder, then ``make release`` and ``make handoff`` from the
+same checkout and build. The sign-off run built the partition, rebuilt 1.0.1's
+top from committed files (``rtl/base``), mapped the shared-pilots change onto
+its spare cells in metal only, synthesized the changed RTL for sign-off's
+equivalence check, ran the sign-off command on both levels and then the own
+checks. It took 40 minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS mca_antenna: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  frozen       6 of 6 items passed, 187 s
+   PASS  equiv        6 of 6 items passed, 193 s
+   PASS  rtl          7 of 7 items passed, 607 s
+   OPEN  mutants      1 of 2 items passed, 831 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+   SIGNOFF OPEN mca_top (not signed off): 30 passed; open: mutants; not applicable: rebuilt, faults, record
+   == check-flat
+   217 passed, 0 failed
+   == check-block-views
+   8 passed, 0 failed
+   == check-handoff-sdc
+   17 rows, 0 failed
+   == check-weak-bound
+   weak-cell bound: cell 17 (slot 2, place 2, tag 34) reads sinr_q8 234 (-0.4 dB), below the bound of 576 (3.5 dB)
+
+Every other own check passed, the scan chains kept 1.0.1's lengths and shifted
+at 40 ns, and every fault target caught its spoiled input.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.1
+     - 1.1 candidate
+   * - Setup / hold slack, every mode and corner
+     - +0.825 / +0.107 ns
+     - +0.737 / +0.107 ns
+   * - Frozen: cells added, removed, resized, moved
+     -
+     - 0, 0, 0, 0 (the six spare flops that join the clock tree excepted)
+   * - Frozen: nets rerouted
+     -
+     - 220
+   * - Static IR drop, power
+     - 0.095%, 94.2 mW
+     - 0.095%, 94.3 mW
+   * - Logic cells of the synthesized RTL, both levels
+     - 18,951 and 75,011
+     - 19,275 and 75,335
+   * - Mutants caught, all / control
+     - 86.7% / 90%
+     - 83.3% / 90%
+
+The survivors of the top's draw are mutants 4 (``u_ant1`` busy with ``phase ==
+CANCEL`` stuck at 1), 9 (``write_bank`` never reset), 20 (the configuration
+request's ``stage2`` never reset), 24 (``short_seen`` never reset) and 28
+(``excess`` never reset); doc/verification.rst gives for each why no port
+shows it. The logic cell figures count the top's synthesis of the changed RTL,
+which equivalence compares with; the layout is 1.0.1's with the patch on its
+spares.
+
+The spare ECO stage mapped 89 patch cells and 29 buffers onto 118 spares in 15
+islands and rerouted the touched nets:
+
+.. code-block:: text
+
+   free spares: 234
+   mapped 89 cells, deepest path 12 cells, patch wire length 33006300 units
+   long net _049_: 1392.2 um, buffer spare_17_buf4_0
+
+Flat timing and clock
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - Worst setup / hold, func
+     - +0.567 / +0.356 ns
+     - +2.852 / +0.121 ns
+   * - Worst setup / hold, scan_shift
+     - +2.693 / +0.356 ns
+     - +7.077 / +0.121 ns
+   * - Sinks of ``clk``
+     - 4.665 to 4.912 ns (margins 0.365 and 0.188 ns)
+     - 1.819 to 1.969 ns
+   * - Branches
+     - 3.884 to 3.904 ns
+     -
+   * - Skew
+     - 0.246 ns
+     - 0.150 ns
+   * - Edges, worst setup / hold
+     - +0.583 / +1.201 ns
+     - +2.700 / +0.489 ns
+
+Release bars and hand-off
+-------------------------
+
+.. code-block:: text
+
+   SIGNOFF PASS mca_antenna: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL mca_top (not signed off): 31 passed; failed: mutants; not applicable: rebuilt, faults
+
+A release allows nothing open, so the listed mutant miss fails the top's bars,
+and 1.1 is not tagged.
+
+``make handoff`` wrote 53 files. The partition's netlist, SPEFs, LEF and three
+Liberty files have the digests of the 1.0.1 hand-off. Its GDS differs from
+1.0.1's only in the dates that each write stamps into the header: with them
+set to zero both give ``6e98c613...`` (flow/handoff/gds_digest.py, which later
+commits run in ``make handoff`` as GDS_CONTENT).
+
+Not run: the kit's extra DRC rules and density on the top, density on the
+partition, dynamic IR.

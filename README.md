@@ -20,6 +20,15 @@ sign-off and the release bars; one functional target, cancellation depth, is
 missed and listed below. Release 1.0 (commit 54a79bd, tag `v1.0`) stays
 buildable from its tag.
 
+**1.1, not released.** The branch holds the first change of the released
+block: a `shared_pilots` flag in record word 0, bit 1, which marks the
+readings that an earlier same-shift cell's cancellation residue may bound. It
+is made in metal only on 1.0.1's spare cells (118 of 306, no cell added,
+removed or moved). Its `make signoff` run of commit c09354a ends SIGNOFF PASS
+on the partition and SIGNOFF OPEN on the top, whose mutant draw now catches 25
+of 30 against 85%, so the release bars fail on the top and 1.1 is not tagged
+(runs/release_1_1.rst).
+
 ## Targets and results
 
 Figures at the slow corner (1.08 V, 125 C) with 5% OCV unless a row says
@@ -67,6 +76,17 @@ clean checkout ends SIGNOFF PASS on `mca_antenna` and on `mca_top`, with the
 same partition GDS in all four places, and every own check passes but one
 (runs/release_1_0_1.rst). The release bars pass on both levels from the same
 checkout: SIGNOFF PASS, 30 and 31 checks.
+
+The 1.1 change (doc/plan.rst, Metal-only change 1.1, and Release 1.1
+candidate): the flag was defined in the interface notes, reviewed before its
+RTL (doc/design_review.rst, Shared-pilots flag review), built in
+`top_metrics`, and checked by the model, its self-checks and three new bench
+cases, each of which fails on the 1.0.1 RTL. The flow rebuilds 1.0.1's top
+byte for byte from committed files (rtl/base) and maps the change onto its
+spares; sign-off's frozen check passes with 0 cells added, removed, resized or
+moved and 220 nets rerouted. Flat timing passes every target (setup +0.567 ns,
+hold +0.121 ns, sinks 4.665 to 4.912 ns). The partition's GDS, LEF and Liberty
+are 1.0.1's.
 
 What changed from 1.0 (doc/plan.rst, Release 1.0.1):
 
@@ -116,6 +136,10 @@ What is open:
 - The sign-off command's rtl check reads a one-bit unpacked array in reverse
   element order. The design no longer holds such a register array, and no own
   check guards against a new one.
+
+- The top's mutants after the 1.1 change: 25 of 30 against 85%. The five
+  survivors change no port value (doc/verification.rst, Mutants the ports
+  cannot show), and `signoff/pending` lists the miss.
 
 `signoff/pending` lists each open item with its figure and cause. runs/
 holds the table of runs (runs/runs.csv, runs/signoff.csv) and a record of each
