@@ -20,7 +20,7 @@ sign-off and the release bars; one functional target, cancellation depth, is
 missed and listed below. Release 1.0 (commit 54a79bd, tag `v1.0`) stays
 buildable from its tag.
 
-**1.1, not released.** The branch holds the first change of the released
+**1.1, not released.** Main holds the first change of the released
 block: a `shared_pilots` flag in record word 0, bit 1, which marks the
 readings that an earlier same-shift cell's cancellation residue may bound. It
 is made in metal only on 1.0.1's spare cells (118 of 306, no cell added,
@@ -85,8 +85,9 @@ cases, each of which fails on the 1.0.1 RTL. The flow rebuilds 1.0.1's top
 byte for byte from committed files (rtl/base) and maps the change onto its
 spares; sign-off's frozen check passes with 0 cells added, removed, resized or
 moved and 220 nets rerouted. Flat timing passes every target (setup +0.567 ns,
-hold +0.121 ns, sinks 4.665 to 4.912 ns). The partition's GDS, LEF and Liberty
-are 1.0.1's.
+hold +0.121 ns, sinks 4.665 to 4.912 ns). The partition's netlist, LEF and
+Liberty are 1.0.1's byte for byte, and its GDS differs only in the dates that
+each write stamps into it.
 
 What changed from 1.0 (doc/plan.rst, Release 1.0.1):
 
