@@ -520,6 +520,30 @@ check-mask-loop-fault:
 
 .PHONY: check-reset-state check-mask-loop check-reset-state-fault check-mask-loop-fault
 
+# MUTANT PROOFS
+# Unbounded proofs, from the RTL, that the top's surviving mutants change no output of
+# their scope (tests/mutant_proofs/proofs.toml; signoff/pending, mca_top:mutants). They
+# stand in where the function sign-off's own proof runs out of time on the whole top.
+MUTANT_PROOF_DIR := $(CHECK_DIR)/mutant_proofs
+MUTANT_PROOF_TIMEOUT_S ?= 1800
+
+check-mutant-proofs:
+	@mkdir -p $(MUTANT_PROOF_DIR)
+	python3 tests/mutant_proofs/run.py --out $(MUTANT_PROOF_DIR)/proofs --timeout $(MUTANT_PROOF_TIMEOUT_S) \
+	  | tee $(MUTANT_PROOF_DIR)/summary.txt
+
+# An observable change and a false property must both end with a counterexample.
+check-mutant-proofs-fault:
+	@mkdir -p $(MUTANT_PROOF_DIR)
+	@if python3 tests/mutant_proofs/run.py --table tests/cases/mutant_proofs/proofs.toml \
+	  --out $(MUTANT_PROOF_DIR)/fault --timeout 600 > $(MUTANT_PROOF_DIR)/fault.txt 2>&1; then \
+	  echo "the mutant proofs proved a bad input"; cat $(MUTANT_PROOF_DIR)/fault.txt; exit 1; fi
+	@test "$$(grep -c 'NOT PROVED (FAIL)' $(MUTANT_PROOF_DIR)/fault.txt)" -eq 2 \
+	  || { echo "the mutant proofs failed the bad inputs, but not both with a counterexample:"; cat $(MUTANT_PROOF_DIR)/fault.txt; exit 1; }
+	@echo "both bad inputs ended with a counterexample"
+
+.PHONY: check-mutant-proofs check-mutant-proofs-fault
+
 # TOPMETAL2 SPACING
 # On the top's GDS once it exists, and until then on the generated good case.
 TM2_DIR := $(CHECK_DIR)/tm2
@@ -561,10 +585,10 @@ decap-capacitance:
 # The quick checks run in every test, flat timing, the block views and the hand-off
 # constraints with sign-off. Each fault target passes only when its check fails on the
 # spoiled input.
-CHECKS_QUICK := check-scan check-reset-state check-mask-loop check-tm2 check-clock-slew
+CHECKS_QUICK := check-scan check-reset-state check-mask-loop check-tm2 check-clock-slew check-mutant-proofs
 CHECKS_FAULT := check-scan-fault check-reset-state-fault check-mask-loop-fault check-tm2-fault \
                 check-clock-slew-fault check-flat-fault check-view-arcs-fault check-block-views-fault \
-                check-handoff-sdc-fault
+                check-handoff-sdc-fault check-mutant-proofs-fault
 CHECKS_ROUTED_FAULT := check-flat-fault check-view-arcs-fault check-block-views-fault check-handoff-sdc-fault
 
 checks-quick: $(if $(filter place,$(CHECK_STAGE)),place-mca_antenna place-mca_top)

@@ -47,6 +47,10 @@ input is missing, a tool ends with an error or a report is cut short.
      - the weak cell of the ``sinr`` case against the bound of the
        specification's signal targets
      - ``make signoff``
+   * - ``check-mutant-proofs``
+     - the top's surviving mutants change no output of their scope
+       (unbounded proofs from the RTL)
+     - ``make test``, ``make signoff``
 
 Each check has a target of the same name with ``-fault`` added. It runs the
 check on a spoiled input kept in ``tests/cases`` and passes only when the check
@@ -372,6 +376,56 @@ failing run would leave sign-off's mutants and coverage uncounted. The check
 fails today, with the weak cell at 234 against 576, and signoff/pending lists
 it. It was also seen to fail on a copy of the case without the weak cell and
 on one whose record 8 is another cell.
+
+Mutant proofs
+-------------
+
+The function sign-off's mutant check replaces a mutant that changes no output
+by another draw when its own proof shows that. On the whole top that proof
+ends after 20 s of CPU, and the five survivors of release 1.1's draw stayed
+undecided (signoff/pending, ``mca_top:mutants``, reason starting 'tool:').
+This check stands in for it on those five, and on nothing else: it does not
+draw mutants and does not judge the bench.
+
+``tests/mutant_proofs/run.py`` reads ``tests/mutant_proofs/proofs.toml``. Each
+entry names a mutant, a scope (a module of the RTL, with the units that the
+argument needs kept and every other unit and macro cut out) and either the
+mutation, as exact text edits of a copy of the RTL, or a property. Yosys reads
+the copies with ``read_slang`` and flattens the scope; each cut-out instance
+becomes free inputs (its outputs, the same for both copies) and compared
+outputs (its inputs), so the proof's neighbours can do more than the real ones.
+``scan_en`` and ``test_mode`` are held at 0, as the interface notes hold them
+in functional mode. Every register starts at zero. Clocks are free inputs and
+asynchronous resets act at once (SymbiYosys ``multiclock``), and the kit's
+clock gate is modelled from its function in ``tests/mutant_proofs/gate_cell.v``
+(a latch open while the clock is low, and an AND gate). Resets reach the units
+through the design's own reset synchronizer.
+
+- ``equivalent``: a miter of the RTL and the mutated RTL; ABC's signal
+  correspondence and then PDR prove that no output of the scope, and no
+  register but the mutated one and the clock gates' latches, ever differs.
+- ``property``: an assertion on the RTL alone. For ``excess`` and for the
+  ``busy`` mutant the entry's ``argument`` says why the property makes the
+  mutant change nothing; the ``busy`` invariant is proved by 4-step induction
+  (one clock, no clock gate in its scope) with the steps it needs asserted
+  and proved with it.
+- ``write_bank_never_reset`` assumes that no head tap reaches the profile
+  before the first cell start after a main reset, and
+  ``head_valid_after_cell_start`` proves that on the sequencer, the combiner
+  and the partitions' command and tap units. A run that leaves the second out
+  fails the first.
+
+Only the prover's PASS passes; a counterexample, a time-out (30 minutes an
+entry), an edit whose text is not found exactly once, or any tool error fails
+the entry and the check. In the run of runs/mutant_proofs.rst all six entries
+were proved in about a minute together. The whole-scope miters of the ``excess`` and
+``busy`` mutants, tried first, had not ended after 15 minutes each, which is
+why those two are proved as properties.
+
+The fault target runs ``tests/cases/mutant_proofs/proofs.toml``: the
+``write_bank`` scope and assumption with a change that ports do show (the
+register never takes bank 1), and the property that ``take_step`` is never
+true. Both must end with a counterexample, and did.
 
 Results on the placed netlists
 ------------------------------

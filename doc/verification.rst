@@ -437,33 +437,51 @@ Mutants the ports cannot show
 
 Some surviving mutants of the function sign-off change no port value under
 any stimulus that the interface notes allow, so no testbench run can catch
-them. We list them here so that they are not chased again.
+them. We list them here so that they are not chased again. The sign-off's own
+proof, which would replace such a mutant by another, ends after 20 s of CPU on
+the whole top and leaves them undecided (signoff/pending, ``mca_top:mutants``).
+For the five survivors of release 1.1's draw, ``make check-mutant-proofs``
+proves from the RTL, with no bound, that they change no output
+(doc/checks.rst, Mutant proofs); the last column names the proof.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why no port shows it
+     - Own proof
    * - ``ant_ctrl``, ``phase == CANCEL`` stuck at 1 in the logic of ``busy``
+       (1.1 draw, number 4)
      - ``cancel_done`` pulses only in the cancel phase, so ``busy`` falls on
        the same cycle either way
-   * - ``top_profile``, ``write_bank`` never reset
+     - ``cancel_done_only_in_cancel``
+   * - ``top_profile``, ``write_bank`` never reset (number 9)
      - every cell loads it at its start, before its first head tap is written
+     - ``write_bank_never_reset``, with ``head_valid_after_cell_start``
    * - ``mca_sync``, ``stage2`` of the configuration request never reset
+       (number 20)
      - ``stage1`` is held at 0 in reset, so ``stage2`` is 0 after the first
-       ``clk`` edge of any reset that lasts its minimum time
-   * - ``top_sequencer``, ``short_seen`` never reset
+       ``clk`` edge of any reset, and the reset synchronizer holds the main
+       domain in reset for at least one edge
+     - ``config_request_stage2_never_reset``
+   * - ``top_sequencer``, ``short_seen`` never reset (number 24)
      - the partitions hold ``sts_short`` at 0 in reset, so the register is 0
        after the first edge, and its users are still in reset
-   * - ``top_metrics``, ``divide_running`` never reset
+     - ``short_seen_never_reset``
+   * - ``top_metrics``, ``excess`` never reset (number 28)
+     - the running sums read ``excess`` only under ``take_step``, which is
+       false until a ``clk`` edge has passed out of reset, and from that edge
+       on both forms hold the same value
+     - ``excess_read_after_load``
+   * - ``top_metrics``, ``divide_running`` never reset (control draw, number
+       101, within its bar)
      - the reset count of 0 ends the division on the first edge in reset
-   * - ``top_metrics``, ``excess`` never reset
-     - ``head_keep`` from the combiner is held at 0 in reset, so ``excess``
-       is 0 after the first ``clk`` edge of any reset, and ``excess_valid``
-       is reset, so no sum takes it before then
-   * - ``top_profile``, ``read_bank`` stuck at 0 for bank 0
+     - none
+   * - ``top_profile``, ``read_bank`` stuck at 0 for bank 0 (control draw,
+       number 94, within its bar)
      - the extra reads of bank 0 lose to a write there, and their data is
        never selected for ``res_data``
+     - none
 
 The reset runs still cover the situations these mutants aim at: a short
 symbol right before ``rst_n``, and ``rst_n`` after an odd number of cells with
