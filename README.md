@@ -138,9 +138,15 @@ What is open:
   element order. The design no longer holds such a register array, and no own
   check guards against a new one.
 
-- The top's mutants after the 1.1 change: 25 of 30 against 85%. The five
-  survivors change no port value (doc/verification.rst, Mutants the ports
-  cannot show), and `signoff/pending` lists the miss.
+- The top's mutants after the 1.1 change: 25 of 30 caught against 26. The
+  five survivors change no output: `make check-mutant-proofs` proves each from
+  the RTL with no bound (doc/checks.rst, Mutant proofs; runs/mutant_proofs.rst).
+  The sign-off command's own proof, which would replace such mutants, ends
+  after 20 s of CPU on the whole top and left them undecided, where it had
+  proved one of them (number 28) in 1.0.1's run. `signoff/pending` lists this
+  as a 'tool:' row, so the top's verdict stays SIGNOFF OPEN and its release
+  bars fail on this one item; our proofs stand in for it, and the design and
+  the draw are unchanged.
 
 `signoff/pending` lists each open item with its figure and cause. runs/
 holds the table of runs (runs/runs.csv, runs/signoff.csv) and a record of each
