@@ -351,9 +351,10 @@ figures above come from that run unless they name another.
 - The block's own LEF and Liberty views are built by ``make signoff`` from the
   final databases and timed by ``make check-block-views`` (every edge within
   0.149 ns of the flat run in release 1.0.1), but no sign-off check reads them.
-- The 1.1 candidate (commit c09354a) adds the ``shared_pilots`` flag in metal
-  only. Its partition is signed off and its views are 1.0.1's; its top is
-  SIGNOFF OPEN on the mutant check and is not released, so the views of
-  release 1.0.1 remain the ones to integrate (runs/release_1_1.rst).
+- Release 1.1 (commit 9d763ae, tag ``v1.1``) adds the ``shared_pilots`` flag
+  in metal only. Its partition is signed off and its netlist, SPEF, LEF and
+  Liberty are 1.0.1's. Its top is SIGNOFF OPEN on the mutant check alone, a
+  'tool:' row whose five survivors our own proofs show to change no output,
+  so the top's release bars fail on that item (runs/release_1_1.rst).
 - Not run: a flat DRC of the whole block with the extra rules, a dynamic IR
   analysis, and any check of the block against the chip's real supply pads.

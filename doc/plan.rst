@@ -1053,25 +1053,27 @@ sinks. It reports 0 cells added, removed, resized or moved and 220 nets
 rerouted. Equivalence is proved against the top's synthesis of the new RTL,
 and the rtl check against the RTL itself.
 
-Release 1.1 candidate
----------------------
+Release 1.1
+-----------
 
-Commit c09354a holds the change above on top of release 1.0.1. One ``make
-signoff`` run from a clean checkout of it gives:
+Commit c09354a holds the change above on top of release 1.0.1; release 1.1
+is commit 9d763ae (tag ``v1.1``), which adds only the own mutant proofs and
+documents to it. One ``make signoff`` run from a clean checkout of 9d763ae
+gives (runs/release_1_1.rst):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.0.1
-     - 1.1 candidate
+     - Release 1.1
    * - Partition sign-off
      - PASS, +1.057 / +0.131 ns
      - PASS, +1.057 / +0.131 ns, same GDS content, netlist, SPEF, LEF and
        Liberty
    * - Top sign-off
      - PASS, +0.825 / +0.107 ns
-     - OPEN, +0.737 / +0.107 ns, mutants 25 of 30
+     - OPEN, +0.737 / +0.107 ns, mutants 25 of 30 (a 'tool:' row)
    * - Frozen check against 1.0.1's top
      -
      - 0 cells added, removed, resized or moved, 220 nets rerouted
@@ -1086,10 +1088,13 @@ signoff`` run from a clean checkout of it gives:
      - 118 of 306 (6 of 36 flops)
 
 Every own check passes but ``check-weak-bound``, and the flat run meets every
-target in both modes at both corners (runs/release_1_1.rst). The top's mutant
-check fails its 85% bar. The change moved the draw, which now holds five
-mutants that no port can show (doc/verification.rst, Mutants the ports cannot
-show), against four in 1.0.1's. No test can catch them, and neither the
-design nor the draw is changed to remove them, so the miss stands in
-signoff/pending. With an item open, the top's release bars fail, and 1.1 is
-not tagged as a release.
+target in both modes at both corners. The top's mutant check stays under its
+85% bar: the change moved the draw, which now holds five mutants that change
+no output (doc/verification.rst, Mutants the ports cannot show), against four
+in 1.0.1's. The sign-off command's own proof, which replaces such mutants, ends
+after 20 s of CPU on the whole top; it proved one of the five (number 28) in
+1.0.1's run and left it undecided in 1.1's. signoff/pending lists the miss as
+a 'tool:' row, and ``make check-mutant-proofs`` stands in with unbounded
+proofs that all five change no output. So the top's verdict is SIGNOFF OPEN,
+and its release bars fail on this item alone; 1.1 is released on that basis,
+with neither the design nor the draw changed.

@@ -20,14 +20,18 @@ sign-off and the release bars; one functional target, cancellation depth, is
 missed and listed below. Release 1.0 (commit 54a79bd, tag `v1.0`) stays
 buildable from its tag.
 
-**1.1, not released.** Main holds the first change of the released
-block: a `shared_pilots` flag in record word 0, bit 1, which marks the
-readings that an earlier same-shift cell's cancellation residue may bound. It
-is made in metal only on 1.0.1's spare cells (118 of 306, no cell added,
-removed or moved). Its `make signoff` run of commit c09354a ends SIGNOFF PASS
-on the partition and SIGNOFF OPEN on the top, whose mutant draw now catches 25
-of 30 against 85%, so the release bars fail on the top and 1.1 is not tagged
-(runs/release_1_1.rst).
+**Release 1.1** is commit 9d763ae (tag `v1.1`): the first change of the
+released block, a `shared_pilots` flag in record word 0, bit 1, which marks
+the readings that an earlier same-shift cell's cancellation residue may bound.
+It is made in metal only on 1.0.1's spare cells (118 of 306; no cell added,
+removed or moved). Its `make signoff` run from a clean checkout ends SIGNOFF
+PASS on the partition, whose netlist, SPEF, LEF and Liberty are 1.0.1's, and
+SIGNOFF OPEN on the top, with one open item: its mutant draw catches 25 of 30
+against 26, with five survivors that change no output. The sign-off command's
+proof that would replace them runs out of time on the whole top, so
+`signoff/pending` lists this as a 'tool:' row, and our own proofs
+(`make check-mutant-proofs`) stand in. The top's release bars fail on that
+item alone (runs/release_1_1.rst, runs/mutant_proofs.rst).
 
 ## Targets and results
 
@@ -77,8 +81,7 @@ same partition GDS in all four places, and every own check passes but one
 (runs/release_1_0_1.rst). The release bars pass on both levels from the same
 checkout: SIGNOFF PASS, 30 and 31 checks.
 
-The 1.1 change (doc/plan.rst, Metal-only change 1.1, and Release 1.1
-candidate): the flag was defined in the interface notes, reviewed before its
+The 1.1 change (doc/plan.rst, Metal-only change 1.1, and Release 1.1): the flag was defined in the interface notes, reviewed before its
 RTL (doc/design_review.rst, Shared-pilots flag review), built in
 `top_metrics`, and checked by the model, its self-checks and three new bench
 cases, each of which fails on the 1.0.1 RTL. The flow rebuilds 1.0.1's top
@@ -157,7 +160,8 @@ run that decided something, failed ones too.
 Tools the project needs: the `signoff` command (the project's sign-off), the
 synthesis, place-and-route, simulation and equivalence tools named with their
 versions in [tools/README.rst](tools/README.rst), OpenROAD for pictures,
-KLayout with its Python module for the GDS, Verilator and Python 3 with numpy
+KLayout with its Python module for the GDS, Verilator, Yosys with ABC,
+SymbiYosys and Yices for the mutant proofs, and Python 3.11 or later with numpy
 and pytest. The IHP SG13G2 kit is read from `$PDK_ROOT` and the flow platform
 from `$FLOW_HOME`.
 
