@@ -603,8 +603,7 @@ checks:
 # SIGN-OFF
 # Every level from the RTL to GDS, the sign-off command on each level, partition first,
 # then the own checks on the routed netlists. A failure of one step does not stop the
-# others, and any failure fails the target. The top's layout is the metal-only change of
-# its base, so the synthesis of its RTL, which sign-off compares with, is built apart.
+# others, and any failure fails the target.
 SIGNOFF_ARGS ?=
 signoff: gds-mca_antenna abstract-mca_antenna gds-mca_top views-mca_top synth-mca_top
 	@status=0; \

@@ -14,6 +14,17 @@ sdc = ["constraints/mca_antenna.func.sdc"]
 name = "scan_shift"
 sdc = ["constraints/mca_antenna.scan_shift.sdc"]
 
+# POWER
+# Release 1.2's target for the partition, by its own run, at the power corner on the workload
+# case, which processes 2 symbols of 12 cells. The energy per processed cell is recorded.
+[[goal]]
+figure = "power_mw"
+max = 17.0
+
+[[goal]]
+figure = "cell_energy_nj"
+value = "workload_energy_nj / 24"
+
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 

@@ -8,15 +8,6 @@ synth = "build/mca_top/synth/netlist.v"
 def = "build/mca_top/final.def"
 gds = "build/mca_top/final.gds"
 
-# METAL-ONLY CHANGE
-# 1.1 changes the top in metal only on the spare cells of release 1.0.1's layout, which
-# the base build rebuilds.
-[frozen]
-start = "build/mca_top_base/final.def"
-keep = ["base_layers", "placement", "pins", "outline", "clock_tree"]
-except = ["spare_2_flop_1", "spare_6_flop_0", "spare_8_flop_1", "spare_10_flop_1", "spare_11_flop_1", "spare_15_flop_0"]
-reason = "the six spare flops that hold the shared-pilots set are clocked from leaves of clk, which gives the tree six more sinks. The other spares that the change uses keep their places and need no entry."
-
 [[mode]]
 name = "func"
 sdc = ["constraints/mca_top.func.sdc"]
@@ -24,6 +15,17 @@ sdc = ["constraints/mca_top.func.sdc"]
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/mca_top.scan_shift.sdc"]
+
+# POWER
+# Release 1.2's target for the block, each partition counted by its own run, at the power corner on the workload
+# case, which processes 2 symbols of 12 cells. The energy per processed cell is recorded.
+[[goal]]
+figure = "power_mw"
+max = 80.0
+
+[[goal]]
+figure = "cell_energy_nj"
+value = "workload_energy_nj / 24"
 
 # MACROS
 [[macro]]

@@ -131,63 +131,9 @@ endef
 $(eval $(call top_stage,cts,place,cts))
 $(eval $(call top_stage,route,cts,route))
 
-# BASE LAYOUT
-# The released top is rebuilt from release 1.0.1's RTL by the same stages, in a folder
-# of its own, with the changed unit's 1.0.1 source from rtl/base. That build names no
-# base, so its closing ECO writes its final database. Everywhere else the final database
-# is the metal-only change made on the base's spare cells.
-mca_top_BASE_BUILD ?= build/mca_top_base
-ifeq ($(mca_top_BASE_BUILD),)
+# CLOSING ECO
+# The closing ECO on the routed database writes the top's final database.
 $(eval $(call top_stage,eco,route,final))
-else
-mca_top_BASE_SOURCES := $(patsubst rtl/top_metrics.sv,rtl/base/top_metrics.sv,$(mca_top_SOURCES))
-
-$(mca_top_BASE_BUILD)/final.odb: FORCE $(mca_top_VIEWS)/mca_antenna.lef \
-  $(foreach c,$(ABSTRACT_CORNERS),$(mca_top_VIEWS)/mca_antenna_$c.lib)
-	$(MAKE) --no-print-directory mca_top_BUILD=$(mca_top_BASE_BUILD) mca_top_BASE_BUILD= \
-	  mca_top_SOURCES="$(mca_top_BASE_SOURCES)" $@
-
-base-mca_top: $(mca_top_BASE_BUILD)/final.odb
-.PHONY: base-mca_top
-
-# METAL-ONLY CHANGE
-# The patch is the RTL change's logic alone, synthesized to the spare kinds, with the
-# metrics unit's registers as its inputs. The spare ECO maps it onto the base's spare
-# cells and routes it, and its database is the top's final one.
-mca_top_PATCH_TOP    := shared_pilots
-mca_top_PATCH_SOURCE := flow/mca_top/eco/shared_pilots.sv
-mca_top_PATCH_CELLS  := sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 \
-                        sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_buf_1 sg13g2_dfrbpq_1
-mca_top_PATCH_BARRED := $(filter-out $(mca_top_PATCH_CELLS),\
-                          $(shell tr -s '()" ' '    ' < $(CELL_SLOW) | awk '$$1 == "cell" { print $$2 }'))
-mca_top_PATCH        := $(mca_top_DIR)/patch/netlist.v
-
-# The patch is built for a short period to keep its paths shallow, because its spares lie
-# apart and each level that crosses between islands costs more than a gate.
-mca_top_PATCH_PERIOD := 1500
-
-$(mca_top_DIR)/patch.stamp: FORCE
-	$(call stamp,$@,$(mca_top_PATCH_SOURCE) $(CELL_SLOW),"$(SYNTH_VERSION)" $(mca_top_PATCH_CELLS) $(mca_top_PATCH_PERIOD))
-$(mca_top_PATCH): $(mca_top_DIR)/patch.stamp
-	@mkdir -p $(@D)
-	$(call patch_synth,$(mca_top_PATCH_TOP),$(mca_top_PATCH_SOURCE),$(CELL_SLOW),$(mca_top_PATCH_BARRED),\
-	  $(mca_top_PATCH_PERIOD),$(@D)) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; rm -f $@; exit 1; }
-	@grep -E '^ +[0-9]+ +[0-9.]+ +sg13g2_' $(@D)/cells.rpt
-
-$(mca_top_DIR)/spare_eco.stamp: FORCE $(mca_top_BASE_BUILD)/final.odb $(mca_top_PATCH)
-	$(call stamp,$@,$(mca_top_BASE_BUILD)/final.odb $(mca_top_PATCH) flow/mca_top/spare_eco.tcl \
-	  flow/mca_top/eco/map_patch.py $(mca_top_BACKEND_INPUTS),$(mca_top_BACKEND_SETTINGS))
-$(mca_top_DIR)/final.odb: $(mca_top_DIR)/spare_eco.stamp $(mca_top_BASE_BUILD)/final.odb $(mca_top_PATCH)
-	$(mca_top_BACKEND_ENV) ECO_BASE_DB=$(mca_top_BASE_BUILD)/final.odb ECO_PATCH=$(mca_top_PATCH) \
-	  $(PNR_RUN) flow/mca_top/spare_eco.tcl > $(mca_top_DIR)/spare_eco.log 2>&1 \
-	  || { tail -30 $(mca_top_DIR)/spare_eco.log; rm -f $@; exit 1; }
-	@if grep -E '$(PNR_UNMATCHED)' $(mca_top_DIR)/spare_eco.log; then \
-	  echo "spare_eco: a constraint matches nothing"; rm -f $@; exit 1; fi
-	@test -s $@ || { echo "spare_eco: no database written"; exit 1; }
-
-spare-eco-mca_top: $(mca_top_DIR)/final.odb
-.PHONY: spare-eco-mca_top
-endif
 
 # The closing ECO writes the extracted parasitics of each corner with the final views.
 $(mca_top_DIR)/final_slow.spef $(mca_top_DIR)/final_typ.spef $(mca_top_DIR)/final_fast.spef \
