@@ -799,3 +799,46 @@ PICTURE_RESOLUTION_mca_antenna := 4
 PICTURE_RESOLUTION_mca_top     := 12
 pictures: doc/images/mca_antenna.png doc/images/mca_top.png
 .PHONY: pictures
+
+# POWER BREAKDOWN
+# Each level's sign-off power by unit, SRAM port and clock tree, from the sign-off run,
+# final netlist and DEF under POWER_BUILD, which may be another build folder. The
+# partition's own Liberty view gives the top its instances' pins.
+POWER_BUILD   ?= build
+POWER_DIR     ?= build/power
+POWER_LIBERTY  = $(CELL_SLOW) $(call macro_slow,$(mca_antenna_MACROS) $(mca_top_MACROS)) \
+                 $(POWER_BUILD)/mca_antenna/abstract/mca_antenna_slow.lib
+
+power-breakdown:
+	@$(call require_files,$(POWER_LIBERTY),power breakdown)
+	python3 flow/checks/power_breakdown.py --build $(POWER_BUILD) --out $(POWER_DIR) --liberty $(POWER_LIBERTY)
+
+# The partition's power report cut off in the middle of a line must fail.
+POWER_FAULT_DIR := $(CHECK_DIR)/power_fault
+power-breakdown-fault:
+	@rm -rf $(POWER_FAULT_DIR)
+	python3 tests/cases/power_breakdown/truncate.py $(POWER_BUILD) $(POWER_FAULT_DIR) mca_antenna
+	@if python3 flow/checks/power_breakdown.py --build $(POWER_FAULT_DIR) --levels mca_antenna \
+	  --out $(POWER_FAULT_DIR)/out --liberty $(POWER_LIBERTY) > $(POWER_FAULT_DIR)/check.log 2>&1; then \
+	  echo "the power breakdown passed a cut power report"; exit 1; fi
+	@grep -q '^ERROR: .*instances.tsv:[0-9]*: unparsed line' $(POWER_FAULT_DIR)/check.log \
+	  || { echo "the power breakdown failed, but not on the cut line:"; cat $(POWER_FAULT_DIR)/check.log; exit 1; }
+	@cat $(POWER_FAULT_DIR)/check.log
+	@echo "the cut power report was caught"
+
+# REGISTER LOADS
+# The clk cycles in which each register of u_ant0 and of the top's units changes, and
+# each clock gate's enabled cycles, over the testbench's workload run. The probe is
+# written from the RTL as elaborated and bound into the top, so the testbench runs as
+# it stands.
+LOADS_DIR     ?= $(POWER_DIR)/loads
+LOADS_LIBERTY  = $(CELL_SLOW) $(call macro_slow,$(mca_antenna_MACROS) $(mca_top_MACROS))
+
+register-loads:
+	@mkdir -p $(LOADS_DIR)
+	python3 flow/checks/register_loads.py probe --out $(LOADS_DIR) --liberty $(LOADS_LIBERTY)
+	$(CHECK_SIM_RTL) mca_tb -f tb/mca_tb.f $(LOADS_DIR)/register_loads_probe.sv +test=workload +seed=1 +period_ns=10 \
+	  > $(LOADS_DIR)/workload.log 2>&1 || { tail -20 $(LOADS_DIR)/workload.log; exit 1; }
+	python3 flow/checks/register_loads.py report --log $(LOADS_DIR)/workload.log --out $(LOADS_DIR)
+
+.PHONY: power-breakdown power-breakdown-fault register-loads
