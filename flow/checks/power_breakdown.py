@@ -638,7 +638,7 @@ def breakdown(level_name, build, cells):
     attributed = level.attribute()
 
     units = defaultdict(lambda: {"flops_mw": 0.0, "macros_mw": 0.0, "gates_mw": 0.0, "logic_mw": 0.0,
-                                 "flops": 0, "gated_flops": 0})
+                                 "gated_flops_mw": 0.0, "flops": 0, "gated_flops": 0})
     rows = {"clock tree": 0.0, "spares": 0.0, "fill": 0.0}
     column = {"flop": "flops_mw", "macro": "macros_mw", "gate": "gates_mw"}
     for name, kind in level.kind.items():
@@ -648,7 +648,9 @@ def breakdown(level_name, build, cells):
             unit[column[kind]] += value
             if kind == "flop":
                 unit["flops"] += 1
-                unit["gated_flops"] += int(level.gated.get(name, False))
+                if level.gated.get(name, False):
+                    unit["gated_flops"] += 1
+                    unit["gated_flops_mw"] += value
         elif kind == "logic":
             units[level.label[name]]["logic_mw"] += value
         elif kind == "tree":
@@ -769,6 +771,10 @@ def table(title, header, rows, widths=None):
     return "\n".join(lines) + "\n"
 
 
+def per_flop(milliwatts, count):
+    return f"{1e3 * milliwatts / count:.2f}" if count else ""
+
+
 def rst(result):
     level = result["level"]
     out = [f"{level}", "=" * len(level), "",
@@ -782,10 +788,12 @@ def rst(result):
     for unit, entry in result["units"].items():
         rows.append([f"``{unit}``", f"{entry['total_mw']:.3f}", f"{entry['flops_mw']:.3f}", f"{entry['macros_mw']:.3f}",
                      f"{entry['gates_mw']:.3f}", f"{entry['logic_mw']:.3f}", f"{entry['flops']}",
-                     f"{entry['gated_flops']}", f"{100 * entry['gated_share']:.0f}%"])
+                     f"{entry['gated_flops']}", f"{100 * entry['gated_share']:.0f}%",
+                     per_flop(entry["flops_mw"] - entry["gated_flops_mw"], entry["flops"] - entry["gated_flops"]),
+                     per_flop(entry["gated_flops_mw"], entry["gated_flops"])])
     for name, value in result["rows_mw"].items():
-        rows.append([name, f"{value:.3f}", "", "", "", "", "", "", ""])
-    rows.append(["sum", f"{result['sum_mw']:.3f}", "", "", "", "", "", "", ""])
+        rows.append([name, f"{value:.3f}"] + [""] * 9)
+    rows.append(["sum", f"{result['sum_mw']:.3f}"] + [""] * 9)
     attributed = result["attributed"]
     out.append(table(
         f"{level} power by unit (mW). Logic cells are given to the unit whose register, macro or clock gate "
@@ -794,7 +802,8 @@ def rst(result):
         f"fan-in ({attributed['fan_in']}), and cells with neither to ports ({attributed['ports']}). "
         f"The clock tree is every buffer and inverter between a clock port and a clock pin. "
         f"A partition instance is counted by its own sign-off run",
-        ["Unit", "Total", "Flops", "Macros", "Clock gates", "Logic", "Flops (count)", "Gated flops", "Gated share"],
+        ["Unit", "Total", "Flops", "Macros", "Clock gates", "Logic", "Flops (count)", "Gated flops", "Gated share",
+         "uW per ungated flop", "uW per gated flop"],
         rows))
     if result["sram_ports"]:
         rows = [[f"``{entry['instance']}``", entry["port"], f"{entry['MEN']:.4f}", f"{entry['REN']:.4f}",

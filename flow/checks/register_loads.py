@@ -191,7 +191,7 @@ def report(log, expected, out, partition):
     return result
 
 
-def tables(result, shown=8):
+def tables(result, shown=5):
     def table(title, header, rows):
         lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
         for row in [header] + rows:
