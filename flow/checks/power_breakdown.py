@@ -496,7 +496,6 @@ class Level:
                 master, cell = self.instances[driver]
                 kind = self.kind[driver]
                 if kind == "gate":
-                    self.gated_by_gate.add(driver)
                     clock_inputs = [n for p, n in self.inputs_of[driver] if p in cell.clock_pins]
                     if clock_inputs:
                         behind_gate(clock_inputs[0])
@@ -512,7 +511,6 @@ class Level:
                 self.clock_nets.add(step)
             return gated
 
-        self.gated_by_gate = set()
         for name, (master, cell) in self.instances.items():
             if self.kind[name] in ("flop", "macro", "gate", "spare") and cell.clock_pins:
                 for pin, net in self.inputs_of[name]:
