@@ -31,7 +31,11 @@ puts "SRAM clock pins off the clock: [llength $sram_pins]"
 # CLOCK TREE
 # Leaves drive seven flops, one under the fanout limit of 8, so that each leaf has room
 # for an SRAM pin. The root needs no buffer distance with this tree builder.
-clock_tree_synthesis -sink_clustering_size 7 -max_skew 0.1
+# Left to the libraries, the tree builder aims at 84 ps at the clock pins, which holds a
+# sg13g2_buf_2 leaf to about four flops and gave 496 leaves for 1,995 sinks. An aim of
+# 130 ps at the slow corner fills the leaves to seven and stays under the 150 ps that
+# sign-off allows at the typical corner.
+clock_tree_synthesis -sink_clustering_size 7 -max_skew 0.1 -max_slew 0.13
 
 # A leaf net drives registers alone.
 proc leaf_nets {block} {
