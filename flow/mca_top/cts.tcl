@@ -59,7 +59,13 @@ foreach iterm [concat $partition_pins $sram_pins] {
 # TOP CLOCK TREES
 # Both clocks get their trees from their pins. Buffers of every size keep the top's
 # tree short, so that padding can bring it to the partitions.
-clock_tree_synthesis -sink_clustering_size $leaf_size -max_skew $tree_skew -buf_list $tree_cells
+# The leaves aim at 130 ps at the slow corner, as in the partition, in place of the
+# libraries' 84 ps. Here the small gated groups bound the leaves more than the slew
+# does, so the gain is smaller: 909 leaves for 5,378 sinks in place of 938, and a tree
+# 0.2 ns shorter.
+set leaf_slew 0.13
+clock_tree_synthesis -sink_clustering_size $leaf_size -max_skew $tree_skew -buf_list $tree_cells \
+    -max_slew $leaf_slew
 set_dont_use $repair_dont_use
 
 # A leaf net drives registers alone.
