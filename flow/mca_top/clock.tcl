@@ -37,6 +37,19 @@ proc top_arrivals {clock} {
     return $arrivals
 }
 
+# The earliest and latest of the top's registers, whose mean is the middle of their spread.
+proc top_span {clock} {
+    set arrivals [top_arrivals $clock]
+    return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# The middle of the insertion window, where the top's chain puts the middle of its
+# registers' spread.
+proc window_center {} {
+    global insertion_window
+    return [mean $insertion_window]
+}
+
 # The partition's clock tree path from its slow view: the mean of the shortest and the
 # longest, at the slew that the branch brings to its port.
 proc partition_tree_path {} {

@@ -240,8 +240,10 @@ detailed_placement
 # PADDING
 # Most of the delay goes ahead of the point where the partitions' trunk and the top's
 # tree part, so that the launch and capture clocks of every path share it and
-# reconvergence removes its OCV. The branches are then padded to their target, and the
-# top's tree to the partitions' mean sink arrival that follows from them. The top's
+# reconvergence removes its OCV. The branches are then padded to their target. The top's
+# registers spread over about 0.3 ns with a late tail behind the clock gates, so their
+# chain centers that spread in the insertion window rather than setting their mean on
+# the partitions' sinks, which left the latest 0.11 ns inside the window's end. The top's
 # chain starts with a cell that parts the tree's roots from the trunk.
 set ::clock_tree_built 1
 read_constraints
@@ -262,8 +264,7 @@ insert_buffer -buffer_cell $pad_cell -load_pins $top_root_pins -location $pad_pl
     -buffer_name clock_top_root -net_name clock_top_root
 set top_net [[[[$block findInst [lindex [split [lindex $top_root_pins 0] /] 0]] findITerm A] getNet] getName]
 estimate_parasitics -placement
-set target [expr {[mean [branch_arrivals]] + [partition_tree_path]}]
-pad_by $top_net top $pad_place [expr {$target - [mean [top_arrivals clk]]}] {top_arrivals clk}
+pad_by $top_net top $pad_place [expr {[window_center] - [mean [top_span clk]]}] {top_span clk}
 puts "trunk and padding cells: [hold_clock_cells]"
 
 # RESET TREES

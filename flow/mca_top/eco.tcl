@@ -67,7 +67,7 @@ set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pad_place [list [um [expr {([$port_box xMin] + [$port_box xMax]) / 2}]] [expr {[um [$port_box yMax]] + 15.0}]]
 for {set round 1} {$round <= $pad_rounds} {incr round} {
     set branch_delay [expr {$branch_target - [mean [branch_arrivals]]}]
-    set top_delay [expr {$branch_target + [partition_tree_path] - [mean [top_arrivals clk]]}]
+    set top_delay [expr {[window_center] - [mean [top_span clk]]}]
     puts [format "round %d: branches %+.3f ns and top registers %+.3f ns from their targets" \
         $round [expr {-$branch_delay}] [expr {-$top_delay}]]
     if {abs($branch_delay) <= $pad_tolerance && abs($top_delay) <= $pad_tolerance} {
@@ -83,7 +83,7 @@ for {set round 1} {$round <= $pad_rounds} {incr round} {
         pad_by $branch_net branch $pad_place $branch_delay branch_arrivals
     }
     if {abs($top_delay) > $pad_tolerance} {
-        pad_by $top_net top $pad_place $top_delay {top_arrivals clk}
+        pad_by $top_net top $pad_place $top_delay {top_span clk}
     }
     puts "trunk and padding cells: [hold_clock_cells]"
     check_placement -verbose
@@ -94,9 +94,8 @@ write_clock_report $::env(FLOW_BUILD)/eco_padded_clock.rpt
 # FINE TRIM
 # The common chain sets the branches, and the top's own chain its registers after it.
 for {set round 1} {$round <= $trim_rounds + 1} {incr round} {
-    set top_target [expr {$branch_target + [partition_tree_path]}]
     set branch_error [expr {[mean [branch_arrivals]] - $branch_target}]
-    set top_error [expr {[mean [top_arrivals clk]] - $top_target}]
+    set top_error [expr {[mean [top_span clk]] - [window_center]}]
     puts [format "trim %d: branches %+.3f ns and top registers %+.3f ns from their targets" $round $branch_error $top_error]
     if {$round > $trim_rounds || (abs($branch_error) <= $trim_tolerance && abs($top_error) <= $trim_tolerance)} {
         break
@@ -114,7 +113,7 @@ for {set round 1} {$round <= $trim_rounds + 1} {incr round} {
             lappend top_chain [$inst getName]
         }
     }
-    incr changes [trim_chain $top_chain {top_arrivals clk} [expr {$branch_target + [partition_tree_path]}] $trim_cells]
+    incr changes [trim_chain $top_chain {top_span clk} [window_center] $trim_cells]
     puts "trunk and padding cells: [hold_clock_cells]"
     if {!$changes} {
         global_route -end_incremental
