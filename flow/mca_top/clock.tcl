@@ -154,6 +154,96 @@ proc pad_by {net name location delay measure} {
     return $count
 }
 
+# CHAIN LAYOUT
+# Left to legalization, the padding cells inserted at one point by the clock pin were
+# spread over both sides of the column's south unit region, which takes no other cells,
+# with hops of about 470 um, so each cell drove a long wire and the chain's step changed
+# from one round to the next. The chains are laid by script instead: the common chain
+# on a line from the pin to the trunk's first buffer, where the trunk and the top's tree
+# part, the branch chain northwards beside that buffer along the trunk, and the top's
+# chain one row above the split. Cells whose place falls in a unit region join it, so
+# that legalization keeps them there.
+proc chain_from {first} {
+    set block [ord::get_db_block]
+    set chain {}
+    set inst [$block findInst $first]
+    while {$inst ne "NULL" && [llength $chain] < 256} {
+        lappend chain $inst
+        set next NULL
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            set load [$iterm getInst]
+            if {![$iterm isOutputSignal] && [string match clock_pad_* [$load getName]]} {
+                set next $load
+            }
+        }
+        set inst $next
+    }
+    return $chain
+}
+
+proc lay_chain {chain x y step_x step_y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set index 0
+    foreach inst $chain {
+        set place_x [expr {round(($x + $index * $step_x) * $dbu)}]
+        set place_y [expr {round(($y + $index * $step_y) * $dbu)}]
+        $inst setPlacementStatus PLACED
+        $inst setLocation $place_x $place_y
+        if {[$inst getRegion] ne "NULL"} {
+            [$inst getRegion] removeInst $inst
+        }
+        foreach region [$block getRegions] {
+            foreach box [$region getBoundaries] {
+                if {$place_x >= [$box xMin] && $place_x < [$box xMax] && $place_y >= [$box yMin] && $place_y < [$box yMax] &&
+                    [$inst getRegion] eq "NULL"} {
+                    $region addInst $inst
+                }
+            }
+        }
+        incr index
+    }
+}
+
+proc lay_chains {} {
+    global site_width row_height
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+    set pin_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+    set pin_y [expr {[$port_box yMax] / double($dbu) + 2 * $row_height}]
+    lassign [[$block findInst clock_root_0] getLocation] split_x split_y
+    set split_x [expr {double($split_x) / $dbu}]
+    set split_y [expr {double($split_y) / $dbu}]
+    set pitch [expr {12 * $site_width}]
+
+    set first {}
+    foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+        lappend first [[$iterm getInst] getName]
+    }
+    set common [chain_from [lindex $first 0]]
+    set count [llength $common]
+    set end_x [expr {$split_x + $pitch}]
+    set step_x [expr {$count > 1 ? ($end_x - $pin_x) / ($count - 1) : 0.0}]
+    set step_y [expr {$count > 1 ? ($split_y - $pin_y) / ($count - 1) : 0.0}]
+    lay_chain $common $pin_x $pin_y $step_x $step_y
+
+    set branch {}
+    foreach iterm [[[[$block findInst clock_root_0] findITerm X] getNet] getITerms] {
+        if {![$iterm isOutputSignal] && [string match clock_pad_branch* [[$iterm getInst] getName]]} {
+            set branch [chain_from [[$iterm getInst] getName]]
+        }
+    }
+    lay_chain $branch $split_x [expr {$split_y + 2 * $row_height}] 0.0 [expr {2 * $row_height}]
+
+    foreach inst [$block getInsts] {
+        if {[string match clock_top_root* [$inst getName]]} {
+            lay_chain [chain_from [$inst getName]] [expr {$end_x + $pitch}] [expr {$split_y + $row_height}] $pitch 0.0
+        }
+    }
+    return [list $count [llength $branch]]
+}
+
 # Padding cells and the trunk stay as laid: neither repair nor a later tree may resize
 # or move them.
 proc hold_clock_cells {} {
@@ -164,6 +254,9 @@ proc hold_clock_cells {} {
         }
     }
     detailed_placement
+    lassign [lay_chains] common branch
+    detailed_placement
+    puts "chains laid: common $common cells, branch $branch cells"
     foreach name $names {
         [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
     }

@@ -57,7 +57,7 @@ set repair_dont_use {sg13g2_inv_*}
 set trunk_offset 12.0         ;# trunk east of the partitions' halo
 set trunk_step 400.0
 set trunk_cell sg13g2_buf_16
-set pad_cell sg13g2_buf_4
+set pad_cell sg13g2_buf_2
 set branch_target 3.9         ;# block pin to each partition clock port, slow corner, late
 # The ECO takes padding back from the branch chain only, so the reserve keeps two cells
 # there for the spread that legalization gives the chains.
