@@ -540,11 +540,11 @@ three places:
 - Ahead of that point, by the clock pin. Every path of the block shares it, so
   reconvergence removes its OCV at both corners.
 
-The delay therefore goes in a common chain of ``sg13g2_buf_4`` by the clock pin,
-ahead of both the partitions' trunk and the top's tree. The clock tree stage
-sets it to leave 0.6 ns to the branch chain (8 cells of 0.128 ns on placement
-estimates), pads the branches to 3.9 ns and then the top's tree to the
-partitions' mean sink arrival. The ECO stage sets the branch and top chains
+The delay therefore goes in a common chain by the clock pin, ahead of both the
+partitions' trunk and the top's tree. The clock tree stage sets it to leave
+0.6 ns to the branch chain, pads the branches to 3.9 ns and then pads the top's
+tree so that the middle of its registers' spread lies at the middle of the
+window (4.7 ns). The ECO stage sets the branch and top chains
 again from extracted wires, to within 0.08 ns of their targets, and then
 centres the clock as described below. It can only take cells out of the
 branch chain, not out of the common chain, and the legalized chains came out
@@ -631,6 +631,72 @@ arrival is 1.858 ns fast against 4.620 ns slow, which gives 2.05 ns. A
 neighbour clocked at 5.1 ns is about 0.5 ns later than our mean arrival, so the
 top's constraints make its west and east outputs hold their data 0.5 ns after
 the mean edge (an output ``-min`` of -0.5 ns).
+
+Clock tree power
+^^^^^^^^^^^^^^^^
+
+At the typical corner the 1.1 layout spent 3.19 mW in the partition's tree and
+4.95 mW in the top's own clock. Two causes were found.
+
+- Left to the libraries, the tree builder aims at 84 ps at the clock pins. A
+  ``sg13g2_buf_2`` leaf then drives about four flops over some 47 um, so the
+  partition had 496 leaves for 1,995 sinks although the cluster size is 7. Both
+  levels now aim at 130 ps at the slow corner, which fills the partition's
+  leaves to seven and keeps the typical slew under the 150 ps that sign-off
+  allows (94 ps measured). At the top the small gated groups bound the leaves
+  more than the slew does, and the gain there is small.
+- The padding cells were inserted at one point by the clock pin, inside the
+  south unit region of the column, which takes no other cells. Legalization put
+  them on both sides of that region, 470 um apart, so each cell drove a long
+  wire and the step of a cell changed from one round to the next. The chains
+  are now laid by script: the common chain on a line from the pin to the
+  trunk's first buffer, the branch chain beside that buffer along the trunk,
+  and the top's chain one row above the split. Cells that fall in the region
+  join it. With short loads the chains use ``sg13g2_buf_2``.
+
+With a trim that reached its target, setting the mean of the top's registers on
+the partitions' mean sink left the latest sink 0.11 ns inside 5.1 ns, because
+the registers behind the clock gates form a late tail of about 0.2 ns. The top's
+chain therefore centers the spread of its registers in the window, which puts
+their mean about 0.12 ns ahead of the partitions' sinks.
+
+.. list-table:: Clock power at the typical corner, workload run
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Rebuilt from RTL, before
+     - After
+   * - Partition clock power
+     - 3.19 mW
+     - 3.19 mW
+     - 2.39 mW
+   * - Partition tree cells (leaves)
+     - 588 (496)
+     - 588 (496)
+     - 340 (287)
+   * - Top clock power
+     - 4.95 mW
+     - 4.83 mW
+     - 4.44 mW
+   * - Top tree cells, both clocks (leaves)
+     - 1,124 (868)
+     - 1,239 (990)
+     - 1,197 (959)
+
+The padding chains now take 0.033 mW (common, 10 cells), 0.020 mW (branch, 8
+cells) and 0.043 mW (top, 11 cells), against 0.07 mW for the eight cells of the
+1.1 common chain. Sign-off's power and slack checks give setup +0.520 ns and
+hold +0.116 ns at the top and +0.893 and +0.125 ns at the partition.
+
+The flat run of the changed layout (``make check-flat CHECK_STAGE=final``)
+gives branches of 3.924 to 3.934 ns, sinks of 4.533 to 4.889 ns (margins 0.233
+and 0.211 ns), partition trees of 0.93 ns, a skew of 0.356 ns, setup +0.492 ns
+and hold +0.126 ns. The branches lie up to 0.034 ns above 3.9 ns, 0.004 ns
+outside the tolerance, because the last repair and route moved them by about
+0.01 ns after the trim. The east edge keeps 0.077 ns of setup at the slow
+corner, against 0.628 ns before, because repair put a hold delay cell on the
+``res_ready`` path.
 
 Port budgets
 ~~~~~~~~~~~~
