@@ -64,8 +64,38 @@ proc leaf_nets {block} {
     return $leaves
 }
 
-# Each SRAM pin joins the leaf net of the nearest flop whose leaf still has room.
-set leaves [leaf_nets $block]
+# Whether a clock net hangs on the port through buffers and inverters alone, with no
+# clock gate on the way.
+proc ungated_from {net port} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $port} {
+                return 1
+            }
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![string match {sg13g2_[bi][un][fv]_*} [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+# Each SRAM pin joins the leaf net of the nearest flop whose leaf still has room and has
+# no clock gate above it, since the RTL clocks the SRAMs free. A gated leaf would stop
+# the SRAM whenever its gate is closed.
+set leaves {}
+foreach net [leaf_nets $block] {
+    if {[ungated_from $net clk]} {
+        lappend leaves $net
+    }
+}
 foreach iterm $sram_pins {
     lassign [$iterm getAvgXY] found x y
     set best NULL
