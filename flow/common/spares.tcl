@@ -4,15 +4,15 @@
 # Kind, cell and count. Every input is tied low, the flops' clock and reset included,
 # so that a spare flop holds 0.
 set spare_mix {
-    inv   sg13g2_inv_1     2
-    nand2 sg13g2_nand2_1   2
-    nor2  sg13g2_nor2_1    1
-    aoi21 sg13g2_a21oi_1   1
-    oai21 sg13g2_o21ai_1   1
+    inv   sg13g2_inv_1     3
+    nand2 sg13g2_nand2_1   4
+    nor2  sg13g2_nor2_1    3
+    aoi21 sg13g2_a21oi_1   2
+    oai21 sg13g2_o21ai_1   2
     mux2  sg13g2_mux2_1    1
     xor2  sg13g2_xor2_1    1
-    buf1  sg13g2_buf_1     1
-    buf4  sg13g2_buf_4     1
+    buf1  sg13g2_buf_1     2
+    buf4  sg13g2_buf_4     2
     flop  sg13g2_sdfrbpq_1 2
 }
 set spare_tie sg13g2_tielo

@@ -20,7 +20,7 @@ stitch_scan_chains sg13g2_sdf* scan_in scan_out 2 20.0
 # SPARE CELLS
 # Islands in 50 um bins that placed cells fill to 30% or more, 12 um clear of the SRAMs
 # as their halo is.
-set spare_islands 12
+set spare_islands 9
 puts "spare islands: [place_spares $spare_islands 50.0 0.3 12.0 {}]"
 
 # REPAIR AND LEGALIZATION

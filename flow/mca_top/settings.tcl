@@ -39,7 +39,7 @@ set tm1_pitch 40.0
 
 # PLACEMENT
 set place_density 0.60
-set spare_islands 18
+set spare_islands 12
 
 # REPAIR
 # Clock gates, latches and the diode are never picked. After the tree, repair may not add
