@@ -234,6 +234,9 @@ else
 FLAT_PARASITICS := extracted
 flat_spef = $($1_DIR)/$(CHECK_STAGE)_$2.spef
 endif
+# Another folder may give the partition's parasitics, as mca_antenna_<corner>.spef.
+FLAT_PARTITION_SPEF_DIR ?=
+flat_partition_spef = $(if $(FLAT_PARTITION_SPEF_DIR),$(FLAT_PARTITION_SPEF_DIR)/mca_antenna_$1.spef,$(call flat_spef,mca_antenna,$1))
 FLAT_BUDGETS        ?= $(mca_antenna_SDC)
 FLAT_SDC_func       ?= constraints/mca_top.func.sdc
 FLAT_SDC_scan_shift ?= constraints/mca_top.scan_shift.sdc
@@ -255,12 +258,12 @@ endef
 
 # $1 is the mode, $2 the corner and $3 the output folder.
 define flat_session
-	@$(call require_files,$(CHECK_NETLISTS) $(call flat_spef,mca_top,$2) $(call flat_spef,mca_antenna,$2) $(FLAT_SDC_$1),flat timing)
+	@$(call require_files,$(CHECK_NETLISTS) $(call flat_spef,mca_top,$2) $(call flat_partition_spef,$2) $(FLAT_SDC_$1),flat timing)
 	FLAT_THREADS=$(THREADS) FLAT_MODE=$1 FLAT_CORNER=$2 FLAT_LIBS="$(call flat_libs,$2)" \
 	FLAT_PARTITION_NETLIST=$(mca_antenna_DIR)/$(CHECK_STAGE).v FLAT_TOP_NETLIST=$(mca_top_DIR)/$(CHECK_STAGE).v \
 	FLAT_SDC=$(FLAT_SDC_$1) FLAT_TOP_SPEF=$(call flat_spef,mca_top,$2) \
 	$(if $(filter edges,$1),FLAT_NEIGHBOUR_NS=$(NEIGHBOUR_LATENCY_$2)) \
-	FLAT_PARTITION_SPEF=$(call flat_spef,mca_antenna,$2) FLAT_REPORT=$3/$1_$2.rpt \
+	FLAT_PARTITION_SPEF=$(call flat_partition_spef,$2) FLAT_REPORT=$3/$1_$2.rpt \
 	  $(CHECK_TIMER) flow/checks/flat_timing.tcl > $3/$1_$2.log 2>&1 \
 	  || { tail -20 $3/$1_$2.log; exit 1; }
 	@if grep -E '$(PNR_UNMATCHED)' $3/$1_$2.log; then echo "flat timing: a constraint matches nothing"; exit 1; fi
@@ -282,7 +285,11 @@ check-flat:
 	$(call flat_timing,$(FLAT_DIR)/$(CHECK_STAGE))
 
 # Functional constraints that take 9 ns of every period of clk must fail the partition
-# ports at setup.
+# ports at setup. Partition parasitics without the net of one control register must
+# fail the unannotated drivers in every session, with that register's output in all
+# four instances.
+FLAT_CUT_NET    := u_capture.state[0]
+FLAT_CUT_DRIVER := u_capture.state\[0\]$$_DFF_PN0_/Q
 check-flat-fault:
 	@mkdir -p $(CHECK_DIR)
 	@if $(MAKE) --no-print-directory check-flat FLAT_SDC_func=tests/cases/flat_timing/tight.func.sdc \
@@ -291,6 +298,24 @@ check-flat-fault:
 	@grep -q '^FAIL port setup func slow' $(CHECK_DIR)/flat_fault.log \
 	  || { echo "flat timing failed, but not on the partition ports:"; tail -20 $(CHECK_DIR)/flat_fault.log; exit 1; }
 	@grep -c '^FAIL port setup' $(CHECK_DIR)/flat_fault.log | sed 's/$$/ port setup rows fail under the tight constraints: caught/'
+	@rm -rf $(CHECK_DIR)/flat_cut_spef
+	@mkdir -p $(CHECK_DIR)/flat_cut_spef
+	@$(foreach corner,$(FLAT_CORNERS),$(call require_files,$(call flat_spef,mca_antenna,$(corner)),flat timing fault); \
+	  python3 tests/cases/flat_timing/cut_net.py $(call flat_spef,mca_antenna,$(corner)) '$(FLAT_CUT_NET)' \
+	  $(CHECK_DIR)/flat_cut_spef/mca_antenna_$(corner).spef;)
+	@if $(MAKE) --no-print-directory check-flat FLAT_PARTITION_SPEF_DIR=$(CHECK_DIR)/flat_cut_spef \
+	  FLAT_DIR=$(CHECK_DIR)/flat_cut > $(CHECK_DIR)/flat_cut.log 2>&1; then \
+	  echo "flat timing passed partition parasitics without the net $(FLAT_CUT_NET)"; exit 1; fi
+	@test "$$(grep -c '^FAIL unannotated drivers ' $(CHECK_DIR)/flat_cut.log)" -eq 6 \
+	  || { echo "flat timing failed, but not on the unannotated drivers of every session:"; tail -20 $(CHECK_DIR)/flat_cut.log; exit 1; }
+	@for session in $(CHECK_DIR)/flat_cut/$(CHECK_STAGE)/*.rpt; do \
+	  for partition in u_ant0 u_ant1 u_ant2 u_ant3; do \
+	    grep -qxF "driver $$partition/"'$(FLAT_CUT_DRIVER) none missing' $$session \
+	    || { echo "$$session does not give $$partition/"'$(FLAT_CUT_DRIVER)'" as missing"; exit 1; }; \
+	  done; \
+	done
+	@grep '^FAIL unannotated drivers ' $(CHECK_DIR)/flat_cut.log
+	@echo "partition parasitics without $(FLAT_CUT_NET): caught"
 
 .PHONY: check-flat check-flat-fault
 

@@ -47,11 +47,38 @@ read_spef $::env(FLAT_TOP_SPEF)
 foreach partition $partitions {
     read_spef -path $partition $::env(FLAT_PARTITION_SPEF)
 }
+
+# ANNOTATION
+# The timer lists each driver without parasitics, then each with parasitics in part.
 with_output_to_variable annotation {
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
 }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+set unannotated_pins {}
+set partial_pins {}
+set listing ""
+set counts {}
+foreach line [split $annotation \n] {
+    if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
+        set listing unannotated_pins
+        dict set counts unannotated_pins $count
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
+        set listing partial_pins
+        dict set counts partial_pins $count
+    } elseif {[regexp {^\s+(\S+)$} $line -> pin] && $listing ne ""} {
+        lappend $listing $pin
+    } elseif {[string trim $line] ne ""} {
+        puts "ERROR: parasitic annotation line not understood: $line"
+        exit 1
+    }
+}
+if {[dict size $counts] != 2} {
     puts "ERROR: parasitic annotation not reported"
     exit 1
 }
-
+dict for {listing count} $counts {
+    if {[llength [set $listing]] != $count} {
+        puts "ERROR: the annotation report counts $count drivers in $listing and lists [llength [set $listing]]"
+        exit 1
+    }
+}
+set unannotated [llength $unannotated_pins]

@@ -20,6 +20,12 @@ SKEW_MOST = 0.8
 REVIEW_WINDOW = (4.3, 5.1)      # slow corner, main clock only
 REVIEW_CLOCK = "clk"
 
+# UNANNOTATED DRIVERS
+# Reasons that the session checks for a driver without parasitics. Any other driver
+# has lost its parasitics.
+DRIVER_REASONS = {"unloaded": "nothing else on its net", "tie": "a cell without inputs, a constant"}
+DRIVER_LISTED_MOST = 40
+
 
 class ReportError(Exception):
     pass
@@ -60,7 +66,7 @@ def read_latency(path):
 
 
 def read_session(path):
-    session = {"ports": [], "sinks": {}, "partitions": {}, "edges": []}
+    session = {"ports": [], "sinks": {}, "partitions": {}, "edges": [], "drivers": []}
     with open(path) as handle:
         lines = [line.split() for line in handle if line.strip()]
     if not lines or lines[-1] != ["end"]:
@@ -73,8 +79,15 @@ def read_session(path):
             session["tree"] = None
         elif kind == "tree" and words[1] == "none":
             session["tree"] = " ".join(words[2:])
-        elif kind == "annotation":
+        elif kind == "annotation" and len(words) == 7 and words[1::2] == ["unannotated", "partial", "spares"]:
             session["unannotated"] = int(words[2])
+            session["partial"] = int(words[4])
+            session["spares"] = int(words[6])
+        elif kind == "spare" and len(words) == 6 and words[1] == "cells":
+            session["spare_cells"] = (int(words[2]), int(words[4]))
+        elif kind == "driver" and len(words) == 4 and words[2] in ("none", "part") \
+                and (words[3] in DRIVER_REASONS or words[3] == "missing"):
+            session["drivers"].append({"pin": words[1], "extent": words[2], "reason": words[3]})
         elif kind == "slack" and len(words) == 7:
             session["setup"] = (float(words[2]), float(words[3]))
             session["hold"] = (float(words[5]), float(words[6]))
@@ -99,11 +112,14 @@ def read_session(path):
             session["partitions"][words[1]] = None
         else:
             raise ReportError(f"{path}: line not understood: {' '.join(words)}")
-    for key in ("name", "tree", "unannotated", "setup", "hold"):
+    for key in ("name", "tree", "unannotated", "spare_cells", "setup", "hold"):
         if key not in session:
             raise ReportError(f"{path} has no {key} line")
     if not session["ports"]:
         raise ReportError(f"{path} has no port lines")
+    if session["spares"] + len(session["drivers"]) != session["unannotated"] + session["partial"]:
+        raise ReportError(f"{path}: {session['spares']} spares and {len(session['drivers'])} drivers listed "
+                          f"for {session['unannotated']} unannotated and {session['partial']} partial drivers")
     return session
 
 
@@ -128,6 +144,16 @@ def judge_slack(results, sessions):
             worst, total = session[side]
             results.add(f"{side} WNS", mode, corner, "block", f"{worst:.3f}", ">= 0", worst >= 0)
             results.add(f"{side} TNS", mode, corner, "block", f"{total:.3f}", "= 0", total >= 0)
+
+
+def judge_annotation(results, sessions):
+    """Every driver without parasitics is a free spare's output or has a reason that the session checked."""
+    for (mode, corner), session in sessions.items():
+        missing = [driver for driver in session["drivers"] if driver["reason"] == "missing"]
+        listed = len(session["drivers"]) - len(missing)
+        results.add("unannotated drivers", mode, corner, "block",
+                    f"{len(missing)} missing, {listed} listed, {session['spares']} spare outputs left out",
+                    "none missing", not missing)
 
 
 def judge_ports(results, sessions, budgets):
@@ -243,13 +269,34 @@ def write_rst(path, results, table, sessions, budgets_path, parasitics, figures,
              f"Both levels linked as one hierarchy, parasitics {parasitics}.", ""]
     lines += ["Worst slack", "-----------", "", ".. list-table::", "   :header-rows: 1", "",
               "   * - Mode", "     - Corner", "     - Setup WNS (ns)", "     - Setup TNS (ns)",
-              "     - Hold WNS (ns)", "     - Hold TNS (ns)", "     - Unannotated drivers"]
+              "     - Hold WNS (ns)", "     - Hold TNS (ns)", "     - Unannotated drivers",
+              "     - Spare outputs left out"]
     for (mode, corner), session in sessions.items():
         if mode == EDGE_MODE:
             continue
         lines += [f"   * - {mode}", f"     - {corner}", f"     - {session['setup'][0]:.3f}",
                   f"     - {session['setup'][1]:.3f}", f"     - {session['hold'][0]:.3f}",
-                  f"     - {session['hold'][1]:.3f}", f"     - {session['unannotated']}"]
+                  f"     - {session['hold'][1]:.3f}", f"     - {session['unannotated'] + session['partial']}",
+                  f"     - {session['spares']}"]
+    lines += ["", "Unannotated drivers", "-------------------", "",
+              "Every driver without parasitics but the open outputs of free spare cells is listed "
+              "with the reason that its session checked, or as missing, which fails.", ""]
+    drivers = {}
+    for (mode, corner), session in sessions.items():
+        for driver in session["drivers"]:
+            drivers.setdefault((driver["pin"], driver["extent"], driver["reason"]), []).append(f"{mode} {corner}")
+    if not drivers:
+        lines += ["No other driver is without parasitics.", ""]
+    else:
+        lines += [".. list-table::", "   :header-rows: 1", "", "   * - Driver", "     - Parasitics",
+                  "     - Reason", "     - Sessions"]
+        ordered = sorted(drivers.items(), key=lambda item: (item[0][2] != "missing", item[0][0]))
+        for (pin, extent, reason), names in ordered[:DRIVER_LISTED_MOST]:
+            lines += [f"   * - ``{pin}``", f"     - {extent}",
+                      f"     - {DRIVER_REASONS.get(reason, 'missing')}",
+                      f"     - {len(names)} of {len(sessions)}"]
+        if len(ordered) > DRIVER_LISTED_MOST:
+            lines += ["", f"{len(ordered) - DRIVER_LISTED_MOST} more are listed in the session reports."]
     lines += ["", "Partition ports", "---------------", "",
               f"Worst bit of each port in each instance, func mode, setup at slow and hold at fast. "
               f"The budget is the outside delay of {budgets_path}.", "",
@@ -332,6 +379,7 @@ def main():
                     raise ReportError(f"{path} holds session {sessions[(mode, corner)]['name']}")
         results = Results()
         judge_slack(results, sessions)
+        judge_annotation(results, sessions)
         table = judge_ports(results, sessions, budgets)
         figures = []
         judge_clocks(results, sessions, window, figures)

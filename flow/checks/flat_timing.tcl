@@ -1,4 +1,105 @@
 source [file dirname [info script]]/flat_load.tcl
+source [file dirname [info script]]/../common/spares.tcl
+
+# Pins and ports on a pin's net, the pin itself left out.
+proc net_neighbours {object} {
+    set net [get_nets -quiet -of_objects $object]
+    if {$net eq ""} {
+        return {}
+    }
+    set name [get_full_name $object]
+    set neighbours {}
+    foreach pin [get_pins -of_objects $net] {
+        if {[get_full_name $pin] ne $name} {
+            lappend neighbours $pin
+        }
+    }
+    return [concat $neighbours [get_ports -quiet -of_objects $net]]
+}
+
+# SPARE CELLS
+# A spare is found by its name as the spare script writes it, the master of its kind in
+# the island mix, every input on a tie of its own island and an output that nothing else
+# is on (a tie's output may reach its island's spares alone). A spare that a metal-only
+# change has taken fails the last two and is timed as any other cell.
+set spare_masters [dict create tie $spare_tie]
+foreach {kind cell count} $spare_mix {
+    dict set spare_masters $kind $cell
+}
+set spare_outputs [dict create]
+set spares_free 0
+set spares_taken 0
+foreach cell [get_cells -quiet -hierarchical spare_*] {
+    set name [get_full_name $cell]
+    if {![regexp {^(.*/)?spare_(\d+)_([a-z0-9]+)_\d+$} $name -> scope island kind]} {
+        continue
+    }
+    if {![dict exists $spare_masters $kind] || [get_property $cell ref_name] ne [dict get $spare_masters $kind]} {
+        incr spares_taken
+        continue
+    }
+    set free 1
+    set outputs {}
+    foreach pin [get_pins -of_objects $cell] {
+        set neighbours [net_neighbours $pin]
+        if {[get_property $pin direction] eq "input"} {
+            set drivers [lsearch -all -inline -glob [lmap neighbour $neighbours {
+                list [get_property $neighbour direction] [get_full_name $neighbour]}] {output *}]
+            if {[llength $drivers] != 1 || ![string match "${scope}spare_${island}_tie_*" [lindex $drivers 0 1]]} {
+                set free 0
+            }
+            continue
+        }
+        lappend outputs [get_full_name $pin]
+        foreach neighbour $neighbours {
+            if {$kind ne "tie" || [get_property $neighbour direction] ne "input"
+                || ![string match "${scope}spare_${island}_*" [get_full_name $neighbour]]} {
+                set free 0
+            }
+        }
+    }
+    if {!$free} {
+        incr spares_taken
+        continue
+    }
+    incr spares_free
+    foreach output $outputs {
+        dict set spare_outputs $output $name
+    }
+}
+
+# UNANNOTATED DRIVERS
+# A free spare's output is left out and counted. Any other driver without parasitics is
+# listed with its reason, which is checked here: nothing else on its net (unloaded), or
+# a cell without inputs, whose net holds a constant (tie). A driver with neither reason
+# has lost its parasitics and fails the check.
+set spares_left_out 0
+set drivers_listed {}
+foreach {listing extent} {unannotated_pins none partial_pins part} {
+    foreach name [set $listing] {
+        if {[dict exists $spare_outputs $name]} {
+            incr spares_left_out
+            continue
+        }
+        set object [get_pins -quiet $name]
+        set cell [expr {$object eq "" ? "" : [get_cells -of_objects $object]}]
+        if {$object eq ""} {
+            set object [get_ports -quiet $name]
+        }
+        if {[llength $object] != 1} {
+            puts "ERROR: unannotated driver $name not found in the design"
+            exit 1
+        }
+        if {![llength [net_neighbours $object]]} {
+            set reason unloaded
+        } elseif {$cell ne "" && ![llength [get_pins -quiet -of_objects $cell -filter "direction == input"]]} {
+            set reason tie
+        } else {
+            set reason missing
+        }
+        lappend drivers_listed [list $name $extent $reason]
+    }
+}
 
 set report [open $::env(FLAT_REPORT) w]
 puts $report "session $::env(FLAT_MODE) $::env(FLAT_CORNER)"
@@ -8,7 +109,11 @@ if {$::clock_tree_built} {
     set largest [lrange [lsort -integer -decreasing -index 1 [lmap entry $untreed {split $entry :}]] 0 3]
     puts $report "tree none [llength $untreed] nets, largest [join [lmap entry $largest {join $entry :}] {, }]"
 }
-puts $report "annotation unannotated $unannotated"
+puts $report "annotation unannotated $unannotated partial [llength $partial_pins] spares $spares_left_out"
+puts $report "spare cells $spares_free free $spares_taken taken"
+foreach driver $drivers_listed {
+    puts $report "driver [join $driver]"
+}
 
 # WORST SLACK
 puts $report [format "slack setup %.4f %.4f hold %.4f %.4f" \
