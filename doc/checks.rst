@@ -72,17 +72,40 @@ against a virtual clock at the neighbours' latency (5.1 ns slow, 2.05 ns fast,
 derived in the specification, section Budgets).
 
 While the levels are only placed, the parasitics are estimated from each
-level's placement and written as SPEF under ``build/flat/estimate``. Nets
-driven by tie cells get no estimate, which leaves about 3,200 drivers
-unannotated; they carry constants. With ``CHECK_STAGE=final`` the sessions
-read the extracted SPEF of each level and corner as
-``build/<level>/final_<corner>.spef``.
+level's placement and written as SPEF under ``build/flat/estimate``. With
+``CHECK_STAGE=final`` the sessions read the extracted SPEF of each level and
+corner as ``build/<level>/final_<corner>.spef``.
+
+Every session lists the drivers that the timer finds without parasitics, in
+whole or in part, and sorts them:
+
+- The open outputs of free spare cells are left out and counted. A spare is
+  found in the linked design by its name as the spare script writes it
+  (``spare_<island>_<kind>_<n>``), the master of its kind in the island mix,
+  every input on a tie of its own island and an output that no other pin is
+  on. A spare that a metal-only change has taken fails the last two tests and
+  is treated as any other cell.
+- A driver that no other pin shares a net with is listed as unloaded.
+- The output of a cell without inputs is listed as a tie, since its net holds
+  a constant.
+- Every other driver is listed as missing, and fails the session.
+
+The session checks each reason on the design, so a name alone never excuses a
+driver. The report gives the count left out in each session and lists every
+other driver with its reason. On the placed levels about 3,100 tie nets get no
+estimate and are listed as ties. The estimate also leaves out the nets of 50
+repair buffers (``rebuffer*``, 42 in the top and 2 in each partition), which
+fail. On the final layouts rebuilt
+for release 1.2 every session leaves out 1,056 spare outputs and lists
+nothing else.
 
 ``flow/checks/flat_report.py`` turns the session reports into
 ``build/flat/<stage>/flat_timing.rst`` and ``.csv`` and fails on every target
 missed:
 
 - setup and hold WNS not negative and TNS zero, in each mode at each corner
+- no driver without parasitics but free spares, unloaded drivers and ties, in
+  every session
 - at every bit of every partition port that has a budget in the partition's
   functional constraints, setup slack not negative at the slow corner and
   hold slack not negative at the fast corner, in ``func``
@@ -132,9 +155,20 @@ the window are printed at the fast corner, where no limit holds them.
 ``FLAT_BUDGETS`` names the partition constraints that the port rows and the
 branch window are judged against, the second budget by default.
 
-The fault target reads functional constraints with 9 ns of setup uncertainty on
-``clk`` (``tests/cases/flat_timing/tight.func.sdc``) and must fail the
-partition ports at setup. It failed 69 port rows.
+The fault target runs two spoiled inputs. Functional constraints with 9 ns of
+setup uncertainty on ``clk`` (``tests/cases/flat_timing/tight.func.sdc``) must
+fail the partition ports at setup. On the layouts rebuilt for release 1.2
+they failed 74 port rows.
+Then ``tests/cases/flat_timing/cut_net.py`` copies the partition's SPEF of each
+corner without the ``*D_NET`` block of ``u_capture.state[0]``, a control
+register's output, and the check must fail the unannotated drivers in all six
+sessions, with that register's ``Q`` listed as missing in each of the four
+instances:
+
+.. code-block:: text
+
+   FAIL unannotated drivers func slow block: 4 missing, 0 listed, 1056 spare outputs left out (none missing)
+   driver u_ant0/u_capture.state\[0\]$_DFF_PN0_/Q none missing
 
 Block views
 -----------

@@ -383,18 +383,19 @@ Every island holds the same mix:
    * - Cell
      - Count
      - Reason
-   * - ``sg13g2_inv_1``
-     - 2
-     - polarity fixes, the commonest change
    * - ``sg13g2_nand2_1``
-     - 2
+     - 4
      - general logic, and with the inverters any other gate
    * - ``sg13g2_nor2_1``
-     - 1
+     - 3
      - general logic, active-low terms
+   * - ``sg13g2_inv_1``
+     - 3
+     - polarity fixes, the commonest change
    * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
-     - 1 each
-     - an and-or term or a gated enable in one cell
+     - 2 each
+     - an and-or term or a gated enable in one cell, or a NOR2 or NAND2 with
+       two inputs joined
    * - ``sg13g2_mux2_1``
      - 1
      - a select, or a hold path round a register
@@ -402,20 +403,110 @@ Every island holds the same mix:
      - 1
      - compares and parity
    * - ``sg13g2_buf_1``, ``sg13g2_buf_4``
-     - 1 each
+     - 2 each
      - a hold delay, and a driver for a longer wire
    * - ``sg13g2_sdfrbpq_1``
      - 2
      - a new register with scan and reset, like every flop of the design
    * - ``sg13g2_tielo``
-     - 4
-     - ties for the 31 inputs, at most 8 loads each
+     - 6
+     - ties for the 48 inputs, at most 8 loads each
 
 Every input is tied low, the flops' clock and reset included, so that a spare
 flop holds 0 and no spare switches. Outputs are left open. The kit's Liberty
 sets a fanout limit of 8, which holds for tie nets as for any other, so an
-island needs four ties. Cells are named ``spare_<island>_<kind>_<n>`` and the
+island needs six ties. Cells are named ``spare_<island>_<kind>_<n>`` and the
 tie nets ``spare_<island>_low_<n>``.
+
+The mix is weighted by what the metal-only change 1.1 used up. Release 1.0.1
+had islands of 17 cells, and the change took 118 of the top's 306:
+
+.. list-table:: Top spares used by the change 1.1
+   :header-rows: 1
+
+   * - Cell
+     - 1.0.1 island
+     - 1.0.1 top
+     - Used by 1.1
+     - Share used
+     - 1.2 island
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 36
+     - 26
+     - 72%
+     - 4
+   * - ``sg13g2_nor2_1``
+     - 1
+     - 18
+     - 11
+     - 61%
+     - 3
+   * - ``sg13g2_inv_1``
+     - 2
+     - 36
+     - 14
+     - 39%
+     - 3
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - 18
+     - 11 (5 as NOR2)
+     - 61%
+     - 2
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - 18
+     - 12 (1 as NAND2)
+     - 67%
+     - 2
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 18
+     - 4
+     - 22%
+     - 1
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 18
+     - 5
+     - 28%
+     - 1
+   * - ``sg13g2_buf_1``
+     - 1
+     - 18
+     - 14
+     - 78%
+     - 2
+   * - ``sg13g2_buf_4``
+     - 1
+     - 18
+     - 15
+     - 83%
+     - 2
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - 36
+     - 6
+     - 17%
+     - 2
+   * - ``sg13g2_tielo``
+     - 4
+     - 72
+     -
+     -
+     - 6
+
+Every kind of which the change used 60% or more gets twice its count, and
+NOR2 three times, because five of the change's 16 NOR2 had to borrow an
+AOI21. Inverters get one more, since they were the next most used and the
+cheapest. MUX2, XOR2 and the two flops stay as they were. Against the new top
+pool the change 1.1 would use at most 63% of any kind (``buf_4``), against
+83% before, and no AOI21 in place of a NOR2.
+
+An island now holds 22 cells and 6 ties, so each level gets fewer islands to
+stay within 1 to 2% of its cells. Thirteen islands in the top would give
+1.9%, too close to the limit for a later change of the RTL.
 
 .. list-table:: Spare cells per level
    :header-rows: 1
@@ -426,15 +517,15 @@ tie nets ``spare_<island>_low_<n>``.
      - With ties
      - Share of the synthesized logic cells
    * - ``mca_antenna``
-     - 12
-     - 156 (24)
-     - 204
-     - 1.5%
+     - 9
+     - 198 (18)
+     - 252
+     - 1.8% of 14,015
    * - ``mca_top``
-     - 18
-     - 234 (36)
-     - 306
-     - 1.6%
+     - 12
+     - 264 (24)
+     - 336
+     - 1.8% of 19,158
 
 The place stage lays the islands after the scan chains are stitched, so that
 no chain takes a spare flop, and before legalization, which spreads each
@@ -446,9 +537,9 @@ partitions' column with the trunk gap east of it is left out, and so is a
 past the clock pin, where the trunk's first run and the padding chains stand.
 The first island takes the densest logic bin and every further island the
 logic bin farthest from those taken, which spreads the islands evenly over the
-partition's logic band and the top's column. In the top, 14 of the 18 islands
-lie in the mid-height band of the combiner, sequencer, metrics and result
-formatter, 8 of them in its east half by the result pins.
+partition's logic band and the top's column. In the top the 12 islands lie
+between 1,720 and 4,850 um from the south edge, five of them by the east
+edge and the result pins.
 
 Combinational spares and ties are ``dont_touch``. The spare flops are not,
 because the clock tree builder stops on such a flop, and their clock pins are
@@ -457,9 +548,10 @@ levels stop if the spare cells change in count or kind. The place stage's
 setup check leaves out the spare flops' tied clock pins, which the timer lists
 as unclocked. Any other unclocked pin still fails it. The floorplan check fails
 if a spare flop is on a scan chain. Sign-off's structure, equivalence, rtl,
-clock and timing checks pass with the spares and need no entry. Their open
-outputs count as unannotated drivers in the flat timing report, 858 in each
-session (156 in each partition and 234 in the top).
+clock and timing checks pass with the spares and need no entry. The flat
+timing check finds the free spares in the linked design and leaves their open
+outputs out of its count of drivers without parasitics, 1,056 in each session
+(198 in each partition and 264 in the top).
 
 The closing ECO of each level puts ``sg13g2_decap_8`` and ``sg13g2_decap_4``
 into every gap of the rows that takes one, after its last repair and
