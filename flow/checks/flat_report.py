@@ -281,6 +281,10 @@ def write_rst(path, results, table, sessions, budgets_path, parasitics, figures,
     lines += ["", "Unannotated drivers", "-------------------", "",
               "Every driver without parasitics but the open outputs of free spare cells is listed "
               "with the reason that its session checked, or as missing, which fails.", ""]
+    counts = sorted({session["spare_cells"] for session in sessions.values()})
+    lines += ["Spare cells found in the linked design: " + ", ".join(
+        f"{free} free and {taken} taken" for free, taken in counts)
+        + ("" if len(counts) == 1 else " (the sessions differ)") + ".", ""]
     drivers = {}
     for (mode, corner), session in sessions.items():
         for driver in session["drivers"]:
