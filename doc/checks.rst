@@ -93,9 +93,8 @@ whole or in part, and sorts them:
 The session checks each reason on the design, so a name alone never excuses a
 driver. The report gives the count left out in each session and lists every
 other driver with its reason. On the placed levels about 3,100 tie nets get no
-estimate and are listed as ties. The estimate also leaves out the nets of 50
-repair buffers (``rebuffer*``, 42 in the top and 2 in each partition), which
-fail. On the final layouts rebuilt
+estimate and are listed as ties. The estimate also leaves out the nets of
+about 50 repair buffers (``rebuffer*``, at both levels), which fail. On the final layouts rebuilt
 for release 1.2 every session leaves out 1,056 spare outputs and lists
 nothing else.
 

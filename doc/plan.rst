@@ -525,7 +525,7 @@ stay within 1 to 2% of its cells. Thirteen islands in the top would give
      - 12
      - 264 (24)
      - 336
-     - 1.8% of 19,158
+     - 1.7% of 19,290
 
 The place stage lays the islands after the scan chains are stitched, so that
 no chain takes a spare flop, and before legalization, which spreads each
@@ -538,7 +538,7 @@ past the clock pin, where the trunk's first run and the padding chains stand.
 The first island takes the densest logic bin and every further island the
 logic bin farthest from those taken, which spreads the islands evenly over the
 partition's logic band and the top's column. In the top the 12 islands lie
-between 1,720 and 4,850 um from the south edge, five of them by the east
+between 1,720 and 4,850 um from the south edge, four of them by the east
 edge and the result pins.
 
 Combinational spares and ties are ``dont_touch``. The spare flops are not,
