@@ -2,6 +2,7 @@
 module ant_cancel (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        start,
     input  logic [9:0]  group_base,
     input  logic [3:0]  sequence_bits,
@@ -96,7 +97,20 @@ module ant_cancel (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The sequence holds while it is idle and done is low.
+    logic control_enable;
+    logic control_clk;
+
+    assign control_enable = start | running | (|pipe_valid) | done;
+
+    mca_clock_gate u_control_gate (
+        .clk       (clk),
+        .enable    (control_enable),
+        .scan_en   (scan_en),
+        .gated_clk (control_clk)
+    );
+
+    always_ff @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             running <= 1'b0;
             position <= 8'd0;
@@ -115,14 +129,23 @@ module ant_cancel (
     logic [33:0] product0;
     logic [33:0] product1;
 
+    logic        remodulate_clk;
+
     assign sequence_step = pipe_valid[3];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    mca_clock_gate u_remodulate_gate (
+        .clk       (clk),
+        .enable    (pipe_valid[3]),
+        .scan_en   (scan_en),
+        .gated_clk (remodulate_clk)
+    );
+
+    always_ff @(posedge remodulate_clk or negedge rst_n) begin
         if (!rst_n) begin
             received <= 64'd0;
             product0 <= 34'd0;
             product1 <= 34'd0;
-        end else if (pipe_valid[3]) begin
+        end else begin
             received <= grid_read_data;
             product0 <= remodulate(bank_data0, sequence_bits[0], sequence_bits[1]);
             product1 <= remodulate(bank_data1, sequence_bits[2], sequence_bits[3]);
@@ -130,16 +153,25 @@ module ant_cancel (
     end
 
     // SUBTRACT
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic subtract_clk;
+
+    mca_clock_gate u_subtract_gate (
+        .clk       (clk),
+        .enable    (pipe_valid[4]),
+        .scan_en   (scan_en),
+        .gated_clk (subtract_clk)
+    );
+
+    always_ff @(posedge subtract_clk or negedge rst_n) begin
         if (!rst_n) begin
             grid_write_data <= 64'd0;
-        end else if (pipe_valid[4]) begin
+        end else begin
             grid_write_data <= {subtract(received[63:32], product1), subtract(received[31:0], product0)};
         end
     end
 
     // WRITE-BACK
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             write_word <= 7'd0;
             done <= 1'b0;

@@ -2,6 +2,7 @@
 module ant_capture (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     // STREAM
     input  logic        ant_valid,
@@ -44,20 +45,42 @@ module ant_capture (
     logic        word_valid;
     logic [31:0] word_iq;
     logic [7:0]  word_tag;
+    logic        input_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             word_valid <= 1'b0;
+        end else begin
+            word_valid <= ant_valid & ant_ready;
+        end
+    end
+
+    mca_clock_gate u_input_gate (
+        .clk       (clk),
+        .enable    (ant_valid),
+        .scan_en   (scan_en),
+        .gated_clk (input_clk)
+    );
+
+    always_ff @(posedge input_clk or negedge rst_n) begin
+        if (!rst_n) begin
             word_iq <= 32'd0;
             word_tag <= 8'd0;
         end else begin
-            word_valid <= ant_valid & ant_ready;
-            if (ant_valid) begin
-                word_iq <= ant_iq;
-                word_tag <= ant_tag;
-            end
+            word_iq <= ant_iq;
+            word_tag <= ant_tag;
         end
     end
+
+    // Registers that load only with a word
+    logic word_clk;
+
+    mca_clock_gate u_word_gate (
+        .clk       (clk),
+        .enable    (word_valid),
+        .scan_en   (scan_en),
+        .gated_clk (word_clk)
+    );
 
     // SYMBOL LENGTH
     logic        seen_word;
@@ -69,21 +92,25 @@ module ant_capture (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            seen_word <= 1'b0;
-            previous_tag <= 8'd0;
-            symbol_count <= 11'd0;
             short_symbol <= 1'b0;
             long_symbol <= 1'b0;
         end else begin
             short_symbol <= first_word & seen_word & (symbol_count < SYMBOL_WORDS);
             long_symbol <= word_valid & !first_word & (symbol_count == SYMBOL_WORDS);
-            if (word_valid) begin
-                seen_word <= 1'b1;
-                previous_tag <= word_tag;
-            end
+        end
+    end
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            seen_word <= 1'b0;
+            previous_tag <= 8'd0;
+            symbol_count <= 11'd0;
+        end else begin
+            seen_word <= 1'b1;
+            previous_tag <= word_tag;
             if (first_word) begin
                 symbol_count <= 11'd1;
-            end else if (word_valid && symbol_count <= SYMBOL_WORDS) begin
+            end else if (symbol_count <= SYMBOL_WORDS) begin
                 symbol_count <= symbol_count + 11'd1;
             end
         end
@@ -118,10 +145,6 @@ module ant_capture (
         if (!rst_n) begin
             state <= IDLE;
             captured <= 1'b0;
-            captured_tag <= 8'd0;
-            group <= 3'd0;
-            group_base <= 10'd0;
-            pilot <= 8'd0;
         end else begin
             state <= armed_state;
             if (arm) begin
@@ -132,6 +155,22 @@ module ant_capture (
             end
             if (start_word) begin
                 state <= CAPTURING;
+            end
+            if (take_word && last_word && !start_word) begin
+                state <= COMPLETE;
+                captured <= 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            captured_tag <= 8'd0;
+            group <= 3'd0;
+            group_base <= 10'd0;
+            pilot <= 8'd0;
+        end else begin
+            if (start_word) begin
                 captured_tag <= word_tag;
             end
             if (take_word) begin
@@ -146,10 +185,6 @@ module ant_capture (
                     pilot <= 8'd0;
                 end else if (group == 3'd5) begin
                     pilot <= pilot + 8'd1;
-                end
-                if (last_word && !start_word) begin
-                    state <= COMPLETE;
-                    captured <= 1'b1;
                 end
             end
         end

@@ -2,6 +2,7 @@
 module ant_ctrl (
     input  logic       clk,
     input  logic       rst_n,
+    input  logic       scan_en,
 
     // COMMANDS
     input  logic       cmd_valid,
@@ -38,18 +39,34 @@ module ant_ctrl (
     logic       command_valid;
     logic [1:0] command_op;
     logic [8:0] command_cell_id;
+    logic       command_enable;
+    logic       command_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             command_valid <= 1'b0;
-            command_op <= 2'd0;
-            command_cell_id <= 9'd0;
         end else begin
             command_valid <= cmd_valid;
-            if (cmd_valid) begin
-                command_op <= cmd_op;
-                command_cell_id <= cmd_cell_id;
-            end
+        end
+    end
+
+    // Open in a command's cycle at the port and the cycle after it
+    assign command_enable = cmd_valid | command_valid;
+
+    mca_clock_gate u_command_gate (
+        .clk       (clk),
+        .enable    (command_enable),
+        .scan_en   (scan_en),
+        .gated_clk (command_clk)
+    );
+
+    always_ff @(posedge command_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            command_op <= 2'd0;
+            command_cell_id <= 9'd0;
+        end else if (cmd_valid) begin
+            command_op <= cmd_op;
+            command_cell_id <= cmd_cell_id;
         end
     end
 
@@ -88,24 +105,32 @@ module ant_ctrl (
     assign cancel_start = transform_done & (phase == INVERSE);
     assign taps_phase = phase == TAPS;
 
+    always_ff @(posedge command_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cell_id <= 9'd0;
+            group_base <= 10'd0;
+            processing_tag <= 8'd0;
+        end else begin
+            if (swap) begin
+                processing_tag <= captured_tag;
+            end
+            if (cell_command) begin
+                cell_id <= command_cell_id;
+                group_base <= 10'd100 * {7'd0, group};
+            end
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             phase <= IDLE;
             busy <= 1'b0;
             load_start <= 1'b0;
-            cell_id <= 9'd0;
-            group_base <= 10'd0;
-            processing_tag <= 8'd0;
         end else begin
             load_start <= cell_command;
-            if (swap) begin
-                processing_tag <= captured_tag;
-            end
             if (cell_command) begin
                 busy <= 1'b1;
                 phase <= LOAD;
-                cell_id <= command_cell_id;
-                group_base <= 10'd100 * {7'd0, group};
             end
             if (forward_start) begin
                 phase <= FORWARD;

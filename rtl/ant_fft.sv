@@ -2,6 +2,7 @@
 module ant_fft (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
 
     // CONTROL
     input  logic         start_forward,
@@ -168,7 +169,23 @@ module ant_fft (
     assign issue_index1 = issue_index0 | (8'd1 << issue_span_bit);
     assign issue_from_b = issue_stage[0];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The sequencer and the control pipeline hold once the pipeline is empty and done
+    // is low. The stage and butterfly of an empty pipeline slot then keep an old value,
+    // which nothing reads without the valid bit.
+    logic [DEPTH:1] pipe_valid;
+    logic           control_enable;
+    logic           control_clk;
+
+    assign control_enable = start | running | done | (|pipe_valid);
+
+    mca_clock_gate u_control_gate (
+        .clk       (clk),
+        .enable    (control_enable),
+        .scan_en   (scan_en),
+        .gated_clk (control_clk)
+    );
+
+    always_ff @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             running <= 1'b0;
             inverse_mode <= 1'b0;
@@ -205,12 +222,11 @@ module ant_fft (
     end
 
     // CONTROL PIPELINE
-    logic [DEPTH:1] pipe_valid;
     logic [DEPTH:1] pipe_inverse;
     logic [2:0]     pipe_stage [1:DEPTH];
     logic [6:0]     pipe_butterfly [1:DEPTH];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             pipe_valid <= '0;
             pipe_inverse <= '0;
@@ -239,16 +255,58 @@ module ant_fft (
     logic [31:0] bank_a_read1;
     logic [31:0] bank_b_read0;
     logic [31:0] bank_b_read1;
+    logic        bank_a_read_pending0;
+    logic        bank_a_read_pending1;
+    logic        bank_b_read_pending;
+    logic        bank_a_read_clk0;
+    logic        bank_a_read_clk1;
+    logic        bank_b_read_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // A macro output changes only on a read, so each register loads only in the cycle
+    // after a read of its port and still holds what it held when clocked in every cycle.
+    // Both ports of bank B always read together.
+    mca_clock_gate u_bank_a_read_gate0 (
+        .clk       (clk),
+        .enable    (bank_a_read_pending0),
+        .scan_en   (scan_en),
+        .gated_clk (bank_a_read_clk0)
+    );
+
+    mca_clock_gate u_bank_a_read_gate1 (
+        .clk       (clk),
+        .enable    (bank_a_read_pending1),
+        .scan_en   (scan_en),
+        .gated_clk (bank_a_read_clk1)
+    );
+
+    mca_clock_gate u_bank_b_read_gate (
+        .clk       (clk),
+        .enable    (bank_b_read_pending),
+        .scan_en   (scan_en),
+        .gated_clk (bank_b_read_clk)
+    );
+
+    always_ff @(posedge bank_a_read_clk0 or negedge rst_n) begin
         if (!rst_n) begin
             bank_a_read0 <= 32'd0;
+        end else begin
+            bank_a_read0 <= bank_a_macro_data0;
+        end
+    end
+
+    always_ff @(posedge bank_a_read_clk1 or negedge rst_n) begin
+        if (!rst_n) begin
             bank_a_read1 <= 32'd0;
+        end else begin
+            bank_a_read1 <= bank_a_macro_data1;
+        end
+    end
+
+    always_ff @(posedge bank_b_read_clk or negedge rst_n) begin
+        if (!rst_n) begin
             bank_b_read0 <= 32'd0;
             bank_b_read1 <= 32'd0;
         end else begin
-            bank_a_read0 <= bank_a_macro_data0;
-            bank_a_read1 <= bank_a_macro_data1;
             bank_b_read0 <= bank_b_macro_data0;
             bank_b_read1 <= bank_b_macro_data1;
         end
@@ -331,8 +389,16 @@ module ant_fft (
     logic signed [15:0] twiddle_c;
     logic signed [15:0] twiddle_s_real;
     logic signed [15:0] twiddle_s_imaginary;
+    logic               stage1_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    mca_clock_gate u_stage1_gate (
+        .clk       (clk),
+        .enable    (pipe_valid[3]),
+        .scan_en   (scan_en),
+        .gated_clk (stage1_clk)
+    );
+
+    always_ff @(posedge stage1_clk or negedge rst_n) begin
         if (!rst_n) begin
             operand_i <= 17'sd0;
             operand_q <= 17'sd0;
@@ -382,8 +448,16 @@ module ant_fft (
     logic [50:0] partial_is;
     logic [50:0] partial_qc;
     logic [31:0] direct_word2;
+    logic        stage2_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    mca_clock_gate u_stage2_gate (
+        .clk       (clk),
+        .enable    (pipe_valid[4]),
+        .scan_en   (scan_en),
+        .gated_clk (stage2_clk)
+    );
+
+    always_ff @(posedge stage2_clk or negedge rst_n) begin
         if (!rst_n) begin
             partial_ic <= 51'd0;
             partial_qs <= 51'd0;
@@ -405,8 +479,16 @@ module ant_fft (
     logic signed [32:0] product_is;
     logic signed [32:0] product_qc;
     logic [31:0]        direct_word3;
+    logic               stage3_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    mca_clock_gate u_stage3_gate (
+        .clk       (clk),
+        .enable    (pipe_valid[5]),
+        .scan_en   (scan_en),
+        .gated_clk (stage3_clk)
+    );
+
+    always_ff @(posedge stage3_clk or negedge rst_n) begin
         if (!rst_n) begin
             product_ic <= 33'sd0;
             product_qs <= 33'sd0;
@@ -432,7 +514,16 @@ module ant_fft (
     assign sum_real = product_ic + product_qs;
     assign sum_imaginary = product_is + product_qc;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic stage4_clk;
+
+    mca_clock_gate u_stage4_gate (
+        .clk       (clk),
+        .enable    (pipe_valid[6]),
+        .scan_en   (scan_en),
+        .gated_clk (stage4_clk)
+    );
+
+    always_ff @(posedge stage4_clk or negedge rst_n) begin
         if (!rst_n) begin
             rotated_i <= 18'sd0;
             rotated_q <= 18'sd0;
@@ -584,42 +675,88 @@ module ant_fft (
             bank_a_write0 <= 1'b0;
             bank_a_read_enable0 <= 1'b0;
             bank_a_address0 <= 8'd0;
-            bank_a_write_data0 <= 32'd0;
             bank_a_enable1 <= 1'b0;
             bank_a_write1 <= 1'b0;
             bank_a_read_enable1 <= 1'b0;
             bank_a_address1 <= 8'd0;
-            bank_a_write_data1 <= 32'd0;
             bank_b_enable0 <= 1'b0;
             bank_b_write0 <= 1'b0;
             bank_b_read_enable0 <= 1'b0;
             bank_b_address0 <= 8'd0;
-            bank_b_write_data0 <= 32'd0;
             bank_b_enable1 <= 1'b0;
             bank_b_write1 <= 1'b0;
             bank_b_read_enable1 <= 1'b0;
             bank_b_address1 <= 8'd0;
-            bank_b_write_data1 <= 32'd0;
         end else begin
             bank_a_enable0 <= bank_a_enable0_next;
             bank_a_write0 <= bank_a_write0_next;
             bank_a_read_enable0 <= bank_a_enable0_next & !bank_a_write0_next;
             bank_a_address0 <= bank_a_address0_next;
-            bank_a_write_data0 <= bank_a_data0_next;
             bank_a_enable1 <= bank_a_enable1_next;
             bank_a_write1 <= bank_a_write1_next;
             bank_a_read_enable1 <= bank_a_enable1_next & !bank_a_write1_next;
             bank_a_address1 <= bank_a_address1_next;
-            bank_a_write_data1 <= bank_a_data1_next;
             bank_b_enable0 <= bank_b_enable0_next;
             bank_b_write0 <= bank_b_write0_next;
             bank_b_read_enable0 <= bank_b_enable0_next & !bank_b_write0_next;
             bank_b_address0 <= bank_b_address0_next;
-            bank_b_write_data0 <= output_word0;
             bank_b_enable1 <= bank_b_enable1_next;
             bank_b_write1 <= bank_b_write1_next;
             bank_b_read_enable1 <= bank_b_enable1_next & !bank_b_write1_next;
             bank_b_address1 <= bank_b_address1_next;
+        end
+    end
+
+    // A read in this cycle is in the macro output in the next.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank_a_read_pending0 <= 1'b0;
+            bank_a_read_pending1 <= 1'b0;
+            bank_b_read_pending <= 1'b0;
+        end else begin
+            bank_a_read_pending0 <= bank_a_read_enable0;
+            bank_a_read_pending1 <= bank_a_read_enable1;
+            bank_b_read_pending <= bank_b_read_enable0;
+        end
+    end
+
+    // Write data loads only for a write.
+    logic bank_a_write_enable;
+    logic bank_a_write_clk;
+    logic bank_b_write_clk;
+
+    assign bank_a_write_enable = fft_write_a | load_write;
+
+    mca_clock_gate u_bank_a_write_gate (
+        .clk       (clk),
+        .enable    (bank_a_write_enable),
+        .scan_en   (scan_en),
+        .gated_clk (bank_a_write_clk)
+    );
+
+    mca_clock_gate u_bank_b_write_gate (
+        .clk       (clk),
+        .enable    (fft_write_b),
+        .scan_en   (scan_en),
+        .gated_clk (bank_b_write_clk)
+    );
+
+    always_ff @(posedge bank_a_write_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank_a_write_data0 <= 32'd0;
+            bank_a_write_data1 <= 32'd0;
+        end else begin
+            bank_a_write_data0 <= bank_a_data0_next;
+            bank_a_write_data1 <= bank_a_data1_next;
+        end
+    end
+
+    always_ff @(posedge bank_b_write_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank_b_write_data0 <= 32'd0;
+            bank_b_write_data1 <= 32'd0;
+        end else begin
+            bank_b_write_data0 <= output_word0;
             bank_b_write_data1 <= output_word1;
         end
     end

@@ -2,6 +2,7 @@
 module ant_gold (
     input  logic       clk,
     input  logic       rst_n,
+    input  logic       scan_en,
     input  logic       start,
     input  logic [8:0] cell_id,
     input  logic [7:0] tag,
@@ -55,6 +56,7 @@ module ant_gold (
     logic [17:0] product;
     logic [30:0] initial_value;
     logic        load_pending;
+    logic        initial_clk;
 
     assign odd_id = {cell_id, 1'b1};
     assign product = 18'(symbol_factor) * 18'(odd_id);
@@ -62,14 +64,25 @@ module ant_gold (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             symbol_factor <= 8'd0;
-            initial_value <= 31'd0;
             load_pending <= 1'b0;
         end else begin
             symbol_factor <= 8'd7 * ({3'd0, tag[7:3]} + 8'd1) + {5'd0, tag[2:0]} + 8'd1;
             load_pending <= start;
-            if (start) begin
-                initial_value <= {3'd0, product, odd_id};
-            end
+        end
+    end
+
+    mca_clock_gate u_initial_gate (
+        .clk       (clk),
+        .enable    (start),
+        .scan_en   (scan_en),
+        .gated_clk (initial_clk)
+    );
+
+    always_ff @(posedge initial_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            initial_value <= 31'd0;
+        end else begin
+            initial_value <= {3'd0, product, odd_id};
         end
     end
 
@@ -100,14 +113,26 @@ module ant_gold (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic sequence_enable;
+    logic sequence_clk;
+
+    assign sequence_enable = load_pending | restart | step;
+
+    mca_clock_gate u_sequence_gate (
+        .clk       (clk),
+        .enable    (sequence_enable),
+        .scan_en   (scan_en),
+        .gated_clk (sequence_clk)
+    );
+
+    always_ff @(posedge sequence_clk or negedge rst_n) begin
         if (!rst_n) begin
             x1 <= 31'd0;
             x2 <= 31'd0;
         end else if (load_pending || restart) begin
             x1 <= X1_START;
             x2 <= x2_start;
-        end else if (step) begin
+        end else begin
             x1 <= x1_next4;
             x2 <= x2_next4;
         end

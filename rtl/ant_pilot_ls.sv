@@ -2,6 +2,7 @@
 module ant_pilot_ls (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        start,
     input  logic [9:0]  group_base,
     input  logic [3:0]  sequence_bits,
@@ -62,7 +63,20 @@ module ant_pilot_ls (
     assign issue_word = start ? 7'd0 : word;
     assign read_address = read ? group_base + {3'd0, issue_word} : 10'd0;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Every register of the phase holds while it is idle and done is low.
+    logic control_enable;
+    logic control_clk;
+
+    assign control_enable = start | running | (|pipe_valid) | done;
+
+    mca_clock_gate u_control_gate (
+        .clk       (clk),
+        .enable    (control_enable),
+        .scan_en   (scan_en),
+        .gated_clk (control_clk)
+    );
+
+    always_ff @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             running <= 1'b0;
             word <= 7'd0;
@@ -85,7 +99,7 @@ module ant_pilot_ls (
     assign write_data1 = estimate(read_data[63:32], sequence_bits[2], sequence_bits[3]);
     assign sequence_step = pipe_valid[3];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             write_word <= 7'd0;
             done <= 1'b0;

@@ -2,6 +2,7 @@
 module ant_symbol_buffer (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        swap,
 
     // CAPTURE WRITES
@@ -56,31 +57,64 @@ module ant_symbol_buffer (
 
     for (genvar i = 0; i < 2; i++) begin : g_buffer
         logic capturing;
+        logic enable_next;
+        logic write_next;
+        logic address_clk;
+        logic write_clk;
+        logic read_clk;
+        logic read_pending;
 
         assign capturing = capture_select == 1'(i);
+        assign enable_next = capturing ? capture_write : process_enable;
+        assign write_next = capturing ? capture_write : process_write;
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 enable[i] <= 1'b0;
                 write_enable[i] <= 1'b0;
                 read_enable[i] <= 1'b0;
+            end else begin
+                enable[i] <= enable_next;
+                write_enable[i] <= write_next;
+                read_enable[i] <= enable_next & !write_next;
+            end
+        end
+
+        // Address and mask load only with an access, the write data only with a write.
+        mca_clock_gate u_address_gate (
+            .clk       (clk),
+            .enable    (enable_next),
+            .scan_en   (scan_en),
+            .gated_clk (address_clk)
+        );
+
+        always_ff @(posedge address_clk or negedge rst_n) begin
+            if (!rst_n) begin
                 address[i] <= 10'd0;
-                write_data[i] <= 64'd0;
                 half_enable[i] <= 2'b00;
             end else if (capturing) begin
-                enable[i] <= capture_write;
-                write_enable[i] <= capture_write;
-                read_enable[i] <= 1'b0;
                 address[i] <= capture_address;
-                write_data[i] <= {capture_data, capture_data};
                 half_enable[i] <= {capture_half, !capture_half};
             end else begin
-                enable[i] <= process_enable;
-                write_enable[i] <= process_write;
-                read_enable[i] <= process_enable & !process_write;
                 address[i] <= process_address;
-                write_data[i] <= cancel_data;
                 half_enable[i] <= 2'b11;
+            end
+        end
+
+        mca_clock_gate u_write_gate (
+            .clk       (clk),
+            .enable    (write_next),
+            .scan_en   (scan_en),
+            .gated_clk (write_clk)
+        );
+
+        always_ff @(posedge write_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                write_data[i] <= 64'd0;
+            end else if (capturing) begin
+                write_data[i] <= {capture_data, capture_data};
+            end else begin
+                write_data[i] <= cancel_data;
             end
         end
 
@@ -95,7 +129,25 @@ module ant_symbol_buffer (
             .read_data    (macro_data[i])
         );
 
+        // READ REGISTER
+        // The macro output changes only on a read, so the register loads only in the
+        // cycle after one and still holds what it held when clocked in every cycle.
         always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                read_pending <= 1'b0;
+            end else begin
+                read_pending <= read_enable[i];
+            end
+        end
+
+        mca_clock_gate u_read_gate (
+            .clk       (clk),
+            .enable    (read_pending),
+            .scan_en   (scan_en),
+            .gated_clk (read_clk)
+        );
+
+        always_ff @(posedge read_clk or negedge rst_n) begin
             if (!rst_n) begin
                 read_register[i] <= 64'd0;
             end else begin

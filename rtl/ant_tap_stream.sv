@@ -56,7 +56,20 @@ module ant_tap_stream (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The sequence and both pipelines hold once the last tap is out and done is low.
+    // The floor bits then hold too, which is safe because each is read only with the
+    // valid bit beside it.
+    logic control_enable;
+    logic control_clk;
+
+    mca_clock_gate u_control_gate (
+        .clk       (clk),
+        .enable    (control_enable),
+        .scan_en   (scan_en),
+        .gated_clk (control_clk)
+    );
+
+    always_ff @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             running <= 1'b0;
             position <= 8'd0;
@@ -87,12 +100,10 @@ module ant_tap_stream (
     assign product_i = tap_i * tap_i;
     assign product_q = tap_q * tap_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             pipe_valid <= 3'd0;
             pipe_floor <= 3'd0;
-            square_i <= 32'd0;
-            square_q <= 32'd0;
             square_valid <= 1'b0;
             square_floor <= 1'b0;
         end else begin
@@ -100,27 +111,57 @@ module ant_tap_stream (
             pipe_floor <= {pipe_floor[2:1], issue_floor};
             square_valid <= pipe_valid[3];
             square_floor <= pipe_floor[3];
-            if (pipe_valid[3]) begin
-                square_i <= product_i;
-                square_q <= product_q;
-            end
+        end
+    end
+
+    logic square_clk;
+
+    mca_clock_gate u_square_gate (
+        .clk       (clk),
+        .enable    (pipe_valid[3]),
+        .scan_en   (scan_en),
+        .gated_clk (square_clk)
+    );
+
+    always_ff @(posedge square_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            square_i <= 32'd0;
+            square_q <= 32'd0;
+        end else begin
+            square_i <= product_i;
+            square_q <= product_q;
         end
     end
 
     // OUTPUT REGISTERS
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic output_clk;
+
+    always_ff @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             tap_valid <= 1'b0;
             tap_floor <= 1'b0;
-            tap_power <= 32'd0;
         end else begin
             tap_valid <= square_valid;
             tap_floor <= square_floor & square_valid;
-            if (square_valid) begin
-                tap_power <= square_i + square_q;
-            end
         end
     end
+
+    mca_clock_gate u_output_gate (
+        .clk       (clk),
+        .enable    (square_valid),
+        .scan_en   (scan_en),
+        .gated_clk (output_clk)
+    );
+
+    always_ff @(posedge output_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tap_power <= 32'd0;
+        end else begin
+            tap_power <= square_i + square_q;
+        end
+    end
+
+    assign control_enable = issue_active | (|pipe_valid) | square_valid | tap_valid | done;
 
     // MASK INPUT REGISTERS
     logic mask_valid_in;

@@ -58,6 +58,7 @@ module mca_antenna (
     ant_ctrl u_ctrl (
         .clk            (clk),
         .rst_n          (rst_n),
+        .scan_en        (scan_en),
         .cmd_valid      (cmd_valid),
         .cmd_op         (cmd_op),
         .cmd_cell_id    (cmd_cell_id),
@@ -89,6 +90,7 @@ module mca_antenna (
     ant_capture u_capture (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_en       (scan_en),
         .ant_valid     (ant_valid),
         .ant_ready     (ant_ready),
         .ant_iq        (ant_iq),
@@ -118,6 +120,7 @@ module mca_antenna (
     ant_symbol_buffer u_symbol_buffer (
         .clk             (clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .swap            (swap),
         .capture_write   (capture_write),
         .capture_address (capture_address),
@@ -140,6 +143,7 @@ module mca_antenna (
     ant_gold u_gold (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_en       (scan_en),
         .start         (load_start),
         .cell_id       (cell_id),
         .tag           (processing_tag),
@@ -157,6 +161,7 @@ module mca_antenna (
     ant_pilot_ls u_pilot_ls (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_en       (scan_en),
         .start         (load_start),
         .group_base    (group_base),
         .sequence_bits (sequence_bits),
@@ -183,6 +188,7 @@ module mca_antenna (
     ant_fft u_fft (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_en       (scan_en),
         .start_forward (forward_start),
         .start_inverse (inverse_start),
         .done          (transform_done),
@@ -222,6 +228,7 @@ module mca_antenna (
     ant_cancel u_cancel (
         .clk             (clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .start           (cancel_start),
         .group_base      (group_base),
         .sequence_bits   (sequence_bits),
