@@ -594,6 +594,52 @@ module ant_fft (
     assign fft_write_a = output_valid & output_to_a;
     assign fft_write_b = output_valid & !output_to_a;
 
+    // SKIPPED ACCESSES
+    // Reads of stage 0 that the butterfly forces to zero are not made: bins 200 to 255
+    // of the forward, and in the inverse every tap 128 + r with r below 96 and every tap
+    // whose keep bit is clear. The keep register still shifts in the first butterflies
+    // of the inverse, so keep bits are looked at only from butterfly KEEP_SETTLED on.
+    localparam logic [6:0] FIRST_ZERO_BUTTERFLY = 7'd72;
+    localparam logic [6:0] KEEP_SETTLED = 7'd4;
+
+    logic       issue_first_stage;
+    logic [6:0] issue_reversed;
+    logic [6:0] settled_reversed;
+    logic [6:0] settled_mirror;
+    logic       keep_settled;
+    logic       skip_read0;
+    logic       skip_read1;
+
+    assign issue_first_stage = issue_stage == 3'd0;
+    assign issue_reversed = reverse7(issue_butterfly);
+    assign settled_reversed = reverse7(butterfly);
+    assign settled_mirror = 7'd0 - settled_reversed;
+    assign keep_settled = !start & (butterfly >= KEEP_SETTLED);
+
+    always_comb begin
+        skip_read0 = 1'b0;
+        skip_read1 = 1'b0;
+        if (issue_first_stage) begin
+            if (issue_inverse) begin
+                skip_read0 = keep_settled & !keep[settled_reversed];
+                skip_read1 = (issue_reversed < 7'd96) | (keep_settled & !keep[settled_mirror]);
+            end else begin
+                skip_read1 = issue_butterfly >= FIRST_ZERO_BUTTERFLY;
+            end
+        end
+    end
+
+    // Writes of the last stage that nothing reads are not made either. Taps 128 to 159
+    // of the forward (port 1, butterflies 4k) are neither streamed nor read by the
+    // inverse, and bins 200 to 255 of the inverse are neither cancelled nor read by the
+    // next forward, which zeroes them.
+    logic output_last_stage;
+    logic skip_write1;
+
+    assign output_last_stage = pipe_stage[DEPTH] == 3'd7;
+    assign skip_write1 = output_last_stage & (pipe_inverse[DEPTH] ? pipe_butterfly[DEPTH] >= FIRST_ZERO_BUTTERFLY
+                                                                  : pipe_butterfly[DEPTH][1:0] == 2'd0);
+
     always_comb begin
         bank_a_enable0_next = 1'b1;
         bank_a_write0_next = 1'b0;
@@ -603,6 +649,7 @@ module ant_fft (
             bank_a_write0_next = 1'b1;
             bank_a_address0_next = output_index0;
         end else if (fft_read_a) begin
+            bank_a_enable0_next = !skip_read0;
             bank_a_address0_next = issue_index0;
         end else if (load_write) begin
             bank_a_write0_next = 1'b1;
@@ -623,9 +670,11 @@ module ant_fft (
         bank_a_address1_next = 8'd0;
         bank_a_data1_next = output_word1;
         if (fft_write_a) begin
-            bank_a_write1_next = 1'b1;
+            bank_a_enable1_next = !skip_write1;
+            bank_a_write1_next = !skip_write1;
             bank_a_address1_next = output_index1;
         end else if (fft_read_a) begin
+            bank_a_enable1_next = !skip_read1;
             bank_a_address1_next = issue_index1;
         end else if (load_write) begin
             bank_a_write1_next = 1'b1;
@@ -851,6 +900,41 @@ module ant_fft (
 
     no_start_while_running: assert property (@(posedge clk) disable iff (!reset_acted || !checking)
         !(start && (running || (|pipe_valid))));
+
+    keep_settled_at_use: assert property (@(posedge clk) disable iff (!reset_acted || !checking)
+        (pipe_valid[3] && pipe_inverse[3] && input_first_stage && pipe_butterfly[3] >= KEEP_SETTLED)
+        |-> keep == $past(keep, 3));
+
+    skipped_read_zeroed0: assert property (@(posedge clk) disable iff (!reset_acted || !checking)
+        $past(fft_read_a && skip_read0, 3) |-> zero0);
+
+    skipped_read_zeroed1: assert property (@(posedge clk) disable iff (!reset_acted || !checking)
+        $past(fft_read_a && skip_read1, 3) |-> zero1);
+
+    // Every read of bank A finds a word that was written and not skipped since.
+    logic [255:0] bank_a_stale;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank_a_stale <= '1;
+        end else begin
+            if (bank_a_write0) begin
+                bank_a_stale[bank_a_address0] <= 1'b0;
+            end
+            if (bank_a_write1) begin
+                bank_a_stale[bank_a_address1] <= 1'b0;
+            end
+            if (fft_write_a && skip_write1) begin
+                bank_a_stale[output_index1] <= 1'b1;
+            end
+        end
+    end
+
+    bank_a_read_written0: assert property (@(posedge clk) disable iff (!reset_acted || !checking)
+        bank_a_read_enable0 |-> !bank_a_stale[bank_a_address0]);
+
+    bank_a_read_written1: assert property (@(posedge clk) disable iff (!reset_acted || !checking)
+        bank_a_read_enable1 |-> !bank_a_stale[bank_a_address1]);
 
     no_bank_write_in_taps: assert property (@(posedge clk) disable iff (!reset_acted || !checking)
         !(taps_phase && (bank_a_write0_next || bank_a_write1_next || bank_b_write0_next || bank_b_write1_next)));
