@@ -125,9 +125,16 @@ module ant_cancel (
     end
 
     // RE-MODULATE
+    // The estimate words come from bank A, which the transform reads too, so they reach
+    // the re-modulation only with a valid read.
     logic [63:0] received;
     logic [33:0] product0;
     logic [33:0] product1;
+    logic [31:0] estimate0;
+    logic [31:0] estimate1;
+
+    assign estimate0 = pipe_valid[3] ? bank_data0 : 32'd0;
+    assign estimate1 = pipe_valid[3] ? bank_data1 : 32'd0;
 
     logic        remodulate_clk;
 
@@ -147,8 +154,8 @@ module ant_cancel (
             product1 <= 34'd0;
         end else begin
             received <= grid_read_data;
-            product0 <= remodulate(bank_data0, sequence_bits[0], sequence_bits[1]);
-            product1 <= remodulate(bank_data1, sequence_bits[2], sequence_bits[3]);
+            product0 <= remodulate(estimate0, sequence_bits[0], sequence_bits[1]);
+            product1 <= remodulate(estimate1, sequence_bits[2], sequence_bits[3]);
         end
     end
 

@@ -345,10 +345,15 @@ module ant_fft (
     // Stage 0 of the forward transform reads bins 200 to 255 as zero. Stage 0 of the
     // inverse reads head tap r on port 0 and tap 128 + r on port 1, kept only where the
     // keep register says so (taps 224 to 255 by their mirror head tap).
+    // Both inputs are also held at zero without a valid butterfly, so that tap and
+    // cancel reads of bank A do not reach the butterfly logic.
     always_comb begin
         zero0 = 1'b0;
         zero1 = 1'b0;
-        if (input_first_stage) begin
+        if (!pipe_valid[3]) begin
+            zero0 = 1'b1;
+            zero1 = 1'b1;
+        end else if (input_first_stage) begin
             if (pipe_inverse[3]) begin
                 zero0 = !keep[input_reversed];
                 zero1 = !(input_reversed >= 7'd96 && keep[mirror_tap]);

@@ -91,12 +91,15 @@ module ant_pilot_ls (
     end
 
     // ESTIMATE AND WRITE
-    logic [6:0] write_word;
+    logic [6:0]  write_word;
+    logic [63:0] pilot_words;
 
     assign write = pipe_valid[3];
     assign write_index = write ? write_word : 7'd0;
-    assign write_data0 = estimate(read_data[31:0], sequence_bits[0], sequence_bits[1]);
-    assign write_data1 = estimate(read_data[63:32], sequence_bits[2], sequence_bits[3]);
+    // The grid is read for cancellation too, so the estimate sees it only with a write.
+    assign pilot_words = write ? read_data : 64'd0;
+    assign write_data0 = estimate(pilot_words[31:0], sequence_bits[0], sequence_bits[1]);
+    assign write_data1 = estimate(pilot_words[63:32], sequence_bits[2], sequence_bits[3]);
     assign sequence_step = pipe_valid[3];
 
     always_ff @(posedge control_clk or negedge rst_n) begin

@@ -95,8 +95,9 @@ module ant_tap_stream (
     logic signed [31:0] product_i;
     logic signed [31:0] product_q;
 
-    assign tap_i = read_data[31:16];
-    assign tap_q = read_data[15:0];
+    // Bank A is read for the transform too, so the squares see its data only with a tap.
+    assign tap_i = pipe_valid[3] ? read_data[31:16] : 16'sd0;
+    assign tap_q = pipe_valid[3] ? read_data[15:0] : 16'sd0;
     assign product_i = tap_i * tap_i;
     assign product_q = tap_q * tap_q;
 
