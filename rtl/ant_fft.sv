@@ -916,6 +916,19 @@ module ant_fft (
     skipped_read_zeroed1: assert property (@(posedge clk) disable iff (!reset_acted || !checking)
         $past(fft_read_a && skip_read1, 3) |-> zero1);
 
+    skipped_accesses_not_made: assert property (@(posedge clk) disable iff (!reset_acted || !checking)
+        !(fft_read_a && skip_read0 && bank_a_enable0_next)
+        && !(fft_read_a && skip_read1 && bank_a_enable1_next)
+        && !(fft_write_a && skip_write1 && bank_a_enable1_next));
+
+    // A port reads only when it is enabled and does not write, because a read in a
+    // write cycle would pass the write data to the read register.
+    bank_reads_alone: assert property (@(posedge clk) disable iff (!reset_acted || !checking)
+        !(bank_a_read_enable0 && (!bank_a_enable0 || bank_a_write0))
+        && !(bank_a_read_enable1 && (!bank_a_enable1 || bank_a_write1))
+        && !(bank_b_read_enable0 && (!bank_b_enable0 || bank_b_write0))
+        && !(bank_b_read_enable1 && (!bank_b_enable1 || bank_b_write1)));
+
     // Every read of bank A finds a word that was written and not skipped since.
     logic [255:0] bank_a_stale;
 

@@ -189,6 +189,12 @@ module ant_symbol_buffer (
     processing_port_single_user: assert property (@(posedge clk) disable iff (!reset_acted || !checking)
         $countones({load_read, cancel_read, cancel_write}) <= 1);
 
+    // A buffer reads only when it is enabled and does not write, because a read in a
+    // write cycle would pass the write data to the read register.
+    buffer_reads_alone: assert property (@(posedge clk) disable iff (!reset_acted || !checking)
+        !(read_enable[0] && (!enable[0] || write_enable[0]))
+        && !(read_enable[1] && (!enable[1] || write_enable[1])));
+
     no_swap_during_processing: assert property (@(posedge clk) disable iff (!reset_acted || !checking)
         !(swap && process_enable));
 `endif
