@@ -223,6 +223,27 @@ with its own valid bit (``pipe_valid[3]`` of the transform, the taps and the
 cancel phase, ``write`` of the pilot LS), so that its logic stays still while
 another phase reads.
 
+Changes the ports do not show
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The following faults leave every port cycle-exact and cost only power, so the
+testbench passes with them. The assertions named catch some of them in RTL
+simulation, but the mutant check works on a netlist without assertions.
+
+- Any gate enable made wider, up to always on.
+- A read pending flag held high, so that a read register loads in every cycle.
+- A skipped bank access made after all (``skip_read0``, ``skip_read1`` or
+  ``skip_write1`` held low, ``KEEP_SETTLED`` larger, or ``FIRST_ZERO_BUTTERFLY``
+  larger). ``skipped_accesses_not_made`` catches the first three.
+- A bank or buffer port that reads in its write cycles, or reads while
+  disabled (``bank_reads_alone``, ``buffer_reads_alone``).
+- A valid bit of operand isolation held high.
+
+Mutants 110, 111 and 112 of the sign-off draw are of this kind (a bank A port 1
+read in a write cycle, a skipped port 0 read made, a buffer read enable held
+high). A check of these needs the number of macro enable cycles and gate
+enable cycles per cell, for example against the duties given above.
+
 Results
 ~~~~~~~
 
