@@ -247,7 +247,9 @@ enable cycles per cell, for example against the duties given above.
 Results
 ~~~~~~~
 
-Sign-off ``power`` on the workload at the typical corner:
+Sign-off ``power`` on the workload at the typical corner, both layouts rebuilt
+from RTL with the clock tree's slew aim of 130 ps (section Clock tree power).
+Release 1.1 drew 20.13 mW.
 
 .. list-table::
    :header-rows: 1
@@ -256,24 +258,25 @@ Sign-off ``power`` on the workload at the typical corner:
      - Before (mW)
      - After (mW)
    * - Sequential
-     - 8.33
-     - 4.17
+     - 8.27
+     - 4.16
    * - Clock tree (gates included)
-     - 3.19
-     - 1.92
+     - 2.39
+     - 1.57
    * - Macros
      - 6.18
      - 5.61
    * - Combinational
-     - 2.43
-     - 2.24
+     - 2.42
+     - 2.23
    * - Partition
-     - 20.13
-     - 13.94
+     - 19.26
+     - 13.57
 
-The block's four partitions save 24.7 mW. Setup slack at the slow corner went
-from 1.057 ns to 0.798 ns and hold slack at the fast corner from 0.131 ns to
-0.130 ns.
+The workload energy falls from 13,590 nJ to 9,578 nJ, and the block's four
+partitions save 22.7 mW. Setup slack at the slow corner goes from 0.893 ns to
+0.756 ns (a reset recovery path to a gated read register) and hold slack at the
+fast corner from 0.125 ns to 0.136 ns.
 
 The tree step joins each SRAM clock pin to the leaf net of the nearest flop.
 That leaf must be one of the ungated clock, or the SRAM is clocked only when a
