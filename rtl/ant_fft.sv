@@ -2,6 +2,7 @@
 module ant_fft (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
 
     // CONTROL
     input  logic         start_forward,
@@ -168,7 +169,23 @@ module ant_fft (
     assign issue_index1 = issue_index0 | (8'd1 << issue_span_bit);
     assign issue_from_b = issue_stage[0];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The sequencer and the control pipeline hold once the pipeline is empty and done
+    // is low. The stage and butterfly of an empty pipeline slot then keep an old value,
+    // which nothing reads without the valid bit.
+    logic [DEPTH:1] pipe_valid;
+    logic           control_enable;
+    logic           control_clk;
+
+    assign control_enable = start | running | done | (|pipe_valid);
+
+    mca_clock_gate u_control_gate (
+        .clk       (clk),
+        .enable    (control_enable),
+        .scan_en   (scan_en),
+        .gated_clk (control_clk)
+    );
+
+    always_ff @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             running <= 1'b0;
             inverse_mode <= 1'b0;
@@ -205,12 +222,11 @@ module ant_fft (
     end
 
     // CONTROL PIPELINE
-    logic [DEPTH:1] pipe_valid;
     logic [DEPTH:1] pipe_inverse;
     logic [2:0]     pipe_stage [1:DEPTH];
     logic [6:0]     pipe_butterfly [1:DEPTH];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             pipe_valid <= '0;
             pipe_inverse <= '0;
@@ -239,16 +255,58 @@ module ant_fft (
     logic [31:0] bank_a_read1;
     logic [31:0] bank_b_read0;
     logic [31:0] bank_b_read1;
+    logic        bank_a_read_pending0;
+    logic        bank_a_read_pending1;
+    logic        bank_b_read_pending;
+    logic        bank_a_read_clk0;
+    logic        bank_a_read_clk1;
+    logic        bank_b_read_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // A macro output changes only on a read, so each register loads only in the cycle
+    // after a read of its port and still holds what it held when clocked in every cycle.
+    // Both ports of bank B always read together.
+    mca_clock_gate u_bank_a_read_gate0 (
+        .clk       (clk),
+        .enable    (bank_a_read_pending0),
+        .scan_en   (scan_en),
+        .gated_clk (bank_a_read_clk0)
+    );
+
+    mca_clock_gate u_bank_a_read_gate1 (
+        .clk       (clk),
+        .enable    (bank_a_read_pending1),
+        .scan_en   (scan_en),
+        .gated_clk (bank_a_read_clk1)
+    );
+
+    mca_clock_gate u_bank_b_read_gate (
+        .clk       (clk),
+        .enable    (bank_b_read_pending),
+        .scan_en   (scan_en),
+        .gated_clk (bank_b_read_clk)
+    );
+
+    always_ff @(posedge bank_a_read_clk0 or negedge rst_n) begin
         if (!rst_n) begin
             bank_a_read0 <= 32'd0;
+        end else begin
+            bank_a_read0 <= bank_a_macro_data0;
+        end
+    end
+
+    always_ff @(posedge bank_a_read_clk1 or negedge rst_n) begin
+        if (!rst_n) begin
             bank_a_read1 <= 32'd0;
+        end else begin
+            bank_a_read1 <= bank_a_macro_data1;
+        end
+    end
+
+    always_ff @(posedge bank_b_read_clk or negedge rst_n) begin
+        if (!rst_n) begin
             bank_b_read0 <= 32'd0;
             bank_b_read1 <= 32'd0;
         end else begin
-            bank_a_read0 <= bank_a_macro_data0;
-            bank_a_read1 <= bank_a_macro_data1;
             bank_b_read0 <= bank_b_macro_data0;
             bank_b_read1 <= bank_b_macro_data1;
         end
@@ -287,10 +345,15 @@ module ant_fft (
     // Stage 0 of the forward transform reads bins 200 to 255 as zero. Stage 0 of the
     // inverse reads head tap r on port 0 and tap 128 + r on port 1, kept only where the
     // keep register says so (taps 224 to 255 by their mirror head tap).
+    // Both inputs are also held at zero without a valid butterfly, so that tap and
+    // cancel reads of bank A do not reach the butterfly logic.
     always_comb begin
         zero0 = 1'b0;
         zero1 = 1'b0;
-        if (input_first_stage) begin
+        if (!pipe_valid[3]) begin
+            zero0 = 1'b1;
+            zero1 = 1'b1;
+        end else if (input_first_stage) begin
             if (pipe_inverse[3]) begin
                 zero0 = !keep[input_reversed];
                 zero1 = !(input_reversed >= 7'd96 && keep[mirror_tap]);
@@ -331,8 +394,16 @@ module ant_fft (
     logic signed [15:0] twiddle_c;
     logic signed [15:0] twiddle_s_real;
     logic signed [15:0] twiddle_s_imaginary;
+    logic               stage1_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    mca_clock_gate u_stage1_gate (
+        .clk       (clk),
+        .enable    (pipe_valid[3]),
+        .scan_en   (scan_en),
+        .gated_clk (stage1_clk)
+    );
+
+    always_ff @(posedge stage1_clk or negedge rst_n) begin
         if (!rst_n) begin
             operand_i <= 17'sd0;
             operand_q <= 17'sd0;
@@ -382,8 +453,16 @@ module ant_fft (
     logic [50:0] partial_is;
     logic [50:0] partial_qc;
     logic [31:0] direct_word2;
+    logic        stage2_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    mca_clock_gate u_stage2_gate (
+        .clk       (clk),
+        .enable    (pipe_valid[4]),
+        .scan_en   (scan_en),
+        .gated_clk (stage2_clk)
+    );
+
+    always_ff @(posedge stage2_clk or negedge rst_n) begin
         if (!rst_n) begin
             partial_ic <= 51'd0;
             partial_qs <= 51'd0;
@@ -405,8 +484,16 @@ module ant_fft (
     logic signed [32:0] product_is;
     logic signed [32:0] product_qc;
     logic [31:0]        direct_word3;
+    logic               stage3_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    mca_clock_gate u_stage3_gate (
+        .clk       (clk),
+        .enable    (pipe_valid[5]),
+        .scan_en   (scan_en),
+        .gated_clk (stage3_clk)
+    );
+
+    always_ff @(posedge stage3_clk or negedge rst_n) begin
         if (!rst_n) begin
             product_ic <= 33'sd0;
             product_qs <= 33'sd0;
@@ -432,7 +519,16 @@ module ant_fft (
     assign sum_real = product_ic + product_qs;
     assign sum_imaginary = product_is + product_qc;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic stage4_clk;
+
+    mca_clock_gate u_stage4_gate (
+        .clk       (clk),
+        .enable    (pipe_valid[6]),
+        .scan_en   (scan_en),
+        .gated_clk (stage4_clk)
+    );
+
+    always_ff @(posedge stage4_clk or negedge rst_n) begin
         if (!rst_n) begin
             rotated_i <= 18'sd0;
             rotated_q <= 18'sd0;
@@ -503,6 +599,52 @@ module ant_fft (
     assign fft_write_a = output_valid & output_to_a;
     assign fft_write_b = output_valid & !output_to_a;
 
+    // SKIPPED ACCESSES
+    // Reads of stage 0 that the butterfly forces to zero are not made: bins 200 to 255
+    // of the forward, and in the inverse every tap 128 + r with r below 96 and every tap
+    // whose keep bit is clear. The keep register still shifts in the first butterflies
+    // of the inverse, so keep bits are looked at only from butterfly KEEP_SETTLED on.
+    localparam logic [6:0] FIRST_ZERO_BUTTERFLY = 7'd72;
+    localparam logic [6:0] KEEP_SETTLED = 7'd4;
+
+    logic       issue_first_stage;
+    logic [6:0] issue_reversed;
+    logic [6:0] settled_reversed;
+    logic [6:0] settled_mirror;
+    logic       keep_settled;
+    logic       skip_read0;
+    logic       skip_read1;
+
+    assign issue_first_stage = issue_stage == 3'd0;
+    assign issue_reversed = reverse7(issue_butterfly);
+    assign settled_reversed = reverse7(butterfly);
+    assign settled_mirror = 7'd0 - settled_reversed;
+    assign keep_settled = !start & (butterfly >= KEEP_SETTLED);
+
+    always_comb begin
+        skip_read0 = 1'b0;
+        skip_read1 = 1'b0;
+        if (issue_first_stage) begin
+            if (issue_inverse) begin
+                skip_read0 = keep_settled & !keep[settled_reversed];
+                skip_read1 = (issue_reversed < 7'd96) | (keep_settled & !keep[settled_mirror]);
+            end else begin
+                skip_read1 = issue_butterfly >= FIRST_ZERO_BUTTERFLY;
+            end
+        end
+    end
+
+    // Writes of the last stage that nothing reads are not made either. Taps 128 to 159
+    // of the forward (port 1, butterflies 4k) are neither streamed nor read by the
+    // inverse, and bins 200 to 255 of the inverse are neither cancelled nor read by the
+    // next forward, which zeroes them.
+    logic output_last_stage;
+    logic skip_write1;
+
+    assign output_last_stage = pipe_stage[DEPTH] == 3'd7;
+    assign skip_write1 = output_last_stage & (pipe_inverse[DEPTH] ? pipe_butterfly[DEPTH] >= FIRST_ZERO_BUTTERFLY
+                                                                  : pipe_butterfly[DEPTH][1:0] == 2'd0);
+
     always_comb begin
         bank_a_enable0_next = 1'b1;
         bank_a_write0_next = 1'b0;
@@ -512,6 +654,7 @@ module ant_fft (
             bank_a_write0_next = 1'b1;
             bank_a_address0_next = output_index0;
         end else if (fft_read_a) begin
+            bank_a_enable0_next = !skip_read0;
             bank_a_address0_next = issue_index0;
         end else if (load_write) begin
             bank_a_write0_next = 1'b1;
@@ -532,9 +675,11 @@ module ant_fft (
         bank_a_address1_next = 8'd0;
         bank_a_data1_next = output_word1;
         if (fft_write_a) begin
-            bank_a_write1_next = 1'b1;
+            bank_a_enable1_next = !skip_write1;
+            bank_a_write1_next = !skip_write1;
             bank_a_address1_next = output_index1;
         end else if (fft_read_a) begin
+            bank_a_enable1_next = !skip_read1;
             bank_a_address1_next = issue_index1;
         end else if (load_write) begin
             bank_a_write1_next = 1'b1;
@@ -584,42 +729,88 @@ module ant_fft (
             bank_a_write0 <= 1'b0;
             bank_a_read_enable0 <= 1'b0;
             bank_a_address0 <= 8'd0;
-            bank_a_write_data0 <= 32'd0;
             bank_a_enable1 <= 1'b0;
             bank_a_write1 <= 1'b0;
             bank_a_read_enable1 <= 1'b0;
             bank_a_address1 <= 8'd0;
-            bank_a_write_data1 <= 32'd0;
             bank_b_enable0 <= 1'b0;
             bank_b_write0 <= 1'b0;
             bank_b_read_enable0 <= 1'b0;
             bank_b_address0 <= 8'd0;
-            bank_b_write_data0 <= 32'd0;
             bank_b_enable1 <= 1'b0;
             bank_b_write1 <= 1'b0;
             bank_b_read_enable1 <= 1'b0;
             bank_b_address1 <= 8'd0;
-            bank_b_write_data1 <= 32'd0;
         end else begin
             bank_a_enable0 <= bank_a_enable0_next;
             bank_a_write0 <= bank_a_write0_next;
             bank_a_read_enable0 <= bank_a_enable0_next & !bank_a_write0_next;
             bank_a_address0 <= bank_a_address0_next;
-            bank_a_write_data0 <= bank_a_data0_next;
             bank_a_enable1 <= bank_a_enable1_next;
             bank_a_write1 <= bank_a_write1_next;
             bank_a_read_enable1 <= bank_a_enable1_next & !bank_a_write1_next;
             bank_a_address1 <= bank_a_address1_next;
-            bank_a_write_data1 <= bank_a_data1_next;
             bank_b_enable0 <= bank_b_enable0_next;
             bank_b_write0 <= bank_b_write0_next;
             bank_b_read_enable0 <= bank_b_enable0_next & !bank_b_write0_next;
             bank_b_address0 <= bank_b_address0_next;
-            bank_b_write_data0 <= output_word0;
             bank_b_enable1 <= bank_b_enable1_next;
             bank_b_write1 <= bank_b_write1_next;
             bank_b_read_enable1 <= bank_b_enable1_next & !bank_b_write1_next;
             bank_b_address1 <= bank_b_address1_next;
+        end
+    end
+
+    // A read in this cycle is in the macro output in the next.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank_a_read_pending0 <= 1'b0;
+            bank_a_read_pending1 <= 1'b0;
+            bank_b_read_pending <= 1'b0;
+        end else begin
+            bank_a_read_pending0 <= bank_a_read_enable0;
+            bank_a_read_pending1 <= bank_a_read_enable1;
+            bank_b_read_pending <= bank_b_read_enable0;
+        end
+    end
+
+    // Write data loads only for a write.
+    logic bank_a_write_enable;
+    logic bank_a_write_clk;
+    logic bank_b_write_clk;
+
+    assign bank_a_write_enable = fft_write_a | load_write;
+
+    mca_clock_gate u_bank_a_write_gate (
+        .clk       (clk),
+        .enable    (bank_a_write_enable),
+        .scan_en   (scan_en),
+        .gated_clk (bank_a_write_clk)
+    );
+
+    mca_clock_gate u_bank_b_write_gate (
+        .clk       (clk),
+        .enable    (fft_write_b),
+        .scan_en   (scan_en),
+        .gated_clk (bank_b_write_clk)
+    );
+
+    always_ff @(posedge bank_a_write_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank_a_write_data0 <= 32'd0;
+            bank_a_write_data1 <= 32'd0;
+        end else begin
+            bank_a_write_data0 <= bank_a_data0_next;
+            bank_a_write_data1 <= bank_a_data1_next;
+        end
+    end
+
+    always_ff @(posedge bank_b_write_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank_b_write_data0 <= 32'd0;
+            bank_b_write_data1 <= 32'd0;
+        end else begin
+            bank_b_write_data0 <= output_word0;
             bank_b_write_data1 <= output_word1;
         end
     end
@@ -714,6 +905,54 @@ module ant_fft (
 
     no_start_while_running: assert property (@(posedge clk) disable iff (!reset_acted || !checking)
         !(start && (running || (|pipe_valid))));
+
+    keep_settled_at_use: assert property (@(posedge clk) disable iff (!reset_acted || !checking)
+        (pipe_valid[3] && pipe_inverse[3] && input_first_stage && pipe_butterfly[3] >= KEEP_SETTLED)
+        |-> keep == $past(keep, 3));
+
+    skipped_read_zeroed0: assert property (@(posedge clk) disable iff (!reset_acted || !checking)
+        $past(fft_read_a && skip_read0, 3) |-> zero0);
+
+    skipped_read_zeroed1: assert property (@(posedge clk) disable iff (!reset_acted || !checking)
+        $past(fft_read_a && skip_read1, 3) |-> zero1);
+
+    skipped_accesses_not_made: assert property (@(posedge clk) disable iff (!reset_acted || !checking)
+        !(fft_read_a && skip_read0 && bank_a_enable0_next)
+        && !(fft_read_a && skip_read1 && bank_a_enable1_next)
+        && !(fft_write_a && skip_write1 && bank_a_enable1_next));
+
+    // A port reads only when it is enabled and does not write, because a read in a
+    // write cycle would pass the write data to the read register.
+    bank_reads_alone: assert property (@(posedge clk) disable iff (!reset_acted || !checking)
+        !(bank_a_read_enable0 && (!bank_a_enable0 || bank_a_write0))
+        && !(bank_a_read_enable1 && (!bank_a_enable1 || bank_a_write1))
+        && !(bank_b_read_enable0 && (!bank_b_enable0 || bank_b_write0))
+        && !(bank_b_read_enable1 && (!bank_b_enable1 || bank_b_write1)));
+
+    // Every read of bank A finds a word that was written and not skipped since.
+    logic [255:0] bank_a_stale;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank_a_stale <= '1;
+        end else begin
+            if (bank_a_write0) begin
+                bank_a_stale[bank_a_address0] <= 1'b0;
+            end
+            if (bank_a_write1) begin
+                bank_a_stale[bank_a_address1] <= 1'b0;
+            end
+            if (fft_write_a && skip_write1) begin
+                bank_a_stale[output_index1] <= 1'b1;
+            end
+        end
+    end
+
+    bank_a_read_written0: assert property (@(posedge clk) disable iff (!reset_acted || !checking)
+        bank_a_read_enable0 |-> !bank_a_stale[bank_a_address0]);
+
+    bank_a_read_written1: assert property (@(posedge clk) disable iff (!reset_acted || !checking)
+        bank_a_read_enable1 |-> !bank_a_stale[bank_a_address1]);
 
     no_bank_write_in_taps: assert property (@(posedge clk) disable iff (!reset_acted || !checking)
         !(taps_phase && (bank_a_write0_next || bank_a_write1_next || bank_b_write0_next || bank_b_write1_next)));
