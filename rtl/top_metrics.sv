@@ -63,7 +63,15 @@ module top_metrics #(
     logic                  bank;
     logic [32:0]           cell_floor;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic context_clock;
+    mca_clock_gate u_context_gate (
+        .clk       (clk),
+        .enable    (cell_start),
+        .scan_en   (scan_en),
+        .gated_clk (context_clock)
+    );
+
+    always_ff @(posedge context_clock or negedge rst_n) begin
         if (!rst_n) begin
             slot     <= '0;
             place    <= 5'd0;
@@ -93,12 +101,28 @@ module top_metrics #(
         if (!rst_n) begin
             excess_valid <= 1'b0;
             excess_keep  <= 1'b0;
-            excess       <= 33'd0;
-            cell_floor   <= 33'd0;
         end else begin
             excess_valid <= head_valid;
             excess_keep  <= head_keep;
-            excess       <= (head_keep && !excess_difference[33]) ? excess_difference[32:0] : 33'd0;
+        end
+    end
+
+    // The excess loads once more after the last head tap, to return to zero
+    // for the extra step, which adds it without a valid.
+    logic excess_clock;
+    mca_clock_gate u_excess_gate (
+        .clk       (clk),
+        .enable    (head_valid || excess_valid),
+        .scan_en   (scan_en),
+        .gated_clk (excess_clock)
+    );
+
+    always_ff @(posedge excess_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            excess     <= 33'd0;
+            cell_floor <= 33'd0;
+        end else begin
+            excess <= (head_keep && !excess_difference[33]) ? excess_difference[32:0] : 33'd0;
             if (head_valid) begin
                 cell_floor <= floor_value;
             end
@@ -119,7 +143,19 @@ module top_metrics #(
     logic take_step;
     assign take_step = ((state == STATE_TAPS) && excess_valid) || (state == STATE_EXTRA_STEP);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic sum_enable;
+    logic sum_clock;
+    assign sum_enable = cell_start || take_step || (state == STATE_FIRST_MOMENT)
+                        || (state == STATE_SECOND_MOMENT);
+
+    mca_clock_gate u_sum_gate (
+        .clk       (clk),
+        .enable    (sum_enable),
+        .scan_en   (scan_en),
+        .gated_clk (sum_clock)
+    );
+
+    always_ff @(posedge sum_clock or negedge rst_n) begin
         if (!rst_n) begin
             power_sum  <= 41'd0;
             first_sum  <= 48'd0;
@@ -261,7 +297,15 @@ module top_metrics #(
     logic window_full;
     assign window_full = (slot_count >= accumulation_length);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic work_clock;
+    mca_clock_gate u_work_gate (
+        .clk       (clk),
+        .enable    ((state == STATE_WINDOW_READ) || window_write),
+        .scan_en   (scan_en),
+        .gated_clk (work_clock)
+    );
+
+    always_ff @(posedge work_clock or negedge rst_n) begin
         if (!rst_n) begin
             work_power  <= 44'd0;
             work_first  <= 51'd0;
@@ -311,7 +355,16 @@ module top_metrics #(
                          || ((state == STATE_DIVIDE_SINR) && divide_done && !power_zero)
                          || ((state == STATE_DIVIDE_MEAN) && divide_done);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // every load but the first comes at the end of a division
+    logic divide_clock;
+    mca_clock_gate u_divide_gate (
+        .clk       (clk),
+        .enable    ((state == STATE_WINDOW_ADD) || divide_running),
+        .scan_en   (scan_en),
+        .gated_clk (divide_clock)
+    );
+
+    always_ff @(posedge divide_clock or negedge rst_n) begin
         if (!rst_n) begin
             divide_remainder <= 45'd0;
             divide_divisor   <= 44'd0;
@@ -387,17 +440,7 @@ module top_metrics #(
     // SEQUENCE
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state          <= STATE_IDLE;
-            sinr           <= 23'd0;
-            mean           <= 16'd0;
-            spread         <= 16'd0;
-            spread_square  <= 30'd0;
-            square         <= 32'd0;
-            square_count   <= 5'd0;
-            root_remainder <= 16'd0;
-            root           <= 15'd0;
-            root_radicand  <= 30'd0;
-            root_count     <= 4'd0;
+            state <= STATE_IDLE;
         end else begin
             case (state)
                 STATE_IDLE: begin
@@ -427,16 +470,81 @@ module top_metrics #(
                 end
                 STATE_DIVIDE_SINR: begin
                     if (divide_done) begin
-                        sinr <= (36'(work_power[43:23]) >= work_floor) ? 23'h7FFFFF : divide_result[22:0];
-                        mean   <= 16'd0;
-                        spread <= 16'd0;
-                        state  <= power_zero ? STATE_RECORD : STATE_DIVIDE_MEAN;
+                        state <= power_zero ? STATE_RECORD : STATE_DIVIDE_MEAN;
                     end
                 end
                 STATE_DIVIDE_MEAN: begin
                     if (divide_done) begin
-                        mean  <= divide_result[15:0];
                         state <= STATE_DIVIDE_SPREAD;
+                    end
+                end
+                STATE_DIVIDE_SPREAD: begin
+                    if (divide_done) begin
+                        state <= STATE_SQUARE;
+                    end
+                end
+                STATE_SQUARE: begin
+                    if (square_count == 5'd0) begin
+                        state <= STATE_ROOT_LOAD;
+                    end
+                end
+                STATE_ROOT_LOAD: begin
+                    state <= STATE_ROOT;
+                end
+                STATE_ROOT: begin
+                    if (root_count == 4'd0) begin
+                        state <= STATE_RECORD;
+                    end
+                end
+                STATE_RECORD: begin
+                    state <= STATE_IDLE;
+                end
+                default: begin
+                    state <= STATE_IDLE;
+                end
+            endcase
+        end
+    end
+
+    // FIGURES
+    // The quotients, the square, the root and the shared-pilots set load only
+    // at the end of a division, in the square and root steps and at the record.
+    logic figure_enable;
+    logic figure_clock;
+    assign figure_enable = divide_done || (state == STATE_SQUARE) || (state == STATE_ROOT_LOAD)
+                           || (state == STATE_ROOT) || (state == STATE_RECORD);
+
+    mca_clock_gate u_figure_gate (
+        .clk       (clk),
+        .enable    (figure_enable),
+        .scan_en   (scan_en),
+        .gated_clk (figure_clock)
+    );
+
+    always_ff @(posedge figure_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            sinr           <= 23'd0;
+            mean           <= 16'd0;
+            spread         <= 16'd0;
+            spread_square  <= 30'd0;
+            square         <= 32'd0;
+            square_count   <= 5'd0;
+            root_remainder <= 16'd0;
+            root           <= 15'd0;
+            root_radicand  <= 30'd0;
+            root_count     <= 4'd0;
+        end else begin
+            case (state)
+                STATE_DIVIDE_SINR: begin
+                    if (divide_done) begin
+                        sinr <= (36'(work_power[43:23]) >= work_floor) ? 23'h7FFFFF : divide_result[22:0];
+                        mean   <= 16'd0;
+                        spread <= 16'd0;
+                    end
+                end
+                STATE_DIVIDE_MEAN: begin
+                    if (divide_done) begin
+                        mean <= divide_result[15:0];
                     end
                 end
                 STATE_DIVIDE_SPREAD: begin
@@ -444,22 +552,17 @@ module top_metrics #(
                         spread_square <= divide_result;
                         square        <= {16'd0, mean};
                         square_count  <= 5'd15;
-                        state         <= STATE_SQUARE;
                     end
                 end
                 STATE_SQUARE: begin
                     square       <= {square_add, square[15:1]};
                     square_count <= square_count - 5'd1;
-                    if (square_count == 5'd0) begin
-                        state <= STATE_ROOT_LOAD;
-                    end
                 end
                 STATE_ROOT_LOAD: begin
                     root_remainder <= 16'd0;
                     root           <= 15'd0;
                     root_radicand  <= spread_excess[30] ? 30'd0 : spread_excess[29:0];
                     root_count     <= 4'd14;
-                    state          <= STATE_ROOT;
                 end
                 STATE_ROOT: begin
                     root_radicand <= root_radicand << 2;
@@ -473,14 +576,7 @@ module top_metrics #(
                     end
                     if (root_count == 4'd0) begin
                         spread <= {1'b0, root[13:0], !root_trial[18]};
-                        state  <= STATE_RECORD;
                     end
-                end
-                STATE_RECORD: begin
-                    state <= STATE_IDLE;
-                end
-                default: begin
-                    state <= STATE_IDLE;
                 end
             endcase
         end
@@ -498,7 +594,7 @@ module top_metrics #(
     assign shifts_before = (place == 5'd0) ? 6'd0 : shifts_seen;
     assign shared_pilots = shifts_before[shift];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge figure_clock or negedge rst_n) begin
         if (!rst_n) begin
             shifts_seen <= 6'd0;
         end else if (state == STATE_RECORD) begin
@@ -520,5 +616,40 @@ module top_metrics #(
     assign rsrp_write   = (state == STATE_RECORD);
     assign rsrp_slot    = slot;
     assign rsrp_value   = power_sum;
+
+    // ASSERTIONS
+    // The excess gate stays shut between head taps, which is exact only while
+    // the excess is zero there. Checks start on the second edge after reset.
+    logic checking;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            checking <= 1'b0;
+        end else begin
+            checking <= 1'b1;
+        end
+    end
+
+`ifndef SYNTHESIS
+    // Simulation mark that the reset has acted. It starts at 0 whatever the
+    // start state, because no register of a random start can tell it.
+    bit reset_acted;
+
+    initial begin
+        reset_acted = 1'b0;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_acted <= 1'b1;
+        end
+    end
+
+    keep_only_with_valid: assert property (@(posedge clk) disable iff (!reset_acted || !checking)
+        head_keep |-> head_valid);
+
+    excess_zero_between_taps: assert property (@(posedge clk) disable iff (!reset_acted || !checking)
+        !excess_valid |-> (excess == 33'd0));
+`endif
 
 endmodule
