@@ -333,6 +333,7 @@ module mca_top #(
     top_combiner u_combiner (
         .clk             (clk),
         .rst_n           (main_rst_n),
+        .scan_en         (scan_en),
         .tap_valid       (tap_valid),
         .tap_floor       (tap_floor),
         .tap_power       (tap_power),

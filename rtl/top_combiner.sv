@@ -2,6 +2,7 @@
 module top_combiner (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic [3:0]  tap_valid,
     input  logic [3:0]  tap_floor,
@@ -27,12 +28,28 @@ module top_combiner (
         if (!rst_n) begin
             input_valid <= 4'd0;
             input_floor <= 4'd0;
+        end else begin
+            input_valid <= tap_valid;
+            input_floor <= tap_floor;
+        end
+    end
+
+    // Each power stage loads only with a valid tap, so that the adders and the
+    // compare see no change between taps.
+    logic input_clock;
+    mca_clock_gate u_input_gate (
+        .clk       (clk),
+        .enable    (|tap_valid),
+        .scan_en   (scan_en),
+        .gated_clk (input_clock)
+    );
+
+    always_ff @(posedge input_clock or negedge rst_n) begin
+        if (!rst_n) begin
             for (int antenna = 0; antenna < 4; antenna++) begin
                 input_power[antenna] <= 31'd0;
             end
         end else begin
-            input_valid <= tap_valid;
-            input_floor <= tap_floor;
             for (int antenna = 0; antenna < 4; antenna++) begin
                 input_power[antenna] <= tap_power[antenna][30:0];
             end
@@ -51,13 +68,27 @@ module top_combiner (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pair_valid    <= 1'b0;
-            pair_floor    <= 1'b0;
+            pair_valid <= 1'b0;
+            pair_floor <= 1'b0;
+        end else begin
+            pair_valid <= input_valid[0];
+            pair_floor <= input_floor[0];
+        end
+    end
+
+    logic pair_clock;
+    mca_clock_gate u_pair_gate (
+        .clk       (clk),
+        .enable    (input_valid[0]),
+        .scan_en   (scan_en),
+        .gated_clk (pair_clock)
+    );
+
+    always_ff @(posedge pair_clock or negedge rst_n) begin
+        if (!rst_n) begin
             pair_sum_low  <= 32'd0;
             pair_sum_high <= 32'd0;
         end else begin
-            pair_valid    <= input_valid[0];
-            pair_floor    <= input_floor[0];
             pair_sum_low  <= 32'(input_power[0]) + 32'(input_power[1]);
             pair_sum_high <= 32'(input_power[2]) + 32'(input_power[3]);
         end
@@ -72,10 +103,24 @@ module top_combiner (
         if (!rst_n) begin
             sum_valid <= 1'b0;
             sum_floor <= 1'b0;
-            sum_power <= 33'd0;
         end else begin
             sum_valid <= pair_valid;
             sum_floor <= pair_floor;
+        end
+    end
+
+    logic sum_clock;
+    mca_clock_gate u_sum_gate (
+        .clk       (clk),
+        .enable    (pair_valid),
+        .scan_en   (scan_en),
+        .gated_clk (sum_clock)
+    );
+
+    always_ff @(posedge sum_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            sum_power <= 33'd0;
+        end else begin
             sum_power <= 33'(pair_sum_low) + 33'(pair_sum_high);
         end
     end
@@ -96,26 +141,51 @@ module top_combiner (
 
     assign floor_done = floor_active && !sum_floor_tap;
 
-    // head taps restart the floor sum for the next cell
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            floor_sum     <= 39'd0;
             floor_active  <= 1'b0;
-            floor_value   <= 33'd0;
             partial_ready <= 1'b0;
-            partial_low   <= 37'd0;
-            partial_high  <= 37'd0;
-            threshold     <= 37'd0;
         end else begin
             floor_active  <= sum_floor_tap;
             partial_ready <= floor_done;
+        end
+    end
 
-            if (sum_floor_tap) begin
-                floor_sum <= floor_sum + 39'(sum_power);
-            end else if (sum_head) begin
-                floor_sum <= 39'd0;
-            end
+    // head taps restart the floor sum for the next cell
+    logic tap_clock;
+    mca_clock_gate u_tap_gate (
+        .clk       (clk),
+        .enable    (sum_valid),
+        .scan_en   (scan_en),
+        .gated_clk (tap_clock)
+    );
 
+    always_ff @(posedge tap_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            floor_sum <= 39'd0;
+        end else if (sum_floor_tap) begin
+            floor_sum <= floor_sum + 39'(sum_power);
+        end else if (sum_head) begin
+            floor_sum <= 39'd0;
+        end
+    end
+
+    // the floor and threshold load twice a cell
+    logic threshold_clock;
+    mca_clock_gate u_threshold_gate (
+        .clk       (clk),
+        .enable    (floor_done || partial_ready),
+        .scan_en   (scan_en),
+        .gated_clk (threshold_clock)
+    );
+
+    always_ff @(posedge threshold_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            floor_value  <= 33'd0;
+            partial_low  <= 37'd0;
+            partial_high <= 37'd0;
+            threshold    <= 37'd0;
+        end else begin
             if (floor_done) begin
                 floor_value  <= floor_sum[38:6];
                 partial_low  <= 37'(floor_sum[38:6]) * 37'(threshold_scale[3:0]);
@@ -135,12 +205,18 @@ module top_combiner (
         if (!rst_n) begin
             head_valid <= 1'b0;
             head_keep  <= 1'b0;
+        end else begin
+            head_valid <= sum_head;
+            head_keep  <= sum_head && (37'(sum_power) > threshold);
+        end
+    end
+
+    always_ff @(posedge tap_clock or negedge rst_n) begin
+        if (!rst_n) begin
             head_power <= 33'd0;
             head_index <= 7'd0;
             head_count <= 7'd0;
         end else begin
-            head_valid <= sum_head;
-            head_keep  <= sum_head && (37'(sum_power) > threshold);
             head_power <= sum_power;
             head_index <= head_count;
             if (sum_floor_tap) begin
