@@ -107,8 +107,36 @@ module top_rank #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            dirty         <= 1'b1;
-            running       <= 1'b0;
+            dirty   <= 1'b1;
+            running <= 1'b0;
+        end else begin
+            if (change) begin
+                dirty <= 1'b1;
+            end
+
+            if (!running) begin
+                if (dirty && allow && !change) begin
+                    dirty   <= 1'b0;
+                    running <= 1'b1;
+                end
+            end else if (pass_end && !found && !better) begin
+                running <= 1'b0;
+            end
+        end
+    end
+
+    // The sort registers hold between sorts. A place and a compare come only
+    // while running, so both valids are low when the gate shuts.
+    logic sort_clock;
+    mca_clock_gate u_sort_gate (
+        .clk       (clk),
+        .enable    (running || (dirty && allow)),
+        .scan_en   (scan_en),
+        .gated_clk (sort_clock)
+    );
+
+    always_ff @(posedge sort_clock or negedge rst_n) begin
+        if (!rst_n) begin
             scan          <= '0;
             pass          <= '0;
             placed        <= '0;
@@ -122,10 +150,6 @@ module top_rank #(
             place_slot    <= '0;
             order         <= '0;
         end else begin
-            if (change) begin
-                dirty <= 1'b1;
-            end
-
             compare_valid <= 1'b0;
             place_valid   <= 1'b0;
 
@@ -142,12 +166,10 @@ module top_rank #(
 
             if (!running) begin
                 if (dirty && allow && !change) begin
-                    dirty   <= 1'b0;
-                    running <= 1'b1;
-                    scan    <= '0;
-                    pass    <= '0;
-                    placed  <= '0;
-                    found   <= 1'b0;
+                    scan   <= '0;
+                    pass   <= '0;
+                    placed <= '0;
+                    found  <= 1'b0;
                 end
             end else begin
                 // read
@@ -172,12 +194,42 @@ module top_rank #(
                         place_valid <= 1'b1;
                         place_slot  <= chosen;
                     end else begin
-                        running       <= 1'b0;
                         compare_valid <= 1'b0;
                     end
                 end
             end
         end
     end
+
+    // ASSERTIONS
+    // Checks start on the second edge after reset.
+    logic checking;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            checking <= 1'b0;
+        end else begin
+            checking <= 1'b1;
+        end
+    end
+
+`ifndef SYNTHESIS
+    // Simulation mark that the reset has acted. It starts at 0 whatever the
+    // start state, because no register of a random start can tell it.
+    bit reset_acted;
+
+    initial begin
+        reset_acted = 1'b0;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_acted <= 1'b1;
+        end
+    end
+
+    sort_valids_only_while_running: assert property (@(posedge clk) disable iff (!reset_acted || !checking)
+        !running |-> (!compare_valid && !place_valid));
+`endif
 
 endmodule
