@@ -73,6 +73,7 @@ module top_results #(
     always @(posedge clk) begin
         if (rst_n) begin
             queue_has_room : assert (!record_valid || (entry_count < 2'd2));
+            reads_within_entry : assert (!read_valid || (entry_count != 2'd0));
         end
     end
 
@@ -137,14 +138,41 @@ module top_results #(
 
     assign entry_pop = load_output && next_last;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The word sequence runs only while a record is queued, and every read
+    // returns before its record leaves the queue.
+    logic word_clock;
+    mca_clock_gate u_word_gate (
+        .clk       (clk),
+        .enable    (entry_count != 2'd0),
+        .scan_en   (scan_en),
+        .gated_clk (word_clock)
+    );
+
+    logic half_clock;
+    mca_clock_gate u_half_gate (
+        .clk       (clk),
+        .enable    (read_valid),
+        .scan_en   (scan_en),
+        .gated_clk (half_clock)
+    );
+
+    always_ff @(posedge half_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            low_half  <= 32'd0;
+            pair_high <= 32'd0;
+        end else if (half_high) begin
+            pair_high <= read_data;
+        end else begin
+            low_half <= read_data;
+        end
+    end
+
+    always_ff @(posedge word_clock or negedge rst_n) begin
         if (!rst_n) begin
             word_index   <= 7'd0;
             pair_index   <= 6'd0;
             reads_issued <= 2'd0;
             half_high    <= 1'b0;
-            low_half     <= 32'd0;
-            pair_high    <= 32'd0;
             pair_ready   <= 1'b0;
         end else begin
             if (read_request) begin
@@ -154,10 +182,7 @@ module top_results #(
             if (read_valid) begin
                 half_high <= !half_high;
                 if (half_high) begin
-                    pair_high  <= read_data;
                     pair_ready <= 1'b1;
-                end else begin
-                    low_half <= read_data;
                 end
             end
 
@@ -185,14 +210,28 @@ module top_results #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             res_valid   <= 1'b0;
-            res_data    <= 64'd0;
             output_last <= 1'b0;
         end else if (output_free) begin
             res_valid   <= next_ready;
             output_last <= next_ready && next_last;
-            if (next_ready) begin
-                res_data <= next_word;
-            end
+        end
+    end
+
+    // The ready port comes late in the cycle, so the data gate opens on the
+    // next word alone and the register keeps its own load condition.
+    logic output_clock;
+    mca_clock_gate u_output_gate (
+        .clk       (clk),
+        .enable    (next_ready),
+        .scan_en   (scan_en),
+        .gated_clk (output_clock)
+    );
+
+    always_ff @(posedge output_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            res_data <= 64'd0;
+        end else if (output_free) begin
+            res_data <= next_word;
         end
     end
 
