@@ -286,8 +286,6 @@ module top_sequencer #(
             holdoff        <= 3'd4;
             place          <= 5'd0;
             bank           <= 1'b0;
-            symbol_tag     <= 8'd0;
-            symbols_count  <= 8'd0;
         end else begin
             if (issue_arm || issue_swap || issue_cell) begin
                 holdoff <= 3'd4;
@@ -330,9 +328,8 @@ module top_sequencer #(
                     end
                 end
                 STATE_SWAP: begin
-                    symbol_tag <= tag_seen[0];
-                    place      <= 5'd0;
-                    state      <= STATE_CELL;
+                    place <= 5'd0;
+                    state <= STATE_CELL;
                 end
                 STATE_CELL: begin
                     if (issue_cell) begin
@@ -345,14 +342,36 @@ module top_sequencer #(
                 end
                 STATE_LAST_CELL: begin
                     if (symbol_end) begin
-                        symbols_count <= symbols_count + 8'd1;
-                        state         <= STATE_WAIT_CAPTURE;
+                        state <= STATE_WAIT_CAPTURE;
                     end
                 end
                 default: begin
                     state <= STATE_IDLE;
                 end
             endcase
+        end
+    end
+
+    // SYMBOL TAG AND COUNT
+    logic symbol_clock;
+    mca_clock_gate u_symbol_gate (
+        .clk       (clk),
+        .enable    (issue_swap || symbol_end),
+        .scan_en   (scan_en),
+        .gated_clk (symbol_clock)
+    );
+
+    always_ff @(posedge symbol_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            symbol_tag    <= 8'd0;
+            symbols_count <= 8'd0;
+        end else begin
+            if (issue_swap) begin
+                symbol_tag <= tag_seen[0];
+            end
+            if (symbol_end) begin
+                symbols_count <= symbols_count + 8'd1;
+            end
         end
     end
 
@@ -388,7 +407,20 @@ module top_sequencer #(
     assign cell_bank    = bank;
 
     // COMMAND REGISTERS, one set for each partition
-    always_ff @(posedge clk or negedge rst_n) begin
+    // A command holds its registers for one cycle, and the cycle after it
+    // returns the operation to zero.
+    logic issue_any;
+    logic command_clock;
+    assign issue_any = issue_arm || issue_swap || issue_cell;
+
+    mca_clock_gate u_command_gate (
+        .clk       (clk),
+        .enable    (issue_any || cmd_valid[0]),
+        .scan_en   (scan_en),
+        .gated_clk (command_clock)
+    );
+
+    always_ff @(posedge command_clock or negedge rst_n) begin
         if (!rst_n) begin
             cmd_valid <= 4'd0;
             for (int antenna = 0; antenna < 4; antenna++) begin
@@ -396,7 +428,7 @@ module top_sequencer #(
                 cmd_cell_id[antenna] <= 9'd0;
             end
         end else begin
-            cmd_valid <= {4{issue_arm || issue_swap || issue_cell}};
+            cmd_valid <= {4{issue_any}};
             for (int antenna = 0; antenna < 4; antenna++) begin
                 if (issue_arm) begin
                     cmd_op[antenna] <= OP_ARM;
@@ -424,6 +456,7 @@ module top_sequencer #(
     always @(posedge clk) begin
         if (rst_n) begin
             swap_only_when_ready : assert (!issue_swap || (all_captured && !any_busy));
+            operation_only_with_valid : assert ((cmd_op[0] == 2'd0) || cmd_valid[0]);
             credit_never_overflows : assert (!(issue_cell && (outstanding == 2'd2)));
         end
     end
