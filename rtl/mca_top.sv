@@ -416,6 +416,7 @@ module mca_top #(
     ) u_profile (
         .clk          (clk),
         .rst_n        (main_rst_n),
+        .scan_en      (scan_en),
         .cell_start   (cell_start),
         .cell_bank    (cell_bank),
         .cell_base    (cell_place[4:1]),

@@ -5,6 +5,7 @@ module top_profile #(
 ) (
     input  logic                     clk,
     input  logic                     rst_n,
+    input  logic                     scan_en,
 
     // write side, from the combiner and the cell context
     input  logic                     cell_start,
@@ -60,19 +61,31 @@ module top_profile #(
         // the credit rule keeps reads off the bank being written
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                macro_enable  <= 1'b0;
-                macro_write   <= 1'b0;
-                macro_address <= '0;
-                macro_data    <= 32'd0;
+                macro_enable <= 1'b0;
+                macro_write  <= 1'b0;
             end else begin
                 macro_enable <= write_here || read_here;
                 macro_write  <= write_here;
-                if (write_here) begin
-                    macro_address <= write_address;
-                    macro_data    <= write_value;
-                end else if (read_here) begin
-                    macro_address <= read_address;
-                end
+            end
+        end
+
+        logic access_clock;
+        mca_clock_gate u_access_gate (
+            .clk       (clk),
+            .enable    (write_here || read_here),
+            .scan_en   (scan_en),
+            .gated_clk (access_clock)
+        );
+
+        always_ff @(posedge access_clock or negedge rst_n) begin
+            if (!rst_n) begin
+                macro_address <= '0;
+                macro_data    <= 32'd0;
+            end else if (write_here) begin
+                macro_address <= write_address;
+                macro_data    <= write_value;
+            end else begin
+                macro_address <= read_address;
             end
         end
 
@@ -82,10 +95,19 @@ module top_profile #(
             end
         end
 
-        // read data goes straight into a register at each macro
+        // Read data goes straight into a register at each macro. The macro's
+        // output changes only after a read, so the register loads only then.
         logic        main_enable;
         logic [31:0] main_output;
         logic [31:0] main_data;
+        logic        data_clock;
+
+        mca_clock_gate u_data_gate (
+            .clk       (clk),
+            .enable    (read_pending[1] && (read_select[1] == 1'(bank))),
+            .scan_en   (scan_en),
+            .gated_clk (data_clock)
+        );
 
         mca_sram_sp1024x32 u_main (
             .clk          (clk),
@@ -96,7 +118,7 @@ module top_profile #(
             .read_data    (main_output)
         );
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge data_clock or negedge rst_n) begin
             if (!rst_n) begin
                 main_data <= 32'd0;
             end else begin
@@ -123,12 +145,18 @@ module top_profile #(
                 .read_data    (extension_output)
             );
 
+            always_ff @(posedge data_clock or negedge rst_n) begin
+                if (!rst_n) begin
+                    extension_data <= 32'd0;
+                end else begin
+                    extension_data <= extension_output;
+                end
+            end
+
             always_ff @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    extension_data   <= 32'd0;
                     extension_select <= 2'd0;
                 end else begin
-                    extension_data   <= extension_output;
                     extension_select <= {extension_select[0], macro_address[10]};
                 end
             end
