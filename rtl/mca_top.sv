@@ -419,6 +419,7 @@ module mca_top #(
         .scan_en      (scan_en),
         .cell_start   (cell_start),
         .cell_bank    (cell_bank),
+        .cell_profile (cell_profile),
         .cell_base    (cell_place[4:1]),
         .head_valid   (head_valid),
         .head_power   (head_power),

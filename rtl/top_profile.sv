@@ -10,6 +10,7 @@ module top_profile #(
     // write side, from the combiner and the cell context
     input  logic                     cell_start,
     input  logic                     cell_bank,
+    input  logic                     cell_profile,
     input  logic [3:0]               cell_base,
     input  logic                     head_valid,
     input  logic [32:0]              head_power,
@@ -26,6 +27,7 @@ module top_profile #(
     // WRITE CONTEXT
     logic                     write_bank;
     logic [3:0]               write_base;
+    logic                     write_profile;
     logic [ADDRESS_WIDTH-1:0] write_address;
     logic [31:0]              write_value;
 
@@ -36,6 +38,15 @@ module top_profile #(
         end else if (cell_start) begin
             write_bank <= cell_bank;
             write_base <= cell_base;
+        end
+    end
+
+    // a cell without a profile record is never read back, so its taps are not written
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_profile <= 1'b0;
+        end else if (cell_start) begin
+            write_profile <= cell_profile;
         end
     end
 
@@ -55,7 +66,7 @@ module top_profile #(
         logic                     write_here;
         logic                     read_here;
 
-        assign write_here = head_valid && (write_bank == 1'(bank));
+        assign write_here = head_valid && write_profile && (write_bank == 1'(bank));
         assign read_here  = read_request && (read_bank == 1'(bank));
 
         // the credit rule keeps reads off the bank being written
