@@ -333,6 +333,7 @@ module mca_top #(
     top_combiner u_combiner (
         .clk             (clk),
         .rst_n           (main_rst_n),
+        .scan_en         (scan_en),
         .tap_valid       (tap_valid),
         .tap_floor       (tap_floor),
         .tap_power       (tap_power),
@@ -415,8 +416,10 @@ module mca_top #(
     ) u_profile (
         .clk          (clk),
         .rst_n        (main_rst_n),
+        .scan_en      (scan_en),
         .cell_start   (cell_start),
         .cell_bank    (cell_bank),
+        .cell_profile (cell_profile),
         .cell_base    (cell_place[4:1]),
         .head_valid   (head_valid),
         .head_power   (head_power),

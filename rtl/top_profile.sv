@@ -5,10 +5,12 @@ module top_profile #(
 ) (
     input  logic                     clk,
     input  logic                     rst_n,
+    input  logic                     scan_en,
 
     // write side, from the combiner and the cell context
     input  logic                     cell_start,
     input  logic                     cell_bank,
+    input  logic                     cell_profile,
     input  logic [3:0]               cell_base,
     input  logic                     head_valid,
     input  logic [32:0]              head_power,
@@ -25,6 +27,7 @@ module top_profile #(
     // WRITE CONTEXT
     logic                     write_bank;
     logic [3:0]               write_base;
+    logic                     write_profile;
     logic [ADDRESS_WIDTH-1:0] write_address;
     logic [31:0]              write_value;
 
@@ -35,6 +38,15 @@ module top_profile #(
         end else if (cell_start) begin
             write_bank <= cell_bank;
             write_base <= cell_base;
+        end
+    end
+
+    // a cell without a profile record is never read back, so its taps are not written
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_profile <= 1'b0;
+        end else if (cell_start) begin
+            write_profile <= cell_profile;
         end
     end
 
@@ -54,25 +66,37 @@ module top_profile #(
         logic                     write_here;
         logic                     read_here;
 
-        assign write_here = head_valid && (write_bank == 1'(bank));
+        assign write_here = head_valid && write_profile && (write_bank == 1'(bank));
         assign read_here  = read_request && (read_bank == 1'(bank));
 
         // the credit rule keeps reads off the bank being written
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                macro_enable  <= 1'b0;
-                macro_write   <= 1'b0;
-                macro_address <= '0;
-                macro_data    <= 32'd0;
+                macro_enable <= 1'b0;
+                macro_write  <= 1'b0;
             end else begin
                 macro_enable <= write_here || read_here;
                 macro_write  <= write_here;
-                if (write_here) begin
-                    macro_address <= write_address;
-                    macro_data    <= write_value;
-                end else if (read_here) begin
-                    macro_address <= read_address;
-                end
+            end
+        end
+
+        logic access_clock;
+        mca_clock_gate u_access_gate (
+            .clk       (clk),
+            .enable    (write_here || read_here),
+            .scan_en   (scan_en),
+            .gated_clk (access_clock)
+        );
+
+        always_ff @(posedge access_clock or negedge rst_n) begin
+            if (!rst_n) begin
+                macro_address <= '0;
+                macro_data    <= 32'd0;
+            end else if (write_here) begin
+                macro_address <= write_address;
+                macro_data    <= write_value;
+            end else begin
+                macro_address <= read_address;
             end
         end
 
@@ -82,10 +106,19 @@ module top_profile #(
             end
         end
 
-        // read data goes straight into a register at each macro
+        // Read data goes straight into a register at each macro. The macro's
+        // output changes only after a read, so the register loads only then.
         logic        main_enable;
         logic [31:0] main_output;
         logic [31:0] main_data;
+        logic        data_clock;
+
+        mca_clock_gate u_data_gate (
+            .clk       (clk),
+            .enable    (read_pending[1] && (read_select[1] == 1'(bank))),
+            .scan_en   (scan_en),
+            .gated_clk (data_clock)
+        );
 
         mca_sram_sp1024x32 u_main (
             .clk          (clk),
@@ -96,7 +129,7 @@ module top_profile #(
             .read_data    (main_output)
         );
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge data_clock or negedge rst_n) begin
             if (!rst_n) begin
                 main_data <= 32'd0;
             end else begin
@@ -123,12 +156,18 @@ module top_profile #(
                 .read_data    (extension_output)
             );
 
+            always_ff @(posedge data_clock or negedge rst_n) begin
+                if (!rst_n) begin
+                    extension_data <= 32'd0;
+                end else begin
+                    extension_data <= extension_output;
+                end
+            end
+
             always_ff @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    extension_data   <= 32'd0;
                     extension_select <= 2'd0;
                 end else begin
-                    extension_data   <= extension_output;
                     extension_select <= {extension_select[0], macro_address[10]};
                 end
             end
