@@ -35,11 +35,12 @@ module top_combiner (
     end
 
     // Each power stage loads only with a valid tap, so that the adders and the
-    // compare see no change between taps.
+    // compare see no change between taps. The partitions run in lockstep, and the
+    // valids of antennas 1 to 3 stay unread.
     logic input_clock;
     mca_clock_gate u_input_gate (
         .clk       (clk),
-        .enable    (|tap_valid),
+        .enable    (tap_valid[0]),
         .scan_en   (scan_en),
         .gated_clk (input_clock)
     );
