@@ -28,6 +28,78 @@ foreach iterm [$clock_net getITerms] {
 }
 puts "SRAM clock pins off the clock: [llength $sram_pins]"
 
+# CLOCK GATE COPIES
+# A gate is slower than a tree buffer, so a tree below a gate made the gated branches
+# the longest, and the tree builder brought every other branch up to them: 1.22 to 1.32
+# ns at the slow corner in place of 0.9. Each gate is copied, one copy for every group of
+# leaf_registers registers that lie together, so that a gate drives its registers as a
+# leaf buffer does. The groups come from cutting the registers' box across its longer
+# side, in whole groups, until each holds no more than leaf_registers.
+set leaf_registers 7
+
+proc split_sinks {sinks limit} {
+    if {[llength $sinks] <= $limit} {
+        return [list $sinks]
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $index $sinks]
+    set groups [expr {([llength $sorted] + $limit - 1) / $limit}]
+    set half [expr {$limit * ($groups / 2)}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                   [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+set gate_copies 0
+foreach gate [$block getInsts] {
+    if {[$gate getMaster] ne $gate_master} {
+        continue
+    }
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list $iterm $x $y]
+        }
+    }
+    set groups [split_sinks $sinks $leaf_registers]
+    for {set part 0} {$part < [llength $groups]} {incr part} {
+        set group [lindex $groups $part]
+        if {$part == 0} {
+            set copy $gate
+        } else {
+            set name "[$gate getName]_copy$part"
+            set copy [odb::dbInst_create $block $gate_master $name]
+            set net [odb::dbNet_create $block ${name}_gclk]
+            $net setSigType CLOCK
+            foreach pin {CLK GATE SCE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            [$copy findITerm GCLK] connect $net
+            foreach sink $group {
+                [lindex $sink 0] disconnect
+                [lindex $sink 0] connect $net
+            }
+            incr gate_copies
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach sink $group {
+            incr sum_x [lindex $sink 1]
+            incr sum_y [lindex $sink 2]
+        }
+        $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $copy setPlacementStatus PLACED
+    }
+}
+puts "clock gate copies: $gate_copies"
+global_connect
+detailed_placement
+
 # CLOCK TREE
 # Leaves drive seven flops, one under the fanout limit of 8, so that each leaf has room
 # for an SRAM pin. The root needs no buffer distance with this tree builder.
