@@ -1,0 +1,173 @@
+Power changes of release 1.2, review
+====================================
+
+Release 1.2 lowers power with the function unchanged at every port. The
+partition gains 28 clock gates (29 with the keep register's), skips bank A accesses whose data no consumer
+uses and holds the inputs of its shared datapaths at zero outside their valid
+cycles (commits 52dbf9e, 9efdf6c and 1d28e1f). The top gains 21 clock gates and
+writes a cell's head taps into the profile only when its record carries them
+(commits ee17784 to 382ead6). The changes were reviewed against the interface
+notes, the specification, the RTL of the main line and the testbench, as of
+partition commit 1d28e1f and top commit 382ead6.
+
+Each gate's enable was followed through every cycle in which its registers
+must load: normal processing, stalls of the stream and of ``res_ready``, the
+6-cycle mask loop, a configuration applied between symbols, the first and last
+cell of a symbol, an absent cell, a buffer swap and the transform's turn gaps.
+Each skipped or suppressed access was followed to every later reader of the
+word. No enable misses a load and no skipped word is read, so no finding below
+is a fault. The rows are the risks and notes that remain.
+
+How it was checked
+------------------
+
+- The bench, all 14 cases at seeds 1 to 3, on the changed RTL of both levels
+  together: every run ends BENCH PASS with its 1.1 cycle count (2,669 cycles a
+  cell on ``workload``).
+- A differential run of the same cases at seeds 1 and 2: the 1.1 RTL of the
+  whole block beside the changed RTL, with the same inputs, and every block
+  port, ``res_data`` included while ``res_valid`` is low, plus the partition
+  ports of ``u_ant0`` and ``u_ant3`` and the keep register, compared at every
+  ``clk`` and ``ring_clk`` edge. No value differs in any of the 28 runs.
+- A random differential bench of the partition alone: the two RTLs of
+  ``mca_antenna`` side by side, with stream gaps, short and long symbols,
+  random commands, ``ARM`` at any time, main resets and a mask returned 1 to 6
+  cycles after its tap. Seven seeds of 300,000 cycles (over 700 cells and 150
+  swaps) show no difference at any port. The same bench with the inverse's last
+  stage skipping bin 199 as a fault case shows 2,185 differences in 100,000
+  cycles, and the ``bank_a_read_written1`` assertion fires.
+- ``check-reset-state`` (9,200 values, none unknown), ``check-mask-loop``
+  (6 cycles) and ``check-mutant-proofs`` (6 of 6) on the changed RTL.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 28 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The tree step joins each SRAM clock pin to the leaf net of the nearest
+       flop, and in the layout of 52dbf9e two SRAM pins landed on gated
+       leaves. Take bank A's clock on the leaf of ``u_fft.u_bank_a_read_gate0``:
+       the macro is clocked only in a cycle after a port 0 read, so the 100
+       write cycles of the load phase, which read nothing, never reach the
+       bank, and the forward transform reads the previous cell's words.
+     - risk
+     - The clock tree stage joins macro clock pins to leaves of the ungated
+       ``clk`` only, on both levels, before the RTL lands.
+     - Needs a new check on the routed database: every macro clock pin traced
+       back to the clock port through buffers and inverters alone, seen to
+       fail once on a copy with one pin moved onto a gated net.
+   * - W2
+     - Two partition gates take their enable from a port:
+       ``u_capture.u_input_gate`` (``ant_valid``, ant_capture.sv:60) and
+       ``u_ctrl.u_command_gate`` (``cmd_valid``, ant_ctrl.sv:54). The command
+       inputs had 0.239 ns of partition slack under the second budget. The
+       path used to end on a flop's D pin; it now ends on the gate, whose clock
+       pin lies upstream of its 38 flops, so the check loses that subtree's
+       insertion and the latch's setup. The commits report the partition's
+       worst setup at 0.798 ns, but the port budgets have not been timed.
+     - risk
+     - Time the ports first. If ``cmd_*`` falls short, keep ``command_op`` and
+       ``command_cell_id`` on the free clock as in 1.1 and gate the cell
+       context on ``command_valid`` alone. The power draft should not call
+       these two enables "a flop or shallow logic of flops".
+     - Partition port budget run at both budgets, and ``check-flat`` at the
+       slow and fast corners.
+   * - W3
+     - ``u_combiner.u_input_gate`` is enabled by ``|tap_valid``
+       (top_combiner.sv:42), so ``tap_valid`` of ``u_ant1`` to ``u_ant3`` is
+       read again, against the specification (Partition outputs left open).
+       The farthest partition's ``tap_valid`` now reaches a gate enable across
+       the partition column, and the flat report no longer lists those ports
+       as open.
+     - note
+     - Enable on ``tap_valid[0]``. The partitions run in lockstep, so the
+       gate opens in the same cycles.
+     - Assertion ``partitions_in_lockstep`` in every bench run; ``check-flat``.
+   * - W4
+     - ``u_profile.g_bank[b].u_access_gate`` is enabled by ``read_here``,
+       which ``u_results`` forms from its queue state (top_profile.sv:86). The
+       result formatter sits at mid-height, bank 0 to the north of it and bank
+       1 to the south, so the path runs from the formatter to each bank and
+       now ends on a clock gate, where it used to end on ``macro_enable``.
+     - risk
+     - None if the top's timing holds. Otherwise drop the two access gates
+       (42 flops a bank) and keep the load condition of 1.1.
+     - Top sign-off timing, slow corner.
+   * - W5
+     - Many enables are wider than their loads by design, and a mutant that
+       widens one changes no port value. For example ``running || (dirty &&
+       allow)`` (top_rank.sv:133) stuck at 1 clocks the sort registers between
+       sorts, where their own conditions hold them. Sign-off's proof that
+       replaces such a mutant stops after 20 s of CPU on the whole top, so each
+       one drawn stays a survivor, and the top's draw already stood at 25 of 30
+       against 26 at release 1.1.
+     - risk
+     - Run the function sign-off on the changed RTL before it lands, and
+       answer each new survivor with an own proof in the mutant proof table,
+       as for 1.1.
+     - Function sign-off, mutants of both levels.
+   * - W6
+     - The mutant proof ``cancel_done_only_in_cancel`` runs with one clock and
+       no clock gate in its scope, but ``ant_ctrl`` and ``ant_cancel`` now hold
+       four gates. The prover then loads every register in every cycle, which
+       proves a model without the gates. It passes in 0.6 s. With both clocks
+       free and the gate cell cut out it fails in 1.3 s. The argument of
+       ``excess_read_after_load`` says ``excess`` loads at every edge, which
+       no longer holds, because it now loads only with ``head_valid`` or
+       ``excess_valid``.
+     - risk
+     - For ``cancel_done_only_in_cancel``, drop the one-clock setting, engine
+       and depth, and keep ``mca_clock_gate``. It then proves in 27.7 s.
+       Rewrite the ``excess`` argument for the gated load, whose reads under
+       ``take_step`` still follow a load on the same edge.
+     - ``check-mutant-proofs``.
+   * - W7
+     - The inverse skips a port 0 read on a clear keep bit from butterfly 4
+       on, decided at issue and not at use. In ``sinr`` the keep register
+       changes on the edges that end the inverse's cycles 0, 1 and 2 and is
+       final from cycle 3, so the skip has one cycle of margin. The 1.1 zero
+       decision for butterfly 0, made at use in cycle 3, has none.
+     - note
+     - None needed. The interface bounds the loop at 6 cycles, and a shorter
+       loop only settles the register earlier.
+     - Assertions ``keep_settled_at_use``, ``skipped_read_zeroed0`` and
+       ``skipped_read_zeroed1`` in every bench run; the random partition
+       bench at loops of 1 to 6 cycles.
+   * - W8
+     - The block gains 133 gates (28 in each partition, 21 in the top). At
+       1.1 the gated groups on long branches came out 0.07 to 0.25 ns late,
+       and the latest sink sat 0.188 ns inside the 5.1 ns end of the
+       insertion window.
+     - risk
+     - None in the RTL. Run the clock insertion centring on the new trees
+       and check both window ends.
+     - ``check-flat``, insertion window.
+   * - W9
+     - Skipped and suppressed accesses change the macros' pins, so the
+       changed RTL can no longer be proved equal to 1.1. The only evidence
+       that the ports are unchanged is simulation.
+     - note
+     - Keep the differential run of the 1.1 RTL beside the new RTL over the
+       bench cases as a project check, with its fault case.
+     - Needs a new test.
+   * - W10
+     - Scan, reset and names. Every new gate's test pin is on its unit's
+       ``scan_en``, and no gate sits on a synchronizer, the reset register or
+       a hand-over path. Every gated register keeps its ``rst_n``, and the
+       enable registers reset to idle. ``dirty`` in ``top_rank`` resets to 1
+       and opens the sort gate after reset. No register is renamed and no
+       one-bit unpacked array is added. The new ``checking`` flops of
+       ``top_metrics`` and ``top_rank`` follow the pattern of ``ant_fft``.
+     - note
+     - None needed.
+     - Bench ``main_reset``, ``ring_reset`` and ``both_resets``;
+       ``check-reset-state``; sign-off rtl check; scan shift simulation once
+       the chains are stitched.
