@@ -21,21 +21,26 @@ is a fault. The rows are the risks and notes that remain.
 How it was checked
 ------------------
 
-- The bench, all 14 cases at seeds 1 to 3, on the changed RTL of both levels
-  together: every run ends BENCH PASS with its 1.1 cycle count (2,669 cycles a
-  cell on ``workload``).
-- A differential run of the same cases at seeds 1 and 2: the 1.1 RTL of the
+- The bench, all 14 cases, on the changed RTL of both levels together: every
+  run ends BENCH PASS with its 1.1 cycle count (2,669 cycles a cell on
+  ``workload``). Function sign-off's design, bench and coverage checks pass on
+  the same RTL.
+- A differential run of the same cases at three seeds: the 1.1 RTL of the
   whole block beside the changed RTL, with the same inputs, and every block
   port, ``res_data`` included while ``res_valid`` is low, plus the partition
   ports of ``u_ant0`` and ``u_ant3`` and the keep register, compared at every
-  ``clk`` and ``ring_clk`` edge. No value differs in any of the 28 runs.
+  ``clk`` and ``ring_clk`` edge. No value differs in any of the 42 runs. As a
+  fault case, the excess gate of ``top_metrics`` opened on ``head_valid``
+  alone gives two differing result words in ``fullscale`` and in ``cases``.
+  The same fault passes ``sinr`` and ``workload`` unseen, because neither keeps
+  head tap 127.
 - A random differential bench of the partition alone: the two RTLs of
   ``mca_antenna`` side by side, with stream gaps, short and long symbols,
   random commands, ``ARM`` at any time, main resets and a mask returned 1 to 6
   cycles after its tap. Seven seeds of 300,000 cycles (over 700 cells and 150
-  swaps) show no difference at any port. The same bench with the inverse's last
-  stage skipping bin 199 as a fault case shows 2,185 differences in 100,000
-  cycles, and the ``bank_a_read_written1`` assertion fires.
+  swaps) show no difference at any port. As a fault case, the inverse's last
+  stage skipping bin 199 gives 2,185 differences in 100,000 cycles, and the
+  ``bank_a_read_written1`` assertion fires.
 - ``check-reset-state`` (9,200 values, none unknown), ``check-mask-loop``
   (6 cycles) and ``check-mutant-proofs`` (6 of 6) on the changed RTL.
 
@@ -65,28 +70,27 @@ Findings
        back to the clock port through buffers and inverters alone, seen to
        fail once on a copy with one pin moved onto a gated net.
    * - W2
-     - Two partition gates take their enable from a port:
-       ``u_capture.u_input_gate`` (``ant_valid``, ant_capture.sv:60) and
-       ``u_ctrl.u_command_gate`` (``cmd_valid``, ant_ctrl.sv:54). The command
-       inputs had 0.239 ns of partition slack under the second budget. The
-       path used to end on a flop's D pin; it now ends on the gate, whose clock
-       pin lies upstream of its 38 flops, so the check loses that subtree's
-       insertion and the latch's setup. The commits report the partition's
-       worst setup at 0.798 ns, but the port budgets have not been timed.
+     - ``u_capture.u_input_gate`` takes its enable from the ``ant_valid``
+       port (ant_capture.sv:60), the tightest input of the partition, with
+       0.902 ns of flat setup slack in ``u_ant0`` at 1.1. The path used to end
+       on the D pins of ``word_iq`` and ``word_tag``. It now ends on the gate,
+       whose clock pin lies upstream of its 40 flops, so the check loses that
+       subtree's insertion and takes the latch's setup instead of the flop's.
+       The commit messages give the partition's worst setup, 0.798 ns, and no
+       port figures. ``cmd_valid``, which also reaches a gate
+       (ant_ctrl.sv:54), had over 6.5 ns and is no concern.
      - risk
-     - Time the ports first. If ``cmd_*`` falls short, keep ``command_op`` and
-       ``command_cell_id`` on the free clock as in 1.1 and gate the cell
-       context on ``command_valid`` alone. The power draft should not call
-       these two enables "a flop or shallow logic of flops".
-     - Partition port budget run at both budgets, and ``check-flat`` at the
-       slow and fast corners.
+     - Time the stream ports first. If ``ant_valid`` falls short, clock
+       ``word_iq`` and ``word_tag`` freely as in 1.1. The power draft should
+       not call this enable "a flop or shallow logic of flops".
+     - Partition port budget record and ``check-flat``, slow corner.
    * - W3
      - ``u_combiner.u_input_gate`` is enabled by ``|tap_valid``
        (top_combiner.sv:42), so ``tap_valid`` of ``u_ant1`` to ``u_ant3`` is
        read again, against the specification (Partition outputs left open).
-       The farthest partition's ``tap_valid`` now reaches a gate enable across
-       the partition column, and the flat report no longer lists those ports
-       as open.
+       Their flat paths have room (``tap_power`` of the same instances had
+       5.7 ns at 1.1), but the flat report and the port budget record will no
+       longer show them as without a path.
      - note
      - Enable on ``tap_valid[0]``. The partitions run in lockstep, so the
        gate opens in the same cycles.
