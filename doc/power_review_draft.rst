@@ -44,6 +44,9 @@ How it was checked
 - ``check-reset-state`` (9,200 values, none unknown), ``check-mask-loop``
   (6 cycles) and ``check-mutant-proofs`` (6 of 6) on the changed RTL.
 
+Runs made before 1d28e1f were repeated on it: one seed of every bench case
+with the differential, three of the random seeds and the own checks.
+
 Findings
 --------
 
@@ -106,18 +109,20 @@ Findings
        (42 flops a bank) and keep the load condition of 1.1.
      - Top sign-off timing, slow corner.
    * - W5
-     - Many enables are wider than their loads by design, and a mutant that
-       widens one changes no port value. For example ``running || (dirty &&
-       allow)`` (top_rank.sv:133) stuck at 1 clocks the sort registers between
-       sorts, where their own conditions hold them. Sign-off's proof that
-       replaces such a mutant stops after 20 s of CPU on the whole top, so each
-       one drawn stays a survivor, and the top's draw already stood at 25 of 30
-       against 26 at release 1.1.
+     - Function sign-off on partition 9efdf6c with top 382ead6 passes its
+       mutant check at 26 of 30 caught, the bar itself, and 19 of 20 in
+       control logic. The survivors are 3 (1.1's 4), 20, 26 (1.1's 24), 33 and
+       control 93. Number 33 is new: ``u_ant1.u_ctrl.busy`` stuck at 0
+       (ant_ctrl.sv:124, the block that now holds ``busy``). That flag reaches
+       the top only through the OR of four equal ``sts_busy`` copies, so no
+       port shows it. One more survivor in a later draw fails the top's check.
+       Sign-off also notes that the pending row ``mca_top:mutants`` now matches
+       nothing.
      - risk
-     - Run the function sign-off on the changed RTL before it lands, and
-       answer each new survivor with an own proof in the mutant proof table,
-       as for 1.1.
-     - Function sign-off, mutants of both levels.
+     - Remove the pending row when the changes land. Number the own proofs
+       and the list in the verification notes after the 1.2 draw, and add a
+       proof for 33 from the four partitions taking the same commands.
+     - Function sign-off, mutants; ``check-mutant-proofs``.
    * - W6
      - The mutant proof ``cancel_done_only_in_cancel`` runs with one clock and
        no clock gate in its scope, but ``ant_ctrl`` and ``ant_cancel`` now hold
