@@ -2,9 +2,10 @@ Power changes of release 1.2, review
 ====================================
 
 Release 1.2 lowers power with the function unchanged at every port. The
-partition gains 28 clock gates (29 with the keep register's), skips bank A accesses whose data no consumer
-uses and holds the inputs of its shared datapaths at zero outside their valid
-cycles (commits 52dbf9e, 9efdf6c and 1d28e1f). The top gains 21 clock gates and
+partition gains 28 clock gates (29 with the keep register's), skips bank A
+accesses whose data no consumer uses and holds the inputs of its shared
+datapaths at zero outside their valid cycles (commits 52dbf9e, 9efdf6c and
+1d28e1f). The top gains 21 clock gates and
 writes a cell's head taps into the profile only when its record carries them
 (commits ee17784 to 382ead6). The changes were reviewed against the interface
 notes, the specification, the RTL of the main line and the testbench, as of
@@ -61,8 +62,9 @@ Findings
      - Covered by
    * - W1
      - The tree step joins each SRAM clock pin to the leaf net of the nearest
-       flop, and in the layout of 52dbf9e two SRAM pins landed on gated
-       leaves. Take bank A's clock on the leaf of ``u_fft.u_bank_a_read_gate0``:
+       flop, and the commit message of 52dbf9e records two SRAM pins that
+       landed on gated leaves. The read registers now sit behind gates at the
+       macros' pins, so the nearest flop is often gated. Take bank A's clock on the leaf of ``u_fft.u_bank_a_read_gate0``:
        the macro is clocked only in a cycle after a port 0 read, so the 100
        write cycles of the load phase, which read nothing, never reach the
        bank, and the forward transform reads the previous cell's words.
