@@ -4,12 +4,14 @@ Power changes of release 1.2, review
 Release 1.2 lowers power with the function unchanged at every port. The
 partition gains 28 clock gates (29 with the keep register's), skips bank A
 accesses whose data no consumer uses and holds the inputs of its shared
-datapaths at zero outside their valid cycles (commits 52dbf9e, 9efdf6c and
-1d28e1f). The top gains 21 clock gates and
-writes a cell's head taps into the profile only when its record carries them
-(commits ee17784 to 382ead6). The changes were reviewed against the interface
-notes, the specification, the RTL of the main line and the testbench, as of
-partition commit 1d28e1f and top commit 382ead6.
+datapaths at zero outside their valid cycles (commits 25658dd, 824cca1 and
+8fc211d, with assertions in 1ae6774). The top gains 21 clock gates and writes
+a cell's head taps into the profile only when its record carries them
+(commits acb7aab to b22eced). The changes were reviewed against the interface
+notes, the specification, the RTL of the main line and the testbench, up to
+partition commit f032a96 and top commit e648517. The partition commits
+replace 52dbf9e, 9efdf6c, 1d28e1f and cae6e3c, and the top commits replace
+ee17784 to 382ead6, with the same RTL.
 
 Each gate's enable was followed through every cycle in which its registers
 must load: normal processing, stalls of the stream and of ``res_ready``, the
@@ -45,8 +47,10 @@ How it was checked
 - ``check-reset-state`` (9,200 values, none unknown), ``check-mask-loop``
   (6 cycles) and ``check-mutant-proofs`` (6 of 6) on the changed RTL.
 
-Runs made before 1d28e1f were repeated on it: one seed of every bench case
-with the differential, three of the random seeds and the own checks.
+Runs made before the operand isolation (8fc211d) were repeated on it: one
+seed of every bench case with the differential, three of the random seeds and
+the own checks. Six bench cases with the differential and two random seeds
+were run again on the assertions of 1ae6774, none of which fires.
 
 Findings
 --------
@@ -106,7 +110,9 @@ Findings
        result formatter sits at mid-height, bank 0 to the north of it and bank
        1 to the south, so the path runs from the formatter to each bank and
        now ends on a clock gate, where it used to end on ``macro_enable``.
-     - risk
+       The top's power notes give +0.753 ns of setup for a layout of the new
+       top, with no worst path at a gate enable.
+     - note
      - None if the top's timing holds. Otherwise drop the two access gates
        (42 flops a bank) and keep the load condition of 1.1.
      - Top sign-off timing, slow corner.
@@ -156,7 +162,9 @@ Findings
      - The block gains 133 gates (28 in each partition, 21 in the top). At
        1.1 the gated groups on long branches came out 0.07 to 0.25 ns late,
        and the latest sink sat 0.188 ns inside the 5.1 ns end of the
-       insertion window.
+       insertion window. The top's power notes give 4.610 to 4.917 ns for a
+       layout of the new top (margins 0.310 and 0.183 ns), but do not say
+       which partition it was timed with.
      - risk
      - None in the RTL. Run the clock insertion centring on the new trees
        and check both window ends.
@@ -171,8 +179,9 @@ Findings
      - Needs a new test.
    * - W10
      - Scan, reset and names. Every new gate's test pin is on its unit's
-       ``scan_en``, and no gate sits on a synchronizer, the reset register or
-       a hand-over path. Every gated register keeps its ``rst_n``, and the
+       ``scan_en``, and no gate sits on a synchronizer or the reset register.
+       The one gated register that feeds a hand-over, ``symbols_count``,
+       changes on the same edges as in 1.1. Every gated register keeps its ``rst_n``, and the
        enable registers reset to idle. ``dirty`` in ``top_rank`` resets to 1
        and opens the sort gate after reset. No register is renamed and no
        one-bit unpacked array is added. The new ``checking`` flops of
