@@ -66,10 +66,11 @@ Findings
      - Covered by
    * - W1
      - The tree step joins each SRAM clock pin to the leaf net of the nearest
-       flop, and the commit message of 52dbf9e records two SRAM pins that
+       flop, and the commit message of 25658dd records two SRAM pins that
        landed on gated leaves. The read registers now sit behind gates at the
-       macros' pins, so the nearest flop is often gated. Take bank A's clock on the leaf of ``u_fft.u_bank_a_read_gate0``:
-       the macro is clocked only in a cycle after a port 0 read, so the 100
+       macros' pins, so the nearest flop is often gated. Take bank A's clock
+       on the leaf of ``u_fft.u_bank_a_read_gate0``: the macro is clocked
+       only in a cycle after a port 0 read, so the 100
        write cycles of the load phase, which read nothing, never reach the
        bank, and the forward transform reads the previous cell's words.
      - risk
@@ -117,15 +118,16 @@ Findings
        (42 flops a bank) and keep the load condition of 1.1.
      - Top sign-off timing, slow corner.
    * - W5
-     - Function sign-off on partition 9efdf6c with top 382ead6 passes its
-       mutant check at 26 of 30 caught, the bar itself, and 19 of 20 in
-       control logic. The survivors are 3 (1.1's 4), 20, 26 (1.1's 24), 33 and
-       control 93. Number 33 is new: ``u_ant1.u_ctrl.busy`` stuck at 0
-       (ant_ctrl.sv:124, the block that now holds ``busy``). That flag reaches
+     - Function sign-off on the partition and top heads passes its mutant
+       check at 27 of 30 caught (bar 26) and 19 of 20 in control logic. The
+       survivors are 3 (1.1's 4), 20, 26 (1.1's 24) and control 93 (1.1's
+       94). On the earlier partition commit 9efdf6c the draw held a fourth
+       survivor, 33, ``u_ant1.u_ctrl.busy`` stuck at 0 (ant_ctrl.sv:124, the
+       block that now holds ``busy``), and stood at the bar. That flag reaches
        the top only through the OR of four equal ``sts_busy`` copies, so no
-       port shows it. One more survivor in a later draw fails the top's check.
-       Sign-off also notes that the pending row ``mca_top:mutants`` now matches
-       nothing.
+       port shows it. The margin is one mutant, and it moves with the text.
+       Sign-off also notes that the pending row ``mca_top:mutants`` now
+       matches nothing.
      - risk
      - Remove the pending row when the changes land. Number the own proofs
        and the list in the verification notes after the 1.2 draw, and add a
@@ -181,11 +183,12 @@ Findings
      - Scan, reset and names. Every new gate's test pin is on its unit's
        ``scan_en``, and no gate sits on a synchronizer or the reset register.
        The one gated register that feeds a hand-over, ``symbols_count``,
-       changes on the same edges as in 1.1. Every gated register keeps its ``rst_n``, and the
-       enable registers reset to idle. ``dirty`` in ``top_rank`` resets to 1
-       and opens the sort gate after reset. No register is renamed and no
-       one-bit unpacked array is added. The new ``checking`` flops of
-       ``top_metrics`` and ``top_rank`` follow the pattern of ``ant_fft``.
+       changes on the same edges as in 1.1. Every gated register keeps its
+       ``rst_n``, and the enable registers reset to idle. ``dirty`` in
+       ``top_rank`` resets to 1 and opens the sort gate after reset. No
+       register is renamed and no one-bit unpacked array is added. The new
+       ``checking`` flops of ``top_metrics`` and ``top_rank`` follow the
+       pattern of ``ant_fft``.
      - note
      - None needed.
      - Bench ``main_reset``, ``ring_reset`` and ``both_resets``;
