@@ -9,9 +9,10 @@ datapaths at zero outside their valid cycles (commits 25658dd, 824cca1 and
 a cell's head taps into the profile only when its record carries them
 (commits acb7aab to b22eced). The changes were reviewed against the interface
 notes, the specification, the RTL of the main line and the testbench, up to
-partition commit f032a96 and top commit e648517. The partition commits
-replace 52dbf9e, 9efdf6c, 1d28e1f and cae6e3c, and the top commits replace
-ee17784 to 382ead6, with the same RTL.
+partition commit ff65009 and top commit 168d3c8, whose last RTL commits are
+1ae6774 and b22eced. The partition commits replace 52dbf9e, 9efdf6c, 1d28e1f
+and cae6e3c, and the top commits replace ee17784 to 382ead6, with the same
+RTL.
 
 Each gate's enable was followed through every cycle in which its registers
 must load: normal processing, stalls of the stream and of ``res_ready``, the
@@ -27,7 +28,7 @@ How it was checked
 - The bench, all 14 cases, on the changed RTL of both levels together: every
   run ends BENCH PASS with its 1.1 cycle count (2,669 cycles a cell on
   ``workload``). Function sign-off's design, bench and coverage checks pass on
-  the same RTL.
+  it, run at 824cca1.
 - A differential run of the same cases at three seeds: the 1.1 RTL of the
   whole block beside the changed RTL, with the same inputs, and every block
   port, ``res_data`` included while ``res_valid`` is low, plus the partition
@@ -121,9 +122,10 @@ Findings
      - Function sign-off on the partition and top heads passes its mutant
        check at 27 of 30 caught (bar 26) and 19 of 20 in control logic. The
        survivors are 3 (1.1's 4), 20, 26 (1.1's 24) and control 93 (1.1's
-       94). On the earlier partition commit 9efdf6c the draw held a fourth
-       survivor, 33, ``u_ant1.u_ctrl.busy`` stuck at 0 (ant_ctrl.sv:124, the
-       block that now holds ``busy``), and stood at the bar. That flag reaches
+       94). On the partition of 824cca1, before the operand isolation, the
+       draw held a fourth survivor, 33, ``u_ant1.u_ctrl.busy`` stuck at 0
+       (ant_ctrl.sv:124, the block that now holds ``busy``), and stood at the
+       bar. That flag reaches
        the top only through the OR of four equal ``sts_busy`` copies, so no
        port shows it. The margin is one mutant, and it moves with the text.
        Sign-off also notes that the pending row ``mca_top:mutants`` now
