@@ -588,6 +588,513 @@ ngspice AC run at 1 MHz, with the cell biased at 1.2 V and 25 C, gives
 and decap build) had 9 cells fewer of each kind in the top. No dynamic IR
 analysis is run, so what the decaps do for supply noise is not measured.
 
+Power
+-----
+
+Release 1.2 sets the block's power on the workload case (2 symbols of 12 cells,
+70,567 clk cycles) at the power corner of sign-off (typical, 1.20 V, 25 C): at
+most 17.0 mW for the partition by its own run, and at most 80.0 mW for the
+block, with each partition counted by its own run. Release 1.1 drew 20.1 mW
+and 94.3 mW. Both targets stand as goals in the project's sign-off
+configurations, which also record the energy per processed cell
+(``workload_energy_nj`` over the 24 cells of the run).
+
+The baseline (runs/power_baseline.rst) showed where 1.1 spent it. A flop of the
+kit costs about 3.3 to 5 uW from its clock pin alone whether its data changes
+or not, and almost every flop was clocked in every cycle: 1,867 of the
+partition's 1,995 flops drew 8.3 mW, though 1,382 of them hold in an average
+cycle. The leaf buffers of the partition's tree were filled to four flops
+(3.19 mW), and the transform banks drew 6.02 mW for accesses that the schedule
+needs, some of whose data no consumer reads. The top's own cells drew 13.8 mW,
+of which 7.8 mW were flops and 4.9 mW its clock tree.
+
+``make power-breakdown`` splits a sign-off run's power by unit, SRAM port and
+clock tree (doc/checks.rst), and ``make register-loads`` counts how often each
+register changes on the workload and how often each gate is enabled.
+
+Budget
+~~~~~~
+
+Each unit's share covers its flops, macros, clock gates and the logic cells
+that the breakdown gives it. The shares add up to the targets.
+
+.. list-table:: Partition, 17.0 mW
+   :header-rows: 1
+
+   * - Unit
+     - Budget (mW)
+   * - ``u_fft`` (banks 6.0)
+     - 9.5
+   * - ``u_symbol_buffer``
+     - 1.0
+   * - ``u_cancel``
+     - 0.6
+   * - ``u_tap_stream``
+     - 0.5
+   * - ``u_capture``
+     - 0.4
+   * - ``u_gold``
+     - 0.3
+   * - ``u_ctrl`` and ``u_pilot_ls``
+     - 0.2
+   * - clock tree
+     - 2.5
+   * - ports, repair buffers, spares, fill and leakage
+     - 2.0
+
+.. list-table:: Block, 80.0 mW
+   :header-rows: 1
+
+   * - Unit
+     - Budget (mW)
+   * - four partitions
+     - 68.0
+   * - ``u_metrics``
+     - 3.0
+   * - ``u_combiner``
+     - 1.5
+   * - ``u_profile`` (SRAMs 0.5)
+     - 1.2
+   * - ``u_rank``, ``u_results``, ``u_sequencer``
+     - 1.7
+   * - ``u_ring_node``, ``u_cdc``
+     - 0.4
+   * - top's clock tree
+     - 3.5
+   * - ports, repair buffers, spares, fill and leakage
+     - 0.7
+
+Partition clock gates
+~~~~~~~~~~~~~~~~~~~~~
+
+Every gate is an ``mca_clock_gate`` whose ``scan_en`` is the partition's, so
+every gate is open in scan shift. A gated register keeps its asynchronous reset
+on ``rst_n``. Each enable is on in every cycle in which its group must load, and
+is a flop or shallow logic of flops. Where the enable is wider than the load
+condition, the load condition stays in the RTL as a mux. The duty is the share
+of the sign-off workload in which the enable is on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Flops
+     - Enable
+     - Duty
+   * - ``u_fft.u_control_gate``
+     - ``running``, ``inverse_mode``, ``stage``, ``butterfly``, ``gap``,
+       ``done``, ``pipe_valid``, ``pipe_inverse``, ``pipe_stage``,
+       ``pipe_butterfly``
+     - 100
+     - ``start | running | done | (|pipe_valid)``
+     - 0.74
+   * - ``u_fft.u_stage1_gate``
+     - ``operand_i``, ``operand_q``, ``direct_word``, ``twiddle_c``,
+       ``twiddle_s_real``, ``twiddle_s_imaginary``
+     - 114
+     - ``pipe_valid[3]``
+     - 0.70
+   * - ``u_fft.u_stage2_gate``
+     - ``partial_ic``, ``partial_qs``, ``partial_is``, ``partial_qc``,
+       ``direct_word2``
+     - 236
+     - ``pipe_valid[4]``
+     - 0.70
+   * - ``u_fft.u_stage3_gate``
+     - ``product_ic``, ``product_qs``, ``product_is``, ``product_qc``,
+       ``direct_word3``
+     - 164
+     - ``pipe_valid[5]``
+     - 0.70
+   * - ``u_fft.u_stage4_gate``
+     - ``rotated_i``, ``rotated_q``, ``direct_word4``
+     - 68
+     - ``pipe_valid[6]``
+     - 0.70
+   * - ``u_fft.u_bank_a_read_gate0``
+     - ``bank_a_read0``
+     - 32
+     - ``bank_a_read_pending0`` (port 0 read in the previous cycle)
+     - 0.41
+   * - ``u_fft.u_bank_a_read_gate1``
+     - ``bank_a_read1``
+     - 32
+     - ``bank_a_read_pending1``
+     - 0.32
+   * - ``u_fft.u_bank_b_read_gate``
+     - ``bank_b_read0``, ``bank_b_read1``
+     - 64
+     - ``bank_b_read_pending``
+     - 0.35
+   * - ``u_fft.u_bank_a_write_gate``
+     - ``bank_a_write_data0``, ``bank_a_write_data1``
+     - 64
+     - ``fft_write_a | load_write``
+     - 0.38
+   * - ``u_fft.u_bank_b_write_gate``
+     - ``bank_b_write_data0``, ``bank_b_write_data1``
+     - 64
+     - ``fft_write_b``
+     - 0.35
+   * - ``u_symbol_buffer.g_buffer[i].u_address_gate``
+     - ``address[i]``, ``half_enable[i]``
+     - 12 each
+     - ``capturing ? capture_write : process_enable``
+     - 0.07
+   * - ``u_symbol_buffer.g_buffer[i].u_write_gate``
+     - ``write_data[i]``
+     - 64 each
+     - ``capturing ? capture_write : process_write``
+     - 0.03
+   * - ``u_symbol_buffer.g_buffer[i].u_read_gate``
+     - ``read_register[i]``
+     - 64 each
+     - ``read_pending`` (read of this buffer in the previous cycle)
+     - 0.03
+   * - ``u_cancel.u_control_gate``
+     - ``running``, ``position``, ``pipe_valid``, ``write_word``, ``done``
+     - 22
+     - ``start | running | (|pipe_valid) | done``
+     - 0.07
+   * - ``u_cancel.u_remodulate_gate``
+     - ``received``, ``product0``, ``product1``
+     - 132
+     - ``pipe_valid[3]``
+     - 0.03
+   * - ``u_cancel.u_subtract_gate``
+     - ``grid_write_data``
+     - 64
+     - ``pipe_valid[4]``
+     - 0.03
+   * - ``u_tap_stream.u_control_gate``
+     - ``running``, ``position``, ``done``, ``pipe_valid``, ``pipe_floor``,
+       ``square_valid``, ``square_floor``, ``tap_valid``, ``tap_floor``
+     - 20
+     - ``start | running | (|pipe_valid) | square_valid | tap_valid | done``
+     - 0.07
+   * - ``u_tap_stream.u_square_gate``
+     - ``square_i``, ``square_q``
+     - 64
+     - ``pipe_valid[3]``
+     - 0.07
+   * - ``u_tap_stream.u_output_gate``
+     - ``tap_power``
+     - 32
+     - ``square_valid``
+     - 0.07
+   * - ``u_tap_stream.u_keep_gate``
+     - ``keep``
+     - 128
+     - ``mask_valid_in``
+     - 0.04
+   * - ``u_pilot_ls.u_control_gate``
+     - every register of the unit
+     - 19
+     - ``start | running | (|pipe_valid) | done``
+     - 0.04
+   * - ``u_capture.u_input_gate``
+     - ``word_iq``, ``word_tag``
+     - 40
+     - ``ant_valid`` (port)
+     - 0.07
+   * - ``u_capture.u_word_gate``
+     - ``seen_word``, ``previous_tag``, ``symbol_count``, ``captured_tag``,
+       ``group``, ``group_base``, ``pilot``
+     - 49
+     - ``word_valid``
+     - 0.07
+   * - ``u_gold.u_sequence_gate``
+     - ``x1``, ``x2``
+     - 62
+     - ``load_pending | restart | step``
+     - 0.07
+   * - ``u_gold.u_initial_gate``
+     - ``initial_value``
+     - 31
+     - ``start``
+     - below 0.001
+   * - ``u_ctrl.u_command_gate``
+     - ``command_op``, ``command_cell_id``, ``cell_id``, ``group_base``,
+       ``processing_tag``
+     - 38
+     - ``cmd_valid | command_valid`` (``cmd_valid`` from the port)
+     - below 0.001
+
+Of the 2,000 flops, 1,919 sit behind these 29 gates. The 81 that are clocked in
+every cycle are the bank and buffer enables, the bank addresses, the read
+pending flags, the capture state and status, the command valid flag and phase,
+the mask inputs and the Gold symbol factor.
+
+The bank and buffer read registers load only in the cycle after a read of their
+port. The macros change their outputs only on a read, so these registers hold
+the same value as when they were clocked in every cycle. Gated control groups
+(the transform's control pipeline, the taps' floor bits) can keep an old stage,
+butterfly or floor bit in a slot whose valid bit is low. Nothing reads such a
+slot without its valid bit.
+
+Skipped bank accesses
+~~~~~~~~~~~~~~~~~~~~~
+
+All skipped accesses are on bank A.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Per cell
+     - Why the data is not needed
+   * - Forward stage 0, port 1 reads of bins 200 to 255
+     - 56 reads
+     - The butterfly forces these bins to zero.
+   * - Inverse stage 0, port 1 reads of taps 128 + r, r below 96
+     - 96 reads
+     - The butterfly forces them to zero whatever the keep register holds.
+   * - Inverse stage 0, reads of taps whose keep bit is clear, from butterfly 4
+     - one per cleared tap
+     - The butterfly forces them to zero. The keep register takes its last bit
+       two cycles into the inverse, so the first four butterflies always read.
+   * - Forward stage 7, port 1 writes of taps 128 to 159
+     - 32 writes
+     - The tap stream reads taps 160 to 223 and 0 to 127, and the inverse reads
+       taps 0 to 127 and 224 to 255.
+   * - Inverse stage 7, port 1 writes of bins 200 to 255
+     - 56 writes
+     - The cancel phase reads bins 0 to 199, and the next forward zeroes bins
+       200 to 255 and reads none of them.
+
+Assertions in ``ant_fft`` check that the keep register is unchanged between
+the issue of a skipped read and the butterfly that zeroes it, that every
+skipped read is zeroed, and that every bank A read finds a word written since
+reset and not skipped since. The sign-off workload saw the bank A port enable
+probabilities fall from 0.83 and 0.76 to 0.79 and 0.67.
+
+Operand isolation
+~~~~~~~~~~~~~~~~~
+
+Bank A's read registers feed the butterfly, the tap squares and the cancel
+re-modulation, and the symbol buffer's read data feeds both the pilot LS
+estimate and the cancel phase. Each consumer takes the data through an AND
+with its own valid bit (``pipe_valid[3]`` of the transform, the taps and the
+cancel phase, ``write`` of the pilot LS), so that its logic stays still while
+another phase reads.
+
+Top clock gates
+~~~~~~~~~~~~~~~
+
+Every gate is an ``mca_clock_gate`` with its unit's ``scan_en``, so that it is
+open in scan shift. A gated register keeps its asynchronous reset and its own
+load condition, so a gate that opens in more cycles than needed only costs
+power. The enable must be true in every cycle in which the group loads. Each
+enable comes from registers or from a few gates of state decode, because the
+gate sits upstream in the tree and its enable has less time than a register's
+data input. ``res_ready`` arrives 5.5 ns into the cycle and is kept out of
+every enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Flops
+     - Enable
+   * - ``u_metrics.u_context_gate``
+     - ``slot``, ``place``, ``identity``, ``tag``, ``profile``, ``bank``
+     - 28
+     - ``cell_start``
+   * - ``u_metrics.u_excess_gate``
+     - ``excess``, ``cell_floor``
+     - 66
+     - ``head_valid || excess_valid``
+   * - ``u_metrics.u_sum_gate``
+     - ``power_sum``, ``first_sum``, ``second_sum``, ``kept``, ``steps``
+     - 161
+     - ``cell_start || take_step`` or state ``FIRST_MOMENT`` or
+       ``SECOND_MOMENT``
+   * - ``u_metrics.u_work_gate``
+     - ``work_power``, ``work_first``, ``work_second``, ``work_floor``,
+       ``work_count``
+     - 193
+     - state ``WINDOW_READ`` or ``WINDOW_ADD``
+   * - ``u_metrics.u_divide_gate``
+     - ``divide_remainder``, ``divide_divisor``, ``divide_bits``,
+       ``divide_quotient``, ``divide_count``, ``divide_running``
+     - 154
+     - state ``WINDOW_ADD`` or ``divide_running``
+   * - ``u_metrics.u_figure_gate``
+     - ``sinr``, ``mean``, ``spread``, ``spread_square``, ``square``,
+       ``square_count``, ``root_remainder``, ``root``, ``root_radicand``,
+       ``root_count``, ``shifts_seen``
+     - 193
+     - ``divide_done`` or state ``SQUARE``, ``ROOT_LOAD``, ``ROOT`` or
+       ``RECORD``
+   * - ``u_combiner.u_input_gate``
+     - ``input_power[0]`` to ``input_power[3]``
+     - 124
+     - ``|tap_valid``
+   * - ``u_combiner.u_pair_gate``
+     - ``pair_sum_low``, ``pair_sum_high``
+     - 64
+     - ``input_valid[0]``
+   * - ``u_combiner.u_sum_gate``
+     - ``sum_power``
+     - 33
+     - ``pair_valid``
+   * - ``u_combiner.u_tap_gate``
+     - ``floor_sum``, ``head_power``, ``head_index``, ``head_count``
+     - 86
+     - ``sum_valid``
+   * - ``u_combiner.u_threshold_gate``
+     - ``floor_value``, ``partial_low``, ``partial_high``, ``threshold``
+     - 140
+     - ``floor_done || partial_ready``
+   * - ``u_rank.u_sort_gate``
+     - ``scan``, ``pass``, ``placed``, ``found``, ``best_slot``,
+       ``best_rsrp``, ``compare_valid``, ``compare_slot``, ``compare_rsrp``,
+       ``place_valid``, ``place_slot``, ``order``
+     - 165
+     - ``running || (dirty && allow)``
+   * - ``u_results.u_word_gate``
+     - ``word_index``, ``pair_index``, ``reads_issued``, ``half_high``,
+       ``pair_ready``
+     - 17
+     - ``entry_count != 0``
+   * - ``u_results.u_half_gate``
+     - ``low_half``, ``pair_high``
+     - 64
+     - ``read_valid``
+   * - ``u_results.u_output_gate``
+     - ``res_data``
+     - 64
+     - ``next_ready``
+   * - ``u_profile.g_bank[b].u_access_gate``
+     - ``macro_address``, ``macro_data`` of bank b
+     - 42 each
+     - ``write_here || read_here`` of bank b
+   * - ``u_profile.g_bank[b].u_data_gate``
+     - ``main_data`` (and ``extension_data`` above 16 cells) of bank b
+     - 32 each
+     - ``read_pending[1] && read_select[1] == b``
+   * - ``u_sequencer.u_symbol_gate``
+     - ``symbol_tag``, ``symbols_count``
+     - 16
+     - ``issue_swap || symbol_end``
+   * - ``u_sequencer.u_command_gate``
+     - ``cmd_valid``, ``cmd_op``, ``cmd_cell_id``
+     - 48
+     - ``issue_arm || issue_swap || issue_cell || cmd_valid[0]``
+
+The flop counts are those of the synthesized netlist, 1,764 in all. Together
+with the gates that release 1.1 already had (the slot windows, the RSRP
+registers, the record queue, the applied configuration and the crossing's
+registers), 5,370 of the top's 5,717 flops now draw less than 1 uW each on the
+workload. The registers left
+on ``clk`` are the valids and states that decide the enables, the partition
+status inputs and command strobes, the mask return, the ring domain and the
+crossing's synchronizers.
+
+Some enables rest on a fact of the protocol rather than on the register's own
+load condition:
+
+- The excess loads once more after the last head tap, so that it is zero in
+  the extra step, which adds it without a valid. This needs ``head_keep`` only
+  with ``head_valid``.
+- The sort registers hold while no sort runs, which is exact because
+  ``compare_valid`` and ``place_valid`` are only set while ``running``.
+- The word sequence of the results runs only while a record is queued, because
+  every profile read returns before its record leaves the queue.
+- The command registers load on a command and on the cycle after it, in which
+  ``cmd_op`` returns to zero. ``cmd_op`` is non-zero only with ``cmd_valid``.
+- The profile macros change their output only after a read (the wrapper drives
+  the read enable as the inverse of the write enable), so the read data
+  register loads only in the cycle a read returns.
+
+Each of these is asserted in the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Unit
+   * - ``keep_only_with_valid``, ``excess_zero_between_taps``
+     - ``top_metrics``
+   * - ``sort_valids_only_while_running``
+     - ``top_rank``
+   * - ``reads_within_entry``
+     - ``top_results``
+   * - ``operation_only_with_valid``
+     - ``top_sequencer``
+
+Top datapath operands
+~~~~~~~~~~~~~~~~~~~~~
+
+Before this change the combiner's input, pair-sum and sum registers loaded the
+partitions' tap power in every cycle, and the adders, the threshold compare
+and the excess subtraction in the metrics unit followed them. The input gate
+opens only on a valid tap, and each later stage opens on the valid of the
+stage before it, so these operands hold between taps. Their values between
+taps are never read, because the metrics unit and the profile read
+``head_power`` and ``head_index`` only with ``head_valid``.
+
+Profile SRAM accesses
+~~~~~~~~~~~~~~~~~~~~~
+
+Each profile macro was enabled in about 4.4% of the workload's cycles: 128
+writes for every cell of its bank and 128 reads when the record leaves. All of
+these are needed while the profile is on, as it is in every cell of the
+workload. A cell whose record carries no profile was still written, although
+its taps are never read back and the next cell of the bank writes them again.
+The write now also needs the cell's profile bit, taken at ``cell_start`` into
+``write_profile``. This changes nothing on the workload and saves the 128
+writes of every cell without a profile.
+
+Gates and SRAMs in the partition tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clock gate cell is slower than a tree buffer, and the tree builder put a
+tree of its own below each gate. The gated branches came out the longest, and
+the tree builder brought every other branch up to them: 1.22 to 1.32 ns at the
+slow corner at CTS, against 0.89 to 0.94 ns in 1.1, which put the partitions'
+sinks past the insertion window's end. The tree stage therefore copies each
+gate before the tree is built, one copy for every group of seven registers
+that lie together (the box of a gate's registers is cut across its longer side,
+in whole groups of seven), so that each copy drives its registers as a leaf
+buffer does. The 29 gates of the RTL become 290 cells, and the tree is 0.885
+to 0.982 ns at CTS again. Every copy has the RTL gate's inputs, so the gated
+clock is the same function.
+
+The SRAMs are clocked free in the RTL. The tree stage takes their clock pins off
+the clock while the tree is built and then joins them to leaves of the ungated
+clock only: a pin on a gated leaf would stop the SRAM while that gate is shut,
+which a first layout of the gated RTL did, and failed the workload on the
+netlist. With the gates copied to the leaves few ungated leaves are left, and
+the nearest one can lie 250 um from an SRAM. Each SRAM is therefore timed both
+on the nearest ungated leaf and on a leaf buffer of its own beside its pins,
+driven from the ungated net one level up, and keeps the earlier.
+``make check-macro-clocks`` traces every SRAM clock pin of both routed netlists
+back to the clock port through buffers and inverters alone.
+
+Changes the ports do not show
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The following faults leave every port cycle-exact and cost only power, so the
+testbench passes with them. The assertions named catch some of them in RTL
+simulation, but the mutant check works on a netlist without assertions.
+
+- Any gate enable made wider, up to always on.
+- A read pending flag held high, so that a read register loads in every cycle.
+- A skipped bank access made after all (``skip_read0``, ``skip_read1`` or
+  ``skip_write1`` held low, ``KEEP_SETTLED`` larger, or ``FIRST_ZERO_BUTTERFLY``
+  larger). ``skipped_accesses_not_made`` catches the first three.
+- A bank or buffer port that reads in its write cycles, or reads while
+  disabled (``bank_reads_alone``, ``buffer_reads_alone``).
+- A valid bit of operand isolation held high.
+
+Mutants 110, 111 and 112 of the sign-off draw are of this kind (a bank A port 1
+read in a write cycle, a skipped port 0 read made, a buffer read enable held
+high). A check of these needs the number of macro enable cycles and gate
+enable cycles per cell, for example against the duties given above.
+
 Budgets
 -------
 
