@@ -159,37 +159,109 @@ proc ungated_from {net port} {
     return 0
 }
 
-# Each SRAM pin joins the leaf net of the nearest flop whose leaf still has room and has
-# no clock gate above it, since the RTL clocks the SRAMs free. A gated leaf would stop
-# the SRAM whenever its gate is closed.
+# Each SRAM's clock pins join a leaf of the ungated clock, since the RTL clocks the SRAMs
+# free. A gated leaf would stop the SRAM whenever its gate is closed. With the gates copied
+# down to the leaves few ungated leaves are left, and the nearest leaf driver can lie
+# 250 um from an SRAM, which then came 0.1 ns after every register. Each SRAM is timed
+# on the nearest leaf and on a leaf buffer of its own by its pins, driven from the net
+# whose driver lies nearest one level up, and keeps the earlier.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc distance_to {inst x y} {
+    lassign [$inst getLocation] inst_x inst_y
+    return [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+}
+
+proc sram_arrival {pins} {
+    set latest 0.0
+    foreach iterm $pins {
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set latest [expr {max($latest, [get_property [get_pins $name] arrival_max_rise])}]
+    }
+    return $latest
+}
+
 set leaves {}
 foreach net [leaf_nets $block] {
     if {[ungated_from $net clk]} {
         lappend leaves $net
     }
 }
-foreach iterm $sram_pins {
-    lassign [$iterm getAvgXY] found x y
-    set best NULL
-    set best_distance 0
-    foreach net $leaves {
-        if {[llength [$net getITerms]] > 8} {
-            continue
+set sram_buffers 0
+foreach name [lsort -unique [lmap iterm $sram_pins {[$iterm getInst] getName}]] {
+    set pins {}
+    foreach iterm $sram_pins {
+        if {[[$iterm getInst] getName] eq $name} {
+            lappend pins $iterm
         }
-        foreach sink [$net getITerms] {
-            lassign [[$sink getInst] getLocation] sink_x sink_y
-            set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-            if {$best eq "NULL" || $distance < $best_distance} {
-                set best $net
-                set best_distance $distance
+    }
+    lassign [[lindex $pins 0] getAvgXY] found x y
+    set leaf NULL
+    set parent NULL
+    foreach net $leaves {
+        set driver [driver_of $net]
+        if {[llength [$net getITerms]] + [llength $pins] <= 9} {
+            set distance [distance_to $driver $x $y]
+            if {$leaf eq "NULL" || $distance < $leaf_distance} {
+                set leaf $net
+                set leaf_distance $distance
+            }
+        }
+        set upper [[$driver findITerm A] getNet]
+        set upper_driver [driver_of $upper]
+        if {$upper_driver ne "NULL" && [llength [$upper getITerms]] <= 8} {
+            set distance [distance_to $upper_driver $x $y]
+            if {$parent eq "NULL" || $distance < $parent_distance} {
+                set parent $net
+                set parent_distance $distance
             }
         }
     }
-    require {$best ne "NULL"} "no leaf net has room for [[$iterm getInst] getName]"
-    $iterm connect $best
-    puts [format "%s/%s on %s, %.1f um from its nearest flop" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+    require {$leaf ne "NULL"} "no ungated leaf net has room for $name"
+    foreach iterm $pins {
+        $iterm connect $leaf
+    }
+    set choice "[$leaf getName], [format %.1f [expr {double($leaf_distance) / $dbu}]] um from its driver"
+    if {$parent ne "NULL"} {
+        estimate_parasitics -placement
+        set joined [sram_arrival $pins]
+        set leaf_driver [driver_of $parent]
+        set buffer [odb::dbInst_create $block [$leaf_driver getMaster] clkbuf_sram_$sram_buffers]
+        set target [odb::dbNet_create $block [$buffer getName]_net]
+        $target setSigType CLOCK
+        [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+        [$buffer findITerm X] connect $target
+        $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+        $buffer setPlacementStatus PLACED
+        foreach iterm $pins {
+            $iterm disconnect
+            $iterm connect $target
+        }
+        estimate_parasitics -placement
+        set buffered [sram_arrival $pins]
+        if {$buffered < $joined} {
+            incr sram_buffers
+            set choice "[$buffer getName], [format %.3f [expr {$joined - $buffered}]] ns before the leaf"
+        } else {
+            foreach iterm $pins {
+                $iterm disconnect
+                $iterm connect $leaf
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $target
+        }
+    }
+    puts "$name: [llength $pins] clock pins on $choice"
 }
+global_connect
+detailed_placement
 
 # PROPAGATED CLOCKS
 # Port budgets count from the mean clock arrival at the registers, which is known only
