@@ -606,14 +606,44 @@ decap-capacitance:
 
 .PHONY: decap-capacitance
 
+# MACRO CLOCKS
+# Every SRAM clock pin must reach the clock port through buffers and inverters alone, at
+# both levels, and so must the clock pin of each partition instance in the top.
+MACRO_CLOCK_DIR     := $(CHECK_DIR)/macro_clocks
+MACRO_CLOCK_LIBERTY  = $(CELL_SLOW) $(call macro_slow,$(mca_antenna_MACROS) $(mca_top_MACROS))
+MACRO_CLOCK_FAULT   := u_fft.u_bank_b.u_macro B_CLK
+
+check-macro-clocks:
+	@$(call require_files,$(CHECK_NETLISTS) $(MACRO_CLOCK_LIBERTY),macro clocks)
+	@mkdir -p $(MACRO_CLOCK_DIR)
+	python3 flow/checks/macro_clocks.py $(CHECK_NETLISTS) --liberty $(MACRO_CLOCK_LIBERTY) \
+	  | tee $(MACRO_CLOCK_DIR)/report.txt
+
+# A copy of the partition netlist with one SRAM clock pin on the GCLK net of a clock gate
+# must fail on that pin alone.
+check-macro-clocks-fault:
+	@$(call require_files,$(mca_antenna_DIR)/$(CHECK_STAGE).v $(MACRO_CLOCK_LIBERTY),macro clocks fault)
+	@mkdir -p $(MACRO_CLOCK_DIR)
+	python3 tests/cases/macro_clocks/gate_pin.py $(mca_antenna_DIR)/$(CHECK_STAGE).v $(MACRO_CLOCK_DIR)/gated.v \
+	  $(MACRO_CLOCK_FAULT)
+	@if python3 flow/checks/macro_clocks.py $(MACRO_CLOCK_DIR)/gated.v --liberty $(MACRO_CLOCK_LIBERTY) \
+	  > $(MACRO_CLOCK_DIR)/fault.log 2>&1; then echo "the macro clock check passed an SRAM on a gated clock"; exit 1; fi
+	@grep -q '^FAIL macro mca_antenna $(MACRO_CLOCK_FAULT): met clock gate ' $(MACRO_CLOCK_DIR)/fault.log \
+	  && test $$(grep -c '^FAIL' $(MACRO_CLOCK_DIR)/fault.log) -eq 1 \
+	  || { echo "the macro clock check failed, but not on $(MACRO_CLOCK_FAULT) alone:"; cat $(MACRO_CLOCK_DIR)/fault.log; exit 1; }
+	@grep -e '^FAIL' -e '^macro clocks:' $(MACRO_CLOCK_DIR)/fault.log
+
+.PHONY: check-macro-clocks check-macro-clocks-fault
+
 # GROUPS
 # The quick checks run in every test, flat timing, the block views and the hand-off
 # constraints with sign-off. Each fault target passes only when its check fails on the
 # spoiled input.
-CHECKS_QUICK := check-scan check-reset-state check-mask-loop check-tm2 check-clock-slew check-mutant-proofs
+CHECKS_QUICK := check-scan check-reset-state check-mask-loop check-tm2 check-clock-slew check-mutant-proofs \
+                check-macro-clocks
 CHECKS_FAULT := check-scan-fault check-reset-state-fault check-mask-loop-fault check-tm2-fault \
                 check-clock-slew-fault check-flat-fault check-view-arcs-fault check-block-views-fault \
-                check-handoff-sdc-fault check-mutant-proofs-fault
+                check-handoff-sdc-fault check-mutant-proofs-fault check-macro-clocks-fault
 CHECKS_ROUTED_FAULT := check-flat-fault check-view-arcs-fault check-block-views-fault check-handoff-sdc-fault
 
 checks-quick: $(if $(filter place,$(CHECK_STAGE)),place-mca_antenna place-mca_top)
