@@ -51,6 +51,9 @@ input is missing, a tool ends with an error or a report is cut short.
      - the top's surviving mutants change no output of their scope
        (unbounded proofs from the RTL)
      - ``make test``, ``make signoff``
+   * - ``check-macro-clocks``
+     - every SRAM clock pin hangs on the ungated clock
+     - ``make test``, ``make signoff``
 
 Each check has a target of the same name with ``-fault`` added. It runs the
 check on a spoiled input kept in ``tests/cases`` and passes only when the check
@@ -459,6 +462,54 @@ The fault target runs ``tests/cases/mutant_proofs/proofs.toml``: the
 ``write_bank`` scope and assumption with a change that ports do show (the
 register never takes bank 1), and the property that ``take_step`` is never
 true. Both must end with a counterexample, and did.
+
+Macro clocks
+------------
+
+The SRAMs are clocked free in the RTL while most registers sit behind clock
+gates (``sg13g2_slgcp_1`` in ``mca_clock_gate``, copied by the partition's
+clock tree as ``*_copyN``). The clock tree step takes the SRAM clock pins off
+the clock and joins each to a leaf net, which must be an ungated one. An SRAM
+on a gated leaf stops whenever that gate is shut.
+
+``flow/checks/macro_clocks.py`` reads the netlists of both levels, partition
+first, and the Liberty of the cells and SRAMs (slow corner) for the direction
+of every pin. It walks each clock pin of every ``RM_IHPSG13_*`` instance back
+from driver to driver. A buffer (``sg13g2_buf_*``) or inverter
+(``sg13g2_inv_*``) is passed through its ``A`` input, and the walk passes when
+it reaches the ``clk`` port of the module. A clock gate, any other cell, a
+constant, an undriven net, a net with two drivers or more than 64 steps fail,
+and the line names the pin, the nets walked and the cell met. The partition's
+SRAMs are ungated in the chip only if its own clock is, so the top's clock pin
+of every partition instance is walked in the same way.
+
+The clock pins are those that the Liberty marks as clocks. The BIST clocks
+(``A_BIST_CLK``, ``B_BIST_CLK``) are not walked, because the BIST port is
+unused, but each must be driven by a tie cell or a constant and fails
+otherwise. A netlist without an SRAM, a cell that no Liberty describes or a
+line that cannot be read ends the check with an error.
+
+.. list-table:: Clock pins checked on the routed netlists of release 1.2
+   :header-rows: 1
+
+   * - Level
+     - Pins
+     - Cells to ``clk``
+   * - ``mca_antenna``
+     - ``A_CLK`` and ``B_CLK`` of both FFT banks, ``A_CLK`` of both symbol
+       buffers
+     - 5 to 7
+   * - ``mca_top``
+     - ``A_CLK`` of both profile banks
+     - 27 and 28
+   * - ``mca_top``
+     - ``clk`` of ``u_ant0`` to ``u_ant3``
+     - 32
+
+All 12 pins were ungated. The fault target copies the partition netlist with
+``B_CLK`` of ``u_fft.u_bank_b.u_macro`` moved onto the ``GCLK`` net of the
+first clock gate (``tests/cases/macro_clocks/gate_pin.py``). The check failed
+on that pin alone and named ``u_cancel.u_control_gate.u_cell``.
 
 Results on the placed netlists
 ------------------------------
