@@ -501,7 +501,7 @@ line that cannot be read ends the check with an error.
      - 5 to 7
    * - ``mca_top``
      - ``A_CLK`` of both profile banks
-     - 27 and 28
+     - 27
    * - ``mca_top``
      - ``clk`` of ``u_ant0`` to ``u_ant3``
      - 32
