@@ -105,6 +105,7 @@ module ant_cancel (
 
     mca_clock_gate u_control_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (control_enable),
         .scan_en   (scan_en),
         .gated_clk (control_clk)
@@ -142,6 +143,7 @@ module ant_cancel (
 
     mca_clock_gate u_remodulate_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (pipe_valid[3]),
         .scan_en   (scan_en),
         .gated_clk (remodulate_clk)
@@ -164,6 +166,7 @@ module ant_cancel (
 
     mca_clock_gate u_subtract_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (pipe_valid[4]),
         .scan_en   (scan_en),
         .gated_clk (subtract_clk)

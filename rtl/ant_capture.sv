@@ -57,6 +57,7 @@ module ant_capture (
 
     mca_clock_gate u_input_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (ant_valid),
         .scan_en   (scan_en),
         .gated_clk (input_clk)
@@ -77,6 +78,7 @@ module ant_capture (
 
     mca_clock_gate u_word_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (word_valid),
         .scan_en   (scan_en),
         .gated_clk (word_clk)

@@ -55,6 +55,7 @@ module ant_ctrl (
 
     mca_clock_gate u_command_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (command_enable),
         .scan_en   (scan_en),
         .gated_clk (command_clk)

@@ -180,6 +180,7 @@ module ant_fft (
 
     mca_clock_gate u_control_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (control_enable),
         .scan_en   (scan_en),
         .gated_clk (control_clk)
@@ -267,6 +268,7 @@ module ant_fft (
     // Both ports of bank B always read together.
     mca_clock_gate u_bank_a_read_gate0 (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (bank_a_read_pending0),
         .scan_en   (scan_en),
         .gated_clk (bank_a_read_clk0)
@@ -274,6 +276,7 @@ module ant_fft (
 
     mca_clock_gate u_bank_a_read_gate1 (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (bank_a_read_pending1),
         .scan_en   (scan_en),
         .gated_clk (bank_a_read_clk1)
@@ -281,6 +284,7 @@ module ant_fft (
 
     mca_clock_gate u_bank_b_read_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (bank_b_read_pending),
         .scan_en   (scan_en),
         .gated_clk (bank_b_read_clk)
@@ -398,6 +402,7 @@ module ant_fft (
 
     mca_clock_gate u_stage1_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (pipe_valid[3]),
         .scan_en   (scan_en),
         .gated_clk (stage1_clk)
@@ -457,6 +462,7 @@ module ant_fft (
 
     mca_clock_gate u_stage2_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (pipe_valid[4]),
         .scan_en   (scan_en),
         .gated_clk (stage2_clk)
@@ -488,6 +494,7 @@ module ant_fft (
 
     mca_clock_gate u_stage3_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (pipe_valid[5]),
         .scan_en   (scan_en),
         .gated_clk (stage3_clk)
@@ -523,6 +530,7 @@ module ant_fft (
 
     mca_clock_gate u_stage4_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (pipe_valid[6]),
         .scan_en   (scan_en),
         .gated_clk (stage4_clk)
@@ -783,6 +791,7 @@ module ant_fft (
 
     mca_clock_gate u_bank_a_write_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (bank_a_write_enable),
         .scan_en   (scan_en),
         .gated_clk (bank_a_write_clk)
@@ -790,6 +799,7 @@ module ant_fft (
 
     mca_clock_gate u_bank_b_write_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (fft_write_b),
         .scan_en   (scan_en),
         .gated_clk (bank_b_write_clk)

@@ -73,6 +73,7 @@ module ant_gold (
 
     mca_clock_gate u_initial_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (start),
         .scan_en   (scan_en),
         .gated_clk (initial_clk)
@@ -120,6 +121,7 @@ module ant_gold (
 
     mca_clock_gate u_sequence_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (sequence_enable),
         .scan_en   (scan_en),
         .gated_clk (sequence_clk)

@@ -71,6 +71,7 @@ module ant_pilot_ls (
 
     mca_clock_gate u_control_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (control_enable),
         .scan_en   (scan_en),
         .gated_clk (control_clk)

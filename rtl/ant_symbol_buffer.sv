@@ -83,6 +83,7 @@ module ant_symbol_buffer (
         // Address and mask load only with an access, the write data only with a write.
         mca_clock_gate u_address_gate (
             .clk       (clk),
+            .rst_n     (rst_n),
             .enable    (enable_next),
             .scan_en   (scan_en),
             .gated_clk (address_clk)
@@ -103,6 +104,7 @@ module ant_symbol_buffer (
 
         mca_clock_gate u_write_gate (
             .clk       (clk),
+            .rst_n     (rst_n),
             .enable    (write_next),
             .scan_en   (scan_en),
             .gated_clk (write_clk)
@@ -142,6 +144,7 @@ module ant_symbol_buffer (
 
         mca_clock_gate u_read_gate (
             .clk       (clk),
+            .rst_n     (rst_n),
             .enable    (read_pending),
             .scan_en   (scan_en),
             .gated_clk (read_clk)

@@ -64,6 +64,7 @@ module ant_tap_stream (
 
     mca_clock_gate u_control_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (control_enable),
         .scan_en   (scan_en),
         .gated_clk (control_clk)
@@ -119,6 +120,7 @@ module ant_tap_stream (
 
     mca_clock_gate u_square_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (pipe_valid[3]),
         .scan_en   (scan_en),
         .gated_clk (square_clk)
@@ -149,6 +151,7 @@ module ant_tap_stream (
 
     mca_clock_gate u_output_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (square_valid),
         .scan_en   (scan_en),
         .gated_clk (output_clk)
@@ -184,6 +187,7 @@ module ant_tap_stream (
 
     mca_clock_gate u_keep_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (mask_valid_in),
         .scan_en   (scan_en),
         .gated_clk (keep_clk)

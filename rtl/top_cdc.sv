@@ -94,6 +94,7 @@ module top_cdc #(
 
     mca_clock_gate u_transfer_gate (
         .clk       (ring_clk),
+        .rst_n     (1'b1),
         .enable    (commit_request),
         .scan_en   (scan_en),
         .gated_clk (transfer_clock)
@@ -138,6 +139,7 @@ module top_cdc #(
 
     mca_clock_gate u_pending_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (take_config),
         .scan_en   (scan_en),
         .gated_clk (pending_clock)

@@ -40,6 +40,7 @@ module top_combiner (
     logic input_clock;
     mca_clock_gate u_input_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (tap_valid[0]),
         .scan_en   (scan_en),
         .gated_clk (input_clock)
@@ -80,6 +81,7 @@ module top_combiner (
     logic pair_clock;
     mca_clock_gate u_pair_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (input_valid[0]),
         .scan_en   (scan_en),
         .gated_clk (pair_clock)
@@ -113,6 +115,7 @@ module top_combiner (
     logic sum_clock;
     mca_clock_gate u_sum_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (pair_valid),
         .scan_en   (scan_en),
         .gated_clk (sum_clock)
@@ -156,6 +159,7 @@ module top_combiner (
     logic tap_clock;
     mca_clock_gate u_tap_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (sum_valid),
         .scan_en   (scan_en),
         .gated_clk (tap_clock)
@@ -175,6 +179,7 @@ module top_combiner (
     logic threshold_clock;
     mca_clock_gate u_threshold_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (floor_done || partial_ready),
         .scan_en   (scan_en),
         .gated_clk (threshold_clock)

@@ -66,6 +66,7 @@ module top_metrics #(
     logic context_clock;
     mca_clock_gate u_context_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (cell_start),
         .scan_en   (scan_en),
         .gated_clk (context_clock)
@@ -112,6 +113,7 @@ module top_metrics #(
     logic excess_clock;
     mca_clock_gate u_excess_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (head_valid || excess_valid),
         .scan_en   (scan_en),
         .gated_clk (excess_clock)
@@ -150,6 +152,7 @@ module top_metrics #(
 
     mca_clock_gate u_sum_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (sum_enable),
         .scan_en   (scan_en),
         .gated_clk (sum_clock)
@@ -235,6 +238,7 @@ module top_metrics #(
 
         mca_clock_gate u_window_gate (
             .clk       (clk),
+            .rst_n     (rst_n),
             .enable    (window_enable),
             .scan_en   (scan_en),
             .gated_clk (window_clock)
@@ -300,6 +304,7 @@ module top_metrics #(
     logic work_clock;
     mca_clock_gate u_work_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    ((state == STATE_WINDOW_READ) || window_write),
         .scan_en   (scan_en),
         .gated_clk (work_clock)
@@ -359,6 +364,7 @@ module top_metrics #(
     logic divide_clock;
     mca_clock_gate u_divide_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    ((state == STATE_WINDOW_ADD) || divide_running),
         .scan_en   (scan_en),
         .gated_clk (divide_clock)
@@ -516,6 +522,7 @@ module top_metrics #(
 
     mca_clock_gate u_figure_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (figure_enable),
         .scan_en   (scan_en),
         .gated_clk (figure_clock)

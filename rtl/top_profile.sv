@@ -83,6 +83,7 @@ module top_profile #(
         logic access_clock;
         mca_clock_gate u_access_gate (
             .clk       (clk),
+            .rst_n     (rst_n),
             .enable    (write_here || read_here),
             .scan_en   (scan_en),
             .gated_clk (access_clock)
@@ -115,6 +116,7 @@ module top_profile #(
 
         mca_clock_gate u_data_gate (
             .clk       (clk),
+            .rst_n     (rst_n),
             .enable    (read_pending[1] && (read_select[1] == 1'(bank))),
             .scan_en   (scan_en),
             .gated_clk (data_clock)

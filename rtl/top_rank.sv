@@ -34,6 +34,7 @@ module top_rank #(
 
         mca_clock_gate u_rsrp_gate (
             .clk       (clk),
+            .rst_n     (rst_n),
             .enable    (rsrp_enable),
             .scan_en   (scan_en),
             .gated_clk (rsrp_clock)
@@ -130,6 +131,7 @@ module top_rank #(
     logic sort_clock;
     mca_clock_gate u_sort_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (running || (dirty && allow)),
         .scan_en   (scan_en),
         .gated_clk (sort_clock)

@@ -36,6 +36,7 @@ module top_results #(
 
         mca_clock_gate u_entry_gate (
             .clk       (clk),
+            .rst_n     (rst_n),
             .enable    (record_valid && (write_pointer == 1'(index))),
             .scan_en   (scan_en),
             .gated_clk (entry_clock)
@@ -143,6 +144,7 @@ module top_results #(
     logic word_clock;
     mca_clock_gate u_word_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (entry_count != 2'd0),
         .scan_en   (scan_en),
         .gated_clk (word_clock)
@@ -151,6 +153,7 @@ module top_results #(
     logic half_clock;
     mca_clock_gate u_half_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (read_valid),
         .scan_en   (scan_en),
         .gated_clk (half_clock)
@@ -222,6 +225,7 @@ module top_results #(
     logic output_clock;
     mca_clock_gate u_output_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (next_ready),
         .scan_en   (scan_en),
         .gated_clk (output_clock)

@@ -196,6 +196,7 @@ module top_sequencer #(
     logic applied_clock;
     mca_clock_gate u_applied_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (apply_accept),
         .scan_en   (scan_en),
         .gated_clk (applied_clock)
@@ -356,6 +357,7 @@ module top_sequencer #(
     logic symbol_clock;
     mca_clock_gate u_symbol_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (issue_swap || symbol_end),
         .scan_en   (scan_en),
         .gated_clk (symbol_clock)
@@ -415,6 +417,7 @@ module top_sequencer #(
 
     mca_clock_gate u_command_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (issue_any || cmd_valid[0]),
         .scan_en   (scan_en),
         .gated_clk (command_clock)
