@@ -896,4 +896,15 @@ register-loads:
 	  > $(LOADS_DIR)/workload.log 2>&1 || { tail -20 $(LOADS_DIR)/workload.log; exit 1; }
 	python3 flow/checks/register_loads.py report --log $(LOADS_DIR)/workload.log --out $(LOADS_DIR)
 
-.PHONY: power-breakdown power-breakdown-fault register-loads
+# BEFORE AND AFTER
+# Power tables of two breakdowns side by side, named by POWER_NAMES.
+POWER_BEFORE ?= build/power_before/breakdown.json
+POWER_AFTER  ?= $(POWER_DIR)/breakdown.json
+POWER_NAMES  ?= before after
+
+power-compare:
+	@$(call require_files,$(POWER_BEFORE) $(POWER_AFTER),power comparison)
+	python3 flow/checks/power_compare.py --before $(POWER_BEFORE) --after $(POWER_AFTER) \
+	  --names $(POWER_NAMES) --out $(POWER_DIR)/compare.rst
+
+.PHONY: power-breakdown power-breakdown-fault register-loads power-compare
