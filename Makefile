@@ -904,6 +904,7 @@ POWER_NAMES  ?= before after
 
 power-compare:
 	@$(call require_files,$(POWER_BEFORE) $(POWER_AFTER),power comparison)
+	@mkdir -p $(POWER_DIR)
 	python3 flow/checks/power_compare.py --before $(POWER_BEFORE) --after $(POWER_AFTER) \
 	  --names $(POWER_NAMES) --out $(POWER_DIR)/compare.rst
 
