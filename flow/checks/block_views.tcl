@@ -59,7 +59,7 @@ proc path_slack {pin delay} {
     if {![llength $paths]} {
         return none
     }
-    return [format "%.4f" [get_property $paths slack]]
+    return [format "%.4f" [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]]
 }
 dict for {edge patterns} $edges {
     set worst [dict create max {} min {}]

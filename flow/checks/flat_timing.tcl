@@ -122,13 +122,14 @@ puts $report [format "slack setup %.4f %.4f hold %.4f %.4f" \
 
 # PARTITION PORTS
 # The worst path through each bit of every partition port. A bit with no path names
-# what the top connects to it.
+# what the top connects to it. A pin can have paths in more than one group (rst_n reaches
+# clock gate enables too), and the worst of them counts.
 proc path_slack {pin delay} {
     set paths [find_timing_paths -through $pin -path_delay $delay]
     if {![llength $paths]} {
         return none
     }
-    return [format "%.4f" [get_property $paths slack]]
+    return [format "%.4f" [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]]
 }
 foreach partition $partitions {
     foreach pin [get_pins $partition/*] {

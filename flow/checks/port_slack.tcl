@@ -15,7 +15,7 @@ proc worst {port delay} {
     if {![llength $paths]} {
         return none
     }
-    return [format "%.4f" [get_property $paths slack]]
+    return [format "%.4f" [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]]
 }
 
 set report [open $::env(PORT_REPORT) w]
