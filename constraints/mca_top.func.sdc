@@ -68,11 +68,7 @@ set_output_delay {*}$ring -min 0.0 [get_ports {ring_out_valid ring_out_data[*]}]
 set_input_delay {*}$main -max 4.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
 set_input_delay {*}$main -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
 set_output_delay {*}$main -max 4.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
-# The flat run resolves the mean arrival to a register of its own, which at the fast
-# corner lay 0.1 ns later than the one that the top's own timing takes, and chain 8's
-# output missed hold there by 3 ps in release 1.2's first run. The chain outputs hold
-# 0.1 ns past the mean edge, so that the top's repair leaves room for that difference.
-set_output_delay {*}$main -min -0.1 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+set_output_delay {*}$main -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
 set_input_delay {*}$ring -max 16.0 [get_ports {scan_in[10]}]
 set_input_delay {*}$ring -min 0.0 [get_ports {scan_in[10]}]
 set_output_delay {*}$ring -max 16.0 [get_ports {scan_out[10]}]
