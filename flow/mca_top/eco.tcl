@@ -131,7 +131,14 @@ source $::env(FLOW_COMMON)/spares.tcl
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.05
+
+# The flat run resolves the mean arrival to a register of its own, which at the fast
+# corner lay 0.1 ns later than the one that the top's timing takes, and chain 8's output
+# missed hold there by 3 ps in release 1.2's first run. The chain outputs of clk are
+# repaired against a hold 0.2 ns past the mean edge here; the constraints keep theirs.
+set_output_delay {*}$::main -min -0.2 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
 repair_timing -hold -hold_margin 0.1
+read_constraints
 repair_timing -setup -setup_margin 0.05
 puts "partition pin diodes after repair: [protect_partition_pins sg13g2_antennanp $diode_reach]"
 global_connect
