@@ -543,3 +543,29 @@ The insertion targets were tried once on a trial tree of the top (built in a
 scratch folder, never used for the layout) with the routed partition. The
 measurement ran and gave branches of 1.45 to 1.60 ns and partition insertion
 of about 0.8 ns. These figures only show that the measurement works.
+
+Power breakdown
+---------------
+
+Sign-off gives each level's power by group and each instance's power, but not
+by unit. ``make power-breakdown`` (``flow/checks/power_breakdown.py``) reads a
+sign-off run's ``power/instances.tsv``, activity and report with the final
+netlist and DEF, and writes each level's power by unit: a unit's flops, macros
+and clock gates by their instance path, and each logic cell by the unit of the
+register or macro that its output cone reaches first. Clock tree cells, spares
+and fill form rows of their own. It also gives the flops behind a clock gate,
+each SRAM port's enable and access rate over the workload, and the clock tree's
+cells, wire and padding chains. ``POWER_BUILD`` names the build folder, so any
+earlier run can be read.
+
+The script stops on a missing file, on a line of a report, netlist or DEF that
+it cannot parse, and when the units do not add up to the reported total
+within 1%. ``make power-breakdown-fault`` cuts the partition's power report in
+the middle of a line and passes only when the script stops on that line.
+
+``make power-compare`` sets two breakdowns side by side (``POWER_BEFORE``,
+``POWER_AFTER`` and ``POWER_NAMES``) for the before-and-after tables of a
+release. ``make register-loads`` counts, on the testbench's workload run, the
+clk cycles in which each register of ``u_ant0`` and of the top's units changes
+and each clock gate's enable is high. These targets measure and judge nothing,
+so they are not in ``make checks``.
