@@ -438,11 +438,10 @@ Mutants the ports cannot show
 Some surviving mutants of the function sign-off change no port value under
 any stimulus that the interface notes allow, so no testbench run can catch
 them. We list them here so that they are not chased again. The sign-off's own
-proof, which would replace such a mutant by another, ends after 20 s of CPU on
-the whole top and leaves them undecided (signoff/pending, ``mca_top:mutants``).
-For the five survivors of release 1.1's draw, ``make check-mutant-proofs``
-proves from the RTL, with no bound, that they change no output
-(doc/checks.rst, Mutant proofs); the last column names the proof.
+proof replaces such a mutant when it ends in time; on the whole top it often
+does not. For the five survivors of release 1.1's draw, ``make
+check-mutant-proofs`` proves from the RTL, with no bound, that they change no
+output (doc/checks.rst, Mutant proofs); the last column names the proof.
 
 .. list-table::
    :header-rows: 1
@@ -451,37 +450,69 @@ proves from the RTL, with no bound, that they change no output
      - Why no port shows it
      - Own proof
    * - ``ant_ctrl``, ``phase == CANCEL`` stuck at 1 in the logic of ``busy``
-       (1.1 draw, number 4)
+       (1.1 draw, number 4; 1.2 top draw, number 3)
      - ``cancel_done`` pulses only in the cancel phase, so ``busy`` falls on
        the same cycle either way
      - ``cancel_done_only_in_cancel``
-   * - ``top_profile``, ``write_bank`` never reset (number 9)
+   * - ``top_profile``, ``write_bank`` never reset (1.1, number 9)
      - every cell loads it at its start, before its first head tap is written
      - ``write_bank_never_reset``, with ``head_valid_after_cell_start``
    * - ``mca_sync``, ``stage2`` of the configuration request never reset
-       (number 20)
+       (1.1, number 20; 1.2 top, number 20)
      - ``stage1`` is held at 0 in reset, so ``stage2`` is 0 after the first
        ``clk`` edge of any reset, and the reset synchronizer holds the main
        domain in reset for at least one edge
      - ``config_request_stage2_never_reset``
-   * - ``top_sequencer``, ``short_seen`` never reset (number 24)
+   * - ``top_sequencer``, ``short_seen`` never reset (1.1, number 24; 1.2 top,
+       number 26)
      - the partitions hold ``sts_short`` at 0 in reset, so the register is 0
        after the first edge, and its users are still in reset
      - ``short_seen_never_reset``
-   * - ``top_metrics``, ``excess`` never reset (number 28)
+   * - ``top_metrics``, ``excess`` never reset (1.1, number 28)
      - the running sums read ``excess`` only under ``take_step``, which is
-       false until a ``clk`` edge has passed out of reset, and from that edge
-       on both forms hold the same value
+       false until the excess gate has opened on an edge out of reset, and
+       from that edge on both forms hold the same value
      - ``excess_read_after_load``
-   * - ``top_metrics``, ``divide_running`` never reset (control draw, number
-       101, within its bar)
-     - the reset count of 0 ends the division on the first edge in reset
+   * - ``ant_ctrl`` of ``u_ant1``, ``busy`` stuck at 0 (1.2 top, number 34)
+     - the four partitions take the same commands in lockstep, and the top
+       reads ``sts_busy`` of all four through an OR, so ``u_ant0``'s flag
+       stands for it
      - none
    * - ``top_profile``, ``read_bank`` stuck at 0 for bank 0 (control draw,
-       number 94, within its bar)
+       1.1 number 94, 1.2 top number 93, within its bar)
      - the extra reads of bank 0 lose to a write there, and their data is
        never selected for ``res_data``
      - none
+
+The partition's own draw of release 1.2 (90% and 75% in control, both within
+their bars) leaves these survivors that the clock gates and the skipped
+accesses brought in. No testbench of the block can catch them, because each
+changes only what a port never shows, so no extra bench was added for them.
+They stay listed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant (1.2 partition draw)
+     - Why no port shows it
+   * - 4, ``u_symbol_buffer.read_register`` never reset
+     - the register now loads only in the cycle after a read of its buffer,
+       and every use of ``read_data`` follows such a read; a proof of this
+       from the RTL did not end within 770 s of PDR and is not in
+       ``make check-mutant-proofs``
+   * - 110 (control), ``u_pilot_ls.running`` never reset
+     - a reset during a load leaves a stray load of 100 words that ends
+       unheeded in the idle phase; a cell command within about 100 cycles of
+       the reset's end would meet it at the partition's ports, but the top
+       sends no cell before a whole symbol has been captured after a reset.
+       A miter of the partition alone fails on it, and no proof at the top
+       was written
+   * - 112 (control), ``!skip_read0`` stuck at 1
+     - a skipped bank A read is made after all; its data is zeroed by the
+       butterfly as before, so only power changes
+   * - 113 (control), ``u_symbol_buffer.read_enable[1]`` stuck at 1
+     - the buffer reads in cycles in which nothing takes its data, since the
+       read register loads only after a requested read; only power changes
 
 The reset runs still cover the situations these mutants aim at: a short
 symbol right before ``rst_n``, and ``rst_n`` after an odd number of cells with
