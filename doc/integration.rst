@@ -57,26 +57,32 @@ are asynchronous. A chain by the ``clk`` pin carries most of the insertion
 delay, ahead of the split between the partitions' trunk and the top's own
 tree, so that every path inside the block shares it.
 
-.. list-table:: Insertion of ``clk``, func mode, flat timing with extracted parasitics (runs/release_1_0_1.rst)
+.. list-table:: Insertion of ``clk``, func mode, flat timing with extracted parasitics (runs/release_1_2.rst)
    :header-rows: 1
 
    * - Figure
      - Slow corner
      - Fast corner
    * - Pin to every flop and SRAM clock pin
-     - 4.663 to 4.910 ns (window 4.3 to 5.1 ns)
-     - 1.819 to 1.969 ns
+     - 4.610 to 4.912 ns (window 4.3 to 5.1 ns)
+     - 1.782 to 2.066 ns
    * - Pin to each partition clock port
-     - 3.884 to 3.904 ns
-     - 1.583 to 1.590 ns
+     - 3.906 to 3.917 ns
+     - 1.655 to 1.661 ns
    * - Skew over every sink
-     - 0.247 ns
-     - 0.150 ns
+     - 0.302 ns
+     - 0.284 ns
 
-Every sink lies at least 0.19 ns inside the window at the slow corner (0.364
-ns from its start, 0.190 ns from its end), and the branches lie within 0.016 ns
-of their 3.9 ns target. Chip integration should still take 5.1 ns as the
-block's latest arrival, since the window is what the block guarantees.
+Every sink lies at least 0.15 ns inside the window at the slow corner
+(0.310 ns from its start, 0.188 ns from its end), and the branches lie within 0.03 ns of their 3.9 ns target. Chip
+integration should still take 5.1 ns as the block's latest arrival, since the
+window is what the block guarantees.
+
+Most registers of release 1.2 sit behind clock gates, which are open in scan
+shift and while a reset is asserted. Inside the partition each gate of the RTL
+is copied down to the leaves of the tree, one copy for every seven registers,
+and the SRAMs hang on the ungated clock (specification, Gates and SRAMs in the
+partition tree).
 
 ``ring_clk`` reaches its 338 registers 0.97 to 1.05 ns after its pin at the
 slow corner. It has no window, because the register ring runs at 40 ns and
@@ -171,11 +177,17 @@ each pin only the strap ends at the two edges, and the LEF view the whole
 straps. The partitions carry their grid on
 Metal5 and TopMetal1 and are joined to the top's TopMetal2 by vias only. The
 static IR drop budget is 2.0% inside a partition and 1.0% in the top, 3% of the
-chip's share in sum; sign-off measured 0.050% in the partition and 0.095% in
-the top, fed at the strap ends (release 1.0.1).
+chip's share in sum; sign-off measured 0.055% in the partition and 0.051% in
+the top, fed at the strap ends (release 1.2).
+
+On the workload case (2 symbols of 12 cells) at the typical corner the block
+draws 61.69 mW, 14.36 mW in each partition by its own run and 4.3 mW in the
+top's own cells, and spends 1,814 nJ per processed cell (release 1.1: 94.26
+mW and 2,772 nJ). The clock gates make the current follow the processing:
+between cells and while idle most registers and leaf buffers stand still.
 
 The rows' free space holds the kit's decap cells where they fit:
-1.915 nF in each partition and 4.508 nF in the top's own rows, 12.17 nF over
+1.930 nF in each partition and 4.515 nF in the top's own rows, 12.23 nF over
 the block at the typical corner (specification, Spare cells and decap). No
 dynamic IR analysis was run, so these figures are not yet set against a
 switching current.
@@ -311,30 +323,25 @@ and 9 on ``clk`` in the top and 10 on ``ring_clk``. Shift runs at 40 ns with
 pins. In functional mode both are held low.
 
 Both levels hold spare cells for changes in metal only, each named
-``spare_<island>_<kind>_<n>``: 204 in each partition (24 scan flops) and 306 in
-the top (36 scan flops). Their inputs are tied low, their outputs are open,
-and no spare flop is on a scan chain, so the chain lengths above hold
-(specification, Spare cells and decap).
+``spare_<island>_<kind>_<n>``: 252 in each partition (18 scan flops, 54 ties)
+and 336 in the top (24 scan flops, 72 ties), in islands of 4 NAND2, 3 NOR2, 3
+inverters, 2 AOI21, 2 OAI21, a MUX2, an XOR2, 4 buffers and 2 flops. Their
+inputs are tied low, their outputs are open, and no spare flop is on a scan
+chain (specification, Spare cells and decap). Release 1.2 is rebuilt from the
+RTL with this fresh pool and uses none of it. The shared-pilots bits that 1.1
+held in spare flops are ordinary registers of ``top_metrics`` again, on the
+chains.
 
-Release 1.1 uses 118 of the top's spares for the shared-pilots flag
-(specification, Metal-only change 1.1), six of them flops:
-``spare_2_flop_1``, ``spare_6_flop_0``, ``spare_8_flop_1``,
-``spare_10_flop_1``, ``spare_11_flop_1`` and ``spare_15_flop_0``, which hold
-``u_metrics.shifts_seen[5:0]``. They are clocked from leaves of ``clk`` and
-reset by the main reset like the metrics unit's flops, but their scan enable
-stays tied low and their scan input tied, so they are on no chain. The chains
-keep the lengths of 1.0.1 (2,850, 2,522 and 338 flops in the top, 998 and 997
-in each partition), and scan neither loads nor observes these six bits. A
-test that needs them must reach them in functional mode: each record that kept
-a tap sets the bit of its shift, and a later record of the same symbol and
-shift reads it as its flag.
+The chains of release 1.2 hold 1,000 flops each in the partitions (chains 0 to
+7), 2,666 and 2,713 on ``clk`` in the top (8 and 9) and 338 on ``ring_clk``
+(10), and shift at 40 ns.
 
 What was run
 ------------
 
 Both levels were signed off by the machine's sign-off command in one
 ``make signoff`` run from a clean checkout, partition first, and the own
-checks ran on the routed netlists after it (runs/release_1_0_1.rst). The
+checks ran on the routed netlists after it (runs/release_1_2.rst). The
 figures above come from that run unless they name another.
 
 - The top's sign-off times each partition by its Liberty view, so its slack
@@ -356,5 +363,9 @@ figures above come from that run unless they name another.
   Liberty are 1.0.1's. Its top is SIGNOFF OPEN on the mutant check alone, a
   'tool:' row whose five survivors our own proofs show to change no output,
   so the top's release bars fail on that item (runs/release_1_1.rst).
+- Release 1.2 (commit 727632f, tag ``v1.2``) is the power re-spin, rebuilt from
+  the RTL. Both levels are signed off with the power goals in, and the release
+  bars pass on both (runs/release_1_2.rst). The figures of this note are
+  1.2's unless they name another release.
 - Not run: a flat DRC of the whole block with the extra rules, a dynamic IR
   analysis, and any check of the block against the chip's real supply pads.

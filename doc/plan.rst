@@ -567,25 +567,25 @@ only the final route gets decaps, and the padding rounds route without them.
      - ``sg13g2_decap_4``
      - Capacitance
    * - ``mca_antenna``
-     - 52,844
-     - 2,259
-     - 1.915 nF
+     - 53,261
+     - 2,251
+     - 1.930 nF
    * - ``mca_top``, own rows
-     - 124,349
-     - 5,418
-     - 4.508 nF
+     - 124,586
+     - 5,380
+     - 4.515 nF
    * - block, top and four partitions
      -
      -
-     - 12.17 nF
+     - 12.23 nF
 
 Each cell's capacitance comes from the kit's netlist and typical models. An
 ngspice AC run at 1 MHz, with the cell biased at 1.2 V and 25 C, gives
 35.47 fF for ``sg13g2_decap_8`` and 17.92 fF for ``sg13g2_decap_4``
 (``make decap-capacitance``, which also totals each level's counts from its
-``final_cells.rpt``). The counts come from the release 1.0.1 build
-(runs/release_1_0_1.rst); the first build with decaps (run record Spare cells
-and decap build) had 9 cells fewer of each kind in the top. No dynamic IR
+``final_cells.rpt``). The counts come from the release 1.2 build
+(runs/release_1_2.rst); release 1.0.1 had 1.915 nF in the partition and
+4.508 nF in the top. No dynamic IR
 analysis is run, so what the decaps do for supply noise is not measured.
 
 Power
@@ -616,7 +616,8 @@ Budget
 ~~~~~~
 
 Each unit's share covers its flops, macros, clock gates and the logic cells
-that the breakdown gives it. The shares add up to the targets.
+that the breakdown gives it, leakage included. The shares add up to the
+targets.
 
 .. list-table:: Partition, 17.0 mW
    :header-rows: 1
@@ -624,23 +625,23 @@ that the breakdown gives it. The shares add up to the targets.
    * - Unit
      - Budget (mW)
    * - ``u_fft`` (banks 6.0)
-     - 9.5
+     - 11.9
    * - ``u_symbol_buffer``
-     - 1.0
+     - 0.8
    * - ``u_cancel``
-     - 0.6
-   * - ``u_tap_stream``
      - 0.5
+   * - ``u_tap_stream``
+     - 0.4
    * - ``u_capture``
      - 0.4
    * - ``u_gold``
-     - 0.3
+     - 0.2
    * - ``u_ctrl`` and ``u_pilot_ls``
      - 0.2
    * - clock tree
      - 2.5
-   * - ports, repair buffers, spares, fill and leakage
-     - 2.0
+   * - ports, spares and fill
+     - 0.1
 
 .. list-table:: Block, 80.0 mW
    :header-rows: 1
@@ -657,11 +658,11 @@ that the breakdown gives it. The shares add up to the targets.
      - 1.2
    * - ``u_rank``, ``u_results``, ``u_sequencer``
      - 1.7
-   * - ``u_ring_node``, ``u_cdc``
+   * - ``u_ring_node``, ``u_cdc`` and the reset synchronizers
      - 0.4
    * - top's clock tree
      - 3.5
-   * - ports, repair buffers, spares, fill and leakage
+   * - spares and fill
      - 0.7
 
 Partition clock gates
@@ -1763,3 +1764,70 @@ a 'tool:' row, and ``make check-mutant-proofs`` stands in with unbounded
 proofs that all five change no output. So the top's verdict is SIGNOFF OPEN,
 and its release bars fail on this item alone; 1.1 is released on that basis,
 with neither the design nor the draw changed.
+
+Release 1.2
+-----------
+
+Release 1.2 is the first re-spin of both levels after release, and its job is
+power (section Power). It is built from the RTL, with the same second partition
+constraint set, one partition GDS in all four places and a fresh spare pool;
+the metal-only stage of 1.1 and its frozen check stay in tag ``v1.1``.
+
+What changed from 1.1, and why:
+
+- Clock gates on every register group that holds in most cycles, 29 in the
+  partition's RTL and 21 in the top's, because a flop of the kit spends about
+  3.3 to 5 uW on its clock pin whether its data changes or not. Every gate
+  stays open in scan shift and while the reset is asserted.
+- The partition leaves out at least 240 transform-bank accesses a cell whose
+  data no consumer reads (more where few taps are kept), and holds the shared datapaths' inputs at zero outside their
+  valid cycles.
+- The partition's tree aims its leaves at 130 ps, copies each gate down to a
+  leaf group of seven registers, and gives the SRAMs leaves of the ungated
+  clock; the top lays its padding chains by script from small cells and centres
+  its registers in the insertion window.
+- The top repairs its chain outputs against a hold 0.2 ns past the mean edge in
+  its closing stage, because the flat run's reference register lies up to 0.1
+  ns later at the fast corner.
+
+One ``make signoff`` run from a clean checkout of commit 727632f
+(runs/release_1_2.rst) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Partition sign-off
+     - PASS, +1.057 / +0.131 ns
+     - PASS, +0.787 / +0.128 ns
+   * - Top sign-off
+     - OPEN (mutants, a 'tool:' row), +0.737 / +0.107 ns
+     - PASS, +0.825 / +0.114 ns
+   * - Partition power, workload
+     - 20.13 mW
+     - 14.36 mW (goal 17.0)
+   * - Block power, workload
+     - 94.26 mW
+     - 61.69 mW (goal 80.0)
+   * - Energy per processed cell, partition and block
+     - 592 and 2,772 nJ
+     - 422 and 1,814 nJ
+   * - Flat setup / hold, second budget
+     - +0.567 / +0.121 ns
+     - +0.667 / +0.055 ns
+   * - Sinks of ``clk``, slow corner
+     - 4.665 to 4.912 ns (margins 0.365 and 0.188 ns)
+     - 4.610 to 4.912 ns, margins 0.310 and 0.188 ns (fast 1.782 to 2.066)
+   * - Branches, slow corner
+     - 3.884 to 3.904 ns
+     - 3.906 to 3.917 ns
+   * - Mutants, top and partition
+     - 83.3% (tool: row) and 90%
+     - 86.7% and 90%
+
+Every own check passes but ``check-weak-bound``, whose bound is missed as
+before (signoff/pending, ``weak_bound``). The budgets of the Power section hold
+for every unit (runs/release_1_2.rst gives each unit's figure).
+

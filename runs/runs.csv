@@ -43,3 +43,6 @@ release_1_1_candidate_flat_second_budget,flat,0.567,0.000,0.121,-,-,-
 release_1_1_antenna_signoff,signoff,1.057,0.000,0.131,0,0,1904521
 release_1_1_top_signoff,signoff,0.737,0.000,0.107,0,0,10478214
 release_1_1_flat_second_budget,flat,0.567,0.000,0.121,-,-,-
+release_1_2_antenna_signoff,signoff,0.787,0.000,0.128,0,0,1904521
+release_1_2_top_signoff,signoff,0.825,0.000,0.114,0,0,10478214
+release_1_2_flat_second_budget,flat,0.667,0.000,0.055,-,-,-
