@@ -15,141 +15,142 @@ and the top `mca_top`, which combines the antennas. This build tracks 12 cells
 
 <img src="doc/images/mca_top.png" alt="mca_top, routed" height="320"> <img src="doc/images/mca_antenna.png" alt="mca_antenna, routed" height="200">
 
-**Release 1.0.1** is commit 877660a (tag `v1.0.1`). Both levels pass
-sign-off and the release bars; one functional target, cancellation depth, is
-missed and listed below. Release 1.0 (commit 54a79bd, tag `v1.0`) stays
-buildable from its tag.
+**Release 1.2** is commit 727632f (tag `v1.2`): power recovery on the
+locked workload, rebuilt from the RTL with a fresh spare pool. Both levels
+carry clock gates on every register group that holds in most cycles (29 in the
+partition's RTL, copied to 290 cells at the leaves of its tree, and 21 in the
+top), the partition leaves out transform-bank accesses whose data no consumer
+reads and holds its shared datapaths still outside their valid cycles, and the
+clock trees fill their leaves and lay the top's padding chains compactly. The
+partition draws 14.36 mW against 20.13 mW in 1.1 (goal 17.0), and the block
+61.69 mW against 94.26 mW (goal 80.0). Its `make signoff` run from a clean
+checkout ends SIGNOFF PASS on both levels with the power goals in, and every
+own check passes but `check-weak-bound` (runs/release_1_2.rst).
 
-**Release 1.1** is commit 9d763ae (tag `v1.1`): the first change of the
-released block, a `shared_pilots` flag in record word 0, bit 1, which marks
-the readings that an earlier same-shift cell's cancellation residue may bound.
-It is made in metal only on 1.0.1's spare cells (118 of 306; no cell added,
-removed or moved). Its `make signoff` run from a clean checkout ends SIGNOFF
-PASS on the partition, whose netlist, SPEF, LEF and Liberty are 1.0.1's, and
-SIGNOFF OPEN on the top, with one open item: its mutant draw catches 25 of 30
-against 26, with five survivors that change no output. The sign-off command's
-proof that would replace them runs out of time on the whole top, so
-`signoff/pending` lists this as a 'tool:' row, and our own proofs
-(`make check-mutant-proofs`) stand in. The top's release bars fail on that
-item alone (runs/release_1_1.rst, runs/mutant_proofs.rst).
+Release 1.1 (commit 9d763ae, tag `v1.1`) added the `shared_pilots` flag of
+record word 0 in metal only, release 1.0.1 (commit 877660a, tag `v1.0.1`) the
+block's views, hand-off constraints, spares and decaps, and release 1.0
+(commit 54a79bd, tag `v1.0`) closed the design. Each stays buildable from its
+tag; the metal-only stage of 1.1 and its frozen check live in tag `v1.1`.
 
 ## Targets and results
 
 Figures at the slow corner (1.08 V, 125 C) with 5% OCV unless a row says
-otherwise. "Sign-off" is the machine's `signoff` command. Every figure comes
-from the `make signoff` run of commit 877660a from a clean checkout
-(runs/release_1_0_1.rst) unless its row names another run.
+otherwise, and power at sign-off's power corner (typical, 1.20 V, 25 C) on the
+workload case. "Sign-off" is the machine's `signoff` command. Every figure
+comes from the `make signoff` run of commit 727632f from a clean checkout
+(runs/release_1_2.rst) unless its row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 10 ns, both levels | met | release 1.0.1 run |
-| Partition setup / hold slack, every mode and corner | >= 0 | +1.057 / +0.131 ns | partition sign-off |
-| Top setup / hold slack, every mode and corner (partitions by their Liberty views) | >= 0 | +0.825 / +0.107 ns | top sign-off |
-| Flat setup / hold across both levels, func and scan_shift, extracted | >= 0 | +0.657 ns (slow) / +0.121 ns (fast) | `check-flat`, runs/flat_timing_second_budget.rst |
-| Partition ports in all four instances, second budget | >= 0 | every port met | runs/partition_budgets.rst |
-| Insertion window, block pin to every sink of `clk`, slow | 4.3 to 5.1 ns, 0.15 ns inside each end | 4.663 to 4.910 ns, margins 0.364 and 0.190 ns (fast 1.819 to 1.969) | `check-flat` |
-| Partition clock port to its sinks | <= 2.7 ns | 0.91 ns | `check-flat` |
-| Top branches, slow | within 0.03 ns of 3.9 ns | 3.884 to 3.904 ns | `check-flat` |
-| Skew over every sink of `clk` | <= 0.8 ns | 0.247 ns | `check-flat` |
-| West and east edges against neighbours at 5.1 ns (slow) and 2.05 ns (fast) | >= 0 | setup +0.583, hold +0.489 ns | `check-flat` |
+| Clock | 10 ns, both levels | met | release 1.2 run |
+| Partition power, workload | <= 17.0 mW | 14.36 mW (1.1: 20.13) | partition sign-off `power`, `goals` |
+| Block power, workload, each partition by its own run | <= 80.0 mW | 61.69 mW (1.1: 94.26) | top sign-off `power`, `goals` |
+| Energy per processed cell | | partition 422 nJ, block 1,814 nJ (1.1: 592 and 2,772) | `cell_energy_nj` |
+| Partition setup / hold slack, every mode and corner | >= 0 | +0.787 / +0.128 ns | partition sign-off |
+| Top setup / hold slack, every mode and corner (partitions by their Liberty views) | >= 0 | +0.825 / +0.114 ns | top sign-off |
+| Flat setup / hold across both levels, func and scan_shift, extracted | >= 0 | +0.667 ns (slow) / +0.055 ns (fast) | `check-flat` |
+| Partition ports in all four instances, second budget | >= 0 | every port met | `check-flat` |
+| Insertion window, block pin to every sink of `clk`, slow | 4.3 to 5.1 ns, 0.15 ns inside each end | 4.610 to 4.912 ns, margins 0.310 and 0.188 ns (fast 1.782 to 2.066) | `check-flat` |
+| Partition clock port to its sinks | <= 2.7 ns | 0.995 ns | `check-flat` |
+| Top branches, slow | within 0.03 ns of 3.9 ns | 3.906 to 3.917 ns | `check-flat` |
+| Skew over every sink of `clk` | <= 0.8 ns | 0.302 ns | `check-flat` |
+| West and east edges against neighbours at 5.1 ns (slow) and 2.05 ns (fast) | >= 0 | setup +0.517, hold +0.470 ns | `check-flat` |
 | Throughput | <= 2,700 cycles a cell | 2,669 | bench `workload` |
 | Cancellation depth, flat and two-path | <= -40 dB | -26.0 and -27.2 dB, **missed** | model, doc/signal.rst |
 | Weak cell of the review symbol | sinr_q8 >= 576 | 234, **missed** | `check-weak-bound` |
-| Partition cells (synthesis) | planned 16,000 | 14,015 logic cells | partition sign-off `size` |
-| Top cells (synthesis, NUM_CELLS 12) | planned 20,000 | 18,951 logic cells | top sign-off `size` |
-| Cells of both levels | about 77,000 | 75,011 | top sign-off `levels` |
+| Partition cells (synthesis) | planned 16,000 | 14,547 logic cells | partition sign-off `size` |
+| Top cells (synthesis, NUM_CELLS 12) | planned 20,000 | 19,361 logic cells | top sign-off `size` |
+| Cells of both levels | about 77,000 | 77,549 | top sign-off `levels` |
 | Partition outline | <= 1,905,000 um2, aspect 1.25 to 1.35 | 1,904,521 um2, 1.294 | partition sign-off `goals` |
 | Top outline | <= 10,480,000 um2 | 10,478,214 um2 | top sign-off `goals` |
-| Partition utilization at the floorplan | 52% | 51.9% | `make check-floorplan` |
-| Static IR drop | partition 2.0%, top 1.0% | 0.050%, 0.095% | sign-off `ir` |
+| Partition utilization at the floorplan | 52% | 52.2% | `make check-floorplan` |
+| Static IR drop | partition 2.0%, top 1.0% | 0.055%, 0.051% | sign-off `ir` |
 | DRC, LVS | no marker | 0 and clean at both levels | sign-off `drc`, `lvs` |
-| Power, workload | | partition 20.1 mW, block 94.2 mW | sign-off `power` |
 | Scan shift | every chain | 11 chains pass at 40 ns | `check-scan` |
-| Coverage, lines / branches | 90% | top 99.5% / 98.4%, partition 100% / 99.6% | sign-off `coverage` |
-| Mutants caught | 85%, control 70% | top 86.7% (26 of 30) and 90%, partition 90% | sign-off `mutants` |
+| Coverage, lines / branches | 90% | top 99.5% / 97.2%, partition 100% / 99.7% | sign-off `coverage` |
+| Mutants caught | 85%, control 70% | top 86.7% (26 of 30) and 95%, partition 90% and 75% | sign-off `mutants` |
 | Mask loop | <= 7 cycles | 6 cycles | `check-mask-loop` |
-| Block timed by its own views against the flat run | within 0.2 ns | within 0.149 ns at every edge | `check-block-views` |
+| Block timed by its own views against the flat run | within 0.2 ns | within 0.186 ns at every edge | `check-block-views` |
 | Hand-off SDCs against the flow's | the same worst slack | 17 of 17 rows equal | `check-handoff-sdc` |
-| Spare cells | 1 to 2% of each level | partition 204 (1.5%), top 306 (1.6%) | `final_cells.rpt` |
-| Decap | | partition 1.915 nF, top's own rows 4.508 nF | `make decap-capacitance` |
+| Spare cells | 1 to 2% of each level | partition 198 (1.8% with ties), top 264 (1.7%) | `final_cells.rpt` |
+
+## Power
+
+Sign-off's power groups and our breakdown by unit (`make power-breakdown`,
+doc/checks.rst) of release 1.1's run and of release 1.2's, in mW at the
+typical corner on the workload case (runs/release_1_2.rst has every row):
+
+| Level and group | 1.1 | 1.2 |
+|---|---|---|
+| Partition, sequential | 8.33 | 4.16 |
+| Partition, clock tree and gates | 3.19 | 2.31 |
+| Partition, macros (transform banks, symbol buffers) | 6.18 | 5.61 |
+| Partition, combinational | 2.43 | 2.27 |
+| **Partition** | **20.13** | **14.36** |
+| Top's own cells, sequential | 7.83 | 1.14 |
+| Top's own cells, clock tree and gates | 4.95 | 2.07 |
+| Top's own cells, profile SRAMs and combinational | 0.98 | 1.05 |
+| **Block** (four partitions and the top's own cells) | **94.26** | **61.69** |
+
+By unit, the partition's transform fell from 12.88 to 11.49 mW (banks 6.02 to
+5.61), its symbol buffers from 1.28 to 0.37 and its cancel unit from 0.92 to
+0.18; the top's metrics unit fell from 3.20 to 0.20 mW and its combiner from
+1.90 to 0.22. 1,919 of the partition's 2,000 flops and all but 349 of the
+top's own now sit behind a clock gate.
 
 ## Status
 
-Both levels are signed off: the `make signoff` run of commit 877660a from a
-clean checkout ends SIGNOFF PASS on `mca_antenna` and on `mca_top`, with the
-same partition GDS in all four places, and every own check passes but one
-(runs/release_1_0_1.rst). The release bars pass on both levels from the same
-checkout: SIGNOFF PASS, 30 and 31 checks.
+Both levels are signed off: the `make signoff` run of commit 727632f from a
+clean checkout ends SIGNOFF PASS on `mca_antenna` (29 checks) and on `mca_top`
+(30 checks), the power goals included, with the same partition GDS in all four
+places, and every own check passes but `check-weak-bound`
+(runs/release_1_2.rst). The release bars pass on both levels from the
+same checkout: SIGNOFF PASS, 30 and 31 checks, and `make handoff` writes the
+53 hand-off files.
 
-The 1.1 change (doc/plan.rst, Metal-only change 1.1, and Release 1.1): the flag was defined in the interface notes, reviewed before its
-RTL (doc/design_review.rst, Shared-pilots flag review), built in
-`top_metrics`, and checked by the model, its self-checks and three new bench
-cases, each of which fails on the 1.0.1 RTL. The flow rebuilds 1.0.1's top
-byte for byte from committed files (rtl/base) and maps the change onto its
-spares; sign-off's frozen check passes with 0 cells added, removed, resized or
-moved and 220 nets rerouted. Flat timing passes every target (setup +0.567 ns,
-hold +0.121 ns, sinks 4.665 to 4.912 ns). The partition's netlist, LEF and
-Liberty are 1.0.1's byte for byte, and its GDS differs only in the dates that
-each write stamps into it.
+What changed from 1.1 (doc/plan.rst, Power and Release 1.2):
 
-What changed from 1.0 (doc/plan.rst, Release 1.0.1):
-
-- The block's own LEF and Liberty views are handed off, and
-  `check-block-views` times the block by them between neighbour registers.
-- The hand-off SDCs are written from the final databases with every reference
-  register resolved, so they stand alone; `check-handoff-sdc` shows them equal
-  to the flow's.
-- The clock is centred in its windows: the closing stage raises clock gates
-  whose registers come out late and trims the padding chains by cell size, so
-  every sink lies at least 0.19 ns inside the window and the branches within
-  0.016 ns of 3.9 ns.
-- Both levels carry spare cells for changes in metal only, and decaps in the
-  rows' free space.
-
-What was closed before 1.0.1:
-
-- The clock sits in its insertion window. A common chain by the clock pin
-  carries the added delay ahead of the split between the partitions' trunk and
-  the top's tree, so reconvergence removes its OCV (doc/plan.rst, Clock
-  insertion; runs/clock_window.rst).
-- The partition was rebudgeted once from the flat run: its second constraint
-  set (constraints/) takes a source latency of 3.8 to 4.0 ns from the measured
-  branches and splits each interface's flat slack evenly between the top and
-  the partition; the first set stays in constraints/first_budget
-  (runs/partition_rebudget.rst, runs/partition_budgets.rst).
-- The top's rtl check passes. It had paired a one-bit unpacked array in
-  reverse order; the array is now packed (a0e6cff).
-- The top's mutants reach 26 of 30: the `sinr` case holds two cells whose
-  RSRPs differ only in bit 2.
+- Clock gates on every register group that holds in most cycles: 29 in the
+  partition's RTL and 21 in the top's, each behind the `mca_clock_gate`
+  wrapper, open in scan shift and while the reset is asserted. Before the RTL
+  landed, a review with no part in the changes worked each gate and access
+  through stalls, the mask loop, configuration changes, scan and the resets
+  (doc/design_review.rst, Power changes review).
+- The partition's transform leaves out at least 240 bank accesses a cell whose
+  data no consumer reads, and its shared datapaths stay still outside their
+  valid cycles.
+- The partition's tree fills its leaves (130 ps aim), copies each gate to a
+  leaf group of seven registers so that the gated branches are no longer the
+  longest, and clocks the SRAMs from the ungated clock only
+  (`make check-macro-clocks`). The top lays its padding chains compactly from
+  small cells.
+- The top is built from its RTL again; the metal-only stage of 1.1 stays in
+  tag `v1.1`. Both levels carry a fresh spare pool weighted by what 1.1 used.
+- The flat check finds the spare cells by query and fails on any other driver
+  without parasitics.
 
 What is open:
 
 - Cancellation. A strong cell's own cancellation leaves -26.0 dB (flat) and
   -27.2 dB (two-path) against a target of -40 dB, and a cell 20 dB weaker of
-  the same shift reads sinr_q8 234 against a bound of 576. The edge fill met
-  the depth near tap 0 but failed its review (it distorts the delay figures of
-  delayed cells and makes absent cells read as present), and fills from
-  averaged end pilots and taper windows did not close it (doc/signal.rst,
-  Cancellation; doc/design_review.rst). `make check-weak-bound` fails on it, and
-  two model tests stand as strict expected failures.
+  the same shift reads sinr_q8 234 against a bound of 576
+  (doc/signal.rst, Cancellation; signoff/pending, `weak_bound`).
+  `make check-weak-bound` fails on it, and two model tests stand as strict
+  expected failures.
+- Mutants that no port shows (doc/verification.rst): the top's draw leaves 5
+  survivors, four of them covered by our own proofs
+  (`make check-mutant-proofs`), and the partition's leaves four that the gates
+  and skipped accesses brought in, without a proof. Both draws pass their bars
+  with the main bench alone, so no extra bench was added: none could reach
+  these mutants through the ports.
 - Not run: the kit's extra DRC rules and density on the top (sign-off leaves
   them out for over 10,000 cells, releases included), density on the
-  partition, and a dynamic IR analysis, so the decaps are not yet set
-  against a switching current. The top's sign-off times the
-  partitions by their Liberty views; flat timing covers the whole block.
+  partition, a dynamic IR analysis, and the differential run of 1.1's RTL
+  beside 1.2's as a project check.
 - The sign-off command's rtl check reads a one-bit unpacked array in reverse
-  element order. The design no longer holds such a register array, and no own
-  check guards against a new one.
-
-- The top's mutants after the 1.1 change: 25 of 30 caught against 26. The
-  five survivors change no output: `make check-mutant-proofs` proves each from
-  the RTL with no bound (doc/checks.rst, Mutant proofs; runs/mutant_proofs.rst).
-  The sign-off command's own proof, which would replace such mutants, ends
-  after 20 s of CPU on the whole top and left them undecided, where it had
-  proved one of them (number 28) in 1.0.1's run. `signoff/pending` lists this
-  as a 'tool:' row, so the top's verdict stays SIGNOFF OPEN and its release
-  bars fail on this one item; our proofs stand in for it, and the design and
-  the draw are unchanged.
+  element order. The design holds no such register array, and no own check
+  guards against a new one.
 
 `signoff/pending` lists each open item with its figure and cause. runs/
 holds the table of runs (runs/runs.csv, runs/signoff.csv) and a record of each
@@ -174,7 +175,8 @@ from `$FLOW_HOME`.
   sign-off command on the partition and then on the top, and then the own
   checks on the routed netlists (flat timing, the block timed by its own
   views, hand-off constraints, scan shift, reset state, mask loop, weak-cell
-  bound, TopMetal2 spacing, clock slew, each with its fault target).
+  bound, TopMetal2 spacing, clock slew, mutant proofs, SRAM clock pins, each
+  with its fault target).
   `make signoff SIGNOFF_ARGS=--record` also writes the figures to
   runs/signoff.csv.
 - `make release` applies the release bars to both levels, after
@@ -184,6 +186,8 @@ from `$FLOW_HOME`.
   (doc/integration.rst lists them). Its SDCs name the reference register of
   every port budget as resolved in the final databases, so they stand alone
   (`make handoff-sdc` writes only these).
+- `make power-breakdown` splits a sign-off run's power by unit, SRAM port and
+  clock tree, and `make power-compare` sets two breakdowns side by side.
 
 ## Documents
 
