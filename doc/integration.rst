@@ -186,6 +186,29 @@ top's own cells, and spends 1,814 nJ per processed cell (release 1.1: 94.26
 mW and 2,772 nJ). The clock gates make the current follow the processing:
 between cells and while idle most registers and leaf buffers stand still.
 
+.. list-table:: Block power by group, typical corner, workload case (mW)
+   :header-rows: 1
+
+   * - Group
+     - Release 1.1
+     - Release 1.2
+   * - Four partitions
+     - 80.51
+     - 57.43
+   * - Top's own sequential cells
+     - 7.83
+     - 1.14
+   * - Top's own clock tree and gates
+     - 4.95
+     - 2.07
+   * - Top's own logic and profile SRAMs
+     - 0.98
+     - 1.05
+   * - Block
+     - 94.26
+     - 61.69
+
+
 The rows' free space holds the kit's decap cells where they fit:
 1.930 nF in each partition and 4.515 nF in the top's own rows, 12.23 nF over
 the block at the typical corner (specification, Spare cells and decap). No

@@ -1827,6 +1827,47 @@ One ``make signoff`` run from a clean checkout of commit 727632f
      - 83.3% (tool: row) and 90%
      - 86.7% and 90%
 
+Power by group and by unit, in mW at the typical corner on the workload case
+(``make power-breakdown`` and ``make power-compare`` on both runs; the full
+tables are in runs/release_1_2.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group or unit
+     - Release 1.1
+     - Release 1.2
+   * - Partition: sequential / clock / combinational / macros
+     - 8.33 / 3.19 / 2.43 / 6.18
+     - 4.16 / 2.31 / 2.27 / 5.61
+   * - Partition: ``u_fft`` / ``u_symbol_buffer`` / ``u_cancel``
+     - 12.88 / 1.28 / 0.92
+     - 11.49 / 0.37 / 0.18
+   * - Partition: ``u_tap_stream`` / ``u_capture`` / ``u_gold`` / ``u_ctrl`` and ``u_pilot_ls``
+     - 0.64 / 0.51 / 0.41 / 0.25
+     - 0.17 / 0.28 / 0.10 / 0.04
+   * - Partition: clock tree without gates
+     - 3.19
+     - 1.68
+   * - Partition total
+     - 20.13
+     - 14.36
+   * - Top's own cells: sequential / clock / combinational / profile SRAMs
+     - 7.83 / 4.95 / 0.49 / 0.49
+     - 1.14 / 2.07 / 0.56 / 0.49
+   * - Top: ``u_metrics`` / ``u_combiner`` / ``u_profile``
+     - 3.20 / 1.90 / 1.13
+     - 0.20 / 0.22 / 0.59
+   * - Top: ``u_rank`` / ``u_results`` / ``u_sequencer``
+     - 0.70 / 0.61 / 0.54
+     - 0.04 / 0.08 / 0.29
+   * - Top: ``u_ring_node`` / ``u_cdc`` / clock tree without gates
+     - 0.23 / 0.16 / 4.91
+     - 0.23 / 0.16 / 2.00
+   * - Block total
+     - 94.26
+     - 61.69
+
 Every own check passes but ``check-weak-bound``, whose bound is missed as
 before (signoff/pending, ``weak_bound``). The budgets of the Power section hold
 for every unit (runs/release_1_2.rst gives each unit's figure).

@@ -1438,6 +1438,72 @@ Causes
   of cycles, but ``A_MEN`` is high only in the 4.35% of cycles that they need,
   and their power is 0.49 mW.
 
+Budget
+------
+
+From these figures we set each unit a share of the 1.2 targets, so that the
+shares add up to 17.0 mW for the partition and 80.0 mW for the block. The
+table stands in the specification (section Power, Budget), where the release
+figures are set against it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - 1.1 (mW)
+     - Budget (mW)
+   * - ``u_fft`` (banks 6.02, budget 6.0)
+     - 12.88
+     - 11.9
+   * - ``u_symbol_buffer``
+     - 1.28
+     - 0.8
+   * - ``u_cancel``
+     - 0.92
+     - 0.5
+   * - ``u_tap_stream``
+     - 0.64
+     - 0.4
+   * - ``u_capture``
+     - 0.51
+     - 0.4
+   * - ``u_gold``
+     - 0.41
+     - 0.2
+   * - ``u_ctrl`` and ``u_pilot_ls``
+     - 0.25
+     - 0.2
+   * - partition clock tree
+     - 3.19
+     - 2.5
+   * - partition ports, spares and fill
+     - 0.04
+     - 0.1
+   * - four partitions
+     - 80.51
+     - 68.0
+   * - ``u_metrics``
+     - 3.20
+     - 3.0
+   * - ``u_combiner``
+     - 1.90
+     - 1.5
+   * - ``u_profile``
+     - 1.13
+     - 1.2
+   * - ``u_rank``, ``u_results``, ``u_sequencer``
+     - 1.85
+     - 1.7
+   * - ``u_ring_node``, ``u_cdc`` and the reset synchronizers
+     - 0.40
+     - 0.4
+   * - top's clock tree
+     - 4.91
+     - 3.5
+   * - top's spares and fill
+     - 0.12
+     - 0.7
+
 Not checked
 -----------
 
