@@ -579,9 +579,7 @@ a cell's head taps into the profile only when its record carries them
 (commits acb7aab to b22eced). The changes were reviewed against the interface
 notes, the specification, the RTL of the main line and the testbench, up to
 partition commit ff65009 and top commit 168d3c8, whose last RTL commits are
-1ae6774 and b22eced. The partition commits replace 52dbf9e, 9efdf6c, 1d28e1f
-and cae6e3c, and the top commits replace ee17784 to 382ead6, with the same
-RTL.
+1ae6774 and b22eced.
 
 Each gate's enable was followed through every cycle in which its registers
 must load: normal processing, stalls of the stream and of ``res_ready``, the
