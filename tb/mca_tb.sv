@@ -41,7 +41,8 @@ module mca_tb;
     string  case_name;
     int     seed = 1;
     real    period_ns = 10.0;
-    real    ring_half_ns = 20.0;
+    real    ring_period_ns = 40.0134;
+    real    ring_half_ns = 20.0067;
     real    ring_phase_ns = 7.3;
     longint watchdog_cycles = 400000;
     int     errors = 0;
@@ -207,10 +208,12 @@ module mca_tb;
             test_name = "workload";
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("period_ns=%f", period_ns));
+        void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
         void'($urandom(seed));
-        // ring clock a little off four clk periods, so the phase between the
-        // two clocks sweeps through every value during a run
-        ring_half_ns = 2.0 * period_ns + 0.0067;
+        // The ring period does not follow +period_ns. It lies 13 ps off four
+        // 10 ns periods, so that at 10 ns the phase between the two clocks
+        // still sweeps through every value during a run.
+        ring_half_ns = ring_period_ns / 2.0;
         ring_phase_ns = 0.73 * period_ns + 0.001 * real'($urandom_range(9000));
         fork
             forever #(period_ns / 2.0) clk = ~clk;
