@@ -256,6 +256,13 @@ module mca_tb;
             @(posedge clk);
     endtask
 
+    // The hand-overs are paced mostly by ring_clk, so a reset's place in one
+    // is listed in clk cycles at four to a ring_clk cycle and scaled here to
+    // the ring period. At 10 ns the count stays as listed.
+    function automatic int handover_cycles(input int listed);
+        return $rtoi(real'(listed) * ring_period_ns / (4.0 * period_ns) + 0.5);
+    endfunction
+
     // Each reset asserts and releases away from both clock edges, and lasts
     // exactly the given number of its own clock periods.
     task automatic main_reset(input int length = 4);
@@ -1501,6 +1508,7 @@ module mca_tb;
         int         base;
         int         delays[9] = '{0, 1, 2, 5, 9, 14, 20, 27, 35};
         int         short_delays[5] = '{0, 1, 2, 3, 6};
+        int         delay;
 
         start_case(plus_case("sinr"));
         use_barriers = 1'b1;
@@ -1547,16 +1555,17 @@ module mca_tb;
 
         // reset at each phase of the hand-over
         foreach (delays[i]) begin
+            delay = handover_cycles(delays[i]);
             abort_traffic();
             ring.write(REG_COMMIT, 8'h01);
-            clk_cycles(delays[i]);
+            clk_cycles(delay);
             main_reset(4);
             wait_ready();
-            wait_handover($sformatf("main reset %0d cycles after a commit", delays[i]));
+            wait_handover($sformatf("main reset %0d cycles after a commit", delay));
             // a request still high at the reset is taken afterwards, so
             // right after the commit the set must be applied
-            probe(delays[i] <= 2, applied, $sformatf("main reset %0d cycles after a commit", delays[i]));
-            $display("main reset %0d cycles after a commit: set %s", delays[i], applied ? "applied" : "lost with the reset");
+            probe(delay <= 2, applied, $sformatf("main reset %0d cycles after a commit", delay));
+            $display("main reset %0d cycles after a commit: set %s", delay, applied ? "applied" : "lost with the reset");
         end
 
         // the first word after the reset starts a symbol: a cut symbol whose
@@ -1679,6 +1688,7 @@ module mca_tb;
         logic [7:0] tag_b;
         int         base;
         int         delays[9] = '{0, 1, 2, 4, 7, 11, 16, 22, 30};
+        int         delay;
 
         start_case(plus_case("sinr"));
         use_barriers = 1'b1;
@@ -1739,11 +1749,12 @@ module mca_tb;
         // reset at each phase of the configuration hand-over; the transfer
         // register keeps the set, so either set yields the case's first record
         foreach (delays[i]) begin
+            delay = handover_cycles(delays[i]);
             abort_traffic();
             send_config(value);
             reg_write(REG_ACC_LEN, shadow[REG_ACC_LEN] == 8'h01 ? 8'h02 : 8'h01);
             ring.write(REG_COMMIT, 8'h01);
-            clk_cycles(delays[i]);
+            clk_cycles(delay);
             #(0.3 * period_ns);
             ring_reset_now(4);
             for (int a = 0; a < 128; a++)
@@ -1751,15 +1762,16 @@ module mca_tb;
             shadow[REG_THRESH] = 8'h40;
             shadow[REG_ACC_LEN] = 8'h01;
             ring.wait_cycles(4);
-            wait_handover($sformatf("ring reset %0d cycles after a commit", delays[i]));
-            probe(1'b1, applied, $sformatf("ring reset %0d cycles after a commit", delays[i]));
-            ring.check_read(REG_STATUS, 8'h00, ST_COMMIT_LOST, $sformatf("ring reset %0d cycles after a commit", delays[i]));
+            wait_handover($sformatf("ring reset %0d cycles after a commit", delay));
+            probe(1'b1, applied, $sformatf("ring reset %0d cycles after a commit", delay));
+            ring.check_read(REG_STATUS, 8'h00, ST_COMMIT_LOST, $sformatf("ring reset %0d cycles after a commit", delay));
         end
         abort_traffic();
 
         // reset at each phase of the status hand-over, started by a short symbol
         tag_a = 8'h09;
         foreach (delays[i]) begin
+            delay = handover_cycles(delays[i]);
             clear_status();
             tag_b = tag_a + 8'h01;
             for (int k = 0; k < 4; k++) begin
@@ -1768,17 +1780,17 @@ module mca_tb;
                 push_word(k, {8'd0, 16'd0, tag_b, 32'($urandom)});
             end
             wait_streams_sent(200);
-            clk_cycles(delays[i]);
+            clk_cycles(delay);
             #(0.3 * period_ns);
             ring_reset_now(4);
             ring.wait_cycles(40);
-            ring.check_read(REG_STATUS, 8'h00, ~ST_SHORT, $sformatf("ring reset %0d cycles after a short symbol", delays[i]));
+            ring.check_read(REG_STATUS, 8'h00, ~ST_SHORT, $sformatf("ring reset %0d cycles after a short symbol", delay));
             tag_a = tag_b + 8'h01;
             for (int k = 0; k < 4; k++)
                 push_word(k, {8'd0, 16'd0, tag_a, 32'($urandom)});
             wait_streams_sent(200);
             check_status(ST_SHORT, ST_SHORT, $sformatf("short symbol after a ring reset in the status hand-over (%0d)",
-                                                       delays[i]));
+                                                       delay));
             tag_a = tag_a + 8'h02;
         end
     endtask
@@ -1789,6 +1801,7 @@ module mca_tb;
         logic [7:0] value;
         int         base;
         int         delays[3] = '{0, 3, 8};
+        int         delay;
 
         start_case(plus_case("sinr"));
         use_barriers = 1'b1;
@@ -1822,20 +1835,21 @@ module mca_tb;
         check_figures("after both resets");
 
         foreach (delays[i]) begin
+            delay = handover_cycles(delays[i]);
             abort_traffic();
             send_config(value);
             abort_traffic();
             ring.write(REG_COMMIT, 8'h01);
-            clk_cycles(delays[i]);
+            clk_cycles(delay);
             both_resets();
             for (int a = 0; a < 128; a++)
                 shadow[a] = 8'h00;
             shadow[REG_THRESH] = 8'h40;
             shadow[REG_ACC_LEN] = 8'h01;
             wait_ready();
-            wait_handover($sformatf("both resets %0d cycles after a commit", delays[i]));
-            probe(1'b0, applied, $sformatf("both resets %0d cycles after a commit", delays[i]));
-            $display("both resets %0d cycles after a commit: set %s", delays[i], applied ? "applied" : "lost");
+            wait_handover($sformatf("both resets %0d cycles after a commit", delay));
+            probe(1'b0, applied, $sformatf("both resets %0d cycles after a commit", delay));
+            $display("both resets %0d cycles after a commit: set %s", delay, applied ? "applied" : "lost");
         end
     endtask
 
