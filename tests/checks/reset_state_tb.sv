@@ -111,7 +111,7 @@ module reset_state_tb;
             end
             begin
                 repeat (RESET_CYCLES) @(posedge ring_clk);
-                #(PERIOD_NS / 4.0);
+                #(RING_PERIOD_NS / 16.0);
                 ring_rst_n = 1'b1;
             end
             begin
