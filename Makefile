@@ -545,6 +545,42 @@ check-mask-loop-fault:
 
 .PHONY: check-reset-state check-mask-loop check-reset-state-fault check-mask-loop-fault
 
+# RESETS IN THE HAND-OVERS
+# The testbench's reset runs with a probe bound into the top, which names the step and
+# phase of each clock-crossing hand-over that a reset meets. They run at today's clk
+# period and at the next speed grade's, and each run lists the phases that its own
+# resets must meet: 1 request raised, 2 acknowledged, 3 request dropped, 4 acknowledge
+# dropped and not yet seen.
+HANDOVER_DIR         := $(RTL_DIR)/handover
+HANDOVER_PERIODS     := 10 9.0
+HANDOVER_RUNS        := main_reset ring_reset both_resets
+HANDOVER_main_reset  := +seed=7 +handover_main_config=234
+HANDOVER_ring_reset  := +seed=11 +handover_ring_config=24 +handover_ring_status=13
+HANDOVER_both_resets := +seed=13 +handover_both_config=23
+
+# $1 is the run, $2 the clk period and $3 the log.
+handover_run = $(CHECK_SIM_RTL) mca_tb -f tb/mca_tb.f tests/checks/handover_probe.sv +test=$1 $(HANDOVER_$1) \
+	  +period_ns=$2 > $3 2>&1 || { tail -20 $3; exit 1; }; \
+	grep -qx 'BENCH PASS' $3 && grep -qx 'HANDOVER PASS' $3 || { tail -20 $3; exit 1; }; \
+	grep -E '^handover (config|status), [a-z]+ resets: (steps [0-9]|required)' $3 | sed 's/^/$1 at $2 ns: /'
+
+check-handover-resets:
+	@mkdir -p $(HANDOVER_DIR)
+	@$(foreach period,$(HANDOVER_PERIODS),$(foreach run,$(HANDOVER_RUNS),\
+	  $(call handover_run,$(run),$(period),$(HANDOVER_DIR)/$(run)_$(period).log);))
+
+# Phase 1 of the configuration hand-over, which no main reset of the run meets, must fail.
+check-handover-resets-fault:
+	@mkdir -p $(HANDOVER_DIR)
+	@if $(CHECK_SIM_RTL) mca_tb -f tb/mca_tb.f tests/checks/handover_probe.sv +test=main_reset +seed=7 \
+	  +handover_main_config=1234 +period_ns=$(firstword $(HANDOVER_PERIODS)) > $(HANDOVER_DIR)/fault.log 2>&1; then \
+	  echo "the hand-over check passed a phase that no reset meets"; exit 1; fi
+	@grep -qx 'ERROR handover config, main resets: required phases 1234, missed 1' $(HANDOVER_DIR)/fault.log \
+	  || { echo "the hand-over check failed, but not on phase 1:"; tail -10 $(HANDOVER_DIR)/fault.log; exit 1; }
+	@echo "a phase that no reset meets was caught"
+
+.PHONY: check-handover-resets check-handover-resets-fault
+
 # MUTANT PROOFS
 # Unbounded proofs, from the RTL, that the top's surviving mutants change no output of
 # their scope (tests/mutant_proofs/proofs.toml; signoff/pending, mca_top:mutants). They
@@ -640,10 +676,11 @@ check-macro-clocks-fault:
 # constraints with sign-off. Each fault target passes only when its check fails on the
 # spoiled input.
 CHECKS_QUICK := check-scan check-reset-state check-mask-loop check-tm2 check-clock-slew check-mutant-proofs \
-                check-macro-clocks
+                check-macro-clocks check-handover-resets
 CHECKS_FAULT := check-scan-fault check-reset-state-fault check-mask-loop-fault check-tm2-fault \
                 check-clock-slew-fault check-flat-fault check-view-arcs-fault check-block-views-fault \
-                check-handoff-sdc-fault check-mutant-proofs-fault check-macro-clocks-fault
+                check-handoff-sdc-fault check-mutant-proofs-fault check-macro-clocks-fault \
+                check-handover-resets-fault
 CHECKS_ROUTED_FAULT := check-flat-fault check-view-arcs-fault check-block-views-fault check-handoff-sdc-fault
 
 checks-quick: $(if $(filter place,$(CHECK_STAGE)),place-mca_antenna place-mca_top)
