@@ -5,8 +5,9 @@ Sign-off judges each level on its own constraints and layout. The block still
 has targets that only show across both levels, or that no sign-off check
 measures: timing and clock insertion of the top with its four partitions, the
 scan chains as a whole, the reset state of the control signals, the latency of
-the combine-and-mask loop, the wide TopMetal2 spacing of the top's grid and a
-clock slew limit, if the constraints set one. We check these with our own
+the combine-and-mask loop, the hand-over phases that the testbench's resets
+meet, the wide TopMetal2 spacing of the top's grid and a clock slew limit, if
+the constraints set one. We check these with our own
 scripts in ``flow/checks`` and ``tests/checks``. Every check fails when an
 input is missing, a tool ends with an error or a report is cut short.
 
@@ -33,6 +34,10 @@ input is missing, a tool ends with an error or a report is cut short.
      - ``make test``, ``make signoff``
    * - ``check-mask-loop``
      - latency of the combine-and-mask loop
+     - ``make test``, ``make signoff``
+   * - ``check-handover-resets``
+     - the reset runs meet their phases of the clock-crossing hand-overs at
+       10 and 9.0 ns
      - ``make test``, ``make signoff``
    * - ``check-tm2``
      - TopMetal2 spacing, kit rule TM2.bR
@@ -333,6 +338,74 @@ launches (``tap_valid`` high without ``tap_floor``) with the next mask that its
 mask input register takes, and counts the clock edges between the two over the
 128 head taps of the first cell. The limit is 7 cycles. The fault target runs
 it with a limit of 5 (``+loop_most=5``), which failed on the 6 measured.
+
+Resets in the hand-overs
+------------------------
+
+``tests/checks/handover_probe.sv`` is bound into ``mca_top`` while the
+testbench runs ``main_reset``, ``ring_reset`` and ``both_resets``, once with
+``clk`` at 10 ns and once at 9.0 ns, the next speed grade. ``ring_clk`` keeps
+its own period in both. The probe reads every register of the two four-phase
+hand-overs in ``top_cdc``. Each state that a hand-over passes through with
+neither reset asserted is a step, numbered in the order seen: 14 for the
+configuration hand-over and 11 for the status hand-over. Each step lies in one
+of four phases:
+
+1. request raised and not yet acknowledged
+2. acknowledged, with the request still high
+3. request dropped, with the acknowledge still high
+4. acknowledge dropped and not yet seen by the requesting side
+
+The probe keeps the state of both hand-overs as each reset pin falls, and the
+run prints the steps and phases that its main, ring and double resets met. Each
+run lists the phases that its own resets must meet (``HANDOVER_<run>`` in the
+Makefile), and a phase that none of them met fails the check. The fault target
+asks ``main_reset`` for phase 1 of the configuration hand-over, which no reset
+meets, and the check failed on that phase alone.
+
+.. list-table:: Steps and phases met, ``make check-handover-resets``
+   :header-rows: 1
+
+   * - Run
+     - Resets, hand-over
+     - Required phases
+     - 10 ns: steps (phases)
+     - 9.0 ns: steps (phases)
+   * - ``main_reset``
+     - main, configuration
+     - 2, 3, 4
+     - 6, 7, 10, 12, 14 (2, 3, 4)
+     - 6, 7, 10, 12, 14 (2, 3, 4)
+   * - ``ring_reset``
+     - ring, configuration
+     - 2, 4
+     - 6, 7, 11, 13, 14 (2, 4)
+     - 6, 7, 11, 12, 14 (2, 4)
+   * - ``ring_reset``
+     - ring, status
+     - 1, 3
+     - 1, 2, 3, 6, 7, 8, 9 (1, 2, 3)
+     - 1, 2, 3, 8, 9 (1, 3)
+   * - ``both_resets``
+     - both, configuration
+     - 2, 3
+     - 6, 9 (2, 3)
+     - 6, 9 (2, 3)
+
+With the delays after a commit in plain ``clk`` cycles, as before they were
+scaled to the ring period, the double resets of ``both_resets`` at 9.0 ns met
+steps 6 and 7 only, and the check failed on phase 3.
+
+The runs do not reach every phase. No reset meets phase 1 of the configuration
+hand-over, because the main side acknowledges the request within three ``clk``
+cycles, before the ring write of the commit has come back, and the delays count
+from its return. Ring resets never meet phase 3 of the configuration hand-over
+or phase 4 of the status hand-over. Phase 2 of the status hand-over was met at
+10 ns only, by a reset of the configuration loop and not by the status loop. These
+main-side phases last two or three ``clk`` cycles, fewer than the gaps between
+the listed delays, and the status loop counts its delays from a poll of the
+streams every 16 cycles. Denser delays would change the results at 10 ns, so
+they are left to a change of their own.
 
 TopMetal2 spacing
 -----------------

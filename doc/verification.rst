@@ -35,15 +35,25 @@ our own is used. The testbench builds with ``verilator --binary --timing
 ``+test=NAME``, ``+seed=N`` and ``+period_ns=10``. It also runs in the
 simulator named in tools/.
 
-``clk`` toggles at ``+period_ns``. ``ring_clk`` starts at a random phase and
-runs at four periods plus 13 ps, so the phase between the two clocks sweeps
-through every value in the first microseconds of a run and keeps moving.
+``clk`` toggles at ``+period_ns``. ``ring_clk`` keeps its own period of
+40.0134 ns whatever ``+period_ns`` gives, and ``+ring_period_ns`` can set
+another. It starts at a random phase. Its period lies 13 ps off four 10 ns
+periods, so at 10 ns the phase between the two clocks still sweeps through every
+value in the first microseconds of a run and keeps moving.
 ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0.
 
 Every run starts with both resets asserted from time 0 and released after
 exactly their minimum length (4 ``clk`` and 4 ``ring_clk`` cycles). Every later
-reset is asserted and released between clock edges, 3 ns after a ``clk`` edge
-for ``rst_n``, and lasts its minimum length unless a run says otherwise.
+reset is asserted and released between clock edges, three tenths of a ``clk``
+period after a ``clk`` edge for ``rst_n``, and lasts its minimum length unless a
+run says otherwise.
+
+The resets that ``main_reset``, ``ring_reset`` and ``both_resets`` place after a
+commit or a short symbol are listed in ``clk`` cycles at four to a ``ring_clk``
+cycle. The hand-overs are paced mostly by ``ring_clk``, so the testbench scales
+each delay by the ring period over four ``clk`` periods and rounds it to whole
+cycles. At 10 ns the delays stay as listed, and at 9 ns the resets meet the same
+phases of the hand-overs (Own checks, section Resets in the hand-overs).
 
 A run ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line. Each failed
 check prints a line starting with ``ERROR`` that names the check, the cycle and
@@ -407,8 +417,9 @@ Plan review findings
    * - 5
      - Configuration snapshot tears and waits on the ring domain
      - ``streams`` (ring writes and a commit in mid-symbol), ``config``
-       (repeated and out-of-range IDs), ``ring_reset`` (reset in each phase of
-       both hand-overs, held across a symbol start), ``main_reset``,
+       (repeated and out-of-range IDs), ``ring_reset`` (resets in the phases
+       of both hand-overs that Own checks, section Resets in the hand-overs,
+       lists, and held across a symbol start), ``main_reset``,
        ``both_resets``
    * - 6
      - Partition reset register neither asynchronous nor bypassed in test mode
