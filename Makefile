@@ -16,6 +16,15 @@ CELL_SLOW  := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 RC_SETTING := $(PLATFORM)/setRC.tcl
 THREADS    := 4
 
+# MAIN CLOCK
+# Every functional SDC sources the period of clk from one file. Make reads the same
+# number for the simulation runs of the own checks.
+PERIOD_DEFINITION := constraints/period.tcl
+CLK_PERIOD_NS     := $(shell sed -n 's/^ *set ::clk_period_ns \([0-9.]*\)$$/\1/p' $(PERIOD_DEFINITION))
+ifneq ($(words $(CLK_PERIOD_NS)),1)
+$(error $(PERIOD_DEFINITION): expected one line 'set ::clk_period_ns NUMBER')
+endif
+
 view = $(firstword $(wildcard $(PLATFORM)/$1 $(SRAM_VIEWS)/$1) $(SRAM_VIEWS)/$1)
 macro_lefs = $(foreach m,$1,$(call view,lef/$m.lef))
 macro_slow = $(foreach m,$1,$(call view,lib/$m_slow_1p08V_125C.lib))
@@ -57,7 +66,7 @@ $1_FLOW_ENV   = FLOW_DESIGN=$1 FLOW_BUILD=$$(abspath $$($1_DIR)) FLOW_COMMON=flo
                 FLOW_RC=$(RC_SETTING) FLOW_SDC=$$($1_SDC) FLOW_THREADS=$(THREADS) \
                 FLOW_NETLIST=$$($1_DIR)/synth/netlist.v \
                 FLOW_CORE_SIZE="$$($1_CORE_SIZE)"
-$1_FLOW_INPUTS = flow/common/*.tcl $$($1_SDC) $(TECH_LEF) $$($1_LEFS) $$($1_LIBS) $(RC_SETTING)
+$1_FLOW_INPUTS = flow/common/*.tcl $$($1_SDC) $(PERIOD_DEFINITION) $(TECH_LEF) $$($1_LEFS) $$($1_LIBS) $(RC_SETTING)
 $1_FLOW_SETTINGS = "$(PNR_VERSION)" $(THREADS) "$$($1_CORE_SIZE)"
 
 synth-$1: $$($1_DIR)/synth/netlist.v
@@ -67,7 +76,7 @@ place-$1: $$($1_DIR)/place.odb
 .PHONY: synth-$1 floorplan-$1 pdn-$1 place-$1
 
 $$($1_DIR)/synth.stamp: FORCE
-	$$(call stamp,$$@,$$($1_SOURCES) $$($1_SDC) $(SYNTH_SCRIPT) $(TECH_LEF) $$($1_LEFS) $$($1_LIBS),\
+	$$(call stamp,$$@,$$($1_SOURCES) $$($1_SDC) $(PERIOD_DEFINITION) $(SYNTH_SCRIPT) $(TECH_LEF) $$($1_LEFS) $$($1_LIBS),\
 	  "$(SYNTH_VERSION)" $(THREADS) $(SYNTH_DONT_USE) $$($1_BLACKBOX))
 
 $$($1_DIR)/synth/netlist.v: $$($1_DIR)/synth.stamp
@@ -506,7 +515,7 @@ check-reset-state:
 # times the loop of u_ant0.
 check-mask-loop:
 	@mkdir -p $(RTL_DIR)
-	$(CHECK_SIM_RTL) mca_tb -f tb/mca_tb.f tests/checks/mask_loop_probe.sv +test=sinr +seed=1 +period_ns=10 \
+	$(CHECK_SIM_RTL) mca_tb -f tb/mca_tb.f tests/checks/mask_loop_probe.sv +test=sinr +seed=1 +period_ns=$(CLK_PERIOD_NS) \
 	  $(MASK_LOOP_OPTIONS) > $(RTL_DIR)/mask_loop$(MASK_LOOP_SUFFIX).log 2>&1 \
 	  || { tail -20 $(RTL_DIR)/mask_loop$(MASK_LOOP_SUFFIX).log; exit 1; }
 	@grep -qx 'MASK LOOP PASS' $(RTL_DIR)/mask_loop$(MASK_LOOP_SUFFIX).log \
@@ -519,7 +528,7 @@ check-mask-loop:
 # lists the miss.
 check-weak-bound:
 	@mkdir -p $(RTL_DIR)
-	$(CHECK_SIM_RTL) mca_tb -f tb/mca_tb.f +test=sinr +seed=1 +period_ns=10 +weak_bound \
+	$(CHECK_SIM_RTL) mca_tb -f tb/mca_tb.f +test=sinr +seed=1 +period_ns=$(CLK_PERIOD_NS) +weak_bound \
 	  > $(RTL_DIR)/weak_bound.log 2>&1 || { grep '^weak-cell bound' $(RTL_DIR)/weak_bound.log | tail -1; tail -3 $(RTL_DIR)/weak_bound.log; exit 1; }
 	@grep -qx 'BENCH PASS' $(RTL_DIR)/weak_bound.log || { tail -5 $(RTL_DIR)/weak_bound.log; exit 1; }
 	@grep '^weak-cell bound' $(RTL_DIR)/weak_bound.log | tail -1
@@ -635,15 +644,40 @@ check-macro-clocks-fault:
 
 .PHONY: check-macro-clocks check-macro-clocks-fault
 
+# PERIOD OF CLK
+# Every place that states the period of clk must agree with its definition, the design
+# configurations because JSON can't read it, the others because they must read it. A
+# design configuration with clk at 9 ns must fail.
+PERIOD_DIR    := $(CHECK_DIR)/period
+PERIOD_PLACES  = --definition $(PERIOD_DEFINITION) --json $1 designs/mca_antenna.json \
+                 --sdc constraints/mca_antenna.func.sdc constraints/mca_top.func.sdc flow/checks/block_views.sdc \
+                 --bench tb/mca_tb.sv --makefile Makefile
+check-period:
+	python3 flow/checks/period_check.py $(call PERIOD_PLACES,design.json)
+
+check-period-fault:
+	@mkdir -p $(PERIOD_DIR)
+	python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	  [c.update(period_ns=9.0) for c in d["clocks"] if c["port"] == "clk"]; json.dump(d, sys.stdout, indent=2)' \
+	  > $(PERIOD_DIR)/design.json
+	@if python3 flow/checks/period_check.py $(call PERIOD_PLACES,$(PERIOD_DIR)/design.json) > $(PERIOD_DIR)/fault.log 2>&1; then \
+	  echo "the period check passed a design configuration with clk at 9 ns"; exit 1; fi
+	@grep -q '^FAIL $(PERIOD_DIR)/design.json: clk period_ns 9.0 against 10.0' $(PERIOD_DIR)/fault.log \
+	  && test $$(grep -c '^FAIL' $(PERIOD_DIR)/fault.log) -eq 1 \
+	  || { echo "the period check failed, but not on the changed period alone:"; cat $(PERIOD_DIR)/fault.log; exit 1; }
+	@grep -e '^FAIL' -e '^period:' $(PERIOD_DIR)/fault.log
+
+.PHONY: check-period check-period-fault
+
 # GROUPS
 # The quick checks run in every test, flat timing, the block views and the hand-off
 # constraints with sign-off. Each fault target passes only when its check fails on the
 # spoiled input.
 CHECKS_QUICK := check-scan check-reset-state check-mask-loop check-tm2 check-clock-slew check-mutant-proofs \
-                check-macro-clocks
+                check-macro-clocks check-period
 CHECKS_FAULT := check-scan-fault check-reset-state-fault check-mask-loop-fault check-tm2-fault \
                 check-clock-slew-fault check-flat-fault check-view-arcs-fault check-block-views-fault \
-                check-handoff-sdc-fault check-mutant-proofs-fault check-macro-clocks-fault
+                check-handoff-sdc-fault check-mutant-proofs-fault check-macro-clocks-fault check-period-fault
 CHECKS_ROUTED_FAULT := check-flat-fault check-view-arcs-fault check-block-views-fault check-handoff-sdc-fault
 
 checks-quick: $(if $(filter place,$(CHECK_STAGE)),place-mca_antenna place-mca_top)
@@ -694,7 +728,7 @@ SDC_TREE        := $(strip $(if $(filter unknown,$(SDC_COMMIT)),not a git checko
 HANDOFF_SDCS    := mca_top.func mca_top.scan_shift mca_antenna.func mca_antenna.scan_shift \
                    first_budget/mca_antenna.func first_budget/mca_antenna.scan_shift
 HANDOFF_SDC_FILES := $(foreach sdc,$(HANDOFF_SDCS),$(HANDOFF_SDC_DIR)/$(sdc).sdc)
-RESOLVE_INPUTS   = flow/handoff/resolve_sdc.tcl flow/common/setup.tcl $(SDC_HELPER)
+RESOLVE_INPUTS   = flow/handoff/resolve_sdc.tcl flow/common/setup.tcl $(SDC_HELPER) $(PERIOD_DEFINITION)
 
 # $1 is the level, $2 the folder of the session copies and the log, $3 the level's own
 # settings.
@@ -892,7 +926,7 @@ LOADS_LIBERTY  = $(CELL_SLOW) $(call macro_slow,$(mca_antenna_MACROS) $(mca_top_
 register-loads:
 	@mkdir -p $(LOADS_DIR)
 	python3 flow/checks/register_loads.py probe --out $(LOADS_DIR) --liberty $(LOADS_LIBERTY)
-	$(CHECK_SIM_RTL) mca_tb -f tb/mca_tb.f $(LOADS_DIR)/register_loads_probe.sv +test=workload +seed=1 +period_ns=10 \
+	$(CHECK_SIM_RTL) mca_tb -f tb/mca_tb.f $(LOADS_DIR)/register_loads_probe.sv +test=workload +seed=1 +period_ns=$(CLK_PERIOD_NS) \
 	  > $(LOADS_DIR)/workload.log 2>&1 || { tail -20 $(LOADS_DIR)/workload.log; exit 1; }
 	python3 flow/checks/register_loads.py report --log $(LOADS_DIR)/workload.log --out $(LOADS_DIR)
 

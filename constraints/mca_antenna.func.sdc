@@ -1,5 +1,6 @@
 # CLOCK
-create_clock -name clk -period 10.0 [get_ports clk]
+source constraints/period.tcl
+create_clock -name clk -period $::clk_period_ns [get_ports clk]
 set_clock_uncertainty -setup 0.3 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 

@@ -1,5 +1,6 @@
 # CLOCKS
-create_clock -name clk -period 10.0 [get_ports clk]
+source constraints/period.tcl
+create_clock -name clk -period $::clk_period_ns [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -38,7 +39,7 @@ set ring [at_mean_arrival ring_clk]
 set edge $main
 set edge_hold -0.5
 if {[info exists ::neighbour_latency]} {
-    create_clock -name neighbour -period 10.0
+    create_clock -name neighbour -period $::clk_period_ns
     set_clock_latency $::neighbour_latency [get_clocks neighbour]
     set_clock_uncertainty -setup 0.3 [get_clocks neighbour]
     set_clock_uncertainty -hold 0.05 [get_clocks neighbour]
@@ -82,14 +83,14 @@ set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[10]}]
 # insertion delay, which a reference register would add to every such path.
 set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_input_delay -clock ring_clk 0.0 [get_ports ring_rst_n]
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $::clk_period_ns -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # CLOCK CROSSINGS
 # Configuration and status cross by four-phase hand-overs: the data is held while its
 # request passes two synchronizer stages, so the data only needs to arrive within one
 # period of clk, the faster clock. Hold is checked by the hand-over, not by the timer.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $::clk_period_ns -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $::clk_period_ns -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

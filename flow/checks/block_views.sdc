@@ -2,9 +2,10 @@
 # The block's clock pin is the reference at 0, and its views carry the insertion in
 # their arcs. The block's clock must be propagated: an ideal clock takes the views' clock
 # tree path off every arc. The neighbours' registers are clocked at their own latency.
-create_clock -name clk -period 10.0 [get_ports clk]
+source constraints/period.tcl
+create_clock -name clk -period $::clk_period_ns [get_ports clk]
 set_propagated_clock [get_clocks clk]
-create_clock -name neighbour -period 10.0 [get_ports neighbour_clk]
+create_clock -name neighbour -period $::clk_period_ns [get_ports neighbour_clk]
 set_clock_latency $::neighbour_latency [get_clocks neighbour]
 set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]

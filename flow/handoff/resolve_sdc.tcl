@@ -72,6 +72,9 @@ foreach scene [sta::scenes] {
 read_constraints
 
 # HAND-OFF SDCS
+# The period of clk is read from its definition in this session, and the hand-off copy
+# carries the number instead of the source line.
+set period_line {^\s*source\s+constraints/period\.tcl\s*$}
 set digest [lindex [exec sha256sum $::env(RESOLVE_DB)] 0]
 dict for {sdc output} $outputs {
     if {![dict exists $::resolve::found $sdc]} {
@@ -80,7 +83,10 @@ dict for {sdc output} $outputs {
     set stream [open $sdc]
     set lines [split [read -nonewline $stream] "\n"]
     close $stream
-    set text [join [lsearch -all -inline -not -regexp $lines $helper_line] "\n"]
+    set text [join [lsearch -all -inline -not -regexp $lines "$helper_line|$period_line"] "\n"]
+    if {[info exists ::clk_period_ns]} {
+        set text [string map [list {$::clk_period_ns} $::clk_period_ns] $text]
+    }
     set pieces {}
     set start 0
     foreach {whole clock} [regexp -all -inline -indices {\[at_mean_arrival\s+(\w+)\]} $text] {
@@ -99,7 +105,7 @@ dict for {sdc output} $outputs {
     }
     lappend pieces [string range $text $start end]
     set text [join $pieces ""]
-    if {[regexp {(?n)at_mean_arrival|mean_clock_arrival|^\s*source\s} $text]} {
+    if {[regexp {(?n)at_mean_arrival|mean_clock_arrival|clk_period_ns|^\s*source\s} $text]} {
         error "$sdc: the hand-off copy still depends on the helper"
     }
     file mkdir [file dirname $output]
