@@ -54,6 +54,10 @@ input is missing, a tool ends with an error or a report is cut short.
    * - ``check-macro-clocks``
      - every SRAM clock pin hangs on the ungated clock
      - ``make test``, ``make signoff``
+   * - ``check-period``
+     - every place that states the period of ``clk`` agrees with its
+       definition
+     - ``make test``, ``make signoff``
 
 Each check has a target of the same name with ``-fault`` added. It runs the
 check on a spoiled input kept in ``tests/cases`` and passes only when the check
@@ -510,6 +514,57 @@ All 12 pins were ungated. The fault target copies the partition netlist with
 ``B_CLK`` of ``u_fft.u_bank_b.u_macro`` moved onto the ``GCLK`` net of the
 first clock gate (``tests/cases/macro_clocks/gate_pin.py``). The check failed
 on that pin alone and named ``u_cancel.u_control_gate.u_cell``.
+
+Period of clk
+-------------
+
+The period of ``clk`` is defined once, in ``constraints/period.tcl``, as
+``::clk_period_ns`` (10.0 ns). A session that times another speed grade sets
+that variable before it reads the constraints, and the file then keeps the
+session's value. The places that use the period read the definition where
+their tool allows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - How it gets the period
+   * - ``constraints/mca_antenna.func.sdc``, ``constraints/mca_top.func.sdc``
+     - source the file: ``clk``, the neighbours' virtual clock and the
+       one-period bounds of the resets and of the clock crossings
+   * - ``flow/checks/block_views.sdc``
+     - sources the file: ``clk`` and the neighbours' clock
+   * - synthesis, the layout stages, sign-off, the flat timing and port slack
+     - read the functional SDCs above; the file is an input of every stage's
+       content stamp, so a change of the period runs the stages again
+   * - ``Makefile``
+     - ``CLK_PERIOD_NS`` is read from the file and passed as ``+period_ns``
+       to the own checks' simulations (mask loop, weak bound, register loads)
+   * - hand-off SDCs (``flow/handoff/resolve_sdc.tcl``)
+     - the number is written in place of the source line, so that each
+       hand-off SDC stands alone
+
+Three places can't read it, and ``make check-period`` holds them to it. The
+design configurations ``design.json`` and ``designs/mca_antenna.json`` are
+JSON, and sign-off takes ``clk``'s ``period_ns`` and ``target_ns`` from them
+and gives the bench ``+period_ns``. The bench's own default
+(``period_ns`` in ``tb/mca_tb.sv``) applies only when no ``+period_ns`` is
+given. The check also fails on a functional SDC or the block-view SDC that
+does not source the file once or creates ``clk`` or the neighbours' clock with
+any other period, and on a ``+period_ns`` written as a number in the
+Makefile. Its fault target sets ``clk`` to 9 ns in a copy of ``design.json``,
+and the check fails on that value alone.
+
+Some numbers equal to 10 ns are not the period and are not held to it:
+
+- ``period_ns = 10.0`` in the locked limits is the specification's longest
+  period of ``clk``; a faster grade stays within it.
+- ``constraints/first_budget`` keeps the first budget as it was handed over
+  with release 1.0, at 10 ns, for the hand-off's comparison report.
+- The 10 ns bound on the resets in the scan shift SDC is a test-mode bound
+  with 40 ns shift clocks, and the shift and ring periods (40 ns) belong to
+  other clocks.
+- Port budgets are given in ns, and stay as they are when the period moves.
 
 Results on the placed netlists
 ------------------------------
