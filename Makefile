@@ -393,6 +393,8 @@ port-slack:
 
 .PHONY: port-slack
 
+include flow/checks/grade.mk
+
 # CLOCK SLEW
 # Only a constraint set with set_max_transition -clock_path gives a limit. The slew is
 # then read at every clock pin of the flat design in each session.
