@@ -9,8 +9,8 @@ does not depend on the period and passes as in 1.2. Every failing class can be
 closed without adding a cycle to the per-cell schedule, and the power goals
 hold at the faster clock.
 
-Setup
------
+What was timed
+--------------
 
 The databases are copies of release 1.2's build of 727632f in our own build
 folder: the final netlists and DEFs of both levels, their SPEFs from the router
