@@ -715,6 +715,23 @@ release: gds-mca_antenna abstract-mca_antenna gds-mca_top synth-mca_top
 	exit $$status
 .PHONY: checks-quick checks signoff release check-weak-bound
 
+# KIT'S EXTRA RULES ON THE TOP
+# Sign-off's drc alone on the top's GDS with the kit's extra rules, which the top's
+# configuration turns off. The configuration is copied into the build folder with them
+# on and a longer patience. The partition is read as a black box, so its own sign-off
+# run, which has them, must be under build/signoff.
+DRC_EXTRA_DIR := build/drc_extra
+drc-extra-mca_top:
+	@$(call require_files,$(mca_top_DIR)/final.gds build/signoff/mca_antenna/report.json,extra rules)
+	@mkdir -p $(DRC_EXTRA_DIR)
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^patience = 3$$/patience = 12/' \
+	  signoff/mca_top.toml > $(DRC_EXTRA_DIR)/mca_top_extra.toml
+	@grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)/mca_top_extra.toml \
+	  && grep -q '^patience = 12$$' $(DRC_EXTRA_DIR)/mca_top_extra.toml \
+	  || { echo "extra rules: the copied configuration does not turn them on"; exit 1; }
+	signoff run $(DRC_EXTRA_DIR)/mca_top_extra.toml --only drc --out $(DRC_EXTRA_DIR)/mca_top
+.PHONY: drc-extra-mca_top
+
 # HAND-OFF CONSTRAINTS
 # The flow's SDCs place their port budgets at the mean clock arrival through the sign-off
 # helper, which only reads on this machine and resolves against the database in hand.

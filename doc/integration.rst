@@ -371,9 +371,14 @@ figures above come from that run unless they name another.
   leaves out the paths inside the partitions. The flat run across both levels,
   with extracted parasitics of each level and each instance, is the timing
   that covers the whole block; the top's own slack alone is an estimate of it.
-- The top's DRC leaves out the kit's extra rules (density and the optional
-  decks), as sign-off does for a design of over 10,000 cells, and reads the
-  partition as a black box. The partition's own run includes them.
+- The block's GDS has met the kit's whole DRC deck but density. Sign-off's
+  runs check the top's own shapes with the main rules and read the partition
+  as a black box, whose own run has the main and the extra rules. The top's
+  release 1.2 GDS met the extra rules too in one run of its own (862 rules,
+  no marker, runs/top_extra_drc.rst); the top's configuration still leaves
+  them out, as sign-off does for a release of over 10,000 cells. The GDS has
+  no fill, so density was never checked at either level: fill and density are
+  the chip's.
 - The top's power and IR drop count each partition as sign-off models it from
   its own run; they were not measured on a flat layout.
 - Every SRAM has slow, typical and fast views, so no figure rests on a
@@ -390,5 +395,6 @@ figures above come from that run unless they name another.
   the RTL. Both levels are signed off with the power goals in, and the release
   bars pass on both (runs/release_1_2.rst). The figures of this note are
   1.2's unless they name another release.
-- Not run: a flat DRC of the whole block with the extra rules, a dynamic IR
-  analysis, and any check of the block against the chip's real supply pads.
+- Not run: a flat DRC of the whole block (partitions and top in one deck), a
+  dynamic IR analysis, and any check of the block against the chip's real
+  supply pads.

@@ -49,3 +49,4 @@ release_1_2_flat_second_budget,flat,0.667,0.000,0.055,-,-,-
 grade_9p0_antenna_signoff_timing,signoff,-0.213,-0.602,0.128,-,-,-
 grade_9p0_top_signoff_timing,signoff,-0.175,-1.324,0.114,-,-,-
 grade_9p0_flat_second_budget,flat,-0.333,-7.131,0.055,-,-,-
+release_1_2_top_extra_drc,signoff,-,-,-,-,0,-
