@@ -52,8 +52,9 @@ The resets that ``main_reset``, ``ring_reset`` and ``both_resets`` place after a
 commit or a short symbol are listed in ``clk`` cycles at four to a ``ring_clk``
 cycle. The hand-overs are paced mostly by ``ring_clk``, so the testbench scales
 each delay by the ring period over four ``clk`` periods and rounds it to whole
-cycles. At 10 ns the delays stay as listed, and at 9 ns the resets meet the same
-phases of the hand-overs (Own checks, section Resets in the hand-overs).
+cycles. At 10 ns the delays stay as listed. At 9 ns the resets still meet the
+phases of the hand-overs that each run requires, which they missed with the
+delays in plain ``clk`` cycles (Own checks, section Resets in the hand-overs).
 
 A run ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line. Each failed
 check prints a line starting with ``ERROR`` that names the check, the cycle and
