@@ -27,6 +27,20 @@ partition draws 14.36 mW against 20.13 mW in 1.1 (goal 17.0), and the block
 checkout ends SIGNOFF PASS on both levels with the power goals in, and every
 own check passes but `check-weak-bound` (runs/release_1_2.rst).
 
+**Since release 1.2** no design file has changed: RTL, constraint values,
+floorplan and flow settings are 1.2's, and every figure below is still 1.2's,
+from commit 727632f. What landed prepares the 9.0 ns speed grade. The period of
+`clk` has one definition (`constraints/period.tcl`), which the SDCs, synthesis,
+the layout flow, sign-off and the own checks read, and `make check-period`
+holds the design configurations and the bench's default to it. The bench keeps
+`ring_clk` at its own 40.0134 ns whatever `+period_ns` says, and
+`make check-handover-resets` shows where its resets land in the clock-crossing
+hand-overs at 10 and 9.0 ns. The top's 1.2 GDS met the kit's extra DRC rules
+with no marker (runs/top_extra_drc.rst). Release 1.2's layout timed at 9.0 ns
+misses setup by 0.213 ns in the partition, 0.175 ns in the top and 0.333 ns
+flat, and runs/grade_baseline.rst gives each failing class with its worst path
+and what it needs.
+
 Release 1.1 (commit 9d763ae, tag `v1.1`) added the `shared_pilots` flag of
 record word 0 in metal only, release 1.0.1 (commit 877660a, tag `v1.0.1`) the
 block's views, hand-off constraints, spares and decaps, and release 1.0
@@ -67,6 +81,7 @@ comes from the `make signoff` run of commit 727632f from a clean checkout
 | Partition utilization at the floorplan | 52% | 52.2% | `make check-floorplan` |
 | Static IR drop | partition 2.0%, top 1.0% | 0.055%, 0.051% | sign-off `ir` |
 | DRC, LVS | no marker | 0 and clean at both levels | sign-off `drc`, `lvs` |
+| DRC of the top with the kit's extra rules | no marker | 0 (862 rules) | sign-off `drc` alone, runs/top_extra_drc.rst |
 | Scan shift | every chain | 11 chains pass at 40 ns | `check-scan` |
 | Coverage, lines / branches | 90% | top 99.5% / 97.2%, partition 100% / 99.7% | sign-off `coverage` |
 | Mutants caught | 85%, control 70% | top 86.7% (26 of 30) and 95%, partition 90% and 75% | sign-off `mutants` |
@@ -144,10 +159,20 @@ What is open:
   and skipped accesses brought in, without a proof. Both draws pass their bars
   with the main bench alone, so no extra bench was added: none could reach
   these mutants through the ports.
-- Not run: the kit's extra DRC rules and density on the top (sign-off leaves
-  them out for over 10,000 cells, releases included), density on the
-  partition, a dynamic IR analysis, and the differential run of 1.1's RTL
-  beside 1.2's as a project check.
+- The 9.0 ns grade. Release 1.2's layout misses setup at 9.0 ns in the
+  butterfly's twiddle path of the partition (-0.213 ns at sign-off, -0.333 ns
+  flat), the top's metrics moments (-0.175 ns) and east edge (-0.483 ns
+  against the neighbours' clock), two partition port budgets (`rst_n`,
+  `scan_out[0]`) and the partition views' minimum period; hold does not change
+  (runs/grade_baseline.rst). No fix has been tried.
+- The bench's resets don't meet every phase of the hand-overs: no run meets
+  phase 1 of the configuration hand-over, ring resets never meet its phase 3
+  or phase 4 of the status hand-over, and phase 2 of the status hand-over is
+  met only by chance (doc/checks.rst, Resets in the hand-overs).
+- Not run: density at either level (fill and density are the chip's), a flat
+  DRC of partitions and top in one deck, a dynamic IR analysis, and the
+  differential run of 1.1's RTL beside 1.2's as a project check. The extra DRC
+  rules were run once on 1.2's top and are not part of `make signoff`.
 - The sign-off command's rtl check reads a one-bit unpacked array in reverse
   element order. The design holds no such register array, and no own check
   guards against a new one.
@@ -175,8 +200,9 @@ from `$FLOW_HOME`.
   sign-off command on the partition and then on the top, and then the own
   checks on the routed netlists (flat timing, the block timed by its own
   views, hand-off constraints, scan shift, reset state, mask loop, weak-cell
-  bound, TopMetal2 spacing, clock slew, mutant proofs, SRAM clock pins, each
-  with its fault target).
+  bound, TopMetal2 spacing, clock slew, mutant proofs, SRAM clock pins, the
+  period's places and the resets in the hand-overs, each with its fault
+  target).
   `make signoff SIGNOFF_ARGS=--record` also writes the figures to
   runs/signoff.csv.
 - `make release` applies the release bars to both levels, after
@@ -188,6 +214,10 @@ from `$FLOW_HOME`.
   (`make handoff-sdc` writes only these).
 - `make power-breakdown` splits a sign-off run's power by unit, SRAM port and
   clock tree, and `make power-compare` sets two breakdowns side by side.
+- `make grade-timing GRADE_PERIOD_NS=9.0` times a build's routed databases with
+  `clk` at another period and sorts the failing endpoints by class, and
+  `make drc-extra-mca_top` runs sign-off's `drc` on the top with the kit's
+  extra rules, after `make signoff`.
 
 ## Documents
 
