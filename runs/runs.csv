@@ -50,3 +50,5 @@ grade_9p0_antenna_signoff_timing,signoff,-0.213,-0.602,0.128,-,-,-
 grade_9p0_top_signoff_timing,signoff,-0.175,-1.324,0.114,-,-,-
 grade_9p0_flat_second_budget,flat,-0.333,-7.131,0.055,-,-,-
 release_1_2_top_extra_drc,signoff,-,-,-,-,0,-
+period_rebuild_antenna_signoff,signoff,0.787,0.000,0.128,0,0,1904521
+period_rebuild_top_signoff,signoff,0.825,0.000,0.114,0,0,10478214
