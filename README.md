@@ -40,8 +40,10 @@ with no marker (runs/top_extra_drc.rst). Release 1.2's layout timed at 9.0 ns
 misses setup by 0.213 ns in the partition, 0.175 ns in the top and 0.333 ns
 flat, and runs/grade_baseline.rst gives each failing class with its worst path
 and what it needs. A `make signoff` of 9c523d0 from a clean checkout, with all
-of this but the documents, rebuilt 1.2 byte for byte and ended SIGNOFF PASS on
-both levels with every figure 1.2's (runs/period_rebuild.rst).
+of this but the documents, rebuilt 1.2's netlists, DEFs, parasitics and views
+byte for byte and its GDS to the same content (only the dates differ), and
+ended SIGNOFF PASS on both levels with every figure 1.2's
+(runs/period_rebuild.rst).
 
 Release 1.1 (commit 9d763ae, tag `v1.1`) added the `shared_pilots` flag of
 record word 0 in metal only, release 1.0.1 (commit 877660a, tag `v1.0.1`) the
