@@ -19,7 +19,10 @@ from a checkout of 727632f::
    signoff run signoff/mca_top_extra.toml --only drc --out build/drc_extra
 
 ``make drc-extra-mca_top`` was added afterwards and makes the same copy and run
-in ``build/drc_extra``. It was not itself run on the 1.2 GDS.
+in ``build/drc_extra``. We ran it once, after the ``make signoff`` of 9c523d0
+(runs/period_rebuild.rst), on that run's top GDS, whose content equals 1.2's
+(the GDS content digest ``87f46923...`` with dates zeroed). It passed the same
+862 rules with no marker in 1,200 s.
 
 Result
 ------
@@ -44,6 +47,10 @@ The verdict is a pass with no marker::
      - 862
      - 0
      - 1,110 s (18.5 min wall, 4.9 GB peak)
+   * - Top, main and extra rules (``make drc-extra-mca_top`` on the rebuild)
+     - 862
+     - 0
+     - 1,200 s
    * - Partition, main and extra rules (release 1.2's ``make signoff``)
      - 862
      - 0
