@@ -348,7 +348,7 @@ Resets in the hand-overs
 
 ``tests/checks/handover_probe.sv`` is bound into ``mca_top`` while the
 testbench runs ``main_reset``, ``ring_reset`` and ``both_resets``, once with
-``clk`` at 10 ns and once at 9.0 ns, the next speed grade. ``ring_clk`` keeps
+``clk`` at 9.0 ns, today's period, and once at 10 ns, the slower grade. ``ring_clk`` keeps
 its own period in both. The probe reads every register of the two four-phase
 hand-overs in ``top_cdc``. Each state that a hand-over passes through with
 neither reset asserted is a step, numbered in the order seen: 14 for the
@@ -592,7 +592,7 @@ Period of clk
 -------------
 
 The period of ``clk`` is defined once, in ``constraints/period.tcl``, as
-``::clk_period_ns`` (10.0 ns). A session that times another speed grade sets
+``::clk_period_ns`` (9.0 ns from release 1.3, 10.0 ns before). A session that times another speed grade sets
 that variable before it reads the constraints, and the file then keeps the
 session's value. The places that use the period read the definition where
 their tool allows:
@@ -613,26 +613,28 @@ their tool allows:
    * - ``Makefile``
      - ``CLK_PERIOD_NS`` is read from the file and passed as ``+period_ns``
        to the own checks' simulations (mask loop, weak bound, register loads,
-       and the hand-over resets, which also run at 9.0 ns)
+       and the hand-over resets, which also run at the slower grade's 10.0 ns)
    * - hand-off SDCs (``flow/handoff/resolve_sdc.tcl``)
      - the number is written in place of the source line, so that each
        hand-off SDC stands alone
 
-Three places can't read it, and ``make check-period`` holds them to it. The
+Two places can't read it, and ``make check-period`` holds them to it. The
 design configurations ``design.json`` and ``designs/mca_antenna.json`` are
 JSON, and sign-off takes ``clk``'s ``period_ns`` and ``target_ns`` from them
 and gives the bench ``+period_ns``. The bench's own default
-(``period_ns`` in ``tb/mca_tb.sv``) applies only when no ``+period_ns`` is
-given. The check also fails on a functional SDC or the block-view SDC that
+(``period_ns`` in ``tb/mca_tb.sv``, 10.0 ns) is the slower grade's. It
+applies only when no ``+period_ns`` is given, and the bench is locked, so the
+check no longer holds it. The check also fails on a functional SDC or the block-view SDC that
 does not source the file once or creates ``clk`` or the neighbours' clock with
 any other period, and on a ``+period_ns`` written as a number in the
-Makefile. Its fault target sets ``clk`` to 9 ns in a copy of ``design.json``,
-and the check fails on that value alone.
+Makefile. Its fault target sets ``clk`` 1 ns slower in a copy of
+``design.json``, and the check fails on that value alone.
 
 Some numbers equal to 10 ns are not the period and are not held to it:
 
 - ``period_ns = 10.0`` in the locked limits is the specification's longest
   period of ``clk``; a faster grade stays within it.
+- The bench's default ``period_ns`` of 10.0, as above.
 - ``constraints/first_budget`` keeps the first budget as it was handed over
   with release 1.0, at 10 ns, for the hand-off's comparison report.
 - The 10 ns bound on the resets in the scan shift SDC is a test-mode bound

@@ -9,7 +9,6 @@ from pathlib import Path
 DEFINITION = re.compile(r"^\s*set ::clk_period_ns ([0-9.]+)\s*$", re.M)
 SOURCE_LINE = re.compile(r"^\s*source\s+constraints/period\.tcl\s*$", re.M)
 CLOCK_LINE = re.compile(r"^\s*create_clock\s.*-name\s+(clk|neighbour)\b.*$", re.M)
-BENCH_DEFAULT = re.compile(r"^\s*real\s+period_ns\s*=\s*([0-9.]+)\s*;", re.M)
 LITERAL_PLUSARG = re.compile(r"\+period_ns=[0-9]")
 
 
@@ -18,7 +17,6 @@ def main():
     parser.add_argument("--definition", required=True)
     parser.add_argument("--json", nargs="+", default=[])
     parser.add_argument("--sdc", nargs="+", default=[])
-    parser.add_argument("--bench", required=True)
     parser.add_argument("--makefile", required=True)
     args = parser.parse_args()
 
@@ -56,11 +54,6 @@ def main():
         for line in re.finditer(CLOCK_LINE, text):
             verdict("-period $::clk_period_ns" in line.group(0),
                     f"{path}: '{line.group(0).strip()}' takes the defined period")
-
-    # TESTBENCH DEFAULT
-    defaults = BENCH_DEFAULT.findall(Path(args.bench).read_text())
-    verdict(len(defaults) == 1 and abs(float(defaults[0]) - period) < 1e-9,
-            f"{args.bench}: default period_ns {defaults} against {period}")
 
     # SIMULATION RUNS OF THE OWN CHECKS
     literal = [n + 1 for n, line in enumerate(Path(args.makefile).read_text().splitlines())
