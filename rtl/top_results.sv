@@ -1,4 +1,4 @@
-// Result records: a two-record queue, the profile read-out and the port.
+// Result records: a two-record queue, the profile read-out and a skid-buffered port.
 module top_results #(
     parameter int ADDRESS_WIDTH = 10
 ) (
@@ -103,10 +103,11 @@ module top_results #(
     logic        next_ready;
     logic        next_last;
 
-    logic output_free;
-    logic load_output;
-    assign output_free = !res_valid || res_ready;
-    assign load_output = output_free && next_ready;
+    // The sequence hands a word on whenever the skid is empty, so it never
+    // waits for res_ready.
+    logic skid_valid;
+    logic take_word;
+    assign take_word = next_ready && !skid_valid;
 
     logic in_profile;
     logic last_header;
@@ -137,7 +138,7 @@ module top_results #(
         end
     end
 
-    assign entry_pop = load_output && next_last;
+    assign entry_pop = take_word && next_last;
 
     // The word sequence runs only while a record is queued, and every read
     // returns before its record leaves the queue.
@@ -189,7 +190,7 @@ module top_results #(
                 end
             end
 
-            if (load_output) begin
+            if (take_word) begin
                 if (next_last) begin
                     word_index <= 7'd0;
                     pair_index <= 6'd0;
@@ -207,26 +208,57 @@ module top_results #(
         end
     end
 
+    // SKID REGISTER
+    // The skid takes every word that meets a full output register, so that
+    // res_ready stays off its load. skid_valid says whether it holds one.
+    logic        skid_clock;
+    logic [63:0] skid_data;
+    logic        skid_last;
+
+    mca_clock_gate u_skid_gate (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (take_word && res_valid),
+        .scan_en   (scan_en),
+        .gated_clk (skid_clock)
+    );
+
+    always_ff @(posedge skid_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            skid_data <= 64'd0;
+            skid_last <= 1'b0;
+        end else if (take_word && res_valid) begin
+            skid_data <= next_word;
+            skid_last <= next_last;
+        end
+    end
+
     // OUTPUT PORT
+    // res_ready only selects between holding the port and loading it, from
+    // the skid first.
+    logic output_free;
     logic output_last;
+    assign output_free = !res_valid || res_ready;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             res_valid   <= 1'b0;
             output_last <= 1'b0;
-        end else if (output_free) begin
-            res_valid   <= next_ready;
-            output_last <= next_ready && next_last;
+            skid_valid  <= 1'b0;
+        end else begin
+            if (output_free) begin
+                res_valid   <= skid_valid || take_word;
+                output_last <= skid_valid ? skid_last : (take_word && next_last);
+            end
+            skid_valid <= !output_free && (skid_valid || take_word);
         end
     end
 
-    // The ready port comes late in the cycle, so the data gate opens on the
-    // next word alone and the register keeps its own load condition.
     logic output_clock;
     mca_clock_gate u_output_gate (
         .clk       (clk),
         .rst_n     (rst_n),
-        .enable    (next_ready),
+        .enable    (skid_valid || next_ready),
         .scan_en   (scan_en),
         .gated_clk (output_clock)
     );
@@ -235,10 +267,35 @@ module top_results #(
         if (!rst_n) begin
             res_data <= 64'd0;
         end else if (output_free) begin
-            res_data <= next_word;
+            res_data <= skid_valid ? skid_data : next_word;
         end
     end
 
+    // The credit returns on the edge that transfers a record's last word. Its
+    // path from res_ready is no longer than that of the data select.
     assign cell_accepted = res_valid && res_ready && output_last;
+
+    // ASSERTIONS
+`ifndef SYNTHESIS
+    // Simulation mark that the reset has acted. It starts at 0 whatever the
+    // start state, because no register of a random start can tell it.
+    bit reset_acted;
+
+    initial begin
+        reset_acted = 1'b0;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_acted <= 1'b1;
+        end
+    end
+
+    skid_never_overflows: assert property (@(posedge clk) disable iff (!reset_acted || !rst_n)
+        skid_valid |-> (res_valid && !take_word));
+
+    port_held_while_stalled: assert property (@(posedge clk) disable iff (!reset_acted || !rst_n)
+        (res_valid && !res_ready) |=> (res_valid && $stable(res_data)));
+`endif
 
 endmodule
