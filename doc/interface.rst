@@ -249,6 +249,59 @@ per pilot (specification, section SINR reading).
 Profile word i (0 to 63) holds the four-antenna tap powers of head taps 2i in
 [31:0] and 2i + 1 in [63:32], each saturated at 2^32 - 1.
 
+Result port
+~~~~~~~~~~~
+
+The port holds up to two words: one in the output register, which drives
+``res_valid`` and ``res_data``, and one in a skid register behind it.
+``res_ready`` only decides whether the output register keeps its word or takes
+the next one, from the skid register first. ``res_valid`` never waits for
+``res_ready``.
+
+While ``res_ready`` is high, a word is on the port in the cycle after it is
+ready, and the skid register stays empty. The three record words come on
+consecutive cycles, and profile words follow one every 6 cycles, as their
+profile reads return. The skid register adds no latency and does not change
+the order.
+
+When ``res_ready`` is low at an edge where ``res_valid`` is high, the word on
+the port is held. The block then takes at most one more word, into the skid
+register, and stops until the held word has been transferred. On the edge
+that transfers it, the skid word moves to the port, so it follows in the next
+cycle with no gap. What the host sees depends on where in a record the port
+is held:
+
+.. list-table:: ``res_ready`` low during a record
+   :header-rows: 1
+
+   * - Word on the port
+     - While held
+     - After the transfer
+   * - Word 0
+     - word 0 stays on the port, word 1 waits in the skid register
+     - word 1 in the next cycle and word 2 in the one after
+   * - Word 1, word 2 with profile words, profile word 0 to 62
+     - the word stays on the port, the next word enters the skid register as
+       soon as it is ready
+     - the next word in the next cycle, if it had entered the skid register,
+       otherwise as soon as it is ready
+   * - Last word (word 2 without profile words, profile word 63)
+     - the word stays on the port, and its cell still counts as having words
+       that the host has not accepted (section Symbol processing). Word 0 of
+       the next record enters the skid register if that record is complete
+     - word 0 of the next record in the next cycle, if it had entered the
+       skid register
+
+Between records ``res_valid`` is low and ``res_ready`` has no effect. Word 0
+of the next record appears when it is ready, whatever ``res_ready`` is. A cell
+stops counting against the limit of two waiting cells on the edge that
+transfers its last word.
+
+A main reset empties both registers. ``res_valid`` falls as ``rst_n`` is
+asserted and stays low until the first word of a record that a cell processed
+after the reset. The words that either register held are lost with their
+records (section Resets).
+
 Shared pilots
 ~~~~~~~~~~~~~
 
@@ -470,7 +523,8 @@ keeps running.
      - 4 ``clk`` cycles
      - all partition and top state of the main domain: captures, cell
        processing, accumulators, ranks, the applied and pending configuration,
-       the result FIFO and the main side of both hand-overs
+       the result FIFO with both registers of the result port and the main side of
+       both hand-overs
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - shadow registers, ``STATUS``, ``SYMBOLS``, the frame decoder and the ring

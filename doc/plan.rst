@@ -70,7 +70,7 @@ everything that combines the antennas.
    * - ``top_rank``
      - order of slots by last RSRP
    * - ``top_results``
-     - record formatter, FIFO, result port
+     - record formatter, FIFO, result port with a skid register
 
 SRAMs, clock gates, synchronizers and reset synchronizers sit behind wrappers
 (``mca_sram_sp1024x64``, ``mca_sram_tp256x32``, ``mca_sram_sp1024x32``,
@@ -964,10 +964,14 @@ every enable.
      - ``low_half``, ``pair_high``
      - 64
      - ``read_valid``
+   * - ``u_results.u_skid_gate``
+     - ``skid_data``, ``skid_last``
+     - 65
+     - ``take_word && res_valid``
    * - ``u_results.u_output_gate``
      - ``res_data``
      - 64
-     - ``next_ready``
+     - ``skid_valid || next_ready``
    * - ``u_profile.g_bank[b].u_access_gate``
      - ``macro_address``, ``macro_data`` of bank b
      - 42 each
@@ -985,11 +989,11 @@ every enable.
      - 48
      - ``issue_arm || issue_swap || issue_cell || cmd_valid[0]``
 
-The flop counts are those of the synthesized netlist, 1,764 in all. Together
-with the gates that release 1.1 already had (the slot windows, the RSRP
-registers, the record queue, the applied configuration and the crossing's
-registers), 5,370 of the top's 5,717 flops now draw less than 1 uW each on the
-workload. The registers left
+The flop counts are those of the synthesized netlist, 1,829 in all with the
+skid register of release 1.3. Together with the gates that release 1.1 already
+had (the slot windows, the RSRP registers, the record queue, the applied
+configuration and the crossing's registers), 5,370 of the top's 5,717 flops
+drew less than 1 uW each on the workload in release 1.2. The registers left
 on ``clk`` are the valids and states that decide the enables, the partition
 status inputs and command strobes, the mask return, the ring domain and the
 crossing's synchronizers.

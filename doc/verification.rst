@@ -443,6 +443,11 @@ Plan review findings
 The mask return within 7 cycles is the RTL assertion ``mask_follows_tap`` in
 ``top_combiner``. Reads before the expected write are the RTL assertions
 ``bank_a_read_after_write`` and ``bank_b_read_after_write`` in ``ant_fft``.
+At the result port, the RTL assertions ``skid_never_overflows`` and
+``port_held_while_stalled`` in ``top_results`` check that the skid register
+never takes a word while it holds one and that ``res_valid`` and ``res_data``
+hold while ``res_ready`` is low. ``stall``, ``shift_same`` and the held port
+of ``main_reset`` press them.
 
 Mutants the ports cannot show
 -----------------------------
