@@ -52,3 +52,9 @@ grade_9p0_flat_second_budget,flat,-0.333,-7.131,0.055,-,-,-
 release_1_2_top_extra_drc,signoff,-,-,-,-,0,-
 period_rebuild_antenna_signoff,signoff,0.787,0.000,0.128,0,0,1904521
 period_rebuild_top_signoff,signoff,0.825,0.000,0.114,0,0,10478214
+results_skid_before_top_placement,place,-0.384,-0.482,-0.372,-,-,537995
+results_skid_top_placement,place,0.129,0.000,-0.362,-,-,546158
+results_skid_before_top_signoff_timing,signoff,0.366,0.000,0.105,-,-,-
+results_skid_top_signoff_timing,signoff,0.473,0.000,0.093,-,-,-
+results_skid_before_flat,flat,0.167,0.000,0.088,-,-,-
+results_skid_flat,flat,0.324,0.000,0.053,-,-,-
