@@ -1872,3 +1872,138 @@ Every own check passes but ``check-weak-bound``, whose bound is missed as
 before (signoff/pending, ``weak_bound``). The budgets of the Power section hold
 for every unit (runs/release_1_2.rst gives each unit's figure).
 
+
+Speed grade of 111 MHz (release 1.3)
+------------------------------------
+
+Release 1.3 runs ``clk`` at 9.0 ns (111.1 MHz). Every other requirement holds
+as for 10 ns, and the locked limits keep 10.0 ns as the longest period, so the
+same GDS must also meet 10.0 ns. The period is set once, in
+``constraints/period.tcl``.
+
+What stays
+~~~~~~~~~~
+
+The neighbours and the chip keep their absolute times, so these stay in ns:
+
+- Port budgets at the block's edges: west 4.0 ns, east 5.5 ns (outside, max),
+  0.0 ns min, outputs held 0.5 ns after the mean edge; the ring ports 16 ns of
+  the 40 ns ``ring_clk`` period. The edges are also timed against the
+  neighbours' virtual clock at 5.1 ns (slow) and 2.05 ns (fast).
+- Scan ports at 40% of their own clock. Scan shift and ``ring_clk`` stay at
+  25 MHz (40 ns).
+- Insertion of ``clk`` from the block pin to every flop and SRAM clock pin:
+  4.3 to 5.1 ns at the slow corner, every sink at least 0.15 ns inside, at most
+  2.7 ns of it inside a partition, the four partition branches within 0.03 ns
+  of one value, skew at most 0.8 ns.
+- Clock uncertainty 0.3 ns and 5% OCV on setup; 0.05 ns hold margin.
+- Floorplan, macro and pin placement, and the power grid are 1.2's unless a
+  report shows a cause.
+
+At 9.0 ns a register-to-register path inside one level has 8.7 ns less skew
+and setup. Each partition port path has 8.7 ns to share between its outside
+and inside shares, 1.0 ns less than at 10 ns, and the partition's clock source
+latency window (3.8 to 4.0 ns) takes 0.2 ns of that.
+
+RTL changes
+~~~~~~~~~~~
+
+Release 1.2's layout timed at 9.0 ns (runs/grade_baseline.rst) misses in
+four register-to-register classes and two port budgets. Each change below is
+made at the class's cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (1.2 at 9.0 ns)
+     - Change
+     - Cycle cost
+   * - Butterfly twiddle path, -0.214 ns partition, -0.333 ns flat
+     - ``ant_fft`` computes the twiddle (index fold and quarter-wave table)
+       from ``pipe_*[2]`` and registers it beside the control pipeline, so
+       that stage 1 holds only the sign selection and the negation
+     - none: the register runs in parallel with ``pipe_*[3]``, the pipeline
+       stays 7 deep
+   * - East edge, ``res_ready`` to ``u_results``, -0.483 ns against the
+       neighbours' clock
+     - a two-entry skid buffer in ``top_results``: ``res_ready`` only loads
+       the output register or drains the skid register, and the word sequence
+       sees a registered ready
+     - none while ``res_ready`` stays high; the skid holds one word taken
+       while ``res_ready`` was low
+   * - ``u_metrics`` moments, -0.175 ns top, -0.305 ns flat
+     - the five-operand add of the second moment and the 48-bit subtract of
+       the first moment each over two states
+     - two states of the metrics sequence, which runs about 100 cycles in the
+       shadow of the partitions' next cell: none a cell
+   * - ``u_combiner`` floor and threshold, +0.009 ns top, -0.142 ns flat
+       (router's parasitics)
+     - fixed at the cause that the path shows, in the RTL if it costs no
+       cycle of the loop, otherwise by sizing in the flow
+     - none; the mask loop stays at 6 cycles (7 allowed)
+   * - Partition ports ``rst_n`` (-0.096 ns) and ``scan_out`` (-0.008 ns)
+     - new budgets by the process below, no logic
+     - none
+
+Two classes pass at 9.0 ns with little margin and are watched after the
+changes: the read-after-write words between transform stages (+0.186 ns
+flat) and the top's profile SRAM read paths (+0.046 ns). Either is fixed at
+its cause in the same way if it fails.
+
+Schedule at 9.0 ns
+~~~~~~~~~~~~~~~~~~
+
+The cycle counts of the per-cell schedule do not depend on the period. A cell
+still takes 2,688 cycles of the partitions' schedule (section Per-cell
+schedule), 24.2 us at 9.0 ns. The bench measured 2,669 cycles a cell in
+release 1.2, and none of the changes adds a cycle to the partitions' phases,
+the turn-arounds or the top's command and result overhead, so the figure must
+stay at most 2,700 and is expected unchanged. A deeper butterfly pipeline
+would have cost 16 cycles a cell (2,704), which is why the twiddle is
+retimed instead. The mask loop stays at 6 cycles from the ``tap_power``
+output register to the partitions' mask input register.
+
+The skid buffer changes no latency while ``res_ready`` is high: a word goes
+from the word sequence into the output register as before. When ``res_ready``
+falls, the word already selected is kept in the skid register, and the word
+sequence stops one cycle later. The words still leave in order, each exactly
+once (doc/interface.rst, Result port).
+
+Partition constraint set at 9.0 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 10 ns constraint sets stay in release 1.2 (tag ``v1.2``). The 9.0 ns set
+follows the same process as the first one (section Port budgets), once:
+
+1. Measure the flat port paths of the 1.3 netlist: the 1.3 RTL is laid out
+   with the partition closed to 1.2's second budget at 9.0 ns, and the flat
+   run gives each port group's outside delay in each of ``u_ant0`` to
+   ``u_ant3``.
+2. First 9.0 ns budget: each group's outside share is that delay plus half
+   the flat slack, as in the rebudget rule, so that the top and the
+   partition keep equal shares. The baseline expects ``rst_n`` near 4.2 ns and
+   ``scan_out`` near 6.0 ns outside.
+3. Close the partition against the first budget, lay out the top with that
+   one GDS in all four places, and run flat timing with extracted parasitics
+   across both levels (func and scan shift, slow setup, fast hold).
+4. Rebudget once from that flat run, by the same rule, and close the
+   partition again with the same GDS in all four places.
+
+Every port's budget before and after the rebudget, with its flat slack in each
+instance, goes into runs/ and the integration notes. There is no
+per-instance constraint or netlist. The source latency window stays 3.8 to
+4.0 ns, since the top's branches stay at 3.9 ns in absolute time.
+
+Power at 9.0 ns
+~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock, so 1.2's figures scaled by 10/9, with
+leakage and the ``ring_clk`` units kept, give 15.95 mW a partition and
+68.48 mW for the block, inside the goals of 17.0 and 80.0 mW. The energy per
+processed cell does not scale with the clock, so its goals are 1.2's figures
+plus 5%: 443 nJ a partition and 1,905 nJ for the block. The new registers
+(about 32 a partition for the twiddle, about 70 in the top for the skid and
+the moments' partial sums) sit behind clock gates, at most about 0.04 mW a
+partition and 0.35 mW for the block if they toggled every cycle. Repair and
+sizing at the faster clock add cells that are not in this estimate; the
+sign-off power run on the workload measures the whole.
