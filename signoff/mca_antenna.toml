@@ -15,8 +15,9 @@ name = "scan_shift"
 sdc = ["constraints/mca_antenna.scan_shift.sdc"]
 
 # POWER
-# Release 1.2's target for the partition, by its own run, at the power corner on the workload
-# case, which processes 2 symbols of 12 cells. The energy per processed cell is recorded.
+# The partition's targets, by its own run, at the power corner on the workload case, which
+# processes 2 symbols of 12 cells. The energy per processed cell may be at most release 1.2's
+# 422 nJ plus 5%.
 [[goal]]
 figure = "power_mw"
 max = 17.0
@@ -24,6 +25,7 @@ max = 17.0
 [[goal]]
 figure = "cell_energy_nj"
 value = "workload_energy_nj / 24"
+max = 443.0
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"

@@ -17,8 +17,9 @@ name = "scan_shift"
 sdc = ["constraints/mca_top.scan_shift.sdc"]
 
 # POWER
-# Release 1.2's target for the block, each partition counted by its own run, at the power corner on the workload
-# case, which processes 2 symbols of 12 cells. The energy per processed cell is recorded.
+# The block's targets, each partition counted by its own run, at the power corner on the workload
+# case, which processes 2 symbols of 12 cells. The energy per processed cell may be at most
+# release 1.2's 1,814 nJ plus 5%.
 [[goal]]
 figure = "power_mw"
 max = 80.0
@@ -26,6 +27,7 @@ max = 80.0
 [[goal]]
 figure = "cell_energy_nj"
 value = "workload_energy_nj / 24"
+max = 1905.0
 
 # MACROS
 [[macro]]
