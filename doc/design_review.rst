@@ -786,3 +786,136 @@ What was done
 - W9 stays open: the differential run of the 1.1 RTL beside the 1.2 RTL was made
   for this review only and is not a project check.
 
+
+Speed grade review
+------------------
+
+The plan of the 111 MHz grade (specification, section Speed grade of 111 MHz)
+was reviewed before its RTL landed, at commit cae9997, by a reviewer with no
+part in it. The reviewer worked concrete cases through it: the skid buffer at
+every ready/valid pattern and at each reset, the retimed twiddle at the first
+and last butterfly of each stage, across stage changes and turn gaps and after
+reset, the metrics moments across a cell boundary, the cycle count against
+2,700, the mask loop, and the port budgets at 9.0 ns at each instance. Where a
+case needed it, the reviewer built a reading of the plan's RTL changes in a
+scratch copy and ran the locked bench at 9.0 ns on it. Those variants are not
+the project's RTL. The plan was then corrected as each row's fix says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 28 27
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - The plan allowed a 7-cycle mask loop. In 1.2 the last mask bit loads
+       one edge before the first inverse stage reads ``keep[0]`` (measured in
+       24 of 24 cells of ``workload``). A loop with one more register passes
+       the loop check's limit of 7, but ``workload`` fails from word 1,206 and
+       ``sinr`` from word 8, because a kept head tap 0 drops out of the
+       cancellation. Retiming the read-after-write zeroing fails the same way.
+     - fault
+     - The loop stays at 6 cycles. Any added edge on the mask path or on the
+       zeroing costs one cycle a cell. The read-after-write words are fixed in
+       the flow first.
+     - The locked bench (``workload``, ``sinr``) fails on a 7-cycle loop;
+       ``check-mask-loop`` reports the loop's cycles.
+   * - R2
+     - The plan let the combiner's threshold be split in the RTL if it cost no
+       loop cycle. The threshold loads one edge before head tap 0 reaches the
+       compare, so a split add fails ``head_threshold_current`` once a cell
+       (24 times in ``workload``, 12 in ``sinr``).
+     - fault
+     - The floor and threshold paths are fixed by sizing in the flow. The
+       only RTL route is a third idle cycle after the floor taps, one cycle a
+       cell.
+     - The bench's assertion ``head_threshold_current``; flat timing of the
+       release layout.
+   * - R3
+     - "The word sequence sees a registered ready" admits a skid buffer that
+       hands words over on ``res_ready`` of the last cycle. It passes every
+       locked run, but deadlocks with a host that raises ``res_ready`` only
+       after it sees ``res_valid``, which the interface allows. The locked
+       sink drives ready independently of valid.
+     - risk
+     - The plan states the handshake: hand-over on an empty skid register,
+       load of the output register on ``!res_valid || res_ready``, the last
+       flag carried with the word, and the output gate opened by a word or a
+       full skid register, never by ``res_ready``.
+     - An assertion in ``top_results`` that a queued word reaches
+       ``res_valid`` whatever ``res_ready`` does, and the locked ``stall``
+       runs.
+   * - R4
+     - The skid buffer removes the word selection behind ``res_ready``, not its
+       fan-out to 64 output bits, so the gain is about 0.85 ns, not 2 ns. The
+       same registers drive ``res_data``, which misses by up to 0.077 ns flat
+       at 9.0 ns, a class the plan did not list.
+     - risk
+     - ``res_ready`` is the last select ahead of the D pins. The plan lists
+       the ``res_data`` outputs and gives the shared bound of the east edge's
+       input and output paths.
+     - ``make check-flat``, edges against the neighbours' clock, slow and fast.
+   * - R5
+     - The power of the new registers was 3 to 4 times low (0.04 mW a
+       partition): at 3.3 to 5 uW a flop it is 0.12 to 0.18 mW a partition
+       and 0.73 to 1.1 mW for the block. ``u_fft`` scales to about 12.8 mW
+       against its 11.9 mW share of the Power section.
+     - risk
+     - The estimate is corrected (about 16.1 and 69.6 mW) and the unit shares
+       are marked as 10 ns figures. The partition's total is the target.
+     - Sign-off's power run at 9.0 ns and ``make power-breakdown``.
+   * - R6
+     - The cost of a deeper butterfly pipeline was given as 16 cycles a cell
+       (2,704). The schedule's turns already allow 8 cycles, and a probe with
+       8 stages measured 2,685.
+     - note
+     - Corrected. Retiming still keeps more headroom.
+     - None needed.
+   * - R7
+     - The metrics states run in the shadow of the same cell's partition
+       work, not the next cell's: a cell is issued only when the metrics are
+       idle, and they end 1,175 cycles or more before the partitions.
+     - note
+     - Corrected.
+     - The bench's ``bench_cell_cycles`` on ``workload``.
+   * - R8
+     - The constraint process did not name the source of the partition's
+       standalone slack (the router's timer credits outputs about 0.13 ns
+       more than sign-off), expected step 1 to close where ``rst_n`` and
+       ``scan_out`` miss, did not say "worst instance", and had no flat run
+       after the rebudget.
+     - note
+     - Step 1 accepts those misses, the rule names ``make port-slack`` and the
+       worst instance, and step 5 adds the final flat run.
+     - ``make port-slack``, ``make check-flat``, the budget record of the
+       release run.
+   * - R9
+     - Items that follow the period were not listed: the reset and crossing
+       bounds become 9.0 ns, the scan port budget is a fixed 4.0 ns in the
+       top's SDC, the interface said 100 MHz, and the workload takes 70,659
+       cycles at 9.0 ns.
+     - note
+     - Listed in the plan, the interface notes give 111 MHz, and the
+       integration notes follow the release.
+     - ``make check-period``.
+   * - R10
+     - The twiddle register's enable was not named. On the control gate's
+       clock or a gate enabled by ``pipe_valid[2]`` the reviewer's probe found
+       no mismatch in 49,152 butterflies an instance. With ``pipe_valid[3]``
+       the register still holds its reset value at the first butterfly after
+       reset, and ``workload`` and ``sinr`` fail from word 1.
+     - note
+     - The plan names the control pipeline's gated clock.
+     - The assertion ``twiddle_of_stage3`` in every bench run.
+   * - R11
+     - Main's build folder held a 9.0 ns layout of the unchanged 1.2 RTL that
+       no run record named. Its reports give flat +0.167 ns, the east edge
+       -0.013 ns and the partition -0.068 ns on ``scan_out[1]`` alone, so the
+       flow's own repair at 9.0 ns closed most of the register classes.
+     - note
+     - The layout is recorded with the release's runs as the first step of
+       the grade's layout work.
+     - runs/release_1_3.rst.

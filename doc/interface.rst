@@ -29,7 +29,7 @@ Block ports
      - 1
      - south
      -
-     - main clock, 100 MHz
+     - main clock, 111 MHz (9.0 ns) from release 1.3, 100 MHz before
    * - ``rst_n``
      - in
      - 1

@@ -1890,15 +1890,26 @@ The neighbours and the chip keep their absolute times, so these stay in ns:
   0.0 ns min, outputs held 0.5 ns after the mean edge; the ring ports 16 ns of
   the 40 ns ``ring_clk`` period. The edges are also timed against the
   neighbours' virtual clock at 5.1 ns (slow) and 2.05 ns (fast).
-- Scan ports at 40% of their own clock. Scan shift and ``ring_clk`` stay at
-  25 MHz (40 ns).
+- Scan ports: the top's SDC keeps 4.0 ns outside (44% of 9.0 ns, stricter
+  than 40% of the clock). Scan shift and ``ring_clk`` stay at 25 MHz (40 ns).
 - Insertion of ``clk`` from the block pin to every flop and SRAM clock pin:
   4.3 to 5.1 ns at the slow corner, every sink at least 0.15 ns inside, at most
   2.7 ns of it inside a partition, the four partition branches within 0.03 ns
   of one value, skew at most 0.8 ns.
 - Clock uncertainty 0.3 ns and 5% OCV on setup; 0.05 ns hold margin.
+- The mask loop's 6 cycles from the ``tap_power`` output register to the
+  partitions' mask input register. The requirement allows 7, but the
+  partition's schedule uses the seventh: the last mask bit loads one edge
+  before the first inverse stage reads it, so a 7-cycle loop would need the
+  inverse to start a cycle later, one cycle a cell.
 - Floorplan, macro and pin placement, and the power grid are 1.2's unless a
   report shows a cause.
+
+Some bounds follow the period: the reset-assertion bound and the two
+clock-crossing bounds (``set_max_delay`` of one period) become 9.0 ns. The
+workload case takes 70,659 ``clk`` cycles at 9.0 ns against 70,567 at 10 ns,
+because its ring-paced phases take more ``clk`` cycles. Its processed cells and
+their cycle counts are the same.
 
 At 9.0 ns a register-to-register path inside one level has 8.7 ns less skew
 and setup. Each partition port path has 8.7 ns to share between its outside
@@ -1920,35 +1931,41 @@ made at the class's cause.
      - Cycle cost
    * - Butterfly twiddle path, -0.214 ns partition, -0.333 ns flat
      - ``ant_fft`` computes the twiddle (index fold and quarter-wave table)
-       from ``pipe_*[2]`` and registers it beside the control pipeline, so
-       that stage 1 holds only the sign selection and the negation
+       from ``pipe_*[2]`` and registers it on the control pipeline's gated
+       clock, the clock that loads ``pipe_*[3]``, so that stage 1 holds only
+       the sign selection and the negation. An enable of ``pipe_valid[3]``
+       would be wrong at the first butterfly after reset
      - none: the register runs in parallel with ``pipe_*[3]``, the pipeline
        stays 7 deep
    * - East edge, ``res_ready`` to ``u_results``, -0.483 ns against the
        neighbours' clock
-     - a two-entry skid buffer in ``top_results``: ``res_ready`` only loads
-       the output register or drains the skid register, and the word sequence
-       sees a registered ready
+     - a two-entry skid buffer in ``top_results`` (below): ``res_ready`` only
+       selects the load of the output register, and the word sequence hands
+       a word over on an empty skid register
      - none while ``res_ready`` stays high; the skid holds one word taken
        while ``res_ready`` was low
    * - ``u_metrics`` moments, -0.175 ns top, -0.305 ns flat
      - the five-operand add of the second moment and the 48-bit subtract of
        the first moment each over two states
-     - two states of the metrics sequence, which runs about 100 cycles in the
-       shadow of the partitions' next cell: none a cell
+     - two states of the metrics sequence, which ends 1,175 cycles or more
+       before the partitions finish the same cell: none a cell
    * - ``u_combiner`` floor and threshold, +0.009 ns top, -0.142 ns flat
        (router's parasitics)
-     - fixed at the cause that the path shows, in the RTL if it costs no
-       cycle of the loop, otherwise by sizing in the flow
-     - none; the mask loop stays at 6 cycles (7 allowed)
+     - sizing in the flow. The threshold loads one edge before head tap 0
+       reaches the compare, so a split threshold add would need a third idle
+       cycle after the floor taps in the partition (one cycle a cell)
+     - none; the mask loop stays at 6 cycles
    * - Partition ports ``rst_n`` (-0.096 ns) and ``scan_out`` (-0.008 ns)
      - new budgets by the process below, no logic
      - none
 
-Two classes pass at 9.0 ns with little margin and are watched after the
+Three classes pass at 9.0 ns with little margin and are watched after the
 changes: the read-after-write words between transform stages (+0.186 ns
-flat) and the top's profile SRAM read paths (+0.046 ns). Either is fixed at
-its cause in the same way if it fails.
+flat), the top's profile SRAM read paths (+0.046 ns) and the ``res_data``
+outputs against the neighbours' clock (-0.077 ns flat at worst, the same
+registers as the skid buffer's output). The read-after-write words can't be
+retimed for free: the zeroing computed a stage earlier must move the stage
+done position by one, one cycle a cell. They are fixed in the flow first.
 
 Schedule at 9.0 ns
 ~~~~~~~~~~~~~~~~~~
@@ -1959,15 +1976,38 @@ schedule), 24.2 us at 9.0 ns. The bench measured 2,669 cycles a cell in
 release 1.2, and none of the changes adds a cycle to the partitions' phases,
 the turn-arounds or the top's command and result overhead, so the figure must
 stay at most 2,700 and is expected unchanged. A deeper butterfly pipeline
-would have cost 16 cycles a cell (2,704), which is why the twiddle is
-retimed instead. The mask loop stays at 6 cycles from the ``tap_power``
+would have cost up to 16 cycles a cell by the turn count (2,685 in a
+probe of the schedule, whose turns already allow 8 cycles), which is why the
+twiddle is retimed instead. The mask loop stays at 6 cycles from the ``tap_power``
 output register to the partitions' mask input register.
 
 The skid buffer changes no latency while ``res_ready`` is high: a word goes
-from the word sequence into the output register as before. When ``res_ready``
-falls, the word already selected is kept in the skid register, and the word
-sequence stops one cycle later. The words still leave in order, each exactly
-once (doc/interface.rst, Result port).
+from the word sequence into the output register as before. Its handshake:
+
+- The word sequence hands a word over whenever the skid register is empty,
+  never on a delayed ``res_ready``. A host may wait for ``res_valid`` before it
+  raises ``res_ready``, and a ready taken from the last cycle would then
+  deadlock.
+- The output register loads on ``!res_valid || res_ready``, from the skid
+  register when it is full, otherwise from the word sequence. A word that
+  arrives while the output register holds is kept in the skid register.
+- The last-word flag travels with the word, so ``cell_accepted`` stays
+  ``res_valid && res_ready && output_last``.
+- The output register's clock gate opens on a word from the sequence or a
+  full skid register, never on ``res_ready``.
+
+``res_ready`` still selects all 64 output bits, so the skid buffer removes
+the word selection behind it, not its fan-out tree. It must be the last
+select ahead of the D pins. The same registers drive ``res_data``, so the
+input and output paths of the east edge share one period: with the edges at
+5.5 ns each, launch and capture on the neighbours' clock at 5.1 ns and
+0.3 ns of uncertainty on each, the register's input path and output path may
+take 6.4 ns together at 9.0 ns, less its setup time, whatever its own clock
+arrival. The words still leave in order, each exactly once
+(doc/interface.rst, Result port). The locked bench's sink drives
+``res_ready`` independently of ``res_valid``, so a skid buffer that waits for
+``res_ready`` first is shown only by an assertion that a queued word reaches
+``res_valid`` whatever ``res_ready`` does.
 
 Partition constraint set at 9.0 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1976,18 +2016,26 @@ The 10 ns constraint sets stay in release 1.2 (tag ``v1.2``). The 9.0 ns set
 follows the same process as the first one (section Port budgets), once:
 
 1. Measure the flat port paths of the 1.3 netlist: the 1.3 RTL is laid out
-   with the partition closed to 1.2's second budget at 9.0 ns, and the flat
-   run gives each port group's outside delay in each of ``u_ant0`` to
-   ``u_ant3``.
-2. First 9.0 ns budget: each group's outside share is that delay plus half
-   the flat slack, as in the rebudget rule, so that the top and the
-   partition keep equal shares. The baseline expects ``rst_n`` near 4.2 ns and
-   ``scan_out`` near 6.0 ns outside.
+   at 9.0 ns with 1.2's second budget. Ports that miss there (the baseline
+   expects ``rst_n`` and ``scan_out``) are accepted in this step, since the
+   budget is being measured, not met.
+2. First 9.0 ns budget: for each port group the top's delay is the budget
+   plus the partition's standalone slack less the worst flat slack over
+   ``u_ant0`` to ``u_ant3``, and the new budget is that delay plus half the
+   worst flat slack, to 0.1 ns (flow/checks/budgets.py derive). The
+   standalone slack is the router's timer on the routed partition with the
+   router's parasitics (``make port-slack``), and the flat slack the flat run
+   of ``make check-flat``. The router's timer credits output ports about
+   0.13 ns of clock reconvergence that sign-off does not, so an output budget
+   may come out 0.1 ns above what sign-off's slack would give.
 3. Close the partition against the first budget, lay out the top with that
    one GDS in all four places, and run flat timing with extracted parasitics
    across both levels (func and scan shift, slow setup, fast hold).
 4. Rebudget once from that flat run, by the same rule, and close the
    partition again with the same GDS in all four places.
+5. Flat timing of the final layout, both modes and corners. A port that
+   fails there is fixed in the layout of the level that owns the path, not by
+   a third budget.
 
 Every port's budget before and after the rebudget, with its flat slack in each
 instance, goes into runs/ and the integration notes. There is no
@@ -2003,7 +2051,11 @@ leakage and the ``ring_clk`` units kept, give 15.95 mW a partition and
 processed cell does not scale with the clock, so its goals are 1.2's figures
 plus 5%: 443 nJ a partition and 1,905 nJ for the block. The new registers
 (about 32 a partition for the twiddle, about 70 in the top for the skid and
-the moments' partial sums) sit behind clock gates, at most about 0.04 mW a
-partition and 0.35 mW for the block if they toggled every cycle. Repair and
-sizing at the faster clock add cells that are not in this estimate; the
-sign-off power run on the workload measures the whole.
+the moments' partial sums) take 3.3 to 5 uW each at 9.0 ns if clocked every
+cycle: 0.12 to 0.18 mW a partition and 0.73 to 1.1 mW for the block, so
+about 16.1 and 69.6 mW. Repair and sizing at the faster clock add cells that
+are not in this estimate, and the sign-off power run on the workload
+measures the whole. The unit shares of the Power section are 10 ns figures:
+``u_fft`` alone, 11.49 mW in 1.2, scales to about 12.8 mW against its share of
+11.9 mW, so at 9.0 ns the partition's total, not each unit's share, is the
+target.
