@@ -247,6 +247,49 @@ module ant_fft (
         end
     end
 
+    // TWIDDLE TABLE
+    // The table is read one stage ahead, from the butterfly in stage 2, and loads with the
+    // control pipeline, so that it always holds the twiddle of the butterfly in stage 3.
+    logic [2:0]  table_span_bit;
+    logic [6:0]  table_index;
+    logic        table_cosine_negative;
+    logic [14:0] table_cosine;
+    logic [14:0] table_sine;
+    logic        twiddle_cosine_negative;
+    logic [14:0] twiddle_cosine_complement;
+    logic [14:0] twiddle_sine;
+
+    assign table_span_bit = span_bit_of(pipe_inverse[2], pipe_stage[2]);
+    assign table_index = twiddle_index(pipe_butterfly[2], table_span_bit);
+
+    // C(t) = -C(128 - t) and S(t) = C(64 - t) fold the table to a quarter wave. The sign
+    // of C is applied in stage 1, so that no negation follows the table in this cycle.
+    always_comb begin
+        if (table_index <= 7'd64) begin
+            table_cosine_negative = 1'b0;
+            table_cosine = 15'(cosine(table_index));
+            table_sine = 15'(cosine(7'd64 - table_index));
+        end else begin
+            table_cosine_negative = 1'b1;
+            table_cosine = 15'(cosine(7'd0 - table_index));
+            table_sine = 15'(cosine(table_index - 7'd64));
+        end
+    end
+
+    // The reset state selects twiddle 0, whose cosine is 32767. The kit has no flop with
+    // a set pin, so the cosine is held as 32767 - C, which resets to zero.
+    always_ff @(posedge control_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            twiddle_cosine_negative <= 1'b0;
+            twiddle_cosine_complement <= 15'd0;
+            twiddle_sine <= 15'd0;
+        end else begin
+            twiddle_cosine_negative <= table_cosine_negative;
+            twiddle_cosine_complement <= ~table_cosine;
+            twiddle_sine <= table_sine;
+        end
+    end
+
     // BANK READ REGISTERS
     logic [31:0] bank_a_macro_data0;
     logic [31:0] bank_a_macro_data1;
@@ -334,8 +377,7 @@ module ant_fft (
     logic signed [15:0] b_q;
     logic signed [16:0] sum_i;
     logic signed [16:0] sum_q;
-    logic [2:0]         input_span_bit;
-    logic [6:0]         input_twiddle;
+    logic [14:0]        cosine_magnitude;
     logic [15:0]        cosine_value;
     logic [15:0]        sine_value;
 
@@ -374,19 +416,9 @@ module ant_fft (
     assign sum_i = a_i + b_i;
     assign sum_q = a_q + b_q;
 
-    assign input_span_bit = span_bit_of(pipe_inverse[3], pipe_stage[3]);
-    assign input_twiddle = twiddle_index(pipe_butterfly[3], input_span_bit);
-
-    // C(t) = -C(128 - t) and S(t) = C(64 - t) fold the table to a quarter wave
-    always_comb begin
-        if (input_twiddle <= 7'd64) begin
-            cosine_value = cosine(input_twiddle);
-            sine_value = cosine(7'd64 - input_twiddle);
-        end else begin
-            cosine_value = 16'd0 - cosine(7'd0 - input_twiddle);
-            sine_value = cosine(input_twiddle - 7'd64);
-        end
-    end
+    assign cosine_magnitude = ~twiddle_cosine_complement;
+    assign cosine_value = twiddle_cosine_negative ? 16'd0 - 16'(cosine_magnitude) : 16'(cosine_magnitude);
+    assign sine_value = 16'(twiddle_sine);
 
     // STAGE 1: DIFFERENCE OR PASS
     // The sine operands carry the sign of each mode, so both sums below are plain
@@ -966,6 +998,27 @@ module ant_fft (
 
     no_bank_write_in_taps: assert property (@(posedge clk) disable iff (!reset_acted || !checking)
         !(taps_phase && (bank_a_write0_next || bank_a_write1_next || bank_b_write0_next || bank_b_write1_next)));
+
+    // The table register holds the twiddle that stage 3 selects in every cycle, empty
+    // slots and the reset state included.
+    logic [6:0]  check_index;
+    logic [15:0] check_cosine;
+    logic [15:0] check_sine;
+
+    assign check_index = twiddle_index(pipe_butterfly[3], span_bit_of(pipe_inverse[3], pipe_stage[3]));
+
+    always_comb begin
+        if (check_index <= 7'd64) begin
+            check_cosine = cosine(check_index);
+            check_sine = cosine(7'd64 - check_index);
+        end else begin
+            check_cosine = 16'd0 - cosine(7'd0 - check_index);
+            check_sine = cosine(check_index - 7'd64);
+        end
+    end
+
+    twiddle_of_stage3: assert property (@(posedge clk) disable iff (!reset_acted || !checking)
+        (cosine_value == check_cosine) && (sine_value == check_sine));
 `endif
 
 endmodule
