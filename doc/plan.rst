@@ -686,8 +686,9 @@ of the sign-off workload in which the enable is on.
    * - ``u_fft.u_control_gate``
      - ``running``, ``inverse_mode``, ``stage``, ``butterfly``, ``gap``,
        ``done``, ``pipe_valid``, ``pipe_inverse``, ``pipe_stage``,
-       ``pipe_butterfly``
-     - 100
+       ``pipe_butterfly``, ``twiddle_sine``, ``twiddle_cosine_complement``,
+       ``twiddle_cosine_negative``
+     - 131
      - ``start | running | done | (|pipe_valid)``
      - 0.74
    * - ``u_fft.u_stage1_gate``
@@ -822,7 +823,7 @@ of the sign-off workload in which the enable is on.
      - ``cmd_valid | command_valid`` (``cmd_valid`` from the port)
      - below 0.001
 
-Of the 2,000 flops, 1,919 sit behind these 29 gates. The 81 that are clocked in
+Of the 2,031 flops, 1,950 sit behind these 29 gates. The 81 that are clocked in
 every cycle are the bank and buffer enables, the bank addresses, the read
 pending flags, the capture state and status, the command valid flag and phase,
 the mask inputs and the Gold symbol factor.
@@ -833,6 +834,15 @@ the same value as when they were clocked in every cycle. Gated control groups
 (the transform's control pipeline, the taps' floor bits) can keep an old stage,
 butterfly or floor bit in a slot whose valid bit is low. Nothing reads such a
 slot without its valid bit.
+
+The butterfly's twiddle is read from the quarter-wave table one stage ahead.
+The table register loads with the control pipeline from the butterfly in
+``pipe_*[2]``, so it holds the twiddle of the butterfly in ``pipe_*[3]`` in
+every cycle, and stage 1 only applies the signs. It keeps the sine, the cosine's
+sign and 32,767 minus the cosine's magnitude, because the kit has no flop with a
+set pin and the reset state selects twiddle 0, whose cosine is 32,767. The
+index fold, the table and the negation never share a cycle, and ``DEPTH`` stays
+7.
 
 Skipped bank accesses
 ~~~~~~~~~~~~~~~~~~~~~
