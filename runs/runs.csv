@@ -52,3 +52,8 @@ grade_9p0_flat_second_budget,flat,-0.333,-7.131,0.055,-,-,-
 release_1_2_top_extra_drc,signoff,-,-,-,-,0,-
 period_rebuild_antenna_signoff,signoff,0.787,0.000,0.128,0,0,1904521
 period_rebuild_top_signoff,signoff,0.825,0.000,0.114,0,0,10478214
+butterfly_twiddle_before,place,0.380,0.000,-0.791,-,-,992816
+butterfly_twiddle_before,final,-0.068,-0.068,0.062,-,0,-
+butterfly_twiddle,place,0.402,0.000,-0.773,-,-,992967
+butterfly_twiddle,final,0.049,0.000,0.053,-,0,-
+butterfly_twiddle_antenna_signoff_timing,signoff,0.188,0.000,0.132,-,-,-
