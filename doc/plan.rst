@@ -835,7 +835,7 @@ the same value as when they were clocked in every cycle. Gated control groups
 butterfly or floor bit in a slot whose valid bit is low. Nothing reads such a
 slot without its valid bit.
 
-The butterfly's twiddle is read from the quarter-wave table one stage ahead.
+The butterfly's twiddle is read from the quarter-wave table one cycle ahead.
 The table register loads with the control pipeline from the butterfly in
 ``pipe_*[2]``, so it holds the twiddle of the butterfly in ``pipe_*[3]`` in
 every cycle, and stage 1 only applies the signs. It keeps the sine, the cosine's

@@ -248,8 +248,8 @@ module ant_fft (
     end
 
     // TWIDDLE TABLE
-    // The table is read one stage ahead, from the butterfly in stage 2, and loads with the
-    // control pipeline, so that it always holds the twiddle of the butterfly in stage 3.
+    // The table is read one cycle ahead, from the butterfly in pipe_*[2], and loads with the
+    // control pipeline, so that it always holds the twiddle of the butterfly in pipe_*[3].
     logic [2:0]  table_span_bit;
     logic [6:0]  table_index;
     logic        table_cosine_negative;
@@ -999,7 +999,7 @@ module ant_fft (
     no_bank_write_in_taps: assert property (@(posedge clk) disable iff (!reset_acted || !checking)
         !(taps_phase && (bank_a_write0_next || bank_a_write1_next || bank_b_write0_next || bank_b_write1_next)));
 
-    // The table register holds the twiddle that stage 3 selects in every cycle, empty
+    // The table register holds the twiddle that pipe_*[3] selects in every cycle, empty
     // slots and the reset state included.
     logic [6:0]  check_index;
     logic [15:0] check_cosine;
