@@ -296,6 +296,12 @@ module top_results #(
 
     port_held_while_stalled: assert property (@(posedge clk) disable iff (!reset_acted || !rst_n)
         (res_valid && !res_ready) |=> (res_valid && $stable(res_data)));
+
+    // A host may wait for res_valid before it raises res_ready, which the
+    // bench's sink never does, so this is the only check that the port does
+    // not wait for it.
+    word_reaches_port: assert property (@(posedge clk) disable iff (!reset_acted || !rst_n)
+        (!res_valid && next_ready) |=> res_valid);
 `endif
 
 endmodule
