@@ -908,10 +908,11 @@ every enable.
      - 66
      - ``head_valid || excess_valid``
    * - ``u_metrics.u_sum_gate``
-     - ``power_sum``, ``first_sum``, ``second_sum``, ``kept``, ``steps``
-     - 161
-     - ``cell_start || take_step`` or state ``FIRST_MOMENT`` or
-       ``SECOND_MOMENT``
+     - ``power_sum``, ``first_sum``, ``second_sum``, ``first_borrow``,
+       ``kept``, ``steps``
+     - 162
+     - ``cell_start || take_step`` or state ``MOMENT_PARTIAL`` or
+       ``MOMENT_FINAL``
    * - ``u_metrics.u_work_gate``
      - ``work_power``, ``work_first``, ``work_second``, ``work_floor``,
        ``work_count``

@@ -39,8 +39,8 @@ module top_metrics #(
         STATE_IDLE,
         STATE_TAPS,
         STATE_EXTRA_STEP,
-        STATE_FIRST_MOMENT,
-        STATE_SECOND_MOMENT,
+        STATE_MOMENT_PARTIAL,
+        STATE_MOMENT_FINAL,
         STATE_WINDOW_READ,
         STATE_WINDOW_ADD,
         STATE_DIVIDE_SINR,
@@ -133,22 +133,29 @@ module top_metrics #(
 
     // RUNNING SUMS
     // Three chained running sums replace the n and n^2 products. After the
-    // 128 taps and one extra step, first_sum holds the sum of (128 - n) e(n)
-    // and second_sum the sum of (127 - n)(128 - n)/2 e(n), from which S1 and
-    // S2 follow by shifts and adds.
+    // 128 taps and one extra step, first_sum holds R1, the sum of
+    // (128 - n) e(n), and second_sum R2, the sum of (127 - n)(128 - n)/2 e(n).
+    // Two states then turn them into S1 = 128 S0 - R1, low half first, and
+    // S2 = 2 R2 - 255 R1 + 16384 S0, which reads R1 and not S1.
     logic [40:0] power_sum;     // S0
     logic [47:0] first_sum;     // running sum, then S1
     logic [55:0] second_sum;    // running sum, then S2
+    logic        first_borrow;  // from the low half of S1
     logic [7:0]  kept;
     logic [7:0]  steps;
 
     logic take_step;
     assign take_step = ((state == STATE_TAPS) && excess_valid) || (state == STATE_EXTRA_STEP);
 
+    logic [24:0] first_low;
+    logic [23:0] first_high;
+    assign first_low  = {1'b0, power_sum[16:0], 7'd0} - {1'b0, first_sum[23:0]};
+    assign first_high = power_sum[40:17] - first_sum[47:24] - 24'(first_borrow);
+
     logic sum_enable;
     logic sum_clock;
-    assign sum_enable = cell_start || take_step || (state == STATE_FIRST_MOMENT)
-                        || (state == STATE_SECOND_MOMENT);
+    assign sum_enable = cell_start || take_step || (state == STATE_MOMENT_PARTIAL)
+                        || (state == STATE_MOMENT_FINAL);
 
     mca_clock_gate u_sum_gate (
         .clk       (clk),
@@ -158,13 +165,16 @@ module top_metrics #(
         .gated_clk (sum_clock)
     );
 
+    // The partial 2 R2 - 255 R1 is mostly below zero and wraps. Adding
+    // 16384 S0 brings it back exactly, since S2 fits its 56 bits.
     always_ff @(posedge sum_clock or negedge rst_n) begin
         if (!rst_n) begin
-            power_sum  <= 41'd0;
-            first_sum  <= 48'd0;
-            second_sum <= 56'd0;
-            kept       <= 8'd0;
-            steps      <= 8'd0;
+            power_sum    <= 41'd0;
+            first_sum    <= 48'd0;
+            second_sum   <= 56'd0;
+            first_borrow <= 1'b0;
+            kept         <= 8'd0;
+            steps        <= 8'd0;
         end else if (cell_start) begin
             power_sum  <= 41'd0;
             first_sum  <= 48'd0;
@@ -179,11 +189,13 @@ module top_metrics #(
             if (excess_valid && excess_keep) begin
                 kept <= kept + 8'd1;
             end
-        end else if (state == STATE_FIRST_MOMENT) begin
-            first_sum <= (48'(power_sum) << 7) - first_sum;
-        end else if (state == STATE_SECOND_MOMENT) begin
-            second_sum <= (second_sum << 1) + (56'(first_sum) << 8) - 56'(first_sum)
-                          - (56'(power_sum) << 14) + (56'(power_sum) << 7);
+        end else if (state == STATE_MOMENT_PARTIAL) begin
+            first_sum[23:0] <= first_low[23:0];
+            first_borrow    <= first_low[24];
+            second_sum      <= (second_sum << 1) + 56'(first_sum) - (56'(first_sum) << 8);
+        end else if (state == STATE_MOMENT_FINAL) begin
+            first_sum[47:24] <= first_high;
+            second_sum       <= second_sum + (56'(power_sum) << 14);
         end
     end
 
@@ -460,12 +472,12 @@ module top_metrics #(
                     end
                 end
                 STATE_EXTRA_STEP: begin
-                    state <= STATE_FIRST_MOMENT;
+                    state <= STATE_MOMENT_PARTIAL;
                 end
-                STATE_FIRST_MOMENT: begin
-                    state <= STATE_SECOND_MOMENT;
+                STATE_MOMENT_PARTIAL: begin
+                    state <= STATE_MOMENT_FINAL;
                 end
-                STATE_SECOND_MOMENT: begin
+                STATE_MOMENT_FINAL: begin
                     state <= STATE_WINDOW_READ;
                 end
                 STATE_WINDOW_READ: begin
