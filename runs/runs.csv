@@ -52,3 +52,7 @@ grade_9p0_flat_second_budget,flat,-0.333,-7.131,0.055,-,-,-
 release_1_2_top_extra_drc,signoff,-,-,-,-,0,-
 period_rebuild_antenna_signoff,signoff,0.787,0.000,0.128,0,0,1904521
 period_rebuild_top_signoff,signoff,0.825,0.000,0.114,0,0,10478214
+metrics_moments_main_top_signoff_timing,signoff,0.366,0.000,0.105,-,-,-
+metrics_moments_top_signoff_timing,signoff,0.460,0.000,0.095,-,-,-
+metrics_moments_main_flat_second_budget,flat,0.167,0.000,0.088,-,-,-
+metrics_moments_flat_second_budget,flat,0.268,0.000,0.004,-,-,-
