@@ -686,8 +686,9 @@ of the sign-off workload in which the enable is on.
    * - ``u_fft.u_control_gate``
      - ``running``, ``inverse_mode``, ``stage``, ``butterfly``, ``gap``,
        ``done``, ``pipe_valid``, ``pipe_inverse``, ``pipe_stage``,
-       ``pipe_butterfly``
-     - 100
+       ``pipe_butterfly``, ``twiddle_sine``, ``twiddle_cosine_complement``,
+       ``twiddle_cosine_negative``
+     - 131
      - ``start | running | done | (|pipe_valid)``
      - 0.74
    * - ``u_fft.u_stage1_gate``
@@ -822,7 +823,7 @@ of the sign-off workload in which the enable is on.
      - ``cmd_valid | command_valid`` (``cmd_valid`` from the port)
      - below 0.001
 
-Of the 2,000 flops, 1,919 sit behind these 29 gates. The 81 that are clocked in
+Of the 2,031 flops, 1,950 sit behind these 29 gates. The 81 that are clocked in
 every cycle are the bank and buffer enables, the bank addresses, the read
 pending flags, the capture state and status, the command valid flag and phase,
 the mask inputs and the Gold symbol factor.
@@ -833,6 +834,15 @@ the same value as when they were clocked in every cycle. Gated control groups
 (the transform's control pipeline, the taps' floor bits) can keep an old stage,
 butterfly or floor bit in a slot whose valid bit is low. Nothing reads such a
 slot without its valid bit.
+
+The butterfly's twiddle is read from the quarter-wave table one cycle ahead.
+The table register loads with the control pipeline from the butterfly in
+``pipe_*[2]``, so it holds the twiddle of the butterfly in ``pipe_*[3]`` in
+every cycle, and stage 1 only applies the signs. It keeps the sine, the cosine's
+sign and 32,767 minus the cosine's magnitude, because the kit has no flop with a
+set pin and the reset state selects twiddle 0, whose cosine is 32,767. The
+index fold, the table and the negation never share a cycle, and ``DEPTH`` stays
+7.
 
 Skipped bank accesses
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1873,3 +1883,190 @@ Every own check passes but ``check-weak-bound``, whose bound is missed as
 before (signoff/pending, ``weak_bound``). The budgets of the Power section hold
 for every unit (runs/release_1_2.rst gives each unit's figure).
 
+
+Speed grade of 111 MHz (release 1.3)
+------------------------------------
+
+Release 1.3 runs ``clk`` at 9.0 ns (111.1 MHz). Every other requirement holds
+as for 10 ns, and the locked limits keep 10.0 ns as the longest period, so the
+same GDS must also meet 10.0 ns. The period is set once, in
+``constraints/period.tcl``.
+
+What stays
+~~~~~~~~~~
+
+The neighbours and the chip keep their absolute times, so these stay in ns:
+
+- Port budgets at the block's edges: west 4.0 ns, east 5.5 ns (outside, max),
+  0.0 ns min, outputs held 0.5 ns after the mean edge; the ring ports 16 ns of
+  the 40 ns ``ring_clk`` period. The edges are also timed against the
+  neighbours' virtual clock at 5.1 ns (slow) and 2.05 ns (fast).
+- Scan ports: the top's SDC keeps 4.0 ns outside (44% of 9.0 ns, stricter
+  than 40% of the clock). Scan shift and ``ring_clk`` stay at 25 MHz (40 ns).
+- Insertion of ``clk`` from the block pin to every flop and SRAM clock pin:
+  4.3 to 5.1 ns at the slow corner, every sink at least 0.15 ns inside, at most
+  2.7 ns of it inside a partition, the four partition branches within 0.03 ns
+  of one value, skew at most 0.8 ns.
+- Clock uncertainty 0.3 ns and 5% OCV on setup; 0.05 ns hold margin.
+- The mask loop's 6 cycles from the ``tap_power`` output register to the
+  partitions' mask input register. The requirement allows 7, but the
+  partition's schedule uses the seventh: the last mask bit loads one edge
+  before the first inverse stage reads it, so a 7-cycle loop would need the
+  inverse to start a cycle later, one cycle a cell.
+- Floorplan, macro and pin placement, and the power grid are 1.2's unless a
+  report shows a cause.
+
+Some bounds follow the period: the reset-assertion bound and the two
+clock-crossing bounds (``set_max_delay`` of one period) become 9.0 ns. The
+workload case takes 70,659 ``clk`` cycles at 9.0 ns against 70,567 at 10 ns,
+because its ring-paced phases take more ``clk`` cycles. Its processed cells and
+their cycle counts are the same.
+
+At 9.0 ns a register-to-register path inside one level has 8.7 ns less skew
+and setup. Each partition port path has 8.7 ns to share between its outside
+and inside shares, 1.0 ns less than at 10 ns, and the partition's clock source
+latency window (3.8 to 4.0 ns) takes 0.2 ns of that.
+
+RTL changes
+~~~~~~~~~~~
+
+Release 1.2's layout timed at 9.0 ns (runs/grade_baseline.rst) misses in
+four register-to-register classes and two port budgets. Each change below is
+made at the class's cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (1.2 at 9.0 ns)
+     - Change
+     - Cycle cost
+   * - Butterfly twiddle path, -0.214 ns partition, -0.333 ns flat
+     - ``ant_fft`` computes the twiddle (index fold and quarter-wave table)
+       from ``pipe_*[2]`` and registers it on the control pipeline's gated
+       clock, the clock that loads ``pipe_*[3]``, so that stage 1 holds only
+       the sign selection and the negation. An enable of ``pipe_valid[3]``
+       would be wrong at the first butterfly after reset
+     - none: the register runs in parallel with ``pipe_*[3]``, the pipeline
+       stays 7 deep
+   * - East edge, ``res_ready`` to ``u_results``, -0.483 ns against the
+       neighbours' clock
+     - a two-entry skid buffer in ``top_results`` (below): ``res_ready`` only
+       selects the load of the output register, and the word sequence hands
+       a word over on an empty skid register
+     - none while ``res_ready`` stays high; the skid holds one word taken
+       while ``res_ready`` was low
+   * - ``u_metrics`` moments, -0.175 ns top, -0.305 ns flat
+     - the five-operand add of the second moment and the 48-bit subtract of
+       the first moment each over two states
+     - two states of the metrics sequence, which ends 1,175 cycles or more
+       before the partitions finish the same cell: none a cell
+   * - ``u_combiner`` floor and threshold, +0.009 ns top, -0.142 ns flat
+       (router's parasitics)
+     - sizing in the flow. The threshold loads one edge before head tap 0
+       reaches the compare, so a split threshold add would need a third idle
+       cycle after the floor taps in the partition (one cycle a cell)
+     - none; the mask loop stays at 6 cycles
+   * - Partition ports ``rst_n`` (-0.096 ns) and ``scan_out`` (-0.008 ns)
+     - new budgets by the process below, no logic
+     - none
+
+Three classes pass at 9.0 ns with little margin and are watched after the
+changes: the read-after-write words between transform stages (+0.186 ns
+flat), the top's profile SRAM read paths (+0.046 ns) and the ``res_data``
+outputs against the neighbours' clock (-0.077 ns flat at worst, the same
+registers as the skid buffer's output). The read-after-write words can't be
+retimed for free: the zeroing computed a stage earlier must move the stage
+done position by one, one cycle a cell. They are fixed in the flow first.
+
+Schedule at 9.0 ns
+~~~~~~~~~~~~~~~~~~
+
+The cycle counts of the per-cell schedule do not depend on the period. A cell
+still takes 2,688 cycles of the partitions' schedule (section Per-cell
+schedule), 24.2 us at 9.0 ns. The bench measured 2,669 cycles a cell in
+release 1.2, and none of the changes adds a cycle to the partitions' phases,
+the turn-arounds or the top's command and result overhead, so the figure must
+stay at most 2,700 and is expected unchanged. A deeper butterfly pipeline
+would have cost up to 16 cycles a cell by the turn count (2,685 in a
+probe of the schedule, whose turns already allow 8 cycles), which is why the
+twiddle is retimed instead. The mask loop stays at 6 cycles from the ``tap_power``
+output register to the partitions' mask input register.
+
+The skid buffer changes no latency while ``res_ready`` is high: a word goes
+from the word sequence into the output register as before. Its handshake:
+
+- The word sequence hands a word over whenever the skid register is empty,
+  never on a delayed ``res_ready``. A host may wait for ``res_valid`` before it
+  raises ``res_ready``, and a ready taken from the last cycle would then
+  deadlock.
+- The output register loads on ``!res_valid || res_ready``, from the skid
+  register when it is full, otherwise from the word sequence. A word that
+  arrives while the output register holds is kept in the skid register.
+- The last-word flag travels with the word, so ``cell_accepted`` stays
+  ``res_valid && res_ready && output_last``.
+- The output register's clock gate opens on a word from the sequence or a
+  full skid register, never on ``res_ready``.
+
+``res_ready`` still selects all 64 output bits, so the skid buffer removes
+the word selection behind it, not its fan-out tree. It must be the last
+select ahead of the D pins. The same registers drive ``res_data``, so the
+input and output paths of the east edge share one period: with the edges at
+5.5 ns each, launch and capture on the neighbours' clock at 5.1 ns and
+0.3 ns of uncertainty on each, the register's input path and output path may
+take 6.4 ns together at 9.0 ns, less its setup time, whatever its own clock
+arrival. The words still leave in order, each exactly once
+(doc/interface.rst, Result port). The locked bench's sink drives
+``res_ready`` independently of ``res_valid``, so a skid buffer that waits for
+``res_ready`` first is shown only by an assertion that a queued word reaches
+``res_valid`` whatever ``res_ready`` does.
+
+Partition constraint set at 9.0 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 10 ns constraint sets stay in release 1.2 (tag ``v1.2``). The 9.0 ns set
+follows the same process as the first one (section Port budgets), once:
+
+1. Measure the flat port paths of the 1.3 netlist: the 1.3 RTL is laid out
+   at 9.0 ns with 1.2's second budget. Ports that miss there (the baseline
+   expects ``rst_n`` and ``scan_out``) are accepted in this step, since the
+   budget is being measured, not met.
+2. First 9.0 ns budget: for each port group the top's delay is the budget
+   plus the partition's standalone slack less the worst flat slack over
+   ``u_ant0`` to ``u_ant3``, and the new budget is that delay plus half the
+   worst flat slack, to 0.1 ns (flow/checks/budgets.py derive). The
+   standalone slack is the router's timer on the routed partition with the
+   router's parasitics (``make port-slack``), and the flat slack the flat run
+   of ``make check-flat``. The router's timer credits output ports about
+   0.13 ns of clock reconvergence that sign-off does not, so an output budget
+   may come out 0.1 ns above what sign-off's slack would give.
+3. Close the partition against the first budget, lay out the top with that
+   one GDS in all four places, and run flat timing with extracted parasitics
+   across both levels (func and scan shift, slow setup, fast hold).
+4. Rebudget once from that flat run, by the same rule, and close the
+   partition again with the same GDS in all four places.
+5. Flat timing of the final layout, both modes and corners. A port that
+   fails there is fixed in the layout of the level that owns the path, not by
+   a third budget.
+
+Every port's budget before and after the rebudget, with its flat slack in each
+instance, goes into runs/ and the integration notes. There is no
+per-instance constraint or netlist. The source latency window stays 3.8 to
+4.0 ns, since the top's branches stay at 3.9 ns in absolute time.
+
+Power at 9.0 ns
+~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock, so 1.2's figures scaled by 10/9, with
+leakage and the ``ring_clk`` units kept, give 15.95 mW a partition and
+68.48 mW for the block, inside the goals of 17.0 and 80.0 mW. The energy per
+processed cell does not scale with the clock, so its goals are 1.2's figures
+plus 5%: 443 nJ a partition and 1,905 nJ for the block. The new registers
+(about 32 a partition for the twiddle, about 70 in the top for the skid and
+the moments' partial sums) take 3.3 to 5 uW each at 9.0 ns if clocked every
+cycle: 0.12 to 0.18 mW a partition and 0.73 to 1.1 mW for the block, so
+about 16.1 and 69.6 mW. Repair and sizing at the faster clock add cells that
+are not in this estimate, and the sign-off power run on the workload
+measures the whole. The unit shares of the Power section are 10 ns figures:
+``u_fft`` alone, 11.49 mW in 1.2, scales to about 12.8 mW against its share of
+11.9 mW, so at 9.0 ns the partition's total, not each unit's share, is the
+target.
