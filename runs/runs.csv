@@ -63,3 +63,7 @@ results_skid_before_top_signoff_timing,signoff,0.366,0.000,0.105,-,-,-
 results_skid_top_signoff_timing,signoff,0.473,0.000,0.093,-,-,-
 results_skid_before_flat,flat,0.167,0.000,0.088,-,-,-
 results_skid_flat,flat,0.324,0.000,0.053,-,-,-
+metrics_moments_main_top_signoff_timing,signoff,0.366,0.000,0.105,-,-,-
+metrics_moments_top_signoff_timing,signoff,0.460,0.000,0.095,-,-,-
+metrics_moments_main_flat_second_budget,flat,0.167,0.000,0.088,-,-,-
+metrics_moments_flat_second_budget,flat,0.268,0.000,0.004,-,-,-
