@@ -183,6 +183,15 @@ moves. What the split does buy is that no moment needs a five-row sum in one
 cycle at any period. At 9.0 ns the rebuild alone would have closed the moments
 too.
 
+We laid out the branch again after merging main, which brings the
+partition's twiddle retiming. The top then gives +0.427 / +0.113 ns at
+sign-off and +0.290 / +0.088 ns flat, with 223 passed and 0 failed. The units'
+groups at sign-off and flat are ``second_sum`` +0.771 / +0.627, ``first_sum``
++1.080 / +0.966, ``floor_sum`` +0.769 / +0.680 and ``threshold`` +0.542 /
++0.394 ns. The threshold chain thus moved by 0.8 ns between two builds of the
+same combiner RTL, and the flow's margin on it is the figure to watch at the
+release layout.
+
 The mutant draws pass, 26 of 30 over all modules and 19 of 20 in control logic.
 No survivor lies in ``top_metrics`` or ``top_combiner``. The survivors are
 those that Verification, Mutants the ports cannot show, lists for 1.2, and the

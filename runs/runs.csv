@@ -61,3 +61,5 @@ metrics_moments_main_top_signoff_timing,signoff,0.366,0.000,0.105,-,-,-
 metrics_moments_top_signoff_timing,signoff,0.460,0.000,0.095,-,-,-
 metrics_moments_main_flat_second_budget,flat,0.167,0.000,0.088,-,-,-
 metrics_moments_flat_second_budget,flat,0.268,0.000,0.004,-,-,-
+metrics_moments_merged_top_signoff_timing,signoff,0.427,0.000,0.113,-,-,-
+metrics_moments_merged_flat_second_budget,flat,0.290,0.000,0.088,-,-,-
