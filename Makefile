@@ -688,7 +688,8 @@ check-macro-clocks-fault:
 # design configuration with clk 1 ns slower must fail.
 PERIOD_DIR    := $(CHECK_DIR)/period
 PERIOD_PLACES  = --definition $(PERIOD_DEFINITION) --json $1 designs/mca_antenna.json \
-                 --sdc constraints/mca_antenna.func.sdc constraints/mca_top.func.sdc flow/checks/block_views.sdc \
+                 --sdc constraints/mca_antenna.func.sdc constraints/first_budget/mca_antenna.func.sdc \
+                       constraints/mca_top.func.sdc flow/checks/block_views.sdc \
                  --makefile Makefile
 check-period:
 	python3 flow/checks/period_check.py $(call PERIOD_PLACES,design.json)

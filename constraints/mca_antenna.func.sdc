@@ -33,31 +33,31 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # antenna stream, west edge
-set_input_delay {*}$outside -max 4.8 [get_ports {ant_valid ant_iq[*] ant_tag[*]}]
+set_input_delay {*}$outside -max 5.5 [get_ports {ant_valid ant_iq[*] ant_tag[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {ant_valid ant_iq[*] ant_tag[*]}]
-set_output_delay {*}$outside -max 6.1 [get_ports ant_ready]
+set_output_delay {*}$outside -max 5.8 [get_ports ant_ready]
 set_output_delay {*}$outside -min 0.0 [get_ports ant_ready]
 
 # taps to the combiner and masks back
-set_output_delay {*}$outside -max 5.8 [get_ports {tap_valid tap_floor tap_power[*]}]
+set_output_delay {*}$outside -max 5.4 [get_ports {tap_valid tap_floor tap_power[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {tap_valid tap_floor tap_power[*]}]
-set_input_delay {*}$outside -max 4.3 [get_ports {mask_valid mask_keep}]
+set_input_delay {*}$outside -max 3.9 [get_ports {mask_valid mask_keep}]
 set_input_delay {*}$outside -min 0.0 [get_ports {mask_valid mask_keep}]
 
 # commands and status
-set_input_delay {*}$outside -max 4.5 [get_ports {cmd_valid cmd_op[*] cmd_cell_id[*]}]
+set_input_delay {*}$outside -max 4.0 [get_ports {cmd_valid cmd_op[*] cmd_cell_id[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {cmd_valid cmd_op[*] cmd_cell_id[*]}]
-set_output_delay {*}$outside -max 5.5 [get_ports {sts_busy sts_captured sts_tag[*] sts_short sts_long}]
+set_output_delay {*}$outside -max 4.5 [get_ports {sts_busy sts_captured sts_tag[*] sts_short sts_long}]
 set_output_delay {*}$outside -min 0.0 [get_ports {sts_busy sts_captured sts_tag[*] sts_short sts_long}]
 
 # reset
 # The top's reset register releases on a clock edge, so the release is timed here as a
 # one-cycle path by the recovery and removal checks.
-set_input_delay {*}$outside -max 4.8 [get_ports rst_n]
+set_input_delay {*}$outside -max 4.7 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # scan
-set_input_delay {*}$outside -max 6.4 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 6.1 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 6.7 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 6.2 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

@@ -602,7 +602,8 @@ their tool allows:
 
    * - Place
      - How it gets the period
-   * - ``constraints/mca_antenna.func.sdc``, ``constraints/mca_top.func.sdc``
+   * - ``constraints/mca_antenna.func.sdc``, ``constraints/mca_top.func.sdc``,
+       ``constraints/first_budget/mca_antenna.func.sdc``
      - source the file: ``clk``, the neighbours' virtual clock and the
        one-period bounds of the resets and of the clock crossings
    * - ``flow/checks/block_views.sdc``
@@ -635,8 +636,6 @@ Some numbers equal to 10 ns are not the period and are not held to it:
 - ``period_ns = 10.0`` in the locked limits is the specification's longest
   period of ``clk``; a faster grade stays within it.
 - The bench's default ``period_ns`` of 10.0, as above.
-- ``constraints/first_budget`` keeps the first budget as it was handed over
-  with release 1.0, at 10 ns, for the hand-off's comparison report.
 - The 10 ns bound on the resets in the scan shift SDC is a test-mode bound
   with 40 ns shift clocks, and the shift and ring periods (40 ns) belong to
   other clocks.

@@ -48,35 +48,34 @@ names = ["test_mode"]
 reason = "the partition takes its reset from the top's reset register and has no synchronizer for test_mode to bypass; the port keeps the partition's port list as the plan gives it"
 
 # PORT BUDGETS
-# The second partition budget, from the rebudget in the specification, counted from the
-# mean clock arrival inside the partition.
+# The partition budget at 9.0 ns, counted from the mean clock arrival inside the partition.
 [[timing.port]]
 name = ["ant_valid", "ant_iq*", "ant_tag*"]
-input_ns = [0.0, 4.8]
+input_ns = [0.0, 5.5]
 
 [[timing.port]]
 name = ["ant_ready"]
-output_ns = [0.0, 6.1]
-
-[[timing.port]]
-name = ["tap_*"]
 output_ns = [0.0, 5.8]
 
 [[timing.port]]
+name = ["tap_*"]
+output_ns = [0.0, 5.4]
+
+[[timing.port]]
 name = ["mask_*"]
-input_ns = [0.0, 4.3]
+input_ns = [0.0, 3.9]
 
 [[timing.port]]
 name = ["cmd_*"]
-input_ns = [0.0, 4.5]
+input_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = ["rst_n"]
-input_ns = [0.0, 4.8]
+input_ns = [0.0, 4.7]
 
 [[timing.port]]
 name = ["sts_*"]
-output_ns = [0.0, 5.5]
+output_ns = [0.0, 4.5]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*", "test_mode"]
