@@ -447,7 +447,10 @@ At the result port, the RTL assertions ``skid_never_overflows`` and
 ``port_held_while_stalled`` in ``top_results`` check that the skid register
 never takes a word while it holds one and that ``res_valid`` and ``res_data``
 hold while ``res_ready`` is low. ``stall``, ``shift_same`` and the held port
-of ``main_reset`` press them.
+of ``main_reset`` press them. The sink drives ``res_ready`` independently of
+``res_valid``, so a port that waits for ``res_ready`` before it raises
+``res_valid`` passes every run. ``word_reaches_port`` fails it: a word that
+is ready while ``res_valid`` is low must be on the port at the next edge.
 
 Mutants the ports cannot show
 -----------------------------

@@ -15,7 +15,11 @@ We built the top twice at 9.0 ns with the same partition build: once from
 main's RTL (6db9ffd, run B) and once from 8623e8e (run A). The east edge
 against the neighbours' clock goes from -0.013 to +0.425 ns, and the worst
 ``res_ready`` path at sign-off from +0.366 to +0.794 ns. The throughput stays
-at 2,669 cycles a cell.
+at 2,669 cycles a cell. After main's partition change (the twiddle retiming)
+was merged, the whole block was built again from the branch (run M). There the
+east edge has +0.179 ns against the neighbours' clock and +0.496 ns at
+sign-off. The margin is smaller than in run A because hold repair put 0.48 ns
+of delay cells on the ``res_ready`` input.
 
 Runs
 ----
@@ -34,6 +38,9 @@ Runs
      - the same with ``mca_top_BUILD=build/before/mca_top`` and
        ``mca_top_SOURCES`` naming a copy of main's ``top_results.sv``
      - the top of 6db9ffd, beside the same partition
+   * - M
+     - the command of run A at 373405b, after the merge of main (5f1059c)
+     - both levels again, with main's retimed partition
    * - Flat
      - ``make check-flat CHECK_STAGE=final``, for B with ``FLAT_DIR`` and
        ``mca_top_BUILD`` pointing at its build
@@ -163,6 +170,63 @@ The hold of ``res_data`` against the mean edge at the fast corner falls from
 from the register, which the skid does not touch, and it moved with the
 layout.
 
+Merged branch
+-------------
+
+Run M lays out the branch as it will be merged: the skid buffer, the
+assertion ``word_reaches_port`` (which does not change the netlist, see below)
+and main's partition with the retimed twiddle. Every check of the flat run
+passes (223 of 223).
+
+.. list-table:: East edge and top of run M at 9.0 ns (ns)
+   :header-rows: 1
+
+   * - Figure
+     - Run M
+   * - Flat, neighbours' clock, slow setup / hold
+     - +0.179 (``res_data[46]``) / +1.320
+   * - Flat, neighbours' clock, fast setup / hold
+     - +1.988 / +0.513
+   * - Flat, mean edge, ``res_ready`` slow setup
+     - +0.436
+   * - Flat, mean edge, ``res_data`` slow setup / fast hold
+     - +0.250 / +0.131
+   * - Sign-off, ``res_ready`` slow setup / fast hold
+     - +0.496 (``res_data[46]``) / +0.201
+   * - Sign-off, ``res_valid`` out, slow setup / fast hold
+     - +0.613 / +0.401
+   * - Sign-off, ``res_data`` out, slow setup / fast hold
+     - +0.560 / +0.369
+   * - Top sign-off setup / hold
+     - +0.400 / +0.110
+   * - Flat setup / hold, func
+     - +0.250 / +0.121
+   * - Logic cells, synthesis
+     - 19,813
+
+The worst ``res_ready`` path of run M takes 1.94 ns, 0.40 ns more than in run
+A. Hold repair of the top placed a ``dlygate4sd2`` (0.347 ns) and a
+``buf_1`` (0.135 ns) at the input, where run A had only the ``buf_1``. The
+select logic behind them is that of run A::
+
+   10.600 v input external delay
+   10.952 v hold8293/X (sg13g2_dlygate4sd2_1)
+   11.115 v input165/X (sg13g2_buf_8)
+   11.250 v hold7799/X (sg13g2_buf_1)
+   11.483 v _18064_/Y (sg13g2_nand2b_2)
+   12.450 v _18574_/Y (sg13g2_a22oi_1)
+   12.549 ^ u_results.res_data[46]$_DFFE_PP0P_/D (sg13g2_sdfrbpq_1)
+    0.179   slack (MET)
+
+The hold slack of ``res_ready`` against the mean edge at the fast corner is
++0.301 ns in run M, so the delay cell buys more hold than any check asks for.
+Its setup cost is the flow's, and the RTL leaves nothing on this path to take
+out.
+
+At placement run M shows -1.184 ns, from ``u_main_reset`` to the ``rst_n``
+pin of ``u_ant1``. That is the partition port class of the speed grade
+baseline, not this change, and the final layout passes it.
+
 Bench and throughput
 --------------------
 
@@ -179,6 +243,19 @@ Both new assertions fire on spoiled copies of ``top_results`` in ``stall``
 (seed 3): ``port_held_while_stalled`` when ``res_data`` loads while held, and
 ``skid_never_overflows`` when the sequence ignores the full skid.
 
+The speed grade review (Design review, section Speed grade review, R3) asks for a
+check that a ready word reaches ``res_valid`` whatever ``res_ready`` does,
+because the locked sink never waits for ``res_valid``. Commit 373405b adds it
+as ``word_reaches_port``. A scratch copy that hands words over only after a
+cycle of ``res_ready`` high, the variant that R3 describes, passes ``stall``
+(seed 3) with ``BENCH PASS`` and fails the assertion 13,058 times. Synthesis of
+the top with the assertion, against the partition views of run A, writes a
+netlist identical byte for byte to run A's.
+
+On the merged branch every entry passes again in the simulator at 9.0 and
+10.0 ns, and sign-off's bench passes on both configurations at 9.0 ns, each
+with 2,669 cycles a cell.
+
 Mutants
 -------
 
@@ -193,6 +270,11 @@ skid gate opened on ``take_word`` without ``res_valid``, is equivalent: the
 skid then also loads while the output register is empty, which
 ``skid_valid`` ignores, so it costs only power.
 
+On the merged branch the draw passes with 90.0% (27 of 30) and 95% of the
+control mutants. Its survivors are 3 (``ant_ctrl``), 20 (``mca_sync``), 27
+(``top_sequencer``) and control mutant 93 (``top_profile``). Mutant 11 is
+again the only one in ``top_results`` and is caught.
+
 Coverage
 --------
 
@@ -202,7 +284,9 @@ and 97.2% in release 1.2. The one uncovered branch in the new code is the hold
 branch of the skid register (``top_results.sv:230``). Its gate opens exactly
 on its load condition, so in function mode the register never sees a clock
 edge without loading. The same holds for the gated registers of ``top_metrics``
-in the uncovered list.
+in the uncovered list. On the merged branch coverage is 99.5% of lines (1,690
+of 1,698) and 97.2% of branches (721 of 742), with the same uncovered branch
+in ``top_results``.
 
 Own checks
 ----------
@@ -210,18 +294,21 @@ Own checks
 ``make checks-quick CHECK_STAGE=final`` passes every check and every fault
 target, with the mutant proofs 6 of 6 and the mask loop at 6 cycles. The top's
 early sign-off on the synthesized netlist (``--early``) passes its four checks,
-and ``make check-floorplan`` passes 28 of 28.
+and ``make check-floorplan`` passes 28 of 28. On run M the quick checks pass
+again, every fault target included.
 
 Not run
 -------
 
 - No full sign-off of either level, no power run and no equivalence proof of
-  run A. ``make test`` was not run as a whole. Its function, top synthesis,
-  early top, floorplan and own-check steps were run as above, with four
-  threads, and its partition steps were left out because the partition's RTL
-  did not change. The power of the 65 new flops, mostly behind ``u_skid_gate``, was not
-  measured.
-- The partition was built at 9.0 ns from main's RTL, and its own timing at
-  9.0 ns was not judged here.
+  runs A or M. The power of the 66 new flops, 65 of them behind
+  ``u_skid_gate``, was not measured.
+- ``make test`` was not run as a whole. Its function, top synthesis, early
+  top, floorplan and own-check steps were run as above with four threads. Its
+  partition steps were left out, since this change touches only the top.
+- Runs A and B use main's partition of 6db9ffd built at 9.0 ns, and run M
+  main's retimed partition. The partition's own timing was not judged here.
+- The hold delay cells on ``res_ready`` in run M were left as the flow put
+  them.
 - The mutant draw put none of its mutants in the new code, so the sign-off
   figure says nothing about it. Our own eight are not part of any check.

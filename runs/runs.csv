@@ -63,3 +63,6 @@ results_skid_before_top_signoff_timing,signoff,0.366,0.000,0.105,-,-,-
 results_skid_top_signoff_timing,signoff,0.473,0.000,0.093,-,-,-
 results_skid_before_flat,flat,0.167,0.000,0.088,-,-,-
 results_skid_flat,flat,0.324,0.000,0.053,-,-,-
+results_skid_merged_top_placement,place,-1.184,-2.332,-0.367,-,-,544162
+results_skid_merged_top_signoff_timing,signoff,0.400,0.000,0.110,-,-,-
+results_skid_merged_flat,flat,0.250,0.000,0.121,-,-,-
