@@ -173,10 +173,11 @@ layout.
 Merged branch
 -------------
 
-Run M lays out the branch as it will be merged: the skid buffer, the
-assertion ``word_reaches_port`` (which does not change the netlist, see below)
-and main's partition with the retimed twiddle. Every check of the flat run
-passes (223 of 223).
+Run M lays out the branch at 373405b: the skid buffer, the assertion
+``word_reaches_port`` (which does not change the netlist, see below) and
+main's partition with the retimed twiddle. The split metrics moments landed in
+main later and are not in run M. Every check of the flat run passes (223 of
+223).
 
 .. list-table:: East edge and top of run M at 9.0 ns (ns)
    :header-rows: 1
