@@ -228,6 +228,61 @@ At placement run M shows -1.184 ns, from ``u_main_reset`` to the ``rst_n``
 pin of ``u_ant1``. That is the partition port class of the speed grade
 baseline, not this change, and the final layout passes it.
 
+Main after the metrics merge
+----------------------------
+
+Main then took this branch and the split metrics moments (a322ed2). We built
+the block once more from that RTL (run F, at b74aa77, the same command). The
+flat check passes 223 of 223, and sign-off timing of the top gives
++0.483 / +0.118 ns with 19,726 logic cells.
+
+.. list-table:: East edge of run F at 9.0 ns (ns)
+   :header-rows: 1
+
+   * - Figure
+     - Run F
+   * - Flat, neighbours' clock, slow setup / hold
+     - +0.122 (``res_data[7]``) / +1.343
+   * - Flat, neighbours' clock, fast setup / hold
+     - +1.919 / +0.506
+   * - Sign-off, ``res_ready`` slow setup / fast hold
+     - +0.483 (``res_data[40]``) / +0.255
+   * - Sign-off, ``res_valid`` out, slow setup / fast hold
+     - +0.552 / +0.403
+   * - Sign-off, ``res_data`` out, slow setup / fast hold
+     - +0.526 / +0.368
+
+Here hold repair put a ``dlygate4sd3`` of 0.661 ns right after the input
+buffer of ``res_ready``. Over the three builds of the skid RTL the east edge
+against the neighbours' clock has moved with that cell alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Delay cells on ``res_ready`` (slow)
+     - Slow setup, neighbours' clock
+     - Hold of ``res_ready``, mean edge, fast
+   * - A
+     - ``buf_1``, 0.126 ns
+     - +0.425 ns
+     - +0.297 ns
+   * - M
+     - ``dlygate4sd2`` and ``buf_1``, 0.482 ns
+     - +0.179 ns
+     - +0.301 ns
+   * - F
+     - ``dlygate4sd3``, 0.661 ns
+     - +0.122 ns
+     - +0.379 ns
+
+The repair runs with a hold margin of 0.1 ns, yet every build ends with 0.30
+to 0.38 ns of hold on ``res_ready``. The cell sits on the shared input net,
+ahead of the fan-out to the data select, where one cell covers the short
+paths to ``res_valid`` and ``skid_valid``. A delay on those short branches
+alone would leave the data select free. That is a matter for the top's hold
+repair, and we did not change the flow.
+
 Bench and throughput
 --------------------
 

@@ -72,3 +72,5 @@ metrics_moments_merged_flat_second_budget,flat,0.290,0.000,0.088,-,-,-
 results_skid_merged_top_placement,place,-1.184,-2.332,-0.367,-,-,544162
 results_skid_merged_top_signoff_timing,signoff,0.400,0.000,0.110,-,-,-
 results_skid_merged_flat,flat,0.250,0.000,0.121,-,-,-
+results_skid_main_metrics_top_signoff_timing,signoff,0.483,0.000,0.118,-,-,-
+results_skid_main_metrics_flat,flat,0.266,0.000,0.070,-,-,-
