@@ -2052,8 +2052,79 @@ follows the same process as the first one (section Port budgets), once:
    fails there is fixed in the layout of the level that owns the path, not by
    a third budget.
 
-Every port's budget before and after the rebudget, with its flat slack in each
-instance, goes into runs/ and the integration notes. There is no
+The process ran once, on the 1.3 RTL (runs/release_1_3.rst). Outside budgets
+in ns (max; every min budget stays 0.0 ns), with the worst flat setup slack
+over the four instances at the slow corner:
+
+.. list-table:: Partition port budgets at 9.0 ns
+   :header-rows: 1
+
+   * - Ports
+     - 1.2 (10 ns)
+     - First 9.0 ns budget
+     - Flat slack, first
+     - Second 9.0 ns budget
+     - Flat slack, second
+   * - ``ant_valid``, ``ant_iq``, ``ant_tag`` (in)
+     - 4.8
+     - 5.9
+     - 2.437
+     - 5.5
+     - 2.259
+   * - ``ant_ready`` (out)
+     - 6.1
+     - 5.6
+     - 1.317
+     - 5.8
+     - 1.716
+   * - ``tap_*`` (out)
+     - 5.8
+     - 5.3
+     - 2.108
+     - 5.4
+     - 2.434
+   * - ``mask_*`` (in)
+     - 4.3
+     - 4.0
+     - 6.446
+     - 3.9
+     - 6.405
+   * - ``cmd_*`` (in)
+     - 4.5
+     - 4.0
+     - 3.879
+     - 4.0
+     - 3.703
+   * - ``sts_*`` (out)
+     - 5.5
+     - 4.6
+     - 3.222
+     - 4.5
+     - 2.792
+   * - ``rst_n`` (in)
+     - 4.8
+     - 4.3
+     - 0.371
+     - 4.7
+     - 1.067
+   * - ``scan_in`` (in)
+     - 6.4
+     - 6.2
+     - 1.356
+     - 6.1
+     - 1.777
+   * - ``scan_out`` (out)
+     - 6.7
+     - 6.2
+     - 1.441
+     - 6.2
+     - 1.292
+
+The first budget came out near the baseline's reading for ``rst_n`` (4.3 ns
+against about 4.2) and 0.2 ns above it for ``scan_out`` (6.2 against about
+6.0), since the rebuilt top reaches the partition's scan input sooner. Every
+port's budget before and after the rebudget, with its flat slack in each
+instance, is in runs/grade_budgets.rst and the integration notes. There is no
 per-instance constraint or netlist. The source latency window stays 3.8 to
 4.0 ns, since the top's branches stay at 3.9 ns in absolute time.
 
