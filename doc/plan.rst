@@ -2122,7 +2122,9 @@ over the four instances at the slow corner:
 
 The first budget came out near the baseline's reading for ``rst_n`` (4.3 ns
 against about 4.2) and 0.2 ns above it for ``scan_out`` (6.2 against about
-6.0), since the rebuilt top reaches the partition's scan input sooner. Every
+6.0). The baseline read 1.2's layout with sign-off's timer, and the process
+reads the 1.3 layout with the router's, which credits outputs about 0.13 ns
+more (finding R8). Every
 port's budget before and after the rebudget, with its flat slack in each
 instance, is in runs/grade_budgets.rst and the integration notes. There is no
 per-instance constraint or netlist. The source latency window stays 3.8 to
