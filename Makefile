@@ -249,6 +249,8 @@ flat_partition_spef = $(if $(FLAT_PARTITION_SPEF_DIR),$(FLAT_PARTITION_SPEF_DIR)
 FLAT_BUDGETS        ?= $(mca_antenna_SDC)
 FLAT_SDC_func       ?= constraints/mca_top.func.sdc
 FLAT_SDC_scan_shift ?= constraints/mca_top.scan_shift.sdc
+# Another period of clk for every session, empty for its definition.
+FLAT_PERIOD_NS      ?=
 
 # The edges sessions time the top's west and east ports against the neighbours' clock,
 # with the latency that doc/plan.rst derives for each corner.
@@ -271,7 +273,7 @@ define flat_session
 	FLAT_THREADS=$(THREADS) FLAT_MODE=$1 FLAT_CORNER=$2 FLAT_LIBS="$(call flat_libs,$2)" \
 	FLAT_PARTITION_NETLIST=$(mca_antenna_DIR)/$(CHECK_STAGE).v FLAT_TOP_NETLIST=$(mca_top_DIR)/$(CHECK_STAGE).v \
 	FLAT_SDC=$(FLAT_SDC_$1) FLAT_TOP_SPEF=$(call flat_spef,mca_top,$2) \
-	$(if $(filter edges,$1),FLAT_NEIGHBOUR_NS=$(NEIGHBOUR_LATENCY_$2)) \
+	$(if $(filter edges,$1),FLAT_NEIGHBOUR_NS=$(NEIGHBOUR_LATENCY_$2)) $(if $(FLAT_PERIOD_NS),FLAT_PERIOD_NS=$(FLAT_PERIOD_NS)) \
 	FLAT_PARTITION_SPEF=$(call flat_partition_spef,$2) FLAT_REPORT=$3/$1_$2.rpt \
 	  $(CHECK_TIMER) flow/checks/flat_timing.tcl > $3/$1_$2.log 2>&1 \
 	  || { tail -20 $3/$1_$2.log; exit 1; }
@@ -287,7 +289,8 @@ define flat_timing
 	$(foreach mode,$(FLAT_MODES) edges,$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner),$1)))
 	python3 flow/checks/flat_report.py --budgets $(FLAT_BUDGETS) --reports $1 \
 	  --parasitics "$(FLAT_PARASITICS)" --rst $1/flat_timing.rst --csv $1/flat_timing.csv \
-	  --neighbour "$(NEIGHBOUR_LATENCY_slow) ns at the slow corner and $(NEIGHBOUR_LATENCY_fast) ns at the fast corner"
+	  --neighbour "$(NEIGHBOUR_LATENCY_slow) ns at the slow corner and $(NEIGHBOUR_LATENCY_fast) ns at the fast corner" \
+	  --period $(or $(FLAT_PERIOD_NS),$(CLK_PERIOD_NS))
 endef
 
 check-flat:
@@ -333,14 +336,16 @@ check-flat-fault:
 # are registers, one corner a session, against the edge figures of the flat run of the
 # final layout. Each edge's worst setup and hold must lie within the tolerance of the
 # flat figure, for the reasons that doc/checks.rst gives.
-VIEWS_CHECK_DIR  := $(CHECK_DIR)/block_views
+VIEWS_CHECK_DIR  ?= $(CHECK_DIR)/block_views
 VIEWS_TOLERANCE  := 0.2
 BLOCK_VIEWS      ?= $(mca_top_VIEW_DIR)
-VIEWS_FLAT_TABLE := $(FLAT_DIR)/final/flat_timing.csv
+VIEWS_FLAT_TABLE ?= $(FLAT_DIR)/final/flat_timing.csv
+VIEWS_PERIOD_NS  ?=
 
 # $1 is the folder of the views, $2 the corner and $3 the output folder.
 define views_session
 	VIEWS_THREADS=$(THREADS) VIEWS_CORNER=$2 VIEWS_NEIGHBOUR_NS=$(NEIGHBOUR_LATENCY_$2) \
+	$(if $(VIEWS_PERIOD_NS),VIEWS_PERIOD_NS=$(VIEWS_PERIOD_NS)) \
 	VIEWS_LIBS="$(PLATFORM)/lib/sg13g2_stdcell_$(CHECK_CELL_$2).lib $1/mca_top_$2.lib" \
 	VIEWS_WRAPPER=flow/checks/block_views_wrapper.v VIEWS_SDC=flow/checks/block_views.sdc VIEWS_REPORT=$3/$2.rpt \
 	  $(CHECK_TIMER) flow/checks/block_views.tcl > $3/$2.log 2>&1 || { tail -20 $3/$2.log; exit 1; }
@@ -354,7 +359,8 @@ check-block-views: $(if $(filter $(mca_top_VIEW_DIR),$(BLOCK_VIEWS)),views-mca_t
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	$(foreach corner,$(FLAT_CORNERS),$(call views_session,$(BLOCK_VIEWS),$(corner),$(VIEWS_CHECK_DIR)))
 	python3 flow/checks/block_views.py --reports $(VIEWS_CHECK_DIR) --flat $(VIEWS_FLAT_TABLE) \
-	  --tolerance $(VIEWS_TOLERANCE) --table $(VIEWS_CHECK_DIR)/block_views.rpt
+	  --tolerance $(VIEWS_TOLERANCE) --period $(or $(VIEWS_PERIOD_NS),$(CLK_PERIOD_NS)) \
+	  --table $(VIEWS_CHECK_DIR)/block_views.rpt
 
 # The slow view with the setup arc of res_ready raised by 1 ns must fail the east edge
 # at setup, slow corner, and nothing else.
@@ -868,7 +874,7 @@ check-handoff-sdc:
 	@mkdir -p $(SDC_CHECK_DIR)/first_budget
 	$(foreach case,$(SDC_CASES),$(foreach side,flow handoff,$(call sdc_check_session,$(case),$(side))))
 	python3 flow/checks/sdc_compare.py --folder $(SDC_CHECK_DIR) \
-	  $(foreach case,$(SDC_CASES),--case $(case) $(SDC_LEVEL_$(case)) "$(SDC_FILES_$(case))")
+	  $(foreach case,$(SDC_CASES),--case $(case) $(SDC_LEVEL_$(case)) "$(SDC_FILES_$(case))" $(CLK_PERIOD_NS))
 
 # The partition's functional hand-off SDC with the output budget of ant_ready raised by
 # 2 ns must fail func at every corner and leave scan_shift alone. Only the partition's
@@ -884,7 +890,7 @@ check-handoff-sdc-fault:
 	  > $(SDC_FAULT_DIR)/check.log 2>&1; then \
 	  echo "the hand-off SDC check passed a raised output budget"; exit 1; fi
 	@for corner in slow typ fast; do \
-	  grep -q "^FAIL mca_antenna func $$corner second budget: .*outputs setup" $(SDC_FAULT_DIR)/check.log \
+	  grep -q "^FAIL mca_antenna func $$corner second budget, clk $(CLK_PERIOD_NS) ns: .*outputs setup" $(SDC_FAULT_DIR)/check.log \
 	  || { echo "the hand-off SDC check failed, but not on func at the $$corner corner:"; grep -E '^FAIL' $(SDC_FAULT_DIR)/check.log; exit 1; }; \
 	done
 	@if grep '^FAIL' $(SDC_FAULT_DIR)/check.log | grep -v '^FAIL mca_antenna func '; then \

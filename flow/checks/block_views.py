@@ -15,7 +15,7 @@ class ReportError(Exception):
     pass
 
 
-def read_session(path, corner):
+def read_session(path, corner, period):
     """Worst slack of each edge and check, from one session of the block timed by its views."""
     if not os.path.exists(path):
         raise ReportError(f"{path} is missing")
@@ -25,10 +25,15 @@ def read_session(path, corner):
         raise ReportError(f"{path} is cut short")
     if not re.fullmatch(rf"session {corner} [\d.]+", lines[0]):
         raise ReportError(f"{path} does not start with the {corner} session: {lines[0]!r}")
+    match = re.fullmatch(r"period clk (\d+\.\d+)", lines[1] if len(lines) > 2 else "")
+    if not match:
+        raise ReportError(f"{path} gives no period of clk")
+    if abs(float(match.group(1)) - period) > 1e-6:
+        raise ReportError(f"{path}: clk timed at {match.group(1)} ns, not {period} ns")
 
     figures = {}
     counts = None
-    for line in lines[1:-1]:
+    for line in lines[2:-1]:
         match = re.fullmatch(r"bit (west|east) (\S+) (input|output) (-?[\d.]+|none) (-?[\d.]+|none)", line)
         if match:
             edge, name, direction, setup, hold = match.groups()
@@ -94,12 +99,14 @@ def main():
     parser.add_argument("--reports", required=True)
     parser.add_argument("--flat", required=True)
     parser.add_argument("--tolerance", type=float, required=True, help="ns")
+    parser.add_argument("--period", type=float, required=True, help="clk in ns, as the sessions must time it")
     parser.add_argument("--table", required=True)
     args = parser.parse_args()
 
     try:
         flat = read_flat(args.flat)
-        views = {corner: read_session(os.path.join(args.reports, f"{corner}.rpt"), corner) for corner in CORNERS}
+        views = {corner: read_session(os.path.join(args.reports, f"{corner}.rpt"), corner, args.period)
+                 for corner in CORNERS}
     except (ReportError, OSError, ValueError) as error:
         print(f"ERROR: {error}")
         return 1
@@ -117,7 +124,7 @@ def main():
                 if verdict == "FAIL":
                     failures.append(f"FAIL {edge} {check} {corner}: views {mine:.3f}, flat {theirs:.3f} ns, "
                                     f"differ by {difference:+.3f} ns, over {args.tolerance} ns")
-    lines.append(f"tolerance {args.tolerance} ns, slack in ns")
+    lines.append(f"clk {args.period} ns, tolerance {args.tolerance} ns, slack in ns")
     with open(args.table, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines + failures))

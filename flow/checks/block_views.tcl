@@ -8,10 +8,14 @@ read_verilog $::env(VIEWS_WRAPPER)
 link_design block_views_wrapper
 
 set ::neighbour_latency $::env(VIEWS_NEIGHBOUR_NS)
+if {[info exists ::env(VIEWS_PERIOD_NS)]} {
+    set ::clk_period_ns $::env(VIEWS_PERIOD_NS)
+}
 read_sdc $::env(VIEWS_SDC)
 
 set report [open $::env(VIEWS_REPORT) w]
 puts $report "session $::env(VIEWS_CORNER) $::neighbour_latency"
+puts $report [format "period clk %.4f" [get_property [get_clocks clk] period]]
 
 # NEIGHBOURS
 # Every west and east pin of the block must meet exactly one neighbour register on its

@@ -38,9 +38,12 @@ set ::clock_tree_built [expr {[llength $untreed] == 0}]
 
 # CONSTRAINTS AND PARASITICS
 # With a neighbour latency, the top's constraints time its west and east edges against
-# the neighbours' clock.
+# the neighbours' clock. Another speed grade sets the period of clk before they are read.
 if {[info exists ::env(FLAT_NEIGHBOUR_NS)]} {
     set ::neighbour_latency $::env(FLAT_NEIGHBOUR_NS)
+}
+if {[info exists ::env(FLAT_PERIOD_NS)]} {
+    set ::clk_period_ns $::env(FLAT_PERIOD_NS)
 }
 read_sdc $::env(FLAT_SDC)
 read_spef $::env(FLAT_TOP_SPEF)

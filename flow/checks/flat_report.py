@@ -264,9 +264,10 @@ def judge_clocks(results, sessions, window, notes):
                     notes.append(("insertion", mode, corner, clock, f"{earliest:.3f} to {latest:.3f}"))
 
 
-def write_rst(path, results, table, sessions, budgets_path, parasitics, figures, neighbour):
+def write_rst(path, results, table, sessions, budgets_path, parasitics, figures, neighbour, period):
     lines = ["Flat timing", "===========", "",
-             f"Both levels linked as one hierarchy, parasitics {parasitics}.", ""]
+             f"Both levels linked as one hierarchy, parasitics {parasitics}"
+             + (f", clk at {period} ns." if period else "."), ""]
     lines += ["Worst slack", "-----------", "", ".. list-table::", "   :header-rows: 1", "",
               "   * - Mode", "     - Corner", "     - Setup WNS (ns)", "     - Setup TNS (ns)",
               "     - Hold WNS (ns)", "     - Hold TNS (ns)", "     - Unannotated drivers",
@@ -367,6 +368,7 @@ def main():
     parser.add_argument("--rst", required=True)
     parser.add_argument("--csv", required=True)
     parser.add_argument("--neighbour", required=True, help="the neighbours' latency by corner, as text")
+    parser.add_argument("--period", help="clk in ns, as the sessions timed it")
     args = parser.parse_args()
 
     try:
@@ -392,7 +394,8 @@ def main():
         print(f"ERROR: {error}")
         return 1
 
-    write_rst(args.rst, results, table, sessions, args.budgets, args.parasitics, figures, args.neighbour)
+    write_rst(args.rst, results, table, sessions, args.budgets, args.parasitics, figures, args.neighbour,
+              args.period)
     with open(args.csv, "w", newline="") as handle:
         writer = csv.DictWriter(handle, fieldnames=["item", "mode", "corner", "where", "value", "limit", "verdict"])
         writer.writeheader()

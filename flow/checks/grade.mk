@@ -81,7 +81,7 @@ grade-timing: $(GRADE_REPORTS)
 	python3 flow/checks/flat_report.py --budgets $(FLAT_BUDGETS) --reports $(GRADE_OUT)/flat \
 	  --parasitics extracted --rst $(GRADE_OUT)/flat/flat_timing.rst --csv $(GRADE_OUT)/flat/flat_timing.csv \
 	  --neighbour "$(NEIGHBOUR_LATENCY_slow) ns at the slow corner and $(NEIGHBOUR_LATENCY_fast) ns at the fast corner" \
-	  > $(GRADE_OUT)/flat/flat_timing.log || true
+	  --period $(GRADE_PERIOD_NS) > $(GRADE_OUT)/flat/flat_timing.log || true
 	@grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(GRADE_OUT)/flat/flat_timing.log \
 	  || { echo "speed grade timing: the flat report did not finish"; cat $(GRADE_OUT)/flat/flat_timing.log; exit 1; }
 	python3 flow/checks/grade_report.py --sessions $(GRADE_OUT) --period $(GRADE_PERIOD_NS) \

@@ -10,6 +10,7 @@ NEEDED_CORNERS = ("slow", "fast")
 VALUE = r"(-?\d+\.\d{4}|none)"
 SLACK_LINE = re.compile(
     rf"^slack (\w+) (\w+) setup {VALUE} hold {VALUE} inputs {VALUE} {VALUE} outputs {VALUE} {VALUE}$")
+PERIOD_LINE = re.compile(r"^period (\w+) clk (\d+\.\d{4})$")
 REFERENCE = re.compile(r"-clock (\w+) -reference_pin \[get_pins \{([^}]+)\}\]")
 HELPER_USE = re.compile(r"at_mean_arrival|mean_clock_arrival|^\s*source\s", re.MULTILINE)
 
@@ -19,9 +20,10 @@ class CheckError(Exception):
 
 
 def read_report(path):
-    """{(mode, corner): six figures} of one session."""
+    """Mode and period of clk, and {(mode, corner): six figures}, of one session."""
     if not os.path.isfile(path):
         raise CheckError(f"{path} is missing")
+    period = None
     rows = {}
     ended = False
     with open(path) as handle:
@@ -30,13 +32,19 @@ def read_report(path):
             if line == "end":
                 ended = True
                 continue
+            match = PERIOD_LINE.match(line)
+            if match and period is None and not rows and not ended:
+                period = (match.group(1), match.group(2))
+                continue
             match = SLACK_LINE.match(line)
             if not match or ended:
                 raise CheckError(f"{path}: unparsed line '{line}'")
             rows[(match.group(1), match.group(2))] = match.groups()[2:]
     if not ended:
         raise CheckError(f"{path} is cut short")
-    return rows
+    if period is None:
+        raise CheckError(f"{path} gives no period of clk")
+    return period, rows
 
 
 def read_references(path):
@@ -60,22 +68,23 @@ def mode_of(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--folder", required=True)
-    parser.add_argument("--case", nargs=3, action="append", required=True,
-                        metavar=("NAME", "LEVEL", "SDCS"))
+    parser.add_argument("--case", nargs=4, action="append", required=True,
+                        metavar=("NAME", "LEVEL", "SDCS", "PERIOD"))
     options = parser.parse_args()
 
     failures = 0
     table = []
-    for name, level, sdcs in options.case:
-        budget = "first" if name.startswith("first_budget/") else "second"
+    for name, level, sdcs, period in options.case:
+        budget = "first" if "first_budget/" in name else "second"
+        where = f"{level}{' ' + budget + ' budget' if level == 'mca_antenna' else ''}, clk {period} ns"
         try:
             modes = []
             for sdc in sdcs.split():
                 modes.append(mode_of(sdc))
                 for clock, pin in read_references(sdc):
                     print(f"reference {sdc} {clock} {pin}")
-            flow = read_report(os.path.join(options.folder, f"{name}.flow.rpt"))
-            handoff = read_report(os.path.join(options.folder, f"{name}.handoff.rpt"))
+            flow_period, flow = read_report(os.path.join(options.folder, f"{name}.flow.rpt"))
+            handoff_period, handoff = read_report(os.path.join(options.folder, f"{name}.handoff.rpt"))
             if set(flow) != set(handoff):
                 raise CheckError(f"{name}: the sessions timed different scenes, "
                                  f"{sorted(flow)} and {sorted(handoff)}")
@@ -90,17 +99,28 @@ def main():
             print(f"FAIL {error}")
             failures += 1
             continue
+        # A functional session must time clk at the case's period, or a flow SDC read at
+        # another period would agree with a copy written at that period. The rows are
+        # still compared, to show what a wrong period does.
+        for side, (mode, value) in (("flow", flow_period), ("hand-off", handoff_period)):
+            if mode == "func" and abs(float(value) - float(period)) > 1e-6:
+                print(f"FAIL {where}: the {side} session timed clk at {value} ns")
+                failures += 1
+        if flow_period != handoff_period:
+            print(f"FAIL {where}: clk at {flow_period[1]} ns with the flow's SDC "
+                  f"and {handoff_period[1]} ns with the hand-off SDC")
+            failures += 1
         for (mode, corner), figures in sorted(flow.items(), key=lambda item: (item[0][0], CORNERS.index(item[0][1]))):
             other = handoff[(mode, corner)]
             differing = [f"{figure} {a} / {b}" for figure, a, b in zip(FIGURES, figures, other) if a != b]
             result = "same" if not differing else "differ: " + ", ".join(differing)
-            table.append((level, budget if level == "mca_antenna" else "", mode, corner, *figures, result))
+            table.append((period, level, budget if level == "mca_antenna" else "", mode, corner, *figures, result))
             if differing:
-                print(f"FAIL {level} {mode} {corner}{' ' + budget + ' budget' if level == 'mca_antenna' else ''}: "
-                      + ", ".join(differing))
+                print(f"FAIL {level} {mode} {corner}{' ' + budget + ' budget' if level == 'mca_antenna' else ''}"
+                      f", clk {period} ns: " + ", ".join(differing))
                 failures += 1
 
-    header = ("level", "budget", "mode", "corner", "setup", "hold", "in setup", "in hold",
+    header = ("clk", "level", "budget", "mode", "corner", "setup", "hold", "in setup", "in hold",
               "out setup", "out hold", "hand-off")
     widths = [max(len(str(row[column])) for row in [header] + table) for column in range(len(header))]
     print("Worst slack in ns with the flow's SDCs; the hand-off SDCs must give exactly the same.")

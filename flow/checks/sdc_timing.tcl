@@ -1,3 +1,9 @@
+# PERIOD OF CLK
+# Both sides of another speed grade are timed with it, set before any constraint is read.
+if {[info exists ::env(SDC_PERIOD_NS)]} {
+    set ::clk_period_ns $::env(SDC_PERIOD_NS)
+}
+
 source $::env(FLOW_COMMON)/setup.tcl
 source $::env(SDC_TIMING)
 set ::clock_tree_built 1
@@ -34,6 +40,7 @@ proc path_slack {scene delay args} {
 }
 
 set report [open $::env(SDC_REPORT) w]
+puts $report [format "period %s clk %.4f" $::env(SDC_MODE) [get_property [get_clocks clk] period]]
 foreach scene [sta::scenes] {
     set name [$scene name]
     set mode $::env(SDC_MODE)

@@ -1,3 +1,9 @@
+# PERIOD OF CLK
+# A copy for another speed grade sets it before any constraint is read.
+if {[info exists ::env(RESOLVE_PERIOD_NS)]} {
+    set ::clk_period_ns $::env(RESOLVE_PERIOD_NS)
+}
+
 source $::env(FLOW_COMMON)/setup.tcl
 source $::env(RESOLVE_TIMING)
 set ::clock_tree_built 1
