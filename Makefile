@@ -25,6 +25,11 @@ ifneq ($(words $(CLK_PERIOD_NS)),1)
 $(error $(PERIOD_DEFINITION): expected one line 'set ::clk_period_ns NUMBER')
 endif
 
+# The same GDS also serves the slower grade. Its hand-off SDCs, the block views and the
+# hand-over resets are checked at its period as well.
+SLOWER_GRADE_PERIOD_NS := 10.0
+SLOWER_GRADE           := grade_$(subst .,p,$(SLOWER_GRADE_PERIOD_NS))
+
 view = $(firstword $(wildcard $(PLATFORM)/$1 $(SRAM_VIEWS)/$1) $(SRAM_VIEWS)/$1)
 macro_lefs = $(foreach m,$1,$(call view,lef/$m.lef))
 macro_slow = $(foreach m,$1,$(call view,lib/$m_slow_1p08V_125C.lib))
@@ -362,6 +367,14 @@ check-block-views: $(if $(filter $(mca_top_VIEW_DIR),$(BLOCK_VIEWS)),views-mca_t
 	  --tolerance $(VIEWS_TOLERANCE) --period $(or $(VIEWS_PERIOD_NS),$(CLK_PERIOD_NS)) \
 	  --table $(VIEWS_CHECK_DIR)/block_views.rpt
 
+# The same views at the slower grade, against a flat run at its period, for example
+# make check-flat CHECK_STAGE=final FLAT_PERIOD_NS=$(SLOWER_GRADE_PERIOD_NS) FLAT_DIR=$(FLAT_DIR)/$(SLOWER_GRADE).
+VIEWS_SLOWER_FLAT_TABLE ?= $(FLAT_DIR)/$(SLOWER_GRADE)/final/flat_timing.csv
+VIEWS_SLOWER_CHECK_DIR  ?= $(CHECK_DIR)/block_views_$(SLOWER_GRADE)
+check-block-views-slower-grade:
+	@$(MAKE) --no-print-directory check-block-views VIEWS_PERIOD_NS=$(SLOWER_GRADE_PERIOD_NS) \
+	  VIEWS_FLAT_TABLE=$(VIEWS_SLOWER_FLAT_TABLE) VIEWS_CHECK_DIR=$(VIEWS_SLOWER_CHECK_DIR)
+
 # The slow view with the setup arc of res_ready raised by 1 ns must fail the east edge
 # at setup, slow corner, and nothing else.
 VIEWS_FAULT_DIR := $(CHECK_DIR)/block_views_fault
@@ -379,7 +392,7 @@ check-block-views-fault: views-mca_top
 	@grep '^FAIL' $(VIEWS_FAULT_DIR)/check.log
 	@echo "the raised arc was caught on the east edge"
 
-.PHONY: check-block-views check-block-views-fault
+.PHONY: check-block-views check-block-views-slower-grade check-block-views-fault
 
 # PARTITION PORT SLACK
 # The routed partition alone against a constraint set of its own, one corner a session:
@@ -565,11 +578,11 @@ check-mask-loop-fault:
 # RESETS IN THE HAND-OVERS
 # The testbench's reset runs with a probe bound into the top, which names the step and
 # phase of each clock-crossing hand-over that a reset meets. They run at today's clk
-# period and at the slower grade's 10 ns, and each run lists the phases that its own
+# period and at the slower grade's, and each run lists the phases that its own
 # resets must meet: 1 request raised, 2 acknowledged, 3 request dropped, 4 acknowledge
 # dropped and not yet seen.
 HANDOVER_DIR         := $(RTL_DIR)/handover
-HANDOVER_PERIODS     := $(CLK_PERIOD_NS) 10.0
+HANDOVER_PERIODS     := $(CLK_PERIOD_NS) $(SLOWER_GRADE_PERIOD_NS)
 HANDOVER_RUNS        := main_reset ring_reset both_resets
 HANDOVER_main_reset  := +seed=7 +handover_main_config=234
 HANDOVER_ring_reset  := +seed=11 +handover_ring_config=24 +handover_ring_status=13
@@ -782,14 +795,18 @@ drc-extra-mca_top:
 # The hand-off copies name the register that each level's final database resolved to,
 # in a session set up as the closing stage's timing, and source nothing. They never
 # rebuild a layout: the stamps read the final databases as they stand. The generator
-# stays out of flow/common, whose scripts every stage's stamp reads.
+# stays out of flow/common, whose scripts every stage's stamp reads. The slower grade's
+# copies come from the same databases, in sessions that set its period of clk before
+# they read the constraints, and stand in a folder of their own.
 HANDOFF_SDC_DIR := build/handoff_sdc
 SDC_HELPER      := /opt/signoff/sdc.tcl
 SDC_COMMIT      := $(or $(shell git rev-parse HEAD 2>/dev/null),unknown)
 SDC_TREE        := $(strip $(if $(filter unknown,$(SDC_COMMIT)),not a git checkout,\
                      $(if $(shell git status --porcelain),with uncommitted changes,clean)))
-HANDOFF_SDCS    := mca_top.func mca_top.scan_shift mca_antenna.func mca_antenna.scan_shift \
-                   first_budget/mca_antenna.func first_budget/mca_antenna.scan_shift
+HANDOFF_PARTITION_SDCS := mca_antenna.func mca_antenna.scan_shift \
+                          first_budget/mca_antenna.func first_budget/mca_antenna.scan_shift
+HANDOFF_SDCS    := mca_top.func mca_top.scan_shift $(HANDOFF_PARTITION_SDCS)
+HANDOFF_SDCS    += $(addprefix $(SLOWER_GRADE)/,$(HANDOFF_SDCS))
 HANDOFF_SDC_FILES := $(foreach sdc,$(HANDOFF_SDCS),$(HANDOFF_SDC_DIR)/$(sdc).sdc)
 RESOLVE_INPUTS   = flow/handoff/resolve_sdc.tcl flow/common/setup.tcl $(SDC_HELPER) $(PERIOD_DEFINITION)
 
@@ -806,28 +823,33 @@ define resolve_session
 	@grep '^resolved ' $2/resolve.log
 endef
 
-$(HANDOFF_SDC_DIR)/mca_top.stamp: FORCE
-	$(call stamp,$@,$(mca_top_DIR)/final.odb $(foreach c,slow typ fast,$(mca_top_DIR)/final_$c.spef) constraints/mca_top.*.sdc \
-	  $(RESOLVE_INPUTS) $(mca_top_BACKEND_INPUTS),"$(PNR_VERSION)" $(SDC_COMMIT) "$(SDC_TREE)")
-$(HANDOFF_SDC_DIR)/mca_top.func.sdc $(HANDOFF_SDC_DIR)/mca_top.scan_shift.sdc &: $(HANDOFF_SDC_DIR)/mca_top.stamp
-	$(call resolve_session,mca_top,$(HANDOFF_SDC_DIR)/session/mca_top,$(mca_top_BACKEND_ENV) \
-	  RESOLVE_OUT=$(HANDOFF_SDC_DIR)/mca_top.func.sdc RESOLVE_SHIFT_OUT=$(HANDOFF_SDC_DIR)/mca_top.scan_shift.sdc)
+# The top's two modes are resolved in one session. $1 is the folder of a speed grade's
+# copies with its slash and $2 its period, both empty for the period's definition.
+define resolve_top
+$(HANDOFF_SDC_DIR)/$1mca_top.stamp: FORCE
+	$$(call stamp,$$@,$(mca_top_DIR)/final.odb $(foreach c,slow typ fast,$(mca_top_DIR)/final_$c.spef) constraints/mca_top.*.sdc \
+	  $$(RESOLVE_INPUTS) $$(mca_top_BACKEND_INPUTS),"$$(PNR_VERSION)" $$(SDC_COMMIT) "$$(SDC_TREE)" $2)
+$(HANDOFF_SDC_DIR)/$1mca_top.func.sdc $(HANDOFF_SDC_DIR)/$1mca_top.scan_shift.sdc &: $(HANDOFF_SDC_DIR)/$1mca_top.stamp
+	$$(call resolve_session,mca_top,$(HANDOFF_SDC_DIR)/session/$1mca_top,$$(mca_top_BACKEND_ENV) $(if $2,RESOLVE_PERIOD_NS=$2) \
+	  RESOLVE_OUT=$(HANDOFF_SDC_DIR)/$1mca_top.func.sdc RESOLVE_SHIFT_OUT=$(HANDOFF_SDC_DIR)/$1mca_top.scan_shift.sdc)
+endef
 
 # The partition's flow times one constraint set at a time, so each SDC has a session.
-# $1 is the hand-off name, $2 the flow's SDC.
+# $1 is the hand-off name, $2 the flow's SDC and $3 the period, empty for its definition.
 define resolve_partition
 $(HANDOFF_SDC_DIR)/$1.stamp: FORCE
 	$$(call stamp,$$@,$(mca_antenna_DIR)/final.odb $(foreach c,slow typ fast,$(mca_antenna_DIR)/final_$c.spef) $2 \
-	  $$(RESOLVE_INPUTS) $$(mca_antenna_BACKEND_INPUTS),"$$(PNR_VERSION)" $$(SDC_COMMIT) "$$(SDC_TREE)")
+	  $$(RESOLVE_INPUTS) $$(mca_antenna_BACKEND_INPUTS),"$$(PNR_VERSION)" $$(SDC_COMMIT) "$$(SDC_TREE)" $3)
 $(HANDOFF_SDC_DIR)/$1.sdc: $(HANDOFF_SDC_DIR)/$1.stamp
 	$$(call resolve_session,mca_antenna,$(HANDOFF_SDC_DIR)/session/$1,$$(mca_antenna_BACKEND_ENV) \
-	  FLOW_SDC=$2 RESOLVE_OUT=$$@)
+	  FLOW_SDC=$2 $(if $3,RESOLVE_PERIOD_NS=$3) RESOLVE_OUT=$$@)
 endef
 
-$(eval $(call resolve_partition,mca_antenna.func,constraints/mca_antenna.func.sdc))
-$(eval $(call resolve_partition,mca_antenna.scan_shift,constraints/mca_antenna.scan_shift.sdc))
-$(eval $(call resolve_partition,first_budget/mca_antenna.func,constraints/first_budget/mca_antenna.func.sdc))
-$(eval $(call resolve_partition,first_budget/mca_antenna.scan_shift,constraints/first_budget/mca_antenna.scan_shift.sdc))
+$(eval $(call resolve_top,,))
+$(eval $(call resolve_top,$(SLOWER_GRADE)/,$(SLOWER_GRADE_PERIOD_NS)))
+$(foreach sdc,$(HANDOFF_PARTITION_SDCS),\
+  $(eval $(call resolve_partition,$(sdc),constraints/$(sdc).sdc,))\
+  $(eval $(call resolve_partition,$(SLOWER_GRADE)/$(sdc),constraints/$(sdc).sdc,$(SLOWER_GRADE_PERIOD_NS))))
 
 handoff-sdc: $(HANDOFF_SDC_FILES)
 .PHONY: handoff-sdc
@@ -835,29 +857,45 @@ handoff-sdc: $(HANDOFF_SDC_FILES)
 # HAND-OFF CONSTRAINTS AGAINST THE FLOW'S
 # Each final database is timed twice in sessions like the generator's, once with the
 # flow's SDCs and once with the hand-off SDCs. The same register is referred to, so
-# every figure must agree to the last reported digit.
+# every figure must agree to the last reported digit. The slower grade's cases read
+# both at its period.
 SDC_CHECK_DIR := $(CHECK_DIR)/handoff_sdc
 $(foreach sdc,$(HANDOFF_SDCS),$(eval HANDOFF_SDC_$(sdc) ?= $(HANDOFF_SDC_DIR)/$(sdc).sdc))
-SDC_CASES := mca_top mca_antenna.func mca_antenna.scan_shift \
-             first_budget/mca_antenna.func first_budget/mca_antenna.scan_shift
+SDC_PARTITION_CASES := $(HANDOFF_PARTITION_SDCS)
+SDC_CASES := mca_top $(SDC_PARTITION_CASES)
+SDC_CASES += $(addprefix $(SLOWER_GRADE)/,$(SDC_CASES))
 
-SDC_LEVEL_mca_top := mca_top
-SDC_MODE_mca_top  := func
-SDC_FLOW_mca_top  := FLOW_SDC=constraints/mca_top.func.sdc FLOW_SHIFT_SDC=constraints/mca_top.scan_shift.sdc
-SDC_HANDOFF_mca_top = FLOW_SDC=$(HANDOFF_SDC_mca_top.func) FLOW_SHIFT_SDC=$(HANDOFF_SDC_mca_top.scan_shift)
-SDC_FILES_mca_top   = $(HANDOFF_SDC_mca_top.func) $(HANDOFF_SDC_mca_top.scan_shift)
-define sdc_partition_case
-SDC_LEVEL_$1 := mca_antenna
-SDC_MODE_$1  := $(lastword $(subst ., ,$1))
-SDC_FLOW_$1  := FLOW_SDC=$(patsubst %,constraints/%.sdc,$1)
-SDC_HANDOFF_$1 = FLOW_SDC=$$(HANDOFF_SDC_$1)
-SDC_FILES_$1   = $$(HANDOFF_SDC_$1)
+# $1 is the folder of a speed grade's copies with its slash and $2 its period, both
+# empty for the period's definition.
+define sdc_top_case
+SDC_LEVEL_$1mca_top  := mca_top
+SDC_MODE_$1mca_top   := func
+SDC_PERIOD_$1mca_top := $2
+SDC_FLOW_$1mca_top   := FLOW_SDC=constraints/mca_top.func.sdc FLOW_SHIFT_SDC=constraints/mca_top.scan_shift.sdc
+SDC_HANDOFF_$1mca_top = FLOW_SDC=$$(HANDOFF_SDC_$1mca_top.func) FLOW_SHIFT_SDC=$$(HANDOFF_SDC_$1mca_top.scan_shift)
+SDC_FILES_$1mca_top   = $$(HANDOFF_SDC_$1mca_top.func) $$(HANDOFF_SDC_$1mca_top.scan_shift)
 endef
-$(foreach case,$(filter-out mca_top,$(SDC_CASES)),$(eval $(call sdc_partition_case,$(case))))
+
+# $3 is the partition's SDC under constraints, without its suffix.
+define sdc_partition_case
+SDC_LEVEL_$1$3  := mca_antenna
+SDC_MODE_$1$3   := $(lastword $(subst ., ,$3))
+SDC_PERIOD_$1$3 := $2
+SDC_FLOW_$1$3   := FLOW_SDC=constraints/$3.sdc
+SDC_HANDOFF_$1$3 = FLOW_SDC=$$(HANDOFF_SDC_$1$3)
+SDC_FILES_$1$3   = $$(HANDOFF_SDC_$1$3)
+endef
+
+$(eval $(call sdc_top_case,,))
+$(eval $(call sdc_top_case,$(SLOWER_GRADE)/,$(SLOWER_GRADE_PERIOD_NS)))
+$(foreach case,$(SDC_PARTITION_CASES),\
+  $(eval $(call sdc_partition_case,,,$(case)))\
+  $(eval $(call sdc_partition_case,$(SLOWER_GRADE)/,$(SLOWER_GRADE_PERIOD_NS),$(case))))
 
 # $1 is the case and $2 the side, flow or handoff.
 define sdc_check_session
 	$($(SDC_LEVEL_$1)_BACKEND_ENV) FLOW_THREADS=$(THREADS) $(if $(filter flow,$2),$(SDC_FLOW_$1),$(SDC_HANDOFF_$1)) \
+	$(if $(SDC_PERIOD_$1),SDC_PERIOD_NS=$(SDC_PERIOD_$1)) \
 	SDC_TIMING=flow/$(SDC_LEVEL_$1)/timing.tcl SDC_DB=$($(SDC_LEVEL_$1)_DIR)/final.odb \
 	SDC_SPEF=$($(SDC_LEVEL_$1)_DIR)/final SDC_MODE=$(SDC_MODE_$1) SDC_REPORT=$(SDC_CHECK_DIR)/$1.$2.rpt \
 	  $(CHECK_TIMER) flow/checks/sdc_timing.tcl > $(SDC_CHECK_DIR)/$1.$2.log 2>&1 \
@@ -871,15 +909,17 @@ check-handoff-sdc:
 	  $(foreach c,slow typ fast,$($(level)_DIR)/final_$c.spef)) constraints/*.sdc constraints/first_budget/*.sdc,hand-off SDC)
 	@$(MAKE) --no-print-directory $(foreach case,$(SDC_CASES),$(SDC_FILES_$(case)))
 	@rm -rf $(SDC_CHECK_DIR)
-	@mkdir -p $(SDC_CHECK_DIR)/first_budget
+	@mkdir -p $(sort $(dir $(addprefix $(SDC_CHECK_DIR)/,$(SDC_CASES))))
 	$(foreach case,$(SDC_CASES),$(foreach side,flow handoff,$(call sdc_check_session,$(case),$(side))))
 	python3 flow/checks/sdc_compare.py --folder $(SDC_CHECK_DIR) \
-	  $(foreach case,$(SDC_CASES),--case $(case) $(SDC_LEVEL_$(case)) "$(SDC_FILES_$(case))" $(CLK_PERIOD_NS))
+	  $(foreach case,$(SDC_CASES),--case $(case) $(SDC_LEVEL_$(case)) "$(SDC_FILES_$(case))" $(or $(SDC_PERIOD_$(case)),$(CLK_PERIOD_NS)))
 
 # The partition's functional hand-off SDC with the output budget of ant_ready raised by
 # 2 ns must fail func at every corner and leave scan_shift alone. Only the partition's
-# second budget is timed, to keep the target short.
+# second budget is timed, to keep the target short. The same SDC written at today's
+# period and given as the slower grade's copy must fail on the period and on setup.
 SDC_FAULT_DIR := $(CHECK_DIR)/handoff_sdc_fault
+SDC_FAULT_GRADE_CASE := $(SLOWER_GRADE)/mca_antenna.func
 check-handoff-sdc-fault:
 	@$(MAKE) --no-print-directory $(HANDOFF_SDC_mca_antenna.func)
 	@mkdir -p $(SDC_FAULT_DIR)
@@ -897,6 +937,17 @@ check-handoff-sdc-fault:
 	  echo "the hand-off SDC check failed on more than the spoiled mode"; exit 1; fi
 	@grep '^FAIL' $(SDC_FAULT_DIR)/check.log
 	@echo "the raised output budget was caught"
+	@if $(MAKE) --no-print-directory check-handoff-sdc SDC_CHECK_DIR=$(SDC_FAULT_DIR)/period SDC_CASES=$(SDC_FAULT_GRADE_CASE) \
+	  HANDOFF_SDC_$(SDC_FAULT_GRADE_CASE)=$(HANDOFF_SDC_mca_antenna.func) > $(SDC_FAULT_DIR)/period.log 2>&1; then \
+	  echo "the hand-off SDC check passed a copy written at $(CLK_PERIOD_NS) ns as the $(SLOWER_GRADE_PERIOD_NS) ns one"; exit 1; fi
+	@grep -q "^FAIL mca_antenna second budget, clk $(SLOWER_GRADE_PERIOD_NS) ns: the hand-off session timed clk at $(CLK_PERIOD_NS)" $(SDC_FAULT_DIR)/period.log \
+	  || { echo "the hand-off SDC check failed, but not on the period:"; grep -E '^FAIL' $(SDC_FAULT_DIR)/period.log; exit 1; }
+	@for corner in slow typ fast; do \
+	  grep -q "^FAIL mca_antenna func $$corner second budget, clk $(SLOWER_GRADE_PERIOD_NS) ns: setup " $(SDC_FAULT_DIR)/period.log \
+	  || { echo "the hand-off SDC check failed, but not on setup at the $$corner corner:"; grep -E '^FAIL' $(SDC_FAULT_DIR)/period.log; exit 1; }; \
+	done
+	@grep '^FAIL' $(SDC_FAULT_DIR)/period.log
+	@echo "the copy written at $(CLK_PERIOD_NS) ns was caught"
 
 .PHONY: check-handoff-sdc check-handoff-sdc-fault
 
@@ -916,23 +967,35 @@ HANDOFF_VIEWS = \
   $(HANDOFF_SDC_FILES)
 
 # The flat timing of the first budget is judged on the same layout. Its clock window
-# predates the rebudget, so its misses are reported and do not stop the hand-off.
+# predates the rebudget, so its misses are reported and do not stop the hand-off. The
+# second budget is also timed flat at the slower grade's period, and the block's views
+# are checked against the flat run of each period.
 handoff: gds-mca_antenna abstract-mca_antenna gds-mca_top views-mca_top
 	@$(MAKE) --no-print-directory handoff-sdc
 	@$(call require_files,$(HANDOFF_VIEWS),hand-off)
 	@rm -rf $(HANDOFF_DIR)
-	@mkdir -p $(HANDOFF_DIR)/mca_top $(HANDOFF_DIR)/mca_antenna $(HANDOFF_DIR)/constraints/first_budget
+	@mkdir -p $(HANDOFF_DIR)/mca_top $(HANDOFF_DIR)/mca_antenna $(HANDOFF_DIR)/constraints/first_budget \
+	  $(HANDOFF_DIR)/constraints/$(SLOWER_GRADE)/first_budget
 	cp $(mca_top_DIR)/final.gds $(mca_top_DIR)/final.v $(mca_top_DIR)/final_*.spef $(mca_top_VIEW_FILES) $(HANDOFF_DIR)/mca_top/
 	cp $(mca_antenna_DIR)/final.gds $(mca_antenna_DIR)/final.v $(mca_antenna_DIR)/final_*.spef \
 	  $(mca_antenna_DIR)/abstract/mca_antenna.lef $(mca_antenna_DIR)/abstract/mca_antenna_*.lib $(HANDOFF_DIR)/mca_antenna/
 	cp $(HANDOFF_SDC_DIR)/mca_top.*.sdc $(HANDOFF_SDC_DIR)/mca_antenna.*.sdc $(HANDOFF_DIR)/constraints/
 	cp $(HANDOFF_SDC_DIR)/first_budget/*.sdc $(HANDOFF_DIR)/constraints/first_budget/
+	cp $(HANDOFF_SDC_DIR)/$(SLOWER_GRADE)/mca_top.*.sdc $(HANDOFF_SDC_DIR)/$(SLOWER_GRADE)/mca_antenna.*.sdc \
+	  $(HANDOFF_DIR)/constraints/$(SLOWER_GRADE)/
+	cp $(HANDOFF_SDC_DIR)/$(SLOWER_GRADE)/first_budget/*.sdc $(HANDOFF_DIR)/constraints/$(SLOWER_GRADE)/first_budget/
 	$(MAKE) --no-print-directory check-handoff-sdc
 	$(MAKE) --no-print-directory check-flat CHECK_STAGE=final FLAT_DIR=$(HANDOFF_DIR)/flat_second_budget
 	-$(MAKE) --no-print-directory check-flat CHECK_STAGE=final FLAT_DIR=$(HANDOFF_DIR)/flat_first_budget \
 	  FLAT_BUDGETS=constraints/first_budget/mca_antenna.func.sdc > $(HANDOFF_DIR)/flat_first_budget.log 2>&1
 	@test -s $(HANDOFF_DIR)/flat_first_budget/final/flat_timing.rst || { echo "hand-off: no flat report of the first budget"; exit 1; }
 	@grep -E '^(FAIL|[0-9]+ passed)' $(HANDOFF_DIR)/flat_first_budget.log | tail -1 | sed 's/^/first budget, flat: /'
+	$(MAKE) --no-print-directory check-flat CHECK_STAGE=final FLAT_PERIOD_NS=$(SLOWER_GRADE_PERIOD_NS) \
+	  FLAT_DIR=$(HANDOFF_DIR)/flat_second_budget_$(SLOWER_GRADE)
+	$(MAKE) --no-print-directory check-block-views VIEWS_CHECK_DIR=$(HANDOFF_DIR)/block_views \
+	  VIEWS_FLAT_TABLE=$(HANDOFF_DIR)/flat_second_budget/final/flat_timing.csv
+	$(MAKE) --no-print-directory check-block-views-slower-grade VIEWS_SLOWER_CHECK_DIR=$(HANDOFF_DIR)/block_views_$(SLOWER_GRADE) \
+	  VIEWS_SLOWER_FLAT_TABLE=$(HANDOFF_DIR)/flat_second_budget_$(SLOWER_GRADE)/final/flat_timing.csv
 	cd $(HANDOFF_DIR) && find . -type f ! -name MANIFEST ! -name GDS_CONTENT -printf '%P\n' | sort | xargs sha256sum > MANIFEST
 	cd $(HANDOFF_DIR) && python3 $(CURDIR)/flow/handoff/gds_digest.py mca_top/final.gds mca_antenna/final.gds > GDS_CONTENT
 	@echo "hand-off views in $(HANDOFF_DIR): $$(wc -l < $(HANDOFF_DIR)/MANIFEST) files"
