@@ -25,7 +25,10 @@ input is missing, a tool ends with an error or a report is cut short.
      - ``make signoff``
    * - ``check-block-views``
      - the block timed by its own Liberty views against the flat run's edges
-     - ``make signoff``
+     - ``make signoff``, ``make handoff``
+   * - ``check-block-views-slower-grade``
+     - the same at the slower grade's period, 10.0 ns
+     - ``make handoff``
    * - ``check-scan``
      - scan shift through all 11 chains
      - ``make test``, ``make signoff``
@@ -37,7 +40,7 @@ input is missing, a tool ends with an error or a report is cut short.
      - ``make test``, ``make signoff``
    * - ``check-handover-resets``
      - the reset runs meet their phases of the clock-crossing hand-overs at
-       10 and 9.0 ns
+       9.0 and 10.0 ns
      - ``make test``, ``make signoff``
    * - ``check-tm2``
      - TopMetal2 spacing, kit rule TM2.bR
@@ -46,7 +49,8 @@ input is missing, a tool ends with an error or a report is cut short.
      - slew at every clock pin against ``set_max_transition -clock_path``
      - ``make test``, ``make signoff``
    * - ``check-handoff-sdc``
-     - the hand-off SDCs time each final database exactly as the flow's
+     - the hand-off SDCs of both grades time each final database exactly as
+       the flow's
      - ``make signoff``, ``make handoff``
    * - ``check-weak-bound``
      - the weak cell of the ``sinr`` case against the bound of the
@@ -268,6 +272,49 @@ under the 1 ns of the fault target. On the final layout of 1.0 the check gave:
 
 The largest difference is -0.122 ns, west setup at the slow corner.
 
+``make check-block-views-slower-grade`` runs the same sessions with
+``::clk_period_ns`` set to 10.0, the slower grade's period, and compares them
+with a flat run at that period (``VIEWS_SLOWER_FLAT_TABLE``, by default
+``build/flat/grade_10p0/final/flat_timing.csv`` from ``make check-flat
+CHECK_STAGE=final FLAT_PERIOD_NS=10.0 FLAT_DIR=build/flat/grade_10p0``). The
+views are the ones written at 9.0 ns. Each session reports the period of
+``clk`` that it timed, and the check fails when that is not the period asked
+for. ``make handoff`` runs both targets, each against the flat run of the
+second budget at its own period. On the 1.3 layout built at 9.0 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge, check
+     - Slow, 9.0 ns views / flat
+     - Slow, 10.0 ns views / flat
+     - Fast, 9.0 ns views / flat
+     - Fast, 10.0 ns views / flat
+   * - west, setup
+     - 1.707 / 1.674 ns
+     - 2.707 / 2.674 ns
+     - 3.491 / 3.632 ns
+     - 4.491 / 4.632 ns
+   * - west, hold
+     - 1.644 / 1.464 ns
+     - 1.644 / 1.464 ns
+     - 0.516 / 0.509 ns
+     - 0.516 / 0.509 ns
+   * - east, setup
+     - 0.308 / 0.351 ns
+     - 1.308 / 1.351 ns
+     - 2.032 / 2.042 ns
+     - 3.032 / 3.042 ns
+   * - east, hold
+     - 1.232 / 1.214 ns
+     - 1.232 / 1.214 ns
+     - 0.464 / 0.469 ns
+     - 0.464 / 0.469 ns
+
+Setup moves by the 1 ns of period on both sides and hold does not move, so the
+differences are the same at both periods, the largest +0.180 ns on west hold
+at the slow corner.
+
 The fault target copies the slow view with the setup arc of ``res_ready``
 raised by 1 ns (``tests/cases/block_views/raise_arc.py``) and keeps the fast
 view. It must fail east setup at the slow corner and nothing else. It did, at
@@ -457,6 +504,12 @@ flow reads them, and each partition SDC in a session of its own. The first
 three lines of a copy name the flow's SDC, the database with its sha256 digest
 and the checkout, and say whether the checkout had uncommitted changes.
 
+The slower grade's copies are written by the same sessions with
+``::clk_period_ns`` set to ``SLOWER_GRADE_PERIOD_NS`` (10.0, the Makefile's one
+place of that period) before any constraint is read. They go to
+``build/handoff_sdc/grade_10p0`` with the same names, and ``make handoff``
+copies them to ``build/handoff/constraints/grade_10p0``.
+
 ``check-handoff-sdc`` times each final database twice, with the flow's SDCs and
 with the hand-off SDCs, in sessions set up like the generator's. Both are read
 plainly with ``read_sdc``, as sign-off reads them. At every mode and corner of
@@ -464,19 +517,35 @@ the session it compares the worst setup and hold slack over all endpoints, over
 the paths from the data inputs and over the paths to the outputs, printed to
 0.1 ps. The tolerance is zero, because both sides refer to the same register.
 The cases are the top with both modes and the partition's four SDCs (two
-modes, two budgets). ``flow/checks/sdc_compare.py`` prints the table and fails
-on any difference, a missing or cut-short report, an unparsed line, a mode
+modes, two budgets), once at 9.0 ns and once at 10.0 ns, where both sides read
+their constraints with ``::clk_period_ns`` at 10.0. Each session also reports
+the period of ``clk`` in its own mode. ``flow/checks/sdc_compare.py`` prints
+one table with a row for each period, level, budget, mode and corner, and
+fails on any difference, a functional session that timed ``clk`` at another
+period than its case's, a missing or cut-short report, an unparsed line, a mode
 without a slow or fast row, and a hand-off SDC that still reads the helper.
+The period is checked because both sides could otherwise agree at the wrong
+one. On the 1.3 layout built at 9.0 ns all 34 rows were the same. At 10.0 ns
+every setup figure of a functional session lay exactly 1 ns above the 9.0 ns
+one, and hold and scan shift did not move.
 
 The top's figures equal those of its closing stage's report. The partition's
 output paths read 0.4 ns better than there, because its flow reads every output
 delay that much tighter behind the tree.
 
-The fault target raises the ``-max`` output budget of ``ant_ready`` from 6.1 to
-8.1 ns in a copy of the partition's functional hand-off SDC
+The fault target raises the ``-max`` output budget of ``ant_ready`` by 2 ns
+in a copy of the partition's functional hand-off SDC
 (``tests/cases/handoff_sdc/raise_budget.py``) and times the second budget's two
 modes with it. It must fail ``func`` at the slow, typical and fast corners and
-nothing else. At the slow corner the worst setup fell from +1.156 to -0.671 ns.
+nothing else. On the 1.3 layout the budget went from 5.8 to 7.8 ns and the
+worst setup at the slow corner fell from +0.295 to -1.364 ns (on 1.0.1, 6.1 to
+8.1 ns and +1.156 to -0.671 ns).
+
+The same target then gives the partition's functional copy written at 9.0 ns
+as the 10.0 ns copy, and times it against the flow's SDC read at 10.0 ns. It
+must fail on the period of the hand-off session and on setup at all three
+corners. On the 1.3 layout the worst setup at the slow corner read +1.295 ns
+with the flow's SDC and +0.295 ns with the copy, and hold agreed.
 
 Weak-cell bound
 ---------------
@@ -613,11 +682,17 @@ their tool allows:
        content stamp, so a change of the period runs the stages again
    * - ``Makefile``
      - ``CLK_PERIOD_NS`` is read from the file and passed as ``+period_ns``
-       to the own checks' simulations (mask loop, weak bound, register loads,
-       and the hand-over resets, which also run at the slower grade's 10.0 ns)
+       to the own checks' simulations (mask loop, weak bound, register loads
+       and hand-over resets)
    * - hand-off SDCs (``flow/handoff/resolve_sdc.tcl``)
      - the number is written in place of the source line, so that each
        hand-off SDC stands alone
+
+The slower grade's period, 10.0 ns, is given once, as ``SLOWER_GRADE_PERIOD_NS``
+in the Makefile. The hand-over resets run at it beside ``CLK_PERIOD_NS``, and
+the slower grade's hand-off SDCs, their check, the flat run and the block
+views check of that grade pass it to their sessions, which set
+``::clk_period_ns`` from it before they read any constraint.
 
 Two places can't read it, and ``make check-period`` holds them to it. The
 design configurations ``design.json`` and ``designs/mca_antenna.json`` are

@@ -277,6 +277,36 @@ constraints and finds the same worst slack to 0.1 ps in every mode and corner.
 A pin name refers to one database. Another layout of either level needs its
 SDCs written again from its own final database.
 
+The same GDS also serves the slower grade, with ``clk`` at 10.0 ns. Its
+hand-off SDCs are placed in constraints/grade_10p0/, with the same file names
+and folders as the 9.0 ns set: both modes of the top and both modes of each
+partition budget. The generator writes them from the same final databases, in
+sessions that set ``::clk_period_ns`` to 10.0 before any constraint is read.
+They differ from the 9.0 ns copies only where the period enters, which is the
+period of ``clk`` and of the neighbours' clock and the one-period bounds of the
+resets and the clock crossings. Port budgets stay in ns and the reference
+registers are the same, and the scan_shift copies equal the 9.0 ns ones below
+their first three lines. ``check-handoff-sdc`` times the 10.0 ns copies
+against the flow's SDCs read at 10.0 ns and again finds the same worst slack.
+
+.. list-table:: Worst setup slack with the hand-off SDCs, func mode, slow corner, on the 1.3 layout built at 9.0 ns
+   :header-rows: 1
+
+   * - Constraint set
+     - 9.0 ns
+     - 10.0 ns
+   * - ``mca_top``
+     - +0.580 ns
+     - +1.580 ns
+   * - ``mca_antenna``, second budget
+     - +0.295 ns
+     - +1.295 ns
+   * - ``mca_antenna``, first budget
+     - +0.295 ns
+     - +1.295 ns
+
+Hold slack is the same at both periods, and so is every scan_shift figure.
+
 Views
 -----
 
@@ -313,10 +343,16 @@ them with ``check-handoff-sdc``.
    * - Flat timing of both budget versions
      - flat_second_budget/final/flat_timing.rst,
        flat_first_budget/final/flat_timing.rst
+   * - Top and partition SDCs of the slower grade, 10.0 ns
+     - constraints/grade_10p0/, with the file names of the 9.0 ns set
+   * - Flat timing of the second budget at 10.0 ns
+     - flat_second_budget_grade_10p0/final/flat_timing.rst
+   * - The block timed by its views against the flat run, 9.0 and 10.0 ns
+     - block_views/block_views.rpt, block_views_grade_10p0/block_views.rpt
 
 The flat report of the first budget is judged on the final layout. Its
 source latency window, 2.0 to 2.4 ns, no longer describes the top's branches,
-so its branch rows fail there by design.
+so its branch rows fail there by design. It is run at 9.0 ns only.
 
 The top's LEF and Liberty views are written from its final database, with the
 extracted parasitics and the partition's view of each corner, each corner in a
@@ -328,6 +364,14 @@ across the die, so TopMetal2 is free between them. ``make check-block-views``
 times the block by these views between neighbour registers and compares each
 edge with the flat run (see the notes on the project's own checks, section
 Block views).
+
+The slower grade takes the same netlists, parasitics and views. A Liberty view
+holds no period of ``clk`` but the block's minimum period (8.389 ns at the
+slow corner on the 1.3 layout), so the views written at 9.0 ns serve 10.0 ns
+too. ``make handoff`` times the block by them at both periods, each against
+the flat run of the second budget at that period. Every edge moves by exactly
+1.000 ns at setup and not at all at hold, so the views and the flat run differ
+by the same amounts at both periods.
 
 No view is written for scan shift. Chip integration times shift from the
 netlists instead: the top's and the partition's final netlists, linked as one

@@ -215,7 +215,9 @@ from `$FLOW_HOME`.
   sign-off run judged into build/handoff, with a digest of each file
   (doc/integration.rst lists them). Its SDCs name the reference register of
   every port budget as resolved in the final databases, so they stand alone
-  (`make handoff-sdc` writes only these).
+  (`make handoff-sdc` writes only these). A second set, written with `clk`
+  at the slower grade's 10.0 ns, is placed in constraints/grade_10p0, and the
+  block's views are checked against the flat run at both periods.
 - `make power-breakdown` splits a sign-off run's power by unit, SRAM port and
   clock tree, and `make power-compare` sets two breakdowns side by side.
 - `make grade-timing GRADE_PERIOD_NS=9.0` times a build's routed databases with
