@@ -57,34 +57,36 @@ are asynchronous. A chain by the ``clk`` pin carries most of the insertion
 delay, ahead of the split between the partitions' trunk and the top's own
 tree, so that every path inside the block shares it.
 
-.. list-table:: Insertion of ``clk``, func mode, flat timing with extracted parasitics (runs/release_1_2.rst)
+.. list-table:: Insertion of ``clk``, func mode, flat timing with extracted parasitics (runs/release_1_3.rst)
    :header-rows: 1
 
    * - Figure
      - Slow corner
      - Fast corner
    * - Pin to every flop and SRAM clock pin
-     - 4.610 to 4.912 ns (window 4.3 to 5.1 ns)
-     - 1.782 to 2.066 ns
+     - 4.486 to 4.931 ns (window 4.3 to 5.1 ns)
+     - 1.788 to 2.074 ns
    * - Pin to each partition clock port
-     - 3.906 to 3.917 ns
-     - 1.655 to 1.661 ns
+     - 3.907 to 3.930 ns
+     - 1.662 to 1.670 ns
    * - Skew over every sink
-     - 0.302 ns
-     - 0.284 ns
+     - 0.445 ns
+     - 0.286 ns
 
 Every sink lies at least 0.15 ns inside the window at the slow corner
-(0.310 ns from its start, 0.188 ns from its end), and the branches lie within 0.03 ns of their 3.9 ns target. Chip
+(0.186 ns from its start, 0.169 ns from its end), and the four branches lie
+within 0.022 ns of each other. The window is given in ns, so it is the same
+at 9.0 and 10.0 ns. Chip
 integration should still take 5.1 ns as the block's latest arrival, since the
 window is what the block guarantees.
 
-Most registers of release 1.2 sit behind clock gates, which are open in scan
+Most registers sit behind clock gates, which are open in scan
 shift and while a reset is asserted. Inside the partition each gate of the RTL
 is copied down to the leaves of the tree, one copy for every seven registers,
 and the SRAMs hang on the ungated clock (specification, Gates and SRAMs in the
 partition tree).
 
-``ring_clk`` reaches its 338 registers 0.97 to 1.05 ns after its pin at the
+``ring_clk`` reaches its 338 registers at most 1.044 ns after its pin at the
 slow corner. It has no window, because the register ring runs at 40 ns and
 crosses to ``clk`` only through hand-overs.
 
@@ -102,7 +104,8 @@ the block's own tree:
   clocked at the block's pin time would have to hold its data for 3.7 ns after
   the edge.
 
-The figures are the first entries of each table, at zero clock slew. The
+The figures are release 1.2's views, the first entries of each table, at
+zero clock slew; release 1.3's views were not read again for this note. The
 setup and hold arcs already hold the block's 5% derate, while the clock-to-output
 and clock tree arcs hold none, so chip integration's own cell derate applies to
 them. The clock at the pin must be propagated: with an ideal clock the timer
@@ -157,14 +160,14 @@ reason for the fast figure). Worst slack there, setup and hold:
      - Slow, setup / hold
      - Fast, setup / hold
    * - west
-     - +1.132 / +1.255 ns
-     - +3.908 / +0.514 ns
+     - +1.674 / +1.464 ns
+     - +3.632 / +0.509 ns
    * - east
-     - +0.585 / +1.101 ns
-     - +2.692 / +0.484 ns
+     - +0.351 / +1.214 ns
+     - +2.042 / +0.469 ns
 
-Both resets are asynchronous in assertion. Their paths are bounded to 10 ns
-from the pin, with no hold check, and each is released through a synchronizer
+Both resets are asynchronous in assertion. Their paths are bounded to one
+period of ``clk`` from the pin (9.0 ns), with no hold check, and each is released through a synchronizer
 in its own domain.
 
 Power
@@ -177,13 +180,14 @@ each pin only the strap ends at the two edges, and the LEF view the whole
 straps. The partitions carry their grid on
 Metal5 and TopMetal1 and are joined to the top's TopMetal2 by vias only. The
 static IR drop budget is 2.0% inside a partition and 1.0% in the top, 3% of the
-chip's share in sum; sign-off measured 0.055% in the partition and 0.051% in
-the top, fed at the strap ends (release 1.2).
+chip's share in sum; sign-off measured 0.047% in the partition and 0.070% in
+the top, fed at the strap ends (release 1.3).
 
-On the workload case (2 symbols of 12 cells) at the typical corner the block
-draws 61.69 mW, 14.36 mW in each partition by its own run and 4.3 mW in the
-top's own cells, and spends 1,814 nJ per processed cell (release 1.1: 94.26
-mW and 2,772 nJ). The clock gates make the current follow the processing:
+On the workload case (2 symbols of 12 cells) at the typical corner and
+9.0 ns the block draws 69.39 mW, 16.12 mW in each partition by its own run and
+4.9 mW in the top's own cells, and spends 1,839 nJ per processed cell
+(release 1.2 at 10 ns: 61.69 mW and 1,814 nJ; release 1.1: 94.26 mW and
+2,772 nJ). The clock gates make the current follow the processing:
 between cells and while idle most registers and leaf buffers stand still.
 
 .. list-table:: Block power by group, typical corner, workload case (mW)
@@ -192,26 +196,32 @@ between cells and while idle most registers and leaf buffers stand still.
    * - Group
      - Release 1.1
      - Release 1.2
+     - Release 1.3 (9.0 ns)
    * - Four partitions
      - 80.51
      - 57.43
+     - 64.48
    * - Top's own sequential cells
      - 7.83
      - 1.14
+     - 1.25
    * - Top's own clock tree and gates
      - 4.95
      - 2.07
+     - 2.43
    * - Top's own logic and profile SRAMs
      - 0.98
      - 1.05
+     - 1.23
    * - Block
      - 94.26
      - 61.69
+     - 69.39
 
 
 The rows' free space holds the kit's decap cells where they fit:
 1.930 nF in each partition and 4.515 nF in the top's own rows, 12.23 nF over
-the block at the typical corner (specification, Spare cells and decap). No
+the block at the typical corner in release 1.2 (not measured again for 1.3) (specification, Spare cells and decap). No
 dynamic IR analysis was run, so these figures are not yet set against a
 switching current.
 
@@ -225,13 +235,190 @@ session of its own from the routed database and an SDC without a driving cell
 or source latency. The top's tree allows for the clock tree path that the
 views give.
 
-The partition has one constraint set for all four instances, in two versions.
-The first (constraints/first_budget/) is the budget before the flat run; the
+The partition has one constraint set for all four instances, in two versions,
+both at 9.0 ns. The first (constraints/first_budget/) was derived from the
+flat port paths of the 1.3 netlist and is the budget before the rebudget; the
 second (constraints/) is the one that the partition is closed and signed off
-against. The second gives the clock a source latency of 3.9 ns (3.8 early, 4.0
-late) and budgets each interface from the flat run. runs/partition_budgets.rst
-gives every port's budget in both versions with its flat slack in each
-instance.
+against, rebudgeted once from the flat run of the layout closed to the first.
+Both give the clock a source latency of 3.9 ns (3.8 early, 4.0 late). The 10 ns
+sets of release 1.2 stay in tag ``v1.2``. Each port's budget in both versions,
+with its flat slack in each instance on the final layout (generated by
+flow/checks/budgets.py, runs/grade_budgets.rst; every min budget is 0.0 ns):
+
+.. list-table:: Partition port budgets at 9.0 ns (ns) and flat slack, setup at slow / hold at fast
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - First budget
+     - Second budget
+     - u_ant0 setup / hold
+     - u_ant1 setup / hold
+     - u_ant2 setup / hold
+     - u_ant3 setup / hold
+   * - ``ant_iq``
+     - input
+     - 5.9
+     - 5.5
+     - 2.259 / 0.302
+     - 2.417 / 0.305
+     - 2.422 / 0.281
+     - 2.384 / 0.287
+   * - ``ant_ready``
+     - output
+     - 5.6
+     - 5.8
+     - 1.794 / 0.460
+     - 1.735 / 0.446
+     - 1.716 / 0.413
+     - 1.719 / 0.412
+   * - ``ant_tag``
+     - input
+     - 5.9
+     - 5.5
+     - 2.619 / 0.264
+     - 2.604 / 0.284
+     - 2.619 / 0.269
+     - 2.637 / 0.261
+   * - ``ant_valid``
+     - input
+     - 5.9
+     - 5.5
+     - 2.696 / 0.204
+     - 2.706 / 0.199
+     - 2.706 / 0.202
+     - 2.705 / 0.203
+   * - ``cmd_cell_id``
+     - input
+     - 4.0
+     - 4.0
+     - 6.293 / 0.254
+     - 5.462 / 0.414
+     - 6.370 / 0.268
+     - 3.900 / 0.624
+   * - ``cmd_op``
+     - input
+     - 4.0
+     - 4.0
+     - 5.752 / 0.261
+     - 6.463 / 0.288
+     - 6.463 / 0.265
+     - 5.086 / 0.661
+   * - ``cmd_valid``
+     - input
+     - 4.0
+     - 4.0
+     - 4.645 / 0.578
+     - 5.299 / 0.376
+     - 5.409 / 0.356
+     - 3.703 / 0.823
+   * - ``mask_keep``
+     - input
+     - 4.0
+     - 3.9
+     - 6.552 / 0.300
+     - 6.623 / 0.276
+     - 6.514 / 0.296
+     - 6.405 / 0.298
+   * - ``mask_valid``
+     - input
+     - 4.0
+     - 3.9
+     - 6.527 / 0.318
+     - 6.536 / 0.303
+     - 6.520 / 0.302
+     - 6.532 / 0.306
+   * - ``rst_n``
+     - input
+     - 4.3
+     - 4.7
+     - 1.067 / 1.680
+     - 1.478 / 1.505
+     - 2.762 / 1.022
+     - 1.731 / 1.427
+   * - ``scan_in``
+     - input
+     - 6.2
+     - 6.1
+     - 1.777 / 0.596
+     - 2.110 / 0.406
+     - 2.252 / 0.306
+     - 2.812 / 0.184
+   * - ``scan_out``
+     - output
+     - 6.2
+     - 6.2
+     - 1.340 / 1.117
+     - 1.292 / 1.026
+     - 1.614 / 0.805
+     - 1.951 / 0.724
+   * - ``sts_busy``
+     - output
+     - 4.6
+     - 4.5
+     - 4.321 / 1.259
+     - 4.952 / 1.071
+     - 5.713 / 0.853
+     - 4.512 / 1.171
+   * - ``sts_captured``
+     - output
+     - 4.6
+     - 4.5
+     - 4.800 / 1.090
+     - 5.235 / 0.983
+     - 4.163 / 1.273
+     - 2.792 / 1.635
+   * - ``sts_long``
+     - output
+     - 4.6
+     - 4.5
+     - 4.843 / 1.044
+     - 5.200 / 0.949
+     - 4.525 / 1.143
+     - 2.846 / 1.585
+   * - ``sts_short``
+     - output
+     - 4.6
+     - 4.5
+     - 5.280 / 0.965
+     - 5.018 / 0.997
+     - 4.284 / 1.205
+     - 3.029 / 1.537
+   * - ``sts_tag``
+     - output
+     - 4.6
+     - 4.5
+     - 4.886 / 0.875
+     - 4.974 / 0.918
+     - 5.599 / 0.795
+     - 4.389 / 0.983
+   * - ``tap_floor``
+     - output
+     - 5.3
+     - 5.4
+     - 3.578 / 1.417
+     - none / none (no path)
+     - none / none (no path)
+     - none / none (no path)
+   * - ``tap_power``
+     - output
+     - 5.3
+     - 5.4
+     - 5.092 / 0.876
+     - 5.806 / 0.766
+     - 5.794 / 0.777
+     - 4.555 / 1.004
+   * - ``tap_valid``
+     - output
+     - 5.3
+     - 5.4
+     - 2.434 / 1.326
+     - none / none (no path)
+     - none / none (no path)
+     - none / none (no path)
+
+The first budget's own flat run, on the layout closed to it, is in
+runs/grade_rebudget.rst.
 
 Some partition outputs are left open inside the block, and a netlist or
 timing tool will report them as unloaded. The four instances are one netlist
@@ -263,10 +450,10 @@ database's sha256 digest and the checkout it was written from.
      - ``clk``
      - ``ring_clk``
    * - ``mca_top``, func and scan_shift
-     - ``u_rank.g_rsrp[10].rsrp_stored[39]$_DFF_PP0_/CLK``
-     - ``u_cdc.transfer_config[66]$_DFF_P_/CLK``
+     - ``u_metrics.g_window[6].floor_stored[27]$_DFF_PP0_/CLK``
+     - ``u_ring_node.threshold_scale[6]$_DFFE_PP1P_/CLK``
    * - ``mca_antenna``, both modes of both budgets
-     - ``u_fft.pipe_valid[7]$_DFF_PN0_/CLK``
+     - ``u_ctrl.processing_tag[2]$_DFFE_PN0P_/CLK``
      -
 
 The budgets count from that register's clock arrival only when clocks are
@@ -350,9 +537,9 @@ them with ``check-handoff-sdc``.
    * - The block timed by its views against the flat run, 9.0 and 10.0 ns
      - block_views/block_views.rpt, block_views_grade_10p0/block_views.rpt
 
-The flat report of the first budget is judged on the final layout. Its
-source latency window, 2.0 to 2.4 ns, no longer describes the top's branches,
-so its branch rows fail there by design. It is run at 9.0 ns only.
+The flat report of the first budget is judged on the final layout, at
+9.0 ns only. Both 9.0 ns budgets share the source latency window of 3.8 to
+4.0 ns, so its branch rows pass as well.
 
 The top's LEF and Liberty views are written from its final database, with the
 extracted parasitics and the partition's view of each corner, each corner in a
@@ -394,21 +581,19 @@ Both levels hold spare cells for changes in metal only, each named
 and 336 in the top (24 scan flops, 72 ties), in islands of 4 NAND2, 3 NOR2, 3
 inverters, 2 AOI21, 2 OAI21, a MUX2, an XOR2, 4 buffers and 2 flops. Their
 inputs are tied low, their outputs are open, and no spare flop is on a scan
-chain (specification, Spare cells and decap). Release 1.2 is rebuilt from the
-RTL with this fresh pool and uses none of it. The shared-pilots bits that 1.1
-held in spare flops are ordinary registers of ``top_metrics`` again, on the
-chains.
+chain (specification, Spare cells and decap). Release 1.3 is rebuilt from the
+RTL with a fresh pool and uses none of it.
 
-The chains of release 1.2 hold 1,000 flops each in the partitions (chains 0 to
-7), 2,666 and 2,713 on ``clk`` in the top (8 and 9) and 338 on ``ring_clk``
-(10), and shift at 40 ns.
+The chains of release 1.3 hold 1,015 or 1,016 flops each in the partitions
+(chains 0 to 7), 2,759 and 2,687 on ``clk`` in the top (8 and 9) and 338 on
+``ring_clk`` (10), and shift at 40 ns.
 
 What was run
 ------------
 
 Both levels were signed off by the machine's sign-off command in one
 ``make signoff`` run from a clean checkout, partition first, and the own
-checks ran on the routed netlists after it (runs/release_1_2.rst). The
+checks ran on the routed netlists after it (runs/release_1_3.rst). The
 figures above come from that run unless they name another.
 
 - The top's sign-off times each partition by its Liberty view, so its slack
@@ -418,8 +603,8 @@ figures above come from that run unless they name another.
 - The block's GDS has met the kit's whole DRC deck but density. Sign-off's
   runs check the top's own shapes with the main rules and read the partition
   as a black box, whose own run has the main and the extra rules. The top's
-  release 1.2 GDS met the extra rules too in one run of its own (862 rules,
-  no marker, runs/top_extra_drc.rst); the top's configuration still leaves
+  GDS is checked with the extra rules in a run of its own
+  (``make drc-extra-mca_top``, runs/top_extra_drc.rst); the top's configuration still leaves
   them out, as sign-off does for a release of over 10,000 cells. The GDS has
   no fill, so density was never checked at either level: fill and density are
   the chip's.
@@ -437,8 +622,11 @@ figures above come from that run unless they name another.
   so the top's release bars fail on that item (runs/release_1_1.rst).
 - Release 1.2 (commit 727632f, tag ``v1.2``) is the power re-spin, rebuilt from
   the RTL. Both levels are signed off with the power goals in, and the release
-  bars pass on both (runs/release_1_2.rst). The figures of this note are
-  1.2's unless they name another release.
+  bars pass on both (runs/release_1_2.rst).
+- Release 1.3 is the 111 MHz grade, ``clk`` at 9.0 ns, rebuilt from the RTL
+  with a new partition constraint set. Both levels are signed off at 9.0 ns,
+  and the same GDS meets 10.0 ns (runs/release_1_3.rst). The figures of this
+  note are 1.3's unless they name another release.
 - Not run: a flat DRC of the whole block (partitions and top in one deck), a
   dynamic IR analysis, and any check of the block against the chip's real
   supply pads.

@@ -537,3 +537,32 @@ They stay listed:
 The reset runs still cover the situations these mutants aim at: a short
 symbol right before ``rst_n``, and ``rst_n`` after an odd number of cells with
 profile words waiting.
+
+Release 1.3's draws (both within their bars: top 90% and 95% in control,
+partition 90% and 75%) leave these survivors. None lies in the lines that
+release 1.3 changed. The top's 3, 20 and 27 are the mutants of the first
+table (``phase == CANCEL`` in ``busy``, ``stage2`` of the configuration
+request and ``short_seen`` never reset), each covered by its own proof, and
+94 (control) is ``read_bank`` stuck at 0 for bank 0, as before. The
+partition's 4, 110, 112 and 113 are those of 1.2's draw above. The new ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant (1.3 partition draw)
+     - Why no port shows it
+   * - 0, the lower clamp of ``saturate`` in ``direct_word`` never taken
+       (``value < -32767`` stuck at 0)
+     - it differs only for a sum of -32,768 or less, which the bench's
+       runs do not reach; whether any input can was not analysed
+   * - 35, the same clamp at -32,759 (bit 3 of the constant inverted)
+     - it differs only for sums from -32,767 to -32,760, which the bench's
+       runs do not reach; not analysed further
+   * - 96 (control), ``u_capture.short_symbol`` never reset
+     - the register loads on every edge, and in reset its input is 0
+       (``seen_word`` is reset), so it is 0 from the first edge of any reset
+       of at least one cycle; no own proof
+   * - 111 (control), ``!bank_a_write1_next`` stuck at 1 in
+       ``bank_a_read_enable1``
+     - it raises a read enable of bank A port 1 in a write cycle only; why
+       no port shows it was not analysed
