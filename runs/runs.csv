@@ -74,3 +74,14 @@ results_skid_merged_top_signoff_timing,signoff,0.400,0.000,0.110,-,-,-
 results_skid_merged_flat,flat,0.250,0.000,0.121,-,-,-
 results_skid_main_metrics_top_signoff_timing,signoff,0.483,0.000,0.118,-,-,-
 results_skid_main_metrics_flat,flat,0.266,0.000,0.070,-,-,-
+grade_rebuild_1_2_rtl_antenna,final,-0.068,-0.068,0.399,-,0,-
+grade_rebuild_1_2_rtl_top,final,0.336,0.000,0.378,-,0,-
+grade_rebuild_1_2_rtl_flat,flat,0.167,0.000,0.088,-,-,-
+grade_budget_measure_flat,flat,0.266,0.000,0.070,-,-,-
+grade_budget_first_flat,flat,-0.222,-2.731,0.120,-,-,-
+grade_budget_second_flat,flat,0.121,0.000,0.128,-,-,-
+release_1_3_antenna_signoff,signoff,0.442,0.000,0.132,0,0,1904521
+release_1_3_top_signoff,signoff,0.628,0.000,0.115,0,0,10478214
+release_1_3_flat_second_budget,flat,0.121,0.000,0.128,-,-,-
+release_1_3_antenna_timing_10p0,signoff,1.442,0.000,0.132,-,-,-
+release_1_3_top_timing_10p0,signoff,1.628,0.000,0.115,-,-,-
