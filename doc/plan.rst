@@ -2147,3 +2147,49 @@ measures the whole. The unit shares of the Power section are 10 ns figures:
 ``u_fft`` alone, 11.49 mW in 1.2, scales to about 12.8 mW against its share of
 11.9 mW, so at 9.0 ns the partition's total, not each unit's share, is the
 target.
+
+Release 1.3
+-----------
+
+Release 1.3 is the grade of the previous section, rebuilt from the RTL with
+the three RTL changes, the 9.0 ns constraint set and a fresh spare pool, with
+one partition GDS in all four places. Floorplan, macro and pin placement, the
+power grid and the flow's settings are 1.2's: no report of the 9.0 ns builds
+showed a cause to change them. One ``make signoff`` run from a clean checkout
+of commit e473d41 (runs/release_1_3.rst) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (10 ns)
+     - Release 1.3 (9.0 ns)
+   * - Partition sign-off
+     - PASS, +0.787 / +0.128 ns
+     - PASS, +0.442 / +0.132 ns
+   * - Top sign-off
+     - PASS, +0.825 / +0.114 ns
+     - PASS, +0.628 / +0.115 ns
+   * - Flat, both modes and corners
+     - 223 passed, +0.667 / +0.055 ns
+     - 223 passed, +0.121 / +0.128 ns
+   * - Same GDS at 10.0 ns, partition / top
+     -
+     - +1.442 / +1.628 ns setup
+   * - Insertion of ``clk``, slow
+     - 4.610 to 4.912 ns
+     - 4.486 to 4.931 ns
+   * - Partition / block power
+     - 14.36 / 61.69 mW
+     - 16.12 / 69.39 mW
+   * - Energy per processed cell, partition / block
+     - 422 / 1,814 nJ
+     - 427 / 1,839 nJ
+   * - Cycles a cell, mask loop
+     - 2,669, 6 cycles
+     - 2,669, 6 cycles
+
+The measured power came out as the section's estimate gave it (16.1 and
+69.6 mW). The tightest flat path is the top's ``res_data`` outputs against the
+flat run's mean edge, set by the hold cells behind their registers, and it is
+listed as open with its figures in the release record.
