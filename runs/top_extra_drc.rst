@@ -72,3 +72,13 @@ Not checked
   top's run, the partition having passed its own run with the same rules and
   the SRAMs being the kit's.
 - Release 1.2's top only. A later layout needs its own run.
+
+Release 1.3
+-----------
+
+``make drc-extra-mca_top`` ran on the top GDS of the ``make signoff`` run of
+e473d41 (runs/release_1_3.rst), GDS content digest ``453ebae0...`` with the
+dates zeroed, in that run's build folder. It passed 862 rules with no marker
+(``drc_violations`` 0) in 1,230 s. Density was not checked. The partition was
+read as a black box, and its own sign-off run of the same build has the extra
+rules as before.

@@ -73,7 +73,7 @@ comes from the `make signoff` run of commit e473d41 from a clean checkout
 | Top outline | <= 10,480,000 um2 | 10,478,214 um2 | top sign-off `goals` |
 | Static IR drop | partition 2.0%, top 1.0% | 0.047%, 0.070% | sign-off `ir` |
 | DRC, LVS | no marker | 0 and clean at both levels | sign-off `drc`, `lvs` |
-| DRC of the top with the kit's extra rules | no marker | see runs/top_extra_drc.rst, Release 1.3 | `make drc-extra-mca_top` |
+| DRC of the top with the kit's extra rules | no marker | 0 (862 rules, 1,230 s) | `make drc-extra-mca_top`, runs/top_extra_drc.rst |
 | Scan shift | every chain | 11 chains pass at 40 ns | `check-scan` |
 | Coverage, lines / branches | 90% | top 99.5% / 97.2%, partition 100% / 99.7% | sign-off `coverage` |
 | Mutants caught | 85%, control 70% | top 90% and 95%, partition 90% and 75% | sign-off `mutants` |
