@@ -1,5 +1,5 @@
-Kit's extra DRC rules on the top of release 1.2
-================================================
+Kit's extra DRC rules on the top
+================================
 
 Sign-off runs the kit's main rules on every level and adds the extra rules only
 where a configuration asks for them. A release of over 10,000 cells leaves them
