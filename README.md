@@ -27,10 +27,13 @@ review). The partition's constraint set was derived again at 9.0 ns by the
 specification's process, with one rebudget, and one set holds in all four
 placed contexts. Both levels end SIGNOFF PASS at 9.0 ns, with the power and
 energy goals in, and the same GDS meets 10.0 ns at each level and flat
-(runs/release_1_3.rst). The figures below come from the `make signoff` run of
-commit e473d41 from a clean checkout; the later commits add the 10.0 ns
-hand-off set and documents, and a `make signoff` of the release commit
-rebuilt the same layout (runs/release_1_3.rst, Release commit).
+(runs/release_1_3.rst). Release 1.3 is commit bb620d8 (tag `v1.3`). The
+figures below come from the `make signoff` run of commit e473d41 from a clean
+checkout, whose design files bb620d8 keeps; bb620d8 adds the 10.0 ns hand-off
+set, and its own `make signoff`, `make release` and `make handoff` from a
+clean checkout rebuilt the same layout with every figure equal
+(runs/release_1_3.rst, Release commit). Later commits change documents and
+run records only.
 
 Release 1.2 (commit 727632f, tag `v1.2`) was the power re-spin at 10 ns,
 release 1.1 (commit 9d763ae, tag `v1.1`) added the `shared_pilots` flag of
