@@ -375,6 +375,13 @@ check-block-views-slower-grade:
 	@$(MAKE) --no-print-directory check-block-views VIEWS_PERIOD_NS=$(SLOWER_GRADE_PERIOD_NS) \
 	  VIEWS_FLAT_TABLE=$(VIEWS_SLOWER_FLAT_TABLE) VIEWS_CHECK_DIR=$(VIEWS_SLOWER_CHECK_DIR)
 
+# The flat run at the slower grade's period first, then the views against it, as make
+# signoff runs them.
+check-slower-grade:
+	@$(MAKE) --no-print-directory check-flat CHECK_STAGE=final FLAT_PERIOD_NS=$(SLOWER_GRADE_PERIOD_NS) \
+	  FLAT_DIR=$(FLAT_DIR)/$(SLOWER_GRADE)
+	@$(MAKE) --no-print-directory check-block-views-slower-grade
+
 # The slow view with the setup arc of res_ready raised by 1 ns must fail the east edge
 # at setup, slow corner, and nothing else.
 VIEWS_FAULT_DIR := $(CHECK_DIR)/block_views_fault
@@ -392,7 +399,7 @@ check-block-views-fault: views-mca_top
 	@grep '^FAIL' $(VIEWS_FAULT_DIR)/check.log
 	@echo "the raised arc was caught on the east edge"
 
-.PHONY: check-block-views check-block-views-slower-grade check-block-views-fault
+.PHONY: check-block-views check-block-views-slower-grade check-slower-grade check-block-views-fault
 
 # PARTITION PORT SLACK
 # The routed partition alone against a constraint set of its own, one corner a session:
@@ -744,7 +751,8 @@ checks-quick: $(if $(filter place,$(CHECK_STAGE)),place-mca_antenna place-mca_to
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 checks:
-	@status=0; for check in $(CHECKS_QUICK) check-flat check-block-views check-handoff-sdc check-weak-bound $(CHECKS_FAULT); do \
+	@status=0; for check in $(CHECKS_QUICK) check-flat check-block-views check-slower-grade check-handoff-sdc \
+	  check-weak-bound $(CHECKS_FAULT); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 

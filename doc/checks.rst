@@ -26,9 +26,14 @@ input is missing, a tool ends with an error or a report is cut short.
    * - ``check-block-views``
      - the block timed by its own Liberty views against the flat run's edges
      - ``make signoff``, ``make handoff``
+   * - ``check-slower-grade``
+     - flat timing at the slower grade's period, 10.0 ns, then
+       ``check-block-views-slower-grade`` against it
+     - ``make signoff``
    * - ``check-block-views-slower-grade``
-     - the same at the slower grade's period, 10.0 ns
-     - ``make handoff``
+     - the block timed by its own Liberty views at 10.0 ns against a flat run at
+       that period
+     - ``make signoff`` (through ``check-slower-grade``), ``make handoff``
    * - ``check-scan``
      - scan shift through all 11 chains
      - ``make test``, ``make signoff``
@@ -280,7 +285,9 @@ CHECK_STAGE=final FLAT_PERIOD_NS=10.0 FLAT_DIR=build/flat/grade_10p0``). The
 views are the ones written at 9.0 ns. Each session reports the period of
 ``clk`` that it timed, and the check fails when that is not the period asked
 for. ``make handoff`` runs both targets, each against the flat run of the
-second budget at its own period. On the 1.3 layout built at 9.0 ns:
+second budget at its own period. ``make signoff`` runs them too, the slower
+grade through ``make check-slower-grade``, which first writes the flat run at
+10.0 ns into ``build/flat/grade_10p0`` (about 25 s on this machine). On the 1.3 layout built at 9.0 ns:
 
 .. list-table::
    :header-rows: 1
