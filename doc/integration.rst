@@ -96,16 +96,18 @@ the block's own tree:
 
 - A clock-to-output arc runs from the pin through the tree to the launching
   register and on to the port. The views' clock tree arcs put the block's
-  registers 4.372 to 4.607 ns behind the pin at the slow corner (1.710 to 1.933
-  ns fast), and ``res_valid`` has a clock-to-output of 6.807 ns (2.745 ns fast).
+  registers 4.248 to 4.709 ns behind the pin at the slow corner (1.696 to 2.061
+  ns fast), and ``res_valid`` has a clock-to-output of 6.709 ns (2.672 ns fast).
 - An input's setup arc is lowered by the insertion of the capturing register
-  and its hold arc raised by it. ``res_ready`` has a setup of -1.468 ns and a
-  hold of 3.742 ns at the slow corner (-0.540 and 1.451 ns fast). A neighbour
-  clocked at the block's pin time would have to hold its data for 3.7 ns after
+  and its hold arc raised by it. ``res_ready`` has a setup of -2.359 ns and a
+  hold of 3.826 ns at the slow corner (-0.931 and 1.503 ns fast), and
+  ``ant0_valid`` -2.411 and 3.148 ns (-1.093 and 1.441 ns fast). A neighbour
+  clocked at the block's pin time would have to hold its data for 3.8 ns after
   the edge.
 
-The figures are release 1.2's views, the first entries of each table, at
-zero clock slew; release 1.3's views were not read again for this note. The
+The figures are release 1.3's views as ``make views-mca_top`` reports them in
+``build/mca_top/views/arcs.rpt`` (the build of bb620d8): the first entry of
+each table, at zero clock slew and the smallest load, for the rising edge. The
 setup and hold arcs already hold the block's 5% derate, while the clock-to-output
 and clock tree arcs hold none, so chip integration's own cell derate applies to
 them. The clock at the pin must be propagated: with an ideal clock the timer
