@@ -530,10 +530,29 @@ keeps running.
      - shadow registers, ``STATUS``, ``SYMBOLS``, the frame decoder and the ring
        side of both hand-overs; not the transfer register
 
-A main-domain reset that falls anywhere between a commit and the end of its
-hand-over, as ``COMMIT`` bit 0 shows it, leaves the request high or raises it
-again; the main domain takes the transfer register after the reset and
-acknowledges.
+A main-domain reset that falls while ``COMMIT`` bit 0 reads 1 leaves the
+request high or raises it again, and the main domain takes the transfer
+register after the reset and acknowledges. The exception is a reset in the
+last two ``ring_clk`` cycles of the hand-over. The main domain has then
+already released its acknowledge, and the ring side sees a main reset only
+through a two-stage synchronizer, so it ends the hand-over before the reset
+reaches it. The set that the main domain took is cleared with the reset, as by
+any later main reset.
+
+With ``clk`` at 9.0 or 10.0 ns, a hand-over that no reset has met ends on the
+eighth ``ring_clk`` edge after the edge that serves the commit, and reads of
+``COMMIT`` served up to that edge return 1. A reset that falls after the sixth
+edge then loses the set, and one that falls more than one ``clk`` period
+before it has the set taken again. Within that period either can happen,
+because the reset's path from the pin to the ring side's synchronizer may take
+up to one ``clk`` period. A hand-over that a reset has extended ends later,
+and the exception moves with its end.
+
+Events of the main domain that have not reached ``STATUS`` when ``rst_n``
+falls are lost, so ``STATUS`` can show ``APPLIED``, ``DUPLICATE`` or ``RANGE``
+for a set that the reset has cleared. After every main reset the host waits
+until ``COMMIT`` bit 0 reads 0 and commits again.
+
 A ring-domain reset during a hand-over drops the request; the ring side waits
 until it has seen the acknowledge low before it starts another. A ring access
 while the main domain is in reset is served from the ring domain's own

@@ -285,6 +285,13 @@ request and acknowledge levels pass through two-flop synchronizers, and the
 transfer and status registers are held stable while their request is high, so
 the data are sampled as qualified words.
 
+A configuration hand-over that no reset meets takes eight ``ring_clk`` cycles,
+because the main side answers the request within one. In the 1.3 layout at
+the slow corner its answer reaches the ring side's synchronizer 11.5 ns before
+the sampling edge at 9.0 ns and 8.5 ns before it at 10.0 ns. The constraints
+bound each crossing by one ``clk`` period only, so this margin comes from the
+layout and no check watches it.
+
 Resets
 ------
 
