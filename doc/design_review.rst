@@ -919,3 +919,111 @@ the project's RTL. The plan was then corrected as each row's fix says.
      - The layout is recorded with the release's runs as the first step of
        the grade's layout work.
      - runs/release_1_3.rst.
+
+Hand-over reset review
+----------------------
+
+The sweep of every reset kind over every step of both hand-overs (doc/checks.rst,
+Resets in the hand-overs) found that a main reset in steps 13 and 14 of the
+configuration hand-over loses the set while ``COMMIT`` still reads 1, against
+the interface notes as they stood. A reviewer with no part in the RTL, the
+bench or the finding traced ``top_cdc`` through those steps, swept the reset
+pin in 0.5 ns steps (0.02 ns near the last ring edges) over ``top_cdc`` alone
+in a scratch bench, 65,200 resets at each period and 40 ``clk`` phases, ran
+the port-level sweep again with another seed (21), and read the crossing
+delays of the 1.3 layout with a timer. The verdict was a correction of the
+interface notes, with no RTL change, for the reasons in H1 and H6. The
+scratch benches are not part of the project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 28 27
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Test or run
+   * - H1
+     - The notes promised that the set is taken again after any main reset
+       that falls while ``COMMIT`` reads 1. A reset after the sixth ring edge
+       (steps 13 and 14) is sampled by the ring side's synchronizer only after
+       the edge at which it ends the hand-over, so the set that the main side
+       took is cleared and not taken again: 21,840 of 21,840 such resets at
+       each period in the scratch sweep, and every such place of the
+       port-level sweep at seeds 7 and 21.
+     - note
+     - The Resets section of the interface notes gives the exception, the
+       eighth edge of a hand-over that no reset has met and the host's rule.
+     - The sweep of ``main_reset`` at 9.0 and 10.0 ns judges each place by
+       the corrected notes.
+   * - H2
+     - "After the sixth edge" is exact only in simulation. The reset needs up
+       to 6.3 ns (slow) or 2.6 ns (fast) from the pin to the ring side's
+       first stage in the 1.3 layout, so near the sixth edge either outcome
+       can happen in silicon.
+     - note
+     - The notes accept either outcome within one ``clk`` period before the
+       sixth edge.
+     - The sweep accepts either outcome there and prints it.
+   * - H3
+     - The eighth edge holds only for a hand-over that no reset has extended;
+       after an earlier reset the end moved to edge 13 or 15 in the scratch
+       sweep, and the two lost cycles moved with it.
+     - note
+     - The notes tie the exception to the end of the hand-over and give the
+       eighth edge as the normal case.
+     - Scratch sweep only. The port-level sweep starts every place from a
+       hand-over that no reset has met.
+   * - H4
+     - "Commit again after every main reset" can meet a hand-over that the
+       reset raised again, and that commit is then ignored with
+       ``COMMIT_LOST``.
+     - note
+     - The host waits for ``COMMIT`` bit 0 to read 0 first.
+     - The sweep's fresh commit after each reset waits for ``COMMIT`` to read
+       0.
+   * - H5
+     - The eight-cycle hand-over needs the main side's answer within one
+       ``ring_clk`` cycle. The constraints allow one ``clk`` period for each
+       crossing, and the margin (11.5 ns at 9.0 ns, 8.5 ns at 10.0 ns, slow
+       corner) comes from the layout.
+     - risk
+     - Recorded in the specification, section Clocks and modes. No constraint
+       was added, since the layout is unchanged.
+     - None. No check watches the sum of the two crossings.
+   * - H6
+     - Every ring side that sees a main reset through a synchronizer is blind
+       to it for the synchronizer's latency before it ends. A longer release
+       moves the blind cycles, stage 1 breaks the two-flop rule, an
+       asynchronous flag makes the control flops metastable, a watch window
+       after the end makes a host's next commit ``COMMIT_LOST``, and a hidden
+       retake needs a second transfer register and makes ``COMMIT`` read 0
+       during a hand-over.
+     - note
+     - No RTL change: the old sentence cannot hold together with ``COMMIT``
+       bit 0 reading 1 exactly while a hand-over is in progress.
+     - Reasoned; the hidden retake was not built.
+   * - H7
+     - The verification notes accepted a loss after any take, which is looser
+       than the notes, and the sweep failed at steps 13 and 14.
+     - note
+     - Both follow the corrected notes.
+     - doc/verification.rst, the sweep's judgement.
+   * - H8
+     - A main reset in step 6 can make the main side take the same set twice
+       (about 4 to 6% of retakes in the scratch sweep). The only effect at
+       the ports is a second ``APPLIED``.
+     - note
+     - None.
+     - Scratch sweep only.
+   * - H9
+     - A main reset clears ``status_events`` and ``status_symbols``
+       asynchronously while the ring side may be sampling them, since its
+       view of the status request lags by two ``ring_clk`` cycles. In silicon
+       ``STATUS`` and ``SYMBOLS`` can then take a mix of old and cleared bits.
+       ``SYMBOLS`` is reported again after the reset.
+     - risk
+     - Listed as open. Keeping those registers out of the main reset is an
+       RTL change for a later release.
+     - Not simulated: the RTL simulation has no metastability.
