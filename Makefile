@@ -629,7 +629,7 @@ check-mutant-proofs-fault:
 	@if python3 tests/mutant_proofs/run.py --table tests/cases/mutant_proofs/proofs.toml \
 	  --out $(MUTANT_PROOF_DIR)/fault --timeout 600 > $(MUTANT_PROOF_DIR)/fault.txt 2>&1; then \
 	  echo "the mutant proofs proved a bad input"; cat $(MUTANT_PROOF_DIR)/fault.txt; exit 1; fi
-	@test "$$(grep -c 'NOT PROVED (FAIL)' $(MUTANT_PROOF_DIR)/fault.txt)" -eq 6 \
+	@test "$$(grep -c 'NOT PROVED (FAIL)' $(MUTANT_PROOF_DIR)/fault.txt)" -eq 7 \
 	  || { echo "the mutant proofs failed the bad inputs, but not all with a counterexample:"; cat $(MUTANT_PROOF_DIR)/fault.txt; exit 1; }
 	@echo "every bad input ended with a counterexample"
 
