@@ -566,8 +566,9 @@ The function sign-off's mutant check replaces a mutant that changes no output
 by another draw when its own proof shows that. On the whole top that proof
 ends after 20 s of CPU, and the five survivors of release 1.1's draw stayed
 undecided (signoff/pending, ``mca_top:mutants``, reason starting 'tool:').
-This check stands in for it on those five, and on nothing else: it does not
-draw mutants and does not judge the bench.
+Three survivors of the partition's release 1.3 draw (4, 96 and 110) stayed
+undecided in the same way. This check stands in for it on those eight, and on
+nothing else: it does not draw mutants and does not judge the bench.
 
 ``tests/mutant_proofs/run.py`` reads ``tests/mutant_proofs/proofs.toml``. Each
 entry names a mutant, a scope (a module of the RTL, with the units that the
@@ -596,18 +597,54 @@ through the design's own reset synchronizer.
   ``head_valid_after_cell_start`` proves that on the sequencer, the combiner
   and the partitions' command and tap units. A run that leaves the second out
   fails the first.
+- A partition mutant sits in ``u_ant0`` of the top bench. A scope of
+  ``mca_top`` mutates that instance alone, through renamed copies of
+  ``mca_antenna`` and of the mutated unit (``short_symbol_never_reset``).
+- ``read_register_never_reset`` is a miter of the partition with the symbol
+  buffer, the load and the cancel kept. It assumes that the load and the cancel
+  take ``read_data`` only after a read of the selected buffer since the reset.
+  ``read_data_after_read`` proves that on the partition with its control, with
+  the steps it needs asserted and proved with it, and assumes the swap commands
+  that ``swap_apart_from_cells`` proves the top sends: a swap only while
+  ``sts_busy`` is low and never in the cycle after another command. A swap
+  during a load breaks it, which the fault target shows.
+- ``no_cell_after_reset`` proves that no swap or cell command reaches
+  ``u_ant0`` within 200 edges of the end of its reset, so that the stray load
+  that mutant 110 starts after a reset (idle from the 104th edge) meets no
+  cell. Why the stray load's writes to bank A and its steps of the pilot
+  sequence are redone before anything reads them is the entry's argument, read
+  from the RTL and not proved.
+
+SymbiYosys gives ``pdr`` the anytime schedule over several outputs (``-l``).
+The entries of mutants 4 and 110 toggle it off again with a second ``-l`` in
+their engine, which brought ``read_data_after_read`` from 140 s to 10 s and
+``read_register_never_reset`` from 560 s to 280 s.
 
 Only the prover's PASS passes; a counterexample, a time-out (30 minutes an
 entry), an edit whose text is not found exactly once, or any tool error fails
-the entry and the check. In the run of runs/mutant_proofs.rst all six entries
-were proved in about a minute together. The whole-scope miters of the ``excess`` and
-``busy`` mutants, tried first, had not ended after 15 minutes each, which is
-why those two are proved as properties.
+the entry and the check. The run record Mutant proofs gives each entry's time.
+The six entries of release 1.1 take about two and a half minutes together,
+and all eleven about 8 minutes, more than half of it
+``read_register_never_reset``.
+The whole-scope miters of the ``excess`` and ``busy`` mutants, tried first,
+had not ended after 15 minutes each, which is why those two are proved as
+properties.
 
-The fault target runs ``tests/cases/mutant_proofs/proofs.toml``: the
-``write_bank`` scope and assumption with a change that ports do show (the
-register never takes bank 1), and the property that ``take_step`` is never
-true. Both must end with a counterexample, and did.
+The fault target runs ``tests/cases/mutant_proofs/proofs.toml``, seven bad
+inputs that must all end with a counterexample:
+
+- The ``write_bank`` scope and assumption with a change that ports do show
+  (the register never takes bank 1).
+- The property that ``take_step`` is never true.
+- The ``short_symbol`` scope with the register also blind to ``seen_word``, so
+  that the first word after a reset reads as the end of a short symbol.
+- The ``read_register`` scope and assumption with ``read_register[0]``
+  loading the inverted SRAM output.
+- The claim of ``read_data_after_read`` with swaps at any time.
+- No swap ever reaching ``u_ant0``, on the monitor of
+  ``swap_apart_from_cells``.
+- The claim of ``no_cell_after_reset`` made for an arm, which needs no
+  capture.
 
 Macro clocks
 ------------

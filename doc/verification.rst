@@ -461,7 +461,9 @@ them. We list them here so that they are not chased again. The sign-off's own
 proof replaces such a mutant when it ends in time; on the whole top it often
 does not. For the five survivors of release 1.1's draw, ``make
 check-mutant-proofs`` proves from the RTL, with no bound, that they change no
-output (doc/checks.rst, Mutant proofs); the last column names the proof.
+output (doc/checks.rst, Mutant proofs); the last column names the proof. The
+same check covers three survivors of the partition's draw (4, 96 and 110),
+whose rows in the partition tables below name their proofs.
 
 .. list-table::
    :header-rows: 1
@@ -517,16 +519,21 @@ They stay listed:
      - Why no port shows it
    * - 4, ``u_symbol_buffer.read_register`` never reset
      - the register now loads only in the cycle after a read of its buffer,
-       and every use of ``read_data`` follows such a read; a proof of this
-       from the RTL did not end within 770 s of PDR and is not in
-       ``make check-mutant-proofs``
+       and every use of ``read_data`` follows such a read. A first proof over
+       the whole partition did not end within 770 s of PDR. Own proof
+       ``read_register_never_reset``, which assumes what
+       ``read_data_after_read`` proves on the partition and its control, under
+       the swap commands that ``swap_apart_from_cells`` proves the top sends
    * - 110 (control), ``u_pilot_ls.running`` never reset
-     - a reset during a load leaves a stray load of 100 words that ends
-       unheeded in the idle phase; a cell command within about 100 cycles of
-       the reset's end would meet it at the partition's ports, but the top
-       sends no cell before a whole symbol has been captured after a reset.
-       A miter of the partition alone fails on it, and no proof at the top
-       was written
+     - a reset during a load leaves a stray load of 100 words, which ends
+       unheeded in the idle phase by the 104th edge after the reset.
+       A cell command within about 100 cycles of the reset's end would meet it
+       at the partition's ports, so a miter of the partition alone fails on it.
+       Own proof ``no_cell_after_reset``: the top sends ``u_ant0`` no swap and
+       no cell within 200 edges of its reset's end, because it first needs a
+       whole capture. That the next load redoes the stray load's bank A writes
+       and sequence steps before they are read is argued from the RTL, not
+       proved
    * - 112 (control), ``!skip_read0`` stuck at 1
      - a skipped bank A read is made after all; its data is zeroed by the
        butterfly as before, so only power changes
@@ -561,7 +568,9 @@ partition's 4, 110, 112 and 113 are those of 1.2's draw above. The new ones:
    * - 96 (control), ``u_capture.short_symbol`` never reset
      - the register loads on every edge, and in reset its input is 0
        (``seen_word`` is reset), so it is 0 from the first edge of any reset
-       of at least one cycle; no own proof
+       of at least one cycle. Until that edge ``sts_short`` may stay high at
+       the partition's port, while the top's ``short_seen`` is held in the
+       same reset. Own proof ``short_symbol_never_reset``, at the top
    * - 111 (control), ``!bank_a_write1_next`` stuck at 1 in
        ``bank_a_read_enable1``
      - it raises a read enable of bank A port 1 in a write cycle only; why
