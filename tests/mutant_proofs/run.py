@@ -23,10 +23,33 @@ Entries may set "multiclock = false" (one clock, no clock gate in the scope),
 an engine and a depth. A proof passes only on the prover's PASS. FAIL, UNKNOWN, a time-out, an edit
 that does not match the source, or any tool error fails the entry.
 
+An equivalence entry with "memories = true" keeps the SRAM wrappers and models
+every SRAM macro of the scope instead of comparing its pins. Both copies then
+hold the same memory contents: a write in one copy must be a write in the
+other, to the same address, with the same mask and masked data. Each macro
+output holds between reads. A read (enable and read enable high, a write with
+read enable being a write-through) loads a free value, and the same free value
+in both copies when both read the same address of one port in one cycle. Before
+its first read an output holds a free start value, the same in both copies.
+Every other output of the scope is compared as before. This holds for any
+memory contents, so a proof that passes holds with the real macros, as long
+as the macros' read data depends only on the address and the contents.
+
+"observe" names wires that such an entry exposes for its monitor only, not
+compared. An equivalence entry's monitor may give "steps", an expression over
+its signals that is asserted in one property with the equivalence, so that
+the prover can use them on the way.
+
+"cut" names wires of the scope to cut in both copies: the wire's driver
+becomes a compared output and its readers read a new free input, the same in
+both copies. A cut only widens what the proof allows, so a proof that passes
+holds without it.
+
 Usage: run.py [--table proofs.toml] --out DIR [--only NAME ...] [--timeout SECONDS]
 """
 
 import argparse
+import fnmatch
 import json
 import os
 import re
@@ -116,6 +139,7 @@ def elaborate_commands(paths, top, name, expose, entry):
     lines = [
         "design -reset",
         f"read_verilog {os.path.join(HERE, 'gate_cell.v')}",
+        f"read_verilog {os.path.join(HERE, 'sram_boxes.v')}",
         f"read_slang {' '.join(paths)} --top {top} --empty-blackboxes",
         f"hierarchy -top {top}",
         "proc",
@@ -129,6 +153,10 @@ def elaborate_commands(paths, top, name, expose, entry):
     ]
     if expose:
         lines.append("expose " + " ".join(f"w:{wire}" for wire in expose))
+    if entry.get("observe"):
+        lines.append("expose " + " ".join(f"w:{wire}" for wire in entry["observe"]))
+    if entry.get("cut"):
+        lines.append("expose -cut " + " ".join(f"w:{wire}" for wire in entry["cut"]))
     if entry.get("compare_registers"):
         # every register but the mutated ones becomes a compared output
         # (the clock gates' latches are left out: a gate may open while its
@@ -188,16 +216,133 @@ def wrapper(module, ports, entry, check):
     lines.append(f"    {module} u_checked (")
     lines.append(",\n".join(connections))
     lines.append("    );")
-    monitor = entry.get("monitor")
-    if monitor:
-        for key, value in monitor["signals"].items():
-            width = ports[value][1]
-            lines.append(f"    wire [{width - 1}:0] {key} = {sanitize(value)};")
-        lines.append(monitor["verilog"])
+    lines += monitor_lines(entry, {name: width for name, (_, width) in ports.items()})
     if check == "trigger":
-        lines.append(f"    always @* assert (!{sanitize('trigger')});")
+        lines.append(f"    always @* assert (!{sanitize('trigger')} && {steps(entry)});")
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
+
+
+def monitor_lines(entry, signals):
+    monitor = entry.get("monitor")
+    if not monitor:
+        return []
+    lines = []
+    for key, value in monitor["signals"].items():
+        lines.append(f"    wire [{signals[value] - 1}:0] {key} = {sanitize(value)};")
+    lines.append(monitor["verilog"])
+    return lines
+
+
+def steps(entry):
+    """The monitor's steps on the way, asserted in one property with the claim."""
+    return f"({entry['monitor']['steps']})" if "steps" in entry.get("monitor", {}) else "1'b1"
+
+
+MACRO_PINS = ("CLK", "MEN", "WEN", "REN", "ADDR", "DIN", "BM", "DLY", "BIST_EN")
+
+
+def macro_ports(ports):
+    """The SRAM macro ports of the scope, as (instance, letter), from their cut pins."""
+    found = []
+    for name, (direction, _) in ports.items():
+        match = re.fullmatch(r"(.+)\.([AB])_DOUT", name)
+        if match and direction == "input":
+            found.append((match.group(1), match.group(2)))
+    for instance, letter in found:
+        for pin in MACRO_PINS:
+            pin_name = f"{instance}.{letter}_{pin}"
+            if ports.get(pin_name, ("", 0))[0] != "output":
+                fail(f"the SRAM port {instance} {letter} has no pin {pin_name}")
+    return sorted(found)
+
+
+def memory_miter(ports, entry):
+    """Both copies side by side, every SRAM macro port modelled, all other outputs compared."""
+    memories = macro_ports(ports)
+    if not memories:
+        fail("memories = true, but the scope has no SRAM macro")
+    data_pins = {f"{instance}.{letter}_DOUT" for instance, letter in memories}
+    instances = {instance for instance, _ in memories}
+    macro_pins = {name for name in ports if name.rsplit(".", 1)[0] in instances}
+    signals = {}
+    port_lines = []
+    body = []
+    for name, (direction, width) in ports.items():
+        if direction == "input" and name not in data_pins:
+            signals["in_" + name] = width
+            if name in HELD_LOW:
+                body.append(f"    wire [{width - 1}:0] {sanitize('in_' + name)} = {width}'d0;")
+            else:
+                port_lines.append(f"    input wire [{width - 1}:0] {sanitize('in_' + name)}")
+        else:
+            for side in ("gold", "gate"):
+                signals[f"{side}_{name}"] = width
+                body.append(f"    wire [{width - 1}:0] {sanitize(side + '_' + name)};")
+    if len({sanitize(name) for name in signals}) != len(signals):
+        fail("two ports of the scope have the same name in the proof wrapper")
+    for side in ("gold", "gate"):
+        connections = []
+        for name, (direction, _) in ports.items():
+            wire = sanitize("in_" + name) if direction == "input" and name not in data_pins else sanitize(f"{side}_{name}")
+            connections.append(f"        .{verilog_name(name)}({wire})")
+        body.append(f"    {side} u_{side} (")
+        body.append(",\n".join(connections))
+        body.append("    );")
+
+    checks = []
+    observed = {name for name in ports for pattern in entry.get("observe", []) if fnmatch.fnmatchcase(name, pattern)}
+    for name, (direction, _) in ports.items():
+        if direction == "output" and name not in macro_pins and name not in observed:
+            checks.append(f"({sanitize('gold_' + name)} == {sanitize('gate_' + name)})")
+    for index, (instance, letter) in enumerate(memories):
+        pin = {key: {side: sanitize(f"{side}_{instance}.{letter}_{key}") for side in ("gold", "gate")}
+               for key in MACRO_PINS + ("DOUT",)}
+        width = ports[f"{instance}.{letter}_DOUT"][1]
+        model = f"memory{index}"
+        port_lines.append(f"    input wire [{width - 1}:0] {model}_gold_data")
+        port_lines.append(f"    input wire [{width - 1}:0] {model}_gate_data")
+        body += [
+            f"    // {instance} port {letter}",
+            f"    wire {model}_gold_read = {pin['MEN']['gold']} & {pin['REN']['gold']};",
+            f"    wire {model}_gate_read = {pin['MEN']['gate']} & {pin['REN']['gate']};",
+            f"    wire {model}_gold_write = {pin['MEN']['gold']} & {pin['WEN']['gold']};",
+            f"    wire {model}_gate_write = {pin['MEN']['gate']} & {pin['WEN']['gate']};",
+            f"    wire {model}_same = {model}_gold_read & {model}_gate_read"
+            f" & ({pin['ADDR']['gold']} == {pin['ADDR']['gate']});",
+            f"    (* anyconst *) reg [{width - 1}:0] {model}_start;",
+            f"    reg {model}_gold_loaded = 1'b0;",
+            f"    reg {model}_gate_loaded = 1'b0;",
+            f"    reg [{width - 1}:0] {model}_gold_value = {width}'d0;",
+            f"    reg [{width - 1}:0] {model}_gate_value = {width}'d0;",
+            f"    always @(posedge {pin['CLK']['gold']}) begin",
+            f"        if ({model}_gold_read) begin",
+            f"            {model}_gold_value <= {model}_gold_data;",
+            f"            {model}_gold_loaded <= 1'b1;",
+            "        end",
+            f"        if ({model}_gate_read) begin",
+            f"            {model}_gate_value <= {model}_same ? {model}_gold_data : {model}_gate_data;",
+            f"            {model}_gate_loaded <= 1'b1;",
+            "        end",
+            "    end",
+            f"    assign {pin['DOUT']['gold']} = {model}_gold_loaded ? {model}_gold_value : {model}_start;",
+            f"    assign {pin['DOUT']['gate']} = {model}_gate_loaded ? {model}_gate_value : {model}_start;",
+        ]
+        checks += [
+            f"({pin['CLK']['gold']} == {pin['CLK']['gate']})",
+            f"({pin['DLY']['gold']} == {pin['DLY']['gate']})",
+            f"!{pin['BIST_EN']['gold']} && !{pin['BIST_EN']['gate']}",
+            f"({model}_gold_write == {model}_gate_write)",
+            f"(!{model}_gold_write || (({pin['ADDR']['gold']} == {pin['ADDR']['gate']})"
+            f" && ({pin['BM']['gold']} == {pin['BM']['gate']})"
+            f" && (({pin['DIN']['gold']} & {pin['BM']['gold']}) == ({pin['DIN']['gate']} & {pin['BM']['gate']}))))",
+        ]
+    lines = ["module proof (", ",\n".join(port_lines), ");"] + body
+    lines.append("    wire equal = " + "\n        && ".join(checks) + ";")
+    lines += monitor_lines(entry, signals)
+    lines.append(f"    always @* assert (equal && {steps(entry)});")
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n", signals
 
 
 def json_ports(path, module):
@@ -224,6 +369,16 @@ def run_sby(folder, entry, timeout):
             "read_rtlil checked.il",
             "read_verilog -formal proof.sv",
             "prep -top proof",
+        ] + ([
+            # The samples of data that clk2fflogic adds would start free, and
+            # differently in the two copies of a miter, which keeps the prover
+            # from matching their registers. Every sampled clock and latch
+            # enable starts at the level that shows no edge on the first step,
+            # so those samples are written before they are read, and starting
+            # them at zero changes nothing.
+            "clk2fflogic",
+            "setundef -init -zero c:*clk2fflogic*sample_data*",
+        ] if entry.get("multiclock", True) else []) + [
             "",
             "[files]",
             "checked.il",
@@ -252,6 +407,11 @@ def prove(entry, out, timeout):
     script = []
     gold = write_sources(entry, "gold", os.path.join(folder, "gold"))
     script += elaborate_commands(gold, top, "gold", expose, entry)
+    memories = entry.get("memories", False)
+    if memories and kind != "equivalent":
+        fail("memories = true needs an equivalence entry")
+    if entry.get("observe") and not memories:
+        fail("observe needs memories = true")
     if kind == "equivalent":
         if not entry.get("edit") and not entry.get("copy"):
             fail("an equivalence entry needs at least one edit")
@@ -261,9 +421,9 @@ def prove(entry, out, timeout):
             "design -reset",
             "design -copy-from gold -as gold gold",
             "design -copy-from gate -as gate gate",
-            "miter -equiv -flatten -make_outputs gold gate checked",
-            "hierarchy -top checked",
         ]
+        if not memories:
+            script += ["miter -equiv -flatten -make_outputs gold gate checked", "hierarchy -top checked"]
         check = "trigger"
     elif kind == "property":
         script += ["design -reset", "design -copy-from gold -as checked gold", "hierarchy -top checked"]
@@ -275,14 +435,22 @@ def prove(entry, out, timeout):
         f"write_json {os.path.join(folder, 'checked.json')}",
     ]
     yosys(script, folder, os.path.join(folder, "elaborate.log"))
-    ports = json_ports(os.path.join(folder, "checked.json"), "checked")
-    if check == "trigger" and "trigger" not in ports:
-        fail("the miter has no trigger output")
+    if memories:
+        ports = json_ports(os.path.join(folder, "checked.json"), "gold")
+        if ports != json_ports(os.path.join(folder, "checked.json"), "gate"):
+            fail("the two copies have different ports")
+        text, signals = memory_miter(ports, entry)
+    else:
+        ports = json_ports(os.path.join(folder, "checked.json"), "checked")
+        if check == "trigger" and "trigger" not in ports:
+            fail("the miter has no trigger output")
+        signals = {name: width for name, (_, width) in ports.items()}
+        text = wrapper("checked", ports, entry, check)
     for key, value in entry.get("monitor", {}).get("signals", {}).items():
-        if value not in ports:
+        if value not in signals:
             fail(f"the monitor's signal {value} is not a port of the checked module")
     with open(os.path.join(folder, "proof.sv"), "w") as handle:
-        handle.write(wrapper("checked", ports, entry, check))
+        handle.write(text)
     return run_sby(folder, entry, timeout)
 
 
