@@ -612,9 +612,9 @@ check-handover-resets-fault:
 .PHONY: check-handover-resets check-handover-resets-fault
 
 # MUTANT PROOFS
-# Unbounded proofs, from the RTL, that the top's surviving mutants change no output of
+# Unbounded proofs, from the RTL, that surviving mutants of both levels change no output of
 # their scope (tests/mutant_proofs/proofs.toml; signoff/pending, mca_top:mutants). They
-# stand in where the function sign-off's own proof runs out of time on the whole top.
+# stand in where the function sign-off's own proof runs out of time.
 MUTANT_PROOF_DIR := $(CHECK_DIR)/mutant_proofs
 MUTANT_PROOF_TIMEOUT_S ?= 1800
 
@@ -623,15 +623,16 @@ check-mutant-proofs:
 	python3 tests/mutant_proofs/run.py --out $(MUTANT_PROOF_DIR)/proofs --timeout $(MUTANT_PROOF_TIMEOUT_S) \
 	  | tee $(MUTANT_PROOF_DIR)/summary.txt
 
-# An observable change and a false property must both end with a counterexample.
+# Four observable changes, three of them through the SRAM model, and a false property must
+# each end with a counterexample.
 check-mutant-proofs-fault:
 	@mkdir -p $(MUTANT_PROOF_DIR)
 	@if python3 tests/mutant_proofs/run.py --table tests/cases/mutant_proofs/proofs.toml \
 	  --out $(MUTANT_PROOF_DIR)/fault --timeout 600 > $(MUTANT_PROOF_DIR)/fault.txt 2>&1; then \
 	  echo "the mutant proofs proved a bad input"; cat $(MUTANT_PROOF_DIR)/fault.txt; exit 1; fi
-	@test "$$(grep -c 'NOT PROVED (FAIL)' $(MUTANT_PROOF_DIR)/fault.txt)" -eq 2 \
-	  || { echo "the mutant proofs failed the bad inputs, but not both with a counterexample:"; cat $(MUTANT_PROOF_DIR)/fault.txt; exit 1; }
-	@echo "both bad inputs ended with a counterexample"
+	@test "$$(grep -c 'NOT PROVED (FAIL)' $(MUTANT_PROOF_DIR)/fault.txt)" -eq 5 \
+	  || { echo "the mutant proofs failed the bad inputs, but not each with a counterexample:"; cat $(MUTANT_PROOF_DIR)/fault.txt; exit 1; }
+	@echo "every bad input ended with a counterexample"
 
 .PHONY: check-mutant-proofs check-mutant-proofs-fault
 
