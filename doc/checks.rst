@@ -566,14 +566,16 @@ The function sign-off's mutant check replaces a mutant that changes no output
 by another draw when its own proof shows that. On the whole top that proof
 ends after 20 s of CPU, and the five survivors of release 1.1's draw stayed
 undecided (signoff/pending, ``mca_top:mutants``, reason starting 'tool:').
-This check stands in for it on those five, and on nothing else: it does not
-draw mutants and does not judge the bench.
+Release 1.3's draws left four more that change only SRAM pins, the
+partition's 111, 112 and 113 and the top's 94 (control). This check stands in
+for the sign-off's proof on those nine, and on nothing else: it does not draw
+mutants and does not judge the bench.
 
 ``tests/mutant_proofs/run.py`` reads ``tests/mutant_proofs/proofs.toml``. Each
 entry names a mutant, a scope (a module of the RTL, with the units that the
 argument needs kept and every other unit and macro cut out) and either the
 mutation, as exact text edits of a copy of the RTL, or a property. Yosys reads
-the copies with ``read_slang`` and flattens the scope; each cut-out instance
+the copies with ``read_slang`` and flattens the scope. Each cut-out instance
 becomes free inputs (its outputs, the same for both copies) and compared
 outputs (its inputs), so the proof's neighbours can do more than the real ones.
 ``scan_en`` and ``test_mode`` are held at 0, as the interface notes hold them
@@ -583,12 +585,12 @@ clock gate is modelled from its function in ``tests/mutant_proofs/gate_cell.v``
 (a latch open while the clock is low, and an AND gate). Resets reach the units
 through the design's own reset synchronizer.
 
-- ``equivalent``: a miter of the RTL and the mutated RTL; ABC's signal
+- ``equivalent``: a miter of the RTL and the mutated RTL. ABC's signal
   correspondence and then PDR prove that no output of the scope, and no
   register but the mutated one and the clock gates' latches, ever differs.
 - ``property``: an assertion on the RTL alone. For ``excess`` and for the
   ``busy`` mutant the entry's ``argument`` says why the property makes the
-  mutant change nothing; the ``busy`` invariant is proved by 4-step induction
+  mutant change nothing. The ``busy`` invariant is proved by 4-step induction
   (one clock, no clock gate in its scope) with the steps it needs asserted
   and proved with it.
 - ``write_bank_never_reset`` assumes that no head tap reaches the profile
@@ -597,17 +599,129 @@ through the design's own reset synchronizer.
   and the partitions' command and tap units. A run that leaves the second out
   fails the first.
 
-Only the prover's PASS passes; a counterexample, a time-out (30 minutes an
-entry), an edit whose text is not found exactly once, or any tool error fails
-the entry and the check. In the run of runs/mutant_proofs.rst all six entries
-were proved in about a minute together. The whole-scope miters of the ``excess`` and
-``busy`` mutants, tried first, had not ended after 15 minutes each, which is
-why those two are proved as properties.
+The multiclock model samples every clock, latch enable and data signal on
+the step before. The samples of data would start free, and differently in
+the two copies of a miter, so the prover could not match the copies' clock
+gates and every register behind them. The runner starts them at zero. The
+sampled clocks and enables start at the level that shows no edge on the first
+step, so the data samples are written before anything reads them, and the
+start changes no behaviour. It took ``short_seen_never_reset`` from 54 s to
+12 s.
 
-The fault target runs ``tests/cases/mutant_proofs/proofs.toml``: the
-``write_bank`` scope and assumption with a change that ports do show (the
-register never takes bank 1), and the property that ``take_step`` is never
-true. Both must end with a counterexample, and did.
+SRAM model
+~~~~~~~~~~
+
+A mutant of a read enable changes only SRAM pins. With the macros cut out
+those pins are compared outputs, and such a miter fails at once although no
+port of the block may change. An equivalence entry with ``memories = true``
+keeps the SRAM wrappers (``rtl/mca_sram_*.sv``), reads the macros as black
+boxes (``tests/mutant_proofs/sram_boxes.v``) and puts a model in place of
+each macro port, shared by the two copies:
+
+- A write (``MEN`` and ``WEN``) in one copy must be a write in the other, to
+  the same address with the same mask and the same data under the mask. The
+  clock and ``DLY`` pins must be equal and ``BIST_EN`` low. This keeps the
+  memory contents of both copies equal at all times.
+- A read (``MEN`` and ``REN``) loads a free word into that copy's output. When
+  both copies read the same address of the port in one cycle, they load the
+  same free word.
+- The output holds between reads, and starts as a free word that both copies
+  share.
+
+The model allows all that the macro does. The kit's model and datasheet give
+a one-cycle read whose output holds until the next read, and a write with
+``REN`` high as a write-through whose output is the written word. With equal
+contents two reads of one address return the same word, whatever it is, and
+the model lets every other read return anything. A run of the design in which
+an output differs is therefore also a run of the model up to the first cycle
+in which an output or a write differs, and that cycle fails the proof. The
+model forgets that two reads of one word with no write between return the same
+word, so it can fail where the design does not, never the other way. It takes
+a read on one port of the two-port macro that meets a write of the same word
+on the other as the same in both copies, as the kit's model has it. The RTL's
+assertions keep the transform's reads off a pending write.
+
+Three more keys serve these entries. ``cut`` names wires to cut in both
+copies. The wire's driver becomes a compared output, and its readers read a
+free input shared by both copies. That only adds behaviour, so a proof that
+passes holds without the cut. The SRAM entries cut the read data where the
+units use it (the butterfly's zeroed inputs, the taps and cancel units' gated
+words, the load unit's gated grid words, the cancel unit's received words), so
+that the arithmetic behind drops out of the miter. ``observe`` exposes wires
+for the monitor without comparing them, and a monitor's ``steps`` are asserted
+in one property with the equivalence.
+
+Each SRAM mutant is proved in two entries. A property on the RTL alone, with
+the units that issue the accesses kept, states when the read data is used.
+The equivalence assumes that property of the RTL copy and proves that no
+output of the scope differs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Property on the RTL
+     - Equivalence, scope
+   * - 113, ``read_enable[1]`` stuck at 1
+     - ``grid_read_before_use``, the load and cancel units take the
+       processing buffer's data only in the cycle after its register loaded,
+       with no swap between
+     - ``symbol_buffer_read_enable1_stuck``, the partition with the symbol
+       buffers, load and cancel units
+   * - 111, ``!bank_a_write1_next`` stuck at 1 in ``bank_a_read_enable1``
+     - ``bank_a_read_before_use``, each user of a bank A read register (the
+       butterfly on an input it does not zero, the taps and cancel units) takes
+       it only in the cycle after it loaded
+     - ``bank_a_read_enable1_in_writes``, the partition with the transform,
+       taps and cancel units
+   * - 112, ``!skip_read0`` stuck at 1
+     - ``bank_a_read_before_use``
+     - ``bank_a_skipped_read0_made``, as for 111
+   * - 94, ``read_bank`` stuck at 0 for bank 0
+     - ``profile_read_write_apart``, no read request of a profile bank meets
+       a write of it
+     - ``profile_read_bank_stuck``, the top with the profile
+
+Two properties assume the partition's inputs as the interface notes give them
+(Otemanu-MCA interface, section Partition ports). ``bank_a_read_before_use``
+lets a keep decision arrive only within 6 cycles after a head tap.
+``grid_read_before_use`` allows no ``SWAP`` while ``sts_busy`` is high, and
+none in the cycle after a ``CELL`` either, when ``sts_busy`` has not risen
+yet. The notes do not state the second rule. The sequencer keeps it through
+its hold-off after each command, and without it the property fails, because a
+cell would then read one buffer and use the other's register.
+
+The properties need steps on the way that the prover does not find alone
+(phase of each unit, words in flight against counters, the transform's
+pipeline against its sequencer, the taps unit draining before its done). With
+them ``bank_a_read_before_use`` and ``profile_read_write_apart`` are proved by
+6-step induction (``smtbmc`` with Yices, three clock cycles), and
+``grid_read_before_use`` by PDR. ``profile_read_write_apart`` keeps the
+sequencer, combiner, metrics, results, profile and the partitions' command
+and tap units. It counts the head taps of partition 0 from its taps unit
+through the combiner to the metrics' steps, and the cells started and not
+yet accepted against the metrics, the queue and the port.
+
+Only the prover's PASS passes. A counterexample, a time-out (30 minutes an
+entry), an edit whose text is not found exactly once, or any tool error fails
+the entry and the check. In the run of runs/mutant_proofs.rst the first six
+entries were proved in about a minute together. The whole-scope miters of the
+``excess`` and ``busy`` mutants, tried first, had not ended after 15 minutes
+each, which is why those two are proved as properties. The thirteen entries
+of the table now take about 8 minutes, most of it in the two transform
+equivalences, 2.5 minutes each (run record Mutant proofs with the SRAM
+model).
+
+The fault target runs ``tests/cases/mutant_proofs/proofs.toml``, and each of
+its five entries must end with a counterexample:
+
+- the ``write_bank`` scope and assumption with a change that ports do show
+  (the register never takes bank 1)
+- the property that ``take_step`` is never true
+- three changes behind the SRAM model, each under the assumption of the
+  matching equivalence (buffer 1 never reads, the cancel unit's port 1 reads
+  of bank A one word off, bank 0 of the profile read with address bit 0
+  inverted)
 
 Macro clocks
 ------------

@@ -459,9 +459,10 @@ Some surviving mutants of the function sign-off change no port value under
 any stimulus that the interface notes allow, so no testbench run can catch
 them. We list them here so that they are not chased again. The sign-off's own
 proof replaces such a mutant when it ends in time; on the whole top it often
-does not. For the five survivors of release 1.1's draw, ``make
-check-mutant-proofs`` proves from the RTL, with no bound, that they change no
-output (doc/checks.rst, Mutant proofs); the last column names the proof.
+does not. For the five survivors of release 1.1's draw and for the four of
+release 1.3 that change only SRAM pins, ``make check-mutant-proofs`` proves
+from the RTL, with no bound, that they change no output (Own checks, section
+Mutant proofs). The last column names the proof.
 
 .. list-table::
    :header-rows: 1
@@ -499,16 +500,44 @@ output (doc/checks.rst, Mutant proofs); the last column names the proof.
        stands for it
      - none
    * - ``top_profile``, ``read_bank`` stuck at 0 for bank 0 (control draw,
-       1.1 number 94, 1.2 top number 93, within its bar)
-     - the extra reads of bank 0 lose to a write there, and their data is
-       never selected for ``res_data``
-     - none
+       1.1 number 94, 1.2 top number 93, 1.3 top number 94)
+     - every read request of bank 1 also reads bank 0, unless a write of
+       bank 0 takes the port in that cycle. Bank 0's data register loads only
+       two cycles after a read request of bank 0, from the read made in the
+       cycle between, so the extra data is never loaded. That holds as long as
+       no read request meets a write of its own bank, which the credit rule
+       ensures
+     - ``profile_read_bank_stuck``, with ``profile_read_write_apart``
+   * - ``ant_fft``, ``!bank_a_write1_next`` stuck at 1 in
+       ``bank_a_read_enable1`` (1.3 partition, number 111)
+     - port 1 of bank A also reads in its write cycles, a write-through that
+       loads the written word into the port's read register. Every user of
+       that register (the butterfly on an input it does not zero, the cancel
+       unit) takes it only in the cycle after it loaded from the user's own
+       read
+     - ``bank_a_read_enable1_in_writes``, with ``bank_a_read_before_use``
+   * - ``ant_fft``, ``!skip_read0`` stuck at 1 (1.2 and 1.3 partition,
+       number 112)
+     - a skipped bank A read is made after all. The butterfly zeroes its data
+       as before, since with keep decisions at most 6 cycles after their tap
+       none arrives after the fourth butterfly of the inverse, and the taps
+       and cancel units load the register again before they use it
+     - ``bank_a_skipped_read0_made``, with ``bank_a_read_before_use``
+   * - ``ant_symbol_buffer``, ``read_enable[1]`` stuck at 1 (1.2 and 1.3
+       partition, number 113)
+     - buffer 1 reads whenever it is enabled, capture and cancel writes
+       included, and its register loads in every cycle. The load and cancel
+       units take the processing buffer's data only in the cycle after it
+       loaded from their own read, and no swap comes between. The proof
+       assumes no ``SWAP`` in the cycle after a ``CELL``, which the
+       sequencer's hold-off keeps but the interface notes do not state
+     - ``symbol_buffer_read_enable1_stuck``, with ``grid_read_before_use``
 
 The partition's own draw of release 1.2 (90% and 75% in control, both within
 their bars) leaves these survivors that the clock gates and the skipped
 accesses brought in. No testbench of the block can catch them, because each
 changes only what a port never shows, so no extra bench was added for them.
-They stay listed:
+112 and 113 are proved since (first table). The others stay listed:
 
 .. list-table::
    :header-rows: 1
@@ -527,12 +556,6 @@ They stay listed:
        sends no cell before a whole symbol has been captured after a reset.
        A miter of the partition alone fails on it, and no proof at the top
        was written
-   * - 112 (control), ``!skip_read0`` stuck at 1
-     - a skipped bank A read is made after all; its data is zeroed by the
-       butterfly as before, so only power changes
-   * - 113 (control), ``u_symbol_buffer.read_enable[1]`` stuck at 1
-     - the buffer reads in cycles in which nothing takes its data, since the
-       read register loads only after a requested read; only power changes
 
 The reset runs still cover the situations these mutants aim at: a short
 symbol right before ``rst_n``, and ``rst_n`` after an odd number of cells with
@@ -543,8 +566,9 @@ partition 90% and 75%) leave these survivors. None lies in the lines that
 release 1.3 changed. The top's 3, 20 and 27 are the mutants of the first
 table (``phase == CANCEL`` in ``busy``, ``stage2`` of the configuration
 request and ``short_seen`` never reset), each covered by its own proof, and
-94 (control) is ``read_bank`` stuck at 0 for bank 0, as before. The
-partition's 4, 110, 112 and 113 are those of 1.2's draw above. The new ones:
+so is 94 (control), ``read_bank`` stuck at 0 for bank 0. The partition's 4
+and 110 are those of 1.2's draw above, and 112 and 113 are proved (first
+table). The new ones:
 
 .. list-table::
    :header-rows: 1
@@ -564,5 +588,4 @@ partition's 4, 110, 112 and 113 are those of 1.2's draw above. The new ones:
        of at least one cycle; no own proof
    * - 111 (control), ``!bank_a_write1_next`` stuck at 1 in
        ``bank_a_read_enable1``
-     - it raises a read enable of bank A port 1 in a write cycle only; why
-       no port shows it was not analysed
+     - proved (first table)

@@ -153,8 +153,9 @@ What is open:
   repair also puts a delay cell on `res_ready`, which sets the east edge's
   margin (+0.351 ns). No flow change was made for either.
 - Mutants that no port shows (doc/verification.rst): the top's draw leaves
-  4 survivors, three covered by our own proofs (`make check-mutant-proofs`);
-  the partition's leaves 8, without a proof. Both draws pass their bars with
+  4 survivors, all covered by our own proofs (`make check-mutant-proofs`);
+  the partition's leaves 8, of which the three that change only SRAM pins
+  (111 to 113) are proved and five are not. Both draws pass their bars with
   the main bench alone.
 - The bench's resets don't meet every phase of the hand-overs: no run meets
   phase 1 of the configuration hand-over, and the ring resets never meet
