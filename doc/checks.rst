@@ -708,7 +708,7 @@ the entry and the check. In the run of runs/mutant_proofs.rst the first six
 entries were proved in about a minute together. The whole-scope miters of the
 ``excess`` and ``busy`` mutants, tried first, had not ended after 15 minutes
 each, which is why those two are proved as properties. The thirteen entries
-of the table now take about 8 minutes, most of it in the two transform
+of the table now take about 7 minutes, most of it in the two transform
 equivalences, 2.5 minutes each (run record Mutant proofs with the SRAM
 model).
 
