@@ -650,7 +650,9 @@ Partition ports
      - process cell ``cmd_cell_id`` on the processing buffer
 
 The top issues a ``SWAP`` only when ``sts_captured`` is high and ``sts_busy`` is
-low, and a ``CELL`` only when ``sts_busy`` is low. ``sts_busy`` rises on the
+low, and a ``CELL`` only when ``sts_busy`` is low. A ``SWAP`` never comes in the
+cycle after another command, when ``sts_busy`` has not yet risen for a
+``CELL``. ``sts_busy`` rises on the
 cycle after a ``CELL`` command is registered and falls when the cell's cancel
 phase has written its last word. A cell takes at most 2,688 cycles from its
 command to ``sts_busy`` low.
