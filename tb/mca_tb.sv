@@ -995,6 +995,515 @@ module mca_tb;
     endtask
 
     // ---------------------------------------------------------------------
+    // RESET SWEEP
+    // ---------------------------------------------------------------------
+
+    // Place (j, i) is the i-th clk edge after the j-th ring edge from the
+    // one that takes a commit, i = 0 being that ring edge itself.
+    localparam int SWEEP_RING_CYCLES = 12;
+    localparam int KIND_MAIN = 0;
+    localparam int KIND_RING = 1;
+    localparam int KIND_BOTH = 2;
+
+    realtime    clk_rise = 0.0;                 // last rising edge of each clock
+    realtime    ring_rise = 0.0;
+    realtime    ring_period_seen = 0.0;
+    int         sweep_left[SWEEP_RING_CYCLES][$]; // clk edge counts still to sweep
+    logic [7:0] sweep_tag = 8'h01;              // tag of the words now sent
+    logic [6:0] burst_address[$];
+    logic [7:0] burst_value[$];
+    longint     commit_latency_most = 0;        // ring cycles to an event in STATUS
+    longint     short_latency_most = 0;
+
+    always @(posedge clk)
+        clk_rise = $realtime;
+
+    always @(posedge ring_clk) begin
+        if (ring_rise > 0.0)
+            ring_period_seen = $realtime - ring_rise;
+        ring_rise = $realtime;
+    end
+
+    function automatic string kind_name(input int kind);
+        return kind == KIND_MAIN ? "main" : kind == KIND_RING ? "ring" : "both";
+    endfunction
+
+    function automatic realtime clk_rise_after(input realtime moment);
+        return clk_rise + real'($rtoi((moment - clk_rise) / period_ns + 1.0e-6) + 1) * period_ns;
+    endfunction
+
+    // no ring edge of the span within 20 ps of a clk edge
+    function automatic bit edges_apart(input realtime commit_edge);
+        realtime ring_edge;
+        realtime phase;
+
+        for (int j = 0; j <= SWEEP_RING_CYCLES; j++) begin
+            ring_edge = commit_edge + real'(j) * ring_period_seen;
+            phase = clk_rise_after(ring_edge) - ring_edge;
+            if (phase < 0.02 || phase > period_ns - 0.02)
+                return 1'b0;
+        end
+        return 1'b1;
+    endfunction
+
+    function automatic logic [7:0] other_plain_tag(input logic [7:0] current);
+        logic [7:0] tag;
+        int         symbol;
+
+        do begin
+            symbol = $urandom_range(5);
+            tag = {5'($urandom), 3'(symbol < 3 ? symbol + 1 : symbol + 2)};
+        end while (tag == current);
+        return tag;
+    endfunction
+
+    function automatic void reset_shadow();
+        for (int a = 0; a < 128; a++)
+            shadow[a] = 8'h00;
+        shadow[REG_THRESH] = 8'h40;
+        shadow[REG_ACC_LEN] = 8'h01;
+    endfunction
+
+    // WRITE BURSTS
+    function automatic void burst_add(input logic [6:0] address, input logic [7:0] value);
+        burst_address.push_back(address);
+        burst_value.push_back(value);
+        if (address != REG_COMMIT && address != REG_STATUS)
+            shadow[address] = value;
+    endfunction
+
+    task automatic burst_send();
+        int count;
+        int waited;
+
+        count = burst_address.size();
+        ring.clear_received();
+        foreach (burst_address[n]) begin
+            ring.send({1'b1, 8'h00});
+            ring.send({1'b1, 1'b1, burst_address[n]});
+            ring.send({1'b1, burst_value[n]});
+        end
+        waited = 0;
+        while (ring.received.size() < 3 * count && waited < 3 * count + 8) begin
+            @(posedge ring_clk);
+            waited++;
+        end
+        for (int n = 0; n < count; n++)
+            if (3 * n + 2 >= ring.received.size() || ring.received[3 * n] != 8'h80
+                || ring.received[3 * n + 1] != {1'b1, burst_address[n]} || ring.received[3 * n + 2] != burst_value[n])
+                fail($sformatf("write of %02h to register %02h in a burst did not come back served", burst_value[n],
+                               burst_address[n]));
+        burst_address.delete();
+        burst_value.delete();
+    endtask
+
+    // One to three registers change, and about one set in four is made one
+    // that the main domain refuses.
+    function automatic void random_set_changes();
+        int         slot;
+        int         other;
+        logic [8:0] id;
+
+        repeat ($urandom_range(1, 3)) begin
+            case ($urandom_range(4))
+                0: burst_add(REG_CTRL, {6'd0, 1'($urandom), 1'($urandom_range(3) != 0)});
+                1: burst_add(REG_THRESH, 8'($urandom));
+                2: burst_add(REG_ACC_LEN, 8'($urandom_range(10)));
+                default: begin
+                    slot = $urandom_range(NUM_CELLS - 1);
+                    id = 9'($urandom_range(503));
+                    burst_add(REG_CELL + 7'(2 * slot), id[7:0]);
+                    burst_add(REG_CELL + 7'(2 * slot + 1), {1'($urandom_range(2) != 0), 6'd0, id[8]});
+                end
+            endcase
+        end
+
+        if ($urandom_range(3) == 0) begin
+            if (set_outcome() != ST_APPLIED)
+                return;
+            slot = $urandom_range(NUM_CELLS - 1);
+            if ($urandom_range(1) == 1) begin
+                other = (slot + $urandom_range(1, NUM_CELLS - 1)) % NUM_CELLS;
+                burst_add(REG_CELL + 7'(2 * slot + 1), {1'b1, 6'd0, shadow[REG_CELL + 2 * slot + 1][0]});
+                burst_add(REG_CELL + 7'(2 * other), shadow[REG_CELL + 2 * slot]);
+                burst_add(REG_CELL + 7'(2 * other + 1), {1'b1, 6'd0, shadow[REG_CELL + 2 * slot + 1][0]});
+            end else begin
+                id = 9'($urandom_range(504, 511));
+                burst_add(REG_CELL + 7'(2 * slot), id[7:0]);
+                burst_add(REG_CELL + 7'(2 * slot + 1), {1'b1, 6'd0, id[8]});
+            end
+            return;
+        end
+
+        // slots that make the set refused
+        for (int s = 0; s < NUM_CELLS; s++) begin
+            if (!shadow[REG_CELL + 2 * s + 1][7])
+                continue;
+            id = {shadow[REG_CELL + 2 * s + 1][0], shadow[REG_CELL + 2 * s]};
+            for (int t = s + 1; t < NUM_CELLS; t++)
+                if (shadow[REG_CELL + 2 * t + 1][7] && id == {shadow[REG_CELL + 2 * t + 1][0], shadow[REG_CELL + 2 * t]})
+                    id = 9'h1FF;
+            if (id > 9'd503)
+                burst_add(REG_CELL + 7'(2 * s + 1), 8'h00);
+        end
+    endfunction
+
+    // RING POLLS
+    task automatic poll_commit_clear(input string what, output longint clear_cycle);
+        logic [7:0] value;
+        int         polls;
+
+        polls = 0;
+        do begin
+            ring.read(REG_COMMIT, value);
+            polls++;
+        end while (value[0] && polls < 40);
+        clear_cycle = ring.ring_cycle;
+        if (value[0])
+            fail($sformatf("%s: COMMIT still reads a hand-over in progress after %0d reads", what, polls));
+    endtask
+
+    task automatic poll_status(input logic [7:0] bits, input longint deadline, output logic [7:0] value,
+                               output longint seen_cycle);
+        do begin
+            ring.read(REG_STATUS, value);
+            seen_cycle = ring.ring_cycle;
+        end while ((value & bits) != bits && seen_cycle < deadline);
+    endtask
+
+    // ACCESSES AT THE RELEASE
+    // The word is pushed after the third clk edge of the reset, so that it is
+    // on the ports from the fourth, the last edge that the reset holds.
+    task automatic word_at_main_release(input realtime release_time, input string what);
+        longint base[4];
+        bit     ready_before[4];
+        bit     taken[4];
+        int     count;
+
+        repeat (3)
+            @(posedge clk);
+        #(0.1);
+        for (int k = 0; k < 4; k++) begin
+            push_word(k, {8'd0, 16'd0, sweep_tag, 32'($urandom)});
+            base[k] = accepted_count(k);
+            taken[k] = 1'b0;
+        end
+        #(release_time - $realtime);
+        rst_n = 1'b1;
+        #(0.05);
+        for (int k = 0; k < 4; k++)
+            if (!ant_valid[k])
+                fail($sformatf("%s: the word of antenna %0d is not on the port at the release", what, k));
+
+        count = 0;
+        for (int edges = 0; edges < 12 && count < 4; edges++) begin
+            for (int k = 0; k < 4; k++)
+                ready_before[k] = ant_ready[k];
+            @(posedge clk);
+            #(0.1);
+            for (int k = 0; k < 4; k++) begin
+                if (taken[k])
+                    continue;
+                if (accepted_count(k) != base[k] + (ready_before[k] ? 1 : 0))
+                    fail($sformatf("%s: antenna %0d took %0d words at edge %0d after the release, ant_ready was %0d",
+                                   what, k, accepted_count(k) - base[k], edges + 1, ready_before[k]));
+                if (ready_before[k]) begin
+                    taken[k] = 1'b1;
+                    count++;
+                end
+            end
+        end
+        if (count < 4)
+            fail($sformatf("%s: the word offered at the release was not taken within 12 edges", what));
+    endtask
+
+    // one idle cycle, then a write whose first byte the node takes on the
+    // third edge after the release
+    task automatic frame_at_ring_release(input string what);
+        logic [7:0] value;
+        int         waited;
+
+        ring.clear_received();
+        value = 8'($urandom);
+        ring.send({1'b0, 8'h00});
+        ring.send({1'b1, 8'h00});
+        ring.send({1'b1, 1'b1, REG_THRESH});
+        ring.send({1'b1, value});
+        shadow[REG_THRESH] = value;
+        waited = 0;
+        while (ring.received.size() < 3 && waited < 10) begin
+            @(posedge ring_clk);
+            waited++;
+        end
+        if (ring.received.size() < 3 || ring.received[0] != 8'h80)
+            fail($sformatf("%s: the write in the first cycle after the ring reset was not served", what));
+    endtask
+
+    // ONE PLACE
+    // The outcome line is joined to the probe's line of the same reset by
+    // its time.
+    task automatic sweep_place(input int kind, input int j, input int i, input realtime commit_edge,
+                               input realtime phase, input logic [7:0] cut_outcome);
+        realtime    swept_edge;
+        realtime    next_edge;
+        realtime    fall;
+        realtime    ring_edge;
+        logic [7:0] value;
+        logic [7:0] expected_bits;
+        longint     clear_cycle;
+        longint     event_cycle;
+        longint     seen_cycle;
+        longint     base;
+        bit         busy;
+        int         read_at;
+        int         waited;
+        string      what;
+        string      outcome;
+
+        // COMMIT
+        // For a main reset a read of COMMIT is served at the ring edge that
+        // ends the reset's ring cycle, or at the third edge where the commit
+        // frame is in the way (a hand-over still in progress then was in
+        // progress at the reset). The clear of STATUS behind it comes after
+        // the last edge at which an event from before the reset can reach
+        // STATUS, and some five ring cycles before one from a set taken again.
+        ring.clear_received();
+        ring.send({1'b1, 8'h00});
+        ring.send({1'b1, 1'b1, REG_COMMIT});
+        ring.send({1'b1, 8'h01});
+        read_at = j + 1 < 3 ? 3 : j + 1;
+        if (kind == KIND_MAIN) begin
+            repeat (read_at - 3)
+                ring.send({1'b0, 8'h00});
+            ring.send({1'b1, 8'h00});
+            ring.send({1'b1, 1'b0, REG_COMMIT});
+            ring.send({1'b1, 8'($urandom)});
+            ring.send({1'b1, 8'h00});
+            ring.send({1'b1, 1'b1, REG_STATUS});
+            ring.send({1'b1, 8'h7F});
+        end
+
+        ring_edge = commit_edge + real'(j) * ring_period_seen;
+        swept_edge = i == 0 ? ring_edge : clk_rise_after(ring_edge) + real'(i - 1) * period_ns;
+        next_edge = i == 0 ? clk_rise_after(swept_edge) : swept_edge + period_ns;
+        if (next_edge > ring_edge + ring_period_seen)
+            next_edge = ring_edge + ring_period_seen;
+        fall = swept_edge + (next_edge - swept_edge) * (0.1 + 0.0004 * real'($urandom_range(1000)));
+        #(fall - $realtime);
+        fall = $realtime;
+        what = $sformatf("%s reset at %0.3f ns, place %0d.%0d", kind_name(kind), fall, j, i);
+
+        // RESET
+        if (kind != KIND_RING) begin
+            rst_n = 1'b0;
+            flush_streams();
+        end
+        if (kind != KIND_MAIN) begin
+            ring_rst_n = 1'b0;
+            reset_shadow();
+        end
+        if (kind != KIND_MAIN)
+            fork
+                #(4.0 * ring_period_seen) ring_rst_n = 1'b1;
+            join_none
+        if (kind != KIND_RING)
+            word_at_main_release(fall + 4.0 * period_ns, what);
+        if (kind != KIND_MAIN) begin
+            wait (ring_rst_n);
+            frame_at_ring_release(what);
+        end
+
+        // OUTCOME OF THE CUT HAND-OVER
+        if (kind == KIND_MAIN) begin
+            waited = 0;
+            while (ring.received.size() < 9 && waited < 40) begin
+                @(posedge ring_clk);
+                waited++;
+            end
+            if (ring.received.size() < 9) begin
+                fail($sformatf("%s: %0d of 9 bytes came back around the reset", what, ring.received.size()));
+                busy = 1'b1;
+            end else begin
+                busy = ring.received[5][0];
+                if (ring.received[3] != 8'h80 || ring.received[6] != 8'h80)
+                    fail($sformatf("%s: a ring access during or right after the reset was not served", what));
+            end
+            ring.check_read(REG_THRESH, shadow[REG_THRESH], 8'hFF, {what, ", THRESH kept"});
+            poll_commit_clear(what, clear_cycle);
+            // the transfer register is taken again, so the shadow may change
+            random_set_changes();
+            burst_send();
+            expected_bits = busy ? cut_outcome : 8'h00;
+            if (busy)
+                poll_status(expected_bits, clear_cycle + 34, value, seen_cycle);
+            else begin
+                while (ring.ring_cycle < clear_cycle + 34)
+                    @(posedge ring_clk);
+                ring.read(REG_STATUS, value);
+            end
+            if (busy && (value != expected_bits || seen_cycle > clear_cycle + 34))
+                fail($sformatf("%s: COMMIT read 1 as the reset fell, but STATUS reads %02h %0d ring cycles after the hand-over, expected %02h from the set taken again",
+                               what, value, seen_cycle - clear_cycle, expected_bits));
+            if (!busy && value != 8'h00)
+                fail($sformatf("%s: COMMIT read 0 as the reset fell, but STATUS reads %02h after it", what, value));
+            outcome = !busy ? "hand-over over, nothing taken again"
+                      : value == expected_bits ? "hand-over in progress, set taken again"
+                                               : "hand-over in progress, set lost";
+        end else begin
+            ring.check_read(REG_THRESH, shadow[REG_THRESH], 8'hFF, {what, ", THRESH written right after it"});
+            ring.check_read(REG_ACC_LEN, 8'h01, 8'hFF, {what, ", ACC_LEN"});
+            poll_commit_clear(what, clear_cycle);
+            random_set_changes();
+            burst_send();
+            while (ring.ring_cycle < clear_cycle + 34)
+                @(posedge ring_clk);
+            ring.read(REG_STATUS, value);
+            if ((value & ~cut_outcome) != 8'h00)
+                fail($sformatf("%s: STATUS reads %02h after the reset, the cut set can give only %02h", what, value,
+                               cut_outcome));
+            outcome = (value & cut_outcome) != 8'h00 ? "event in STATUS after the reset"
+                                                     : "no event in STATUS after the reset";
+        end
+        $display("sweep %s at %0.3f ns, place %0d.%0d, commit phase %0.3f ns: %s", kind_name(kind), fall, j, i,
+                 phase, outcome);
+
+        // A FRESH COMMIT
+        expected_bits = set_outcome();
+        burst_add(REG_STATUS, 8'h7F);
+        burst_add(REG_COMMIT, 8'h01);
+        burst_send();
+        event_cycle = ring.ring_cycle;
+        poll_commit_clear({what, ", fresh commit"}, clear_cycle);
+        poll_status(expected_bits, event_cycle + 34, value, seen_cycle);
+        if (value != expected_bits || seen_cycle > event_cycle + 34)
+            fail($sformatf("%s: STATUS reads %02h %0d ring cycles after a fresh commit, expected %02h within 34", what,
+                           value, seen_cycle - event_cycle, expected_bits));
+        if (seen_cycle - event_cycle > commit_latency_most)
+            commit_latency_most = seen_cycle - event_cycle;
+
+        // A FRESH EVENT
+        ring.write(REG_STATUS, 8'h7F);
+        base = accepted_count(0) + longint'(pending_words(0)) + 2;
+        for (int k = 0; k < 4; k++)
+            push_word(k, {8'd0, 16'd0, sweep_tag, 32'($urandom)});
+        sweep_tag = other_plain_tag(sweep_tag);
+        for (int k = 0; k < 4; k++)
+            push_word(k, {8'd0, 16'd0, sweep_tag, 32'($urandom)});
+        waited = 0;
+        while (accepted_count(0) < base && waited < 3000) begin
+            @(posedge clk);
+            waited++;
+        end
+        event_cycle = ring.ring_cycle;
+        poll_status(ST_SHORT, event_cycle + 33, value, seen_cycle);
+        if (value != ST_SHORT || seen_cycle > event_cycle + 33)
+            fail($sformatf("%s: STATUS reads %02h %0d ring cycles after a short symbol, expected %02h within 33", what,
+                           value, seen_cycle - event_cycle, ST_SHORT));
+        if (seen_cycle - event_cycle > short_latency_most)
+            short_latency_most = seen_cycle - event_cycle;
+    endtask
+
+    // THE SWEEP
+    // The places of ring cycle j commit at a phase (from the commit edge to
+    // the next clk edge) in stratum j of the clk period, so the phase grows
+    // with j. A step whose place moves by one ring cycle with the phase is
+    // then met on one side of that move or the other.
+    task automatic sweep_resets(input int kind);
+        realtime    commit_edge;
+        realtime    phase;
+        realtime    phase_low;
+        realtime    phase_high;
+        realtime    ring_edge;
+        logic [7:0] cut_outcome;
+        int         stratum;
+        int         edges_most;
+        int         pick;
+        int         i;
+        int         places;
+        int         moved;
+        int         searched;
+        int         traffic;
+        int         with_traffic;
+        int         refused;
+
+        abort_traffic();
+        ring.wait_cycles(40);
+        edges_most = $rtoi(ring_period_seen / period_ns) + 1;
+        places = 0;
+        for (int j = 0; j < SWEEP_RING_CYCLES; j++) begin
+            sweep_left[j].delete();
+            for (int e = 0; e <= edges_most; e++)
+                sweep_left[j].push_back(e);
+            places += edges_most + 1;
+        end
+        sweep_tag = other_plain_tag(sweep_tag);
+        moved = 0;
+        searched = 0;
+        with_traffic = 0;
+        refused = 0;
+        phase_low = period_ns;
+        phase_high = 0.0;
+
+        while (places > 0) begin
+            // RANDOM START STATE
+            random_set_changes();
+            burst_add(REG_STATUS, 8'h7F);
+            burst_send();
+            cut_outcome = set_outcome();
+            if (cut_outcome != ST_APPLIED)
+                refused++;
+            if ($urandom_range(1) == 1) begin
+                traffic = $urandom_range(32, 160);
+                for (int k = 0; k < 4; k++)
+                    for (int w = 0; w < traffic; w++)
+                        push_word(k, {8'd0, 16'($urandom_range(2)), sweep_tag, 32'($urandom)});
+                with_traffic++;
+            end
+            clk_cycles($urandom_range(15));
+
+            // COMMIT EDGE
+            do begin
+                @(posedge ring_clk);
+                #(0.5);
+                commit_edge = ring_rise + 4.0 * ring_period_seen;
+                phase = clk_rise_after(commit_edge) - commit_edge;
+                stratum = $rtoi(phase / period_ns * real'(SWEEP_RING_CYCLES));
+                if (stratum >= SWEEP_RING_CYCLES)
+                    stratum = SWEEP_RING_CYCLES - 1;
+                searched++;
+            end while ((sweep_left[stratum].size() == 0 || !edges_apart(commit_edge)) && searched < 200000);
+            if (sweep_left[stratum].size() == 0) begin
+                fail("sweep: no commit edge in a stratum with places left");
+                return;
+            end
+
+            // a place past the last clk edge of its ring cycle takes that
+            // edge, so the last one is met at every phase
+            pick = $urandom_range(sweep_left[stratum].size() - 1);
+            i = sweep_left[stratum][pick];
+            sweep_left[stratum].delete(pick);
+            places--;
+            ring_edge = commit_edge + real'(stratum) * ring_period_seen;
+            if (i > 0 && clk_rise_after(ring_edge) + real'(i - 1) * period_ns >= ring_edge + ring_period_seen)
+                moved++;
+            while (i > 0 && clk_rise_after(ring_edge) + real'(i - 1) * period_ns >= ring_edge + ring_period_seen)
+                i--;
+
+            if (phase < phase_low)
+                phase_low = phase;
+            if (phase > phase_high)
+                phase_high = phase;
+            sweep_place(kind, stratum, i, commit_edge, phase, cut_outcome);
+        end
+        $display("sweep %s: %0d resets, %0d of them moved to the last clk edge of their ring cycle, %0d sets refused, traffic in %0d",
+                 kind_name(kind), SWEEP_RING_CYCLES * (edges_most + 1), moved, refused, with_traffic);
+        $display("sweep %s: commit phases %0.3f to %0.3f ns, %0d ring edges searched for them", kind_name(kind),
+                 phase_low, phase_high, searched);
+        $display("sweep %s: events in STATUS at most %0d ring cycles after a fresh commit and %0d after a short symbol",
+                 kind_name(kind), commit_latency_most, short_latency_most);
+    endtask
+
+    // ---------------------------------------------------------------------
     // RUNS
     // ---------------------------------------------------------------------
 
@@ -1877,6 +2386,8 @@ module mca_tb;
             "both_resets": run_both_resets();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
+        if (test_name == "main_reset" || test_name == "ring_reset" || test_name == "both_resets")
+            sweep_resets(test_name == "main_reset" ? KIND_MAIN : test_name == "ring_reset" ? KIND_RING : KIND_BOTH);
         finish_run();
     end
 
