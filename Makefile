@@ -576,38 +576,46 @@ check-mask-loop-fault:
 .PHONY: check-reset-state check-mask-loop check-reset-state-fault check-mask-loop-fault
 
 # RESETS IN THE HAND-OVERS
-# The testbench's reset runs with a probe bound into the top, which names the step and
-# phase of each clock-crossing hand-over that a reset meets. They run at today's clk
-# period and at the slower grade's, and each run lists the phases that its own
-# resets must meet: 1 request raised, 2 acknowledged, 3 request dropped, 4 acknowledge
-# dropped and not yet seen.
+# The testbench's reset runs with a probe bound into the top, which names the step of
+# each clock-crossing hand-over that a reset meets. They run at today's clk period and
+# at the slower grade's. Each run sweeps its own reset kind over both hand-overs and
+# must meet every step of both, and the clean hand-overs must still give 14 and 11
+# steps. The tally of the outcomes per step goes beside each log.
 HANDOVER_DIR         := $(RTL_DIR)/handover
 HANDOVER_PERIODS     := $(CLK_PERIOD_NS) $(SLOWER_GRADE_PERIOD_NS)
 HANDOVER_RUNS        := main_reset ring_reset both_resets
-HANDOVER_main_reset  := +seed=7 +handover_main_config=234
-HANDOVER_ring_reset  := +seed=11 +handover_ring_config=24 +handover_ring_status=13
-HANDOVER_both_resets := +seed=13 +handover_both_config=23
+HANDOVER_STEPS       := +handover_config_steps=14 +handover_status_steps=11
+HANDOVER_main_reset  := +seed=7 +handover_main_config=1-14 +handover_main_status=1-11
+HANDOVER_ring_reset  := +seed=11 +handover_ring_config=1-14 +handover_ring_status=1-11
+HANDOVER_both_resets := +seed=13 +handover_both_config=1-14 +handover_both_status=1-11
 
-# $1 is the run, $2 the clk period and $3 the log.
+# $1 is the run, $2 the clk period and $3 the log. A failed run does not stop the others.
 handover_run = $(CHECK_SIM_RTL) mca_tb -f tb/mca_tb.f tests/checks/handover_probe.sv +test=$1 $(HANDOVER_$1) \
-	  +period_ns=$2 > $3 2>&1 || { tail -20 $3; exit 1; }; \
-	grep -qx 'BENCH PASS' $3 && grep -qx 'HANDOVER PASS' $3 || { tail -20 $3; exit 1; }; \
-	grep -E '^handover (config|status), [a-z]+ resets: (steps [0-9]|required)' $3 | sed 's/^/$1 at $2 ns: /'
+	  $(HANDOVER_STEPS) +period_ns=$2 > $3 2>&1; \
+	grep -E '^(ERROR )?handover (config|status)(, [a-z]+ resets: (steps [0-9]|required)|: )' $3 | sed 's/^/$1 at $2 ns: /'; \
+	python3 tests/checks/handover_tally.py $3 > $(3:.log=.tally) || status=1; \
+	if grep -qx 'BENCH PASS' $3 && grep -qx 'HANDOVER PASS' $3; then echo "$1 at $2 ns: pass"; \
+	else echo "$1 at $2 ns: FAIL"; grep -e '^ERROR' -e '^run ' $3 | head -12; status=1; fi
 
 check-handover-resets:
 	@mkdir -p $(HANDOVER_DIR)
-	@$(foreach period,$(HANDOVER_PERIODS),$(foreach run,$(HANDOVER_RUNS),\
-	  $(call handover_run,$(run),$(period),$(HANDOVER_DIR)/$(run)_$(period).log);))
+	@status=0; \
+	$(foreach period,$(HANDOVER_PERIODS),$(foreach run,$(HANDOVER_RUNS),\
+	  $(call handover_run,$(run),$(period),$(HANDOVER_DIR)/$(run)_$(period).log);)) \
+	echo "tallies of the outcomes per step: $(HANDOVER_DIR)/*.tally"; \
+	exit $$status
 
-# Phase 1 of the configuration hand-over, which no main reset of the run meets, must fail.
+# Step 1 of the configuration hand-over for double resets, which ring_reset does not
+# sweep, must fail.
 check-handover-resets-fault:
 	@mkdir -p $(HANDOVER_DIR)
-	@if $(CHECK_SIM_RTL) mca_tb -f tb/mca_tb.f tests/checks/handover_probe.sv +test=main_reset +seed=7 \
-	  +handover_main_config=1234 +period_ns=$(firstword $(HANDOVER_PERIODS)) > $(HANDOVER_DIR)/fault.log 2>&1; then \
-	  echo "the hand-over check passed a phase that no reset meets"; exit 1; fi
-	@grep -qx 'ERROR handover config, main resets: required phases 1234, missed 1' $(HANDOVER_DIR)/fault.log \
-	  || { echo "the hand-over check failed, but not on phase 1:"; tail -10 $(HANDOVER_DIR)/fault.log; exit 1; }
-	@echo "a phase that no reset meets was caught"
+	@if $(CHECK_SIM_RTL) mca_tb -f tb/mca_tb.f tests/checks/handover_probe.sv +test=ring_reset +seed=11 \
+	  +handover_both_config=1 +period_ns=$(firstword $(HANDOVER_PERIODS)) > $(HANDOVER_DIR)/fault.log 2>&1; then \
+	  echo "the hand-over check passed a step that no reset meets"; exit 1; fi
+	@grep -qx 'ERROR handover config, both resets: required steps 1, missed 1' $(HANDOVER_DIR)/fault.log \
+	  && test $$(grep -c '^ERROR handover' $(HANDOVER_DIR)/fault.log) -eq 1 \
+	  || { echo "the hand-over check failed, but not on step 1 alone:"; tail -10 $(HANDOVER_DIR)/fault.log; exit 1; }
+	@echo "a step that no reset meets was caught"
 
 .PHONY: check-handover-resets check-handover-resets-fault
 

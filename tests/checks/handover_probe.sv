@@ -158,9 +158,9 @@ module handover_probe (
     endfunction
 
     // Prints the steps and phases of one hand-over that the resets of one
-    // kind met, and returns the number of required phases that none met. A
-    // required phase is a digit of +handover_KIND_NAME=, for example
-    // +handover_main_config=234.
+    // kind met, and returns 1 when a required step was met by none of them.
+    // The required steps are listed in +handover_KIND_NAME=, for example
+    // +handover_main_config=1-14 or +handover_ring_status=2,5-7.
     function automatic int report(input string name, input int kind, input int steps, input int step_hits[32],
                                   input int phase_hits[5]);
         string met_steps;
@@ -168,6 +168,11 @@ module handover_probe (
         string required;
         string missed;
         int    count;
+        int    number;
+        int    low;
+        int    character;
+        bit    range;
+        bit    valid;
 
         met_steps = "";
         count = 0;
@@ -186,24 +191,57 @@ module handover_probe (
         if (!$value$plusargs($sformatf("handover_%s_%s=%%s", kind_name(kind), name), required))
             return 0;
         missed = "";
-        for (int i = 0; i < required.len(); i++) begin
-            int p;
-
-            p = int'(required[i]) - 48;
-            if (p < 1 || p > 4) begin
-                $display("ERROR handover %s, %s resets: phase %s is not one of 1 to 4", name, kind_name(kind),
-                         required.substr(i, i));
-                return 1;
+        number = 0;
+        low = 0;
+        range = 1'b0;
+        valid = required.len() > 0;
+        for (int i = 0; i <= required.len() && valid; i++) begin
+            character = i < required.len() ? int'(required.getc(i)) : 44;
+            if (character >= 48 && character <= 57) begin
+                number = 10 * number + character - 48;
+            end else if (character == 45 && !range) begin
+                low = number;
+                number = 0;
+                range = 1'b1;
+            end else if (character == 44) begin
+                if (!range)
+                    low = number;
+                if (low < 1 || number < low || number > 31)
+                    valid = 1'b0;
+                for (int s = low; s <= number && valid; s++)
+                    if (step_hits[s] == 0)
+                        missed = {missed, $sformatf(" %0d", s)};
+                number = 0;
+                range = 1'b0;
+            end else begin
+                valid = 1'b0;
             end
-            if (phase_hits[p] == 0)
-                missed = {missed, $sformatf(" %0d", p)};
+        end
+        if (!valid) begin
+            $display("ERROR handover %s, %s resets: %s is no list of steps from 1 to 31, such as 1-14 or 2,5-7", name,
+                     kind_name(kind), required);
+            return 1;
         end
         if (missed != "") begin
-            $display("ERROR handover %s, %s resets: required phases %s, missed%s", name, kind_name(kind), required,
+            $display("ERROR handover %s, %s resets: required steps %s, missed%s", name, kind_name(kind), required,
                      missed);
             return 1;
         end
-        $display("handover %s, %s resets: required phases %s met", name, kind_name(kind), required);
+        $display("handover %s, %s resets: required steps %s met", name, kind_name(kind), required);
+        return 0;
+    endfunction
+
+    // The clean hand-overs must give the number of steps in
+    // +handover_NAME_steps=, when it is given.
+    function automatic int count_steps(input string name, input int steps);
+        int required;
+
+        if (!$value$plusargs($sformatf("handover_%s_steps=%%d", name), required))
+            return 0;
+        if (steps != required) begin
+            $display("ERROR handover %s: the clean hand-overs gave %0d steps, %0d required", name, steps, required);
+            return 1;
+        end
         return 0;
     endfunction
 
@@ -246,7 +284,7 @@ module handover_probe (
             status_phase_hits[kind][status_phase(step)]++;
         end
 
-        failures = 0;
+        failures = count_steps("config", config_steps.size()) + count_steps("status", status_steps.size());
         for (int k = 0; k < 3; k++) begin
             failures += report("config", k, config_steps.size(), config_step_hits[k], config_phase_hits[k]);
             failures += report("status", k, status_steps.size(), status_step_hits[k], status_phase_hits[k]);
