@@ -1008,7 +1008,8 @@ module mca_tb;
     realtime    clk_rise = 0.0;                 // last rising edge of each clock
     realtime    ring_rise = 0.0;
     realtime    ring_period_seen = 0.0;
-    int         sweep_left[SWEEP_RING_CYCLES][$]; // clk edge counts still to sweep
+    bit         sweep_done[SWEEP_RING_CYCLES][16]; // by ring cycle and clk edge count
+    int         sweep_left[SWEEP_RING_CYCLES];
     logic [7:0] sweep_tag = 8'h01;              // tag of the words now sent
     logic [6:0] burst_address[$];
     logic [7:0] burst_value[$];
@@ -1302,16 +1303,18 @@ module mca_tb;
             ring_rst_n = 1'b0;
             reset_shadow();
         end
-        if (kind != KIND_MAIN)
-            fork
-                #(4.0 * ring_period_seen) ring_rst_n = 1'b1;
-            join_none
-        if (kind != KIND_RING)
-            word_at_main_release(fall + 4.0 * period_ns, what);
-        if (kind != KIND_MAIN) begin
-            wait (ring_rst_n);
-            frame_at_ring_release(what);
-        end
+        // The releases stay inside this fork and join, because with a
+        // join_none and a wait on the pin Verilator stopped passing the
+        // edges of ring_rst_n to the design.
+        fork
+            if (kind != KIND_RING)
+                word_at_main_release(fall + 4.0 * period_ns, what);
+            if (kind != KIND_MAIN) begin
+                #(4.0 * ring_period_seen);
+                ring_rst_n = 1'b1;
+                frame_at_ring_release(what);
+            end
+        join
 
         // OUTCOME OF THE CUT HAND-OVER
         if (kind == KIND_MAIN) begin
@@ -1419,6 +1422,7 @@ module mca_tb;
         int         edges_most;
         int         pick;
         int         i;
+        int         count;
         int         places;
         int         moved;
         int         searched;
@@ -1429,11 +1433,15 @@ module mca_tb;
         abort_traffic();
         ring.wait_cycles(40);
         edges_most = $rtoi(ring_period_seen / period_ns) + 1;
+        if (edges_most > 15) begin
+            fail($sformatf("sweep: %0d clk edges in a ring cycle, 15 at most", edges_most));
+            return;
+        end
         places = 0;
         for (int j = 0; j < SWEEP_RING_CYCLES; j++) begin
-            sweep_left[j].delete();
-            for (int e = 0; e <= edges_most; e++)
-                sweep_left[j].push_back(e);
+            for (int e = 0; e < 16; e++)
+                sweep_done[j][e] = e > edges_most;
+            sweep_left[j] = edges_most + 1;
             places += edges_most + 1;
         end
         sweep_tag = other_plain_tag(sweep_tag);
@@ -1471,17 +1479,24 @@ module mca_tb;
                 if (stratum >= SWEEP_RING_CYCLES)
                     stratum = SWEEP_RING_CYCLES - 1;
                 searched++;
-            end while ((sweep_left[stratum].size() == 0 || !edges_apart(commit_edge)) && searched < 200000);
-            if (sweep_left[stratum].size() == 0) begin
+            end while ((sweep_left[stratum] == 0 || !edges_apart(commit_edge)) && searched < 200000);
+            if (sweep_left[stratum] == 0) begin
                 fail("sweep: no commit edge in a stratum with places left");
                 return;
             end
 
             // a place past the last clk edge of its ring cycle takes that
             // edge, so the last one is met at every phase
-            pick = $urandom_range(sweep_left[stratum].size() - 1);
-            i = sweep_left[stratum][pick];
-            sweep_left[stratum].delete(pick);
+            pick = $urandom_range(sweep_left[stratum] - 1);
+            count = 0;
+            for (int e = 0; e < 16; e++)
+                if (!sweep_done[stratum][e]) begin
+                    if (count == pick)
+                        i = e;
+                    count++;
+                end
+            sweep_done[stratum][i] = 1'b1;
+            sweep_left[stratum]--;
             places--;
             ring_edge = commit_edge + real'(stratum) * ring_period_seen;
             if (i > 0 && clk_rise_after(ring_edge) + real'(i - 1) * period_ns >= ring_edge + ring_period_seen)
