@@ -1008,6 +1008,8 @@ module mca_tb;
     realtime    clk_rise = 0.0;                 // last rising edge of each clock
     realtime    ring_rise = 0.0;
     realtime    ring_period_seen = 0.0;
+    // The places left are flags, because Verilator corrupted a queue in an
+    // array of queues when one of its entries was deleted.
     bit         sweep_done[SWEEP_RING_CYCLES][16]; // by ring cycle and clk edge count
     int         sweep_left[SWEEP_RING_CYCLES];
     logic [7:0] sweep_tag = 8'h01;              // tag of the words now sent
