@@ -5,7 +5,7 @@ Sign-off judges each level on its own constraints and layout. The block still
 has targets that only show across both levels, or that no sign-off check
 measures: timing and clock insertion of the top with its four partitions, the
 scan chains as a whole, the reset state of the control signals, the latency of
-the combine-and-mask loop, the hand-over phases that the testbench's resets
+the combine-and-mask loop, the hand-over steps that the testbench's resets
 meet, the wide TopMetal2 spacing of the top's grid and a clock slew limit, if
 the constraints set one. We check these with our own
 scripts in ``flow/checks`` and ``tests/checks``. Every check fails when an
@@ -39,8 +39,8 @@ input is missing, a tool ends with an error or a report is cut short.
      - latency of the combine-and-mask loop
      - ``make test``, ``make signoff``
    * - ``check-handover-resets``
-     - the reset runs meet their phases of the clock-crossing hand-overs at
-       9.0 and 10.0 ns
+     - each reset run meets every step of both clock-crossing hand-overs
+       with its own reset, at 9.0 and 10.0 ns
      - ``make test``, ``make signoff``
    * - ``check-tm2``
      - TopMetal2 spacing, kit rule TM2.bR
@@ -395,68 +395,238 @@ Resets in the hand-overs
 
 ``tests/checks/handover_probe.sv`` is bound into ``mca_top`` while the
 testbench runs ``main_reset``, ``ring_reset`` and ``both_resets``, once with
-``clk`` at 9.0 ns, today's period, and once at 10 ns, the slower grade. ``ring_clk`` keeps
-its own period in both. The probe reads every register of the two four-phase
-hand-overs in ``top_cdc``. Each state that a hand-over passes through with
-neither reset asserted is a step, numbered in the order seen: 14 for the
-configuration hand-over and 11 for the status hand-over. Each step lies in one
-of four phases:
+``clk`` at 9.0 ns, today's period, and once at 10.0 ns, the slower grade.
+``ring_clk`` keeps its own period in both. The probe reads every register of
+the two four-phase hand-overs in ``top_cdc``. Each state that a hand-over
+passes through with neither reset asserted is a step, numbered in the order
+seen: 14 for the configuration hand-over and 11 for the status hand-over. Each
+step lies in one of four phases:
 
 1. request raised and not yet acknowledged
 2. acknowledged, with the request still high
 3. request dropped, with the acknowledge still high
 4. acknowledge dropped and not yet seen by the requesting side
 
-The probe keeps the state of both hand-overs as each reset pin falls, and the
-run prints the steps and phases that its main, ring and double resets met. Each
-run lists the phases that its own resets must meet (``HANDOVER_<run>`` in the
-Makefile), and a phase that none of them met fails the check. The fault target
-asks ``main_reset`` for phase 1 of the configuration hand-over, which no reset
-meets, and the check failed on that phase alone.
+The probe keeps the state of both hand-overs as each reset pin falls, and
+names the reset main, ring or both by the pins that fell in its time step.
+Each of the three runs ends with a sweep of its own reset kind over every
+rising edge of either clock after a commit (Verification, section Reset
+sweep). The run must meet every step of both hand-overs with that kind, as
+``HANDOVER_<run>`` in the Makefile lists them (``+handover_main_config=1-14``
+and so on), and the clean hand-overs must still give exactly 14 and 11 steps
+(``HANDOVER_STEPS``). A step that none of the kind's resets met, another
+number of steps or a failed bench run fails the check. The six runs go on
+after a failure, and each prints the steps that its resets met.
 
-.. list-table:: Steps and phases met, ``make check-handover-resets``
+``tests/checks/handover_tally.py`` joins the outcome line that the testbench
+prints for each reset of the sweep to the probe's line of the same reset, by
+the time of the fall, and writes the count of each outcome per kind, hand-over
+and step beside the log (``build/checks/rtl/handover/<run>_<period>.tally``).
+It fails when a reset of the sweep has no line of the probe.
+
+The fault target asks ``ring_reset`` at 9.0 ns for step 1 of the configuration
+hand-over under double resets. The run's only double reset is the one at
+power-up, which meets no step because the registers are still unknown, and the
+check failed on that step alone::
+
+   ERROR handover config, both resets: required steps 1, missed 1
+
+.. list-table:: Steps met by each run's own resets, ``make check-handover-resets``
    :header-rows: 1
 
    * - Run
-     - Resets, hand-over
-     - Required phases
-     - 10 ns: steps (phases)
-     - 9.0 ns: steps (phases)
+     - Resets
+     - Configuration, 9.0 ns
+     - Configuration, 10.0 ns
+     - Status, 9.0 ns
+     - Status, 10.0 ns
+     - Bench
    * - ``main_reset``
-     - main, configuration
-     - 2, 3, 4
-     - 6, 7, 10, 12, 14 (2, 3, 4)
-     - 6, 7, 10, 12, 14 (2, 3, 4)
+     - main
+     - 14 of 14
+     - 14 of 14
+     - 11 of 11
+     - 11 of 11
+     - fails at both periods, 12 errors each
    * - ``ring_reset``
-     - ring, configuration
-     - 2, 4
-     - 6, 7, 11, 13, 14 (2, 4)
-     - 6, 7, 11, 12, 14 (2, 4)
-   * - ``ring_reset``
-     - ring, status
-     - 1, 3
-     - 1, 2, 3, 6, 7, 8, 9 (1, 2, 3)
-     - 1, 2, 3, 8, 9 (1, 3)
+     - ring
+     - 14 of 14
+     - 14 of 14
+     - 11 of 11
+     - 11 of 11
+     - passes
    * - ``both_resets``
-     - both, configuration
-     - 2, 3
-     - 6, 9 (2, 3)
-     - 6, 9 (2, 3)
+     - both
+     - 14 of 14
+     - 14 of 14
+     - 11 of 11
+     - 11 of 11
+     - passes
 
-With the delays after a commit in plain ``clk`` cycles, as before they were
-scaled to the ring period, the double resets of ``both_resets`` at 9.0 ns met
-steps 6 and 7 only, and the check failed on phase 3.
+The sweep meets the steps at the same places at both periods, except where the
+status hand-over starts. A place j.i is the i-th ``clk`` edge after the j-th
+ring edge from the commit (Verification, section Reset sweep). The outcomes
+are those of the final run at both periods. Where the two periods differ, both
+are given.
 
-The runs do not reach every phase. No reset meets phase 1 of the configuration
-hand-over, because the main side acknowledges the request within three ``clk``
-cycles, before the ring write of the commit has come back, and the delays count
-from its return. Ring resets never meet phase 3 of the configuration hand-over
-or phase 4 of the status hand-over. Phase 2 of the status hand-over was met at
-10 ns only, by a reset of the configuration loop and not by the status loop. These
-main-side phases last two or three ``clk`` cycles, fewer than the gaps between
-the listed delays, and the status loop counts its delays from a poll of the
-streams every 16 cycles. Denser delays would change the results at 10 ns, so
-they are left to a change of their own.
+.. list-table:: Configuration hand-over
+   :header-rows: 1
+
+   * - Step
+     - State
+     - Phase
+     - Places
+     - Main resets
+     - Ring resets: event after the reset
+   * - 1
+     - ``10001111``
+     - 1
+     - 0.0
+     - set taken again
+     - none
+   * - 2, 3
+     - ``10101111``, ``10111111``
+     - 1
+     - 0.1, 0.2
+     - set taken again
+     - all
+   * - 4
+     - ``10110111``
+     - 2
+     - 0.3 to the last edge of ring cycle 0
+     - set taken again
+     - all
+   * - 5, 6, 7
+     - ``10110011``, ``10110001``, ``10110000``
+     - 2
+     - ring cycles 1, 2 and 3
+     - set taken again
+     - all
+   * - 8, 9, 10
+     - ``01110000``, ``01010000``, ``01000000``
+     - 3
+     - 4.0, 4.1, 4.2
+     - set taken again
+     - all
+   * - 11
+     - ``01001000``
+     - 4
+     - 4.3 to the last edge of ring cycle 4
+     - set taken again
+     - all
+   * - 12
+     - ``01001100``
+     - 4
+     - ring cycle 5
+     - set taken again
+     - all
+   * - 13
+     - ``01001110``
+     - 4
+     - ring cycle 6
+     - **set lost** (6 of 6)
+     - 1 of 6 at 9.0 ns, all at 10.0 ns
+   * - 14
+     - ``01001111``
+     - 4
+     - ring cycle 7
+     - **set lost** (6 of 6)
+     - none at 9.0 ns, 1 of 6 at 10.0 ns
+
+The state is ``config_request``, ``config_release``, the two stages of the
+request synchronizer, ``config_acknowledge_low``, the two stages of its
+synchronizer and ``config_acknowledge_low_seen``.
+
+.. list-table:: Status hand-over, started by the commit's event
+   :header-rows: 1
+
+   * - Step
+     - State
+     - Phase
+     - Places, 9.0 ns
+     - Places, 10.0 ns
+     - Ring resets: event after the reset
+   * - 1
+     - ``100111``
+     - 1
+     - last edge of ring cycle 3
+     - 4.2 to the last edge of ring cycle 4
+     - all
+   * - 2, 3
+     - ``110111``, ``111111``
+     - 1
+     - ring cycles 4 and 5
+     - ring cycles 5 and 6
+     - all
+   * - 4
+     - ``111011``
+     - 2
+     - 6.0
+     - 7.0
+     - all
+   * - 5, 6
+     - ``111001``, ``111000``
+     - 2
+     - 6.1, 6.2
+     - 7.1, 7.2
+     - none
+   * - 7
+     - ``011000``
+     - 3
+     - 6.3 to the last edge of ring cycle 6
+     - 7.3 to the last edge of ring cycle 7
+     - none
+   * - 8, 9
+     - ``001000``, ``000000``
+     - 3
+     - ring cycles 7 and 8, 9 too at the latest phases
+     - ring cycles 8 and 9
+     - none
+   * - 10, 11
+     - ``000100``, ``000110``
+     - 4
+     - 10.0, 10.1 at the latest phases
+     - 10.0, 10.1
+     - none
+
+The state is ``status_request``, the two stages of its synchronizer,
+``status_acknowledge_low`` and the two stages of its synchronizer.
+
+As a main reset fell, ``COMMIT`` read 1 at every place up to ring cycle 7 and
+0 from ring cycle 8 on. Main resets in configuration steps 1 to 12 hand the
+set over again, as the interface notes require. In steps 13 and 14 the main
+side had dropped its acknowledge before the reset. The ring side sees it
+dropped and ends the hand-over before it sees the main side in reset, so it
+never raises the request again. The reset clears the configuration that the
+main domain had applied, no outcome of the set reaches ``STATUS`` and
+``COMMIT`` reads 0, so ``main_reset`` fails there. The status steps that fall
+in the same two ring cycles show the same loss.
+
+A ring reset lets the cut set's event reach ``STATUS`` afterwards in
+configuration steps 2 to 12 and status steps 1 to 4. In configuration step 1
+the request drops before the main side samples it, and from status step 5 on
+the event had reached ``STATUS`` before the reset cleared it. Double resets
+never let an event through.
+
+At 9.0 ns and the early phases, status step 1 lies only at the last ``clk``
+edge of ring cycle 3. At the latest phases the whole status hand-over comes one
+ring cycle later. The phase strata of the sweep allow for both.
+
+What the sweep does not reach:
+
+- A reset falls once in each interval between two edges, between a tenth and
+  a half of the way to the next edge. No reset falls on an edge, and commits
+  whose span has a ring edge within 20 ps of a ``clk`` edge are skipped.
+- Only the states of clean hand-overs are steps. A second reset while a cut
+  hand-over recovers, for example during the request that a main reset
+  raises again, is not swept.
+- The status hand-over is swept only in its place after the commit's event, so
+  each reset meets one pairing of a configuration step with a status step.
+  Status hand-overs started by a stream error or a ``SYMBOLS`` report are met
+  only by the delays after a short symbol in ``ring_reset`` and by chance.
+- Every reset lasts its minimum length.
+- Each place is met once, at one phase between the clocks, and the places of
+  a ring cycle all take their phase from one twelfth of the ``clk`` period.
 
 TopMetal2 spacing
 -----------------

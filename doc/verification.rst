@@ -52,9 +52,8 @@ The resets that ``main_reset``, ``ring_reset`` and ``both_resets`` place after a
 commit or a short symbol are listed in ``clk`` cycles at four to a ``ring_clk``
 cycle. The hand-overs are paced mostly by ``ring_clk``, so the testbench scales
 each delay by the ring period over four ``clk`` periods and rounds it to whole
-cycles. At 10 ns the delays stay as listed. At 9 ns the resets still meet the
-phases of the hand-overs that each run requires, which they missed with the
-delays in plain ``clk`` cycles (Own checks, section Resets in the hand-overs).
+cycles. At 10 ns the delays stay as listed. The sweep at the end of each of
+these runs meets every step of both hand-overs (section Reset sweep).
 
 A run ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line. Each failed
 check prints a line starting with ``ERROR`` that names the check, the cycle and
@@ -178,17 +177,20 @@ Runs
        ``rst_n`` at nine delays after a commit, and the first stream word
        after the reset starting a symbol; a short symbol zero to six cycles
        before ``rst_n``; ``rst_n`` after three cells of ``workload`` with two
-       records held at the port, then ``workload`` again as from power-up
+       records held at the port, then ``workload`` again as from power-up;
+       the sweep of ``rst_n``
    * - ``ring_reset``
      - ``sinr``
      - ``ring_rst_n`` alone in mid-traffic with a frame in flight, and held
        across a symbol start, with every result word checked; a frame in the
        first cycle after the reset, and one that starts inside it; the reset at
-       nine delays after a commit and after a status event
+       nine delays after a commit and after a status event; the sweep of
+       ``ring_rst_n``
    * - ``both_resets``
      - ``sinr``
      - both resets together in mid-traffic, reset values after them, the case
-       run again; both resets at three delays after a commit
+       run again; both resets at three delays after a commit; the sweep of
+       both resets
 
 Runs that play a case more than once first commit a set with every slot
 invalid and then the case's set, so each slot's window and RSRP start afresh.
@@ -199,12 +201,15 @@ on every antenna and the one before that has left the result port, so result
 stalls and skew never cost a capture.
 
 Outcomes that the interface notes leave open are accepted either way and
-printed: a reset that meets a hand-over after the main domain has taken the set
-may lose it, and an event that meets a ring reset may or may not reach
-``STATUS``. A set that is still being requested must be applied after a main
-reset, and a ring reset must never hand the main domain a cleared set, so the
-first record after such a reset must match the case. A status hand-over cut by
-a ring reset must work again for the next event.
+printed: whether a set cut by a ring reset is applied, and whether an event
+that meets a reset reaches ``STATUS``. A set that is still being requested must
+be applied after a main reset, and a ring reset must never hand the main domain
+a cleared set, so the first record after such a reset must match the case. A
+status hand-over cut by a ring reset must work again for the next event. The
+delays after a commit in ``main_reset`` also accept a set lost to a main reset
+once the main domain has taken it, although the interface notes (section
+Resets) require it to be taken again while ``COMMIT`` reads 1. The sweep judges
+main resets by that rule.
 
 A commit in the last symbol of ``streams`` is written once the symbol is
 captured on every antenna, the previous symbol has left the result port and
@@ -229,8 +234,184 @@ from power-up, profile words included.
 We run twelve entries, the most that the sign-off takes: ``cases`` in place
 of the four single runs it holds, the nine other runs, and ``stall`` and
 ``streams`` again with a second seed. The single runs stay available for a
-run by hand. All twelve take about 860,000 ``clk`` cycles, the longest
-(``main_reset``) about 180,000.
+run by hand. All twelve take about 990,000 ``clk`` cycles at 9.0 ns, the
+longest (``main_reset``) about 217,000. The sweeps add 36,000 to ``main_reset``
+and 42,000 each to ``ring_reset`` and ``both_resets``.
+
+Reset sweep
+-----------
+
+``main_reset``, ``ring_reset`` and ``both_resets`` end with a sweep of their own
+reset over both hand-overs of ``top_cdc``. The resets are ``rst_n`` alone for 4
+``clk`` cycles, ``ring_rst_n`` alone for 4 ``ring_clk`` cycles, or both falling
+at the same instant and each released after its own 4 cycles (interface
+notes, section Resets). The sweep comes after the other parts of the run,
+which keep their behaviour.
+
+Each reset follows a commit. The ring edge at which the node takes the
+commit's third byte starts the count. Place j.i is the i-th ``clk`` edge after
+the j-th ring edge from it, and j.0 is that ring edge itself. Places 0.0 to
+11.5 hold every rising edge of either clock in the 12 ring cycles after the
+commit. Both hand-overs, the status one started by the commit's event
+included, are over by ring cycle 11 at both periods (Own checks, section
+Resets in the hand-overs). A run makes 72 resets, six places in each ring
+cycle. A place past the last ``clk`` edge of its ring cycle at the commit's
+phase takes that last edge instead, so the last edge is met at every phase
+(6 places at 9.0 ns, 12 at 10.0 ns). Each reset falls at a random point
+between a tenth and a half of the way from its edge to the next edge of either
+clock, and is released after exactly its length in periods of its own clock.
+
+Random start
+~~~~~~~~~~~~
+
+Before each commit the testbench draws, from ``$urandom``:
+
+- one to three register changes, each among ``CTRL`` (``ENABLE`` 1 in three
+  cases of four, ``PROFILE`` random), ``THRESH`` (any value), ``ACC_LEN`` (0
+  to 10) and one slot's ID (0 to 503) with its valid bit (set in two cases of
+  three)
+- in one case of four, a set that the main domain refuses: a valid slot's ID
+  copied into another slot, both made valid (``DUPLICATE``), or a valid slot
+  with an ID from 504 to 511 (``RANGE``). Otherwise every slot that would make
+  the set refused is made invalid. Between 10 and 26 of the 72 commits of a
+  run were refused.
+- in one case of two, 32 to 160 words of one non-reference tag on each
+  antenna, zero to two idle cycles apart, queued before the commit so that
+  they stream across the reset
+- a wait of 0 to 15 ``clk`` cycles
+- the commit edge, below
+
+The register changes build on those of the commit before, and a ring reset
+takes them back to the reset values. ``STATUS`` is cleared before each commit.
+
+The commit frame goes out on ring edges, so a delay shorter than a ring cycle
+does not move the phase between the clocks at the commit. The testbench
+chooses the commit edge instead. The phase is the time from the commit edge to
+the next ``clk`` edge, and the ``clk`` period is cut into 12 strata, one for
+each ring cycle of the sweep. After the random wait the testbench takes the
+first ring edge whose phase lies in a stratum j that still has places left,
+and sweeps a place of ring cycle j, drawn at random among those left. It skips
+an edge when a ring edge of the swept span would lie within 20 ps of a ``clk``
+edge. The phase thus grows with j. The status hand-over starts a fixed number
+of ``clk`` cycles after the commit, so its steps move by one ring cycle as the
+phase crosses some value, and a step that moves is met on one side of the move
+or the other. The phase moves by 4.01 ns a ring cycle at 9.0 ns and by 13 ps
+at 10.0 ns, but the places before a commit move it across several strata at
+either period. The phases spread over their strata (quartiles of the place in
+the stratum at 0.27, 0.55 and 0.82 of its width at 9.0 ns and 0.31, 0.50 and
+0.84 at 10.0 ns in ``ring_reset``), and the search took 120 to 260 ring edges a
+run at 9.0 ns and 1,140 to 1,270 at 10.0 ns, most of them for the last strata.
+
+``+seed`` (7, 11 and 13 for the three runs) seeds ``$urandom`` at time 0, and
+every draw of the run, the sweep's included, comes from it in a fixed order,
+so a run repeats exactly in one simulator. Verilator and the simulator named
+in tools/ draw different numbers, so they meet the same places from different
+start states.
+
+After each reset
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Accesses at the release
+     - Outcome required
+   * - ``rst_n``
+     - the four antennas offer a word from the last ``clk`` edge that the reset
+       holds, which must not be taken while ``ant_ready`` is low and must be
+       taken at the first edge with ``ant_ready`` high; a read of ``COMMIT``
+       served at the ring edge that ends the reset's ring cycle, and a clear
+       of ``STATUS`` behind it, in flight across the release
+     - with ``COMMIT`` bit 0 at 1 as the reset fell, the set is taken again
+       and ``STATUS`` shows its outcome (``APPLIED``, ``DUPLICATE`` or
+       ``RANGE``) and nothing else within 34 ring cycles of ``COMMIT``
+       clearing; with bit 0 at 0, ``STATUS`` stays clear; ``THRESH`` keeps its
+       value
+   * - ``ring_rst_n``
+     - a write of ``THRESH`` whose first byte the node takes on the third edge
+       after the release, the first edge at which it serves
+     - ``THRESH`` reads the value written and ``ACC_LEN`` its reset value;
+       whether the cut set's outcome reaches ``STATUS`` is free and printed,
+       and ``STATUS`` may show no other bit
+   * - both
+     - both of the above
+     - as for ``ring_rst_n``
+
+After every reset ``COMMIT`` must then clear within 40 reads. A commit of a
+changed set must show its outcome, and only that, in ``STATUS`` within 34 ring
+cycles of its reply, 32 for the status hand-over and two for the main domain to
+take and check the set. A tag change after one or more words of a
+non-reference tag must set ``SHORT`` within 33 ring cycles of the word being
+taken. The longest times measured were 15 and 10 ring cycles.
+
+For a reset in ring cycles 0 and 1 the read of ``COMMIT`` is served at the
+third ring edge, because the commit frame is in the way. A hand-over still in
+progress then was in progress at the reset. The clear of ``STATUS`` is served
+three ring edges after the read. That is after the last edge at which an event
+from before the reset can reach ``STATUS`` (the first ring edge after the fall)
+and, as measured, 4 to 6 ring cycles before the event of a set taken again. So
+the sweep does not tell whether an event in flight at a main reset reached
+``STATUS``. For ring and double resets it does.
+
+Each reset prints a line such as ``sweep ring at 45844.497 ns, place 4.4,
+commit phase 3.578 ns: event in STATUS after the reset``, and each sweep ends
+with three lines on its resets, refused sets, traffic, phases and the longest
+times to an event. The hand-over check joins the lines to the probe's steps
+(Own checks, section Resets in the hand-overs), which gives the outcomes per
+step.
+
+Main resets in the last two steps of the configuration hand-over (ring cycles
+6 and 7 after the commit) lose the set while ``COMMIT`` reads 1, against the
+interface notes. ``main_reset`` therefore fails, at 9.0 and 10.0 ns and in the
+sign-off's bench, with 12 errors of this one kind, and stays in as a listed
+miss. The delays after a commit had met the last of these steps once and
+accepted the loss. Ring and double resets pass at every place.
+
+Where the runs run
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - What runs
+     - Time measured
+   * - the sign-off's bench (``--only design,bench``), also within both
+       levels' sign-off
+     - the twelve entries of ``design.json`` in Verilator at 9.0 ns, without
+       the probe. The partition's configuration runs the same bench with its
+       mutants in ``dut.u_ant0``.
+     - 204 s with the build. The twelve runs take 15.2 s of simulation, 12.4 s
+       before the sweeps in the same session. ``main_reset`` takes 2.0 s,
+       ``ring_reset`` 1.2 s and ``both_resets`` 0.9 s (1.8, 0.8 and 0.6 s
+       before, the least of five runs each).
+   * - ``make check-handover-resets`` and its fault target
+     - the three reset runs with the probe at 9.0 and 10.0 ns, in the
+       simulator named in tools/ with 4 threads
+     - 46 s and 6 s
+   * - ``make test``, as CI runs it
+     - the model's tests, the top's function sign-off (lock, design, bench,
+       mutants and coverage), the partition's flow through global placement,
+       the early sign-off of both levels, the floorplan check and the quick own
+       checks, the two targets above among them
+     - the function sign-off without mutants took 8 min 0 s with 4 jobs, and
+       the top's mutants 4 min 20 s, ending at the failing run. The rest was
+       not timed here.
+   * - ``make signoff``
+     - both levels' full sign-off, whose bench runs the twelve entries on the
+       RTL, on the synthesized and final netlists from four starts each, and
+       for each mutant, then the own checks on the routed netlists,
+       ``check-handover-resets`` among them
+     - not run here
+
+While ``main_reset`` fails, the sign-off's bench fails, its coverage check
+stops with an error, because it takes coverage from passing runs only, and its
+mutant check stops before the first mutant, because every run must pass with
+none. With the one failing check of ``main_reset`` turned into a printed line
+for a trial that was not committed, the top's mutants took 12 min 17 s with 4
+jobs (735 s for the check) and gave 90% of all and 95% in control, with the
+same four survivors as release 1.3's draw (3, 20, 27 and 94).
 
 Shared pilots
 -------------
@@ -418,9 +599,9 @@ Plan review findings
    * - 5
      - Configuration snapshot tears and waits on the ring domain
      - ``streams`` (ring writes and a commit in mid-symbol), ``config``
-       (repeated and out-of-range IDs), ``ring_reset`` (resets in the phases
-       of both hand-overs that Own checks, section Resets in the hand-overs,
-       lists, and held across a symbol start), ``main_reset``,
+       (repeated and out-of-range IDs), ``ring_reset`` (resets in every step
+       of both hand-overs, section Reset sweep, and held across a symbol
+       start), ``main_reset``,
        ``both_resets``
    * - 6
      - Partition reset register neither asynchronous nor bypassed in test mode

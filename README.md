@@ -156,10 +156,13 @@ What is open:
   4 survivors, three covered by our own proofs (`make check-mutant-proofs`);
   the partition's leaves 8, without a proof. Both draws pass their bars with
   the main bench alone.
-- The bench's resets don't meet every phase of the hand-overs: no run meets
-  phase 1 of the configuration hand-over, and the ring resets never meet
-  phase 3 of the configuration hand-over or phase 4 of the status hand-over
-  (doc/checks.rst, Resets in the hand-overs).
+- A main reset in the last two steps of the configuration hand-over loses
+  the committed set while `COMMIT` still reads 1, which the interface notes
+  (section Resets) do not allow. The bench's `main_reset` fails on it at 9.0
+  and 10.0 ns, in the sign-off's bench and in `make check-handover-resets`
+  (Own checks, section Resets in the hand-overs). The RTL is unchanged. The
+  reset runs otherwise meet every step of both hand-overs with their own
+  resets.
 - Not run: density at either level (fill and density are the chip's), a flat
   DRC of partitions and top in one deck, a dynamic IR analysis, and a
   differential run of 1.2's RTL beside 1.3's. The extra DRC rules are not
