@@ -339,9 +339,9 @@ After each reset
      - as for ``ring_rst_n``
 
 After every reset ``COMMIT`` must then clear within 40 reads. A commit of a
-changed set must show its outcome, and only that, in ``STATUS`` within 34 ring
-cycles of its reply, 32 for the status hand-over and two for the main domain to
-take and check the set. A tag change after one or more words of a
+changed set must show its outcome, and only that, in ``STATUS`` within 36 ring
+cycles of its reply, 32 for the status hand-over and four for the main domain
+to take, check and apply the set. A tag change after one or more words of a
 non-reference tag must set ``SHORT`` within 33 ring cycles of the word being
 taken. The longest times measured were 15 and 10 ring cycles.
 

@@ -1379,9 +1379,11 @@ module mca_tb;
         burst_send();
         event_cycle = ring.ring_cycle;
         poll_commit_clear({what, ", fresh commit"}, clear_cycle);
-        poll_status(expected_bits, event_cycle + 34, value, seen_cycle);
-        if (value != expected_bits || seen_cycle > event_cycle + 34)
-            fail($sformatf("%s: STATUS reads %02h %0d ring cycles after a fresh commit, expected %02h within 34", what,
+        // 32 ring cycles for the hand-over of the event and four for the main
+        // domain to take, check and apply the set
+        poll_status(expected_bits, event_cycle + 36, value, seen_cycle);
+        if (value != expected_bits || seen_cycle > event_cycle + 36)
+            fail($sformatf("%s: STATUS reads %02h %0d ring cycles after a fresh commit, expected %02h within 36", what,
                            value, seen_cycle - event_cycle, expected_bits));
         if (seen_cycle - event_cycle > commit_latency_most)
             commit_latency_most = seen_cycle - event_cycle;
