@@ -382,8 +382,9 @@ Where the runs run
      - the twelve entries of ``design.json`` in Verilator at 9.0 ns, without
        the probe. The partition's configuration runs the same bench with its
        mutants in ``dut.u_ant0``.
-     - 204 s with the build. The twelve runs take 15.2 s of simulation, 12.4 s
-       before the sweeps in the same session. ``main_reset`` takes 2.0 s,
+     - 204 s with the build. The twelve runs took 13.1 and 15.2 s of
+       simulation in two checks, and 12.4 s before the sweeps in the same
+       session. ``main_reset`` takes 2.0 s,
        ``ring_reset`` 1.2 s and ``both_resets`` 0.9 s (1.8, 0.8 and 0.6 s
        before, the least of five runs each).
    * - ``make check-handover-resets`` and its fault target
