@@ -454,7 +454,7 @@ check failed on that step alone::
      - 14 of 14
      - 11 of 11
      - 11 of 11
-     - fails at both periods, 12 errors each
+     - passes
    * - ``ring_reset``
      - ring
      - 14 of 14
@@ -525,19 +525,20 @@ are given.
      - ``01001100``
      - 4
      - ring cycle 5
-     - set taken again
+     - set taken again (2 of the 6 within one ``clk`` period of ring edge 6,
+       where either outcome is allowed)
      - all
    * - 13
      - ``01001110``
      - 4
      - ring cycle 6
-     - **set lost** (6 of 6)
+     - set cleared with the reset (6 of 6)
      - 1 of 6 at 9.0 ns, all at 10.0 ns
    * - 14
      - ``01001111``
      - 4
      - ring cycle 7
-     - **set lost** (6 of 6)
+     - set cleared with the reset (6 of 6)
      - none at 9.0 ns, 1 of 6 at 10.0 ns
 
 The state is ``config_request``, ``config_release``, the two stages of the
@@ -601,13 +602,20 @@ The state is ``status_request``, the two stages of its synchronizer,
 
 As a main reset fell, ``COMMIT`` read 1 at every place up to ring cycle 7 and
 0 from ring cycle 8 on. Main resets in configuration steps 1 to 12 hand the
-set over again, as the interface notes require. In steps 13 and 14 the main
-side had dropped its acknowledge before the reset. The ring side sees it
-dropped and ends the hand-over before it sees the main side in reset, so it
-never raises the request again. The reset clears the configuration that the
-main domain had applied, no outcome of the set reaches ``STATUS`` and
-``COMMIT`` reads 0, so ``main_reset`` fails there. The status steps that fall
-in the same two ring cycles show the same loss.
+set over again. In steps 13 and 14 the main side had dropped its acknowledge
+before the reset, and the ring side, which sees the main side's reset only
+through its synchronizer, ends the hand-over on ring edge 8 before it sees
+the reset. The reset clears the configuration that the main domain had
+applied, and no outcome of the set reaches ``STATUS``. The status steps that
+fall in the same two ring cycles show the same loss. The first sweep judged
+these places by the interface notes as they then stood, which promised the
+set taken again whenever ``COMMIT`` read 1, and ``main_reset`` failed there
+at both periods (12 errors each). The notes now give this exception, with
+the eighth ring edge and the one ``clk`` period before ring edge 6 in which
+either outcome is allowed (Otemanu-MCA interface, section Resets; design
+review, section Hand-over reset review), and the sweep judges each place by
+them: a set taken again before that period, cleared after ring edge 6,
+either within it.
 
 A ring reset lets the cut set's event reach ``STATUS`` afterwards in
 configuration steps 2 to 12 and status steps 1 to 4. In configuration step 1

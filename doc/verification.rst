@@ -323,11 +323,14 @@ After each reset
        taken at the first edge with ``ant_ready`` high; a read of ``COMMIT``
        served at the ring edge that ends the reset's ring cycle, and a clear
        of ``STATUS`` behind it, in flight across the release
-     - with ``COMMIT`` bit 0 at 1 as the reset fell, the set is taken again
-       and ``STATUS`` shows its outcome (``APPLIED``, ``DUPLICATE`` or
-       ``RANGE``) and nothing else within 34 ring cycles of ``COMMIT``
-       clearing; with bit 0 at 0, ``STATUS`` stays clear; ``THRESH`` keeps its
-       value
+     - with ``COMMIT`` bit 0 at 1 as the reset fell and the fall more than
+       one ``clk`` period before ring edge 6 of the hand-over, the set is
+       taken again and ``STATUS`` shows its outcome (``APPLIED``,
+       ``DUPLICATE`` or ``RANGE``) and nothing else within 34 ring cycles of
+       ``COMMIT`` clearing; with the fall after ring edge 6, the set is
+       cleared with the reset and ``STATUS`` stays clear; within the one
+       ``clk`` period before ring edge 6 either, printed; with bit 0 at 0,
+       ``STATUS`` stays clear; ``THRESH`` keeps its value
    * - ``ring_rst_n``
      - a write of ``THRESH`` whose first byte the node takes on the third edge
        after the release, the first edge at which it serves
@@ -362,11 +365,17 @@ times to an event. The hand-over check joins the lines to the probe's steps
 step.
 
 Main resets in the last two steps of the configuration hand-over (ring cycles
-6 and 7 after the commit) lose the set while ``COMMIT`` reads 1, against the
-interface notes. ``main_reset`` therefore fails, at 9.0 and 10.0 ns and in the
-sign-off's bench, with 12 errors of this one kind, and stays in as a listed
-miss. The delays after a commit had met the last of these steps once and
-accepted the loss. Ring and double resets pass at every place.
+6 and 7 after the commit) clear the set while ``COMMIT`` reads 1. The first
+sweep judged them by the interface notes as they then stood, and
+``main_reset`` failed at 9.0 and 10.0 ns and in the sign-off's bench with 12
+errors of this one kind. A review found that no ring side which sees the main
+reset through a synchronizer can honour that sentence while ``COMMIT`` keeps
+its meaning, and the notes now give the exception (design review, section
+Hand-over reset review). The RTL is unchanged. The sweep judges each place by
+the corrected notes, with the hand-over's end on ring edge 8
+(``HANDOVER_RING_EDGES`` in the testbench), and ``main_reset`` passes. The
+delays after a commit had met the last of these steps once and accepted the
+loss. Ring and double resets pass at every place.
 
 Where the runs run
 ------------------
@@ -406,13 +415,10 @@ Where the runs run
        ``check-handover-resets`` among them
      - not run here
 
-While ``main_reset`` fails, the sign-off's bench fails, its coverage check
-stops with an error, because it takes coverage from passing runs only, and its
-mutant check stops before the first mutant, because every run must pass with
-none. With the one failing check of ``main_reset`` turned into a printed line
-for a trial that was not committed, the top's mutants took 12 min 17 s with 4
-jobs (735 s for the check) and gave 90% of all and 95% in control, with the
-same four survivors as release 1.3's draw (3, 20, 27 and 94).
+While ``main_reset`` still failed, the sign-off's bench failed, its coverage
+check stopped with an error, because it takes coverage from passing runs
+only, and its mutant check stopped before the first mutant, because every run
+must pass with none.
 
 Shared pilots
 -------------

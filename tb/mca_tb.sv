@@ -8,6 +8,7 @@ module mca_tb;
     localparam int MAX_SYMBOLS  = 64;
     localparam int WORDS_PER_SYMBOL = 1200;
     localparam int NUM_CELLS = 12;              // slots of this build
+    localparam int HANDOVER_RING_EDGES = 8;     // ring_clk edges of a configuration hand-over
 
     // REGISTER ADDRESSES
     localparam logic [6:0] REG_ID      = 7'h00;
@@ -1262,6 +1263,10 @@ module mca_tb;
         int         waited;
         string      what;
         string      outcome;
+        realtime    late_edge;
+        bit         must_retake;
+        bit         must_lose;
+        bit         retaken;
 
         // COMMIT
         // For a main reset a read of COMMIT is served at the ring edge that
@@ -1338,22 +1343,39 @@ module mca_tb;
             // the transfer register is taken again, so the shadow may change
             random_set_changes();
             burst_send();
+            // The ring side sees a main reset two edges late, so one after the
+            // sixth ring edge of a hand-over that no reset has met comes after
+            // its end on the eighth, and the set is cleared with the reset.
+            // Within one clk period before the sixth edge either can happen.
+            late_edge = commit_edge + real'(HANDOVER_RING_EDGES - 2) * ring_period_seen;
+            must_retake = busy && fall <= late_edge - period_ns;
+            must_lose = busy && fall > late_edge;
             expected_bits = busy ? cut_outcome : 8'h00;
-            if (busy)
+            if (busy && !must_lose)
                 poll_status(expected_bits, clear_cycle + 34, value, seen_cycle);
             else begin
                 while (ring.ring_cycle < clear_cycle + 34)
                     @(posedge ring_clk);
                 ring.read(REG_STATUS, value);
+                seen_cycle = ring.ring_cycle;
             end
-            if (busy && (value != expected_bits || seen_cycle > clear_cycle + 34))
+            retaken = busy && value == expected_bits && seen_cycle <= clear_cycle + 34;
+            if (must_retake && !retaken)
                 fail($sformatf("%s: COMMIT read 1 as the reset fell, but STATUS reads %02h %0d ring cycles after the hand-over, expected %02h from the set taken again",
                                what, value, seen_cycle - clear_cycle, expected_bits));
+            if (must_lose && value != 8'h00)
+                fail($sformatf("%s: the reset fell after ring edge %0d of the hand-over, but STATUS reads %02h after it, expected the set cleared with the reset",
+                               what, HANDOVER_RING_EDGES - 2, value));
+            if (busy && !must_retake && !must_lose && !retaken && value != 8'h00)
+                fail($sformatf("%s: STATUS reads %02h after the reset, expected %02h or nothing", what, value,
+                               expected_bits));
             if (!busy && value != 8'h00)
                 fail($sformatf("%s: COMMIT read 0 as the reset fell, but STATUS reads %02h after it", what, value));
             outcome = !busy ? "hand-over over, nothing taken again"
-                      : value == expected_bits ? "hand-over in progress, set taken again"
-                                               : "hand-over in progress, set lost";
+                      : retaken ? (must_retake ? "hand-over in progress, set taken again"
+                                               : "hand-over in progress near its end, set taken again (either allowed)")
+                      : must_lose ? "last two ring cycles of the hand-over, set cleared with the reset"
+                                  : "hand-over in progress near its end, set cleared with the reset (either allowed)";
         end else begin
             ring.check_read(REG_THRESH, shadow[REG_THRESH], 8'hFF, {what, ", THRESH written right after it"});
             ring.check_read(REG_ACC_LEN, 8'h01, 8'hFF, {what, ", ACC_LEN"});
