@@ -325,6 +325,16 @@ def full_scale_pilots(cell_id, tag, pattern):
     if pattern == "matched":
         i = np.where(s0 < 0, -32768, 32767)
         q = np.where(s1 < 0, -32768, 32767)
+    elif pattern == "edge":
+        # LS of -32,766 in I on even pilots and in Q on odd pilots. Forward stage 0
+        # pairs pilots m and m + 128, so it halves sums of both components to
+        # -32,766, one above its lower clamp, where a clamp set even a little
+        # higher would act.
+        even = np.arange(mca.PILOTS) % 2 == 0
+        value_i = np.where(even, -32766, 0)
+        value_q = np.where(even, 0, -32766)
+        i = value_i * s0 - value_q * s1
+        q = value_i * s1 + value_q * s0
     else:
         i = np.full(mca.PILOTS, -32768)
         q = np.full(mca.PILOTS, -32768)
@@ -343,6 +353,8 @@ def case_fullscale(rng):
     symbols.append(fixed_symbol(tag, full_scale_pilots(14, tag, "corner")))
     tag = mca.make_tag(2, 0)
     symbols.append(fixed_symbol(tag, np.zeros(mca.SUBCARRIERS, dtype=np.int64)))
+    tag = mca.make_tag(2, 4)
+    symbols.append(fixed_symbol(tag, full_scale_pilots(14, tag, "edge")))
     config = list_config(cells, ctrl=mca.CTRL_ENABLE | mca.CTRL_PROFILE, acc_len=1)
     return symbols, mca.config_writes(config)
 
