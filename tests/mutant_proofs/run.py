@@ -7,7 +7,8 @@ every other unit cut out), and the mutation as exact text edits of copies of
 the RTL. For an entry of kind "equivalent" the script builds a miter of the
 original and the mutated scope and proves, with no bound, that no output of
 the scope ever differs. An entry of kind "property" proves an assertion on the
-original scope alone; an equivalence proof that assumes something about its
+scope alone, or on an edited copy of it where the entry has edits (a bad input
+of the fault table); an equivalence proof that assumes something about its
 cut-out neighbours names the property entry that guarantees it.
 
 Cut-out units become free inputs (their outputs, shared by both copies) and
@@ -79,7 +80,7 @@ def write_sources(entry, variant, folder):
     os.makedirs(folder, exist_ok=True)
     edits = {}
     copies = []
-    if variant == "gate":
+    if variant == "gate" or entry["kind"] == "property":
         for edit in entry.get("edit", []):
             edits.setdefault(edit["file"], []).append(edit)
         copies = entry.get("copy", [])
