@@ -623,15 +623,15 @@ check-mutant-proofs:
 	python3 tests/mutant_proofs/run.py --out $(MUTANT_PROOF_DIR)/proofs --timeout $(MUTANT_PROOF_TIMEOUT_S) \
 	  | tee $(MUTANT_PROOF_DIR)/summary.txt
 
-# An observable change and a false property must both end with a counterexample.
+# Every bad input, observable changes and false properties, must end with a counterexample.
 check-mutant-proofs-fault:
 	@mkdir -p $(MUTANT_PROOF_DIR)
 	@if python3 tests/mutant_proofs/run.py --table tests/cases/mutant_proofs/proofs.toml \
 	  --out $(MUTANT_PROOF_DIR)/fault --timeout 600 > $(MUTANT_PROOF_DIR)/fault.txt 2>&1; then \
 	  echo "the mutant proofs proved a bad input"; cat $(MUTANT_PROOF_DIR)/fault.txt; exit 1; fi
-	@test "$$(grep -c 'NOT PROVED (FAIL)' $(MUTANT_PROOF_DIR)/fault.txt)" -eq 2 \
-	  || { echo "the mutant proofs failed the bad inputs, but not both with a counterexample:"; cat $(MUTANT_PROOF_DIR)/fault.txt; exit 1; }
-	@echo "both bad inputs ended with a counterexample"
+	@test "$$(grep -c 'NOT PROVED (FAIL)' $(MUTANT_PROOF_DIR)/fault.txt)" -eq "$$(grep -c '^\[\[proof\]\]' tests/cases/mutant_proofs/proofs.toml)" \
+	  || { echo "the mutant proofs failed the bad inputs, but not all with a counterexample:"; cat $(MUTANT_PROOF_DIR)/fault.txt; exit 1; }
+	@echo "every bad input ended with a counterexample"
 
 .PHONY: check-mutant-proofs check-mutant-proofs-fault
 
