@@ -566,8 +566,9 @@ The function sign-off's mutant check replaces a mutant that changes no output
 by another draw when its own proof shows that. On the whole top that proof
 ends after 20 s of CPU, and the five survivors of release 1.1's draw stayed
 undecided (signoff/pending, ``mca_top:mutants``, reason starting 'tool:').
-This check stands in for it on those five, and on nothing else: it does not
-draw mutants and does not judge the bench.
+This check stands in for it on those five, and on mutant 0 of release 1.3's
+partition draw, whose proof the sign-off cannot make because the bank SRAMs
+are cut out. It does not draw mutants and does not judge the bench.
 
 ``tests/mutant_proofs/run.py`` reads ``tests/mutant_proofs/proofs.toml``. Each
 entry names a mutant, a scope (a module of the RTL, with the units that the
@@ -586,28 +587,45 @@ through the design's own reset synchronizer.
 - ``equivalent``: a miter of the RTL and the mutated RTL; ABC's signal
   correspondence and then PDR prove that no output of the scope, and no
   register but the mutated one and the clock gates' latches, ever differs.
-- ``property``: an assertion on the RTL alone. For ``excess`` and for the
-  ``busy`` mutant the entry's ``argument`` says why the property makes the
-  mutant change nothing; the ``busy`` invariant is proved by 4-step induction
-  (one clock, no clock gate in its scope) with the steps it needs asserted
-  and proved with it.
+- ``property``: an assertion on the RTL alone. For ``excess``, for the
+  ``busy`` mutant and for the clamp of ``direct_word`` the entry's
+  ``argument`` says why the property makes the mutant change nothing; the
+  ``busy`` invariant is proved by 4-step induction (one clock, no clock gate
+  in its scope) with the steps it needs asserted and proved with it.
 - ``write_bank_never_reset`` assumes that no head tap reaches the profile
   before the first cell start after a main reset, and
   ``head_valid_after_cell_start`` proves that on the sequencer, the combiner
   and the partitions' command and tap units. A run that leaves the second out
   fails the first.
+- ``forward_sums_above_clamp`` needs ``bank_writes_clean``. The banks' read
+  data are free inputs. ``bank_writes_clean`` shows that no word written to
+  a bank holds -32,768 in a half. ``forward_sums_above_clamp`` shows that
+  every read of a forward butterfly is made and finds a word written since
+  the last reset (tracked from the banks' pins in the monitor), assumes
+  clean data in the cycle after such a read, and bounds every forward sum
+  at -65,534. That a bank returns the word last written is the one step
+  that no proof here checks. ``forward_sums_above_clamp`` runs by 3-step
+  induction, with the transform's pipeline, the load's progress and the
+  filling of both banks asserted and proved with the claim.
 
 Only the prover's PASS passes; a counterexample, a time-out (30 minutes an
 entry), an edit whose text is not found exactly once, or any tool error fails
 the entry and the check. In the run of runs/mutant_proofs.rst all six entries
-were proved in about a minute together. The whole-scope miters of the ``excess`` and
-``busy`` mutants, tried first, had not ended after 15 minutes each, which is
-why those two are proved as properties.
+then listed were proved in about a minute together; with the two entries of
+the clamp, the eight take 4 min 15 s (53 s and 50 s for those two). The
+whole-scope miters of the ``excess`` and ``busy`` mutants, tried first, had
+not ended after 15 minutes each, which is why those two are proved as
+properties. So is the clamp: its miter under the sum bound had not ended
+after 30 minutes, with PDR or with 3-step induction.
 
 The fault target runs ``tests/cases/mutant_proofs/proofs.toml``: the
 ``write_bank`` scope and assumption with a change that ports do show (the
-register never takes bank 1), and the property that ``take_step`` is never
-true. Both must end with a counterexample, and did.
+register never takes bank 1), the property that ``take_step`` is never true,
+a miter of the clamp of ``direct_word`` moved to -32,759 under the bound
+that ``forward_sums_above_clamp`` proves, and that entry's read claim on a
+partition whose transform starts with the load. A property entry with edits
+is proved on the edited RTL. Every entry must end with a counterexample, and
+all four did (2 min 3 s, the miter 115 s).
 
 Macro clocks
 ------------

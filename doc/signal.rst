@@ -42,7 +42,7 @@ it by the pilot again, which restores the stream scale.
      - whenever a full-scale cell is removed
 
 The ``fullscale`` case clamps 1,004 LS components, 16, 120 and 320 components
-in inverse stages 5, 6 and 7, and 896 cancelled components. The ``workload``
+in inverse stages 5, 6 and 7, and 920 cancelled components. The ``workload``
 case, at a pilot magnitude of 3,000 for its strongest cell, clamps nothing
 (``python3 model/signal_figures.py scaling``). The word widths and their
 largest values are in section Ranges.
@@ -405,7 +405,9 @@ result word.
      - 0x20
    * - ``fullscale``
      - two cells of one shift: a matched full-scale symbol, a symbol with
-       I = Q = -32,768 on every pilot, and an all-zero symbol
+       I = Q = -32,768 on every pilot, an all-zero symbol, and a symbol in
+       which cell 14's LS estimate is -32,766 in I on even pilots and in Q on
+       odd pilots
      - 0x20
    * - ``config``
      - commits of an empty list, a list with a repeated ID and a list with ID

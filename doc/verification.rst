@@ -128,7 +128,8 @@ Runs
    * - ``fullscale``
      - ``fullscale``
      - full-scale pilots that saturate the estimate and the butterflies, an
-       all-zero symbol
+       all-zero symbol, and a cell whose forward stage 0 sums lie one above
+       the lower clamp in both components
    * - ``shift_same``
      - ``shift_same``
      - ``shared_pilots`` of a weak cell after a strong cell of its shift, with
@@ -459,9 +460,10 @@ Some surviving mutants of the function sign-off change no port value under
 any stimulus that the interface notes allow, so no testbench run can catch
 them. We list them here so that they are not chased again. The sign-off's own
 proof replaces such a mutant when it ends in time; on the whole top it often
-does not. For the five survivors of release 1.1's draw, ``make
-check-mutant-proofs`` proves from the RTL, with no bound, that they change no
-output (doc/checks.rst, Mutant proofs); the last column names the proof.
+does not. For the five survivors of release 1.1's draw and mutant 0 of
+release 1.3's partition draw, ``make check-mutant-proofs`` proves from the
+RTL, with no bound, that they change no output (the checks notes, section
+Mutant proofs); the last column names the proof.
 
 .. list-table::
    :header-rows: 1
@@ -493,6 +495,12 @@ output (doc/checks.rst, Mutant proofs); the last column names the proof.
        false until the excess gate has opened on an edge out of reset, and
        from that edge on both forms hold the same value
      - ``excess_read_after_load``
+   * - ``ant_fft``, the lower clamp of ``saturate`` in the Q half of
+       ``direct_word`` never taken (``value < -32767`` stuck at 0; 1.3
+       partition, number 0)
+     - the clamp acts only on a forward sum of -65,535 or less, and no input
+       reaches one (see below)
+     - ``forward_sums_above_clamp``, with ``bank_writes_clean``
    * - ``ant_ctrl`` of ``u_ant1``, ``busy`` stuck at 0 (1.2 top, number 34)
      - the four partitions take the same commands in lockstep, and the top
        reads ``sts_busy`` of all four through an OR, so ``u_ant0``'s flag
@@ -551,13 +559,6 @@ partition's 4, 110, 112 and 113 are those of 1.2's draw above. The new ones:
 
    * - Mutant (1.3 partition draw)
      - Why no port shows it
-   * - 0, the lower clamp of ``saturate`` in ``direct_word`` never taken
-       (``value < -32767`` stuck at 0)
-     - it differs only for a sum of -32,768 or less, which the bench's
-       runs do not reach; whether any input can was not analysed
-   * - 35, the same clamp at -32,759 (bit 3 of the constant inverted)
-     - it differs only for sums from -32,767 to -32,760, which the bench's
-       runs do not reach; not analysed further
    * - 96 (control), ``u_capture.short_symbol`` never reset
      - the register loads on every edge, and in reset its input is 0
        (``seen_word`` is reset), so it is 0 from the first edge of any reset
@@ -566,3 +567,25 @@ partition's 4, 110, 112 and 113 are those of 1.2's draw above. The new ones:
        ``bank_a_read_enable1``
      - it raises a read enable of bank A port 1 in a write cycle only; why
        no port shows it was not analysed
+
+The draw also left two mutants of the lower clamp in the Q half of
+``direct_word``, where the forward transform writes half the sum of a
+butterfly's two inputs: 0 removes the clamp, and 35 moves it from -32,767 to
+-32,759. Neither is listed any longer. The range of the sums settles both:
+
+- The LS estimate is clamped to -32,767 to 32,767, whatever 16-bit values
+  ``ant_iq`` carries, and so is every butterfly output that a later stage
+  reads. A forward butterfly's sum therefore lies between -65,534 and 65,534,
+  and its half never falls below -32,767, where the clamp of the RTL and that
+  of mutant 0 agree. This holds only if every word that a forward butterfly
+  reads was written since the last reset, because the banks' power-up
+  contents are unknown. ``forward_sums_above_clamp`` proves that, and the
+  bound, on the partition with its control, load and transform.
+- Mutant 35 differs for halves of -32,766 to -32,760, which legal inputs do
+  reach. The fourth symbol of ``fullscale`` gives cell 14 an LS estimate of
+  -32,766 in I on even pilots and in Q on odd pilots, so every forward stage
+  0 butterfly of pilots m and m + 128 (m below 72) halves a sum of -65,532.
+  With the mutant in ``u_ant0``, 51 result words of that symbol differ, and
+  the ``fullscale`` run of the partition's sign-off and the ``cases`` run of
+  the top's both fail. The partition's draw now catches 28 of 30 (93%); the
+  control draw is unchanged.
