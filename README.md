@@ -154,7 +154,8 @@ What is open:
   margin (+0.351 ns). No flow change was made for either.
 - Mutants that no port shows (doc/verification.rst): the top's draw leaves
   4 survivors, three covered by our own proofs (`make check-mutant-proofs`);
-  the partition's leaves 8, without a proof. Both draws pass their bars with
+  the partition's leaves 7, one of them (0, the lower clamp of
+  `direct_word`) covered by our own proof. Both draws pass their bars with
   the main bench alone.
 - The bench's resets don't meet every phase of the hand-overs: no run meets
   phase 1 of the configuration hand-over, and the ring resets never meet
