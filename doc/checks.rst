@@ -751,11 +751,12 @@ The function sign-off's mutant check replaces a mutant that changes no output
 by another draw when its own proof shows that. On the whole top that proof
 ends after 20 s of CPU, and the five survivors of release 1.1's draw stayed
 undecided (signoff/pending, ``mca_top:mutants``, reason starting 'tool:').
-Release 1.3's draws left six more. Three of the partition's (4, 96 and 110)
-stayed undecided in the same way, and four change only SRAM pins, the
-partition's 111, 112 and 113 and the top's 94 (control). This check stands in
-for the sign-off's proof on those twelve, and on nothing else: it does not
-draw mutants and does not judge the bench.
+Release 1.3's draws left seven more. Three of the partition's (4, 96 and
+110) stayed undecided in the same way, four change only SRAM pins (the
+partition's 111, 112 and 113 and the top's 94, control), and the partition's
+0 can't be proved by the sign-off because the bank SRAMs are cut out. This
+check stands in for the sign-off's proof on those thirteen, and on nothing
+else: it does not draw mutants and does not judge the bench.
 
 ``tests/mutant_proofs/run.py`` reads ``tests/mutant_proofs/proofs.toml``. Each
 entry names a mutant, a scope (a module of the RTL, with the units that the
@@ -774,11 +775,11 @@ through the design's own reset synchronizer.
 - ``equivalent``: a miter of the RTL and the mutated RTL. ABC's signal
   correspondence and then PDR prove that no output of the scope, and no
   register but the mutated one and the clock gates' latches, ever differs.
-- ``property``: an assertion on the RTL alone. For ``excess`` and for the
-  ``busy`` mutant the entry's ``argument`` says why the property makes the
-  mutant change nothing. The ``busy`` invariant is proved by 4-step induction
-  (one clock, no clock gate in its scope) with the steps it needs asserted
-  and proved with it.
+- ``property``: an assertion on the RTL alone. For ``excess``, for the
+  ``busy`` mutant and for the clamp of ``direct_word`` the entry's
+  ``argument`` says why the property makes the mutant change nothing; the
+  ``busy`` invariant is proved by 4-step induction (one clock, no clock gate
+  in its scope) with the steps it needs asserted and proved with it.
 - ``write_bank_never_reset`` assumes that no head tap reaches the profile
   before the first cell start after a main reset, and
   ``head_valid_after_cell_start`` proves that on the sequencer, the combiner
@@ -801,6 +802,16 @@ through the design's own reset synchronizer.
   cell. Why the stray load's writes to bank A and its steps of the pilot
   sequence are redone before anything reads them is the entry's argument, read
   from the RTL and not proved.
+- ``forward_sums_above_clamp`` needs ``bank_writes_clean``. The banks' read
+  data are free inputs. ``bank_writes_clean`` shows that no word written to
+  a bank holds -32,768 in a half. ``forward_sums_above_clamp`` shows that
+  every read of a forward butterfly is made and finds a word written since
+  the last reset (tracked from the banks' pins in the monitor), assumes
+  clean data in the cycle after such a read, and bounds every forward sum
+  at -65,534. That a bank returns the word last written is the one step
+  that no proof here checks. ``forward_sums_above_clamp`` runs by 3-step
+  induction, with the transform's pipeline, the load's progress and the
+  filling of both banks asserted and proved with the claim.
 
 SymbiYosys gives ``pdr`` the anytime schedule over several outputs (``-l``).
 The entries of mutants 4 and 110 toggle it off again with a second ``-l`` in
@@ -917,9 +928,12 @@ the entry and the check. The run records Mutant proofs and Mutant proofs with
 the SRAM model give each entry's time. The six entries of release 1.1 take
 about two minutes together. The whole-scope miters of the ``excess`` and
 ``busy`` mutants, tried first, had not ended after 15 minutes each, which is
-why those two are proved as properties.
+why those two are proved as properties. So is the clamp of ``direct_word``:
+its miter under the sum bound had not ended after 30 minutes, with PDR or
+with 3-step induction. A property entry with edits is proved on the edited
+RTL.
 
-The fault target runs ``tests/cases/mutant_proofs/proofs.toml``, ten bad
+The fault target runs ``tests/cases/mutant_proofs/proofs.toml``, twelve bad
 inputs that must all end with a counterexample:
 
 - The ``write_bank`` scope and assumption with a change that ports do show
@@ -938,6 +952,10 @@ inputs that must all end with a counterexample:
   matching equivalence (buffer 1 never reads, the cancel unit's port 1 reads
   of bank A one word off, bank 0 of the profile read with address bit 0
   inverted).
+- A miter of the clamp of ``direct_word`` moved to -32,759 under the bound
+  that ``forward_sums_above_clamp`` proves.
+- That entry's read claim on a partition whose transform starts with the
+  load.
 
 Macro clocks
 ------------

@@ -127,7 +127,8 @@ Runs
    * - ``fullscale``
      - ``fullscale``
      - full-scale pilots that saturate the estimate and the butterflies, an
-       all-zero symbol
+       all-zero symbol, and a cell whose forward stage 0 sums lie one above
+       the lower clamp in both components
    * - ``shift_same``
      - ``shift_same``
      - ``shared_pilots`` of a weak cell after a strong cell of its shift, with
@@ -647,10 +648,10 @@ Some surviving mutants of the function sign-off change no port value under
 any stimulus that the interface notes allow, so no testbench run can catch
 them. We list them here so that they are not chased again. The sign-off's own
 proof replaces such a mutant when it ends in time; on the whole top it often
-does not. For the five survivors of release 1.1's draw, for three of the
-partition's release 1.3 draw (4, 96 and 110) and for the four of release 1.3
-that change only SRAM pins, ``make check-mutant-proofs`` proves from the RTL,
-with no bound, that they change no output (Own checks, section Mutant
+does not. For the five survivors of release 1.1's draw, for four of the
+partition's release 1.3 draw (0, 4, 96 and 110) and for the four of release
+1.3 that change only SRAM pins, ``make check-mutant-proofs`` proves from the
+RTL, with no bound, that they change no output (Own checks, section Mutant
 proofs). The last column names the proof.
 
 .. list-table::
@@ -683,6 +684,12 @@ proofs). The last column names the proof.
        false until the excess gate has opened on an edge out of reset, and
        from that edge on both forms hold the same value
      - ``excess_read_after_load``
+   * - ``ant_fft``, the lower clamp of ``saturate`` in the Q half of
+       ``direct_word`` never taken (``value < -32767`` stuck at 0; 1.3
+       partition, number 0)
+     - the clamp acts only on a forward sum of -65,535 or less, and no input
+       reaches one (see below)
+     - ``forward_sums_above_clamp``, with ``bank_writes_clean``
    * - ``ant_ctrl`` of ``u_ant1``, ``busy`` stuck at 0 (1.2 top, number 34)
      - the four partitions take the same commands in lockstep, and the top
        reads ``sts_busy`` of all four through an OR, so ``u_ant0``'s flag
@@ -718,15 +725,16 @@ proofs). The last column names the proof.
        included, and its register loads in every cycle. The load and cancel
        units take the processing buffer's data only in the cycle after it
        loaded from their own read, and no swap comes between. The proof
-       assumes no ``SWAP`` in the cycle after a ``CELL``, which the
-       sequencer's hold-off keeps but the interface notes do not state
+       assumes no ``SWAP`` in the cycle after a ``CELL``, which the interface
+       notes state and ``swap_apart_from_cells`` proves of the sequencer
      - ``symbol_buffer_read_enable1_stuck``, with ``grid_read_before_use``
 
 The partition's own draw of release 1.2 (90% and 75% in control, both within
 their bars) leaves these survivors that the clock gates and the skipped
 accesses brought in. No testbench of the block can catch them, because each
 changes only what a port never shows, so no extra bench was added for them.
-112 and 113 are proved since (first table). The others stay listed:
+112 and 113 are proved since (first table), and 4 and 110 have own proofs,
+named in their rows:
 
 .. list-table::
    :header-rows: 1
@@ -769,13 +777,6 @@ table). The new ones:
 
    * - Mutant (1.3 partition draw)
      - Why no port shows it
-   * - 0, the lower clamp of ``saturate`` in ``direct_word`` never taken
-       (``value < -32767`` stuck at 0)
-     - it differs only for a sum of -32,768 or less, which the bench's
-       runs do not reach; whether any input can was not analysed
-   * - 35, the same clamp at -32,759 (bit 3 of the constant inverted)
-     - it differs only for sums from -32,767 to -32,760, which the bench's
-       runs do not reach; not analysed further
    * - 96 (control), ``u_capture.short_symbol`` never reset
      - the register loads on every edge, and in reset its input is 0
        (``seen_word`` is reset), so it is 0 from the first edge of any reset
@@ -785,3 +786,25 @@ table). The new ones:
    * - 111 (control), ``!bank_a_write1_next`` stuck at 1 in
        ``bank_a_read_enable1``
      - proved (first table)
+
+The draw also left two mutants of the lower clamp in the Q half of
+``direct_word``, where the forward transform writes half the sum of a
+butterfly's two inputs: 0 removes the clamp, and 35 moves it from -32,767 to
+-32,759. Neither is listed any longer. The range of the sums settles both:
+
+- The LS estimate is clamped to -32,767 to 32,767, whatever 16-bit values
+  ``ant_iq`` carries, and so is every butterfly output that a later stage
+  reads. A forward butterfly's sum therefore lies between -65,534 and 65,534,
+  and its half never falls below -32,767, where the clamp of the RTL and that
+  of mutant 0 agree. This holds only if every word that a forward butterfly
+  reads was written since the last reset, because the banks' power-up
+  contents are unknown. ``forward_sums_above_clamp`` proves that, and the
+  bound, on the partition with its control, load and transform.
+- Mutant 35 differs for halves of -32,766 to -32,760, which legal inputs do
+  reach. The fourth symbol of ``fullscale`` gives cell 14 an LS estimate of
+  -32,766 in I on even pilots and in Q on odd pilots, so every forward stage
+  0 butterfly of pilots m and m + 128 (m below 72) halves a sum of -65,532.
+  With the mutant in ``u_ant0``, 51 result words of that symbol differ, and
+  the ``fullscale`` run of the partition's sign-off and the ``cases`` run of
+  the top's both fail. The partition's draw now catches 28 of 30 (93%); the
+  control draw is unchanged.

@@ -154,8 +154,8 @@ What is open:
   margin (+0.351 ns). No flow change was made for either.
 - Mutants that no port shows (doc/verification.rst): the top's draw leaves
   4 survivors, all covered by our own proofs (`make check-mutant-proofs`);
-  the partition's leaves 8, of which the three that change only SRAM pins
-  (111 to 113) are proved and five are not. Both draws pass their bars with
+  the partition's leaves 7 (35 is now caught by `fullscale`), all covered by
+  our own proofs. Both draws pass their bars with
   the main bench alone.
 - A main reset in the last two steps of the configuration hand-over loses
   the committed set while `COMMIT` still reads 1, which the interface notes
