@@ -62,8 +62,8 @@ input is missing, a tool ends with an error or a report is cut short.
        specification's signal targets
      - ``make signoff``
    * - ``check-mutant-proofs``
-     - the top's surviving mutants change no output of their scope
-       (unbounded proofs from the RTL)
+     - the surviving mutants of both levels' draws change no output of
+       their scope (unbounded proofs from the RTL)
      - ``make test``, ``make signoff``
    * - ``check-macro-clocks``
      - every SRAM clock pin hangs on the ungated clock
