@@ -915,8 +915,11 @@ The properties need steps on the way that the prover does not find alone
 (phase of each unit, words in flight against counters, the transform's
 pipeline against its sequencer, the taps unit draining before its done). With
 them ``bank_a_read_before_use`` and ``profile_read_write_apart`` are proved by
-6-step induction (``smtbmc`` with Yices, three clock cycles), and
-``grid_read_before_use`` by PDR. ``profile_read_write_apart`` keeps the
+6-step induction (``smtbmc`` with z3, three clock cycles), and
+``grid_read_before_use`` by PDR. Every induction entry runs on z3 rather than
+Yices, because its scope holds wide sums (the metrics' 56-bit moments, the
+transform's products), where the installed Yices can pass a false property.
+z3 takes ``forward_sums_above_clamp`` from 45 s to 443 s. ``profile_read_write_apart`` keeps the
 sequencer, combiner, metrics, results, profile and the partitions' command
 and tap units. It counts the head taps of partition 0 from its taps unit
 through the combiner to the metrics' steps, and the cells started and not
