@@ -392,29 +392,33 @@ Where the runs run
      - the twelve entries of ``design.json`` in Verilator at 9.0 ns, without
        the probe. The partition's configuration runs the same bench with its
        mutants in ``dut.u_ant0``.
-     - 204 s with the build. The twelve runs took 13.1 and 15.2 s of
-       simulation in two checks, and 12.4 s before the sweeps in the same
-       session. ``main_reset`` takes 2.0 s,
-       ``ring_reset`` 1.2 s and ``both_resets`` 0.9 s (1.8, 0.8 and 0.6 s
-       before, the least of five runs each).
+     - in the release run of 1.3.1, 300 s for the top and 257 s for the
+       partition with the build; the twelve runs took 10.6 s and 10.0 s of
+       simulation. ``main_reset`` takes 2.3 s, ``ring_reset`` 1.2 s and
+       ``both_resets`` 1.0 s (1.8, 0.8 and 0.6 s before the sweeps).
    * - ``make check-handover-resets`` and its fault target
      - the three reset runs with the probe at 9.0 and 10.0 ns, in the
        simulator named in tools/ with 4 threads
-     - 46 s and 6 s
+     - 41 s and 6 s
    * - ``make test``, as CI runs it
      - the model's tests, the top's function sign-off (lock, design, bench,
        mutants and coverage), the partition's flow through global placement,
        the early sign-off of both levels, the floorplan check and the quick own
        checks, the two targets above among them
-     - the function sign-off without mutants took 8 min 0 s with 4 jobs, and
-       the top's mutants 4 min 20 s, ending at the failing run. The rest was
-       not timed here.
+     - 26 min for the whole of ``.ci/run`` from a clean clone (commit
+       94a5d23): the function sign-off 592 s with 8 jobs, the quick own
+       checks 906 s, of which the mutant proofs and their fault target take
+       about 14 min. The induction entries have run on z3 since, which
+       adds about 7 min
    * - ``make signoff``
      - both levels' full sign-off, whose bench runs the twelve entries on the
        RTL, on the synthesized and final netlists from four starts each, and
        for each mutant, then the own checks on the routed netlists,
        ``check-handover-resets`` among them
-     - not run here
+     - 53 min from a clean checkout for the release of 1.3.1: sign-off's
+       bench with its build 300 s (top), gatesim 567 s, mutants 834 s, and
+       the own checks about 17 min, of which the mutant proofs take 10 min
+       (runs/release_1_3_1.rst)
 
 While ``main_reset`` still failed, the sign-off's bench failed, its coverage
 check stopped with an error, because it takes coverage from passing runs

@@ -86,3 +86,6 @@ release_1_3_flat_second_budget,flat,0.121,0.000,0.128,-,-,-
 release_1_3_antenna_timing_10p0,signoff,1.442,0.000,0.132,-,-,-
 release_1_3_top_timing_10p0,signoff,1.628,0.000,0.115,-,-,-
 release_1_3_top_extra_drc,signoff,-,-,-,-,0,-
+release_1_3_1_antenna_signoff,signoff,0.442,0.000,0.132,0,0,1904521
+release_1_3_1_top_signoff,signoff,0.628,0.000,0.115,0,0,10478214
+release_1_3_1_flat_second_budget,flat,0.121,0.000,0.128,-,-,-
