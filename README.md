@@ -40,8 +40,8 @@ reset kind is now asserted in every step of both clock hand-overs at 9.0 and
 10.0 ns, and every surviving mutant of 1.3's draws is caught by a test or
 proved by our own proofs to change no output. Its `make signoff` of commit
 9d58e23 from a clean checkout rebuilt 1.3's layout and recorded every figure
-equal to 1.3's (runs/release_1_3_1.rst). Release 1.3.1 is the commit that
-holds that record (tag `v1.3.1`).
+equal to 1.3's (runs/release_1_3_1.rst). Release 1.3.1 is commit 15ed6d9
+(tag `v1.3.1`), which adds that record and moves three own proofs to z3.
 
 Release 1.2 (commit 727632f, tag `v1.2`) was the power re-spin at 10 ns,
 release 1.1 (commit 9d763ae, tag `v1.1`) added the `shared_pilots` flag of
