@@ -408,8 +408,8 @@ Where the runs run
      - 26 min for the whole of ``.ci/run`` from a clean clone (commit
        94a5d23): the function sign-off 592 s with 8 jobs, the quick own
        checks 906 s, of which the mutant proofs and their fault target take
-       about 14 min. The induction entries have run on z3 since, which
-       adds about 7 min
+       about 14 min. With the induction entries on z3, 34 min (commit
+       b943246: function sign-off 591 s, quick own checks 1,400 s)
    * - ``make signoff``
      - both levels' full sign-off, whose bench runs the twelve entries on the
        RTL, on the synthesized and final netlists from four starts each, and
