@@ -193,14 +193,10 @@ module top_cdc #(
         if (!rst_n) begin
             status_request        <= 1'b0;
             events_waiting        <= 6'd0;
-            status_events         <= 6'd0;
-            status_symbols        <= 8'd0;
             symbols_report_needed <= 1'b1;
         end else begin
             if (status_start) begin
                 status_request        <= 1'b1;
-                status_events         <= events_waiting;
-                status_symbols        <= symbols_count;
                 symbols_report_needed <= 1'b0;
                 events_waiting        <= event_set;
             end else begin
@@ -209,6 +205,14 @@ module top_cdc #(
                     status_request <= 1'b0;
                 end
             end
+        end
+    end
+
+    // the ring side may still sample the word after a main reset, so it keeps its value
+    always_ff @(posedge clk) begin
+        if (status_start) begin
+            status_events  <= events_waiting;
+            status_symbols <= symbols_count;
         end
     end
 

@@ -1,0 +1,245 @@
+// Configuration and status hand-overs between the ring and main clocks.
+module top_cdc #(
+    parameter int CONFIG_WIDTH = 178
+) (
+    // ring side
+    input  logic                    ring_clk,
+    input  logic                    ring_rst_n,
+    input  logic                    scan_en,
+    input  logic                    commit_request,
+    input  logic [CONFIG_WIDTH-1:0] shadow_config,
+    output logic                    commit_busy,
+    output logic [5:0]              status_set,
+    output logic                    symbols_load,
+    output logic [7:0]              symbols_value,
+
+    // main side
+    input  logic                    clk,
+    input  logic                    rst_n,
+    output logic                    pending_valid,
+    output logic                    pending_fresh,
+    output logic [CONFIG_WIDTH-1:0] pending_config,
+    input  logic                    pending_taken,
+    input  logic [5:0]              event_set,
+    input  logic [7:0]              symbols_count
+);
+
+    // CONFIGURATION, RING SIDE
+    // The transfer register has no reset, so that a ring reset cannot change
+    // it while the main domain may still be copying it.
+    logic                    config_request;
+    logic                    config_release;
+    logic                    config_acknowledge_low;
+    logic                    config_acknowledge_low_seen;
+    logic                    config_main_ready;
+    logic                    config_main_ready_seen;
+    logic [CONFIG_WIDTH-1:0] transfer_config;
+    logic                    transfer_clock;
+
+    mca_sync u_config_main_ready_sync (
+        .clk      (ring_clk),
+        .rst_n    (ring_rst_n),
+        .async_in (config_main_ready),
+        .sync_out (config_main_ready_seen)
+    );
+
+    // The acknowledge takes one stage more than the ready flag. A main reset
+    // drops both at once, so the ring side never sees the acknowledge drop
+    // from a reset before it sees the reset itself.
+    logic config_acknowledge_low_sync;
+
+    mca_sync u_config_acknowledge_sync (
+        .clk      (ring_clk),
+        .rst_n    (ring_rst_n),
+        .async_in (config_acknowledge_low),
+        .sync_out (config_acknowledge_low_sync)
+    );
+
+    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            config_acknowledge_low_seen <= 1'b0;
+        end else begin
+            config_acknowledge_low_seen <= config_acknowledge_low_sync;
+        end
+    end
+
+    // the synchronizer resets to 0, so a ring reset waits for the real
+    // acknowledge to be seen low before the next hand-over
+    assign commit_busy = config_request || config_release || !config_acknowledge_low_seen;
+
+    // A main reset clears the acknowledge, possibly after the ring side has
+    // already sampled it high. The request therefore drops only while the
+    // main side is seen out of reset, and a main reset seen before the
+    // acknowledge is back low raises the request again.
+    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            config_request <= 1'b0;
+            config_release <= 1'b0;
+        end else if (commit_request) begin
+            config_request <= 1'b1;
+        end else if (config_request) begin
+            if (!config_acknowledge_low_seen && config_main_ready_seen) begin
+                config_request <= 1'b0;
+                config_release <= 1'b1;
+            end
+        end else if (config_release) begin
+            if (!config_main_ready_seen) begin
+                config_request <= 1'b1;
+                config_release <= 1'b0;
+            end else if (config_acknowledge_low_seen) begin
+                config_release <= 1'b0;
+            end
+        end
+    end
+
+    mca_clock_gate u_transfer_gate (
+        .clk       (ring_clk),
+        .rst_n     (1'b1),
+        .enable    (commit_request),
+        .scan_en   (scan_en),
+        .gated_clk (transfer_clock)
+    );
+
+    always_ff @(posedge transfer_clock) begin
+        transfer_config <= shadow_config;
+    end
+
+    // CONFIGURATION, MAIN SIDE
+    logic config_request_seen;
+    logic take_config;
+    logic pending_clock;
+
+    mca_sync u_config_request_sync (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .async_in (config_request),
+        .sync_out (config_request_seen)
+    );
+
+    assign take_config = config_request_seen && config_acknowledge_low;
+
+    // main side out of reset, for the ring side's release
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            config_main_ready <= 1'b0;
+        end else begin
+            config_main_ready <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            config_acknowledge_low <= 1'b1;
+        end else if (take_config) begin
+            config_acknowledge_low <= 1'b0;
+        end else if (!config_request_seen) begin
+            config_acknowledge_low <= 1'b1;
+        end
+    end
+
+    mca_clock_gate u_pending_gate (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (take_config),
+        .scan_en   (scan_en),
+        .gated_clk (pending_clock)
+    );
+
+    always_ff @(posedge pending_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            pending_config <= '0;
+        end else begin
+            pending_config <= transfer_config;
+        end
+    end
+
+    // a new set wins over the sequencer taking the old one
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending_valid <= 1'b0;
+            pending_fresh <= 1'b0;
+        end else begin
+            pending_fresh <= take_config;
+            if (take_config) begin
+                pending_valid <= 1'b1;
+            end else if (pending_taken) begin
+                pending_valid <= 1'b0;
+            end
+        end
+    end
+
+    // STATUS, MAIN SIDE
+    logic       status_request;
+    logic       status_acknowledge_low;
+    logic       status_acknowledge_low_seen;
+    logic [5:0] events_waiting;
+    logic [5:0] status_events;
+    logic [7:0] status_symbols;
+    logic       symbols_report_needed;
+    logic       status_start;
+
+    mca_sync u_status_acknowledge_sync (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .async_in (status_acknowledge_low),
+        .sync_out (status_acknowledge_low_seen)
+    );
+
+    assign status_start = !status_request && status_acknowledge_low_seen
+                          && ((events_waiting != 6'd0) || symbols_report_needed
+                              || (symbols_count != status_symbols));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            status_request        <= 1'b0;
+            events_waiting        <= 6'd0;
+            status_events         <= 6'd0;
+            status_symbols        <= 8'd0;
+            symbols_report_needed <= 1'b1;
+        end else begin
+            if (status_start) begin
+                status_request        <= 1'b1;
+                status_events         <= events_waiting;
+                status_symbols        <= symbols_count;
+                symbols_report_needed <= 1'b0;
+                events_waiting        <= event_set;
+            end else begin
+                events_waiting <= events_waiting | event_set;
+                if (status_request && !status_acknowledge_low_seen) begin
+                    status_request <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // STATUS, RING SIDE
+    logic status_request_seen;
+
+    mca_sync u_status_request_sync (
+        .clk      (ring_clk),
+        .rst_n    (ring_rst_n),
+        .async_in (status_request),
+        .sync_out (status_request_seen)
+    );
+
+    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            status_acknowledge_low <= 1'b1;
+            status_set             <= 6'd0;
+            symbols_load           <= 1'b0;
+            symbols_value          <= 8'd0;
+        end else begin
+            status_set   <= 6'd0;
+            symbols_load <= 1'b0;
+            if (status_request_seen && status_acknowledge_low) begin
+                status_acknowledge_low <= 1'b0;
+                status_set             <= status_events;
+                symbols_load           <= 1'b1;
+                symbols_value          <= status_symbols;
+            end else if (!status_request_seen) begin
+                status_acknowledge_low <= 1'b1;
+            end
+        end
+    end
+
+endmodule
