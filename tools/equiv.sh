@@ -1,6 +1,6 @@
 #!/bin/bash
 set -eo pipefail
-top=$1 sources=$2 netlist=$3 stages=$4 work=$5 wall=$6 libs=$7
+top=$1 sources=$2 netlist=$3 stages=$4 work=$5 wall=$6 libs=$7 clocks=${8:-clk} boxes=${9:-}
 
 # The checker refuses paths through links and inputs in its own folder.
 mkdir -p "$work"
@@ -13,6 +13,9 @@ mkdir -p "$work/in"
 lib_args=()
 for lib in $libs; do
     lib_args+=(--lib "$lib")
+done
+for box in $boxes; do
+    lib_args+=(--blackbox "$box")
 done
 mapfile -t files < "$sources"
 gatesyn ref --top "$top" "${lib_args[@]}" --remove-port scan_out \
@@ -36,6 +39,12 @@ cp -r "$(realpath "$stages")" "$work/in/stages"
 
 # JOB
 cell_libs=$(printf "'%s', " $libs)
+clock_list=$(printf "'%s', " $clocks)
+# With several clocks the control rule is off, which leaves glitches and crossings to sign-off.
+control_rule=""
+if [ $(wc -w <<< "$clocks") -gt 1 ]; then
+    control_rule="control_rule: off"
+fi
 cat > "$work/job.yaml" <<YAML
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -46,7 +55,8 @@ liberty_files: [${cell_libs%, }]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['clk']
+clock: [${clock_list%, }]
+$control_rule
 constants: {scan_en: 0}
 hints: ['in/stages']
 budget_wall_s: $wall
