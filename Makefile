@@ -751,8 +751,9 @@ CHECKS_QUICK := check-scan check-reset-state check-mask-loop check-tm2 check-clo
 CHECKS_FAULT := check-scan-fault check-reset-state-fault check-mask-loop-fault check-tm2-fault \
                 check-clock-slew-fault check-flat-fault check-view-arcs-fault check-block-views-fault \
                 check-handoff-sdc-fault check-mutant-proofs-fault check-macro-clocks-fault check-period-fault \
-                check-handover-resets-fault
-CHECKS_ROUTED_FAULT := check-flat-fault check-view-arcs-fault check-block-views-fault check-handoff-sdc-fault
+                check-handover-resets-fault equiv-mca_top-fault
+CHECKS_ROUTED_FAULT := check-flat-fault check-view-arcs-fault check-block-views-fault check-handoff-sdc-fault \
+                       equiv-mca_top-fault
 
 checks-quick: $(if $(filter place,$(CHECK_STAGE)),place-mca_antenna place-mca_top)
 	@status=0; for check in $(CHECKS_QUICK) $(filter-out $(CHECKS_ROUTED_FAULT),$(CHECKS_FAULT)); do \
@@ -760,7 +761,7 @@ checks-quick: $(if $(filter place,$(CHECK_STAGE)),place-mca_antenna place-mca_to
 
 checks:
 	@status=0; for check in $(CHECKS_QUICK) check-flat check-block-views check-slower-grade check-handoff-sdc \
-	  check-weak-bound $(CHECKS_FAULT); do \
+	  equiv-mca_top check-weak-bound $(CHECKS_FAULT); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 

@@ -9,6 +9,11 @@ mca_top_SDC      := constraints/mca_top.func.sdc
 
 $(eval $(call level_rules,mca_top))
 
+# The released layout is a metal-only change of a base build (below), whose placement is
+# the one that the floorplan check reads.
+mca_top_BASE_BUILD ?= build/mca_top_base
+mca_top_PLACED     := $(if $(mca_top_BASE_BUILD),$(mca_top_BASE_BUILD),$(mca_top_DIR))/place.odb
+
 # PARTITION VIEWS
 # The partition enters the top as its abstract, a LEF and one Liberty file a corner,
 # written from its latest placed database. Another folder of views may be named.
@@ -69,11 +74,11 @@ CHECK_RUN = $(PNR_RUN) flow/checks/floorplan_check.tcl
 check_level = CHECK_LEVEL=$1 CHECK_STAGE=$2 CHECK_DB=$3 CHECK_UTILIZATION=$(mca_antenna_UTILIZATION) \
               CHECK_FAULT=$4 $(CHECK_RUN)
 
-check-floorplan: $(mca_top_DIR)/place.odb $(mca_antenna_DIR)/floorplan.odb $(mca_antenna_DIR)/place.odb
+check-floorplan: $(mca_top_PLACED) $(mca_antenna_DIR)/floorplan.odb $(mca_antenna_DIR)/place.odb
 	@status=0; \
 	$(call check_level,mca_antenna,floorplan,$(mca_antenna_DIR)/floorplan.odb,) > $(mca_top_DIR)/check_partition_floorplan.log 2>&1 || status=1; \
 	$(call check_level,mca_antenna,place,$(mca_antenna_DIR)/place.odb,) > $(mca_top_DIR)/check_partition.log 2>&1 || status=1; \
-	$(call check_level,mca_top,place,$(mca_top_DIR)/place.odb,) > $(mca_top_DIR)/check_top.log 2>&1 || status=1; \
+	$(call check_level,mca_top,place,$(mca_top_PLACED),) > $(mca_top_DIR)/check_top.log 2>&1 || status=1; \
 	grep -hE '^(PASS|FAIL) |passed,|rror' $(mca_top_DIR)/check_partition_floorplan.log \
 	  $(mca_top_DIR)/check_partition.log $(mca_top_DIR)/check_top.log; \
 	exit $$status
@@ -81,8 +86,8 @@ check-floorplan: $(mca_top_DIR)/place.odb $(mca_antenna_DIR)/floorplan.odb $(mca
 # The check must fail on a spoiled floorplan: one partition mirrored, one channel
 # widened past the plan's limit and a spare flop taken into a scan chain.
 CHECK_FAULT_CASE := tests/cases/floorplan_check/spoiled_top.tcl
-check-floorplan-fault: $(mca_top_DIR)/place.odb
-	@if $(call check_level,mca_top,place,$(mca_top_DIR)/place.odb,$(CHECK_FAULT_CASE)) > $(mca_top_DIR)/check_fault.log 2>&1; then \
+check-floorplan-fault: $(mca_top_PLACED)
+	@if $(call check_level,mca_top,place,$(mca_top_PLACED),$(CHECK_FAULT_CASE)) > $(mca_top_DIR)/check_fault.log 2>&1; then \
 	  echo "the check passed the spoiled floorplan of $(CHECK_FAULT_CASE)"; exit 1; fi
 	@grep -q '^FAIL mca_top:orientation/u_ant2 ' $(mca_top_DIR)/check_fault.log \
 	  && grep -q '^FAIL mca_top:channel/u_ant3 ' $(mca_top_DIR)/check_fault.log \
@@ -131,9 +136,59 @@ endef
 $(eval $(call top_stage,cts,place,cts))
 $(eval $(call top_stage,route,cts,route))
 
-# CLOSING ECO
-# The closing ECO on the routed database writes the top's final database.
+# BASE LAYOUT
+# Release 1.4 changes the top in metal only on release 1.3.1's layout. The base build
+# rebuilds that layout by the same stages, in a folder of its own, from 1.3.1's source of
+# the changed unit in rtl/base. That build names no base, so its closing ECO writes its
+# final database. Everywhere else the final database is the metal-only change.
+ifeq ($(mca_top_BASE_BUILD),)
 $(eval $(call top_stage,eco,route,final))
+else
+mca_top_BASE_SOURCES := $(patsubst rtl/top_cdc.sv,rtl/base/top_cdc.sv,$(mca_top_SOURCES))
+
+$(mca_top_BASE_BUILD)/place.odb $(mca_top_BASE_BUILD)/final.odb: FORCE $(mca_top_VIEWS)/mca_antenna.lef \
+  $(foreach c,$(ABSTRACT_CORNERS),$(mca_top_VIEWS)/mca_antenna_$c.lib)
+	$(MAKE) --no-print-directory mca_top_BUILD=$(mca_top_BASE_BUILD) mca_top_BASE_BUILD= \
+	  mca_top_SOURCES="$(mca_top_BASE_SOURCES)" $@
+
+base-mca_top: $(mca_top_BASE_BUILD)/final.odb
+.PHONY: base-mca_top
+
+# METAL-ONLY CHANGE
+# The stage reconnects the changed registers on the base's final database and routes
+# the nets that it touched, and its database is the top's final one.
+$(mca_top_DIR)/spare_eco.stamp: FORCE $(mca_top_BASE_BUILD)/final.odb
+	$(call stamp,$@,$(mca_top_BASE_BUILD)/final.odb flow/mca_top/spare_eco.tcl $(mca_top_BACKEND_INPUTS),\
+	  $(mca_top_BACKEND_SETTINGS))
+$(mca_top_DIR)/final.odb: $(mca_top_DIR)/spare_eco.stamp $(mca_top_BASE_BUILD)/final.odb
+	@mkdir -p $(@D)
+	$(mca_top_BACKEND_ENV) ECO_BASE_DB=$(mca_top_BASE_BUILD)/final.odb \
+	  $(PNR_RUN) flow/mca_top/spare_eco.tcl > $(mca_top_DIR)/spare_eco.log 2>&1 \
+	  || { tail -30 $(mca_top_DIR)/spare_eco.log; rm -f $@; exit 1; }
+	@if grep -E '$(PNR_UNMATCHED)' $(mca_top_DIR)/spare_eco.log; then \
+	  echo "spare_eco: a constraint matches nothing"; rm -f $@; exit 1; fi
+	@test -s $@ || { echo "spare_eco: no database written"; exit 1; }
+
+spare-eco-mca_top: $(mca_top_DIR)/final.odb
+.PHONY: spare-eco-mca_top
+# EQUIVALENCE
+# The top's final netlist, the metal-only change of the base layout, against the RTL,
+# with the partition and the SRAMs compared at their pins.
+equiv-mca_top: $(mca_top_DIR)/final.odb $(mca_top_DIR)/synth/netlist.v
+	$(EQUIV_RUN) mca_top $(mca_top_DIR)/synth/sources.f $(mca_top_DIR)/final.v \
+	  $(mca_top_BASE_BUILD)/synth/stages $(mca_top_DIR)/equiv $(EQUIV_WALL_S) "$(abspath $(mca_top_LIBS))" "clk ring_clk" mca_antenna
+
+# The base's netlist, whose status registers still take the main reset, must differ.
+equiv-mca_top-fault: $(mca_top_BASE_BUILD)/final.odb $(mca_top_DIR)/synth/netlist.v
+	@if $(EQUIV_RUN) mca_top $(mca_top_DIR)/synth/sources.f $(mca_top_BASE_BUILD)/final.v \
+	  $(mca_top_BASE_BUILD)/synth/stages $(mca_top_DIR)/equiv_fault $(EQUIV_WALL_S) "$(abspath $(mca_top_LIBS))" \
+	  "clk ring_clk" mca_antenna > $(mca_top_DIR)/equiv_fault.log 2>&1; then \
+	  echo "the base netlist passed as equal to the changed RTL"; exit 1; fi
+	@grep -m1 -o 'Verdict: [A-Z-]*' $(mca_top_DIR)/equiv_fault.log | grep -qx 'Verdict: NOT-EQUIVALENT' \
+	  || { echo "the equivalence check failed, but gave no difference:"; tail -5 $(mca_top_DIR)/equiv_fault.log; exit 1; }
+	@echo "the base netlist differs from the changed RTL"
+.PHONY: equiv-mca_top equiv-mca_top-fault
+endif
 
 # The closing ECO writes the extracted parasitics of each corner with the final views.
 $(mca_top_DIR)/final_slow.spef $(mca_top_DIR)/final_typ.spef $(mca_top_DIR)/final_fast.spef \
