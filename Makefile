@@ -626,6 +626,58 @@ check-handover-resets-fault:
 
 .PHONY: check-handover-resets check-handover-resets-fault
 
+# HAND-OVER MARGIN
+# A hand-over keeps its ring_clk cycle count only while each answer reaches the
+# requesting side's first synchronizer stage within one ring_clk cycle. Each crossing
+# is timed on the top's final database with both clock arrivals, one corner a session,
+# and the margin is worked out at both periods of clk.
+HANDOVER_MARGIN_DIR    ?= $(CHECK_DIR)/handover_margin
+HANDOVER_MARGIN_SDC    ?= $(mca_top_SDC)
+HANDOVER_MARGIN_DELAYS ?=
+HANDOVER_MARGIN_PERIODS := $(CLK_PERIOD_NS) $(SLOWER_GRADE_PERIOD_NS)
+
+define handover_margin_session
+	HANDOVER_THREADS=$(THREADS) HANDOVER_CORNER=$1 HANDOVER_LIBS="$(call top_backend_libs,$1)" \
+	HANDOVER_DB=$(mca_top_DIR)/final.odb HANDOVER_SPEF=$(mca_top_DIR)/final_$1.spef \
+	HANDOVER_SDC=$(HANDOVER_MARGIN_SDC) $(if $(HANDOVER_MARGIN_DELAYS),HANDOVER_DELAYS=$(HANDOVER_MARGIN_DELAYS)) \
+	HANDOVER_REPORT=$(HANDOVER_MARGIN_DIR)/$1.rpt \
+	  $(CHECK_TIMER) flow/checks/handover_margin.tcl > $(HANDOVER_MARGIN_DIR)/$1.log 2>&1 \
+	  || { tail -20 $(HANDOVER_MARGIN_DIR)/$1.log; exit 1; }
+	@if grep -E '$(PNR_UNMATCHED)' $(HANDOVER_MARGIN_DIR)/$1.log; then echo "hand-over margin: a constraint matches nothing"; exit 1; fi
+
+endef
+
+check-handover-margin:
+	@$(call require_files,$(mca_top_DIR)/final.odb $(foreach c,$(FLAT_CORNERS),$(mca_top_DIR)/final_$c.spef \
+	  $(call top_backend_libs,$c)) $(HANDOVER_MARGIN_SDC) $(HANDOVER_MARGIN_DELAYS),hand-over margin)
+	@rm -rf $(HANDOVER_MARGIN_DIR)
+	@mkdir -p $(HANDOVER_MARGIN_DIR)
+	$(foreach corner,$(FLAT_CORNERS),$(call handover_margin_session,$(corner)))
+	python3 flow/checks/handover_margin.py --reports $(HANDOVER_MARGIN_DIR) --corners $(FLAT_CORNERS) \
+	  --periods $(HANDOVER_MARGIN_PERIODS) --table $(HANDOVER_MARGIN_DIR)/margin.rpt
+
+# Both configuration crossings with 7 ns of wire into their first stage, within the
+# constraints' bound of each, must fail the configuration hand-over at both corners and
+# periods, and nothing else.
+HANDOVER_MARGIN_FAULT_DIR := $(CHECK_DIR)/handover_margin_fault
+check-handover-margin-fault:
+	@mkdir -p $(CHECK_DIR)
+	@if $(MAKE) --no-print-directory check-handover-margin HANDOVER_MARGIN_DIR=$(HANDOVER_MARGIN_FAULT_DIR) \
+	  HANDOVER_MARGIN_DELAYS=tests/cases/handover_margin/slow_crossings.tcl \
+	  > $(CHECK_DIR)/handover_margin_fault.log 2>&1; then \
+	  echo "the hand-over margin check passed two configuration crossings 7 ns longer"; exit 1; fi
+	@test $$(grep -c '^FAIL configuration hand-over, \(slow\|fast\), clk [0-9.]* ns: margin -' $(CHECK_DIR)/handover_margin_fault.log) -eq 4 \
+	  && test $$(grep -c '^FAIL' $(CHECK_DIR)/handover_margin_fault.log) -eq 4 \
+	  || { echo "the hand-over margin check failed, but not on the configuration hand-over alone:"; \
+	       tail -20 $(CHECK_DIR)/handover_margin_fault.log; exit 1; }
+	@test $$(awk '$$1 ~ /^config_/ && $$NF > 0' $(HANDOVER_MARGIN_FAULT_DIR)/margin.rpt | wc -l) -eq 4 \
+	  || { echo "a longer configuration crossing no longer meets the constraints' bound:"; \
+	       grep '^config_' $(HANDOVER_MARGIN_FAULT_DIR)/margin.rpt; exit 1; }
+	@grep '^FAIL' $(CHECK_DIR)/handover_margin_fault.log
+	@echo "two longer configuration crossings within the constraints were caught"
+
+.PHONY: check-handover-margin check-handover-margin-fault
+
 # MUTANT PROOFS
 # Unbounded proofs, from the RTL, that surviving mutants of both levels change no output
 # of their scope (tests/mutant_proofs/proofs.toml). They stand in where the function
@@ -751,8 +803,9 @@ CHECKS_QUICK := check-scan check-reset-state check-mask-loop check-tm2 check-clo
 CHECKS_FAULT := check-scan-fault check-reset-state-fault check-mask-loop-fault check-tm2-fault \
                 check-clock-slew-fault check-flat-fault check-view-arcs-fault check-block-views-fault \
                 check-handoff-sdc-fault check-mutant-proofs-fault check-macro-clocks-fault check-period-fault \
-                check-handover-resets-fault
-CHECKS_ROUTED_FAULT := check-flat-fault check-view-arcs-fault check-block-views-fault check-handoff-sdc-fault
+                check-handover-resets-fault check-handover-margin-fault
+CHECKS_ROUTED_FAULT := check-flat-fault check-view-arcs-fault check-block-views-fault check-handoff-sdc-fault \
+                       check-handover-margin-fault
 
 checks-quick: $(if $(filter place,$(CHECK_STAGE)),place-mca_antenna place-mca_top)
 	@status=0; for check in $(CHECKS_QUICK) $(filter-out $(CHECKS_ROUTED_FAULT),$(CHECKS_FAULT)); do \
@@ -760,7 +813,7 @@ checks-quick: $(if $(filter place,$(CHECK_STAGE)),place-mca_antenna place-mca_to
 
 checks:
 	@status=0; for check in $(CHECKS_QUICK) check-flat check-block-views check-slower-grade check-handoff-sdc \
-	  check-weak-bound $(CHECKS_FAULT); do \
+	  check-handover-margin check-weak-bound $(CHECKS_FAULT); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 
