@@ -6,7 +6,7 @@ has targets that only show across both levels, or that no sign-off check
 measures: timing and clock insertion of the top with its four partitions, the
 scan chains as a whole, the reset state of the control signals, the latency of
 the combine-and-mask loop, the hand-over steps that the testbench's resets
-meet, the wide TopMetal2 spacing of the top's grid and a clock slew limit, if
+meet, the margin of each hand-over's answer in the layout, the wide TopMetal2 spacing of the top's grid and a clock slew limit, if
 the constraints set one. We check these with our own
 scripts in ``flow/checks`` and ``tests/checks``. Every check fails when an
 input is missing, a tool ends with an error or a report is cut short.
@@ -47,6 +47,11 @@ input is missing, a tool ends with an error or a report is cut short.
      - each reset run meets every step of both clock-crossing hand-overs
        with its own reset, at 9.0 and 10.0 ns
      - ``make test``, ``make signoff``
+   * - ``check-handover-margin``
+     - each hand-over's answer reaches the requesting side's first
+       synchronizer stage within one ``ring_clk`` cycle in the final layout,
+       at 9.0 and 10.0 ns
+     - ``make signoff``
    * - ``check-tm2``
      - TopMetal2 spacing, kit rule TM2.bR
      - ``make test``, ``make signoff``
@@ -76,8 +81,8 @@ input is missing, a tool ends with an error or a report is cut short.
 Each check has a target of the same name with ``-fault`` added. It runs the
 check on a spoiled input kept in ``tests/cases`` and passes only when the check
 fails on the expected items. ``make checks-quick`` runs every check and fault
-target but flat timing, the block views and the hand-off constraints, which
-need both levels routed. ``make checks`` runs them all.
+target but flat timing, the block views, the hand-off constraints and the
+hand-over margin, which need both levels routed. ``make checks`` runs them all.
 
 Flat timing
 -----------
@@ -642,6 +647,139 @@ What the sweep does not reach:
 - Every reset lasts its minimum length.
 - Each place is met once, at one phase between the clocks, and the places of
   a ring cycle all take their phase from one twelfth of the ``clk`` period.
+
+Hand-over margin
+----------------
+
+A hand-over keeps its count of ``ring_clk`` cycles only while the answering
+side's reply reaches the requesting side's first synchronizer stage before the
+ring edge after the one that launched the request. The configuration hand-over
+then ends on the eighth ring edge. We count the stages in ``top_cdc``:
+
+- The request reaches the first stage of the answering side's synchronizer,
+  which in the worst phase captures it up to one ``clk`` period after it
+  arrives.
+- The second stage takes one period more, and the answering register one more.
+  In the netlist ``config_acknowledge_low`` takes the second stage's output at
+  its D pin, and ``status_request`` falls on the edge after
+  ``status_acknowledge_low_seen`` falls.
+- The answer then crosses back to the first stage of the requesting side's
+  synchronizer.
+
+With the ring period R and the ``clk`` period T this gives::
+
+   margin = R - 3T - crossing 1 - crossing 2
+
+where a crossing is the launch register's clock arrival, plus the data delay
+and the setup time at the first stage, less the first stage's clock arrival.
+The release half of each hand-over uses the same nets with the other
+transition, so each crossing is taken as the worse of rise and fall at the
+first stage's D pin. A late answer costs the hand-over one ring cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hand-over
+     - Crossing 1, ``ring_clk`` to ``clk``
+     - Crossing 2, ``clk`` to ``ring_clk``
+   * - configuration
+     - ``config_request`` to ``u_config_request_sync``
+     - ``config_acknowledge_low`` to ``u_config_acknowledge_sync``
+   * - status
+     - ``status_acknowledge_low`` to ``u_status_acknowledge_sync``
+     - ``status_request`` to ``u_status_request_sync``
+
+``flow/checks/handover_margin.tcl`` loads the top's final database with the
+Liberty files of one corner, the partition's view of that corner, the
+extracted SPEF of that corner and the functional constraints. Each corner,
+slow and then fast, has a session of its own, because a session with several
+corners loaded mixes their delays. The registers are found from their RTL
+names, and each must match exactly one cell. For each crossing the session
+keeps the slack under the constraints' bound, then sets ``set_max_delay 0``
+from the launch register's clock pin to the first stage's D pin without
+``-ignore_clock_latency``. The timer's path then holds both propagated clock
+arrivals, the derates and the setup time, and the report gives each piece.
+
+``flow/checks/handover_margin.py`` adds the cycles at today's period and at
+the slower grade's (``CLK_PERIOD_NS`` and ``SLOWER_GRADE_PERIOD_NS``), with R
+from the session's ``ring_clk``. It also checks that the timer took both clock
+arrivals: the capture edge lies after 0 and by the first stage's own clock
+arrival, the launch register's output comes after its clock arrival, and the
+slack equals the required time less the arrival. It fails on a margin below
+0, on a missing, cut-short or unparsed report line, on a register found other
+than once and on a driver of a measured path, clock paths included, without
+parasitics.
+
+The two crossings are far from equal. ``clk`` reaches its registers 4.1 to
+4.5 ns into its tree at the slow corner and ``ring_clk`` 0.9 to 1.0 ns, so
+crossing 1 is negative and crossing 2 carries the difference. Only their sum
+enters the margin.
+
+.. list-table:: Hand-over margin on the release 1.3.1 layout, ``make check-handover-margin`` (ns)
+   :header-rows: 1
+
+   * - Hand-over
+     - Corner
+     - Crossing 1
+     - Crossing 2
+     - Margin at 9.0 ns
+     - Margin at 10.0 ns
+   * - configuration
+     - slow
+     - -2.356
+     - 4.524
+     - 10.831
+     - 7.831
+   * - status
+     - slow
+     - -2.174
+     - 4.332
+     - 10.842
+     - 7.842
+   * - configuration
+     - fast
+     - -0.954
+     - 1.808
+     - 12.146
+     - 9.146
+   * - status
+     - fast
+     - -0.893
+     - 1.738
+     - 12.155
+     - 9.155
+
+The slow figures lie 0.67 ns below the 11.5 and 8.5 ns that the design review
+recorded from the same layout (section Hand-over reset review), mostly because
+the constraints' derates of 5% make each launch clock late and each capture
+clock early. On the ``clk`` side that spreads one tree of about 4.3 ns against
+itself. A scratch session with the derates set to 1, not part of the check,
+gave 11.404 and 8.404 ns for the configuration hand-over at the slow corner.
+The setup uncertainty of the constraints (0.3 ns) is left out of each
+crossing, although the slack holds it. Counting it at both first stages would
+take 0.6 ns more from every margin.
+
+Under the constraints each crossing is bounded by one ``clk`` period alone,
+and had 8.09 to 8.71 ns of slack. That bound does not hold the sum. Either
+this check or a constraint that bounds each crossing so that the sum holds
+would close the risk. We chose the check, because a metal-only release cannot
+change the top's constraints without changing the hand-off constraint sets.
+
+The fault target gives both configuration crossings 7 ns of wire into their
+first stage (``tests/cases/handover_margin/slow_crossings.tcl``, taken as
+7.35 ns with the derate). Both crossings still meet the constraints' bound,
+with 0.745 ns of slack at the worst. The check must fail the four
+configuration rows and nothing else. It did::
+
+   FAIL configuration hand-over, slow, clk 9.0 ns: margin -3.868 ns
+   FAIL configuration hand-over, slow, clk 10.0 ns: margin -6.868 ns
+   FAIL configuration hand-over, fast, clk 9.0 ns: margin -2.553 ns
+   FAIL configuration hand-over, fast, clk 10.0 ns: margin -5.553 ns
+
+The check leaves out clock jitter, for which only the uncertainty above would
+stand, the time that a first stage needs to resolve, which the two-stage rule
+leaves to the second stage, and hold and glitches on the crossings, which the
+constraints leave to the hand-over.
 
 TopMetal2 spacing
 -----------------

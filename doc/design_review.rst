@@ -991,7 +991,12 @@ scratch benches are not part of the project.
      - risk
      - Recorded in the specification, section Clocks and modes. No constraint
        was added, since the layout is unchanged.
-     - None. No check watches the sum of the two crossings.
+     - ``make check-handover-margin`` (Own checks, section Hand-over margin)
+       times the four crossings on the final layout at the slow and fast
+       corners and fails any margin below 0 at 9.0 or 10.0 ns. On the 1.3.1
+       layout the worst was 7.831 ns (configuration, slow, 10.0 ns), 0.67 ns
+       under the figures above because the check keeps the constraints'
+       derates.
    * - H6
      - Every ring side that sees a main reset through a synchronizer is blind
        to it for the synchronizer's latency before it ends. A longer release

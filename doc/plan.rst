@@ -286,11 +286,15 @@ transfer and status registers are held stable while their request is high, so
 the data are sampled as qualified words.
 
 A configuration hand-over that no reset meets takes eight ``ring_clk`` cycles,
-because the main side answers the request within one. In the 1.3 layout at
-the slow corner its answer reaches the ring side's synchronizer 11.5 ns before
-the sampling edge at 9.0 ns and 8.5 ns before it at 10.0 ns. The constraints
-bound each crossing by one ``clk`` period only, so this margin comes from the
-layout and no check watches it.
+because the main side's answer reaches the ring side's first synchronizer
+stage within one ``ring_clk`` cycle of the request. The constraints bound each
+crossing by one ``clk`` period only, which does not bound their sum, so the
+margin comes from the layout. The own check of the hand-over margin watches
+it on the final layout at both corners and at 9.0 and 10.0 ns, for the status
+hand-over too (Own checks, section Hand-over margin). On the release 1.3.1
+layout, which is the 1.3 layout, ``make check-handover-margin`` gave a worst
+margin of 10.831 ns at 9.0 ns and 7.831 ns at 10.0 ns, both for the
+configuration hand-over at the slow corner.
 
 Resets
 ------
