@@ -314,7 +314,13 @@ and that the ring side's acknowledge synchronizer sees the acknowledge fall
 before the main side can raise it again. The minimum low time of
 ``ring_rst_n`` is 4 ``ring_clk`` cycles for the same reasons in the ring
 domain. The transfer register is left out of the ring reset, so a ring reset
-cannot change data that the main domain is copying.
+cannot change data that the main domain is copying. In the same way the status
+word (``status_events`` and ``status_symbols``) is left out of the main reset
+from release 1.4 on, so a main reset cannot change data that the ring side may
+still be sampling through its late view of the request. A status hand-over that
+a main reset cuts ends with the old, whole word or with none, as the interface
+notes (Resets) state. In release 1.3.1 the reset cleared that word, and the ring
+side could take a mix of old and cleared bits.
 
 Floorplan
 ---------
