@@ -265,7 +265,7 @@ Clocks and modes
    * - ``clk``
      - ``clk``
      - south
-     - 10 ns
+     - 9.0 ns from release 1.3 on (the same GDS serves 10.0 ns), 10 ns before
      - 40 ns
    * - ``ring_clk``
      - ``ring_clk``
