@@ -246,4 +246,127 @@ module top_cdc #(
         end
     end
 
+    // ASSERTIONS
+`ifndef SYNTHESIS
+    // Simulation mark that the reset has acted. It starts at 0 whatever the
+    // start state, because no register of a random start can tell it.
+    bit reset_acted;
+
+    initial begin
+        reset_acted = 1'b0;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_acted <= 1'b1;
+        end
+    end
+
+    // STATUS WORD WINDOW
+    // The window opens at the clk edge of status_start and closes at the ring
+    // edge that takes the word, or at the first ring edge that finds the
+    // request and both stages of its synchronizer at 0, after which no edge
+    // can take it. A main reset drops the request but leaves the stages, and
+    // a ring reset clears the stages but leaves a request that stays high to
+    // be taken again, so neither reset closes the window by itself.
+    //
+    // Both clocks are watched by one process, because a ring edge that
+    // closes a window and a clk edge that opens the next may fall in one time
+    // step, in either order. A start in the step of a take counts as a change
+    // of the word that the take samples.
+    bit          status_word_open;
+    bit          status_word_reloaded;   // start in this step, window still open
+    bit          status_word_moved;
+    bit          status_word_taken;
+    bit          status_word_withdrawn;
+    logic [13:0] status_word;
+    logic [13:0] status_word_kept;
+    logic [13:0] status_word_next;
+    logic [13:0] status_word_from;
+    logic [13:0] status_word_to;
+    realtime     status_word_taken_at;
+    logic        clk_level;
+    logic        ring_clk_level;
+    bit          clk_rose;
+    bit          ring_clk_rose;
+    int          status_word_windows;
+    int          status_word_changes;
+
+    initial begin
+        status_word_open     = 1'b0;
+        status_word_reloaded = 1'b0;
+        status_word_taken_at = -1.0;
+        status_word_windows  = 0;
+        status_word_changes  = 0;
+    end
+
+    assign status_word = {status_events, status_symbols};
+
+    always @(clk or ring_clk) begin
+        clk_rose          = clk === 1'b1 && clk_level !== 1'b1;
+        ring_clk_rose     = ring_clk === 1'b1 && ring_clk_level !== 1'b1;
+        clk_level         = clk;
+        ring_clk_level    = ring_clk;
+        status_word_moved = 1'b0;
+
+        // word at either edge
+        if ((clk_rose || ring_clk_rose) && status_word_open && status_word !== status_word_kept) begin
+            status_word_moved    = 1'b1;
+            status_word_from     = status_word_kept;
+            status_word_to       = status_word;
+            status_word_kept     = status_word;
+            status_word_reloaded = 1'b0;
+        end
+
+        // ring side takes the word or has seen the request withdrawn
+        if (ring_clk_rose && status_word_open) begin
+            status_word_taken     = ring_rst_n === 1'b1 && status_request_seen === 1'b1
+                                    && status_acknowledge_low === 1'b1;
+            status_word_withdrawn = status_request === 1'b0 && u_status_request_sync.stage1 === 1'b0
+                                    && status_request_seen === 1'b0;
+            if (status_word_taken) begin
+                status_word_taken_at = $realtime;
+                if (status_word_reloaded && status_word_next !== status_word_kept) begin
+                    status_word_moved = 1'b1;
+                    status_word_from  = status_word_kept;
+                    status_word_to    = status_word_next;
+                end
+            end
+            if ((status_word_taken || status_word_withdrawn) && status_word_reloaded) begin
+                status_word_kept     = status_word_next;
+                status_word_reloaded = 1'b0;
+                status_word_windows++;
+            end else if (status_word_taken || status_word_withdrawn) begin
+                status_word_open = 1'b0;
+            end
+        end
+
+        // main side loads a word
+        if (clk_rose && reset_acted && status_start === 1'b1) begin
+            if (status_word_open) begin
+                status_word_next     = {events_waiting, symbols_count};
+                status_word_reloaded = 1'b1;
+            end else begin
+                if (status_word_taken_at == $realtime && {events_waiting, symbols_count} !== status_word_kept) begin
+                    status_word_moved = 1'b1;
+                    status_word_from  = status_word_kept;
+                    status_word_to    = {events_waiting, symbols_count};
+                end
+                status_word_kept = {events_waiting, symbols_count};
+                status_word_open = 1'b1;
+                status_word_windows++;
+            end
+        end
+
+        if (status_word_moved)
+            status_word_changes++;
+        if (clk_rose || ring_clk_rose) begin
+            status_word_held: assert (!status_word_moved)
+                else $error("status word changed from %h to %h while the ring side could still take it (request %b, synchronizer %b%b, acknowledge low %b, main reset %b, ring reset %b)",
+                            status_word_from, status_word_to, status_request, u_status_request_sync.stage1,
+                            status_request_seen, status_acknowledge_low, !rst_n, !ring_rst_n);
+        end
+    end
+`endif
+
 endmodule
