@@ -596,12 +596,14 @@ HANDOVER_main_reset  := +seed=7 +handover_main_config=1-14 +handover_main_status
 HANDOVER_ring_reset  := +seed=11 +handover_ring_config=1-14 +handover_ring_status=1-11
 HANDOVER_both_resets := +seed=13 +handover_both_config=1-14 +handover_both_status=1-11
 
-# $1 is the run, $2 the clk period and $3 the log. A failed run does not stop the others.
-handover_run = $(CHECK_SIM_RTL) mca_tb -f tb/mca_tb.f tests/checks/handover_probe.sv +test=$1 $(HANDOVER_$1) \
-	  $(HANDOVER_STEPS) +period_ns=$2 > $3 2>&1; \
-	grep -E '^(ERROR )?handover (config|status)(, [a-z]+ resets: (steps [0-9]|required)|: )' $3 | sed 's/^/$1 at $2 ns: /'; \
+# $1 is the run, $2 the clk period and $3 the log. A failed run does not stop the others, and
+# a run passes only when the simulator also ends without error, since the RTL's assertions
+# leave the bench's verdict alone.
+handover_run = simulated=0; $(CHECK_SIM_RTL) mca_tb -f tb/mca_tb.f tests/checks/handover_probe.sv +test=$1 $(HANDOVER_$1) \
+	  $(HANDOVER_STEPS) +period_ns=$2 > $3 2>&1 || simulated=$$?; \
+	grep -E '^(ERROR )?handover (config|status)(, [a-z]+ resets: (steps [0-9]|required)|: | word: )' $3 | sed 's/^/$1 at $2 ns: /'; \
 	python3 tests/checks/handover_tally.py $3 > $(3:.log=.tally) || status=1; \
-	if grep -qx 'BENCH PASS' $3 && grep -qx 'HANDOVER PASS' $3; then echo "$1 at $2 ns: pass"; \
+	if test $$simulated -eq 0 && grep -qx 'BENCH PASS' $3 && grep -qx 'HANDOVER PASS' $3; then echo "$1 at $2 ns: pass"; \
 	else echo "$1 at $2 ns: FAIL"; grep -e '^ERROR' -e '^run ' $3 | head -12; status=1; fi
 
 check-handover-resets:
@@ -624,7 +626,35 @@ check-handover-resets-fault:
 	  || { echo "the hand-over check failed, but not on step 1 alone:"; tail -10 $(HANDOVER_DIR)/fault.log; exit 1; }
 	@echo "a step that no reset meets was caught"
 
-.PHONY: check-handover-resets check-handover-resets-fault
+# Release 1.3.1's top_cdc, whose main reset clears the status word, with today's assertion
+# block must fail main_reset at today's period on that assertion alone, with at least one
+# word cleared while the main reset is asserted.
+STATUS_HOLD_DIR     := $(HANDOVER_DIR)/status_hold
+STATUS_HOLD_MESSAGE := status word changed from [0-9a-f]{4} to [0-9a-f]{4} while the ring side could still take it
+
+check-status-hold-fault:
+	@mkdir -p $(STATUS_HOLD_DIR)
+	@test $$(grep -c '^endmodule' rtl/base/top_cdc.sv) -eq 1 \
+	  || { echo "rtl/base/top_cdc.sv: expected one endmodule"; exit 1; }
+	{ sed '/^endmodule/,$$d' rtl/base/top_cdc.sv; sed -n '/^    \/\/ ASSERTIONS$$/,/^`endif$$/p' rtl/top_cdc.sv; \
+	  printf '\nendmodule\n'; } > $(STATUS_HOLD_DIR)/top_cdc.sv
+	@grep -q 'status_word_held:' $(STATUS_HOLD_DIR)/top_cdc.sv && grep -q '^`endif$$' $(STATUS_HOLD_DIR)/top_cdc.sv \
+	  || { echo "rtl/top_cdc.sv: no ASSERTIONS block with status_word_held to copy"; exit 1; }
+	@if $(CHECK_SIM_RTL) mca_tb -f tb/mca_tb.f $(STATUS_HOLD_DIR)/top_cdc.sv tests/checks/handover_probe.sv \
+	  +test=main_reset $(HANDOVER_main_reset) $(HANDOVER_STEPS) +period_ns=$(CLK_PERIOD_NS) \
+	  > $(STATUS_HOLD_DIR)/main_reset.log 2>&1; then \
+	  echo "the status word check passed release 1.3.1's top_cdc"; exit 1; fi
+	@grep -Eq '$(STATUS_HOLD_MESSAGE) \(.*main reset 1,' $(STATUS_HOLD_DIR)/main_reset.log \
+	  || { echo "the run failed, but on no word cleared by a main reset:"; tail -10 $(STATUS_HOLD_DIR)/main_reset.log; exit 1; }
+	@others=$$(grep -i 'error' $(STATUS_HOLD_DIR)/main_reset.log \
+	  | grep -Ev '$(STATUS_HOLD_MESSAGE)|^run main_reset: [0-9]+ clk cycles, no errors$$' || true); \
+	if test -n "$$others" || ! grep -qx 'BENCH PASS' $(STATUS_HOLD_DIR)/main_reset.log \
+	  || ! grep -qx 'HANDOVER PASS' $(STATUS_HOLD_DIR)/main_reset.log; then \
+	  echo "the run failed on more than the status word:"; echo "$$others" | head -10; exit 1; fi
+	@echo "$$(grep -Ec '$(STATUS_HOLD_MESSAGE)' $(STATUS_HOLD_DIR)/main_reset.log) changes of the status word caught," \
+	  "$$(grep -Ec '$(STATUS_HOLD_MESSAGE) \(.*main reset 1,' $(STATUS_HOLD_DIR)/main_reset.log) of them during a main reset"
+
+.PHONY: check-handover-resets check-handover-resets-fault check-status-hold-fault
 
 # MUTANT PROOFS
 # Unbounded proofs, from the RTL, that surviving mutants of both levels change no output
@@ -751,7 +781,7 @@ CHECKS_QUICK := check-scan check-reset-state check-mask-loop check-tm2 check-clo
 CHECKS_FAULT := check-scan-fault check-reset-state-fault check-mask-loop-fault check-tm2-fault \
                 check-clock-slew-fault check-flat-fault check-view-arcs-fault check-block-views-fault \
                 check-handoff-sdc-fault check-mutant-proofs-fault check-macro-clocks-fault check-period-fault \
-                check-handover-resets-fault
+                check-handover-resets-fault check-status-hold-fault
 CHECKS_ROUTED_FAULT := check-flat-fault check-view-arcs-fault check-block-views-fault check-handoff-sdc-fault
 
 checks-quick: $(if $(filter place,$(CHECK_STAGE)),place-mca_antenna place-mca_top)

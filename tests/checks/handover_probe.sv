@@ -118,6 +118,7 @@ module handover_probe (
         bit         ring;
         logic [7:0] config_state;
         logic [5:0] status_state;
+        bit         word_open;      // the status word's window was open
     } reset_event;
 
     reset_event events[$];
@@ -131,6 +132,7 @@ module handover_probe (
             entry.ring = 1'b0;
             entry.config_state = config_state;
             entry.status_state = status_state;
+            entry.word_open = u_cdc.status_word_open;
             events.push_back(entry);
             last_fall = $realtime;
         end
@@ -250,6 +252,7 @@ module handover_probe (
         int status_step_hits[3][32];
         int config_phase_hits[3][5];
         int status_phase_hits[3][5];
+        int word_cut[3];
         int kind;
         int step;
         int failures;
@@ -270,6 +273,7 @@ module handover_probe (
                 config_phase_hits[k][p] = 0;
                 status_phase_hits[k][p] = 0;
             end
+            word_cut[k] = 0;
         end
         foreach (events[i]) begin
             kind = kind_of(events[i]);
@@ -282,7 +286,13 @@ module handover_probe (
             step = status_step(events[i].status_state);
             status_step_hits[kind][step]++;
             status_phase_hits[kind][status_phase(step)]++;
+            if (events[i].word_open)
+                word_cut[kind]++;
         end
+
+        // the status word's windows, as the assertion in top_cdc keeps them
+        $display("handover status word: %0d windows, %0d open as a main reset fell, %0d as a ring reset, %0d as both, %0d changes in a window",
+                 u_cdc.status_word_windows, word_cut[0], word_cut[1], word_cut[2], u_cdc.status_word_changes);
 
         failures = count_steps("config", config_steps.size()) + count_steps("status", status_steps.size());
         for (int k = 0; k < 3; k++) begin
