@@ -1018,6 +1018,9 @@ module mca_tb;
     logic [7:0] burst_value[$];
     longint     commit_latency_most = 0;        // ring cycles to an event in STATUS
     longint     short_latency_most = 0;
+    logic [7:0] sweep_symbols;                  // SYMBOLS before the reset
+    int         symbols_old_reads = 0;          // reads of an old count unlike the fresh one
+    int         symbols_reads = 0;
 
     always @(posedge clk)
         clk_rise = $realtime;
@@ -1338,6 +1341,16 @@ module mca_tb;
                 if (ring.received[3] != 8'h80 || ring.received[6] != 8'h80)
                     fail($sformatf("%s: a ring access during or right after the reset was not served", what));
             end
+            // The status word that the reset cut reaches the ring side whole
+            // or not at all, and the count is reported again after the reset.
+            // The sweep sends no reference symbol, so the fresh count is 0.
+            ring.read(REG_SYMBOLS, value);
+            symbols_reads++;
+            if (value != sweep_symbols && value != 8'h00)
+                fail($sformatf("%s: SYMBOLS reads %02h after the reset, neither the old count %02h nor the fresh 00", what,
+                               value, sweep_symbols));
+            if (value == sweep_symbols && value != 8'h00)
+                symbols_old_reads++;
             ring.check_read(REG_THRESH, shadow[REG_THRESH], 8'hFF, {what, ", THRESH kept"});
             poll_commit_clear(what, clear_cycle);
             // the transfer register is taken again, so the shadow may change
@@ -1371,6 +1384,12 @@ module mca_tb;
                                expected_bits));
             if (!busy && value != 8'h00)
                 fail($sformatf("%s: COMMIT read 0 as the reset fell, but STATUS reads %02h after it", what, value));
+            ring.read(REG_SYMBOLS, value);
+            symbols_reads++;
+            if (value != 8'h00)
+                fail($sformatf("%s: SYMBOLS reads %02h %0d ring cycles after COMMIT cleared, expected the fresh 00", what,
+                               value, ring.ring_cycle - clear_cycle));
+            sweep_symbols = 8'h00;
             outcome = !busy ? "hand-over over, nothing taken again"
                       : retaken ? (must_retake ? "hand-over in progress, set taken again"
                                                : "hand-over in progress near its end, set taken again (either allowed)")
@@ -1458,6 +1477,7 @@ module mca_tb;
 
         abort_traffic();
         ring.wait_cycles(40);
+        ring.read(REG_SYMBOLS, sweep_symbols);
         edges_most = $rtoi(ring_period_seen / period_ns) + 1;
         if (edges_most > 15) begin
             fail($sformatf("sweep: %0d clk edges in a ring cycle, 15 at most", edges_most));
@@ -1542,6 +1562,9 @@ module mca_tb;
                  phase_low, phase_high, searched);
         $display("sweep %s: events in STATUS at most %0d ring cycles after a fresh commit and %0d after a short symbol",
                  kind_name(kind), commit_latency_most, short_latency_most);
+        if (kind == KIND_MAIN)
+            $display("sweep main: SYMBOLS read %0d times after the resets, the old count unlike the fresh 00 in %0d",
+                     symbols_reads, symbols_old_reads);
     endtask
 
     // ---------------------------------------------------------------------
