@@ -654,7 +654,24 @@ check-status-hold-fault:
 	@echo "$$(grep -Ec '$(STATUS_HOLD_MESSAGE)' $(STATUS_HOLD_DIR)/main_reset.log) changes of the status word caught," \
 	  "$$(grep -Ec '$(STATUS_HOLD_MESSAGE) \(.*main reset 1,' $(STATUS_HOLD_DIR)/main_reset.log) of them during a main reset"
 
-.PHONY: check-handover-resets check-handover-resets-fault check-status-hold-fault
+# The sequencer with its symbol count reset to 1 instead of 0 must fail the sweep's reads
+# of SYMBOLS after the main resets.
+SWEEP_SYMBOLS_DIR := $(HANDOVER_DIR)/symbols
+
+check-sweep-symbols-fault:
+	@mkdir -p $(SWEEP_SYMBOLS_DIR)
+	sed "s/symbols_count <= 8'd0;/symbols_count <= 8'd1;/" rtl/top_sequencer.sv > $(SWEEP_SYMBOLS_DIR)/top_sequencer.sv
+	@test $$(grep -c "symbols_count <= 8'd1;" $(SWEEP_SYMBOLS_DIR)/top_sequencer.sv) -eq 1 \
+	  || { echo "rtl/top_sequencer.sv: no reset of symbols_count to change"; exit 1; }
+	@$(CHECK_SIM_RTL) mca_tb -f tb/mca_tb.f $(SWEEP_SYMBOLS_DIR)/top_sequencer.sv +test=main_reset +seed=7 \
+	  +period_ns=$(CLK_PERIOD_NS) > $(SWEEP_SYMBOLS_DIR)/main_reset.log 2>&1 || true
+	@grep -qx 'BENCH FAIL' $(SWEEP_SYMBOLS_DIR)/main_reset.log \
+	  && grep -Eq '^ERROR cycle [0-9]+: main reset at [0-9.]+ ns, place [0-9.]+: SYMBOLS reads 01 [0-9]+ ring cycles after COMMIT cleared, expected the fresh 00$$' \
+	  $(SWEEP_SYMBOLS_DIR)/main_reset.log \
+	  || { echo "the sweep passed a count of 1 after the main resets:"; tail -10 $(SWEEP_SYMBOLS_DIR)/main_reset.log; exit 1; }
+	@echo "a count of 1 after the main resets was caught"
+
+.PHONY: check-handover-resets check-handover-resets-fault check-status-hold-fault check-sweep-symbols-fault
 
 # MUTANT PROOFS
 # Unbounded proofs, from the RTL, that surviving mutants of both levels change no output
@@ -781,7 +798,7 @@ CHECKS_QUICK := check-scan check-reset-state check-mask-loop check-tm2 check-clo
 CHECKS_FAULT := check-scan-fault check-reset-state-fault check-mask-loop-fault check-tm2-fault \
                 check-clock-slew-fault check-flat-fault check-view-arcs-fault check-block-views-fault \
                 check-handoff-sdc-fault check-mutant-proofs-fault check-macro-clocks-fault check-period-fault \
-                check-handover-resets-fault check-status-hold-fault
+                check-handover-resets-fault check-status-hold-fault check-sweep-symbols-fault
 CHECKS_ROUTED_FAULT := check-flat-fault check-view-arcs-fault check-block-views-fault check-handoff-sdc-fault
 
 checks-quick: $(if $(filter place,$(CHECK_STAGE)),place-mca_antenna place-mca_top)
