@@ -603,6 +603,7 @@ handover_run = simulated=0; $(CHECK_SIM_RTL) mca_tb -f tb/mca_tb.f tests/checks/
 	  $(HANDOVER_STEPS) +period_ns=$2 > $3 2>&1 || simulated=$$?; \
 	grep -E '^(ERROR )?handover (config|status)(, [a-z]+ resets: (steps [0-9]|required)|: | word: )' $3 | sed 's/^/$1 at $2 ns: /'; \
 	python3 tests/checks/handover_tally.py $3 > $(3:.log=.tally) || status=1; \
+	grep '^tally [a-z]* resets, status word: ' $(3:.log=.tally) | sed 's/^/$1 at $2 ns: /' || status=1; \
 	if test $$simulated -eq 0 && grep -qx 'BENCH PASS' $3 && grep -qx 'HANDOVER PASS' $3; then echo "$1 at $2 ns: pass"; \
 	else echo "$1 at $2 ns: FAIL"; grep -e '^ERROR' -e '^run ' $3 | head -12; status=1; fi
 

@@ -280,9 +280,9 @@ module handover_probe (
             step = config_step(events[i].config_state);
             config_step_hits[kind][step]++;
             config_phase_hits[kind][config_phase(step)]++;
-            $display("handover reset %0d: %s at %0.3f ns, config %08b step %0d, status %06b step %0d", i,
+            $display("handover reset %0d: %s at %0.3f ns, config %08b step %0d, status %06b step %0d, word window %s", i,
                      kind_name(kind), events[i].at, events[i].config_state, step, events[i].status_state,
-                     status_step(events[i].status_state));
+                     status_step(events[i].status_state), events[i].word_open ? "open" : "shut");
             step = status_step(events[i].status_state);
             status_step_hits[kind][step]++;
             status_phase_hits[kind][status_phase(step)]++;
