@@ -438,6 +438,27 @@ check failed on that step alone::
 
    ERROR handover config, both resets: required steps 1, missed 1
 
+The assertion ``status_word_held`` in ``top_cdc`` checks that the status word
+holds from its load until the ring side has taken it or can no longer take it
+(Verification, section Reset sweep). A run of the check also fails when the
+simulator ends with an error, so the assertion counts here as it does in the
+sign-off's bench. The probe marks each reset that fell while the word's
+window was open, and the tally counts those among the sweep's resets.
+
+Two fault targets belong to the status word:
+
+- ``check-status-hold-fault`` puts the assertion block of ``top_cdc`` into a
+  copy of release 1.3.1's ``top_cdc`` (``rtl/base/top_cdc.sv``), whose main
+  reset clears the word, and runs ``main_reset`` at 9.0 ns with the probe. It
+  passes only when the simulator fails on the assertion, at least once while
+  the main reset is asserted, and on nothing else, with ``BENCH PASS`` and
+  ``HANDOVER PASS`` in the log. At commit 051a2d5 it caught 19 changes, all
+  during a main reset.
+- ``check-sweep-symbols-fault`` runs ``main_reset`` at 9.0 ns with a copy of
+  ``top_sequencer`` whose symbol count resets to 1. It passes only when the
+  sweep reads ``SYMBOLS`` as 01 where the fresh 00 is due, which it did at
+  commit 051a2d5.
+
 .. list-table:: Steps met by each run's own resets, ``make check-handover-resets``
    :header-rows: 1
 
@@ -454,7 +475,7 @@ check failed on that step alone::
      - 14 of 14
      - 11 of 11
      - 11 of 11
-     - passes
+     - passes, but at 9.0 ns the run fails on ``status_word_held``
    * - ``ring_reset``
      - ring
      - 14 of 14

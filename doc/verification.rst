@@ -378,6 +378,182 @@ the corrected notes, with the hand-over's end on ring edge 8
 delays after a commit had met the last of these steps once and accepted the
 loss. Ring and double resets pass at every place.
 
+Status word
+~~~~~~~~~~~
+
+Release 1.4 keeps the 14 bits of the status hand-over (``status_events`` and
+``status_symbols``) out of the main reset, so that a ring side which still
+samples them after a main reset takes the old, whole word. The assertion
+``status_word_held`` at the end of ``top_cdc`` watches that in every RTL run,
+the sign-off's bench included. Its window opens at the ``clk`` edge of
+``status_start``, which loads the word and raises the request. It closes at the
+ring edge that takes the word, or at the first ring edge that finds
+``status_request`` and both stages of ``u_status_request_sync`` at 0, since no
+later edge can then take it. Neither reset closes a window. A main reset drops
+the request but leaves the stages, and a ring reset clears the stages but
+leaves a request that stays high to be taken again. A change of the word
+inside a window fails the run, and so does a load in the same time step as a
+take.
+
+At the ports the sweep judges the cut hand-over by ``SYMBOLS``. After each
+main reset it reads ``SYMBOLS`` once the accesses in flight have come back, and
+the value must be the count from before the reset or the fresh report. A
+second read, after ``STATUS`` has been judged, must give the fresh report. The
+sweep sends no reference symbol, so the fresh count is 0. The events of the cut
+word cannot be read, because the sweep clears ``STATUS`` two ring edges after
+the last edge at which the cut word can be taken. ``STATUS`` is judged
+afterwards as before, which allows only the outcome of a set taken again.
+
+The sweep starts after a main reset and processes no symbol, so the old and
+the fresh count are both 0 at every place. All 144 reads of each
+``main_reset`` run below gave 00. The reads therefore catch a count that is
+wrong after a main reset (``check-sweep-symbols-fault``), but they cannot tell
+the old word from the fresh one. That is left to the assertion.
+
+.. list-table:: The status word in ``make check-handover-resets``, commit 051a2d5
+   :header-rows: 1
+
+   * - Run
+     - Period
+     - Windows
+     - Resets of the run in an open window
+     - Sweep resets in an open window
+     - Changes
+     - Result
+   * - ``main_reset``
+     - 9.0 ns
+     - 368
+     - 19
+     - 14 of 72
+     - 1
+     - fails on ``status_word_held``
+   * - ``main_reset``
+     - 10.0 ns
+     - 365
+     - 21
+     - 16 of 72
+     - 0
+     - passes
+   * - ``ring_reset``
+     - 9.0 ns
+     - 276
+     - 21
+     - 14 of 72
+     - 0
+     - passes
+   * - ``ring_reset``
+     - 10.0 ns
+     - 276
+     - 23
+     - 16 of 72
+     - 0
+     - passes
+   * - ``both_resets``
+     - 9.0 ns
+     - 288
+     - 15
+     - 14 of 72
+     - 0
+     - passes
+   * - ``both_resets``
+     - 10.0 ns
+     - 283
+     - 16
+     - 16 of 72
+     - 0
+     - passes
+
+The check took 51.0 s, with 5 of 6 runs passing. Its fault target took 6.6 s,
+``check-status-hold-fault`` 10.5 s and ``check-sweep-symbols-fault`` 9.6 s,
+and all three passed. The sign-off's bench (``--only design,bench``) failed on
+``main_reset`` alone, on the same assertion at place 4.0 (commit phase 3.110
+ns, reset at 1762605.588 ns). The other eleven runs passed, and the twelve took
+9.7 s of simulation (182 s with the build), with ``main_reset`` stopped at the
+failure. Run to its
+end, ``main_reset`` takes about 3 s in Verilator and fails there only.
+
+A fresh word overtaking a cut request
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The change in ``main_reset`` at 9.0 ns comes from a main reset of the minimum
+length at place 4.0 (commit phase 3.108 ns), in status step 2 (``110111``),
+where stage 1 of the request synchronizer holds the request and stage 2 does
+not yet. The main side is out of reset and sees the acknowledge high before the
+ring side has taken the old word, and it loads the fresh report while stage 2
+still carries the old request.
+
+.. list-table:: Sequence in ``main_reset`` at 9.0 ns, commit 051a2d5
+   :header-rows: 1
+
+   * - Time (ns)
+     - Edge
+     - What happens
+   * - 1711462.500
+     - ``clk``
+     - ``status_start`` loads 2000 (``APPLIED``, count 00) and raises the
+       request
+   * - 1711466.448
+     - ring
+     - stage 1 takes the request (place 4.0, status step 2)
+   * - 1711468.770
+     -
+     - ``rst_n`` falls 2.322 ns after that ring edge and clears the request
+       and the acknowledge synchronizer
+   * - 1711471.500
+     - ``clk``
+     - first ``clk`` edge after the fall, 5.052 ns after the ring edge
+   * - 1711504.770
+     -
+     - ``rst_n`` rises after 36 ns (4 ``clk`` periods)
+   * - 1711506.462
+     - ring
+     - stage 2 takes the 1 from stage 1
+   * - 1711516.500
+     - ``clk``
+     - the reset synchronizer releases the main side
+   * - 1711534.500
+     - ``clk``
+     - the acknowledge synchronizer sees ``status_acknowledge_low`` high
+   * - 1711543.500
+     - ``clk``
+     - ``status_start`` loads 0000, the fresh report, and raises a new request
+   * - 1711546.476
+     - ring
+     - stage 2 still holds the old request, and the ring side takes 0000,
+       2.976 ns after its load. ``status_word_held`` fails.
+   * - 1711586.490
+     - ring
+     - stage 2 is empty, so ``status_acknowledge_low`` rises again
+   * - 1711626.504
+     - ring
+     - the new request reaches stage 2 and 0000 is taken a second time
+
+With a main reset of L ``clk`` periods, the main side loads again L + 4
+periods after the first ``clk`` edge after the fall. That edge and the next
+L - 1 fall in the reset, two more release the reset synchronizer and two the
+acknowledge synchronizer, and the edge after them starts. The ring side takes
+the old request two ring periods after the edge at which stage 1 caught it. A
+fall between that ring edge and the next ``clk`` edge therefore lets the fresh
+word in first when that ``clk`` edge comes less than two ring periods less
+L + 4 ``clk`` periods after the ring edge. With the bench's ring period that
+is 8.03 ns at 9.0 ns and the minimum reset, which most phases meet, 0.03 ns at
+10.0 ns, and never at 9.0 ns with a reset one cycle longer. A scratch bench of
+``top_cdc`` alone, which is not kept, swept the fall over the 80 ns after the
+catching ring edge in 0.25 ns steps. The assertion failed at 14 of 320 falls
+at 9.0 ns with 4-cycle resets and at none with 5-cycle resets or at 10.0 ns,
+and the rule above gave every one of the 960 outcomes.
+
+In the RTL the cut word's ``APPLIED`` is lost and the fresh word arrives
+whole, twice, which the interface notes allow. In silicon the first take
+samples the 14 bits within 3 ns of their change, while the constraints allow a
+crossing up to one ``clk`` period, so ``STATUS`` and ``SYMBOLS`` can take a mix
+of the old and the fresh word, as in H9 (design review, section Hand-over reset
+review). The new request is high for only 36 ns and meets one ring edge 2.976
+ns after it rose. If stage 1 misses it there, no second take follows, and a
+mixed ``SYMBOLS`` stays until the count changes. Release 1.4 therefore leaves
+H9 open for a minimum main reset at 9.0 ns in this phase. The RTL was not
+changed in this work.
+
 Where the runs run
 ------------------
 
@@ -396,10 +572,11 @@ Where the runs run
        partition with the build; the twelve runs took 10.6 s and 10.0 s of
        simulation. ``main_reset`` takes 2.3 s, ``ring_reset`` 1.2 s and
        ``both_resets`` 1.0 s (1.8, 0.8 and 0.6 s before the sweeps).
-   * - ``make check-handover-resets`` and its fault target
+   * - ``make check-handover-resets`` and its fault targets
      - the three reset runs with the probe at 9.0 and 10.0 ns, in the
        simulator named in tools/ with 4 threads
-     - 41 s and 6 s
+     - 51.0 s for the check, 6.6 s, 10.5 s and 9.6 s for its three fault
+       targets (commit 051a2d5)
    * - ``make test``, as CI runs it
      - the model's tests, the top's function sign-off (lock, design, bench,
        mutants and coverage), the partition's flow through global placement,
