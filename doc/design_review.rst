@@ -1032,3 +1032,188 @@ scratch benches are not part of the project.
      - Listed as open. Keeping those registers out of the main reset is an
        RTL change for a later release.
      - Not simulated: the RTL simulation has no metastability.
+
+Status word reset review
+------------------------
+
+This review covers the change of release 1.4 that keeps ``status_events`` and
+``status_symbols`` out of the main reset (commits 77fc3f9 and 1475acf, and the
+metal-only stage of 8b4b7dc). We traced ``top_cdc`` through every step of the
+status hand-over with a main reset of 4 ``clk`` cycles and worked out the
+windows below. Three scratch benches, not part of the project, were run in the
+simulator. The first drives ``top_cdc`` behind ``mca_reset_sync`` and sweeps the
+reset pin in 0.1 ns steps over 200 or 400 ns from the status request (2,001 or
+4,001 resets a run), at 9.0 and 10.0 ns, three or four ring phases and reset
+lengths of 4 to 9 ``clk`` cycles, once with 6.3 or 7 ns added on the reset's
+way into ``top_cdc``. The second is a probe bound into ``top_cdc`` during
+``main_reset`` (seed 7) at both periods, with the 1.4 and the 1.3.1 source.
+The third is a copy of the reset-state check with the ring side's status
+signals added. We read the report and log of the metal-only stage and the
+final netlist, and timed the reset path and the two new nets on the final
+database at the slow corner. The sign-off, the flat timing check and the scan
+check were not run for this review. The report of the sign-off of the 1.4 top
+and the scan check's log of its final netlist, both in the main build, were
+read.
+
+In the windows, R0 is the ring edge at which the first stage of the request
+synchronizer takes the request, and the reset pin falls δ after it and rises L
+later. φ is the time from the rise to the next ``clk`` edge. The reset
+synchronizer releases on the second ``clk`` edge after the rise, the
+acknowledge synchronizer samples on the third and fourth, and the main side
+loads a new word on the fifth if the acknowledge was high on the third. The
+ring side takes the old word on R0 plus two ``ring_clk`` cycles, so the new load
+lands L + 4T + φ + δ - 80 ns after that take (T the ``clk`` period).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 28 27
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - A main reset in status step 2, with the request in the first
+       synchronizer stage only, lets the main side start a new hand-over
+       before the ring side has answered the old one. If the new load lands on
+       one of the first two ``clk`` edges after the take, the old acknowledge
+       ends the new hand-over and the new word is never taken. At 4 cycles this
+       happens for δ + φ from 8 to 26 ns at 9.0 ns and up to 20 ns at 10.0 ns.
+       The first word after a reset carries the count 0, so ``SYMBOLS`` keeps
+       the count from before the reset until the next status hand-over, which
+       without a commit or a stream never comes. 1.3.1 had the same race, but
+       there the ring side took the cleared word, whose count happened to be
+       right.
+     - fault
+     - Open. Either the minimum low time of ``rst_n`` becomes 80 ns (9
+       ``clk`` cycles at 9.0 ns, 8 at 10.0 ns), or the RTL holds
+       ``status_start`` off for 5 ``clk`` cycles after the release. Either puts
+       the deciding acknowledge sample at least 10 ns after the take at the
+       slow corner, where the reset's way to the request synchronizer and the
+       acknowledge's way back take about 7.5 ns together. The reset sweep must
+       then run at the new length.
+     - Scratch sweep at 4 cycles: 164 to 165 of 2,001 resets lost the new
+       word at 9.0 ns and 118 to 151 at 10.0 ns. None were lost from 7 cycles
+       at 9.0 ns and 6 at 10.0 ns. With 7 ns added on the reset path, 7
+       cycles at 9.0 ns still lost 12 to 16 and 6 cycles at 10.0 ns lost 71
+       at one of five ring phases, and 8 and 7 cycles lost none. Probe in
+       ``main_reset``: the word was lost after 2 of 72 sweep resets at each
+       period, all in status step 2, and the same with the 1.3.1 source. The
+       bench passes because it does not read ``SYMBOLS`` after a reset.
+   * - S2
+     - With the new load ahead of the take (δ + φ under 8 ns at 9.0 ns and 4
+       cycles), the ring side takes the new word in answer to the old
+       request and again two ring cycles later, and the old word is lost.
+       Where the load meets the take edge, the ring side samples a word that
+       is changing, so the mix of bits that H9 was to remove is still
+       possible. At 10.0 ns the RTL never loads ahead of the take. In silicon
+       the reset reaches the request synchronizer up to about 6.3 ns after the
+       pin (H2, and 4.96 ns from the reset register to the request flop alone,
+       slow), so the window opens for a fall up to that long before R0.
+     - risk
+     - Open, closed by either fix of S1.
+     - Scratch sweep at 9.0 ns: 42 to 47 of 2,001 resets took the new word
+       twice, 18 to 21 of them with the load within 1 ns of the take. At
+       10.0 ns with 6.3 ns on the reset path, 64 of 2,001 loads fell within
+       1 ns of the take at one ring phase. Probe in ``main_reset`` at 9.0 ns:
+       one sweep reset (place 4.0) took the new word twice.
+   * - S3
+     - The word now survives the reset, so an event whose request the ring
+       side had already seen reaches ``STATUS`` after the reset, up to the
+       third ring edge after the fall. A reset in ring cycles 4 and 5 after a
+       commit (configuration steps 10 to 12, status steps 2 and 3) thus
+       delivers the first ``APPLIED`` late, and the set taken again gives a
+       second. The interface notes give a second ``APPLIED`` for step 6 alone
+       and still say that events not in ``STATUS`` when ``rst_n`` falls are
+       lost. The verification notes still give the first ring edge after the
+       fall as the last for such an event. The sweep clears ``STATUS`` later
+       and sees neither.
+     - note
+     - Open. The interface notes say that an event whose request the ring
+       side had seen before the reset reaches ``STATUS`` up to the third
+       ``ring_clk`` edge after the fall, and that a reset while the set is
+       taken again can then give a second ``APPLIED``. The verification notes
+       follow.
+     - Probe in ``main_reset``: a second ``APPLIED`` after 10 of 72 sweep
+       resets at 9.0 ns and 6 at 10.0 ns, all at places 4.2 to 5.5, and
+       none with the 1.3.1 source. The 18 resets at places 1.0 to 3.5 gave
+       none, too few to judge H8's step 6.
+   * - S4
+     - Other text still assumes that every main-domain register resets, or
+       that the ring side samples the word only while it is stable. These are
+       the reset table of the interface notes (``rst_n`` clears the main side
+       of both hand-overs), the specification's Resets (assertion clears every
+       main-domain register) and its sentence on qualified words under Clocks
+       and modes, the reason of the qualified crossing in the sign-off setup,
+       and the few ``ring_clk`` cycles of old ``SYMBOLS`` in the interface
+       notes (S1).
+     - note
+     - Open. The table and the specification except the status word, and
+       the qualified words hold once S1 is fixed.
+     - Read only.
+   * - S5
+     - The reset-state check watches control outputs only, so it passes with
+       14 registers out of reset and says nothing about the status path. The
+       word is unknown from power-up until the first status hand-over loads
+       it, on the fifth ``clk`` edge after ``rst_n`` rises. The ring side takes
+       it only after that load, so ``status_set``, ``symbols_load``,
+       ``symbols_value``, ``STATUS`` and ``SYMBOLS`` stay known.
+     - note
+     - Open. The check adds those five signals and allows the word to be
+       unknown only until the first load. Its fault target gets a case that
+       lets the ring side take the word before that load, for example
+       ``status_request`` reset to 1 in a copy of ``top_cdc`` (not tried).
+     - ``make check-reset-state`` passes (9,200 values, 0 unknown). The
+       scratch copy with the five signals passes (11,200 values, 0 unknown)
+       and sees the word unknown up to 76 ns, the last check before that
+       load.
+   * - S6
+     - Scan shift does not depend on reset values, and the 14 flops keep
+       their chain. In test mode the reset pins pass round the synchronizers,
+       so a tester that pulses ``rst_n`` now leaves these flops as they were,
+       and their reset pins stuck at 1 are no longer testable. The
+       equivalence checks compare with ``scan_en`` and ``test_mode`` at 0
+       only.
+     - note
+     - None for the project. Test patterns made for 1.3.1 that pulse
+       ``rst_n`` must be made again. None are kept in the repository.
+     - The scan check's log of the final netlist (11 chains, 0 mismatches)
+       was read, not rerun.
+   * - S7
+     - Both spares have every input on a tie-low cell (``spare_1_nand2_1`` on
+       ``spare_1_tie_0``, ``spare_1_nor2_2`` on ``spare_1_tie_1`` and
+       ``spare_1_tie_2``), so both outputs are 1 in every mode. Each drives 7
+       reset pins 100 to 190 um away, under the fanout limit of 8, with 0.07
+       and 0.06 pF of the 0.3 pF limit. The timer sees no transition on these
+       nets (0 at the spare, 4 to 7 ps at the pins), so their slew limit is
+       met without meaning anything.
+     - note
+     - None.
+     - Timer session on the final database at the slow corner: no slew,
+       capacitance or fanout violator.
+   * - S8
+     - ``load_slew5883`` keeps its input on ``net5883``, the reset of
+       ``status_request`` and of the acknowledge synchronizer, and now drives
+       ``net5884`` alone, a net with one pin and no wire. The antenna step of
+       the stage warns that the net has guides and no wire, and the timer takes
+       ``load_slew5883/X`` as an endpoint of the maximum delay from ``rst_n``
+       (slack 3.726 ns in the stage's log).
+     - note
+     - None. A metal-only change cannot remove the cell, and freeing its
+       input would leave a floating gate.
+     - The stage's log and the timer session. The sign-off report of the 1.4
+       top has no finding on it in structure, electrical, antenna, DRC or LVS.
+   * - S9
+     - The sign-off report of the 1.4 top fails on two records. Excepted
+       endpoints fall from 12,050 to 12,024 and timed endpoints from 35,257
+       to 35,230, which fits the 14 reset pins leaving the paths from
+       ``rst_n`` but was not traced further. The partition's report counts as
+       older than the change to ``rtl/top_cdc.sv``. Gate-level runs of both
+       netlists pass from each of their four start states, ``main_reset``
+       included.
+     - note
+     - Open. The endpoint drop is traced to the 14 pins before the record is
+       taken again, and the partition's sign-off runs again on the 1.4
+       source.
+     - Sign-off report of the 1.4 top, read only.
