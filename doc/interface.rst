@@ -520,11 +520,12 @@ keeps running.
      - Minimum low time
      - What it clears
    * - ``rst_n``
-     - 4 ``clk`` cycles
+     - 80 ns, two ``ring_clk`` cycles (9 ``clk`` cycles at 9.0 ns, 8 at
+       10.0 ns)
      - all partition and top state of the main domain: captures, cell
        processing, accumulators, ranks, the applied and pending configuration,
        the result FIFO with both registers of the result port and the main side of
-       both hand-overs
+       both hand-overs but the status word
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - shadow registers, ``STATUS``, ``SYMBOLS``, the frame decoder and the ring
@@ -548,27 +549,28 @@ because the reset's path from the pin to the ring side's synchronizer may take
 up to one ``clk`` period. A hand-over that a reset has extended ends later,
 and the exception moves with its end.
 
-A main reset in the step in which the main domain takes the set (step 6 of
-the 14 that the verification notes count) can come after the set was applied
-and its ``APPLIED`` sent, and the set is then taken and applied once more after
-the reset. The only effect at the ports is a second ``APPLIED`` for the same
-set, which a host that has cleared ``STATUS`` in between reads again.
-
-Events of the main domain that have not reached ``STATUS`` when ``rst_n``
-falls are lost, so ``STATUS`` can show ``APPLIED``, ``DUPLICATE`` or ``RANGE``
-for a set that the reset has cleared. After every main reset the host waits
-until ``COMMIT`` bit 0 reads 0 and commits again.
-
 The word of a status hand-over (the six event bits and the symbol count) is
 held in a register that no reset clears, and it changes only when the main
 domain starts a hand-over. A main reset during a status hand-over therefore
 ends it with the old, whole word or with none. The ring side takes the word if
-its synchronizer had seen the request before the reset, and then sets the
-word's events in ``STATUS`` and loads its count into ``SYMBOLS``. Otherwise the
-word's events are lost with the other events of the main domain. In both cases
-the main domain reports its symbol count again after the reset, so ``SYMBOLS``
-can read the old count for a few ``ring_clk`` cycles before it reads the count
-after the reset.
+its synchronizer had seen the request before the reset, up to the third
+``ring_clk`` edge after ``rst_n`` falls, and then sets the word's events in
+``STATUS`` and loads its count into ``SYMBOLS``. Otherwise the word's events
+are lost with the other events of the main domain that have not reached a
+status hand-over. In both cases the main domain reports its symbol count again
+after the reset, so ``SYMBOLS`` can read the old count for a few ``ring_clk``
+cycles before it reads the count after the reset. These outcomes need the
+minimum low time of ``rst_n``. A shorter reset can let the main domain start
+a new status hand-over while the ring side still answers the old one, and the
+new word can then be lost, taken twice, or taken while it changes.
+
+``STATUS`` can thus show ``APPLIED``, ``DUPLICATE`` or ``RANGE`` for a set that
+the reset has cleared. A set that a main reset meets after the main domain has
+taken it (from step 6 of the 14 that the verification notes count) can also
+show ``APPLIED`` twice: the first ``APPLIED`` reaches ``STATUS`` before or just
+after the reset, and the set, taken again, is applied once more. A host that
+has cleared ``STATUS`` in between reads ``APPLIED`` again. After every main
+reset the host waits until ``COMMIT`` bit 0 reads 0 and commits again.
 
 A ring-domain reset during a hand-over drops the request; the ring side waits
 until it has seen the acknowledge low before it starts another. A ring access

@@ -282,8 +282,9 @@ their pins.
 
 The ring domain crosses to the main domain only through ``top_cdc``: the
 request and acknowledge levels pass through two-flop synchronizers, and the
-transfer and status registers are held stable while their request is high, so
-the data are sampled as qualified words.
+transfer and status registers are held stable while their request is high, and
+the status word also through a main reset of the minimum length, so the data
+are sampled as qualified words.
 
 A configuration hand-over that no reset meets takes eight ``ring_clk`` cycles,
 because the main side's answer reaches the ring side's first synchronizer
@@ -307,13 +308,24 @@ one-cycle path. In ``test_mode`` a mux after that register passes the ``rst_n``
 pin.
 
 A reset of one domain alone leaves the other running, as the interface notes
-state. The minimum low time of ``rst_n`` is 4 ``clk`` cycles. Assertion is
-asynchronous and clears every main-domain register at once; the 4 cycles make
-sure that the synchronizer holds the reset for two edges after the pin rises
-and that the ring side's acknowledge synchronizer sees the acknowledge fall
-before the main side can raise it again. The minimum low time of
-``ring_rst_n`` is 4 ``ring_clk`` cycles for the same reasons in the ring
-domain. The transfer register is left out of the ring reset, so a ring reset
+state. The minimum low time of ``rst_n`` is 80 ns, two ``ring_clk`` cycles (9
+``clk`` cycles at 9.0 ns, 8 at 10.0 ns). Assertion is asynchronous and clears
+every main-domain register at once but the status word. The low time makes
+sure that the synchronizer holds the reset for two edges after the pin rises,
+that the ring side's acknowledge synchronizer sees the acknowledge fall before
+the main side can raise it again, and that the ring side has taken or dropped
+a status request that it had seen before the reset before the main side can
+start a new status hand-over. The main side starts one at the earliest on the
+fifth ``clk`` edge after the pin rises, and the ring side takes an old request
+two ``ring_clk`` cycles after its first synchronizer stage caught it. Until
+release 1.4 the minimum was 4 ``clk`` cycles, which the status word reset
+review (Design review, findings S1 and S2) showed too short: the first word
+after the reset could be lost, taken twice or sampled while it changed. With
+80 ns the main side's deciding sample of the acknowledge comes at least 10 ns
+after the ring side's take at the slow corner, where the reset's way to the
+request synchronizer and the acknowledge's way back take about 7.5 ns. The
+minimum low time of ``ring_rst_n`` is 4 ``ring_clk`` cycles for the same
+reasons in the ring domain. The transfer register is left out of the ring reset, so a ring reset
 cannot change data that the main domain is copying. In the same way the status
 word (``status_events`` and ``status_symbols``) is left out of the main reset
 from release 1.4 on, so a main reset cannot change data that the ring side may

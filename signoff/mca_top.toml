@@ -64,7 +64,7 @@ reason = "levels of the four-phase hand-overs, each through a two-flop synchroni
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.transfer_config", "u_cdc.status_events", "u_cdc.status_symbols"]
-reason = "held stable while the request is high, and taken on the synchronized request"
+reason = "held stable while the request is high, and taken on the synchronized request; the status word has no reset, so a main reset of the specified length leaves it stable until the ring side has taken or dropped the request"
 
 [[crossing]]
 scheme = "reset"
