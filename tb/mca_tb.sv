@@ -9,6 +9,7 @@ module mca_tb;
     localparam int WORDS_PER_SYMBOL = 1200;
     localparam int NUM_CELLS = 12;              // slots of this build
     localparam int HANDOVER_RING_EDGES = 8;     // ring_clk edges of a configuration hand-over
+    localparam real MAIN_RESET_NS = 80.0;       // minimum low time of rst_n, two ring_clk periods
 
     // REGISTER ADDRESSES
     localparam logic [6:0] REG_ID      = 7'h00;
@@ -45,6 +46,8 @@ module mca_tb;
     real    ring_period_ns = 40.0134;
     real    ring_half_ns = 20.0067;
     real    ring_phase_ns = 7.3;
+    real    main_reset_ns = MAIN_RESET_NS;
+    int     main_reset_cycles = 0;
     longint watchdog_cycles = 400000;
     int     errors = 0;
     string  verdict_notes[$];                   // repeated above the verdict
@@ -210,6 +213,10 @@ module mca_tb;
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("period_ns=%f", period_ns));
         void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
+        // +main_reset_cycles=N holds every main reset N clk periods instead,
+        // for the fault target that runs the length before release 1.4
+        if ($value$plusargs("main_reset_cycles=%d", main_reset_cycles))
+            main_reset_ns = real'(main_reset_cycles) * period_ns;
         void'($urandom(seed));
         // The ring period does not follow +period_ns. It lies 13 ps off four
         // 10 ns periods, so that at 10 ns the phase between the two clocks
@@ -264,13 +271,14 @@ module mca_tb;
         return $rtoi(real'(listed) * ring_period_ns / (4.0 * period_ns) + 0.5);
     endfunction
 
-    // Each reset asserts and releases away from both clock edges, and lasts
-    // exactly the given number of its own clock periods.
-    task automatic main_reset(input int length = 4);
+    // Each reset asserts and releases away from both clock edges. A main
+    // reset lasts exactly main_reset_ns, a ring reset exactly the given
+    // number of ring periods.
+    task automatic main_reset();
         @(posedge clk);
         #(0.3 * period_ns);
         rst_n = 1'b0;
-        #(real'(length) * period_ns);
+        #(main_reset_ns);
         rst_n = 1'b1;
     endtask
 
@@ -288,7 +296,7 @@ module mca_tb;
         rst_n = 1'b0;
         ring_rst_n = 1'b0;
         fork
-            #(4.0 * period_ns) rst_n = 1'b1;
+            #(main_reset_ns) rst_n = 1'b1;
             #(8.0 * ring_half_ns) ring_rst_n = 1'b1;
         join
     endtask
@@ -325,7 +333,7 @@ module mca_tb;
         shadow[REG_THRESH] = 8'h40;
         shadow[REG_ACC_LEN] = 8'h01;
         fork
-            #(4.0 * period_ns + 0.37 * period_ns) rst_n = 1'b1;
+            #(main_reset_ns + 0.37 * period_ns) rst_n = 1'b1;
             #(ring_phase_ns + 8.0 * ring_half_ns + 0.41 * ring_half_ns) ring_rst_n = 1'b1;
         join
         wait_ready();
@@ -800,7 +808,7 @@ module mca_tb;
 
     task automatic abort_traffic();
         flush_streams();
-        main_reset(4);
+        main_reset();
         wait_ready();
         sink.hold = 1'b0;
         sink.ready_percent = 100;
@@ -1179,16 +1187,17 @@ module mca_tb;
     endtask
 
     // ACCESSES AT THE RELEASE
-    // The word is pushed after the third clk edge of the reset, so that it is
-    // on the ports from the fourth, the last edge that the reset holds.
+    // The word is pushed after the last clk edge but one that the reset
+    // holds, so that it is on the ports from the last.
     task automatic word_at_main_release(input realtime release_time, input string what);
         longint base[4];
         bit     ready_before[4];
         bit     taken[4];
         int     count;
 
-        repeat (3)
+        do
             @(posedge clk);
+        while ($realtime + 2.0 * period_ns < release_time);
         #(0.1);
         for (int k = 0; k < 4; k++) begin
             push_word(k, {8'd0, 16'd0, sweep_tag, 32'($urandom)});
@@ -1318,7 +1327,7 @@ module mca_tb;
         // edges of ring_rst_n to the design.
         fork
             if (kind != KIND_RING)
-                word_at_main_release(fall + 4.0 * period_ns, what);
+                word_at_main_release(fall + main_reset_ns, what);
             if (kind != KIND_MAIN) begin
                 #(4.0 * ring_period_seen);
                 ring_rst_n = 1'b1;
@@ -2095,7 +2104,7 @@ module mca_tb;
             @(posedge clk);
         clk_cycles($urandom_range(1, 1000));
         fork
-            main_reset(4);
+            main_reset();
             ring.check_read(REG_ID, 8'h4D, 8'hFF, "ring read during the main reset");
         join
         flush_streams();
@@ -2119,7 +2128,7 @@ module mca_tb;
         reg_write(REG_COMMIT, 8'h01);
         ring.check_read(REG_COMMIT, 8'h01, 8'h01, "COMMIT while the main domain is in reset");
         ring.check_read(REG_ID, 8'h4D, 8'hFF, "ring read during the main reset");
-        clk_cycles(4);
+        clk_cycles($rtoi($ceil(main_reset_ns / period_ns)));
         #(0.3 * period_ns);
         rst_n = 1'b1;
         wait_ready();
@@ -2132,7 +2141,7 @@ module mca_tb;
             abort_traffic();
             ring.write(REG_COMMIT, 8'h01);
             clk_cycles(delay);
-            main_reset(4);
+            main_reset();
             wait_ready();
             wait_handover($sformatf("main reset %0d cycles after a commit", delay));
             // a request still high at the reset is taken afterwards, so
@@ -2154,7 +2163,7 @@ module mca_tb;
             accepted_base[0] = source0.accepted;
             while (source0.accepted < accepted_base[0] + 300)
                 @(posedge clk);
-            main_reset(4);
+            main_reset();
             flush_streams();
             // the sources drop their queues at this edge, so push after it
             @(posedge clk);
@@ -2199,7 +2208,7 @@ module mca_tb;
             while (source0.accepted < base + 21)
                 @(posedge clk);
             clk_cycles(short_delays[i]);
-            main_reset(4);
+            main_reset();
             flush_streams();
             wait_ready();
             // the event may have been handed over before the reset, so
@@ -2236,7 +2245,7 @@ module mca_tb;
             @(posedge clk);
         sink.hold = 1'b1;
         clk_cycles(3000);
-        main_reset(4);
+        main_reset();
         flush_streams();
         wait_ready();
         sink.hold = 1'b0;
