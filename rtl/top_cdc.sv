@@ -277,14 +277,17 @@ module top_cdc #(
     bit          status_word_open;
     bit          status_word_reloaded;   // start in this step, window still open
     bit          status_word_moved;
-    bit          status_word_taken;
-    bit          status_word_withdrawn;
+    bit          status_take;            // ring side takes the word at this edge
+    bit          status_withdrawn;
     logic [13:0] status_word;
     logic [13:0] status_word_kept;
     logic [13:0] status_word_next;
     logic [13:0] status_word_from;
     logic [13:0] status_word_to;
     realtime     status_word_taken_at;
+    realtime     status_word_loaded_at;
+    realtime     status_word_sampled_at;
+    bit          status_word_lost;
     logic        clk_level;
     logic        ring_clk_level;
     bit          clk_rose;
@@ -293,11 +296,13 @@ module top_cdc #(
     int          status_word_changes;
 
     initial begin
-        status_word_open     = 1'b0;
-        status_word_reloaded = 1'b0;
-        status_word_taken_at = -1.0;
-        status_word_windows  = 0;
-        status_word_changes  = 0;
+        status_word_open       = 1'b0;
+        status_word_reloaded   = 1'b0;
+        status_word_taken_at   = -1.0;
+        status_word_loaded_at  = -1.0;
+        status_word_sampled_at = -1.0;
+        status_word_windows    = 0;
+        status_word_changes    = 0;
     end
 
     assign status_word = {status_events, status_symbols};
@@ -319,12 +324,15 @@ module top_cdc #(
         end
 
         // ring side takes the word or has seen the request withdrawn
+        if (ring_clk_rose) begin
+            status_take = ring_rst_n === 1'b1 && status_request_seen === 1'b1 && status_acknowledge_low === 1'b1;
+            if (status_take)
+                status_word_sampled_at = $realtime;
+        end
         if (ring_clk_rose && status_word_open) begin
-            status_word_taken     = ring_rst_n === 1'b1 && status_request_seen === 1'b1
-                                    && status_acknowledge_low === 1'b1;
-            status_word_withdrawn = status_request === 1'b0 && u_status_request_sync.stage1 === 1'b0
-                                    && status_request_seen === 1'b0;
-            if (status_word_taken) begin
+            status_withdrawn = status_request === 1'b0 && u_status_request_sync.stage1 === 1'b0
+                               && status_request_seen === 1'b0;
+            if (status_take) begin
                 status_word_taken_at = $realtime;
                 if (status_word_reloaded && status_word_next !== status_word_kept) begin
                     status_word_moved = 1'b1;
@@ -332,17 +340,28 @@ module top_cdc #(
                     status_word_to    = status_word_next;
                 end
             end
-            if ((status_word_taken || status_word_withdrawn) && status_word_reloaded) begin
+            if ((status_take || status_withdrawn) && status_word_reloaded) begin
                 status_word_kept     = status_word_next;
                 status_word_reloaded = 1'b0;
                 status_word_windows++;
-            end else if (status_word_taken || status_word_withdrawn) begin
+            end else if (status_take || status_withdrawn) begin
                 status_word_open = 1'b0;
             end
         end
 
+        // The main side ends a hand-over when it sees the acknowledge low. A
+        // ring edge must have taken the word after the clk edge that loaded
+        // it, since a take in the same step samples the word before the load
+        // and an acknowledge from before a main reset can end the next
+        // hand-over.
+        status_word_lost = 1'b0;
+        if (clk_rose && reset_acted && rst_n === 1'b1 && status_request === 1'b1
+            && status_acknowledge_low_seen === 1'b0)
+            status_word_lost = !(status_word_sampled_at > status_word_loaded_at);
+
         // main side loads a word
         if (clk_rose && reset_acted && status_start === 1'b1) begin
+            status_word_loaded_at = $realtime;
             if (status_word_open) begin
                 status_word_next     = {events_waiting, symbols_count};
                 status_word_reloaded = 1'b1;
@@ -365,6 +384,11 @@ module top_cdc #(
                 else $error("status word changed from %h to %h while the ring side could still take it (request %b, synchronizer %b%b, acknowledge low %b, main reset %b, ring reset %b)",
                             status_word_from, status_word_to, status_request, u_status_request_sync.stage1,
                             status_request_seen, status_acknowledge_low, !rst_n, !ring_rst_n);
+        end
+        if (clk_rose) begin
+            status_word_taken: assert (!status_word_lost)
+                else $error("status hand-over ended with the word %h loaded at %0.3f ns, but the ring side last took a word at %0.3f ns",
+                            status_word, status_word_loaded_at, status_word_sampled_at);
         end
     end
 `endif
