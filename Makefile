@@ -655,6 +655,29 @@ check-status-hold-fault:
 	@echo "$$(grep -Ec '$(STATUS_HOLD_MESSAGE)' $(STATUS_HOLD_DIR)/main_reset.log) changes of the status word caught," \
 	  "$$(grep -Ec '$(STATUS_HOLD_MESSAGE) \(.*main reset 1,' $(STATUS_HOLD_DIR)/main_reset.log) of them during a main reset"
 
+# Main resets of 4 clk cycles, the minimum before release 1.4, must fail main_reset at
+# today's period on status_word_taken or status_word_held and on nothing else: a fresh
+# status word ended by the acknowledge of the word before the reset, or changed while
+# the ring side could still take it.
+RESET_LENGTH_DIR     := $(HANDOVER_DIR)/reset_length
+RESET_LENGTH_TAKEN   := status hand-over ended with the word [0-9a-f]{4} loaded at [0-9.]+ ns, but the ring side last took a word at [0-9.]+ ns
+
+check-reset-length-fault:
+	@mkdir -p $(RESET_LENGTH_DIR)
+	@if $(CHECK_SIM_RTL) mca_tb -f tb/mca_tb.f tests/checks/handover_probe.sv +test=main_reset $(HANDOVER_main_reset) \
+	  $(HANDOVER_STEPS) +period_ns=$(CLK_PERIOD_NS) +main_reset_cycles=4 > $(RESET_LENGTH_DIR)/main_reset.log 2>&1; then \
+	  echo "the status word checks passed main resets of 4 clk cycles"; exit 1; fi
+	@grep -Eq '$(RESET_LENGTH_TAKEN)|$(STATUS_HOLD_MESSAGE)' $(RESET_LENGTH_DIR)/main_reset.log \
+	  || { echo "the run failed, but on no status word assertion:"; tail -10 $(RESET_LENGTH_DIR)/main_reset.log; exit 1; }
+	@others=$$(grep -i 'error' $(RESET_LENGTH_DIR)/main_reset.log \
+	  | grep -Ev '$(RESET_LENGTH_TAKEN)|$(STATUS_HOLD_MESSAGE)|^run main_reset: [0-9]+ clk cycles, no errors$$' || true); \
+	if test -n "$$others" || ! grep -qx 'BENCH PASS' $(RESET_LENGTH_DIR)/main_reset.log \
+	  || ! grep -qx 'HANDOVER PASS' $(RESET_LENGTH_DIR)/main_reset.log; then \
+	  echo "the run failed on more than the status word:"; echo "$$others" | head -10; exit 1; fi
+	@echo "main resets of 4 cycles caught: $$(grep -Ec '$(RESET_LENGTH_TAKEN)' $(RESET_LENGTH_DIR)/main_reset.log)" \
+	  "words ended by an old acknowledge, $$(grep -Ec '$(STATUS_HOLD_MESSAGE)' $(RESET_LENGTH_DIR)/main_reset.log)" \
+	  "changes of the status word"
+
 # The sequencer with its symbol count reset to 1 instead of 0 must fail the sweep's reads
 # of SYMBOLS after the main resets.
 SWEEP_SYMBOLS_DIR := $(HANDOVER_DIR)/symbols
@@ -672,7 +695,7 @@ check-sweep-symbols-fault:
 	  || { echo "the sweep passed a count of 1 after the main resets:"; tail -10 $(SWEEP_SYMBOLS_DIR)/main_reset.log; exit 1; }
 	@echo "a count of 1 after the main resets was caught"
 
-.PHONY: check-handover-resets check-handover-resets-fault check-status-hold-fault check-sweep-symbols-fault
+.PHONY: check-handover-resets check-handover-resets-fault check-status-hold-fault check-reset-length-fault check-sweep-symbols-fault
 
 # HAND-OVER MARGIN
 # A hand-over keeps its ring_clk cycle count only while each answer reaches the
@@ -851,8 +874,8 @@ CHECKS_QUICK := check-scan check-reset-state check-mask-loop check-tm2 check-clo
 CHECKS_FAULT := check-scan-fault check-reset-state-fault check-mask-loop-fault check-tm2-fault \
                 check-clock-slew-fault check-flat-fault check-view-arcs-fault check-block-views-fault \
                 check-handoff-sdc-fault check-mutant-proofs-fault check-macro-clocks-fault check-period-fault \
-                check-handover-resets-fault check-status-hold-fault check-sweep-symbols-fault \
-                check-handover-margin-fault equiv-mca_top-fault
+                check-handover-resets-fault check-status-hold-fault check-reset-length-fault \
+                check-sweep-symbols-fault check-handover-margin-fault equiv-mca_top-fault
 CHECKS_ROUTED_FAULT := check-flat-fault check-view-arcs-fault check-block-views-fault check-handoff-sdc-fault \
                        check-handover-margin-fault equiv-mca_top-fault
 
