@@ -532,12 +532,19 @@ check-scan-fault: check-scan
 # The RTL in four states, with the testbench's file list.
 RTL_DIR := $(CHECK_DIR)/rtl
 
+# The main reset is released first, after its minimum length, and then last, after the
+# ring side has run. $1 is the log, $2 the further sources and options.
+reset_state_run = $(CHECK_SIM_RTL) reset_state_tb -f tb/mca_tb.f $2 tests/checks/reset_state_tb.sv > $1 2>&1
+
 check-reset-state:
 	@mkdir -p $(RTL_DIR)
-	$(CHECK_SIM_RTL) reset_state_tb -f tb/mca_tb.f tests/checks/reset_state_tb.sv > $(RTL_DIR)/reset_state.log 2>&1 \
-	  || { tail -20 $(RTL_DIR)/reset_state.log; exit 1; }
+	$(call reset_state_run,$(RTL_DIR)/reset_state.log,) || { tail -20 $(RTL_DIR)/reset_state.log; exit 1; }
 	@grep -qx 'RESET STATE PASS' $(RTL_DIR)/reset_state.log || { tail -20 $(RTL_DIR)/reset_state.log; exit 1; }
-	@grep -E 'values checked' $(RTL_DIR)/reset_state.log
+	$(call reset_state_run,$(RTL_DIR)/reset_state_main_last.log,+main_last) \
+	  || { tail -20 $(RTL_DIR)/reset_state_main_last.log; exit 1; }
+	@grep -qx 'RESET STATE PASS' $(RTL_DIR)/reset_state_main_last.log \
+	  || { tail -20 $(RTL_DIR)/reset_state_main_last.log; exit 1; }
+	@grep -H -E 'values checked|first status load' $(RTL_DIR)/reset_state.log $(RTL_DIR)/reset_state_main_last.log
 
 # The sinr case drives the block through the testbench, and a probe bound into the top
 # times the loop of u_ant0.
@@ -561,16 +568,27 @@ check-weak-bound:
 	@grep -qx 'BENCH PASS' $(RTL_DIR)/weak_bound.log || { tail -5 $(RTL_DIR)/weak_bound.log; exit 1; }
 	@grep '^weak-cell bound' $(RTL_DIR)/weak_bound.log | tail -1
 
-# The command unit with the reset of busy left out must leave sts_busy unknown.
+# The command unit with the reset of busy left out must leave sts_busy unknown. top_cdc
+# with status_request reset to 1 must let the ring side take the unknown status word while
+# the main reset is still held.
+RESET_STATE_STATUS := ^ERROR u_(cdc (status_set|symbols_load|symbols_value)|ring_node (status|symbols)) is [01]*x
+
 check-reset-state-fault:
 	@mkdir -p $(RTL_DIR)/fault
-	python3 tests/cases/reset_fault/make_copy.py rtl/ant_ctrl.sv $(RTL_DIR)/fault/ant_ctrl.sv
-	@if $(CHECK_SIM_RTL) reset_state_tb -f tb/mca_tb.f $(RTL_DIR)/fault/ant_ctrl.sv +define+CHECK_RESET_FAULT \
-	  tests/checks/reset_state_tb.sv > $(RTL_DIR)/reset_state_fault.log 2>&1; then \
+	python3 tests/cases/reset_fault/make_copy.py busy rtl/ant_ctrl.sv $(RTL_DIR)/fault/ant_ctrl.sv
+	@if $(call reset_state_run,$(RTL_DIR)/reset_state_fault.log,$(RTL_DIR)/fault/ant_ctrl.sv +define+CHECK_RESET_FAULT); then \
 	  echo "the reset check passed a register without reset"; exit 1; fi
 	@grep -q '^ERROR u_ant0 sts is 0000x000' $(RTL_DIR)/reset_state_fault.log \
 	  || { echo "the reset check failed, but not on sts_busy:"; tail -10 $(RTL_DIR)/reset_state_fault.log; exit 1; }
 	@echo "the missing reset of busy was caught"
+	python3 tests/cases/reset_fault/make_copy.py status_request rtl/top_cdc.sv $(RTL_DIR)/fault/top_cdc.sv
+	@if $(call reset_state_run,$(RTL_DIR)/reset_state_fault_status.log,$(RTL_DIR)/fault/top_cdc.sv +define+CHECK_RESET_FAULT +main_last); then \
+	  echo "the reset check passed a ring side that took an unknown status word"; exit 1; fi
+	@grep -Eq '$(RESET_STATE_STATUS)' $(RTL_DIR)/reset_state_fault_status.log \
+	  || { echo "the reset check failed, but not on the ring side's status signals:"; \
+	       tail -10 $(RTL_DIR)/reset_state_fault_status.log; exit 1; }
+	@echo "an unknown status word taken by the ring side was caught:" \
+	  "$$(grep 'values checked' $(RTL_DIR)/reset_state_fault_status.log)"
 
 # A limit of 5 cycles, one under the planned loop, must fail.
 check-mask-loop-fault:
