@@ -38,7 +38,8 @@ input is missing, a tool ends with an error or a report is cut short.
      - scan shift through all 11 chains
      - ``make test``, ``make signoff``
    * - ``check-reset-state``
-     - no unknown control signal after reset
+     - no unknown control or status signal after reset, with either reset
+       released last
      - ``make test``, ``make signoff``
    * - ``check-mask-loop``
      - latency of the combine-and-mask loop
@@ -386,14 +387,63 @@ Both checks run the RTL in the simulator in four states, with the testbench's
 file list.
 
 ``tests/checks/reset_state_tb.sv`` asserts both resets between clock edges,
-holds them for their minimum length, idles every input and checks at each of
-400 ``clk`` edges, from the first one in reset, that none of these is unknown
-or floating: ``ant<k>_ready``, ``res_valid``, ``ring_out_valid``, and of every
-partition ``tap_valid``, ``mask_valid``, ``cmd_valid`` and the ``sts_*``
-ports, seen through hierarchical references. The fault target leaves the reset
-of ``busy`` out of a copy of the partition's command unit
-(``tests/cases/reset_fault/make_copy.py``, under ``CHECK_RESET_FAULT``), and
-``sts_busy`` of every partition was reported unknown.
+holds them for their minimum length (80 ns for ``rst_n``, 4 ``ring_clk``
+cycles for ``ring_rst_n``), idles every input and checks at each of 400
+``clk`` edges, from the first one in reset, that none of these is unknown or
+floating:
+
+- ``ant<k>_ready``, ``res_valid`` and ``ring_out_valid``
+- of every partition ``tap_valid``, ``mask_valid``, ``cmd_valid`` and the
+  ``sts_*`` ports
+- the ring side of the status hand-over, ``status_set``, ``symbols_load`` and
+  ``symbols_value`` of ``top_cdc``, and the node's ``STATUS`` and ``SYMBOLS``
+  registers (``status`` and ``symbols`` of ``u_ring_node``)
+
+All are seen through hierarchical references. The status word
+(``status_events`` and ``status_symbols``) has no reset. It is checked from
+the ``clk`` edge at which the main side first loads it (``status_start``) on,
+and a run without that load fails. With the minimum lengths the main side
+loads the word before the ring side leaves its reset, so a ring side that
+took the word too early could not show. The check therefore runs a second
+time with ``+main_last``, which holds ``rst_n`` for 400 ns, about four
+``ring_clk`` cycles past the ring side's release.
+
+.. list-table:: ``make check-reset-state``, commit c514ece
+   :header-rows: 1
+
+   * - Run
+     - ``rst_n`` held
+     - First status load
+     - Values checked
+     - Unknown
+   * - minimum lengths
+     - 80 ns
+     - 125.0 ns
+     - 11,976
+     - 0
+   * - ``+main_last``
+     - 400 ns
+     - 445.0 ns
+     - 11,912
+     - 0
+
+Both resets fall at 2.5 ns. Before the status signals were added, with 4-cycle
+main resets, the check read 9,200 values.
+
+The fault target has two cases, each a copy made by
+``tests/cases/reset_fault/make_copy.py`` with the fault under
+``CHECK_RESET_FAULT``:
+
+- ``busy`` leaves the reset of ``busy`` out of the partition's command unit.
+  ``sts_busy`` of every partition was reported unknown (1,600 values), as
+  before the status signals were added.
+- ``status_request`` resets the request of the status hand-over in
+  ``top_cdc`` to 1, so that the ring side takes the word before its first
+  load. Run with ``+main_last`` it failed on ``status_set``,
+  ``symbols_value``, ``STATUS`` and ``SYMBOLS`` (430 unknown values). With
+  the minimum lengths the main side drops the request before the ring side
+  leaves its reset, every value stays known, and the run fails only on the
+  assertion ``status_word_taken`` (section Resets in the hand-overs).
 
 ``tests/checks/mask_loop_probe.sv`` is bound into ``mca_top`` while the
 testbench runs the ``sinr`` case. It pairs each head tap that ``u_ant0``
@@ -450,7 +500,13 @@ simulator ends with an error, so the assertion counts here as it does in the
 sign-off's bench. The probe marks each reset that fell while the word's
 window was open, and the tally counts those among the sweep's resets.
 
-Two fault targets belong to the status word:
+The assertion ``status_word_taken`` beside it checks that each status
+hand-over that the main side ends had its word taken by the ring side after
+the word was loaded, so that no word is lost to an acknowledge from before a
+main reset (Verification, section Main reset length). Neither assertion fired
+at commit c514ece, where every main reset lasts 80 ns.
+
+Three fault targets belong to the status word:
 
 - ``check-status-hold-fault`` puts the assertion block of ``top_cdc`` into a
   copy of release 1.3.1's ``top_cdc`` (``rtl/base/top_cdc.sv``), whose main
@@ -458,13 +514,22 @@ Two fault targets belong to the status word:
   passes only when the simulator fails on the assertion, at least once while
   the main reset is asserted, and on nothing else, with ``BENCH PASS`` and
   ``HANDOVER PASS`` in the log. At commit 051a2d5 it caught 19 changes, all
-  during a main reset.
+  during a main reset, and at commit c514ece, with 80 ns main resets, 19
+  again.
+- ``check-reset-length-fault`` runs ``main_reset`` at 9.0 ns with the probe
+  and main resets of 4 ``clk`` cycles (``+main_reset_cycles=4``), the minimum
+  before release 1.4. It passes only when the simulator fails on
+  ``status_word_taken`` or ``status_word_held`` and on nothing else, with
+  ``BENCH PASS`` and ``HANDOVER PASS`` in the log, which it keeps
+  (``build/checks/rtl/handover/reset_length/main_reset.log``). At commit
+  c514ece it caught 4 hand-overs ended by an old acknowledge and 1 change of
+  the word.
 - ``check-sweep-symbols-fault`` runs ``main_reset`` at 9.0 ns with a copy of
   ``top_sequencer`` whose symbol count resets to 1. It passes only when the
   sweep reads ``SYMBOLS`` as 01 where the fresh 00 is due, which it did at
-  commit 051a2d5.
+  commits 051a2d5 and c514ece.
 
-.. list-table:: Steps met by each run's own resets, ``make check-handover-resets``
+.. list-table:: Steps met by each run's own resets, ``make check-handover-resets``, commit c514ece
    :header-rows: 1
 
    * - Run
@@ -480,7 +545,7 @@ Two fault targets belong to the status word:
      - 14 of 14
      - 11 of 11
      - 11 of 11
-     - passes, but at 9.0 ns the run fails on ``status_word_held``
+     - passes
    * - ``ring_reset``
      - ring
      - 14 of 14

@@ -42,11 +42,14 @@ periods, so at 10 ns the phase between the two clocks still sweeps through every
 value in the first microseconds of a run and keeps moving.
 ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0.
 
-Every run starts with both resets asserted from time 0 and released after
-exactly their minimum length (4 ``clk`` and 4 ``ring_clk`` cycles). Every later
-reset is asserted and released between clock edges, three tenths of a ``clk``
-period after a ``clk`` edge for ``rst_n``, and lasts its minimum length unless a
-run says otherwise.
+Every run starts with both resets asserted 1 ns into the run and released a
+fraction of a cycle after their minimum low time, 80 ns for ``rst_n`` and 4
+``ring_clk`` cycles for ``ring_rst_n``. Every later reset is asserted and
+released between clock edges, three tenths of a ``clk`` period after a ``clk``
+edge for ``rst_n``, and lasts exactly its minimum length unless a run says
+otherwise. The minimum of ``rst_n`` is ``MAIN_RESET_NS`` in the testbench, and
+``+main_reset_cycles=N`` holds every main reset for N ``clk`` periods instead
+(section Main reset length).
 
 The resets that ``main_reset``, ``ring_reset`` and ``both_resets`` place after a
 commit or a short symbol are listed in ``clk`` cycles at four to a ``ring_clk``
@@ -235,19 +238,20 @@ from power-up, profile words included.
 We run twelve entries, the most that the sign-off takes: ``cases`` in place
 of the four single runs it holds, the nine other runs, and ``stall`` and
 ``streams`` again with a second seed. The single runs stay available for a
-run by hand. All twelve take about 990,000 ``clk`` cycles at 9.0 ns, the
-longest (``main_reset``) about 217,000. The sweeps add 36,000 to ``main_reset``
-and 42,000 each to ``ring_reset`` and ``both_resets``.
+run by hand. All twelve took 999,969 ``clk`` cycles at 9.0 ns in the sign-off's
+bench at commit c514ece, the longest (``main_reset``) 220,391. The sweeps add
+about 36,000 to ``main_reset`` and 42,000 each to ``ring_reset`` and
+``both_resets``.
 
 Reset sweep
 -----------
 
 ``main_reset``, ``ring_reset`` and ``both_resets`` end with a sweep of their own
-reset over both hand-overs of ``top_cdc``. The resets are ``rst_n`` alone for 4
-``clk`` cycles, ``ring_rst_n`` alone for 4 ``ring_clk`` cycles, or both falling
-at the same instant and each released after its own 4 cycles (interface
-notes, section Resets). The sweep comes after the other parts of the run,
-which keep their behaviour.
+reset over both hand-overs of ``top_cdc``. The resets are ``rst_n`` alone for
+80 ns, ``ring_rst_n`` alone for 4 ``ring_clk`` cycles, or both falling at the
+same instant and each released after its own minimum (interface notes,
+section Resets). The sweep comes after the other parts of the run, which keep
+their behaviour.
 
 Each reset follows a commit. The ring edge at which the node takes the
 commit's third byte starts the count. Place j.i is the i-th ``clk`` edge after
@@ -260,7 +264,7 @@ cycle. A place past the last ``clk`` edge of its ring cycle at the commit's
 phase takes that last edge instead, so the last edge is met at every phase
 (6 places at 9.0 ns, 12 at 10.0 ns). Each reset falls at a random point
 between a tenth and a half of the way from its edge to the next edge of either
-clock, and is released after exactly its length in periods of its own clock.
+clock, and is released after exactly its minimum length.
 
 Random start
 ~~~~~~~~~~~~
@@ -354,9 +358,11 @@ third ring edge, because the commit frame is in the way. A hand-over still in
 progress then was in progress at the reset. The clear of ``STATUS`` is served
 three ring edges after the read. That is after the last edge at which an event
 from before the reset can reach ``STATUS`` (the first ring edge after the fall)
-and, as measured, 4 to 6 ring cycles before the event of a set taken again. So
-the sweep does not tell whether an event in flight at a main reset reached
-``STATUS``. For ring and double resets it does.
+and, as measured with 4-cycle main resets, 4 to 6 ring cycles before the event
+of a set taken again. The 80 ns reset releases the main side about one ring
+cycle later, which moves that event later still. This gap was not measured
+again. So the sweep does not tell whether an event in flight at a main reset
+reached ``STATUS``. For ring and double resets it does.
 
 Each reset prints a line such as ``sweep ring at 45844.497 ns, place 4.4,
 commit phase 3.578 ns: event in STATUS after the reset``, and each sweep ends
@@ -395,6 +401,15 @@ leaves a request that stays high to be taken again. A change of the word
 inside a window fails the run, and so does a load in the same time step as a
 take.
 
+The assertion ``status_word_taken`` beside it watches the end of each
+hand-over. At a ``clk`` edge at which the main side drops its request because
+it sees the acknowledge low, the ring side must have taken the word at a ring
+edge later than the ``clk`` edge that loaded it. A take in the same time step
+sampled the word from before the load. The assertion fails when the
+acknowledge of a word from before a main reset ends the next hand-over
+(design review, section Status word reset review, S1), whether or not a later
+ring edge still catches the short request that is left.
+
 At the ports the sweep judges the cut hand-over by ``SYMBOLS``. After each
 main reset it reads ``SYMBOLS`` once the accesses in flight have come back, and
 the value must be the count from before the reset or the fresh report. A
@@ -410,7 +425,7 @@ the fresh count are both 0 at every place. All 144 reads of each
 wrong after a main reset (``check-sweep-symbols-fault``), but they cannot tell
 the old word from the fresh one. That is left to the assertion.
 
-.. list-table:: The status word in ``make check-handover-resets``, commit 051a2d5
+.. list-table:: The status word in ``make check-handover-resets``, commit c514ece
    :header-rows: 1
 
    * - Run
@@ -422,11 +437,11 @@ the old word from the fresh one. That is left to the assertion.
      - Result
    * - ``main_reset``
      - 9.0 ns
-     - 368
+     - 369
      - 19
      - 14 of 72
-     - 1
-     - fails on ``status_word_held``
+     - 0
+     - passes
    * - ``main_reset``
      - 10.0 ns
      - 365
@@ -463,22 +478,27 @@ the old word from the fresh one. That is left to the assertion.
      - 0
      - passes
 
-The check took 51.0 s, with 5 of 6 runs passing. Its fault target took 6.6 s,
-``check-status-hold-fault`` 10.5 s and ``check-sweep-symbols-fault`` 9.6 s,
-and all three passed. The sign-off's bench (``--only design,bench``) failed on
-``main_reset`` alone, on the same assertion at place 4.0 (commit phase 3.110
-ns, reset at 1762605.588 ns). The other eleven runs passed, and the twelve took
-9.7 s of simulation (182 s with the build), with ``main_reset`` stopped at the
-failure. Run to its
-end, ``main_reset`` takes about 3 s in Verilator and fails there only.
+The check took 45.3 s and all six runs passed, each with every step of both
+hand-overs met (14 of 14 and 11 of 11). Neither assertion fired. Its fault
+target took 5.6 s, ``check-status-hold-fault`` 10.9 s,
+``check-reset-length-fault`` 11.3 s and ``check-sweep-symbols-fault`` 10.1 s,
+and all four passed. The sign-off's bench (``--only design,bench``) passed all
+16 items, and the twelve runs took 11.2 s of simulation (202 s with the build),
+of which ``main_reset`` took 2.3 s, ``ring_reset`` 1.3 s and ``both_resets``
+1.0 s.
+
+At commit 051a2d5, with main resets of 4 ``clk`` cycles, ``main_reset`` at
+9.0 ns failed on ``status_word_held`` in the check and in the sign-off's bench,
+at place 4.0 in both. The next section traces that failure, and section Main
+reset length gives the fix of release 1.4.
 
 A fresh word overtaking a cut request
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The change in ``main_reset`` at 9.0 ns comes from a main reset of the minimum
-length at place 4.0 (commit phase 3.108 ns), in status step 2 (``110111``),
-where stage 1 of the request synchronizer holds the request and stage 2 does
-not yet. The main side is out of reset and sees the acknowledge high before the
+The change in ``main_reset`` at 9.0 ns came from a main reset of 4 ``clk``
+cycles, the minimum before release 1.4, at place 4.0 (commit phase 3.108 ns),
+in status step 2 (``110111``), where stage 1 of the request synchronizer holds
+the request and stage 2 does not yet. The main side is out of reset and sees the acknowledge high before the
 ring side has taken the old word, and it loads the fresh report while stage 2
 still carries the old request.
 
@@ -550,9 +570,110 @@ crossing up to one ``clk`` period, so ``STATUS`` and ``SYMBOLS`` can take a mix
 of the old and the fresh word, as in H9 (design review, section Hand-over reset
 review). The new request is high for only 36 ns and meets one ring edge 2.976
 ns after it rose. If stage 1 misses it there, no second take follows, and a
-mixed ``SYMBOLS`` stays until the count changes. Release 1.4 therefore leaves
-H9 open for a minimum main reset at 9.0 ns in this phase. The RTL was not
-changed in this work.
+mixed ``SYMBOLS`` stays until the count changes. With 4-cycle main resets H9
+thus stayed open at 9.0 ns in this phase. Release 1.4 closes it with a longer
+minimum main reset and no RTL change (section Main reset length).
+
+Main reset length
+^^^^^^^^^^^^^^^^^
+
+A 4-cycle main reset in status step 2 can also lose the fresh word (design
+review, section Status word reset review, S1). When the acknowledge
+synchronizer samples the acknowledge high on the third ``clk`` edge after the
+rise, just before the ring side takes the old word, the main side loads the
+fresh word two edges later. The acknowledge of the old word then reaches the
+main side and ends the new hand-over. The fresh word is taken only if a ring
+edge happens to catch the request in the two or three ``clk`` cycles that it
+stays high. The first word after a main reset carries the count 0, so
+``SYMBOLS`` keeps the count from before the reset.
+
+Release 1.4 makes the minimum low time of ``rst_n`` 80 ns, two ``ring_clk``
+periods (9 ``clk`` cycles at 9.0 ns, 8 at 10.0 ns). Let R0 be the ring edge at
+which stage 1 catches the request, and let the pin fall δ after it and rise L
+later, with φ from the rise to the next ``clk`` edge. The ring side takes the
+old word two ring periods after R0, and the third ``clk`` edge after the rise
+comes δ + L + φ + 2T after R0 (T the ``clk`` period). With L = 80 ns and the
+bench's ring period of 40.0134 ns, that edge comes δ + φ + 2T - 0.03 ns after
+the take, more than 17.97 ns at 9.0 ns. The main side then sees the acknowledge
+low and starts no hand-over until the old one has ended, and its load can no
+longer come ahead of the take (S2). The margins in silicon, with the reset's
+way to the synchronizers, are in the design review, S1.
+
+Every main reset of the testbench lasts ``MAIN_RESET_NS``, 80 ns, and
+``+main_reset_cycles=N`` holds it for N ``clk`` periods instead. We ran
+``main_reset`` (seed 7) with the probe at commit c514ece:
+
+.. list-table:: ``main_reset`` by the length of its main resets, commit c514ece
+   :header-rows: 1
+
+   * - Main reset
+     - Period
+     - ``status_word_taken``
+     - ``status_word_held``
+     - Bench and probe
+   * - 4 ``clk`` cycles
+     - 9.0 ns
+     - 4 (sweep places 4.1 and 4.2, two in the earlier parts of the run)
+     - 1 (after sweep place 4.0)
+     - pass
+   * - 4 ``clk`` cycles
+     - 10.0 ns
+     - 2 (sweep places 5.0 and 5.1)
+     - 0
+     - pass
+   * - 80 ns
+     - 9.0 ns
+     - 0
+     - 0
+     - pass
+   * - 80 ns
+     - 10.0 ns
+     - 0
+     - 0
+     - pass
+
+Every firing of ``status_word_taken`` followed a main reset in status step 2
+(``110111``). ``check-reset-length-fault`` keeps the first run as the bad
+input of the corrected length. The bench and the probe pass in all four runs,
+because the sweep cannot tell the old count from the fresh one (section
+Status word).
+
+A scratch bench of ``top_cdc`` behind ``mca_reset_sync``, which is not kept,
+swept the fall of ``rst_n`` over the 200 ns after each status load in 0.1 ns
+steps (2,001 resets a run) at four ring phases. The count on
+``symbols_count`` fell to 0 with each reset, as the sequencer's does.
+
+.. list-table:: Scratch sweep of ``top_cdc``, resets with ``status_word_taken`` and ``status_word_held`` failing, per run of 2,001
+   :header-rows: 1
+
+   * - Main reset
+     - Period
+     - ``status_word_taken``
+     - ``status_word_held``
+   * - 4 ``clk`` cycles (36 ns)
+     - 9.0 ns
+     - 172 to 182
+     - 34 to 44
+   * - 4 ``clk`` cycles (40 ns)
+     - 10.0 ns
+     - 144 to 160
+     - 0
+   * - 80 ns
+     - 9.0 and 10.0 ns
+     - 0
+     - 0
+   * - 80 ns, 7 ns added on the reset's way into ``top_cdc``
+     - 9.0 and 10.0 ns
+     - 0
+     - 0
+   * - 72 ns (9.0 ns), 70 ns (10.0 ns)
+     - 9.0 and 10.0 ns
+     - 0
+     - 0
+
+In every run of 4-cycle resets as many resets left ``SYMBOLS`` at the count
+from before the reset as failed ``status_word_taken``. No run with 70 ns or
+more left it there.
 
 Where the runs run
 ------------------
@@ -575,8 +696,8 @@ Where the runs run
    * - ``make check-handover-resets`` and its fault targets
      - the three reset runs with the probe at 9.0 and 10.0 ns, in the
        simulator named in tools/ with 4 threads
-     - 51.0 s for the check, 6.6 s, 10.5 s and 9.6 s for its three fault
-       targets (commit 051a2d5)
+     - 45.3 s for the check, 5.6 s, 10.9 s, 11.3 s and 10.1 s for its four
+       fault targets (commit c514ece)
    * - ``make test``, as CI runs it
      - the model's tests, the top's function sign-off (lock, design, bench,
        mutants and coverage), the partition's flow through global placement,
@@ -597,10 +718,11 @@ Where the runs run
        the own checks about 17 min, of which the mutant proofs take 10 min
        (runs/release_1_3_1.rst)
 
-While ``main_reset`` still failed, the sign-off's bench failed, its coverage
-check stopped with an error, because it takes coverage from passing runs
-only, and its mutant check stopped before the first mutant, because every run
-must pass with none.
+While ``main_reset`` still failed (commit 051a2d5), the sign-off's bench
+failed, its coverage check stopped with an error, because it takes coverage
+from passing runs only, and its mutant check stopped before the first mutant,
+because every run must pass with none. At commit c514ece the bench passes.
+Its coverage and mutant checks were not run again.
 
 Shared pilots
 -------------
