@@ -532,12 +532,19 @@ check-scan-fault: check-scan
 # The RTL in four states, with the testbench's file list.
 RTL_DIR := $(CHECK_DIR)/rtl
 
+# The main reset is released first, after its minimum length, and then last, after the
+# ring side has run. $1 is the log, $2 the further sources and options.
+reset_state_run = $(CHECK_SIM_RTL) reset_state_tb -f tb/mca_tb.f $2 tests/checks/reset_state_tb.sv > $1 2>&1
+
 check-reset-state:
 	@mkdir -p $(RTL_DIR)
-	$(CHECK_SIM_RTL) reset_state_tb -f tb/mca_tb.f tests/checks/reset_state_tb.sv > $(RTL_DIR)/reset_state.log 2>&1 \
-	  || { tail -20 $(RTL_DIR)/reset_state.log; exit 1; }
+	$(call reset_state_run,$(RTL_DIR)/reset_state.log,) || { tail -20 $(RTL_DIR)/reset_state.log; exit 1; }
 	@grep -qx 'RESET STATE PASS' $(RTL_DIR)/reset_state.log || { tail -20 $(RTL_DIR)/reset_state.log; exit 1; }
-	@grep -E 'values checked' $(RTL_DIR)/reset_state.log
+	$(call reset_state_run,$(RTL_DIR)/reset_state_main_last.log,+main_last) \
+	  || { tail -20 $(RTL_DIR)/reset_state_main_last.log; exit 1; }
+	@grep -qx 'RESET STATE PASS' $(RTL_DIR)/reset_state_main_last.log \
+	  || { tail -20 $(RTL_DIR)/reset_state_main_last.log; exit 1; }
+	@grep -H -E 'values checked|first status load' $(RTL_DIR)/reset_state.log $(RTL_DIR)/reset_state_main_last.log
 
 # The sinr case drives the block through the testbench, and a probe bound into the top
 # times the loop of u_ant0.
@@ -561,16 +568,27 @@ check-weak-bound:
 	@grep -qx 'BENCH PASS' $(RTL_DIR)/weak_bound.log || { tail -5 $(RTL_DIR)/weak_bound.log; exit 1; }
 	@grep '^weak-cell bound' $(RTL_DIR)/weak_bound.log | tail -1
 
-# The command unit with the reset of busy left out must leave sts_busy unknown.
+# The command unit with the reset of busy left out must leave sts_busy unknown. top_cdc
+# with status_request reset to 1 must let the ring side take the unknown status word while
+# the main reset is still held.
+RESET_STATE_STATUS := ^ERROR u_(cdc (status_set|symbols_load|symbols_value)|ring_node (status|symbols)) is [01]*x
+
 check-reset-state-fault:
 	@mkdir -p $(RTL_DIR)/fault
-	python3 tests/cases/reset_fault/make_copy.py rtl/ant_ctrl.sv $(RTL_DIR)/fault/ant_ctrl.sv
-	@if $(CHECK_SIM_RTL) reset_state_tb -f tb/mca_tb.f $(RTL_DIR)/fault/ant_ctrl.sv +define+CHECK_RESET_FAULT \
-	  tests/checks/reset_state_tb.sv > $(RTL_DIR)/reset_state_fault.log 2>&1; then \
+	python3 tests/cases/reset_fault/make_copy.py busy rtl/ant_ctrl.sv $(RTL_DIR)/fault/ant_ctrl.sv
+	@if $(call reset_state_run,$(RTL_DIR)/reset_state_fault.log,$(RTL_DIR)/fault/ant_ctrl.sv +define+CHECK_RESET_FAULT); then \
 	  echo "the reset check passed a register without reset"; exit 1; fi
 	@grep -q '^ERROR u_ant0 sts is 0000x000' $(RTL_DIR)/reset_state_fault.log \
 	  || { echo "the reset check failed, but not on sts_busy:"; tail -10 $(RTL_DIR)/reset_state_fault.log; exit 1; }
 	@echo "the missing reset of busy was caught"
+	python3 tests/cases/reset_fault/make_copy.py status_request rtl/top_cdc.sv $(RTL_DIR)/fault/top_cdc.sv
+	@if $(call reset_state_run,$(RTL_DIR)/reset_state_fault_status.log,$(RTL_DIR)/fault/top_cdc.sv +define+CHECK_RESET_FAULT +main_last); then \
+	  echo "the reset check passed a ring side that took an unknown status word"; exit 1; fi
+	@grep -Eq '$(RESET_STATE_STATUS)' $(RTL_DIR)/reset_state_fault_status.log \
+	  || { echo "the reset check failed, but not on the ring side's status signals:"; \
+	       tail -10 $(RTL_DIR)/reset_state_fault_status.log; exit 1; }
+	@echo "an unknown status word taken by the ring side was caught:" \
+	  "$$(grep 'values checked' $(RTL_DIR)/reset_state_fault_status.log)"
 
 # A limit of 5 cycles, one under the planned loop, must fail.
 check-mask-loop-fault:
@@ -655,6 +673,29 @@ check-status-hold-fault:
 	@echo "$$(grep -Ec '$(STATUS_HOLD_MESSAGE)' $(STATUS_HOLD_DIR)/main_reset.log) changes of the status word caught," \
 	  "$$(grep -Ec '$(STATUS_HOLD_MESSAGE) \(.*main reset 1,' $(STATUS_HOLD_DIR)/main_reset.log) of them during a main reset"
 
+# Main resets of 4 clk cycles, the minimum before release 1.4, must fail main_reset at
+# today's period on status_word_taken or status_word_held and on nothing else: a fresh
+# status word ended by the acknowledge of the word before the reset, or changed while
+# the ring side could still take it.
+RESET_LENGTH_DIR     := $(HANDOVER_DIR)/reset_length
+RESET_LENGTH_TAKEN   := status hand-over ended with the word [0-9a-f]{4} loaded at [0-9.]+ ns, but the ring side last took a word at [0-9.]+ ns
+
+check-reset-length-fault:
+	@mkdir -p $(RESET_LENGTH_DIR)
+	@if $(CHECK_SIM_RTL) mca_tb -f tb/mca_tb.f tests/checks/handover_probe.sv +test=main_reset $(HANDOVER_main_reset) \
+	  $(HANDOVER_STEPS) +period_ns=$(CLK_PERIOD_NS) +main_reset_cycles=4 > $(RESET_LENGTH_DIR)/main_reset.log 2>&1; then \
+	  echo "the status word checks passed main resets of 4 clk cycles"; exit 1; fi
+	@grep -Eq '$(RESET_LENGTH_TAKEN)|$(STATUS_HOLD_MESSAGE)' $(RESET_LENGTH_DIR)/main_reset.log \
+	  || { echo "the run failed, but on no status word assertion:"; tail -10 $(RESET_LENGTH_DIR)/main_reset.log; exit 1; }
+	@others=$$(grep -i 'error' $(RESET_LENGTH_DIR)/main_reset.log \
+	  | grep -Ev '$(RESET_LENGTH_TAKEN)|$(STATUS_HOLD_MESSAGE)|^run main_reset: [0-9]+ clk cycles, no errors$$' || true); \
+	if test -n "$$others" || ! grep -qx 'BENCH PASS' $(RESET_LENGTH_DIR)/main_reset.log \
+	  || ! grep -qx 'HANDOVER PASS' $(RESET_LENGTH_DIR)/main_reset.log; then \
+	  echo "the run failed on more than the status word:"; echo "$$others" | head -10; exit 1; fi
+	@echo "main resets of 4 cycles caught: $$(grep -Ec '$(RESET_LENGTH_TAKEN)' $(RESET_LENGTH_DIR)/main_reset.log)" \
+	  "words ended by an old acknowledge, $$(grep -Ec '$(STATUS_HOLD_MESSAGE)' $(RESET_LENGTH_DIR)/main_reset.log)" \
+	  "changes of the status word"
+
 # The sequencer with its symbol count reset to 1 instead of 0 must fail the sweep's reads
 # of SYMBOLS after the main resets.
 SWEEP_SYMBOLS_DIR := $(HANDOVER_DIR)/symbols
@@ -672,7 +713,7 @@ check-sweep-symbols-fault:
 	  || { echo "the sweep passed a count of 1 after the main resets:"; tail -10 $(SWEEP_SYMBOLS_DIR)/main_reset.log; exit 1; }
 	@echo "a count of 1 after the main resets was caught"
 
-.PHONY: check-handover-resets check-handover-resets-fault check-status-hold-fault check-sweep-symbols-fault
+.PHONY: check-handover-resets check-handover-resets-fault check-status-hold-fault check-reset-length-fault check-sweep-symbols-fault
 
 # HAND-OVER MARGIN
 # A hand-over keeps its ring_clk cycle count only while each answer reaches the
@@ -851,8 +892,8 @@ CHECKS_QUICK := check-scan check-reset-state check-mask-loop check-tm2 check-clo
 CHECKS_FAULT := check-scan-fault check-reset-state-fault check-mask-loop-fault check-tm2-fault \
                 check-clock-slew-fault check-flat-fault check-view-arcs-fault check-block-views-fault \
                 check-handoff-sdc-fault check-mutant-proofs-fault check-macro-clocks-fault check-period-fault \
-                check-handover-resets-fault check-status-hold-fault check-sweep-symbols-fault \
-                check-handover-margin-fault equiv-mca_top-fault
+                check-handover-resets-fault check-status-hold-fault check-reset-length-fault \
+                check-sweep-symbols-fault check-handover-margin-fault equiv-mca_top-fault
 CHECKS_ROUTED_FAULT := check-flat-fault check-view-arcs-fault check-block-views-fault check-handoff-sdc-fault \
                        check-handover-margin-fault equiv-mca_top-fault
 
