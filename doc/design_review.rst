@@ -1029,9 +1029,11 @@ scratch benches are not part of the project.
        ``STATUS`` and ``SYMBOLS`` can then take a mix of old and cleared bits.
        ``SYMBOLS`` is reported again after the reset.
      - risk
-     - Listed as open. Keeping those registers out of the main reset is an
-       RTL change for a later release.
-     - Not simulated: the RTL simulation has no metastability.
+     - Fixed in release 1.4: the 14 bits are a register without reset (RTL
+       and metal-only change), and a main reset lasts at least 80 ns (S1).
+     - Assertion ``status_word_held`` in every bench run and in the reset
+       sweep. ``make check-status-hold-fault`` fails on 1.3.1's RTL, with the
+       word cleared during main resets.
 
 Status word reset review
 ------------------------
@@ -1086,13 +1088,14 @@ lands L + 4T + φ + δ - 80 ns after that take (T the ``clk`` period).
        there the ring side took the cleared word, whose count happened to be
        right.
      - fault
-     - Open. Either the minimum low time of ``rst_n`` becomes 80 ns (9
-       ``clk`` cycles at 9.0 ns, 8 at 10.0 ns), or the RTL holds
-       ``status_start`` off for 5 ``clk`` cycles after the release. Either puts
-       the deciding acknowledge sample at least 10 ns after the take at the
-       slow corner, where the reset's way to the request synchronizer and the
-       acknowledge's way back take about 7.5 ns together. The reset sweep must
-       then run at the new length.
+     - Fixed in the specification, since the RTL stays as the metal-only
+       change leaves it: the minimum low time of ``rst_n`` is 80 ns (9
+       ``clk`` cycles at 9.0 ns, 8 at 10.0 ns). That puts the deciding
+       acknowledge sample at least 10 ns after the take at the slow corner,
+       where the reset's way to the request synchronizer and the
+       acknowledge's way back take about 7.5 ns together. The testbench holds
+       every main reset for 80 ns, and the reset sweep runs at that length.
+       A hold-off of ``status_start`` in the RTL was not built.
      - Scratch sweep at 4 cycles: 164 to 165 of 2,001 resets lost the new
        word at 9.0 ns and 118 to 151 at 10.0 ns. None were lost from 7 cycles
        at 9.0 ns and 6 at 10.0 ns. With 7 ns added on the reset path, 7
@@ -1100,7 +1103,10 @@ lands L + 4T + φ + δ - 80 ns after that take (T the ``clk`` period).
        at one of five ring phases, and 8 and 7 cycles lost none. Probe in
        ``main_reset``: the word was lost after 2 of 72 sweep resets at each
        period, all in status step 2, and the same with the 1.3.1 source. The
-       bench passes because it does not read ``SYMBOLS`` after a reset.
+       bench passed because it did not read ``SYMBOLS`` after a reset. The new
+       assertion ``status_word_taken`` fires 4 times in ``main_reset`` at
+       9.0 ns with 4-cycle resets and never at 80 ns
+       (``make check-reset-length-fault``).
    * - S2
      - With the new load ahead of the take (δ + φ under 8 ns at 9.0 ns and 4
        cycles), the ring side takes the new word in answer to the old
@@ -1112,7 +1118,7 @@ lands L + 4T + φ + δ - 80 ns after that take (T the ``clk`` period).
        pin (H2, and 4.96 ns from the reset register to the request flop alone,
        slow), so the window opens for a fall up to that long before R0.
      - risk
-     - Open, closed by either fix of S1.
+     - Closed by the 80 ns minimum of S1.
      - Scratch sweep at 9.0 ns: 42 to 47 of 2,001 resets took the new word
        twice, 18 to 21 of them with the load within 1 ns of the take. At
        10.0 ns with 6.3 ns on the reset path, 64 of 2,001 loads fell within
@@ -1130,11 +1136,11 @@ lands L + 4T + φ + δ - 80 ns after that take (T the ``clk`` period).
        fall as the last for such an event. The sweep clears ``STATUS`` later
        and sees neither.
      - note
-     - Open. The interface notes say that an event whose request the ring
-       side had seen before the reset reaches ``STATUS`` up to the third
-       ``ring_clk`` edge after the fall, and that a reset while the set is
-       taken again can then give a second ``APPLIED``. The verification notes
-       follow.
+     - The interface notes (Resets) now say that an event whose request the
+       ring side had seen before the reset reaches ``STATUS`` up to the third
+       ``ring_clk`` edge after the fall, and that a second ``APPLIED`` can
+       follow for a reset from step 6 on. The verification notes (Reset
+       sweep) give the third edge.
      - Probe in ``main_reset``: a second ``APPLIED`` after 10 of 72 sweep
        resets at 9.0 ns and 6 at 10.0 ns, all at places 4.2 to 5.5, and
        none with the 1.3.1 source. The 18 resets at places 1.0 to 3.5 gave
@@ -1149,8 +1155,9 @@ lands L + 4T + φ + δ - 80 ns after that take (T the ``clk`` period).
        and the few ``ring_clk`` cycles of old ``SYMBOLS`` in the interface
        notes (S1).
      - note
-     - Open. The table and the specification except the status word, and
-       the qualified words hold once S1 is fixed.
+     - The reset table, the specification's Resets and its sentence on
+       qualified words, and the crossing's reason in the sign-off setup now
+       except the status word and name the 80 ns minimum.
      - Read only.
    * - S5
      - The reset-state check watches control outputs only, so it passes with
@@ -1160,10 +1167,12 @@ lands L + 4T + φ + δ - 80 ns after that take (T the ``clk`` period).
        it only after that load, so ``status_set``, ``symbols_load``,
        ``symbols_value``, ``STATUS`` and ``SYMBOLS`` stay known.
      - note
-     - Open. The check adds those five signals and allows the word to be
-       unknown only until the first load. Its fault target gets a case that
-       lets the ring side take the word before that load, for example
-       ``status_request`` reset to 1 in a copy of ``top_cdc`` (not tried).
+     - The check requires the five signals known and the word from its first
+       load on, in a second run with the main reset released last as well.
+       Its fault target has a copy of ``top_cdc`` with ``status_request``
+       reset to 1, which fails only in that second run (430 unknown), since
+       at the minimum lengths the word is loaded before the ring side leaves
+       its reset.
      - ``make check-reset-state`` passes (9,200 values, 0 unknown). The
        scratch copy with the five signals passes (11,200 values, 0 unknown)
        and sees the word unknown up to 76 ns, the last check before that
@@ -1213,7 +1222,8 @@ lands L + 4T + φ + δ - 80 ns after that take (T the ``clk`` period).
        netlists pass from each of their four start states, ``main_reset``
        included.
      - note
-     - Open. The endpoint drop is traced to the 14 pins before the record is
-       taken again, and the partition's sign-off runs again on the 1.4
-       source.
+     - ``make signoff SIGNOFF_ARGS=--record`` runs the partition's sign-off
+       again and takes the records on the 1.4 layout. The drop fits the 14
+       reset pins in both modes less the buffer output that became an
+       endpoint, which was not traced pin by pin.
      - Sign-off report of the 1.4 top, read only.

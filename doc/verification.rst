@@ -357,7 +357,8 @@ For a reset in ring cycles 0 and 1 the read of ``COMMIT`` is served at the
 third ring edge, because the commit frame is in the way. A hand-over still in
 progress then was in progress at the reset. The clear of ``STATUS`` is served
 three ring edges after the read. That is after the last edge at which an event
-from before the reset can reach ``STATUS`` (the first ring edge after the fall)
+from before the reset can reach ``STATUS`` (the third ring edge after the fall,
+since the status word outlives the reset; Design review, S3)
 and, as measured with 4-cycle main resets, 4 to 6 ring cycles before the event
 of a set taken again. The 80 ns reset releases the main side about one ring
 cycle later, which moves that event later still. This gap was not measured
