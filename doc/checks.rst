@@ -78,12 +78,17 @@ input is missing, a tool ends with an error or a report is cut short.
      - every place that states the period of ``clk`` agrees with its
        definition
      - ``make test``, ``make signoff``
+   * - ``equiv-mca_top``
+     - the top's final netlist, a metal-only change of the base layout, is
+       equal to the RTL
+     - ``make signoff``
 
 Each check has a target of the same name with ``-fault`` added. It runs the
 check on a spoiled input kept in ``tests/cases`` and passes only when the check
 fails on the expected items. ``make checks-quick`` runs every check and fault
-target but flat timing, the block views, the hand-off constraints and the
-hand-over margin, which need both levels routed. ``make checks`` runs them all.
+target but flat timing, the block views, the hand-off constraints, the
+hand-over margin and the top's equivalence, which need both levels routed.
+``make checks`` runs them all.
 
 Flat timing
 -----------
@@ -866,6 +871,22 @@ The check leaves out clock jitter, for which only the uncertainty above would
 stand, the time that a first stage needs to resolve, which the two-stage rule
 leaves to the second stage, and hold and glitches on the crossings, which the
 constraints leave to the hand-over.
+
+Equivalence of the changed top
+------------------------------
+
+Since release 1.4 the top's final layout is a metal-only change of a base build
+of release 1.3.1 (runs/eco_1_4.rst). Sign-off's ``equiv`` compares the final
+netlist with the synthesis of today's RTL, and ``frozen`` compares the final
+DEF with the base's. ``make equiv-mca_top`` also proves the final netlist equal
+to the RTL with the equivalence checker, as CI does for the placed partition.
+Both clocks are listed, ``scan_en`` is held at 0, the scan outputs are left out
+of both sides, and the partition and the SRAMs are compared at their pins. The
+proof takes about 10 s.
+
+Its fault target, ``make equiv-mca_top-fault``, gives the checker the base's
+netlist, whose 14 status registers still take the main reset. The target passes
+only when the checker reports a difference, not when it ends without an answer.
 
 TopMetal2 spacing
 -----------------

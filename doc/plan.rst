@@ -1581,7 +1581,7 @@ Open at the release:
 Release 1.0.1
 -------------
 
-Release 1.0.1 is commit 877660a (tag ``v1.0.1``). One ``make signoff`` run
+Release 1.0.1 is commit 877660a. One ``make signoff`` run
 from a clean checkout of it ends SIGNOFF PASS on both levels, every own check
 passes but ``check-weak-bound``, and the release bars pass on both from the
 same checkout (runs/release_1_0_1.rst). The RTL and the partition's second
@@ -1767,7 +1767,7 @@ Release 1.1
 -----------
 
 Commit c09354a holds the change above on top of release 1.0.1; release 1.1
-is commit 9d763ae (tag ``v1.1``), which adds only the own mutant proofs and
+is commit 9d763ae, which adds only the own mutant proofs and
 documents to it. One ``make signoff`` run from a clean checkout of 9d763ae
 gives (runs/release_1_1.rst):
 
@@ -1815,7 +1815,7 @@ Release 1.2
 Release 1.2 is the first re-spin of both levels after release, and its job is
 power (section Power). It is built from the RTL, with the same second partition
 constraint set, one partition GDS in all four places and a fresh spare pool;
-the metal-only stage of 1.1 and its frozen check stay in tag ``v1.1``.
+the metal-only stage of 1.1 and its frozen check stay in commit 9d763ae.
 
 What changed from 1.1, and why:
 
@@ -2056,7 +2056,7 @@ arrival. The words still leave in order, each exactly once
 Partition constraint set at 9.0 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The 10 ns constraint sets stay in release 1.2 (tag ``v1.2``). The 9.0 ns set
+The 10 ns constraint sets stay in release 1.2 (commit 727632f). The 9.0 ns set
 follows the same process as the first one (section Port budgets), once:
 
 1. Measure the flat port paths of the 1.3 netlist: the 1.3 RTL is laid out

@@ -2,7 +2,7 @@ Release 1.1 runs
 ================
 
 ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of commit 9d763ae
-(tag ``v1.1``), with an empty build folder, then ``make release`` and ``make
+with an empty build folder, then ``make release`` and ``make
 handoff`` from the same checkout and build (2026-12-25, 60 minutes in all).
 9d763ae is the candidate c09354a with the own mutant proofs, the 'tool:' row
 for the top's mutants and documents added; the design, constraints and flow

@@ -2,7 +2,7 @@ Release 1.2 runs
 ================
 
 ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of commit 727632f
-(tag ``v1.2``), with an empty build folder and an empty ``HOME``, then ``make
+with an empty build folder and an empty ``HOME``, then ``make
 release`` and ``make handoff`` from the same checkout and build (2026-12-26).
 The sign-off run built both levels from the RTL, ran the sign-off command on
 the partition and then on the top, and then the own checks. It took 37
