@@ -258,7 +258,7 @@ FLAT_SDC_scan_shift ?= constraints/mca_top.scan_shift.sdc
 FLAT_PERIOD_NS      ?=
 
 # The edges sessions time the top's west and east ports against the neighbours' clock,
-# with the latency that doc/plan.rst derives for each corner.
+# with the latency that the specification derives for each corner.
 FLAT_SDC_edges       ?= constraints/mca_top.func.sdc
 NEIGHBOUR_LATENCY_slow := 5.1
 NEIGHBOUR_LATENCY_fast := 2.05
@@ -340,7 +340,7 @@ check-flat-fault:
 # The block timed by its own Liberty views in a wrapper whose west and east neighbours
 # are registers, one corner a session, against the edge figures of the flat run of the
 # final layout. Each edge's worst setup and hold must lie within the tolerance of the
-# flat figure, for the reasons that doc/checks.rst gives.
+# flat figure, for the reasons that the own checks' notes give.
 VIEWS_CHECK_DIR  ?= $(CHECK_DIR)/block_views
 VIEWS_TOLERANCE  := 0.2
 BLOCK_VIEWS      ?= $(mca_top_VIEW_DIR)
@@ -1112,7 +1112,7 @@ check-handoff-sdc-fault:
 
 # HAND-OFF VIEWS
 # What chip integration receives, copied from the databases that the sign-off run
-# judged, with a digest of each file. doc/integration.rst lists the views. Each GDS
+# judged, with a digest of each file. The integration notes list the views. Each GDS
 # write stamps its date into the file, so GDS_CONTENT adds a digest of each GDS with
 # those dates set to zero, which two builds of one layout share.
 HANDOFF_DIR := build/handoff

@@ -923,8 +923,8 @@ the project's RTL. The plan was then corrected as each row's fix says.
 Hand-over reset review
 ----------------------
 
-The sweep of every reset kind over every step of both hand-overs (doc/checks.rst,
-Resets in the hand-overs) found that a main reset in steps 13 and 14 of the
+The sweep of every reset kind over every step of both hand-overs (Own checks,
+section Resets in the hand-overs) found that a main reset in steps 13 and 14 of the
 configuration hand-over loses the set while ``COMMIT`` still reads 1, against
 the interface notes as they stood. A reviewer with no part in the RTL, the
 bench or the finding traced ``top_cdc`` through those steps, swept the reset
@@ -1014,7 +1014,7 @@ scratch benches are not part of the project.
        than the notes, and the sweep failed at steps 13 and 14.
      - note
      - Both follow the corrected notes.
-     - doc/verification.rst, the sweep's judgement.
+     - Verification, the sweep's judgement.
    * - H8
      - A main reset in step 6 can make the main side take the same set twice
        (about 4 to 6% of retakes in the scratch sweep). The only effect at

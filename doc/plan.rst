@@ -11,7 +11,7 @@ subtracted from the residual grid before the next cell is read. The block runs
 at 100 MHz in IHP SG13G2.
 
 What is seen at the ports and registers is in the interface notes
-(doc/interface.rst). This document gives the structure, the schedule, the
+(interface notes). This document gives the structure, the schedule, the
 clocks and resets, the floorplan and the budgets, with the sizes derived.
 
 Levels and units
@@ -638,7 +638,7 @@ needs, some of whose data no consumer reads. The top's own cells drew 13.8 mW,
 of which 7.8 mW were flops and 4.9 mW its clock tree.
 
 ``make power-breakdown`` splits a sign-off run's power by unit, SRAM port and
-clock tree (doc/checks.rst), and ``make register-loads`` counts how often each
+clock tree (Own checks), and ``make register-loads`` counts how often each
 register changes on the workload and how often each gate is enabled.
 
 Budget
@@ -1800,7 +1800,7 @@ gives (runs/release_1_1.rst):
 Every own check passes but ``check-weak-bound``, and the flat run meets every
 target in both modes at both corners. The top's mutant check stays under its
 85% bar: the change moved the draw, which now holds five mutants that change
-no output (doc/verification.rst, Mutants the ports cannot show), against four
+no output (Verification, section Mutants the ports cannot show), against four
 in 1.0.1's. The sign-off command's own proof, which replaces such mutants, ends
 after 20 s of CPU on the whole top; it proved one of the five (number 28) in
 1.0.1's run and left it undecided in 1.1's. signoff/pending lists the miss as
@@ -2048,7 +2048,7 @@ input and output paths of the east edge share one period: with the edges at
 0.3 ns of uncertainty on each, the register's input path and output path may
 take 6.4 ns together at 9.0 ns, less its setup time, whatever its own clock
 arrival. The words still leave in order, each exactly once
-(doc/interface.rst, Result port). The locked bench's sink drives
+(interface notes, section Result port). The locked bench's sink drives
 ``res_ready`` independently of ``res_valid``, so a skid buffer that waits for
 ``res_ready`` first is shown only by an assertion that a queued word reaches
 ``res_valid`` whatever ``res_ready`` does.

@@ -105,7 +105,7 @@ Misses and margins
 
 - ``check-weak-bound`` fails as listed in signoff/pending: the review symbol's
   weak cell reads ``sinr_q8`` 234 against 576. The contract's cancellation
-  depth, -26.0 and -27.2 dB, misses its -40 dB target (doc/signal.rst,
+  depth, -26.0 and -27.2 dB, misses its -40 dB target (Signal processing,
   Cancellation).
 - The latest sink of ``clk`` lies 18 ps inside the window's end, and the
   branches 7 to 25 ps inside the source latency window's end. The ECO stage

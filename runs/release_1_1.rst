@@ -71,7 +71,7 @@ request's ``stage2`` never reset), 24 (``short_seen`` never reset) and 28
 (``excess`` never reset). The sign-off command's proof left each undecided
 (its proof logs are empty, ended by ``prlimit --cpu=20``); in release 1.0.1's
 run it had proved mutant 28 equivalent. ``make check-mutant-proofs`` proves all
-five to change no output (doc/checks.rst, Mutant proofs; runs/mutant_proofs.rst).
+five to change no output (Own checks, section Mutant proofs; runs/mutant_proofs.rst).
 The logic cell figures count the top's synthesis of the changed RTL,
 which equivalence compares with; the layout is 1.0.1's with the patch on its
 spares.
@@ -123,7 +123,7 @@ Release bars and hand-off
 
 A release allows nothing open, so the listed mutant item, a 'tool:' row,
 fails the top's bars and nothing else does. 1.1 is tagged on this basis
-(doc/plan.rst, Release 1.1).
+(specification, section Release 1.1).
 
 ``make handoff`` wrote 53 files. The partition's netlist, SPEFs, LEF and three
 Liberty files have the digests of the 1.0.1 hand-off. Its GDS differs from

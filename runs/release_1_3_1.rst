@@ -117,7 +117,7 @@ reached ``STATUS`` in time. The reviewer also listed a risk the simulation
 cannot show (H9): a main reset clears the status hand-over's data while the
 ring side may be sampling it.
 
-Outcomes per step are in doc/checks.rst (Resets in the hand-overs). The
+Outcomes per step are in Own checks, section Resets in the hand-overs. The
 status hand-over is swept only where the commit's event puts it, and a second
 reset during a recovering hand-over is not swept.
 

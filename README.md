@@ -16,39 +16,33 @@ and the top `mca_top`, which combines the antennas. This build tracks 12 cells
 
 <img src="doc/images/mca_top.png" alt="mca_top, routed" height="320"> <img src="doc/images/mca_antenna.png" alt="mca_antenna, routed" height="200">
 
-**Release 1.3** is the 111 MHz speed grade, `clk` at 9.0 ns, rebuilt from the
-RTL. The partition reads its twiddle table one pipeline slot earlier, the
-top's result port has a two-entry skid buffer so that `res_ready` only
-selects the output register's load, and the metrics moments are split over
-their two states. No change adds a cycle: 2,669 cycles a cell and a mask loop
-of 6 cycles, as in 1.2. A review with no part in the plan worked concrete
-cases through it before the RTL landed (doc/design_review.rst, Speed grade
-review). The partition's constraint set was derived again at 9.0 ns by the
-specification's process, with one rebudget, and one set holds in all four
-placed contexts. Both levels end SIGNOFF PASS at 9.0 ns, with the power and
-energy goals in, and the same GDS meets 10.0 ns at each level and flat
-(runs/release_1_3.rst). Release 1.3 is commit bb620d8 (tag `v1.3`). The
-figures below come from the `make signoff` run of commit e473d41 from a clean
-checkout, whose design files bb620d8 keeps; bb620d8 adds the 10.0 ns hand-off
-set, and its own `make signoff`, `make release` and `make handoff` from a
-clean checkout rebuilt the same layout with every figure equal
-(runs/release_1_3.rst, Release commit). Later commits change documents and
-run records only.
+**Release 1.4** keeps the status word of the clock hand-over out of the main
+reset, so that a main reset can no longer change bits that the ring side may
+still be sampling (review finding H9). The change was made in metal only on
+release 1.3.1's routed top: a base build rebuilds 1.3.1's layout byte for byte,
+and a scripted stage puts the reset pins of the 14 registers on two spare gates
+whose inputs are tied low, with no cell added, removed, resized or moved and 5
+nets rerouted (runs/eco_1_4.rst). The equivalence checker proves the changed
+netlist equal to 1.4's RTL. The partition's GDS is 1.3's in all four places. A
+review of the change found that the specified 4-cycle main reset was too
+short for the status hand-over, so the minimum low time of `rst_n` is now
+80 ns, two `ring_clk` cycles (Design review, Status word reset review). A new
+own check watches the margin of each hand-over's answer in the layout (H5).
+The figures below come from the `make signoff` run of commit RELCOMMIT from a
+clean checkout (runs/release_1_4.rst).
 
-**Release 1.3.1** is a verification release on 1.3's unchanged layout. Each
-reset kind is now asserted in every step of both clock hand-overs at 9.0 and
-10.0 ns, and every surviving mutant of 1.3's draws is caught by a test or
-proved by our own proofs to change no output. Its `make signoff` of commit
-9d58e23 from a clean checkout rebuilt 1.3's layout and recorded every figure
-equal to 1.3's (runs/release_1_3_1.rst). Release 1.3.1 is commit 15ed6d9
-(tag `v1.3.1`), which adds that record and moves three own proofs to z3.
+Releases are named by commit, since tags do not travel with the repository.
+Each stays buildable from its commit.
 
-Release 1.2 (commit 727632f, tag `v1.2`) was the power re-spin at 10 ns,
-release 1.1 (commit 9d763ae, tag `v1.1`) added the `shared_pilots` flag of
-record word 0 in metal only, release 1.0.1 (commit 877660a, tag `v1.0.1`) the
-block's views, hand-off constraints, spares and decaps, and release 1.0
-(commit 54a79bd, tag `v1.0`) closed the design. Each stays buildable from its
-tag.
+| Release | Commit | What it is |
+|---|---|---|
+| 1.0 | 54a79bd | the design closed at 10 ns |
+| 1.0.1 | 877660a | block views, hand-off constraints, spares and decaps |
+| 1.1 | 9d763ae | the `shared_pilots` flag of record word 0, in metal only |
+| 1.2 | 727632f | the power re-spin at 10 ns, rebuilt from the RTL |
+| 1.3 | bb620d8 | the 111 MHz grade (9.0 ns), rebuilt from the RTL; the same GDS meets 10.0 ns |
+| 1.3.1 | 15ed6d9 | every reset kind in every hand-over step, every mutant survivor answered; 1.3's layout |
+| 1.4 | RELCOMMIT | the status word out of the main reset, in metal only on 1.3.1's top; `rst_n` at least 80 ns |
 
 ## Targets and results
 
@@ -77,7 +71,7 @@ another run.
 | Skew over every sink of `clk` | <= 0.8 ns | 0.445 ns | `check-flat` |
 | West and east edges against neighbours at 5.1 ns (slow) and 2.05 ns (fast) | >= 0 | setup +0.351, hold +0.469 ns | `check-flat` |
 | Throughput | <= 2,700 cycles a cell | 2,669 | bench `workload` |
-| Cancellation depth, flat and two-path | <= -40 dB | -26.0 and -27.2 dB, **missed** | model, doc/signal.rst |
+| Cancellation depth, flat and two-path | <= -40 dB | -26.0 and -27.2 dB, **missed** | model, Signal processing |
 | Weak cell of the review symbol | sinr_q8 >= 576 | 234, **missed** | `check-weak-bound` |
 | Partition cells (synthesis) | planned 16,000 | 14,436 logic cells | partition sign-off `size` |
 | Top cells (synthesis, NUM_CELLS 12) | planned 20,000 | 19,549 logic cells | top sign-off `size` |
@@ -98,7 +92,7 @@ another run.
 ## Power
 
 Sign-off's power groups and our breakdown by unit (`make power-breakdown`,
-doc/checks.rst) of releases 1.1, 1.2 (both at 10 ns) and 1.3 (9.0 ns), in mW
+Own checks) of releases 1.1, 1.2 (both at 10 ns) and 1.3 (9.0 ns), in mW
 at the typical corner on the workload case (runs/release_1_3.rst and
 runs/power_1_3.rst have every row):
 
@@ -134,21 +128,21 @@ What changed in 1.3.1 (no RTL, constraint or layout change):
 - The reset runs of the testbench end with a sweep of their own reset over
   every rising edge of either clock after a commit, from a random start, and
   `check-handover-resets` requires every step of both hand-overs of each
-  kind at both periods (doc/verification.rst, Reset sweep).
+  kind at both periods (Verification, section Reset sweep).
 - The sweep found that a main reset in the last two `ring_clk` cycles of a
   configuration hand-over clears the set while `COMMIT` still reads 1. A
   review found that no ring side which sees the reset through a synchronizer
   can do better without changing `COMMIT`'s meaning, so the interface notes
-  now give that exception and the host's rule (doc/design_review.rst,
-  Hand-over reset review). The RTL is unchanged.
+  now give that exception and the host's rule (Design review,
+  section Hand-over reset review). The RTL is unchanged.
 - `fullscale` has a fourth symbol that reaches the lower clamp of the
   transform, which catches partition mutant 35. Our own proofs cover every
   other survivor of 1.3's draws, with a model of the SRAM ports for the
-  mutants that change only read enables (doc/checks.rst, Mutant proofs).
+  mutants that change only read enables (Own checks, section Mutant proofs).
 - `make signoff` also times the block by its views at 10.0 ns, and the
   integration notes quote 1.3's own Liberty arcs.
 
-What changed from 1.2 in 1.3 (doc/plan.rst, Speed grade of 111 MHz):
+What changed from 1.2 in 1.3 (specification, section Speed grade of 111 MHz):
 
 - The period of `clk` is 9.0 ns in its one definition (`constraints/period.tcl`)
   and both design configurations; the bench keeps its locked 10 ns default,
@@ -174,7 +168,7 @@ What is open:
 - Cancellation. A strong cell's own cancellation leaves -26.0 dB (flat) and
   -27.2 dB (two-path) against a target of -40 dB, and a cell 20 dB weaker of
   the same shift reads sinr_q8 234 against a bound of 576
-  (doc/signal.rst, Cancellation; signoff/pending, `weak_bound`).
+  (Signal processing, section Cancellation; signoff/pending, `weak_bound`).
   `make check-weak-bound` fails on it, and two model tests stand as strict
   expected failures.
 - The block's tightest flat figure is `res_data` against the flat run's mean
@@ -183,7 +177,7 @@ What is open:
   register inside a partition move from layout to layout. The top's hold
   repair also puts a delay cell on `res_ready`, which sets the east edge's
   margin (+0.351 ns). No flow change was made for either.
-- Mutants that no port shows (doc/verification.rst): the sign-off's draws
+- Mutants that no port shows (Verification): the sign-off's draws
   leave 4 survivors in the top and 7 in the partition, all proved by our own
   proofs. Two proofs rest on a step that is argued and not proved: that a
   bank returns the word last written (partition 0), and that the next load
@@ -235,7 +229,7 @@ from `$FLOW_HOME`.
   `make signoff`, in build/release.
 - `make handoff` copies every hand-off view from the databases that the
   sign-off run judged into build/handoff, with a digest of each file
-  (doc/integration.rst lists them). Its SDCs name the reference register of
+  (the integration notes list them). Its SDCs name the reference register of
   every port budget as resolved in the final databases, so they stand alone
   (`make handoff-sdc` writes only these). A second set, written with `clk`
   at the slower grade's 10.0 ns, is placed in constraints/grade_10p0, and the
