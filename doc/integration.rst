@@ -170,7 +170,10 @@ reason for the fast figure). Worst slack there, setup and hold:
 
 Both resets are asynchronous in assertion. Their paths are bounded to one
 period of ``clk`` from the pin (9.0 ns), with no hold check, and each is released through a synchronizer
-in its own domain.
+in its own domain. ``rst_n`` must stay low for at least 80 ns, two ``ring_clk``
+cycles, and ``ring_rst_n`` for 4 ``ring_clk`` cycles. Until release 1.4 the
+minimum of ``rst_n`` was 4 ``clk`` cycles, which proved too short for the
+status hand-over (interface notes, section Resets).
 
 Power
 -----
@@ -584,7 +587,11 @@ and 336 in the top (24 scan flops, 72 ties), in islands of 4 NAND2, 3 NOR2, 3
 inverters, 2 AOI21, 2 OAI21, a MUX2, an XOR2, 4 buffers and 2 flops. Their
 inputs are tied low, their outputs are open, and no spare flop is on a scan
 chain (specification, Spare cells and decap). Release 1.3 is rebuilt from the
-RTL with a fresh pool and uses none of it.
+RTL with a fresh pool and uses none of it. Release 1.4 uses two spares of the
+top, ``spare_1_nand2_1`` and ``spare_1_nor2_2``, whose outputs hold the reset
+pins of the status word's 14 registers at 1. In test mode a pulse on ``rst_n``
+no longer clears those registers, so test patterns made for 1.3.1 that rely on
+it must be made again.
 
 The chains of release 1.3 hold 1,015 or 1,016 flops each in the partitions
 (chains 0 to 7), 2,759 and 2,687 on ``clk`` in the top (8 and 9) and 338 on
@@ -627,8 +634,14 @@ figures above come from that run unless they name another.
   bars pass on both (runs/release_1_2.rst).
 - Release 1.3 is the 111 MHz grade, ``clk`` at 9.0 ns, rebuilt from the RTL
   with a new partition constraint set. Both levels are signed off at 9.0 ns,
-  and the same GDS meets 10.0 ns (runs/release_1_3.rst). The figures of this
-  note are 1.3's unless they name another release.
+  and the same GDS meets 10.0 ns (runs/release_1_3.rst).
+- Release 1.4 changes the top in metal only on 1.3.1's layout, which is 1.3's:
+  the status word of the clock hand-over leaves the main reset
+  (runs/eco_1_4.rst). The partition's GDS, LEF and Liberty views are 1.3's.
+  The top's netlist, DEF, GDS, SPEFs, block views and hand-off SDCs are
+  written from the changed top, and its timing, clock and power figures equal
+  1.3's (runs/release_1_4.rst). The figures of this note are 1.3's, which
+  1.4 keeps, unless they name another release.
 - Not run: a flat DRC of the whole block (partitions and top in one deck), a
   dynamic IR analysis, and any check of the block against the chip's real
   supply pads.
