@@ -639,8 +639,8 @@ figures above come from that run unless they name another.
   the status word of the clock hand-over leaves the main reset
   (runs/eco_1_4.rst). The partition's GDS, LEF and Liberty views are 1.3's.
   The top's netlist, DEF, GDS, SPEFs, block views and hand-off SDCs are
-  written from the changed top, and its timing, clock and power figures equal
-  1.3's (runs/release_1_4.rst). The figures of this note are 1.3's, which
+  written from the changed top. Its timing and clock figures equal 1.3's, and
+  its power is within 0.01% of 1.3's (runs/release_1_4.rst). The figures of this note are 1.3's, which
   1.4 keeps, unless they name another release.
 - Not run: a flat DRC of the whole block (partitions and top in one deck), a
   dynamic IR analysis, and any check of the block against the chip's real

@@ -89,3 +89,8 @@ release_1_3_top_extra_drc,signoff,-,-,-,-,0,-
 release_1_3_1_antenna_signoff,signoff,0.442,0.000,0.132,0,0,1904521
 release_1_3_1_top_signoff,signoff,0.628,0.000,0.115,0,0,10478214
 release_1_3_1_flat_second_budget,flat,0.121,0.000,0.128,-,-,-
+release_1_4_top_spare_eco,eco,0.580,0.000,0.347,-,0,-
+release_1_4_antenna_signoff,signoff,0.442,0.000,0.132,0,0,1904521
+release_1_4_top_signoff,signoff,0.628,0.000,0.115,0,0,10478214
+release_1_4_flat_second_budget,flat,0.121,0.000,0.128,-,-,-
+release_1_4_top_extra_drc,signoff,-,-,-,-,0,-

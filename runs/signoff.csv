@@ -1,7 +1,7 @@
 name,figure,value
 mca_antenna,bench_cell_cycles,2669
 mca_antenna,cell_area_um2,300122
-mca_antenna,cell_energy_nj,427.116
+mca_antenna,cell_energy_nj,427.135
 mca_antenna,core_area_um2,1.86468e+06
 mca_antenna,die_area_um2,1.90452e+06
 mca_antenna,die_aspect,1.29358
@@ -9,23 +9,23 @@ mca_antenna,excepted_endpoints,0
 mca_antenna,exceptions,3
 mca_antenna,hold_slack_ns,0.131721
 mca_antenna,period_ns,9
-mca_antenna,power_mw,16.1194
+mca_antenna,power_mw,16.1201
 mca_antenna,setup_slack_ns,0.442444
 mca_antenna,synth_cells,14875
 mca_antenna,timed_endpoints,13760
 mca_antenna,wire_length_um,1.00651e+06
 mca_top,bench_cell_cycles,2669
 mca_top,cell_area_um2,603471
-mca_top,cell_energy_nj,1838.52
+mca_top,cell_energy_nj,1838.67
 mca_top,core_area_um2,1.04432e+07
 mca_top,die_area_um2,1.04782e+07
-mca_top,excepted_endpoints,12050
+mca_top,excepted_endpoints,12024
 mca_top,exceptions,16
 mca_top,hold_slack_ns,0.115436
 mca_top,max_delays_ns,59
 mca_top,period_ns,9
-mca_top,power_mw,69.3857
+mca_top,power_mw,69.3916
 mca_top,setup_slack_ns,0.627797
-mca_top,synth_cells,20686
-mca_top,timed_endpoints,35257
-mca_top,wire_length_um,2.27957e+06
+mca_top,synth_cells,20773
+mca_top,timed_endpoints,35230
+mca_top,wire_length_um,2.27984e+06

@@ -28,7 +28,7 @@ review of the change found that the specified 4-cycle main reset was too
 short for the status hand-over, so the minimum low time of `rst_n` is now
 80 ns, two `ring_clk` cycles (Design review, Status word reset review). A new
 own check watches the margin of each hand-over's answer in the layout (H5).
-The figures below come from the `make signoff` run of commit RELCOMMIT from a
+The figures below come from the `make signoff` run of commit 36f2345 from a
 clean checkout (runs/release_1_4.rst).
 
 Releases are named by commit, since tags do not travel with the repository.
@@ -49,15 +49,18 @@ Each stays buildable from its commit.
 Figures at the slow corner (1.08 V, 125 C) with 5% OCV unless a row says
 otherwise, and power at sign-off's power corner (typical, 1.20 V, 25 C) on the
 workload case. "Sign-off" is the machine's `signoff` command. Every figure
-comes from the `make signoff` run of commit 9d58e23 (release 1.3.1) from a
-clean checkout, whose recorded figures all equal those of 1.3's run of
-e473d41 (runs/release_1_3_1.rst, runs/release_1_3.rst), unless its row names
-another run.
+comes from the `make signoff` run of commit 36f2345 (release 1.4) from a clean
+checkout (runs/release_1_4.rst), unless its row names another run. The timing,
+clock and layout figures equal those of 1.3.1 and 1.3, whose layout 1.4 keeps
+but for its metal-only change.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 9.0 ns, both levels | met | release 1.3 run |
-| Same GDS at 10.0 ns, each level and flat | met | partition +1.442 / +0.132 ns, top +1.628 / +0.115 ns | sign-off `timing` with `clk` at 10.0 ns, runs/release_1_3.rst |
+| Clock | 9.0 ns, both levels | met | release 1.4 run |
+| Same GDS at 10.0 ns, each level and flat | met | partition +1.442 / +0.132 ns (1.3's GDS), top +1.628 / +0.115 ns | sign-off `timing` with `clk` at 10.0 ns, runs/release_1_3.rst (partition), runs/release_1_4.rst (top) |
+| Partition GDS in all four places | 1.3's | content digest 622a0aa9..., 1.3's | `make handoff` |
+| Top changed in metal only | no cell added, removed, resized or moved | 0, 0, 0, 0; 5 nets rerouted; 2 spares used | sign-off `frozen` against the base build |
+| Changed top against 1.4's RTL | equal | equal (equivalence checker, 9 s; sign-off `equiv` 6 of 6) | `equiv-mca_top` |
 | Partition power, workload | <= 17.0 mW | 16.12 mW (1.2 at 10 ns: 14.36) | partition sign-off `power`, `goals` |
 | Block power, workload, each partition by its own run | <= 80.0 mW | 69.39 mW (1.2: 61.69) | top sign-off `power`, `goals` |
 | Energy per processed cell | partition <= 443 nJ, block <= 1,905 nJ | 427 nJ, 1,839 nJ (1.2: 422 and 1,814) | `cell_energy_nj`, sign-off `goals` |
@@ -80,11 +83,14 @@ another run.
 | Top outline | <= 10,480,000 um2 | 10,478,214 um2 | top sign-off `goals` |
 | Static IR drop | partition 2.0%, top 1.0% | 0.047%, 0.070% | sign-off `ir` |
 | DRC, LVS | no marker | 0 and clean at both levels | sign-off `drc`, `lvs` |
-| DRC of the top with the kit's extra rules | no marker | 0 (862 rules, 1,230 s) | `make drc-extra-mca_top`, runs/top_extra_drc.rst |
+| DRC of the top with the kit's extra rules | no marker | 0 (862 rules, 1,338 s) | `make drc-extra-mca_top`, runs/release_1_4.rst |
 | Scan shift | every chain | 11 chains pass at 40 ns | `check-scan` |
-| Coverage, lines / branches | 90% | top 99.5% / 97.2%, partition 100% / 99.7% | sign-off `coverage` |
+| Coverage, lines / branches | 90% | top 98.2% / 96.6%, partition 100% / 99.7% | sign-off `coverage` |
 | Mutants caught | 85%, control 70% | top 90% and 95%, partition 93% and 75%; every survivor proved by our own proofs | sign-off `mutants`, `check-mutant-proofs` |
-| Each reset kind in every step of both hand-overs, 9.0 and 10.0 ns | every step | 14 of 14 and 11 of 11 for `rst_n`, `ring_rst_n` and both, at both periods | `check-handover-resets` |
+| Each reset kind in every step of both hand-overs, 9.0 and 10.0 ns, `rst_n` at 80 ns | every step | 14 of 14 and 11 of 11 for `rst_n`, `ring_rst_n` and both, at both periods | `check-handover-resets` |
+| Status word held and taken across main resets | no change in a window, no word lost | 0 in every run; 1.3.1's RTL and 4-cycle resets caught | assertions `status_word_held`, `status_word_taken`, their fault targets |
+| Each hand-over's answer within one `ring_clk` cycle in the layout | margin >= 0 | worst 7.829 ns (status, slow, 10.0 ns); 10.829 ns at 9.0 ns | `check-handover-margin` |
+| No control or status signal unknown after reset | 0 unknown | 0 of 11,976 and of 11,912 | `check-reset-state` |
 | Mask loop | <= 7 cycles | 6 cycles | `check-mask-loop` |
 | Block timed by its own views against the flat run | within 0.2 ns | within 0.180 ns at every edge, at 9.0 and 10.0 ns | `check-block-views`, `check-slower-grade` |
 | Hand-off SDCs against the flow's | the same worst slack | 17 of 17 rows equal | `check-handoff-sdc` |
@@ -117,11 +123,37 @@ cells that repair added at the faster clock.
 ## Status
 
 Both levels are signed off at 9.0 ns: the `make signoff` run of commit
-9d58e23 from a clean checkout ends SIGNOFF PASS on `mca_antenna` (29 checks)
-and on `mca_top` (30 checks), the power and energy goals included, with the
-same partition GDS in all four places, and every own check passes but
-`check-weak-bound` (runs/release_1_3_1.rst). Its recorded figures are 1.3's
-(runs/release_1_3.rst).
+36f2345 from a clean checkout ends SIGNOFF PASS on `mca_antenna` (29 checks)
+and on `mca_top` (31 checks, `frozen` included), the power and energy goals
+included, with the same partition GDS in all four places, and every own check
+passes but `check-weak-bound` (runs/release_1_4.rst).
+
+What changed in 1.4:
+
+- RTL: the status word of `top_cdc` (`status_events`, `status_symbols`) is a
+  register without reset, one statement a line. Nothing else in the logic
+  changed, and no cycle figure moved (2,669 cycles a cell, mask loop 6).
+- Layout: a base build rebuilds 1.3.1's top byte for byte, and the stage
+  `flow/mca_top/spare_eco.tcl` puts the 14 reset pins on two spare gates of
+  the top's pool, found by query, and reroutes 5 nets (runs/eco_1_4.rst).
+  `make equiv-mca_top` proves the changed netlist equal to the RTL.
+- Specification: a status hand-over that a main reset cuts ends with the old,
+  whole word or with none, and `SYMBOLS` is reported again. The review of the
+  change found that a 4-cycle main reset let the main side start a new status
+  hand-over while the ring side still answered the old one, so a word could be
+  lost, taken twice or sampled while it changed. The minimum low time of
+  `rst_n` is now 80 ns, two `ring_clk` cycles (interface notes, section
+  Resets; Design review, section Status word reset review). The notes also
+  give the second `APPLIED` that a main reset from configuration step 6 on can
+  bring.
+- Tests: the assertions `status_word_held` and `status_word_taken` in every
+  bench run and in the reset sweep, which holds every main reset for 80 ns;
+  fault targets with 1.3.1's RTL, with 4-cycle resets and with a wrong count
+  after a reset; the reset-state check requires the ring side's status
+  signals known, with either reset released last.
+- `check-handover-margin` reads the four crossings of the two hand-overs in
+  the final layout at both corners and fails when an answer would miss one
+  `ring_clk` cycle at 9.0 or 10.0 ns (review finding H5).
 
 What changed in 1.3.1 (no RTL, constraint or layout change):
 
@@ -182,13 +214,19 @@ What is open:
   proofs. Two proofs rest on a step that is argued and not proved: that a
   bank returns the word last written (partition 0), and that the next load
   redoes a stray load's writes before they are read (partition 110).
-- Resets in the hand-overs: a main reset clears the status hand-over's data
-  while the ring side may be sampling it, so in silicon `STATUS` and
-  `SYMBOLS` can take a mix of old and cleared bits (review finding H9, not
-  simulated). The eight-cycle configuration hand-over rests on a layout
-  margin of 8.5 ns at 10.0 ns that no check watches (H5). The sweep does not
-  reset again while a cut hand-over recovers, and meets each place at one
-  phase.
+- Resets in the hand-overs: the sweep does not reset again while a cut
+  hand-over recovers, meets each place at one phase and uses resets of the
+  minimum length only. Its reads of `SYMBOLS` after a main reset cannot tell
+  the old count from the fresh one, since no symbol is processed before the
+  sweep (both read 0); the assertions see a lost or changed word, the reads
+  do not. Whether an event in flight at a main reset reached `STATUS` is not
+  read back. The 80 ns minimum of `rst_n` rests on the RTL's timing and on
+  the layout's reset and crossing delays read at the slow corner, not on a
+  check that watches them.
+- Release 1.4 keeps a reset buffer (`load_slew5883`) that drives no load,
+  since a metal-only change removes no cell. In test mode a pulse on `rst_n`
+  no longer clears the status word, so test patterns made for 1.3.1 that rely
+  on it must be made again (Design review, S6, S8).
 - Not run: density at either level (fill and density are the chip's), a flat
   DRC of partitions and top in one deck, a dynamic IR analysis, and a
   differential run of 1.2's RTL beside 1.3's. The extra DRC rules are not
@@ -221,8 +259,10 @@ from `$FLOW_HOME`.
   checks on the routed netlists (flat timing, the block timed by its own
   views, hand-off constraints, scan shift, reset state, mask loop, weak-cell
   bound, TopMetal2 spacing, clock slew, mutant proofs, SRAM clock pins, the
-  period's places and the resets in the hand-overs, each with its fault
-  target).
+  period's places, the resets in the hand-overs, the hand-over margin and the
+  top's equivalence with its RTL, each with its fault target). The top's final
+  layout is the metal-only change of a base build of 1.3.1's top
+  (`make base-mca_top`, `make spare-eco-mca_top`).
   `make signoff SIGNOFF_ARGS=--record` also writes the figures to
   runs/signoff.csv.
 - `make release` applies the release bars to both levels, after
