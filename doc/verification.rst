@@ -708,7 +708,10 @@ Where the runs run
        94a5d23): the function sign-off 592 s with 8 jobs, the quick own
        checks 906 s, of which the mutant proofs and their fault target take
        about 14 min. With the induction entries on z3, 34 min (commit
-       b943246: function sign-off 591 s, quick own checks 1,400 s)
+       b943246: function sign-off 591 s, quick own checks 1,400 s). With the
+       status word's checks and the 80 ns resets, 36 min (commit 3dea6aa, 9
+       passed, 0 failed: function sign-off 624 s, quick own checks 1,465 s,
+       beside the release run on the same machine)
    * - ``make signoff``
      - both levels' full sign-off, whose bench runs the twelve entries on the
        RTL, on the synthesized and final netlists from four starts each, and
@@ -717,13 +720,17 @@ Where the runs run
      - 53 min from a clean checkout for the release of 1.3.1: sign-off's
        bench with its build 300 s (top), gatesim 567 s, mutants 834 s, and
        the own checks about 17 min, of which the mutant proofs take 10 min
-       (runs/release_1_3_1.rst)
+       (runs/release_1_3_1.rst). 66 min for the release of 1.4 beside a CI
+       run, with the base build and the metal-only stage of the top
+       (runs/release_1_4.rst)
 
 While ``main_reset`` still failed (commit 051a2d5), the sign-off's bench
 failed, its coverage check stopped with an error, because it takes coverage
 from passing runs only, and its mutant check stopped before the first mutant,
-because every run must pass with none. At commit c514ece the bench passes.
-Its coverage and mutant checks were not run again.
+because every run must pass with none. At commit c514ece the bench passes,
+and the release run of 36f2345 passed coverage (top 98.2% of lines and 96.6%
+of branches, partition 100% and 99.7%) and mutants (top 90% and 95%, partition
+93.3% and 75%, with the survivors of 1.3.1's draws).
 
 Shared pilots
 -------------
