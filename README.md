@@ -26,7 +26,7 @@ nets rerouted (runs/eco_1_4.rst). The equivalence checker proves the changed
 netlist equal to 1.4's RTL. The partition's GDS is 1.3's in all four places. A
 review of the change found that the specified 4-cycle main reset was too
 short for the status hand-over, so the minimum low time of `rst_n` is now
-80 ns, two `ring_clk` cycles (Design review, Status word reset review). A new
+80 ns, two `ring_clk` cycles (Design review, section Status word reset review). A new
 own check watches the margin of each hand-over's answer in the layout (H5).
 The figures below come from the `make signoff` run of commit 36f2345 from a
 clean checkout (runs/release_1_4.rst).
@@ -189,7 +189,7 @@ What changed from 1.2 in 1.3 (specification, section Speed grade of 111 MHz):
   paths of the 1.3 netlist, one rebudget from the flat run of the layout
   closed to it, and the second set met in all four instances
   (runs/grade_budgets.rst). Both sets are in constraints/ and
-  constraints/first_budget/; the 10 ns sets stay in tag `v1.2`.
+  constraints/first_budget/; the 10 ns sets stay in commit 727632f.
 - The hand-off also holds standalone SDCs written at the slower grade's
   10.0 ns from the same databases, and the block views and hand-off SDC checks
   run at both periods.
