@@ -559,8 +559,27 @@ its synchronizer had seen the request before the reset, up to the third
 are lost with the other events of the main domain that have not reached a
 status hand-over. In both cases the main domain reports its symbol count again
 after the reset, so ``SYMBOLS`` can read the old count for a few ``ring_clk``
-cycles before it reads the count after the reset. These outcomes need the
-minimum low time of ``rst_n``. A shorter reset can let the main domain start
+cycles before it reads the count after the reset. By the phase of the status
+hand-over that the reset meets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase when ``rst_n`` falls
+     - ``STATUS``
+     - ``SYMBOLS``
+   * - no hand-over
+     - keeps its bits; events waiting in the main domain are lost
+     - keeps its count, then the count after the reset
+   * - request raised, word not yet taken
+     - the word's events, if the ring side's synchronizer had seen the
+       request, up to the third ``ring_clk`` edge after the fall; else none
+     - the word's count in the first case, then the count after the reset
+   * - word taken, hand-over not yet ended
+     - has the word's events already
+     - has the word's count, then the count after the reset
+
+These outcomes need the minimum low time of ``rst_n``. A shorter reset can let the main domain start
 a new status hand-over while the ring side still answers the old one, and the
 new word can then be lost, taken twice, or taken while it changes.
 
