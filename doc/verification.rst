@@ -711,7 +711,9 @@ Where the runs run
        b943246: function sign-off 591 s, quick own checks 1,400 s). With the
        status word's checks and the 80 ns resets, 36 min (commit 3dea6aa, 9
        passed, 0 failed: function sign-off 624 s, quick own checks 1,465 s,
-       beside the release run on the same machine)
+       beside the release run on the same machine), and 33 min for commit
+       fe94fd3, the records of release 1.4 (9 passed, 0 failed: function
+       sign-off 601 s)
    * - ``make signoff``
      - both levels' full sign-off, whose bench runs the twelve entries on the
        RTL, on the synthesized and final netlists from four starts each, and
