@@ -5,6 +5,7 @@ set sdc       $::env(SYNTH_SDC)
 set out       $::env(SYNTH_OUT)
 set blackbox  [expr {[info exists ::env(SYNTH_BLACKBOX)] ? $::env(SYNTH_BLACKBOX) : ""}]
 set threads   [expr {[info exists ::env(SYNTH_THREADS)] ? $::env(SYNTH_THREADS) : 4}]
+set defines   [expr {[info exists ::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : ""}]
 
 # LIBRARIES
 # The cells' Liberty comes first, since it sets the time unit.
@@ -26,7 +27,11 @@ set_design_rules -same_polarity -keep_cells
 foreach module $blackbox {
     read_rtl -blackbox $module
 }
-read_rtl -top $top -language 1800-2017 [split [string trim [read [open $sources]]] "\n"]
+set define_options {}
+foreach define $defines {
+    lappend define_options -define $define
+}
+read_rtl -top $top {*}$define_options -language 1800-2017 [split [string trim [read [open $sources]]] "\n"]
 link_design
 
 # CONSTRAINTS
@@ -43,5 +48,8 @@ file mkdir $out/stages
 synthesize -effort medium -stages $out/stages
 report_results
 report_results > $out/results.rpt
+report_estimate -path_count 2 > $out/estimate.rpt
+report_checks -group_path_count 2000 -slack_max 0 -format end > $out/endpoints.rpt
+report_checks > $out/worst_path.rpt
 report_cell_usage > $out/cells.rpt
 write_netlist $out/netlist.v
