@@ -1,6 +1,12 @@
 // Otemanu-MCA block: four antenna partitions and the shared top logic.
+// The project define MCA_TOP_C24 builds the 24-cell derivative under its own name.
+`ifdef MCA_TOP_C24
+module mca_top_c24 #(
+    parameter int NUM_CELLS = 24
+`else
 module mca_top #(
     parameter int NUM_CELLS = 12
+`endif
 ) (
     input  logic        clk,
     input  logic        rst_n,
