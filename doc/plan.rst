@@ -2222,3 +2222,179 @@ The measured power came out as the section's estimate gave it (16.1 and
 69.6 mW). The tightest flat path is the top's ``res_data`` outputs against the
 flat run's mean edge, set by the hold cells behind their registers, and it is
 listed as open with its figures in the release record.
+
+Derivative: 24 tracked cells (release 1.5)
+------------------------------------------
+
+The derivative ``mca_top_c24`` is the same block with ``NUM_CELLS`` = 24, the
+top of the accepted range, for scanners that track more cells per carrier.
+The project define ``MCA_TOP_C24`` builds ``rtl/mca_top.sv`` under that name
+with 24 slots. ``mca_top`` stays the 12-cell build, signed off beside it from
+the same sources. Everything not named here is as in ``mca_top`` 1.4: ports,
+port budgets and their SDCs (``constraints/mca_top.func.sdc`` and
+``constraints/mca_top.scan_shift.sdc`` serve both tops), clocks and modes,
+the insertion window, branches and skew, IR shares, layers, spare islands and
+decap, and the 80 ns main reset.
+
+What stays
+~~~~~~~~~~
+
+- The partition is release 1.3's ``mca_antenna`` GDS (content digest
+  622a0aa9...) with its second 9.0 ns constraint set, unchanged, in all four
+  places, R0, with 30 um channels. Its ports are met in the four new contexts
+  by the top, never by a new partition budget.
+- A change that 24 slots need keeps every cycle figure and sits in code that
+  the 12-cell elaboration does not reach (``NUM_CELLS > 16``). The base build
+  of ``mca_top`` reads every top source from the frozen 1.3.1 copy in
+  ``rtl/base``, and the derivative has its own floorplan settings
+  (``flow/mca_top_c24/settings.tcl``, read after ``mca_top``'s), so nothing
+  done for it moves ``mca_top``'s netlist, die or placement.
+
+Trial synthesis
+~~~~~~~~~~~~~~~
+
+Release 1.4's RTL was synthesized at both sizes with the same settings
+(runs/trial_synthesis.rst, section Derivative at 24 cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 12 cells
+     - 24 cells
+   * - logic cells without buffers and ties
+     - 19,686
+     - 26,993
+   * - registers
+     - 5,784
+     - 9,234
+   * - standard-cell area (um2)
+     - 426,240
+     - 639,951
+   * - SRAM area (um2)
+     - 280,365
+     - 439,805
+   * - layout estimate at 9.0 ns
+     - +0.23 ns
+     - +0.28 ns
+
+The count is 2% under the planned 27,500 cells, so the planned size stays.
+Cells of both levels are about 84,700 (4 x 14,436 + 26,993 and the buffers
+that layout adds). The slots add 612 cells each, mostly window registers of
+the metrics (5,435 registers against 3,118) and the rank (1,240 against 659).
+
+Memories
+~~~~~~~~
+
+Each profile bank is one RM_IHPSG13_1P_1024x32_c2_bm_bist and one
+RM_IHPSG13_1P_512x32_c2_bm_bist (416.64 by 191.34 um), 1,536 words a bank and
+3,072 = 24 x 128 in all. The block holds 20 SRAMs: 16 in the partitions and 4
+in the top.
+
+Cells alternate between the banks in their order in the symbol, and a cell's
+profile base is half its place (``cell_place[4:1]``, 0 to 11). The 11-bit word
+address is the base and the tap index, so bit 10 selects the extension.
+
+.. list-table:: Profile address map of each bank
+   :header-rows: 1
+
+   * - Word address
+     - Bases (places)
+     - Macro
+   * - 0 to 1,023
+     - 0 to 7 (places 0 to 15)
+     - 1024x32, word address [9:0]
+   * - 1,024 to 1,535
+     - 8 to 11 (places 16 to 23)
+     - 512x32, word address [8:0]
+
+Both macros of a bank share the access register, and bit 10 enables one of
+them. Each has its own read register at its pins, loaded by the same gated
+clock, and the select between them follows the registers, two cycles after
+the access, so the read latency stays at three cycles. The 1024x32 reads in
+7.39 ns at the slow corner and leaves about 0.94 ns at 9.0 ns (9.0 - 0.3 -
+1.05 x 7.39 ns), with no room for a select in front of its register. The
+512x32 reads in 6.52 ns and leaves about 1.85 ns, so the longer wire to the
+extension falls on it.
+
+Floorplan
+~~~~~~~~~
+
+The height stays the partition column's, 4,966.92 um (1,314 rows). The
+partitions keep their column against the west strip, the same places and
+channels as in ``mca_top``, so each partition's wires to the combiner and its
+clock branch are as long as there.
+
+The top's column widens to the east. In release 1.4 it holds 603,471 um2 of
+standard cells (logic, buffers, clock tree and spares, measured on the final
+layout) and 280,365 um2 of SRAM over 460 by 4,966.92 um, a fill of 38.7%.
+At the same fill, with 1.50 times the standard-cell area (the trial's
+639,951 against 426,240 um2) and 439,805 um2 of SRAM:
+
+  width = (1.50 x 603,471 + 439,805) / (0.387 x 4,966.92) = 700 um
+
+The die is then 30 + 1,569.6 + 40 + 700 + 10 = 2,349.6 um wide (4,895
+sites) and 11,670,079 um2, under the goal of 11,750,000 um2 (2,365.6 um at
+this height). A 460 um column would stretch the logic band to about 2,470 um
+and lengthen the 24-entry paths.
+
+From north to south the column holds: the ring node, the hand-overs and the
+ring reset synchronizer in a 300 um region by the ring pins; extension 0,
+bank 0 (pins facing south); the logic band at mid-height; bank 1 (pins facing
+north), extension 1; and the main reset synchronizer in a 300 um region by the
+south pins. Banks and extensions are centred in the column, so about 140 um of
+cells fit beside each SRAM. Each extension stands on the far side of its bank
+from the band, 40 um apart, with its pins towards the band. The logic band is
+sized by the netlist's cell area at a density of 0.55, about 1,660 um tall.
+The combiner stays on the column's west side at mid-height, by the
+partitions' east pins. The result formatter and the ``res_*`` pins follow the
+east edge; the antenna, ring and scan pins keep their places relative to the
+partitions and the column's centre.
+
+Clock
+~~~~~
+
+The clock pin stays in the middle of the south row, under the column, and
+the common chain by the pin carries most of the insertion delay. The trunk
+runs north beside the partitions' east halo, as in ``mca_top``, at the same
+offset from the partitions, so its four branches keep their lengths and are
+padded to 3.9 ns each, within 0.03 ns of one value. The top's own tree starts
+behind the common chain and is padded so that its registers sit at the
+partitions' mean sink arrival. The wider column moves the top's eastern sinks
+up to 240 um further from the trunk. Targets as in ``mca_top``: every sink
+0.15 ns inside 4.3 to 5.1 ns at the slow corner, at most 2.7 ns inside a
+partition, skew at most 0.8 ns.
+
+Power grid
+~~~~~~~~~~
+
+TopMetal2 straps of 16 um every 50 um, VDD and VSS, run north to south over
+the whole die with 9 um between neighbours, at least the 5 um that TM2.bR asks
+where straps run side by side, and the block's supply pins are their ends.
+TopMetal1 straps every 40 um tie them to the partitions' TopMetal1 pins and to
+the rows. Static IR in the top at most 1.0% (2.0% in a partition).
+
+Cycle and power budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions' schedule does not depend on the slot count, so a cell still
+takes about 2,669 cycles. A symbol of 24 cells takes at most 2,700 x 24 =
+64,800 cycles (7.0 ms less the capture at 9.0 ns). The bench measures
+``cell_cycles`` on symbols that each carry all 24 tracked cells and prints
+their cell count as ``symbol_cells``. The mask loop stays at 6 cycles.
+
+Power is estimated from release 1.4 (69.392 mW for the block, 16.120 mW a
+partition, so 4.91 mW for the top): with 1.6 times the top's registers behind
+the same clock gates, the top takes about 7.9 mW and the block about 72.3 mW,
+under the goal of 80.0 mW. At about 2,669 cycles of 9.0 ns a cell that is
+about 1,740 nJ a processed cell against the goal of 1,905 nJ.
+
+Risks
+~~~~~
+
+- The 24-entry metrics read multiplexer and the rank's selection at 9.0 ns.
+  The trial's worst unbuffered path is the metrics window bus (a fan-out of 24
+  windows), -3.19 ns before repair. At 12 cells the worst such path was
+  -2.20 ns (the second moment), which the layout closed.
+- The wider column lengthens the top tree's reach and the east edge's wires.
+- Congestion where the extensions narrow the column's logic band.
