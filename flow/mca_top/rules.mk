@@ -144,7 +144,7 @@ $(eval $(call top_stage,route,cts,route))
 ifeq ($(mca_top_BASE_BUILD),)
 $(eval $(call top_stage,eco,route,final))
 else
-mca_top_BASE_SOURCES := $(patsubst rtl/top_cdc.sv,rtl/base/top_cdc.sv,$(mca_top_SOURCES))
+mca_top_BASE_SOURCES := $(patsubst rtl/%,rtl/base/%,$(mca_top_SOURCES))
 
 $(mca_top_BASE_BUILD)/place.odb $(mca_top_BASE_BUILD)/final.odb: FORCE $(mca_top_VIEWS)/mca_antenna.lef \
   $(foreach c,$(ABSTRACT_CORNERS),$(mca_top_VIEWS)/mca_antenna_$c.lib)
