@@ -42,6 +42,7 @@ SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg1
 
 # PARTITION
 mca_antenna_BUILD   ?= build/mca_antenna
+mca_antenna_FLOW_DIR := flow/mca_antenna
 mca_antenna_MACROS  := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 mca_antenna_SOURCES ?= rtl/mca_antenna.sv $(sort $(wildcard rtl/ant_*.sv)) \
                        rtl/mca_sram_sp1024x64.sv rtl/mca_sram_tp256x32.sv \
@@ -61,7 +62,9 @@ define stamp
 endef
 
 # LEVEL RULES
-# $1 is the level. Stages: synth, floorplan, pdn, place.
+# $1 is the level. Stages: synth, floorplan, pdn, place. A level names the folder of its
+# scripts, and may name project defines and a settings file of its own. A database
+# waits for the one before it but is redone only when its stamp changes.
 define level_rules
 $1_DIR       := $$($1_BUILD)
 $1_LEFS      := $(CELL_LEF) $$(call macro_lefs,$$($1_MACROS))
@@ -70,8 +73,8 @@ $1_FLOW_ENV   = FLOW_DESIGN=$1 FLOW_BUILD=$$(abspath $$($1_DIR)) FLOW_COMMON=flo
                 FLOW_TECH_LEF=$(TECH_LEF) FLOW_LEFS="$$($1_LEFS)" FLOW_LIBS="$$($1_LIBS)" \
                 FLOW_RC=$(RC_SETTING) FLOW_SDC=$$($1_SDC) FLOW_THREADS=$(THREADS) \
                 FLOW_NETLIST=$$($1_DIR)/synth/netlist.v \
-                FLOW_CORE_SIZE="$$($1_CORE_SIZE)"
-$1_FLOW_INPUTS = flow/common/*.tcl $$($1_SDC) $(PERIOD_DEFINITION) $(TECH_LEF) $$($1_LEFS) $$($1_LIBS) $(RC_SETTING)
+                FLOW_CORE_SIZE="$$($1_CORE_SIZE)" $$(if $$($1_SETTINGS),FLOW_SETTINGS=$$($1_SETTINGS))
+$1_FLOW_INPUTS = flow/common/*.tcl $$($1_SDC) $(PERIOD_DEFINITION) $(TECH_LEF) $$($1_LEFS) $$($1_LIBS) $(RC_SETTING) $$($1_SETTINGS)
 $1_FLOW_SETTINGS = "$(PNR_VERSION)" $(THREADS) "$$($1_CORE_SIZE)"
 
 synth-$1: $$($1_DIR)/synth/netlist.v
@@ -82,38 +85,38 @@ place-$1: $$($1_DIR)/place.odb
 
 $$($1_DIR)/synth.stamp: FORCE
 	$$(call stamp,$$@,$$($1_SOURCES) $$($1_SDC) $(PERIOD_DEFINITION) $(SYNTH_SCRIPT) $(TECH_LEF) $$($1_LEFS) $$($1_LIBS),\
-	  "$(SYNTH_VERSION)" $(THREADS) $(SYNTH_DONT_USE) $$($1_BLACKBOX))
+	  "$(SYNTH_VERSION)" $(THREADS) $(SYNTH_DONT_USE) $$($1_BLACKBOX) $$($1_DEFINES))
 
 $$($1_DIR)/synth/netlist.v: $$($1_DIR)/synth.stamp
 	@mkdir -p $$(@D)
 	printf '%s\n' $$(abspath $$($1_SOURCES)) > $$(@D)/sources.f
 	SYNTH_TOP=$1 SYNTH_SOURCES=$$(@D)/sources.f SYNTH_SDC=$$($1_SDC) SYNTH_OUT=$$(@D) \
 	SYNTH_LIBS="$$($1_LIBS)" SYNTH_LEFS="$(TECH_LEF) $$($1_LEFS)" SYNTH_THREADS=$(THREADS) \
-	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOX="$$($1_BLACKBOX)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOX="$$($1_BLACKBOX)" SYNTH_DEFINES="$$($1_DEFINES)" \
 	  $(SYNTH_RUN) > $$(@D)/synth.log 2>&1 || { tail -30 $$(@D)/synth.log; rm -f $$@; exit 1; }
 	awk '$$$$3 ~ /^sg13g2_/ && $$$$3 !~ /^sg13g2_(buf|tie|fill|decap|antenna)/ { logic += $$$$1 } \
 	     END { print "logic cells without buffers and ties:", logic }' $$(@D)/cells.rpt | tee $$(@D)/count.rpt
 
 $$($1_DIR)/floorplan.stamp: FORCE $$($1_DIR)/synth/netlist.v
-	$$(call stamp,$$@,$$($1_DIR)/synth/netlist.v flow/$1/floorplan.tcl $$($1_FLOW_INPUTS),$$($1_FLOW_SETTINGS))
-$$($1_DIR)/floorplan.odb: $$($1_DIR)/floorplan.stamp $$($1_DIR)/synth/netlist.v
+	$$(call stamp,$$@,$$($1_DIR)/synth/netlist.v $$($1_FLOW_DIR)/floorplan.tcl $$($1_FLOW_INPUTS),$$($1_FLOW_SETTINGS))
+$$($1_DIR)/floorplan.odb: $$($1_DIR)/floorplan.stamp | $$($1_DIR)/synth/netlist.v
 	$$(call run_stage,$1,floorplan)
 
 $$($1_DIR)/pdn.stamp: FORCE $$($1_DIR)/floorplan.odb
-	$$(call stamp,$$@,$$($1_DIR)/floorplan.odb flow/$1/pdn.tcl $$($1_FLOW_INPUTS),$$($1_FLOW_SETTINGS))
-$$($1_DIR)/pdn.odb: $$($1_DIR)/pdn.stamp $$($1_DIR)/floorplan.odb
+	$$(call stamp,$$@,$$($1_DIR)/floorplan.odb $$($1_FLOW_DIR)/pdn.tcl $$($1_FLOW_INPUTS),$$($1_FLOW_SETTINGS))
+$$($1_DIR)/pdn.odb: $$($1_DIR)/pdn.stamp | $$($1_DIR)/floorplan.odb
 	$$(call run_stage,$1,pdn)
 
 $$($1_DIR)/place.stamp: FORCE $$($1_DIR)/pdn.odb
-	$$(call stamp,$$@,$$($1_DIR)/pdn.odb flow/$1/place.tcl $$($1_FLOW_INPUTS),$$($1_FLOW_SETTINGS))
-$$($1_DIR)/place.odb: $$($1_DIR)/place.stamp $$($1_DIR)/pdn.odb
+	$$(call stamp,$$@,$$($1_DIR)/pdn.odb $$($1_FLOW_DIR)/place.tcl $$($1_FLOW_INPUTS),$$($1_FLOW_SETTINGS))
+$$($1_DIR)/place.odb: $$($1_DIR)/place.stamp | $$($1_DIR)/pdn.odb
 	$$(call run_stage,$1,place)
 endef
 
 # A stage runs in the router, then fails on any constraint that matched nothing.
 define run_stage
 	@mkdir -p $($1_DIR)
-	$($1_FLOW_ENV) $(PNR_RUN) flow/$1/$2.tcl > $($1_DIR)/$2.log 2>&1 \
+	$($1_FLOW_ENV) $(PNR_RUN) $($1_FLOW_DIR)/$2.tcl > $($1_DIR)/$2.log 2>&1 \
 	  || { tail -30 $($1_DIR)/$2.log; rm -f $($1_DIR)/$2.odb; exit 1; }
 	@if grep -E '$(PNR_UNMATCHED)' $($1_DIR)/$2.log; then \
 	  echo "$2: a constraint matches nothing"; rm -f $($1_DIR)/$2.odb; exit 1; fi
@@ -173,7 +176,7 @@ mca_antenna_BACKEND_SETTINGS = "$(PNR_VERSION)" $(BACKEND_THREADS)
 define backend_stage
 $(mca_antenna_DIR)/$1.stamp: FORCE $(mca_antenna_DIR)/$2.odb
 	$$(call stamp,$$@,$(mca_antenna_DIR)/$2.odb flow/mca_antenna/$1.tcl $$(mca_antenna_BACKEND_INPUTS),$$(mca_antenna_BACKEND_SETTINGS))
-$(mca_antenna_DIR)/$3.odb: $(mca_antenna_DIR)/$1.stamp $(mca_antenna_DIR)/$2.odb
+$(mca_antenna_DIR)/$3.odb: $(mca_antenna_DIR)/$1.stamp | $(mca_antenna_DIR)/$2.odb
 	$(mca_antenna_BACKEND_ENV) FLOW_RCX=$(PLATFORM)/rcx_patterns.rules \
 	  $(PNR_RUN) flow/mca_antenna/$1.tcl > $(mca_antenna_DIR)/$1.log 2>&1 \
 	  || { tail -30 $(mca_antenna_DIR)/$1.log; rm -f $$@; exit 1; }

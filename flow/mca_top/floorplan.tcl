@@ -241,6 +241,22 @@ proc hold_units {name patterns left bottom right top} {
 hold_units north_units $north_units $column_left [expr {$core_top - $end_region_height}] $column_right $core_top
 hold_units south_units $south_units $column_left $core_bottom $column_right [expr {$core_bottom + $end_region_height}]
 
+# EXTENSION READ REGISTERS
+# An extension's pins face the back of its bank, so its read registers stand in the gap
+# between the two, at the pins, and the wire round the bank comes after them.
+if {[llength $extensions]} {
+    set bank_right [expr {$bank_left + $bank_width}]
+    set north_gap [list [expr {$north_bottom + $bank_height + $macro_halo}] \
+        [expr {$north_bottom + $bank_height + $stack_gap - $macro_halo}]]
+    set south_gap [list [expr {$south_top - $bank_height - $stack_gap + $macro_halo}] \
+        [expr {$south_top - $bank_height - $macro_halo}]]
+    foreach bank {0 1} gap [list $north_gap $south_gap] {
+        lassign $gap low high
+        set pattern "u_profile.g_bank\\\\\\\[$bank\\\\\\\].g_extension.extension_data*"
+        hold_units extension_registers_$bank [list $pattern] $bank_left $low $bank_right $high
+    }
+}
+
 # CHECKS
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {

@@ -1,13 +1,27 @@
-# TOP LEVEL
-mca_top_BUILD    ?= build/mca_top
-mca_top_MACROS   := RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
-mca_top_SOURCES  ?= rtl/mca_top.sv $(sort $(wildcard rtl/top_*.sv)) \
-                    rtl/mca_sram_sp1024x32.sv rtl/mca_sram_sp512x32.sv \
-                    rtl/mca_clock_gate.sv rtl/mca_sync.sv rtl/mca_reset_sync.sv rtl/mca_antenna.sv
-mca_top_BLACKBOX := mca_antenna
-mca_top_SDC      := constraints/mca_top.func.sdc
+# TOP LEVELS
+# mca_top is the 12-cell block and mca_top_c24 the 24-cell derivative, built from the same
+# sources with the project define MCA_TOP_C24. Both run the scripts in flow/mca_top; the
+# derivative reads its own settings after mca_top's.
+TOP_LEVELS  := mca_top mca_top_c24
+TOP_SOURCES := rtl/mca_top.sv $(sort $(wildcard rtl/top_*.sv)) \
+               rtl/mca_sram_sp1024x32.sv rtl/mca_sram_sp512x32.sv \
+               rtl/mca_clock_gate.sv rtl/mca_sync.sv rtl/mca_reset_sync.sv rtl/mca_antenna.sv
 
-$(eval $(call level_rules,mca_top))
+mca_top_BUILD           ?= build/mca_top
+mca_top_SOURCES         ?= $(TOP_SOURCES)
+mca_top_c24_BUILD       ?= build/mca_top_c24
+mca_top_c24_SOURCES     ?= $(TOP_SOURCES)
+mca_top_c24_DEFINES     := MCA_TOP_C24
+mca_top_c24_SETTINGS    := flow/mca_top_c24/settings.tcl
+
+define top_level_setup
+$1_MACROS   := RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+$1_BLACKBOX := mca_antenna
+$1_SDC      := constraints/mca_top.func.sdc
+$1_FLOW_DIR := flow/mca_top
+endef
+$(foreach top,$(TOP_LEVELS),$(eval $(call top_level_setup,$(top))))
+$(foreach top,$(TOP_LEVELS),$(eval $(call level_rules,$(top))))
 
 # The released layout is a metal-only change of a base build (below), whose placement is
 # the one that the floorplan check reads.
@@ -15,15 +29,20 @@ mca_top_BASE_BUILD ?= build/mca_top_base
 mca_top_PLACED     := $(if $(mca_top_BASE_BUILD),$(mca_top_BASE_BUILD),$(mca_top_DIR))/place.odb
 
 # PARTITION VIEWS
-# The partition enters the top as its abstract, a LEF and one Liberty file a corner,
+# The partition enters each top as its abstract, a LEF and one Liberty file a corner,
 # written from its latest placed database. Another folder of views may be named.
-mca_top_VIEWS   ?= $(mca_antenna_DIR)/abstract
-mca_top_LEFS    += $(mca_top_VIEWS)/mca_antenna.lef
-mca_top_LIBS    += $(mca_top_VIEWS)/mca_antenna_slow.lib
-mca_top_FLOW_INPUTS += flow/mca_top/settings.tcl flow/mca_top/scan_chains.tcl
+mca_top_VIEWS ?= $(mca_antenna_DIR)/abstract
 
-$(mca_top_DIR)/synth.stamp $(mca_top_DIR)/floorplan.stamp: \
-  $(mca_top_VIEWS)/mca_antenna.lef $(mca_top_VIEWS)/mca_antenna_slow.lib
+define top_partition_views
+$1_VIEWS       ?= $$(mca_top_VIEWS)
+$1_LEFS        += $$($1_VIEWS)/mca_antenna.lef
+$1_LIBS        += $$($1_VIEWS)/mca_antenna_slow.lib
+$1_FLOW_INPUTS += flow/mca_top/settings.tcl flow/mca_top/scan_chains.tcl
+
+$$($1_DIR)/synth.stamp $$($1_DIR)/floorplan.stamp: \
+  $$($1_VIEWS)/mca_antenna.lef $$($1_VIEWS)/mca_antenna_slow.lib
+endef
+$(foreach top,$(TOP_LEVELS),$(eval $(call top_partition_views,$(top))))
 
 ABSTRACT_CORNERS := slow typ fast
 CELL_LIB_slow    := slow_1p08V_125C
@@ -59,14 +78,17 @@ abstract-mca_antenna: $(mca_antenna_DIR)/abstract/mca_antenna.lef
 .PHONY: abstract-mca_antenna
 
 # SCAN SHIFT MODE
-$(mca_top_DIR)/scan_shift.stamp: FORCE $(mca_top_DIR)/place.odb
-	$(call stamp,$@,$(mca_top_DIR)/place.odb constraints/mca_top.scan_shift.sdc $(mca_top_FLOW_INPUTS),$(mca_top_FLOW_SETTINGS))
-$(mca_top_DIR)/place_scan_shift.rpt: $(mca_top_DIR)/scan_shift.stamp
-	$(mca_top_FLOW_ENV) FLOW_SDC=constraints/mca_top.scan_shift.sdc FLOW_REPORT=$(abspath $@) \
-	  $(PNR_RUN) flow/common/mode_check.tcl > $(mca_top_DIR)/place_scan_shift.log 2>&1 \
-	  || { tail -30 $(mca_top_DIR)/place_scan_shift.log; rm -f $@; exit 1; }
-	@if grep -E '$(PNR_UNMATCHED)' $(mca_top_DIR)/place_scan_shift.log; then \
-	  echo "scan_shift: a constraint matches nothing"; rm -f $@; exit 1; fi
+define top_scan_shift
+$$($1_DIR)/scan_shift.stamp: FORCE $$($1_DIR)/place.odb
+	$$(call stamp,$$@,$$($1_DIR)/place.odb constraints/mca_top.scan_shift.sdc $$($1_FLOW_INPUTS),$$($1_FLOW_SETTINGS))
+$$($1_DIR)/place_scan_shift.rpt: $$($1_DIR)/scan_shift.stamp
+	$$($1_FLOW_ENV) FLOW_SDC=constraints/mca_top.scan_shift.sdc FLOW_REPORT=$$(abspath $$@) \
+	  $$(PNR_RUN) flow/common/mode_check.tcl > $$($1_DIR)/place_scan_shift.log 2>&1 \
+	  || { tail -30 $$($1_DIR)/place_scan_shift.log; rm -f $$@; exit 1; }
+	@if grep -E '$$(PNR_UNMATCHED)' $$($1_DIR)/place_scan_shift.log; then \
+	  echo "scan_shift: a constraint matches nothing"; rm -f $$@; exit 1; fi
+endef
+$(foreach top,$(TOP_LEVELS),$(eval $(call top_scan_shift,$(top))))
 
 # FLOORPLAN AND SCAN CHECK
 # The partition's utilization is judged on its floorplan, all else on the placed designs.
@@ -106,35 +128,40 @@ TOP_BACKEND_THREADS := 6
 top_backend_libs = $(PLATFORM)/lib/sg13g2_stdcell_$(CELL_LIB_$1).lib \
                    $(foreach m,$(mca_top_MACROS),$(call view,lib/$m_$(MACRO_LIB_$1).lib)) \
                    $(mca_top_VIEWS)/mca_antenna_$1.lib
-mca_top_SLOW_LIBS := $(call top_backend_libs,slow)
-mca_top_TYP_LIBS  := $(call top_backend_libs,typ)
-mca_top_FAST_LIBS := $(call top_backend_libs,fast)
-mca_top_BACKEND_ENV = $(mca_top_FLOW_ENV) FLOW_LIBS= FLOW_THREADS=$(TOP_BACKEND_THREADS) \
-                      FLOW_SLOW_LIBS="$(mca_top_SLOW_LIBS)" FLOW_TYP_LIBS="$(mca_top_TYP_LIBS)" \
-                      FLOW_FAST_LIBS="$(mca_top_FAST_LIBS)" FLOW_RCX=$(PLATFORM)/rcx_patterns.rules \
-                      FLOW_SHIFT_SDC=constraints/mca_top.scan_shift.sdc
-mca_top_BACKEND_INPUTS = flow/mca_top/timing.tcl flow/mca_top/clock.tcl flow/mca_top/antennas.tcl \
-                         constraints/mca_top.scan_shift.sdc \
-                         $(mca_top_FLOW_INPUTS) $(mca_top_SLOW_LIBS) $(mca_top_TYP_LIBS) $(mca_top_FAST_LIBS) \
-                         $(PLATFORM)/rcx_patterns.rules
-mca_top_BACKEND_SETTINGS = "$(PNR_VERSION)" $(TOP_BACKEND_THREADS)
+define top_backend
+$1_SLOW_LIBS := $$(call top_backend_libs,slow)
+$1_TYP_LIBS  := $$(call top_backend_libs,typ)
+$1_FAST_LIBS := $$(call top_backend_libs,fast)
+$1_BACKEND_ENV = $$($1_FLOW_ENV) FLOW_LIBS= FLOW_THREADS=$$(TOP_BACKEND_THREADS) \
+                 FLOW_SLOW_LIBS="$$($1_SLOW_LIBS)" FLOW_TYP_LIBS="$$($1_TYP_LIBS)" \
+                 FLOW_FAST_LIBS="$$($1_FAST_LIBS)" FLOW_RCX=$$(PLATFORM)/rcx_patterns.rules \
+                 FLOW_SHIFT_SDC=constraints/mca_top.scan_shift.sdc
+$1_BACKEND_INPUTS = flow/mca_top/timing.tcl flow/mca_top/clock.tcl flow/mca_top/antennas.tcl \
+                    constraints/mca_top.scan_shift.sdc \
+                    $$($1_FLOW_INPUTS) $$($1_SLOW_LIBS) $$($1_TYP_LIBS) $$($1_FAST_LIBS) \
+                    $$(PLATFORM)/rcx_patterns.rules
+$1_BACKEND_SETTINGS = "$$(PNR_VERSION)" $$(TOP_BACKEND_THREADS)
+endef
+$(foreach top,$(TOP_LEVELS),$(eval $(call top_backend,$(top))))
 
-# $1 is the stage, $2 the database it starts from and $3 the database it saves.
+# $1 is the stage, $2 the database it starts from, $3 the database it saves and $4 the top.
 define top_stage
-$(mca_top_DIR)/$1.stamp: FORCE $(mca_top_DIR)/$2.odb
-	$$(call stamp,$$@,$(mca_top_DIR)/$2.odb flow/mca_top/$1.tcl $$(mca_top_BACKEND_INPUTS),$$(mca_top_BACKEND_SETTINGS))
-$(mca_top_DIR)/$3.odb: $(mca_top_DIR)/$1.stamp $(mca_top_DIR)/$2.odb
-	$(mca_top_BACKEND_ENV) $(PNR_RUN) flow/mca_top/$1.tcl > $(mca_top_DIR)/$1.log 2>&1 \
-	  || { tail -30 $(mca_top_DIR)/$1.log; rm -f $$@; exit 1; }
-	@if grep -E '$(PNR_UNMATCHED)' $(mca_top_DIR)/$1.log; then \
+$($4_DIR)/$1.stamp: FORCE $($4_DIR)/$2.odb
+	$$(call stamp,$$@,$($4_DIR)/$2.odb flow/mca_top/$1.tcl $$($4_BACKEND_INPUTS),$$($4_BACKEND_SETTINGS))
+$($4_DIR)/$3.odb: $($4_DIR)/$1.stamp | $($4_DIR)/$2.odb
+	$($4_BACKEND_ENV) $(PNR_RUN) flow/mca_top/$1.tcl > $($4_DIR)/$1.log 2>&1 \
+	  || { tail -30 $($4_DIR)/$1.log; rm -f $$@; exit 1; }
+	@if grep -E '$(PNR_UNMATCHED)' $($4_DIR)/$1.log; then \
 	  echo "$1: a constraint matches nothing"; rm -f $$@; exit 1; fi
 	@test -s $$@ || { echo "$1: no database written"; exit 1; }
-$1-mca_top: $(mca_top_DIR)/$3.odb
-.PHONY: $1-mca_top
+$1-$4: $($4_DIR)/$3.odb
+.PHONY: $1-$4
 endef
 
-$(eval $(call top_stage,cts,place,cts))
-$(eval $(call top_stage,route,cts,route))
+$(foreach top,$(TOP_LEVELS),$(eval $(call top_stage,cts,place,cts,$(top))))
+$(foreach top,$(TOP_LEVELS),$(eval $(call top_stage,route,cts,route,$(top))))
+# The derivative's closing ECO writes its final database.
+$(eval $(call top_stage,eco,route,final,mca_top_c24))
 
 # BASE LAYOUT
 # Release 1.4 changes the top in metal only on release 1.3.1's layout. The base build
@@ -142,7 +169,7 @@ $(eval $(call top_stage,route,cts,route))
 # the changed unit in rtl/base. That build names no base, so its closing ECO writes its
 # final database. Everywhere else the final database is the metal-only change.
 ifeq ($(mca_top_BASE_BUILD),)
-$(eval $(call top_stage,eco,route,final))
+$(eval $(call top_stage,eco,route,final,mca_top))
 else
 mca_top_BASE_SOURCES := $(patsubst rtl/%,rtl/base/%,$(mca_top_SOURCES))
 
@@ -191,59 +218,65 @@ equiv-mca_top-fault: $(mca_top_BASE_BUILD)/final.odb $(mca_top_DIR)/synth/netlis
 endif
 
 # The closing ECO writes the extracted parasitics of each corner with the final views.
-$(mca_top_DIR)/final_slow.spef $(mca_top_DIR)/final_typ.spef $(mca_top_DIR)/final_fast.spef \
-  $(mca_top_DIR)/final.def $(mca_top_DIR)/final.v: $(mca_top_DIR)/final.odb
+define top_outputs
+$$($1_DIR)/final_slow.spef $$($1_DIR)/final_typ.spef $$($1_DIR)/final_fast.spef \
+  $$($1_DIR)/final.def $$($1_DIR)/final.v: $$($1_DIR)/final.odb
 
 # GDS
 # The routed DEF is merged with the kit's layouts of the cells and SRAMs and with the
 # partition's GDS, the same file for all four instances. The partition's GDS is read
 # as it stands and never rebuilt from here, since its own back end makes it.
-mca_top_GDS_LEFS  = $(TECH_LEF) $(mca_top_LEFS)
-mca_top_GDS_FILES = $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach m,$(mca_top_MACROS),$(call view,gds/$m.gds))
-mca_top_GDS_PARTITIONS = $(mca_antenna_DIR)/final.gds
-mca_top_GDS_INPUTS = $(mca_top_DIR)/final.def flow/mca_top/gds.py $(PLATFORM)/sg13g2.lyt $(PLATFORM)/sg13g2.map \
-                     $(mca_top_GDS_LEFS) $(mca_top_GDS_FILES) $(mca_top_GDS_PARTITIONS)
+$1_GDS_LEFS  = $$(TECH_LEF) $$($1_LEFS)
+$1_GDS_FILES = $$(PLATFORM)/gds/sg13g2_stdcell.gds $$(foreach m,$$($1_MACROS),$$(call view,gds/$$m.gds))
+$1_GDS_PARTITIONS = $$(mca_antenna_DIR)/final.gds
+$1_GDS_INPUTS = $$($1_DIR)/final.def flow/mca_top/gds.py $$(PLATFORM)/sg13g2.lyt $$(PLATFORM)/sg13g2.map \
+                $$($1_GDS_LEFS) $$($1_GDS_FILES) $$($1_GDS_PARTITIONS)
 
-$(mca_top_DIR)/gds.stamp: FORCE $(mca_top_DIR)/final.odb
-	$(call stamp,$@,$(mca_top_GDS_INPUTS),"$(shell $(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.__version__)' 2>&1)")
-$(mca_top_DIR)/final.gds: $(mca_top_DIR)/gds.stamp $(mca_top_DIR)/final.odb
-	GDS_DESIGN=mca_top GDS_DEF=$(mca_top_DIR)/final.def GDS_OUT=$@ \
-	GDS_LYT=$(PLATFORM)/sg13g2.lyt GDS_MAP=$(PLATFORM)/sg13g2.map \
-	GDS_LEFS="$(mca_top_GDS_LEFS)" GDS_FILES="$(mca_top_GDS_FILES)" GDS_PARTITIONS="$(mca_top_GDS_PARTITIONS)" \
-	  $(PYTHON_EXE) flow/mca_top/gds.py > $(mca_top_DIR)/gds.log 2>&1 \
-	  || { cat $(mca_top_DIR)/gds.log; rm -f $@; exit 1; }
+$$($1_DIR)/gds.stamp: FORCE $$($1_DIR)/final.odb
+	$$(call stamp,$$@,$$($1_GDS_INPUTS),"$$(KLAYOUT_VERSION)")
+$$($1_DIR)/final.gds: $$($1_DIR)/gds.stamp | $$($1_DIR)/final.odb
+	GDS_DESIGN=$1 GDS_DEF=$$($1_DIR)/final.def GDS_OUT=$$@ \
+	GDS_LYT=$$(PLATFORM)/sg13g2.lyt GDS_MAP=$$(PLATFORM)/sg13g2.map \
+	GDS_LEFS="$$($1_GDS_LEFS)" GDS_FILES="$$($1_GDS_FILES)" GDS_PARTITIONS="$$($1_GDS_PARTITIONS)" \
+	  $$(PYTHON_EXE) flow/mca_top/gds.py > $$($1_DIR)/gds.log 2>&1 \
+	  || { cat $$($1_DIR)/gds.log; rm -f $$@; exit 1; }
 
-gds-mca_top: $(mca_top_DIR)/final.gds
-.PHONY: gds-mca_top
+gds-$1: $$($1_DIR)/final.gds
+.PHONY: gds-$1
 
 # BLOCK VIEWS
 # The block's own LEF and Liberty views for chip integration, written from its final
 # database with the extracted parasitics and the partition's view of each corner, one
 # corner a session. Only func mode has views.
-mca_top_VIEW_DIR := $(mca_top_DIR)/views
-mca_top_VIEW_FILES := $(mca_top_VIEW_DIR)/mca_top.lef $(foreach c,$(ABSTRACT_CORNERS),$(mca_top_VIEW_DIR)/mca_top_$c.lib)
+$1_VIEW_DIR := $$($1_DIR)/views
+$1_VIEW_FILES := $$($1_VIEW_DIR)/$1.lef $$(foreach c,$$(ABSTRACT_CORNERS),$$($1_VIEW_DIR)/$1_$$c.lib)
 
-$(mca_top_DIR)/views.stamp: FORCE $(mca_top_DIR)/final.odb
-	$(call stamp,$@,$(mca_top_DIR)/final.odb flow/mca_top/views.tcl flow/mca_top/view_lef.tcl flow/mca_top/view_arcs.py $(mca_top_SDC) \
-	  $(foreach c,$(ABSTRACT_CORNERS),$(mca_top_DIR)/final_$c.spef $(call top_backend_libs,$c)) $(mca_top_FLOW_INPUTS),\
-	  $(mca_top_FLOW_SETTINGS))
+$$($1_DIR)/views.stamp: FORCE $$($1_DIR)/final.odb
+	$$(call stamp,$$@,$$($1_DIR)/final.odb flow/mca_top/views.tcl flow/mca_top/view_lef.tcl flow/mca_top/view_arcs.py $$($1_SDC) \
+	  $$(foreach c,$$(ABSTRACT_CORNERS),$$($1_DIR)/final_$$c.spef $$(call top_backend_libs,$$c)) $$($1_FLOW_INPUTS),\
+	  $$($1_FLOW_SETTINGS))
 
-$(mca_top_VIEW_FILES) &: $(mca_top_DIR)/views.stamp
-	@rm -rf $(mca_top_VIEW_DIR)
-	@mkdir -p $(mca_top_VIEW_DIR)
-	$(foreach c,$(ABSTRACT_CORNERS),\
-	  $(mca_top_FLOW_ENV) FLOW_LIBS="$(call top_backend_libs,$c)" VIEW_CORNER=$c \
-	  VIEW_DB=$(mca_top_DIR)/final.odb VIEW_SPEF=$(mca_top_DIR)/final_$c.spef VIEW_SDC=$(mca_top_SDC) \
-	  VIEW_DIR=$(abspath $(mca_top_VIEW_DIR)) \
-	  $(PNR_RUN) flow/mca_top/views.tcl > $(mca_top_VIEW_DIR)/$c.log 2>&1 \
-	  || { tail -30 $(mca_top_VIEW_DIR)/$c.log; rm -f $(mca_top_VIEW_DIR)/mca_top_$c.lib; exit 1; };)
-	@if grep -E '$(PNR_UNMATCHED)' $(mca_top_VIEW_DIR)/*.log; then \
-	  echo "views: a constraint matches nothing"; rm -f $(mca_top_VIEW_FILES); exit 1; fi
-	@test -s $(mca_top_VIEW_DIR)/mca_top.lef || { echo "views: no LEF written"; exit 1; }
-	python3 flow/mca_top/view_arcs.py --views $(mca_top_VIEW_DIR) --report $(mca_top_VIEW_DIR)/arcs.rpt \
-	  || { rm -f $(mca_top_VIEW_FILES); exit 1; }
+$$($1_VIEW_FILES) &: $$($1_DIR)/views.stamp
+	@rm -rf $$($1_VIEW_DIR)
+	@mkdir -p $$($1_VIEW_DIR)
+	$$(foreach c,$$(ABSTRACT_CORNERS),\
+	  $$($1_FLOW_ENV) FLOW_LIBS="$$(call top_backend_libs,$$c)" VIEW_CORNER=$$c \
+	  VIEW_DB=$$($1_DIR)/final.odb VIEW_SPEF=$$($1_DIR)/final_$$c.spef VIEW_SDC=$$($1_SDC) \
+	  VIEW_DIR=$$(abspath $$($1_VIEW_DIR)) \
+	  $$(PNR_RUN) flow/mca_top/views.tcl > $$($1_VIEW_DIR)/$$c.log 2>&1 \
+	  || { tail -30 $$($1_VIEW_DIR)/$$c.log; rm -f $$($1_VIEW_DIR)/$1_$$c.lib; exit 1; };)
+	@if grep -E '$$(PNR_UNMATCHED)' $$($1_VIEW_DIR)/*.log; then \
+	  echo "views: a constraint matches nothing"; rm -f $$($1_VIEW_FILES); exit 1; fi
+	@test -s $$($1_VIEW_DIR)/$1.lef || { echo "views: no LEF written"; exit 1; }
+	python3 flow/mca_top/view_arcs.py --design $1 --views $$($1_VIEW_DIR) --report $$($1_VIEW_DIR)/arcs.rpt \
+	  || { rm -f $$($1_VIEW_FILES); exit 1; }
 
-views-mca_top: $(mca_top_VIEW_FILES)
+views-$1: $$($1_VIEW_FILES)
+.PHONY: views-$1
+endef
+
+KLAYOUT_VERSION := $(shell $(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.__version__)' 2>&1)
+$(foreach top,$(TOP_LEVELS),$(eval $(call top_outputs,$(top))))
 
 # A fast view that is a copy of the slow one, as a session with every corner loaded would
 # write it, must fail the corner order of the key arcs.
@@ -261,4 +294,4 @@ check-view-arcs-fault: $(mca_top_VIEW_FILES)
 	@grep '^FAIL' $(VIEW_ARCS_FAULT_DIR)/arcs.log
 	@echo "the fast view with the slow delays was caught"
 
-.PHONY: views-mca_top check-view-arcs-fault
+.PHONY: check-view-arcs-fault

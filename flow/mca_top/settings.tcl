@@ -81,3 +81,9 @@ set pad_tolerance 0.08        ;# clock arrivals this close to their targets stay
 set trim_rounds 3
 set trim_tolerance 0.015
 set trim_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+
+# DERIVATIVE
+# A derivative's own settings are read last and replace these.
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    source $::env(FLOW_SETTINGS)
+}

@@ -64,6 +64,7 @@ def first_value(pin_text, timing_type, early, table):
 
 def main():
     parser = argparse.ArgumentParser(description="Key arcs of the block's Liberty views by corner.")
+    parser.add_argument("--design", default="mca_top")
     parser.add_argument("--views", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -71,7 +72,7 @@ def main():
     figures = {}
     try:
         for corner in CORNERS:
-            path = os.path.join(args.views, f"mca_top_{corner}.lib")
+            path = os.path.join(args.views, f"{args.design}_{corner}.lib")
             with open(path) as handle:
                 text = handle.read()
             for label, pin, timing_type, early, table in ARCS:

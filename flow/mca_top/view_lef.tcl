@@ -25,7 +25,7 @@ foreach net {VDD VSS} {
     require {[llength [dict get $straps $net]] > 0} "no $strap_layer strap on $net"
 }
 
-set abstract [file join $views mca_top.abstract.lef]
+set abstract [file join $views $design.abstract.lef]
 write_abstract_lef -bloat_occupied_layers $abstract
 set stream [open $abstract]
 set lines [split [string trimright [read $stream] "\n"] "\n"]
@@ -80,7 +80,7 @@ foreach line $lines {
 require {[lsort $replaced] eq {VDD VSS}} "supply pins found in the abstract: $replaced"
 require {$obstructed eq $blocked_layers} "obstructions on $obstructed, not on $blocked_layers"
 
-set stream [open [file join $views mca_top.lef] w]
+set stream [open [file join $views $design.lef] w]
 puts $stream [join $out "\n"]
 close $stream
 puts "LEF: [llength [dict get $straps VDD]] VDD and [llength [dict get $straps VSS]] VSS straps on $strap_layer, obstructions on $obstructed"

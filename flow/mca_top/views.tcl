@@ -1,5 +1,6 @@
 source $::env(FLOW_COMMON)/setup.tcl
 
+set design $::env(FLOW_DESIGN)
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEW_DIR)
 file mkdir $views
@@ -11,7 +12,7 @@ read_spef $::env(VIEW_SPEF)
 # on the clock port would be counted into every arc of the view.
 set ::clock_tree_built 1
 set source [open $::env(VIEW_SDC)]
-set filtered [file join $views mca_top.views.sdc]
+set filtered [file join $views $design.views.sdc]
 set sink [open $filtered w]
 foreach line [split [read $source] "\n"] {
     if {![regexp {^\s*set_driving_cell\M} $line]} {
@@ -24,7 +25,7 @@ read_sdc $filtered
 
 # LIBERTY
 # One corner a session, so that no view takes another corner's delays.
-write_timing_model -library_name mca_top_$corner -cell_name mca_top [file join $views mca_top_$corner.lib]
+write_timing_model -library_name ${design}_$corner -cell_name $design [file join $views ${design}_$corner.lib]
 
 # LEF
 # The abstract is written once, with the slow corner, and completed by our own script.
