@@ -176,8 +176,16 @@ same order. The symbol ends when its last cell has been processed.
 A cell does not start while two earlier cells still have result words that the
 host has not accepted. Each cell's head-tap profile is written to profile bank
 c mod 2, where c counts processed cells since reset (across symbols), so that
-two consecutive cells never use the same bank. The profile of the cell that used
-the bank before is read out completely before a cell writes that bank.
+two consecutive cells never use the same bank. Head tap n of the cell at place
+p goes to word 128 x (p div 2) + n of its bank. The profile of the cell that
+used the bank before is read out completely before a cell writes that bank.
+
+The order of the next symbol is sorted while the partitions still run the last
+cell of a symbol. The sort scans every slot once for each valid slot and once
+more, so it takes (V + 1) x ``NUM_CELLS`` + 1 cycles of ``clk`` for V valid
+slots, and it is over before the last cell ends. A configuration applied at a
+symbol boundary starts the sort again, and the symbol's first cell waits for
+it.
 
 With no valid slot, or with ``CTRL.ENABLE`` at 0 in the applied configuration,
 the top arms no capture and processes nothing. Capture resumes once a
@@ -450,10 +458,12 @@ is low and nothing is served or forwarded.
      - 0x00
      - bit 7 slot valid, bit 0 cell ID [8], other bits read 0
 
-Reads of unmapped addresses return 0, and writes to them are ignored. Shadow
-registers keep what was written; their value reaches the main domain only
-through a commit. Shadow registers, ``STATUS`` and ``SYMBOLS`` are cleared by
-``ring_rst_n``; the transfer register is not.
+Slots are numbered from 0 to ``NUM_CELLS`` - 1, and every address from 0x08
+up that no slot register takes is unmapped. Reads of unmapped addresses return
+0, and writes to them are ignored. Shadow registers keep what was written;
+their value reaches the main domain only through a commit. Shadow registers,
+``STATUS`` and ``SYMBOLS`` are cleared by ``ring_rst_n``; the transfer
+register is not.
 
 .. list-table:: STATUS bits
    :header-rows: 1
@@ -487,7 +497,8 @@ through a commit. Shadow registers, ``STATUS`` and ``SYMBOLS`` are cleared by
      -
 
 Events of the main domain (bits 0 to 5) reach ``STATUS`` through the status
-hand-over within 32 ``ring_clk`` cycles.
+hand-over within 32 ``ring_clk`` cycles. When an event sets a bit on the same
+``ring_clk`` edge as a write of 1 clears it, the bit stays set.
 
 Configuration
 -------------
@@ -503,8 +514,14 @@ set that is still pending.
 
 At application the set is checked. A set with two valid slots of one cell ID,
 or a valid slot with an ID above 503, is refused whole: the previous
-configuration stays, and ``DUPLICATE`` or ``RANGE`` is set. A slot whose valid
-bit or cell ID changes clears its accumulation window and its RSRP.
+configuration stays, and ``DUPLICATE``, ``RANGE`` or both are set. A slot whose
+valid bit or cell ID changes clears its accumulation window and its RSRP.
+
+The check compares one slot a cycle with every later slot, so a set can be
+applied at the earliest ``NUM_CELLS`` + 1 ``clk`` cycles after it became
+pending. A boundary that finds a set pending waits for its check. A set is
+applied only while no cell is being processed, so the clear of a slot's window
+and RSRP never meets a record's write to them.
 
 Resets
 ------
