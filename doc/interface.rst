@@ -1,12 +1,14 @@
 Otemanu-MCA interface
 =====================
 
-Otemanu-MCA measures up to ``NUM_CELLS`` listed LTE cells (12 in this build)
-on one 20 MHz carrier from four receive antennas. This document gives what is
-seen at the ports and registers of the block (``mca_top``) and of its antenna
-partition (``mca_antenna``), fully enough to verify from. The arithmetic that
-produces each result is in the specification, section Arithmetic, and the
-reference model implements it bit for bit.
+Otemanu-MCA measures up to ``NUM_CELLS`` listed LTE cells on one 20 MHz
+carrier from four receive antennas. ``NUM_CELLS`` is 12 in the block
+``mca_top`` and 24 in its derivative ``mca_top_c24`` (section 24-cell
+derivative). This document gives what is seen at the ports and registers of
+the block and of its antenna partition (``mca_antenna``), fully enough to
+verify from. The arithmetic that produces each result is in the
+specification, section Arithmetic, and the reference model implements it bit
+for bit.
 
 All signals are active high unless the name ends in ``_n``. Every transfer on
 a valid/ready interface happens on a rising edge of ``clk`` where both are
@@ -612,6 +614,171 @@ A ring-domain reset during a hand-over drops the request; the ring side waits
 until it has seen the acknowledge low before it starts another. A ring access
 while the main domain is in reset is served from the ring domain's own
 registers, and a commit waits until the main domain is out of reset.
+
+24-cell derivative
+------------------
+
+``mca_top_c24`` is the RTL of ``mca_top`` built with the project define
+``MCA_TOP_C24``, which sets ``NUM_CELLS`` to 24. It has the same ports, clocks,
+resets, partitions, record format and result port, and every section above
+holds with ``NUM_CELLS`` at 24. These values change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``mca_top``
+     - ``mca_top_c24``
+   * - ``CELLS``
+     - 0x0C
+     - 0x18
+   * - slot registers
+     - 0x10 to 0x27
+     - 0x10 to 0x3F
+   * - unmapped addresses
+     - 0x08 to 0x0F, 0x28 to 0x7F
+     - 0x08 to 0x0F, 0x40 to 0x7F
+   * - slot and place in record word 0 ([59:55] and [54:50])
+     - 0 to 11
+     - 0 to 23
+   * - configuration word
+     - 138 bits
+     - 258 bits
+   * - check of a pending set
+     - 13 ``clk`` cycles
+     - 25 ``clk`` cycles
+   * - sort with every slot valid
+     - 157 ``clk`` cycles
+     - 601 ``clk`` cycles
+   * - profile words of each bank
+     - 768, in a 1024x32
+     - 1,536, in a 1024x32 and a 512x32
+   * - result words of a symbol with every slot valid, without and with
+       profiles
+     - 36 and 804
+     - 72 and 1,608
+
+Slot numbers
+~~~~~~~~~~~~
+
+A slot number reaches the ports in two places: the ring address of the slot's
+registers and record word 0 [59:55]. Slot s has ``CELL_LO`` at 0x10 + 2s and
+``CELL_HI`` at 0x11 + 2s, for s from 0 to 23, so the last ``CELL_HI`` is at
+0x3F. The record's slot field uses all five bits, where bit 59 is always 0 at
+12 cells. The place field [54:50] runs from 0 to 23 as well. Codes 24 to 31
+never appear in either field. The slot number in ``ant<k>_tag`` [7:3] is the
+LTE slot (0 to 19) and does not depend on ``NUM_CELLS``.
+
+Configuration word
+~~~~~~~~~~~~~~~~~~
+
+A commit copies the shadow registers into the 258-bit transfer register, and
+the main domain takes, checks and applies that word whole. Its fields, for
+s from 0 to 23:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [1:0]
+     - ``CTRL`` bits 1 and 0 (``PROFILE``, ``ENABLE``)
+   * - [9:2]
+     - ``THRESH``
+   * - [17:10]
+     - ``ACC_LEN`` as written (the main domain reads 0 as 1 and above 8 as 8)
+   * - [25 + 10s : 18 + 10s]
+     - ``CELL_LO`` of slot s, cell ID [7:0]
+   * - [26 + 10s]
+     - ``CELL_HI`` bit 0 of slot s, cell ID [8]
+   * - [27 + 10s]
+     - ``CELL_HI`` bit 7 of slot s, valid
+
+Slot 23 takes bits [257:248]. The other bits of ``CELL_HI`` are not stored.
+
+STATUS and SYMBOLS
+~~~~~~~~~~~~~~~~~~
+
+Both registers are unchanged. ``STATUS`` keeps its seven bits and its
+hand-over, and ``SYMBOLS`` counts processed symbols mod 256. The check of a
+pending set takes 12 cycles more, which can delay ``APPLIED`` by about as
+much. A symbol of 24 cells lasts about twice as long as one of 12, so
+``SYMBOLS`` wraps after about 150 ms at 9.0 ns.
+
+Profile banks
+~~~~~~~~~~~~~
+
+Above 16 cells each profile bank is a 1024x32 SRAM followed by a 512x32
+(``RM_IHPSG13_1P_512x32_c2_bm_bist``). Bank words 0 to 1,023 are the words of
+the 1024x32, and bank words 1,024 to 1,535 are words 0 to 511 of the 512x32.
+The two macros of a bank share one address register, so they are never
+accessed in the same cycle. A cell's words follow from its place p, not from
+its slot:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place p
+     - Macro of the bank
+     - Macro word of head tap n
+   * - 0 to 15
+     - 1024x32
+     - 128 x (p div 2) + n
+   * - 16 to 23
+     - 512x32
+     - 128 x (p div 2 - 8) + n
+
+The bank is c mod 2 as at 12 cells (section Symbol processing). Places 2k and
+2k + 1 use the same words, one in each bank. Together the banks hold 3,072
+words (24 x 128), but the credit rule leaves at most one profile in each bank
+waiting to be read, and the words of other places hold older profiles.
+
+Each macro's read data goes into its own register, and a select behind the two
+registers, driven by address bit 10 of the read, passes the bank's word on. A
+profile read still returns three ``clk`` cycles after its request, and profile
+words still follow one every 6 cycles.
+
+Symbol time
+~~~~~~~~~~~
+
+The partitions' schedule takes at most 2,688 cycles a cell, 64,512 for a symbol
+of 24 cells. The limit of 2,700 cycles a cell, counted from a symbol's first
+cell command to its last result word accepted, allows 64,800 cycles for a
+symbol of 24 cells (583.2 us at 9.0 ns, 648.0 us at 10.0 ns) while the host
+accepts every word as it comes. The boundary before a symbol adds a few cycles,
+and 601 more when a configuration is applied there, because the symbol waits
+for the new sort.
+
+A symbol of 24 cells lasts longer than an LTE slot (0.5 ms), which carries two
+reference symbols. The block therefore processes about one reference symbol
+in two or three, and a completed capture can wait up to about 0.5 ms for the
+symbol before it to end (section Capture and processing buffers). A window of
+``ACC_LEN`` symbols spans about ``ACC_LEN`` x 0.58 ms at 9.0 ns.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+The 24 slots bring no new case. Where two requests meet on one slot or one
+bank, the outcome is that of 12 cells:
+
+- Two cells of one symbol never share a slot, because the sort places every
+  valid slot exactly once. Equal RSRPs go in ascending slot order.
+- An applied configuration's clear of a slot's window and RSRP never meets a
+  record's write to them (section Configuration).
+- A cell never writes a bank while an earlier cell's profile is read from it.
+  Consecutive cells alternate banks, and a cell starts only when the cell two
+  before it, which used the same bank, has had its last word accepted. This
+  also covers places 2k and 2k + 1, whose words coincide.
+- Ring frames are served one at a time. Writes of one slot register take
+  effect in the order of their frames, and a commit takes the slot registers
+  as they are on the edge that serves it.
+- An event and a write of 1 to the same ``STATUS`` bit on one edge leave the
+  bit set (section Register ring).
+
+With 24 valid slots and six frequency shifts, at least four cells share a
+shift, and at least 18 of a symbol's 24 records have an earlier cell of their
+shift. Each of them reads ``shared_pilots`` as 1 when one of those earlier
+cells kept a tap (section Shared pilots).
 
 Partition ports
 ---------------
