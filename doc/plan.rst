@@ -66,7 +66,8 @@ everything that combines the antennas.
    * - ``top_metrics``
      - per-cell sums, per-slot windows, shared divider and square root
    * - ``top_profile``
-     - head-tap profiles in two 1024x32 SRAMs, and their read-out
+     - head-tap profiles in two banks, each a 1024x32 SRAM with a 512x32
+       above 16 cells, and their read-out
    * - ``top_rank``
      - order of slots by last RSRP
    * - ``top_results``
@@ -74,8 +75,8 @@ everything that combines the antennas.
 
 SRAMs, clock gates, synchronizers and reset synchronizers sit behind wrappers
 (``mca_sram_sp1024x64``, ``mca_sram_tp256x32``, ``mca_sram_sp1024x32``,
-``mca_clock_gate``, ``mca_sync``, ``mca_reset_sync``). The SRAM wrappers tie the
-BIST inputs off and tie ``A_DLY`` and ``B_DLY`` to 1.
+``mca_sram_sp512x32``, ``mca_clock_gate``, ``mca_sync``, ``mca_reset_sync``).
+The SRAM wrappers tie the BIST inputs off and tie ``A_DLY`` and ``B_DLY`` to 1.
 
 Memories
 --------
@@ -1014,11 +1015,11 @@ every enable.
      - ``skid_valid || next_ready``
    * - ``u_profile.g_bank[b].u_access_gate``
      - ``macro_address``, ``macro_data`` of bank b
-     - 42 each
+     - 42 each, 43 above 16 cells
      - ``write_here || read_here`` of bank b
    * - ``u_profile.g_bank[b].u_data_gate``
      - ``main_data`` (and ``extension_data`` above 16 cells) of bank b
-     - 32 each
+     - 32 each, 64 above 16 cells
      - ``read_pending[1] && read_select[1] == b``
    * - ``u_sequencer.u_symbol_gate``
      - ``symbol_tag``, ``symbols_count``
