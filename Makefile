@@ -720,14 +720,17 @@ check-sweep-symbols-fault:
 # requesting side's first synchronizer stage within one ring_clk cycle. Each crossing
 # is timed on the top's final database with both clock arrivals, one corner a session,
 # and the margin is worked out at both periods of clk.
-HANDOVER_MARGIN_DIR    ?= $(CHECK_DIR)/handover_margin
-HANDOVER_MARGIN_SDC    ?= $(mca_top_SDC)
+HANDOVER_TOP           ?= mca_top
+HANDOVER_TOP_DIR        = $($(HANDOVER_TOP)_DIR)
+HANDOVER_SUFFIX        := $(if $(filter mca_top,$(HANDOVER_TOP)),,_$(HANDOVER_TOP))
+HANDOVER_MARGIN_DIR    ?= $(CHECK_DIR)/handover_margin$(HANDOVER_SUFFIX)
+HANDOVER_MARGIN_SDC    ?= $($(HANDOVER_TOP)_SDC)
 HANDOVER_MARGIN_DELAYS ?=
 HANDOVER_MARGIN_PERIODS := $(CLK_PERIOD_NS) $(SLOWER_GRADE_PERIOD_NS)
 
 define handover_margin_session
 	HANDOVER_THREADS=$(THREADS) HANDOVER_CORNER=$1 HANDOVER_LIBS="$(call top_backend_libs,$1)" \
-	HANDOVER_DB=$(mca_top_DIR)/final.odb HANDOVER_SPEF=$(mca_top_DIR)/final_$1.spef \
+	HANDOVER_DB=$(HANDOVER_TOP_DIR)/final.odb HANDOVER_SPEF=$(HANDOVER_TOP_DIR)/final_$1.spef \
 	HANDOVER_SDC=$(HANDOVER_MARGIN_SDC) $(if $(HANDOVER_MARGIN_DELAYS),HANDOVER_DELAYS=$(HANDOVER_MARGIN_DELAYS)) \
 	HANDOVER_REPORT=$(HANDOVER_MARGIN_DIR)/$1.rpt \
 	  $(CHECK_TIMER) flow/checks/handover_margin.tcl > $(HANDOVER_MARGIN_DIR)/$1.log 2>&1 \
@@ -737,7 +740,9 @@ define handover_margin_session
 endef
 
 check-handover-margin:
-	@$(call require_files,$(mca_top_DIR)/final.odb $(foreach c,$(FLAT_CORNERS),$(mca_top_DIR)/final_$c.spef \
+	@test -n "$(HANDOVER_TOP_DIR)" -a -n "$(HANDOVER_MARGIN_SDC)" \
+	  || { echo "hand-over margin: $(HANDOVER_TOP) has no build folder or constraints"; exit 1; }
+	@$(call require_files,$(HANDOVER_TOP_DIR)/final.odb $(foreach c,$(FLAT_CORNERS),$(HANDOVER_TOP_DIR)/final_$c.spef \
 	  $(call top_backend_libs,$c)) $(HANDOVER_MARGIN_SDC) $(HANDOVER_MARGIN_DELAYS),hand-over margin)
 	@rm -rf $(HANDOVER_MARGIN_DIR)
 	@mkdir -p $(HANDOVER_MARGIN_DIR)
@@ -748,21 +753,21 @@ check-handover-margin:
 # Both configuration crossings with 7 ns of wire into their first stage, within the
 # constraints' bound of each, must fail the configuration hand-over at both corners and
 # periods, and nothing else.
-HANDOVER_MARGIN_FAULT_DIR := $(CHECK_DIR)/handover_margin_fault
+HANDOVER_MARGIN_FAULT_DIR := $(CHECK_DIR)/handover_margin_fault$(HANDOVER_SUFFIX)
 check-handover-margin-fault:
 	@mkdir -p $(CHECK_DIR)
 	@if $(MAKE) --no-print-directory check-handover-margin HANDOVER_MARGIN_DIR=$(HANDOVER_MARGIN_FAULT_DIR) \
 	  HANDOVER_MARGIN_DELAYS=tests/cases/handover_margin/slow_crossings.tcl \
-	  > $(CHECK_DIR)/handover_margin_fault.log 2>&1; then \
+	  > $(HANDOVER_MARGIN_FAULT_DIR).log 2>&1; then \
 	  echo "the hand-over margin check passed two configuration crossings 7 ns longer"; exit 1; fi
-	@test $$(grep -c '^FAIL configuration hand-over, \(slow\|fast\), clk [0-9.]* ns: margin -' $(CHECK_DIR)/handover_margin_fault.log) -eq 4 \
-	  && test $$(grep -c '^FAIL' $(CHECK_DIR)/handover_margin_fault.log) -eq 4 \
+	@test $$(grep -c '^FAIL configuration hand-over, \(slow\|fast\), clk [0-9.]* ns: margin -' $(HANDOVER_MARGIN_FAULT_DIR).log) -eq 4 \
+	  && test $$(grep -c '^FAIL' $(HANDOVER_MARGIN_FAULT_DIR).log) -eq 4 \
 	  || { echo "the hand-over margin check failed, but not on the configuration hand-over alone:"; \
-	       tail -20 $(CHECK_DIR)/handover_margin_fault.log; exit 1; }
+	       tail -20 $(HANDOVER_MARGIN_FAULT_DIR).log; exit 1; }
 	@test $$(awk '$$1 ~ /^config_/ && $$NF > 0' $(HANDOVER_MARGIN_FAULT_DIR)/margin.rpt | wc -l) -eq 4 \
 	  || { echo "a longer configuration crossing no longer meets the constraints' bound:"; \
 	       grep '^config_' $(HANDOVER_MARGIN_FAULT_DIR)/margin.rpt; exit 1; }
-	@grep '^FAIL' $(CHECK_DIR)/handover_margin_fault.log
+	@grep '^FAIL' $(HANDOVER_MARGIN_FAULT_DIR).log
 	@echo "two longer configuration crossings within the constraints were caught"
 
 .PHONY: check-handover-margin check-handover-margin-fault
