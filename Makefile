@@ -719,7 +719,10 @@ check-sweep-symbols-fault:
 # A hand-over keeps its ring_clk cycle count only while each answer reaches the
 # requesting side's first synchronizer stage within one ring_clk cycle. Each crossing
 # is timed on the top's final database with both clock arrivals, one corner a session,
-# and the margin is worked out at both periods of clk.
+# and the margin is worked out at both periods of clk. The same sessions time the main
+# reset's way into the status request synchronizer and to the reset synchronizer, which
+# must let the ring side take a cut status request before the main side decides
+# on its acknowledge, for a main reset of the testbench's minimum low time.
 HANDOVER_TOP           ?= mca_top
 HANDOVER_TOP_DIR        = $($(HANDOVER_TOP)_DIR)
 HANDOVER_SUFFIX        := $(if $(filter mca_top,$(HANDOVER_TOP)),,_$(HANDOVER_TOP))
@@ -727,6 +730,7 @@ HANDOVER_MARGIN_DIR    ?= $(CHECK_DIR)/handover_margin$(HANDOVER_SUFFIX)
 HANDOVER_MARGIN_SDC    ?= $($(HANDOVER_TOP)_SDC)
 HANDOVER_MARGIN_DELAYS ?=
 HANDOVER_MARGIN_PERIODS := $(CLK_PERIOD_NS) $(SLOWER_GRADE_PERIOD_NS)
+HANDOVER_RESET_NS      ?= $(shell sed -n 's/^ *localparam real MAIN_RESET_NS = \([0-9.]*\);.*$$/\1/p' tb/mca_tb.sv)
 
 define handover_margin_session
 	HANDOVER_THREADS=$(THREADS) HANDOVER_CORNER=$1 HANDOVER_LIBS="$(call top_backend_libs,$1)" \
@@ -742,13 +746,15 @@ endef
 check-handover-margin:
 	@test -n "$(HANDOVER_TOP_DIR)" -a -n "$(HANDOVER_MARGIN_SDC)" \
 	  || { echo "hand-over margin: $(HANDOVER_TOP) has no build folder or constraints"; exit 1; }
+	@test "$(words $(HANDOVER_RESET_NS))" = 1 \
+	  || { echo "hand-over margin: no single MAIN_RESET_NS in tb/mca_tb.sv"; exit 1; }
 	@$(call require_files,$(HANDOVER_TOP_DIR)/final.odb $(foreach c,$(FLAT_CORNERS),$(HANDOVER_TOP_DIR)/final_$c.spef \
 	  $(call top_backend_libs,$c)) $(HANDOVER_MARGIN_SDC) $(HANDOVER_MARGIN_DELAYS),hand-over margin)
 	@rm -rf $(HANDOVER_MARGIN_DIR)
 	@mkdir -p $(HANDOVER_MARGIN_DIR)
 	$(foreach corner,$(FLAT_CORNERS),$(call handover_margin_session,$(corner)))
 	python3 flow/checks/handover_margin.py --reports $(HANDOVER_MARGIN_DIR) --corners $(FLAT_CORNERS) \
-	  --periods $(HANDOVER_MARGIN_PERIODS) --table $(HANDOVER_MARGIN_DIR)/margin.rpt
+	  --periods $(HANDOVER_MARGIN_PERIODS) --reset-ns $(HANDOVER_RESET_NS) --table $(HANDOVER_MARGIN_DIR)/margin.rpt
 
 # Both configuration crossings with 7 ns of wire into their first stage, within the
 # constraints' bound of each, must fail the configuration hand-over at both corners and
