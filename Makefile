@@ -776,7 +776,35 @@ check-handover-margin-fault:
 	@grep '^FAIL' $(HANDOVER_MARGIN_FAULT_DIR).log
 	@echo "two longer configuration crossings within the constraints were caught"
 
-.PHONY: check-handover-margin check-handover-margin-fault
+# Two bad inputs must fail the status hand-over after a main reset at both corners and
+# periods, and nothing else. The first slows the reset's way to the request synchronizer
+# while each reset pin on it still meets its recovery bound. The second is the minimum
+# low time of release 1.3.1, four clk cycles at 9.0 ns.
+HANDOVER_RESET_FAULT_DIR := $(CHECK_DIR)/handover_reset_fault$(HANDOVER_SUFFIX)
+HANDOVER_RESET_FAULT_NS  := 36.0
+define handover_reset_fault
+	@if $(MAKE) --no-print-directory check-handover-margin HANDOVER_MARGIN_DIR=$(HANDOVER_RESET_FAULT_DIR)/$1 $2 \
+	  > $(HANDOVER_RESET_FAULT_DIR)/$1.log 2>&1; then \
+	  echo "the hand-over margin check passed $3"; exit 1; fi
+	@test $$(grep -c '^FAIL status hand-over after a main reset, \(slow\|fast\), clk [0-9.]* ns: margin -' $(HANDOVER_RESET_FAULT_DIR)/$1.log) -eq 4 \
+	  && test $$(grep -c '^FAIL' $(HANDOVER_RESET_FAULT_DIR)/$1.log) -eq 4 \
+	  || { echo "the hand-over margin check failed $3, but not on the status hand-over after a main reset alone:"; \
+	       tail -20 $(HANDOVER_RESET_FAULT_DIR)/$1.log; exit 1; }
+	@grep '^FAIL' $(HANDOVER_RESET_FAULT_DIR)/$1.log
+
+endef
+
+check-handover-margin-reset-fault:
+	@rm -rf $(HANDOVER_RESET_FAULT_DIR)
+	@mkdir -p $(HANDOVER_RESET_FAULT_DIR)
+	$(call handover_reset_fault,slow_reset,HANDOVER_MARGIN_DELAYS=tests/cases/handover_margin/slow_reset.tcl,a main reset slower to the status request)
+	@test $$(awk '$$1 == "assertion" && $$NF > 0' $(HANDOVER_RESET_FAULT_DIR)/slow_reset/margin.rpt | wc -l) -eq 2 \
+	  || { echo "a slower main reset no longer meets the constraints' recovery bounds:"; \
+	       grep '^assertion' $(HANDOVER_RESET_FAULT_DIR)/slow_reset/margin.rpt; exit 1; }
+	$(call handover_reset_fault,short_reset,HANDOVER_RESET_NS=$(HANDOVER_RESET_FAULT_NS),a main reset of $(HANDOVER_RESET_FAULT_NS) ns)
+	@echo "a slower main reset within the constraints and a main reset of $(HANDOVER_RESET_FAULT_NS) ns were caught"
+
+.PHONY: check-handover-margin check-handover-margin-fault check-handover-margin-reset-fault
 
 # MUTANT PROOFS
 # Unbounded proofs, from the RTL, that surviving mutants of both levels change no output
@@ -904,9 +932,10 @@ CHECKS_FAULT := check-scan-fault check-reset-state-fault check-mask-loop-fault c
                 check-clock-slew-fault check-flat-fault check-view-arcs-fault check-block-views-fault \
                 check-handoff-sdc-fault check-mutant-proofs-fault check-macro-clocks-fault check-period-fault \
                 check-handover-resets-fault check-status-hold-fault check-reset-length-fault \
-                check-sweep-symbols-fault check-handover-margin-fault equiv-mca_top-fault
+                check-sweep-symbols-fault check-handover-margin-fault check-handover-margin-reset-fault \
+                equiv-mca_top-fault
 CHECKS_ROUTED_FAULT := check-flat-fault check-view-arcs-fault check-block-views-fault check-handoff-sdc-fault \
-                       check-handover-margin-fault equiv-mca_top-fault
+                       check-handover-margin-fault check-handover-margin-reset-fault equiv-mca_top-fault
 
 checks-quick: $(if $(filter place,$(CHECK_STAGE)),place-mca_antenna place-mca_top)
 	@status=0; for check in $(CHECKS_QUICK) $(filter-out $(CHECKS_ROUTED_FAULT),$(CHECKS_FAULT)); do \
