@@ -51,7 +51,9 @@ input is missing, a tool ends with an error or a report is cut short.
    * - ``check-handover-margin``
      - each hand-over's answer reaches the requesting side's first
        synchronizer stage within one ``ring_clk`` cycle in the final layout,
-       at 9.0 and 10.0 ns
+       and after a main reset of the minimum low time the ring side takes a
+       cut status request before the main side samples its acknowledge, at
+       9.0 and 10.0 ns
      - ``make signoff``
    * - ``check-tm2``
      - TopMetal2 spacing, kit rule TM2.bR
@@ -871,6 +873,146 @@ The check leaves out clock jitter, for which only the uncertainty above would
 stand, the time that a first stage needs to resolve, which the two-stage rule
 leaves to the second stage, and hold and glitches on the crossings, which the
 constraints leave to the hand-over.
+
+Status hand-over after a main reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A status hand-over that a main reset cuts keeps its word only while the main
+side's deciding sample of the acknowledge comes after the ring side has taken
+or dropped the old request. The minimum low time of ``rst_n`` (80 ns) was
+chosen for that (Design review, section Status word reset review, S1 and S2). The same sessions read the delays
+of that argument, and the check adds four rows, one for each corner and period.
+We count the edges in ``top_cdc`` and ``mca_reset_sync``:
+
+- R0 is the last ring edge at which ``u_status_request_sync.stage1`` catches
+  ``status_request``. The second stage follows on the next ring edge, and the
+  ring side takes the request and drives ``status_acknowledge_low`` low on the
+  edge after that, at R0 plus two ``ring_clk`` periods.
+- The reset clears ``status_request`` through the clear arc of
+  ``u_main_reset.stage2`` and its own. The first stage can still keep the
+  request when the low level arrives after its setup time before R0, so the
+  pin may fall up to the assertion term A before R0.
+- The pin rises L later. ``u_main_reset.stage1`` may leave reset on any clk
+  edge E1 that the rise reaches before the edge plus its removal time, which
+  places E1 no earlier than the rise plus the release term B.
+- ``u_main_reset.stage2`` follows on E2 and releases the main side of
+  ``top_cdc``. ``u_status_acknowledge_sync.stage1`` samples first on E3, two
+  clk periods after E1, and that sample decides. If it still finds the
+  acknowledge high, ``status_start`` loads a new word on E5, and the
+  acknowledge of the old take ends the new hand-over before its word is taken.
+- The take reaches that first stage after the acknowledge crossing C, the
+  falling row of ``status_acknowledge_low`` in the crossing table.
+
+With T the ``clk`` period and R the ``ring_clk`` period this gives::
+
+   margin = L + 2T - 2R - A + B - C - U
+
+where
+
+- A is the reset's delay from the pin to the first stage's D pin, plus the
+  setup time, less that stage's ``ring_clk`` arrival,
+- B is the delay of the rise from the pin to the reset pin of
+  ``u_main_reset.stage1``, less the removal time and that register's ``clk``
+  arrival,
+- U holds the setup uncertainty of ``clk`` and of ``ring_clk`` once each, for
+  the two periods of each clock between the edges compared.
+
+L is ``MAIN_RESET_NS`` of the testbench, which the Makefile reads, so that the
+simulations and the layout hold the same minimum. Unlike the crossing rows,
+this margin grows with the period, because L is fixed in ns.
+
+The timer follows a register's clear arc only when
+``sta_preset_clear_arcs_enabled`` is set. The session sets it, bounds the way
+from ``rst_n`` through the reset pin of ``status_request`` to the first stage's
+D pin with ``set_max_delay 0``, and takes the falling path. Its arrival counts
+from the pin's own arrival, after the constraints' driving cell (0.026 ns at
+the slow corner), and the capture is the early ``ring_clk`` arrival. The
+constraints cut hold checks from ``rst_n``, the removal check included. The
+session takes that back with ``unset_path_exceptions -hold``, sets
+``set_min_delay 0`` to the reset pin of ``u_main_reset.stage1`` and takes the
+rising path with its early arrival, the removal time and the late ``clk``
+arrival. U is read from the required times of the acknowledge crossing and of
+the assertion path, and the session's log lists the reset pins that the
+assertion passes. With the clear arcs off again, as sign-off times them, the
+check keeps the worst recovery slack of the reset pins on the assertion's way
+(``u_main_reset.stage2`` and ``status_request``) and of
+``u_main_reset.stage1`` as the bound slack of each path. It fails on a margin
+below 0 and, as for the crossings, on any path that is missing, found more
+than once, not timed by the pin-to-pin bound, timed as another check or
+without parasitics.
+
+.. list-table:: Status hand-over after a main reset of 80 ns on the release 1.4 layout, ``make check-handover-margin`` (ns)
+   :header-rows: 1
+
+   * - Corner
+     - A
+     - B
+     - C
+     - U
+     - Margin at 9.0 ns
+     - Margin at 10.0 ns
+   * - slow
+     - 5.923
+     - -3.383
+     - -2.170
+     - 0.600
+     - 10.263
+     - 12.263
+   * - fast
+     - 2.476
+     - -1.335
+     - -0.893
+     - 0.600
+     - 14.483
+     - 16.483
+
+At the slow corner the reset takes 6.482 ns from the pin to the first stage,
+through 8 buffers, the reset synchronizer's output register, the test mux, 34
+more buffers and ``status_request``. The rise reaches
+``u_main_reset.stage1`` in 0.955 ns, and the removal time is -0.217 ns. The
+bound slack is 3.101 ns for the assertion, set by the recovery check of
+``status_request``, and 7.661 ns for the release. The 10.263 ns agree with the
+design review's figure of at least 10 ns.
+
+The constraints bound each reset pin but time no clear arc, and they bound the
+wire from ``status_request`` to the first stage only by one ``clk`` period. A
+layout can therefore meet them and still lose this margin, which the fault
+target shows.
+
+The check takes its top from ``HANDOVER_TOP`` (``mca_top`` by default), with the
+database and constraints from that top's ``_DIR`` and ``_SDC`` variables. For
+another top the results go to folders with the top's name appended, such as
+``build/checks/handover_margin_mca_top_c24``. The 24-cell derivative has the
+same instance and register names and can run the same target with
+``HANDOVER_TOP=mca_top_c24`` once its build exists.
+
+The fault target of these rows is ``make check-handover-margin-reset-fault``.
+It runs the check twice, and each run must fail the four rows of the status
+hand-over after a main reset and nothing else. The first run reads
+``tests/cases/handover_margin/slow_reset.tcl``, which gives 7 ns to the
+``rst_n`` wire into ``u_main_reset.stage2``, 2.5 ns to the reset wire into
+``status_request`` and 8 ns to that register's clear arc. Both reset pins still
+meet their recovery bound, the worse with 0.317 ns of slack at the slow
+corner. The second run sets L to 36 ns, the four ``clk`` cycles that release
+1.3.1 allowed at 9.0 ns. On the release 1.4 layout the target gave::
+
+   FAIL status hand-over after a main reset, slow, clk 9.0 ns: margin -7.823 ns
+   FAIL status hand-over after a main reset, slow, clk 10.0 ns: margin -5.823 ns
+   FAIL status hand-over after a main reset, fast, clk 9.0 ns: margin -3.777 ns
+   FAIL status hand-over after a main reset, fast, clk 10.0 ns: margin -1.777 ns
+   FAIL status hand-over after a main reset, slow, clk 9.0 ns: margin -33.737 ns
+   FAIL status hand-over after a main reset, slow, clk 10.0 ns: margin -31.737 ns
+   FAIL status hand-over after a main reset, fast, clk 9.0 ns: margin -29.517 ns
+   FAIL status hand-over after a main reset, fast, clk 10.0 ns: margin -27.517 ns
+
+These rows leave out the time that a first stage needs to resolve, as the
+crossing rows do, and the configuration hand-over, whose behaviour after a
+main reset the interface notes (Resets) describe. A scratch session with the
+derates set to 1, not part of the check, gave 11.177 ns at the slow corner and
+9.0 ns, 0.914 ns more. About half of that comes from the ``clk`` tree, which the
+derates take late at ``u_main_reset.stage1`` (4.555 against 4.338 ns) and early
+at the acknowledge synchronizer (4.087 against 4.302 ns), although both hang
+on one tree.
 
 Equivalence of the changed top
 ------------------------------
