@@ -722,15 +722,22 @@ check-sweep-symbols-fault:
 # A hand-over keeps its ring_clk cycle count only while each answer reaches the
 # requesting side's first synchronizer stage within one ring_clk cycle. Each crossing
 # is timed on the top's final database with both clock arrivals, one corner a session,
-# and the margin is worked out at both periods of clk.
-HANDOVER_MARGIN_DIR    ?= $(CHECK_DIR)/handover_margin
-HANDOVER_MARGIN_SDC    ?= $(mca_top_SDC)
+# and the margin is worked out at both periods of clk. The same sessions time the main
+# reset's way into the status request synchronizer and to the reset synchronizer, which
+# must let the ring side take a cut status request before the main side decides
+# on its acknowledge, for a main reset of the testbench's minimum low time.
+HANDOVER_TOP           ?= mca_top
+HANDOVER_TOP_DIR        = $($(HANDOVER_TOP)_DIR)
+HANDOVER_SUFFIX        := $(if $(filter mca_top,$(HANDOVER_TOP)),,_$(HANDOVER_TOP))
+HANDOVER_MARGIN_DIR    ?= $(CHECK_DIR)/handover_margin$(HANDOVER_SUFFIX)
+HANDOVER_MARGIN_SDC    ?= $($(HANDOVER_TOP)_SDC)
 HANDOVER_MARGIN_DELAYS ?=
 HANDOVER_MARGIN_PERIODS := $(CLK_PERIOD_NS) $(SLOWER_GRADE_PERIOD_NS)
+HANDOVER_RESET_NS      ?= $(shell sed -n 's/^ *localparam real MAIN_RESET_NS = \([0-9.]*\);.*$$/\1/p' tb/mca_tb.sv)
 
 define handover_margin_session
 	HANDOVER_THREADS=$(THREADS) HANDOVER_CORNER=$1 HANDOVER_LIBS="$(call top_backend_libs,$1)" \
-	HANDOVER_DB=$(mca_top_DIR)/final.odb HANDOVER_SPEF=$(mca_top_DIR)/final_$1.spef \
+	HANDOVER_DB=$(HANDOVER_TOP_DIR)/final.odb HANDOVER_SPEF=$(HANDOVER_TOP_DIR)/final_$1.spef \
 	HANDOVER_SDC=$(HANDOVER_MARGIN_SDC) $(if $(HANDOVER_MARGIN_DELAYS),HANDOVER_DELAYS=$(HANDOVER_MARGIN_DELAYS)) \
 	HANDOVER_REPORT=$(HANDOVER_MARGIN_DIR)/$1.rpt \
 	  $(CHECK_TIMER) flow/checks/handover_margin.tcl > $(HANDOVER_MARGIN_DIR)/$1.log 2>&1 \
@@ -740,35 +747,67 @@ define handover_margin_session
 endef
 
 check-handover-margin:
-	@$(call require_files,$(mca_top_DIR)/final.odb $(foreach c,$(FLAT_CORNERS),$(mca_top_DIR)/final_$c.spef \
+	@test -n "$(HANDOVER_TOP_DIR)" -a -n "$(HANDOVER_MARGIN_SDC)" \
+	  || { echo "hand-over margin: $(HANDOVER_TOP) has no build folder or constraints"; exit 1; }
+	@test "$(words $(HANDOVER_RESET_NS))" = 1 \
+	  || { echo "hand-over margin: no single MAIN_RESET_NS in tb/mca_tb.sv"; exit 1; }
+	@$(call require_files,$(HANDOVER_TOP_DIR)/final.odb $(foreach c,$(FLAT_CORNERS),$(HANDOVER_TOP_DIR)/final_$c.spef \
 	  $(call top_backend_libs,$c)) $(HANDOVER_MARGIN_SDC) $(HANDOVER_MARGIN_DELAYS),hand-over margin)
 	@rm -rf $(HANDOVER_MARGIN_DIR)
 	@mkdir -p $(HANDOVER_MARGIN_DIR)
 	$(foreach corner,$(FLAT_CORNERS),$(call handover_margin_session,$(corner)))
 	python3 flow/checks/handover_margin.py --reports $(HANDOVER_MARGIN_DIR) --corners $(FLAT_CORNERS) \
-	  --periods $(HANDOVER_MARGIN_PERIODS) --table $(HANDOVER_MARGIN_DIR)/margin.rpt
+	  --periods $(HANDOVER_MARGIN_PERIODS) --reset-ns $(HANDOVER_RESET_NS) --table $(HANDOVER_MARGIN_DIR)/margin.rpt
 
 # Both configuration crossings with 7 ns of wire into their first stage, within the
 # constraints' bound of each, must fail the configuration hand-over at both corners and
 # periods, and nothing else.
-HANDOVER_MARGIN_FAULT_DIR := $(CHECK_DIR)/handover_margin_fault
+HANDOVER_MARGIN_FAULT_DIR := $(CHECK_DIR)/handover_margin_fault$(HANDOVER_SUFFIX)
 check-handover-margin-fault:
 	@mkdir -p $(CHECK_DIR)
 	@if $(MAKE) --no-print-directory check-handover-margin HANDOVER_MARGIN_DIR=$(HANDOVER_MARGIN_FAULT_DIR) \
 	  HANDOVER_MARGIN_DELAYS=tests/cases/handover_margin/slow_crossings.tcl \
-	  > $(CHECK_DIR)/handover_margin_fault.log 2>&1; then \
+	  > $(HANDOVER_MARGIN_FAULT_DIR).log 2>&1; then \
 	  echo "the hand-over margin check passed two configuration crossings 7 ns longer"; exit 1; fi
-	@test $$(grep -c '^FAIL configuration hand-over, \(slow\|fast\), clk [0-9.]* ns: margin -' $(CHECK_DIR)/handover_margin_fault.log) -eq 4 \
-	  && test $$(grep -c '^FAIL' $(CHECK_DIR)/handover_margin_fault.log) -eq 4 \
+	@test $$(grep -c '^FAIL configuration hand-over, \(slow\|fast\), clk [0-9.]* ns: margin -' $(HANDOVER_MARGIN_FAULT_DIR).log) -eq 4 \
+	  && test $$(grep -c '^FAIL' $(HANDOVER_MARGIN_FAULT_DIR).log) -eq 4 \
 	  || { echo "the hand-over margin check failed, but not on the configuration hand-over alone:"; \
-	       tail -20 $(CHECK_DIR)/handover_margin_fault.log; exit 1; }
+	       tail -20 $(HANDOVER_MARGIN_FAULT_DIR).log; exit 1; }
 	@test $$(awk '$$1 ~ /^config_/ && $$NF > 0' $(HANDOVER_MARGIN_FAULT_DIR)/margin.rpt | wc -l) -eq 4 \
 	  || { echo "a longer configuration crossing no longer meets the constraints' bound:"; \
 	       grep '^config_' $(HANDOVER_MARGIN_FAULT_DIR)/margin.rpt; exit 1; }
-	@grep '^FAIL' $(CHECK_DIR)/handover_margin_fault.log
+	@grep '^FAIL' $(HANDOVER_MARGIN_FAULT_DIR).log
 	@echo "two longer configuration crossings within the constraints were caught"
 
-.PHONY: check-handover-margin check-handover-margin-fault
+# Two bad inputs must fail the status hand-over after a main reset at both corners and
+# periods, and nothing else. The first slows the reset's way to the request synchronizer
+# while each reset pin on it still meets its recovery bound. The second is the minimum
+# low time of release 1.3.1, four clk cycles at 9.0 ns.
+HANDOVER_RESET_FAULT_DIR := $(CHECK_DIR)/handover_reset_fault$(HANDOVER_SUFFIX)
+HANDOVER_RESET_FAULT_NS  := 36.0
+define handover_reset_fault
+	@if $(MAKE) --no-print-directory check-handover-margin HANDOVER_MARGIN_DIR=$(HANDOVER_RESET_FAULT_DIR)/$1 $2 \
+	  > $(HANDOVER_RESET_FAULT_DIR)/$1.log 2>&1; then \
+	  echo "the hand-over margin check passed $3"; exit 1; fi
+	@test $$(grep -c '^FAIL status hand-over after a main reset, \(slow\|fast\), clk [0-9.]* ns: margin -' $(HANDOVER_RESET_FAULT_DIR)/$1.log) -eq 4 \
+	  && test $$(grep -c '^FAIL' $(HANDOVER_RESET_FAULT_DIR)/$1.log) -eq 4 \
+	  || { echo "the hand-over margin check failed $3, but not on the status hand-over after a main reset alone:"; \
+	       tail -20 $(HANDOVER_RESET_FAULT_DIR)/$1.log; exit 1; }
+	@grep '^FAIL' $(HANDOVER_RESET_FAULT_DIR)/$1.log
+
+endef
+
+check-handover-margin-reset-fault:
+	@rm -rf $(HANDOVER_RESET_FAULT_DIR)
+	@mkdir -p $(HANDOVER_RESET_FAULT_DIR)
+	$(call handover_reset_fault,slow_reset,HANDOVER_MARGIN_DELAYS=tests/cases/handover_margin/slow_reset.tcl,a main reset slower to the status request)
+	@test $$(awk '$$1 == "assertion" && $$NF > 0' $(HANDOVER_RESET_FAULT_DIR)/slow_reset/margin.rpt | wc -l) -eq 2 \
+	  || { echo "a slower main reset no longer meets the constraints' recovery bounds:"; \
+	       grep '^assertion' $(HANDOVER_RESET_FAULT_DIR)/slow_reset/margin.rpt; exit 1; }
+	$(call handover_reset_fault,short_reset,HANDOVER_RESET_NS=$(HANDOVER_RESET_FAULT_NS),a main reset of $(HANDOVER_RESET_FAULT_NS) ns)
+	@echo "a slower main reset within the constraints and a main reset of $(HANDOVER_RESET_FAULT_NS) ns were caught"
+
+.PHONY: check-handover-margin check-handover-margin-fault check-handover-margin-reset-fault
 
 # MUTANT PROOFS
 # Unbounded proofs, from the RTL, that surviving mutants of both levels change no output
@@ -896,9 +935,10 @@ CHECKS_FAULT := check-scan-fault check-reset-state-fault check-mask-loop-fault c
                 check-clock-slew-fault check-flat-fault check-view-arcs-fault check-block-views-fault \
                 check-handoff-sdc-fault check-mutant-proofs-fault check-macro-clocks-fault check-period-fault \
                 check-handover-resets-fault check-status-hold-fault check-reset-length-fault \
-                check-sweep-symbols-fault check-handover-margin-fault equiv-mca_top-fault
+                check-sweep-symbols-fault check-handover-margin-fault check-handover-margin-reset-fault \
+                equiv-mca_top-fault
 CHECKS_ROUTED_FAULT := check-flat-fault check-view-arcs-fault check-block-views-fault check-handoff-sdc-fault \
-                       check-handover-margin-fault equiv-mca_top-fault
+                       check-handover-margin-fault check-handover-margin-reset-fault equiv-mca_top-fault
 
 checks-quick: $(if $(filter place,$(CHECK_STAGE)),place-mca_antenna place-mca_top)
 	@status=0; for check in $(CHECKS_QUICK) $(filter-out $(CHECKS_ROUTED_FAULT),$(CHECKS_FAULT)); do \
