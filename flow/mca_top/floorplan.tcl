@@ -112,7 +112,7 @@ place_macro -macro_name [lindex $banks 1] -orientation MX \
     -location [list $bank_left [expr {$south_top - $bank_height}]] -exact
 if {[llength $extensions]} {
     lassign [master_size [lindex $extensions 0]] extension_width extension_height
-    set stack_gap [expr {4 * $macro_halo}]
+    set stack_gap $extension_gap
     place_macro -macro_name [lindex $extensions 0] -orientation R0 \
         -location [list $bank_left [expr {$north_bottom + $bank_height + $stack_gap}]] -exact
     place_macro -macro_name [lindex $extensions 1] -orientation MX \

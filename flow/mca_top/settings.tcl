@@ -10,6 +10,7 @@ set east_margin 10.0
 set end_margin 12.0           ;# north and south of the partition column
 set core_margin 1.92
 set macro_halo 10.0
+set extension_gap 40.0        ;# bank to its 512-word extension, above 16 cells
 set logic_density 0.55        ;# sizes the mid-height logic band of the column
 set pin_pitch 4.0
 
