@@ -239,7 +239,13 @@ proc hold_units {name patterns left bottom right top} {
     require {$count > 0 && [llength [$region getRegionInsts]] == $count} "no instance matches the units of region $name"
 }
 hold_units north_units $north_units $column_left [expr {$core_top - $end_region_height}] $column_right $core_top
-hold_units south_units $south_units $column_left $core_bottom $column_right [expr {$core_bottom + $end_region_height}]
+if {[llength $south_units]} {
+    hold_units south_units $south_units $column_left $core_bottom $column_right [expr {$core_bottom + $end_region_height}]
+}
+if {[llength $middle_units]} {
+    hold_units middle_units $middle_units $column_left [expr {$middle - $end_region_height / 2.0}] \
+        $column_right [expr {$middle + $end_region_height / 2.0}]
+}
 
 # EXTENSION READ REGISTERS
 # An extension's pins face the back of its bank, so its read registers stand in the gap

@@ -20,6 +20,7 @@ set pin_pitch 4.0
 # at the south.
 set north_units {u_ring_node.* u_cdc.* u_ring_reset.*}
 set south_units {u_main_reset.*}
+set middle_units {}
 set end_region_height 300.0
 
 # ROUTING

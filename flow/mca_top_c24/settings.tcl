@@ -4,3 +4,10 @@ set column_width 700.0
 # The extensions' read registers, their hold cells and diodes stand between each bank
 # and its extension, so the gap leaves ten rows clear of the halos.
 set extension_gap 60.0
+
+# UNIT REGIONS
+# The main reset synchronizer stands at mid-height, where the column's clock tree reaches
+# it with the other registers and its reset tree is shortest to the north and south
+# partitions. By the clock pin it took the clock 0.17 ns before every other register.
+set south_units {}
+set middle_units {u_main_reset.*}
