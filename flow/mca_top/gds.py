@@ -60,11 +60,15 @@ def same_layout(first, second):
 # of the kit's cells and of its router's vias. A file is read only if the design places
 # one of its top cells, and every cell that it shares with a file read before must hold
 # the same shapes. Its layout then replaces the empty outlines of the placed cells.
+# The kit's 1024x32 and 512x32 SRAMs hold different layouts under some of the same
+# subcell names. A kit SRAM file's subcells of that kind take its macro's name as a
+# suffix before the merge, so that each macro keeps its own.
 used = 0
 for path in gds_files + partition_files:
     source = kdb.Layout()
     source.read(path)
-    if not any(source.cell(index).name in placed for index in source.each_top_cell()):
+    macros = [source.cell(index).name for index in source.each_top_cell() if source.cell(index).name in placed]
+    if not macros:
         print(f"gds: nothing placed from {path}")
         continue
     conflicts = []
@@ -74,8 +78,17 @@ for path in gds_files + partition_files:
             continue
         if not same_layout(existing, cell):
             conflicts.append(cell.name)
-    if conflicts:
+    if conflicts and (path in partition_files or len(macros) != 1 or macros[0] in conflicts):
         sys.exit(f"gds: {path} holds other layouts of " + " ".join(sorted(conflicts)))
+    if conflicts:
+        for name in sorted(conflicts):
+            renamed = f"{name}_{macros[0]}"
+            if layout.cell(renamed) is not None or source.cell(renamed) is not None:
+                sys.exit(f"gds: {path}: the name {renamed} is taken")
+            source.cell(name).name = renamed
+            print(f"gds: {path}: {name} renamed {renamed}")
+        path = os.path.join(os.path.dirname(os.path.abspath(out_file)), f"{macros[0]}.renamed.gds")
+        source.write(path)
     merge = kdb.LoadLayoutOptions()
     merge.cell_conflict_resolution = kdb.LoadLayoutOptions.CellConflictResolution.OverwriteCell
     layout.read(path, merge)
