@@ -1227,3 +1227,307 @@ lands L + 4T + φ + δ - 80 ns after that take (T the ``clk`` period).
        reset pins in both modes less the buffer output that became an
        endpoint, which was not traced pin by pin.
      - Sign-off report of the 1.4 top, read only.
+
+Review of the 24-cell derivative plan (release 1.5)
+---------------------------------------------------
+
+This review covers the specification's section Derivative: 24 tracked cells
+(release 1.5) at commit 61b8ad4, before any RTL or floorplan work for
+``mca_top_c24``, with the trial synthesis record (section Derivative at 24
+cells). The specification's Floorplan, Memories, Clock insertion and Port
+budgets, the interface notes, the derivative's sign-off configuration and
+limits, the top's RTL and ``flow/mca_top`` (floorplan, settings, clock and tree
+scripts, power grid) were read against it. Rows D1 to D3 were found before
+this review and stand first with their planned fix. The figures come from
+these runs, none of which is part of the project:
+
+- a timer session on release 1.4's final top database with its extracted slow
+  parasitics, the partition by its slow view and the top's functional
+  constraints at 9.0 ns (setup +0.580 ns, the router's figure in the 1.3
+  release record), for path slacks, wire lengths along the paths and the
+  clock arrival of all 5,448 sinks of the top;
+- the same on the partition's final database alone with its second 9.0 ns
+  constraint set, for its standalone port slack;
+- sign-off's design and bench groups on ``mca_top_c24`` (2 s);
+- the bench built as sign-off builds it, once for the 12-cell top and once in
+  a copy with the slot count at 24 and ``mca_top_c24`` as ``dut``, and all
+  twelve runs of each at 9.0 ns (4.3 and 4.7 min to build, 15.0 and 16.8 s of
+  processor time to run, side by side).
+
+1.4's flat timing tables of the second budget and the trial's reports at 12
+and 24 cells were read. Wire delay at 24 cells is estimated at 0.08 ns per
+100 um, the rate of 1.4's buffered reset trunk (3.42 ns over 4,250 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 18 30 6 22 20
+
+   * - #
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - A change for 24 slots must not move the 12-cell top's netlist or GDS.
+     - ``rtl/base`` holds only 1.3.1's ``top_cdc.sv``, so the base build
+       reads ``top_metrics.sv``, ``top_rank.sv`` and the other top sources
+       from ``rtl/``. An edit that changes the 12-cell synthesis at all, even
+       by one more state encoding, gives a base layout that is no longer
+       1.3.1's. The metal-only stage then lands on it, and the frozen check
+       compares against that same moved base. ``flow/mca_top/floorplan.tcl``
+       reads ``flow/mca_top/settings.tcl`` only.
+     - fault
+     - As planned. The base build takes every 1.3.1 top source from a frozen
+       copy, the derivative reads ``flow/mca_top_c24/settings.tcl`` after
+       ``mca_top``'s, and ``make signoff`` compares ``mca_top``'s GDS content
+       digest with 1.4's (``d809be8f...``). The top's GDS is filled with the
+       partition's, so the same compare also holds the partition at 1.3's.
+     - ``make signoff`` with the digest equal, and a fault target that builds
+       the base with one top source changed and must fail the compare. The
+       trial already gives the 12-cell netlist unchanged (``9a13e143...``).
+   * - D2
+     - Each extension stands on the far side of its bank, with its own read
+       register at its pins and the select after both registers.
+     - A select ahead of the 1024x32's register does not fit. The plan's sum
+       leaves 0.94 ns before setup and skew, and 1.4's layout has +0.611 ns
+       from ``A_DOUT[12]`` of bank 1 to ``main_data[12]``.
+     - risk
+     - As planned, and as ``rtl/top_profile.sv`` already has it
+       (``extension_select`` two cycles behind the access, read latency 3).
+       The 512x32 reads 0.87 ns sooner, so its register keeps about 1.5 ns.
+       After the select 1.4 has +4.85 ns to ``low_half`` and ``pair_high``
+       over 564 to 670 um of wire, and the extension adds about 380 um, about
+       0.3 ns.
+     - Placed and flat timing of ``u_profile`` on the derivative. The profile
+       words of places 16 to 23 in the 24-cell workload (D15).
+   * - D3
+     - The goals ``bench_cell_cycles`` at most 2,700 and
+       ``bench_symbol_cells`` at least 24, measured on symbols of 24 cells.
+     - Without the second goal the 12-cell workload would pass. The 24-slot
+       build ran the 12-cell workload case with every word matching and
+       2,669 cycles a cell, the same as the 12-cell build.
+     - fault
+     - As planned. Both goals are in the derivative's limits. The bench
+       prints ``symbol_cells`` as the fewest records that a measured symbol
+       gave at the result port, not the case's declared size.
+     - Sign-off's goals on the derivative. A fault target with a 23-cell
+       workload case must fail ``bench_symbol_cells``.
+   * - D4
+     - The 700 um column holds the cells and the four SRAMs at 1.4's fill of
+       38.7% (699.7 um by the section's formula), and the band and the pins
+       fit. Seven statements of the section are off.
+     - The die is 11,670,275 um2, not 11,670,079. A 460 um column needs a
+       band of 2,529 um, not about 2,470. The slots add 609 cells each
+       (7,307 over 12), not 612. 84,737 cells are the sum before layout's
+       buffers, not with them. 4,966.92 um is 1,314 row heights, and the
+       core holds 1,312 rows. Beside each SRAM 131.7 um can be placed, not
+       about 140 (half of 700 - 416.64, less the 10 um halo). The extensions
+       stand beyond the banks, outside the band, so they narrow the column
+       beside the stacks, not the band. The band (1,662 um), both stacks
+       with halos and gap (2 x 577.8 um) and the end regions (2 x 300 um)
+       leave 761 um at each end. The 66 ``res_*`` pins at 4 um take 260 um
+       of the east edge, the north row 76 um and the south row 100 um.
+     - note
+     - Correct the figures in the section. The die keeps 16 um of width
+       under the goal.
+     - The floorplan stage's printed die and band, and the floorplan check.
+   * - D5
+     - The section runs the TopMetal2 straps north to south, with the supply
+       pins at their ends.
+     - TopMetal2 is horizontal in the kit's technology LEF.
+       ``flow/mca_top/pdn.tcl`` lays the straps west to east across the die
+       and requires supply pins on the west and east edges, as the
+       specification's Power grid says. Each strap grows by 240 um. The 1.4
+       top dropped 0.07%, against its share of 1.0%.
+     - note
+     - Correct the sentence.
+     - The power grid stage's supply pin check and sign-off's IR group.
+   * - D6
+     - The south row is centred on the column, so ``clk``, ``rst_n``, the
+       scan pins and the main reset synchronizer move about 120 um east, away
+       from the partitions. The section says that the scan pins keep their
+       places relative to both the partitions and the column's centre, which
+       cannot both hold, and it names no partition port path that gets
+       longer.
+     - The longer paths are ``rst_n`` from the main reset synchronizer,
+       ``scan_in`` and ``scan_out``. The top's share of each, 1.4's worst
+       flat slack less the partition's standalone slack, is 0.48 ns for
+       ``rst_n`` (1.067 - 0.587, ``u_ant0``), 0.90 ns for ``scan_in`` and
+       0.65 ns for ``scan_out``. 120 um costs about 0.10 ns. The combiner and
+       sequencer stay by the partitions' east pins, and every other group
+       keeps 0.77 ns (the stream inputs) or more. The trunk's leg from the
+       pin grows from 248 to 368 um with 8 trunk buffers as before, on the
+       partitions' side of the split, where the branch padding absorbs it.
+     - note
+     - State the move and the estimate in the section. No budget or
+       floorplan change is needed.
+     - ``make check-flat`` on the derivative, partition port table, with
+       ``rst_n`` of ``u_ant0`` the worst in 1.4.
+   * - D7
+     - The section pads the top's tree so that its registers sit at the
+       partitions' mean sink arrival, a rule that the flow no longer
+       follows.
+     - ``flow/mca_top/cts.tcl`` centres the spread of the top's registers in
+       the window, which puts their mean about 0.12 ns ahead of the
+       partitions' sinks (specification, section Clock tree power). The
+       older rule left the latest sink 0.11 ns inside 5.1 ns.
+     - note
+     - Correct the sentence.
+     - The clock report of the tree stage.
+   * - D8
+     - The derivative doubles the gated groups that set the late end of the
+       insertion window, and the plan keeps 1.4's targets without a figure
+       for it.
+     - In 1.4 the latest sinks of ``clk`` are the metrics' window registers
+       (``g_window[1]`` at 4.673 ns mean against the top's 4.559 ns, one
+       register 4.899 ns late). The flat latest sink is 4.931 ns, 0.169 ns
+       inside 5.1 ns against the target of 0.15 ns. Each window's 193
+       registers hang on one gate and spread over 376 to 481 um of the
+       460 um column and 975 to 1,274 um of height. At 700 um those branches
+       lengthen. The reach of the tree itself costs little, since the top's
+       tree starts at the clock pin, so its sinks lie at most 350 um to
+       either side (230 um in 1.4), and 1.4's sink latency has no trend
+       across the column (0.004 ns per 100 um).
+     - risk
+     - Name the window gates as the expected late tail, with the margin the
+       plan expects. The ECO's move of a late gate one tree stage earlier
+       covers them, as it did for ``u_rank.g_rsrp[7]`` to ``[10]``.
+     - The tree stage's clock report and ``make check-flat`` on the
+       derivative, sinks within 4.45 to 4.95 ns.
+   * - D9
+     - No 24-entry path needs an RTL change by 1.4's layout, and the changes
+       that would help sit in code that both sizes elaborate.
+     - In 1.4 the window bus has +1.269 ns (floor sum, 814 um), the read
+       multiplexer from ``slot`` to ``work_floor`` +1.256 ns (2,308 um) and
+       the pending set check +2.648 ns. The sequencer's chained reads from
+       ``place`` to ``u_metrics.identity`` have +2.272 ns. One more buffer
+       level on the bus and one more 2:1 level in each multiplexer (about
+       0.15 to 0.2 ns each) and up to 240 um more wire (about 0.2 ns) leave
+       about 0.8 ns. The trial's -3.185 ns is mostly the unbuffered 24-way
+       net (1.57 ns). Synthesis left 235 nets with many register loads to
+       layout, against 1 at 12. A register stage on the
+       bus would add one metrics state, which the partitions hide (the
+       metrics end at least 1,175 cycles before them), so cell cycles and
+       the 6-cycle mask loop would stay. Written for ``NUM_CELLS`` > 16 only,
+       it needs a second state sequence in ``top_metrics``.
+     - risk
+     - No RTL change before the first placement, as the trial record says.
+       A change that is needed goes under ``NUM_CELLS`` > 16 and is held by
+       D1.
+     - Placed timing of the derivative by class (window, ``work_*`` and
+       ``identity`` registers).
+   * - D10
+     - The rank's selection at 24 slots costs no cycle, and its compare loop
+       does not depend on the slot count.
+     - A sort over 24 valid slots takes 25 passes of 24 cycles (600, against
+       156 at 12). It starts at the last record of a symbol and must end
+       before the next boundary, and the metrics end at least 1,175 cycles
+       before the partitions. The trial's -0.777 ns (``best_rsrp`` to
+       ``best_rsrp``, 31 endpoints, none at 12) lies on the 41-bit compare,
+       which is the same RTL at both sizes. 1.4 has +1.278 ns there. Only
+       ``compare_open``, a 24-way read of ``slot_valid`` and ``placed``,
+       grows, and it could be read from ``scan`` one cycle ahead at no cycle
+       cost.
+     - note
+     - None before placement.
+     - ``cell_cycles`` of the 24-cell workload and placed timing of
+       ``u_rank``.
+   * - D11
+     - The layout estimate in the trial table (+0.23 and +0.28 ns) says
+       nothing about the 24-entry paths.
+     - Its latest paths at both sizes are the combiner's and the metrics'
+       power sums, which do not depend on the slot count. It counts the 235
+       nets left to layout as built and knows no floorplan. In 1.4's layout
+       the top's worst paths are the ``res_data`` outputs (+0.580 ns), and
+       the sums have +0.962 ns.
+     - note
+     - Say what the estimate covers, or leave it out of the argument.
+     - None needed.
+   * - D12
+     - The cycle budget gives 64,800 cycles as 7.0 ms less the capture.
+     - 64,800 cycles of 9.0 ns are 0.58 ms.
+     - note
+     - Correct the figure.
+     - None needed.
+   * - D13
+     - The energy estimate (about 1,740 nJ a processed cell) takes 2,669
+       cycles a cell, but the sign-off figure divides the whole workload's
+       energy by its cells.
+     - 1.4's figure is 1,838.67 nJ at 69.392 mW, so its workload took
+       70,659 cycles for 24 cells, 2,944 a cell. In the 24-slot build's
+       workload run the second symbol takes 32,018 cycles (2,668 a cell), so
+       6,623 cycles of the run are not cell processing. Two symbols of 24
+       cells then take about 134,700 cycles, 2,806 a cell, and at 72.3 mW
+       about 1,827 nJ, 4% under the goal of 1,905 nJ rather than 9%.
+     - risk
+     - Give the estimate on the workload's length. The busier partitions may
+       add to the 72.3 mW.
+     - Sign-off's power run on the 24-cell workload.
+   * - D14
+     - The bench cannot run the derivative.
+     - ``tb/mca_tb.sv`` fixes ``NUM_CELLS`` at 12 and instantiates
+       ``mca_top``, which the define renames. Sign-off's bench group on
+       ``mca_top_c24`` fails with "Can't resolve module reference:
+       'mca_top'". The model (``NUM_CELLS`` = 12) and every case have 12
+       slots at most, and both tops read the same case folder.
+     - fault
+     - The bench takes its slot count and the ``dut``'s module from the
+       define, and the derivative's runs read their own 24-cell cases, so
+       ``mca_top``'s cases and runs stay as they are.
+     - Sign-off's bench group on both tops, with ``mca_top``'s figures
+       unchanged.
+   * - D15
+     - Most behaviours that exist only above 12 or 16 slots are reached by
+       no run, and the reset runs leave no room for 24-cell replays.
+     - With the two changes of D14, all twelve runs pass on the 24-slot build
+       (1,001,395 cycles, against 999,969 for the 12-cell build). They reach
+       the slot registers up to 0x3F, ``CELLS`` at 24 and the refusal rules
+       in slot 23, because the ring and config runs count from
+       ``NUM_CELLS``. Their unmapped address 0x30 is ``CELL_LO`` of slot 16
+       at 24 and passes only because it resets to 0. Nothing reaches a slot
+       number of 16 or more in a header, places 16 to 23, the extensions,
+       words 1,023, 1,024 and 1,535, the windows and RSRPs of slots 12 to
+       23, the upper 120 bits of the 258-bit word in use, or a sort over more
+       than 12 slots. These hold the 3,450 registers (of 9,234) that the
+       derivative adds, so mutants drawn there are caught only by runs that
+       use them. ``main_reset`` already takes 221,458 cycles against the
+       watchdog's 400,000, and 24-cell replays would about double it.
+     - risk
+     - A 24-cell workload with ``CTRL.PROFILE`` at 1 over two symbols in
+       different orders (places 16 to 23 in both banks, slot 23 first in
+       one), about 64,000 more cycles or 1 s. Config commits a 24-slot set
+       with a duplicate between slots 0 and 23. One reset run meets a cell
+       at place 16 or more with profile words held. The other replays keep
+       12-cell cases. The unmapped list is taken from ``NUM_CELLS``.
+     - Sign-off's bench, coverage and mutants groups on the derivative, all
+       runs within 40 s (1.4 took 10.7 s).
+   * - D16
+     - The two stages of ``extension_select`` cannot be seen at the ports.
+     - Bit 10 of a bank's access register holds from a cell's first profile
+       write to its last read, since a bank is read out before the next cell
+       that uses it, two cells later, writes it. A select taken a stage early
+       or late, or a lost reset of the stages, gives the same words.
+     - note
+     - None in the RTL. A mutant drawn there needs a proof (Own checks,
+       section Mutant proofs), not a test.
+     - The derivative's mutant draw.
+   * - D17
+     - The limits plan 55,000 cells, twice the section's 27,500, and the
+       section gives no reason.
+     - Sign-off's size check allows 1.5 times the planned size, 82,500
+       cells or three times the trial, and notes a design under half the
+       plan, which 26,993 cells is. For ``mca_top`` the 26,000 of the limits
+       is a ceiling over the planned 20,000, and the specification says so.
+     - note
+     - Name 55,000 in the section as the derivative's ceiling, with its
+       reason.
+     - None needed.
+
+No layout of the derivative was made, so every slack at 24 cells above is an
+estimate from 1.4's layout and the trial's differences. Routing and congestion
+round the bank and extension stacks, the top's scan chains, hold at the fast
+corner, gate-level runs, coverage, mutants, the power run and the power grid at
+2,349.6 um were not checked. No 24-cell case exists, so nothing beyond the
+register map and the refusal rules was simulated with more than 12 valid
+slots.
