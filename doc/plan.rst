@@ -2280,9 +2280,15 @@ Release 1.4's RTL was synthesized at both sizes with the same settings
      - +0.28 ns
 
 The count is 2% under the planned 27,500 cells, so the planned size stays.
-Cells of both levels are about 84,700 (4 x 14,436 + 26,993 and the buffers
-that layout adds). The slots add 612 cells each, mostly window registers of
-the metrics (5,435 registers against 3,118) and the rank (1,240 against 659).
+The locked ceiling of 55,000 cells is twice the plan, as ``mca_top``'s 26,000
+stands over its planned 20,000, so that a size check cannot fail on the
+buffers and repair cells that layout adds. Cells of both levels are 84,737
+(4 x 14,436 + 26,993) before layout's buffers. The slots add 609 cells each
+(7,307 over 12), mostly window registers of the metrics (5,435 registers
+against 3,118) and the rank (1,240 against 659). The layout estimate counts
+the buffers that layout adds but knows no floorplan, and its latest paths at
+both sizes are sums that do not depend on the slot count, so it says nothing
+about the 24-entry paths.
 
 Memories
 ~~~~~~~~
@@ -2321,7 +2327,8 @@ extension falls on it.
 Floorplan
 ~~~~~~~~~
 
-The height stays the partition column's, 4,966.92 um (1,314 rows). The
+The height stays the partition column's, 4,966.92 um (1,314 row heights,
+1,312 rows in the core). The
 partitions keep their column against the west strip, the same places and
 channels as in ``mca_top``, so each partition's wires to the combiner and its
 clock branch are as long as there.
@@ -2335,22 +2342,31 @@ At the same fill, with 1.50 times the standard-cell area (the trial's
   width = (1.50 x 603,471 + 439,805) / (0.387 x 4,966.92) = 700 um
 
 The die is then 30 + 1,569.6 + 40 + 700 + 10 = 2,349.6 um wide (4,895
-sites) and 11,670,079 um2, under the goal of 11,750,000 um2 (2,365.6 um at
-this height). A 460 um column would stretch the logic band to about 2,470 um
+sites) and 11,670,275 um2, under the goal of 11,750,000 um2 (2,365.6 um at
+this height). A 460 um column would stretch the logic band to about 2,529 um
 and lengthen the 24-entry paths.
 
 From north to south the column holds: the ring node, the hand-overs and the
 ring reset synchronizer in a 300 um region by the ring pins; extension 0,
 bank 0 (pins facing south); the logic band at mid-height; bank 1 (pins facing
-north), extension 1; and the main reset synchronizer in a 300 um region by the
-south pins. Banks and extensions are centred in the column, so about 140 um of
-cells fit beside each SRAM. Each extension stands on the far side of its bank
-from the band, 40 um apart, with its pins towards the band. The logic band is
+north), extension 1; and the south pins. Banks and extensions are centred in the column, so 131.7 um of
+cells fit beside each SRAM (half of 700 - 416.64 um, less the 10 um halo).
+Each extension stands on the far side of its bank from the band, 60 um apart,
+with its pins towards the bank. Its 32 read registers are held in the 40 um
+between the two halos, at its pins, so that the wire round the bank comes
+after them, with room for their hold cells and diodes. The logic band is
 sized by the netlist's cell area at a density of 0.55, about 1,660 um tall.
 The combiner stays on the column's west side at mid-height, by the
 partitions' east pins. The result formatter and the ``res_*`` pins follow the
-east edge; the antenna, ring and scan pins keep their places relative to the
-partitions and the column's centre.
+east edge (66 pins at 4 um take 260 um of it). The south row (``clk``,
+``rst_n``, scan) is centred on the column and so moves 120 um east with it,
+which lengthens ``rst_n`` and the scan ports' paths to the partitions by
+about 0.10 ns. The main reset synchronizer stands in a 300 um region at
+mid-height rather than by the south pins. There the column's clock tree
+reaches it with the other registers, where by the clock pin it took the
+clock 0.17 ns before every other register, and its reset tree is shortest to
+the north and south partitions. The antenna pins stay level with the
+partitions' pins, and the ring pins stay centred on the column.
 
 Clock
 ~~~~~
@@ -2360,18 +2376,21 @@ the common chain by the pin carries most of the insertion delay. The trunk
 runs north beside the partitions' east halo, as in ``mca_top``, at the same
 offset from the partitions, so its four branches keep their lengths and are
 padded to 3.9 ns each, within 0.03 ns of one value. The top's own tree starts
-behind the common chain and is padded so that its registers sit at the
-partitions' mean sink arrival. The wider column moves the top's eastern sinks
-up to 240 um further from the trunk. Targets as in ``mca_top``: every sink
+behind the common chain, and the closing ECO centres the spread of its
+registers in the window. The top's tree starts at the clock pin, so its sinks
+lie at most 350 um to either side (230 um in ``mca_top``). The metrics'
+window registers, 24 groups behind one gate each, are expected to set the
+late end of the window, as they do in ``mca_top`` (4.931 ns there). Targets as in ``mca_top``: every sink
 0.15 ns inside 4.3 to 5.1 ns at the slow corner, at most 2.7 ns inside a
 partition, skew at most 0.8 ns.
 
 Power grid
 ~~~~~~~~~~
 
-TopMetal2 straps of 16 um every 50 um, VDD and VSS, run north to south over
-the whole die with 9 um between neighbours, at least the 5 um that TM2.bR asks
-where straps run side by side, and the block's supply pins are their ends.
+TopMetal2 straps of 16 um every 50 um, VDD and VSS, run west to east over
+the whole die, 240 um longer than in ``mca_top``, with 9 um between
+neighbours, at least the 5 um that TM2.bR asks where straps run side by side,
+and the block's supply pins are their ends on the west and east edges.
 TopMetal1 straps every 40 um tie them to the partitions' TopMetal1 pins and to
 the rows. Static IR in the top at most 1.0% (2.0% in a partition).
 
@@ -2380,15 +2399,19 @@ Cycle and power budgets
 
 The partitions' schedule does not depend on the slot count, so a cell still
 takes about 2,669 cycles. A symbol of 24 cells takes at most 2,700 x 24 =
-64,800 cycles (7.0 ms less the capture at 9.0 ns). The bench measures
-``cell_cycles`` on symbols that each carry all 24 tracked cells and prints
-their cell count as ``symbol_cells``. The mask loop stays at 6 cycles.
+64,800 cycles (0.58 ms at 9.0 ns). The bench measures ``cell_cycles`` on
+symbols that each carry all 24 tracked cells and prints as ``symbol_cells``
+the fewest records that a measured symbol gave at the result port. The mask
+loop stays at 6 cycles.
 
 Power is estimated from release 1.4 (69.392 mW for the block, 16.120 mW a
 partition, so 4.91 mW for the top): with 1.6 times the top's registers behind
 the same clock gates, the top takes about 7.9 mW and the block about 72.3 mW,
-under the goal of 80.0 mW. At about 2,669 cycles of 9.0 ns a cell that is
-about 1,740 nJ a processed cell against the goal of 1,905 nJ.
+under the goal of 80.0 mW. The energy goal divides the whole workload's
+energy by its processed cells, and the workload spends about 6,600 cycles
+besides cell processing (configuration, capture, the last records). Two
+symbols of 24 cells then take about 134,700 cycles, 2,806 a cell, which at
+72.3 mW is about 1,827 nJ a processed cell, 4% under the goal of 1,905 nJ.
 
 Risks
 ~~~~~
@@ -2398,4 +2421,5 @@ Risks
   windows), -3.19 ns before repair. At 12 cells the worst such path was
   -2.20 ns (the second moment), which the layout closed.
 - The wider column lengthens the top tree's reach and the east edge's wires.
-- Congestion where the extensions narrow the column's logic band.
+- Congestion beside the bank and extension stacks, where 131.7 um of each
+  side of the column is left for cells.
