@@ -94,3 +94,10 @@ release_1_4_antenna_signoff,signoff,0.442,0.000,0.132,0,0,1904521
 release_1_4_top_signoff,signoff,0.628,0.000,0.115,0,0,10478214
 release_1_4_flat_second_budget,flat,0.121,0.000,0.128,-,-,-
 release_1_4_top_extra_drc,signoff,-,-,-,-,0,-
+top_c24_placement_1,place,-0.246,-0.246,-0.312,-,-,11670275
+top_c24_placement_2,place,-1.046,-5.920,-0.353,-,-,11670275
+top_c24_placement_3,place,-0.128,-0.190,-0.299,-,-,11670275
+top_c24_eco_3,eco,0.354,0.000,0.316,-,0,-
+top_c24_placement_4,place,-0.158,-0.594,-0.391,-,-,11670275
+top_c24_eco_4,eco,0.502,0.000,0.344,-,0,-
+top_c24_flat_4,flat,0.108,0.000,0.337,-,-,-
