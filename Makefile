@@ -899,6 +899,38 @@ check-macro-clocks-fault:
 
 .PHONY: check-macro-clocks check-macro-clocks-fault
 
+# RELEASED GDS
+# The partition's GDS must stay release 1.3's and mca_top's release 1.4's, by the content
+# digest that the hand-off gives (dates zeroed). flow/handoff/released_gds.txt records
+# them, one level a line.
+GDS_DIGEST_DIR  := $(CHECK_DIR)/gds_digest
+GDS_RELEASED    := flow/handoff/released_gds.txt
+GDS_DIGEST_LEVELS := $(shell awk '{ print $$2 }' $(GDS_RELEASED))
+$(foreach level,$(GDS_DIGEST_LEVELS),$(eval GDS_DIGEST_$(level) ?= $$($(level)_DIR)/final.gds))
+
+check-gds-digest:
+	@$(call require_files,$(GDS_RELEASED) $(foreach level,$(GDS_DIGEST_LEVELS),$(GDS_DIGEST_$(level))),released GDS)
+	@mkdir -p $(GDS_DIGEST_DIR)
+	python3 flow/checks/gds_released.py --released $(GDS_RELEASED) \
+	  $(foreach level,$(GDS_DIGEST_LEVELS),$(level)=$(GDS_DIGEST_$(level))) | tee $(GDS_DIGEST_DIR)/report.txt
+
+# A copy of the partition's GDS with the first drawn polygon of its top cell moved by
+# 10 nm must fail the partition alone.
+check-gds-digest-fault:
+	@$(call require_files,$(mca_antenna_DIR)/final.gds,released GDS fault)
+	@mkdir -p $(GDS_DIGEST_DIR)
+	$(PYTHON_EXE) tests/cases/gds_digest/move_shape.py $(mca_antenna_DIR)/final.gds $(GDS_DIGEST_DIR)/mca_antenna_moved.gds \
+	  mca_antenna 10
+	@if $(MAKE) --no-print-directory check-gds-digest GDS_DIGEST_mca_antenna=$(GDS_DIGEST_DIR)/mca_antenna_moved.gds \
+	  GDS_DIGEST_DIR=$(GDS_DIGEST_DIR)/fault > $(GDS_DIGEST_DIR)/fault.log 2>&1; then \
+	  echo "the released GDS check passed a partition GDS with a polygon moved"; exit 1; fi
+	@grep -q '^FAIL mca_antenna: ' $(GDS_DIGEST_DIR)/fault.log && test $$(grep -c '^FAIL' $(GDS_DIGEST_DIR)/fault.log) -eq 1 \
+	  || { echo "the released GDS check failed, but not on the partition alone:"; cat $(GDS_DIGEST_DIR)/fault.log; exit 1; }
+	@grep -e '^FAIL' -e '^released GDS:' $(GDS_DIGEST_DIR)/fault.log
+	@echo "the moved polygon was caught"
+
+.PHONY: check-gds-digest check-gds-digest-fault
+
 # PERIOD OF CLK
 # Every place that states the period of clk must agree with its definition, the design
 # configurations because JSON can't read it, the others because they must read it. A
@@ -936,9 +968,10 @@ CHECKS_FAULT := check-scan-fault check-reset-state-fault check-mask-loop-fault c
                 check-handoff-sdc-fault check-mutant-proofs-fault check-macro-clocks-fault check-period-fault \
                 check-handover-resets-fault check-status-hold-fault check-reset-length-fault \
                 check-sweep-symbols-fault check-handover-margin-fault check-handover-margin-reset-fault \
-                equiv-mca_top-fault
+                equiv-mca_top-fault check-gds-digest-fault
 CHECKS_ROUTED_FAULT := check-flat-fault check-view-arcs-fault check-block-views-fault check-handoff-sdc-fault \
-                       check-handover-margin-fault check-handover-margin-reset-fault equiv-mca_top-fault
+                       check-handover-margin-fault check-handover-margin-reset-fault equiv-mca_top-fault \
+                       check-gds-digest-fault
 
 checks-quick: $(if $(filter place,$(CHECK_STAGE)),place-mca_antenna place-mca_top)
 	@status=0; for check in $(CHECKS_QUICK) $(filter-out $(CHECKS_ROUTED_FAULT),$(CHECKS_FAULT)); do \
@@ -946,7 +979,7 @@ checks-quick: $(if $(filter place,$(CHECK_STAGE)),place-mca_antenna place-mca_to
 
 checks:
 	@status=0; for check in $(CHECKS_QUICK) check-flat check-block-views check-slower-grade check-handoff-sdc \
-	  check-handover-margin equiv-mca_top check-weak-bound $(CHECKS_FAULT); do \
+	  check-handover-margin equiv-mca_top check-weak-bound check-gds-digest $(CHECKS_FAULT); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 
