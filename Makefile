@@ -220,13 +220,36 @@ $(mca_antenna_DIR)/abstract.stamp: $(mca_antenna_DIR)/$(mca_antenna_ABSTRACT_STA
 # OWN CHECKS
 # Checks that sign-off leaves to the project. CHECK_STAGE names the netlists and
 # layouts checked at both levels, place until they are routed and final after.
+# CHECK_TOP names the top whose netlist and layout they read. Another top than mca_top
+# keeps its results in folders of its own, below mca_top's.
 include tools/checks.mk
 
+CHECK_TOP   ?= mca_top
+ifeq ($(filter $(CHECK_TOP),$(TOP_LEVELS)),)
+$(error CHECK_TOP=$(CHECK_TOP) is none of the top levels: $(TOP_LEVELS))
+endif
 CHECK_STAGE ?= place
-CHECK_DIR   := build/checks
-FLAT_DIR    := build/flat
-CHECK_NETLISTS = $(mca_antenna_DIR)/$(CHECK_STAGE).v $(mca_top_DIR)/$(CHECK_STAGE).v
+top_folder   = $(if $(filter mca_top,$1),,/$1)
+CHECK_DIR   := build/checks$(call top_folder,$(CHECK_TOP))
+FLAT_DIR    := build/flat$(call top_folder,$(CHECK_TOP))
+CHECK_TOP_DIR   = $($(CHECK_TOP)_DIR)
+CHECK_NETLISTS  = $(mca_antenna_DIR)/$(CHECK_STAGE).v $(CHECK_TOP_DIR)/$(CHECK_STAGE).v
+CHECK_MACROS    = $(mca_antenna_MACROS) $($(CHECK_TOP)_MACROS)
 SCAN_PERIOD_NS := 40.0
+
+# A check makes the views it reads unless BUILD_INPUTS is empty. Set so, it reads
+# another build folder as it stands and writes nothing there.
+BUILD_INPUTS ?= yes
+built = $(if $(BUILD_INPUTS),$1)
+
+# The testbenches of the own checks instantiate mca_top. Another top gets a copy with
+# its own module name, $1 the source and $2 the copy.
+top_module = $(if $(filter mca_top,$(CHECK_TOP)),$1,$2)
+rename_top = $(if $(filter-out mca_top,$(CHECK_TOP)),sed 's/^\( *\)mca_top \([a-z_]*\) \(.\)$$/\1$(CHECK_TOP) \2 \3/' $1 > $2; \
+	test $$(grep -c '^ *$(CHECK_TOP) [a-z_]* .$$' $2) -eq 1 || { echo "$1: no single instance of mca_top to rename"; exit 1; };)
+
+# The hand-over margin check follows CHECK_TOP unless HANDOVER_TOP is given.
+HANDOVER_TOP ?= $(CHECK_TOP)
 
 # A check fails on an input that is missing, never passes over it.
 require_files = for file in $1; do test -s $$file || { echo "$2: $$file is missing"; exit 1; }; done
@@ -240,7 +263,7 @@ CHECK_CELL_fast  := fast_1p32V_m40C
 CHECK_MACRO_slow := slow_1p08V_125C
 CHECK_MACRO_fast := fast_1p32V_m55C
 flat_libs = $(PLATFORM)/lib/sg13g2_stdcell_$(CHECK_CELL_$1).lib \
-            $(foreach m,$(mca_antenna_MACROS) $(mca_top_MACROS),$(call view,lib/$m_$(CHECK_MACRO_$1).lib))
+            $(foreach m,$(CHECK_MACROS),$(call view,lib/$m_$(CHECK_MACRO_$1).lib))
 
 # Parasitics are estimated from each level's placement until the back end delivers
 # extracted ones, a SPEF a level and corner.
@@ -277,10 +300,10 @@ endef
 
 # $1 is the mode, $2 the corner and $3 the output folder.
 define flat_session
-	@$(call require_files,$(CHECK_NETLISTS) $(call flat_spef,mca_top,$2) $(call flat_partition_spef,$2) $(FLAT_SDC_$1),flat timing)
-	FLAT_THREADS=$(THREADS) FLAT_MODE=$1 FLAT_CORNER=$2 FLAT_LIBS="$(call flat_libs,$2)" \
-	FLAT_PARTITION_NETLIST=$(mca_antenna_DIR)/$(CHECK_STAGE).v FLAT_TOP_NETLIST=$(mca_top_DIR)/$(CHECK_STAGE).v \
-	FLAT_SDC=$(FLAT_SDC_$1) FLAT_TOP_SPEF=$(call flat_spef,mca_top,$2) \
+	@$(call require_files,$(CHECK_NETLISTS) $(call flat_spef,$(CHECK_TOP),$2) $(call flat_partition_spef,$2) $(FLAT_SDC_$1),flat timing)
+	FLAT_THREADS=$(THREADS) FLAT_MODE=$1 FLAT_CORNER=$2 FLAT_LIBS="$(call flat_libs,$2)" FLAT_TOP=$(CHECK_TOP) \
+	FLAT_PARTITION_NETLIST=$(mca_antenna_DIR)/$(CHECK_STAGE).v FLAT_TOP_NETLIST=$(CHECK_TOP_DIR)/$(CHECK_STAGE).v \
+	FLAT_SDC=$(FLAT_SDC_$1) FLAT_TOP_SPEF=$(call flat_spef,$(CHECK_TOP),$2) \
 	$(if $(filter edges,$1),FLAT_NEIGHBOUR_NS=$(NEIGHBOUR_LATENCY_$2)) $(if $(FLAT_PERIOD_NS),FLAT_PERIOD_NS=$(FLAT_PERIOD_NS)) \
 	FLAT_PARTITION_SPEF=$(call flat_partition_spef,$2) FLAT_REPORT=$3/$1_$2.rpt \
 	  $(CHECK_TIMER) flow/checks/flat_timing.tcl > $3/$1_$2.log 2>&1 \
@@ -293,7 +316,7 @@ endef
 define flat_timing
 	@rm -rf $1
 	@mkdir -p $1
-	$(if $(filter place,$(CHECK_STAGE)),$(foreach level,mca_antenna mca_top,$(call flat_estimate,$(level))))
+	$(if $(filter place,$(CHECK_STAGE)),$(foreach level,mca_antenna $(CHECK_TOP),$(call flat_estimate,$(level))))
 	$(foreach mode,$(FLAT_MODES) edges,$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner),$1)))
 	python3 flow/checks/flat_report.py --budgets $(FLAT_BUDGETS) --reports $1 \
 	  --parasitics "$(FLAT_PARASITICS)" --rst $1/flat_timing.rst --csv $1/flat_timing.csv \
@@ -346,25 +369,27 @@ check-flat-fault:
 # flat figure, for the reasons that the own checks' notes give.
 VIEWS_CHECK_DIR  ?= $(CHECK_DIR)/block_views
 VIEWS_TOLERANCE  := 0.2
-BLOCK_VIEWS      ?= $(mca_top_VIEW_DIR)
+BLOCK_VIEWS      ?= $($(CHECK_TOP)_VIEW_DIR)
 VIEWS_FLAT_TABLE ?= $(FLAT_DIR)/final/flat_timing.csv
 VIEWS_PERIOD_NS  ?=
+VIEWS_WRAPPER     = $(call top_module,flow/checks/block_views_wrapper.v,$(VIEWS_CHECK_DIR)/wrapper.v)
 
 # $1 is the folder of the views, $2 the corner and $3 the output folder.
 define views_session
 	VIEWS_THREADS=$(THREADS) VIEWS_CORNER=$2 VIEWS_NEIGHBOUR_NS=$(NEIGHBOUR_LATENCY_$2) \
 	$(if $(VIEWS_PERIOD_NS),VIEWS_PERIOD_NS=$(VIEWS_PERIOD_NS)) \
-	VIEWS_LIBS="$(PLATFORM)/lib/sg13g2_stdcell_$(CHECK_CELL_$2).lib $1/mca_top_$2.lib" \
-	VIEWS_WRAPPER=flow/checks/block_views_wrapper.v VIEWS_SDC=flow/checks/block_views.sdc VIEWS_REPORT=$3/$2.rpt \
+	VIEWS_LIBS="$(PLATFORM)/lib/sg13g2_stdcell_$(CHECK_CELL_$2).lib $1/$(CHECK_TOP)_$2.lib" \
+	VIEWS_WRAPPER=$(VIEWS_WRAPPER) VIEWS_SDC=flow/checks/block_views.sdc VIEWS_REPORT=$3/$2.rpt \
 	  $(CHECK_TIMER) flow/checks/block_views.tcl > $3/$2.log 2>&1 || { tail -20 $3/$2.log; exit 1; }
 	@if grep -E '$(PNR_UNMATCHED)' $3/$2.log; then echo "block views: a constraint matches nothing"; exit 1; fi
 
 endef
 
-check-block-views: $(if $(filter $(mca_top_VIEW_DIR),$(BLOCK_VIEWS)),views-mca_top)
-	@$(call require_files,$(foreach c,$(FLAT_CORNERS),$(BLOCK_VIEWS)/mca_top_$c.lib) $(VIEWS_FLAT_TABLE),block views)
+check-block-views: $(if $(filter $($(CHECK_TOP)_VIEW_DIR),$(BLOCK_VIEWS)),$(call built,views-$(CHECK_TOP)))
+	@$(call require_files,$(foreach c,$(FLAT_CORNERS),$(BLOCK_VIEWS)/$(CHECK_TOP)_$c.lib) $(VIEWS_FLAT_TABLE),block views)
 	@rm -rf $(VIEWS_CHECK_DIR)
 	@mkdir -p $(VIEWS_CHECK_DIR)
+	@$(call rename_top,flow/checks/block_views_wrapper.v,$(VIEWS_CHECK_DIR)/wrapper.v)
 	$(foreach corner,$(FLAT_CORNERS),$(call views_session,$(BLOCK_VIEWS),$(corner),$(VIEWS_CHECK_DIR)))
 	python3 flow/checks/block_views.py --reports $(VIEWS_CHECK_DIR) --flat $(VIEWS_FLAT_TABLE) \
 	  --tolerance $(VIEWS_TOLERANCE) --period $(or $(VIEWS_PERIOD_NS),$(CLK_PERIOD_NS)) \
@@ -388,11 +413,11 @@ check-slower-grade:
 # The slow view with the setup arc of res_ready raised by 1 ns must fail the east edge
 # at setup, slow corner, and nothing else.
 VIEWS_FAULT_DIR := $(CHECK_DIR)/block_views_fault
-check-block-views-fault: views-mca_top
+check-block-views-fault: $(call built,views-$(CHECK_TOP))
 	@rm -rf $(VIEWS_FAULT_DIR)
 	@mkdir -p $(VIEWS_FAULT_DIR)/views
-	cp $(mca_top_VIEW_DIR)/mca_top_fast.lib $(VIEWS_FAULT_DIR)/views/
-	python3 tests/cases/block_views/raise_arc.py $(mca_top_VIEW_DIR)/mca_top_slow.lib $(VIEWS_FAULT_DIR)/views/mca_top_slow.lib \
+	cp $($(CHECK_TOP)_VIEW_DIR)/$(CHECK_TOP)_fast.lib $(VIEWS_FAULT_DIR)/views/
+	python3 tests/cases/block_views/raise_arc.py $($(CHECK_TOP)_VIEW_DIR)/$(CHECK_TOP)_slow.lib $(VIEWS_FAULT_DIR)/views/$(CHECK_TOP)_slow.lib \
 	  --pin res_ready --timing-type setup_rising --by 1.0
 	@if $(MAKE) --no-print-directory check-block-views BLOCK_VIEWS=$(VIEWS_FAULT_DIR)/views \
 	  VIEWS_CHECK_DIR=$(VIEWS_FAULT_DIR)/check > $(VIEWS_FAULT_DIR)/check.log 2>&1; then \
@@ -403,6 +428,51 @@ check-block-views-fault: views-mca_top
 	@echo "the raised arc was caught on the east edge"
 
 .PHONY: check-block-views check-block-views-slower-grade check-slower-grade check-block-views-fault
+
+# FLOORPLAN AND VIEW ARCS OF ANOTHER TOP
+# check-floorplan and check-view-arcs-fault read mca_top. Each other top has both as
+# targets of its own, on its own placement with its own settings and on its own views,
+# with the same bad inputs.
+define other_top_checks
+$1_CHECK_DIR := build/checks$$(call top_folder,$1)
+$1_FLOORPLAN_CHECK = $$(if $$($1_SETTINGS),FLOW_SETTINGS=$$($1_SETTINGS)) $$(call check_level,$1,place,$$($1_DIR)/place.odb,$$1)
+
+check-floorplan-$1: $$(call built,place-$1)
+	@$$(call require_files,$$($1_DIR)/place.odb,floorplan check)
+	@mkdir -p $$($1_CHECK_DIR)/floorplan
+	@status=0; $$(call $1_FLOORPLAN_CHECK,) > $$($1_CHECK_DIR)/floorplan/check_top.log 2>&1 || status=1; \
+	grep -hE '^(PASS|FAIL|fill) |passed,|rror' $$($1_CHECK_DIR)/floorplan/check_top.log; \
+	exit $$$$status
+
+check-floorplan-fault-$1: $$(call built,place-$1)
+	@$$(call require_files,$$($1_DIR)/place.odb,floorplan check)
+	@mkdir -p $$($1_CHECK_DIR)/floorplan
+	@if $$(call $1_FLOORPLAN_CHECK,$$(CHECK_FAULT_CASE)) > $$($1_CHECK_DIR)/floorplan/check_fault.log 2>&1; then \
+	  echo "the check passed the spoiled floorplan of $$(CHECK_FAULT_CASE)"; exit 1; fi
+	@grep -q '^FAIL $1:orientation/u_ant2 ' $$($1_CHECK_DIR)/floorplan/check_fault.log \
+	  && grep -q '^FAIL $1:channel/u_ant3 ' $$($1_CHECK_DIR)/floorplan/check_fault.log \
+	  && grep -q '^FAIL $1:scan_spares ' $$($1_CHECK_DIR)/floorplan/check_fault.log \
+	  || { echo "the check failed, but not on the spoiled items:"; grep -E '^FAIL|rror' $$($1_CHECK_DIR)/floorplan/check_fault.log; exit 1; }
+	@grep -E '^FAIL' $$($1_CHECK_DIR)/floorplan/check_fault.log
+	@echo "the spoiled floorplan was caught"
+
+check-view-arcs-fault-$1: $$(call built,views-$1)
+	@rm -rf $$($1_CHECK_DIR)/view_arcs_fault
+	@mkdir -p $$($1_CHECK_DIR)/view_arcs_fault
+	cp $$($1_VIEW_DIR)/$1_slow.lib $$($1_VIEW_DIR)/$1_typ.lib $$($1_CHECK_DIR)/view_arcs_fault/
+	cp $$($1_VIEW_DIR)/$1_slow.lib $$($1_CHECK_DIR)/view_arcs_fault/$1_fast.lib
+	@if python3 flow/mca_top/view_arcs.py --design $1 --views $$($1_CHECK_DIR)/view_arcs_fault \
+	  --report $$($1_CHECK_DIR)/view_arcs_fault/arcs.rpt > $$($1_CHECK_DIR)/view_arcs_fault/arcs.log 2>&1; then \
+	  echo "the view arcs passed a fast view with the slow delays"; exit 1; fi
+	@grep -q '^FAIL clock tree, latest sink: ' $$($1_CHECK_DIR)/view_arcs_fault/arcs.log \
+	  && grep -q '^FAIL res_valid clock-to-output, late: ' $$($1_CHECK_DIR)/view_arcs_fault/arcs.log \
+	  || { echo "the view arcs failed, but not on the corner order:"; cat $$($1_CHECK_DIR)/view_arcs_fault/arcs.log; exit 1; }
+	@grep '^FAIL' $$($1_CHECK_DIR)/view_arcs_fault/arcs.log
+	@echo "the fast view with the slow delays was caught"
+
+.PHONY: check-floorplan-$1 check-floorplan-fault-$1 check-view-arcs-fault-$1
+endef
+$(foreach top,$(filter-out mca_top,$(TOP_LEVELS)),$(eval $(call other_top_checks,$(top))))
 
 # PARTITION PORT SLACK
 # The routed partition alone against a constraint set of its own, one corner a session:
@@ -432,9 +502,9 @@ SLEW_SDCS_func       ?= constraints/mca_top.func.sdc constraints/mca_antenna.fun
 SLEW_SDCS_scan_shift ?= constraints/mca_top.scan_shift.sdc constraints/mca_antenna.scan_shift.sdc
 
 define slew_session
-	FLAT_THREADS=$(THREADS) FLAT_MODE=$1 FLAT_CORNER=$2 FLAT_LIBS="$(call flat_libs,$2)" \
-	FLAT_PARTITION_NETLIST=$(mca_antenna_DIR)/$(CHECK_STAGE).v FLAT_TOP_NETLIST=$(mca_top_DIR)/$(CHECK_STAGE).v \
-	FLAT_SDC=$(FLAT_SDC_$1) FLAT_TOP_SPEF=$(call flat_spef,mca_top,$2) \
+	FLAT_THREADS=$(THREADS) FLAT_MODE=$1 FLAT_CORNER=$2 FLAT_LIBS="$(call flat_libs,$2)" FLAT_TOP=$(CHECK_TOP) \
+	FLAT_PARTITION_NETLIST=$(mca_antenna_DIR)/$(CHECK_STAGE).v FLAT_TOP_NETLIST=$(CHECK_TOP_DIR)/$(CHECK_STAGE).v \
+	FLAT_SDC=$(FLAT_SDC_$1) FLAT_TOP_SPEF=$(call flat_spef,$(CHECK_TOP),$2) \
 	FLAT_PARTITION_SPEF=$(call flat_spef,mca_antenna,$2) SLEW_SDCS="$(SLEW_SDCS_$1)" \
 	SLEW_REPORT=$(SLEW_DIR)/$1_$2.rpt $(CHECK_TIMER) flow/checks/clock_slew.tcl > $(SLEW_DIR)/$1_$2.log 2>&1 \
 	  || { tail -20 $(SLEW_DIR)/$1_$2.log; exit 1; }
@@ -459,7 +529,7 @@ check-clock-slew:
 
 clock-slew-sessions:
 	@$(call require_files,$(CHECK_NETLISTS),clock slew)
-	$(if $(filter place,$(CHECK_STAGE)),$(foreach level,mca_antenna mca_top,$(call flat_estimate,$(level))))
+	$(if $(filter place,$(CHECK_STAGE)),$(foreach level,mca_antenna $(CHECK_TOP),$(call flat_estimate,$(level))))
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call slew_session,$(mode),$(corner))))
 	@status=0; \
 	for report in $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(SLEW_DIR)/$(mode)_$(corner).rpt)); do \
@@ -492,13 +562,15 @@ SCAN_DIR := $(CHECK_DIR)/scan
 SCAN_MODELS := +define+FUNCTIONAL \
   $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(SRAM_VIEWS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-  $(foreach m,$(mca_antenna_MACROS) $(mca_top_MACROS),$(SRAM_VIEWS)/verilog/$m.v) \
+  $(foreach m,$(CHECK_MACROS),$(SRAM_VIEWS)/verilog/$m.v) \
   -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 
 # $1 is the folder, $2 the partition netlist simulated and $3 the lengths file.
 scan_shift = mkdir -p $1; \
-	printf '%s\n' $(SCAN_MODELS) $2 $(mca_top_DIR)/$(CHECK_STAGE).v tests/checks/scan_shift_tb.sv > $1/files.f; \
+	$(call rename_top,tests/checks/scan_shift_tb.sv,$1/scan_shift_tb.sv) \
+	printf '%s\n' $(SCAN_MODELS) $2 $(CHECK_TOP_DIR)/$(CHECK_STAGE).v \
+	  $(call top_module,tests/checks/scan_shift_tb.sv,$1/scan_shift_tb.sv) > $1/files.f; \
 	period=$$(awk '$$1 == "create_clock" && / -name clk / { for (i = 1; i < NF; i++) if ($$i == "-period") print $$(i + 1) }' \
 	  constraints/mca_top.scan_shift.sdc); \
 	ring=$$(awk '$$1 == "create_clock" && / -name ring_clk / { for (i = 1; i < NF; i++) if ($$i == "-period") print $$(i + 1) }' \
@@ -514,7 +586,7 @@ scan_shift = mkdir -p $1; \
 check-scan:
 	@$(call require_files,$(CHECK_NETLISTS) constraints/mca_top.scan_shift.sdc,scan shift)
 	@mkdir -p $(SCAN_DIR)
-	python3 flow/checks/scan_chains.py --top-netlist $(mca_top_DIR)/$(CHECK_STAGE).v \
+	python3 flow/checks/scan_chains.py --top-netlist $(CHECK_TOP_DIR)/$(CHECK_STAGE).v --top $(CHECK_TOP) \
 	  --partition-netlist $(mca_antenna_DIR)/$(CHECK_STAGE).v --out $(SCAN_DIR)/lengths.txt
 	@$(call scan_shift,$(SCAN_DIR),$(mca_antenna_DIR)/$(CHECK_STAGE).v,$(SCAN_DIR)/lengths.txt)
 
@@ -834,17 +906,19 @@ check-mutant-proofs-fault:
 .PHONY: check-mutant-proofs check-mutant-proofs-fault
 
 # TOPMETAL2 SPACING
-# On the top's GDS once it exists, and until then on the generated good case.
+# On the top's GDS once it exists, and until then on the generated good case. The final
+# stage has no such excuse.
 TM2_DIR := $(CHECK_DIR)/tm2
-TM2_GDS ?= $(mca_top_DIR)/final.gds
+TM2_GDS ?= $(CHECK_TOP_DIR)/final.gds
 
 $(TM2_DIR)/good.gds $(TM2_DIR)/bad.gds &: tests/cases/tm2_spacing/make_gds.py
 	@mkdir -p $(TM2_DIR)
 	$(PYTHON_EXE) tests/cases/tm2_spacing/make_gds.py $(TM2_DIR)/good.gds $(TM2_DIR)/bad.gds
 
 check-tm2: $(TM2_DIR)/good.gds
+	@$(if $(filter final,$(CHECK_STAGE)),$(call require_files,$(TM2_GDS),TopMetal2 spacing))
 	@if [ -s $(TM2_GDS) ]; then \
-	  $(PYTHON_EXE) flow/checks/tm2_spacing.py $(TM2_GDS) --cell mca_top --report $(TM2_DIR)/top.rpt; \
+	  $(PYTHON_EXE) flow/checks/tm2_spacing.py $(TM2_GDS) --cell $(CHECK_TOP) --report $(TM2_DIR)/top.rpt; \
 	else \
 	  echo "no $(TM2_GDS) yet: checking the generated case"; \
 	  $(PYTHON_EXE) flow/checks/tm2_spacing.py $(TM2_DIR)/good.gds --report $(TM2_DIR)/good.rpt; fi
@@ -864,9 +938,9 @@ DECAP_DIR   := $(CHECK_DIR)/decap
 DECAP_CELLS := sg13g2_decap_8 sg13g2_decap_4
 
 decap-capacitance:
-	@$(call require_files,$(mca_antenna_DIR)/final_cells.rpt $(mca_top_DIR)/final_cells.rpt,decap capacitance)
+	@$(call require_files,$(mca_antenna_DIR)/final_cells.rpt $(CHECK_TOP_DIR)/final_cells.rpt,decap capacitance)
 	python3 flow/checks/decap_capacitance.py --cells $(DECAP_CELLS) --out $(DECAP_DIR) \
-	  --levels mca_antenna=$(mca_antenna_DIR)/final_cells.rpt mca_top=$(mca_top_DIR)/final_cells.rpt
+	  --levels mca_antenna=$(mca_antenna_DIR)/final_cells.rpt $(CHECK_TOP)=$(CHECK_TOP_DIR)/final_cells.rpt
 
 .PHONY: decap-capacitance
 
@@ -874,8 +948,11 @@ decap-capacitance:
 # Every SRAM clock pin must reach the clock port through buffers and inverters alone, at
 # both levels, and so must the clock pin of each partition instance in the top.
 MACRO_CLOCK_DIR     := $(CHECK_DIR)/macro_clocks
-MACRO_CLOCK_LIBERTY  = $(CELL_SLOW) $(call macro_slow,$(mca_antenna_MACROS) $(mca_top_MACROS))
+MACRO_CLOCK_LIBERTY  = $(CELL_SLOW) $(call macro_slow,$(CHECK_MACROS))
 MACRO_CLOCK_FAULT   := u_fft.u_bank_b.u_macro B_CLK
+# The derivative's spoiled top moves the clock pin of its first profile extension.
+MACRO_CLOCK_TOP_FAULT_mca_top_c24 := u_profile.g_bank[0].g_extension.u_extension.u_macro A_CLK
+MACRO_CLOCK_TOP_FAULT = $(MACRO_CLOCK_TOP_FAULT_$(CHECK_TOP))
 
 check-macro-clocks:
 	@$(call require_files,$(CHECK_NETLISTS) $(MACRO_CLOCK_LIBERTY),macro clocks)
@@ -884,7 +961,8 @@ check-macro-clocks:
 	  | tee $(MACRO_CLOCK_DIR)/report.txt
 
 # A copy of the partition netlist with one SRAM clock pin on the GCLK net of a clock gate
-# must fail on that pin alone.
+# must fail on that pin alone. So must a copy of the derivative's top netlist spoiled in
+# the same way, read with the intact partition.
 check-macro-clocks-fault:
 	@$(call require_files,$(mca_antenna_DIR)/$(CHECK_STAGE).v $(MACRO_CLOCK_LIBERTY),macro clocks fault)
 	@mkdir -p $(MACRO_CLOCK_DIR)
@@ -896,6 +974,20 @@ check-macro-clocks-fault:
 	  && test $$(grep -c '^FAIL' $(MACRO_CLOCK_DIR)/fault.log) -eq 1 \
 	  || { echo "the macro clock check failed, but not on $(MACRO_CLOCK_FAULT) alone:"; cat $(MACRO_CLOCK_DIR)/fault.log; exit 1; }
 	@grep -e '^FAIL' -e '^macro clocks:' $(MACRO_CLOCK_DIR)/fault.log
+	$(if $(MACRO_CLOCK_TOP_FAULT),$(call macro_clocks_top_fault))
+
+define macro_clocks_top_fault
+	@$(call require_files,$(CHECK_NETLISTS),macro clocks fault)
+	python3 tests/cases/macro_clocks/gate_pin.py $(CHECK_TOP_DIR)/$(CHECK_STAGE).v $(MACRO_CLOCK_DIR)/gated_top.v \
+	  $(MACRO_CLOCK_TOP_FAULT)
+	@if python3 flow/checks/macro_clocks.py $(mca_antenna_DIR)/$(CHECK_STAGE).v $(MACRO_CLOCK_DIR)/gated_top.v \
+	  --liberty $(MACRO_CLOCK_LIBERTY) > $(MACRO_CLOCK_DIR)/fault_top.log 2>&1; then \
+	  echo "the macro clock check passed an SRAM of the top on a gated clock"; exit 1; fi
+	@grep -qF 'FAIL macro $(CHECK_TOP) $(MACRO_CLOCK_TOP_FAULT): met clock gate ' $(MACRO_CLOCK_DIR)/fault_top.log \
+	  && test $$(grep -c '^FAIL' $(MACRO_CLOCK_DIR)/fault_top.log) -eq 1 \
+	  || { echo "the macro clock check failed, but not on $(MACRO_CLOCK_TOP_FAULT) alone:"; cat $(MACRO_CLOCK_DIR)/fault_top.log; exit 1; }
+	@grep -e '^FAIL' -e '^macro clocks:' $(MACRO_CLOCK_DIR)/fault_top.log
+endef
 
 .PHONY: check-macro-clocks check-macro-clocks-fault
 
@@ -936,7 +1028,7 @@ check-gds-digest-fault:
 # configurations because JSON can't read it, the others because they must read it. A
 # design configuration with clk 1 ns slower must fail.
 PERIOD_DIR    := $(CHECK_DIR)/period
-PERIOD_PLACES  = --definition $(PERIOD_DEFINITION) --json $1 designs/mca_antenna.json \
+PERIOD_PLACES  = --definition $(PERIOD_DEFINITION) --json $1 designs/mca_antenna.json designs/mca_top_c24.json \
                  --sdc constraints/mca_antenna.func.sdc constraints/first_budget/mca_antenna.func.sdc \
                        constraints/mca_top.func.sdc flow/checks/block_views.sdc \
                  --makefile Makefile
@@ -963,6 +1055,8 @@ check-period-fault:
 # spoiled input.
 CHECKS_QUICK := check-scan check-reset-state check-mask-loop check-tm2 check-clock-slew check-mutant-proofs \
                 check-macro-clocks check-period check-handover-resets
+CHECKS_ROUTED := check-flat check-block-views check-slower-grade check-handoff-sdc check-handover-margin \
+                 equiv-mca_top check-weak-bound check-gds-digest
 CHECKS_FAULT := check-scan-fault check-reset-state-fault check-mask-loop-fault check-tm2-fault \
                 check-clock-slew-fault check-flat-fault check-view-arcs-fault check-block-views-fault \
                 check-handoff-sdc-fault check-mutant-proofs-fault check-macro-clocks-fault check-period-fault \
@@ -973,13 +1067,24 @@ CHECKS_ROUTED_FAULT := check-flat-fault check-view-arcs-fault check-block-views-
                        check-handover-margin-fault check-handover-margin-reset-fault equiv-mca_top-fault \
                        check-gds-digest-fault
 
-checks-quick: $(if $(filter place,$(CHECK_STAGE)),place-mca_antenna place-mca_top)
+# Another top runs the checks that read its netlist or layout. The RTL checks, the
+# partition's hand-off constraints, the generated TopMetal2 case, the released GDS and
+# the metal-only change of mca_top are checked once, with mca_top.
+ifneq ($(CHECK_TOP),mca_top)
+CHECKS_QUICK  := check-scan check-tm2 check-clock-slew check-macro-clocks check-floorplan-$(CHECK_TOP)
+CHECKS_ROUTED := check-flat check-block-views check-slower-grade check-handoff-sdc check-handover-margin
+CHECKS_ROUTED_FAULT := check-flat-fault check-view-arcs-fault-$(CHECK_TOP) check-block-views-fault \
+                       check-handover-margin-fault check-handover-margin-reset-fault
+CHECKS_FAULT  := check-scan-fault check-clock-slew-fault check-macro-clocks-fault \
+                 check-floorplan-fault-$(CHECK_TOP) $(CHECKS_ROUTED_FAULT)
+endif
+
+checks-quick: $(if $(filter place,$(CHECK_STAGE)),$(call built,place-mca_antenna place-$(CHECK_TOP)))
 	@status=0; for check in $(CHECKS_QUICK) $(filter-out $(CHECKS_ROUTED_FAULT),$(CHECKS_FAULT)); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 checks:
-	@status=0; for check in $(CHECKS_QUICK) check-flat check-block-views check-slower-grade check-handoff-sdc \
-	  check-handover-margin equiv-mca_top check-weak-bound check-gds-digest $(CHECKS_FAULT); do \
+	@status=0; for check in $(CHECKS_QUICK) $(CHECKS_ROUTED) $(CHECKS_FAULT); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 
@@ -1040,7 +1145,9 @@ SDC_TREE        := $(strip $(if $(filter unknown,$(SDC_COMMIT)),not a git checko
                      $(if $(shell git status --porcelain),with uncommitted changes,clean)))
 HANDOFF_PARTITION_SDCS := mca_antenna.func mca_antenna.scan_shift \
                           first_budget/mca_antenna.func first_budget/mca_antenna.scan_shift
-HANDOFF_SDCS    := mca_top.func mca_top.scan_shift $(HANDOFF_PARTITION_SDCS)
+handoff_top_sdcs = $1.func $1.scan_shift
+# CHECK_TOP's copies, and the partition's beside mca_top's.
+HANDOFF_SDCS    := $(call handoff_top_sdcs,$(CHECK_TOP)) $(if $(filter mca_top,$(CHECK_TOP)),$(HANDOFF_PARTITION_SDCS))
 HANDOFF_SDCS    += $(addprefix $(SLOWER_GRADE)/,$(HANDOFF_SDCS))
 HANDOFF_SDC_FILES := $(foreach sdc,$(HANDOFF_SDCS),$(HANDOFF_SDC_DIR)/$(sdc).sdc)
 RESOLVE_INPUTS   = flow/handoff/resolve_sdc.tcl flow/common/setup.tcl $(SDC_HELPER) $(PERIOD_DEFINITION)
@@ -1049,7 +1156,7 @@ RESOLVE_INPUTS   = flow/handoff/resolve_sdc.tcl flow/common/setup.tcl $(SDC_HELP
 # settings.
 define resolve_session
 	@mkdir -p $2
-	$3 FLOW_THREADS=$(THREADS) RESOLVE_TIMING=flow/$1/timing.tcl RESOLVE_DB=$($1_DIR)/final.odb \
+	$3 FLOW_THREADS=$(THREADS) RESOLVE_TIMING=$($1_FLOW_DIR)/timing.tcl RESOLVE_DB=$($1_DIR)/final.odb \
 	RESOLVE_SPEF=$($1_DIR)/final RESOLVE_HELPER=$(SDC_HELPER) RESOLVE_SESSION=$2 \
 	RESOLVE_COMMIT=$(SDC_COMMIT) RESOLVE_TREE="$(SDC_TREE)" \
 	  $(PNR_RUN) flow/handoff/resolve_sdc.tcl > $2/resolve.log 2>&1 \
@@ -1058,15 +1165,15 @@ define resolve_session
 	@grep '^resolved ' $2/resolve.log
 endef
 
-# The top's two modes are resolved in one session. $1 is the folder of a speed grade's
-# copies with its slash and $2 its period, both empty for the period's definition.
+# A top's two modes are resolved in one session. $1 is the top, $2 the folder of a speed
+# grade's copies with its slash and $3 its period, both empty for the period's definition.
 define resolve_top
-$(HANDOFF_SDC_DIR)/$1mca_top.stamp: FORCE
-	$$(call stamp,$$@,$(mca_top_DIR)/final.odb $(foreach c,slow typ fast,$(mca_top_DIR)/final_$c.spef) constraints/mca_top.*.sdc \
-	  $$(RESOLVE_INPUTS) $$(mca_top_BACKEND_INPUTS),"$$(PNR_VERSION)" $$(SDC_COMMIT) "$$(SDC_TREE)" $2)
-$(HANDOFF_SDC_DIR)/$1mca_top.func.sdc $(HANDOFF_SDC_DIR)/$1mca_top.scan_shift.sdc &: $(HANDOFF_SDC_DIR)/$1mca_top.stamp
-	$$(call resolve_session,mca_top,$(HANDOFF_SDC_DIR)/session/$1mca_top,$$(mca_top_BACKEND_ENV) $(if $2,RESOLVE_PERIOD_NS=$2) \
-	  RESOLVE_OUT=$(HANDOFF_SDC_DIR)/$1mca_top.func.sdc RESOLVE_SHIFT_OUT=$(HANDOFF_SDC_DIR)/$1mca_top.scan_shift.sdc)
+$(HANDOFF_SDC_DIR)/$2$1.stamp: FORCE
+	$$(call stamp,$$@,$($1_DIR)/final.odb $(foreach c,slow typ fast,$($1_DIR)/final_$c.spef) constraints/mca_top.*.sdc \
+	  $$(RESOLVE_INPUTS) $$($1_BACKEND_INPUTS),"$$(PNR_VERSION)" $$(SDC_COMMIT) "$$(SDC_TREE)" $3)
+$(HANDOFF_SDC_DIR)/$2$1.func.sdc $(HANDOFF_SDC_DIR)/$2$1.scan_shift.sdc &: $(HANDOFF_SDC_DIR)/$2$1.stamp
+	$$(call resolve_session,$1,$(HANDOFF_SDC_DIR)/session/$2$1,$$($1_BACKEND_ENV) $(if $3,RESOLVE_PERIOD_NS=$3) \
+	  RESOLVE_OUT=$(HANDOFF_SDC_DIR)/$2$1.func.sdc RESOLVE_SHIFT_OUT=$(HANDOFF_SDC_DIR)/$2$1.scan_shift.sdc)
 endef
 
 # The partition's flow times one constraint set at a time, so each SDC has a session.
@@ -1080,8 +1187,9 @@ $(HANDOFF_SDC_DIR)/$1.sdc: $(HANDOFF_SDC_DIR)/$1.stamp
 	  FLOW_SDC=$2 $(if $3,RESOLVE_PERIOD_NS=$3) RESOLVE_OUT=$$@)
 endef
 
-$(eval $(call resolve_top,,))
-$(eval $(call resolve_top,$(SLOWER_GRADE)/,$(SLOWER_GRADE_PERIOD_NS)))
+$(foreach top,$(TOP_LEVELS),\
+  $(eval $(call resolve_top,$(top),,))\
+  $(eval $(call resolve_top,$(top),$(SLOWER_GRADE)/,$(SLOWER_GRADE_PERIOD_NS))))
 $(foreach sdc,$(HANDOFF_PARTITION_SDCS),\
   $(eval $(call resolve_partition,$(sdc),constraints/$(sdc).sdc,))\
   $(eval $(call resolve_partition,$(SLOWER_GRADE)/$(sdc),constraints/$(sdc).sdc,$(SLOWER_GRADE_PERIOD_NS))))
@@ -1095,20 +1203,22 @@ handoff-sdc: $(HANDOFF_SDC_FILES)
 # every figure must agree to the last reported digit. The slower grade's cases read
 # both at its period.
 SDC_CHECK_DIR := $(CHECK_DIR)/handoff_sdc
-$(foreach sdc,$(HANDOFF_SDCS),$(eval HANDOFF_SDC_$(sdc) ?= $(HANDOFF_SDC_DIR)/$(sdc).sdc))
-SDC_PARTITION_CASES := $(HANDOFF_PARTITION_SDCS)
-SDC_CASES := mca_top $(SDC_PARTITION_CASES)
+HANDOFF_SDC_NAMES := $(foreach top,$(TOP_LEVELS),$(call handoff_top_sdcs,$(top))) $(HANDOFF_PARTITION_SDCS)
+$(foreach sdc,$(HANDOFF_SDC_NAMES) $(addprefix $(SLOWER_GRADE)/,$(HANDOFF_SDC_NAMES)),\
+  $(eval HANDOFF_SDC_$(sdc) ?= $(HANDOFF_SDC_DIR)/$(sdc).sdc))
+SDC_PARTITION_CASES := $(if $(filter mca_top,$(CHECK_TOP)),$(HANDOFF_PARTITION_SDCS))
+SDC_CASES := $(CHECK_TOP) $(SDC_PARTITION_CASES)
 SDC_CASES += $(addprefix $(SLOWER_GRADE)/,$(SDC_CASES))
 
-# $1 is the folder of a speed grade's copies with its slash and $2 its period, both
-# empty for the period's definition.
+# $1 is the top, $2 the folder of a speed grade's copies with its slash and $3 its
+# period, both empty for the period's definition.
 define sdc_top_case
-SDC_LEVEL_$1mca_top  := mca_top
-SDC_MODE_$1mca_top   := func
-SDC_PERIOD_$1mca_top := $2
-SDC_FLOW_$1mca_top   := FLOW_SDC=constraints/mca_top.func.sdc FLOW_SHIFT_SDC=constraints/mca_top.scan_shift.sdc
-SDC_HANDOFF_$1mca_top = FLOW_SDC=$$(HANDOFF_SDC_$1mca_top.func) FLOW_SHIFT_SDC=$$(HANDOFF_SDC_$1mca_top.scan_shift)
-SDC_FILES_$1mca_top   = $$(HANDOFF_SDC_$1mca_top.func) $$(HANDOFF_SDC_$1mca_top.scan_shift)
+SDC_LEVEL_$2$1  := $1
+SDC_MODE_$2$1   := func
+SDC_PERIOD_$2$1 := $3
+SDC_FLOW_$2$1   := FLOW_SDC=$($1_SDC) FLOW_SHIFT_SDC=constraints/mca_top.scan_shift.sdc
+SDC_HANDOFF_$2$1 = FLOW_SDC=$$(HANDOFF_SDC_$2$1.func) FLOW_SHIFT_SDC=$$(HANDOFF_SDC_$2$1.scan_shift)
+SDC_FILES_$2$1   = $$(HANDOFF_SDC_$2$1.func) $$(HANDOFF_SDC_$2$1.scan_shift)
 endef
 
 # $3 is the partition's SDC under constraints, without its suffix.
@@ -1121,8 +1231,9 @@ SDC_HANDOFF_$1$3 = FLOW_SDC=$$(HANDOFF_SDC_$1$3)
 SDC_FILES_$1$3   = $$(HANDOFF_SDC_$1$3)
 endef
 
-$(eval $(call sdc_top_case,,))
-$(eval $(call sdc_top_case,$(SLOWER_GRADE)/,$(SLOWER_GRADE_PERIOD_NS)))
+$(foreach top,$(TOP_LEVELS),\
+  $(eval $(call sdc_top_case,$(top),,))\
+  $(eval $(call sdc_top_case,$(top),$(SLOWER_GRADE)/,$(SLOWER_GRADE_PERIOD_NS))))
 $(foreach case,$(SDC_PARTITION_CASES),\
   $(eval $(call sdc_partition_case,,,$(case)))\
   $(eval $(call sdc_partition_case,$(SLOWER_GRADE)/,$(SLOWER_GRADE_PERIOD_NS),$(case))))
@@ -1131,7 +1242,7 @@ $(foreach case,$(SDC_PARTITION_CASES),\
 define sdc_check_session
 	$($(SDC_LEVEL_$1)_BACKEND_ENV) FLOW_THREADS=$(THREADS) $(if $(filter flow,$2),$(SDC_FLOW_$1),$(SDC_HANDOFF_$1)) \
 	$(if $(SDC_PERIOD_$1),SDC_PERIOD_NS=$(SDC_PERIOD_$1)) \
-	SDC_TIMING=flow/$(SDC_LEVEL_$1)/timing.tcl SDC_DB=$($(SDC_LEVEL_$1)_DIR)/final.odb \
+	SDC_TIMING=$($(SDC_LEVEL_$1)_FLOW_DIR)/timing.tcl SDC_DB=$($(SDC_LEVEL_$1)_DIR)/final.odb \
 	SDC_SPEF=$($(SDC_LEVEL_$1)_DIR)/final SDC_MODE=$(SDC_MODE_$1) SDC_REPORT=$(SDC_CHECK_DIR)/$1.$2.rpt \
 	  $(CHECK_TIMER) flow/checks/sdc_timing.tcl > $(SDC_CHECK_DIR)/$1.$2.log 2>&1 \
 	  || { tail -20 $(SDC_CHECK_DIR)/$1.$2.log; exit 1; }
@@ -1140,7 +1251,7 @@ define sdc_check_session
 endef
 
 check-handoff-sdc:
-	@$(call require_files,$(foreach level,mca_top mca_antenna,$($(level)_DIR)/final.odb \
+	@$(call require_files,$(foreach level,$(CHECK_TOP) $(if $(SDC_PARTITION_CASES),mca_antenna),$($(level)_DIR)/final.odb \
 	  $(foreach c,slow typ fast,$($(level)_DIR)/final_$c.spef)) constraints/*.sdc constraints/first_budget/*.sdc,hand-off SDC)
 	@$(MAKE) --no-print-directory $(foreach case,$(SDC_CASES),$(SDC_FILES_$(case)))
 	@rm -rf $(SDC_CHECK_DIR)
@@ -1253,15 +1364,16 @@ pictures: doc/images/mca_antenna.png doc/images/mca_top.png
 # POWER BREAKDOWN
 # Each level's sign-off power by unit, SRAM port and clock tree, from the sign-off run,
 # final netlist and DEF under POWER_BUILD, which may be another build folder. The
-# partition's own Liberty view gives the top its instances' pins.
+# partition's own Liberty view gives the top its instances' pins. The top is CHECK_TOP.
 POWER_BUILD   ?= build
-POWER_DIR     ?= build/power
-POWER_LIBERTY  = $(CELL_SLOW) $(call macro_slow,$(mca_antenna_MACROS) $(mca_top_MACROS)) \
+POWER_DIR     ?= build/power$(call top_folder,$(CHECK_TOP))
+POWER_LIBERTY  = $(CELL_SLOW) $(call macro_slow,$(CHECK_MACROS)) \
                  $(POWER_BUILD)/mca_antenna/abstract/mca_antenna_slow.lib
 
 power-breakdown:
 	@$(call require_files,$(POWER_LIBERTY),power breakdown)
-	python3 flow/checks/power_breakdown.py --build $(POWER_BUILD) --out $(POWER_DIR) --liberty $(POWER_LIBERTY)
+	python3 flow/checks/power_breakdown.py --build $(POWER_BUILD) --levels mca_antenna $(CHECK_TOP) --out $(POWER_DIR) \
+	  --liberty $(POWER_LIBERTY)
 
 # The partition's power report cut off in the middle of a line must fail.
 POWER_FAULT_DIR := $(CHECK_DIR)/power_fault

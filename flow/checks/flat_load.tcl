@@ -11,7 +11,7 @@ foreach lib $::env(FLAT_LIBS) {
 }
 read_verilog $::env(FLAT_PARTITION_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
-link_design -hier mca_top
+link_design -hier $::env(FLAT_TOP)
 
 # CLOCK TREE
 # A tree is taken as built when no clock pin hangs on a clock port's own net or on a

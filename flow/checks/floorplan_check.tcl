@@ -2,6 +2,7 @@ source [file dirname [info script]]/../mca_top/settings.tcl
 
 set level $::env(CHECK_LEVEL)
 set stage $::env(CHECK_STAGE)
+set top [expr {$level ne "mca_antenna"}]
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -32,12 +33,15 @@ set partitions {}
 set srams {}
 set macro_area 0.0
 set cell_area 0.0
+set cells {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {![$master isBlock]} {
         if {![string match sg13g2_fill* [$master getName]] && ![string match sg13g2_decap* [$master getName]]} {
             set cell_area [expr {$cell_area + $area}]
+            set box [$inst getBBox]
+            lappend cells [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $area]
         }
         continue
     }
@@ -67,7 +71,7 @@ if {$stage eq "floorplan"} {
 }
 
 # PARTITIONS
-if {$level eq "mca_top"} {
+if {$top} {
     set masters [lsort -unique [lmap inst $partitions { [$inst getMaster] getName }]]
     verdict partitions [expr {[llength $partitions] == 4 && [llength $masters] == 1}] \
         "[llength $partitions] instances of $masters"
@@ -89,6 +93,41 @@ if {$level eq "mca_top"} {
         set gap [um [expr {[$upper yMin] - [$lower yMax]}]]
         verdict channel/[lindex $column $i 0] [expr {$gap > 0 && $gap <= $channel_most}] \
             [format "%.2f um, at most %.0f" $gap $channel_most]
+    }
+
+    # FILL
+    # Cells by their centre and SRAMs over the column east of the partitions and over
+    # each channel, for the sizing of the floorplan. These lines are not judged.
+    proc area_within {x0 y0 x1 y1} {
+        set sum 0.0
+        foreach cell $::cells {
+            lassign $cell x y area
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                set sum [expr {$sum + $area}]
+            }
+        }
+        return $sum
+    }
+    set east [tcl::mathfunc::max {*}[lmap inst $partitions { [$inst getBBox] xMax }]]
+    set x0 [expr {$east + round($column_gap * $dbu)}]
+    set x1 [expr {[$die xMax] - round($east_margin * $dbu)}]
+    set sram_area 0.0
+    foreach inst $srams {
+        set sram_area [expr {$sram_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+    }
+    set column_cells [area_within $x0 [$die yMin] $x1 [$die yMax]]
+    set width [um [expr {$x1 - $x0}]]
+    set height [um [$die dy]]
+    puts [format "fill column  %.0f um2 of cells and %.0f um2 of SRAM over %.2f by %.2f um, %.1f%%" \
+        $column_cells $sram_area $width $height [expr {100.0 * ($column_cells + $sram_area) / ($width * $height)}]]
+    for {set i 1} {$i < [llength $column]} {incr i} {
+        set upper [[lindex $column [expr {$i - 1}] 2] getBBox]
+        set lower [[lindex $column $i 2] getBBox]
+        set channel_cells [area_within [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]]
+        set width [um [$lower dx]]
+        set height [um [expr {[$upper yMin] - [$lower yMax]}]]
+        puts [format "fill channel/%s  %.0f um2 of cells over %.2f by %.2f um, %.1f%%" [lindex $column $i 0] \
+            $channel_cells $width $height [expr {$height > 0 ? 100.0 * $channel_cells / ($width * $height) : 0.0}]]
     }
 }
 
@@ -168,7 +207,7 @@ foreach port [$block getBTerms] {
     if {$level eq "mca_antenna" && ([$box yMin] < $band_low || [$box yMax] > $band_high)} {
         lappend outside_band $name
     }
-    if {$level eq "mca_top" && [regexp {^ant(\d+)_} $name -> k]} {
+    if {$top && [regexp {^ant(\d+)_} $name -> k]} {
         set owner [lindex $column $k 2]
         set span [$owner getBBox]
         if {[$box yMin] < [$span yMin] || [$box yMax] > [$span yMax]} {
@@ -181,7 +220,7 @@ verdict pin_spans [expr {![llength $outside_band]}] \
     "[llength $outside_band] outside the band or their partition [lrange $outside_band 0 9]"
 
 # ROUTING LAYERS
-set highest [expr {$level eq "mca_top" ? $top_signal_layer : $partition_top_signal_layer}]
+set highest [expr {$top ? $top_signal_layer : $partition_top_signal_layer}]
 set top_level [[$tech findLayer $highest] getRoutingLevel]
 set set_level [$block getMaxRoutingLayer]
 set set_name [expr {$set_level > 0 ? [[$tech findRoutingLayer $set_level] getName] : "unset"}]
@@ -257,7 +296,7 @@ proc scan_loads {net} {
     return $found
 }
 
-set chains [expr {$level eq "mca_top" ? {8 clk 9 clk 10 ring_clk} : {0 clk 1 clk}}]
+set chains [expr {$top ? {8 clk 9 clk 10 ring_clk} : {0 clk 1 clk}}]
 set scan_flops {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
@@ -317,7 +356,7 @@ verdict scan_spares [expr {![llength $chained]}] \
 # TOPMETAL2 SPACING
 # The kit's TM2.bR: lines wider than 5 um that run side by side for more than 50 um
 # keep 5 um apart. The top's supply straps are the only TopMetal2 shapes.
-if {$level eq "mca_top"} {
+if {$top} {
     set tm2 [$tech findLayer TopMetal2]
     set boxes {}
     foreach net [$block getNets] {

@@ -56,7 +56,7 @@ $(GRADE_OUT)/flat/$1_$2.grade: FORCE
 	  $(GRADE_BUILD)/mca_antenna/final_$2.spef $(GRADE_BUILD)/mca_top/final_$2.spef,speed grade timing)
 	@mkdir -p $$(@D)
 	GRADE_LEVEL=flat GRADE_MODE=$1 $(GRADE_WINDOWS) GRADE_CORNER=$2 GRADE_PERIOD_NS=$(GRADE_PERIOD_NS) \
-	FLAT_THREADS=$(THREADS) FLAT_MODE=$1 FLAT_CORNER=$2 FLAT_LIBS="$(call flat_libs,$2)" \
+	FLAT_THREADS=$(THREADS) FLAT_MODE=$1 FLAT_CORNER=$2 FLAT_LIBS="$(call flat_libs,$2)" FLAT_TOP=mca_top \
 	FLAT_PARTITION_NETLIST=$(GRADE_BUILD)/mca_antenna/final.v FLAT_TOP_NETLIST=$(GRADE_BUILD)/mca_top/final.v \
 	FLAT_SDC=$(FLAT_SDC_$1) FLAT_TOP_SPEF=$(GRADE_BUILD)/mca_top/final_$2.spef \
 	$(if $(filter edges,$1),FLAT_NEIGHBOUR_NS=$(NEIGHBOUR_LATENCY_$2)) \
