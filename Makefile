@@ -1090,44 +1090,50 @@ checks:
 
 # SIGN-OFF
 # Every level from the RTL to GDS, the sign-off command on each level, partition first,
-# then the own checks on the routed netlists. A failure of one step does not stop the
-# others, and any failure fails the target.
+# then each top's own checks on the routed netlists. A failure of one step does not stop
+# the others, and any failure fails the target.
 SIGNOFF_ARGS ?=
-signoff: gds-mca_antenna abstract-mca_antenna gds-mca_top views-mca_top synth-mca_top
+signoff: gds-mca_antenna abstract-mca_antenna $(foreach top,$(TOP_LEVELS),gds-$(top) views-$(top) synth-$(top))
 	@status=0; \
 	signoff run signoff/mca_antenna.toml $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/mca_top.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory checks CHECK_STAGE=final || status=1; \
+	$(foreach top,$(TOP_LEVELS),signoff run signoff/$(top).toml $(SIGNOFF_ARGS) || status=1;) \
+	$(foreach top,$(TOP_LEVELS),$(MAKE) --no-print-directory checks CHECK_STAGE=final CHECK_TOP=$(top) || status=1;) \
 	exit $$status
 
 # RELEASE
-# The release bars on both levels, each in a folder of its own. The top's levels check
+# The release bars on every level, each in a folder of its own. A top's levels check
 # reads the partition's run under build/signoff, so make signoff comes first.
 RELEASE_DIR := build/release
-release: gds-mca_antenna abstract-mca_antenna gds-mca_top synth-mca_top
+release: gds-mca_antenna abstract-mca_antenna $(foreach top,$(TOP_LEVELS),gds-$(top) synth-$(top))
 	@$(call require_files,build/signoff/mca_antenna/report.json,release)
 	@status=0; \
 	signoff run signoff/mca_antenna.toml --release --out $(RELEASE_DIR)/mca_antenna || status=1; \
-	signoff run signoff/mca_top.toml --release --out $(RELEASE_DIR)/mca_top || status=1; \
+	$(foreach top,$(TOP_LEVELS),signoff run signoff/$(top).toml --release --out $(RELEASE_DIR)/$(top) || status=1;) \
 	exit $$status
 .PHONY: checks-quick checks signoff release check-weak-bound
 
 # KIT'S EXTRA RULES ON THE TOP
-# Sign-off's drc alone on the top's GDS with the kit's extra rules, which the top's
+# Sign-off's drc alone on a top's GDS with the kit's extra rules, which the top's
 # configuration turns off. The configuration is copied into the build folder with them
-# on and a longer patience. The partition is read as a black box, so its own sign-off
-# run, which has them, must be under build/signoff.
+# on and four times its patience. The partition is read as a black box, so its own
+# sign-off run, which has them, must be under build/signoff.
 DRC_EXTRA_DIR := build/drc_extra
-drc-extra-mca_top:
-	@$(call require_files,$(mca_top_DIR)/final.gds build/signoff/mca_antenna/report.json,extra rules)
-	@mkdir -p $(DRC_EXTRA_DIR)
-	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^patience = 3$$/patience = 12/' \
-	  signoff/mca_top.toml > $(DRC_EXTRA_DIR)/mca_top_extra.toml
-	@grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)/mca_top_extra.toml \
-	  && grep -q '^patience = 12$$' $(DRC_EXTRA_DIR)/mca_top_extra.toml \
+DRC_EXTRA_PATIENCE_mca_top     := 12
+DRC_EXTRA_PATIENCE_mca_top_c24 := 16
+
+define drc_extra
+drc-extra-$1:
+	@$$(call require_files,$$($1_DIR)/final.gds build/signoff/mca_antenna/report.json,extra rules)
+	@mkdir -p $$(DRC_EXTRA_DIR)
+	sed -e 's/^extra_rules = false$$$$/extra_rules = true/' -e 's/^patience = [0-9]*$$$$/patience = $$(DRC_EXTRA_PATIENCE_$1)/' \
+	  signoff/$1.toml > $$(DRC_EXTRA_DIR)/$1_extra.toml
+	@grep -q '^extra_rules = true$$$$' $$(DRC_EXTRA_DIR)/$1_extra.toml \
+	  && grep -q '^patience = $$(DRC_EXTRA_PATIENCE_$1)$$$$' $$(DRC_EXTRA_DIR)/$1_extra.toml \
 	  || { echo "extra rules: the copied configuration does not turn them on"; exit 1; }
-	signoff run $(DRC_EXTRA_DIR)/mca_top_extra.toml --only drc --out $(DRC_EXTRA_DIR)/mca_top
-.PHONY: drc-extra-mca_top
+	signoff run $$(DRC_EXTRA_DIR)/$1_extra.toml --only drc --out $$(DRC_EXTRA_DIR)/$1
+.PHONY: drc-extra-$1
+endef
+$(foreach top,$(TOP_LEVELS),$(eval $(call drc_extra,$(top))))
 
 # HAND-OFF CONSTRAINTS
 # The flow's SDCs place their port budgets at the mean clock arrival through the sign-off
@@ -1303,6 +1309,7 @@ check-handoff-sdc-fault:
 # write stamps its date into the file, so GDS_CONTENT adds a digest of each GDS with
 # those dates set to zero, which two builds of one layout share.
 HANDOFF_DIR := build/handoff
+HANDOFF_OTHER_TOPS := $(filter-out mca_top,$(TOP_LEVELS))
 HANDOFF_VIEWS = \
   $(mca_top_DIR)/final.gds $(mca_top_DIR)/final.v \
   $(foreach c,slow typ fast,$(mca_top_DIR)/final_$c.spef) $(mca_top_VIEW_FILES) \
@@ -1310,14 +1317,38 @@ HANDOFF_VIEWS = \
   $(foreach c,slow typ fast,$(mca_antenna_DIR)/final_$c.spef) \
   $(mca_antenna_DIR)/abstract/mca_antenna.lef \
   $(foreach c,slow typ fast,$(mca_antenna_DIR)/abstract/mca_antenna_$c.lib) \
-  $(HANDOFF_SDC_FILES)
+  $(HANDOFF_SDC_FILES) \
+  $(foreach top,$(HANDOFF_OTHER_TOPS),$($(top)_DIR)/final.gds $($(top)_DIR)/final.v \
+    $(foreach c,slow typ fast,$($(top)_DIR)/final_$c.spef) $($(top)_VIEW_FILES) \
+    $(foreach sdc,$(call handoff_top_sdcs,$(top)),$(HANDOFF_SDC_DIR)/$(sdc).sdc $(HANDOFF_SDC_DIR)/$(SLOWER_GRADE)/$(sdc).sdc))
+
+# Another top's views, its own hand-off SDCs of both grades and their check, its flat
+# timing of the second budget at both periods and its block views against each. $1 is
+# the top.
+define handoff_other_top
+	@mkdir -p $(HANDOFF_DIR)/$1
+	cp $($1_DIR)/final.gds $($1_DIR)/final.v $($1_DIR)/final_*.spef $($1_VIEW_FILES) $(HANDOFF_DIR)/$1/
+	cp $(HANDOFF_SDC_DIR)/$1.*.sdc $(HANDOFF_DIR)/constraints/
+	cp $(HANDOFF_SDC_DIR)/$(SLOWER_GRADE)/$1.*.sdc $(HANDOFF_DIR)/constraints/$(SLOWER_GRADE)/
+	$(MAKE) --no-print-directory check-handoff-sdc CHECK_TOP=$1
+	$(MAKE) --no-print-directory check-flat CHECK_TOP=$1 CHECK_STAGE=final FLAT_DIR=$(HANDOFF_DIR)/flat_second_budget_$1
+	$(MAKE) --no-print-directory check-flat CHECK_TOP=$1 CHECK_STAGE=final FLAT_PERIOD_NS=$(SLOWER_GRADE_PERIOD_NS) \
+	  FLAT_DIR=$(HANDOFF_DIR)/flat_second_budget_$1_$(SLOWER_GRADE)
+	$(MAKE) --no-print-directory check-block-views CHECK_TOP=$1 VIEWS_CHECK_DIR=$(HANDOFF_DIR)/block_views_$1 \
+	  VIEWS_FLAT_TABLE=$(HANDOFF_DIR)/flat_second_budget_$1/final/flat_timing.csv
+	$(MAKE) --no-print-directory check-block-views-slower-grade CHECK_TOP=$1 \
+	  VIEWS_SLOWER_CHECK_DIR=$(HANDOFF_DIR)/block_views_$1_$(SLOWER_GRADE) \
+	  VIEWS_SLOWER_FLAT_TABLE=$(HANDOFF_DIR)/flat_second_budget_$1_$(SLOWER_GRADE)/final/flat_timing.csv
+
+endef
 
 # The flat timing of the first budget is judged on the same layout. Its clock window
 # predates the rebudget, so its misses are reported and do not stop the hand-off. The
 # second budget is also timed flat at the slower grade's period, and the block's views
 # are checked against the flat run of each period.
-handoff: gds-mca_antenna abstract-mca_antenna gds-mca_top views-mca_top
+handoff: gds-mca_antenna abstract-mca_antenna $(foreach top,$(TOP_LEVELS),gds-$(top) views-$(top))
 	@$(MAKE) --no-print-directory handoff-sdc
+	@$(foreach top,$(HANDOFF_OTHER_TOPS),$(MAKE) --no-print-directory handoff-sdc CHECK_TOP=$(top);)
 	@$(call require_files,$(HANDOFF_VIEWS),hand-off)
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)/mca_top $(HANDOFF_DIR)/mca_antenna $(HANDOFF_DIR)/constraints/first_budget \
@@ -1342,8 +1373,10 @@ handoff: gds-mca_antenna abstract-mca_antenna gds-mca_top views-mca_top
 	  VIEWS_FLAT_TABLE=$(HANDOFF_DIR)/flat_second_budget/final/flat_timing.csv
 	$(MAKE) --no-print-directory check-block-views-slower-grade VIEWS_SLOWER_CHECK_DIR=$(HANDOFF_DIR)/block_views_$(SLOWER_GRADE) \
 	  VIEWS_SLOWER_FLAT_TABLE=$(HANDOFF_DIR)/flat_second_budget_$(SLOWER_GRADE)/final/flat_timing.csv
+	$(foreach top,$(HANDOFF_OTHER_TOPS),$(call handoff_other_top,$(top)))
 	cd $(HANDOFF_DIR) && find . -type f ! -name MANIFEST ! -name GDS_CONTENT -printf '%P\n' | sort | xargs sha256sum > MANIFEST
-	cd $(HANDOFF_DIR) && python3 $(CURDIR)/flow/handoff/gds_digest.py mca_top/final.gds mca_antenna/final.gds > GDS_CONTENT
+	cd $(HANDOFF_DIR) && python3 $(CURDIR)/flow/handoff/gds_digest.py mca_top/final.gds mca_antenna/final.gds \
+	  $(foreach top,$(HANDOFF_OTHER_TOPS),$(top)/final.gds) > GDS_CONTENT
 	@echo "hand-off views in $(HANDOFF_DIR): $$(wc -l < $(HANDOFF_DIR)/MANIFEST) files"
 .PHONY: handoff
 
@@ -1358,7 +1391,8 @@ doc/images/%.png: FORCE
 	  || { tail -20 build/picture_$*.log; exit 1; }
 PICTURE_RESOLUTION_mca_antenna := 4
 PICTURE_RESOLUTION_mca_top     := 12
-pictures: doc/images/mca_antenna.png doc/images/mca_top.png
+PICTURE_RESOLUTION_mca_top_c24 := 12
+pictures: doc/images/mca_antenna.png $(foreach top,$(TOP_LEVELS),doc/images/$(top).png)
 .PHONY: pictures
 
 # POWER BREAKDOWN
