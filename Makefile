@@ -242,8 +242,8 @@ SCAN_PERIOD_NS := 40.0
 BUILD_INPUTS ?= yes
 built = $(if $(BUILD_INPUTS),$1)
 
-# The testbenches of the own checks instantiate mca_top. Another top gets a copy with
-# its own module name, $1 the source and $2 the copy.
+# The scan testbench and the block views wrapper instantiate mca_top. Another top gets
+# a copy with its own module name, $1 the source and $2 the copy.
 top_module = $(if $(filter mca_top,$(CHECK_TOP)),$1,$2)
 rename_top = $(if $(filter-out mca_top,$(CHECK_TOP)),sed 's/^\( *\)mca_top \([a-z_]*\) \(.\)$$/\1$(CHECK_TOP) \2 \3/' $1 > $2; \
 	test $$(grep -c '^ *$(CHECK_TOP) [a-z_]* .$$' $2) -eq 1 || { echo "$1: no single instance of mca_top to rename"; exit 1; };)
@@ -1069,12 +1069,13 @@ CHECKS_ROUTED_FAULT := check-flat-fault check-view-arcs-fault check-block-views-
 
 # Another top runs the checks that read its netlist or layout. The RTL checks, the
 # partition's hand-off constraints, the generated TopMetal2 case, the released GDS and
-# the metal-only change of mca_top are checked once, with mca_top.
+# the metal-only change of mca_top are checked once, with mca_top. So is the slowed main
+# reset of the hand-over margin, whose delays are sized to mca_top's recovery slack.
 ifneq ($(CHECK_TOP),mca_top)
 CHECKS_QUICK  := check-scan check-tm2 check-clock-slew check-macro-clocks check-floorplan-$(CHECK_TOP)
 CHECKS_ROUTED := check-flat check-block-views check-slower-grade check-handoff-sdc check-handover-margin
 CHECKS_ROUTED_FAULT := check-flat-fault check-view-arcs-fault-$(CHECK_TOP) check-block-views-fault \
-                       check-handover-margin-fault check-handover-margin-reset-fault
+                       check-handover-margin-fault
 CHECKS_FAULT  := check-scan-fault check-clock-slew-fault check-macro-clocks-fault \
                  check-floorplan-fault-$(CHECK_TOP) $(CHECKS_ROUTED_FAULT)
 endif
