@@ -14,6 +14,17 @@ input is missing, a tool ends with an error or a report is cut short.
 ``CHECK_STAGE`` names the netlists and layouts checked at both levels. It is
 ``place`` until both levels are routed, then ``final``.
 
+``CHECK_TOP`` names the top whose netlist and layout the checks read,
+``mca_top`` by default or the 24-cell derivative ``mca_top_c24``. Another top
+keeps its results below mca_top's, in ``build/checks/mca_top_c24``,
+``build/flat/mca_top_c24`` and ``build/power/mca_top_c24``, and runs a list of
+its own (section 24-cell derivative). ``make signoff`` runs the own checks of
+both tops. With ``BUILD_INPUTS`` set empty, the own checks read the build
+folders named by ``mca_top_BUILD``, ``mca_antenna_BUILD`` and the like as they
+stand and make nothing there, so another checkout's build can be checked. The
+targets in the top's own rules (``check-floorplan``, ``check-view-arcs-fault``
+and ``equiv-mca_top``) still make their inputs.
+
 .. list-table::
    :header-rows: 1
 
@@ -84,13 +95,17 @@ input is missing, a tool ends with an error or a report is cut short.
      - the top's final netlist, a metal-only change of the base layout, is
        equal to the RTL
      - ``make signoff``
+   * - ``check-gds-digest``
+     - the partition's and the top's final GDS are those of releases 1.3
+       and 1.4, content for content
+     - ``make signoff``
 
 Each check has a target of the same name with ``-fault`` added. It runs the
 check on a spoiled input kept in ``tests/cases`` and passes only when the check
 fails on the expected items. ``make checks-quick`` runs every check and fault
 target but flat timing, the block views, the hand-off constraints, the
-hand-over margin and the top's equivalence, which need both levels routed.
-``make checks`` runs them all.
+hand-over margin, the top's equivalence and the released GDS, which need both
+levels routed. ``make checks`` runs them all.
 
 Flat timing
 -----------
@@ -1046,6 +1061,41 @@ grid's 16 um straps 9 um apart, narrow lines 2 um apart and wide ones 3 um apart
 over exactly 50 um. The bad case adds two 12 um straps 4 um apart over 60 um and
 a narrow line 3 um from a wide strap over 200 um. Both were reported.
 
+Released GDS
+------------
+
+The partition stands in every top as release 1.3's layout, and ``mca_top`` is
+release 1.4's metal-only change. ``make check-gds-digest`` computes the content
+digest of each final GDS with ``flow/handoff/gds_digest.py``, as the hand-off's
+GDS_CONTENT gives it (dates zeroed), and fails unless it equals the released
+digest recorded in ``flow/handoff/released_gds.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release
+     - Content digest
+   * - ``mca_antenna``
+     - 1.3
+     - ``622a0aa9bf6120fc...``
+   * - ``mca_top``
+     - 1.4
+     - ``d809be8f59cc7251...``
+
+A listed level without a GDS, a GDS that ends before its end record and a
+line of the file that cannot be read fail as well. A new release of a level
+changes its line in the commit that changes its layout. The derivative has no
+released layout and no line.
+
+The fault target copies the partition's GDS with the first drawn polygon of
+its top cell (a Metal1 shape, layer 8/0) moved 10 nm east
+(``tests/cases/gds_digest/move_shape.py``). The script reads both files with
+KLayout and stops unless they differ by that polygon alone. The check must
+then fail the partition and nothing else. On release 1.4's build it gave
+``8e91dcd8...`` against ``622a0aa9...`` and passed the top. Both digests take
+about 8 s.
+
 Clock slew
 ----------
 
@@ -1512,3 +1562,102 @@ release. ``make register-loads`` counts, on the testbench's workload run, the
 clk cycles in which each register of ``u_ant0`` and of the top's units changes
 and each clock gate's enable is high. These targets measure and judge nothing,
 so they are not in ``make checks``.
+
+24-cell derivative
+------------------
+
+``make checks CHECK_TOP=mca_top_c24`` runs on the derivative the checks that
+read the top's netlist or layout, with the partition's netlist, constraints,
+corners and limits as for ``mca_top``:
+
+- quick: ``check-scan``, ``check-tm2``, ``check-clock-slew``,
+  ``check-macro-clocks``, ``check-floorplan-mca_top_c24``
+- routed: ``check-flat``, ``check-block-views``, ``check-slower-grade``,
+  ``check-handoff-sdc``, ``check-handover-margin``
+- faults: ``check-scan-fault``, ``check-clock-slew-fault``,
+  ``check-macro-clocks-fault``, ``check-floorplan-fault-mca_top_c24``,
+  ``check-flat-fault``, ``check-view-arcs-fault-mca_top_c24``,
+  ``check-block-views-fault``, ``check-handover-margin-fault``
+
+The derivative's module is ``mca_top_c24``, so the flat sessions link it by
+that name, and the scan testbench and the block views wrapper are copied into
+its check folders with the module renamed. ``check-floorplan-mca_top_c24``
+judges the derivative's own placement with its settings
+(``flow/mca_top_c24/settings.tcl``, read after mca_top's) on the same items
+as ``check-floorplan``, and ``check-view-arcs-fault-mca_top_c24`` gives its
+views the fast-as-slow copy. The hand-off SDCs are resolved on its final
+database as ``build/handoff_sdc/mca_top_c24.func.sdc`` and
+``.scan_shift.sdc``, and at 10.0 ns under ``grade_10p0``. The macro clock
+fault target also moves the clock pin of the first profile extension
+(``u_profile.g_bank[0].g_extension.u_extension.u_macro``) onto the GCLK net
+of the top's first clock gate in a copy of the derivative's netlist, and the
+check must fail that pin alone.
+
+The floorplan check prints, without judging them, the fill of the column east
+of the partitions (cells by their centre and the SRAMs, over the column's
+width and the die's height) and of each channel. The specification (section
+Derivative: 24 tracked cells) sized the derivative's column from every
+standard cell of the top, 38.7% on release 1.4's final layout. The check
+counts only the cells within the column, 36.0% on the same layout, because
+about 61,000 um2 of cells stand in the stream strip and beside the
+partitions. The channels hold no cells.
+
+These stay with mca_top: the RTL checks, which read no netlist, the fault of
+the partition's hand-off SDC, the generated TopMetal2 cases, the released GDS,
+the equivalence of the metal-only change and
+``check-handover-margin-reset-fault``. The slowed main reset of the latter is
+sized to mca_top's recovery slack of 0.317 ns. On the derivative it leaves the
+status request's recovery check at -1.043 ns at the slow corner, so the bad
+input no longer lies within the constraints.
+
+On the derivative's first complete route, built from the sources and settings
+of commit 9503f8b, every check of the list passed but ``check-tm2``, which
+fails because the layout has no GDS yet, and every fault target caught its
+bad input. The list ran in 163 s. Against release 1.4's ``mca_top``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``mca_top_c24``
+     - ``mca_top`` 1.4
+   * - flat timing, 9.0 ns
+     - 223 passed; func setup +0.295 ns (slow), hold +0.128 ns (fast)
+     - 223 passed; +0.121 ns, +0.128 ns
+   * - worst partition port, setup
+     - +0.556 ns, ``rst_n`` of ``u_ant0``
+     - +1.067 ns, the same bit
+   * - insertion window of ``clk``, branches, skew
+     - 4.497 to 4.951 ns, 3.920 to 3.930 ns, 0.454 ns
+     - 4.486 to 4.931 ns, 3.907 to 3.930 ns, 0.445 ns
+   * - flat timing, 10.0 ns
+     - 223 passed
+     - 223 passed
+   * - block views
+     - 8 of 8 at each period, largest difference +0.180 ns (west hold,
+       slow)
+     - 8 of 8, the same
+   * - scan shift at 40 ns
+     - 11 chains: 1,016 and 1,015 flops in each partition, 4,410, 4,246 and
+       578 in the top
+     - 11 chains, 2,759, 2,687 and 338 in the top
+   * - macro clocks
+     - 14 of 14 pins ungated (four profile SRAMs)
+     - 12 of 12
+   * - hand-off SDCs
+     - 10 rows (the top at both periods), 0 failed
+     - 34 rows with the partition's, 0 failed
+   * - hand-over margin
+     - crossings worst 7.776 ns, status after a main reset worst 8.918 ns
+     - 7.829 ns and 10.263 ns
+   * - floorplan, placed
+     - 32 of 32, column fill 35.2% (700 by 4,966.92 um)
+     - 28 of 28, 34.1% (460 um, the base placement)
+   * - decap capacitance
+     - 6.289 nF
+     - 4.451 nF
+
+The faults failed as on mca_top: 74 port rows under the tight constraints and
+the cut net in all six sessions, chains 0, 2, 4 and 6, east setup at the slow
+corner (-0.721 against +0.314 ns), the four configuration rows of the
+hand-over margin (-3.923 ns worst) and the three spoiled floorplan items.
