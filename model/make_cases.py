@@ -24,6 +24,7 @@ NEXT_SYMBOL_DELAY = 5000
 IDLE_AFTER_COMMIT = 1000
 
 CASES_FOLDER = os.path.join("tests", "cases")
+C24_FOLDER = os.path.join(CASES_FOLDER, "c24")
 
 # REVIEW SYMBOL OF THE SINR CASE
 REVIEW_TAG = 0x34                  # slot 6, symbol 4
@@ -78,8 +79,8 @@ def fixed_symbol(tag, words):
     return Symbol(tag, words=[np.asarray(words, dtype=np.int64)] * 4)
 
 
-def list_config(cell_ids, ctrl, thresh=0x40, acc_len=1):
-    slots = [(False, 0)] * mca.NUM_CELLS
+def list_config(cell_ids, ctrl, num_cells, thresh=0x40, acc_len=1):
+    slots = [(False, 0)] * num_cells
     for slot, cell_id in cell_ids.items():
         slots[slot] = (True, cell_id)
     return mca.ConfigSet(ctrl=ctrl, thresh=thresh, acc_len=acc_len, slots=slots)
@@ -141,8 +142,8 @@ def read_hex(path):
         return [int(line, 16) for line in handle if line.strip()]
 
 
-def write_case(name, symbols, ring_writes, root):
-    registers = mca.RegisterFile()
+def write_case(name, symbols, ring_writes, root, num_cells=mca.NUM_CELLS):
+    registers = mca.RegisterFile(num_cells)
     committed = [c for c in (registers.write(a, d) for a, d in ring_writes) if c is not None]
     final = committed[-1]
     cells_per_symbol = len(final.valid_slots())
@@ -167,7 +168,7 @@ def write_case(name, symbols, ring_writes, root):
         iq = np.array([w & 0xFFFFFFFF for w in words], dtype=np.int64)
         streams.append((tags, iq))
     writes = [(w >> 8, w & 0xFF) for w in read_hex(os.path.join(folder, "config.hex"))]
-    block = mca.Block()
+    block = mca.Block(cells=num_cells)
     expected = mca.run_case(streams, writes, block)
     write_hex(os.path.join(folder, "expect.hex"), expected, 16)
 
@@ -189,10 +190,11 @@ def unit_paths(rng, delays, antennas=4):
     return result
 
 
-def case_workload(rng):
-    cell_ids = [0, 1, 2, 3, 4, 503, 6, 7, 13, 9, 100, 77, 12, 255, 301, 18]
-    slots = rng.permutation(mca.NUM_CELLS)
-    level_db = np.linspace(0.0, -30.0, mca.NUM_CELLS)
+def case_workload(rng, num_cells):
+    cell_ids = [0, 1, 2, 3, 4, 503, 6, 7, 13, 9, 100, 77, 12, 255, 301, 18,
+                256, 419, 392, 500, 327, 20, 44, 5]
+    slots = rng.permutation(num_cells)
+    level_db = np.linspace(0.0, -30.0, num_cells)
     reference = 3000.0
     transmitters = []
     for cell_id, level in zip(cell_ids, level_db):
@@ -201,7 +203,7 @@ def case_workload(rng):
     noise_power = reference ** 2 * 10 ** (-35.0 / 10)
 
     config = list_config({int(slot): cell_id for slot, cell_id in zip(slots, cell_ids)},
-                         ctrl=mca.CTRL_ENABLE | mca.CTRL_PROFILE, acc_len=2)
+                         ctrl=mca.CTRL_ENABLE | mca.CTRL_PROFILE, num_cells=num_cells, acc_len=2)
     symbols = [
         data_symbol(mca.make_tag(5, 6), rng),
         air_symbol(mca.make_tag(6, 0), transmitters, noise_power, rng),
@@ -293,7 +295,7 @@ def review_symbol(tag, rng):
     return symbol
 
 
-def case_sinr(rng):
+def case_sinr(rng, num_cells):
     # Zero data. In the SINR symbols the noise lies on each cell's own pilot
     # group only, so cells 5 and 10 see exactly the SINR they are given; cell
     # 17 is sent in the review symbol only.
@@ -315,7 +317,7 @@ def case_sinr(rng):
     # The review symbol goes third, so that the last symbol's order shows the
     # rank of the pair that it sets.
     symbols.insert(2, review_symbol(REVIEW_TAG, rng))
-    config = list_config(cells, ctrl=mca.CTRL_ENABLE, acc_len=1)
+    config = list_config(cells, ctrl=mca.CTRL_ENABLE, num_cells=num_cells, acc_len=1)
     return symbols, mca.config_writes(config)
 
 
@@ -342,7 +344,7 @@ def full_scale_pilots(cell_id, tag, pattern):
     return words
 
 
-def case_fullscale(rng):
+def case_fullscale(rng, num_cells):
     # Two cells of one shift, so the second reads what the first one's
     # saturated cancellation left.
     cells = {0: 14, 1: 20}
@@ -355,18 +357,22 @@ def case_fullscale(rng):
     symbols.append(fixed_symbol(tag, np.zeros(mca.SUBCARRIERS, dtype=np.int64)))
     tag = mca.make_tag(2, 4)
     symbols.append(fixed_symbol(tag, full_scale_pilots(14, tag, "edge")))
-    config = list_config(cells, ctrl=mca.CTRL_ENABLE | mca.CTRL_PROFILE, acc_len=1)
+    config = list_config(cells, ctrl=mca.CTRL_ENABLE | mca.CTRL_PROFILE, num_cells=num_cells, acc_len=1)
     return symbols, mca.config_writes(config)
 
 
-def case_config(rng):
+def case_config(rng, num_cells):
+    # Above 16 slots the sets reach into the upper slots, whose numbers need
+    # bit 4 of the record's slot field.
+    upper = num_cells > 16
     amplitude = 3000.0
-    empty = list_config({}, ctrl=mca.CTRL_ENABLE)
-    repeated = list_config({0: 17, 1: 40, 2: 17}, ctrl=mca.CTRL_ENABLE | mca.CTRL_PROFILE,
-                           thresh=0x10, acc_len=4)
-    out_of_range = list_config({0: 17, 3: 510}, ctrl=mca.CTRL_ENABLE | mca.CTRL_PROFILE,
-                               thresh=0x10, acc_len=4)
-    valid = list_config({0: 17, 3: 40, 9: 211}, ctrl=mca.CTRL_ENABLE, acc_len=1)
+    empty = list_config({}, ctrl=mca.CTRL_ENABLE, num_cells=num_cells)
+    repeated = list_config({0: 17, 1: 40, 22 if upper else 2: 17}, ctrl=mca.CTRL_ENABLE | mca.CTRL_PROFILE,
+                           num_cells=num_cells, thresh=0x10, acc_len=4)
+    out_of_range = list_config({0: 17, 19 if upper else 3: 510}, ctrl=mca.CTRL_ENABLE | mca.CTRL_PROFILE,
+                               num_cells=num_cells, thresh=0x10, acc_len=4)
+    valid = list_config({0: 17, 13 if upper else 3: 40, 21 if upper else 9: 211}, ctrl=mca.CTRL_ENABLE,
+                        num_cells=num_cells, acc_len=1)
     writes = []
     for config in (empty, repeated, out_of_range, valid):
         writes += mca.config_writes(config)
@@ -389,40 +395,41 @@ SHIFT_STRONG = (5, -3.0, 0.0)      # cell ID, level in dB, path delay in taps
 SHIFT_THIRD = (23, -8.0, 2.0)      # shift 5
 
 
-def shift_case(rng, cells, sent, tags, ctrl):
+def shift_case(rng, cells, sent, tags, ctrl, num_cells):
     """Two symbols of the given cells, each on one path; the first runs in slot order.
 
     cells maps slot to (cell ID, level in dB, delay). Only the IDs in `sent`
     are on air.
     """
-    config = list_config({slot: cell_id for slot, (cell_id, _, _) in cells.items()}, ctrl=ctrl)
+    config = list_config({slot: cell_id for slot, (cell_id, _, _) in cells.items()}, ctrl=ctrl,
+                         num_cells=num_cells)
     transmitters = [(cell_id, SHIFT_NOISE * 10 ** (level / 20), unit_paths(rng, [delay]), 0.0)
                     for cell_id, level, delay in cells.values() if cell_id in sent]
     symbols = [air_symbol(tag, transmitters, SHIFT_NOISE ** 2, rng) for tag in tags]
     return symbols, mca.config_writes(config)
 
 
-def case_shift_same(rng):
+def case_shift_same(rng, num_cells):
     # Cell 17 follows cell 5 of its shift in both symbols, and cell 10 of
     # shift 4 comes between them once the RSRPs rank the cells.
     cells = {0: SHIFT_STRONG, 1: (17, -13.0, 7.0), 2: (10, -6.0, 3.0)}
     return shift_case(rng, cells, {5, 17, 10}, [mca.make_tag(8, 0), mca.make_tag(8, 4)],
-                      mca.CTRL_ENABLE | mca.CTRL_PROFILE)
+                      mca.CTRL_ENABLE | mca.CTRL_PROFILE, num_cells)
 
 
-def case_shift_apart(rng):
+def case_shift_apart(rng, num_cells):
     # The weak cell 16 is of shift 4, and cell 23 of shift 5 follows cell 5.
     cells = {0: SHIFT_STRONG, 1: (16, -13.0, 7.0), 2: SHIFT_THIRD}
     return shift_case(rng, cells, {5, 16, 23}, [mca.make_tag(9, 4), mca.make_tag(10, 0)],
-                      mca.CTRL_ENABLE)
+                      mca.CTRL_ENABLE, num_cells)
 
 
-def case_shift_absent(rng):
+def case_shift_absent(rng, num_cells):
     # Cell 11 of shift 5 is listed in slot 0 but never sent, so it goes
     # first in the first symbol and keeps no tap, and last in the second.
     cells = {0: (11, 0.0, 0.0), 1: SHIFT_STRONG, 2: SHIFT_THIRD}
     return shift_case(rng, cells, {5, 23}, [mca.make_tag(12, 0), mca.make_tag(12, 4)],
-                      mca.CTRL_ENABLE)
+                      mca.CTRL_ENABLE, num_cells)
 
 
 def record_headers(words):
@@ -451,6 +458,64 @@ def check_shift_case(name, expected, named, flag):
         raise ValueError(f"{name}: cell 11 is not first with no tap kept: {cells}")
 
 
+# CANCELLATION OVER A FULL LIST
+# Four cells of each frequency shift, 6 dB apart, in slots drawn at random.
+# Only the pilots are on air, so a cell reads nothing of the other shifts, and
+# what it reads of its own shift is the cancellation residue of the cells
+# before it. One listed cell is never sent.
+CELLS_BY_SHIFT = [
+    (6, 258, 480, 102),
+    (1, 301, 415, 157),
+    (2, 434, 500, 212),
+    (255, 3, 327, 93),
+    (256, 4, 370, 130),
+    (503, 5, 419, 161),
+]
+CELLS_ABSENT = 434
+CELLS_STEP_DB = 6.0
+
+
+def case_cells(rng, num_cells):
+    amplitude = 3000.0
+    transmitters = []
+    cell_ids = []
+    for shift, row in enumerate(CELLS_BY_SHIFT):
+        for step, cell_id in enumerate(row):
+            level = -float(shift) - CELLS_STEP_DB * step
+            paths = [syn.random_paths(rng, int(rng.integers(1, 4)), 30.0) for _ in range(4)]
+            if cell_id != CELLS_ABSENT:
+                transmitters.append((cell_id, amplitude * 10 ** (level / 20), paths, 0.0))
+            cell_ids.append(cell_id)
+    slots = rng.permutation(num_cells)
+    noise_power = amplitude ** 2 * 10 ** (-40.0 / 10)
+    config = list_config({int(slot): cell_id for slot, cell_id in zip(slots, cell_ids)},
+                         ctrl=mca.CTRL_ENABLE | mca.CTRL_PROFILE, num_cells=num_cells, acc_len=2)
+    symbols = [
+        air_symbol(mca.make_tag(2, 0), transmitters, noise_power, rng),
+        data_symbol(mca.make_tag(2, 1), rng),
+        air_symbol(mca.make_tag(2, 4), transmitters, noise_power, rng),
+    ]
+    return symbols, mca.config_writes(config)
+
+
+def check_cells_case(expected, num_cells):
+    """Stops the generator when the case no longer cancels over a full list.
+
+    Both symbols must carry every slot, the absent cell must keep no tap, and
+    in the second symbol, which runs by RSRP, every shift must hold a record
+    that reads shared_pilots 1.
+    """
+    headers = record_headers(expected)
+    if len(headers) != 2 * num_cells:
+        raise ValueError(f"cells: {len(headers)} records, expected {2 * num_cells}")
+    for header in headers:
+        if (header >> 41) & 0x1FF == CELLS_ABSENT and (header >> 25) & 0xFF:
+            raise ValueError(f"cells: the absent cell {CELLS_ABSENT} keeps a tap")
+    marked = {mca.frequency_shift((h >> 41) & 0x1FF) for h in headers[num_cells:] if (h >> 1) & 1}
+    if marked != set(range(mca.SHIFTS)):
+        raise ValueError(f"cells: shared_pilots reads 1 in the second symbol only for shifts {sorted(marked)}")
+
+
 SHIFT_CHECKS = {
     "shift_same": (17, 1),
     "shift_apart": (16, 0),
@@ -467,20 +532,30 @@ CASES = {
     "shift_absent": (case_shift_absent, 7),
 }
 
+# The derivative mca_top_c24 runs the same cases over its 24 slots, and one more.
+CASES_C24 = dict(CASES, cells=(case_cells, 8))
+
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("cases", nargs="*", default=list(CASES))
-    parser.add_argument("--root", default=CASES_FOLDER)
+    parser.add_argument("cases", nargs="*")
+    parser.add_argument("--cells", type=int, choices=(mca.NUM_CELLS, mca.NUM_CELLS_C24), default=mca.NUM_CELLS,
+                        help="slots of the build: 12 for mca_top, 24 for mca_top_c24")
+    parser.add_argument("--root", help=f"default {CASES_FOLDER}, or {C24_FOLDER} for 24 slots")
     options = parser.parse_args()
+    derivative = options.cells == mca.NUM_CELLS_C24
+    cases = CASES_C24 if derivative else CASES
+    root = options.root or (C24_FOLDER if derivative else CASES_FOLDER)
 
     total = 0
-    for name in options.cases:
-        builder, seed = CASES[name]
-        symbols, writes = builder(np.random.default_rng(seed))
-        block, expected, cycles = write_case(name, symbols, writes, options.root)
+    for name in options.cases or list(cases):
+        builder, seed = cases[name]
+        symbols, writes = builder(np.random.default_rng(seed), options.cells)
+        block, expected, cycles = write_case(name, symbols, writes, root, options.cells)
         if name in SHIFT_CHECKS:
             check_shift_case(name, expected, *SHIFT_CHECKS[name])
+        if name == "cells":
+            check_cells_case(expected, options.cells)
         total += cycles
         print(f"{name}: {block.symbols} symbols, {block.cells} cells, {len(expected)} result words, "
               f"STATUS 0x{block.status:02x}, about {cycles} cycles")

@@ -3,7 +3,8 @@ import math
 import numpy as np
 
 # SIZES
-NUM_CELLS = 12
+NUM_CELLS = 12                     # mca_top
+NUM_CELLS_C24 = 24                 # the derivative mca_top_c24
 SUBCARRIERS = 1200
 PILOTS = 200
 POINTS = 256
@@ -454,11 +455,11 @@ def process_cell(memories, cell_id, tag, thresh, rule=KEEP_MIRROR, saturation=No
 
 # CONFIGURATION
 class ConfigSet:
-    def __init__(self, ctrl=0, thresh=0x40, acc_len=1, slots=None):
+    def __init__(self, ctrl=0, thresh=0x40, acc_len=1, slots=None, cells=NUM_CELLS):
         self.ctrl = ctrl
         self.thresh = thresh
         self.acc_len = acc_len
-        self.slots = list(slots) if slots else [(False, 0)] * NUM_CELLS
+        self.slots = list(slots) if slots else [(False, 0)] * cells
 
     def valid_slots(self):
         return [slot for slot, (valid, _) in enumerate(self.slots) if valid]
@@ -470,10 +471,11 @@ class ConfigSet:
 class RegisterFile:
     """Shadow registers of the ring domain, as the host writes them."""
 
-    def __init__(self):
-        self.shadow = ConfigSet()
-        self.cell_low = [0] * NUM_CELLS
-        self.cell_high = [0] * NUM_CELLS
+    def __init__(self, cells=NUM_CELLS):
+        self.cells = cells
+        self.shadow = ConfigSet(cells=cells)
+        self.cell_low = [0] * cells
+        self.cell_high = [0] * cells
 
     def write(self, address, data):
         """Returns the committed set on a COMMIT write with bit 0 set, else None."""
@@ -486,7 +488,7 @@ class RegisterFile:
         elif address == REG_COMMIT:
             if data & 1:
                 return self.snapshot()
-        elif REG_CELL_BASE <= address < REG_CELL_BASE + 2 * NUM_CELLS:
+        elif REG_CELL_BASE <= address < REG_CELL_BASE + 2 * self.cells:
             slot = (address - REG_CELL_BASE) // 2
             if address & 1:
                 self.cell_high[slot] = data & 0x81
@@ -496,7 +498,7 @@ class RegisterFile:
 
     def snapshot(self):
         slots = [(bool(self.cell_high[s] & 0x80), ((self.cell_high[s] & 1) << 8) | self.cell_low[s])
-                 for s in range(NUM_CELLS)]
+                 for s in range(self.cells)]
         return ConfigSet(self.shadow.ctrl, self.shadow.thresh, self.shadow.acc_len, slots)
 
 
@@ -512,12 +514,13 @@ def config_writes(config):
 
 # MAIN DOMAIN
 class Block:
-    def __init__(self, rule=KEEP_MIRROR, loader=load_bank):
+    def __init__(self, rule=KEEP_MIRROR, loader=load_bank, cells=NUM_CELLS):
         self.rule = rule
         self.loader = loader
-        self.config = ConfigSet()
-        self.windows = [Window() for _ in range(NUM_CELLS)]
-        self.rsrp = [0] * NUM_CELLS
+        self.num_cells = cells
+        self.config = ConfigSet(cells=cells)
+        self.windows = [Window() for _ in range(cells)]
+        self.rsrp = [0] * cells
         self.status = 0
         self.symbols = 0
         self.cells = 0
@@ -528,7 +531,7 @@ class Block:
         """rst_n: the main domain starts as from power-up. STATUS and SYMBOLS belong to the ring domain."""
         status = self.status
         symbols = self.symbols
-        self.__init__(self.rule, self.loader)
+        self.__init__(self.rule, self.loader, self.num_cells)
         self.status = status
         self.symbols = symbols
 
@@ -544,7 +547,7 @@ class Block:
             self.status |= refused
             return False
 
-        for slot in range(NUM_CELLS):
+        for slot in range(self.num_cells):
             if candidate.slots[slot] != self.config.slots[slot]:
                 self.windows[slot].clear()
                 self.rsrp[slot] = 0
@@ -630,7 +633,7 @@ def run_case(antenna_streams, ring_writes, block=None):
     captured, as make_cases.py does.
     """
     block = block if block is not None else Block()
-    registers = RegisterFile()
+    registers = RegisterFile(block.num_cells)
     for address, data in ring_writes:
         committed = registers.write(address, data)
         if committed is not None:
