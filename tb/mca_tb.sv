@@ -7,7 +7,27 @@ module mca_tb;
     localparam int CONFIG_DEPTH = 1024;
     localparam int MAX_SYMBOLS  = 64;
     localparam int WORDS_PER_SYMBOL = 1200;
-    localparam int NUM_CELLS = 12;              // slots of this build
+    // BUILD
+    // The reset runs of the derivative play its full list of 24 cells, and
+    // the main and double resets in mid-traffic wait for the 18th record, so
+    // that they meet a cell whose profile lies in a bank's 512x32 extension.
+    // The derivative's throughput goal also names the cell count of the
+    // measured symbols, which the workload prints beside cell_cycles.
+`ifdef MCA_TOP_C24
+    localparam int    NUM_CELLS           = 24;     // slots of this build
+    localparam string CASE_ROOT           = "tests/cases/c24";
+    localparam string RESET_CASE          = "cells";
+    localparam int    RESET_RECORDS       = 17;     // records that leave before a reset in mid-traffic
+    localparam bit    SYMBOL_CELLS_FIGURE = 1'b1;
+    localparam int    WATCHDOG_CYCLES     = 600000;
+`else
+    localparam int    NUM_CELLS           = 12;
+    localparam string CASE_ROOT           = "tests/cases";
+    localparam string RESET_CASE          = "sinr";
+    localparam int    RESET_RECORDS       = 0;
+    localparam bit    SYMBOL_CELLS_FIGURE = 1'b0;
+    localparam int    WATCHDOG_CYCLES     = 400000;
+`endif
     localparam int HANDOVER_RING_EDGES = 8;     // ring_clk edges of a configuration hand-over
     localparam real MAIN_RESET_NS = 80.0;       // minimum low time of rst_n, two ring_clk periods
 
@@ -48,7 +68,7 @@ module mca_tb;
     real    ring_phase_ns = 7.3;
     real    main_reset_ns = MAIN_RESET_NS;
     int     main_reset_cycles = 0;
-    longint watchdog_cycles = 400000;
+    longint watchdog_cycles = WATCHDOG_CYCLES;
     int     errors = 0;
     string  verdict_notes[$];                   // repeated above the verdict
 
@@ -74,7 +94,11 @@ module mca_tb;
     logic [10:0] scan_out;
     int          go_level = 0;
 
+`ifdef MCA_TOP_C24
+    mca_top_c24 dut (
+`else
     mca_top dut (
+`endif
         .clk            (clk),
         .rst_n          (rst_n),
         .scan_en        (1'b0),
@@ -365,7 +389,7 @@ module mca_tb;
 
         case_name = name;
         if (!$value$plusargs("case_root=%s", folder))
-            folder = "tests/cases";
+            folder = CASE_ROOT;
         folder = {folder, "/", name, "/"};
         names = '{"sizes.hex", "config.hex", "ant0.hex", "ant1.hex", "ant2.hex", "expect.hex"};
         foreach (names[i])
@@ -752,6 +776,13 @@ module mca_tb;
         expect_silence(word_base + expect_lines, 3000, what);
     endtask
 
+    // Waits until the header of record `count` of the case has been accepted,
+    // which for record 0 is the first result word.
+    task automatic wait_record(input int base, input int count);
+        while (sink.words.size() <= base + record_start[count] && cycle < watchdog_cycles)
+            @(posedge clk);
+    endtask
+
     // STATUS and SYMBOLS as the case gives them after its last word.
     task automatic check_figures(input string what);
         check_status(sizes[6][7:0], 8'hFF, what);
@@ -1004,12 +1035,153 @@ module mca_tb;
     endtask
 
     // ---------------------------------------------------------------------
+    // ORDER AND PROFILE BANKS
+    // ---------------------------------------------------------------------
+
+    localparam logic [8:0] NO_CELL = 9'h1FF;    // names no cell of a case
+
+    // Records among the accepted words from `first` up to `last`.
+    function automatic int records_between(input int first, input int last);
+        int position;
+        int count;
+
+        position = first;
+        count = 0;
+        while (position < last && position < sink.words.size()) begin
+            count++;
+            position += sink.words[position][0] ? 67 : 3;
+        end
+        return count;
+    endfunction
+
+    // The first symbol after a fresh set runs in slot order, and every later
+    // one by the rsrp that each slot reported in the symbol before, largest
+    // first and equal values in slot order (interface notes, section Symbol
+    // processing). The order is rebuilt from the accepted records alone.
+    task automatic check_strongest_first(input int base);
+        logic [40:0] previous[32];
+        logic [40:0] current[32];
+        int          slots[$];
+        int          wanted[$];
+        int          position;
+        int          symbol;
+        int          held;
+        bit          held_first;
+        string       rule;
+        logic [63:0] header;
+
+        for (int s = 0; s < 32; s++) begin
+            previous[s] = '0;
+            current[s] = '0;
+        end
+        position = base;
+        symbol = 0;
+        while (position <= sink.words.size()) begin
+            if (position < sink.words.size())
+                header = sink.words[position];
+            if (slots.size() > 0 && (position == sink.words.size() || header[54:50] == 5'd0)) begin
+                wanted = slots;
+                for (int i = 1; i < wanted.size(); i++) begin
+                    held = wanted[i];
+                    for (int k = i; k > 0; k--) begin
+                        held_first = symbol == 0 ? wanted[k - 1] > held
+                                     : previous[wanted[k - 1]] < previous[held]
+                                       || (previous[wanted[k - 1]] == previous[held] && wanted[k - 1] > held);
+                        if (!held_first)
+                            break;
+                        wanted[k] = wanted[k - 1];
+                        wanted[k - 1] = held;
+                    end
+                end
+                if (symbol == 0)
+                    rule = "in slot order";
+                else
+                    rule = "by the rsrp of the symbol before";
+                foreach (slots[i])
+                    if (slots[i] != wanted[i]) begin
+                        fail($sformatf("order: place %0d of symbol %0d is slot %0d, expected slot %0d %s", i, symbol,
+                                       slots[i], wanted[i], rule));
+                        break;
+                    end
+                previous = current;
+                $display("order: symbol %0d ran its %0d cells %s", symbol, slots.size(), rule);
+                slots.delete();
+                symbol++;
+            end
+            if (position == sink.words.size())
+                break;
+            if (header[63:60] != 4'hA || position + 2 >= sink.words.size()) begin
+                fail($sformatf("order: accepted word %0d is no whole record", position - base));
+                return;
+            end
+            slots.push_back(int'(header[59:55]));
+            current[header[59:55]] = sink.words[position + 1][63:23];
+            position += header[0] ? 67 : 3;
+        end
+    endtask
+
+    // Cell c after a main reset writes its profile to bank c mod 2 (interface
+    // notes, section Symbol processing), and the top keeps the profile of the
+    // cell of place p at words 128 x (p / 2) on of that bank. A symbol of
+    // NUM_CELLS cells thus fills NUM_CELLS / 2 blocks of 128 words in each
+    // bank. Above 16 slots, blocks 8 on lie in the bank's 512x32 extension,
+    // and each bank reads its word 1023 in block 7 and then 1024 in block 8.
+    task automatic profile_tally(input int base, input int first_cell, input string what);
+        bit          block_read[2][16];
+        bit          slot_read[2][32];
+        int          blocks[2];
+        int          slots[2];
+        int          position;
+        int          processed;
+        int          bank;
+        logic [63:0] header;
+
+        for (int b = 0; b < 2; b++) begin
+            for (int i = 0; i < 16; i++)
+                block_read[b][i] = 1'b0;
+            for (int s = 0; s < 32; s++)
+                slot_read[b][s] = 1'b0;
+        end
+        position = base;
+        processed = first_cell;
+        while (position < sink.words.size()) begin
+            header = sink.words[position];
+            if (header[63:60] != 4'hA) begin
+                fail($sformatf("%s: accepted word %0d is no record header", what, position - base));
+                return;
+            end
+            if (header[0] && position + 67 <= sink.words.size()) begin
+                bank = processed % 2;
+                block_read[bank][header[54:51]] = 1'b1;
+                slot_read[bank][header[59:55]] = 1'b1;
+            end
+            processed++;
+            position += header[0] ? 67 : 3;
+        end
+        for (int b = 0; b < 2; b++) begin
+            blocks[b] = 0;
+            slots[b] = 0;
+            for (int i = 0; i < NUM_CELLS / 2; i++)
+                blocks[b] += block_read[b][i];
+            for (int s = 0; s < NUM_CELLS; s++)
+                slots[b] += slot_read[b][s];
+        end
+        $display("%s: profiles read from %0d of %0d blocks of 128 words in bank 0 and %0d in bank 1 (words 0 to %0d of each), of %0d slots in bank 0 and %0d in bank 1",
+                 what, blocks[0], NUM_CELLS / 2, blocks[1], 64 * NUM_CELLS - 1, slots[0], slots[1]);
+        if (blocks[0] < NUM_CELLS / 2 || blocks[1] < NUM_CELLS / 2)
+            fail($sformatf("%s: the profiles read leave blocks of a bank unread", what));
+    endtask
+
+    // ---------------------------------------------------------------------
     // RESET SWEEP
     // ---------------------------------------------------------------------
 
     // Place (j, i) is the i-th clk edge after the j-th ring edge from the
-    // one that takes a commit, i = 0 being that ring edge itself.
-    localparam int SWEEP_RING_CYCLES = 12;
+    // one that takes a commit, i = 0 being that ring edge itself. The main
+    // side checks a committed set one slot a clk cycle, so every slot above
+    // 12 delays the status hand-over of the commit's event by about a
+    // quarter of a ring cycle, and the sweep spans that much longer.
+    localparam int SWEEP_RING_CYCLES = 12 + (NUM_CELLS - 12) / 4;
     localparam int KIND_MAIN = 0;
     localparam int KIND_RING = 1;
     localparam int KIND_BOTH = 2;
@@ -1665,6 +1837,8 @@ module mca_tb;
     task automatic run_workload();
         longint span;
         int     pairs;
+        int     records;
+        int     symbol_cells;
         longint previous_end;
         longint this_end;
         longint limit_cycle;
@@ -1680,8 +1854,11 @@ module mca_tb;
         play_case("workload");
         check_figures("workload");
 
+        profile_tally(word_base, 0, "workload");
+
         span = 0;
         pairs = 0;
+        symbol_cells = NUM_CELLS;
         for (int j = 1; j < case_symbols; j++) begin
             previous_end = sink.word_cycles[word_base + symbol_end[j - 1] - 1];
             this_end = sink.word_cycles[word_base + symbol_end[j] - 1];
@@ -1691,6 +1868,9 @@ module mca_tb;
             if (capture_cycle[j] < limit_cycle) begin
                 span += this_end - previous_end;
                 pairs++;
+                records = records_between(word_base + symbol_end[j - 1], word_base + symbol_end[j]);
+                if (records < symbol_cells)
+                    symbol_cells = records;
             end
         end
         if (pairs == 0)
@@ -1698,7 +1878,35 @@ module mca_tb;
         else begin
             figure = (span + longint'(pairs * case_cells) - 1) / longint'(pairs * case_cells);
             $display("FIGURE cell_cycles %0d", figure);
+            if (SYMBOL_CELLS_FIGURE)
+                $display("FIGURE symbol_cells %0d", symbol_cells);
         end
+    endtask
+
+    // A full list with strongest-first cancellation over all its cells. The
+    // config case goes first, so that an odd number of cells has been
+    // processed and each place of the list uses the other profile bank than
+    // in the workload run.
+    task automatic run_cells();
+        int base;
+        int earlier_cells;
+        int earlier_symbols;
+
+        start_case("config");
+        play_case("config");
+        earlier_cells = case_symbols * case_cells;
+        earlier_symbols = case_symbols;
+        load_case("cells");
+        fresh_config();
+        clear_status();
+        clk_cycles(case_idle);
+        base = sink.words.size();
+        play_case("cells");
+        check_strongest_first(base);
+        check_shared_pilots(base, NO_CELL, 1'b0);
+        profile_tally(base, earlier_cells, "cells");
+        check_figures_after_fresh("cells");
+        ring.check_read(REG_SYMBOLS, 8'(earlier_symbols + case_symbols), 8'hFF, "SYMBOLS after the config and cells cases");
     endtask
 
     task automatic run_config();
@@ -1754,9 +1962,15 @@ module mca_tb;
         check_status(ST_DUPLICATE, 8'hFF, "ID 503 twice");
     endtask
 
-    // Register map, frame handling and the empty list.
+    // Register map, frame handling and the empty list. Past the slot map
+    // come the address after the last slot and the one that a slot number
+    // one bit too narrow would fold onto slot 0.
+    localparam int SLOT_SPAN = 1 << $clog2(NUM_CELLS);
+
     task automatic run_ring();
-        logic [6:0] unmapped[6] = '{7'h08, 7'h0F, 7'(REG_CELL + 2 * NUM_CELLS), 7'h30, 7'h41, 7'h7F};
+        logic [6:0] unmapped[6] = '{7'h08, 7'h0F, 7'(REG_CELL + 2 * NUM_CELLS), 7'(REG_CELL + 2 * SLOT_SPAN), 7'h41,
+                                   7'h7F};
+        logic [7:0] saved[0:127];
         logic [7:0] two_frames[7] = '{8'h00, 8'h82, 8'h21, 8'h00, 8'h83, 8'h05, 8'h00};
         logic [7:0] two_commits[6] = '{8'h00, 8'h84, 8'h01, 8'h00, 8'h84, 8'h01};
         logic [7:0] commit_read[6] = '{8'h00, 8'h84, 8'h01, 8'h00, 8'h04, 8'h00};
@@ -1793,6 +2007,27 @@ module mca_tb;
         ring.check_read(REG_CELL + 10, 8'h5A, 8'hFF, "CELL_LO read-back");
         ring.check_read(REG_CELL + 11, 8'h81, 8'hFF, "CELL_HI read-back, unused bits read 0");
         ring.check_read(REG_CELL + 2 * NUM_CELLS - 1, 8'h00, 8'hFF, "CELL_HI read-back, unused bits read 0");
+
+        // every slot written and read back, with writes past the map in
+        // between, then the slots as they were
+        for (int a = 0; a < 128; a++)
+            saved[a] = shadow[a];
+        for (int s = 0; s < NUM_CELLS; s++) begin
+            reg_write(REG_CELL + 7'(2 * s), 8'(8'h25 * s + 8'h0B));
+            reg_write(REG_CELL + 7'(2 * s + 1), 8'(8'h5B * (s + 1)));
+        end
+        for (int i = 2; i < 4; i++) begin
+            ring.write(unmapped[i], 8'hFF);
+            ring.write(unmapped[i] + 7'd1, 8'hFF);
+        end
+        for (int s = 0; s < NUM_CELLS; s++) begin
+            ring.check_read(REG_CELL + 7'(2 * s), 8'(8'h25 * s + 8'h0B), 8'hFF,
+                            $sformatf("CELL_LO of slot %0d in a full map", s));
+            ring.check_read(REG_CELL + 7'(2 * s + 1), 8'(8'h5B * (s + 1)) & 8'h81, 8'hFF,
+                            $sformatf("CELL_HI of slot %0d in a full map, unused bits read 0", s));
+        end
+        for (int s = 0; s < 2 * NUM_CELLS; s++)
+            reg_write(REG_CELL + 7'(s), saved[REG_CELL + s]);
         ring.write(7'h09, 8'hFF);
         ring.write(7'h7F, 8'h12);
         ring.write(REG_ID, 8'h00);
@@ -2092,7 +2327,7 @@ module mca_tb;
         int         short_delays[5] = '{0, 1, 2, 3, 6};
         int         delay;
 
-        start_case(plus_case("sinr"));
+        start_case(plus_case(RESET_CASE));
         use_barriers = 1'b1;
 
         // mid-traffic, with a ring read in flight
@@ -2100,8 +2335,7 @@ module mca_tb;
         word_base = base;
         go_level = 0;
         queue_streams();
-        while (sink.words.size() == base && cycle < watchdog_cycles)
-            @(posedge clk);
+        wait_record(base, RESET_RECORDS);
         clk_cycles($urandom_range(1, 1000));
         fork
             main_reset();
@@ -2272,7 +2506,7 @@ module mca_tb;
         int         delays[9] = '{0, 1, 2, 4, 7, 11, 16, 22, 30};
         int         delay;
 
-        start_case(plus_case("sinr"));
+        start_case(plus_case(RESET_CASE));
         use_barriers = 1'b1;
         clear_status();
 
@@ -2385,13 +2619,12 @@ module mca_tb;
         int         delays[3] = '{0, 3, 8};
         int         delay;
 
-        start_case(plus_case("sinr"));
+        start_case(plus_case(RESET_CASE));
         use_barriers = 1'b1;
         base = sink.words.size();
         go_level = 0;
         queue_streams();
-        while (sink.words.size() == base && cycle < watchdog_cycles)
-            @(posedge clk);
+        wait_record(base, RESET_RECORDS);
         clk_cycles($urandom_range(1, 1500));
         ring.send({1'b1, 8'h00});
         ring.send({1'b1, 1'b1, REG_CTRL});
@@ -2444,6 +2677,7 @@ module mca_tb;
         power_up();
         case (test_name)
             "workload":   run_workload();
+            "cells":      run_cells();
             "sinr":       run_sinr();
             "fullscale":  run_plain("fullscale");
             "cases":      run_cases();
