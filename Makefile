@@ -529,12 +529,15 @@ check-scan-fault: check-scan
 .PHONY: check-scan check-scan-fault
 
 # RESET STATE AND MASK LOOP
-# The RTL in four states, with the testbench's file list.
-RTL_DIR := $(CHECK_DIR)/rtl
+# The RTL in four states, with the testbench's file list. CHECK_DEFINES picks the top:
+# empty for mca_top, +define+MCA_TOP_C24 for the 24-cell derivative, whose runs then
+# want an RTL_DIR of their own.
+RTL_DIR       := $(CHECK_DIR)/rtl
+CHECK_DEFINES ?=
 
 # The main reset is released first, after its minimum length, and then last, after the
 # ring side has run. $1 is the log, $2 the further sources and options.
-reset_state_run = $(CHECK_SIM_RTL) reset_state_tb -f tb/mca_tb.f $2 tests/checks/reset_state_tb.sv > $1 2>&1
+reset_state_run = $(CHECK_SIM_RTL) reset_state_tb -f tb/mca_tb.f $(CHECK_DEFINES) $2 tests/checks/reset_state_tb.sv > $1 2>&1
 
 check-reset-state:
 	@mkdir -p $(RTL_DIR)
@@ -550,8 +553,8 @@ check-reset-state:
 # times the loop of u_ant0.
 check-mask-loop:
 	@mkdir -p $(RTL_DIR)
-	$(CHECK_SIM_RTL) mca_tb -f tb/mca_tb.f tests/checks/mask_loop_probe.sv +test=sinr +seed=1 +period_ns=$(CLK_PERIOD_NS) \
-	  $(MASK_LOOP_OPTIONS) > $(RTL_DIR)/mask_loop$(MASK_LOOP_SUFFIX).log 2>&1 \
+	$(CHECK_SIM_RTL) mca_tb -f tb/mca_tb.f $(CHECK_DEFINES) tests/checks/mask_loop_probe.sv +test=sinr +seed=1 \
+	  +period_ns=$(CLK_PERIOD_NS) $(MASK_LOOP_OPTIONS) > $(RTL_DIR)/mask_loop$(MASK_LOOP_SUFFIX).log 2>&1 \
 	  || { tail -20 $(RTL_DIR)/mask_loop$(MASK_LOOP_SUFFIX).log; exit 1; }
 	@grep -qx 'MASK LOOP PASS' $(RTL_DIR)/mask_loop$(MASK_LOOP_SUFFIX).log \
 	  || { tail -20 $(RTL_DIR)/mask_loop$(MASK_LOOP_SUFFIX).log; exit 1; }
@@ -592,10 +595,11 @@ check-reset-state-fault:
 
 # A limit of 5 cycles, one under the planned loop, must fail.
 check-mask-loop-fault:
+	@mkdir -p $(RTL_DIR)
 	@if $(MAKE) --no-print-directory check-mask-loop MASK_LOOP_OPTIONS=+loop_most=5 MASK_LOOP_SUFFIX=_fault \
-	  > $(CHECK_DIR)/mask_loop_fault.log 2>&1; then echo "the mask loop check passed a limit of 5 cycles"; exit 1; fi
+	  > $(RTL_DIR)/mask_loop_fault_make.log 2>&1; then echo "the mask loop check passed a limit of 5 cycles"; exit 1; fi
 	@grep -q 'MASK LOOP FAIL: 6 cycles' $(RTL_DIR)/mask_loop_fault.log \
-	  || { echo "the mask loop check failed, but not on the latency:"; tail -10 $(CHECK_DIR)/mask_loop_fault.log; exit 1; }
+	  || { echo "the mask loop check failed, but not on the latency:"; tail -10 $(RTL_DIR)/mask_loop_fault_make.log; exit 1; }
 	@echo "a loop over the limit was caught"
 
 .PHONY: check-reset-state check-mask-loop check-reset-state-fault check-mask-loop-fault
@@ -617,8 +621,8 @@ HANDOVER_both_resets := +seed=13 +handover_both_config=1-14 +handover_both_statu
 # $1 is the run, $2 the clk period and $3 the log. A failed run does not stop the others, and
 # a run passes only when the simulator also ends without error, since the RTL's assertions
 # leave the bench's verdict alone.
-handover_run = simulated=0; $(CHECK_SIM_RTL) mca_tb -f tb/mca_tb.f tests/checks/handover_probe.sv +test=$1 $(HANDOVER_$1) \
-	  $(HANDOVER_STEPS) +period_ns=$2 > $3 2>&1 || simulated=$$?; \
+handover_run = simulated=0; $(CHECK_SIM_RTL) mca_tb -f tb/mca_tb.f $(CHECK_DEFINES) tests/checks/handover_probe.sv +test=$1 \
+	  $(HANDOVER_$1) $(HANDOVER_STEPS) +period_ns=$2 > $3 2>&1 || simulated=$$?; \
 	grep -E '^(ERROR )?handover (config|status)(, [a-z]+ resets: (steps [0-9]|required)|: | word: )' $3 | sed 's/^/$1 at $2 ns: /'; \
 	python3 tests/checks/handover_tally.py $3 > $(3:.log=.tally) || status=1; \
 	grep '^tally [a-z]* resets, status word: ' $(3:.log=.tally) | sed 's/^/$1 at $2 ns: /' || status=1; \
@@ -637,7 +641,7 @@ check-handover-resets:
 # sweep, must fail.
 check-handover-resets-fault:
 	@mkdir -p $(HANDOVER_DIR)
-	@if $(CHECK_SIM_RTL) mca_tb -f tb/mca_tb.f tests/checks/handover_probe.sv +test=ring_reset +seed=11 \
+	@if $(CHECK_SIM_RTL) mca_tb -f tb/mca_tb.f $(CHECK_DEFINES) tests/checks/handover_probe.sv +test=ring_reset +seed=11 \
 	  +handover_both_config=1 +period_ns=$(firstword $(HANDOVER_PERIODS)) > $(HANDOVER_DIR)/fault.log 2>&1; then \
 	  echo "the hand-over check passed a step that no reset meets"; exit 1; fi
 	@grep -qx 'ERROR handover config, both resets: required steps 1, missed 1' $(HANDOVER_DIR)/fault.log \
@@ -659,7 +663,7 @@ check-status-hold-fault:
 	  printf '\nendmodule\n'; } > $(STATUS_HOLD_DIR)/top_cdc.sv
 	@grep -q 'status_word_held:' $(STATUS_HOLD_DIR)/top_cdc.sv && grep -q '^`endif$$' $(STATUS_HOLD_DIR)/top_cdc.sv \
 	  || { echo "rtl/top_cdc.sv: no ASSERTIONS block with status_word_held to copy"; exit 1; }
-	@if $(CHECK_SIM_RTL) mca_tb -f tb/mca_tb.f $(STATUS_HOLD_DIR)/top_cdc.sv tests/checks/handover_probe.sv \
+	@if $(CHECK_SIM_RTL) mca_tb -f tb/mca_tb.f $(CHECK_DEFINES) $(STATUS_HOLD_DIR)/top_cdc.sv tests/checks/handover_probe.sv \
 	  +test=main_reset $(HANDOVER_main_reset) $(HANDOVER_STEPS) +period_ns=$(CLK_PERIOD_NS) \
 	  > $(STATUS_HOLD_DIR)/main_reset.log 2>&1; then \
 	  echo "the status word check passed release 1.3.1's top_cdc"; exit 1; fi
@@ -682,8 +686,9 @@ RESET_LENGTH_TAKEN   := status hand-over ended with the word [0-9a-f]{4} loaded 
 
 check-reset-length-fault:
 	@mkdir -p $(RESET_LENGTH_DIR)
-	@if $(CHECK_SIM_RTL) mca_tb -f tb/mca_tb.f tests/checks/handover_probe.sv +test=main_reset $(HANDOVER_main_reset) \
-	  $(HANDOVER_STEPS) +period_ns=$(CLK_PERIOD_NS) +main_reset_cycles=4 > $(RESET_LENGTH_DIR)/main_reset.log 2>&1; then \
+	@if $(CHECK_SIM_RTL) mca_tb -f tb/mca_tb.f $(CHECK_DEFINES) tests/checks/handover_probe.sv +test=main_reset \
+	  $(HANDOVER_main_reset) $(HANDOVER_STEPS) +period_ns=$(CLK_PERIOD_NS) +main_reset_cycles=4 \
+	  > $(RESET_LENGTH_DIR)/main_reset.log 2>&1; then \
 	  echo "the status word checks passed main resets of 4 clk cycles"; exit 1; fi
 	@grep -Eq '$(RESET_LENGTH_TAKEN)|$(STATUS_HOLD_MESSAGE)' $(RESET_LENGTH_DIR)/main_reset.log \
 	  || { echo "the run failed, but on no status word assertion:"; tail -10 $(RESET_LENGTH_DIR)/main_reset.log; exit 1; }
@@ -705,7 +710,7 @@ check-sweep-symbols-fault:
 	sed "s/symbols_count <= 8'd0;/symbols_count <= 8'd1;/" rtl/top_sequencer.sv > $(SWEEP_SYMBOLS_DIR)/top_sequencer.sv
 	@test $$(grep -c "symbols_count <= 8'd1;" $(SWEEP_SYMBOLS_DIR)/top_sequencer.sv) -eq 1 \
 	  || { echo "rtl/top_sequencer.sv: no reset of symbols_count to change"; exit 1; }
-	@$(CHECK_SIM_RTL) mca_tb -f tb/mca_tb.f $(SWEEP_SYMBOLS_DIR)/top_sequencer.sv +test=main_reset +seed=7 \
+	@$(CHECK_SIM_RTL) mca_tb -f tb/mca_tb.f $(CHECK_DEFINES) $(SWEEP_SYMBOLS_DIR)/top_sequencer.sv +test=main_reset +seed=7 \
 	  +period_ns=$(CLK_PERIOD_NS) > $(SWEEP_SYMBOLS_DIR)/main_reset.log 2>&1 || true
 	@grep -qx 'BENCH FAIL' $(SWEEP_SYMBOLS_DIR)/main_reset.log \
 	  && grep -Eq '^ERROR cycle [0-9]+: main reset at [0-9.]+ ns, place [0-9.]+: SYMBOLS reads 01 [0-9]+ ring cycles after COMMIT cleared, expected the fresh 00$$' \

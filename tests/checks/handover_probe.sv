@@ -315,7 +315,11 @@ module handover_probe (
 
 endmodule
 
+`ifdef MCA_TOP_C24
+bind mca_top_c24 handover_probe u_handover_probe (
+`else
 bind mca_top handover_probe u_handover_probe (
+`endif
     .clk        (clk),
     .ring_clk   (ring_clk),
     .rst_n      (rst_n),

@@ -62,7 +62,11 @@ module mask_loop_probe #(
 
 endmodule
 
+`ifdef MCA_TOP_C24
+bind mca_top_c24 mask_loop_probe u_mask_loop_probe (
+`else
 bind mca_top mask_loop_probe u_mask_loop_probe (
+`endif
     .clk       (clk),
     .rst_n     (rst_n),
     .tap_valid (tap_valid[0]),

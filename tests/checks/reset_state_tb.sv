@@ -25,7 +25,11 @@ module reset_state_tb;
     bit          status_loaded = 1'b0;
     realtime     status_loaded_at;
 
+`ifdef MCA_TOP_C24
+    mca_top_c24 dut (
+`else
     mca_top dut (
+`endif
         .clk            (clk),
         .rst_n          (rst_n),
         .scan_en        (1'b0),
