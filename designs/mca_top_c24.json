@@ -67,6 +67,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=cells",
       "+test=sinr",
       "+test=cases",
       "+test=config",
@@ -74,7 +75,6 @@
       "+test=stall +seed=3",
       "+test=stall +seed=17",
       "+test=streams +seed=5",
-      "+test=streams +seed=19",
       "+test=main_reset +seed=7",
       "+test=ring_reset +seed=11",
       "+test=both_resets +seed=13"
