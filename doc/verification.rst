@@ -892,6 +892,177 @@ show. That tail is one record and its profile words, so it adds a few cycles
 per cell at most. The figure is rounded up and printed as
 ``FIGURE cell_cycles N``. If no symbol qualifies, the run fails.
 
+24-cell derivative
+------------------
+
+The same testbench builds the derivative ``mca_top_c24`` when the project
+define ``MCA_TOP_C24`` is set, as its design file does for the design and the
+bench. It then instantiates ``mca_top_c24`` as ``dut``, takes ``NUM_CELLS`` as
+24 and reads its cases from ``tests/cases/c24``, which ``python3
+model/make_cases.py --cells 24`` writes. Whatever depends on the slot count
+follows ``NUM_CELLS``: the slot registers 0x10 to 0x3F, the unmapped
+addresses 0x40, 0x41 and 0x50 (where a slot number one bit too narrow would
+fold back onto slot 0), the refusal checks of ``config`` in slot 23, the
+random sets of the sweep and the fresh sets before a replay. The record's
+slot field has 5 bits in both builds.
+
+The derivative's cases are those of ``mca_top`` with their sets written over
+24 slots, except that ``workload`` lists 24 cells and ``config`` places its
+sets in slots 13, 19, 21 and 22 as well. The case ``cells`` holds two symbols
+of 24 cells, four of each frequency shift 6 dB apart in slots drawn at random,
+one of them listed but not sent. Only pilots are on air, so what a cell reads
+of another cell comes from the cancellation of its own shift. The generator
+stops if a cell of every shift no longer reads ``shared_pilots`` 1 in the
+second symbol, or if the absent cell keeps a tap.
+
+.. list-table:: Runs of ``mca_top_c24`` in the sign-off's bench
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - Covers
+     - ``clk`` cycles
+     - Time (s)
+   * - ``workload``
+     - ``workload``
+     - two symbols of 24 cells with profiles, every result word, ``STATUS``
+       and ``SYMBOLS``, both throughput figures, the profile blocks of both
+       banks; the power workload of 48 cells
+     - 135,370
+     - 1.6
+   * - ``cells``
+     - ``config``, then ``cells``
+     - strongest-first cancellation over 24 slots, every result word compared
+       with the model, the order of each symbol rebuilt from the records,
+       ``shared_pilots`` by the host's rule, the profile blocks of both banks
+     - 151,323
+     - 2.1
+   * - ``sinr``, ``cases``, ``config``, ``stall`` (seeds 3 and 17),
+       ``streams`` (seed 5)
+     - as for ``mca_top``
+     - as for ``mca_top`` (section Runs)
+     - 37,950, 95,063, 19,503, 43,824 and 41,236, 117,609
+     - 0.5, 1.1, 0.3, 0.5 and 0.4, 1.3
+   * - ``ring``
+     - none
+     - as for ``mca_top``, and every slot's ``CELL_LO`` and ``CELL_HI``
+       written and read back, with writes to 0x40, 0x41, 0x50 and 0x51 in
+       between
+     - 22,167
+     - 0.2
+   * - ``main_reset``
+     - ``cells``
+     - as for ``mca_top``, the reset in mid-traffic after the 18th record;
+       the reset with profile banks in use and the replay on ``workload``
+     - 433,857
+     - 4.9
+   * - ``ring_reset``
+     - ``cells``
+     - as for ``mca_top``
+     - 233,227
+     - 2.6
+   * - ``both_resets``
+     - ``cells``
+     - as for ``mca_top``, the resets in mid-traffic after the 18th record
+     - 263,300
+     - 2.9
+
+The second seed of ``streams`` gave way to ``cells``. The twelve runs took
+18.4 s of simulation at 9.0 ns (17.1 s in an earlier run of the same
+stimulus) and 239 s with the build, and all 16 items of the sign-off's bench
+passed. Their watchdog is 600,000 ``clk`` cycles, since
+``main_reset`` plays a list of 24 cells in three passes. The same twelve runs of ``mca_top``
+took 10.3 s and print what they printed before. ``ring`` is 1,685 cycles
+longer with the full map, and each other run keeps its cycle count.
+
+The ``workload`` run prints ``FIGURE cell_cycles 2672``, from 64,106 cycles
+between the last words of its two symbols, and ``FIGURE symbol_cells 24``,
+the records of the measured symbol (section Throughput figure). The goals are
+at most 2,700 and at least 24. ``mca_top`` prints no ``symbol_cells`` and
+still reads 2,669.
+
+Profile banks
+~~~~~~~~~~~~~
+
+The records show neither the bank nor the address of a profile. Cell c after
+a main reset writes bank c mod 2 (interface notes, section Symbol processing),
+and ``top_profile`` keeps the profile of the cell of place p at words
+128 x (p div 2) to 128 x (p div 2) + 127 of that bank. A symbol of 24 cells
+therefore reads blocks 0 to 11 of both banks, and each bank reads its word
+1023 (place 14 or 15) and later its word 1024 (place 16 or 17), the first
+word of its 512x32 extension. ``workload`` and ``cells`` tally the blocks of
+the records that they compare, and fail when a block of either bank was not
+read. Both read all 12 blocks of each bank. In ``workload`` the first symbol
+runs in slot order from the first cell after the resets, so slot s reads bank
+s mod 2. In ``cells`` the three cells of ``config`` come first, so slot s
+reads the other bank. Between them every slot's profile is read from both
+banks.
+
+Resets
+~~~~~~
+
+The main side checks a committed set one slot a ``clk`` cycle, so the status
+hand-over of the commit's event starts 12 cycles later than in ``mca_top``.
+The probe met its last steps in ring cycle 12 at 9.0 ns and 13 at 10.0 ns. The
+sweep of the derivative therefore spans 15 ring cycles, 12 plus one for every
+four slots above 12, and makes 90 resets a run.
+
+``make check-reset-state check-mask-loop check-handover-resets`` and the fault
+targets run on the derivative with ``CHECK_DEFINES=+define+MCA_TOP_C24`` and
+``RTL_DIR=build/checks_c24/rtl``. At commit 1d34b40 all passed:
+
+- The reset state held 0 unknown values in 11,976 and 11,912, and the mask
+  loop took 6 cycles.
+- ``check-handover-resets`` passed all six runs in 94 s with every step of both
+  hand-overs met (14 of 14 and 11 of 11). ``main_reset`` had 420 status word
+  windows at 9.0 ns, 20 of them open as a main reset fell, and no change.
+- The fault targets were caught: a step that no reset meets, 20 changes of the
+  status word with release 1.3.1's ``top_cdc`` (all during a main reset), 4
+  words ended by an old acknowledge and 1 change with 4-cycle main resets, a
+  count of 1 after the main resets, the missing reset of ``busy``, 430 unknown
+  values from the status word taken in reset, and a mask loop limit of 5 cycles.
+  The four hand-over fault targets took 75 s together.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+With ``--only coverage,mutants`` the twelve runs reached
+98.3% of lines (1,743 of 1,774) and 96.8% of branches (754 of 779) in 527 s.
+The mutants took 1,047 s with 4 cores. The draw over all modules caught 27 of
+30 (90%), with 5 more proved equivalent by the sign-off, and the control draw
+19 of 20 (95%), with one proved and number 94 set aside by rule. The four
+survivors are those of ``mca_top`` in the section below, and the derivative
+changes none of the lines that they lie in:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Mutant
+     - Answered by
+   * - 3
+     - ``ant_ctrl``, ``phase == CANCEL`` stuck at 1 in the logic of ``busy``
+       (in ``u_ant1``)
+     - ``cancel_done_only_in_cancel``, in the partition, which the derivative
+       does not change
+   * - 20
+     - ``mca_sync``, ``stage2`` of the configuration request never reset
+     - ``config_request_stage2_never_reset``
+   * - 28
+     - ``top_sequencer``, ``short_seen`` never reset
+     - ``short_seen_never_reset``
+   * - 95 (control)
+     - ``top_profile``, ``read_bank`` stuck at 0 for bank 0
+     - ``profile_read_bank_stuck``, with ``profile_read_write_apart``
+
+The own proofs run on ``mca_top``, not on the derivative. For 20 and 28 the
+argument holds whatever the slot count. For 95 the derivative adds the 512x32
+extension, whose data register loads with the main one under the same gate.
+The extra read that the mutant makes of bank 0 can leave either macro's output
+changed, but the bank's select follows bit 10 of the address of the bank's own
+read, so the register that was loaded from another read is never selected.
+That step is argued here and not proved.
+
 Plan review findings
 --------------------
 
