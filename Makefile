@@ -604,11 +604,10 @@ check-scan-fault: check-scan
 .PHONY: check-scan check-scan-fault
 
 # RESET STATE AND MASK LOOP
-# The RTL in four states, with the testbench's file list. CHECK_DEFINES picks the top:
-# empty for mca_top, +define+MCA_TOP_C24 for the 24-cell derivative, whose runs then
-# want an RTL_DIR of their own.
+# The RTL in four states, with the testbench's file list. CHECK_DEFINES picks the top
+# from CHECK_TOP: empty for mca_top, +define+MCA_TOP_C24 for the 24-cell derivative.
 RTL_DIR       := $(CHECK_DIR)/rtl
-CHECK_DEFINES ?=
+CHECK_DEFINES ?= $(foreach define,$($(CHECK_TOP)_DEFINES),+define+$(define))
 
 # The main reset is released first, after its minimum length, and then last, after the
 # ring side has run. $1 is the log, $2 the further sources and options.
