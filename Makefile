@@ -1071,17 +1071,22 @@ CHECKS_ROUTED_FAULT := check-flat-fault check-view-arcs-fault check-block-views-
                        check-handover-margin-fault check-handover-margin-reset-fault equiv-mca_top-fault \
                        check-gds-digest-fault
 
-# Another top runs the checks that read its netlist or layout. The RTL checks, the
-# partition's hand-off constraints, the generated TopMetal2 case, the released GDS and
-# the metal-only change of mca_top are checked once, with mca_top. So is the slowed main
-# reset of the hand-over margin, whose delays are sized to mca_top's recovery slack.
+# Another top runs the checks that read its netlist or layout, and the RTL checks with
+# its define. The partition's hand-off constraints, the generated TopMetal2 case, the
+# period, the released GDS and the metal-only change of mca_top are checked once, with
+# mca_top. So is the slowed main reset of the hand-over margin, whose delays are sized
+# to mca_top's recovery slack.
 ifneq ($(CHECK_TOP),mca_top)
-CHECKS_QUICK  := check-scan check-tm2 check-clock-slew check-macro-clocks check-floorplan-$(CHECK_TOP)
-CHECKS_ROUTED := check-flat check-block-views check-slower-grade check-handoff-sdc check-handover-margin
+CHECKS_QUICK  := check-scan check-reset-state check-mask-loop check-tm2 check-clock-slew check-macro-clocks \
+                 check-handover-resets check-floorplan-$(CHECK_TOP)
+CHECKS_ROUTED := check-flat check-block-views check-slower-grade check-handoff-sdc check-handover-margin \
+                 check-weak-bound
 CHECKS_ROUTED_FAULT := check-flat-fault check-view-arcs-fault-$(CHECK_TOP) check-block-views-fault \
                        check-handover-margin-fault
-CHECKS_FAULT  := check-scan-fault check-clock-slew-fault check-macro-clocks-fault \
-                 check-floorplan-fault-$(CHECK_TOP) $(CHECKS_ROUTED_FAULT)
+CHECKS_FAULT  := check-scan-fault check-reset-state-fault check-mask-loop-fault check-clock-slew-fault \
+                 check-macro-clocks-fault check-handover-resets-fault check-status-hold-fault \
+                 check-reset-length-fault check-sweep-symbols-fault check-floorplan-fault-$(CHECK_TOP) \
+                 $(CHECKS_ROUTED_FAULT)
 endif
 
 checks-quick: $(if $(filter place,$(CHECK_STAGE)),$(call built,place-mca_antenna place-$(CHECK_TOP)))

@@ -1531,3 +1531,31 @@ corner, gate-level runs, coverage, mutants, the power run and the power grid at
 2,349.6 um were not checked. No 24-cell case exists, so nothing beyond the
 register map and the refusal rules was simulated with more than 12 valid
 slots.
+
+What was done with each finding, on the derivative's layout (runs/top_c24_backend.rst)
+and bench:
+
+- D1: every release 1.3.1 top source is frozen in ``rtl/base``, the derivative
+  reads ``flow/mca_top_c24/settings.tcl`` after ``mca_top``'s, and the shared
+  scripts changed only where a setting that ``mca_top`` leaves empty or unused
+  switches them. ``mca_top`` rebuilt through the changed flow gives release
+  1.4's final DEF byte for byte and GDS content digest ``d809be8f``, and
+  ``check-gds-digest`` holds both released digests in ``make signoff``. Its
+  fault input is a GDS with one shape moved, not a base built from a changed
+  source, which would take a whole base build.
+- D2: the extensions' read registers are held in the gap at their pins, which
+  the first route showed must be 40 um clear, and the select stays after
+  them (runs 2 to 4).
+- D3: the workload prints ``symbol_cells`` as the fewest records that a
+  measured symbol gave at the result port.
+- D4 to D7, D11 to D13, D17: the section's figures and sentences are
+  corrected.
+- D8: the main reset synchronizer, not the window registers, set the spread
+  at first (4.497 ns against 4.663 ns for every other register), and the late
+  end came 0.149 ns inside 5.1 ns. At mid-height it leaves every sink at 4.494
+  to 4.876 ns flat (margins 0.194 and 0.224 ns).
+- D9, D10: no RTL change; the derivative closes at +0.502 ns (top alone) and
+  +0.108 ns flat at 9.0 ns, and 2,672 cycles a cell.
+- D14, D15: the testbench builds both tops, and the derivative's runs read
+  their own 24-cell cases (verification notes, section 24-cell derivative).
+- D16: no ``extension_select`` mutant was drawn on the derivative.

@@ -48,6 +48,14 @@ check floorplan make check-floorplan
 # OWN CHECKS: SCAN SHIFT, RESET STATE, MASK LOOP, TOPMETAL2 SPACING, CLOCK SLEW
 check own_checks make checks-quick
 
+# 24-CELL DERIVATIVE
+# Its bench, synthesis, constraints and quick own checks through placement. Its coverage
+# and mutants (about 25 minutes) run with make signoff, outside CI.
+check function_c24 signoff run signoff/mca_top_c24.toml --only lock,design,bench -j 8 --out $out/signoff_function_c24
+check top_c24_synthesis make synth-mca_top_c24
+check top_c24_early signoff run signoff/mca_top_c24.toml --early build/mca_top_c24/synth/netlist.v --out $out/early_mca_top_c24
+check own_checks_c24 make checks-quick CHECK_TOP=mca_top_c24
+
 echo
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failures[*]}"
