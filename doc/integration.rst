@@ -2,7 +2,8 @@ Integration notes
 =================
 
 Otemanu-MCA is delivered as one hard block, ``mca_top``, with four placed
-instances of the partition ``mca_antenna`` inside. These notes give chip
+instances of the partition ``mca_antenna`` inside, and as its 24-cell
+derivative ``mca_top_c24`` (section 24-cell derivative). These notes give chip
 integration what it needs to place and time it. Ports, registers and protocols
 are in the interface notes. The floorplan, clocks and budgets are derived in
 the specification.
@@ -596,6 +597,90 @@ it must be made again.
 The chains of release 1.3 hold 1,015 or 1,016 flops each in the partitions
 (chains 0 to 7), 2,759 and 2,687 on ``clk`` in the top (8 and 9) and 338 on
 ``ring_clk`` (10), and shift at 40 ns.
+
+24-cell derivative
+------------------
+
+``mca_top_c24`` is the same block built for 24 tracked cells instead of 12
+(interface notes, section 24-cell derivative). It is a block of its own, with
+its own name in every view, so both tops can stand in one library. What is
+not named here is as for ``mca_top``: ports and their budgets, clocks, the
+insertion window, the partition and its views (release 1.3's GDS in all four
+places, with its second 9.0 ns constraint set), scan, spares, the power grid's
+kind and the test notes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``mca_top``
+     - ``mca_top_c24``
+   * - Die
+     - 2,109.6 x 4,966.9 um
+     - 2,349.6 x 4,966.9 um (11,670,275 um2)
+   * - SRAMs in the top
+     - two 1024x32
+     - two 1024x32 and two 512x32
+   * - SRAMs in the block
+     - 18
+     - 20
+   * - Top cells from synthesis (logic, without buffers and ties)
+     - 19,686
+     - 26,993
+   * - Scan chains 8, 9 and 10 (flops)
+     - 2,759, 2,687 and 338
+     - 4,544, 4,112 and 578
+   * - ``ring_clk`` registers
+     - 338
+     - 578
+
+The partitions stand in the same column, at the same places, so the west
+edge's pins are where they are in ``mca_top``. The top's column is 240 um
+wider, so the east edge and its ``res_*`` pins move 240 um east, still
+centred on the die's height, and the north and south rows, centred on the
+column, move 120 um east. The TopMetal2 straps are 240 um longer, with the
+same count, width and pitch.
+
+.. list-table:: Insertion of ``clk`` in ``mca_top_c24``, func mode, flat timing with extracted parasitics (runs/top_c24_backend.rst)
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - Pin to every flop and SRAM clock pin
+     - 4.494 to 4.876 ns (window 4.3 to 5.1 ns)
+     - 1.857 to 2.068 ns
+   * - Pin to each partition clock port
+     - 3.899 to 3.912 ns
+     - 1.659 to 1.665 ns
+   * - Skew over every sink
+     - 0.382 ns
+     - 0.212 ns
+
+The derivative's own views put the block's registers 4.284 to 4.690 ns behind
+the ``clk`` pin at the slow corner (1.760 to 2.055 ns fast). ``res_valid`` has a
+clock-to-output of 6.791 ns (2.755 ns fast), ``res_ready`` a setup of -2.452 ns
+and a hold of 3.852 ns (-1.011 and 1.571 ns fast), and ``ant0_valid`` -2.394
+and 3.129 ns (-1.088 and 1.435 ns fast), from ``make views-mca_top_c24``
+(``build/mca_top_c24/views/arcs.rpt``). Against the neighbours' clock at
+5.1 ns the west edge keeps +1.673 ns of setup and the east edge +0.328 ns.
+
+The main reset synchronizer stands at mid-height in the derivative, not by
+the south pins. Nothing changes at the ports: ``rst_n`` keeps its 80 ns
+minimum low time and its place in the south row.
+
+A symbol of 24 cells takes about 0.58 ms at 9.0 ns, longer than an LTE slot,
+so the block measures about one reference symbol in two or three (interface
+notes, section Symbol time).
+
+``make handoff`` writes the derivative's views beside ``mca_top``'s, under
+build/handoff/mca_top_c24: final.gds, final.v, final_{slow,typ,fast}.spef,
+mca_top_c24.lef and mca_top_c24_{slow,typ,fast}.lib, with its SDCs
+constraints/mca_top_c24.{func,scan_shift}.sdc at 9.0 ns and under
+constraints/grade_10p0/ at 10.0 ns. Its flat runs of the second budget stand
+in flat_second_budget_mca_top_c24/ and flat_second_budget_mca_top_c24_grade_10p0/,
+and its block views timed against them in block_views_mca_top_c24/ and
+block_views_mca_top_c24_grade_10p0/.
 
 What was run
 ------------
