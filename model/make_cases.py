@@ -190,7 +190,7 @@ def unit_paths(rng, delays, antennas=4):
     return result
 
 
-def case_workload(rng, num_cells):
+def case_workload(rng, num_cells, listed=None):
     cell_ids = [0, 1, 2, 3, 4, 503, 6, 7, 13, 9, 100, 77, 12, 255, 301, 18,
                 256, 419, 392, 500, 327, 20, 44, 5]
     slots = rng.permutation(num_cells)
@@ -202,7 +202,8 @@ def case_workload(rng, num_cells):
         transmitters.append((cell_id, reference * 10 ** (level / 20), paths, 0.1))
     noise_power = reference ** 2 * 10 ** (-35.0 / 10)
 
-    config = list_config({int(slot): cell_id for slot, cell_id in zip(slots, cell_ids)},
+    listed_ids = cell_ids[:listed or num_cells]
+    config = list_config({int(slot): cell_id for slot, cell_id in zip(slots, listed_ids)},
                          ctrl=mca.CTRL_ENABLE | mca.CTRL_PROFILE, num_cells=num_cells, acc_len=2)
     symbols = [
         data_symbol(mca.make_tag(5, 6), rng),
@@ -211,6 +212,12 @@ def case_workload(rng, num_cells):
         air_symbol(mca.make_tag(6, 4), transmitters, noise_power, rng),
     ]
     return symbols, mca.config_writes(config)
+
+
+def case_workload23(rng, num_cells):
+    # The workload's symbols and set, with the slot of its weakest cell left
+    # invalid. That cell stays on air, unlisted.
+    return case_workload(rng, num_cells, listed=num_cells - 1)
 
 
 def flat_cell_words(cell_id, tag, values):
@@ -532,8 +539,9 @@ CASES = {
     "shift_absent": (case_shift_absent, 7),
 }
 
-# The derivative mca_top_c24 runs the same cases over its 24 slots, and one more.
-CASES_C24 = dict(CASES, cells=(case_cells, 8))
+# The derivative mca_top_c24 runs the same cases over its 24 slots, and two more.
+# workload23 takes the workload's seed, so that its symbols are the workload's.
+CASES_C24 = dict(CASES, cells=(case_cells, 8), workload23=(case_workload23, 1))
 
 
 def main():
