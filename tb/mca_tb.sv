@@ -1833,8 +1833,10 @@ module mca_tb;
 
     // Cycles per cell in steady state: between the last accepted words of
     // two consecutive symbols whose capture was complete earlier the previous
-    // symbol's second-to-last record left the block.
+    // symbol's second-to-last record left the block. +case measures another
+    // case instead.
     task automatic run_workload();
+        string  name;
         longint span;
         int     pairs;
         int     records;
@@ -1844,17 +1846,18 @@ module mca_tb;
         longint limit_cycle;
         longint figure;
 
-        start_case("workload");
+        name = plus_case("workload");
+        start_case(name);
         fork
             begin
                 #1;
                 track_captures();
             end
         join_none
-        play_case("workload");
-        check_figures("workload");
+        play_case(name);
+        check_figures(name);
 
-        profile_tally(word_base, 0, "workload");
+        profile_tally(word_base, 0, name);
 
         span = 0;
         pairs = 0;
