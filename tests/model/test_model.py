@@ -552,6 +552,22 @@ def test_cases_are_current(tmp_path):
         assert not mismatch and not errors, (case, mismatch, errors)
 
 
+def test_derivative_cases_are_current(tmp_path):
+    # The derivative's folder holds generated cases alone, so both sides must
+    # list the same cases and files.
+    subprocess.run([sys.executable, os.path.join(ROOT, "model", "make_cases.py"), "--cells", "24",
+                    "--root", str(tmp_path)], check=True, cwd=ROOT, capture_output=True)
+    committed = os.path.join(ROOT, "tests", "cases", "c24")
+    cases = sorted(os.listdir(tmp_path))
+    assert cases == sorted(os.listdir(committed))
+    for case in cases:
+        names = sorted(os.listdir(tmp_path / case))
+        assert names == sorted(os.listdir(os.path.join(committed, case))), case
+        match, mismatch, errors = filecmp.cmpfiles(tmp_path / case, os.path.join(committed, case),
+                                                   names, shallow=False)
+        assert not mismatch and not errors, (case, mismatch, errors)
+
+
 # REVIEW SYMBOL OF THE SINR CASE
 REVIEW_RECORD = 8                  # third symbol, place 2
 REVIEW_BOUND = 576                 # sinr_q8, 3.5 dB
