@@ -676,7 +676,22 @@ check-mask-loop-fault:
 	  || { echo "the mask loop check failed, but not on the latency:"; tail -10 $(RTL_DIR)/mask_loop_fault_make.log; exit 1; }
 	@echo "a loop over the limit was caught"
 
-.PHONY: check-reset-state check-mask-loop check-reset-state-fault check-mask-loop-fault
+# The derivative's workload on its case with one slot invalid must print a symbol_cells
+# figure of 23, below the goal of at least 24, while the bench itself passes.
+SYMBOL_CELLS_DIR := $(RTL_DIR)/symbol_cells
+
+check-symbol-cells-fault:
+	@mkdir -p $(SYMBOL_CELLS_DIR)
+	$(CHECK_SIM_RTL) mca_tb -f tb/mca_tb.f $(foreach define,$(mca_top_c24_DEFINES),+define+$(define)) \
+	  +test=workload +case=workload23 +seed=1 +period_ns=$(CLK_PERIOD_NS) > $(SYMBOL_CELLS_DIR)/workload23.log 2>&1 \
+	  || { tail -10 $(SYMBOL_CELLS_DIR)/workload23.log; exit 1; }
+	@grep -qx 'BENCH PASS' $(SYMBOL_CELLS_DIR)/workload23.log \
+	  || { echo "the workload failed on the case of 23 cells:"; tail -10 $(SYMBOL_CELLS_DIR)/workload23.log; exit 1; }
+	@grep -qx 'FIGURE symbol_cells 23' $(SYMBOL_CELLS_DIR)/workload23.log \
+	  || { echo "the workload did not measure symbols of 23 cells:"; grep -e '^FIGURE' -e '^case ' $(SYMBOL_CELLS_DIR)/workload23.log; exit 1; }
+	@grep '^FIGURE' $(SYMBOL_CELLS_DIR)/workload23.log
+
+.PHONY: check-reset-state check-mask-loop check-reset-state-fault check-mask-loop-fault check-symbol-cells-fault
 
 # RESETS IN THE HAND-OVERS
 # The testbench's reset runs with a probe bound into the top, which names the step of
@@ -1075,7 +1090,8 @@ CHECKS_ROUTED_FAULT := check-flat-fault check-view-arcs-fault check-block-views-
 # its define. The partition's hand-off constraints, the generated TopMetal2 case, the
 # period, the released GDS and the metal-only change of mca_top are checked once, with
 # mca_top. So is the slowed main reset of the hand-over margin, whose delays are sized
-# to mca_top's recovery slack.
+# to mca_top's recovery slack. Only the derivative prints the symbol_cells figure, so
+# its bad input runs in this list alone.
 ifneq ($(CHECK_TOP),mca_top)
 CHECKS_QUICK  := check-scan check-reset-state check-mask-loop check-tm2 check-clock-slew check-macro-clocks \
                  check-handover-resets check-floorplan-$(CHECK_TOP)
@@ -1086,7 +1102,7 @@ CHECKS_ROUTED_FAULT := check-flat-fault check-view-arcs-fault-$(CHECK_TOP) check
 CHECKS_FAULT  := check-scan-fault check-reset-state-fault check-mask-loop-fault check-clock-slew-fault \
                  check-macro-clocks-fault check-handover-resets-fault check-status-hold-fault \
                  check-reset-length-fault check-sweep-symbols-fault check-floorplan-fault-$(CHECK_TOP) \
-                 $(CHECKS_ROUTED_FAULT)
+                 check-symbol-cells-fault $(CHECKS_ROUTED_FAULT)
 endif
 
 checks-quick: $(if $(filter place,$(CHECK_STAGE)),$(call built,place-mca_antenna place-$(CHECK_TOP)))
