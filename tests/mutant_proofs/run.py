@@ -46,6 +46,10 @@ becomes a compared output and its readers read a new free input, the same in
 both copies. A cut only widens what the proof allows, so a proof that passes
 holds without it.
 
+The sources are those of design.json. Its defines, and SYNTHESIS, which the
+reader defines, decide the RTL's conditional blocks before anything else reads
+the copies.
+
 Usage: run.py [--table proofs.toml] --out DIR [--only NAME ...] [--timeout SECONDS]
 """
 
@@ -63,15 +67,57 @@ import tomllib
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 HERE = os.path.dirname(os.path.abspath(__file__))
 HELD_LOW = ("scan_en", "test_mode")
+READER_DEFINES = {"SYNTHESIS"}   # read_slang defines it, as synthesis tools do
 
 
 def fail(message):
     raise RuntimeError(message)
 
 
-def design_files():
-    with open(os.path.join(ROOT, "design.json")) as handle:
-        return json.load(handle)["files"]
+def read_design(path):
+    with open(os.path.join(ROOT, path)) as handle:
+        design = json.load(handle)
+    return {"top": design["top"], "files": design["files"],
+            "defines": READER_DEFINES | set(design.get("defines", []))}
+
+
+def resolve_conditionals(text, defines, path):
+    """The text as the preprocessor sees it under these defines.
+
+    Lines of a block that is left out, and the directives themselves, become
+    empty lines, so that line numbers stay those of the source.
+    """
+    lines = []
+    stack = []
+    active = True
+    for number, line in enumerate(text.splitlines(keepends=True), 1):
+        match = re.match(r"\s*`(ifdef|ifndef|elsif|else|endif)\b\s*(\w*)", line)
+        if not match:
+            if active and re.search(r"`(define|undef|include)\b", line):
+                fail(f"{path}:{number}: a macro definition or include, which the copies can't follow")
+            lines.append(line if active else "\n")
+            continue
+        directive, name = match.groups()
+        if directive in ("ifdef", "ifndef"):
+            taken = (name in defines) == (directive == "ifdef")
+            stack.append((active, taken))
+            active = active and taken
+        elif not stack:
+            fail(f"{path}:{number}: `{directive} without `ifdef")
+        elif directive == "elsif":
+            outer, taken = stack[-1]
+            active = outer and not taken and name in defines
+            stack[-1] = (outer, taken or name in defines)
+        elif directive == "else":
+            outer, taken = stack[-1]
+            active = outer and not taken
+            stack[-1] = (outer, True)
+        else:
+            active = stack.pop()[0]
+        lines.append("\n")
+    if stack:
+        fail(f"{path}: `ifdef without `endif")
+    return "".join(lines)
 
 
 def module_name(text, path):
@@ -97,7 +143,7 @@ def apply_edits(text, edits, path):
     return text
 
 
-def write_sources(entry, variant, folder):
+def write_sources(entry, variant, folder, design):
     """Copies of the RTL for one side: kept modules whole, the rest as stubs."""
     keep = set(entry["keep"])
     os.makedirs(folder, exist_ok=True)
@@ -109,9 +155,9 @@ def write_sources(entry, variant, folder):
         copies = entry.get("copy", [])
     used_edits = set()
     paths = []
-    for relative in design_files():
+    for relative in design["files"]:
         with open(os.path.join(ROOT, relative)) as handle:
-            text = handle.read()
+            text = resolve_conditionals(handle.read(), design["defines"], relative)
         name = module_name(text, relative)
         if relative in edits:
             text = apply_edits(text, edits[relative], relative)
@@ -124,7 +170,7 @@ def write_sources(entry, variant, folder):
         paths.append(path)
     for copy in copies:
         with open(os.path.join(ROOT, copy["from"])) as handle:
-            text = handle.read()
+            text = resolve_conditionals(handle.read(), design["defines"], copy["from"])
         text = apply_edits(text, copy["edit"], copy["from"])
         path = os.path.join(folder, copy["to"])
         with open(path, "w") as handle:
@@ -397,7 +443,7 @@ def run_sby(folder, entry, timeout):
     return status or "ERROR", result.stdout
 
 
-def prove(entry, out, timeout):
+def prove(entry, out, timeout, design):
     folder = os.path.join(out, entry["name"])
     if os.path.isdir(folder):
         shutil.rmtree(folder)
@@ -406,7 +452,7 @@ def prove(entry, out, timeout):
     kind = entry["kind"]
     expose = entry.get("expose", [])
     script = []
-    gold = write_sources(entry, "gold", os.path.join(folder, "gold"))
+    gold = write_sources(entry, "gold", os.path.join(folder, "gold"), design)
     script += elaborate_commands(gold, top, "gold", expose, entry)
     memories = entry.get("memories", False)
     if memories and kind != "equivalent":
@@ -416,7 +462,7 @@ def prove(entry, out, timeout):
     if kind == "equivalent":
         if not entry.get("edit") and not entry.get("copy"):
             fail("an equivalence entry needs at least one edit")
-        gate = write_sources(entry, "gate", os.path.join(folder, "gate"))
+        gate = write_sources(entry, "gate", os.path.join(folder, "gate"), design)
         script += elaborate_commands(gate, top, "gate", expose, entry)
         script += [
             "design -reset",
@@ -464,6 +510,7 @@ def main():
     args = parser.parse_args()
     with open(args.table, "rb") as handle:
         table = tomllib.load(handle)
+    design = read_design("design.json")
     entries = table["proof"]
     if args.only:
         unknown = set(args.only) - {entry["name"] for entry in entries}
@@ -484,7 +531,7 @@ def main():
                 failed += 1
         start = time.time()
         try:
-            status, _ = prove(entry, args.out, args.timeout)
+            status, _ = prove(entry, args.out, args.timeout, design)
         except RuntimeError as error:
             status = "ERROR"
             print(f"{entry['name']}: {error}")
