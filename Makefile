@@ -924,6 +924,31 @@ check-mutant-proofs-fault:
 
 .PHONY: check-mutant-proofs check-mutant-proofs-fault
 
+# Another top proves the survivors of its own draw on its own elaboration: the entries
+# whose draws name it, from the sources and defines of its design file. Its fault target
+# runs the bad inputs whose draws name it.
+define other_top_mutant_proofs
+check-mutant-proofs-$1:
+	@mkdir -p $$($1_CHECK_DIR)/mutant_proofs
+	python3 tests/mutant_proofs/run.py --design designs/$1.json --out $$($1_CHECK_DIR)/mutant_proofs/proofs \
+	  --timeout $$(MUTANT_PROOF_TIMEOUT_S) | tee $$($1_CHECK_DIR)/mutant_proofs/summary.txt
+
+check-mutant-proofs-fault-$1:
+	@mkdir -p $$($1_CHECK_DIR)/mutant_proofs
+	@if python3 tests/mutant_proofs/run.py --design designs/$1.json --table tests/cases/mutant_proofs/proofs.toml \
+	  --out $$($1_CHECK_DIR)/mutant_proofs/fault --timeout 600 > $$($1_CHECK_DIR)/mutant_proofs/fault.txt 2>&1; then \
+	  echo "the mutant proofs proved a bad input on $1"; cat $$($1_CHECK_DIR)/mutant_proofs/fault.txt; exit 1; fi
+	@entries=$$$$(grep -c '^$1 = ' tests/cases/mutant_proofs/proofs.toml); \
+	test $$$$entries -gt 0 && test "$$$$(grep -c 'NOT PROVED (FAIL)' $$($1_CHECK_DIR)/mutant_proofs/fault.txt)" -eq $$$$entries \
+	  || { echo "the mutant proofs failed the bad inputs of $1, but not all with a counterexample:"; \
+	       cat $$($1_CHECK_DIR)/mutant_proofs/fault.txt; exit 1; }
+	@cat $$($1_CHECK_DIR)/mutant_proofs/fault.txt
+	@echo "every bad input of $1 ended with a counterexample"
+
+.PHONY: check-mutant-proofs-$1 check-mutant-proofs-fault-$1
+endef
+$(foreach top,$(filter-out mca_top,$(TOP_LEVELS)),$(eval $(call other_top_mutant_proofs,$(top))))
+
 # TOPMETAL2 SPACING
 # On the top's GDS once it exists, and until then on the generated good case. The final
 # stage has no such excuse.
@@ -1091,10 +1116,11 @@ CHECKS_ROUTED_FAULT := check-flat-fault check-view-arcs-fault check-block-views-
 # period, the released GDS and the metal-only change of mca_top are checked once, with
 # mca_top. So is the slowed main reset of the hand-over margin, whose delays are sized
 # to mca_top's recovery slack. Only the derivative prints the symbol_cells figure, so
-# its bad input runs in this list alone.
+# its bad input runs in this list alone, as do the proofs of the survivors of the
+# derivative's own draw.
 ifneq ($(CHECK_TOP),mca_top)
 CHECKS_QUICK  := check-scan check-reset-state check-mask-loop check-tm2 check-clock-slew check-macro-clocks \
-                 check-handover-resets check-floorplan-$(CHECK_TOP)
+                 check-handover-resets check-floorplan-$(CHECK_TOP) check-mutant-proofs-$(CHECK_TOP)
 CHECKS_ROUTED := check-flat check-block-views check-slower-grade check-handoff-sdc check-handover-margin \
                  check-weak-bound
 CHECKS_ROUTED_FAULT := check-flat-fault check-view-arcs-fault-$(CHECK_TOP) check-block-views-fault \
@@ -1102,7 +1128,7 @@ CHECKS_ROUTED_FAULT := check-flat-fault check-view-arcs-fault-$(CHECK_TOP) check
 CHECKS_FAULT  := check-scan-fault check-reset-state-fault check-mask-loop-fault check-clock-slew-fault \
                  check-macro-clocks-fault check-handover-resets-fault check-status-hold-fault \
                  check-reset-length-fault check-sweep-symbols-fault check-floorplan-fault-$(CHECK_TOP) \
-                 check-symbol-cells-fault $(CHECKS_ROUTED_FAULT)
+                 check-symbol-cells-fault check-mutant-proofs-fault-$(CHECK_TOP) $(CHECKS_ROUTED_FAULT)
 endif
 
 checks-quick: $(if $(filter place,$(CHECK_STAGE)),$(call built,place-mca_antenna place-$(CHECK_TOP)))

@@ -46,11 +46,13 @@ becomes a compared output and its readers read a new free input, the same in
 both copies. A cut only widens what the proof allows, so a proof that passes
 holds without it.
 
-The sources are those of design.json. Its defines, and SYNTHESIS, which the
-reader defines, decide the RTL's conditional blocks before anything else reads
-the copies.
+The sources are those of a design file, design.json by default. Its defines
+decide the RTL's conditional blocks before anything else reads the copies.
+Another top level's design file (--design designs/mca_top_c24.json) runs only
+the entries whose "draws" name that top, with the label given there, and
+"mca_top" in their top and keep lists stands for the design's top module.
 
-Usage: run.py [--table proofs.toml] --out DIR [--only NAME ...] [--timeout SECONDS]
+Usage: run.py [--table proofs.toml] [--design FILE] --out DIR [--only NAME ...] [--timeout SECONDS]
 """
 
 import argparse
@@ -79,6 +81,21 @@ def read_design(path):
         design = json.load(handle)
     return {"top": design["top"], "files": design["files"],
             "defines": READER_DEFINES | set(design.get("defines", []))}
+
+
+BASE_TOP = read_design("design.json")["top"]
+
+
+def for_design(entry, design):
+    """The entry as it runs on the design's top level."""
+    if design["top"] == BASE_TOP:
+        return entry
+    entry = dict(entry)
+    entry["mutant"] = entry["draws"][design["top"]]
+    rename = {BASE_TOP: design["top"]}
+    entry["top"] = rename.get(entry["top"], entry["top"])
+    entry["keep"] = [rename.get(name, name) for name in entry["keep"]]
+    return entry
 
 
 def resolve_conditionals(text, defines, path):
@@ -504,14 +521,19 @@ def prove(entry, out, timeout, design):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--table", default=os.path.join(HERE, "proofs.toml"))
+    parser.add_argument("--design", default="design.json", help="design file whose top level and sources are proved")
     parser.add_argument("--out", required=True)
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each proof")
     args = parser.parse_args()
     with open(args.table, "rb") as handle:
         table = tomllib.load(handle)
-    design = read_design("design.json")
-    entries = table["proof"]
+    design = read_design(args.design)
+    entries = [for_design(entry, design) for entry in table["proof"]
+               if design["top"] == BASE_TOP or design["top"] in entry.get("draws", {})]
+    if not entries:
+        print(f"mutant proofs: no entries for {design['top']}")
+        return 1
     if args.only:
         unknown = set(args.only) - {entry["name"] for entry in entries}
         if unknown:
