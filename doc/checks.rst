@@ -1250,6 +1250,19 @@ through the design's own reset synchronizer.
   induction, with the transform's pipeline, the load's progress and the
   filling of both banks asserted and proved with the claim.
 
+``run.py`` reads the sources of a design file, ``design.json`` unless
+``--design`` names another. It resolves the RTL's conditional blocks itself,
+with the file's defines and ``SYNTHESIS``, which the reader defines, because
+it names and stubs every module from the text. An entry can carry a ``draws``
+table that gives its mutant's label in another top's draw. With ``--design
+designs/mca_top_c24.json`` only those entries run, on ``mca_top_c24`` at 24
+slots, and ``mca_top`` in their top and keep lists stands for ``mca_top_c24``.
+``make check-mutant-proofs-mca_top_c24`` runs them: the derivative's survivors
+3, 20, 28 and 95 and the guarantee of 95, five of five proved in 137 s. ``make
+check-mutant-proofs-fault-mca_top_c24`` runs the bad inputs whose ``draws``
+name the derivative, today the profile's address change, which reaches the
+main macros and the extensions. It failed with a counterexample in 9 s.
+
 SymbiYosys gives ``pdr`` the anytime schedule over several outputs (``-l``).
 The entries of mutants 4 and 110 toggle it off again with a second ``-l`` in
 their engine, which brought ``read_data_after_read`` from 140 s to 10 s and
@@ -1336,7 +1349,8 @@ output of the scope differs.
    * - 94, ``read_bank`` stuck at 0 for bank 0
      - ``profile_read_write_apart``, no read request of a profile bank meets
        a write of it
-     - ``profile_read_bank_stuck``, the top with the profile
+     - ``profile_read_bank_stuck``, the top with the profile and the results
+       unit
 
 Two properties assume the partition's inputs as the interface notes give them
 (Otemanu-MCA interface, section Partition ports). ``bank_a_read_before_use``
@@ -1347,6 +1361,13 @@ yet. The interface notes state both rules, and ``swap_apart_from_cells``
 proves at the top that the sequencer keeps them. Without the second the
 property fails, because a cell would then read one buffer and use the other's
 register.
+
+The results unit is kept in ``profile_read_bank_stuck`` because it takes the
+profile's ``read_data`` only while ``read_valid`` is high. With the unit cut
+out, ``read_data`` is compared in every cycle, and at 24 slots the extension's
+select can show a data register changed by the mutant's extra read in a
+cycle without ``read_valid``. That scope failed on the derivative. On
+``mca_top`` the entry now takes about 20 s instead of 2 s.
 
 The properties need steps on the way that the prover does not find alone
 (phase of each unit, words in flight against counters, the transform's
@@ -1568,16 +1589,29 @@ so they are not in ``make checks``.
 
 ``make checks CHECK_TOP=mca_top_c24`` runs on the derivative the checks that
 read the top's netlist or layout, with the partition's netlist, constraints,
-corners and limits as for ``mca_top``:
+corners and limits as for ``mca_top``, and the RTL checks with its define:
 
-- quick: ``check-scan``, ``check-tm2``, ``check-clock-slew``,
-  ``check-macro-clocks``, ``check-floorplan-mca_top_c24``
+- quick: ``check-scan``, ``check-reset-state``, ``check-mask-loop``,
+  ``check-tm2``, ``check-clock-slew``, ``check-macro-clocks``,
+  ``check-handover-resets``, ``check-floorplan-mca_top_c24``,
+  ``check-mutant-proofs-mca_top_c24``
 - routed: ``check-flat``, ``check-block-views``, ``check-slower-grade``,
-  ``check-handoff-sdc``, ``check-handover-margin``
-- faults: ``check-scan-fault``, ``check-clock-slew-fault``,
-  ``check-macro-clocks-fault``, ``check-floorplan-fault-mca_top_c24``,
+  ``check-handoff-sdc``, ``check-handover-margin``, ``check-weak-bound``
+- faults: ``check-scan-fault``, ``check-reset-state-fault``,
+  ``check-mask-loop-fault``, ``check-clock-slew-fault``,
+  ``check-macro-clocks-fault``, ``check-handover-resets-fault``,
+  ``check-status-hold-fault``, ``check-reset-length-fault``,
+  ``check-sweep-symbols-fault``, ``check-floorplan-fault-mca_top_c24``,
+  ``check-symbol-cells-fault``, ``check-mutant-proofs-fault-mca_top_c24``,
   ``check-flat-fault``, ``check-view-arcs-fault-mca_top_c24``,
   ``check-block-views-fault``, ``check-handover-margin-fault``
+
+``check-symbol-cells-fault`` is the bad input of the sign-off goal
+``bench_symbol_cells`` (at least 24). It runs the derivative's ``workload``
+in the simulator on the case ``workload23``, whose symbols carry 23 cells,
+and passes only when the bench passes and prints ``FIGURE symbol_cells 23``.
+It took 8 s. Given ``workload`` instead, it printed 24 and failed. The mutant
+proofs of the derivative are described in section Mutant proofs.
 
 The derivative's module is ``mca_top_c24``, so the flat sessions link it by
 that name, and the scan testbench and the block views wrapper are copied into
@@ -1602,13 +1636,12 @@ counts only the cells within the column, 36.0% on the same layout, because
 about 61,000 um2 of cells stand in the stream strip and beside the
 partitions. The channels hold no cells.
 
-These stay with mca_top: the RTL checks, which read no netlist, the fault of
-the partition's hand-off SDC, the generated TopMetal2 cases, the released GDS,
-the equivalence of the metal-only change and
-``check-handover-margin-reset-fault``. The slowed main reset of the latter is
-sized to mca_top's recovery slack of 0.317 ns. On the derivative it leaves the
-status request's recovery check at -1.043 ns at the slow corner, so the bad
-input no longer lies within the constraints.
+These stay with mca_top: the fault of the partition's hand-off SDC, the
+generated TopMetal2 cases, the period, the released GDS, the equivalence of the
+metal-only change and ``check-handover-margin-reset-fault``. The slowed main
+reset of the latter is sized to mca_top's recovery slack of 0.317 ns. On the
+derivative it leaves the status request's recovery check at -1.043 ns at the
+slow corner, so the bad input no longer lies within the constraints.
 
 On the derivative's first complete route, built from the sources and settings
 of commit 9503f8b, every check of the list passed but ``check-tm2``, which

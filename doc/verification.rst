@@ -981,6 +981,16 @@ the records of the measured symbol (section Throughput figure). The goals are
 at most 2,700 and at least 24. ``mca_top`` prints no ``symbol_cells`` and
 still reads 2,669.
 
+The case ``workload23`` is the bad input of ``symbol_cells``. It holds the
+symbols and set of ``workload`` with the slot of the weakest cell (cell 5, at
+-30 dB) left invalid, so each symbol carries 23 cells and cell 5 stays on air
+unlisted. ``make check-symbol-cells-fault`` runs the derivative's
+``workload`` on it with ``+case=workload23``, which no sign-off run gives.
+The run passes and prints ``FIGURE symbol_cells 23``, which the goal of at
+least 24 fails, and ``FIGURE cell_cycles 2671``. The model's tests write the
+derivative's cases into a temporary folder and compare them with
+``tests/cases/c24`` byte for byte, as they do for the 12-cell cases.
+
 Profile banks
 ~~~~~~~~~~~~~
 
@@ -1055,13 +1065,46 @@ changes none of the lines that they lie in:
      - ``top_profile``, ``read_bank`` stuck at 0 for bank 0
      - ``profile_read_bank_stuck``, with ``profile_read_write_apart``
 
-The own proofs run on ``mca_top``, not on the derivative. For 20 and 28 the
-argument holds whatever the slot count. For 95 the derivative adds the 512x32
-extension, whose data register loads with the main one under the same gate.
-The extra read that the mutant makes of bank 0 can leave either macro's output
-changed, but the bank's select follows bit 10 of the address of the bank's own
-read, so the register that was loaded from another read is never selected.
-That step is argued here and not proved.
+``make check-mutant-proofs-mca_top_c24`` runs these proofs on the design
+they were drawn from: ``mca_top_c24`` under ``MCA_TOP_C24``, at 24 slots,
+with the 512x32 extensions of both profile banks in the scope of 95 (Own
+checks, section Mutant proofs). All five entries are proved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Entry
+     - Time (s)
+   * - 3
+     - ``cancel_done_only_in_cancel``
+     - 49.1
+   * - 20
+     - ``config_request_stage2_never_reset``
+     - 4.0
+   * - 28
+     - ``short_seen_never_reset``
+     - 60.4
+   * - 95 (control)
+     - ``profile_read_write_apart``, then ``profile_read_bank_stuck``
+     - 6.9, 16.3
+
+At 24 slots the scope that ``mca_top`` used for 95 failed. The extra read of
+bank 0 can change the output of the macro that the bank's next own read does
+not address, and that read loads the changed word into its data register. A
+later write of the bank can then move the extension's select to that
+register, and ``read_data`` differs in a cycle without ``read_valid``. The
+results unit takes ``read_data`` only while ``read_valid`` is high, so the
+scope now keeps it, and its outputs are compared. With it the entry is proved
+at both slot counts, and the step that was argued here before is proved.
+
+What stays argued is the same as for ``mca_top``. 3 is proved on the
+partition alone, with free inputs, and the define does not reach the
+partition's RTL, so the proof holds for ``u_ant1`` of either top. It is a
+property, and the step from it to unchanged outputs (``busy`` falls on the
+same cycle when ``cancel_done`` comes only in the phase ``CANCEL``) is the
+entry's argument. The SRAM model takes a macro's read data to depend on its
+address and contents alone, for the 512x32 as for the 1024x32.
 
 Plan review findings
 --------------------
@@ -1136,7 +1179,8 @@ does not. For the five survivors of release 1.1's draw, for four of the
 partition's release 1.3 draw (0, 4, 96 and 110) and for the four of release
 1.3 that change only SRAM pins, ``make check-mutant-proofs`` proves from the
 RTL, with no bound, that they change no output (Own checks, section Mutant
-proofs). The last column names the proof.
+proofs). The last column names the proof. The derivative's survivors are
+proved on its own elaboration (section 24-cell derivative).
 
 .. list-table::
    :header-rows: 1
