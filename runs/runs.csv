@@ -101,3 +101,9 @@ top_c24_eco_3,eco,0.354,0.000,0.316,-,0,-
 top_c24_placement_4,place,-0.158,-0.594,-0.391,-,-,11670275
 top_c24_eco_4,eco,0.502,0.000,0.344,-,0,-
 top_c24_flat_4,flat,0.108,0.000,0.337,-,-,-
+release_1_5_antenna_signoff,signoff,0.442,0.000,0.132,0,0,1904521
+release_1_5_top_signoff,signoff,0.628,0.000,0.115,0,0,10478214
+release_1_5_top_c24_signoff,signoff,0.589,0.000,0.072,0,0,11670275
+release_1_5_top_c24_flat_second_budget,flat,0.108,0.000,0.122,-,-,-
+release_1_5_top_c24_10ns,signoff,1.589,0.000,0.072,-,-,-
+release_1_5_top_c24_extra_drc,signoff,-,-,-,-,0,-

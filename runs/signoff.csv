@@ -29,3 +29,19 @@ mca_top,setup_slack_ns,0.627797
 mca_top,synth_cells,20773
 mca_top,timed_endpoints,35230
 mca_top,wire_length_um,2.27984e+06
+mca_top_c24,bench_cell_cycles,2672
+mca_top_c24,bench_symbol_cells,24
+mca_top_c24,cell_area_um2,916060
+mca_top_c24,cell_energy_nj,1774.54
+mca_top_c24,core_area_um2,1.16335e+07
+mca_top_c24,die_area_um2,1.16703e+07
+mca_top_c24,excepted_endpoints,19210
+mca_top_c24,exceptions,16
+mca_top_c24,hold_slack_ns,0.071841
+mca_top_c24,max_delays_ns,59
+mca_top_c24,period_ns,9
+mca_top_c24,power_mw,69.9135
+mca_top_c24,setup_slack_ns,0.588728
+mca_top_c24,synth_cells,28570
+mca_top_c24,timed_endpoints,55917
+mca_top_c24,wire_length_um,3.95754e+06
