@@ -42,7 +42,7 @@ Each stays buildable from its commit.
 | 1.3 | bb620d8 | the 111 MHz grade (9.0 ns), rebuilt from the RTL; the same GDS meets 10.0 ns |
 | 1.3.1 | 15ed6d9 | every reset kind in every hand-over step, every mutant survivor answered; 1.3's layout |
 | 1.4 | a21baa2 | the status word out of the main reset, in metal only on 1.3.1's top; `rst_n` at least 80 ns |
-| 1.5 | RELEASE_COMMIT | the 24-cell derivative `mca_top_c24` beside `mca_top` 1.4 |
+| 1.5 | c45007c | the 24-cell derivative `mca_top_c24` beside `mca_top` 1.4 |
 
 ## Targets and results of `mca_top`
 
