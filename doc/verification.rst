@@ -713,7 +713,11 @@ Where the runs run
        passed, 0 failed: function sign-off 624 s, quick own checks 1,465 s,
        beside the release run on the same machine), and 33 min for commit
        fe94fd3, the records of release 1.4 (9 passed, 0 failed: function
-       sign-off 601 s)
+       sign-off 601 s). With the derivative's bench, synthesis, early
+       sign-off and quick own checks, 48 min for commit 0528ef9 beside the
+       release run of 1.5 (13 passed, 0 failed: function sign-off 723 s,
+       quick own checks 1,400 s, the derivative's function sign-off 242 s and
+       its quick own checks 395 s)
    * - ``make signoff``
      - both levels' full sign-off, whose bench runs the twelve entries on the
        RTL, on the synthesized and final netlists from four starts each, and
@@ -724,7 +728,9 @@ Where the runs run
        the own checks about 17 min, of which the mutant proofs take 10 min
        (runs/release_1_3_1.rst). 66 min for the release of 1.4 beside a CI
        run, with the base build and the metal-only stage of the top
-       (runs/release_1_4.rst)
+       (runs/release_1_4.rst). 100 min for the release of 1.5, three levels
+       and the own checks of both tops, beside a CI run and the derivative's
+       extra DRC (runs/release_1_5.rst)
 
 While ``main_reset`` still failed (commit 051a2d5), the sign-off's bench
 failed, its coverage check stopped with an error, because it takes coverage
