@@ -128,6 +128,8 @@ unless its row names another run.
 | Top cells (synthesis, NUM_CELLS 24) | planned 27,500 | 26,993 logic cells | trial synthesis, sign-off `size` |
 | Cells of both levels | about 85,000 | 84,737 | top sign-off `levels` |
 | Static IR drop in the top | <= 1.0% | 0.075% | sign-off `ir` |
+| TopMetal2 straps running side by side | >= 5 um apart | least gap 9.00 um, 0 violations over 198 straps | `check-tm2`, floorplan check |
+| Spare cells and decap | islands in the column, decap in free rows | 12 islands, 336 spares, none used; 6.33 nF of decap in the top's rows (14.01 nF over the block) | floorplan check, `make decap-capacitance CHECK_TOP=mca_top_c24` on the release build |
 | DRC, LVS | no marker | 0 and clean | sign-off `drc`, `lvs` |
 | DRC with the kit's extra rules | no marker | 0 (862 rules, 1,919 s) | `make drc-extra-mca_top_c24`, runs/release_1_5.rst |
 | Scan shift | every chain | 11 chains pass at 40 ns (chains 8 to 10: 4,544, 4,112 and 578 flops) | `check-scan` |
