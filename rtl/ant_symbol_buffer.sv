@@ -27,6 +27,7 @@ module ant_symbol_buffer (
 
     // Buffer 0 captures after reset, buffer 1 is the processing buffer.
     logic capture_select;
+    logic capture_target;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -35,6 +36,10 @@ module ant_symbol_buffer (
             capture_select <= !capture_select;
         end
     end
+
+    // A SWAP arms the capture side in its own cycle, so a word of that cycle goes
+    // to the buffer that the swap hands to capture.
+    assign capture_target = capture_select ^ swap;
 
     // PROCESSING REQUEST
     logic        process_enable;
@@ -64,7 +69,7 @@ module ant_symbol_buffer (
         logic read_clk;
         logic read_pending;
 
-        assign capturing = capture_select == 1'(i);
+        assign capturing = capture_target == 1'(i);
         assign enable_next = capturing ? capture_write : process_enable;
         assign write_next = capturing ? capture_write : process_write;
 
