@@ -259,6 +259,7 @@ module top_sequencer #(
     logic                  issue_cell;
     logic                  symbol_end;
     logic                  tag_mismatch;
+    logic                  busy_mismatch;
     logic [SLOT_WIDTH-1:0] next_slot;
 
     assign holdoff_done = (holdoff == 3'd0);
@@ -272,13 +273,18 @@ module top_sequencer #(
         end
     end
 
-    assign issue_arm  = (state == STATE_ARM);
+    // Captures with unequal tags are dropped at once, also while a symbol is
+    // processed, so that the buffers are armed for the next reference symbol.
+    assign busy_mismatch = ((state == STATE_CELL) || (state == STATE_LAST_CELL)) && holdoff_done
+                           && all_captured && !tags_equal;
+    assign issue_arm  = (state == STATE_ARM) || busy_mismatch;
     assign issue_swap = (state == STATE_SWAP);
     assign issue_cell = (state == STATE_CELL) && holdoff_done && !any_busy && !metrics_busy
-                        && (outstanding < 2'd2);
-    assign symbol_end = (state == STATE_LAST_CELL) && holdoff_done && !any_busy && !metrics_busy;
-    assign tag_mismatch = (state == STATE_WAIT_CAPTURE) && !apply_now && runnable && holdoff_done
-                          && all_captured && !tags_equal;
+                        && (outstanding < 2'd2) && !busy_mismatch;
+    assign symbol_end = (state == STATE_LAST_CELL) && holdoff_done && !any_busy && !metrics_busy
+                        && !busy_mismatch;
+    assign tag_mismatch = ((state == STATE_WAIT_CAPTURE) && !apply_now && runnable && holdoff_done
+                           && all_captured && !tags_equal) || busy_mismatch;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
