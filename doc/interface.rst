@@ -157,8 +157,14 @@ When all four partitions have completed a capture, the top compares their tags.
 Equal tags start a symbol: the captured buffer becomes the processing buffer,
 and the other buffer is armed at once. Unequal tags set the sticky ``TAG_MISMATCH``
 status bit, and the top arms all four capture buffers again, dropping what they
-hold. A completed capture waits while the previous symbol is still being
-processed; words of later symbols are dropped meanwhile.
+hold. The four streams may be skewed by less than the time of one symbol's
+1,200 words. An arming that falls between the antennas' starts of a reference
+symbol then gives one mismatch, and the next attempt matches.
+
+A completed capture with equal tags waits while the previous symbol is still
+being processed, and words of later symbols are dropped meanwhile. The tags are
+compared as soon as the fourth capture completes, also while a symbol is
+processed.
 
 Symbol processing
 -----------------
@@ -191,7 +197,8 @@ it.
 
 With no valid slot, or with ``CTRL.ENABLE`` at 0 in the applied configuration,
 the top arms no capture and processes nothing. Capture resumes once a
-configuration with a valid slot and ``ENABLE`` at 1 has been applied.
+configuration with a valid slot and ``ENABLE`` at 1 has been applied, and the
+top then arms the capture buffers anew, dropping what they hold.
 
 Results
 -------
@@ -398,7 +405,10 @@ and a hop count above 0 is forwarded with the hop count less one. A frame with
 with ``done`` set, and for a read byte 2 leaves with the register's value. A
 frame cut short is forwarded as it came, with byte 0 already changed, and is not
 served. While ``ring_rst_n`` holds the ring domain in reset, ``ring_out_valid``
-is low and nothing is served or forwarded.
+is low and nothing is served or forwarded. The ring domain leaves reset on the
+second ``ring_clk`` edge after ``ring_rst_n`` rises, and bytes up to that edge
+are dropped. The previous node must send no byte on those two edges, so that no
+frame begun in the reset runs past it.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -417,7 +427,8 @@ is low and nothing is served or forwarded.
      - ``CTRL``
      - RW, shadow
      - 0x00
-     - bit 0 ``ENABLE``, bit 1 ``PROFILE`` (profile words after each record)
+     - bit 0 ``ENABLE``, bit 1 ``PROFILE`` (profile words after each record),
+       other bits read 0
    * - 0x02
      - ``THRESH``
      - RW, shadow
@@ -498,8 +509,9 @@ register is not.
      - 0
      -
 
-Events of the main domain (bits 0 to 5) reach ``STATUS`` through the status
-hand-over within 32 ``ring_clk`` cycles. When an event sets a bit on the same
+Events of the main domain (bits 0 to 5) and a changed symbol count reach
+``STATUS`` and ``SYMBOLS`` through the status hand-over within 32 ``ring_clk``
+cycles. When an event sets a bit on the same
 ``ring_clk`` edge as a write of 1 clears it, the bit stays set.
 
 Configuration

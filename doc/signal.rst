@@ -71,8 +71,8 @@ The floor window (taps 160 to 223) still holds leakage of the cell itself.
 With no noise, the floor is that leakage, and the reading stops at a
 ceiling. For one path on tap 0 the floor lies 46.0 dB below the cell's total
 tap power, 24 head taps are kept, and the ceiling is 21.45 dB in exact
-arithmetic (``python3 model/signal_figures.py ceiling``). The ceiling rises
-with the delay, because the nearest floor tap then lies farther from the
+arithmetic (``python3 model/signal_figures.py ceiling``). At a pilot magnitude
+of 6,000 the ceiling rises with the delay, because the nearest floor tap then lies farther from the
 path, counted around the 256-tap circle.
 
 .. list-table:: Noise-free ceiling against path delay
@@ -98,8 +98,8 @@ path, counted around the 256-tap circle.
      - 70
 
 Below the ceiling the reading follows ``1/read = 1/true + 1/ceiling``. The
-table is for one path on tap 3, noise on the cell's own pilots only
-(``python3 model/signal_figures.py reading``).
+table is for one path on tap 3 at a pilot magnitude of 3,000, with noise on the
+cell's own pilots only (``python3 model/signal_figures.py reading``).
 
 .. list-table:: SINR read against true SINR
    :header-rows: 1
