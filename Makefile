@@ -1113,8 +1113,8 @@ CHECKS_ROUTED_FAULT := check-flat-fault check-view-arcs-fault check-block-views-
 
 # Another top runs the checks that read its netlist or layout, and the RTL checks with
 # its define. The partition's hand-off constraints, the generated TopMetal2 case, the
-# period, the released GDS and the metal-only change of mca_top are checked once, with
-# mca_top. So is the slowed main reset of the hand-over margin, whose delays are sized
+# period, the released GDS and the equivalence of the final netlist with the RTL are
+# checked once, with mca_top. So is the slowed main reset of the hand-over margin, whose delays are sized
 # to mca_top's recovery slack. Only the derivative prints the symbol_cells figure, so
 # its bad input runs in this list alone, as do the proofs of the survivors of the
 # derivative's own draw.

@@ -8,13 +8,6 @@ synth = "build/mca_top/synth/netlist.v"
 def = "build/mca_top/final.def"
 gds = "build/mca_top/final.gds"
 
-# METAL-ONLY CHANGE
-# 1.4 changes the top in metal only on release 1.3.1's layout, which the base build
-# rebuilds. The two spares that drive the status registers' reset pins keep their places.
-[frozen]
-start = "build/mca_top_base/final.def"
-keep = ["base_layers", "placement", "pins", "outline", "clock_tree"]
-
 [[mode]]
 name = "func"
 sdc = ["constraints/mca_top.func.sdc"]

@@ -23,10 +23,7 @@ endef
 $(foreach top,$(TOP_LEVELS),$(eval $(call top_level_setup,$(top))))
 $(foreach top,$(TOP_LEVELS),$(eval $(call level_rules,$(top))))
 
-# The released layout is a metal-only change of a base build (below), whose placement is
-# the one that the floorplan check reads.
-mca_top_BASE_BUILD ?= build/mca_top_base
-mca_top_PLACED     := $(if $(mca_top_BASE_BUILD),$(mca_top_BASE_BUILD),$(mca_top_DIR))/place.odb
+mca_top_PLACED := $(mca_top_DIR)/place.odb
 
 # PARTITION VIEWS
 # The partition enters each top as its abstract, a LEF and one Liberty file a corner,
@@ -160,62 +157,32 @@ endef
 
 $(foreach top,$(TOP_LEVELS),$(eval $(call top_stage,cts,place,cts,$(top))))
 $(foreach top,$(TOP_LEVELS),$(eval $(call top_stage,route,cts,route,$(top))))
-# The derivative's closing ECO writes its final database.
-$(eval $(call top_stage,eco,route,final,mca_top_c24))
+# The closing ECO writes each top's final database.
+$(foreach top,$(TOP_LEVELS),$(eval $(call top_stage,eco,route,final,$(top))))
 
-# BASE LAYOUT
-# Release 1.4 changes the top in metal only on release 1.3.1's layout. The base build
-# rebuilds that layout by the same stages, in a folder of its own, from 1.3.1's source of
-# the changed unit in rtl/base. That build names no base, so its closing ECO writes its
-# final database. Everywhere else the final database is the metal-only change.
-ifeq ($(mca_top_BASE_BUILD),)
-$(eval $(call top_stage,eco,route,final,mca_top))
-else
-mca_top_BASE_SOURCES := $(patsubst rtl/%,rtl/base/%,$(mca_top_SOURCES))
-
-$(mca_top_BASE_BUILD)/place.odb $(mca_top_BASE_BUILD)/final.odb: FORCE $(mca_top_VIEWS)/mca_antenna.lef \
-  $(foreach c,$(ABSTRACT_CORNERS),$(mca_top_VIEWS)/mca_antenna_$c.lib)
-	$(MAKE) --no-print-directory mca_top_BUILD=$(mca_top_BASE_BUILD) mca_top_BASE_BUILD= \
-	  mca_top_SOURCES="$(mca_top_BASE_SOURCES)" $@
-
-base-mca_top: $(mca_top_BASE_BUILD)/final.odb
-.PHONY: base-mca_top
-
-# METAL-ONLY CHANGE
-# The stage reconnects the changed registers on the base's final database and routes
-# the nets that it touched, and its database is the top's final one.
-$(mca_top_DIR)/spare_eco.stamp: FORCE $(mca_top_BASE_BUILD)/final.odb
-	$(call stamp,$@,$(mca_top_BASE_BUILD)/final.odb flow/mca_top/spare_eco.tcl $(mca_top_BACKEND_INPUTS),\
-	  $(mca_top_BACKEND_SETTINGS))
-$(mca_top_DIR)/final.odb: $(mca_top_DIR)/spare_eco.stamp $(mca_top_BASE_BUILD)/final.odb
-	@mkdir -p $(@D)
-	$(mca_top_BACKEND_ENV) ECO_BASE_DB=$(mca_top_BASE_BUILD)/final.odb \
-	  $(PNR_RUN) flow/mca_top/spare_eco.tcl > $(mca_top_DIR)/spare_eco.log 2>&1 \
-	  || { tail -30 $(mca_top_DIR)/spare_eco.log; rm -f $@; exit 1; }
-	@if grep -E '$(PNR_UNMATCHED)' $(mca_top_DIR)/spare_eco.log; then \
-	  echo "spare_eco: a constraint matches nothing"; rm -f $@; exit 1; fi
-	@test -s $@ || { echo "spare_eco: no database written"; exit 1; }
-
-spare-eco-mca_top: $(mca_top_DIR)/final.odb
-.PHONY: spare-eco-mca_top
 # EQUIVALENCE
-# The top's final netlist, the metal-only change of the base layout, against the RTL,
-# with the partition and the SRAMs compared at their pins.
+# The top's final netlist against the RTL, with the partition and the SRAMs compared at
+# their pins.
 equiv-mca_top: $(mca_top_DIR)/final.odb $(mca_top_DIR)/synth/netlist.v
 	$(EQUIV_RUN) mca_top $(mca_top_DIR)/synth/sources.f $(mca_top_DIR)/final.v \
-	  $(mca_top_BASE_BUILD)/synth/stages $(mca_top_DIR)/equiv $(EQUIV_WALL_S) "$(abspath $(mca_top_LIBS))" "clk ring_clk" mca_antenna
+	  $(mca_top_DIR)/synth/stages $(mca_top_DIR)/equiv $(EQUIV_WALL_S) "$(abspath $(mca_top_LIBS))" "clk ring_clk" mca_antenna
 
-# The base's netlist, whose status registers still take the main reset, must differ.
-equiv-mca_top-fault: $(mca_top_BASE_BUILD)/final.odb $(mca_top_DIR)/synth/netlist.v
-	@if $(EQUIV_RUN) mca_top $(mca_top_DIR)/synth/sources.f $(mca_top_BASE_BUILD)/final.v \
-	  $(mca_top_BASE_BUILD)/synth/stages $(mca_top_DIR)/equiv_fault $(EQUIV_WALL_S) "$(abspath $(mca_top_LIBS))" \
-	  "clk ring_clk" mca_antenna > $(mca_top_DIR)/equiv_fault.log 2>&1; then \
-	  echo "the base netlist passed as equal to the changed RTL"; exit 1; fi
-	@grep -m1 -o 'Verdict: [A-Z-]*' $(mca_top_DIR)/equiv_fault.log | grep -qx 'Verdict: NOT-EQUIVALENT' \
-	  || { echo "the equivalence check failed, but gave no difference:"; tail -5 $(mca_top_DIR)/equiv_fault.log; exit 1; }
-	@echo "the base netlist differs from the changed RTL"
+# A copy of the final netlist with one NAND2 of the ring node made a NOR2 must differ. A
+# swap in the sequencer's state logic left the checker without an answer, which the
+# target does not take as a difference.
+EQUIV_FAULT_DIR := $(mca_top_DIR)/equiv_fault
+equiv-mca_top-fault: $(mca_top_DIR)/final.odb $(mca_top_DIR)/synth/netlist.v
+	@mkdir -p $(EQUIV_FAULT_DIR)
+	python3 tests/cases/equiv/swap_cell.py $(mca_top_DIR)/final.v $(EQUIV_FAULT_DIR)/final.v u_ring_node > $(EQUIV_FAULT_DIR)/swap.txt
+	@cat $(EQUIV_FAULT_DIR)/swap.txt
+	@if $(EQUIV_RUN) mca_top $(mca_top_DIR)/synth/sources.f $(EQUIV_FAULT_DIR)/final.v \
+	  $(mca_top_DIR)/synth/stages $(EQUIV_FAULT_DIR)/run $(EQUIV_WALL_S) "$(abspath $(mca_top_LIBS))" \
+	  "clk ring_clk" mca_antenna > $(EQUIV_FAULT_DIR)/run.log 2>&1; then \
+	  echo "a netlist with a swapped cell passed as equal to the RTL"; exit 1; fi
+	@grep -m1 -o 'Verdict: [A-Z-]*' $(EQUIV_FAULT_DIR)/run.log | grep -qx 'Verdict: NOT-EQUIVALENT' \
+	  || { echo "the equivalence check failed, but gave no difference:"; tail -5 $(EQUIV_FAULT_DIR)/run.log; exit 1; }
+	@echo "the netlist with a swapped cell differs from the RTL"
 .PHONY: equiv-mca_top equiv-mca_top-fault
-endif
 
 # The closing ECO writes the extracted parasitics of each corner with the final views.
 define top_outputs
