@@ -92,8 +92,7 @@ and ``equiv-mca_top``) still make their inputs.
        definition
      - ``make test``, ``make signoff``
    * - ``equiv-mca_top``
-     - the top's final netlist, a metal-only change of the base layout, is
-       equal to the RTL
+     - the top's final netlist is equal to the RTL
      - ``make signoff``
    * - ``check-gds-digest``
      - the partition's and the top's final GDS are those of releases 1.3
@@ -870,8 +869,8 @@ take 0.6 ns more from every margin.
 Under the constraints each crossing is bounded by one ``clk`` period alone,
 and had 8.09 to 8.71 ns of slack. That bound does not hold the sum. Either
 this check or a constraint that bounds each crossing so that the sum holds
-would close the risk. We chose the check, because a metal-only release cannot
-change the top's constraints without changing the hand-off constraint sets.
+would close the risk. We chose the check, because a constraint would change the
+hand-off constraint sets.
 
 The fault target gives both configuration crossings 7 ns of wire into their
 first stage (``tests/cases/handover_margin/slow_crossings.tcl``, taken as
@@ -1029,21 +1028,22 @@ derates take late at ``u_main_reset.stage1`` (4.555 against 4.338 ns) and early
 at the acknowledge synchronizer (4.087 against 4.302 ns), although both hang
 on one tree.
 
-Equivalence of the changed top
-------------------------------
+Equivalence of the top
+----------------------
 
-Since release 1.4 the top's final layout is a metal-only change of a base build
-of release 1.3.1 (runs/eco_1_4.rst). Sign-off's ``equiv`` compares the final
-netlist with the synthesis of today's RTL, and ``frozen`` compares the final
-DEF with the base's. ``make equiv-mca_top`` also proves the final netlist equal
-to the RTL with the equivalence checker, as CI does for the placed partition.
-Both clocks are listed, ``scan_en`` is held at 0, the scan outputs are left out
-of both sides, and the partition and the SRAMs are compared at their pins. The
-proof takes about 10 s.
+Sign-off's ``equiv`` compares the top's final netlist with the synthesis of the
+RTL. ``make equiv-mca_top`` also proves the final netlist equal to the RTL with
+the equivalence checker, as CI does for the placed partition. Both clocks are
+listed, ``scan_en`` is held at 0, the scan outputs are left out of both sides,
+and the partition and the SRAMs are compared at their pins. The proof takes
+about 11 s.
 
-Its fault target, ``make equiv-mca_top-fault``, gives the checker the base's
-netlist, whose 14 status registers still take the main reset. The target passes
+Its fault target, ``make equiv-mca_top-fault``, gives the checker a copy of the
+final netlist in which the first ``sg13g2_nand2_1`` on a net of the ring node
+is a ``sg13g2_nor2_1`` (``tests/cases/equiv/swap_cell.py``). The target passes
 only when the checker reports a difference, not when it ends without an answer.
+The same swap in the sequencer's state logic, or on a net of the result unit,
+left the checker without an answer.
 
 TopMetal2 spacing
 -----------------
@@ -1638,7 +1638,7 @@ partitions. The channels hold no cells.
 
 These stay with mca_top: the fault of the partition's hand-off SDC, the
 generated TopMetal2 cases, the period, the released GDS, the equivalence of the
-metal-only change and ``check-handover-margin-reset-fault``. The slowed main
+top and ``check-handover-margin-reset-fault``. The slowed main
 reset of the latter is sized to mca_top's recovery slack of 0.317 ns. On the
 derivative it leaves the status request's recovery check at -1.043 ns at the
 slow corner, so the bad input no longer lies within the constraints.
