@@ -191,6 +191,10 @@ $(eval $(call backend_stage,cts,place,cts))
 $(eval $(call backend_stage,route,cts,route))
 $(eval $(call backend_stage,eco,route,final))
 
+# The routed stages write each corner's extracted parasitics after their database.
+$(foreach c,slow typ fast,$(mca_antenna_DIR)/route_$c.spef): $(mca_antenna_DIR)/route.odb
+$(foreach c,slow typ fast,$(mca_antenna_DIR)/final_$c.spef): $(mca_antenna_DIR)/final.odb
+
 # GDS
 # The routed DEF is merged with the kit's layouts of the cells and SRAMs.
 mca_antenna_GDS_LEFS  = $(TECH_LEF) $(mca_antenna_LEFS)
@@ -215,7 +219,7 @@ gds-mca_antenna: $(mca_antenna_DIR)/final.gds
 # database with its clock tree.
 mca_antenna_ABSTRACT_STAGE := final
 mca_antenna_CLOCK_TREE     := 1
-$(mca_antenna_DIR)/abstract.stamp: $(mca_antenna_DIR)/$(mca_antenna_ABSTRACT_STAGE).odb
+$(mca_antenna_DIR)/abstract.stamp: $(mca_antenna_ABSTRACT_FROM) $(mca_antenna_ABSTRACT_SPEFS)
 
 # OWN CHECKS
 # Checks that sign-off leaves to the project. CHECK_STAGE names the netlists and

@@ -22,8 +22,16 @@ foreach line [split [read $source] "\n"] {
 close $source
 close $sink
 read_sdc $filtered
-source $::env(FLOW_RC)
-estimate_parasitics -placement
+
+# PARASITICS
+# A routed stage is timed on its own extraction of this corner, a placed one on the
+# placement estimate.
+if {$::env(ABSTRACT_SPEF) ne ""} {
+    read_spef $::env(ABSTRACT_SPEF)
+} else {
+    source $::env(FLOW_RC)
+    estimate_parasitics -placement
+}
 
 # VIEWS
 # One corner a session, so that no view takes another corner's delays.

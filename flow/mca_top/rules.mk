@@ -29,8 +29,8 @@ mca_top_BASE_BUILD ?= build/mca_top_base
 mca_top_PLACED     := $(if $(mca_top_BASE_BUILD),$(mca_top_BASE_BUILD),$(mca_top_DIR))/place.odb
 
 # PARTITION VIEWS
-# The partition enters each top as its abstract, a LEF and one Liberty file a corner,
-# written from its latest placed database. Another folder of views may be named.
+# The partition enters each top as its abstract, a LEF and one Liberty file a corner.
+# Another folder of views may be named.
 mca_top_VIEWS ?= $(mca_antenna_DIR)/abstract
 
 define top_partition_views
@@ -54,12 +54,17 @@ MACRO_LIB_fast   := fast_1p32V_m55C
 corner_libs = $(PLATFORM)/lib/sg13g2_stdcell_$(CELL_LIB_$1).lib \
               $(foreach m,$(mca_antenna_MACROS),$(call view,lib/$m_$(MACRO_LIB_$1).lib))
 
+# The abstract is written from the database of mca_antenna_ABSTRACT_STAGE. Each corner's
+# session reads that stage's extracted parasitics of the corner when the stage is routed,
+# and estimates them from the placement when it is not.
 mca_antenna_ABSTRACT_STAGE ?= place
 mca_antenna_CLOCK_TREE     ?= 0
 mca_antenna_ABSTRACT_FROM   = $(mca_antenna_DIR)/$(mca_antenna_ABSTRACT_STAGE).odb
+abstract_spef = $(if $(filter route final,$(mca_antenna_ABSTRACT_STAGE)),$(mca_antenna_DIR)/$(mca_antenna_ABSTRACT_STAGE)_$1.spef)
+mca_antenna_ABSTRACT_SPEFS  = $(foreach c,$(ABSTRACT_CORNERS),$(call abstract_spef,$c))
 
-$(mca_antenna_DIR)/abstract.stamp: FORCE $(mca_antenna_ABSTRACT_FROM)
-	$(call stamp,$@,$(mca_antenna_ABSTRACT_FROM) flow/mca_top/abstract.tcl $(mca_antenna_SDC) \
+$(mca_antenna_DIR)/abstract.stamp: FORCE $(mca_antenna_ABSTRACT_FROM) $(mca_antenna_ABSTRACT_SPEFS)
+	$(call stamp,$@,$(mca_antenna_ABSTRACT_FROM) $(mca_antenna_ABSTRACT_SPEFS) flow/mca_top/abstract.tcl $(mca_antenna_SDC) \
 	  $(foreach c,$(ABSTRACT_CORNERS),$(call corner_libs,$c)) $(mca_antenna_FLOW_INPUTS),\
 	  $(mca_antenna_FLOW_SETTINGS) $(mca_antenna_CLOCK_TREE))
 
@@ -68,7 +73,7 @@ $(mca_antenna_DIR)/abstract/mca_antenna.lef $(foreach c,$(ABSTRACT_CORNERS),$(mc
 	@mkdir -p $(mca_antenna_DIR)/abstract
 	$(foreach c,$(ABSTRACT_CORNERS),\
 	  $(mca_antenna_FLOW_ENV) FLOW_LIBS="$(call corner_libs,$c)" ABSTRACT_CORNER=$c \
-	  ABSTRACT_DB=$(mca_antenna_ABSTRACT_FROM) ABSTRACT_SDC=$(mca_antenna_SDC) \
+	  ABSTRACT_DB=$(mca_antenna_ABSTRACT_FROM) ABSTRACT_SPEF=$(call abstract_spef,$c) ABSTRACT_SDC=$(mca_antenna_SDC) \
 	  ABSTRACT_VIEWS=$(abspath $(mca_antenna_DIR)/abstract) ABSTRACT_CLOCK_TREE=$(mca_antenna_CLOCK_TREE) \
 	  $(PNR_RUN) flow/mca_top/abstract.tcl > $(mca_antenna_DIR)/abstract/$c.log 2>&1 \
 	  || { tail -30 $(mca_antenna_DIR)/abstract/$c.log; rm -f $(mca_antenna_DIR)/abstract/mca_antenna_$c.lib; exit 1; };)
