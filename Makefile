@@ -372,7 +372,9 @@ check-flat-fault:
 # final layout. Each edge's worst setup and hold must lie within the tolerance of the
 # flat figure, for the reasons that the own checks' notes give.
 VIEWS_CHECK_DIR  ?= $(CHECK_DIR)/block_views
-VIEWS_TOLERANCE  := 0.2
+# The views leave out the driving cell that the flat run puts on clk, and they interpolate
+# in their tables. Together these moved an edge by up to 0.085 ns on the 1.0 layout.
+VIEWS_TOLERANCE  := 0.1
 BLOCK_VIEWS      ?= $($(CHECK_TOP)_VIEW_DIR)
 VIEWS_FLAT_TABLE ?= $(FLAT_DIR)/final/flat_timing.csv
 VIEWS_PERIOD_NS  ?=

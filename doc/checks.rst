@@ -246,12 +246,17 @@ load of 0.020 pF, and cell delays take the same 5% derate as in the flat run.
 
 ``flow/checks/block_views.py`` then compares the worst setup and hold slack of
 each edge at each corner with the edge rows of the flat run's table,
-``build/flat/final/flat_timing.csv``. It fails on a difference over 0.2 ns, and
+``build/flat/final/flat_timing.csv``. It fails on a difference over 0.1 ns, and
 on a missing file, a missing edge or an unparsed row or line.
 
-A view and flat timing differ for three reasons. We separated them once on the
-1.0 layout by timing the top alone, with the partitions by their views, with
-and without the driving cell. At the slow corner (view less flat, ns):
+The partition's views inside the block's view are written from the
+partition's routed database, each corner in a session of its own with that
+corner's extracted parasitics (``flow/mca_top/abstract.tcl``). A view and flat
+timing differ for three reasons. We separated them by timing the top alone
+between its neighbours as in the flat run's ``edges`` sessions, with the
+partitions by their views, first with the flat run's driving cell on ``clk``
+and then without it, and by comparing each step with the flat run of the same
+layout. On the 1.3 layout at the slow corner (view less flat, ns):
 
 .. list-table::
    :header-rows: 1
@@ -262,48 +267,78 @@ and without the driving cell. At the slow corner (view less flat, ns):
      - East setup
      - East hold
    * - partition views inside the block's view, against the partition netlists
-     - -0.046
-     - +0.190
+     - 0
+     - -0.001
      - 0
      - 0
    * - no driving cell on ``clk`` (the flat run drives every input through
        ``sg13g2_buf_4``, the clock too)
-     - -0.056
-     - -0.076
-     - -0.052
-     - +0.067
+     - -0.024
+     - -0.023
+     - -0.024
+     - +0.012
    * - the block's view in the wrapper (interpolation in its tables, the
        neighbour register's drive and load)
-     - -0.020
-     - +0.002
-     - -0.024
-     - +0.018
+     - -0.001
+     - +0.001
+     - -0.019
+     - +0.006
 
-At the fast corner no cause exceeds 0.06 ns. The east edge never enters a
-partition, so the partition views leave it alone. The tolerance of 0.2 ns holds
-the largest single cause seen, the partition views on west hold, and lies far
-under the 1 ns of the fault target. On the final layout of 1.0 the check gave:
+At the fast corner no cause exceeds 0.008 ns. The east edge never enters a
+partition, so the partition views leave it alone.
+
+Until commit f6f708e the partition's views were timed on the placement
+estimate of the routed database. That gave the partition's clock tree path
+about 0.07 ns more than the extraction does at the slow corner, and the
+partition views' row read +0.058, +0.202, 0 and 0 ns, with -0.146 ns on west
+setup at the fast corner. The tolerance was 0.2 ns then, to hold that row.
+
+The tolerance is now 0.1 ns. It holds the two causes that remain, which moved
+an edge by up to 0.085 ns together on the 1.0 layout (east hold, +0.067 and
++0.018 ns) and by 0.043 ns on the 1.3 layout (east setup), and it lies far under
+the 1 ns of the fault target.
+
+The top's flow reads the partition's views too, so the top built from commit
+f6f708e is a new layout, with its own flat run, and its GDS no longer has
+release 1.4's digest. Both layouts were checked with
+the views of either kind, written from the same databases (view less flat, slow
+/ fast, ns):
 
 .. list-table::
    :header-rows: 1
 
    * - Edge, check
-     - Slow, views / flat
-     - Fast, views / flat
+     - 1.3 layout, estimated
+     - 1.3 layout, extracted
+     - f6f708e layout, estimated
+     - f6f708e layout, extracted
    * - west, setup
-     - 1.010 / 1.132 ns
-     - 3.860 / 3.908 ns
+     - +0.033 / -0.141
+     - -0.025 / -0.006
+     - -0.110 / -0.187
+     - -0.024 / +0.004
    * - west, hold
-     - 1.371 / 1.255 ns
-     - 0.590 / 0.514 ns
+     - +0.180 / +0.007
+     - -0.023 / +0.007
+     - -0.012 / -0.071
+     - +0.025 / +0.007
    * - east, setup
-     - 0.509 / 0.585 ns
-     - 2.669 / 2.692 ns
+     - -0.043 / -0.010
+     - -0.043 / -0.010
+     - -0.035 / -0.009
+     - -0.035 / -0.009
    * - east, hold
-     - 1.185 / 1.101 ns
-     - 0.481 / 0.484 ns
+     - +0.018 / -0.005
+     - +0.018 / -0.005
+     - -0.019 / +0.010
+     - -0.019 / +0.010
 
-The largest difference is -0.122 ns, west setup at the slow corner.
+The views timed on the estimate fail the check on both layouts, each on two
+edges. Sign-off's timing of the f6f708e layout by the partition's views gave a
+worst setup slack of +0.480 ns with the extracted views and +0.292 ns with the
+estimated ones, and a hold slack of +0.100 ns with either. The flat run of that
+layout misses setup on ``res_data`` by 0.083 ns (func, slow), which the views
+do not judge, since their check compares edges only.
 
 ``make check-block-views-slower-grade`` runs the same sessions with
 ``::clk_period_ns`` set to 10.0, the slower grade's period, and compares them
@@ -315,7 +350,8 @@ views are the ones written at 9.0 ns. Each session reports the period of
 for. ``make handoff`` runs both targets, each against the flat run of the
 second budget at its own period. ``make signoff`` runs them too, the slower
 grade through ``make check-slower-grade``, which first writes the flat run at
-10.0 ns into ``build/flat/grade_10p0`` (about 25 s on this machine). On the 1.3 layout built at 9.0 ns:
+10.0 ns into ``build/flat/grade_10p0`` (about 25 s on this machine). On the
+f6f708e layout with the extracted views:
 
 .. list-table::
    :header-rows: 1
@@ -326,34 +362,34 @@ grade through ``make check-slower-grade``, which first writes the flat run at
      - Fast, 9.0 ns views / flat
      - Fast, 10.0 ns views / flat
    * - west, setup
-     - 1.707 / 1.674 ns
-     - 2.707 / 2.674 ns
-     - 3.491 / 3.632 ns
-     - 4.491 / 4.632 ns
+     - 1.707 / 1.731 ns
+     - 2.707 / 2.731 ns
+     - 3.520 / 3.516 ns
+     - 4.520 / 4.516 ns
    * - west, hold
-     - 1.644 / 1.464 ns
-     - 1.644 / 1.464 ns
-     - 0.516 / 0.509 ns
-     - 0.516 / 0.509 ns
+     - 1.643 / 1.618 ns
+     - 1.643 / 1.618 ns
+     - 0.519 / 0.512 ns
+     - 0.519 / 0.512 ns
    * - east, setup
-     - 0.308 / 0.351 ns
-     - 1.308 / 1.351 ns
-     - 2.032 / 2.042 ns
-     - 3.032 / 3.042 ns
+     - 0.161 / 0.195 ns
+     - 1.161 / 1.195 ns
+     - 2.039 / 2.048 ns
+     - 3.039 / 3.048 ns
    * - east, hold
-     - 1.232 / 1.214 ns
-     - 1.232 / 1.214 ns
-     - 0.464 / 0.469 ns
-     - 0.464 / 0.469 ns
+     - 1.379 / 1.398 ns
+     - 1.379 / 1.398 ns
+     - 0.547 / 0.537 ns
+     - 0.547 / 0.537 ns
 
 Setup moves by the 1 ns of period on both sides and hold does not move, so the
-differences are the same at both periods, the largest +0.180 ns on west hold
+differences are the same at both periods, the largest -0.035 ns on east setup
 at the slow corner.
 
 The fault target copies the slow view with the setup arc of ``res_ready``
 raised by 1 ns (``tests/cases/block_views/raise_arc.py``) and keeps the fast
 view. It must fail east setup at the slow corner and nothing else. It did, at
--0.491 against 0.585 ns.
+-0.840 against 0.195 ns on the f6f708e layout.
 
 The rule that writes the views fails on its own when the latest clock tree arc
 or the late clock-to-output of ``res_valid`` is not in corner order, fast under

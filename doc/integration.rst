@@ -237,9 +237,9 @@ Partition views
 The partition is hardened once. Its GDS is merged into the top's GDS four
 times, and the top's flow and its sign-off time it by its abstract: a LEF and a
 Liberty view for each of the slow, typical and fast corners, each written in a
-session of its own from the routed database and an SDC without a driving cell
-or source latency. The top's tree allows for the clock tree path that the
-views give.
+session of its own from the routed database with that corner's extracted
+parasitics and an SDC without a driving cell or source latency. The top's tree
+allows for the clock tree path that the views give.
 
 The partition has one constraint set for all four instances, in two versions,
 both at 9.0 ns. The first (constraints/first_budget/) was derived from the
