@@ -65,6 +65,23 @@ require {$setup > -0.1 && $hold > -0.05} [format "global route misses timing: se
 # DETAILED ROUTE
 # The time limit ends a route that does not converge.
 detailed_route -output_drc $::env(FLOW_BUILD)/route_drc.rpt -droute_time_limit 3600 -verbose 1
+
+# LAST KNOTS
+# A route that ends with a few violations gets one more pass. The nets that the report
+# names lose their wires and are routed first, so they take their tracks before their
+# neighbours do; the antenna cure at the end of the route then runs as well.
+set knots [router_violations $::env(FLOW_BUILD)/route_knots.rpt]
+if {$knots > 0} {
+    set names [violation_nets $::env(FLOW_BUILD)/route_knots.rpt]
+    puts "router violations $knots on [llength $names] nets, routed again first: $names"
+    foreach name $names {
+        set wire [[[ord::get_db_block] findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    detailed_route -first_nets $names -output_drc $::env(FLOW_BUILD)/route_drc.rpt -droute_time_limit 3600 -verbose 1
+}
 set antenna_violations [check_antennas -report_file $::env(FLOW_BUILD)/antenna.rpt]
 
 # FILL

@@ -74,6 +74,19 @@ proc router_violations {report} {
     return $count
 }
 
+proc violation_nets {report} {
+    set stream [open $report]
+    set names {}
+    foreach {match name} [regexp -all -inline -line {net:(\S+)} [read $stream]] {
+        set name [string map {\\ {}} $name]
+        if {[[ord::get_db_block] findNet $name] ne "NULL" && $name ni $names} {
+            lappend names $name
+        }
+    }
+    close $stream
+    return $names
+}
+
 proc write_timing_report {file router_violations antenna_violations} {
     set report [open $file w]
     foreach corner {slow fast shift_slow shift_fast} {
