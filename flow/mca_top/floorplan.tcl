@@ -218,7 +218,8 @@ puts "scan flops: $swapped"
 # UNIT REGIONS
 # The ring node, the configuration hand-over and the ring reset synchronizer stand at
 # the north end of the column, by the ring pins; the main reset synchronizer at the
-# south end, by its pin. The regions are made after the scan swap, which creates the
+# south end, by its pin. A derivative may hold units at mid-height too, east units by
+# the result pins beside the others. The regions are made after the scan swap, which creates the
 # flops anew.
 proc hold_units {name patterns left bottom right top} {
     set block [ord::get_db_block]
@@ -242,9 +243,15 @@ hold_units north_units $north_units $column_left [expr {$core_top - $end_region_
 if {[llength $south_units]} {
     hold_units south_units $south_units $column_left $core_bottom $column_right [expr {$core_bottom + $end_region_height}]
 }
+set middle_right $column_right
+if {[llength $east_units]} {
+    set middle_right [expr {$column_right - $east_region_width}]
+    hold_units east_units $east_units $middle_right [expr {$middle - $end_region_height / 2.0}] \
+        $column_right [expr {$middle + $end_region_height / 2.0}]
+}
 if {[llength $middle_units]} {
     hold_units middle_units $middle_units $column_left [expr {$middle - $end_region_height / 2.0}] \
-        $column_right [expr {$middle + $end_region_height / 2.0}]
+        $middle_right [expr {$middle + $end_region_height / 2.0}]
 }
 
 # EXTENSION READ REGISTERS

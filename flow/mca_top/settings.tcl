@@ -21,7 +21,9 @@ set pin_pitch 4.0
 set north_units {u_ring_node.* u_cdc.* u_ring_reset.*}
 set south_units {u_main_reset.*}
 set middle_units {}
+set east_units {}
 set end_region_height 300.0
+set east_region_width 150.0   ;# east units, at mid-height by the result pins
 
 # ROUTING
 set signal_layers Metal2-TopMetal1
