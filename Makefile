@@ -1042,7 +1042,7 @@ endef
 .PHONY: check-macro-clocks check-macro-clocks-fault
 
 # RELEASED GDS
-# The partition's GDS must stay release 1.3's and mca_top's release 1.4's, by the content
+# Each level's GDS must stay the released one, by the content
 # digest that the hand-off gives (dates zeroed). flow/handoff/released_gds.txt records
 # them, one level a line.
 GDS_DIGEST_DIR  := $(CHECK_DIR)/gds_digest
