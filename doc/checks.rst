@@ -991,7 +991,7 @@ below 0 and, as for the crossings, on any path that is missing, found more
 than once, not timed by the pin-to-pin bound, timed as another check or
 without parasitics.
 
-.. list-table:: Status hand-over after a main reset of 80 ns on the release 1.4 layout, ``make check-handover-margin`` (ns)
+.. list-table:: Status hand-over after a main reset of 80 ns on the release 1.6 layout, ``make check-handover-margin`` (ns)
    :header-rows: 1
 
    * - Corner
@@ -1002,27 +1002,23 @@ without parasitics.
      - Margin at 9.0 ns
      - Margin at 10.0 ns
    * - slow
-     - 5.923
-     - -3.383
-     - -2.170
+     - 5.775
+     - -3.737
+     - -2.171
      - 0.600
-     - 10.263
-     - 12.263
+     - 10.058
+     - 12.058
    * - fast
-     - 2.476
-     - -1.335
-     - -0.893
+     - 2.283
+     - -1.460
+     - -0.859
      - 0.600
-     - 14.483
-     - 16.483
+     - 14.516
+     - 16.516
 
-At the slow corner the reset takes 6.482 ns from the pin to the first stage,
-through 8 buffers, the reset synchronizer's output register, the test mux, 34
-more buffers and ``status_request``. The rise reaches
-``u_main_reset.stage1`` in 0.955 ns, and the removal time is -0.217 ns. The
-bound slack is 3.101 ns for the assertion, set by the recovery check of
-``status_request``, and 7.661 ns for the release. The 10.263 ns agree with the
-design review's figure of at least 10 ns.
+At the slow corner the bound slack is 2.375 ns for the assertion, set by the
+recovery check of ``status_request``, and 7.997 ns for the release. The
+10.058 ns agree with the design review's figure of at least 10 ns.
 
 The constraints bound each reset pin but time no clear arc, and they bound the
 wire from ``status_request`` to the first stage only by one ``clk`` period. A
@@ -1040,20 +1036,20 @@ The fault target of these rows is ``make check-handover-margin-reset-fault``.
 It runs the check twice, and each run must fail the four rows of the status
 hand-over after a main reset and nothing else. The first run reads
 ``tests/cases/handover_margin/slow_reset.tcl``, which gives 7 ns to the
-``rst_n`` wire into ``u_main_reset.stage2``, 2.5 ns to the reset wire into
+``rst_n`` wire into ``u_main_reset.stage2``, 2 ns to the reset wire into
 ``status_request`` and 8 ns to that register's clear arc. Both reset pins still
-meet their recovery bound, the worse with 0.317 ns of slack at the slow
+meet their recovery bound, the worse with 0.276 ns of slack at the slow
 corner. The second run sets L to 36 ns, the four ``clk`` cycles that release
-1.3.1 allowed at 9.0 ns. On the release 1.4 layout the target gave::
+1.3.1 allowed at 9.0 ns. On the release 1.6 layout the target gave::
 
-   FAIL status hand-over after a main reset, slow, clk 9.0 ns: margin -7.823 ns
-   FAIL status hand-over after a main reset, slow, clk 10.0 ns: margin -5.823 ns
-   FAIL status hand-over after a main reset, fast, clk 9.0 ns: margin -3.777 ns
-   FAIL status hand-over after a main reset, fast, clk 10.0 ns: margin -1.777 ns
-   FAIL status hand-over after a main reset, slow, clk 9.0 ns: margin -33.737 ns
-   FAIL status hand-over after a main reset, slow, clk 10.0 ns: margin -31.737 ns
-   FAIL status hand-over after a main reset, fast, clk 9.0 ns: margin -29.517 ns
-   FAIL status hand-over after a main reset, fast, clk 10.0 ns: margin -27.517 ns
+   FAIL status hand-over after a main reset, slow, clk 9.0 ns: margin -7.516 ns
+   FAIL status hand-over after a main reset, slow, clk 10.0 ns: margin -5.516 ns
+   FAIL status hand-over after a main reset, fast, clk 9.0 ns: margin -3.224 ns
+   FAIL status hand-over after a main reset, fast, clk 10.0 ns: margin -1.224 ns
+   FAIL status hand-over after a main reset, slow, clk 9.0 ns: margin -33.942 ns
+   FAIL status hand-over after a main reset, slow, clk 10.0 ns: margin -31.942 ns
+   FAIL status hand-over after a main reset, fast, clk 9.0 ns: margin -29.484 ns
+   FAIL status hand-over after a main reset, fast, clk 10.0 ns: margin -27.484 ns
 
 These rows leave out the time that a first stage needs to resolve, as the
 crossing rows do, and the configuration hand-over, whose behaviour after a
@@ -1675,8 +1671,8 @@ partitions. The channels hold no cells.
 These stay with mca_top: the fault of the partition's hand-off SDC, the
 generated TopMetal2 cases, the period, the released GDS, the equivalence of the
 top and ``check-handover-margin-reset-fault``. The slowed main
-reset of the latter is sized to mca_top's recovery slack of 0.317 ns. On the
-derivative it leaves the status request's recovery check at -1.043 ns at the
+reset of the latter is sized to mca_top's recovery slack of 0.276 ns. On the
+derivative it leaves the status request's recovery check at -0.049 ns at the
 slow corner, so the bad input no longer lies within the constraints.
 
 On the derivative's first complete route, built from the sources and settings
