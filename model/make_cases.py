@@ -41,10 +41,12 @@ class Symbol:
     quantized to stream words when the case is written.
     """
 
-    def __init__(self, tag, grids=None, words=None):
+    def __init__(self, tag, grids=None, words=None, gap=None, tags=None):
         self.tag = tag
         self.grids = grids
         self.words = words
+        self.gap = gap
+        self.tags = tags or [tag] * 4
 
     def antenna_words(self, antenna):
         if self.words is not None:
@@ -91,8 +93,9 @@ def schedule(symbols, cells_per_symbol):
     """Stream words with gaps, and the expected cycle count of the case.
 
     Reference symbols start NEXT_SYMBOL_DELAY after the latest cycle at which
-    the previous one can have started processing. Other symbols follow the
-    reference symbol before them without a gap.
+    the previous one can have started processing, unless they carry a gap of
+    their own. Other symbols follow the reference symbol before them without a
+    gap.
     """
     cycle = 0
     last_start = None
@@ -104,6 +107,8 @@ def schedule(symbols, cells_per_symbol):
         if mca.is_reference_tag(symbol.tag):
             if last_start is not None:
                 gap = max(0, last_start + NEXT_SYMBOL_DELAY - cycle)
+            if symbol.gap is not None:
+                gap = symbol.gap
             start = cycle + gap
             captured = start + mca.SUBCARRIERS
             last_start = max(captured, last_end) + SWAP_CYCLES_BOUND
@@ -124,8 +129,9 @@ def stream_words(symbols, gaps, antenna):
         values = symbol.antenna_words(antenna)
         for index, value in enumerate(values):
             word_gap = gap if index == 0 else 0
-            words.append((word_gap << 40) | (symbol.tag << 32) | int(value))
-            tags.append(symbol.tag)
+            tag = symbol.tags[antenna]
+            words.append((word_gap << 40) | (tag << 32) | int(value))
+            tags.append(tag)
             iq.append(int(value))
     return words, np.array(tags), np.array(iq, dtype=np.int64)
 
@@ -523,6 +529,77 @@ def check_cells_case(expected, num_cells):
         raise ValueError(f"cells: shared_pilots reads 1 in the second symbol only for shifts {sorted(marked)}")
 
 
+# CAPTURE AT A SWAP
+# One cell whose ID is divisible by 6, so that in symbol 0 its pilot 0 lies on
+# subcarrier 0, the first word of the symbol. The testbench plays the symbols
+# in its own order and timing, and each record depends on its symbol alone.
+SWAP_CELL = 42
+SWAP_SLOT = 5
+SWAP_SYMBOLS = 4
+
+
+def case_swap_word(rng, num_cells):
+    amplitude = 3000.0
+    paths = [syn.random_paths(rng, 2, 20.0) for _ in range(4)]
+    noise_power = amplitude ** 2 * 10 ** (-20.0 / 10)
+    config = list_config({SWAP_SLOT: SWAP_CELL}, ctrl=mca.CTRL_ENABLE, num_cells=num_cells)
+    symbols = [air_symbol(mca.make_tag(slot, 0), [(SWAP_CELL, amplitude, paths, 0.0)], noise_power, rng)
+               for slot in range(1, SWAP_SYMBOLS + 1)]
+    return symbols, mca.config_writes(config)
+
+
+def swap_figures(memories, tag):
+    result = mca.process_cell(memories, SWAP_CELL, tag, 0x40)
+    return result.s0, result.s1, result.s2, result.kept, result.floor
+
+
+def check_swap_case(symbols):
+    """Stops the generator when another symbol's first word would not change a record.
+
+    The first word of every other symbol, put into subcarrier 0 of one antenna
+    or of all four, must change the cell's figures.
+    """
+    for symbol in symbols:
+        words = [np.asarray(symbol.antenna_words(antenna)) for antenna in range(4)]
+        right = swap_figures([mca.capture_symbol(w) for w in words], symbol.tag)
+        for other in symbols:
+            if other is symbol:
+                continue
+            for antennas in ((0, 1, 2, 3), (0,), (1,), (2,), (3,)):
+                changed = [w.copy() for w in words]
+                for antenna in antennas:
+                    changed[antenna][0] = other.antenna_words(antenna)[0]
+                if swap_figures([mca.capture_symbol(w) for w in changed], symbol.tag) == right:
+                    raise ValueError(f"swap_word: the first word of tag {other.tag:02x} on antennas {antennas} "
+                                     f"leaves the record of tag {symbol.tag:02x} unchanged")
+
+
+# CAPTURES WITH UNEQUAL TAGS DURING A SYMBOL
+# A takes about 16,000 cycles for its six cells. B, with another tag on
+# antenna 3, and C complete while A is processed. D starts 24,000 cycles after
+# the last word of A, once A has ended.
+BUSY_CELLS = {0: 30, 1: 7, 2: 130, 3: 211, 4: 58, 5: 341}
+BUSY_GAP = 2000                    # from the last word of A to B, and of B to C
+BUSY_LATE = 17600                  # from the last word of C to D
+
+
+def case_tag_busy(rng, num_cells):
+    amplitude = 3000.0
+    transmitters = []
+    for number, cell_id in enumerate(BUSY_CELLS.values()):
+        paths = [syn.random_paths(rng, 2, 30.0) for _ in range(4)]
+        transmitters.append((cell_id, amplitude * 10 ** (-3.0 * number / 20), paths, 0.0))
+    noise_power = amplitude ** 2 * 10 ** (-25.0 / 10)
+    config = list_config(BUSY_CELLS, ctrl=mca.CTRL_ENABLE, num_cells=num_cells)
+
+    symbols = [air_symbol(mca.make_tag(slot, symbol), transmitters, noise_power, rng)
+               for slot, symbol in ((1, 0), (1, 4), (2, 0), (2, 4))]
+    symbols[1].tags = [symbols[1].tag] * 3 + [mca.make_tag(7, 4)]
+    for symbol, gap in zip(symbols[1:], (BUSY_GAP, BUSY_GAP, BUSY_LATE)):
+        symbol.gap = gap
+    return symbols, mca.config_writes(config)
+
+
 SHIFT_CHECKS = {
     "shift_same": (17, 1),
     "shift_apart": (16, 0),
@@ -537,6 +614,8 @@ CASES = {
     "shift_same": (case_shift_same, 5),
     "shift_apart": (case_shift_apart, 6),
     "shift_absent": (case_shift_absent, 7),
+    "swap_word": (case_swap_word, 9),
+    "tag_busy": (case_tag_busy, 10),
 }
 
 # The derivative mca_top_c24 runs the same cases over its 24 slots, and two more.
@@ -564,6 +643,8 @@ def main():
             check_shift_case(name, expected, *SHIFT_CHECKS[name])
         if name == "cells":
             check_cells_case(expected, options.cells)
+        if name == "swap_word":
+            check_swap_case(symbols)
         total += cycles
         print(f"{name}: {block.symbols} symbols, {block.cells} cells, {len(expected)} result words, "
               f"STATUS 0x{block.status:02x}, about {cycles} cycles")

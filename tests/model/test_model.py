@@ -568,6 +568,29 @@ def test_derivative_cases_are_current(tmp_path):
         assert not mismatch and not errors, (case, mismatch, errors)
 
 
+# CAPTURE CASES
+def test_swap_word_records_stand_alone():
+    # The bench plays the symbols of swap_word in an order of its own, so each
+    # record must depend on its symbol alone. Played backwards, the records
+    # come out backwards and unchanged.
+    streams, writes, expected = case_inputs("swap_word")
+    backwards = []
+    for tags, iq in streams:
+        order = np.arange(len(tags)).reshape(-1, mca.SUBCARRIERS)[::-1].reshape(-1)
+        backwards.append((tags[order], iq[order]))
+    records = [expected[n:n + 3] for n in range(0, len(expected), 3)]
+    assert mca.run_case(backwards, writes) == [w for record in records[::-1] for w in record]
+
+
+def test_tag_busy_drops_b_and_processes_c():
+    # B holds another tag on antenna 3, so A, C and D are processed.
+    streams, writes, expected = case_inputs("tag_busy")
+    assert [header_fields(w)["tag"] for w in expected[::3]] == [0x08] * 6 + [0x10] * 6 + [0x14] * 6
+    block = mca.Block()
+    assert mca.run_case(streams, writes, block) == expected
+    assert block.status & mca.STATUS_TAG_MISMATCH
+
+
 # REVIEW SYMBOL OF THE SINR CASE
 REVIEW_RECORD = 8                  # third symbol, place 2
 REVIEW_BOUND = 576                 # sinr_q8, 3.5 dB
