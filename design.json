@@ -74,7 +74,7 @@
       "+test=stall +seed=3",
       "+test=stall +seed=17",
       "+test=streams +seed=5",
-      "+test=streams +seed=19",
+      "+test=captures +seed=23",
       "+test=main_reset +seed=7",
       "+test=ring_reset +seed=11",
       "+test=both_resets +seed=13"

@@ -73,7 +73,7 @@
       "+test=config",
       "+test=ring +seed=2",
       "+test=stall +seed=3",
-      "+test=stall +seed=17",
+      "+test=captures +seed=23",
       "+test=streams +seed=5",
       "+test=main_reset +seed=7",
       "+test=ring_reset +seed=11",

@@ -211,6 +211,14 @@ module mca_tb;
             $display("ERROR cycle %0d: %s", cycle, text);
     endtask
 
+    // Printed whatever the error count and repeated above the verdict, for a
+    // failure that the word compares of the same run would hide.
+    task automatic fail_noted(input string text);
+        errors++;
+        $display("ERROR cycle %0d: %s", cycle, text);
+        verdict_notes.push_back(text);
+    endtask
+
     task automatic finish_run();
         int count;
 
@@ -2672,6 +2680,293 @@ module mca_tb;
     endtask
 
     // ---------------------------------------------------------------------
+    // CAPTURES AT A SWAP AND DURING A SYMBOL
+    // ---------------------------------------------------------------------
+
+    // A capture's last word on edge 0 completes the capture on edge 1. The top
+    // registers the status on edge 2, passes the boundary on edges 3 and 4 and
+    // registers the SWAP on edge 5, and the partition registers it on edge 6.
+    // A word accepted on edge 6 thus meets the decoded SWAP at idle. With one
+    // cell, the SWAP that starts the next captured symbol follows on edge 2,688.
+    localparam int IDLE_SWAP_EDGES = 6;
+    localparam int CELL_SWAP_EDGES = 2688;
+    localparam int SWAP_OFFSETS    = 5;         // -2 to +2 around the SWAP cycle
+    localparam int SECOND_START    = 301;       // the second symbol after a SWAP at idle
+    localparam int GROUP_QUIET     = 3000;      // cycles without a result word that end a group
+    localparam int MISMATCH_RING_CYCLES = 32;   // status hand-over bound of the interface notes
+
+    int symbol_first_line[MAX_SYMBOLS];         // case line of each symbol's first word
+    int stream_symbols = 0;
+    int symbols_played = 0;
+    bit mismatch_poll_done = 1'b0;
+
+    function automatic void find_symbol_lines();
+        stream_symbols = 0;
+        for (int i = 0; i < stream_lines; i++)
+            if ((i == 0 || stream0[i][39:32] != stream0[i - 1][39:32]) && stream_symbols < MAX_SYMBOLS) begin
+                symbol_first_line[stream_symbols] = i;
+                stream_symbols++;
+            end
+    endfunction
+
+    function automatic logic [7:0] symbol_tag(input int symbol);
+        return stream0[symbol_first_line[symbol]][39:32];
+    endfunction
+
+    function automatic string signed_offset(input int offset);
+        return $sformatf("%s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+    endfunction
+
+    // The case's symbols are played in turn, so two symbols in a row never
+    // share a tag. Symbol n of the group starts on edge start[k][n] after the
+    // last word of symbol 0 on antenna k.
+    task automatic queue_group(input int count, input int start[4][3], output int played[3]);
+        int last;
+        int gap;
+
+        for (int n = 0; n < count; n++) begin
+            played[n] = symbols_played % stream_symbols;
+            symbols_played++;
+        end
+        for (int k = 0; k < 4; k++) begin
+            last = 0;
+            for (int n = 0; n < count; n++) begin
+                gap = n == 0 ? 0 : start[k][n] - last - 1;
+                for (int w = 0; w < WORDS_PER_SYMBOL; w++)
+                    push_word(k, {8'd0, 16'(w == 0 ? gap : 0), stream_word(k, symbol_first_line[played[n]] + w)[39:0]});
+                if (n > 0)
+                    last = start[k][n] + WORDS_PER_SYMBOL - 1;
+            end
+        end
+    endtask
+
+    task automatic wait_group_end();
+        int     words;
+        longint quiet_since;
+
+        wait_streams_sent(40000);
+        words = sink.words.size();
+        quiet_since = cycle;
+        while (cycle - quiet_since < GROUP_QUIET) begin
+            @(posedge clk);
+            if (sink.words.size() != words) begin
+                words = sink.words.size();
+                quiet_since = cycle;
+            end
+        end
+    endtask
+
+    function automatic string record_figures(input logic [63:0] header, input logic [63:0] metrics);
+        return $sformatf("tag %02h, kept %0d, rsrp %0d", header[40:33], header[32:25], metrics[63:23]);
+    endfunction
+
+    // The records must be those of the group's first `least` symbols or more,
+    // in order, each as the model gives it. Every symbol of the case holds one
+    // cell and three words.
+    task automatic check_group(input int base, input int count, input int least, input int played[3],
+                               input string what, output int processed);
+        int position;
+        int first;
+        bit differs;
+
+        processed = 0;
+        position = base;
+        while (position < sink.words.size()) begin
+            if (position + 3 > sink.words.size() || sink.words[position][63:60] != 4'hA) begin
+                fail($sformatf("%s: accepted word %0d is no whole record", what, position - base));
+                return;
+            end
+            if (processed >= count || sink.words[position][40:33] != symbol_tag(played[processed])) begin
+                fail($sformatf("%s: record %0d carries tag %02h, expected %s", what, processed,
+                               sink.words[position][40:33], processed >= count ? "no more records"
+                               : $sformatf("tag %02h", symbol_tag(played[processed]))));
+                return;
+            end
+            first = record_start[played[processed]];
+            differs = 1'b0;
+            for (int i = 0; i < 3; i++)
+                if (sink.words[position + i] !== expected[first + i])
+                    differs = 1'b1;
+            if (differs)
+                fail($sformatf("%s: record %0d is %016h %016h %016h (%s), expected %016h %016h %016h (%s)", what,
+                               processed, sink.words[position], sink.words[position + 1], sink.words[position + 2],
+                               record_figures(sink.words[position], sink.words[position + 1]), expected[first],
+                               expected[first + 1], expected[first + 2],
+                               record_figures(expected[first], expected[first + 1])));
+            processed++;
+            position += 3;
+        end
+        if (processed < least)
+            fail($sformatf("%s: %0d of its %0d symbols processed, expected at least %0d", what, processed, count,
+                           least));
+    endtask
+
+    // A reference symbol's first word next to the SWAP that starts a symbol,
+    // at idle and when the previous symbol ends. Before the SWAP cycle the
+    // capture still holds its complete symbol and the word's symbol is
+    // dropped; from that cycle on the word starts the next capture.
+    task automatic run_swap_word();
+        string situation_name[2] = '{"at idle", "at the end of a symbol"};
+        int    start[4][3];
+        int    played[3];
+        int    processed;
+        int    count;
+        int    nominal;
+        int    offset;
+        int    first_taken;
+        int    met_offset[2];
+        bit    taken[SWAP_OFFSETS];
+        int    base;
+        string what;
+
+        start_case("swap_word");
+        find_symbol_lines();
+        if (case_cells != 1 || stream_symbols < 4 || case_symbols != stream_symbols) begin
+            fail($sformatf("swap_word: the case needs four symbols or more of one cell, it has %0d of %0d",
+                           stream_symbols, case_cells));
+            return;
+        end
+
+        // offsets around the nominal SWAP cycle, all four antennas alike
+        for (int situation = 0; situation < 2; situation++) begin
+            count = situation + 2;
+            nominal = situation == 0 ? IDLE_SWAP_EDGES : CELL_SWAP_EDGES;
+            first_taken = SWAP_OFFSETS;
+            for (int i = 0; i < SWAP_OFFSETS; i++) begin
+                offset = i - SWAP_OFFSETS / 2;
+                for (int k = 0; k < 4; k++) begin
+                    start[k][1] = situation == 0 ? nominal + offset : SECOND_START;
+                    start[k][2] = nominal + offset;
+                end
+                base = sink.words.size();
+                queue_group(count, start, played);
+                wait_group_end();
+                what = $sformatf("swap_word %s, offset %s", situation_name[situation], signed_offset(offset));
+                check_group(base, count, count - 1, played, what, processed);
+                taken[i] = processed == count;
+                if (taken[i] && first_taken == SWAP_OFFSETS)
+                    first_taken = i;
+                $display("swap_word %s: tag %02h on edge %0d after the last word of tag %02h (offset %s): %0d of %0d symbols processed",
+                         situation_name[situation], symbol_tag(played[count - 1]), nominal + offset,
+                         symbol_tag(played[0]), signed_offset(offset), processed, count);
+            end
+
+            // The first offset whose last symbol was processed is the SWAP cycle.
+            // One of the offsets must meet it, and every later one must be
+            // processed as well.
+            met_offset[situation] = 0;
+            if (first_taken == 0 || first_taken == SWAP_OFFSETS)
+                fail($sformatf("swap_word %s: the offsets %s to %s do not straddle the SWAP cycle", situation_name[situation],
+                               signed_offset(-SWAP_OFFSETS / 2), signed_offset(SWAP_OFFSETS / 2)));
+            else begin
+                met_offset[situation] = first_taken - SWAP_OFFSETS / 2;
+                $display("swap_word %s: the first word met the SWAP cycle at offset %s (edge %0d)",
+                         situation_name[situation], signed_offset(met_offset[situation]),
+                         nominal + met_offset[situation]);
+            end
+            for (int i = 0; i < SWAP_OFFSETS; i++)
+                if (taken[i] != (i >= first_taken))
+                    fail($sformatf("swap_word %s: the symbol at offset %s was %s, unlike its neighbours",
+                                   situation_name[situation], signed_offset(i - SWAP_OFFSETS / 2),
+                                   taken[i] ? "processed" : "dropped"));
+        end
+
+        // skewed antennas, only one of which meets the SWAP cycle
+        for (int situation = 0; situation < 2; situation++) begin
+            count = situation + 2;
+            nominal = (situation == 0 ? IDLE_SWAP_EDGES : CELL_SWAP_EDGES) + met_offset[situation];
+            for (int k = 0; k < 4; k++) begin
+                offset = situation == 0 ? k : 3 - k;
+                start[k][1] = situation == 0 ? nominal + offset : SECOND_START;
+                start[k][2] = nominal + offset;
+            end
+            base = sink.words.size();
+            queue_group(count, start, played);
+            wait_group_end();
+            what = $sformatf("swap_word %s, skewed", situation_name[situation]);
+            check_group(base, count, count, played, what, processed);
+            $display("swap_word %s, skewed: tag %02h on edges %0d, %0d, %0d and %0d of antennas 0 to 3, antenna %0d in the SWAP cycle: %0d of %0d symbols processed",
+                     situation_name[situation], symbol_tag(played[count - 1]), start[0][count - 1], start[1][count - 1],
+                     start[2][count - 1], start[3][count - 1], situation == 0 ? 0 : 3, processed, count);
+        end
+    endtask
+
+    // STATUS read back to back from the last word of B on. A read is served
+    // one ring edge before its reply is complete at the latest.
+    task automatic poll_tag_mismatch();
+        longint     start;
+        longint     served;
+        logic [7:0] value;
+
+        for (int k = 0; k < 4; k++)
+            while (accepted_count(k) < reference_end[k][1])
+                @(posedge clk);
+        start = ring.ring_cycle;
+        do begin
+            ring.read(REG_STATUS, value);
+            served = ring.ring_cycle - 1;
+        end while (!value[4] && served - start < 5000);
+        if (!value[4])
+            fail_noted($sformatf("tag_busy: TAG_MISMATCH still clear %0d ring_clk cycles after the last word of B", served - start));
+        else if (served - start > MISMATCH_RING_CYCLES)
+            fail_noted($sformatf("tag_busy: TAG_MISMATCH reads 1 only %0d ring_clk cycles after the last word of B, at most %0d allowed",
+                           served - start, MISMATCH_RING_CYCLES));
+        else
+            $display("tag_busy: TAG_MISMATCH reads 1 %0d ring_clk cycles after the last word of B", served - start);
+        mismatch_poll_done = 1'b1;
+    endtask
+
+    // Captures with unequal tags that complete while a symbol is processed.
+    // B carries another tag on antenna 3, and B and C complete while A is
+    // processed. B must be dropped at once, so that C is captured and
+    // processed after A, ahead of D.
+    task automatic run_tag_busy();
+        logic [7:0] tags[4];
+        int         position;
+
+        start_case("tag_busy");
+        find_symbol_lines();
+        if (stream_symbols != 4 || case_symbols != 3) begin
+            fail($sformatf("tag_busy: the case needs symbols A to D and three processed, it has %0d and %0d",
+                           stream_symbols, case_symbols));
+            return;
+        end
+        for (int r = 0; r < 4; r++)
+            tags[r] = symbol_tag(r);
+        if (stream3[symbol_first_line[1]][39:32] == tags[1])
+            fail("tag_busy: B carries the same tag on every antenna");
+        clear_status();
+        mismatch_poll_done = 1'b0;
+        fork
+            begin
+                #1;
+                poll_tag_mismatch();
+            end
+        join_none
+        play_case("tag_busy");
+        while (!mismatch_poll_done)
+            @(posedge clk);
+
+        position = word_base + symbol_end[0];
+        if (position < sink.words.size() && sink.words[position][40:33] != tags[2])
+            fail_noted($sformatf("tag_busy: the symbol processed after A (tag %02h) carries tag %02h%s, expected C's %02h",
+                           tags[0], sink.words[position][40:33], sink.words[position][40:33] == tags[3] ? ", D's" : "",
+                           tags[2]));
+        $display("tag_busy: tags A %02h, B %02h (antenna 3 %02h), C %02h, D %02h; %0d records accepted, %0d expected",
+                 tags[0], tags[1], stream3[symbol_first_line[1]][39:32], tags[2], tags[3], records_between(word_base,
+                 sink.words.size()), record_start.size());
+        check_status(sizes[6][7:0] & ~ST_APPLIED, 8'hFF, "tag_busy");
+        ring.check_read(REG_SYMBOLS, sizes[7][7:0], 8'hFF, "tag_busy");
+    endtask
+
+    // The sign-off takes twelve runs at most, so both share one.
+    task automatic run_captures();
+        run_swap_word();
+        restart();
+        run_tag_busy();
+    endtask
+
+    // ---------------------------------------------------------------------
     // MAIN
     // ---------------------------------------------------------------------
 
@@ -2694,6 +2989,9 @@ module mca_tb;
             "main_reset": run_main_reset();
             "ring_reset": run_ring_reset();
             "both_resets": run_both_resets();
+            "swap_word":  run_swap_word();
+            "tag_busy":   run_tag_busy();
+            "captures":   run_captures();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         if (test_name == "main_reset" || test_name == "ring_reset" || test_name == "both_resets")
