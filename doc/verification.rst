@@ -195,6 +195,20 @@ Runs
      - both resets together in mid-traffic, reset values after them, the case
        run again; both resets at three delays after a commit; the sweep of
        both resets
+   * - ``swap_word``
+     - ``swap_word``
+     - the first word of a reference symbol at five offsets around the
+       ``SWAP`` that starts a symbol at idle and around the one that starts a
+       symbol when the previous one ends, and with skewed antennas; every
+       record compared with the model (section Capture at a swap)
+   * - ``tag_busy``
+     - ``tag_busy``
+     - captures with unequal tags that complete while a symbol is processed,
+       ``TAG_MISMATCH`` within 32 ``ring_clk`` cycles, and the aligned symbol
+       after them processed next (section Tag mismatch during a symbol)
+   * - ``captures``
+     - the two above
+     - ``swap_word``, then ``tag_busy`` after both resets
 
 Runs that play a case more than once first commit a set with every slot
 invalid and then the case's set, so each slot's window and RSRP start afresh.
@@ -236,11 +250,14 @@ the reset nothing may come out until a commit, and the case must then run as
 from power-up, profile words included.
 
 We run twelve entries, the most that the sign-off takes: ``cases`` in place
-of the four single runs it holds, the nine other runs, and ``stall`` and
-``streams`` again with a second seed. The single runs stay available for a
-run by hand. All twelve took 999,969 ``clk`` cycles at 9.0 ns in the sign-off's
-bench at commit c514ece, the longest (``main_reset``) 220,391. The sweeps add
-about 36,000 to ``main_reset`` and 42,000 each to ``ring_reset`` and
+of the four single runs it holds, ``captures`` in place of ``swap_word`` and
+``tag_busy``, the nine other runs, and ``stall`` again with a second seed.
+``captures`` took the place of the second seed of ``streams``, whose two runs
+differed only in their random words and took 116,009 cycles each. The single
+runs stay available for a run by hand. All twelve took 1,046,598 ``clk``
+cycles at 9.0 ns in the sign-off's bench, the longest (``main_reset``) 220,391
+and ``captures`` 160,953, and 10.2 s of simulation. The sweeps add about
+36,000 to ``main_reset`` and 42,000 each to ``ring_reset`` and
 ``both_resets``.
 
 Reset sweep
@@ -898,6 +915,100 @@ show. That tail is one record and its profile words, so it adds a few cycles
 per cell at most. The figure is rounded up and printed as
 ``FIGURE cell_cycles N``. If no symbol qualifies, the run fails.
 
+Capture at a swap
+-----------------
+
+A partition arms its other buffer in the cycle in which it decodes a
+``SWAP``, so the first word of a reference symbol accepted in that cycle
+starts the next capture. That word belongs in the buffer that the swap arms,
+and the symbol that the swap starts must keep its own subcarrier 0 (interface
+notes, section Capture and processing buffers). ``swap_word`` places such a
+word in that cycle and in the cycles around it.
+
+The case ``swap_word`` holds four reference symbols of one cell, ID 42 in slot
+5, each in symbol 0 of its own slot (tags 0x08, 0x10, 0x18 and 0x20). The ID
+is divisible by 6, so pilot 0 of the cell is subcarrier 0, the first word of
+the symbol. The generator stops if the first word of another symbol of the
+case, put into subcarrier 0 of one antenna or of all four, leaves a record
+unchanged. With one valid slot and ``ACC_LEN`` at 1 each record depends on its
+own symbol alone, so the testbench plays the symbols in turn, in groups, with
+timing of its own, and compares every record with the model's record of its
+symbol. The case's gaps are not used.
+
+The ports do not show a ``SWAP``, so its cycle is taken from the RTL's fixed
+latency. At idle the capture completes on the edge after its last word, the
+top registers the status, passes the boundary and registers the command, and
+the partition registers the command on the sixth edge. When A is captured at
+idle and B while A is processed, and A holds one cell, the ``SWAP`` that
+starts B comes 2,688 edges after the last word of A. Edges are counted from
+the last word of A, the first symbol of a group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Situation
+     - ``SWAP`` cycle
+     - Group
+   * - at idle
+     - edge 6, the ``SWAP`` that starts A
+     - A, then B from edge 4, 5, 6, 7 or 8
+   * - at the end of a symbol
+     - edge 2,688, the ``SWAP`` that starts B
+     - A, B from edge 301, then D from edge 2,686 to 2,690
+
+A word before the ``SWAP`` cycle meets a complete capture, so its symbol is
+dropped. From that cycle on it starts the next capture, and its symbol is
+processed after the one that the swap starts. The first offset whose last
+symbol is processed is therefore the ``SWAP`` cycle, and the run requires one
+of the five offsets to be it, every earlier one dropped and every later one
+processed. A group starts once the words of the one before are in and no
+result word has come for 3,000 cycles, so A always arrives at idle.
+
+Two more groups skew the antennas so that one of them meets the ``SWAP``
+cycle: B from edges 6, 7, 8 and 9 of antennas 0 to 3 at idle, and D from edges
+2,691, 2,690, 2,689 and 2,688 at the end of a symbol. Both symbols of the
+first and all three of the second must be processed. The skewed edges follow
+the ``SWAP`` cycle that the run found. Both tops print the same lines at 9.0
+and 10.0 ns:
+
+.. code-block:: text
+
+   swap_word at idle: tag 20 on edge 5 after the last word of tag 18 (offset -1): 1 of 2 symbols processed
+   swap_word at idle: tag 10 on edge 6 after the last word of tag 08 (offset +0): 2 of 2 symbols processed
+   swap_word at idle: the first word met the SWAP cycle at offset +0 (edge 6)
+   swap_word at the end of a symbol: tag 20 on edge 2687 after the last word of tag 10 (offset -1): 2 of 3 symbols processed
+   swap_word at the end of a symbol: tag 18 on edge 2688 after the last word of tag 08 (offset +0): 3 of 3 symbols processed
+   swap_word at the end of a symbol: the first word met the SWAP cycle at offset +0 (edge 2688)
+
+A word of that cycle written into the buffer that the swap hands to
+processing would change the record of the symbol that the swap starts, and
+the next capture would lack its subcarrier 0. The records of the groups at
+offset +0 and of the skewed groups would then differ from the model's.
+
+Tag mismatch during a symbol
+----------------------------
+
+Captures with unequal tags set ``TAG_MISMATCH``, and the top arms all four
+buffers again at once, also while a symbol is processed (interface notes,
+section Capture and processing buffers). The case ``tag_busy`` lists six
+cells, so its first symbol A takes about 16,100 cycles. B follows 2,000 cycles
+after the last word of A with tag 0x0C on antennas 0 to 2 and 0x3C on antenna
+3, and C (0x10) 2,000 cycles after B. Both are captured while A is processed.
+D (0x14) starts 24,000 cycles after the last word of A, when A has ended. The
+model drops B and processes A, C and D, and the run compares every word with
+it. It also checks that the record after the last of A carries the tag of C,
+and names D when it does not.
+
+From the last word of B on, the testbench reads ``STATUS`` back to back.
+Events reach ``STATUS`` within 32 ``ring_clk`` cycles (interface notes,
+section STATUS bits), and the run allows exactly that, counted from the last
+word of B. That count includes the few ``clk`` cycles in which the top
+compares the tags. A read is served on the ring edge before its reply is
+complete at the latest, and the run takes that edge. ``TAG_MISMATCH`` read 1
+after 9 ring cycles on both tops at 9.0 and 10.0 ns. A top that compared the
+tags only when A had ended would set the bit thousands of ring cycles late,
+drop C and process D after A.
+
 24-cell derivative
 ------------------
 
@@ -943,12 +1054,18 @@ second symbol, or if the absent cell keeps a tap.
        ``shared_pilots`` by the host's rule, the profile blocks of both banks
      - 151,323
      - 2.1
-   * - ``sinr``, ``cases``, ``config``, ``stall`` (seeds 3 and 17),
-       ``streams`` (seed 5)
+   * - ``sinr``, ``cases``, ``config``, ``stall`` (seed 3), ``streams``
+       (seed 5)
      - as for ``mca_top``
      - as for ``mca_top`` (section Runs)
-     - 37,950, 95,063, 19,503, 43,824 and 41,236, 117,609
-     - 0.5, 1.1, 0.3, 0.5 and 0.4, 1.3
+     - 37,950, 95,063, 19,503, 43,824, 117,609
+     - 0.5, 1.1, 0.3, 0.5, 1.3
+   * - ``captures`` (seed 23)
+     - ``swap_word``, then ``tag_busy``
+     - as for ``mca_top`` (sections Capture at a swap and Tag mismatch
+       during a symbol), with the sets over 24 slots
+     - 162,021
+     - 1.9
    * - ``ring``
      - none
      - as for ``mca_top``, and every slot's ``CELL_LO`` and ``CELL_HI``
@@ -973,10 +1090,13 @@ second symbol, or if the absent cell keeps a tap.
      - 263,300
      - 2.9
 
-The second seed of ``streams`` gave way to ``cells``. The twelve runs took
-18.4 s of simulation at 9.0 ns (17.1 s in an earlier run of the same
-stimulus) and 239 s with the build, and all 16 items of the sign-off's bench
-passed. Their watchdog is 600,000 ``clk`` cycles, since
+The second seed of ``streams`` gave way to ``cells``, and the second seed of
+``stall`` to ``captures``. The twelve runs took 18.4 s of simulation at
+9.0 ns (17.1 s in an earlier run of the same stimulus) and 239 s with the
+build, and all 16 items of the sign-off's bench passed. With ``captures`` they
+took 22.5 s on a machine shared with other jobs (402 s with the build), and
+all 16 items passed again. The table gives the earlier run's times for the
+other runs. Their watchdog is 600,000 ``clk`` cycles, since
 ``main_reset`` plays a list of 24 cells in three passes. The same twelve runs of ``mca_top``
 took 10.3 s and print what they printed before. ``ring`` is 1,685 cycles
 longer with the full map, and each other run keeps its cycle count.
