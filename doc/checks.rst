@@ -251,8 +251,8 @@ on a missing file, a missing edge or an unparsed row or line.
 The partition's views inside the block's view are written from the
 partition's routed database, each corner in a session of its own with that
 corner's extracted parasitics (``flow/mca_top/abstract.tcl``). A view and flat
-timing differ for three reasons. We separated them by timing the top alone
-between its neighbours as in the flat run's ``edges`` sessions, with the
+timing differ for the causes below, which were separated by timing the top
+alone between its neighbours, as in the flat run's ``edges`` sessions, with the
 partitions by their views, first with the flat run's driving cell on ``clk``
 and then without it, and by comparing each step with the flat run of the same
 layout. On the 1.3 layout at the slow corner (view less flat, ns):
@@ -286,58 +286,11 @@ layout. On the 1.3 layout at the slow corner (view less flat, ns):
 At the fast corner no cause exceeds 0.008 ns. The east edge never enters a
 partition, so the partition views leave it alone.
 
-Until commit f6f708e the partition's views were timed on the placement
-estimate of the routed database. That gave the partition's clock tree path
-about 0.07 ns more than the extraction does at the slow corner, and the
-partition views' row read +0.058, +0.202, 0 and 0 ns, with -0.146 ns on west
-setup at the fast corner. The tolerance was 0.2 ns then, to hold that row.
-
-The tolerance is now 0.1 ns. It holds the two causes that remain, which moved
-an edge by up to 0.085 ns together on the 1.0 layout (east hold, +0.067 and
-+0.018 ns) and by 0.043 ns on the 1.3 layout (east setup), and it lies far under
-the 1 ns of the fault target.
-
-The top's flow reads the partition's views too, so the top built from commit
-f6f708e is a new layout, with its own flat run, and its GDS no longer has
-release 1.4's digest. Both layouts were checked with
-the views of either kind, written from the same databases (view less flat, slow
-/ fast, ns):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge, check
-     - 1.3 layout, estimated
-     - 1.3 layout, extracted
-     - f6f708e layout, estimated
-     - f6f708e layout, extracted
-   * - west, setup
-     - +0.033 / -0.141
-     - -0.025 / -0.006
-     - -0.110 / -0.187
-     - -0.024 / +0.004
-   * - west, hold
-     - +0.180 / +0.007
-     - -0.023 / +0.007
-     - -0.012 / -0.071
-     - +0.025 / +0.007
-   * - east, setup
-     - -0.043 / -0.010
-     - -0.043 / -0.010
-     - -0.035 / -0.009
-     - -0.035 / -0.009
-   * - east, hold
-     - +0.018 / -0.005
-     - +0.018 / -0.005
-     - -0.019 / +0.010
-     - -0.019 / +0.010
-
-The views timed on the estimate fail the check on both layouts, each on two
-edges. Sign-off's timing of the f6f708e layout by the partition's views gave a
-worst setup slack of +0.480 ns with the extracted views and +0.292 ns with the
-estimated ones, and a hold slack of +0.100 ns with either. The flat run of that
-layout misses setup on ``res_data`` by 0.083 ns (func, slow), which the views
-do not judge, since their check compares edges only.
+The tolerance is 0.1 ns. It holds the two causes, which moved an edge by up to
+0.085 ns together on the 1.0 layout (east hold, +0.067 and +0.018 ns) and by
+0.043 ns on the 1.3 layout (east setup), and it lies far under the 1 ns of the
+fault target. Views timed on the placement estimate of the routed partition
+fail it, as runs/release_1_6.rst shows.
 
 ``make check-block-views-slower-grade`` runs the same sessions with
 ``::clk_period_ns`` set to 10.0, the slower grade's period, and compares them
@@ -350,45 +303,46 @@ for. ``make handoff`` runs both targets, each against the flat run of the
 second budget at its own period. ``make signoff`` runs them too, the slower
 grade through ``make check-slower-grade``, which first writes the flat run at
 10.0 ns into ``build/flat/grade_10p0`` (about 25 s on this machine). On the
-f6f708e layout with the extracted views:
+release 1.6 layout of ``mca_top`` (views / flat, ns):
 
 .. list-table::
    :header-rows: 1
 
    * - Edge, check
-     - Slow, 9.0 ns views / flat
-     - Slow, 10.0 ns views / flat
-     - Fast, 9.0 ns views / flat
-     - Fast, 10.0 ns views / flat
+     - Slow, 9.0 ns
+     - Slow, 10.0 ns
+     - Fast, 9.0 ns
+     - Fast, 10.0 ns
    * - west, setup
-     - 1.707 / 1.731 ns
-     - 2.707 / 2.731 ns
-     - 3.520 / 3.516 ns
-     - 4.520 / 4.516 ns
+     - 1.687 / 1.710
+     - 2.687 / 2.710
+     - 3.504 / 3.499
+     - 4.504 / 4.499
    * - west, hold
-     - 1.643 / 1.618 ns
-     - 1.643 / 1.618 ns
-     - 0.519 / 0.512 ns
-     - 0.519 / 0.512 ns
+     - 1.715 / 1.686
+     - 1.715 / 1.686
+     - 0.549 / 0.542
+     - 0.549 / 0.542
    * - east, setup
-     - 0.161 / 0.195 ns
-     - 1.161 / 1.195 ns
-     - 2.039 / 2.048 ns
-     - 3.039 / 3.048 ns
+     - 0.319 / 0.343
+     - 1.319 / 1.343
+     - 2.029 / 2.035
+     - 3.029 / 3.035
    * - east, hold
-     - 1.379 / 1.398 ns
-     - 1.379 / 1.398 ns
-     - 0.547 / 0.537 ns
-     - 0.547 / 0.537 ns
+     - 1.253 / 1.272
+     - 1.253 / 1.272
+     - 0.459 / 0.465
+     - 0.459 / 0.465
 
 Setup moves by the 1 ns of period on both sides and hold does not move, so the
-differences are the same at both periods, the largest -0.035 ns on east setup
-at the slow corner.
+differences are the same at both periods, the largest +0.029 ns on west hold
+at the slow corner. On ``mca_top_c24`` the largest is -0.039 ns (east setup,
+slow).
 
 The fault target copies the slow view with the setup arc of ``res_ready``
 raised by 1 ns (``tests/cases/block_views/raise_arc.py``) and keeps the fast
 view. It must fail east setup at the slow corner and nothing else. It did, at
--0.840 against 0.195 ns on the f6f708e layout.
+-0.681 against 0.343 ns on the release 1.6 layout of ``mca_top``.
 
 The rule that writes the views fails on its own when the latest clock tree arc
 or the late clock-to-output of ``res_valid`` is not in corner order, fast under
