@@ -95,8 +95,7 @@ and ``equiv-mca_top``) still make their inputs.
      - the top's final netlist is equal to the RTL
      - ``make signoff``
    * - ``check-gds-digest``
-     - the partition's and the top's final GDS are those of releases 1.3
-       and 1.4, content for content
+     - each level's final GDS is the released one, content for content
      - ``make signoff``
 
 Each check has a target of the same name with ``-fault`` added. It runs the
@@ -1050,11 +1049,11 @@ a narrow line 3 um from a wide strap over 200 um. Both were reported.
 Released GDS
 ------------
 
-The partition stands in every top as release 1.3's layout, and ``mca_top`` is
-release 1.4's metal-only change. ``make check-gds-digest`` computes the content
-digest of each final GDS with ``flow/handoff/gds_digest.py``, as the hand-off's
-GDS_CONTENT gives it (dates zeroed), and fails unless it equals the released
-digest recorded in ``flow/handoff/released_gds.txt``:
+Every level stands as its release 1.6 layout, the partition in all four places
+of both tops. ``make check-gds-digest`` computes the content digest of each
+final GDS with ``flow/handoff/gds_digest.py``, as the hand-off's GDS_CONTENT
+gives it (dates zeroed), and fails unless it equals the released digest
+recorded in ``flow/handoff/released_gds.txt``:
 
 .. list-table::
    :header-rows: 1
@@ -1063,23 +1062,25 @@ digest recorded in ``flow/handoff/released_gds.txt``:
      - Release
      - Content digest
    * - ``mca_antenna``
-     - 1.3
-     - ``622a0aa9bf6120fc...``
+     - 1.6
+     - ``5ffc12f1df3643ec...``
    * - ``mca_top``
-     - 1.4
-     - ``d809be8f59cc7251...``
+     - 1.6
+     - ``c44f19d45be742ef...``
+   * - ``mca_top_c24``
+     - 1.6
+     - ``38118c004bb1da46...``
 
 A listed level without a GDS, a GDS that ends before its end record and a
 line of the file that cannot be read fail as well. A new release of a level
-changes its line in the commit that changes its layout. The derivative has no
-released layout and no line.
+changes its line in the commit that changes its layout.
 
 The fault target copies the partition's GDS with the first drawn polygon of
 its top cell (a Metal1 shape, layer 8/0) moved 10 nm east
 (``tests/cases/gds_digest/move_shape.py``). The script reads both files with
 KLayout and stops unless they differ by that polygon alone. The check must
-then fail the partition and nothing else. On release 1.4's build it gave
-``8e91dcd8...`` against ``622a0aa9...`` and passed the top. Both digests take
+then fail the partition and nothing else. On the release 1.6 build it gave
+``ec54267e...`` against ``5ffc12f1...`` and passed both tops. Each digest takes
 about 8 s.
 
 Clock slew
