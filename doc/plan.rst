@@ -2240,16 +2240,15 @@ decap, and the 80 ns main reset.
 What stays
 ~~~~~~~~~~
 
-- The partition is release 1.3's ``mca_antenna`` GDS (content digest
-  622a0aa9...) with its second 9.0 ns constraint set, unchanged, in all four
-  places, R0, with 30 um channels. Its ports are met in the four new contexts
-  by the top, never by a new partition budget.
+- The partition is ``mca_top``'s ``mca_antenna`` GDS with its second 9.0 ns
+  constraint set, unchanged, in all four places, R0, with 30 um channels. Its
+  ports are met in the four new contexts by the top, never by a new partition
+  budget.
 - A change that 24 slots need keeps every cycle figure and sits in code that
-  the 12-cell elaboration does not reach (``NUM_CELLS > 16``). The base build
-  of ``mca_top`` reads every top source from the frozen 1.3.1 copy in
-  ``rtl/base``, and the derivative has its own floorplan settings
-  (``flow/mca_top_c24/settings.tcl``, read after ``mca_top``'s), so nothing
-  done for it moves ``mca_top``'s netlist, die or placement.
+  the 12-cell elaboration does not reach (``NUM_CELLS > 16``). The derivative
+  has its own floorplan settings (``flow/mca_top_c24/settings.tcl``, read
+  after ``mca_top``'s), so nothing done for it moves ``mca_top``'s netlist,
+  die or placement.
 
 Trial synthesis
 ~~~~~~~~~~~~~~~
