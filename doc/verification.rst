@@ -260,6 +260,15 @@ and ``captures`` 160,953, and 10.2 s of simulation. The sweeps add about
 36,000 to ``main_reset`` and 42,000 each to ``ring_reset`` and
 ``both_resets``.
 
+With this list the top's function sign-off (``--only
+lock,design,bench,mutants,coverage``, 4 jobs) passed in 25 min. The runs
+reached 98.2% of lines (1,732 of 1,763) and 96.6% of branches (747 of 773),
+and caught 27 of 30 mutants of the draw over all modules and 19 of 20 of the
+control draw (90% and 95%). The survivors are 3, 20 and 28 and, in control,
+94, the places of section Mutants the ports cannot show. The draw holds a
+mutant of the term that raises ``TAG_MISMATCH`` while a symbol is processed
+(27, caught), so ``short_seen`` never reset is number 28 in it.
+
 Reset sweep
 -----------
 
@@ -1190,6 +1199,14 @@ changes none of the lines that they lie in:
    * - 95 (control)
      - ``top_profile``, ``read_bank`` stuck at 0 for bank 0
      - ``profile_read_bank_stuck``, with ``profile_read_write_apart``
+
+With ``captures`` in place of the second seed of ``stall`` the function
+sign-off gave the same figures: 98.3% of lines (1,743 of 1,774), 96.8% of
+branches (754 of 779), and 27 of 30 and 19 of 20 mutants with survivors in
+the four places above. A mutant of the term that raises ``TAG_MISMATCH``
+while a symbol is processed (28, caught) joined the draw, so ``short_seen``
+never reset is number 29 in it. Coverage took 1,102 s and the mutants
+1,599 s with 4 jobs on a shared machine.
 
 ``make check-mutant-proofs-mca_top_c24`` runs these proofs on the design
 they were drawn from: ``mca_top_c24`` under ``MCA_TOP_C24``, at 24 slots,
