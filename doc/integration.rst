@@ -186,13 +186,13 @@ each pin only the strap ends at the two edges, and the LEF view the whole
 straps. The partitions carry their grid on
 Metal5 and TopMetal1 and are joined to the top's TopMetal2 by vias only. The
 static IR drop budget is 2.0% inside a partition and 1.0% in the top, 3% of the
-chip's share in sum; sign-off measured 0.047% in the partition and 0.070% in
-the top, fed at the strap ends (release 1.3).
+chip's share in sum; sign-off measured 0.051% in the partition and 0.101% in
+the top, fed at the strap ends (release 1.6).
 
 On the workload case (2 symbols of 12 cells) at the typical corner and
-9.0 ns the block draws 69.39 mW, 16.12 mW in each partition by its own run and
-4.9 mW in the top's own cells, and spends 1,839 nJ per processed cell
-(release 1.2 at 10 ns: 61.69 mW and 1,814 nJ; release 1.1: 94.26 mW and
+9.0 ns the block draws 69.09 mW, 16.10 mW in each partition by its own run and
+4.7 mW in the top's own cells, and spends 1,831 nJ per processed cell
+(release 1.6; release 1.2 at 10 ns: 61.69 mW and 1,814 nJ; release 1.1: 94.26 mW and
 2,772 nJ). The clock gates make the current follow the processing:
 between cells and while idle most registers and leaf buffers stand still.
 
@@ -203,26 +203,32 @@ between cells and while idle most registers and leaf buffers stand still.
      - Release 1.1
      - Release 1.2
      - Release 1.3 (9.0 ns)
+     - Release 1.6 (9.0 ns)
    * - Four partitions
      - 80.51
      - 57.43
      - 64.48
+     - 64.39
    * - Top's own sequential cells
      - 7.83
      - 1.14
+     - 1.25
      - 1.25
    * - Top's own clock tree and gates
      - 4.95
      - 2.07
      - 2.43
+     - 2.37
    * - Top's own logic and profile SRAMs
      - 0.98
      - 1.05
      - 1.23
+     - 1.08
    * - Block
      - 94.26
      - 61.69
      - 69.39
+     - 69.09
 
 
 The rows' free space holds the kit's decap cells where they fit:

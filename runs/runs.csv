@@ -107,3 +107,17 @@ release_1_5_top_c24_signoff,signoff,0.589,0.000,0.072,0,0,11670275
 release_1_5_top_c24_flat_second_budget,flat,0.108,0.000,0.122,-,-,-
 release_1_5_top_c24_10ns,signoff,1.589,0.000,0.072,-,-,-
 release_1_5_top_c24_extra_drc,signoff,-,-,-,-,0,-
+layout_1_6_antenna_eco_1,eco,0.299,0.000,0.125,-,0,-
+layout_1_6_top_eco_1,eco,0.489,0.000,0.125,-,0,-
+layout_1_6_top_c24_eco_1,eco,0.175,0.000,0.119,-,0,-
+layout_1_6_top_eco_2,eco,0.546,0.000,0.136,-,0,-
+layout_1_6_top_flat_2,flat,0.104,0.000,0.136,-,-,-
+layout_1_6_top_c24_route_2,route,-,-,-,-,1,-
+layout_1_6_top_c24_eco_3,eco,0.114,0.000,0.124,-,0,-
+layout_1_6_top_c24_flat_3,flat,-0.183,-0.974,0.128,-,-,-
+layout_1_6_top_c24_flat_4,flat,0.156,0.000,0.051,-,-,-
+layout_1_6_top_c24_eco_5,eco,0.494,0.000,0.112,-,0,-
+layout_1_6_top_c24_flat_5,flat,0.104,0.000,0.004,-,-,-
+release_1_6_antenna_signoff,signoff,0.426,0.000,0.132,0,0,1904521
+release_1_6_top_signoff,signoff,0.583,0.000,0.109,0,0,10478214
+release_1_6_top_c24_signoff,signoff,0.557,0.000,0.062,0,0,11670275
