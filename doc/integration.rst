@@ -232,8 +232,8 @@ between cells and while idle most registers and leaf buffers stand still.
 
 
 The rows' free space holds the kit's decap cells where they fit:
-1.930 nF in each partition and 4.515 nF in the top's own rows, 12.23 nF over
-the block at the typical corner in release 1.2 (not measured again for 1.3) (specification, Spare cells and decap). No
+1.910 nF in each partition and 4.456 nF in the top's own rows, 12.10 nF over
+the block at the typical corner in release 1.6 (specification, Spare cells and decap). No
 dynamic IR analysis was run, so these figures are not yet set against a
 switching current.
 
