@@ -743,7 +743,10 @@ Where the runs run
        sign-off and quick own checks, 48 min for commit 0528ef9 beside the
        release run of 1.5 (13 passed, 0 failed: function sign-off 723 s,
        quick own checks 1,400 s, the derivative's function sign-off 242 s and
-       its quick own checks 395 s)
+       its quick own checks 395 s). With the run ``captures`` in both lists,
+       60 min for commit d6706d7 beside the release run of 1.6 (13 passed, 0
+       failed: function sign-off 946 s, quick own checks 1,646 s, the
+       derivative's function sign-off 380 s and its quick own checks 497 s)
    * - ``make signoff``
      - both levels' full sign-off, whose bench runs the twelve entries on the
        RTL, on the synthesized and final netlists from four starts each, and
@@ -756,7 +759,9 @@ Where the runs run
        run, with the base build and the metal-only stage of the top
        (runs/release_1_4.rst). 100 min for the release of 1.5, three levels
        and the own checks of both tops, beside a CI run and the derivative's
-       extra DRC (runs/release_1_5.rst)
+       extra DRC (runs/release_1_5.rst). 129 min for the release of 1.6, all
+       three levels laid out from the RTL, beside a CI run and then the release
+       bars and both tops' extra DRC (runs/release_1_6.rst)
 
 While ``main_reset`` still failed (commit 051a2d5), the sign-off's bench
 failed, its coverage check stopped with an error, because it takes coverage
