@@ -121,3 +121,8 @@ layout_1_6_top_c24_flat_5,flat,0.104,0.000,0.004,-,-,-
 release_1_6_antenna_signoff,signoff,0.426,0.000,0.132,0,0,1904521
 release_1_6_top_signoff,signoff,0.583,0.000,0.109,0,0,10478214
 release_1_6_top_c24_signoff,signoff,0.557,0.000,0.062,0,0,11670275
+release_1_6_antenna_timing_10p0,signoff,1.426,0.000,0.132,-,-,-
+release_1_6_top_timing_10p0,signoff,1.583,0.000,0.109,-,-,-
+release_1_6_top_c24_timing_10p0,signoff,1.557,0.000,0.062,-,-,-
+release_1_6_top_extra_drc,signoff,-,-,-,-,0,-
+release_1_6_top_c24_extra_drc,signoff,-,-,-,-,0,-
