@@ -256,7 +256,8 @@ What is open:
 - The sign-off command's rtl check reads a one-bit unpacked array in reverse
   element order. The design holds no such register array, and no own check
   guards against a new one.
-- CI takes about 60 min beside a sign-off run (48 to 53 min at 1.5), above
+- CI takes 52 min alone (commit ca45880) and 60 min beside a sign-off run
+  (commit d6706d7), above
   the aim of about 45 min.
 
 `signoff/pending` lists each open item with its figure and cause. runs/
